@@ -1,0 +1,605 @@
+Interface specification
+=======================
+
+hornfels-afu answers texel-address lookups for the four shader clusters of the
+headset GPU. This document gives everything that is visible at the pins of
+``afu_top`` and at the boundary of each ``afu_slice``, and the outcome of every
+case in which requests meet on one tile, entry, macro or register. A reference
+model and a testbench can be written from it alone.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Main clock, 900 MHz (1.111 ns)
+   * - ``pclk``
+     - in
+     - APB clock, 100 MHz (10 ns), asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - Main reset, active low, asserted asynchronously, released through a
+       two-stage synchronizer on ``clk``
+   * - ``presetn``
+     - in
+     - APB reset, active low, asserted asynchronously, released through a
+       two-stage synchronizer on ``pclk``
+
+Every port except ``pclk``, ``presetn`` and the ``apb_*`` ports is sampled and
+driven on the rising edge of ``clk``. The ``apb_*`` ports belong to ``pclk``.
+
+Quad request port
+-----------------
+
+Each cluster ``c`` (0 to 3) has a valid/ready request port. A quad is
+transferred on a rising edge of ``clk`` at which ``q<c>_req_valid`` and
+``q<c>_req_ready`` are both high. ``q<c>_req_ready`` is a register output and
+never depends on ``q<c>_req_valid`` or the data in the same cycle. Once
+``q<c>_req_valid`` is high it must stay high, with the data unchanged, until
+the transfer.
+
+.. list-table:: ``q<c>_req_data[127:0]``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 15:0
+     - ``id``
+     - Returned unchanged in the response
+   * - 23:16
+     - ``page``
+     - Atlas page
+   * - 29:24
+     - ``tile_x``
+     - Tile column inside the page
+   * - 35:30
+     - ``tile_y``
+     - Tile row inside the page
+   * - 58:36
+     - pixel 0
+     - Pixel field, see below
+   * - 81:59
+     - pixel 1
+     -
+   * - 104:82
+     - pixel 2
+     -
+   * - 127:105
+     - pixel 3
+     -
+
+.. list-table:: Pixel field (23 bits, bit 0 at the field's lowest bit)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 0
+     - ``valid``
+     - The pixel needs an address
+   * - 2:1
+     - ``rate_x``
+     - Requested shading rate along x, log2 of texels per shaded texel (0 to 3)
+   * - 4:3
+     - ``rate_y``
+     - Requested shading rate along y
+   * - 13:5
+     - ``u``
+     - Sample column inside the tile, unsigned 3.6 fixed point, in texels
+   * - 22:14
+     - ``v``
+     - Sample row inside the tile
+
+Only ``u[8:5]`` and ``v[8:5]`` are read, which is the position to half a
+texel. The 40 bits ``u[4:0]`` and ``v[4:0]`` of the four pixels are unread by
+design. A lower rate value is a finer rate. A pixel whose ``valid`` is low has
+its ``rate_x`` and ``rate_y`` ignored.
+
+Quad response port
+------------------
+
+Each cluster has a valid/ready response port with the usual rules. A response
+is transferred at a rising edge of ``clk`` at which ``q<c>_rsp_valid`` and
+``q<c>_rsp_ready`` are both high. ``q<c>_rsp_valid`` stays high with the data
+unchanged until the transfer. Responses leave in any order, and the ``id``
+matches a response to its request. Every accepted quad gets exactly one
+response on its own cluster's port.
+
+.. list-table:: ``q<c>_rsp_data[111:0]``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - ``id`` of the request
+   * - 39:16
+     - address of pixel 0
+   * - 63:40
+     - address of pixel 1
+   * - 87:64
+     - address of pixel 2
+   * - 111:88
+     - address of pixel 3
+
+.. list-table:: Texel address (24 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 23:18
+     - physical page
+   * - 17:9
+     - texel row in the physical page
+   * - 8:0
+     - texel column in the physical page
+
+Lookup key and slice hash
+-------------------------
+
+The lookup key is 20 bits wide. Bits 19:12 are the ``page``. Bits 11:0 are the
+tile column and row interleaved in Morton order, column bit 0 lowest:
+``key[2i] = tile_x[i]`` and ``key[2i+1] = tile_y[i]`` for ``i`` from 0 to 5.
+
+The key is read as a polynomial over GF(2), with bit ``i`` the coefficient of
+``x^i``, and reduced modulo the primitive polynomial
+``P(x) = x^11 + x^2 + 1`` in the polynomial basis ("Multiplier circuits over
+GF(2^m)", section 2.2.1). The remainder ``r[10:0]`` gives
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bits
+   * - slice number
+     - ``{r[2] ^ r[3], r[1], r[0]}``
+   * - set number
+     - ``r[10:3]``
+   * - tag
+     - ``key[19:11]``
+
+Key bits 10:0 appear in the remainder unchanged, XORed with terms from the
+upper nine bits only. Every aligned block of 4 by 2 or 2 by 4 tiles of one
+page therefore covers all eight slices, and the key is recovered exactly from
+slice, set and tag.
+
+Physical page table
+-------------------
+
+The page table has one 32-bit word for each of the 256 atlas pages.
+
+.. list-table:: Page word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 0
+     - ``resident``
+     - The page is mapped
+   * - 2:1
+     - ``rate_x``
+     - Page shading rate along x
+   * - 4:3
+     - ``rate_y``
+     - Page shading rate along y
+   * - 10:5
+     - ``ppage``
+     - Physical page
+   * - 31:11
+     - ``user``
+     - Stored and read back, no effect
+
+Every slice holds a copy. A write through APB updates all eight copies before
+the APB access completes. A read returns slice 0's copy.
+
+Lookup
+------
+
+Each tile that has been shaded for the current frame is held in one of four
+ways of its slice's set, with its tag, the rate at which it was shaded and the
+frame epoch of the shading. A quad **hits** when one way of its set has
+``valid`` high, an equal tag and an epoch equal to the current ``EPOCH``, the
+page word has ``resident`` high, and no pending-miss entry holds the key (see
+below). A hit is answered from the way's stored rate and the page word's
+``ppage``.
+
+The **finest requested rate** of a quad is, per axis, the smallest ``rate``
+among its valid pixels, or 3 when no pixel is valid.
+
+Texel address
+~~~~~~~~~~~~~
+
+Each valid pixel is answered with the upper-left texel of its bilinear
+footprint at the tile's rate ``(rx, ry)``, clamped to the tile. Along x, with
+``h = u[8:5]`` (the position in half texels, 0 to 15),
+
+``t = floor((h - 2^rx) / 2^(rx+1))``, ``col = tile_x * 8 + clamp(t, 0, (8 >> rx) - 1)``
+
+and alike along y with ``v``, ``ry`` and ``tile_y`` for ``row``. A coarse tile
+occupies the upper-left corner of its 8 by 8 slot. The pixel's address is
+``{ppage, row, col}``. An invalid pixel's address is zero.
+
+Miss and merge
+~~~~~~~~~~~~~~
+
+Each slice has a pending-miss table (PMT) of ``PMT_ENTRIES`` entries (32 in
+this revision). A quad that does not hit, and whose key is in no entry,
+**allocates** an entry and causes one shading request. A quad whose key is in
+an entry that is waiting for its completion **merges** into that entry, even if
+its tag compare would have hit, and causes no shading request. The quad is
+answered once the completion arrives. A quad whose key is in an entry whose
+completion has arrived and whose shading succeeded is answered at once from
+that entry, as a replay is.
+
+Quads for one key always reach the same slice, and that slice serves them one
+at a time in the order in which it takes them. A quad sees every entry that
+was allocated, merged into, filled or retired by the quads and completions
+before it.
+
+The entry records, at allocation, the key, the current ``EPOCH``, the page
+word's ``ppage`` and ``resident``, and the **requested rate**: per axis the
+finer of the page word's rate and the allocating quad's finest requested rate.
+Each merge lowers the entry's **wanted rate** (which starts equal to the
+requested rate) to the finer of itself and the merging quad's finest requested
+rate. Revision A uses the wanted rate only for the rate of a replay sent
+through lookup.
+
+Shading request and completion
+------------------------------
+
+.. list-table:: Shading ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``sh_req_valid``
+     - out
+     - One request in this cycle
+   * - ``sh_req_data[63:0]``
+     - out
+     - The request
+   * - ``sh_req_credit``
+     - in
+     - One credit returned in this cycle
+   * - ``sh_cpl_valid``
+     - in
+     - One completion in this cycle
+   * - ``sh_cpl_data[31:0]``
+     - in
+     - The completion
+
+``sh_req_valid`` is high for one cycle per request and only while the unit
+holds a credit, which it then spends. Each cycle with ``sh_req_credit`` high
+returns one credit. The unit holds at most 15 credits, and a credit returned
+beyond that is lost. Requests from the eight slices are sent round-robin.
+
+.. list-table:: ``sh_req_data[63:0]``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 2:0
+     - slice number
+   * - 8:3
+     - entry number
+   * - 28:9
+     - key
+   * - 30:29
+     - requested ``rate_x``
+   * - 32:31
+     - requested ``rate_y``
+   * - 38:33
+     - ``ppage`` read at the miss
+   * - 39
+     - ``resident`` read at the miss
+   * - 59:40
+     - ``EPOCH`` at allocation
+   * - 63:60
+     - reserved, driven as zero
+
+.. list-table:: ``sh_cpl_data[31:0]``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 2:0
+     - slice number of the request
+   * - 8:3
+     - entry number of the request
+   * - 16:9
+     - set number of the request's key
+   * - 25:17
+     - tag of the request's key
+   * - 27:26
+     - shaded ``rate_x``
+   * - 29:28
+     - shaded ``rate_y``
+   * - 31:30
+     - status: 0 shaded, 1 failed, 2 and 3 reserved and treated as failed
+
+The scheduler shades a resident page's tile into the physical page that the
+request names. For a request whose ``resident`` bit is 0, software must map the
+page through APB before the scheduler sends the completion, and the unit
+answers in the physical page that the page table holds when the completion is
+taken.
+
+A completion is taken only when its entry number is below ``PMT_ENTRIES``, the
+entry is waiting for a completion and has sent its request, and set and tag
+equal the entry's key. Any other completion is dropped and counted in that
+slice's ``DROPPED`` register. A completion with status 0 marks its entry
+filled. The slice then writes the way chosen at allocation with ``valid``, the
+tag, the completion's rate and the epoch recorded at allocation, and replays
+every merged requester with the completion's rate and the entry's physical
+page. Before the replays the unit never answers any quad of that key from a tag
+of an older shading. A completion with any other status writes no tag, and
+each requester of its entry is looked up again as a new quad, with the entry's
+wanted rate as its finest requested rate. Such an entry no longer takes merges.
+
+The way written is, in order of preference: a way whose tag equals the key's,
+in any epoch; a way with ``valid`` low or an epoch other than the current one;
+a pseudo-random way. One key therefore never occupies two ways.
+
+Replay
+~~~~~~
+
+A replay is answered from its entry's filled rate and physical page, with the
+requester's own ``u``, ``v`` and pixel ``valid`` bits, not from a tag compare
+or a new page read, so that neither a later eviction nor a page-table write in
+flight changes its answer.
+
+Configuration registers (APB)
+-----------------------------
+
+The APB port follows the AMBA APB protocol with wait states and error
+response. Accesses are 32-bit. ``apb_paddr[1:0]`` is ignored.
+
+.. list-table:: APB ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+   * - ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``
+     - in
+   * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - out
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Description
+   * - 0x000
+     - ``CONTROL``
+     - read/write
+     - bit 0 ``CLEAR``: writing 1 starts a tag clear, reads 1 until it ends.
+       Bit 1 is reserved for the rate check of revision B and reads 0 in
+       revision A. Other bits read 0.
+   * - 0x004
+     - ``EPOCH``
+     - read/write
+     - bits 19:0, the current frame epoch. A read returns the epoch in force.
+   * - 0x008
+     - ``STATUS``
+     - read
+     - bit 0: a clear or an epoch change is in progress. Bits 7:4: credits
+       held.
+   * - 0x020 + 4s
+     - ``DROPPED[s]``
+     - read
+     - bits 15:0, completions dropped by slice ``s`` (0 to 7), saturating
+   * - 0x400 + 4p
+     - ``PAGE[p]``
+     - read/write
+     - page word of page ``p`` (0 to 255)
+
+Other addresses read as zero and ignore writes. ``apb_pslverr`` is high only
+for an access made while the ``clk`` domain is in reset, which has no effect.
+Every access takes at least five ``pclk`` cycles, because it is carried into the
+``clk`` domain by a four-phase handshake with held data.
+
+A write to ``EPOCH`` or a 1 to ``CLEAR`` completes on APB without waiting. The
+unit then stops accepting quads (every ``q<c>_req_ready`` low), waits until no
+quad, replay or pending-miss entry is left in any slice or issue window, and
+only then applies the new epoch or clears ``valid`` in all 256 sets of every
+way (256 cycles). Quads are accepted again after that. A second write before
+the first one takes effect replaces its value. So a quad of a new frame never
+merges with a miss of an older frame, and a clear never races a fill.
+
+A page-table write and a lookup of the same page meet in an order that is
+free: a quad accepted before the APB access completes may see the old or the
+new word, and a quad accepted after it sees the new word.
+
+Throughput and latency
+----------------------
+
+Each slice takes one quad, replay, tag fill or page-table access per cycle.
+Each cluster port accepts up to one quad a cycle. A hit takes five cycles from
+its request transfer to the first cycle of ``q<c>_rsp_valid`` when it waits for
+nothing, and at most 11 while its cluster's ``q<c>_rsp_ready`` stays high. A
+miss has no bound.
+
+Admission
+~~~~~~~~~
+
+``q<c>_req_ready`` is low while any of these holds:
+
+* the cluster's issue window could be full,
+* a new quad could wait longer than the latency bound allows, counted from the
+  longest slice queue with its replays and tag fills and from the cluster's
+  response backlog,
+* cluster ``c`` holds ``PMT_ENTRIES / 4`` quads in some slice (quads in its
+  window for that slice, in the slice pipeline, waiting on a miss or in a
+  replay queue), so that every quad admitted can always take a pending-miss
+  entry and a miss-list word as a miss without waiting on a completion,
+* an epoch change or clear is in progress, or the ``clk`` domain is in reset or
+  clearing its tags.
+
+A cluster whose ``q<c>_rsp_ready`` stays low stalls only itself. Its quads
+cannot occupy more than a quarter of any slice's pending-miss table or miss
+list, and replays of other clusters pass it.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it does
+   * - ``rst_n``
+     - 40 ns (four ``pclk`` periods and 36 ``clk`` periods), with both clocks
+       running
+     - Empties every issue window, slice pipeline, pending-miss table, replay
+       queue and response FIFO, and drops every quad and completion in flight.
+       Sets ``EPOCH`` to 0, ``CONTROL`` to 0, ``DROPPED`` to 0 and the credit
+       count to 0. After release it writes zero into every tag word and page
+       word (256 cycles). An APB access in progress ends with
+       ``apb_pslverr``.
+   * - ``presetn``
+     - 40 ns (four ``pclk`` periods), with both clocks running
+     - Resets the APB side of the bridge. An access in progress is abandoned,
+       and a page-table write already carried into the ``clk`` domain
+       completes there. Nothing in the ``clk`` domain is reset.
+
+The two resets may be asserted together or alone, in any cycle, including in
+any cycle of an APB access. While ``rst_n`` is low and until the tag and page
+clear after its release has ended (at most 270 ``clk`` cycles after the
+release), every ``q<c>_req_ready`` is low and every ``q<c>_rsp_valid`` and
+``sh_req_valid`` is low. ``sh_cpl_valid`` is ignored over the same time, and
+``sh_req_credit`` until 8 cycles after the release. While ``presetn`` is low, ``apb_pready`` is low. An APB access started
+in the first ``pclk`` cycle after ``presetn`` rises is served (with wait states).
+A quad offered in the first cycle in which ``q<c>_req_ready`` is high is
+accepted.
+
+After a main reset the unit holds no credits. The scheduler shares the main
+reset, discards every request that it took before it, and returns its
+credits by ``sh_req_credit`` pulses starting no earlier than 8 ``clk`` cycles
+after ``rst_n`` rises. Credits are counted from then on, during the tag clear
+too. A completion of a
+request from before the reset is dropped, or taken harmlessly when an entry
+of the same number is waiting for the same key.
+
+Test ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``test_mode``
+     - in
+     - 1 in every test mode. Bypasses the reset synchronizers, so that
+       ``rst_n`` and ``presetn`` reach the flops directly.
+   * - ``scan_en``
+     - in
+     - 1 while shifting. Also the test enable of every clock gate.
+   * - ``scan_in[35:0]``, ``scan_out[35:0]``
+     - in, out
+     - Chains ``4s`` to ``4s+3`` are in slice ``s``, chains 32 to 34 are the
+       top's ``clk`` chains, chain 35 is the top's ``pclk`` chain.
+
+In functional mode ``test_mode`` and ``scan_en`` are held at 0. In scan shift
+mode both are 1 and ``clk`` and ``pclk`` run at 10 ns.
+
+Slice boundary
+--------------
+
+The slice ``afu_slice`` has all of its ports on its south edge, which faces the
+spine. Its ``rst_n`` is synchronous, and it has no parameter that the top sets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - Clock, and the top's synchronized reset, registered along the spine
+   * - ``in_valid``
+     - in
+     - A quad enters stage 1 at this edge
+   * - ``in_cluster[1:0]``
+     - in
+     - Its cluster
+   * - ``in_key[19:0]``, ``in_set[7:0]``
+     - in
+     - Its key and set number
+   * - ``in_id[15:0]``
+     - in
+     - Its ``id``
+   * - ``in_pixel[51:0]``
+     - in
+     - Four 13-bit pixel fields ``{v[8:5], u[8:5], rate_y, rate_x, valid}``,
+       pixel 0 lowest
+   * - ``in_ready``
+     - out
+     - Registered. High when stage 1 can take a quad or a replay in the next
+       cycle
+   * - ``rp_req[3:0]``
+     - out
+     - Cluster ``c``'s replay queue holds a requester
+   * - ``rp_gnt[3:0]``
+     - in
+     - One-hot. The head of that replay queue enters stage 1 at this edge
+   * - ``out_valid``
+     - out
+     - An answer for ``out_cluster``, for the top's response FIFO
+   * - ``out_miss``
+     - out
+     - A claim of ``out_cluster`` left stage 4 without an answer
+   * - ``out_cluster[1:0]``, ``out_data[111:0]``
+     - out
+     - Cluster and response
+   * - ``sh_req_valid``, ``sh_req_ready``
+     - out, in
+     - Shading request handshake with the top's round-robin arbiter
+   * - ``sh_req_data[56:0]``
+     - out
+     - Request bits 59:3
+   * - ``sh_cpl_valid``, ``sh_cpl_data[28:0]``
+     - in
+     - Completion for this slice, bits 31:3
+   * - ``cfg_valid``, ``cfg_write``
+     - in
+     - One configuration access
+   * - ``cfg_addr[8:0]``, ``cfg_wdata[31:0]``
+     - in
+     - Bit 8 set: page word ``cfg_addr[7:0]``. Otherwise 0 ``CONTROL``,
+       1 ``EPOCH``, 2 ``DROPPED``
+   * - ``cfg_done``, ``cfg_rdata[31:0]``
+     - out
+     - The access has ended, with its read data
+   * - ``cfg_idle``
+     - out
+     - No quad, replay, pending-miss entry or clear is in the slice
+   * - ``test_mode``, ``scan_en``
+     - in
+     - As at the top
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - The slice's four chains
+
+``in_ready`` comes from a register. In a cycle in which it is low the top
+drives neither ``in_valid`` nor ``rp_gnt``, and at most one of them is high in
+any cycle. The slice lowers ``in_ready`` one cycle ahead of each tag fill and
+page-table access, and while it clears its tags. The top reserves room in the
+cluster's response FIFO for every claim, and releases it at ``out_valid`` or
+``out_miss``. A slice gives at most one of ``out_valid`` and ``out_miss`` per
+cycle, exactly one for each claim: a claim taken at edge N gives it in the cycle
+after edge N+3.
