@@ -235,8 +235,9 @@ this revision). A quad that does not hit, and whose key is in no entry,
 an entry that is waiting for its completion **merges** into that entry, even if
 its tag compare would have hit, and causes no shading request. The quad is
 answered once the completion arrives. A quad whose key is in an entry whose
-completion has arrived and whose shading succeeded is answered at once from
-that entry, as a replay is.
+completion has arrived with status 0 is answered from that entry's rate and
+physical page, like a replay, either at once or after joining the entry's
+replays.
 
 Quads for one key always reach the same slice, and that slice serves them one
 at a time in the order in which it takes them. A quad sees every entry that
