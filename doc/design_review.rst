@@ -1,0 +1,138 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second time later from the same two texts. Each
+finding below is a case worked through the plan that fails, with its fix and the
+test or run that covers it. No requirement was eased. The first ten rows come
+from the first review, rows R2-1 to R2-6 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Four quads for one unshaded tile in consecutive cycles need two miss-list
+       writes each plus a relink, against one write port.
+     - high
+     - A requester fits one 64-bit word and is pushed at the list head, so each
+       missing quad costs one write.
+     - testbench run ``merge``; slice assertion of one miss-list write a cycle;
+       pipeline model
+   * - DR-2
+     - The oldest quads of all clusters hash to one slice and all hit, and the
+       last is answered after 12 cycles. The plain remainder keeps vertically
+       adjacent tiles in one slice.
+     - high
+     - Morton key, five-cycle hit path, two claims per cluster and cycle, and
+       admission that bounds a hit's wait at six cycles.
+     - latency assertion on every hit; ``FIGURE max_hit_cycles``; run
+       ``one_slice``; exhaustive block-cover check in the reference model
+   * - DR-3
+     - One claim per cluster caps the unit at 3.76 quads a cycle with a
+       frame-start miss rate, and a replay slot can collide with another quad on
+       the single-port page macro.
+     - high
+     - Two claims per cluster and cycle, a FIFO that takes two answers a cycle,
+       and every stage-1 use counted as a claim on the slice.
+     - run ``workload`` (goal at least 3950 quads per 1000 cycles); slice
+       assertion of one access per macro a cycle
+   * - DR-4
+     - A cluster holding ``rsp_ready`` low overflows its FIFO or holds a
+       pending-miss entry until every cluster stalls.
+     - high
+     - Replays need FIFO room, each cluster has its own two-entry replay queue
+       and list head, and the per-cluster cap limits a cluster to a quarter of
+       each slice.
+     - run ``stall``; deadlock check of the pipeline model
+   * - DR-5
+     - With the rate check, a finer refill goes to a second way and a later
+       coarse quad hits both. A page made non-resident and refilled reaches the
+       same state in the base design.
+     - high
+     - The victim is the way with an equal tag first. A hit on a pending key
+       merges, and a replay can be sent back through lookup.
+     - one-hot hit assertion; run ``pages``; rate tests of revision B
+   * - DR-6
+     - An entry reused after a main reset is filled by the stale completion of
+       its old key. A page remapped while its miss is pending answers in a page
+       that was never shaded. The credit count after a main reset is undefined.
+     - high
+     - Completions echo set and tag and are dropped on a mismatch, the entry
+       keeps the physical page read at the miss, and the credit count after a
+       main reset is zero until the scheduler returns its credits.
+     - runs ``resets`` and ``pages``
+   * - DR-7
+     - Tag words are unknown at power-up and survive a main reset, and the kit's
+       macro models leave X after a clear.
+     - high
+     - A 256-cycle clear of tags and page words after every main reset, an APB
+       clear command, and the project's own macro models.
+     - four-state reset simulation; first access after each reset in run
+       ``resets``; gate-level runs from random and all-ones starts
+   * - DR-8
+     - About 1,200 wires cross the spine's midline, more than an 18 um spine has
+       tracks for.
+     - high
+     - The spine height is sized from its track count, about 55 um.
+     - top global route without overflow in the spine, congestion map committed
+   * - DR-9
+     - A nine-cycle path returns FIFO credits too late, so eight entries allow
+       only 3.56 quads a cycle.
+     - high
+     - A five-cycle path and a seven-cycle credit round trip, which eight
+       entries cover.
+     - run ``workload`` at full rate
+   * - DR-10
+     - The top's cell estimate leaves out the windows and response FIFOs.
+     - medium
+     - The plan's estimate is about 20,000 cells, and the spine is sized from
+       cell area and tracks.
+     - first synthesis of the top, in the runs table
+   * - R2-1
+     - With the pending-miss table nearly full, an admitted hit waits for a
+       shading completion and exceeds 11 cycles.
+     - high
+     - Admission reserves capacity: each cluster holds fewer than
+       ``PMT_ENTRIES / 4`` quads in any slice, so every admitted quad can always
+       be taken as a miss.
+     - run ``stall`` and ``merge`` with the latency assertion
+   * - R2-2
+     - A quad of a new frame merges with a miss of the old frame and is answered
+       from the old frame's shading.
+     - high
+     - An epoch write takes effect only after windows, pipelines and
+       pending-miss tables have drained, with admission closed meanwhile.
+     - run ``frames``; message model
+   * - R2-3
+     - The rate check of revision B cannot know the rate that a merged requester
+       asked for, because the miss list does not store it.
+     - high
+     - Each entry keeps a wanted rate, the finest over all quads that merged into
+       it.
+     - run ``merge``; rate tests of revision B
+   * - R2-4
+     - With one mixed list per entry, the walker cannot pass over a stalled
+       cluster without reading and relinking its words.
+     - high
+     - Four list heads per entry, one per cluster.
+     - run ``stall``; pipeline model
+   * - R2-5
+     - The plain remainder spreads a 2 by 4 block over four slices and a tile
+       column over two.
+     - medium
+     - Slice bit 2 is remainder bit 2 XOR bit 3, with remainder bits 10 to 3 as
+       the set.
+     - exhaustive block-cover check in the reference model; run ``one_slice``
+   * - R2-6
+     - A miss on a non-resident page is answered in the physical page that the
+       page table held before the page was mapped.
+     - medium
+     - A fill of an entry allocated as non-resident re-reads the page word, and
+       software must map the page before the completion is sent.
+     - run ``pages``

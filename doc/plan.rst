@@ -1,0 +1,219 @@
+Design plan
+===========
+
+hornfels-afu is the atlas fetch unit of the headset GPU. It answers texel-address
+lookups for the four shader clusters. Each cluster sends one quad of four pixels
+per cycle, and the unit returns one 24-bit texel address per pixel. The unit
+hashes the quad's atlas page and tile to one of eight identical slices, looks the
+tile up in that slice's four-way tag store and answers from the stored shading
+rate and the page table's physical page. A tile that is not shaded for the
+current frame is a miss. The slice then sends one shading request for it, holds
+every quad that asks for the same tile meanwhile, and answers them all when the
+shading scheduler reports completion.
+
+The ports, formats, registers and the outcome of every colliding request are
+given in the interface specification. This chapter gives the structure, the
+clocking, the floorplan and the budgets that the implementation follows.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Contents
+     - Instances
+   * - ``afu_slice``
+     - Lookup pipeline, pending-miss table, re-issue walker, replay queues,
+       four tag macros, page macro, miss-list macro
+     - ``u_slice_0`` to ``u_slice_7``, hardened once
+   * - ``afu_top``
+     - Port registers and issue windows, key hash, allocator, admission,
+       response FIFOs, shading arbiter and credits, completion router, APB
+       bridge, reset synchronizers
+     - one
+
+The functional change that follows netlist freeze produces a second revision of
+both levels (``afu_slice_eco``, ``afu_top_eco``) from the routed databases of the
+first, with the same limits.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+     - Value
+   * - main clock
+     - ``clk``
+     - 1.111 ns (900 MHz), setup uncertainty 35 ps, hold uncertainty 8 ps
+   * - APB clock
+     - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+   * - main reset
+     - ``rst_n``
+     - asserted asynchronously, released through a two-stage synchronizer,
+       then registered twice along the spine to the slices
+   * - APB reset
+     - ``presetn``
+     - asserted asynchronously, released through a two-stage synchronizer
+   * - functional mode
+     - ``func``
+     - ``test_mode`` and ``scan_en`` at 0
+   * - scan shift mode
+     - ``shift``
+     - ``test_mode`` and ``scan_en`` at 1, ``clk`` and ``pclk`` at 10 ns
+
+The slice has no asynchronous input. Its reset is synchronous. ASAP7 has no
+scan flop with an asynchronous reset, so only the flops of the two reset
+synchronizers have one, and they stay out of the scan chains together with the
+data synchronizers of the APB handshake.
+
+Only two signals cross between the clock domains in each direction, the
+handshake request and acknowledge, each through a two-stage synchronizer. The
+access fields and the read data are held stable while the handshake is in
+progress and are sampled only after the synchronized request or acknowledge
+has been seen. Each side sees the other side's reset through a synchronizer.
+
+There are 36 scan chains, four in each slice and four in the top, of which one
+holds the ``pclk`` flops. No chain crosses a clock domain or a slice boundary.
+Clock gates are ICG cells behind the ``afu_clock_gate`` wrapper, with their test
+enable on ``scan_en``.
+
+Data flow
+---------
+
+A quad is transferred into its cluster's port register, which is the newest
+entry of a four-entry issue window. The key hash is computed on the way into
+that register. Each cycle the allocator gives each slice at most one claim,
+oldest quad first across the clusters, and each cluster at most two claims
+for quads and replays together.
+
+.. list-table:: Hit path
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - 0
+     - port register (issue window)
+   * - 1
+     - slice stage 1, the input register, which addresses the macros
+   * - 2
+     - slice stage 2, the macros capture their address
+   * - 3
+     - slice stage 3, tag compare, hit select and finest rate
+   * - 4
+     - slice stage 4, pending-miss match or allocation, texel addresses
+   * - 5
+     - response FIFO, which drives ``q<c>_rsp_valid``
+
+An unhindered hit therefore takes five cycles. The limit is 11, so the top
+admits a quad only while the worst wait that it could meet stays within six
+cycles. The response FIFO has eight entries and takes two answers a cycle. Its
+credit round trip is seven cycles (claim, four slice stages, FIFO write and the
+release of the reservation), so eight entries keep a cluster at full rate with
+room to spare. The depth must be checked again if the latency changes.
+
+The pending-miss match is a one-cycle loop. A miss must see an entry
+allocated, merged into, filled or retired by the quad or completion of the cycle
+before, so the match and the update of the table happen in one cycle and no
+bypass cuts the loop.
+
+Pending-miss capacity
+~~~~~~~~~~~~~~~~~~~~~
+
+A quad that has been admitted must never wait on a completion to enter its
+slice, because that wait has no bound and would break the hit latency. The top
+therefore counts, for each cluster and slice, the quads of that cluster inside
+that slice, from the issue window to the answer. A cluster is admitted only
+while every such count is below ``PMT_ENTRIES / 4`` (8). The four clusters
+together then never hold more quads in a slice than it has pending-miss entries
+(32) or miss-list words (128), so every quad inside can always be taken as a
+miss. The same cap keeps a cluster that holds ``rsp_ready`` low to a quarter of
+every slice's resources.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory (each slice)
+     - Macro
+     - Word
+   * - tag ways 0 to 3
+     - ``fakeram7_256x34``
+     - ``valid``, 9-bit tag, stored ``rate_x`` and ``rate_y``, 20-bit epoch
+   * - page table
+     - ``fakeram7_256x32``
+     - the page word of the interface specification
+   * - miss list
+     - ``fakeregfile_128x64``
+     - one waiting requester: ``id``, cluster, each pixel's ``valid``, ``u`` and
+       ``v`` to half a texel, 7-bit link and last flag
+
+The kit's models of these macros OR each write into the old word, and the
+register file has no model with its own pins. The project's behavioural models
+in ``rtl/macros`` follow the pins of the kit's LEF and Liberty views. The tag
+and page words are cleared after every main reset, because the macros hold no
+defined value at power-up.
+
+Each pending-miss entry keeps one miss-list head for each cluster, so that a
+list holds the requesters of one cluster only and the walker knows the cluster
+of a word before it reads it. A new requester is pushed at the head of its list,
+so every missing quad costs one miss-list write and every replay one read.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is a 1:2 rectangle, width to height, at 52% starting utilization,
+where utilization is the synthesized cell area plus the macro area over the
+core area. The six macros take 2,132 um2. All ports lie on the south edge, which
+faces the spine. The macros stand in two columns flush with the west and east
+core edges, with every pin edge facing the central channel. The macros' pins are
+on their west edge, so the east column is placed R0 and the west column
+mirrored (MY). The four tag ways and the page macro lie together near the south
+edge around the hit select, and the miss list lies at the north end beside the
+pending-miss table and the walker. Signals route up to M5. The grid uses M1 and
+M2 rails with M5 and M6 straps, and the supply pins are the M6 straps.
+
+Top
+~~~
+
+The top is two rows of four slices about a horizontal spine, with channels of at
+most 12 um between slices and at the die edges. The north row is placed R0 and
+the south row is mirrored about the x axis, so that every slice's port edge
+faces the spine. Each cluster's logic sits in the spine above its own group of
+south-edge pins, cluster 0 at the west. The slice abstract blocks M1 to M6, so
+the quad wires cross the south row on M7 and the shading wires cross the north
+row on M7. M8 and M9 carry the power mesh, which reaches the slices' M6 pins by
+via stacks.
+
+The spine is sized by its east-west tracks, because the slices block the lower
+layers and every bus between a west cluster and an east slice, or the reverse,
+crosses the spine's midline.
+
+Clock distribution
+------------------
+
+The ``clk`` pin sits at the centre of the north edge. Its trunk runs down the
+central channel to the middle of the spine and branches east and west to the
+eight slice clock pins and the spine's registers, balanced against the slices'
+insertion delay, so that slice and spine registers see the same arrival. The
+macros' clock pins hang on the register tree.
+
+Power and IR drop
+-----------------
+
+The static IR-drop limit of 3% per rail is shared between the levels, because
+their drops add: 1% inside the slice and 2% in the top. IR analysis takes 4 mW
+for each tag macro, 3 mW for the page macro and 5 mW for the miss-list macro,
+which is 24 mW per slice and 192 mW for the unit. The top is fed at points on its
+M9 straps on a regular grid that stands for the SoC's bumps, given in the
+integration notes.

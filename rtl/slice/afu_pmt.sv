@@ -1,0 +1,302 @@
+module afu_pmt
+  import afu_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic                                 scan_en,
+
+  // stage 4
+  input  logic [PMT_ENTRIES-1:0]               alloc,
+  input  logic [19:0]                          alloc_key,
+  input  logic [7:0]                           alloc_set,
+  input  logic [1:0]                           alloc_victim,
+  input  logic [19:0]                          alloc_epoch,
+  input  logic [3:0]                           alloc_rate,
+  input  logic                                 alloc_resident,
+  input  logic [5:0]                           alloc_ppage,
+  input  logic [PMT_ENTRIES-1:0]               merge,
+  input  logic [3:0]                           merge_rate,
+  input  logic [1:0]                           push_cluster,
+  input  logic [6:0]                           push_word,
+  input  logic [PMT_ENTRIES-1:0]               fill_done,
+  input  logic [5:0]                           fill_ppage,
+  input  logic [PMT_ENTRIES-1:0]               answer_done,
+
+  // stage 1
+  input  logic                                 schedule,
+  output logic                                 any_filled,
+  output logic [ENTRY_BITS-1:0]                filled_entry,
+  input  logic                                 retry_done,
+  input  logic [ENTRY_BITS-1:0]                retry_entry,
+  input  logic [ENTRY_BITS-1:0]                read_entry,
+  output logic [19:0]                          read_key,
+  output logic [7:0]                           read_set,
+  output logic [1:0]                           read_victim,
+  output logic [19:0]                          read_epoch,
+  output logic [3:0]                           read_wanted,
+  output logic [3:0]                           read_filled_rate,
+  output logic [5:0]                           read_ppage,
+
+  // walker
+  input  logic                                 walk_write,
+  input  logic [ENTRY_BITS-1:0]                walk_entry,
+  input  logic [1:0]                           walk_cluster,
+  input  logic [6:0]                           walk_head,
+  input  logic                                 walk_nonempty,
+  input  logic                                 count_inc,
+  input  logic [ENTRY_BITS-1:0]                count_inc_entry,
+
+  // completion and shading request
+  input  logic                                 completion_enable,
+  input  logic                                 sh_cpl_valid,
+  input  logic [28:0]                          sh_cpl_data,
+  output logic                                 dropped,
+  output logic                                 sh_req_valid,
+  input  logic                                 sh_req_ready,
+  output logic [56:0]                          sh_req_data,
+
+  // entry state for the resolve and the walker
+  output logic [PMT_ENTRIES-1:0]               entry_free,
+  output logic [PMT_ENTRIES-1:0]               entry_retiring,
+  output logic [PMT_ENTRIES-1:0]               entry_pending,
+  output logic [PMT_ENTRIES-1:0]               entry_replaying,
+  output logic [PMT_ENTRIES-1:0]               entry_failed,
+  output logic [PMT_ENTRIES-1:0][19:0]         entry_key,
+  output logic [PMT_ENTRIES-1:0][3:0]          entry_filled_rate,
+  output logic [PMT_ENTRIES-1:0][5:0]          entry_ppage,
+  output logic [PMT_ENTRIES-1:0][3:0][6:0]     entry_head,
+  output logic [PMT_ENTRIES-1:0][3:0]          entry_nonempty
+);
+
+  localparam logic [2:0] FREE      = 3'd0;
+  localparam logic [2:0] UNSENT    = 3'd1;
+  localparam logic [2:0] SENT      = 3'd2;
+  localparam logic [2:0] FILLED    = 3'd3;
+  localparam logic [2:0] FILLING   = 3'd4;
+  localparam logic [2:0] REPLAYING = 3'd5;
+  localparam logic [2:0] FAILED    = 3'd6;
+
+  logic [PMT_ENTRIES-1:0][2:0]  entry_state;
+  logic [PMT_ENTRIES-1:0][7:0]  entry_set;
+  logic [PMT_ENTRIES-1:0][1:0]  entry_victim;
+  logic [PMT_ENTRIES-1:0][19:0] entry_epoch;
+  logic [PMT_ENTRIES-1:0][3:0]  entry_rate;
+  logic [PMT_ENTRIES-1:0]       entry_resident;
+  logic [PMT_ENTRIES-1:0][3:0]  entry_wanted;
+  logic [PMT_ENTRIES-1:0]       entry_unsent;
+  logic [PMT_ENTRIES-1:0]       entry_sent;
+  logic [PMT_ENTRIES-1:0]       entry_filled;
+
+  logic [PMT_ENTRIES-1:0]       send;
+  logic [PMT_ENTRIES-1:0]       complete_fill;
+  logic [PMT_ENTRIES-1:0]       complete_fail;
+  logic [PMT_ENTRIES-1:0]       scheduled;
+  logic [PMT_ENTRIES-1:0]       walk_select;
+  logic [PMT_ENTRIES-1:0]       inc_select;
+  logic [PMT_ENTRIES-1:0]       dec_select;
+  logic [PMT_ENTRIES-1:0]       read_select;
+
+  logic                         cpl_valid;
+  logic [28:0]                  cpl_data;
+
+  // entries
+  for (genvar i = 0; i < PMT_ENTRIES; i++) begin : g_entry
+    afu_pmt_entry u_entry (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
+      .alloc         (alloc[i]),
+      .alloc_key     (alloc_key),
+      .alloc_set     (alloc_set),
+      .alloc_victim  (alloc_victim),
+      .alloc_epoch   (alloc_epoch),
+      .alloc_rate    (alloc_rate),
+      .alloc_resident(alloc_resident),
+      .alloc_ppage   (alloc_ppage),
+      .merge         (merge[i]),
+      .merge_rate    (merge_rate),
+      .push_cluster  (push_cluster),
+      .push_word     (push_word),
+      .send          (send[i]),
+      .complete_fill (complete_fill[i]),
+      .complete_fail (complete_fail[i]),
+      .complete_rate (cpl_data[26:23]),
+      .schedule      (scheduled[i]),
+      .fill_done     (fill_done[i]),
+      .fill_ppage    (fill_ppage),
+      .walk_write    (walk_select[i]),
+      .walk_cluster  (walk_cluster),
+      .walk_head     (walk_head),
+      .walk_nonempty (walk_nonempty),
+      .count_inc     (inc_select[i]),
+      .count_dec     (dec_select[i]),
+      .state         (entry_state[i]),
+      .retiring      (entry_retiring[i]),
+      .key           (entry_key[i]),
+      .set           (entry_set[i]),
+      .victim        (entry_victim[i]),
+      .epoch         (entry_epoch[i]),
+      .rate          (entry_rate[i]),
+      .resident      (entry_resident[i]),
+      .ppage         (entry_ppage[i]),
+      .wanted        (entry_wanted[i]),
+      .filled_rate   (entry_filled_rate[i]),
+      .head          (entry_head[i]),
+      .nonempty      (entry_nonempty[i])
+    );
+
+    assign entry_free[i] = entry_state[i] == FREE;
+    assign entry_unsent[i] = entry_state[i] == UNSENT;
+    assign entry_sent[i] = entry_state[i] == SENT;
+    assign entry_filled[i] = entry_state[i] == FILLED;
+    assign entry_pending[i] = entry_state[i] == UNSENT || entry_state[i] == SENT
+                              || entry_state[i] == FILLED || entry_state[i] == FILLING;
+    assign entry_replaying[i] = entry_state[i] == REPLAYING;
+    assign entry_failed[i] = entry_state[i] == FAILED;
+
+    assign walk_select[i] = walk_write && walk_entry == ENTRY_BITS'(i);
+    assign inc_select[i] = count_inc && count_inc_entry == ENTRY_BITS'(i);
+    assign dec_select[i] = answer_done[i] || (retry_done && retry_entry == ENTRY_BITS'(i));
+    assign read_select[i] = read_entry == ENTRY_BITS'(i);
+  end
+
+  // stage 1 read port
+  always_comb begin
+    read_key = '0;
+    read_set = '0;
+    read_victim = '0;
+    read_epoch = '0;
+    read_wanted = '0;
+    read_filled_rate = '0;
+    read_ppage = '0;
+    for (int i = 0; i < PMT_ENTRIES; i++) begin
+      read_key = read_key | ({20{read_select[i]}} & entry_key[i]);
+      read_set = read_set | ({8{read_select[i]}} & entry_set[i]);
+      read_victim = read_victim | ({2{read_select[i]}} & entry_victim[i]);
+      read_epoch = read_epoch | ({20{read_select[i]}} & entry_epoch[i]);
+      read_wanted = read_wanted | ({4{read_select[i]}} & entry_wanted[i]);
+      read_filled_rate = read_filled_rate | ({4{read_select[i]}} & entry_filled_rate[i]);
+      read_ppage = read_ppage | ({6{read_select[i]}} & entry_ppage[i]);
+    end
+  end
+
+  // tag fill bubbles, lowest filled entry first
+  logic [PMT_ENTRIES-1:0] first_filled;
+
+  afu_first_one #(
+    .WIDTH(PMT_ENTRIES)
+  ) u_first_filled (
+    .request(entry_filled),
+    .onehot (first_filled),
+    .found  (any_filled)
+  );
+
+  afu_onehot_index #(
+    .WIDTH     (PMT_ENTRIES),
+    .INDEX_BITS(ENTRY_BITS)
+  ) u_filled_index (
+    .onehot(first_filled),
+    .index (filled_entry)
+  );
+
+  assign scheduled = schedule ? first_filled : '0;
+
+  // completion check
+  logic [PMT_ENTRIES-1:0] cpl_select;
+  logic                   cpl_sent;
+  logic [7:0]             cpl_entry_set;
+  logic [8:0]             cpl_entry_tag;
+  logic                   cpl_taken;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cpl_valid <= 1'b0;
+    end else begin
+      cpl_valid <= sh_cpl_valid && completion_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sh_cpl_valid) begin
+      cpl_data <= sh_cpl_data;
+    end
+  end
+
+  always_comb begin
+    cpl_sent = 1'b0;
+    cpl_entry_set = '0;
+    cpl_entry_tag = '0;
+    for (int i = 0; i < PMT_ENTRIES; i++) begin
+      cpl_select[i] = cpl_data[5:0] == 6'(i);
+      cpl_sent = cpl_sent | (cpl_select[i] & entry_sent[i]);
+      cpl_entry_set = cpl_entry_set | ({8{cpl_select[i]}} & entry_set[i]);
+      cpl_entry_tag = cpl_entry_tag | ({9{cpl_select[i]}} & entry_key[i][19:11]);
+    end
+  end
+
+  assign cpl_taken = cpl_valid && cpl_sent && cpl_entry_set == cpl_data[13:6] && cpl_entry_tag == cpl_data[22:14];
+  assign complete_fill = (cpl_taken && cpl_data[28:27] == 2'd0) ? cpl_select : '0;
+  assign complete_fail = (cpl_taken && cpl_data[28:27] != 2'd0) ? cpl_select : '0;
+  assign dropped = cpl_valid && !cpl_taken;
+
+  // shading request, lowest unsent entry first
+  logic [PMT_ENTRIES-1:0] first_unsent;
+  logic [ENTRY_BITS-1:0]  unsent_entry;
+  logic                   any_unsent;
+  logic                   request_load;
+  logic [50:0]            request_fields;
+
+  afu_first_one #(
+    .WIDTH(PMT_ENTRIES)
+  ) u_first_unsent (
+    .request(entry_unsent),
+    .onehot (first_unsent),
+    .found  (any_unsent)
+  );
+
+  afu_onehot_index #(
+    .WIDTH     (PMT_ENTRIES),
+    .INDEX_BITS(ENTRY_BITS)
+  ) u_unsent_index (
+    .onehot(first_unsent),
+    .index (unsent_entry)
+  );
+
+  assign request_load = any_unsent && (!sh_req_valid || sh_req_ready);
+  assign send = request_load ? first_unsent : '0;
+
+  always_comb begin
+    request_fields = '0;
+    for (int i = 0; i < PMT_ENTRIES; i++) begin
+      request_fields = request_fields
+                       | ({51{first_unsent[i]}} & {entry_epoch[i], entry_resident[i], entry_ppage[i],
+                                                   entry_rate[i], entry_key[i]});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sh_req_valid <= 1'b0;
+    end else if (request_load) begin
+      sh_req_valid <= 1'b1;
+    end else if (sh_req_ready) begin
+      sh_req_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_load) begin
+      sh_req_data <= {request_fields, unsent_entry};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((answer_done & (retry_done ? (PMT_ENTRIES'(1) << retry_entry) : '0)) == '0);
+      if (retry_done) begin
+        assert ((entry_failed & (PMT_ENTRIES'(1) << retry_entry)) != '0);
+      end
+    end
+  end
+
+endmodule

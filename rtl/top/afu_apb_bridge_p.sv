@@ -1,0 +1,128 @@
+module afu_apb_bridge_p (
+  input  logic        pclk,
+  input  logic        presetn,
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  input  logic [11:0] apb_paddr,
+  input  logic [31:0] apb_pwdata,
+  output logic [31:0] apb_prdata,
+  output logic        apb_pready,
+  output logic        apb_pslverr,
+  input  logic        clk_reset_n,
+  output logic        request,
+  output logic        hold_write,
+  output logic [9:0]  hold_address,
+  output logic [31:0] hold_wdata,
+  input  logic        acknowledge,
+  input  logic [31:0] read_data
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    WAIT_ACK_HIGH,
+    WAIT_ACK_LOW,
+    ERROR,
+    RESPOND
+  } state_t;
+
+  state_t state_q;
+
+  logic acknowledge_p;
+  logic clk_reset_p;
+
+  afu_sync #(
+    .WIDTH(2)
+  ) u_sync (
+    .clk  (pclk),
+    .rst_n(1'b1),
+    .d    ({acknowledge, !clk_reset_n}),
+    .q    ({acknowledge_p, clk_reset_p})
+  );
+
+  // an access lasts at least five pclk cycles, an aborted one too
+  logic [2:0] length_q;
+  logic       start;
+  logic       long_enough;
+
+  assign start = state_q == IDLE && apb_psel && !apb_pready;
+  assign long_enough = length_q >= 3'd3;
+
+  always_ff @(posedge pclk) begin
+    if (!presetn) begin
+      state_q <= IDLE;
+      request <= 1'b0;
+      apb_pready <= 1'b0;
+      apb_pslverr <= 1'b0;
+      length_q <= '0;
+    end else begin
+      apb_pready <= 1'b0;
+      apb_pslverr <= 1'b0;
+      if (length_q != 3'd7) begin
+        length_q <= length_q + 3'd1;
+      end
+      case (state_q)
+        IDLE: begin
+          length_q <= 3'd1;
+          // the previous handshake must have ended, also one left over from before presetn
+          if (start && clk_reset_p) begin
+            state_q <= ERROR;
+          end else if (start && !acknowledge_p) begin
+            request <= 1'b1;
+            state_q <= WAIT_ACK_HIGH;
+          end else begin
+            length_q <= '0;
+          end
+        end
+        WAIT_ACK_HIGH: begin
+          if (clk_reset_p) begin
+            request <= 1'b0;
+            state_q <= ERROR;
+          end else if (acknowledge_p) begin
+            request <= 1'b0;
+            state_q <= WAIT_ACK_LOW;
+          end
+        end
+        WAIT_ACK_LOW: begin
+          if (clk_reset_p) begin
+            state_q <= ERROR;
+          end else if (!acknowledge_p && long_enough) begin
+            apb_pready <= 1'b1;
+            state_q <= RESPOND;
+          end
+        end
+        ERROR: begin
+          if (long_enough) begin
+            apb_pready <= 1'b1;
+            apb_pslverr <= 1'b1;
+            state_q <= RESPOND;
+          end
+        end
+        RESPOND: begin
+          state_q <= IDLE;
+        end
+        default: begin
+          state_q <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // access fields and read data are held through the handshake
+  always_ff @(posedge pclk) begin
+    if (start) begin
+      hold_write <= apb_pwrite;
+      hold_address <= apb_paddr[11:2];
+      hold_wdata <= apb_pwdata;
+    end
+    if (state_q == WAIT_ACK_HIGH && acknowledge_p) begin
+      apb_prdata <= read_data;
+    end else if (state_q == ERROR) begin
+      apb_prdata <= '0;
+    end
+  end
+
+  logic unused_address;
+  assign unused_address = ^{apb_paddr[1:0], apb_penable};
+
+endmodule

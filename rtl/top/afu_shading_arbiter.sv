@@ -1,0 +1,110 @@
+module afu_shading_arbiter (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                test_enable,
+  input  logic [7:0]          slice_valid,
+  output logic [7:0]          slice_ready,
+  input  logic [7:0][56:0]    slice_data,
+  input  logic                credit,
+  output logic                sh_req_valid,
+  output logic [63:0]         sh_req_data,
+  output logic [3:0]          credits
+);
+
+  // one request register per slice at the spine, so no handshake crosses the spine in one cycle
+  logic [7:0]       held_q;
+  logic [7:0][56:0] held_data_q;
+  logic [7:0]       take;
+
+  assign slice_ready = ~held_q;
+  assign take = slice_valid & ~held_q;
+
+  logic [7:0] held_clock;
+
+  for (genvar s = 0; s < 8; s++) begin : gen_held
+    afu_clock_gate u_clock_gate (
+      .clk        (clk),
+      .enable     (take[s]),
+      .test_enable(test_enable),
+      .gated_clk  (held_clock[s])
+    );
+
+    logic [56:0] request_q;
+
+    always_ff @(posedge held_clock[s]) begin
+      request_q <= slice_data[s];
+    end
+
+    assign held_data_q[s] = request_q;
+  end
+
+  // credits from the pin register, ignored for the first cycles after reset
+  logic       credit_q;
+  logic [2:0] settle_q;
+  logic [3:0] credits_q;
+
+  always_ff @(posedge clk) begin
+    credit_q <= credit;
+  end
+
+  // round robin over the held requests, sent only with a credit
+  logic [2:0] pointer_q;
+  logic [7:0] pick;
+  logic [2:0] pick_slice;
+  logic       send;
+
+  always_comb begin
+    pick = '0;
+    pick_slice = '0;
+    for (int k = 7; k >= 0; k--) begin
+      if (held_q[3'(k) + pointer_q]) begin
+        pick = '0;
+        pick[3'(k) + pointer_q] = 1'b1;
+        pick_slice = 3'(k) + pointer_q;
+      end
+    end
+  end
+
+  assign send = |held_q && credits_q != 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_q <= '0;
+      pointer_q <= '0;
+      credits_q <= '0;
+      settle_q <= '0;
+      sh_req_valid <= 1'b0;
+    end else begin
+      held_q <= (held_q & ~(pick & {8{send}})) | take;
+      if (send) begin
+        pointer_q <= pick_slice + 3'd1;
+      end
+      if (settle_q != 3'd4) begin
+        settle_q <= settle_q + 3'd1;
+      end
+      if (credit_q && settle_q == 3'd4) begin
+        if (!send && credits_q != 4'd15) begin
+          credits_q <= credits_q + 4'd1;
+        end
+      end else if (send) begin
+        credits_q <= credits_q - 4'd1;
+      end
+      sh_req_valid <= send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      sh_req_data <= {4'b0000, held_data_q[pick_slice], pick_slice};
+    end
+  end
+
+  assign credits = credits_q;
+
+  always_comb begin
+    if (rst_n) begin
+      assert (!send || credits_q != 4'd0);
+    end
+  end
+
+endmodule
