@@ -1,0 +1,1969 @@
+`timescale 1ns / 1ps
+
+module afu_top_tb;
+  import afu_model_pkg::*;
+
+  localparam real PCLK_PERIOD = 10.0;
+  localparam real RESET_MIN_NS = 40.0;
+
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW} ready_mode_t;
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+  real clk_period = 1.111;
+  longint cycle = 0;
+  longint pcycle = 0;
+
+  // quad ports
+  logic [CLUSTERS-1:0] req_valid = '0;
+  logic [CLUSTERS-1:0] req_ready;
+  logic [127:0] req_data [CLUSTERS];
+  logic [CLUSTERS-1:0] rsp_valid;
+  logic [CLUSTERS-1:0] rsp_ready = '1;
+  logic [111:0] rsp_data [CLUSTERS];
+
+  // shading ports
+  logic sh_req_valid;
+  logic [63:0] sh_req_data;
+  logic sh_req_credit = 1'b0;
+  logic sh_cpl_valid = 1'b0;
+  logic [31:0] sh_cpl_data = '0;
+
+  // apb
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+
+  logic [35:0] scan_out;
+
+  afu_top dut (
+    .clk          (clk),
+    .pclk         (pclk),
+    .rst_n        (rst_n),
+    .presetn      (presetn),
+    .q0_req_valid (req_valid[0]),
+    .q0_req_ready (req_ready[0]),
+    .q0_req_data  (req_data[0]),
+    .q0_rsp_valid (rsp_valid[0]),
+    .q0_rsp_ready (rsp_ready[0]),
+    .q0_rsp_data  (rsp_data[0]),
+    .q1_req_valid (req_valid[1]),
+    .q1_req_ready (req_ready[1]),
+    .q1_req_data  (req_data[1]),
+    .q1_rsp_valid (rsp_valid[1]),
+    .q1_rsp_ready (rsp_ready[1]),
+    .q1_rsp_data  (rsp_data[1]),
+    .q2_req_valid (req_valid[2]),
+    .q2_req_ready (req_ready[2]),
+    .q2_req_data  (req_data[2]),
+    .q2_rsp_valid (rsp_valid[2]),
+    .q2_rsp_ready (rsp_ready[2]),
+    .q2_rsp_data  (rsp_data[2]),
+    .q3_req_valid (req_valid[3]),
+    .q3_req_ready (req_ready[3]),
+    .q3_req_data  (req_data[3]),
+    .q3_rsp_valid (rsp_valid[3]),
+    .q3_rsp_ready (rsp_ready[3]),
+    .q3_rsp_data  (rsp_data[3]),
+    .sh_req_valid (sh_req_valid),
+    .sh_req_data  (sh_req_data),
+    .sh_req_credit(sh_req_credit),
+    .sh_cpl_valid (sh_cpl_valid),
+    .sh_cpl_data  (sh_cpl_data),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_paddr    (apb_paddr),
+    .apb_pwdata   (apb_pwdata),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr),
+    .test_mode    (1'b0),
+    .scan_en      (1'b0),
+    .scan_in      (36'b0),
+    .scan_out     (scan_out)
+  );
+
+  // scheduler jobs, one per shading request
+  class shade_job;
+    shade_request_t request;
+    longint sent;
+    longint due;
+    int generation;
+    bit hold;
+    logic [1:0] status;
+
+    function new(shade_request_t request, longint sent, longint due, int generation);
+      this.request = request;
+      this.sent = sent;
+      this.due = due;
+      this.generation = generation;
+      this.hold = 1'b0;
+      this.status = 2'd0;
+    endfunction
+  endclass
+
+  // run state
+  string test_name;
+  int errors = 0;
+  int max_errors = 20;
+  longint cycle_limit = 200000;
+  longint last_progress = 0;
+  bit finishing = 1'b0;
+
+  afu_reference model;
+  int generation_epoch[int];
+  logic [19:0] epoch_value = '0;
+
+  // cluster drivers
+  logic [127:0] send_queue [CLUSTERS][$];
+  int offer_percent [CLUSTERS];
+  logic [15:0] next_id [CLUSTERS];
+  quad_record open_quads [CLUSTERS][logic [15:0]];
+  int accepted_count [CLUSTERS];
+  int answered_count [CLUSTERS];
+  longint accepted_total = 0;
+
+  // response monitors
+  ready_mode_t ready_mode [CLUSTERS];
+  int ready_percent [CLUSTERS];
+  longint rsp_valid_since [CLUSTERS];
+  longint last_ready_low [CLUSTERS];
+  bit rsp_pending [CLUSTERS];
+  logic [111:0] rsp_last [CLUSTERS];
+  int max_hit_cycles = 0;
+  int min_hit_cycles = 1000;
+  longint trace_from = -1;
+  longint trace_to = -1;
+  int hits_measured = 0;
+
+  // scheduler
+  shade_job jobs[$];
+  shade_job cpl_job = null;
+  logic [1:0] cpl_inject_drop = '0;
+  logic [31:0] inject_queue[$];
+  longint credit_due[$];
+  int unit_credits = 0;
+  longint credit_from = 0;
+  int credits_after_reset = MAX_CREDITS;
+  int latency_min = 20;
+  int latency_max = 40;
+  int fail_percent = 0;
+  bit hold_new_jobs = 1'b0;
+  int requests_seen = 0;
+  int request_count[logic [19:0]];
+  int dropped_expected [SLICES];
+  logic [31:0] page_plan [PAGES];
+  int map_queue[$];
+  logic [2:0] request_slice[logic [19:0]];
+
+  // reset tracking
+  bit closed = 1'b1;
+  longint rst_rise_cycle = 0;
+  longint opened_at = 0;
+  longint reset_grace_until = 0;
+  longint preset_grace_until = 0;
+  bit reset_seen = 1'b0;
+  bit apb_busy = 1'b0;
+
+  // clocks
+
+  // the high phase is rounded down to the picosecond so that the period stays exact
+  initial begin
+    real high;
+    if ($value$plusargs("period_ns=%f", clk_period)) begin
+    end
+    high = $floor(clk_period * 500.0) / 1000.0;
+    forever begin
+      clk = 1'b1;
+      #(high);
+      clk = 1'b0;
+      #(clk_period - high);
+    end
+  end
+
+  initial begin
+    #0.37;
+    forever begin
+      pclk = 1'b1;
+      #(PCLK_PERIOD / 2.0);
+      pclk = 1'b0;
+      #(PCLK_PERIOD / 2.0);
+    end
+  end
+
+  always @(posedge pclk) begin
+    pcycle <= pcycle + 1;
+  end
+
+  // error reporting
+
+  function void trace(string message);
+    if (cycle >= trace_from && cycle <= trace_to) begin
+      $display("trace %0d: %s", cycle, message);
+    end
+  endfunction
+
+  function void report_error(string message);
+    errors++;
+    if (errors <= max_errors) begin
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+  endfunction
+
+  function string rate_text(rate_t rate);
+    return $sformatf("%0d/%0d", rate.x, rate.y);
+  endfunction
+
+  // scheduler policy: the rate depends only on the key and the requested rate
+  function rate_t shaded_rate(logic [19:0] key, rate_t requested);
+    rate_t rate;
+    rate = requested;
+    if (key[0] && rate.x < 3) begin
+      rate.x = rate.x + 1;
+    end
+    if (key[5] && rate.y > 0) begin
+      rate.y = rate.y - 1;
+    end
+    return rate;
+  endfunction
+
+  // quads
+
+  function logic [127:0] build_quad(int cluster, logic [19:0] key, rate_t rate);
+    logic [22:0] pixels [4];
+    int exact;
+    exact = $urandom_range(0, 3);
+    for (int i = 0; i < 4; i++) begin
+      rate_t pixel_rate;
+      logic valid;
+      pixel_rate = rate;
+      valid = (i == exact) || ($urandom_range(0, 9) != 0);
+      if (i != exact && $urandom_range(0, 2) == 0 && pixel_rate.x < 3) begin
+        pixel_rate.x = pixel_rate.x + 1;
+      end
+      if (i != exact && $urandom_range(0, 2) == 0 && pixel_rate.y < 3) begin
+        pixel_rate.y = pixel_rate.y + 1;
+      end
+      pixels[i] = make_pixel(valid, pixel_rate, 9'($urandom), 9'($urandom));
+    end
+    next_id[cluster] = next_id[cluster] + 1;
+    return make_quad(next_id[cluster], key[19:12], key_tile_x(key), key_tile_y(key), pixels[0], pixels[1],
+                     pixels[2], pixels[3]);
+  endfunction
+
+  function void send_quad(int cluster, logic [19:0] key, rate_t rate);
+    send_queue[cluster].push_back(build_quad(cluster, key, rate));
+  endfunction
+
+  // a rate that depends only on the key, for traffic whose requested rate must be fixed
+  function rate_t key_rate(logic [19:0] key);
+    return '{x: 2'(key[3:2] % 3), y: 2'(key[7:6] % 3)};
+  endfunction
+
+  function int queued_quads();
+    int total;
+    total = 0;
+    for (int c = 0; c < CLUSTERS; c++) begin
+      total += send_queue[c].size() + int'(req_valid[c]);
+    end
+    return total;
+  endfunction
+
+  function int open_count();
+    int total;
+    total = 0;
+    for (int c = 0; c < CLUSTERS; c++) begin
+      total += open_quads[c].num();
+    end
+    return total;
+  endfunction
+
+  // request side
+
+  function void quad_accepted(int cluster, logic [127:0] data);
+    quad_record quad;
+    logic [15:0] id;
+    id = quad_id(data);
+    trace($sformatf("accept c%0d id %04h key %05h slice %0d", cluster, id, quad_key(data), slice_of(quad_key(data))));
+    if (!rst_n || closed) begin
+      report_error($sformatf("cluster %0d quad %04h accepted while the unit is in reset or clearing", cluster, id));
+    end
+    foreach (jobs[i]) begin
+      if (jobs[i].generation < model.generation) begin
+        report_error($sformatf("cluster %0d quad %04h accepted during the drain, request of key %05h still out",
+                               cluster, id, jobs[i].request.key));
+        break;
+      end
+    end
+    if (open_quads[cluster].exists(id)) begin
+      report_error($sformatf("bench reused id %04h on cluster %0d", id, cluster));
+    end
+    quad = new(cluster, data, cycle, model.generation);
+    model.quad_accepted(quad);
+    open_quads[cluster][id] = quad;
+    accepted_count[cluster]++;
+    accepted_total++;
+    last_progress = cycle;
+  endfunction
+
+  // response side
+
+  function void response_taken(int cluster, logic [111:0] data, longint first_valid);
+    quad_record quad;
+    logic [15:0] id;
+    logic [111:0] allowed[$];
+    bit match;
+    string expected;
+    id = data[15:0];
+    last_progress = cycle;
+    trace($sformatf("answer c%0d id %04h valid since %0d", cluster, id, first_valid));
+    if (!open_quads[cluster].exists(id)) begin
+      string where;
+      where = "";
+      for (int c = 0; c < CLUSTERS; c++) begin
+        if (c != cluster && open_quads[c].exists(id)) begin
+          where = $sformatf(", an open quad of cluster %0d has it", c);
+        end
+      end
+      report_error($sformatf("cluster %0d response for id %04h, which is not open%s", cluster, id, where));
+      return;
+    end
+    quad = open_quads[cluster][id];
+    model.allowed_responses(quad, cycle, last_ready_low[cluster] >= quad.accepted, allowed);
+    match = 1'b0;
+    expected = "";
+    foreach (allowed[i]) begin
+      if (allowed[i] == data) begin
+        match = 1'b1;
+      end
+      expected = {expected, $sformatf(" %028h", allowed[i])};
+    end
+    if (!match) begin
+      string where;
+      where = $sformatf("cluster %0d id %04h key %05h (slice %0d set %02h) accepted at %0d", cluster, id, quad.key,
+                        slice_of(quad.key), set_of(quad.key), quad.accepted);
+      report_error($sformatf("%s: response %028h, expected one of:%s", where, data,
+                             (allowed.size() == 0) ? " none yet" : expected));
+    end
+
+    // a hit: no shading of its key between request and response
+    if (!quad.shading_seen && !quad.joined_live_entry && last_ready_low[cluster] < quad.accepted) begin
+      int latency;
+      latency = int'(first_valid - 1 - quad.accepted);
+      hits_measured++;
+      if (latency > max_hit_cycles) begin
+        max_hit_cycles = latency;
+      end
+      if (latency < min_hit_cycles) begin
+        min_hit_cycles = latency;
+      end
+      if (latency < HIT_UNHINDERED) begin
+        report_error($sformatf("cluster %0d id %04h: hit answered after %0d cycles, faster than the pipeline allows",
+                               cluster, id, latency));
+      end
+      if (latency > HIT_LIMIT) begin
+        report_error($sformatf("cluster %0d id %04h key %05h: hit took %0d cycles (accepted at %0d)", cluster, id,
+                               quad.key, latency, quad.accepted));
+      end
+    end
+
+    model.quad_answered(quad, cycle);
+    open_quads[cluster].delete(id);
+    answered_count[cluster]++;
+  endfunction
+
+  function void mark_shading(logic [19:0] key);
+    key_history state;
+    state = model.key_state(key);
+    foreach (state.open[i]) begin
+      state.open[i].shading_seen = 1'b1;
+    end
+  endfunction
+
+  // shading request checks
+
+  function void request_taken(logic [63:0] data);
+    shade_request_t request;
+    key_history state;
+    shade_job job;
+    longint earliest;
+    logic [31:0] words[$];
+    bit rate_ok;
+    bit page_ok;
+    bit epoch_ok;
+    rate_t open_finest;
+    int generation;
+
+    request = unpack_request(data);
+    requests_seen++;
+    trace($sformatf("request key %05h slice %0d entry %0d epoch %05h", request.key, request.slice, request.entry,
+                    request.epoch));
+    last_progress = cycle;
+    if (!rst_n || closed) begin
+      report_error($sformatf("shading request %016h while the unit is in reset or clearing", data));
+      return;
+    end
+    if (unit_credits == 0) begin
+      report_error($sformatf("shading request %016h sent without a credit", data));
+    end else begin
+      unit_credits--;
+    end
+    if (request.reserved != 0) begin
+      report_error($sformatf("shading request %016h: reserved bits set", data));
+    end
+    if (request.slice != slice_of(request.key)) begin
+      report_error($sformatf("shading request for key %05h names slice %0d, the hash gives %0d", request.key,
+                             request.slice, slice_of(request.key)));
+    end
+    if (request.entry >= PMT_ENTRIES) begin
+      report_error($sformatf("shading request for key %05h names entry %0d", request.key, request.entry));
+    end
+
+    state = model.key_state(request.key);
+    if (state.requested) begin
+      report_error($sformatf("second shading request for key %05h while one is out", request.key));
+    end
+    if (state.open.size() == 0) begin
+      report_error($sformatf("shading request for key %05h, which no open quad asks for", request.key));
+    end
+    if (model.must_hit(request.key, cycle)) begin
+      report_error($sformatf("shading request for key %05h, which is shaded in this frame, filled in its set:%s",
+                             request.key, model.set_text(request.key)));
+    end
+
+    // rate, page and epoch must come from an open quad of the key and the page words it can see
+    earliest = cycle;
+    open_finest = '{x: 2'd3, y: 2'd3};
+    epoch_ok = 1'b0;
+    generation = model.generation;
+    foreach (state.open[i]) begin
+      if (state.open[i].accepted < earliest) begin
+        earliest = state.open[i].accepted;
+      end
+      open_finest = finer_rate(open_finest, finest_rate(state.open[i].data));
+      if (generation_epoch[state.open[i].generation] == request.epoch
+          && (!epoch_ok || state.open[i].generation > generation)) begin
+        epoch_ok = 1'b1;
+        generation = state.open[i].generation;
+      end
+    end
+    model.pages[request.key[19:12]].seen_between(earliest, cycle, words);
+    rate_ok = 1'b0;
+    page_ok = 1'b0;
+    foreach (words[w]) begin
+      if (request.rate == finer_rate(page_rate(words[w]), open_finest)) begin
+        rate_ok = 1'b1;
+      end
+      foreach (state.open[i]) begin
+        if (request.rate == finer_rate(page_rate(words[w]), finest_rate(state.open[i].data))) begin
+          rate_ok = 1'b1;
+        end
+      end
+      if (request.resident == page_resident(words[w]) && (!request.resident || request.ppage == page_ppage(words[w])))
+      begin
+        page_ok = 1'b1;
+      end
+    end
+    if (state.open.size() != 0 && !rate_ok) begin
+      report_error($sformatf("shading request for key %05h asks rate %s, open quads and page give %s", request.key,
+                             rate_text(request.rate), rate_text(finer_rate(page_rate(words[$]), open_finest))));
+    end
+    if (!page_ok) begin
+      report_error($sformatf("shading request for key %05h has resident %0d ppage %0d, page word is %08h",
+                             request.key, request.resident, request.ppage, words[$]));
+    end
+    if (state.open.size() != 0 && !epoch_ok) begin
+      report_error($sformatf("shading request for key %05h carries epoch %05h", request.key, request.epoch));
+    end
+
+    state.request_sent(cycle);
+    model.request_in_place(request.key, earliest);
+    mark_shading(request.key);
+    if (request_count.exists(request.key)) begin
+      request_count[request.key]++;
+    end else begin
+      request_count[request.key] = 1;
+    end
+    request_slice[request.key] = request.slice;
+
+    job = new(request, cycle, cycle + $urandom_range(latency_min, latency_max), generation);
+    job.hold = hold_new_jobs;
+    if ($urandom_range(1, 100) <= fail_percent) begin
+      job.status = 2'($urandom_range(1, 3));
+    end
+    jobs.push_back(job);
+    if (!request.resident) begin
+      map_queue.push_back(int'(request.key[19:12]));
+    end
+    credit_due.push_back(cycle + $urandom_range(1, 4));
+  endfunction
+
+  function void completion_taken(logic [31:0] data, shade_job job, logic [1:0] drop);
+    logic [19:0] key;
+    key_history state;
+    key = completion_key(data);
+    last_progress = cycle;
+    trace($sformatf("completion key %05h slice %0d entry %0d status %0d", key, data[2:0], data[8:3], data[31:30]));
+    if (job == null) begin
+      if (drop != 0) begin
+        dropped_expected[data[2:0]]++;
+      end
+      return;
+    end
+    state = model.key_state(key);
+    state.request_closed(cycle);
+    model.request_done_in_place(key, cycle);
+    mark_shading(key);
+    if (data[31:30] == 2'd0) begin
+      logic [5:0] ppage;
+      ppage = job.request.resident ? job.request.ppage : page_ppage(model.pages[key[19:12]].current());
+      model.key_filled(key, job.generation, '{x: data[27:26], y: data[29:28]}, ppage, cycle);
+    end
+  endfunction
+
+  // completion choice: injected completions first, then the oldest due job whose page is mapped
+  function bit page_ready(shade_job job);
+    logic [31:0] word;
+    if (job.request.resident) begin
+      return 1'b1;
+    end
+    word = model.pages[job.request.key[19:12]].current();
+    return page_resident(word) && map_queue.size() == 0 && !apb_busy;
+  endfunction
+
+  function void drive_completion();
+    sh_cpl_valid <= 1'b0;
+    cpl_job <= null;
+    cpl_inject_drop <= '0;
+    if (!rst_n || closed) begin
+      return;
+    end
+    if (inject_queue.size() > 0) begin
+      sh_cpl_valid <= 1'b1;
+      sh_cpl_data <= inject_queue.pop_front();
+      cpl_inject_drop <= 2'd1;
+      return;
+    end
+    foreach (jobs[i]) begin
+      if (!jobs[i].hold && jobs[i].due <= cycle && page_ready(jobs[i])) begin
+        shade_job job;
+        job = jobs[i];
+        jobs.delete(i);
+        sh_cpl_valid <= 1'b1;
+        sh_cpl_data <= make_completion(job.request.slice, job.request.entry, job.request.key,
+                                       shaded_rate(job.request.key, job.request.rate), job.status);
+        cpl_job <= job;
+        return;
+      end
+    end
+  endfunction
+
+  function void drive_credit();
+    int pick;
+    sh_req_credit <= 1'b0;
+    if (!rst_n) begin
+      return;
+    end
+    pick = -1;
+    foreach (credit_due[i]) begin
+      if (credit_due[i] <= cycle && (pick < 0 || credit_due[i] < credit_due[pick])) begin
+        pick = i;
+      end
+    end
+    if (pick >= 0) begin
+      credit_due.delete(pick);
+      sh_req_credit <= 1'b1;
+    end
+  endfunction
+
+  // cycle monitor and drivers
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+
+    if (reset_seen) begin
+      if ($isunknown({req_ready, rsp_valid, sh_req_valid})) begin
+        report_error($sformatf("unknown control output: req_ready %b rsp_valid %b sh_req_valid %b", req_ready,
+                               rsp_valid, sh_req_valid));
+      end
+    end
+
+    // the reset reaches the registers behind the ports through synchronizers, so the first
+    // cycles after rst_n falls are not judged, and a quad taken in them is simply lost
+    if (cycle <= reset_grace_until) begin
+      for (int c = 0; c < CLUSTERS; c++) begin
+        rsp_valid_since[c] = -1;
+        rsp_pending[c] = 1'b0;
+      end
+      drive_outputs();
+    end else begin
+      cycle_checks();
+    end
+  end
+
+  function void cycle_checks();
+    // reset and clear rules
+    if (!rst_n || closed) begin
+      if (req_ready != 0 && !rst_n) begin
+        report_error("req_ready high during rst_n");
+      end
+      if (rsp_valid != 0) begin
+        report_error("rsp_valid high during reset or tag clear");
+      end
+      if (sh_req_valid) begin
+        report_error("sh_req_valid high during reset or tag clear");
+      end
+      if (rst_n && closed) begin
+        if (req_ready != 0) begin
+          closed = 1'b0;
+          opened_at = cycle;
+          trace($sformatf("req_ready high %0d cycles after rst_n rose", cycle - rst_rise_cycle));
+        end else if (cycle - rst_rise_cycle == CLEAR_LIMIT + 1) begin
+          report_error($sformatf("req_ready still low %0d cycles after rst_n rose", CLEAR_LIMIT));
+        end
+      end
+    end
+
+    // request ports
+    for (int c = 0; c < CLUSTERS; c++) begin
+      if (req_valid[c] && req_ready[c]) begin
+        quad_accepted(c, req_data[c]);
+      end
+    end
+
+    // response ports
+    for (int c = 0; c < CLUSTERS; c++) begin
+      if (!rsp_ready[c]) begin
+        last_ready_low[c] = cycle;
+      end
+      if (rsp_pending[c]) begin
+        if (!rsp_valid[c]) begin
+          report_error($sformatf("cluster %0d rsp_valid fell before the transfer", c));
+        end else if (rsp_data[c] != rsp_last[c]) begin
+          report_error($sformatf("cluster %0d rsp_data changed before the transfer", c));
+        end
+      end
+      rsp_pending[c] = 1'b0;
+      if (rsp_valid[c] && rst_n) begin
+        if (rsp_valid_since[c] < 0) begin
+          rsp_valid_since[c] = cycle;
+        end
+        if (rsp_ready[c]) begin
+          response_taken(c, rsp_data[c], rsp_valid_since[c]);
+          rsp_valid_since[c] = -1;
+        end else begin
+          rsp_pending[c] = 1'b1;
+          rsp_last[c] = rsp_data[c];
+        end
+      end
+    end
+
+    // shading ports
+    if (sh_req_valid && rst_n) begin
+      request_taken(sh_req_data);
+    end
+    if (sh_req_credit && rst_n && cycle >= credit_from) begin
+      if (unit_credits < MAX_CREDITS) begin
+        unit_credits++;
+      end
+    end
+    if (sh_cpl_valid && rst_n && !closed) begin
+      completion_taken(sh_cpl_data, cpl_job, cpl_inject_drop);
+    end
+
+    // watchdog
+    if (cycle > cycle_limit) begin
+      report_error($sformatf("watchdog: run passed %0d cycles", cycle_limit));
+      finish_now();
+    end
+    if (open_count() > 0 && cycle - last_progress > 20000) begin
+      report_error("watchdog: no transfer on any port for 20000 cycles with quads open");
+      finish_now();
+    end
+    if (errors >= max_errors) begin
+      finish_now();
+    end
+
+    drive_outputs();
+  endfunction
+
+  function void drive_outputs();
+    for (int c = 0; c < CLUSTERS; c++) begin
+      bit valid_next;
+      valid_next = req_valid[c] && !req_ready[c];
+      if (!valid_next && send_queue[c].size() > 0 && $urandom_range(1, 100) <= offer_percent[c]) begin
+        req_data[c] <= send_queue[c].pop_front();
+        valid_next = 1'b1;
+      end
+      req_valid[c] <= valid_next;
+      case (ready_mode[c])
+        READY_ALWAYS: rsp_ready[c] <= 1'b1;
+        READY_RANDOM: rsp_ready[c] <= ($urandom_range(1, 100) <= ready_percent[c]);
+        default: rsp_ready[c] <= 1'b0;
+      endcase
+    end
+    drive_credit();
+    drive_completion();
+  endfunction
+
+  function void finish_now();
+    if (!finishing) begin
+      finishing = 1'b1;
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+      $finish;
+    end
+  endfunction
+
+  // apb master
+
+  always @(posedge pclk) begin
+    if (presetn && reset_seen && $isunknown({apb_pready, apb_pslverr})) begin
+      report_error("unknown apb_pready or apb_pslverr");
+    end
+    if (!presetn && apb_pready && pcycle > preset_grace_until) begin
+      report_error("apb_pready high during presetn");
+    end
+  end
+
+  // register writes with effect on the scoreboard
+
+  // resets
+
+  function void main_reset_effects();
+    foreach (open_quads[c]) begin
+      open_quads[c].delete();
+    end
+    model.main_reset(cycle);
+    generation_epoch[model.generation] = '0;
+    epoch_value = '0;
+    jobs.delete();
+    credit_due.delete();
+    inject_queue.delete();
+    map_queue.delete();
+    unit_credits = 0;
+    closed = 1'b1;
+    reset_grace_until = cycle + 4;
+    foreach (dropped_expected[s]) begin
+      dropped_expected[s] = 0;
+    end
+    for (int c = 0; c < CLUSTERS; c++) begin
+      rsp_valid_since[c] = -1;
+      rsp_pending[c] = 1'b0;
+    end
+  endfunction
+
+  function void main_reset_released();
+    rst_rise_cycle = cycle;
+    credit_from = cycle + CREDIT_HOLDOFF + 1;
+    for (int i = 0; i < credits_after_reset; i++) begin
+      credit_due.push_back(cycle + CREDIT_HOLDOFF + 2 + i);
+    end
+  endfunction
+
+  // atlas coordinate of the 2x2 page square to key
+  function logic [19:0] atlas_key(int x, int y);
+    int page;
+    page = 8 + (y / 64) * 16 + (x / 64);
+    return lookup_key(8'(page), 6'(x % 64), 6'(y % 64));
+  endfunction
+
+  // helpers for the runs
+
+  function logic [19:0] find_key(logic [7:0] page, int slice, int skip);
+    int found;
+    found = 0;
+    for (int t = 0; t < 4096; t++) begin
+      logic [19:0] key;
+      key = {page, 12'(t)};
+      if (slice < 0 || int'(slice_of(key)) == slice) begin
+        if (found == skip) begin
+          return key;
+        end
+        found++;
+      end
+    end
+    return '0;
+  endfunction
+
+  function shade_job job_of(logic [19:0] key);
+    foreach (jobs[i]) begin
+      if (jobs[i].request.key == key) begin
+        return jobs[i];
+      end
+    end
+    return null;
+  endfunction
+
+  function void release_jobs();
+    hold_new_jobs = 1'b0;
+    foreach (jobs[i]) begin
+      jobs[i].hold = 1'b0;
+    end
+  endfunction
+
+  function void set_ready(ready_mode_t mode, int percent);
+    for (int c = 0; c < CLUSTERS; c++) begin
+      ready_mode[c] = mode;
+      ready_percent[c] = percent;
+    end
+  endfunction
+
+  // workload: foveated frames around a moving gaze point
+
+  // merge storm, a hit on a pending key, fill against lookup, failed completions
+
+  // all clusters on one slice, and the block cover of the hash
+
+  // one cluster holds rsp_ready low while the others keep going
+
+  // page residency and remapping
+
+  // main reset mid-miss with a stale completion, credits, each reset alone in traffic
+
+  // resets at their minimum length in each pclk cycle of an APB write
+
+  // epoch change with misses pending, clear, dropped completions, register read-back
+
+  // random traffic with evictions, failures, page writes, frames and a clear
+
+
+  // timed steps live in a class, so that Verilator keeps one copy of each instead of inlining it
+  class bench_steps;
+
+    // shared with forked processes
+    bit feeding;
+    bit writing;
+    bit done;
+    longint access_end;
+    logic [31:0] write_rdata;
+    bit write_slverr;
+    bit write_abandoned;
+
+    task apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit slverr, output bit abandoned);
+      int waits;
+      bit page_write;
+      int page;
+      while (apb_busy) begin
+        @(posedge pclk);
+      end
+      apb_busy = 1'b1;
+      abandoned = 1'b0;
+      slverr = 1'b0;
+      rdata = '0;
+      page_write = write && address[11:10] == 2'b01;
+      page = int'(address[9:2]);
+
+      apb_psel <= 1'b1;
+      apb_penable <= 1'b0;
+      apb_pwrite <= write;
+      apb_paddr <= address;
+      apb_pwdata <= wdata;
+      if (page_write) begin
+        model.pages[page].write_started(wdata, cycle);
+      end
+      @(posedge pclk);
+      if (presetn) begin
+        apb_penable <= 1'b1;
+        waits = 0;
+        do begin
+          @(posedge pclk);
+          waits++;
+        end while (presetn && !apb_pready && waits < 2000);
+        if (waits >= 2000) begin
+          report_error($sformatf("apb access to %03h never completed", address));
+        end
+      end
+      if (!presetn) begin
+        abandoned = 1'b1;
+      end else begin
+        rdata = apb_prdata;
+        trace($sformatf("apb %s %03h data %08h read %08h pslverr %0d", write ? "write" : "read", address, wdata,
+                        apb_prdata, apb_pslverr));
+        slverr = apb_pslverr;
+        if (page_write && !slverr) begin
+          model.pages[page].write_ended(cycle);
+        end else if (page_write) begin
+          model.pages[page].write_refused(wdata);
+        end
+      end
+      apb_psel <= 1'b0;
+      apb_penable <= 1'b0;
+      apb_busy = 1'b0;
+    endtask
+
+    task apb_write(input logic [11:0] address, input logic [31:0] wdata);
+      logic [31:0] rdata;
+      bit slverr;
+      bit abandoned;
+      apb_access(1'b1, address, wdata, rdata, slverr, abandoned);
+      if (slverr || abandoned) begin
+        report_error($sformatf("apb write %03h: pslverr %0d abandoned %0d", address, slverr, abandoned));
+      end
+    endtask
+
+    task apb_read(input logic [11:0] address, output logic [31:0] rdata);
+      bit slverr;
+      bit abandoned;
+      apb_access(1'b0, address, '0, rdata, slverr, abandoned);
+      if (slverr || abandoned) begin
+        report_error($sformatf("apb read %03h: pslverr %0d abandoned %0d", address, slverr, abandoned));
+      end
+    endtask
+
+    task apb_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+      logic [31:0] rdata;
+      apb_read(address, rdata);
+      if (rdata !== expected) begin
+        report_error($sformatf("%s: register %03h reads %08h, expected %08h", what, address, rdata, expected));
+      end
+    endtask
+
+    task write_epoch(input logic [19:0] value);
+      apb_write(12'h004, {12'h0, value});
+      model.new_generation();
+      generation_epoch[model.generation] = value;
+      epoch_value = value;
+    endtask
+
+    task start_clear();
+      apb_write(12'h000, 32'h1);
+      model.new_generation();
+      generation_epoch[model.generation] = epoch_value;
+    endtask
+
+    task map_page(input int page, input logic [31:0] word);
+      page_plan[page] = word;
+      apb_write(12'h400 + 12'(page * 4), word);
+    endtask
+
+    // both, rst_n alone or presetn alone, low for the given time
+    task pulse_resets(input bit main, input bit apb, input real low_ns);
+      if (main) begin
+        rst_n = 1'b0;
+        main_reset_effects();
+      end
+      if (apb) begin
+        presetn = 1'b0;
+        preset_grace_until = pcycle + 2;
+      end
+      #(low_ns);
+      if (main) begin
+        rst_n = 1'b1;
+        main_reset_released();
+      end
+      if (apb) begin
+        presetn = 1'b1;
+      end
+    endtask
+
+    task wait_cycles(input int count);
+      repeat (count) @(posedge clk);
+    endtask
+
+    task wait_open();
+      wait_cycles(1);
+      while (closed) begin
+        @(posedge clk);
+      end
+    endtask
+
+    // wait until every queued quad was sent and every open quad answered
+    task drain(input int limit);
+      longint start;
+      start = cycle;
+      while ((queued_quads() > 0 || open_count() > 0) && cycle - start < limit) begin
+        @(posedge clk);
+      end
+      if (queued_quads() > 0 || open_count() > 0) begin
+        report_error($sformatf("drain: %0d quads queued and %0d open after %0d cycles", queued_quads(), open_count(),
+                               limit));
+        for (int c = 0; c < CLUSTERS; c++) begin
+          logic [15:0] id;
+          if (open_quads[c].first(id)) begin
+            do begin
+              if (errors < max_errors) begin
+                report_error($sformatf("cluster %0d id %04h key %05h accepted at %0d never answered", c, id,
+                                       open_quads[c][id].key, open_quads[c][id].accepted));
+              end
+            end while (open_quads[c].next(id));
+          end
+        end
+      end
+    endtask
+
+    task wait_scheduler_idle(input int limit);
+      longint start;
+      start = cycle;
+      while ((jobs.size() > 0 || credit_due.size() > 0) && cycle - start < limit) begin
+        @(posedge clk);
+      end
+      wait_cycles(4);
+    endtask
+
+    task check_credits(input string what);
+      logic [31:0] status;
+      wait_scheduler_idle(20000);
+      apb_read(12'h008, status);
+      if (int'(status[7:4]) != unit_credits) begin
+        report_error($sformatf("%s: STATUS reports %0d credits, the unit was given %0d", what, status[7:4],
+                               unit_credits));
+      end
+    endtask
+
+    task check_dropped(input string what);
+      for (int s = 0; s < SLICES; s++) begin
+        apb_expect(12'h020 + 12'(4 * s), 32'(dropped_expected[s]), $sformatf("%s DROPPED[%0d]", what, s));
+      end
+    endtask
+
+    task finish_run();
+      drain(60000);
+      wait_cycles(20);
+      check_credits("end of run");
+      wait_cycles(20);
+      if (open_count() != 0) begin
+        report_error("quads open at the end");
+      end
+      $display("run %s: %0d quads accepted, %0d shading requests, %0d cycles", test_name, accepted_total, requests_seen,
+               cycle);
+      if (hits_measured > 0) begin
+        $display("%0d hits timed, from %0d to %0d cycles", hits_measured, min_hit_cycles, max_hit_cycles);
+      end
+      if (errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL %s: %0d errors", test_name, errors);
+      end
+      finishing = 1'b1;
+      $finish;
+    endtask
+
+    // page set used by most runs: four pages, resident, mixed rates
+    task map_default_pages();
+      map_page(8, make_page_word(1'b1, '{x: 2'd3, y: 2'd3}, 6'd5, 21'h1a2b3));
+      map_page(9, make_page_word(1'b1, '{x: 2'd1, y: 2'd3}, 6'd17, 21'h00042));
+      map_page(24, make_page_word(1'b1, '{x: 2'd3, y: 2'd2}, 6'd40, 21'h1fffff));
+      map_page(25, make_page_word(1'b1, '{x: 2'd2, y: 2'd2}, 6'd63, 21'h0));
+    endtask
+
+    task wait_request(input logic [19:0] key, input int count, input int limit);
+      longint start;
+      start = cycle;
+      while ((!request_count.exists(key) || request_count[key] < count) && cycle - start < limit) begin
+        @(posedge clk);
+      end
+      if (!request_count.exists(key) || request_count[key] < count) begin
+        report_error($sformatf("no shading request %0d for key %05h within %0d cycles", count, key, limit));
+      end
+    endtask
+
+    task wait_queues_empty();
+      while (queued_quads() > 0) begin
+        @(posedge clk);
+      end
+      wait_cycles(2);
+    endtask
+
+    task run_workload();
+      int frames;
+      int radius;
+      int gaze_x;
+      int gaze_y;
+      longint window_cycles;
+      longint window_quads;
+      frames = 4;
+      radius = 9;
+      if ($value$plusargs("frames=%d", frames)) begin
+      end
+      latency_min = 24;
+      latency_max = 48;
+      gaze_x = 58;
+      gaze_y = 67;
+      window_cycles = 0;
+      window_quads = 0;
+      wait_open();
+      map_default_pages();
+
+      for (int f = 0; f < frames; f++) begin
+        logic [19:0] tiles[$];
+        rate_t rates[$];
+        int counts[$];
+        int frame_quads;
+        int deal[$];
+        int dealt;
+        int touches[longint];
+        longint slot;
+        longint base;
+        longint first;
+
+        if (f > 0) begin
+          write_epoch(20'(f));
+        end
+
+        // tiles inside the foveal radius, spatial order, finer near the gaze
+        for (int y = gaze_y - radius; y <= gaze_y + radius; y++) begin
+          for (int x = gaze_x - radius; x <= gaze_x + radius; x++) begin
+            int d2;
+            d2 = (x - gaze_x) * (x - gaze_x) + (y - gaze_y) * (y - gaze_y);
+            if (d2 <= radius * radius && x >= 0 && y >= 0 && x < 128 && y < 128) begin
+              rate_t rate;
+              if (d2 < 9) begin
+                rate = '{x: 2'd0, y: 2'd0};
+              end else if (d2 < 36) begin
+                rate = '{x: 2'd1, y: 2'd1};
+              end else begin
+                rate = '{x: 2'd2, y: 2'd1};
+              end
+              tiles.push_back(atlas_key(x, y));
+              rates.push_back(rate);
+              counts.push_back($urandom_range(14, 18));
+            end
+          end
+        end
+
+        // a new tile starts every sixteen quads and is revisited every 64 quads, so that one quad
+        // in sixteen meets an unshaded tile as at a frame start, and most revisits find it shaded
+        touches.delete();
+        for (int t = 0; t < tiles.size(); t++) begin
+          for (int n = 0; n < counts[t]; n++) begin
+            touches[(longint'(t) * 16 + longint'(n) * 64) * 1024 + t] = t;
+          end
+        end
+        frame_quads = 0;
+        dealt = 0;
+        if (touches.first(slot)) begin
+          do begin
+            if (dealt % 4 == 0) begin
+              deal = '{0, 1, 2, 3};
+              deal.shuffle();
+            end
+            send_quad(deal[dealt % 4], tiles[touches[slot]], rates[touches[slot]]);
+            dealt++;
+            frame_quads++;
+          end while (touches.next(slot));
+        end
+
+        base = accepted_total;
+        while (accepted_total == base) begin
+          @(posedge clk);
+        end
+        first = cycle;
+        while (accepted_total < base + frame_quads) begin
+          @(posedge clk);
+        end
+        window_cycles += cycle - first + 1;
+        window_quads += frame_quads;
+        $display("frame %0d: %0d tiles, %0d quads in %0d cycles", f, tiles.size(), frame_quads, cycle - first + 1);
+        wait_cycles(2);
+
+        gaze_x += $urandom_range(0, 6) - 3;
+        gaze_y += $urandom_range(0, 6) - 3;
+      end
+      drain(20000);
+      $display("FIGURE quads_per_kcycle %0d", (window_quads * 1000) / window_cycles);
+      $display("FIGURE max_hit_cycles %0d", max_hit_cycles);
+    endtask
+
+    task run_merge();
+      logic [19:0] storm[$];
+      logic [19:0] key;
+      shade_job job;
+      rate_t wanted;
+      latency_min = 80;
+      latency_max = 120;
+      wait_open();
+      map_default_pages();
+
+      // every cluster sends the same unshaded tiles back to back
+      for (int t = 0; t < 24; t++) begin
+        storm.push_back(atlas_key(64 + (t % 6), 10 + t / 6));
+      end
+      for (int round = 0; round < 3; round++) begin
+        for (int t = 0; t < storm.size(); t++) begin
+          for (int c = 0; c < CLUSTERS; c++) begin
+            rate_t rate;
+            rate = '{x: 2'($urandom_range(0, 3)), y: 2'($urandom_range(0, 3))};
+            send_quad(c, storm[t], rate);
+          end
+        end
+      end
+      drain(20000);
+      foreach (storm[t]) begin
+        if (!request_count.exists(storm[t]) || request_count[storm[t]] != 1) begin
+          report_error($sformatf("merge storm: key %05h got %0d shading requests, expected 1", storm[t],
+                                 request_count.exists(storm[t]) ? request_count[storm[t]] : 0));
+        end
+      end
+
+      // a key with a valid tag whose page goes non-resident: its hits must merge into the pending entry
+      key = storm[0];
+      page_plan[9] = make_page_word(1'b1, '{x: 2'd0, y: 2'd0}, 6'd33, 21'h5);
+      apb_write(12'h400 + 12'(9 * 4), make_page_word(1'b0, '{x: 2'd0, y: 2'd0}, 6'd17, 21'h5));
+      hold_new_jobs = 1'b1;
+      send_quad(0, key, '{x: 2'd3, y: 2'd3});
+      wait_request(key, 2, 2000);
+      while (map_queue.size() > 0 || apb_busy) begin
+        @(posedge clk);
+      end
+      wait_cycles(4);
+      for (int c = 0; c < CLUSTERS; c++) begin
+        send_quad(c, key, '{x: 2'd3, y: 2'd3});
+        send_quad(c, key, '{x: 2'd3, y: 2'd3});
+      end
+      wait_queues_empty();
+      wait_cycles(60);
+      for (int c = 0; c < CLUSTERS; c++) begin
+        if (open_quads[c].num() == 0) begin
+          report_error($sformatf("cluster %0d: a quad of pending key %05h was answered before its completion", c, key));
+        end
+      end
+      release_jobs();
+      drain(5000);
+
+      // completions that meet lookups of their own key
+      for (int offset = 0; offset < 12; offset++) begin
+        key = atlas_key(70 + offset, 20 + offset);
+        hold_new_jobs = 1'b1;
+        send_quad(offset % 4, key, key_rate(key));
+        wait_request(key, 1, 2000);
+        job = job_of(key);
+        wait_cycles(10);
+        for (int c = 0; c < CLUSTERS; c++) begin
+          for (int i = 0; i < 4; i++) begin
+            send_quad(c, key, key_rate(key));
+          end
+        end
+        wait_cycles(offset);
+        if (job != null) begin
+          job.hold = 1'b0;
+          job.due = cycle;
+        end
+        hold_new_jobs = 1'b0;
+        drain(5000);
+      end
+
+      // failed completions: each requester is looked up again with the entry's wanted rate
+      for (int status = 1; status < 4; status++) begin
+        key = atlas_key(30 + status, 40);
+        hold_new_jobs = 1'b1;
+        send_quad(0, key, '{x: 2'd2, y: 2'd1});
+        wait_request(key, 1, 2000);
+        wait_cycles(4);
+        send_quad(1, key, '{x: 2'd1, y: 2'd2});
+        send_quad(2, key, '{x: 2'd3, y: 2'd0});
+        send_quad(3, key, '{x: 2'd3, y: 2'd3});
+        wait_queues_empty();
+        wait_cycles(30);
+        wanted = '{x: 2'd1, y: 2'd0};
+        wanted = finer_rate(wanted, page_rate(model.pages[key[19:12]].current()));
+        job = job_of(key);
+        if (job != null) begin
+          job.status = 2'(status);
+          job.hold = 1'b0;
+          job.due = cycle;
+        end
+        wait_request(key, 2, 2000);
+        job = job_of(key);
+        if (job != null && job.request.rate != wanted) begin
+          report_error($sformatf("key %05h: request after a failed completion asks %s, wanted rate is %s", key,
+                                 rate_text(job.request.rate), rate_text(wanted)));
+        end
+        release_jobs();
+        drain(5000);
+      end
+    endtask
+
+    task run_one_slice();
+      logic [19:0] keys[$];
+      int faults;
+      logic [7:0] seen;
+      faults = block_cover_faults();
+      if (faults != 0) begin
+        report_error($sformatf("model: %0d aligned 4x2 or 2x4 blocks miss a slice", faults));
+      end
+      faults = key_recovery_faults();
+      if (faults != 0) begin
+        report_error($sformatf("model: %0d keys not recovered from slice, set and tag", faults));
+      end
+      latency_min = 20;
+      latency_max = 30;
+      wait_open();
+      map_default_pages();
+
+      // shade 24 tiles of slice 3, then hit them from every cluster at once
+      for (int i = 0; i < 24; i++) begin
+        keys.push_back(find_key(8'(8 + 16 * (i % 2)), 3, i));
+      end
+      foreach (keys[i]) begin
+        send_quad(i % 4, keys[i], key_rate(keys[i]));
+      end
+      drain(5000);
+      for (int round = 0; round < 150; round++) begin
+        for (int c = 0; c < CLUSTERS; c++) begin
+          int pick;
+          pick = $urandom_range(0, keys.size() - 1);
+          send_quad(c, keys[pick], key_rate(keys[pick]));
+        end
+      end
+      drain(20000);
+      foreach (keys[i]) begin
+        if (request_count[keys[i]] != 1) begin
+          report_error($sformatf("key %05h of slice 3 was requested %0d times", keys[i], request_count[keys[i]]));
+        end
+      end
+
+      // one 4x2 and one 2x4 block of unshaded tiles: their requests name all eight slices
+      for (int shape = 0; shape < 2; shape++) begin
+        logic [19:0] block[$];
+        int width;
+        int height;
+        width = (shape == 0) ? 4 : 2;
+        height = (shape == 0) ? 2 : 4;
+        for (int dy = 0; dy < height; dy++) begin
+          for (int dx = 0; dx < width; dx++) begin
+            block.push_back(atlas_key(80 + dx, 36 + 4 * shape + dy));
+          end
+        end
+        foreach (block[i]) begin
+          send_quad(i % 4, block[i], key_rate(block[i]));
+        end
+        seen = '0;
+        foreach (block[i]) begin
+          wait_request(block[i], 1, 2000);
+        end
+        foreach (block[i]) begin
+          seen[request_slice[block[i]]] = 1'b1;
+        end
+        drain(5000);
+        if (seen != 8'hff) begin
+          report_error($sformatf("a %0dx%0d block reached slices %08b only", width, height, seen));
+        end
+      end
+    endtask
+
+    task run_stall();
+      int stalled;
+      int earlier[CLUSTERS];
+      stalled = 1;
+      latency_min = 20;
+      latency_max = 60;
+      wait_open();
+      map_default_pages();
+      set_ready(READY_RANDOM, 90);
+      ready_mode[stalled] = READY_LOW;
+
+      feeding = 1'b1;
+      fork
+        begin
+          int base;
+          base = 0;
+          while (feeding) begin
+            for (int c = 0; c < CLUSTERS; c++) begin
+              while (send_queue[c].size() < 4) begin
+                logic [19:0] key;
+                key = atlas_key(40 + (base + $urandom_range(0, 47)) % 48, 50 + ((base / 48) % 30));
+                send_quad(c, key, key_rate(key));
+              end
+            end
+            @(posedge clk);
+            if (cycle % 16 == 0) begin
+              base++;
+            end
+          end
+        end
+      join_none
+
+      for (int window = 0; window < 6; window++) begin
+        for (int c = 0; c < CLUSTERS; c++) begin
+          earlier[c] = answered_count[c];
+        end
+        wait_cycles(1000);
+        for (int c = 0; c < CLUSTERS; c++) begin
+          if (c != stalled && answered_count[c] - earlier[c] < 300) begin
+            report_error($sformatf("cluster %0d got only %0d answers in 1000 cycles while cluster %0d stalls", c,
+                                   answered_count[c] - earlier[c], stalled));
+          end
+        end
+      end
+      if (answered_count[stalled] != 0) begin
+        report_error("the stalled cluster transferred a response");
+      end
+      ready_mode[stalled] = READY_RANDOM;
+      ready_percent[stalled] = 50;
+      wait_cycles(500);
+      feeding = 1'b0;
+      drain(20000);
+    endtask
+
+    task run_pages();
+      logic [19:0] keys[$];
+      latency_min = 20;
+      latency_max = 40;
+      wait_open();
+      map_default_pages();
+
+      // a page made non-resident, its tiles refilled at a new rate and page
+      for (int i = 0; i < 16; i++) begin
+        keys.push_back(atlas_key(i % 8, 64 + i / 8));
+      end
+      foreach (keys[i]) begin
+        send_quad(i % 4, keys[i], '{x: 2'd3, y: 2'd3});
+      end
+      drain(5000);
+      page_plan[24] = make_page_word(1'b1, '{x: 2'd0, y: 2'd1}, 6'd41, 21'h7);
+      apb_write(12'h400 + 12'(24 * 4), make_page_word(1'b0, '{x: 2'd0, y: 2'd1}, 6'd40, 21'h7));
+      foreach (keys[i]) begin
+        for (int n = 0; n < 3; n++) begin
+          send_quad((i + n) % 4, keys[i], '{x: 2'd3, y: 2'd3});
+        end
+      end
+      drain(10000);
+      foreach (keys[i]) begin
+        if (request_count[keys[i]] != 2) begin
+          report_error($sformatf("key %05h: %0d requests after the refill, expected 2", keys[i], request_count[keys[i]]));
+        end
+        send_quad(i % 4, keys[i], '{x: 2'd3, y: 2'd3});
+      end
+      drain(5000);
+
+      // a page remapped while its misses are pending
+      keys.delete();
+      for (int i = 0; i < 8; i++) begin
+        keys.push_back(atlas_key(64 + 20 + i, 64 + 3));
+      end
+      hold_new_jobs = 1'b1;
+      foreach (keys[i]) begin
+        send_quad(i % 4, keys[i], key_rate(keys[i]));
+      end
+      foreach (keys[i]) begin
+        wait_request(keys[i], 1, 2000);
+      end
+      map_page(25, make_page_word(1'b1, '{x: 2'd2, y: 2'd2}, 6'd62, 21'h0));
+      foreach (keys[i]) begin
+        for (int n = 0; n < 3; n++) begin
+          send_quad((i + n + 1) % 4, keys[i], key_rate(keys[i]));
+        end
+      end
+      wait_queues_empty();
+      wait_cycles(20);
+      release_jobs();
+      drain(5000);
+      foreach (keys[i]) begin
+        send_quad(i % 4, keys[i], key_rate(keys[i]));
+      end
+      drain(5000);
+
+      // a page never mapped, mapped by software before the completion
+      page_plan[40] = make_page_word(1'b1, '{x: 2'd1, y: 2'd1}, 6'd12, 21'h3);
+      for (int i = 0; i < 8; i++) begin
+        send_quad(i % 4, lookup_key(8'd40, 6'(i), 6'd9), '{x: 2'd3, y: 2'd3});
+      end
+      drain(5000);
+      for (int i = 0; i < 8; i++) begin
+        send_quad(i % 4, lookup_key(8'd40, 6'(i), 6'd9), '{x: 2'd3, y: 2'd3});
+      end
+      drain(5000);
+
+      // page writes meeting lookups of the same page, where either word may be seen
+      writing = 1'b1;
+      fork
+        begin
+          int flip;
+          flip = 0;
+          while (writing) begin
+            flip++;
+            map_page(9, make_page_word(1'b1, '{x: 2'd1, y: 2'd3}, 6'((flip % 2) ? 18 : 17), 21'(flip)));
+          end
+        end
+      join_none
+      for (int n = 0; n < 600; n++) begin
+        logic [19:0] key;
+        key = atlas_key(64 + $urandom_range(0, 15), $urandom_range(0, 7));
+        send_quad(n % 4, key, key_rate(key));
+      end
+      drain(10000);
+      writing = 1'b0;
+      wait_cycles(200);
+    endtask
+
+    task run_resets();
+      shade_job stale[$];
+      logic [19:0] key;
+      logic [19:0] fresh;
+      shade_job job;
+      shade_job old;
+      logic [31:0] rdata;
+      bit slverr;
+      bit abandoned;
+      latency_min = 20;
+      latency_max = 40;
+      wait_open();
+      map_default_pages();
+
+      // misses held at the scheduler, then rst_n alone
+      hold_new_jobs = 1'b1;
+      for (int i = 0; i < 24; i++) begin
+        key = atlas_key(10 + i, 90);
+        send_quad(i % 4, key, key_rate(key));
+      end
+      wait_queues_empty();
+      while (jobs.size() < 12) begin
+        @(posedge clk);
+      end
+      foreach (jobs[i]) begin
+        stale.push_back(jobs[i]);
+      end
+      old = stale[0];
+
+      // the first quad after the reset misses in the slice of a stale request
+      fresh = '0;
+      for (int t = 0; t < 4096; t++) begin
+        logic [19:0] candidate;
+        candidate = {8'd9, 12'(t)};
+        if (slice_of(candidate) == old.request.slice && request_count.exists(candidate) == 0) begin
+          fresh = candidate;
+          break;
+        end
+      end
+      #(clk_period * 0.3);
+      fork
+        pulse_resets(1'b1, 1'b0, 100.0);
+      join_none
+      wait_cycles(3);
+      send_queue[0].push_back(build_quad(0, fresh, key_rate(fresh)));
+      while (closed) begin
+        @(posedge clk);
+      end
+      wait_cycles(2);
+      if (open_quads[0].num() != 1 || model.key_state(fresh).open.size() != 1
+          || model.key_state(fresh).open[0].accepted != opened_at) begin
+        report_error("the quad offered through the reset was not taken in the first ready cycle");
+      end
+      wait_request(fresh, 1, 2000);
+      job = job_of(fresh);
+      foreach (stale[i]) begin
+        if (job != null && stale[i].request.entry == job.request.entry && stale[i].request.slice == job.request.slice) begin
+          old = stale[i];
+        end
+      end
+      inject_queue.push_back(make_completion(old.request.slice, old.request.entry, old.request.key,
+                                             old.request.rate, 2'd0));
+      wait_cycles(80);
+      if (open_quads[0].num() != 1) begin
+        report_error($sformatf("key %05h was answered after a stale completion of key %05h (slice %0d entry %0d)",
+                               fresh, old.request.key, old.request.slice, old.request.entry));
+      end
+      release_jobs();
+      drain(5000);
+      check_dropped("after a stale completion");
+      check_credits("after rst_n");
+
+      // credits: pulses before the holdoff are ignored, more than fifteen are lost
+      credits_after_reset = 20;
+      #(clk_period * 0.6);
+      pulse_resets(1'b1, 1'b0, RESET_MIN_NS);
+      for (int i = 1; i < 6; i++) begin
+        credit_due.push_back(cycle + i);
+      end
+      wait_open();
+      check_credits("20 credits returned after rst_n");
+      credits_after_reset = MAX_CREDITS;
+      map_default_pages();
+
+      // presetn alone in mid-traffic, with an access in the first pclk cycle after it
+      for (int i = 0; i < 400; i++) begin
+        key = atlas_key($urandom_range(0, 127), $urandom_range(60, 67));
+        send_quad(i % 4, key, key_rate(key));
+      end
+      wait_cycles(100);
+      fork
+        begin
+          apb_access(1'b0, 12'h004, '0, rdata, slverr, abandoned);
+        end
+      join_none
+      @(posedge pclk);
+      #(PCLK_PERIOD * 0.43);
+      pulse_resets(1'b0, 1'b1, RESET_MIN_NS);
+      apb_access(1'b0, 12'h004, '0, rdata, slverr, abandoned);
+      if (abandoned || slverr || rdata != {12'h0, epoch_value}) begin
+        report_error($sformatf("first access after presetn: EPOCH %08h pslverr %0d abandoned %0d", rdata, slverr,
+                               abandoned));
+      end
+      drain(10000);
+
+      // rst_n alone in mid-traffic, with accesses made while the clk domain is in reset
+      for (int i = 0; i < 400; i++) begin
+        key = atlas_key($urandom_range(0, 127), $urandom_range(60, 67));
+        send_quad(i % 4, key, key_rate(key));
+      end
+      wait_cycles(150);
+      #(clk_period * 0.17);
+      fork
+        pulse_resets(1'b1, 1'b0, 1500.0);
+      join_none
+      #(200.0);
+      apb_access(1'b1, 12'h004, 32'h55, rdata, slverr, abandoned);
+      if (!slverr) begin
+        report_error("EPOCH write during rst_n completed without pslverr");
+      end
+      apb_access(1'b1, 12'h720, 32'hffff_ffff, rdata, slverr, abandoned);
+      if (!slverr) begin
+        report_error("PAGE write during rst_n completed without pslverr");
+      end
+      apb_access(1'b0, 12'h008, '0, rdata, slverr, abandoned);
+      if (!slverr) begin
+        report_error("STATUS read during rst_n completed without pslverr");
+      end
+      for (int c = 0; c < CLUSTERS; c++) begin
+        send_queue[c].delete();
+      end
+      wait_open();
+      wait_cycles(300);
+      apb_expect(12'h004, 32'h0, "EPOCH after an access in reset");
+      apb_expect(12'h720, 32'h0, "PAGE[200] after an access in reset");
+      apb_expect(12'h000, 32'h0, "CONTROL after rst_n");
+      map_default_pages();
+      for (int i = 0; i < 100; i++) begin
+        key = atlas_key($urandom_range(0, 127), $urandom_range(60, 67));
+        send_quad(i % 4, key, key_rate(key));
+      end
+      drain(10000);
+    endtask
+
+    task run_reset_pulses();
+      logic [31:0] rdata;
+      logic [31:0] prior;
+      logic [31:0] after;
+      bit slverr;
+      bit abandoned;
+      logic [19:0] key;
+      latency_min = 10;
+      latency_max = 30;
+      wait_open();
+      map_default_pages();
+
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int phase = 0; phase < 7; phase++) begin
+          bit main;
+          bit apb;
+          longint assert_pcycle;
+          main = (kind != 0);
+          apb = (kind != 1);
+          prior = model.pages[9].current();
+          after = prior ^ 32'h0000_0020 ^ {21'(phase + 8 * kind), 11'h0};
+
+          for (int i = 0; i < 60; i++) begin
+            key = atlas_key(64 + $urandom_range(0, 31), $urandom_range(0, 3));
+            send_quad(i % 4, key, key_rate(key));
+          end
+          wait_cycles(20);
+          @(posedge pclk);
+          done = 1'b0;
+          fork
+            begin
+              apb_access(1'b1, 12'h424, after, write_rdata, write_slverr, write_abandoned);
+              access_end = pcycle;
+              done = 1'b1;
+            end
+          join_none
+          repeat (phase) @(posedge pclk);
+          #(1.3 + 0.9 * phase);
+          assert_pcycle = pcycle;
+          pulse_resets(main, apb, RESET_MIN_NS);
+          if (apb) begin
+            // the first pclk cycle after presetn: read the page back
+            apb_access(1'b0, 12'h424, '0, rdata, slverr, abandoned);
+            if (main) begin
+              wait_open();
+            end else if (slverr || abandoned || (rdata != prior && rdata != after)) begin
+              report_error($sformatf("presetn in cycle %0d of a PAGE write: reads %08h (old %08h, new %08h) pslverr %0d",
+                                     phase, rdata, prior, after, slverr));
+            end else begin
+              model.pages[9].write_resolved(rdata, cycle);
+            end
+          end else begin
+            while (!done) begin
+              @(posedge pclk);
+            end
+            if (!write_slverr && access_end > assert_pcycle + 3) begin
+              report_error($sformatf("rst_n in cycle %0d of a PAGE write: access ended without pslverr", phase));
+            end
+            wait_open();
+          end
+          if (main) begin
+            while (!done) begin
+              @(posedge pclk);
+            end
+            wait_cycles(2);
+            apb_expect(12'h424, 32'h0, $sformatf("PAGE[9] after rst_n in cycle %0d", phase));
+            apb_expect(12'h004, 32'h0, "EPOCH after rst_n");
+            map_default_pages();
+          end
+          for (int i = 0; i < 16; i++) begin
+            key = atlas_key(64 + $urandom_range(0, 31), $urandom_range(0, 3));
+            send_quad(i % 4, key, key_rate(key));
+          end
+          drain(10000);
+        end
+      end
+    endtask
+
+    task run_frames();
+      logic [19:0] keys[$];
+      logic [31:0] rdata;
+      shade_job job;
+      latency_min = 20;
+      latency_max = 40;
+      wait_open();
+      map_default_pages();
+
+      // misses held while the epoch changes twice
+      for (int i = 0; i < 32; i++) begin
+        keys.push_back(atlas_key(64 + i % 8, 60 + i / 8));
+      end
+      hold_new_jobs = 1'b1;
+      foreach (keys[i]) begin
+        send_quad(i % 4, keys[i], key_rate(keys[i]));
+      end
+      wait_queues_empty();
+      wait_cycles(30);
+      write_epoch(20'h00001);
+      foreach (keys[i]) begin
+        send_quad((i + 1) % 4, keys[i], key_rate(keys[i]));
+      end
+      apb_expect(12'h004, 32'h0, "EPOCH during the drain");
+      apb_read(12'h008, rdata);
+      if (!rdata[0]) begin
+        report_error("STATUS bit 0 low while an epoch change waits for pending misses");
+      end
+      write_epoch(20'h00abc);
+      wait_cycles(200);
+      release_jobs();
+      drain(10000);
+      apb_expect(12'h004, 32'h00abc, "EPOCH after the drain");
+      apb_read(12'h008, rdata);
+      if (rdata[0]) begin
+        report_error("STATUS bit 0 high after the epoch change");
+      end
+      foreach (keys[i]) begin
+        if (request_count[keys[i]] != 2) begin
+          report_error($sformatf("key %05h: %0d requests over two frames, expected 2", keys[i], request_count[keys[i]]));
+        end
+      end
+
+      // clear: every shaded tile misses again
+      start_clear();
+      apb_expect(12'h000, 32'h1, "CONTROL during the clear");
+      for (int poll = 0; poll < 20; poll++) begin
+        apb_read(12'h000, rdata);
+        if (rdata == 0) begin
+          break;
+        end
+      end
+      if (rdata != 0) begin
+        report_error("CONTROL.CLEAR never returned to 0");
+      end
+      foreach (keys[i]) begin
+        send_quad(i % 4, keys[i], key_rate(keys[i]));
+      end
+      drain(10000);
+      foreach (keys[i]) begin
+        if (request_count[keys[i]] != 3) begin
+          report_error($sformatf("key %05h: %0d requests after the clear, expected 3", keys[i], request_count[keys[i]]));
+        end
+      end
+
+      // completions that must be dropped and counted
+      hold_new_jobs = 1'b1;
+      keys[0] = atlas_key(100, 100);
+      send_quad(0, keys[0], key_rate(keys[0]));
+      wait_request(keys[0], 1, 2000);
+      job = job_of(keys[0]);
+      if (job == null) begin
+        report_error("frames: no pending request to drop completions against");
+        return;
+      end
+      inject_queue.push_back(make_completion(job.request.slice, job.request.entry, keys[0] ^ 20'h00800, '0, 2'd0));
+      inject_queue.push_back(make_completion(job.request.slice ^ 3'd5, job.request.entry, keys[0], '0, 2'd0));
+      inject_queue.push_back(make_completion(3'd6, 6'd32, keys[0], '0, 2'd0));
+      inject_queue.push_back(make_completion(3'd1, 6'd63, keys[0], '0, 2'd0));
+      wait_cycles(40);
+      if (open_quads[0].num() != 1) begin
+        report_error("a dropped completion answered a pending quad");
+      end
+      release_jobs();
+      drain(5000);
+      inject_queue.push_back(make_completion(job.request.slice, job.request.entry, keys[0], '0, 2'd0));
+      for (int s = 0; s < SLICES; s++) begin
+        inject_queue.push_back(make_completion(3'(s), 6'(s), keys[s], '0, 2'd1));
+      end
+      wait_cycles(40);
+      check_dropped("dropped completions");
+
+      // register read-back
+      map_page(100, 32'hdead_beef);
+      apb_expect(12'h590, 32'hdead_beef, "PAGE[100]");
+      apb_write(12'h417, 32'h0123_4567);
+      apb_expect(12'h414, 32'h0123_4567, "PAGE[5] written with paddr[1:0] set");
+      apb_write(12'h000, 32'hffff_fffe);
+      apb_expect(12'h000, 32'h0, "CONTROL");
+      apb_write(12'h00c, 32'hffff_ffff);
+      apb_expect(12'h00c, 32'h0, "unmapped 0x00c");
+      apb_write(12'h040, 32'hffff_ffff);
+      apb_expect(12'h040, 32'h0, "unmapped 0x040");
+      apb_write(12'h3fc, 32'hffff_ffff);
+      apb_expect(12'h3fc, 32'h0, "unmapped 0x3fc");
+      apb_write(12'h020, 32'hffff_ffff);
+      check_dropped("after a write to DROPPED");
+      write_epoch(20'hfffff);
+      apb_write(12'h004, 32'hffff_ffff);
+      apb_expect(12'h004, 32'h000f_ffff, "EPOCH");
+      foreach (keys[i]) begin
+        send_quad(i % 4, keys[i], key_rate(keys[i]));
+      end
+      drain(5000);
+    endtask
+
+    task run_random();
+      logic [19:0] pool[$];
+      logic [19:0] crowded[$];
+      latency_min = 10;
+      latency_max = 150;
+      fail_percent = 4;
+      wait_open();
+      map_default_pages();
+      for (int c = 0; c < CLUSTERS; c++) begin
+        ready_mode[c] = READY_RANDOM;
+        ready_percent[c] = (c == 2) ? 30 : 75;
+        offer_percent[c] = 80;
+      end
+
+      // twelve keys of one set, so that ways are evicted
+      for (int p = 8; p < 14; p++) begin
+        for (int t = 0; t < 4096; t++) begin
+          logic [19:0] key;
+          key = {8'(p), 12'(t)};
+          if (slice_of(key) == 2 && set_of(key) == 8'h41) begin
+            crowded.push_back(key);
+          end
+        end
+      end
+      for (int i = 0; i < 48; i++) begin
+        pool.push_back(atlas_key($urandom_range(0, 127), $urandom_range(0, 127)));
+      end
+
+      for (int phase = 0; phase < 6; phase++) begin
+        for (int n = 0; n < 600; n++) begin
+          logic [19:0] key;
+          key = ($urandom_range(0, 3) == 0) ? crowded[$urandom_range(0, crowded.size() - 1)]
+                                            : pool[$urandom_range(0, pool.size() - 1)];
+          send_quad($urandom_range(0, 3), key, '{x: 2'($urandom_range(0, 3)), y: 2'($urandom_range(0, 3))});
+        end
+        if (phase == 2) begin
+          map_page(9, make_page_word(1'b1, '{x: 2'd0, y: 2'd2}, 6'd19, 21'h9));
+        end
+        wait_queues_empty();
+        case (phase)
+          1: write_epoch(20'(phase * 7));
+          3: start_clear();
+          4: write_epoch(20'(phase * 7));
+          default: begin
+          end
+        endcase
+        pool[$urandom_range(0, pool.size() - 1)] = atlas_key($urandom_range(0, 127), $urandom_range(0, 127));
+      end
+      drain(30000);
+    endtask
+
+  endclass
+
+  bench_steps steps = new();
+
+  // software: map pages that shading requests found non-resident
+  initial begin
+    forever begin
+      @(posedge pclk);
+      if (map_queue.size() > 0 && presetn && rst_n && !closed) begin
+        int page;
+        page = map_queue[0];
+        if (!page_resident(model.pages[page].current())) begin
+          steps.apb_write(12'h400 + 12'(page * 4), page_plan[page]);
+        end
+        void'(map_queue.pop_front());
+      end
+    end
+  end
+
+  initial begin
+    int seed;
+    model = new();
+    generation_epoch[0] = '0;
+    for (int c = 0; c < CLUSTERS; c++) begin
+      offer_percent[c] = 100;
+      next_id[c] = 16'(c * 4096);
+      ready_mode[c] = READY_ALWAYS;
+      ready_percent[c] = 100;
+      rsp_valid_since[c] = -1;
+      last_ready_low[c] = 0;
+      rsp_pending[c] = 1'b0;
+      req_data[c] = '0;
+      accepted_count[c] = 0;
+      answered_count[c] = 0;
+    end
+    foreach (page_plan[p]) begin
+      page_plan[p] = make_page_word(1'b1, '{x: 2'd3, y: 2'd3}, 6'(p), 21'(p));
+    end
+    foreach (dropped_expected[s]) begin
+      dropped_expected[s] = 0;
+    end
+    seed = 1;
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    void'($urandom(seed));
+    if ($value$plusargs("max_errors=%d", max_errors)) begin
+    end
+    if ($value$plusargs("trace_from=%d", trace_from)) begin
+      trace_to = trace_from + 200;
+    end
+    if ($value$plusargs("trace_to=%d", trace_to)) begin
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+
+    // both resets at their minimum length from the start state
+    main_reset_effects();
+    #(RESET_MIN_NS + 0.213);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    main_reset_released();
+    reset_seen = 1'b1;
+
+    case (test_name)
+      "workload": steps.run_workload();
+      "merge": steps.run_merge();
+      "one_slice": steps.run_one_slice();
+      "stall": steps.run_stall();
+      "pages": steps.run_pages();
+      "resets": steps.run_resets();
+      "reset_pulses": steps.run_reset_pulses();
+      "frames": steps.run_frames();
+      "random": steps.run_random();
+      default: begin
+        report_error($sformatf("unknown test %s", test_name));
+      end
+    endcase
+    steps.finish_run();
+  end
+
+endmodule
