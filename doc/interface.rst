@@ -220,9 +220,10 @@ Each valid pixel is answered with the upper-left texel of its bilinear
 footprint at the tile's rate ``(rx, ry)``, clamped to the tile. Along x, with
 ``h = u[8:5]`` (the position in half texels, 0 to 15),
 
-``t = floor((h - 2^rx) / 2^(rx+1))``, ``col = tile_x * 8 + clamp(t, 0, (8 >> rx) - 1)``
+``t = floor((h - 2^rx) / 2^(rx+1))``, ``col = tile_x * 8 + max(t, 0)``
 
-and alike along y with ``v``, ``ry`` and ``tile_y`` for ``row``. A coarse tile
+and alike along y with ``v``, ``ry`` and ``tile_y`` for ``row``. Only the
+lower clamp can take effect, because ``t`` never exceeds ``(8 >> rx) - 1``. A coarse tile
 occupies the upper-left corner of its 8 by 8 slot. The pixel's address is
 ``{ppage, row, col}``. An invalid pixel's address is zero.
 
@@ -476,10 +477,14 @@ Resets
        completes there. Nothing in the ``clk`` domain is reset.
 
 The two resets may be asserted together or alone, in any cycle, including in
-any cycle of an APB access. While ``rst_n`` is low and until the tag and page
+any cycle of an APB access. An APB access that reaches the ``clk`` domain
+while the clear after a main reset runs is held in wait states until the
+clear has ended. While ``rst_n`` is low and until the tag and page
 clear after its release has ended (at most 270 ``clk`` cycles after the
 release), every ``q<c>_req_ready`` is low and every ``q<c>_rsp_valid`` and
-``sh_req_valid`` is low. ``sh_cpl_valid`` is ignored over the same time, and
+``sh_req_valid`` is low, except that the ports may take four cycles after
+``rst_n`` falls to follow it. A quad transferred in those four cycles is
+discarded without a response. ``sh_cpl_valid`` is ignored over the same time, and
 ``sh_req_credit`` until 8 cycles after the release. While ``presetn`` is low, ``apb_pready`` is low. An APB access started
 in the first ``pclk`` cycle after ``presetn`` rises is served (with wait states).
 A quad offered in the first cycle in which ``q<c>_req_ready`` is high is

@@ -719,5 +719,34 @@ invariant "a list head points to a word of its cluster"
 invariant "response fifo reservations cover every answer in flight"
   forall c: cluster_t do fifo[c] + reserved[c] <= FIFO_DEPTH end;
 
-liveness "every requester of a cluster that takes responses is answered"
-  forall c: cluster_t do (c = STUCK & stopped) | Held(c) = 0 end;
+function Pointers(w: word_t): 0..ENTRIES*CLUSTERS+WORDS;
+var n: 0..ENTRIES*CLUSTERS+WORDS;
+begin
+  n := 0;
+  for e: entry_t do
+    for c: cluster_t do
+      if pmt[e].head[c] = w then
+        n := n + 1;
+      end;
+    end;
+  end;
+  for i: word_t do
+    if words[i].valid then
+      if words[i].link = w then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+invariant "every miss-list word is on exactly one list"
+  forall w: word_t do
+    words[w].valid ? Pointers(w) = 1 : Pointers(w) = 0
+  end;
+
+liveness "every requester of cluster 0 is answered"
+  Held(0) = 0;
+
+liveness "every requester of cluster 1 is answered unless it holds rsp_ready low"
+  (STUCK = 1 & stopped) | Held(1) = 0;

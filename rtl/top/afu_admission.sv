@@ -1,8 +1,9 @@
 module afu_admission
   import afu_pkg::*;
 #(
-  parameter int WAIT_LIMIT = 7,
-  parameter int SPREAD_LIMIT = 10
+  parameter int WAIT_LIMIT = 8,
+  parameter int SPREAD_LIMIT = 11,
+  parameter int LOAD_LIMIT = 10
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -14,6 +15,8 @@ module afu_admission
   input  logic [7:0]           in_ready,
   input  logic [7:0][3:0]      rp_req,
   input  logic [3:0][3:0]      fifo_occupancy,
+  input  logic [3:0][3:0]      owed,
+  output logic [3:0][4:0]      load,
   input  logic [3:0][7:0]      answered,
   output logic [3:0]           req_ready
 );
@@ -36,6 +39,20 @@ module afu_admission
         end
       end
       window_ok[c] = window_after[c] <= 3'd3;
+    end
+  end
+
+  // answers that the port owes ahead of a new quad: the fifo, claims in flight and the window. a
+  // replay or a quad can join it before the new quad leaves the window, so the limit keeps a margin
+  logic [3:0] load_ok;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      load[c] = 5'(owed[c]);
+      for (int i = 0; i < 4; i++) begin
+        load[c] = load[c] + 5'(entry_valid[c][i]);
+      end
+      load_ok[c] = 32'(load[c]) + 32'(ready_q[c] && req_valid[c]) < LOAD_LIMIT;
     end
   end
 
@@ -145,7 +162,7 @@ module afu_admission
       ready_q <= '0;
       arrived_q <= '0;
     end else begin
-      ready_q <= window_ok & cap_ok & wait_ok & {4{!closed}};
+      ready_q <= window_ok & cap_ok & wait_ok & load_ok & {4{!closed}};
       arrived_q <= req_valid & ready_q;
     end
   end

@@ -1,5 +1,7 @@
 module afu_allocator #(
-  parameter int REPLAY_WAIT = 3
+  parameter int REPLAY_WAIT = 3,
+  parameter int REPLAY_LOAD = 9,
+  parameter int URGENT_AGE = 2
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -10,6 +12,7 @@ module afu_allocator #(
   input  logic [3:0]           room_one,
   input  logic [3:0]           room_two,
   input  logic [3:0][3:0]      backlog,
+  input  logic [3:0][4:0]      load,
   input  logic [7:0][3:0]      rp_req,
   input  logic [7:0]           in_ready,
   output logic [3:0][3:0]      claim,
@@ -26,6 +29,8 @@ module afu_allocator #(
   logic [7:0][3:0] rp_req_q;
   logic [7:0][3:0] rp_gnt_q;
   logic [7:0]      in_ready_q;
+  logic [7:0]      in_ready_qq;
+  logic [7:0]      ready_hint;
   logic [1:0]      tie_pointer_q;
   logic [7:0][1:0] rp_pointer_q;
   logic [7:0][1:0] starve_q;
@@ -36,6 +41,7 @@ module afu_allocator #(
       rp_req_q <= '0;
       rp_gnt_q <= '0;
       in_ready_q <= '0;
+      in_ready_qq <= '0;
       tie_pointer_q <= '0;
       rp_pointer_q <= '0;
       starve_q <= '0;
@@ -43,6 +49,7 @@ module afu_allocator #(
       rp_req_q <= rp_req;
       rp_gnt_q <= rp_gnt;
       in_ready_q <= in_ready;
+      in_ready_qq <= in_ready_q;
       tie_pointer_q <= tie_pointer_q + 2'd1;
       for (int s = 0; s < 8; s++) begin
         if (|rp_gnt[s]) begin
@@ -59,6 +66,9 @@ module afu_allocator #(
     end
   end
 
+  // a tag fill or page access takes one slot, so a slice that was ready two cycles ago is planned for
+  assign ready_hint = in_ready_q | in_ready_qq;
+
   // each cluster's oldest quad for each slice
   logic [3:0][7:0]      quad_candidate;
   logic [3:0][7:0][3:0] quad_entry;
@@ -72,7 +82,7 @@ module afu_allocator #(
     for (int c = 0; c < 4; c++) begin
       for (int s = 0; s < 8; s++) begin
         for (int i = 0; i < 4; i++) begin
-          if (entry_eligible[c][i] && entry_slice[c][i] == 3'(s) && room_one[c] && in_ready_q[s]) begin
+          if (entry_eligible[c][i] && entry_slice[c][i] == 3'(s) && room_one[c] && ready_hint[s]) begin
             quad_candidate[c][s] = 1'b1;
             quad_entry[c][s][i] = 1'b1;
             quad_age[c][s] = quad_age[c][s] | entry_age[c][i];
@@ -119,16 +129,40 @@ module afu_allocator #(
     end
   end
 
-  // replays take a slot left idle by quads, or any slot after REPLAY_WAIT cycles of waiting
+  // replays take a slot left idle by quads, or a slot after REPLAY_WAIT cycles of waiting unless a
+  // quad for the slice is already URGENT_AGE cycles old
+  logic [7:0] quad_urgent;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      quad_urgent[s] = 1'b0;
+      for (int c = 0; c < 4; c++) begin
+        if (quad_candidate[c][s] && 32'(quad_age[c][s]) >= URGENT_AGE) begin
+          quad_urgent[s] = 1'b1;
+        end
+      end
+    end
+  end
+
   logic [7:0][3:0] replay_pick;
   logic [7:0]      replay_forced;
   logic [7:0][3:0] forced_win;
   logic [7:0][3:0] idle_win;
   logic [7:0][3:0] quad_slot_win;
 
+  // a replay is answered ahead of the quads still in its cluster's window, so it waits while the
+  // cluster owes many answers
+  logic [3:0] replay_room;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      replay_room[c] = room_one[c] && 32'(load[c]) < REPLAY_LOAD;
+    end
+  end
+
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      replay_candidate[s] = rp_req_q[s] & ~rp_gnt_q[s] & room_one & {4{in_ready_q[s]}};
+      replay_candidate[s] = rp_req_q[s] & ~rp_gnt_q[s] & replay_room & {4{ready_hint[s]}};
       replay_pick[s] = '0;
       for (int k = 3; k >= 0; k--) begin
         if (replay_candidate[s][2'(k) + rp_pointer_q[s]]) begin
@@ -136,7 +170,7 @@ module afu_allocator #(
           replay_pick[s][2'(k) + rp_pointer_q[s]] = 1'b1;
         end
       end
-      replay_forced[s] = (starve_q[s] >= 2'(REPLAY_WAIT)) && |replay_candidate[s];
+      replay_forced[s] = (starve_q[s] >= 2'(REPLAY_WAIT)) && |replay_candidate[s] && !quad_urgent[s];
       forced_win[s] = replay_forced[s] ? replay_pick[s] : 4'b0;
       quad_slot_win[s] = replay_forced[s] ? 4'b0 : quad_win[s];
       idle_win[s] = (replay_forced[s] || |quad_win[s]) ? 4'b0 : replay_pick[s];

@@ -42,13 +42,15 @@ module afu_apb_bridge_p (
 
   // an access lasts at least five pclk cycles, an aborted one too
   logic [2:0] length_q;
-  logic       start;
   logic       long_enough;
 
-  assign start = state_q == IDLE && apb_psel && !apb_pready;
   assign long_enough = length_q >= 3'd3;
 
+  // the setup phase is decoded from the pins inside each block, because the simulator left a shared
+  // net stale when the testbench dropped apb_psel at the edge that ended the access
   always_ff @(posedge pclk) begin
+    logic start;
+    start = state_q == IDLE && apb_psel && !apb_pready;
     if (!presetn) begin
       state_q <= IDLE;
       request <= 1'b0;
@@ -110,7 +112,7 @@ module afu_apb_bridge_p (
 
   // access fields and read data are held through the handshake
   always_ff @(posedge pclk) begin
-    if (start) begin
+    if (state_q == IDLE && apb_psel && !apb_pready) begin
       hold_write <= apb_pwrite;
       hold_address <= apb_paddr[11:2];
       hold_wdata <= apb_pwdata;

@@ -9,6 +9,7 @@ module afu_response_fifo (
   input  logic              rsp_ready,
   output logic [111:0]      rsp_data,
   output logic [3:0]        occupancy,
+  output logic [3:0]        owed,
   input  logic [1:0]        claims,
   input  logic [1:0]        release_count,
   output logic              room_one,
@@ -161,6 +162,7 @@ module afu_response_fifo (
     end
   end
 
+  assign owed = 4'd8 - credits_q;
   assign room_one = credits_q != 4'd0;
   assign room_two = credits_q > 4'd1;
 

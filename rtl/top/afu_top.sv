@@ -168,6 +168,8 @@ module afu_top (
   logic [3:0]           room_one;
   logic [3:0]           room_two;
   logic [3:0][3:0]      fifo_occupancy;
+  logic [3:0][3:0]      owed;
+  logic [3:0][4:0]      load;
   logic [7:0][3:0][3:0] in_select;
   logic [7:0]           slice_claim;
   logic [7:0][1:0]      slice_claim_cluster;
@@ -183,6 +185,7 @@ module afu_top (
     .room_one           (room_one),
     .room_two           (room_two),
     .backlog            (fifo_occupancy),
+    .load               (load),
     .rp_req             (rp_req),
     .in_ready           (in_ready),
     .claim              (claim),
@@ -247,6 +250,7 @@ module afu_top (
       .rsp_ready    (rsp_ready[c]),
       .rsp_data     (rsp_data[c]),
       .occupancy    (fifo_occupancy[c]),
+      .owed         (owed[c]),
       .claims       (cluster_claims[c]),
       .release_count(release_count[c]),
       .room_one     (room_one[c]),
@@ -269,6 +273,8 @@ module afu_top (
     .in_ready      (in_ready),
     .rp_req        (rp_req),
     .fifo_occupancy(fifo_occupancy),
+    .owed          (owed),
+    .load          (load),
     .answered      (answered),
     .req_ready     (req_ready)
   );

@@ -63,7 +63,11 @@ module afu_top_regs (
   assign is_dropped = access_address[9:3] == 7'd1;
   assign is_page = access_address[9:8] == 2'b01;
 
-  assign serve = access_pending_q && (state_q == IDLE || state_q == DRAIN);
+  // register accesses are also served while the slices clear their tags, so that CONTROL reads 1 then
+  logic needs_bus;
+
+  assign needs_bus = is_page || (is_dropped && !access_write);
+  assign serve = access_pending_q && (state_q == IDLE || state_q == DRAIN || (state_q == CLEAR_WAIT && !needs_bus));
   assign config_done = (done_seen_q | cfg_done) == target_q;
 
   // the drain counts empty windows and idle slices from its own start, over several cycles,
@@ -126,7 +130,7 @@ module afu_top_regs (
         IDLE, DRAIN: begin
           if (serve) begin
             access_pending_q <= 1'b0;
-            if (is_page || (is_dropped && !access_write)) begin
+            if (needs_bus) begin
               cfg_valid <= is_page && access_write ? 8'hff : (is_page ? 8'h01 : 8'h01 << access_address[2:0]);
               target_q <= is_page && access_write ? 8'hff : (is_page ? 8'h01 : 8'h01 << access_address[2:0]);
               done_seen_q <= '0;
@@ -172,6 +176,10 @@ module afu_top_regs (
           end
         end
         CLEAR_WAIT: begin
+          if (serve) begin
+            access_pending_q <= 1'b0;
+            access_done <= 1'b1;
+          end
           if (quiet_q == 3'd4) begin
             clear_active_q <= 1'b0;
             state_q <= IDLE;
