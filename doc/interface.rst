@@ -237,8 +237,10 @@ an entry that is waiting for its completion **merges** into that entry, even if
 its tag compare would have hit, and causes no shading request. The quad is
 answered once the completion arrives. A quad whose key is in an entry whose
 completion has arrived with status 0 is answered from that entry's rate and
-physical page, like a replay, either at once or after joining the entry's
-replays.
+physical page, like a replay. Until the entry's replays start, such a quad
+joins its cluster's list of the entry as a merge does. Once they have started
+it is answered at once, because a list that the walker may be reading is
+never extended.
 
 Quads for one key always reach the same slice, and that slice serves them one
 at a time in the order in which it takes them. A quad sees every entry that
@@ -343,7 +345,14 @@ every merged requester with the completion's rate and the entry's physical
 page. Before the replays the unit never answers any quad of that key from a tag
 of an older shading. A completion with any other status writes no tag, and
 each requester of its entry is looked up again as a new quad, with the entry's
-wanted rate as its finest requested rate. Such an entry no longer takes merges.
+wanted rate as its finest requested rate. Such an entry no longer takes merges,
+and it is free for allocation no later than the cycle in which its last
+requester reaches stage 4 again, so that this requester can always allocate.
+Any other entry retires in the cycle in which its last replay leaves stage 4.
+
+Software must not change the ``ppage`` of a resident page until the next
+epoch change or clear, because tags already filled in that page would then be
+answered in the new page.
 
 The way written is, in order of preference: a way whose tag equals the key's,
 in any epoch; a way with ``valid`` low or an epoch other than the current one;
@@ -494,9 +503,11 @@ After a main reset the unit holds no credits. The scheduler shares the main
 reset, discards every request that it took before it, and returns its
 credits by ``sh_req_credit`` pulses starting no earlier than 8 ``clk`` cycles
 after ``rst_n`` rises. Credits are counted from then on, during the tag clear
-too. A completion of a
-request from before the reset is dropped, or taken harmlessly when an entry
-of the same number is waiting for the same key.
+too. The scheduler sends no
+completion of a request from before the reset. A stale completion that still
+arrives is dropped unless an entry of the same number waits for the same key,
+and in that case it is taken and its requesters may be answered from the old
+shading.
 
 Test ports
 ----------
