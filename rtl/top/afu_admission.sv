@@ -1,7 +1,7 @@
 module afu_admission
   import afu_pkg::*;
 #(
-  parameter int WAIT_LIMIT = 8,
+  parameter int WAIT_LIMIT = 6,
   parameter int SPREAD_LIMIT = 11,
   parameter int LOAD_LIMIT = 10
 ) (
@@ -13,6 +13,7 @@ module afu_admission
   input  logic [3:0][3:0][2:0] entry_slice,
   input  logic [3:0][3:0]      claim,
   input  logic [7:0]           in_ready,
+  input  logic [7:0]           slot_taken,
   input  logic [7:0][3:0]      rp_req,
   input  logic [3:0][3:0]      fifo_occupancy,
   input  logic [3:0][3:0]      owed,
@@ -119,7 +120,7 @@ module afu_admission
   always_comb begin
     spread = 3'(ready_q[0]) + 3'(ready_q[1]) + 3'(ready_q[2]) + 3'(ready_q[3]);
     for (int s = 0; s < 8; s++) begin
-      queue[s] = 5'(!in_ready[s]) + 5'(|rp_req[s]);
+      queue[s] = 5'(!in_ready[s]) + 5'(|rp_req[s]) + 5'(slot_taken[s]);
       arriving[s] = '0;
       for (int c = 0; c < 4; c++) begin
         for (int i = 0; i < 4; i++) begin

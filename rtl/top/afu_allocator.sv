@@ -1,7 +1,8 @@
 module afu_allocator #(
   parameter int REPLAY_WAIT = 3,
   parameter int REPLAY_LOAD = 9,
-  parameter int URGENT_AGE = 2
+  parameter int URGENT_AGE = 2,
+  parameter int REPLAY_AGE = 3
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -11,7 +12,6 @@ module afu_allocator #(
   input  logic [3:0][3:0][3:0] entry_older,
   input  logic [3:0]           room_one,
   input  logic [3:0]           room_two,
-  input  logic [3:0][3:0]      backlog,
   input  logic [3:0][4:0]      load,
   input  logic [7:0][3:0]      rp_req,
   input  logic [7:0]           in_ready,
@@ -73,7 +73,6 @@ module afu_allocator #(
   logic [3:0][7:0]      quad_candidate;
   logic [3:0][7:0][3:0] quad_entry;
   logic [3:0][7:0][2:0] quad_age;
-  logic [3:0][7:0][4:0] urgency;
 
   always_comb begin
     quad_candidate = '0;
@@ -92,16 +91,7 @@ module afu_allocator #(
     end
   end
 
-  // a quad of a cluster with answers queued is nearer its latency bound
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      for (int s = 0; s < 8; s++) begin
-        urgency[c][s] = 5'(quad_age[c][s]) + 5'(backlog[c]);
-      end
-    end
-  end
-
-  // rotating priority among quads of equal urgency
+  // oldest quad first, rotating priority among quads of equal age
   logic [3:0][1:0] tie_rank;
 
   always_comb begin
@@ -118,9 +108,9 @@ module afu_allocator #(
         quad_win[s][c] = quad_candidate[c][s];
         for (int d = 0; d < 4; d++) begin
           if (d != c && quad_candidate[d][s]) begin
-            if (urgency[d][s] > urgency[c][s]) begin
+            if (quad_age[d][s] > quad_age[c][s]) begin
               quad_win[s][c] = 1'b0;
-            end else if (urgency[d][s] == urgency[c][s] && tie_rank[d] < tie_rank[c]) begin
+            end else if (quad_age[d][s] == quad_age[c][s] && tie_rank[d] < tie_rank[c]) begin
               quad_win[s][c] = 1'b0;
             end
           end
@@ -151,12 +141,17 @@ module afu_allocator #(
   logic [7:0][3:0] quad_slot_win;
 
   // a replay is answered ahead of the quads still in its cluster's window, so it waits while the
-  // cluster owes many answers
+  // cluster owes many answers or has a quad that already waited
   logic [3:0] replay_room;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       replay_room[c] = room_one[c] && 32'(load[c]) < REPLAY_LOAD;
+      for (int i = 0; i < 4; i++) begin
+        if (entry_eligible[c][i] && 32'(entry_age[c][i]) >= REPLAY_AGE) begin
+          replay_room[c] = 1'b0;
+        end
+      end
     end
   end
 

@@ -5,7 +5,8 @@ module afu_completion_router (
   input  logic        sh_cpl_valid,
   input  logic [31:0] sh_cpl_data,
   output logic [7:0]  slice_valid,
-  output logic [28:0] slice_data
+  output logic [28:0] slice_data,
+  output logic [7:0]  slice_next
 );
 
   // pin register, then a spine register that steers the completion to its slice
@@ -19,8 +20,14 @@ module afu_completion_router (
     end else begin
       pin_valid_q <= sh_cpl_valid && accept;
       for (int s = 0; s < 8; s++) begin
-        slice_valid[s] <= pin_valid_q && pin_data_q[2:0] == 3'(s);
+        slice_valid[s] <= slice_next[s];
       end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      slice_next[s] = pin_valid_q && pin_data_q[2:0] == 3'(s);
     end
   end
 

@@ -184,7 +184,6 @@ module afu_top (
     .entry_older        (entry_older),
     .room_one           (room_one),
     .room_two           (room_two),
-    .backlog            (fifo_occupancy),
     .load               (load),
     .rp_req             (rp_req),
     .in_ready           (in_ready),
@@ -258,9 +257,13 @@ module afu_top (
     );
   end
 
-  // admission
-  logic closed;
-  logic starting;
+  // admission, which also sees the slot that a coming tag fill or page access will take
+  logic       closed;
+  logic       starting;
+  logic [7:0] completion_next;
+  logic [7:0] slot_taken;
+
+  assign slot_taken = completion_next | slice_sh_cpl_valid | (slice_cfg_valid & {8{slice_cfg_addr[8]}});
 
   afu_admission u_admission (
     .clk           (clk),
@@ -271,6 +274,7 @@ module afu_top (
     .entry_slice   (entry_slice),
     .claim         (claim),
     .in_ready      (in_ready),
+    .slot_taken    (slot_taken),
     .rp_req        (rp_req),
     .fifo_occupancy(fifo_occupancy),
     .owed          (owed),
@@ -302,7 +306,8 @@ module afu_top (
     .sh_cpl_valid(sh_cpl_valid),
     .sh_cpl_data (sh_cpl_data),
     .slice_valid (slice_sh_cpl_valid),
-    .slice_data  (slice_sh_cpl_data)
+    .slice_data  (slice_sh_cpl_data),
+    .slice_next  (completion_next)
   );
 
   // apb bridge

@@ -63,11 +63,13 @@ module afu_top_regs (
   assign is_dropped = access_address[9:3] == 7'd1;
   assign is_page = access_address[9:8] == 2'b01;
 
-  // register accesses are also served while the slices clear their tags, so that CONTROL reads 1 then
+  // an access waits out the clear after reset, which also writes the page words. register accesses
+  // are served during a commanded clear, so that CONTROL reads 1 then
   logic needs_bus;
 
   assign needs_bus = is_page || (is_dropped && !access_write);
-  assign serve = access_pending_q && (state_q == IDLE || state_q == DRAIN || (state_q == CLEAR_WAIT && !needs_bus));
+  assign serve = access_pending_q && !starting
+                 && (state_q == IDLE || state_q == DRAIN || (state_q == CLEAR_WAIT && !needs_bus));
   assign config_done = (done_seen_q | cfg_done) == target_q;
 
   // the drain counts empty windows and idle slices from its own start, over several cycles,
