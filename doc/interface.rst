@@ -571,6 +571,10 @@ spine. Its ``rst_n`` is synchronous, and it has no parameter that the top sets.
    * - ``rp_req[3:0]``
      - out
      - Cluster ``c``'s replay queue holds a requester
+   * - ``rp_full[3:0]``
+     - out
+     - Cluster ``c``'s replay queue holds two requesters, so that the top can
+       grant it in two consecutive cycles
    * - ``rp_gnt[3:0]``
      - in
      - One-hot. The head of that replay queue enters stage 1 at this edge
