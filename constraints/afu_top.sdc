@@ -1,0 +1,114 @@
+# times in ps, capacitances in fF
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::env(AFU_MODE)]} {
+  set mode $::env(AFU_MODE)
+}
+if {$mode ni {func shift}} {
+  error "afu_top.sdc: unknown mode $mode"
+}
+
+# clocks
+if {$mode eq "shift"} {
+  set clk_period 10000
+} else {
+  set clk_period 1111
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# test controls
+if {$mode eq "shift"} {
+  set test_value 1
+} else {
+  set test_value 0
+}
+# test_mode is 0 in func and 1 in shift, by the definition of the modes
+set_case_analysis $test_value [get_ports test_mode]
+# scan_en likewise: 0 in func, 1 while shifting
+set_case_analysis $test_value [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set main [at_mean_arrival clk]
+set apb [at_mean_arrival pclk]
+
+# quad request and response ports
+set quad_inputs [get_ports {q?_req_valid q?_req_data* q?_rsp_ready}]
+set quad_outputs [get_ports {q?_req_ready q?_rsp_valid q?_rsp_data*}]
+set_input_delay {*}$main -max 720 $quad_inputs
+set_input_delay {*}$main -min 0 $quad_inputs
+set_output_delay {*}$main -max 720 $quad_outputs
+set_output_delay {*}$main -min 0 $quad_outputs
+
+# shading request and completion ports
+set shading_inputs [get_ports {sh_req_credit sh_cpl_valid sh_cpl_data*}]
+set shading_outputs [get_ports {sh_req_valid sh_req_data*}]
+set_input_delay {*}$main -max 500 $shading_inputs
+set_input_delay {*}$main -min 0 $shading_inputs
+set_output_delay {*}$main -max 500 $shading_outputs
+set_output_delay {*}$main -min 0 $shading_outputs
+
+# apb
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_input_delay {*}$apb -max 5000 $apb_inputs
+set_input_delay {*}$apb -min 0 $apb_inputs
+set_output_delay {*}$apb -max 5000 $apb_outputs
+set_output_delay {*}$apb -min 0 $apb_outputs
+
+# scan chains, half of their clock period outside
+# chains 0 to 34 shift on clk, chain 35 on pclk
+set main_scan_inputs {}
+set main_scan_outputs {}
+for {set chain 0} {$chain < 35} {incr chain} {
+  lappend main_scan_inputs [get_ports "scan_in\[$chain\]"]
+  lappend main_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$main -max [expr {$clk_period / 2}] $main_scan_inputs
+set_input_delay {*}$main -min 0 $main_scan_inputs
+set_output_delay {*}$main -max [expr {$clk_period / 2}] $main_scan_outputs
+set_output_delay {*}$main -min 0 $main_scan_outputs
+set_input_delay {*}$apb -max 5000 [get_ports {scan_in[35]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[35]}]
+set_output_delay {*}$apb -max 5000 [get_ports {scan_out[35]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[35]}]
+
+# resets
+if {$mode eq "shift"} {
+  # test_mode hands both resets straight to the flops, and the tester drives them with the clocks
+  set_input_delay {*}$main -max [expr {$clk_period / 2}] [get_ports rst_n]
+  set_input_delay {*}$main -min 0 [get_ports rst_n]
+  set_input_delay {*}$apb -max 5000 [get_ports presetn]
+  set_input_delay {*}$apb -min 0 [get_ports presetn]
+} else {
+  # rst_n and presetn are asserted asynchronously and released through the two-stage
+  # reset synchronizers, so one main clock period bounds them
+  set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+  # the asynchronous assertion has no hold relation to either clock
+  set_false_path -hold -from [get_ports {rst_n presetn}]
+}
+
+# apb bridge crossings
+# only the handshake request and acknowledge cross unqualified, through two-stage synchronizers,
+# and the access fields and read data stay held until the far side has seen them, so one
+# main clock period bounds every path between the clocks
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# see above: the bound replaces the timing between asynchronous clocks
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# pclk and clk have no phase relation, so a hold check between them means nothing
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# see above, in the other direction
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

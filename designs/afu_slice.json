@@ -1,0 +1,80 @@
+{
+  "top": "afu_slice",
+  "files": [
+    "rtl/lib/afu_pkg.sv",
+    "rtl/lib/afu_clock_gate.sv",
+    "rtl/lib/afu_reset_sync.sv",
+    "rtl/lib/afu_sync.sv",
+    "rtl/slice/afu_first_one.sv",
+    "rtl/slice/afu_miss_ram.sv",
+    "rtl/slice/afu_onehot_index.sv",
+    "rtl/slice/afu_page_ram.sv",
+    "rtl/slice/afu_pmt.sv",
+    "rtl/slice/afu_pmt_entry.sv",
+    "rtl/slice/afu_replay_queue.sv",
+    "rtl/slice/afu_slice.sv",
+    "rtl/slice/afu_slice_config.sv",
+    "rtl/slice/afu_slice_lookup.sv",
+    "rtl/slice/afu_slice_resolve.sv",
+    "rtl/slice/afu_tag_ram.sv",
+    "rtl/slice/afu_texel_offset.sv",
+    "rtl/slice/afu_walker.sv",
+    "rtl/slice/afu_word_map.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "afu_top_tb",
+    "files": [
+      "rtl/top/afu_admission.sv",
+      "rtl/top/afu_allocator.sv",
+      "rtl/top/afu_answer_router.sv",
+      "rtl/top/afu_apb_bridge_c.sv",
+      "rtl/top/afu_apb_bridge_p.sv",
+      "rtl/top/afu_completion_router.sv",
+      "rtl/top/afu_issue_window.sv",
+      "rtl/top/afu_key_hash.sv",
+      "rtl/top/afu_response_fifo.sv",
+      "rtl/top/afu_shading_arbiter.sv",
+      "rtl/top/afu_top.sv",
+      "rtl/top/afu_top_regs.sv",
+      "model/afu_model_pkg.sv",
+      "tb/afu_top_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_slice_0",
+    "plusargs": [
+      "+test=workload +seed=1"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/afu_model_pkg.sv",
+  "macros": [
+    "fakeram7_256x34",
+    "fakeram7_256x32",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/slice/config.mk",
+    "sdc": [
+      "constraints/afu_slice.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,55 @@
+TOP_BUILD := build/afu_top
+TOP_THREADS := 4
+
+# the slice flow's abstract; a provisional one from the planned outline stands in until it exists
+TOP_SLICE_VIEWS ?= $(abspath build/afu_slice/abstract)
+ifeq ($(wildcard $(TOP_SLICE_VIEWS)/afu_slice.lef),)
+  TOP_SLICE_VIEWS := $(abspath $(TOP_BUILD)/provisional)
+endif
+
+TOP_ENV = TOP_BUILD=$(abspath $(TOP_BUILD)) TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen
+TOP_COMMON := flow/common/libraries.tcl flow/common/checks.tcl flow/common/timing.tcl flow/top/settings.tcl \
+  flow/top/libraries.tcl flow/top/checks.tcl constraints/afu_top.sdc
+
+# a stage's database stands only once both modes' constraints pass on it
+define TOP_RUN
+	set -o pipefail; mkdir -p $(TOP_BUILD)/logs; \
+	$(TOP_ENV) taskset -c 0-3 openroad -exit -no_init -threads $(TOP_THREADS) -log $(TOP_BUILD)/logs/$(1).log $(2) > /dev/null \
+	|| { tail -n 30 $(TOP_BUILD)/logs/$(1).log; rm -f $(TOP_BUILD)/$(1).odb; exit 1; }
+	set -o pipefail; TOP_CHECK_DB=$(abspath $(TOP_BUILD)/$(1).odb) TOP_CHECK_MODE=shift \
+	$(TOP_ENV) taskset -c 0-3 openroad -exit -no_init -threads $(TOP_THREADS) -log $(TOP_BUILD)/logs/$(1)_shift.log flow/top/check.tcl > /dev/null \
+	|| { tail -n 30 $(TOP_BUILD)/logs/$(1)_shift.log; rm -f $(TOP_BUILD)/$(1).odb; exit 1; }
+	TOP_PICTURE_DB=$(abspath $(TOP_BUILD)/$(1).odb) TOP_PICTURE=$(abspath $(TOP_BUILD)/$(1).png) \
+	TOP_PICTURE_SUPPLIES=$(if $(filter floorplan,$(1)),true,false) \
+	$(TOP_ENV) openroad -exit -no_init -log $(TOP_BUILD)/logs/$(1)_picture.log flow/top/picture.tcl > /dev/null
+endef
+
+.PHONY: top-synth top-floorplan top-place top-report top-early top-ci FORCE
+
+top-synth: $(TOP_BUILD)/synth.v
+top-floorplan: $(TOP_BUILD)/floorplan.odb
+top-place: $(TOP_BUILD)/placed.odb
+
+# ORFS decides whether synthesis is stale; the copy keeps its time stamp
+$(TOP_BUILD)/synth.v: FORCE
+	mkdir -p $(TOP_BUILD)
+	taskset -c 0-3 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/top/config.mk) \
+		WORK_HOME=$(abspath $(TOP_BUILD))/orfs NUM_CORES=$(TOP_THREADS) TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
+		$(abspath $(TOP_BUILD))/orfs/results/asap7/afu_top/base/1_2_yosys.v
+	cmp -s $(TOP_BUILD)/orfs/results/asap7/afu_top/base/1_2_yosys.v $@ || cp -p $(TOP_BUILD)/orfs/results/asap7/afu_top/base/1_2_yosys.v $@
+
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v flow/top/floorplan.tcl flow/top/pdn.tcl $(TOP_COMMON)
+	$(call TOP_RUN,floorplan,flow/top/floorplan.tcl)
+
+$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/floorplan.odb flow/top/place.tcl flow/common/scan_replace.tcl flow/top/scan_stitch.tcl $(TOP_COMMON)
+	$(call TOP_RUN,placed,flow/top/place.tcl)
+
+top-report: $(TOP_BUILD)/placed.odb
+	set -o pipefail; $(TOP_ENV) taskset -c 0-3 openroad -exit -no_init -threads $(TOP_THREADS) \
+		-log $(TOP_BUILD)/logs/report.log flow/top/report.tcl > /dev/null
+
+top-early: $(TOP_BUILD)/placed.odb
+	signoff run signoff/afu_top.toml --early $(TOP_BUILD)/placed.odb -D slice_views=$(TOP_SLICE_VIEWS)
+
+# landing checks: the top through placement on the slice's abstract, then its constraints on it
+top-ci: top-early

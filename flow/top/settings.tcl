@@ -1,0 +1,31 @@
+set design afu_top
+set build $::env(TOP_BUILD)
+set slice_views $::env(TOP_SLICE_VIEWS)
+set constraints constraints/afu_top.sdc
+set macros {}
+
+# floorplan
+set channel 10.8
+set core_inset_x 0.432
+set core_inset_y 0.54
+set slice_halo 1.08
+set tap_distance 25
+
+# spine track budget
+set tracks_per_um 36.0
+set track_use 0.6
+
+# scan: chains 32 to 34 on clk, 35 on pclk
+set scan_excluded {*sync_stage* *.u_sync.*}
+set scan_clk_chains {32 33 34}
+set scan_pclk_chains {35}
+
+# placement
+set place_density 0.55
+
+# inputs that the constraints bound by set_max_delay instead of an input delay
+set asynchronous_inputs {rst_n presetn}
+
+# bumps that feed the mesh
+set bump_pitch 50.0
+set bump_pad 16.0
