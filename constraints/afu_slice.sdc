@@ -47,7 +47,7 @@ set test_in [get_ports {test_mode scan_en}]
 set scan_in [get_ports scan_in*]
 set reset_in [get_ports rst_n]
 set answer_out [get_ports {out_valid out_miss out_cluster* out_data* sh_req_data* cfg_done cfg_rdata* cfg_idle}]
-set request_out [get_ports {in_ready rp_req* sh_req_valid}]
+set request_out [get_ports {in_ready rp_req* rp_full* sh_req_valid}]
 set test_out [get_ports scan_out*]
 
 # the top drives every input from a spine repeater and loads every output with
@@ -78,7 +78,7 @@ set_input_delay {*}$outside -min 30 $scan_in
 set_output_delay {*}$outside -max [expr {0.65 * $period}] $answer_out
 set_output_delay {*}$outside -min 0 $answer_out
 
-# in_ready, rp_req and sh_req_valid steer the top's allocator and arbiter, whose grants
+# in_ready, rp_req, rp_full and sh_req_valid steer the top's allocator and arbiter, whose grants
 # come back to the slice in the same cycle, so each must leave a register at the port
 set_output_delay {*}$outside -max [expr {0.81 * $period}] $request_out
 set_output_delay {*}$outside -min 0 $request_out

@@ -95,5 +95,9 @@ name = "rp_req*"
 output_pct = [0.0, 81]
 
 [[timing.port]]
+name = "rp_full*"
+output_pct = [0.0, 81]
+
+[[timing.port]]
 name = "sh_req_valid"
 output_pct = [0.0, 81]

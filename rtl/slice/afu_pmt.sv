@@ -7,6 +7,7 @@ module afu_pmt
 
   // stage 4
   input  logic [PMT_ENTRIES-1:0]               alloc,
+  input  logic [PMT_ENTRIES-1:0]               touch,
   input  logic [19:0]                          alloc_key,
   input  logic [7:0]                           alloc_set,
   input  logic [1:0]                           alloc_victim,
@@ -19,7 +20,6 @@ module afu_pmt
   input  logic [1:0]                           push_cluster,
   input  logic [6:0]                           push_word,
   input  logic [PMT_ENTRIES-1:0]               fill_done,
-  input  logic [5:0]                           fill_ppage,
   input  logic [PMT_ENTRIES-1:0]               answer_done,
 
   // stage 1
@@ -106,6 +106,7 @@ module afu_pmt
       .rst_n         (rst_n),
       .scan_en       (scan_en),
       .alloc         (alloc[i]),
+      .touch         (touch[i]),
       .alloc_key     (alloc_key),
       .alloc_set     (alloc_set),
       .alloc_victim  (alloc_victim),
@@ -123,7 +124,6 @@ module afu_pmt
       .complete_rate (cpl_data[26:23]),
       .schedule      (scheduled[i]),
       .fill_done     (fill_done[i]),
-      .fill_ppage    (fill_ppage),
       .walk_write    (walk_select[i]),
       .walk_cluster  (walk_cluster),
       .walk_head     (walk_head),
@@ -243,7 +243,10 @@ module afu_pmt
   logic [PMT_ENTRIES-1:0] first_unsent;
   logic [ENTRY_BITS-1:0]  unsent_entry;
   logic                   any_unsent;
-  logic                   request_load;
+  logic                   stage_load;
+  logic                   staged_valid;
+  logic [56:0]            staged_data;
+  logic                   request_move;
   logic [50:0]            request_fields;
 
   afu_first_one #(
@@ -262,8 +265,11 @@ module afu_pmt
     .index (unsent_entry)
   );
 
-  assign request_load = any_unsent && (!sh_req_valid || sh_req_ready);
-  assign send = request_load ? first_unsent : '0;
+  // An entry is sent into a staging register while that is empty, so that sh_req_ready
+  // only moves the staged request to the port and never reaches the entries.
+  assign stage_load = any_unsent && !staged_valid;
+  assign send = stage_load ? first_unsent : '0;
+  assign request_move = staged_valid && (!sh_req_valid || sh_req_ready);
 
   always_comb begin
     request_fields = '0;
@@ -276,17 +282,28 @@ module afu_pmt
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      staged_valid <= 1'b0;
       sh_req_valid <= 1'b0;
-    end else if (request_load) begin
-      sh_req_valid <= 1'b1;
-    end else if (sh_req_ready) begin
-      sh_req_valid <= 1'b0;
+    end else begin
+      if (stage_load) begin
+        staged_valid <= 1'b1;
+      end else if (request_move) begin
+        staged_valid <= 1'b0;
+      end
+      if (request_move) begin
+        sh_req_valid <= 1'b1;
+      end else if (sh_req_ready) begin
+        sh_req_valid <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (request_load) begin
-      sh_req_data <= {request_fields, unsent_entry};
+    if (stage_load) begin
+      staged_data <= {request_fields, unsent_entry};
+    end
+    if (request_move) begin
+      sh_req_data <= staged_data;
     end
   end
 

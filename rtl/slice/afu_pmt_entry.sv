@@ -4,6 +4,7 @@ module afu_pmt_entry (
   input  logic             scan_en,
 
   input  logic             alloc,
+  input  logic             touch,
   input  logic [19:0]      alloc_key,
   input  logic [7:0]       alloc_set,
   input  logic [1:0]       alloc_victim,
@@ -23,7 +24,6 @@ module afu_pmt_entry (
   input  logic [3:0]       complete_rate,
   input  logic             schedule,
   input  logic             fill_done,
-  input  logic [5:0]       fill_ppage,
 
   input  logic             walk_write,
   input  logic [1:0]       walk_cluster,
@@ -57,10 +57,16 @@ module afu_pmt_entry (
 
   logic [3:0] count;
   logic       alloc_clk;
+  logic       page_clk;
   logic       update_clk;
-  logic       push;
+  logic       fresh;
+  logic       merging;
 
-  assign push = alloc || merge;
+  // A lookup touches the free entry that it could allocate and the entry that it merges
+  // into. Only the state waits for the allocation itself, so that the wide fields are
+  // loaded from the early touch, which on a free entry does no harm.
+  assign fresh = touch && state == FREE;
+  assign merging = touch && state != FREE;
   assign retiring = (state == REPLAYING || state == FAILED) && nonempty == 4'd0 && count == 4'd0;
 
   // state
@@ -89,9 +95,9 @@ module afu_pmt_entry (
       count <= 4'd0;
     end else begin
       for (int c = 0; c < 4; c++) begin
-        if (alloc) begin
+        if (fresh) begin
           nonempty[c] <= push_cluster == 2'(c);
-        end else if (merge && push_cluster == 2'(c)) begin
+        end else if (merging && push_cluster == 2'(c)) begin
           nonempty[c] <= 1'b1;
         end else if (walk_write && walk_cluster == 2'(c)) begin
           nonempty[c] <= walk_nonempty;
@@ -104,7 +110,7 @@ module afu_pmt_entry (
   // fields written at allocation
   afu_clock_gate u_alloc_gate (
     .clk        (clk),
-    .enable     (alloc),
+    .enable     (fresh),
     .test_enable(scan_en),
     .gated_clk  (alloc_clk)
   );
@@ -118,35 +124,40 @@ module afu_pmt_entry (
     resident <= alloc_resident;
   end
 
+  // a miss on a page that was not resident takes the page word re-read at its fill
+  afu_clock_gate u_page_gate (
+    .clk        (clk),
+    .enable     (fresh || (fill_done && !resident)),
+    .test_enable(scan_en),
+    .gated_clk  (page_clk)
+  );
+
+  always_ff @(posedge page_clk) begin
+    ppage <= alloc_ppage;
+  end
+
   // fields updated over the entry's life
   afu_clock_gate u_update_gate (
     .clk        (clk),
-    .enable     (push || walk_write || complete_fill || fill_done),
+    .enable     (touch || walk_write || complete_fill),
     .test_enable(scan_en),
     .gated_clk  (update_clk)
   );
 
   always_ff @(posedge update_clk) begin
     for (int c = 0; c < 4; c++) begin
-      if (push && push_cluster == 2'(c)) begin
+      if (touch && push_cluster == 2'(c)) begin
         head[c] <= push_word;
       end else if (walk_write && walk_cluster == 2'(c)) begin
         head[c] <= walk_head;
       end
     end
 
-    if (alloc) begin
+    if (fresh) begin
       wanted <= alloc_rate;
-    end else if (merge) begin
+    end else if (merging) begin
       wanted[1:0] <= (merge_rate[1:0] < wanted[1:0]) ? merge_rate[1:0] : wanted[1:0];
       wanted[3:2] <= (merge_rate[3:2] < wanted[3:2]) ? merge_rate[3:2] : wanted[3:2];
-    end
-
-    // a miss on a page that was not resident takes the page word re-read at its fill
-    if (alloc) begin
-      ppage <= alloc_ppage;
-    end else if (fill_done && !resident) begin
-      ppage <= fill_ppage;
     end
 
     if (complete_fill) begin
@@ -158,7 +169,9 @@ module afu_pmt_entry (
     if (rst_n) begin
       if (alloc) begin
         assert (state == FREE);
+        assert (touch);
       end
+      assert (merge == merging);
       if (merge) begin
         assert (state == UNSENT || state == SENT || state == FILLED || state == FILLING);
       end

@@ -7,31 +7,52 @@ module afu_replay_queue #(
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
-  output logic [1:0]       count,
-  output logic [WIDTH-1:0] head
+  output logic             nonempty,
+  output logic             full,
+  output logic             vacant,
+  output logic             spare,
+  output logic [6:0]       popped_tag,
+  output logic [WIDTH-1:0] popped
 );
 
   logic             write_pointer;
   logic             read_pointer;
+  logic             popped_pointer;
   logic             slot0_clk;
   logic             slot1_clk;
   logic [WIDTH-1:0] slot0;
   logic [WIDTH-1:0] slot1;
 
-  // pointers and count
+  // Occupancy is kept twice, as nonempty and full for the ports and inverted as vacant
+  // and spare for the walker, so that the port flops carry no other load.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
-      count <= 2'd0;
+      popped_pointer <= 1'b0;
+      nonempty <= 1'b0;
+      full <= 1'b0;
+      vacant <= 1'b1;
+      spare <= 1'b1;
     end else begin
       if (push) begin
         write_pointer <= !write_pointer;
       end
       if (pop) begin
         read_pointer <= !read_pointer;
+        popped_pointer <= read_pointer;
       end
-      count <= count + 2'(push) - 2'(pop);
+      if (push && !pop) begin
+        nonempty <= 1'b1;
+        full <= nonempty;
+        vacant <= 1'b0;
+        spare <= vacant;
+      end else if (pop && !push) begin
+        nonempty <= full;
+        full <= 1'b0;
+        vacant <= spare;
+        spare <= 1'b1;
+      end
     end
   end
 
@@ -58,12 +79,23 @@ module afu_replay_queue #(
     slot1 <= push_data;
   end
 
-  assign head = read_pointer ? slot1 : slot0;
+  // The word granted at an edge is read from its slot in the cycle after. The walker never
+  // pushes into a full queue, so the slot is not written at the edge of its pop.
+  assign popped = popped_pointer ? slot1 : slot0;
+
+  // entry number and failed flag of the popped word, taken at the grant for the entry read
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      popped_tag <= read_pointer ? slot1[6:0] : slot0[6:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(push && !pop && count == 2'd2));
-      assert (!(pop && count == 2'd0));
+      assert (!(push && full));
+      assert (!(pop && !nonempty));
+      assert (vacant == !nonempty);
+      assert (spare == !full);
     end
   end
 

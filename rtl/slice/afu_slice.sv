@@ -13,6 +13,7 @@ module afu_slice
   output logic         in_ready,
 
   output logic [3:0]   rp_req,
+  output logic [3:0]   rp_full,
   input  logic [3:0]   rp_gnt,
 
   output logic         out_valid,
@@ -59,6 +60,7 @@ module afu_slice
 
   // stage 4 to entries
   logic [PMT_ENTRIES-1:0] alloc;
+  logic [PMT_ENTRIES-1:0] touch;
   logic [19:0]            alloc_key;
   logic [7:0]             alloc_set;
   logic [1:0]             alloc_victim;
@@ -71,7 +73,6 @@ module afu_slice
   logic [1:0]             push_cluster;
   logic [6:0]             push_word;
   logic [PMT_ENTRIES-1:0] fill_done;
-  logic [5:0]             fill_ppage;
   logic [PMT_ENTRIES-1:0] answer_done;
 
   // stage 1 to entries
@@ -102,8 +103,10 @@ module afu_slice
   logic                  walker_idle;
   logic [3:0]            push;
   logic [58:0]           push_data;
-  logic [3:0][1:0]       queue_count;
-  logic [3:0][58:0]      replay_head;
+  logic [3:0][58:0]      replay_popped;
+  logic [3:0][6:0]       replay_popped_tag;
+  logic [3:0]            queue_vacant;
+  logic [3:0]            queue_spare;
 
   // miss list
   logic                  miss_read_enable;
@@ -156,6 +159,7 @@ module afu_slice
   logic [1:0]            s3_cluster;
   logic [15:0]           s3_id;
   logic [19:0]           s3_key;
+  logic [19:0]           s3_match_key;
   logic [7:0]            s3_set;
   logic [35:0]           s3_pixel;
   logic [3:0]            s3_way_hit;
@@ -184,8 +188,9 @@ module afu_slice
     .in_pixel        (in_pixel),
     .in_ready        (in_ready),
     .rp_gnt          (rp_gnt),
-    .replay_head     (replay_head),
-    .queue_count     (queue_count),
+    .replay_popped   (replay_popped),
+    .replay_popped_tag(replay_popped_tag),
+    .queue_vacant    (queue_vacant),
     .any_filled      (any_filled),
     .filled_entry    (filled_entry),
     .schedule        (schedule),
@@ -232,6 +237,7 @@ module afu_slice
     .s3_cluster      (s3_cluster),
     .s3_id           (s3_id),
     .s3_key          (s3_key),
+    .s3_match_key    (s3_match_key),
     .s3_set          (s3_set),
     .s3_pixel        (s3_pixel),
     .s3_way_hit      (s3_way_hit),
@@ -260,6 +266,7 @@ module afu_slice
     .s3_cluster       (s3_cluster),
     .s3_id            (s3_id),
     .s3_key           (s3_key),
+    .s3_match_key     (s3_match_key),
     .s3_set           (s3_set),
     .s3_pixel         (s3_pixel),
     .s3_way_hit       (s3_way_hit),
@@ -286,6 +293,7 @@ module afu_slice
     .entry_head       (entry_head),
     .entry_nonempty   (entry_nonempty),
     .alloc            (alloc),
+    .touch            (touch),
     .alloc_key        (alloc_key),
     .alloc_set        (alloc_set),
     .alloc_victim     (alloc_victim),
@@ -298,7 +306,6 @@ module afu_slice
     .push_cluster     (push_cluster),
     .push_word        (push_word),
     .fill_done        (fill_done),
-    .fill_ppage       (fill_ppage),
     .answer_done      (answer_done),
     .word_release     (word_release),
     .word_release_addr(word_release_addr),
@@ -317,6 +324,7 @@ module afu_slice
     .rst_n            (rst_n),
     .scan_en          (scan_en),
     .alloc            (alloc),
+    .touch            (touch),
     .alloc_key        (alloc_key),
     .alloc_set        (alloc_set),
     .alloc_victim     (alloc_victim),
@@ -329,7 +337,6 @@ module afu_slice
     .push_cluster     (push_cluster),
     .push_word        (push_word),
     .fill_done        (fill_done),
-    .fill_ppage       (fill_ppage),
     .answer_done      (answer_done),
     .schedule         (schedule),
     .any_filled       (any_filled),
@@ -377,8 +384,8 @@ module afu_slice
     .entry_failed   (entry_failed),
     .entry_nonempty (entry_nonempty),
     .entry_head     (entry_head),
-    .queue_count    (queue_count),
-    .rp_gnt         (rp_gnt),
+    .queue_vacant   (queue_vacant),
+    .queue_spare    (queue_spare),
     .read_enable    (miss_read_enable),
     .read_addr      (miss_read_addr),
     .read_data      (miss_read_data),
@@ -404,11 +411,13 @@ module afu_slice
       .push     (push[c]),
       .push_data(push_data),
       .pop      (rp_gnt[c]),
-      .count    (queue_count[c]),
-      .head     (replay_head[c])
+      .nonempty (rp_req[c]),
+      .full     (rp_full[c]),
+      .vacant   (queue_vacant[c]),
+      .spare    (queue_spare[c]),
+      .popped_tag(replay_popped_tag[c]),
+      .popped   (replay_popped[c])
     );
-
-    assign rp_req[c] = queue_count[c] != 2'd0;
   end
 
   afu_word_map u_word_map (
@@ -423,7 +432,7 @@ module afu_slice
     .read_word      (word_read_addr)
   );
 
-  assign slice_idle = pipe_empty && resolve_idle && walker_idle && rp_req == 4'd0 && &entry_free;
+  assign slice_idle = pipe_empty && resolve_idle && walker_idle && &queue_vacant && &entry_free;
 
   afu_slice_config u_config (
     .clk          (clk),

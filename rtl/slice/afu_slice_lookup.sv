@@ -14,8 +14,9 @@ module afu_slice_lookup
   input  logic [51:0]                 in_pixel,
   output logic                        in_ready,
   input  logic [3:0]                  rp_gnt,
-  input  logic [3:0][58:0]            replay_head,
-  input  logic [3:0][1:0]             queue_count,
+  input  logic [3:0][58:0]            replay_popped,
+  input  logic [3:0][6:0]             replay_popped_tag,
+  input  logic [3:0]                  queue_vacant,
 
   // entry read port and fill bubbles
   input  logic                        any_filled,
@@ -72,6 +73,7 @@ module afu_slice_lookup
   output logic [1:0]                  s3_cluster,
   output logic [15:0]                 s3_id,
   output logic [19:0]                 s3_key,
+  output logic [19:0]                 s3_match_key,
   output logic [7:0]                  s3_set,
   output logic [35:0]                 s3_pixel,
   output logic [3:0]                  s3_way_hit,
@@ -91,14 +93,20 @@ module afu_slice_lookup
 
   // stage 1 register
   logic                  s1_quad;
-  logic                  s1_replay;
-  logic                  s1_retry;
+  logic [3:0]            s1_grant;
   logic                  s1_fill;
   logic                  s1_page;
-  logic [1:0]            s1_cluster;
+  logic [1:0]            s1_quad_cluster;
   logic [15:0]           s1_id;
   logic [19:0]           s1_key;
   logic [7:0]            s1_set;
+  logic [51:0]           s1_quad_pixel;
+  logic [ENTRY_BITS-1:0] s1_fill_entry;
+
+  // stage 1 claim, decoded
+  logic                  s1_replay;
+  logic                  s1_retry;
+  logic [1:0]            s1_cluster;
   logic [51:0]           s1_pixel;
   logic [ENTRY_BITS-1:0] s1_entry;
 
@@ -120,38 +128,6 @@ module afu_slice_lookup
 
   logic                  bubble_slot;
   logic                  bubble_page;
-
-  // claim sources
-  logic                  take_quad;
-  logic                  take_replay;
-  logic                  take_bubble;
-  logic                  take_any;
-  logic [1:0]            replay_cluster;
-  logic [58:0]           replay_word;
-  logic                  replay_failed;
-  logic [51:0]           replay_pixel;
-
-  assign take_quad = in_valid;
-  assign take_replay = |rp_gnt;
-  assign take_bubble = bubble_slot;
-  assign take_any = take_quad || take_replay || take_bubble;
-
-  always_comb begin
-    replay_cluster = 2'd0;
-    for (int c = 0; c < 4; c++) begin
-      if (rp_gnt[c]) begin
-        replay_cluster = 2'(c);
-      end
-    end
-  end
-
-  assign replay_word = replay_head[replay_cluster];
-  assign replay_failed = replay_word[6];
-
-  // a requester keeps valid, u and v, the rate fields read as zero
-  for (genvar p = 0; p < 4; p++) begin : g_replay_pixel
-    assign replay_pixel[13*p +: 13] = {replay_word[23 + 9*p + 1 +: 8], 4'd0, replay_word[23 + 9*p]};
-  end
 
   // bubble schedule, never two in a row
   logic want_page;
@@ -178,55 +154,67 @@ module afu_slice_lookup
   assign schedule = bubble_slot && !bubble_page;
 
   // stage 1
-  logic s1_clk;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s1_quad <= 1'b0;
-      s1_replay <= 1'b0;
-      s1_retry <= 1'b0;
+      s1_grant <= 4'd0;
       s1_fill <= 1'b0;
       s1_page <= 1'b0;
     end else begin
-      s1_quad <= take_quad;
-      s1_replay <= take_replay && !replay_failed;
-      s1_retry <= take_replay && replay_failed;
-      s1_fill <= take_bubble && !bubble_page;
-      s1_page <= take_bubble && bubble_page;
+      s1_quad <= in_valid;
+      s1_grant <= rp_gnt;
+      s1_fill <= bubble_slot && !bubble_page;
+      s1_page <= bubble_slot && bubble_page;
     end
   end
 
-  afu_clock_gate u_s1_gate (
-    .clk        (clk),
-    .enable     (take_any),
-    .test_enable(scan_en),
-    .gated_clk  (s1_clk)
-  );
-
-  always_ff @(posedge s1_clk) begin
-    if (take_quad) begin
-      s1_cluster <= in_cluster;
+  // The quad fields take no clock gate, because in_valid arrives too late for its enable.
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      s1_quad_cluster <= in_cluster;
       s1_id <= in_id;
       s1_key <= in_key;
       s1_set <= in_set;
-      s1_pixel <= in_pixel;
-      s1_entry <= '0;
-    end else if (take_replay) begin
-      s1_cluster <= replay_cluster;
-      s1_id <= replay_word[22:7];
-      s1_key <= '0;
-      s1_set <= '0;
-      s1_pixel <= replay_pixel;
-      s1_entry <= replay_word[ENTRY_BITS-1:0];
-    end else begin
-      s1_cluster <= '0;
-      s1_id <= '0;
-      s1_key <= '0;
-      s1_set <= '0;
-      s1_pixel <= '0;
-      s1_entry <= filled_entry;
+      s1_quad_pixel <= in_pixel;
     end
   end
+
+  always_ff @(posedge clk) begin
+    s1_fill_entry <= bubble_slot ? filled_entry : '0;
+  end
+
+  // granted replay, read from its queue slot in the cycle after the grant
+  logic [1:0]  replay_cluster;
+  logic [58:0] replay_word;
+  logic [6:0]  replay_tag;
+  logic        s1_grant_any;
+  logic [51:0] replay_pixel;
+
+  always_comb begin
+    replay_cluster = 2'd0;
+    replay_word = '0;
+    replay_tag = '0;
+    for (int c = 0; c < 4; c++) begin
+      if (s1_grant[c]) begin
+        replay_cluster = 2'(c);
+      end
+      replay_word = replay_word | ({59{s1_grant[c]}} & replay_popped[c]);
+      replay_tag = replay_tag | ({7{s1_grant[c]}} & replay_popped_tag[c]);
+    end
+  end
+
+  assign s1_grant_any = |s1_grant;
+  assign s1_replay = s1_grant_any && !replay_tag[6];
+  assign s1_retry = s1_grant_any && replay_tag[6];
+
+  // a requester keeps valid, u and v, the rate fields read as zero
+  for (genvar p = 0; p < 4; p++) begin : g_replay_pixel
+    assign replay_pixel[13*p +: 13] = {replay_word[23 + 9*p + 1 +: 8], 4'd0, replay_word[23 + 9*p]};
+  end
+
+  assign s1_cluster = s1_quad ? s1_quad_cluster : replay_cluster;
+  assign s1_pixel = s1_quad ? s1_quad_pixel : replay_pixel;
+  assign s1_entry = replay_tag[ENTRY_BITS-1:0] | s1_fill_entry;
 
   assign read_entry = s1_entry;
   assign retry_done = s1_retry;
@@ -247,12 +235,12 @@ module afu_slice_lookup
   always_comb begin
     quad_finest = 4'hf;
     for (int p = 0; p < 4; p++) begin
-      if (s1_pixel[13*p]) begin
-        if (s1_pixel[13*p + 1 +: 2] < quad_finest[1:0]) begin
-          quad_finest[1:0] = s1_pixel[13*p + 1 +: 2];
+      if (s1_quad_pixel[13*p]) begin
+        if (s1_quad_pixel[13*p + 1 +: 2] < quad_finest[1:0]) begin
+          quad_finest[1:0] = s1_quad_pixel[13*p + 1 +: 2];
         end
-        if (s1_pixel[13*p + 3 +: 2] < quad_finest[3:2]) begin
-          quad_finest[3:2] = s1_pixel[13*p + 3 +: 2];
+        if (s1_quad_pixel[13*p + 3 +: 2] < quad_finest[3:2]) begin
+          quad_finest[3:2] = s1_quad_pixel[13*p + 3 +: 2];
         end
       end
     end
@@ -306,7 +294,7 @@ module afu_slice_lookup
   logic s2_clk;
   logic s1_any;
 
-  assign s1_any = s1_quad || s1_replay || s1_retry || s1_fill || s1_page;
+  assign s1_any = s1_quad || s1_grant_any || s1_fill || s1_page;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -333,7 +321,7 @@ module afu_slice_lookup
 
   always_ff @(posedge s2_clk) begin
     s2_cluster <= s1_cluster;
-    s2_id <= s1_id;
+    s2_id <= s1_quad ? s1_id : replay_word[22:7];
     s2_key <= lookup_key;
     s2_set <= lookup_set;
     for (int p = 0; p < 4; p++) begin
@@ -471,6 +459,21 @@ module afu_slice_lookup
     s3_word <= free_word;
   end
 
+  // A second copy of the key feeds the entry compare alone. Its own clock gate keeps
+  // synthesis from merging it with s3_key, whose other load is every entry's key flops.
+  logic s3_match_clk;
+
+  afu_clock_gate u_s3_match_gate (
+    .clk        (clk),
+    .enable     (s2_lookup),
+    .test_enable(scan_en),
+    .gated_clk  (s3_match_clk)
+  );
+
+  always_ff @(posedge s3_match_clk) begin
+    s3_match_key <= s2_key;
+  end
+
   assign pipe_empty = !bubble_slot && !s1_any && !s2_any && !s2_page
                       && !s3_quad && !s3_replay && !s3_retry && !s3_fill;
 
@@ -482,10 +485,9 @@ module afu_slice_lookup
       end
       assert (!(in_valid && |rp_gnt));
       assert ((rp_gnt & (rp_gnt - 4'd1)) == 4'd0);
-      for (int c = 0; c < 4; c++) begin
-        if (rp_gnt[c]) begin
-          assert (queue_count[c] != 2'd0);
-        end
+      assert ((rp_gnt & queue_vacant) == 4'd0);
+      if (s1_grant_any) begin
+        assert (replay_tag == replay_word[6:0]);
       end
       assert (!(clear_active && s1_any));
       if (s2_lookup) begin

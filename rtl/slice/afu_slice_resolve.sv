@@ -13,6 +13,7 @@ module afu_slice_resolve
   input  logic [1:0]                       s3_cluster,
   input  logic [15:0]                      s3_id,
   input  logic [19:0]                      s3_key,
+  input  logic [19:0]                      s3_match_key,
   input  logic [7:0]                       s3_set,
   input  logic [35:0]                      s3_pixel,
   input  logic [3:0]                       s3_way_hit,
@@ -43,6 +44,7 @@ module afu_slice_resolve
 
   // entry updates
   output logic [PMT_ENTRIES-1:0]           alloc,
+  output logic [PMT_ENTRIES-1:0]           touch,
   output logic [19:0]                      alloc_key,
   output logic [7:0]                       alloc_set,
   output logic [1:0]                       alloc_victim,
@@ -55,7 +57,6 @@ module afu_slice_resolve
   output logic [1:0]                       push_cluster,
   output logic [6:0]                       push_word,
   output logic [PMT_ENTRIES-1:0]           fill_done,
-  output logic [5:0]                       fill_ppage,
   output logic [PMT_ENTRIES-1:0]           answer_done,
 
   // miss list
@@ -94,7 +95,7 @@ module afu_slice_resolve
 
   for (genvar i = 0; i < PMT_ENTRIES; i++) begin : g_match
     logic key_equal;
-    assign key_equal = entry_key[i] == s3_key;
+    assign key_equal = entry_key[i] == s3_match_key;
     assign match_pending[i] = key_equal && entry_pending[i];
     assign match_replaying[i] = key_equal && entry_replaying[i];
   end
@@ -145,24 +146,25 @@ module afu_slice_resolve
     .found  (second_next_found)
   );
 
+  // the candidates are recomputed every cycle from the entry states, so they take no reset
+  always_ff @(posedge clk) begin
+    lowest_free <= lowest_next;
+    second_free <= second_next;
+    lowest_found <= lowest_next_found;
+    second_found <= second_next_found;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lowest_free <= '0;
-      second_free <= '0;
-      lowest_found <= 1'b0;
-      second_found <= 1'b0;
       allocated_last <= 1'b0;
     end else begin
-      lowest_free <= lowest_next;
-      second_free <= second_next;
-      lowest_found <= lowest_next_found;
-      second_found <= second_next_found;
       allocated_last <= do_alloc;
     end
   end
 
   // entry updates
   assign alloc = do_alloc ? free_pick : '0;
+  assign touch = lookup ? (free_pick | match_pending) : '0;
   assign alloc_key = s3_key;
   assign alloc_set = s3_set;
   assign alloc_victim = s3_victim;
@@ -175,7 +177,6 @@ module afu_slice_resolve
   assign push_cluster = s3_cluster;
   assign push_word = s3_word;
   assign fill_done = s3_fill ? entry_select : '0;
-  assign fill_ppage = s3_ppage;
   assign answer_done = s3_replay ? entry_select : '0;
 
   // new requester word, linked to the old head of its cluster's list
@@ -202,11 +203,10 @@ module afu_slice_resolve
     end
   end
 
+  // loaded every cycle, because miss_write alone decides the macro write
   always_ff @(posedge clk) begin
-    if (do_merge || do_alloc) begin
-      miss_write_addr <= s3_word;
-      miss_write_data <= {2'b00, !(do_merge && link_valid), link, s3_cluster, s3_pixel, s3_id};
-    end
+    miss_write_addr <= s3_word;
+    miss_write_data <= {2'b00, !(do_merge && link_valid), link, s3_cluster, s3_pixel, s3_id};
   end
 
   // answer rate and physical page
@@ -277,7 +277,7 @@ module afu_slice_resolve
 
   afu_clock_gate u_out_gate (
     .clk        (clk),
-    .enable     (answer || do_merge || do_alloc),
+    .enable     (lookup || s3_replay),
     .test_enable(scan_en),
     .gated_clk  (out_clk)
   );

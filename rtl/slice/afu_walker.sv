@@ -9,8 +9,8 @@ module afu_walker
   input  logic [PMT_ENTRIES-1:0][3:0]      entry_nonempty,
   input  logic [PMT_ENTRIES-1:0][3:0][6:0] entry_head,
 
-  input  logic [3:0][1:0]                  queue_count,
-  input  logic [3:0]                       rp_gnt,
+  input  logic [3:0]                       queue_vacant,
+  input  logic [3:0]                       queue_spare,
 
   output logic                             read_enable,
   output logic [6:0]                       read_addr,
@@ -31,17 +31,16 @@ module afu_walker
   output logic                             idle
 );
 
-  logic                  start_valid;
-  logic [ENTRY_BITS-1:0] start_entry;
-  logic [1:0]            start_cluster;
-  logic [6:0]            start_head;
-  logic                  start_failed;
-
+  logic                  launch_valid;
+  logic [6:0]            launch_addr;
   logic                  chain_valid;
-  logic [ENTRY_BITS-1:0] chain_entry;
-  logic [1:0]            chain_cluster;
   logic [6:0]            chain_addr;
-  logic                  chain_failed;
+  logic [ENTRY_BITS-1:0] walk_entry_q;
+  logic [1:0]            walk_cluster_q;
+  logic                  walk_failed;
+  logic                  writeback_valid;
+  logic [6:0]            writeback_head;
+  logic                  writeback_nonempty;
 
   logic [1:0]            priority_cluster;
 
@@ -50,11 +49,8 @@ module afu_walker
   logic [3:0][PMT_ENTRIES-1:0]  candidate_first;
   logic [3:0][ENTRY_BITS-1:0]   candidate_entry;
   logic [3:0]                   candidate_found;
-  logic [3:0]                   room;
 
   for (genvar c = 0; c < 4; c++) begin : g_cluster
-    assign room[c] = queue_count[c] != 2'd2;
-
     for (genvar i = 0; i < PMT_ENTRIES; i++) begin : g_entry
       assign candidate[c][i] = (entry_replaying[i] || entry_failed[i]) && entry_nonempty[i][c];
     end
@@ -77,13 +73,16 @@ module afu_walker
   end
 
   // round-robin over clusters whose queue has room
+  logic                  walker_free;
   logic [3:0]            eligible;
   logic                  pick_valid;
   logic [1:0]            pick_cluster;
   logic [6:0]            pick_head;
   logic                  pick_failed;
+  logic                  pick;
 
-  assign eligible = candidate_found & room;
+  assign walker_free = !launch_valid && !chain_valid && !writeback_valid;
+  assign eligible = candidate_found & queue_spare;
 
   always_comb begin
     pick_valid = 1'b0;
@@ -105,78 +104,90 @@ module afu_walker
     end
   end
 
+  assign pick = walker_free && pick_valid;
+
   // read chain
   logic       word_last;
   logic [6:0] word_link;
-  logic       chain_room;
+  logic       launch_read;
+  logic       launch_release;
   logic       chain_continue;
+  logic       chain_hold;
+  logic       chain_end;
 
   assign word_last = read_data[61];
   assign word_link = read_data[60:54];
-  assign chain_room = queue_count[chain_cluster] == 2'd0 || (queue_count[chain_cluster] == 2'd1 && rp_gnt[chain_cluster]);
-  assign chain_continue = chain_valid && !word_last && chain_room;
 
-  assign read_enable = start_valid || chain_continue;
-  assign read_addr = start_valid ? start_head : word_link;
+  // Room is judged from the queue's own flops, as if the grant of this cycle had not
+  // happened. A chain goes on only into an empty queue and otherwise waits a cycle.
+  assign launch_read = launch_valid && queue_spare[walk_cluster_q];
+  assign launch_release = launch_valid && !queue_spare[walk_cluster_q];
+  assign chain_continue = chain_valid && !word_last && queue_vacant[walk_cluster_q];
+  assign chain_hold = chain_valid && !word_last && !queue_vacant[walk_cluster_q];
+  assign chain_end = chain_valid && word_last;
+
+  assign read_enable = launch_read || chain_continue;
+  assign read_addr = chain_valid ? word_link : launch_addr;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      start_valid <= 1'b0;
+      launch_valid <= 1'b0;
       chain_valid <= 1'b0;
+      writeback_valid <= 1'b0;
       priority_cluster <= 2'd0;
     end else begin
-      start_valid <= !start_valid && !chain_valid && pick_valid;
-      if (!start_valid && !chain_valid && pick_valid) begin
+      launch_valid <= pick || chain_hold;
+      chain_valid <= launch_read || chain_continue;
+      writeback_valid <= launch_release || chain_end;
+      if (pick) begin
         priority_cluster <= pick_cluster + 2'd1;
-      end
-      if (start_valid) begin
-        chain_valid <= 1'b1;
-      end else if (chain_valid && !chain_continue) begin
-        chain_valid <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!start_valid && !chain_valid && pick_valid) begin
-      start_entry <= candidate_entry[pick_cluster];
-      start_cluster <= pick_cluster;
-      start_head <= pick_head;
-      start_failed <= pick_failed;
+    if (pick) begin
+      walk_entry_q <= candidate_entry[pick_cluster];
+      walk_cluster_q <= pick_cluster;
+      walk_failed <= pick_failed;
     end
-    if (start_valid) begin
-      chain_entry <= start_entry;
-      chain_cluster <= start_cluster;
-      chain_failed <= start_failed;
-      chain_addr <= start_head;
-    end else if (chain_continue) begin
-      chain_addr <= word_link;
+    if (pick) begin
+      launch_addr <= pick_head;
+    end else if (chain_hold) begin
+      launch_addr <= word_link;
+    end
+    if (read_enable) begin
+      chain_addr <= read_addr;
+    end
+    if (launch_release || chain_end) begin
+      writeback_head <= launch_addr;
+      writeback_nonempty <= launch_release;
     end
   end
 
   // each word read goes to its cluster's replay queue
-  assign push = chain_valid ? (4'b0001 << chain_cluster) : 4'b0000;
-  assign push_data = {read_data[51:0], chain_failed, chain_entry};
+  assign push = chain_valid ? (4'b0001 << walk_cluster_q) : 4'b0000;
+  assign push_data = {read_data[51:0], walk_failed, walk_entry_q};
 
   assign count_inc = chain_valid;
-  assign count_inc_entry = chain_entry;
+  assign count_inc_entry = walk_entry_q;
   assign word_read = chain_valid;
   assign word_read_addr = chain_addr;
 
-  // the list head goes back to the entry when the chain stops
-  assign walk_write = chain_valid && !chain_continue;
-  assign walk_entry = chain_entry;
-  assign walk_cluster = chain_cluster;
-  assign walk_head = word_link;
-  assign walk_nonempty = !word_last;
+  // the rest of the list goes back to the entry a cycle after the walk stops
+  assign walk_write = writeback_valid;
+  assign walk_entry = walk_entry_q;
+  assign walk_cluster = walk_cluster_q;
+  assign walk_head = writeback_head;
+  assign walk_nonempty = writeback_nonempty;
 
-  assign idle = !start_valid && !chain_valid;
+  assign idle = walker_free;
 
   always_ff @(posedge clk) begin
     if (rst_n && chain_valid) begin
-      assert (read_data[53:52] == chain_cluster);
+      assert (read_data[53:52] == walk_cluster_q);
       assert (read_data[63:62] == 2'b00);
-      assert (room[chain_cluster] || rp_gnt[chain_cluster]);
+      assert (queue_spare[walk_cluster_q]);
     end
   end
 
