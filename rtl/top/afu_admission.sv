@@ -44,7 +44,8 @@ module afu_admission
   end
 
   // answers that the port owes ahead of a new quad: the fifo, claims in flight and the window. a
-  // replay or a quad can join it before the new quad leaves the window, so the limit keeps a margin
+  // replay or a quad can join it before the new quad leaves the window, so the limit keeps a margin.
+  // req_valid arrives late, so it only picks between two finished compares
   logic [3:0] load_ok;
 
   always_comb begin
@@ -53,12 +54,19 @@ module afu_admission
       for (int i = 0; i < 4; i++) begin
         load[c] = load[c] + 5'(entry_valid[c][i]);
       end
-      load_ok[c] = 32'(load[c]) + 32'(ready_q[c] && req_valid[c]) < LOAD_LIMIT;
+      if (ready_q[c] && req_valid[c]) begin
+        load_ok[c] = 32'(load[c]) < LOAD_LIMIT - 1;
+      end else begin
+        load_ok[c] = 32'(load[c]) < LOAD_LIMIT;
+      end
     end
   end
 
-  // quads of each cluster inside each slice, from the window to the answer
+  // quads of each cluster inside each slice, from the window to the answer. the count after this
+  // edge already leaves out an answer of this cycle, and a quad that may transfer at this edge could
+  // go to any slice
   logic [3:0][7:0][COUNT_BITS-1:0] held_q;
+  logic [3:0][7:0][COUNT_BITS-1:0] held_next;
   logic [3:0][7:0]                 entering;
   logic [3:0]                      cap_ok;
 
@@ -67,7 +75,8 @@ module afu_admission
       cap_ok[c] = 1'b1;
       for (int s = 0; s < 8; s++) begin
         entering[c][s] = arrived_q[c] && entry_valid[c][3] && entry_slice[c][3] == 3'(s);
-        if (32'(held_q[c][s]) + 32'(entering[c][s]) + 32'(ready_q[c]) > CLUSTER_CAP - 1) begin
+        held_next[c][s] = held_q[c][s] + COUNT_BITS'(entering[c][s]) - COUNT_BITS'(answered[c][s]);
+        if (32'(held_next[c][s]) + 32'(ready_q[c]) > CLUSTER_CAP - 1) begin
           cap_ok[c] = 1'b0;
         end
       end
@@ -78,11 +87,7 @@ module afu_admission
     if (!rst_n) begin
       held_q <= '0;
     end else begin
-      for (int c = 0; c < 4; c++) begin
-        for (int s = 0; s < 8; s++) begin
-          held_q[c][s] <= held_q[c][s] + COUNT_BITS'(entering[c][s]) - COUNT_BITS'(answered[c][s]);
-        end
-      end
+      held_q <= held_next;
     end
   end
 
@@ -138,17 +143,19 @@ module afu_admission
     end
   end
 
-  // the cluster's answers still ahead of a new one: fifo, claims in flight and window, less what
-  // the fifo drains while the new quad passes the slice
+  // answers queued in the cluster's fifo. two of them leave before a quad admitted now can be
+  // claimed, so the slice wait check counts only the rest
   logic [3:0][4:0] backlog;
+  logic [3:0][4:0] backlog_left;
   logic [3:0]      wait_ok;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       backlog[c] = 5'(fifo_occupancy[c]);
+      backlog_left[c] = (backlog[c] > 5'd2) ? backlog[c] - 5'd2 : 5'd0;
       wait_ok[c] = 1'b1;
       for (int s = 0; s < 8; s++) begin
-        if (32'(queue[s]) + 32'(arriving[s]) - 32'(following[c][s]) + 32'(backlog[c]) > WAIT_LIMIT) begin
+        if (32'(queue[s]) + 32'(arriving[s]) - 32'(following[c][s]) + 32'(backlog_left[c]) > WAIT_LIMIT) begin
           wait_ok[c] = 1'b0;
         end
         if (32'(queue[s]) + 32'(spread) + 32'(backlog[c]) > SPREAD_LIMIT) begin

@@ -14,6 +14,7 @@ module afu_allocator #(
   input  logic [3:0]           room_two,
   input  logic [3:0][4:0]      load,
   input  logic [7:0][3:0]      rp_req,
+  input  logic [7:0][3:0]      rp_full,
   input  logic [7:0]           in_ready,
   output logic [3:0][3:0]      claim,
   output logic [7:0][3:0]      rp_gnt,
@@ -27,6 +28,7 @@ module afu_allocator #(
 
   // the plan comes from registers only, the slices' in_ready gates it at the end
   logic [7:0][3:0] rp_req_q;
+  logic [7:0][3:0] rp_full_q;
   logic [7:0][3:0] rp_gnt_q;
   logic [7:0]      in_ready_q;
   logic [7:0]      in_ready_qq;
@@ -39,6 +41,7 @@ module afu_allocator #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rp_req_q <= '0;
+      rp_full_q <= '0;
       rp_gnt_q <= '0;
       in_ready_q <= '0;
       in_ready_qq <= '0;
@@ -47,6 +50,7 @@ module afu_allocator #(
       starve_q <= '0;
     end else begin
       rp_req_q <= rp_req;
+      rp_full_q <= rp_full;
       rp_gnt_q <= rp_gnt;
       in_ready_q <= in_ready;
       in_ready_qq <= in_ready_q;
@@ -155,9 +159,11 @@ module afu_allocator #(
     end
   end
 
+  // the request seen here is a cycle old, so a queue granted at the last edge is taken again only
+  // if it was full before that grant
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      replay_candidate[s] = rp_req_q[s] & ~rp_gnt_q[s] & replay_room & {4{ready_hint[s]}};
+      replay_candidate[s] = rp_req_q[s] & (~rp_gnt_q[s] | rp_full_q[s]) & replay_room & {4{ready_hint[s]}};
       replay_pick[s] = '0;
       for (int k = 3; k >= 0; k--) begin
         if (replay_candidate[s][2'(k) + rp_pointer_q[s]]) begin

@@ -118,6 +118,7 @@ module afu_top (
   logic [7:0][51:0]  in_pixel;
   logic [7:0]        in_ready;
   logic [7:0][3:0]   rp_req;
+  logic [7:0][3:0]   rp_full;
   logic [7:0][3:0]   rp_gnt;
   logic [7:0]        out_valid;
   logic [7:0]        out_miss;
@@ -186,6 +187,7 @@ module afu_top (
     .room_two           (room_two),
     .load               (load),
     .rp_req             (rp_req),
+    .rp_full            (rp_full),
     .in_ready           (in_ready),
     .claim              (claim),
     .rp_gnt             (rp_gnt),
@@ -442,6 +444,7 @@ module afu_top (
     .in_pixel    (in_pixel[0]),
     .in_ready    (in_ready[0]),
     .rp_req      (rp_req[0]),
+    .rp_full     (rp_full[0]),
     .rp_gnt      (rp_gnt[0]),
     .out_valid   (out_valid[0]),
     .out_miss    (out_miss[0]),
@@ -476,6 +479,7 @@ module afu_top (
     .in_pixel    (in_pixel[1]),
     .in_ready    (in_ready[1]),
     .rp_req      (rp_req[1]),
+    .rp_full     (rp_full[1]),
     .rp_gnt      (rp_gnt[1]),
     .out_valid   (out_valid[1]),
     .out_miss    (out_miss[1]),
@@ -510,6 +514,7 @@ module afu_top (
     .in_pixel    (in_pixel[2]),
     .in_ready    (in_ready[2]),
     .rp_req      (rp_req[2]),
+    .rp_full     (rp_full[2]),
     .rp_gnt      (rp_gnt[2]),
     .out_valid   (out_valid[2]),
     .out_miss    (out_miss[2]),
@@ -544,6 +549,7 @@ module afu_top (
     .in_pixel    (in_pixel[3]),
     .in_ready    (in_ready[3]),
     .rp_req      (rp_req[3]),
+    .rp_full     (rp_full[3]),
     .rp_gnt      (rp_gnt[3]),
     .out_valid   (out_valid[3]),
     .out_miss    (out_miss[3]),
@@ -578,6 +584,7 @@ module afu_top (
     .in_pixel    (in_pixel[4]),
     .in_ready    (in_ready[4]),
     .rp_req      (rp_req[4]),
+    .rp_full     (rp_full[4]),
     .rp_gnt      (rp_gnt[4]),
     .out_valid   (out_valid[4]),
     .out_miss    (out_miss[4]),
@@ -612,6 +619,7 @@ module afu_top (
     .in_pixel    (in_pixel[5]),
     .in_ready    (in_ready[5]),
     .rp_req      (rp_req[5]),
+    .rp_full     (rp_full[5]),
     .rp_gnt      (rp_gnt[5]),
     .out_valid   (out_valid[5]),
     .out_miss    (out_miss[5]),
@@ -646,6 +654,7 @@ module afu_top (
     .in_pixel    (in_pixel[6]),
     .in_ready    (in_ready[6]),
     .rp_req      (rp_req[6]),
+    .rp_full     (rp_full[6]),
     .rp_gnt      (rp_gnt[6]),
     .out_valid   (out_valid[6]),
     .out_miss    (out_miss[6]),
@@ -680,6 +689,7 @@ module afu_top (
     .in_pixel    (in_pixel[7]),
     .in_ready    (in_ready[7]),
     .rp_req      (rp_req[7]),
+    .rp_full     (rp_full[7]),
     .rp_gnt      (rp_gnt[7]),
     .out_valid   (out_valid[7]),
     .out_miss    (out_miss[7]),
