@@ -76,7 +76,9 @@
       "+test=resets +seed=6",
       "+test=reset_pulses +seed=7",
       "+test=frames +seed=8",
-      "+test=random +seed=9"
+      "+test=random +seed=9",
+      "+test=full_table +seed=10",
+      "+test=races +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

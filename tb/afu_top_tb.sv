@@ -6,6 +6,10 @@ module afu_top_tb;
   localparam real PCLK_PERIOD = 10.0;
   localparam real RESET_MIN_NS = 40.0;
 
+  // a miss may wait for its slice as long as a hit, and its request leaves through three registers
+  // (slice, arbiter, port) where a hit's answer passes one
+  localparam int REQUEST_LIMIT = HIT_LIMIT + 3;
+
   typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW} ready_mode_t;
 
   // clocks and resets
@@ -160,10 +164,16 @@ module afu_top_tb;
   bit hold_new_jobs = 1'b0;
   int requests_seen = 0;
   int request_count[logic [19:0]];
+  longint request_cycle[logic [19:0]];
   int dropped_expected [SLICES];
   logic [31:0] page_plan [PAGES];
   int map_queue[$];
   logic [2:0] request_slice[logic [19:0]];
+  logic [31:0] ignored_queue[$];
+  bit set_used[logic [10:0]];
+
+  // software keeps a resident page's ppage until an epoch change or clear is in force
+  int page_lock[int];
 
   // reset tracking
   bit closed = 1'b1;
@@ -173,6 +183,8 @@ module afu_top_tb;
   longint preset_grace_until = 0;
   bit reset_seen = 1'b0;
   bit apb_busy = 1'b0;
+  int grace_transfers = 0;
+  int request_delays[$];
 
   // clocks
 
@@ -293,7 +305,8 @@ module afu_top_tb;
     quad_record quad;
     logic [15:0] id;
     id = quad_id(data);
-    trace($sformatf("accept c%0d id %04h key %05h slice %0d", cluster, id, quad_key(data), slice_of(quad_key(data))));
+    trace($sformatf("accept c%0d id %04h key %05h slice %0d finest %s", cluster, id, quad_key(data),
+                    slice_of(quad_key(data)), rate_text(finest_rate(data))));
     if (!rst_n || closed) begin
       report_error($sformatf("cluster %0d quad %04h accepted while the unit is in reset or clearing", cluster, id));
     end
@@ -460,12 +473,18 @@ module afu_top_tb;
     rate_ok = 1'b0;
     page_ok = 1'b0;
     foreach (words[w]) begin
-      if (request.rate == finer_rate(page_rate(words[w]), open_finest)) begin
-        rate_ok = 1'b1;
-      end
+      // an entry's wanted rate is the finer over some of the open quads, which a requester looked up
+      // again after a failed completion carries: quad i gives the x rate and quad j the y rate
       foreach (state.open[i]) begin
-        if (request.rate == finer_rate(page_rate(words[w]), finest_rate(state.open[i].data))) begin
-          rate_ok = 1'b1;
+        foreach (state.open[j]) begin
+          rate_t from_x;
+          rate_t from_y;
+          from_x = finest_rate(state.open[i].data);
+          from_y = finest_rate(state.open[j].data);
+          if (from_x.y >= from_y.y && from_y.x >= from_x.x
+              && request.rate == finer_rate(page_rate(words[w]), '{x: from_x.x, y: from_y.y})) begin
+            rate_ok = 1'b1;
+          end
         end
       end
       if (request.resident == page_resident(words[w]) && (!request.resident || request.ppage == page_ppage(words[w])))
@@ -494,6 +513,7 @@ module afu_top_tb;
       request_count[request.key] = 1;
     end
     request_slice[request.key] = request.slice;
+    request_cycle[request.key] = cycle;
 
     job = new(request, cycle, cycle + $urandom_range(latency_min, latency_max), generation);
     job.hold = hold_new_jobs;
@@ -545,6 +565,10 @@ module afu_top_tb;
     cpl_job <= null;
     cpl_inject_drop <= '0;
     if (!rst_n || closed) begin
+      if (rst_n && ignored_queue.size() > 0 && cycle > rst_rise_cycle + 100) begin
+        sh_cpl_valid <= 1'b1;
+        sh_cpl_data <= ignored_queue.pop_front();
+      end
       return;
     end
     if (inject_queue.size() > 0) begin
@@ -603,6 +627,11 @@ module afu_top_tb;
       for (int c = 0; c < CLUSTERS; c++) begin
         rsp_valid_since[c] = -1;
         rsp_pending[c] = 1'b0;
+        if (req_valid[c] && req_ready[c]) begin
+          grace_transfers++;
+          trace($sformatf("c%0d quad %04h taken %0d cycles after rst_n fell", c, quad_id(req_data[c]),
+                          cycle + 4 - reset_grace_until));
+        end
       end
       drive_outputs();
     end else begin
@@ -750,6 +779,7 @@ module afu_top_tb;
     inject_queue.delete();
     map_queue.delete();
     unit_credits = 0;
+    page_lock.delete();
     closed = 1'b1;
     reset_grace_until = cycle + 4;
     foreach (dropped_expected[s]) begin
@@ -847,6 +877,7 @@ module afu_top_tb;
     logic [31:0] write_rdata;
     bit write_slverr;
     bit write_abandoned;
+    int clear_delays[$] = '{0, 1, 2, 3, 4, 6, 12, 20, 26};
 
     task apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                               output logic [31:0] rdata, output bit slverr, output bit abandoned);
@@ -857,6 +888,9 @@ module afu_top_tb;
         @(posedge pclk);
       end
       apb_busy = 1'b1;
+
+      // drive and sample at the falling edge, so that no rising edge races the bench
+      @(negedge pclk);
       abandoned = 1'b0;
       slverr = 1'b0;
       rdata = '0;
@@ -870,13 +904,17 @@ module afu_top_tb;
       apb_pwdata <= wdata;
       if (page_write) begin
         model.pages[page].write_started(wdata, cycle);
+        if (page_resident(wdata) && page_lock.exists(page) && page_lock[page] != int'(page_ppage(wdata))) begin
+          report_error($sformatf("bench: PAGE[%0d] ppage %0d changed to %0d within an epoch", page, page_lock[page],
+                                 page_ppage(wdata)));
+        end
       end
-      @(posedge pclk);
+      @(negedge pclk);
       if (presetn) begin
         apb_penable <= 1'b1;
         waits = 0;
         do begin
-          @(posedge pclk);
+          @(negedge pclk);
           waits++;
         end while (presetn && !apb_pready && waits < 2000);
         if (waits >= 2000) begin
@@ -885,6 +923,9 @@ module afu_top_tb;
       end
       if (!presetn) begin
         abandoned = 1'b1;
+        if (page_write && page_resident(wdata)) begin
+          page_lock[page] = int'(page_ppage(wdata));
+        end
       end else begin
         rdata = apb_prdata;
         trace($sformatf("apb %s %03h data %08h read %08h pslverr %0d", write ? "write" : "read", address, wdata,
@@ -892,9 +933,15 @@ module afu_top_tb;
         slverr = apb_pslverr;
         if (page_write && !slverr) begin
           model.pages[page].write_ended(cycle);
+          if (page_resident(wdata)) begin
+            page_lock[page] = int'(page_ppage(wdata));
+          end
         end else if (page_write) begin
           model.pages[page].write_refused(wdata);
         end
+      end
+      if (presetn) begin
+        @(negedge pclk);
       end
       apb_psel <= 1'b0;
       apb_penable <= 1'b0;
@@ -940,6 +987,39 @@ module afu_top_tb;
       model.new_generation();
       generation_epoch[model.generation] = epoch_value;
     endtask
+
+    // wait until no epoch change or clear is in progress, after which a ppage may change
+    task settle_epoch();
+      logic [31:0] status;
+      int polls;
+      polls = 0;
+      do begin
+        apb_read(12'h008, status);
+        polls++;
+      end while (status[0] && polls < 200);
+      if (status[0]) begin
+        report_error("STATUS bit 0 still high after 200 reads");
+      end
+      page_lock.delete();
+    endtask
+
+    // unshaded keys of one slice on the resident pages 8 and 24, each alone in its set
+    function void pick_keys(int slice, int count, ref logic [19:0] keys[$]);
+      for (int n = 0; n < 8192 && count > 0; n++) begin
+        logic [19:0] key;
+        logic [10:0] place;
+        key = {(n < 4096) ? 8'd8 : 8'd24, 12'(n)};
+        place = {slice_of(key), set_of(key)};
+        if (int'(slice_of(key)) == slice && !set_used.exists(place) && !request_count.exists(key)) begin
+          set_used[place] = 1'b1;
+          keys.push_back(key);
+          count--;
+        end
+      end
+      if (count > 0) begin
+        report_error($sformatf("bench: %0d keys short in slice %0d", count, slice));
+      end
+    endfunction
 
     task map_page(input int page, input logic [31:0] word);
       page_plan[page] = word;
@@ -1207,7 +1287,7 @@ module afu_top_tb;
 
       // a key with a valid tag whose page goes non-resident: its hits must merge into the pending entry
       key = storm[0];
-      page_plan[9] = make_page_word(1'b1, '{x: 2'd0, y: 2'd0}, 6'd33, 21'h5);
+      page_plan[9] = make_page_word(1'b1, '{x: 2'd0, y: 2'd0}, 6'd17, 21'h5);
       apb_write(12'h400 + 12'(9 * 4), make_page_word(1'b0, '{x: 2'd0, y: 2'd0}, 6'd17, 21'h5));
       hold_new_jobs = 1'b1;
       send_quad(0, key, '{x: 2'd3, y: 2'd3});
@@ -1420,7 +1500,7 @@ module afu_top_tb;
         send_quad(i % 4, keys[i], '{x: 2'd3, y: 2'd3});
       end
       drain(5000);
-      page_plan[24] = make_page_word(1'b1, '{x: 2'd0, y: 2'd1}, 6'd41, 21'h7);
+      page_plan[24] = make_page_word(1'b1, '{x: 2'd0, y: 2'd1}, 6'd40, 21'h7);
       apb_write(12'h400 + 12'(24 * 4), make_page_word(1'b0, '{x: 2'd0, y: 2'd1}, 6'd40, 21'h7));
       foreach (keys[i]) begin
         for (int n = 0; n < 3; n++) begin
@@ -1436,7 +1516,7 @@ module afu_top_tb;
       end
       drain(5000);
 
-      // a page remapped while its misses are pending
+      // a page rewritten while its misses are pending, with its ppage kept as software must
       keys.delete();
       for (int i = 0; i < 8; i++) begin
         keys.push_back(atlas_key(64 + 20 + i, 64 + 3));
@@ -1448,7 +1528,7 @@ module afu_top_tb;
       foreach (keys[i]) begin
         wait_request(keys[i], 1, 2000);
       end
-      map_page(25, make_page_word(1'b1, '{x: 2'd2, y: 2'd2}, 6'd62, 21'h0));
+      map_page(25, make_page_word(1'b1, '{x: 2'd1, y: 2'd2}, 6'd63, 21'h11));
       foreach (keys[i]) begin
         for (int n = 0; n < 3; n++) begin
           send_quad((i + n + 1) % 4, keys[i], key_rate(keys[i]));
@@ -1482,7 +1562,7 @@ module afu_top_tb;
           flip = 0;
           while (writing) begin
             flip++;
-            map_page(9, make_page_word(1'b1, '{x: 2'd1, y: 2'd3}, 6'((flip % 2) ? 18 : 17), 21'(flip)));
+            map_page(9, make_page_word(1'b1, '{x: 2'(flip % 2), y: 2'd3}, 6'd17, 21'(flip)));
           end
         end
       join_none
@@ -1495,6 +1575,15 @@ module afu_top_tb;
       writing = 1'b0;
       wait_cycles(200);
     endtask
+
+    // the scheduler model sends no stale completion for a key that an entry waits for
+    function void send_stale(shade_job job, logic [1:0] status);
+      if (model.key_state(job.request.key).requested) begin
+        return;
+      end
+      inject_queue.push_back(make_completion(job.request.slice, job.request.entry, job.request.key, job.request.rate,
+                                             status));
+    endfunction
 
     task run_resets();
       shade_job stale[$];
@@ -1539,6 +1628,8 @@ module afu_top_tb;
       fork
         pulse_resets(1'b1, 1'b0, 100.0);
       join_none
+      ignored_queue.push_back(make_completion(stale[1].request.slice, stale[1].request.entry, stale[1].request.key,
+                                              stale[1].request.rate, 2'd0));
       wait_cycles(3);
       send_queue[0].push_back(build_quad(0, fresh, key_rate(fresh)));
       while (closed) begin
@@ -1556,12 +1647,23 @@ module afu_top_tb;
           old = stale[i];
         end
       end
-      inject_queue.push_back(make_completion(old.request.slice, old.request.entry, old.request.key,
-                                             old.request.rate, 2'd0));
+      if (ignored_queue.size() != 0) begin
+        report_error("bench: the completion meant for the clear was not sent");
+      end
+      send_stale(old, 2'd0);
       wait_cycles(80);
       if (open_quads[0].num() != 1) begin
         report_error($sformatf("key %05h was answered after a stale completion of key %05h (slice %0d entry %0d)",
                                fresh, old.request.key, old.request.slice, old.request.entry));
+      end
+      foreach (stale[i]) begin
+        if (stale[i] != old) begin
+          send_stale(stale[i], 2'(i % 4));
+        end
+      end
+      wait_cycles(40);
+      if (open_quads[0].num() != 1) begin
+        report_error($sformatf("key %05h was answered after stale completions of other keys", fresh));
       end
       release_jobs();
       drain(5000);
@@ -1638,6 +1740,62 @@ module afu_top_tb;
         send_quad(i % 4, key, key_rate(key));
       end
       drain(10000);
+      // rst_n falls while every port offers quads: a quad taken in the next four cycles gets no answer
+      grace_transfers = 0;
+      for (int phase = 0; phase < 8; phase++) begin
+        for (int c = 0; c < CLUSTERS; c++) begin
+          for (int i = 0; i < 24; i++) begin
+            key = atlas_key($urandom_range(0, 127), $urandom_range(60, 67));
+            send_quad(c, key, key_rate(key));
+          end
+        end
+        wait_cycles(4 + phase);
+        #(clk_period * (0.05 + 0.11 * phase));
+        pulse_resets(1'b1, 1'b0, RESET_MIN_NS);
+        wait_open();
+        map_default_pages();
+        drain(10000);
+      end
+      $display("%0d quads taken in the grace after rst_n fell", grace_transfers);
+      if (grace_transfers == 0) begin
+        report_error("no quad was taken in the four cycles after rst_n fell, so the grace went untested");
+      end
+
+      // a PAGE write during the tag and page clear is held until the clear ends, then takes effect
+      foreach (clear_delays[k]) begin
+        int page;
+        logic [31:0] word;
+        logic [31:0] expected;
+        page = 100 + 19 * k;
+        word = make_page_word(1'b1, '{x: 2'(k % 4), y: 2'd1}, 6'(7 * k + 3), 21'(k + 1));
+        #(clk_period * 0.4);
+        pulse_resets(1'b1, 1'b0, RESET_MIN_NS);
+        repeat (clear_delays[k]) @(posedge pclk);
+        apb_access(1'b1, 12'h400 + 12'(page * 4), word, rdata, slverr, abandoned);
+        expected = word;
+        if (slverr || abandoned) begin
+          expected = '0;
+          if (clear_delays[k] >= 4) begin
+            report_error($sformatf("PAGE write started %0d pclk cycles after rst_n rose: pslverr %0d abandoned %0d",
+                                   clear_delays[k], slverr, abandoned));
+          end
+        end else if (cycle - rst_rise_cycle < 256) begin
+          report_error($sformatf("PAGE write started %0d pclk cycles after rst_n rose ended %0d cycles after it, inside the clear",
+                                 clear_delays[k], cycle - rst_rise_cycle));
+        end
+        $display("PAGE write %0d pclk cycles after rst_n rose: pslverr %0d, ended %0d cycles after the release",
+                 clear_delays[k], slverr, cycle - rst_rise_cycle);
+        wait_open();
+        apb_expect(12'h400 + 12'(page * 4), expected, $sformatf("PAGE[%0d] written %0d pclk cycles after rst_n rose",
+                                                                page, clear_delays[k]));
+        map_default_pages();
+        if (!slverr && !abandoned) begin
+          for (int i = 0; i < 8; i++) begin
+            send_quad(i % 4, lookup_key(8'(page), 6'(i), 6'(k)), '{x: 2'd3, y: 2'd3});
+          end
+        end
+        drain(5000);
+      end
     endtask
 
     task run_reset_pulses();
@@ -1660,7 +1818,7 @@ module afu_top_tb;
           main = (kind != 0);
           apb = (kind != 1);
           prior = model.pages[9].current();
-          after = prior ^ 32'h0000_0020 ^ {21'(phase + 8 * kind), 11'h0};
+          after = prior ^ 32'h0000_0002 ^ {21'(phase + 8 * kind + 1), 11'h0};
 
           for (int i = 0; i < 60; i++) begin
             key = atlas_key(64 + $urandom_range(0, 31), $urandom_range(0, 3));
@@ -1869,12 +2027,13 @@ module afu_top_tb;
                                             : pool[$urandom_range(0, pool.size() - 1)];
           send_quad($urandom_range(0, 3), key, '{x: 2'($urandom_range(0, 3)), y: 2'($urandom_range(0, 3))});
         end
-        if (phase == 2) begin
-          map_page(9, make_page_word(1'b1, '{x: 2'd0, y: 2'd2}, 6'd19, 21'h9));
-        end
         wait_queues_empty();
         case (phase)
-          1: write_epoch(20'(phase * 7));
+          1: begin
+            write_epoch(20'(phase * 7));
+            settle_epoch();
+            map_page(9, make_page_word(1'b1, '{x: 2'd0, y: 2'd2}, 6'd19, 21'h9));
+          end
           3: start_clear();
           4: write_epoch(20'(phase * 7));
           default: begin
@@ -1883,6 +2042,216 @@ module afu_top_tb;
         pool[$urandom_range(0, pool.size() - 1)] = atlas_key($urandom_range(0, 127), $urandom_range(0, 127));
       end
       drain(30000);
+    endtask
+
+    // every cluster takes its share of one slice's pending-miss table, with its requests held
+    task fill_table(input int slice, ref logic [19:0] keys[$]);
+      int share;
+      share = PMT_ENTRIES / CLUSTERS;
+      keys.delete();
+      pick_keys(slice, PMT_ENTRIES, keys);
+      hold_new_jobs = 1'b1;
+      foreach (keys[i]) begin
+        send_quad(i / share, keys[i], '{x: 2'($urandom_range(0, 3)), y: 2'($urandom_range(0, 3))});
+      end
+      foreach (keys[i]) begin
+        wait_request(keys[i], 1, 3000);
+      end
+      wait_cycles(8);
+      for (int n = 0; n < 16; n++) begin
+        if (req_ready != 0) begin
+          report_error($sformatf("req_ready %b while every cluster holds %0d quads in slice %0d", req_ready, share,
+                                 slice));
+          break;
+        end
+        @(posedge clk);
+      end
+    endtask
+
+    task complete_now(input logic [19:0] key, input logic [1:0] status);
+      shade_job job;
+      job = job_of(key);
+      if (job == null) begin
+        report_error($sformatf("bench: no held request of key %05h", key));
+        return;
+      end
+      job.status = status;
+      job.hold = 1'b0;
+      job.due = cycle;
+    endtask
+
+    // a miss admitted when its cluster's replays leave must find an entry at once
+    task check_request_time(input logic [19:0] key, input string what);
+      key_history state;
+      longint delay;
+      state = model.key_state(key);
+      wait_request(key, 1, 1000);
+      if (state.open.size() == 0 || !request_cycle.exists(key)) begin
+        report_error($sformatf("%s: key %05h has no open quad or no request", what, key));
+        return;
+      end
+      delay = request_cycle[key] - state.open[0].accepted;
+      request_delays.push_back(int'(delay));
+      if (delay > REQUEST_LIMIT) begin
+        report_error($sformatf("%s: key %05h accepted at %0d sent its shading request after %0d cycles", what, key,
+                               state.open[0].accepted, delay));
+      end
+    endtask
+
+    task run_full_table();
+      logic [19:0] hits[$];
+      logic [19:0] held[$];
+      logic [19:0] fresh[$];
+      logic [19:0] failed[$];
+      rate_t first_rate[logic [19:0]];
+      int share;
+      int slice;
+      share = PMT_ENTRIES / CLUSTERS;
+      latency_min = 20;
+      latency_max = 30;
+      wait_open();
+      map_default_pages();
+
+      for (int round = 0; round < 4; round++) begin
+        slice = (round * 3 + 5) % SLICES;
+        hits.delete();
+        pick_keys(slice, 2 * CLUSTERS, hits);
+        foreach (hits[i]) begin
+          send_quad(i % CLUSTERS, hits[i], key_rate(hits[i]));
+        end
+        drain(5000);
+        fill_table(slice, held);
+        foreach (held[i]) begin
+          shade_job job;
+          job = job_of(held[i]);
+          if (job != null) begin
+            first_rate[held[i]] = job.request.rate;
+          end
+        end
+
+        case (round)
+          0, 3: begin
+            // failed completions with the table full: the requesters must allocate again
+            failed.delete();
+            hold_new_jobs = 1'b0;
+            foreach (held[i]) begin
+              if (round == 3 || i < share || i % share < 2) begin
+                complete_now(held[i], 2'(1 + i % 3));
+                failed.push_back(held[i]);
+              end
+            end
+            foreach (failed[i]) begin
+              shade_job job;
+              wait_request(failed[i], 2, 3000);
+              job = job_of(failed[i]);
+              if (job != null && first_rate.exists(failed[i]) && job.request.rate != first_rate[failed[i]]) begin
+                report_error($sformatf("key %05h: request after a failed completion asks %s, the first asked %s",
+                                       failed[i], rate_text(job.request.rate), rate_text(first_rate[failed[i]])));
+              end
+            end
+          end
+          1: begin
+            // one cluster at a time: three entries complete, then a miss and two hits of the same slice
+            for (int c = 0; c < CLUSTERS; c++) begin
+              fresh.delete();
+              pick_keys(slice, 1, fresh);
+              send_quad(c, fresh[0], key_rate(fresh[0]));
+              send_quad(c, hits[2 * c], key_rate(hits[2 * c]));
+              send_quad(c, hits[2 * c + 1], key_rate(hits[2 * c + 1]));
+              for (int k = 0; k < 3; k++) begin
+                complete_now(held[c * share + k], 2'd0);
+              end
+              check_request_time(fresh[0], $sformatf("cluster %0d at its cap", c));
+              wait_cycles(30);
+            end
+          end
+          default: begin
+            // every cluster at once: two entries each complete, each cluster then sends a miss and a hit
+            fresh.delete();
+            pick_keys(slice, CLUSTERS, fresh);
+            for (int c = 0; c < CLUSTERS; c++) begin
+              send_quad(c, fresh[c], key_rate(fresh[c]));
+              send_quad(c, hits[c], key_rate(hits[c]));
+            end
+            for (int c = 0; c < CLUSTERS; c++) begin
+              for (int k = 0; k < 2; k++) begin
+                complete_now(held[c * share + k], 2'd0);
+              end
+            end
+            foreach (fresh[c]) begin
+              wait_request(fresh[c], 1, 1000);
+            end
+            wait_cycles(10);
+            hold_new_jobs = 1'b0;
+            foreach (held[i]) begin
+              if (i % share >= 2) begin
+                complete_now(held[i], 2'(1 + i % 3));
+              end
+            end
+          end
+        endcase
+        release_jobs();
+        drain(10000);
+        foreach (held[i]) begin
+          if (request_count[held[i]] > 2) begin
+            report_error($sformatf("key %05h: %0d shading requests", held[i], request_count[held[i]]));
+          end
+        end
+      end
+      if (request_delays.size() > 0) begin
+        $display("misses at the cap sent their requests after %0d to %0d cycles", request_delays.min()[0],
+                 request_delays.max()[0]);
+      end
+    endtask
+
+    // quads that meet a completion while its entry starts its replays
+    task run_races();
+      latency_min = 20;
+      latency_max = 30;
+      wait_open();
+      map_default_pages();
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int offset = -3; offset <= 22; offset++) begin
+          logic [19:0] key;
+          shade_job job;
+          int listed;
+          key = atlas_key(20 + offset + 3, 96 + 2 * pass);
+          listed = 1 + (offset + 3 + pass) % 3;
+          hold_new_jobs = 1'b1;
+          for (int c = 0; c < CLUSTERS; c++) begin
+            for (int n = 0; n < listed; n++) begin
+              send_quad(c, key, '{x: 2'($urandom_range(0, 3)), y: 2'($urandom_range(0, 3))});
+            end
+          end
+          wait_request(key, 1, 2000);
+          wait_queues_empty();
+          wait_cycles(12);
+          hold_new_jobs = 1'b0;
+          job = job_of(key);
+          if (job == null) begin
+            report_error($sformatf("races: no held request of key %05h", key));
+            continue;
+          end
+
+          // the completion is taken at the edge after due, and a quad queued in cycle T transfers at T + 1
+          job.due = cycle + 6;
+          job.hold = 1'b0;
+          while (cycle < job.due + offset) begin
+            @(posedge clk);
+          end
+          for (int c = 0; c < CLUSTERS; c++) begin
+            if (pass == 0 || c % 2 == 0) begin
+              send_quad(c, key, '{x: 2'($urandom_range(0, 3)), y: 2'($urandom_range(0, 3))});
+              send_quad(c, key, '{x: 2'($urandom_range(0, 3)), y: 2'($urandom_range(0, 3))});
+            end
+          end
+          drain(3000);
+          if (request_count[key] != 1) begin
+            report_error($sformatf("races: key %05h got %0d shading requests, arrivals %0d cycles from its completion",
+                                   key, request_count[key], offset));
+          end
+        end
+      end
     endtask
 
   endclass
@@ -1959,6 +2328,8 @@ module afu_top_tb;
       "reset_pulses": steps.run_reset_pulses();
       "frames": steps.run_frames();
       "random": steps.run_random();
+      "full_table": steps.run_full_table();
+      "races": steps.run_races();
       default: begin
         report_error($sformatf("unknown test %s", test_name));
       end
