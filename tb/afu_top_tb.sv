@@ -42,6 +42,22 @@ module afu_top_tb;
   logic apb_pwrite = 1'b0;
   logic [11:0] apb_paddr = '0;
   logic [31:0] apb_pwdata = '0;
+
+  // the steps class sets these and a module process drives the pins, because Verilator does not
+  // re-evaluate continuous assignments after a write from a class method to a module variable
+  logic apb_psel_next = 1'b0;
+  logic apb_penable_next = 1'b0;
+  logic apb_pwrite_next = 1'b0;
+  logic [11:0] apb_paddr_next = '0;
+  logic [31:0] apb_pwdata_next = '0;
+
+  always @(apb_psel_next, apb_penable_next, apb_pwrite_next, apb_paddr_next, apb_pwdata_next) begin
+    apb_psel <= apb_psel_next;
+    apb_penable <= apb_penable_next;
+    apb_pwrite <= apb_pwrite_next;
+    apb_paddr <= apb_paddr_next;
+    apb_pwdata <= apb_pwdata_next;
+  end
   logic [31:0] apb_prdata;
   logic apb_pready;
   logic apb_pslverr;
@@ -897,11 +913,11 @@ module afu_top_tb;
       page_write = write && address[11:10] == 2'b01;
       page = int'(address[9:2]);
 
-      apb_psel <= 1'b1;
-      apb_penable <= 1'b0;
-      apb_pwrite <= write;
-      apb_paddr <= address;
-      apb_pwdata <= wdata;
+      apb_psel_next = 1'b1;
+      apb_penable_next = 1'b0;
+      apb_pwrite_next = write;
+      apb_paddr_next = address;
+      apb_pwdata_next = wdata;
       if (page_write) begin
         model.pages[page].write_started(wdata, cycle);
         if (page_resident(wdata) && page_lock.exists(page) && page_lock[page] != int'(page_ppage(wdata))) begin
@@ -911,7 +927,7 @@ module afu_top_tb;
       end
       @(negedge pclk);
       if (presetn) begin
-        apb_penable <= 1'b1;
+        apb_penable_next = 1'b1;
         waits = 0;
         do begin
           @(negedge pclk);
@@ -943,8 +959,8 @@ module afu_top_tb;
       if (presetn) begin
         @(negedge pclk);
       end
-      apb_psel <= 1'b0;
-      apb_penable <= 1'b0;
+      apb_psel_next = 1'b0;
+      apb_penable_next = 1'b0;
       apb_busy = 1'b0;
     endtask
 
