@@ -65,8 +65,13 @@ from the first review, rows R2-1 to R2-6 from the second.
      - high
      - Completions echo set and tag and are dropped on a mismatch, the entry
        keeps the physical page read at the miss, and the credit count after a
-       main reset is zero until the scheduler returns its credits.
-     - runs ``resets`` and ``pages``
+       main reset is zero until the scheduler returns its credits. The protocol
+       models later showed that a remap of a resident page also breaks tags
+       already filled, so software must keep a resident page's physical page
+       until the next epoch change or clear, and the remap case is now a page
+       write of rate and user bits while the miss is pending.
+     - runs ``resets`` (stale completions, credits, first miss after reset) and
+       ``pages``
    * - DR-7
      - Tag words are unknown at power-up and survive a main reset, and the kit's
        macro models leave X after a clear.
@@ -101,7 +106,7 @@ from the first review, rows R2-1 to R2-6 from the second.
      - Admission reserves capacity: each cluster holds fewer than
        ``PMT_ENTRIES / 4`` quads in any slice, so every admitted quad can always
        be taken as a miss.
-     - run ``stall`` and ``merge`` with the latency assertion
+     - runs ``full_table``, ``stall`` and ``merge`` with the latency assertion
    * - R2-2
      - A quad of a new frame merges with a miss of the old frame and is answered
        from the old frame's shading.
@@ -121,7 +126,7 @@ from the first review, rows R2-1 to R2-6 from the second.
        cluster without reading and relinking its words.
      - high
      - Four list heads per entry, one per cluster.
-     - run ``stall``; pipeline model
+     - runs ``stall`` and ``races``; pipeline model
    * - R2-5
      - The plain remainder spreads a 2 by 4 block over four slices and a tile
        column over two.
@@ -136,3 +141,12 @@ from the first review, rows R2-1 to R2-6 from the second.
      - A fill of an entry allocated as non-resident re-reads the page word, and
        software must map the page before the completion is sent.
      - run ``pages``
+
+Outcome
+-------
+
+The testbench runs named above pass on the RTL of the commit that carries this
+table, except that the hit-latency assertion fails on some seeds outside the
+listed ones (runs/bench-1.rst) and the workload's rate stays below its goal.
+DR-8 (spine tracks) waits for the top's global route, which has not been run.
+DR-7's four-state reset simulation and gate-level runs have not been run yet.

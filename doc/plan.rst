@@ -217,3 +217,65 @@ for each tag macro, 3 mW for the page macro and 5 mW for the miss-list macro,
 which is 24 mW per slice and 192 mW for the unit. The top is fed at points on its
 M9 straps on a regular grid that stands for the SoC's bumps, given in the
 integration notes.
+
+Budgets
+-------
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+The period is 1111 ps, of which 35 ps are setup uncertainty, so 1076 ps are
+shared between the top and the slice on every path across the slice edge.
+Port delays count from the mean clock arrival at the registers, so the tree
+latencies of both levels cancel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside the slice
+     - Derivation
+   * - ``in_*``, ``rp_gnt``, ``sh_req_ready``, ``sh_cpl_*``, ``cfg_*`` (inputs)
+     - 65% (722 ps)
+     - the top's window register (60 ps), allocator (360 ps), window select
+       (100 ps) and about 250 um of repeated spine wire (150 ps)
+   * - ``out_*``, ``sh_req_data``, ``cfg_done``, ``cfg_rdata``, ``cfg_idle``
+     - 65%
+     - spine wire, the two-of-eight FIFO write select and setup in the top
+   * - ``in_ready``, ``rp_req``, ``rp_full``, ``sh_req_valid``
+     - 81% (900 ps)
+     - these feed the allocator or arbiter, whose grant returns to the slice in
+       the same cycle, so they leave the slice straight from a register
+   * - ``rst_n``
+     - 36%
+     - from the spine register beside the slice
+   * - ``test_mode``, ``scan_en``
+     - 10%
+     - they reach every flop and clock gate
+
+The top is then left 1076 - 176 - 354 = 546 ps from a slice's request output
+back to its grant input, so it uses those requests only as late qualifiers of
+its grants. Inputs are driven by a ``BUFx2_ASAP7_75t_L`` spine repeater and
+outputs see 10 fF, about 40 um of spine wire and the next repeater.
+
+Sizes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - First synthesis
+   * - slice cells at ``PMT_ENTRIES`` = 32
+     - 26,000
+     - 27,446, then 27,624 after the port registers (ORFS, SS)
+   * - top cells, slices as black boxes
+     - about 20,000
+     - 32,565, then 30,935 (generic mapping)
+
+``PMT_ENTRIES`` stays at 32. Each entry costs about 300 cells, so 28 entries
+would come nearer to 26,000 cells, but admission reserves ``PMT_ENTRIES / 4``
+quads per cluster and slice, and a smaller table would lower the workload's
+rate, which is already below its goal. A trial at 48 entries gained only about
+1.3% of rate.
