@@ -171,6 +171,7 @@ module afu_top_tb;
   logic [1:0] cpl_inject_drop = '0;
   logic [31:0] inject_queue[$];
   longint credit_due[$];
+  longint credit_pause_until = 0;
   int unit_credits = 0;
   longint credit_from = 0;
   int credits_after_reset = MAX_CREDITS;
@@ -611,6 +612,9 @@ module afu_top_tb;
     int pick;
     sh_req_credit <= 1'b0;
     if (!rst_n) begin
+      return;
+    end
+    if (cycle < credit_pause_until) begin
       return;
     end
     pick = -1;
@@ -1094,6 +1098,7 @@ module afu_top_tb;
             end while (open_quads[c].next(id));
           end
         end
+        finish_now();
       end
     endtask
 
@@ -1444,6 +1449,148 @@ module afu_top_tb;
         if (seen != 8'hff) begin
           report_error($sformatf("a %0dx%0d block reached slices %08b only", width, height, seen));
         end
+      end
+      run_deep_slices();
+    endtask
+
+    // every slice: all four ways of a set, long lists of one cluster, and merges up to the high entries
+    task run_deep_slices();
+      logic [19:0] ways[$];
+      logic [19:0] lists[$];
+      logic [19:0] held[$];
+      int share;
+      ready_mode_t saved;
+      share = PMT_ENTRIES / CLUSTERS;
+
+      // four keys of one fresh set per slice, filled one at a time, then hit from every cluster
+      for (int s = 0; s < SLICES; s++) begin
+        int set;
+        set = 255;
+        while (set > 0 && (set_used.exists({3'(s), 8'(set)}) || model.set_keys.exists({3'(s), 8'(set)}))) begin
+          set--;
+        end
+        set_used[{3'(s), 8'(set)}] = 1'b1;
+        for (int t = 0; t < 4; t++) begin
+          ways.push_back(key_from(3'(s), 8'(set), 9'(16 + t)));
+        end
+      end
+      for (int t = 0; t < 4; t++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          send_quad((s + t) % CLUSTERS, ways[4 * s + t], key_rate(ways[4 * s + t]));
+        end
+        drain(5000);
+      end
+      for (int round = 0; round < 2; round++) begin
+        foreach (ways[i]) begin
+          send_quad((i + round) % CLUSTERS, ways[i], key_rate(ways[i]));
+        end
+      end
+      drain(10000);
+      foreach (ways[i]) begin
+        if (!request_count.exists(ways[i]) || request_count[ways[i]] != 1) begin
+          report_error($sformatf("key %05h, one of four in its set, got %0d shading requests", ways[i],
+                                 request_count.exists(ways[i]) ? request_count[ways[i]] : 0));
+        end
+      end
+
+      // one key per slice with every cluster at its cap on it, replayed while cluster 2 stalls
+      for (int s = 0; s < SLICES; s++) begin
+        lists.delete();
+        pick_keys(s, 1, lists);
+        hold_new_jobs = 1'b1;
+        for (int n = 0; n < share; n++) begin
+          for (int c = 0; c < CLUSTERS; c++) begin
+            send_quad(c, lists[0], '{x: 2'($urandom_range(0, 3)), y: 2'($urandom_range(0, 3))});
+          end
+        end
+        wait_queues_empty();
+        wait_cycles(30);
+        saved = ready_mode[2];
+        ready_mode[2] = READY_LOW;
+        release_jobs();
+        wait_cycles(200);
+        ready_mode[2] = saved;
+        drain(5000);
+      end
+
+      // held single misses below, then pairs of quads of one cluster merging into the entries above them
+      for (int s = 0; s < SLICES; s++) begin
+        for (int level = 0; level < 3; level++) begin
+          logic [19:0] singles[$];
+          logic [19:0] doubles[$];
+          int filler;
+          int pairs;
+          filler = (level == 0) ? 0 : ((level == 1) ? share / 2 : 3 * share / 4);
+          pairs = (share - filler) / 2;
+          singles.delete();
+          doubles.delete();
+          pick_keys(s, filler * CLUSTERS, singles);
+          pick_keys(s, pairs * CLUSTERS, doubles);
+          hold_new_jobs = 1'b1;
+          foreach (singles[i]) begin
+            send_quad(i % CLUSTERS, singles[i], key_rate(singles[i]));
+          end
+          foreach (singles[i]) begin
+            wait_request(singles[i], 1, 2000);
+          end
+          foreach (doubles[i]) begin
+            send_quad(i % CLUSTERS, doubles[i], key_rate(doubles[i]));
+            send_quad(i % CLUSTERS, doubles[i], '{x: 2'($urandom_range(0, 3)), y: 2'($urandom_range(0, 3))});
+          end
+          wait_queues_empty();
+          wait_cycles(30);
+          release_jobs();
+          drain(5000);
+        end
+
+        // the table full of held misses, allocated in turn; after two answers per cluster each cluster merges
+        // a finer quad into its own misses among the highest entries, whose completions then fail
+        held.delete();
+        pick_keys(s, PMT_ENTRIES, held);
+        hold_new_jobs = 1'b1;
+        foreach (held[i]) begin
+          send_quad(i % CLUSTERS, held[i], '{x: 2'd3, y: 2'd3});
+          wait_request(held[i], 1, 2000);
+        end
+        for (int i = 0; i < 2 * CLUSTERS; i++) begin
+          complete_now(held[i], 2'd0);
+        end
+        wait_cycles(60);
+        for (int c = 0; c < CLUSTERS; c++) begin
+          send_quad(c, held[PMT_ENTRIES - 2 * CLUSTERS + c], '{x: 2'd0, y: 2'd1});
+          send_quad(c, held[PMT_ENTRIES - CLUSTERS + c], '{x: 2'd1, y: 2'd0});
+        end
+        wait_queues_empty();
+        wait_cycles(30);
+        for (int i = PMT_ENTRIES - 2 * CLUSTERS; i < PMT_ENTRIES; i++) begin
+          complete_now(held[i], 2'd1);
+        end
+        for (int i = PMT_ENTRIES - 2 * CLUSTERS; i < PMT_ENTRIES; i++) begin
+          shade_job job;
+          rate_t wanted;
+          wanted = (i < PMT_ENTRIES - CLUSTERS) ? '{x: 2'd0, y: 2'd1} : '{x: 2'd1, y: 2'd0};
+          wanted = finer_rate(wanted, page_rate(model.pages[held[i][19:12]].current()));
+          wait_request(held[i], 2, 2000);
+          job = job_of(held[i]);
+          if (job != null && job.request.rate != wanted) begin
+            report_error($sformatf("key %05h: request after a failed completion asks %s, the merged quad wants %s",
+                                   held[i], rate_text(job.request.rate), rate_text(wanted)));
+          end
+        end
+        release_jobs();
+        drain(5000);
+      end
+
+      // credits held back while more misses of one slice wait than the unit holds credits
+      for (int s = 0; s < SLICES; s++) begin
+        logic [19:0] waiting[$];
+        waiting.delete();
+        pick_keys(s, 20, waiting);
+        credit_pause_until = cycle + 400;
+        foreach (waiting[i]) begin
+          send_quad(i % CLUSTERS, waiting[i], key_rate(waiting[i]));
+        end
+        drain(5000);
       end
     endtask
 
