@@ -12,7 +12,7 @@ help:
 -include flow/top.mk
 -include model/murphi/model.mk
 
-.PHONY: help test bench mutants early-top
+.PHONY: help test bench mutants
 
 SIGNOFF_CORES ?= 8
 
@@ -22,8 +22,5 @@ bench:
 mutants:
 	signoff run signoff/afu_top.toml -j $(SIGNOFF_CORES) --only mutants --out build/signoff/ci_mutants
 
-early-top: top-synth
-	signoff run signoff/afu_top.toml -j $(SIGNOFF_CORES) --early build/afu_top/synth.v --out build/signoff/ci_early_top
-
 # landing checks
-test: bench mutants slice-ci early-top
+test: bench mutants slice-ci top-early-synth

@@ -102,13 +102,13 @@ if {$mode eq "shift"} {
 }
 
 # apb bridge crossings
-# only the handshake request and acknowledge cross unqualified, through two-stage synchronizers,
-# and the access fields and read data stay held until the far side has seen them, so one
-# main clock period bounds every path between the clocks
+# only the request and the pclk reset enter the clk side unqualified, through two-stage synchronizers,
+# and the access fields stay held until the synchronized request is seen, so one main clock period bounds them.
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-# see above: the bound replaces the timing between asynchronous clocks
+# likewise the acknowledge and the clk reset enter the pclk side through synchronizers, and the read
+# data stays held until the synchronized acknowledge is seen.
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-# pclk and clk have no phase relation, so a hold check between them means nothing
+# pclk and clk have no phase relation, so no hold check applies from pclk to clk
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-# see above, in the other direction
+# nor from clk to pclk
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -1,3 +1,4 @@
+FLOW_HOME ?= /opt/orfs/flow
 TOP_BUILD := build/afu_top
 TOP_THREADS := 4
 
@@ -6,6 +7,9 @@ TOP_SLICE_VIEWS ?= $(abspath build/afu_slice/abstract)
 ifeq ($(wildcard $(TOP_SLICE_VIEWS)/afu_slice.lef),)
   TOP_SLICE_VIEWS := $(abspath $(TOP_BUILD)/provisional)
 endif
+
+$(abspath $(TOP_BUILD)/provisional)/afu_slice.lef: flow/top/provisional_abstract.tcl rtl/slice/afu_slice.sv
+	tclsh flow/top/provisional_abstract.tcl $(TOP_BUILD)/provisional rtl/slice/afu_slice.sv
 
 TOP_ENV = TOP_BUILD=$(abspath $(TOP_BUILD)) TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen
 TOP_COMMON := flow/common/libraries.tcl flow/common/checks.tcl flow/common/timing.tcl flow/top/settings.tcl \
@@ -24,14 +28,14 @@ define TOP_RUN
 	$(TOP_ENV) openroad -exit -no_init -log $(TOP_BUILD)/logs/$(1)_picture.log flow/top/picture.tcl > /dev/null
 endef
 
-.PHONY: top-synth top-floorplan top-place top-report top-early top-ci FORCE
+.PHONY: top-synth top-floorplan top-place top-report top-early top-early-synth top-ci FORCE
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-place: $(TOP_BUILD)/placed.odb
 
 # ORFS decides whether synthesis is stale; the copy keeps its time stamp
-$(TOP_BUILD)/synth.v: FORCE
+$(TOP_BUILD)/synth.v: FORCE $(TOP_SLICE_VIEWS)/afu_slice.lef
 	mkdir -p $(TOP_BUILD)
 	taskset -c 0-3 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/top/config.mk) \
 		WORK_HOME=$(abspath $(TOP_BUILD))/orfs NUM_CORES=$(TOP_THREADS) TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
@@ -49,7 +53,10 @@ top-report: $(TOP_BUILD)/placed.odb
 		-log $(TOP_BUILD)/logs/report.log flow/top/report.tcl > /dev/null
 
 top-early: $(TOP_BUILD)/placed.odb
-	signoff run signoff/afu_top.toml --early $(TOP_BUILD)/placed.odb -D slice_views=$(TOP_SLICE_VIEWS)
+	taskset -c 0-3 signoff run signoff/afu_top.toml --early $(TOP_BUILD)/placed.odb -D slice_views=$(TOP_SLICE_VIEWS)
+
+top-early-synth: $(TOP_BUILD)/synth.v
+	taskset -c 0-3 signoff run signoff/afu_top.toml --early $(TOP_BUILD)/synth.v -D slice_views=$(TOP_SLICE_VIEWS)
 
 # landing checks: the top through placement on the slice's abstract, then its constraints on it
 top-ci: top-early

@@ -61,3 +61,23 @@ The phantom APB access came from the simulator, not from the RTL: Verilator
 does not re-evaluate a continuous assignment after a class method writes a
 module variable, so the Yosys-read top used by the mutation check saw a stale
 ``apb_psel``. The testbench now drives the APB pins from a module process.
+
+Mutants
+-------
+
+The first mutation run (signoff, ``--only mutants``) could not start, because
+the bench failed on the Yosys-read top for the APB reason above. After that fix
+it caught 20 of 30 mutants over all modules and 18 of 20 in control logic. New
+stimulus in ``one_slice`` (all four ways of a set filled in every slice, long
+per-cluster lists, merges into high entries, failed completions of merged
+entries, misses waiting on the credits) raised this to 24 of 30, short of 26.
+
+The survivors that remain change only fairness (the allocator's replay
+starvation counter and the walker's round-robin), the saturation of
+``DROPPED`` after about 57,000 drops, one of 128 miss-list words lost at reset
+(the per-cluster cap never lets the list run out), the drain's quiet count,
+and a page word's user bit in a slice other than slice 0. A check that a replay
+is answered within 600 cycles under full hit traffic to its slice failed on the
+unmutated RTL in every slice: replays wait until the hit traffic stops. The
+specification gives a miss no latency bound, so this is recorded as a weakness
+of the allocator's replay policy, not as a test failure.

@@ -1,7 +1,9 @@
-# feed points for sign-off's IR analysis, standing for the SoC's bumps: each rail's bumps on a
-# 50 um square grid, VSS offset by half a pitch in both axes, each bump a 16 um pad that feeds
-# every M9 strap of its net beneath it at the bump's height; prints the [power] table
+# feed points for sign-off's IR analysis, standing for the SoC's bumps: a checkerboard of VDD and VSS
+# bumps on a square lattice centred on the die, so that each rail's bumps lie 50 um apart in x and y;
+# each bump is a 16 um pad that feeds every M9 strap of its net beneath it at the bump's height.
+# prints the [power] sources for signoff/afu_top.toml.
 source flow/top/settings.tcl
+source flow/common/checks.tcl
 set from_database 1
 source flow/top/libraries.tcl
 read_db $::env(TOP_BUMPS_DB)
@@ -12,8 +14,14 @@ set die [$block getDieArea]
 set width [expr {double([$die xMax]) / $units}]
 set height [expr {double([$die yMax]) / $units}]
 
+set step [expr {$bump_pitch / 2}]
+set columns [expr {int(($width - $bump_pad) / $step) + 1}]
+set rows [expr {int(($height - $bump_pad) / $step) + 1}]
+set x0 [expr {($width - ($columns - 1) * $step) / 2}]
+set y0 [expr {($height - ($rows - 1) * $step) / 2}]
+
 puts "\[power\]"
-foreach net {VDD VSS} first {25.0 50.0} {
+foreach net {VDD VSS} parity {0 1} {
   set straps {}
   foreach swire [[$block findNet $net] getSWires] {
     foreach shape [$swire getWires] {
@@ -23,8 +31,11 @@ foreach net {VDD VSS} first {25.0 50.0} {
     }
   }
   set points {}
-  for {set y $first} {$y < $height} {set y [expr {$y + $bump_pitch}]} {
-    for {set x $first} {$x < $width} {set x [expr {$x + $bump_pitch}]} {
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      if {($row + $column) % 2 != $parity} continue
+      set x [expr {$x0 + $column * $step}]
+      set y [expr {$y0 + $row * $step}]
       set fed 0
       foreach strap $straps {
         lassign $strap strap_x bottom top
@@ -38,5 +49,9 @@ foreach net {VDD VSS} first {25.0 50.0} {
       }
     }
   }
-  puts "sources.$net = \[[join $points {, }]\]"
+  puts "sources.$net = \["
+  for {set first 0} {$first < [llength $points]} {incr first 4} {
+    puts "  [join [lrange $points $first [expr {$first + 3}]] {, }],"
+  }
+  puts "\]"
 }

@@ -22,22 +22,23 @@ set master [[lindex $slices 0] getMaster]
 set slice_width [um [$master getWidth]]
 set slice_height [um [$master getHeight]]
 
-# pins of one slice by interface, for the spine's track budget
+# pins of one slice by interface and direction, for the spine's track budget
 set pin_count [dict create]
 foreach term [$master getMTerms] {
   if {[$term getSigType] in {POWER GROUND}} continue
   regexp {^([a-z]+)_} [$term getName] -> group
   dict incr pin_count $group
+  dict incr pin_count $group,[$term getIoType]
 }
 puts "slice pins by group: $pin_count"
 
 # spine height from its east-west tracks
-# Each slice's request is selected from all four issue windows, and each cluster's two answer
+# each slice's request is selected from all four issue windows, and each cluster's two answer
 # writes from all eight slices, so the far half's share of every slice's request and answer bus
 # crosses the midline once. So do the far half's shading buses, the configuration bus and the
 # east slices' scan chains.
-set request_bits [expr {[dict get $pin_count in] - 1 + [dict get $pin_count rp] / 2}]
-set answer_bits [expr {[dict get $pin_count out] + [dict get $pin_count rp] / 2 + 1}]
+set request_bits [expr {[dict get $pin_count in,INPUT] + [dict get $pin_count rp,INPUT]}]
+set answer_bits [expr {[dict get $pin_count out] + [dict get $pin_count rp,OUTPUT] + [dict get $pin_count in,OUTPUT]}]
 set crossing [expr {8 * $request_bits + 8 * $answer_bits + 4 * [dict get $pin_count sh] \
   + [dict get $pin_count cfg] + 4 * [dict get $pin_count scan]}]
 set row 0.27
@@ -48,7 +49,7 @@ if {[info exists ::env(TOP_SPINE_HEIGHT)]} {
 puts [format "spine: %d wires cross the midline, %.2f um tall" $crossing $spine_height]
 
 # outline
-# Slices stand on a 0.432 um grid in x, which keeps their M3 and M5 pins on the top's
+# slices stand on a 0.432 um grid in x, which keeps their M3 and M5 pins on the top's
 # tracks in both orientations, and on rows in y.
 set die_width [expr {4 * $slice_width + 5 * $channel}]
 set die_height [expr {2 * $slice_height + $spine_height + 2 * $channel}]

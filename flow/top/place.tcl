@@ -13,26 +13,28 @@ source flow/common/scan_replace.tcl
 set block [ord::get_db_block]
 set die [$block getDieArea]
 
-# the channels between the slices and along the die edges are kept for wires, buffers and the clock
-# while the logic is placed
+# The channels between the slices and along the die edges are kept for wires, buffers and the clock
+# while the logic is placed. The side channels stay closed through repair too, because no horizontal
+# layer crosses a slice, so a buffer there could reach the next channel only around the slice.
 set units [$block getDbUnitsPerMicron]
-set channel_blockages {}
+set side_blockages {}
+set edge_blockages {}
 foreach inst [instances_of afu_slice] {
   set box [$inst getBBox]
-  lappend channel_blockages [odb::dbBlockage_create $block [$box xMax] [$box yMin] \
+  lappend side_blockages [odb::dbBlockage_create $block [$box xMax] [$box yMin] \
     [expr {[$box xMax] + round($channel * $units)}] [$box yMax]]
   if {[$box xMin] - round($channel * $units) <= [$die xMin]} {
-    lappend channel_blockages [odb::dbBlockage_create $block [$die xMin] [$box yMin] [$box xMin] [$box yMax]]
+    lappend side_blockages [odb::dbBlockage_create $block [$die xMin] [$box yMin] [$box xMin] [$box yMax]]
   }
   set edge [expr {[$inst getOrient] eq "MX" ? [list [$die yMin] [$box yMin]] : [list [$box yMax] [$die yMax]]}]
-  lappend channel_blockages [odb::dbBlockage_create $block [expr {[$box xMin] - round($channel * $units)}] \
+  lappend edge_blockages [odb::dbBlockage_create $block [expr {[$box xMin] - round($channel * $units)}] \
     [lindex $edge 0] [expr {[$box xMax] + round($channel * $units)}] [lindex $edge 1]]
 }
 
 # global placement
 global_placement -density $place_density -timing_driven -routability_driven
 
-foreach blockage $channel_blockages {
+foreach blockage $edge_blockages {
   odb::dbBlockage_destroy $blockage
 }
 
@@ -48,6 +50,9 @@ repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+foreach blockage $side_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 global_connect
 
 check_slices

@@ -70,4 +70,4 @@ puts "spine: $crossing nets cross the midline"
 # congestion from a global route
 set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -allow_congestion -congestion_report_file $build/reports/place_congestion.rpt -verbose
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $build/reports/place_congestion.rpt -verbose
