@@ -197,7 +197,11 @@ via stacks.
 
 The spine is sized by its east-west tracks, because the slices block the lower
 layers and every bus between a west cluster and an east slice, or the reverse,
-crosses the spine's midline.
+crosses the spine's midline. The floorplan script counts these wires from the
+netlist: 2,293 in this revision, nearly twice the first estimate of 1,200,
+because each slice's request and answer buses reach all four clusters. M2, M4
+and M6 give about 36 tracks per um, so at 60% use the spine is 106.4 um tall
+and the die is 354.7 by 428.2 um.
 
 Clock distribution
 ------------------

@@ -39,12 +39,12 @@ clock tree. The records below the table give the cause and the fix.
    * - ``top-1``
      - ``afu_top``
      - placement on a provisional slice abstract
-     - see record
-     -
-     -
-     -
+     - -551.8
+     - -390,535
+     - +4.2 (ideal clocks)
      - not run
-     - see record
+     - not run
+     - about 31,000 cells, die 354.7 x 428.2 um
 
 Records
 -------

@@ -3,9 +3,15 @@ top-1: first placement of the top
 
 The top was placed with the eight slices as hard macros on a provisional
 abstract (the planned 75 by 150 um outline, pins on the south edge, M1 to M6
-blocked), two rows about the spine, the south row mirrored. Placed setup at SS
-misses by 619.7 ps with 1,541 failing endpoints (TNS -357,373 ps); hold with
-ideal clocks is met (+1.0 ps). The worst path runs from an issue-window slice
+blocked), two rows about the spine, the south row mirrored. The floorplan
+counts 2,293 wires across the spine's midline, nearly twice the plan's 1,200,
+because every slice's request and answer buses reach the issue windows and
+response FIFOs of all four clusters. At 36 tracks per um and 60% use the spine
+is 106.4 um tall, and the die grows to 354.7 by 428.2 um.
+
+The first placement missed setup at SS by 619.7 ps with 1,541 failing endpoints
+(TNS -357,373 ps). The rerun on the RTL with ``rp_full`` misses by 551.8 ps
+(TNS -390,535 ps); hold with ideal clocks is met (+4.2 ps). The worst path runs from an issue-window slice
 field through the allocator's plan into a response FIFO's credit counter::
 
    Startpoint: gen_window[3].u_window.entry_slice[11]$_DFFE_PP_
@@ -19,3 +25,12 @@ that plan. This is RTL work: register the plan's inputs earlier, split the
 two-claim limit from the oldest-first choice, and take the credit update from
 the issued claims of the cycle before. The target of -55 ps at placement is not
 met on the top.
+
+The layout picture (``doc/images/afu_top_placed.png``) shows the spine's logic
+drawn together at the centre rather than above each cluster's pins, because the
+allocator and the answer crossbar join all four clusters with all eight slices.
+Narrower buses between the clusters and the slices (two claim buses a cluster,
+a two-level answer crossbar) would shorten both the spine and these paths.
+
+Not run: the slice's real abstract, clock tree, global route (DR-8 stays open),
+IR analysis.

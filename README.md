@@ -33,7 +33,8 @@ named.
 | slice cells | about 26,000 (ceiling 52,000) | 27,624 synthesized | `slice-2` |
 | top cells | about 14,000 (ceiling 28,000) | about 31,000 (generic synthesis, slice as black box) | `runs/bench-1.rst` |
 | slice setup at SS, placed | WNS no worse than -55 ps | +9.2 ps (-74.7 ps at trial global route) | `slice-2` |
-| top setup at SS, placed | WNS no worse than -55 ps | -620 ps (miss) | `top-1` |
+| top setup at SS, placed | WNS no worse than -55 ps | -551.8 ps (miss) | `top-1` |
+| top outline | two rows of four slices, channels at most 12 um | 354.7 x 428.2 um, spine 106.4 um for 2,293 crossing wires | `top-1` |
 | slice SLVT share | at most 35% | 21.5% | `slice-2` |
 | slice starting utilization, aspect | 52%, 1:2 | 51.4%, 75.6 x 151.2 um | `slice-2` |
 | hold at FF | met | not repaired yet (-9.5 ps ideal clocks, slice) | `slice-2` |
