@@ -34,3 +34,50 @@ a two-level answer crossbar) would shorten both the spine and these paths.
 
 Not run: the slice's real abstract, clock tree, global route (DR-8 stays open),
 IR analysis.
+
+Spine height
+------------
+
+A trial with the plan's 55 um spine (1,200 wires assumed) gave 1,621
+global-route overflows, all on M2, M4 and M6 in the spine between x = 75 and
+175 um. The 106.4 um spine sized from the counted 2,293 wires gives none, with
+M2 to M7 at 15 to 30% use. Heights in between were not tried.
+
+Worst paths by group
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst slack (ps)
+     - Endpoints
+     - Path
+   * - -552
+     - 4
+     - window to admission ``req_ready``
+   * - -516
+     - 16
+     - window, allocator, FIFO credit adder
+   * - -510 to -371
+     - 103 a slice
+     - window, allocator, 16-to-1 payload mux, slice ``in_*`` pins
+   * - -469
+     - 24
+     - window to answer router
+   * - -399
+     - 46
+     - ``q*_req_data`` through the hash into the window, about 500 ps of wire
+       from the south pins to the spine centre
+   * - -193
+     - up to 102 a port
+     - response FIFO to ``q*_rsp_data``
+
+Region fences that would hold each cluster's window and FIFO above its own pins
+failed in the global placer (GPL-0017 counts the fixed slices against every
+fence, then GPL-0304), so the port registers sit up to about 165 um from their
+pins. The RTL changes these paths call for: register the allocation result and
+drive the payload mux, credits and answer tracking from it a cycle later (a
+six-cycle unhindered hit, still within 11), keep ``q*_req_valid`` and
+``q*_rsp_ready`` out of the next state of ``req_ready`` and the credits, and move
+the key hash behind the port register. Without fences, the port registers need
+to be placed and fixed by script beside their pins.
