@@ -1,12 +1,13 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_THREADS ?= 6
+FLOW_CPUS ?= 0-$(shell expr $(FLOW_THREADS) - 1)
 
 SLICE_BUILD := build/afu_slice
 SLICE_ORFS := $(abspath $(SLICE_BUILD))/orfs
 SLICE_SYNTH_OUT := $(SLICE_ORFS)/results/asap7/afu_slice/base/1_2_yosys.v
 SLICE_COMMON := flow/common/libraries.tcl flow/common/timing.tcl flow/common/checks.tcl flow/slice/settings.tcl constraints/afu_slice.sdc
 SLICE_RUN = set -o pipefail; mkdir -p $(SLICE_BUILD)/logs; \
-	DESIGN_BUILD=$(abspath $(SLICE_BUILD)) openroad -exit -no_init -threads $(FLOW_THREADS) $(2) > $(SLICE_BUILD)/logs/$(1).log 2>&1 \
+	DESIGN_BUILD=$(abspath $(SLICE_BUILD)) taskset -c $(FLOW_CPUS) openroad -exit -no_init -threads $(FLOW_THREADS) $(2) > $(SLICE_BUILD)/logs/$(1).log 2>&1 \
 	|| { tail -n 30 $(SLICE_BUILD)/logs/$(1).log; exit 1; }
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-place-global slice-place slice-report slice-check slice-early slice-ci
@@ -22,7 +23,7 @@ slice-place: $(SLICE_BUILD)/5_place.odb
 # so the later stages rerun only when the netlist changed
 $(SLICE_BUILD)/1_synth.v: FORCE
 	mkdir -p $(SLICE_BUILD)
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/slice/config.mk) \
+	taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/slice/config.mk) \
 		WORK_HOME=$(SLICE_ORFS) NUM_CORES=$(FLOW_THREADS) $(SLICE_SYNTH_OUT)
 	cmp -s $(SLICE_SYNTH_OUT) $@ || cp -p $(SLICE_SYNTH_OUT) $@
 

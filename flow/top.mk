@@ -1,6 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 TOP_BUILD := build/afu_top
-TOP_THREADS := 4
+TOP_THREADS ?= 4
+TOP_CPUS ?= 0-3
 
 # the slice flow's abstract; a provisional one from the planned outline stands in until it exists
 TOP_SLICE_VIEWS ?= $(abspath build/afu_slice/abstract)
@@ -18,10 +19,10 @@ TOP_COMMON := flow/common/libraries.tcl flow/common/checks.tcl flow/common/timin
 # a stage's database stands only once both modes' constraints pass on it
 define TOP_RUN
 	set -o pipefail; mkdir -p $(TOP_BUILD)/logs; \
-	$(TOP_ENV) taskset -c 0-3 openroad -exit -no_init -threads $(TOP_THREADS) -log $(TOP_BUILD)/logs/$(1).log $(2) > /dev/null \
+	$(TOP_ENV) taskset -c $(TOP_CPUS) openroad -exit -no_init -threads $(TOP_THREADS) -log $(TOP_BUILD)/logs/$(1).log $(2) > /dev/null \
 	|| { tail -n 30 $(TOP_BUILD)/logs/$(1).log; rm -f $(TOP_BUILD)/$(1).odb; exit 1; }
 	set -o pipefail; TOP_CHECK_DB=$(abspath $(TOP_BUILD)/$(1).odb) TOP_CHECK_MODE=shift \
-	$(TOP_ENV) taskset -c 0-3 openroad -exit -no_init -threads $(TOP_THREADS) -log $(TOP_BUILD)/logs/$(1)_shift.log flow/top/check.tcl > /dev/null \
+	$(TOP_ENV) taskset -c $(TOP_CPUS) openroad -exit -no_init -threads $(TOP_THREADS) -log $(TOP_BUILD)/logs/$(1)_shift.log flow/top/check.tcl > /dev/null \
 	|| { tail -n 30 $(TOP_BUILD)/logs/$(1)_shift.log; rm -f $(TOP_BUILD)/$(1).odb; exit 1; }
 	TOP_PICTURE_DB=$(abspath $(TOP_BUILD)/$(1).odb) TOP_PICTURE=$(abspath $(TOP_BUILD)/$(1).png) \
 	TOP_PICTURE_SUPPLIES=$(if $(filter floorplan,$(1)),true,false) \
@@ -37,7 +38,7 @@ top-place: $(TOP_BUILD)/placed.odb
 # ORFS decides whether synthesis is stale; the copy keeps its time stamp
 $(TOP_BUILD)/synth.v: FORCE $(TOP_SLICE_VIEWS)/afu_slice.lef
 	mkdir -p $(TOP_BUILD)
-	taskset -c 0-3 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/top/config.mk) \
+	taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/top/config.mk) \
 		WORK_HOME=$(abspath $(TOP_BUILD))/orfs NUM_CORES=$(TOP_THREADS) TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
 		$(abspath $(TOP_BUILD))/orfs/results/asap7/afu_top/base/1_2_yosys.v
 	cmp -s $(TOP_BUILD)/orfs/results/asap7/afu_top/base/1_2_yosys.v $@ || cp -p $(TOP_BUILD)/orfs/results/asap7/afu_top/base/1_2_yosys.v $@
@@ -49,14 +50,14 @@ $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/floorplan.odb flow/top/place.tcl flow/comm
 	$(call TOP_RUN,placed,flow/top/place.tcl)
 
 top-report: $(TOP_BUILD)/placed.odb
-	set -o pipefail; $(TOP_ENV) taskset -c 0-3 openroad -exit -no_init -threads $(TOP_THREADS) \
+	set -o pipefail; $(TOP_ENV) taskset -c $(TOP_CPUS) openroad -exit -no_init -threads $(TOP_THREADS) \
 		-log $(TOP_BUILD)/logs/report.log flow/top/report.tcl > /dev/null
 
 top-early: $(TOP_BUILD)/placed.odb
-	taskset -c 0-3 signoff run signoff/afu_top.toml --early $(TOP_BUILD)/placed.odb -D slice_views=$(TOP_SLICE_VIEWS)
+	taskset -c $(TOP_CPUS) signoff run signoff/afu_top.toml --early $(TOP_BUILD)/placed.odb -D slice_views=$(TOP_SLICE_VIEWS)
 
 top-early-synth: $(TOP_BUILD)/synth.v
-	taskset -c 0-3 signoff run signoff/afu_top.toml --early $(TOP_BUILD)/synth.v -D slice_views=$(TOP_SLICE_VIEWS)
+	taskset -c $(TOP_CPUS) signoff run signoff/afu_top.toml --early $(TOP_BUILD)/synth.v -D slice_views=$(TOP_SLICE_VIEWS)
 
 # landing checks: the top through placement on the slice's abstract, then its constraints on it
 top-ci: top-early

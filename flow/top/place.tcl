@@ -47,12 +47,14 @@ repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
 
 # legal placement
-detailed_placement
+# the global placer leaves some port inverters in the closed side channels, up to half a slice
+# from the nearest free row, so the legalizer may move cells 110 um
+detailed_placement -max_displacement {60 110}
 optimize_mirroring
-check_placement -verbose
 foreach blockage $side_blockages {
   odb::dbBlockage_destroy $blockage
 }
+check_placement -verbose
 global_connect
 
 check_slices
