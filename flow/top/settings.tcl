@@ -22,6 +22,7 @@ set scan_pclk_chains {35}
 
 # placement
 set place_density 0.55
+set setup_margin 10
 
 # inputs that the constraints bound by set_max_delay instead of an input delay
 set asynchronous_inputs {rst_n presetn}
