@@ -29,11 +29,13 @@ define TOP_RUN
 	$(TOP_ENV) openroad -exit -no_init -log $(TOP_BUILD)/logs/$(1)_picture.log flow/top/picture.tcl > /dev/null
 endef
 
-.PHONY: top-synth top-floorplan top-place top-report top-early top-early-synth top-ci FORCE
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-report top-early top-early-synth top-ci FORCE
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-place: $(TOP_BUILD)/placed.odb
+top-cts: $(TOP_BUILD)/cts.odb
+top-route: $(TOP_BUILD)/route.odb
 
 # ORFS decides whether synthesis is stale; the copy keeps its time stamp
 $(TOP_BUILD)/synth.v: FORCE $(TOP_SLICE_VIEWS)/afu_slice.lef
@@ -48,6 +50,12 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v flow/top/floorplan.tcl flow/top
 
 $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/floorplan.odb flow/top/place.tcl flow/common/scan_replace.tcl flow/top/scan_stitch.tcl $(TOP_COMMON)
 	$(call TOP_RUN,placed,flow/top/place.tcl)
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.odb flow/top/cts.tcl $(TOP_SLICE_VIEWS)/afu_slice_SS.lib $(TOP_COMMON)
+	$(call TOP_RUN,cts,flow/top/cts.tcl)
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb flow/top/route.tcl $(TOP_COMMON)
+	$(call TOP_RUN,route,flow/top/route.tcl)
 
 top-report: $(TOP_BUILD)/placed.odb
 	set -o pipefail; $(TOP_ENV) taskset -c $(TOP_CPUS) openroad -exit -no_init -threads $(TOP_THREADS) \

@@ -1,0 +1,54 @@
+source flow/top/settings.tcl
+source flow/common/checks.tcl
+source flow/top/checks.tcl
+set from_database 1
+source flow/top/libraries.tcl
+
+read_db $build/cts.odb
+set ::clock_tree_built 1
+source flow/common/timing.tcl
+set reports $build/reports/route
+file mkdir $reports
+
+# global route; the spine's east-west wires share M2, M4 and M6 with its cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+pin_access
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+write_db $build/global_route.odb
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
+# repair against the global route's wires, then route again what moved
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
+repair_antennas
+check_antennas -report_file $reports/antennas.txt
+
+if {[info exists ::env(TOP_GLOBAL_ONLY)] && $::env(TOP_GLOBAL_ONLY)} {
+  write_db $build/global_route_repaired.odb
+  return
+}
+
+detailed_route -output_drc $reports/drc.rpt -output_maze $reports/maze.log -verbose 1
+set violations [detailed_route_num_drvs]
+puts "router violations: $violations"
+if {$violations > 0} {
+  write_db $build/route_failed.odb
+  fail "the router left $violations violations, listed in $reports/drc.rpt"
+}
+
+global_connect
+check_placement -verbose
+write_db $build/route.odb
