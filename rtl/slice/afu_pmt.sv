@@ -17,7 +17,7 @@ module afu_pmt
   input  logic [5:0]                           alloc_ppage,
   input  logic [PMT_ENTRIES-1:0]               merge,
   input  logic [3:0]                           merge_rate,
-  input  logic [1:0]                           push_cluster,
+  input  logic [3:0]                           push_select,
   input  logic [6:0]                           push_word,
   input  logic [PMT_ENTRIES-1:0]               fill_done,
   input  logic [PMT_ENTRIES-1:0]               answer_done,
@@ -26,9 +26,10 @@ module afu_pmt
   input  logic                                 schedule,
   output logic                                 any_filled,
   output logic [ENTRY_BITS-1:0]                filled_entry,
+  output logic [PMT_ENTRIES-1:0]               filled_select,
   input  logic                                 retry_done,
   input  logic [ENTRY_BITS-1:0]                retry_entry,
-  input  logic [ENTRY_BITS-1:0]                read_entry,
+  input  logic [PMT_ENTRIES-1:0]               read_select,
   output logic [19:0]                          read_key,
   output logic [7:0]                           read_set,
   output logic [1:0]                           read_victim,
@@ -94,10 +95,9 @@ module afu_pmt
   logic [PMT_ENTRIES-1:0]       walk_select;
   logic [PMT_ENTRIES-1:0]       inc_select;
   logic [PMT_ENTRIES-1:0]       dec_select;
-  logic [PMT_ENTRIES-1:0]       read_select;
 
   logic                         cpl_valid;
-  logic [28:0]                  cpl_data;
+  logic [28:6]                  cpl_data;
 
   // entries
   for (genvar i = 0; i < PMT_ENTRIES; i++) begin : g_entry
@@ -116,7 +116,7 @@ module afu_pmt
       .alloc_ppage   (alloc_ppage),
       .merge         (merge[i]),
       .merge_rate    (merge_rate),
-      .push_cluster  (push_cluster),
+      .push_select   (push_select),
       .push_word     (push_word),
       .send          (send[i]),
       .complete_fill (complete_fill[i]),
@@ -157,7 +157,6 @@ module afu_pmt
     assign walk_select[i] = walk_write && walk_entry == ENTRY_BITS'(i);
     assign inc_select[i] = count_inc && count_inc_entry == ENTRY_BITS'(i);
     assign dec_select[i] = answer_done[i] || (retry_done && retry_entry == ENTRY_BITS'(i));
-    assign read_select[i] = read_entry == ENTRY_BITS'(i);
   end
 
   // stage 1 read port
@@ -200,6 +199,7 @@ module afu_pmt
   );
 
   assign scheduled = schedule ? first_filled : '0;
+  assign filled_select = first_filled;
 
   // completion check
   logic [PMT_ENTRIES-1:0] cpl_select;
@@ -216,9 +216,12 @@ module afu_pmt
     end
   end
 
+  // The completion is loaded in every cycle and read only in the cycle after, and its entry
+  // number is decoded on the way in to keep the decoder off the path into the entries.
   always_ff @(posedge clk) begin
-    if (sh_cpl_valid) begin
-      cpl_data <= sh_cpl_data;
+    cpl_data <= sh_cpl_data[28:6];
+    for (int i = 0; i < PMT_ENTRIES; i++) begin
+      cpl_select[i] <= sh_cpl_data[5:0] == 6'(i);
     end
   end
 
@@ -227,16 +230,19 @@ module afu_pmt
     cpl_entry_set = '0;
     cpl_entry_tag = '0;
     for (int i = 0; i < PMT_ENTRIES; i++) begin
-      cpl_select[i] = cpl_data[5:0] == 6'(i);
       cpl_sent = cpl_sent | (cpl_select[i] & entry_sent[i]);
       cpl_entry_set = cpl_entry_set | ({8{cpl_select[i]}} & entry_set[i]);
       cpl_entry_tag = cpl_entry_tag | ({9{cpl_select[i]}} & entry_key[i][19:11]);
     end
   end
 
-  assign cpl_taken = cpl_valid && cpl_sent && cpl_entry_set == cpl_data[13:6] && cpl_entry_tag == cpl_data[22:14];
-  assign complete_fill = (cpl_taken && cpl_data[28:27] == 2'd0) ? cpl_select : '0;
-  assign complete_fail = (cpl_taken && cpl_data[28:27] != 2'd0) ? cpl_select : '0;
+  // Each entry checks its own state, so that only the key check is shared by all entries.
+  logic cpl_key_equal;
+
+  assign cpl_key_equal = cpl_valid && cpl_entry_set == cpl_data[13:6] && cpl_entry_tag == cpl_data[22:14];
+  assign cpl_taken = cpl_key_equal && cpl_sent;
+  assign complete_fill = (cpl_key_equal && cpl_data[28:27] == 2'd0) ? (cpl_select & entry_sent) : '0;
+  assign complete_fail = (cpl_key_equal && cpl_data[28:27] != 2'd0) ? (cpl_select & entry_sent) : '0;
   assign dropped = cpl_valid && !cpl_taken;
 
   // shading request, lowest unsent entry first
@@ -302,9 +308,21 @@ module afu_pmt
     if (stage_load) begin
       staged_data <= {request_fields, unsent_entry};
     end
-    if (request_move) begin
-      sh_req_data <= staged_data;
-    end
+  end
+
+  // sh_req_ready arrives late, so it gates the clock of the port register instead of
+  // reaching every data flop through a select
+  logic request_clk;
+
+  afu_clock_gate u_request_gate (
+    .clk        (clk),
+    .enable     (request_move),
+    .test_enable(scan_en),
+    .gated_clk  (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    sh_req_data <= staged_data;
   end
 
   always_ff @(posedge clk) begin

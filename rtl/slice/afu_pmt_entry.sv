@@ -15,7 +15,7 @@ module afu_pmt_entry (
 
   input  logic             merge,
   input  logic [3:0]       merge_rate,
-  input  logic [1:0]       push_cluster,
+  input  logic [3:0]       push_select,
   input  logic [6:0]       push_word,
 
   input  logic             send,
@@ -96,8 +96,8 @@ module afu_pmt_entry (
     end else begin
       for (int c = 0; c < 4; c++) begin
         if (fresh) begin
-          nonempty[c] <= push_cluster == 2'(c);
-        end else if (merging && push_cluster == 2'(c)) begin
+          nonempty[c] <= push_select[c];
+        end else if (merging && push_select[c]) begin
           nonempty[c] <= 1'b1;
         end else if (walk_write && walk_cluster == 2'(c)) begin
           nonempty[c] <= walk_nonempty;
@@ -146,7 +146,7 @@ module afu_pmt_entry (
 
   always_ff @(posedge update_clk) begin
     for (int c = 0; c < 4; c++) begin
-      if (touch && push_cluster == 2'(c)) begin
+      if (touch && push_select[c]) begin
         head[c] <= push_word;
       end else if (walk_write && walk_cluster == 2'(c)) begin
         head[c] <= walk_head;

@@ -1,5 +1,6 @@
 module afu_replay_queue #(
-  parameter int WIDTH = 59
+  parameter int WIDTH = 59,
+  parameter int ENTRIES = 32
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -12,6 +13,7 @@ module afu_replay_queue #(
   output logic             vacant,
   output logic             spare,
   output logic [6:0]       popped_tag,
+  output logic [ENTRIES-1:0] popped_select,
   output logic [WIDTH-1:0] popped
 );
 
@@ -83,10 +85,17 @@ module afu_replay_queue #(
   // pushes into a full queue, so the slot is not written at the edge of its pop.
   assign popped = popped_pointer ? slot1 : slot0;
 
-  // entry number and failed flag of the popped word, taken at the grant for the entry read
+  // Entry number and failed flag of the head word, with the entry decoded for the entry read.
+  // They are loaded in every cycle, so that the late grant does not reach them, and are read
+  // only in the cycle after a grant, when they still hold the popped word.
+  logic [6:0] head_tag;
+
+  assign head_tag = read_pointer ? slot1[6:0] : slot0[6:0];
+
   always_ff @(posedge clk) begin
-    if (pop) begin
-      popped_tag <= read_pointer ? slot1[6:0] : slot0[6:0];
+    popped_tag <= head_tag;
+    for (int i = 0; i < ENTRIES; i++) begin
+      popped_select[i] <= head_tag[5:0] == 6'(i);
     end
   end
 

@@ -46,6 +46,14 @@ module afu_slice
   // chains are stitched by the flow
   assign scan_out = 4'd0;
 
+  // The reset is registered once more at the slice edge, because from the port it reaches
+  // every control flop of the slice in what is left of the cycle.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // entry state
   logic [PMT_ENTRIES-1:0]           entry_free;
   logic [PMT_ENTRIES-1:0]           entry_retiring;
@@ -70,7 +78,7 @@ module afu_slice
   logic [5:0]             alloc_ppage;
   logic [PMT_ENTRIES-1:0] merge;
   logic [3:0]             merge_rate;
-  logic [1:0]             push_cluster;
+  logic [3:0]             push_select;
   logic [6:0]             push_word;
   logic [PMT_ENTRIES-1:0] fill_done;
   logic [PMT_ENTRIES-1:0] answer_done;
@@ -81,7 +89,8 @@ module afu_slice
   logic [ENTRY_BITS-1:0] filled_entry;
   logic                  retry_done;
   logic [ENTRY_BITS-1:0] retry_entry;
-  logic [ENTRY_BITS-1:0] read_entry;
+  logic [PMT_ENTRIES-1:0] read_select;
+  logic [PMT_ENTRIES-1:0] filled_select;
   logic [19:0]           read_key;
   logic [7:0]            read_set;
   logic [1:0]            read_victim;
@@ -105,6 +114,7 @@ module afu_slice
   logic [58:0]           push_data;
   logic [3:0][58:0]      replay_popped;
   logic [3:0][6:0]       replay_popped_tag;
+  logic [3:0][PMT_ENTRIES-1:0] replay_popped_select;
   logic [3:0]            queue_vacant;
   logic [3:0]            queue_spare;
 
@@ -157,9 +167,9 @@ module afu_slice
   logic                  s3_retry;
   logic                  s3_fill;
   logic [1:0]            s3_cluster;
+  logic [3:0]            s3_push_select;
   logic [15:0]           s3_id;
   logic [19:0]           s3_key;
-  logic [19:0]           s3_match_key;
   logic [7:0]            s3_set;
   logic [35:0]           s3_pixel;
   logic [3:0]            s3_way_hit;
@@ -175,10 +185,12 @@ module afu_slice
   logic [3:0]            s3_replay_rate;
   logic [5:0]            s3_replay_ppage;
   logic [6:0]            s3_word;
+  logic                  s2_lookup;
+  logic [19:0]           s2_key;
 
   afu_slice_lookup u_lookup (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .scan_en         (scan_en),
     .in_valid        (in_valid),
     .in_cluster      (in_cluster),
@@ -190,13 +202,15 @@ module afu_slice
     .rp_gnt          (rp_gnt),
     .replay_popped   (replay_popped),
     .replay_popped_tag(replay_popped_tag),
+    .replay_popped_select(replay_popped_select),
     .queue_vacant    (queue_vacant),
     .any_filled      (any_filled),
     .filled_entry    (filled_entry),
+    .filled_select   (filled_select),
     .schedule        (schedule),
     .retry_done     (retry_done),
     .retry_entry    (retry_entry),
-    .read_entry      (read_entry),
+    .read_select     (read_select),
     .read_key        (read_key),
     .read_set        (read_set),
     .read_victim     (read_victim),
@@ -235,9 +249,9 @@ module afu_slice
     .s3_retry       (s3_retry),
     .s3_fill         (s3_fill),
     .s3_cluster      (s3_cluster),
+    .s3_push_select  (s3_push_select),
     .s3_id           (s3_id),
     .s3_key          (s3_key),
-    .s3_match_key    (s3_match_key),
     .s3_set          (s3_set),
     .s3_pixel        (s3_pixel),
     .s3_way_hit      (s3_way_hit),
@@ -252,21 +266,23 @@ module afu_slice
     .s3_entry        (s3_entry),
     .s3_replay_rate  (s3_replay_rate),
     .s3_replay_ppage (s3_replay_ppage),
-    .s3_word         (s3_word)
+    .s3_word         (s3_word),
+    .s2_lookup       (s2_lookup),
+    .s2_key          (s2_key)
   );
 
   afu_slice_resolve u_resolve (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .scan_en          (scan_en),
     .s3_quad          (s3_quad),
     .s3_replay        (s3_replay),
     .s3_retry        (s3_retry),
     .s3_fill          (s3_fill),
     .s3_cluster       (s3_cluster),
+    .s3_push_select   (s3_push_select),
     .s3_id            (s3_id),
     .s3_key           (s3_key),
-    .s3_match_key     (s3_match_key),
     .s3_set           (s3_set),
     .s3_pixel         (s3_pixel),
     .s3_way_hit       (s3_way_hit),
@@ -282,6 +298,8 @@ module afu_slice
     .s3_replay_rate   (s3_replay_rate),
     .s3_replay_ppage  (s3_replay_ppage),
     .s3_word          (s3_word),
+    .s2_lookup        (s2_lookup),
+    .s2_key           (s2_key),
     .epoch            (epoch),
     .entry_free       (entry_free),
     .entry_retiring   (entry_retiring),
@@ -303,7 +321,7 @@ module afu_slice
     .alloc_ppage      (alloc_ppage),
     .merge            (merge),
     .merge_rate       (merge_rate),
-    .push_cluster     (push_cluster),
+    .push_select      (push_select),
     .push_word        (push_word),
     .fill_done        (fill_done),
     .answer_done      (answer_done),
@@ -321,7 +339,7 @@ module afu_slice
 
   afu_pmt u_pmt (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .scan_en          (scan_en),
     .alloc            (alloc),
     .touch            (touch),
@@ -334,16 +352,17 @@ module afu_slice
     .alloc_ppage      (alloc_ppage),
     .merge            (merge),
     .merge_rate       (merge_rate),
-    .push_cluster     (push_cluster),
+    .push_select      (push_select),
     .push_word        (push_word),
     .fill_done        (fill_done),
     .answer_done      (answer_done),
     .schedule         (schedule),
     .any_filled       (any_filled),
     .filled_entry     (filled_entry),
+    .filled_select    (filled_select),
     .retry_done      (retry_done),
     .retry_entry     (retry_entry),
-    .read_entry       (read_entry),
+    .read_select      (read_select),
     .read_key         (read_key),
     .read_set         (read_set),
     .read_victim      (read_victim),
@@ -379,7 +398,7 @@ module afu_slice
 
   afu_walker u_walker (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .entry_replaying(entry_replaying),
     .entry_failed   (entry_failed),
     .entry_nonempty (entry_nonempty),
@@ -404,25 +423,28 @@ module afu_slice
   );
 
   for (genvar c = 0; c < 4; c++) begin : g_queue
-    afu_replay_queue u_queue (
-      .clk      (clk),
-      .rst_n    (rst_n),
-      .scan_en  (scan_en),
-      .push     (push[c]),
-      .push_data(push_data),
-      .pop      (rp_gnt[c]),
-      .nonempty (rp_req[c]),
-      .full     (rp_full[c]),
-      .vacant   (queue_vacant[c]),
-      .spare    (queue_spare[c]),
-      .popped_tag(replay_popped_tag[c]),
-      .popped   (replay_popped[c])
+    afu_replay_queue #(
+      .ENTRIES(PMT_ENTRIES)
+    ) u_queue (
+      .clk          (clk),
+      .rst_n        (reset_n),
+      .scan_en      (scan_en),
+      .push         (push[c]),
+      .push_data    (push_data),
+      .pop          (rp_gnt[c]),
+      .nonempty     (rp_req[c]),
+      .full         (rp_full[c]),
+      .vacant       (queue_vacant[c]),
+      .spare        (queue_spare[c]),
+      .popped_tag   (replay_popped_tag[c]),
+      .popped_select(replay_popped_select[c]),
+      .popped       (replay_popped[c])
     );
   end
 
   afu_word_map u_word_map (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .reserve        (word_reserve),
     .free_word      (free_word),
     .free_word_found(free_word_found),
@@ -436,7 +458,7 @@ module afu_slice
 
   afu_slice_config u_config (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .cfg_valid    (cfg_valid),
     .cfg_write    (cfg_write),
     .cfg_addr     (cfg_addr),

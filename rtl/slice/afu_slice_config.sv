@@ -47,8 +47,22 @@ module afu_slice_config (
     end
   end
 
+  // The access fields follow the bus while no access is open and are held from the cycle
+  // after cfg_valid, so that the late cfg_valid drives only access_valid.
+  logic page_busy;
+
   always_ff @(posedge clk) begin
-    if (cfg_valid) begin
+    if (!rst_n) begin
+      page_busy <= 1'b0;
+    end else if (access_valid && access_addr[8]) begin
+      page_busy <= 1'b1;
+    end else if (page_done) begin
+      page_busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!access_valid && !page_busy) begin
       access_write <= cfg_write;
       access_addr <= cfg_addr;
       access_wdata <= cfg_wdata;
@@ -154,7 +168,7 @@ module afu_slice_config (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(register_access && page_done));
-      assert (!(cfg_valid && access_valid));
+      assert (!(cfg_valid && (access_valid || page_busy)));
     end
   end
 

@@ -16,15 +16,17 @@ module afu_slice_lookup
   input  logic [3:0]                  rp_gnt,
   input  logic [3:0][58:0]            replay_popped,
   input  logic [3:0][6:0]             replay_popped_tag,
+  input  logic [3:0][PMT_ENTRIES-1:0] replay_popped_select,
   input  logic [3:0]                  queue_vacant,
 
   // entry read port and fill bubbles
   input  logic                        any_filled,
   input  logic [ENTRY_BITS-1:0]       filled_entry,
+  input  logic [PMT_ENTRIES-1:0]      filled_select,
   output logic                        schedule,
   output logic                        retry_done,
   output logic [ENTRY_BITS-1:0]       retry_entry,
-  output logic [ENTRY_BITS-1:0]       read_entry,
+  output logic [PMT_ENTRIES-1:0]      read_select,
   input  logic [19:0]                 read_key,
   input  logic [7:0]                  read_set,
   input  logic [1:0]                  read_victim,
@@ -71,9 +73,9 @@ module afu_slice_lookup
   output logic                        s3_retry,
   output logic                        s3_fill,
   output logic [1:0]                  s3_cluster,
+  output logic [3:0]                  s3_push_select,
   output logic [15:0]                 s3_id,
   output logic [19:0]                 s3_key,
-  output logic [19:0]                 s3_match_key,
   output logic [7:0]                  s3_set,
   output logic [35:0]                 s3_pixel,
   output logic [3:0]                  s3_way_hit,
@@ -88,7 +90,9 @@ module afu_slice_lookup
   output logic [ENTRY_BITS-1:0]       s3_entry,
   output logic [3:0]                  s3_replay_rate,
   output logic [5:0]                  s3_replay_ppage,
-  output logic [6:0]                  s3_word
+  output logic [6:0]                  s3_word,
+  output logic                        s2_lookup,
+  output logic [19:0]                 s2_key
 );
 
   // stage 1 register
@@ -102,6 +106,7 @@ module afu_slice_lookup
   logic [7:0]            s1_set;
   logic [51:0]           s1_quad_pixel;
   logic [ENTRY_BITS-1:0] s1_fill_entry;
+  logic [PMT_ENTRIES-1:0] s1_fill_select;
 
   // stage 1 claim, decoded
   logic                  s1_replay;
@@ -118,7 +123,6 @@ module afu_slice_lookup
   logic                  s2_page;
   logic [1:0]            s2_cluster;
   logic [15:0]           s2_id;
-  logic [19:0]           s2_key;
   logic [7:0]            s2_set;
   logic [35:0]           s2_pixel;
   logic [3:0]            s2_finest;
@@ -168,25 +172,26 @@ module afu_slice_lookup
     end
   end
 
-  // The quad fields take no clock gate, because in_valid arrives too late for its enable.
+  // The quad fields are loaded in every cycle, because in_valid arrives too late to enable
+  // them. They are read only in the cycle after a quad is taken.
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      s1_quad_cluster <= in_cluster;
-      s1_id <= in_id;
-      s1_key <= in_key;
-      s1_set <= in_set;
-      s1_quad_pixel <= in_pixel;
-    end
+    s1_quad_cluster <= in_cluster;
+    s1_id <= in_id;
+    s1_key <= in_key;
+    s1_set <= in_set;
+    s1_quad_pixel <= in_pixel;
   end
 
   always_ff @(posedge clk) begin
     s1_fill_entry <= bubble_slot ? filled_entry : '0;
+    s1_fill_select <= bubble_slot ? filled_select : '0;
   end
 
   // granted replay, read from its queue slot in the cycle after the grant
   logic [1:0]  replay_cluster;
   logic [58:0] replay_word;
   logic [6:0]  replay_tag;
+  logic [PMT_ENTRIES-1:0] replay_select;
   logic        s1_grant_any;
   logic [51:0] replay_pixel;
 
@@ -194,12 +199,14 @@ module afu_slice_lookup
     replay_cluster = 2'd0;
     replay_word = '0;
     replay_tag = '0;
+    replay_select = '0;
     for (int c = 0; c < 4; c++) begin
       if (s1_grant[c]) begin
         replay_cluster = 2'(c);
       end
       replay_word = replay_word | ({59{s1_grant[c]}} & replay_popped[c]);
       replay_tag = replay_tag | ({7{s1_grant[c]}} & replay_popped_tag[c]);
+      replay_select = replay_select | ({PMT_ENTRIES{s1_grant[c]}} & replay_popped_select[c]);
     end
   end
 
@@ -216,7 +223,7 @@ module afu_slice_lookup
   assign s1_pixel = s1_quad ? s1_quad_pixel : replay_pixel;
   assign s1_entry = replay_tag[ENTRY_BITS-1:0] | s1_fill_entry;
 
-  assign read_entry = s1_entry;
+  assign read_select = replay_select | s1_fill_select;
   assign retry_done = s1_retry;
   assign retry_entry = s1_entry;
 
@@ -409,7 +416,6 @@ module afu_slice_lookup
   end
 
   // stage 3
-  logic s2_lookup;
   logic s2_any;
   logic s3_clk;
 
@@ -440,6 +446,7 @@ module afu_slice_lookup
 
   always_ff @(posedge s3_clk) begin
     s3_cluster <= s2_cluster;
+    s3_push_select <= 4'b0001 << s2_cluster;
     s3_id <= s2_id;
     s3_key <= s2_key;
     s3_set <= s2_set;
@@ -459,21 +466,6 @@ module afu_slice_lookup
     s3_word <= free_word;
   end
 
-  // A second copy of the key feeds the entry compare alone. Its own clock gate keeps
-  // synthesis from merging it with s3_key, whose other load is every entry's key flops.
-  logic s3_match_clk;
-
-  afu_clock_gate u_s3_match_gate (
-    .clk        (clk),
-    .enable     (s2_lookup),
-    .test_enable(scan_en),
-    .gated_clk  (s3_match_clk)
-  );
-
-  always_ff @(posedge s3_match_clk) begin
-    s3_match_key <= s2_key;
-  end
-
   assign pipe_empty = !bubble_slot && !s1_any && !s2_any && !s2_page
                       && !s3_quad && !s3_replay && !s3_retry && !s3_fill;
 
@@ -488,6 +480,9 @@ module afu_slice_lookup
       assert ((rp_gnt & queue_vacant) == 4'd0);
       if (s1_grant_any) begin
         assert (replay_tag == replay_word[6:0]);
+      end
+      if (s1_grant_any || s1_fill) begin
+        assert (read_select == (PMT_ENTRIES'(1) << s1_entry));
       end
       assert (!(clear_active && s1_any));
       if (s2_lookup) begin

@@ -11,9 +11,9 @@ module afu_slice_resolve
   input  logic                             s3_retry,
   input  logic                             s3_fill,
   input  logic [1:0]                       s3_cluster,
+  input  logic [3:0]                       s3_push_select,
   input  logic [15:0]                      s3_id,
   input  logic [19:0]                      s3_key,
-  input  logic [19:0]                      s3_match_key,
   input  logic [7:0]                       s3_set,
   input  logic [35:0]                      s3_pixel,
   input  logic [3:0]                       s3_way_hit,
@@ -29,6 +29,8 @@ module afu_slice_resolve
   input  logic [3:0]                       s3_replay_rate,
   input  logic [5:0]                       s3_replay_ppage,
   input  logic [6:0]                       s3_word,
+  input  logic                             s2_lookup,
+  input  logic [19:0]                      s2_key,
   input  logic [19:0]                      epoch,
 
   // entry state
@@ -54,7 +56,7 @@ module afu_slice_resolve
   output logic [5:0]                       alloc_ppage,
   output logic [PMT_ENTRIES-1:0]           merge,
   output logic [3:0]                       merge_rate,
-  output logic [1:0]                       push_cluster,
+  output logic [3:0]                       push_select,
   output logic [6:0]                       push_word,
   output logic [PMT_ENTRIES-1:0]           fill_done,
   output logic [PMT_ENTRIES-1:0]           answer_done,
@@ -82,6 +84,7 @@ module afu_slice_resolve
   end
 
   // key match against every live entry
+  logic [PMT_ENTRIES-1:0] key_equal;
   logic [PMT_ENTRIES-1:0] match_pending;
   logic [PMT_ENTRIES-1:0] match_replaying;
   logic                   any_pending;
@@ -94,10 +97,8 @@ module afu_slice_resolve
   logic                   answer;
 
   for (genvar i = 0; i < PMT_ENTRIES; i++) begin : g_match
-    logic key_equal;
-    assign key_equal = entry_key[i] == s3_match_key;
-    assign match_pending[i] = key_equal && entry_pending[i];
-    assign match_replaying[i] = key_equal && entry_replaying[i];
+    assign match_pending[i] = key_equal[i] && entry_pending[i];
+    assign match_replaying[i] = key_equal[i] && entry_replaying[i];
   end
 
   assign any_pending = |match_pending;
@@ -162,6 +163,29 @@ module afu_slice_resolve
     end
   end
 
+  // The key compare is made in the cycle before, against the key that each entry holds
+  // after this edge. Only a touched free entry loads a key, and it loads the key of stage 4.
+  logic                   key_reload_equal;
+  logic [PMT_ENTRIES-1:0] key_equal_next;
+  logic                   key_clk;
+
+  assign key_reload_equal = s2_key == s3_key;
+
+  for (genvar i = 0; i < PMT_ENTRIES; i++) begin : g_key_equal
+    assign key_equal_next[i] = (lookup && free_pick[i]) ? key_reload_equal : entry_key[i] == s2_key;
+  end
+
+  afu_clock_gate u_key_gate (
+    .clk        (clk),
+    .enable     (s2_lookup),
+    .test_enable(scan_en),
+    .gated_clk  (key_clk)
+  );
+
+  always_ff @(posedge key_clk) begin
+    key_equal <= key_equal_next;
+  end
+
   // entry updates
   assign alloc = do_alloc ? free_pick : '0;
   assign touch = lookup ? (free_pick | match_pending) : '0;
@@ -174,7 +198,7 @@ module afu_slice_resolve
   assign alloc_ppage = s3_ppage;
   assign merge = do_merge ? match_pending : '0;
   assign merge_rate = s3_finest;
-  assign push_cluster = s3_cluster;
+  assign push_select = s3_push_select;
   assign push_word = s3_word;
   assign fill_done = s3_fill ? entry_select : '0;
   assign answer_done = s3_replay ? entry_select : '0;
@@ -298,6 +322,15 @@ module afu_slice_resolve
       end
       if (s3_fill) begin
         assert (!lookup && !s3_replay);
+      end
+      if (lookup) begin
+        assert (s3_push_select == 4'b0001 << s3_cluster);
+        assert ((free_pick & entry_free) == free_pick);
+        for (int i = 0; i < PMT_ENTRIES; i++) begin
+          if (!entry_free[i]) begin
+            assert (key_equal[i] == (entry_key[i] == s3_key));
+          end
+        end
       end
     end
   end

@@ -36,8 +36,11 @@ module afu_walker
   logic                  chain_valid;
   logic [6:0]            chain_addr;
   logic [ENTRY_BITS-1:0] walk_entry_q;
+  logic [PMT_ENTRIES-1:0] walk_first_q;
   logic [1:0]            walk_cluster_q;
   logic                  walk_failed;
+  logic                  launch_from_head;
+  logic [3:0]            launch_cluster;
   logic                  writeback_valid;
   logic [6:0]            writeback_head;
   logic                  writeback_nonempty;
@@ -77,8 +80,6 @@ module afu_walker
   logic [3:0]            eligible;
   logic                  pick_valid;
   logic [1:0]            pick_cluster;
-  logic [6:0]            pick_head;
-  logic                  pick_failed;
   logic                  pick;
 
   assign walker_free = !launch_valid && !chain_valid && !writeback_valid;
@@ -95,16 +96,27 @@ module afu_walker
     end
   end
 
+  assign pick = walker_free && pick_valid;
+
+  // The head and failed flag of the picked entry are read from the registered pick in the
+  // launch cycle, to keep the head select off the pick path. Neither changes in between,
+  // because only the walker writes the list of an entry that replays. The head select takes
+  // its own one-hot copy of the cluster, which keeps its load off walk_cluster_q.
+  logic [6:0] launch_head;
+  logic [6:0] launch_target;
+
   always_comb begin
-    pick_head = '0;
-    pick_failed = 1'b0;
+    launch_head = '0;
+    walk_failed = 1'b0;
     for (int i = 0; i < PMT_ENTRIES; i++) begin
-      pick_head = pick_head | ({7{candidate_first[pick_cluster][i]}} & entry_head[i][pick_cluster]);
-      pick_failed = pick_failed | (candidate_first[pick_cluster][i] & entry_failed[i]);
+      for (int c = 0; c < 4; c++) begin
+        launch_head = launch_head | ({7{walk_first_q[i] && launch_cluster[c]}} & entry_head[i][c]);
+      end
+      walk_failed = walk_failed | (walk_first_q[i] & entry_failed[i]);
     end
   end
 
-  assign pick = walker_free && pick_valid;
+  assign launch_target = launch_from_head ? launch_head : launch_addr;
 
   // read chain
   logic       word_last;
@@ -127,7 +139,7 @@ module afu_walker
   assign chain_end = chain_valid && word_last;
 
   assign read_enable = launch_read || chain_continue;
-  assign read_addr = chain_valid ? word_link : launch_addr;
+  assign read_addr = chain_valid ? word_link : launch_target;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -148,19 +160,21 @@ module afu_walker
   always_ff @(posedge clk) begin
     if (pick) begin
       walk_entry_q <= candidate_entry[pick_cluster];
+      walk_first_q <= candidate_first[pick_cluster];
       walk_cluster_q <= pick_cluster;
-      walk_failed <= pick_failed;
+      launch_cluster <= 4'b0001 << pick_cluster;
     end
     if (pick) begin
-      launch_addr <= pick_head;
+      launch_from_head <= 1'b1;
     end else if (chain_hold) begin
+      launch_from_head <= 1'b0;
       launch_addr <= word_link;
     end
     if (read_enable) begin
       chain_addr <= read_addr;
     end
     if (launch_release || chain_end) begin
-      writeback_head <= launch_addr;
+      writeback_head <= launch_target;
       writeback_nonempty <= launch_release;
     end
   end
