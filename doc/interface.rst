@@ -616,6 +616,11 @@ spine. Its ``rst_n`` is synchronous, and it has no parameter that the top sets.
      - in, out
      - The slice's four chains
 
+The slice registers ``rst_n`` before it acts on it. Its outputs take their reset
+values at the second rising edge at which ``rst_n`` is low, and the slice leaves
+reset one cycle after the first edge at which ``rst_n`` is high again. The top
+starts a configuration access only after ``cfg_done`` of the previous one.
+
 ``in_ready`` comes from a register. In a cycle in which it is low the top
 drives neither ``in_valid`` nor ``rp_gnt``, and at most one of them is high in
 any cycle. The slice lowers ``in_ready`` one cycle ahead of each tag fill and

@@ -67,10 +67,12 @@ Clocks, resets and modes
      - ``shift``
      - ``test_mode`` and ``scan_en`` at 1, ``clk`` and ``pclk`` at 10 ns
 
-The slice has no asynchronous input. Its reset is synchronous. ASAP7 has no
-scan flop with an asynchronous reset, so only the flops of the two reset
-synchronizers have one, and they stay out of the scan chains together with the
-data synchronizers of the APB handshake.
+The slice has no asynchronous input. Its reset is synchronous and is registered
+once more at the slice edge, because the reset tree from the port could not
+reach every control flop in the part of the cycle that the port budget leaves.
+ASAP7 has no scan flop with an asynchronous reset, so only the flops of the two
+reset synchronizers have one, and they stay out of the scan chains together
+with the data synchronizers of the APB handshake.
 
 Only two signals cross between the clock domains in each direction, the
 handshake request and acknowledge, each through a two-stage synchronizer. The
@@ -120,7 +122,16 @@ room to spare. The depth must be checked again if the latency changes.
 The pending-miss match is a one-cycle loop. A miss must see an entry
 allocated, merged into, filled or retired by the quad or completion of the cycle
 before, so the match and the update of the table happen in one cycle and no
-bypass cuts the loop.
+bypass cuts the loop. The loop holds only the entry state decode, the OR of
+the matches over all entries and the allocation. The 20-bit key comparison is
+made a cycle earlier, in the compare stage, against the key that each entry
+holds after the edge. That key changes only on a free entry touched by the
+quad in stage 4, which loads that quad's key, so the early comparison is exact.
+
+The re-issue walker picks a cluster and the lowest entry that holds a list for
+it in one cycle and registers the pick. The list head is read from the picked
+entry in the launch cycle, which is safe because only the walker changes the
+list of an entry that replays.
 
 Pending-miss capacity
 ~~~~~~~~~~~~~~~~~~~~~
