@@ -236,7 +236,7 @@ module afu_pmt
     end
   end
 
-  // Each entry checks its own state, so that only the key check is shared by all entries.
+  // each entry checks its state itself, so that only the key check is common to all entries
   logic cpl_key_equal;
 
   assign cpl_key_equal = cpl_valid && cpl_entry_set == cpl_data[13:6] && cpl_entry_tag == cpl_data[22:14];
