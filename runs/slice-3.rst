@@ -115,5 +115,21 @@ and is left for the clock-tree stage.
 
 The top's testbench passes all 11 runs on the last RTL, with 3449 quads per
 1000 cycles on the workload (3454 before, the reset register shifts the slices
-by a cycle) and a worst hit of 11 cycles. Not run: clock tree, routing, hold
-repair, gate-level simulation, coverage and mutants.
+by a cycle) and a worst hit of 11 cycles.
+
+Seeds outside the bench's set fail as they did before, at other seeds. Over
+seeds 21 to 28 of workload, random, pages, merge and stall, the slice-2 RTL
+fails 3 of 40 runs and the last RTL 4, every one but one with a 12-cycle hit,
+the admission estimate that the bench-1 record leaves open. Over random seeds 1
+to 40, the slice-2 RTL fails seed 6 and the last RTL seeds 13, 23 and 37, each
+with a shading request whose rate the bench does not expect. The slice-2 RTL
+with only the reset register added fails the same three seeds, so the phase
+moves the failure, and the last RTL with the port reset in place of the
+register fails seed 6 alone, as before. In seed 23 the retried requesters of a
+failed entry take the entry's wanted rate (0/0, lowered by merged quads that
+have been answered since), as the interface specification says, while the
+bench expects the finest rate of the quads that are still open. The bench's
+rule or the specification must be settled.
+
+Not run: clock tree, routing, hold repair, gate-level simulation, coverage and
+mutants.
