@@ -119,8 +119,9 @@ by a cycle) and a worst hit of 11 cycles.
 
 Seeds outside the bench's set fail as they did before, at other seeds. Over
 seeds 21 to 28 of workload, random, pages, merge and stall, the slice-2 RTL
-fails 3 of 40 runs and the last RTL 4, every one but one with a 12-cycle hit,
-the admission estimate that the bench-1 record leaves open. Over random seeds 1
+fails 3 of 40 runs and the last RTL 4. All but random seed 23 (below) fail on
+a 12-cycle hit, from the admission estimate that the bench-1 record leaves
+open. Over random seeds 1
 to 40, the slice-2 RTL fails seed 6 and the last RTL seeds 13, 23 and 37, each
 with a shading request whose rate the bench does not expect. The slice-2 RTL
 with only the reset register added fails the same three seeds, so the phase
