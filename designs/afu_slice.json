@@ -55,7 +55,10 @@
     "inc": [],
     "instance": "dut.u_slice_0",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=merge +seed=2",
+      "+test=frames +seed=8",
+      "+test=full_table +seed=10"
     ]
   },
   "spec": "doc/interface.rst",
