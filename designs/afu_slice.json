@@ -57,8 +57,15 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=merge +seed=2",
+      "+test=one_slice +seed=3",
+      "+test=stall +seed=4",
+      "+test=pages +seed=5",
+      "+test=resets +seed=6",
+      "+test=reset_pulses +seed=7",
       "+test=frames +seed=8",
-      "+test=full_table +seed=10"
+      "+test=random +seed=9",
+      "+test=full_table +seed=10",
+      "+test=races +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

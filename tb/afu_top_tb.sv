@@ -2365,6 +2365,85 @@ module afu_top_tb;
         $display("misses at the cap sent their requests after %0d to %0d cycles", request_delays.min()[0],
                  request_delays.max()[0]);
       end
+      run_wanted_rates();
+    endtask
+
+    // in every slice one group of eight entries takes a merge from a second cluster and then fails, so that each
+    // entry number lowers its wanted rate below and keeps it above an odd requested rate in one slice or another
+    task run_wanted_rates();
+      for (int s = 0; s < SLICES; s++) begin
+        logic [19:0] held[$];
+        logic [19:0] by_entry[int];
+        int owner[int];
+        int need[CLUSTERS];
+        int first;
+        rate_t asked;
+        rate_t merged;
+        first = 8 * (s % 4);
+        asked = (s < 4) ? '{x: 2'd3, y: 2'd3} : '{x: 2'd1, y: 2'd1};
+        merged = (s < 4) ? '{x: 2'd2, y: 2'd2} : '{x: 2'd0, y: 2'd3};
+
+        // the table full of held misses, allocated one at a time
+        held.delete();
+        by_entry.delete();
+        owner.delete();
+        pick_keys(s, PMT_ENTRIES, held);
+        hold_new_jobs = 1'b1;
+        foreach (held[i]) begin
+          shade_job job;
+          send_quad(i % CLUSTERS, held[i], asked);
+          wait_request(held[i], 1, 2000);
+          job = job_of(held[i]);
+          if (job != null) begin
+            by_entry[int'(job.request.entry)] = held[i];
+            owner[int'(job.request.entry)] = i % CLUSTERS;
+          end
+        end
+        if (by_entry.num() != PMT_ENTRIES) begin
+          report_error($sformatf("slice %0d: %0d held misses took %0d distinct entries", s, PMT_ENTRIES,
+                                 by_entry.num()));
+          release_jobs();
+          drain(5000);
+          continue;
+        end
+
+        // each merging cluster first gets answers for as many of its own misses outside the group
+        foreach (need[c]) begin
+          need[c] = 0;
+        end
+        for (int e = first; e < first + 8; e++) begin
+          need[(owner[e] + 1) % CLUSTERS]++;
+        end
+        foreach (by_entry[e]) begin
+          if ((e < first || e >= first + 8) && need[owner[e]] > 0) begin
+            need[owner[e]]--;
+            complete_now(by_entry[e], 2'd0);
+          end
+        end
+        wait_cycles(60);
+        for (int e = first; e < first + 8; e++) begin
+          send_quad((owner[e] + 1) % CLUSTERS, by_entry[e], merged);
+        end
+        wait_queues_empty();
+        wait_cycles(30);
+
+        for (int e = first; e < first + 8; e++) begin
+          complete_now(by_entry[e], 2'(1 + e % 3));
+        end
+        for (int e = first; e < first + 8; e++) begin
+          shade_job job;
+          rate_t wanted;
+          wanted = finer_rate(finer_rate(asked, merged), page_rate(model.pages[by_entry[e][19:12]].current()));
+          wait_request(by_entry[e], 2, 2000);
+          job = job_of(by_entry[e]);
+          if (job != null && job.request.rate != wanted) begin
+            report_error($sformatf("slice %0d entry %0d key %05h: request after a failed completion asks %s, wanted rate is %s",
+                                   s, e, by_entry[e], rate_text(job.request.rate), rate_text(wanted)));
+          end
+        end
+        release_jobs();
+        drain(5000);
+      end
     endtask
 
     // quads that meet a completion while its entry starts its replays
