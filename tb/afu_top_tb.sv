@@ -2368,8 +2368,8 @@ module afu_top_tb;
       run_wanted_rates();
     endtask
 
-    // in every slice one group of eight entries takes a merge from a second cluster and then fails, so that each
-    // entry number lowers its wanted rate below and keeps it above an odd requested rate in one slice or another
+    // each slice fails one group of eight entries after a merge from a second cluster. the rates make an odd wanted
+    // rate fall in slices 0 to 3 and stand against a coarser merge in slices 4 to 7
     task run_wanted_rates();
       for (int s = 0; s < SLICES; s++) begin
         logic [19:0] held[$];
@@ -2437,7 +2437,7 @@ module afu_top_tb;
           wait_request(by_entry[e], 2, 2000);
           job = job_of(by_entry[e]);
           if (job != null && job.request.rate != wanted) begin
-            report_error($sformatf("slice %0d entry %0d key %05h: request after a failed completion asks %s, wanted rate is %s",
+            report_error($sformatf("slice %0d entry %0d key %05h: request after a failure asks %s, wanted rate is %s",
                                    s, e, by_entry[e], rate_text(job.request.rate), rate_text(wanted)));
           end
         end
