@@ -71,3 +71,14 @@ puts "spine: $crossing nets cross the midline"
 set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $build/reports/place_congestion.rpt -verbose
+
+# timing on the global route's layers, since the placement estimate takes every wire at an
+# average layer's resistance and the port and spine wires run mostly on M6 and M7
+estimate_parasitics -global_routing
+puts "timing with global-route parasitics:"
+report_worst_slack -max
+report_tns -max
+report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $build/reports/route_setup.rpt
+report_checks -path_delay max -corner slow -group_path_count 400 -endpoint_path_count 1 -format end \
+  > $build/reports/route_endpoints.rpt
