@@ -81,3 +81,42 @@ six-cycle unhindered hit, still within 11), keep ``q*_req_valid`` and
 ``q*_rsp_ready`` out of the next state of ``req_ready`` and the credits, and move
 the key hash behind the port register. Without fences, the port registers need
 to be placed and fixed by script beside their pins.
+
+Port registers held by their pins
+---------------------------------
+
+The placement stage was changed in two ways and rerun on the same RTL and
+provisional abstract. Registers that a quad or shading port feeds, or that
+drive one, through at most a few buffers are found by connectivity and held on
+the spine's edge nearest their pin through global placement (902 registers),
+and ``repair_timing -setup`` now runs before legalization::
+
+   port registers held beside their pins: 902
+   [INFO RSZ-0094] Found 1898 endpoints with setup violations.
+       final |       2 |    3805 |      277 |     16 |   606 |    +0.1% | -464.207 | ...
+   worst slack max -478.09
+   tns max -230337.53
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - WNS at SS (ps)
+     - -551.8
+     - -478.1
+   * - TNS at SS (ps)
+     - -390,535
+     - -230,338
+   * - worst ``q*_req_data`` to window (ps)
+     - -399.1
+     - -249.4
+   * - hold, ideal clocks (ps)
+     - +4.2
+     - +0.7
+
+The remaining failures are the RTL paths listed above, and they did not move
+(``q0_req_valid`` to admission -478 ps, window to slice inputs -273 ps, window
+to response FIFO -273 ps). A global route of the result has no overflow
+(M2 20%, M3 30%, M4 22%, M5 23%, M6 17%, M7 12%).
