@@ -1,11 +1,14 @@
 # times in ps, capacitances in fF
-set mode func
+
+# signoff names the mode; the flow names none and leaves the test inputs free,
+# so that shift paths and the scan enable's tree are timed and repaired too
+set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 } elseif {[info exists ::env(AFU_MODE)]} {
   set mode $::env(AFU_MODE)
 }
-if {$mode ni {func shift}} {
+if {$mode ni {func shift flow}} {
   error "afu_top.sdc: unknown mode $mode"
 }
 
@@ -27,15 +30,17 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # test controls
+# test_mode is 0 in func and 1 in shift, by the definition of the modes, and scan_en likewise
 if {$mode eq "shift"} {
-  set test_value 1
+  set_case_analysis 1 [get_ports {test_mode scan_en}]
+} elseif {$mode eq "func"} {
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
 } else {
-  set test_value 0
+  # scan_en changes only between shift and capture, which run on the 10 ns shift clock, so the
+  # flow gives it nine main periods rather than build its 7,000-pin tree for the main clock
+  set_multicycle_path -setup 9 -from [get_ports scan_en]
+  set_multicycle_path -hold 8 -from [get_ports scan_en]
 }
-# test_mode is 0 in func and 1 in shift, by the definition of the modes
-set_case_analysis $test_value [get_ports test_mode]
-# scan_en likewise: 0 in func, 1 while shifting
-set_case_analysis $test_value [get_ports scan_en]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
@@ -68,6 +73,12 @@ set_input_delay {*}$apb -max 5000 $apb_inputs
 set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 5000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
+
+# test controls, set by the tester like the scan inputs
+if {$mode eq "flow"} {
+  set_input_delay {*}$main -max [expr {$clk_period / 2}] [get_ports {test_mode scan_en}]
+  set_input_delay {*}$main -min 0 [get_ports {test_mode scan_en}]
+}
 
 # scan chains, half of their clock period outside
 # chains 0 to 34 shift on clk, chain 35 on pclk

@@ -41,17 +41,28 @@ proc net_of_port {name} {
   return $net
 }
 
-# what drove a scan output before (a tie) goes once nothing reads it
+# the port's old driver goes, with any buffers that synthesis or repair put between it and its tie
 proc free_output {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
   set net [$bterm getNet]
   if {$net eq "NULL"} return
   $bterm disconnect
-  if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} return
-  set driver [lindex [$net getITerms] 0]
-  if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
-    odb::dbInst_destroy [$driver getInst]
+  while {![llength [$net getBTerms]] && [llength [$net getITerms]] == 1} {
+    set driver [lindex [$net getITerms] 0]
+    if {![$driver isOutputSignal]} return
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master]} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      return
+    }
+    if {![string match BUF* $master]} return
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
+    if {$input eq "NULL"} return
+    set net $input
   }
 }
 
