@@ -16,7 +16,7 @@ CHECKS_RUN = taskset -c $(CHECKS_CPUS) timeout $(1)
 CHECKS_OPENROAD = taskset -c $(CHECKS_CPUS) timeout 3600 openroad -exit -no_init -threads 1
 TOP_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/afu_top.json'))['files']))")
 
-.PHONY: checks checks-scan checks-scan-slice checks-scan-top checks-reset checks-flat checks-targets
+.PHONY: checks checks-netlists checks-scan checks-scan-slice checks-scan-top checks-reset checks-flat checks-targets
 
 checks: checks-scan checks-reset checks-flat checks-targets
 
@@ -24,14 +24,13 @@ $(CHECKS_BUILD)/cells.v: scripts/cell_models.tcl
 	mkdir -p $(CHECKS_BUILD)
 	FLOW_HOME=$(FLOW_HOME) CELL_MODELS=$@ $(call CHECKS_RUN,600) yosys -q -c scripts/cell_models.tcl
 
-# scan shift: netlists and expected chains from the databases, then Icarus with the cell models
-$(CHECKS_BUILD)/afu_slice.v $(CHECKS_BUILD)/afu_slice.chains: $(CHECKS_SLICE_DB) scripts/scan_netlist.tcl
+# netlists and expected chains, written afresh from the databases on every run; the databases
+# are no prerequisites, so that these checks never start the flow
+checks-netlists:
 	mkdir -p $(CHECKS_BUILD)
 	SCAN_DATABASE=$(CHECKS_SLICE_DB) SCAN_NETLIST=$(CHECKS_BUILD)/afu_slice.v SCAN_TABLE=$(CHECKS_BUILD)/afu_slice.chains \
 		$(CHECKS_OPENROAD) scripts/scan_netlist.tcl > $(CHECKS_BUILD)/afu_slice_netlist.log 2>&1 \
 		|| { tail -n 5 $(CHECKS_BUILD)/afu_slice_netlist.log; exit 1; }
-
-$(CHECKS_BUILD)/afu_top.v $(CHECKS_BUILD)/afu_top.chains: $(CHECKS_TOP_DB) $(CHECKS_BUILD)/afu_slice.chains scripts/scan_netlist.tcl
 	SCAN_DATABASE=$(CHECKS_TOP_DB) SCAN_NETLIST=$(CHECKS_BUILD)/afu_top.v SCAN_TABLE=$(CHECKS_BUILD)/afu_top.chains \
 		SCAN_BLOCK_TABLE=$(CHECKS_BUILD)/afu_slice.chains \
 		$(CHECKS_OPENROAD) scripts/scan_netlist.tcl > $(CHECKS_BUILD)/afu_top_netlist.log 2>&1 \
@@ -39,7 +38,7 @@ $(CHECKS_BUILD)/afu_top.v $(CHECKS_BUILD)/afu_top.chains: $(CHECKS_TOP_DB) $(CHE
 
 checks-scan: checks-scan-slice checks-scan-top
 
-checks-scan-slice: $(CHECKS_BUILD)/cells.v $(CHECKS_BUILD)/afu_slice.v $(CHECKS_BUILD)/afu_slice.chains
+checks-scan-slice: $(CHECKS_BUILD)/cells.v checks-netlists
 	$(call CHECKS_RUN,1800) iverilog -g2012 -o $(CHECKS_BUILD)/scan_slice.vvp -s scan_shift_slice_tb $(CHECKS_BUILD)/cells.v \
 		rtl/macros/*.sv $(CHECKS_BUILD)/afu_slice.v scripts/scan_shift_check.sv scripts/scan_shift_slice_tb.sv
 	set -o pipefail; $(call CHECKS_RUN,1800) vvp -n $(CHECKS_BUILD)/scan_slice.vvp +chains=$(CHECKS_BUILD)/afu_slice.chains \
@@ -47,7 +46,7 @@ checks-scan-slice: $(CHECKS_BUILD)/cells.v $(CHECKS_BUILD)/afu_slice.v $(CHECKS_
 	grep -q '^SCAN PASS' $(CHECKS_BUILD)/scan_slice.log
 
 # the whole unit, every slice as its netlist: about 20 minutes on one core
-checks-scan-top: $(CHECKS_BUILD)/cells.v $(CHECKS_BUILD)/afu_slice.v $(CHECKS_BUILD)/afu_top.v $(CHECKS_BUILD)/afu_top.chains
+checks-scan-top: $(CHECKS_BUILD)/cells.v checks-netlists
 	$(call CHECKS_RUN,3600) iverilog -g2012 -o $(CHECKS_BUILD)/scan_top.vvp -s scan_shift_top_tb $(CHECKS_BUILD)/cells.v \
 		rtl/macros/*.sv $(CHECKS_BUILD)/afu_slice.v $(CHECKS_BUILD)/afu_top.v scripts/scan_shift_check.sv scripts/scan_shift_top_tb.sv
 	set -o pipefail; $(call CHECKS_RUN,7200) vvp -n $(CHECKS_BUILD)/scan_top.vvp +chains=$(CHECKS_BUILD)/afu_top.chains \
@@ -75,7 +74,7 @@ checks-flat: $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),check
 	@grep -h '^FLAT [a-z]* [A-Z]*:' $(FLAT_LOGS) || true
 	@failed=0; for log in $(FLAT_LOGS); do grep -q '^FLAT PASS' $$log || { echo "FLAT FAIL: $$log"; failed=1; }; done; test $$failed = 0
 
-checks-flat-%: $(CHECKS_BUILD)/afu_slice.v $(CHECKS_BUILD)/afu_top.v
+checks-flat-%: checks-netlists
 	-FLOW_HOME=$(FLOW_HOME) FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) \
 		FLAT_SLICE_NETLIST=$(CHECKS_BUILD)/afu_slice.v FLAT_TOP_NETLIST=$(CHECKS_BUILD)/afu_top.v \
 		FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) \

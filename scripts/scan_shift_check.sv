@@ -113,8 +113,8 @@ module scan_shift_check #(
     end
 
     for (int c = 0; c < CHAINS; c++) begin
-      $display("chain %0d: %0d flops, %0d inversions, %0d bits compared, %0d wrong", c, length[c],
-               inversions[c], compared[c], wrong[c]);
+      $display("chain %0d: %0d flops, %0s, %0d bits compared, %0d wrong", c, length[c],
+               inversions[c] != 0 ? "inverted" : "not inverted", compared[c], wrong[c]);
       if (wrong[c] != 0 || compared[c] < PATTERN) begin
         failures++;
         report_delay(c);

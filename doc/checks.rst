@@ -1,0 +1,127 @@
+Project checks
+==============
+
+The sign-off command judges each level alone and does not trace scan chains.
+Four checks of the project cover the rest: a shift through every scan chain
+of both levels, a four-state simulation of the reset, timing across the slice
+boundary with all eight slices in place, and the floorplan targets of the top
+with the skew at the port registers. They run on a placed or routed database
+and are make targets in ``flow/checks.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Scripts
+     - Passes when
+   * - ``checks-scan-slice``, ``checks-scan-top``
+     - ``scripts/scan_netlist.tcl``, ``scripts/scan_shift_check.sv`` and one
+       testbench for each level
+     - every chain returns the pattern after exactly its length in flops, with
+       its inversions
+   * - ``checks-reset``
+     - ``scripts/reset_x_tb.sv``
+     - no control output is unknown in any cycle after the release
+   * - ``checks-flat``
+     - ``scripts/flat_timing.tcl``
+     - setup and hold are met in both modes at SS, TT and FF
+   * - ``checks-targets``
+     - ``scripts/check_targets.tcl``
+     - channels, spine density, SLVT share, pin sides and port skew are within
+       their targets
+   * - ``checks``
+     - all of the above
+     -
+
+Every target reports a failure when its input is missing, a line cannot be read,
+a tool stops or its time-out (``timeout``) ends the run. The databases are
+read, never rebuilt. ``CHECKS_SLICE_DB`` and ``CHECKS_TOP_DB`` name them
+(by default the placed slice and top), and ``CHECKS_CPUS`` names the cores
+that the tools are pinned to. Each tool runs on one thread.
+
+Scan shift
+----------
+
+``scripts/scan_netlist.tcl`` writes each level's netlist from its database,
+without taps, fillers and decaps, and traces every chain from ``scan_in`` to
+``scan_out`` through buffers and inverters. It writes the expected length and
+inversion of each chain to a table and fails when a chain splits, loops, ends
+on another port, or leaves one of the level's own scan flops out. At the top a
+chain that enters a slice takes the length and inversion of that slice chain
+from the slice's table.
+
+The testbench holds ``test_mode``, ``scan_en`` and every reset at 1, runs
+``clk`` and ``pclk`` together at 10 ns and leaves every functional input open,
+so that a shift that depends on one of them shows as unknown values. A random
+bit enters every chain in each cycle for the longest chain plus 256 cycles,
+and each bit at ``scan_out`` is compared with the bit sent one chain length
+earlier, inverted once for each inverting stage. The flops of SDFH cells have
+only ``QN``, so a chain of odd length inverts. A failing chain is reported with
+the delay and polarity at which the pattern does come out, if any.
+
+Icarus (``iverilog -g2012``) simulates the netlist with cell models that Yosys
+writes from the kit's Liberty functions (``scripts/cell_models.tcl``), a latch
+model of each integrated clock gate, which Liberty leaves without a function,
+and the project's macro models in ``rtl/macros``. The top's run is the whole
+unit, the eight slices as their netlist, and takes about 20 minutes on one
+core. The slice's run takes under a minute.
+
+Reset in four states
+--------------------
+
+``scripts/reset_x_tb.sv`` starts the top with every flop and macro word unknown,
+asserts ``rst_n`` and ``presetn`` together for their minimum of 40 ns with both
+clocks running, and releases them. It then idles for 300 cycles through the tag
+clear, makes APB writes and reads of the page table, ``STATUS`` and ``EPOCH``,
+and sends twelve quads on every port while a scheduler model returns credits
+and completions. Just ahead of every rising edge after the release it checks
+that ``q<c>_req_ready``, ``q<c>_rsp_valid``, ``sh_req_valid``, ``apb_pready``
+and ``apb_pslverr`` are 0 or 1, and that response, request and read data are
+known whenever their valid is high. While the resets are asserted, after the
+four cycles that the ports may take to follow ``rst_n``, it checks the values
+that the interface specification gives for the reset.
+
+Icarus cannot elaborate the RTL as written, because it rejects variable indices
+into multi-dimensional packed arrays. The check therefore simulates the RTL as
+Yosys reads it (``read_slang``, ``proc``, assertions removed, nothing mapped),
+in which every ``if`` and ``case`` has become a multiplexer. An unknown
+condition then gives an unknown result rather than taking the ``else`` branch,
+so the check is more pessimistic than an RTL simulation.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` links the top's netlist with eight instances of the
+slice's netlist in ``sta`` and times it with the top's constraints in one
+session for each corner and mode (``SIGNOFF_MODE`` is ``func`` or ``shift``).
+The slices' macros take the 10% derate of the slice constraints, because they
+have a typical view only. In ``shift`` the case analysis on ``scan_en`` is
+removed and the port is timed as a shift input, because OpenSTA passes no
+clock edge through a clock gate whose ``SE`` is held at 1 and would leave every
+gated register untimed.
+
+``FLAT_TOP_SPEF`` and ``FLAT_SLICE_SPEF`` give the parasitics, with ``CORNER``
+in the path standing for ``SS``, ``TT`` or ``FF``. The slice's file is read once
+for each instance with ``-path``. Clocks then propagate. Without parasitics the
+clocks are ideal and only the cells' delays are timed, which is the state before
+routing. Each run prints setup and hold WNS and TNS and fails on any violation
+or on a register without a clock.
+
+Targets
+-------
+
+``scripts/check_targets.tcl`` adds to the floorplan check of the slice what it
+does not cover. On the top it measures the widest channel between slices and
+at the die edges (at most 12 um), the density of the top's cells in the spine
+between the rows (at most 60%), the SLVT share of the top's logic cells and of
+the whole unit with eight slices (at most 35%), and the pin sides: quad ports
+on the south edge in cluster order from the west, shading and completion ports
+on the north edge with ``clk`` within 5% of the die width from its centre, APB,
+``pclk``, resets and test ports on the west edge, and every signal pin on M7
+or below.
+
+On both levels it measures the skew at the port registers, which are the
+registers on a timed path from an input or to an output. Their clock arrivals
+with propagated clocks and placement parasitics must lie within 30 ps of their
+mean at every corner that the flow's libraries load. A database without a clock
+tree fails this item.
