@@ -46,7 +46,9 @@ Scan shift
 without taps, fillers and decaps, and traces every chain from ``scan_in`` to
 ``scan_out`` through buffers and inverters. It writes the expected length and
 inversion of each chain to a table and fails when a chain splits, loops, ends
-on another port, or leaves one of the level's own scan flops out. At the top a
+on another port, or leaves one of the level's own scan flops out. It also fails
+when a net carries the name of a port without being on it, because the written
+netlist would then drive that port twice. At the top a
 chain that enters a slice takes the length and inversion of that slice chain
 from the slice's table.
 

@@ -230,7 +230,7 @@ if {!$tree_buffers} {
   set worst 0.0
   set detail {}
   foreach scene [sta::scenes] {
-    sta::set_cmd_scene $scene
+    sta::set_cmd_scene [sta::find_scene $scene]
     set arrivals {}
     foreach cell [dict values $registers] {
       set pin [get_pins -of_objects $cell -filter "direction == input && is_clock"]
@@ -240,13 +240,13 @@ if {!$tree_buffers} {
       lappend arrivals [sta::time_sta_ui [$path arrival]]
     }
     if {![llength $arrivals]} {
-      verdict port-skew 0 "no port register reached by a clock at [$scene name]"
+      verdict port-skew 0 "no port register reached by a clock at $scene"
       continue
     }
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set spread [expr {max([tcl::mathfunc::max {*}$arrivals] - $mean, $mean - [tcl::mathfunc::min {*}$arrivals])}]
     set worst [expr {max($worst, $spread)}]
-    lappend detail [format "%s %.1f ps about a mean of %.1f ps" [$scene name] $spread $mean]
+    lappend detail [format "%s %.1f ps about a mean of %.1f ps" $scene $spread $mean]
   }
   verdict port-skew [expr {$worst <= $limit}] \
     "[dict size $registers] port registers, [join $detail {, }], limit $limit ps"

@@ -8,6 +8,15 @@ proc fail {message} {
   exit 1
 }
 
+# a net that carries a port's name without being the port's net becomes that port in the
+# written netlist, which then drives the port twice
+foreach bterm [$block getBTerms] {
+  set namesake [$block findNet [$bterm getName]]
+  if {$namesake ne "NULL" && $namesake ne [$bterm getNet]} {
+    lappend clashes [$bterm getName]
+  }
+}
+
 # netlist without taps, fillers and decaps, which have no model
 set physical {}
 foreach library [[ord::get_db] getLibs] {
@@ -148,4 +157,7 @@ if {$chained != $scan_flops} {
 set channel [open $table w]
 puts $channel [join $rows "\n"]
 close $channel
+if {[info exists clashes]} {
+  fail "nets named [join $clashes {, }] are not on those ports, so the written netlist drives each port twice"
+}
 puts "scan: [llength $chains] chains, $scan_flops own scan flops, table in $table"
