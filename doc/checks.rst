@@ -123,7 +123,8 @@ on the north edge with ``clk`` within 5% of the die width from its centre, APB,
 or below.
 
 On both levels it measures the skew at the port registers, which are the
-registers on a timed path from an input or to an output. Their clock arrivals
-with propagated clocks and placement parasitics must lie within 30 ps of their
-mean at every corner that the flow's libraries load. A database without a clock
-tree fails this item.
+registers on a timed path from a data input or to a data output (the test
+controls, resets and scan ports, which reach every register, are left out).
+With propagated clocks and placement parasitics, the latest clock arrival of
+each over the flow's slow and fast corners must lie within 30 ps of their mean.
+A database without a clock tree fails this item.

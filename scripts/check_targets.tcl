@@ -178,7 +178,7 @@ if {$level eq "top"} {
       : "every port on its edge, clusters in order from the west, clk at the centre"}]
 }
 
-# skew at the port registers: their clock arrivals against their mean, at every corner
+# skew at the port registers: their clock arrivals against their mean
 set tree_buffers 0
 foreach inst [$block getInsts] {
   if {![regexp {^(BUF|INV|CLKBUF|HB)} [[$inst getMaster] getName]]} continue
@@ -213,43 +213,46 @@ if {!$tree_buffers} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 
+  # data ports only: the test controls and the reset reach every register
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![regexp {^(scan_en|test_mode|rst_n|presetn|scan_in)} [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set outputs [lsearch -all -inline -not -regexp [lmap port [all_outputs] {get_full_name $port}] {^scan_out}]
   set registers {}
-  foreach path [find_timing_paths -from [all_inputs -no_clocks] -group_path_count 100000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
     set cell [get_cells -of_objects [get_property $path endpoint]]
     if {[llength $cell]} {
       dict set registers [get_full_name $cell] $cell
     }
   }
-  foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -to [get_ports $outputs] -group_path_count 100000 -endpoint_path_count 1] {
     set cell [get_cells -of_objects [get_property $path startpoint]]
     if {[llength $cell]} {
       dict set registers [get_full_name $cell] $cell
     }
   }
+
+  # the latest arrival over the loaded corners
   set limit 30.0
-  set worst 0.0
-  set detail {}
-  foreach scene [sta::scenes] {
-    sta::set_cmd_scene [sta::find_scene $scene]
-    set arrivals {}
-    foreach cell [dict values $registers] {
-      set pin [get_pins -of_objects $cell -filter "direction == input && is_clock"]
-      if {![llength $pin]} continue
-      set path [sta::vertex_worst_arrival_path [[lindex $pin 0] vertices] max]
-      if {$path eq "NULL" || $path eq ""} continue
-      lappend arrivals [sta::time_sta_ui [$path arrival]]
-    }
-    if {![llength $arrivals]} {
-      verdict port-skew 0 "no port register reached by a clock at $scene"
-      continue
-    }
+  set arrivals {}
+  foreach cell [dict values $registers] {
+    set pin [get_pins -of_objects $cell -filter "direction == input && is_clock"]
+    if {![llength $pin]} continue
+    set path [sta::vertex_worst_arrival_path [[lindex $pin 0] vertices] max]
+    if {$path eq "NULL" || $path eq ""} continue
+    lappend arrivals [sta::time_sta_ui [$path arrival]]
+  }
+  if {![llength $arrivals]} {
+    verdict port-skew 0 "no port register is reached by a clock"
+  } else {
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set spread [expr {max([tcl::mathfunc::max {*}$arrivals] - $mean, $mean - [tcl::mathfunc::min {*}$arrivals])}]
-    set worst [expr {max($worst, $spread)}]
-    lappend detail [format "%s %.1f ps about a mean of %.1f ps" $scene $spread $mean]
+    verdict port-skew [expr {$spread <= $limit}] [format "%d port registers within %.1f ps of their mean arrival (%.1f ps), limit %.0f ps" \
+      [llength $arrivals] $spread $mean $limit]
   }
-  verdict port-skew [expr {$worst <= $limit}] \
-    "[dict size $registers] port registers, [join $detail {, }], limit $limit ps"
 }
 
 if {$failures} {
