@@ -16,7 +16,7 @@ CHECKS_RUN = taskset -c $(CHECKS_CPUS) timeout $(1)
 CHECKS_OPENROAD = taskset -c $(CHECKS_CPUS) timeout 3600 openroad -exit -no_init -threads 1
 TOP_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/afu_top.json'))['files']))")
 
-.PHONY: checks checks-netlists checks-scan checks-scan-slice checks-scan-top checks-reset checks-flat checks-targets
+.PHONY: checks checks-netlists checks-netlist-slice checks-netlist-top checks-scan checks-scan-slice checks-scan-top checks-reset checks-flat checks-targets
 
 checks: checks-scan checks-reset checks-flat checks-targets
 
@@ -26,11 +26,15 @@ $(CHECKS_BUILD)/cells.v: scripts/cell_models.tcl
 
 # netlists and expected chains, written afresh from the databases on every run; the databases
 # are no prerequisites, so that these checks never start the flow
-checks-netlists:
+checks-netlists: checks-netlist-slice checks-netlist-top
+
+checks-netlist-slice:
 	mkdir -p $(CHECKS_BUILD)
 	SCAN_DATABASE=$(CHECKS_SLICE_DB) SCAN_NETLIST=$(CHECKS_BUILD)/afu_slice.v SCAN_TABLE=$(CHECKS_BUILD)/afu_slice.chains \
 		$(CHECKS_OPENROAD) scripts/scan_netlist.tcl > $(CHECKS_BUILD)/afu_slice_netlist.log 2>&1 \
 		|| { tail -n 5 $(CHECKS_BUILD)/afu_slice_netlist.log; exit 1; }
+
+checks-netlist-top: checks-netlist-slice
 	SCAN_DATABASE=$(CHECKS_TOP_DB) SCAN_NETLIST=$(CHECKS_BUILD)/afu_top.v SCAN_TABLE=$(CHECKS_BUILD)/afu_top.chains \
 		SCAN_BLOCK_TABLE=$(CHECKS_BUILD)/afu_slice.chains \
 		$(CHECKS_OPENROAD) scripts/scan_netlist.tcl > $(CHECKS_BUILD)/afu_top_netlist.log 2>&1 \
@@ -38,7 +42,7 @@ checks-netlists:
 
 checks-scan: checks-scan-slice checks-scan-top
 
-checks-scan-slice: $(CHECKS_BUILD)/cells.v checks-netlists
+checks-scan-slice: $(CHECKS_BUILD)/cells.v checks-netlist-slice
 	$(call CHECKS_RUN,1800) iverilog -g2012 -o $(CHECKS_BUILD)/scan_slice.vvp -s scan_shift_slice_tb $(CHECKS_BUILD)/cells.v \
 		rtl/macros/*.sv $(CHECKS_BUILD)/afu_slice.v scripts/scan_shift_check.sv scripts/scan_shift_slice_tb.sv
 	set -o pipefail; $(call CHECKS_RUN,1800) vvp -n $(CHECKS_BUILD)/scan_slice.vvp +chains=$(CHECKS_BUILD)/afu_slice.chains \
