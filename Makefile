@@ -11,6 +11,7 @@ help:
 -include flow/flow.mk
 -include flow/top.mk
 -include model/murphi/model.mk
+-include flow/checks.mk
 
 .PHONY: help test bench mutants
 
