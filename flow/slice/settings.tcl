@@ -24,3 +24,17 @@ set strap_pitch 5.4
 # placement
 set place_density 0.62
 set setup_margin 20
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_macro_buffer BUFx4_ASAP7_75t_L
+set hold_margin 15
+
+# routing
+set signal_layers M2-M5
+set clock_layers M4-M5
+set route_adjustment 0.25
+
+# finishing
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
