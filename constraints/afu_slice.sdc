@@ -1,7 +1,7 @@
 # times in ps, loads in fF
 
 # signoff names the mode; the flow names none and leaves the test inputs free,
-# so that shift paths and the scan enable tree are timed and repaired at the main period
+# so that shift paths are timed and repaired at the main period
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 } else {
@@ -37,6 +37,11 @@ if {$mode eq "func"} {
 } elseif {$mode eq "shift"} {
   # scan shift mode: test mode on, every flop shifting
   set_case_analysis 1 [get_ports {test_mode scan_en}]
+} else {
+  # scan_en changes only between shift and capture, which run on the 10 ns shift clock, so the
+  # flow gives it nine main periods rather than build its 5,000-pin tree for the main clock
+  set_multicycle_path -setup 9 -from [get_ports scan_en]
+  set_multicycle_path -hold 8 -from [get_ports scan_en]
 }
 
 # quad, replay, shading, completion, configuration and scan ports
@@ -52,8 +57,12 @@ set test_out [get_ports scan_out*]
 
 # the top drives every input from a spine repeater and loads every output with
 # the spine wire up to its first repeater, about 40 um
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports clk]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [concat $quad_in $shading_in $config_in $test_in $scan_in $reset_in]
+# The slice's timing views leave the repeater out, because write_timing_model would count
+# its delay into every arc and the top already times its own repeaters.
+if {![info exists ::env(SLICE_VIEW)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports clk]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [concat $quad_in $shading_in $config_in $test_in $scan_in $reset_in]
+}
 set_load 10 [concat $answer_out $request_out $test_out]
 
 source /opt/signoff/sdc.tcl

@@ -33,7 +33,9 @@ set hold_margin 15
 
 # routing
 set signal_layers M2-M5
-set clock_layers M4-M5
+# Clock leaves route on M2 to M5 like signals. Held to M4 and M5, the gated leaves in the
+# crowded pending-miss table detoured and arrived up to 130 ps late at global route.
+set clock_layers M2-M5
 set route_adjustment 0.25
 
 # finishing
