@@ -39,4 +39,9 @@ set clock_layers M2-M5
 set route_adjustment 0.25
 
 # finishing
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+# every flavour has its own implant layers, so each needs its own fillers; no decap is added
+# after routing, since it can break spacing to the wires
+set fill_cells {}
+foreach flavour {L R SL} {
+  lappend fill_cells FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
+}

@@ -1,0 +1,37 @@
+source flow/slice/settings.tcl
+source flow/common/checks.tcl
+
+# One corner a session, because with several loaded every view gets the slow clock-to-output.
+# The SDC leaves out the top's repeater here, since write_timing_model would count it into every arc.
+set tag $::env(VIEW_CORNER)
+set ::env(SLICE_VIEW) 1
+set platform $::env(FLOW_HOME)/platforms/asap7
+set library $platform/lib/NLDM
+suppress_message STA 1212
+suppress_message STA 1111
+suppress_message STA 1140
+foreach flavour {LVT RVT SLVT} {
+  read_liberty $library/asap7sc7p5t_AO_${flavour}_${tag}_nldm_211120.lib.gz
+  read_liberty $library/asap7sc7p5t_INVBUF_${flavour}_${tag}_nldm_220122.lib.gz
+  read_liberty $library/asap7sc7p5t_OA_${flavour}_${tag}_nldm_211120.lib.gz
+  read_liberty $library/asap7sc7p5t_SIMPLE_${flavour}_${tag}_nldm_211120.lib.gz
+  read_liberty $library/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
+}
+foreach macro $macros {
+  read_liberty $library/$macro.lib
+}
+
+read_db $build/final.odb
+set ::clock_tree_built 1
+source_constraints $constraints
+read_spef $build/final.spef
+
+set views $build/abstract
+file mkdir $views
+write_timing_model -library_name afu_slice_$tag -cell_name $design $views/afu_slice_$tag.lib
+
+# the LEF and the netlist are the same at every corner
+if {$tag eq "TT"} {
+  write_abstract_lef -bloat_occupied_layers $views/afu_slice.lef
+  write_verilog $views/afu_slice.v
+}
