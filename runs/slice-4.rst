@@ -100,9 +100,45 @@ netlist) passed. The route was stopped and the flow rerun from synthesis on the
 committed RTL, which gives 27,025 cells and a core of 75.168 by 151.2 um
 (51.3% starting utilization).
 
-The rerun reached placement repair, where setup at SS stood at -419.7 ps
-(``u_walker.launch_addr[2]``, 471 failing endpoints) after electrical repair,
-against +9.2 ps for the older netlist.
+On the committed RTL, placement began at -419.7 ps (``u_walker.launch_addr[2]``,
+471 failing endpoints) after electrical repair, and setup repair ended at
++19.0 ps. The clock tree stage then gave these figures with placement
+parasitics, with no change to the scripts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First pass (older netlist)
+     - Rerun (committed RTL)
+   * - setup SS after the tree (ps)
+     - +5.2
+     - +12.4
+   * - hold FF after the tree (ps)
+     - +10.5
+     - +12.4
+   * - hold buffers
+     - 2,708
+     - 5,451
+   * - register insertion SS (ps)
+     - 297 to 334, mean 318
+     - 300 to 353, mean 324
+   * - register insertion FF (ps)
+     - 168 to 192, mean 181
+     - 170 to 204, mean 185
+   * - macro clock pins SS (ps)
+     - 377 to 407
+     - 384 to 427
+   * - cells, SLVT share
+     - 33,708, 18.3%
+     - 33,774, 11.3%
+   * - utilization
+     - 62.4%
+     - 62.6%
+
+The macros sit 60 to 100 ps after the mean of the registers at SS, because
+their own buffers hang one level above the register leaves and drive the macro
+pins over several micrometres. Routing of the rerun was not started.
 
 Checked and not checked
 -----------------------
