@@ -24,3 +24,24 @@ set strap_pitch 5.4
 # placement
 set place_density 0.62
 set setup_margin 20
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_macro_buffer BUFx4_ASAP7_75t_L
+set hold_margin 15
+
+# routing
+set signal_layers M2-M5
+# Clock leaves route on M2 to M5 like signals. Held to M4 and M5, the gated leaves in the
+# crowded pending-miss table detoured and arrived up to 130 ps late at global route.
+set clock_layers M2-M5
+set route_adjustment 0.25
+
+# finishing
+# every flavour has its own implant layers, so each needs its own fillers; no decap is added
+# after routing, since it can break spacing to the wires
+set fill_cells {}
+foreach flavour {L R SL} {
+  lappend fill_cells FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
+}
