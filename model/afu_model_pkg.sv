@@ -6,7 +6,7 @@ package afu_model_pkg;
   localparam int PMT_ENTRIES = 32;
   localparam int MAX_CREDITS = 15;
   localparam int HIT_LIMIT = 11;
-  localparam int HIT_UNHINDERED = 5;
+  localparam int HIT_UNHINDERED = 6;
   localparam int CLEAR_LIMIT = 270;
   localparam int CREDIT_HOLDOFF = 8;
 

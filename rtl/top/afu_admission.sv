@@ -1,9 +1,10 @@
 module afu_admission
   import afu_pkg::*;
 #(
-  parameter int WAIT_LIMIT = 6,
-  parameter int SPREAD_LIMIT = 11,
-  parameter int LOAD_LIMIT = 10
+  parameter int WAIT_LIMIT = 5,
+  parameter int SPREAD_LIMIT = 10,
+  parameter int LOAD_LIMIT = 10,
+  parameter int BACKLOG_DRAIN = 2
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -11,13 +12,13 @@ module afu_admission
   input  logic [3:0]           req_valid,
   input  logic [3:0][3:0]      entry_valid,
   input  logic [3:0][3:0][2:0] entry_slice,
-  input  logic [3:0][3:0]      claim,
-  input  logic [7:0]           in_ready,
+  input  logic [3:0][1:0]      quad_claims,
+  input  logic [7:0]           quad_slice_claim,
+  input  logic [7:0]           ready_seen,
   input  logic [7:0]           slot_taken,
-  input  logic [7:0][3:0]      rp_req,
-  input  logic [3:0][3:0]      fifo_occupancy,
-  input  logic [3:0][3:0]      owed,
-  output logic [3:0][4:0]      load,
+  input  logic [7:0]           replay_waiting,
+  input  logic [3:0][4:0]      quad_backlog,
+  input  logic [3:0][4:0]      quad_owed,
   input  logic [3:0][7:0]      answered,
   output logic [3:0]           req_ready
 );
@@ -27,38 +28,37 @@ module afu_admission
   logic [3:0] ready_q;
   logic [3:0] arrived_q;
 
-  // window room for a quad at the next edge, taking a transfer at this edge as certain
-  logic [3:0][2:0] window_after;
+  // window room for a quad at the next edge, taking a transfer at this edge as certain. the
+  // claims of this cycle come late, so they pick one of three finished compares
+  logic [3:0][2:0] window_count;
   logic [3:0]      window_ok;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      window_after[c] = 3'(ready_q[c]);
+      window_count[c] = 3'(ready_q[c]);
       for (int i = 0; i < 4; i++) begin
-        if (entry_valid[c][i] && !claim[c][i]) begin
-          window_after[c] = window_after[c] + 3'd1;
-        end
+        window_count[c] = window_count[c] + 3'(entry_valid[c][i]);
       end
-      window_ok[c] = window_after[c] <= 3'd3;
+      case (quad_claims[c])
+        2'd0:    window_ok[c] = window_count[c] <= 3'd3;
+        2'd1:    window_ok[c] = window_count[c] <= 3'd4;
+        default: window_ok[c] = window_count[c] <= 3'd5;
+      endcase
     end
   end
 
-  // answers that the port owes ahead of a new quad: the fifo, claims in flight and the window. a
-  // replay or a quad can join it before the new quad leaves the window, so the limit keeps a margin.
-  // req_valid arrives late, so it only picks between two finished compares
-  logic [3:0] load_ok;
+  // answers of quads that the port owes ahead of a new quad: the fifo, claims in flight and the
+  // window, with a transfer at this edge taken as certain
+  logic [3:0][4:0] load;
+  logic [3:0]      load_ok;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      load[c] = 5'(owed[c]);
+      load[c] = quad_owed[c];
       for (int i = 0; i < 4; i++) begin
         load[c] = load[c] + 5'(entry_valid[c][i]);
       end
-      if (ready_q[c] && req_valid[c]) begin
-        load_ok[c] = 32'(load[c]) < LOAD_LIMIT - 1;
-      end else begin
-        load_ok[c] = 32'(load[c]) < LOAD_LIMIT;
-      end
+      load_ok[c] = 32'(load[c]) + 32'(ready_q[c]) < LOAD_LIMIT;
     end
   end
 
@@ -93,16 +93,20 @@ module afu_admission
 
   // the slice of a quad transferred at this edge is known only in the next cycle. a cluster whose
   // last two quads went to one slice is taken to send the quads of this edge and the next there too,
-  // any other cluster's are taken as spread over the slices
+  // any other cluster's are taken as spread over the slices. The guess lapses after 63 cycles in
+  // which a cluster could have sent a quad and did not, so that a stale guess for an idle cluster
+  // never closes a port for good.
   logic [3:0][2:0] last_slice_q;
   logic [3:0][2:0] previous_slice_q;
+  logic [3:0][5:0] recent_q;
   logic [3:0][2:0] predicted;
   logic [3:0]      repeating;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       predicted[c] = arrived_q[c] ? entry_slice[c][3] : last_slice_q[c];
-      repeating[c] = arrived_q[c] ? entry_slice[c][3] == last_slice_q[c] : last_slice_q[c] == previous_slice_q[c];
+      repeating[c] = arrived_q[c] ? entry_slice[c][3] == last_slice_q[c]
+                                  : last_slice_q[c] == previous_slice_q[c] && recent_q[c] != 6'd0;
     end
   end
 
@@ -115,8 +119,23 @@ module afu_admission
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recent_q <= '0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        if (arrived_q[c]) begin
+          recent_q[c] <= 6'd63;
+        end else if (recent_q[c] != 6'd0 && ready_q[c]) begin
+          recent_q[c] <= recent_q[c] - 6'd1;
+        end
+      end
+    end
+  end
+
   // quads ahead of a new quad in each slice: the window quads left after this cycle's claims, a
-  // slot lost to in_ready low or to a replay, and the predicted quads of this edge and the next
+  // slot lost to in_ready low or to a replay, both seen through a register, and the predicted
+  // quads of this edge and the next
   logic [7:0][4:0] queue;
   logic [7:0][3:0] arriving;
   logic [3:0][7:0] following;
@@ -125,11 +144,11 @@ module afu_admission
   always_comb begin
     spread = 3'(ready_q[0]) + 3'(ready_q[1]) + 3'(ready_q[2]) + 3'(ready_q[3]);
     for (int s = 0; s < 8; s++) begin
-      queue[s] = 5'(!in_ready[s]) + 5'(|rp_req[s]) + 5'(slot_taken[s]);
+      queue[s] = 5'(!ready_seen[s]) + 5'(replay_waiting[s]) + 5'(slot_taken[s]);
       arriving[s] = '0;
       for (int c = 0; c < 4; c++) begin
         for (int i = 0; i < 4; i++) begin
-          if (entry_valid[c][i] && !claim[c][i] && entry_slice[c][i] == 3'(s)) begin
+          if (entry_valid[c][i] && entry_slice[c][i] == 3'(s)) begin
             queue[s] = queue[s] + 5'd1;
           end
         end
@@ -143,25 +162,28 @@ module afu_admission
     end
   end
 
-  // answers queued in the cluster's fifo. two of them leave before a quad admitted now can be
-  // claimed, so the slice wait check counts only the rest
+  // answers of quads queued in the cluster's fifo. some of them leave before a quad admitted now
+  // can be claimed, so the slice wait check counts only the rest. a quad claimed for a slice in
+  // this cycle leaves that slice's queue, which picks one of two finished checks late
   logic [3:0][4:0] backlog;
   logic [3:0][4:0] backlog_left;
+  logic [3:0][7:0] slice_ok;
+  logic [3:0][7:0] slice_ok_claimed;
   logic [3:0]      wait_ok;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      backlog[c] = 5'(fifo_occupancy[c]);
-      backlog_left[c] = (backlog[c] > 5'd2) ? backlog[c] - 5'd2 : 5'd0;
-      wait_ok[c] = 1'b1;
+      backlog[c] = quad_backlog[c];
+      backlog_left[c] = (32'(backlog[c]) > BACKLOG_DRAIN) ? backlog[c] - 5'(BACKLOG_DRAIN) : 5'd0;
       for (int s = 0; s < 8; s++) begin
-        if (32'(queue[s]) + 32'(arriving[s]) - 32'(following[c][s]) + 32'(backlog_left[c]) > WAIT_LIMIT) begin
-          wait_ok[c] = 1'b0;
-        end
-        if (32'(queue[s]) + 32'(spread) + 32'(backlog[c]) > SPREAD_LIMIT) begin
-          wait_ok[c] = 1'b0;
-        end
+        int ahead;
+        int spread_load;
+        ahead = 32'(queue[s]) + 32'(arriving[s]) - 32'(following[c][s]) + 32'(backlog_left[c]);
+        spread_load = 32'(queue[s]) + 32'(spread) + 32'(backlog[c]);
+        slice_ok[c][s] = ahead <= WAIT_LIMIT && spread_load <= SPREAD_LIMIT;
+        slice_ok_claimed[c][s] = ahead <= WAIT_LIMIT + 1 && spread_load <= SPREAD_LIMIT + 1;
       end
+      wait_ok[c] = &((slice_ok[c] & ~quad_slice_claim) | (slice_ok_claimed[c] & quad_slice_claim));
     end
   end
 

@@ -1,77 +1,97 @@
 module afu_allocator #(
   parameter int REPLAY_WAIT = 3,
-  parameter int REPLAY_LOAD = 9,
-  parameter int URGENT_AGE = 2,
-  parameter int REPLAY_AGE = 3
+  parameter int URGENT_AGE = 2
 ) (
-  input  logic                 clk,
-  input  logic                 rst_n,
-  input  logic [3:0][3:0]      entry_eligible,
-  input  logic [3:0][3:0][2:0] entry_slice,
-  input  logic [3:0][3:0][2:0] entry_age,
-  input  logic [3:0][3:0][3:0] entry_older,
-  input  logic [3:0]           room_one,
-  input  logic [3:0]           room_two,
-  input  logic [3:0][4:0]      load,
-  input  logic [7:0][3:0]      rp_req,
-  input  logic [7:0][3:0]      rp_full,
-  input  logic [7:0]           in_ready,
-  output logic [3:0][3:0]      claim,
-  output logic [7:0][3:0]      rp_gnt,
-  output logic [7:0]           in_valid,
-  output logic [7:0][3:0][3:0] in_select,
-  output logic [7:0][1:0]      in_cluster,
-  output logic [7:0]           slice_claim,
-  output logic [7:0][1:0]      slice_claim_cluster,
-  output logic [3:0][1:0]      cluster_claims
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  test_enable,
+  input  logic [3:0][3:0]       entry_eligible,
+  input  logic [3:0][3:0][2:0]  entry_slice,
+  input  logic [3:0][3:0][2:0]  entry_age,
+  input  logic [3:0][3:0][3:0]  entry_older,
+  input  logic [3:0][3:0][91:0] entry_payload,
+  input  logic [3:0]            quad_room_one,
+  input  logic [3:0]            quad_room_two,
+  input  logic [3:0]            replay_room,
+  input  logic [7:0][3:0]       rp_req,
+  input  logic [7:0][3:0]       rp_full,
+  input  logic [7:0]            in_ready,
+  output logic [3:0][3:0]       claim,
+  output logic [3:0][1:0]       quad_claims,
+  output logic [3:0]            replay_claims,
+  output logic [7:0]            quad_slice_claim,
+  output logic [7:0]            slice_claim,
+  output logic [3:0][1:0]       bus_valid,
+  output logic [3:0][1:0][7:0]  bus_slice,
+  output logic [3:0][1:0][91:0] bus_payload,
+  output logic [3:0]            bus_replay,
+  output logic [7:0]            slice_replay,
+  output logic [7:0][1:0]       slice_cluster,
+  output logic [7:0]            replay_waiting,
+  output logic [7:0]            ready_seen
 );
 
-  // the plan comes from registers only, the slices' in_ready gates it at the end
+  // claim buses: bus 0 carries a cluster's oldest quad, bus 1 its second quad or a replay grant.
+  // a bus whose slice was not ready at its edge keeps its claim for one more cycle, because a
+  // slice never lowers in_ready twice in a row while quads flow.
+  logic [3:0][1:0]      bus_valid_q;
+  logic [3:0][1:0][7:0] bus_slice_q;
+  logic [3:0]           bus_replay_q;
+  logic [7:0]           slice_busy_q;
+  logic [7:0]           slice_replay_q;
+  logic [7:0][1:0]      slice_cluster_q;
+
+  logic [3:0][1:0] bus_fire;
+  logic [3:0][1:0] bus_hold;
+  logic [7:0]      slice_blocked;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      for (int b = 0; b < 2; b++) begin
+        bus_fire[c][b] = bus_valid_q[c][b] && |(bus_slice_q[c][b] & in_ready);
+        bus_hold[c][b] = bus_valid_q[c][b] && !bus_fire[c][b];
+      end
+    end
+    slice_blocked = slice_busy_q & ~in_ready;
+    slice_claim = slice_busy_q & in_ready;
+  end
+
+  // The replay queues are seen through a register, one cycle late, so a grant that fired at the
+  // last edge and one on a bus now are both still counted in them.
   logic [7:0][3:0] rp_req_q;
   logic [7:0][3:0] rp_full_q;
-  logic [7:0][3:0] rp_gnt_q;
+  logic [7:0][3:0] fired_q;
+  logic [7:0]      rp_any_q;
   logic [7:0]      in_ready_q;
-  logic [7:0]      in_ready_qq;
-  logic [7:0]      ready_hint;
-  logic [1:0]      tie_pointer_q;
-  logic [7:0][1:0] rp_pointer_q;
-  logic [7:0][1:0] starve_q;
-  logic [7:0][3:0] replay_candidate;
+  logic [7:0][3:0] granted;
+  logic [7:0][3:0] fired;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      for (int c = 0; c < 4; c++) begin
+        granted[s][c] = bus_valid_q[c][1] && bus_replay_q[c] && bus_slice_q[c][1][s];
+        fired[s][c] = granted[s][c] && in_ready[s];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rp_req_q <= '0;
       rp_full_q <= '0;
-      rp_gnt_q <= '0;
+      fired_q <= '0;
+      rp_any_q <= '0;
       in_ready_q <= '0;
-      in_ready_qq <= '0;
-      tie_pointer_q <= '0;
-      rp_pointer_q <= '0;
-      starve_q <= '0;
     end else begin
+      for (int s = 0; s < 8; s++) begin
+        rp_any_q[s] <= |rp_req[s];
+      end
+      in_ready_q <= in_ready;
       rp_req_q <= rp_req;
       rp_full_q <= rp_full;
-      rp_gnt_q <= rp_gnt;
-      in_ready_q <= in_ready;
-      in_ready_qq <= in_ready_q;
-      tie_pointer_q <= tie_pointer_q + 2'd1;
-      for (int s = 0; s < 8; s++) begin
-        if (|rp_gnt[s]) begin
-          rp_pointer_q[s] <= rp_pointer_q[s] + 2'd1;
-        end
-        if (|replay_candidate[s] && !(|rp_gnt[s])) begin
-          if (starve_q[s] != 2'd3) begin
-            starve_q[s] <= starve_q[s] + 2'd1;
-          end
-        end else begin
-          starve_q[s] <= '0;
-        end
-      end
+      fired_q <= fired;
     end
   end
-
-  // a tag fill or page access takes one slot, so a slice that was ready two cycles ago is planned for
-  assign ready_hint = in_ready_q | in_ready_qq;
 
   // each cluster's oldest quad for each slice
   logic [3:0][7:0]      quad_candidate;
@@ -85,7 +105,7 @@ module afu_allocator #(
     for (int c = 0; c < 4; c++) begin
       for (int s = 0; s < 8; s++) begin
         for (int i = 0; i < 4; i++) begin
-          if (entry_eligible[c][i] && entry_slice[c][i] == 3'(s) && room_one[c] && ready_hint[s]) begin
+          if (entry_eligible[c][i] && entry_slice[c][i] == 3'(s) && quad_room_one[c]) begin
             quad_candidate[c][s] = 1'b1;
             quad_entry[c][s][i] = 1'b1;
             quad_age[c][s] = quad_age[c][s] | entry_age[c][i];
@@ -96,6 +116,7 @@ module afu_allocator #(
   end
 
   // oldest quad first, rotating priority among quads of equal age
+  logic [1:0]      tie_pointer_q;
   logic [3:0][1:0] tie_rank;
 
   always_comb begin
@@ -123,9 +144,17 @@ module afu_allocator #(
     end
   end
 
-  // replays take a slot left idle by quads, or a slot after REPLAY_WAIT cycles of waiting unless a
-  // quad for the slice is already URGENT_AGE cycles old
-  logic [7:0] quad_urgent;
+  // replays take a slot that no quad wants, or one after REPLAY_WAIT cycles of waiting unless a
+  // quad for the slice is URGENT_AGE cycles old
+  logic [7:0][1:0] rp_pointer_q;
+  logic [7:0][2:0] starve_q;
+  logic [7:0]      quad_urgent;
+  logic [7:0][3:0] replay_candidate;
+  logic [7:0][3:0] replay_pick;
+  logic [7:0]      replay_forced;
+  logic [7:0][3:0] forced_win;
+  logic [7:0][3:0] idle_win;
+  logic [7:0][3:0] quad_slot_win;
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
@@ -138,32 +167,11 @@ module afu_allocator #(
     end
   end
 
-  logic [7:0][3:0] replay_pick;
-  logic [7:0]      replay_forced;
-  logic [7:0][3:0] forced_win;
-  logic [7:0][3:0] idle_win;
-  logic [7:0][3:0] quad_slot_win;
-
-  // a replay is answered ahead of the quads still in its cluster's window, so it waits while the
-  // cluster owes many answers or has a quad that already waited
-  logic [3:0] replay_room;
-
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      replay_room[c] = room_one[c] && 32'(load[c]) < REPLAY_LOAD;
-      for (int i = 0; i < 4; i++) begin
-        if (entry_eligible[c][i] && 32'(entry_age[c][i]) >= REPLAY_AGE) begin
-          replay_room[c] = 1'b0;
-        end
-      end
-    end
-  end
-
-  // the request seen here is a cycle old, so a queue granted at the last edge is taken again only
-  // if it was full before that grant
+  // a queue is granted again only if it still holds a requester after the grants in flight
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      replay_candidate[s] = rp_req_q[s] & (~rp_gnt_q[s] | rp_full_q[s]) & replay_room & {4{ready_hint[s]}};
+      replay_candidate[s] = ((rp_req_q[s] & ~granted[s] & ~fired_q[s]) | (rp_full_q[s] & ~(granted[s] & fired_q[s])))
+                            & replay_room;
       replay_pick[s] = '0;
       for (int k = 3; k >= 0; k--) begin
         if (replay_candidate[s][2'(k) + rp_pointer_q[s]]) begin
@@ -171,21 +179,19 @@ module afu_allocator #(
           replay_pick[s][2'(k) + rp_pointer_q[s]] = 1'b1;
         end
       end
-      replay_forced[s] = (starve_q[s] >= 2'(REPLAY_WAIT)) && |replay_candidate[s] && !quad_urgent[s];
+      replay_forced[s] = |replay_candidate[s] && 32'(starve_q[s]) >= REPLAY_WAIT && !quad_urgent[s];
       forced_win[s] = replay_forced[s] ? replay_pick[s] : 4'b0;
       quad_slot_win[s] = replay_forced[s] ? 4'b0 : quad_win[s];
       idle_win[s] = (replay_forced[s] || |quad_win[s]) ? 4'b0 : replay_pick[s];
     end
   end
 
-  // each cluster keeps at most two wins: a forced replay, then its two oldest quads, then an idle-slot replay
+  // the two oldest winning quads of each cluster, and its first forced and idle replays
   logic [3:0][3:0] entry_win;
-  logic [3:0][7:0] forced_first;
-  logic [3:0][7:0] idle_first;
   logic [3:0][3:0] quad_first;
   logic [3:0][3:0] quad_second;
-  logic [3:0][3:0] accept_entry;
-  logic [3:0][7:0] accept_replay;
+  logic [3:0][7:0] forced_first;
+  logic [3:0][7:0] idle_first;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
@@ -195,19 +201,6 @@ module afu_allocator #(
           if (quad_slot_win[s][c] && quad_entry[c][s][i]) begin
             entry_win[c][i] = 1'b1;
           end
-        end
-      end
-
-      forced_first[c] = '0;
-      idle_first[c] = '0;
-      for (int s = 7; s >= 0; s--) begin
-        if (forced_win[s][c]) begin
-          forced_first[c] = '0;
-          forced_first[c][s] = 1'b1;
-        end
-        if (idle_win[s][c]) begin
-          idle_first[c] = '0;
-          idle_first[c][s] = 1'b1;
         end
       end
 
@@ -222,85 +215,202 @@ module afu_allocator #(
         quad_first[c][i] = entry_win[c][i] && older_wins == 3'd0;
         quad_second[c][i] = entry_win[c][i] && older_wins == 3'd1;
       end
+
+      forced_first[c] = '0;
+      idle_first[c] = '0;
+      for (int s = 7; s >= 0; s--) begin
+        if (forced_win[s][c]) begin
+          forced_first[c] = '0;
+          forced_first[c][s] = 1'b1;
+        end
+        if (idle_win[s][c]) begin
+          idle_first[c] = '0;
+          idle_first[c][s] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // bus loads: the first quad on bus 0; a forced replay, the second quad or an idle replay on bus 1
+  logic [3:0][1:0]      load;
+  logic [3:0][1:0][7:0] load_slice;
+  logic [3:0]           load_replay;
+  logic [3:0][1:0][3:0] load_entry;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      logic take_forced;
+      logic take_second;
+      logic take_idle;
+      take_forced = |forced_first[c] && replay_room[c];
+      take_second = |quad_second[c] && quad_room_two[c] && !take_forced;
+      take_idle = |idle_first[c] && replay_room[c] && !take_forced && !take_second;
+
+      load[c][0] = |quad_first[c];
+      load[c][1] = take_forced || take_second || take_idle;
+      load_replay[c] = !take_second;
+      load_entry[c][0] = quad_first[c];
+      load_entry[c][1] = quad_second[c];
+      load_slice[c] = '0;
+      for (int s = 0; s < 8; s++) begin
+        if (quad_slot_win[s][c] && |(quad_first[c] & quad_entry[c][s])) begin
+          load_slice[c][0][s] = 1'b1;
+        end
+        if (quad_slot_win[s][c] && |(quad_second[c] & quad_entry[c][s])) begin
+          load_slice[c][1][s] = 1'b1;
+        end
+      end
+      if (take_forced) begin
+        load_slice[c][1] = forced_first[c];
+      end else if (take_idle) begin
+        load_slice[c][1] = idle_first[c];
+      end
+    end
+  end
+
+  // the slices' in_ready arrives late, so it only cancels loads: one onto a bus that keeps its
+  // claim, or to a slice that a kept claim holds for the next cycle
+  logic [3:0][1:0] kept;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      for (int b = 0; b < 2; b++) begin
+        kept[c][b] = load[c][b] && !bus_hold[c][b] && !(|(load_slice[c][b] & slice_blocked));
+      end
+      claim[c] = (load_entry[c][0] & {4{kept[c][0]}}) | (load_entry[c][1] & {4{kept[c][1] && !load_replay[c]}});
+      quad_claims[c] = 2'(kept[c][0]) + 2'(kept[c][1] && !load_replay[c]);
+      replay_claims[c] = kept[c][1] && load_replay[c];
     end
   end
 
   always_comb begin
+    quad_slice_claim = '0;
     for (int c = 0; c < 4; c++) begin
-      logic       have_forced;
-      logic       have_first;
-      logic       have_second;
-      logic       have_idle;
-      logic [1:0] limit;
-      logic [1:0] taken;
-      have_forced = |forced_first[c];
-      have_first = |quad_first[c];
-      have_second = |quad_second[c];
-      have_idle = |idle_first[c];
-      limit = room_two[c] ? 2'd2 : (room_one[c] ? 2'd1 : 2'd0);
-      taken = '0;
-      accept_entry[c] = '0;
-      accept_replay[c] = '0;
-      if (have_forced && taken < limit) begin
-        accept_replay[c] = accept_replay[c] | forced_first[c];
-        taken = taken + 2'd1;
-      end
-      if (have_first && taken < limit) begin
-        accept_entry[c] = accept_entry[c] | quad_first[c];
-        taken = taken + 2'd1;
-      end
-      if (have_second && taken < limit) begin
-        accept_entry[c] = accept_entry[c] | quad_second[c];
-        taken = taken + 2'd1;
-      end
-      if (have_idle && taken < limit) begin
-        accept_replay[c] = accept_replay[c] | idle_first[c];
+      quad_slice_claim = quad_slice_claim | (load_slice[c][0] & {8{kept[c][0]}})
+                         | (load_slice[c][1] & {8{kept[c][1] && !load_replay[c]}});
+    end
+  end
+
+  // bus registers
+  logic [7:0] slice_busy_next;
+  logic [7:0] slice_replay_next;
+  logic [7:0][1:0] slice_cluster_next;
+
+  always_comb begin
+    slice_busy_next = '0;
+    slice_replay_next = '0;
+    slice_cluster_next = '0;
+    for (int c = 0; c < 4; c++) begin
+      for (int b = 0; b < 2; b++) begin
+        for (int s = 0; s < 8; s++) begin
+          if ((bus_hold[c][b] && bus_slice_q[c][b][s]) || (kept[c][b] && load_slice[c][b][s])) begin
+            slice_busy_next[s] = 1'b1;
+            slice_cluster_next[s] = slice_cluster_next[s] | 2'(c);
+            if (b == 1 && (bus_hold[c][b] ? bus_replay_q[c] : load_replay[c])) begin
+              slice_replay_next[s] = 1'b1;
+            end
+          end
+        end
       end
     end
   end
 
-  // planned slot of every slice, then the late in_ready gate
-  logic [7:0] plan_quad;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bus_valid_q <= '0;
+      slice_busy_q <= '0;
+      slice_replay_q <= '0;
+      tie_pointer_q <= '0;
+      rp_pointer_q <= '0;
+      starve_q <= '0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        for (int b = 0; b < 2; b++) begin
+          bus_valid_q[c][b] <= bus_hold[c][b] || kept[c][b];
+        end
+      end
+      slice_busy_q <= slice_busy_next;
+      slice_replay_q <= slice_replay_next;
+      tie_pointer_q <= tie_pointer_q + 2'd1;
+      for (int s = 0; s < 8; s++) begin
+        if (|fired[s]) begin
+          rp_pointer_q[s] <= rp_pointer_q[s] + 2'd1;
+          starve_q[s] <= '0;
+        end else if (|replay_candidate[s] && !(|granted[s])) begin
+          if (starve_q[s] != 3'd7) begin
+            starve_q[s] <= starve_q[s] + 3'd1;
+          end
+        end else if (!(|granted[s])) begin
+          starve_q[s] <= '0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      for (int b = 0; b < 2; b++) begin
+        if (!bus_hold[c][b]) begin
+          bus_slice_q[c][b] <= load_slice[c][b] & {8{kept[c][b]}};
+        end
+      end
+      if (!bus_hold[c][1]) begin
+        bus_replay_q[c] <= load_replay[c];
+      end
+    end
+    slice_cluster_q <= slice_cluster_next;
+  end
+
+  // bus payloads, each on its own clock gate
+  logic [3:0][1:0] payload_clock;
+
+  for (genvar c = 0; c < 4; c++) begin : gen_bus
+    for (genvar b = 0; b < 2; b++) begin : gen_payload
+      logic [91:0] selected;
+      logic [91:0] payload_q;
+
+      always_comb begin
+        selected = '0;
+        for (int i = 0; i < 4; i++) begin
+          if (load_entry[c][b][i]) begin
+            selected = selected | entry_payload[c][i];
+          end
+        end
+      end
+
+      afu_clock_gate u_clock_gate (
+        .clk        (clk),
+        .enable     (!bus_hold[c][b] && |load_entry[c][b]),
+        .test_enable(test_enable),
+        .gated_clk  (payload_clock[c][b])
+      );
+
+      always_ff @(posedge payload_clock[c][b]) begin
+        payload_q <= selected;
+      end
+
+      assign bus_payload[c][b] = payload_q;
+    end
+  end
+
+  assign bus_valid = bus_valid_q;
+  assign bus_slice = bus_slice_q;
+  assign bus_replay = bus_replay_q;
+  assign slice_replay = slice_replay_q;
+  assign slice_cluster = slice_cluster_q;
+  assign replay_waiting = rp_any_q;
+  assign ready_seen = in_ready_q;
+
+  logic [7:0][3:0] slice_users;
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      plan_quad[s] = 1'b0;
-      in_cluster[s] = '0;
-      in_select[s] = '0;
+      slice_users[s] = '0;
       for (int c = 0; c < 4; c++) begin
-        in_select[s][c] = accept_entry[c] & quad_entry[c][s];
-        if (|in_select[s][c]) begin
-          plan_quad[s] = 1'b1;
-          in_cluster[s] = 2'(c);
-        end
-        rp_gnt[s][c] = accept_replay[c][s] && in_ready[s];
-        if (accept_replay[c][s]) begin
-          in_cluster[s] = 2'(c);
-        end
-      end
-      in_valid[s] = plan_quad[s] && in_ready[s];
-      slice_claim[s] = in_valid[s] || |rp_gnt[s];
-      slice_claim_cluster[s] = in_cluster[s];
-    end
-  end
-
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      claim[c] = '0;
-      cluster_claims[c] = '0;
-      for (int i = 0; i < 4; i++) begin
-        for (int s = 0; s < 8; s++) begin
-          if (in_select[s][c][i] && in_ready[s]) begin
-            claim[c][i] = 1'b1;
+        for (int b = 0; b < 2; b++) begin
+          if (bus_valid_q[c][b] && bus_slice_q[c][b][s]) begin
+            slice_users[s] = slice_users[s] + 4'd1;
           end
-        end
-        if (claim[c][i]) begin
-          cluster_claims[c] = cluster_claims[c] + 2'd1;
-        end
-      end
-      for (int s = 0; s < 8; s++) begin
-        if (rp_gnt[s][c]) begin
-          cluster_claims[c] = cluster_claims[c] + 2'd1;
         end
       end
     end
@@ -309,12 +419,12 @@ module afu_allocator #(
   always_comb begin
     if (rst_n) begin
       for (int s = 0; s < 8; s++) begin
-        assert (in_ready[s] || (!in_valid[s] && rp_gnt[s] == 4'b0));
-        assert (!(in_valid[s] && rp_gnt[s] != 4'b0));
-        assert ((rp_gnt[s] & (rp_gnt[s] - 4'd1)) == 4'b0);
+        assert (slice_users[s] <= 4'd1);
+        assert ((slice_users[s] == 4'd1) == slice_busy_q[s]);
       end
       for (int c = 0; c < 4; c++) begin
-        assert (cluster_claims[c] <= 2'd2);
+        assert (!(bus_valid_q[c][0] && bus_slice_q[c][0] == 8'b0));
+        assert (!(bus_valid_q[c][1] && bus_slice_q[c][1] == 8'b0));
       end
     end
   end

@@ -1,42 +1,30 @@
-module afu_issue_window #(
-  parameter int PAYLOAD_BITS = 96
-) (
-  input  logic                          clk,
-  input  logic                          rst_n,
-  input  logic                          test_enable,
-  input  logic                          req_ready,
-  input  logic                          req_valid,
-  input  logic [127:0]                  req_data,
-  input  logic [3:0]                    claim,
-  output logic [3:0]                    entry_valid,
-  output logic [3:0][2:0]               entry_slice,
-  output logic [3:0][2:0]               entry_age,
-  output logic [3:0][PAYLOAD_BITS-1:0]  entry_payload,
-  output logic [3:0]                    entry_eligible,
-  output logic [3:0][3:0]               entry_older
+module afu_issue_window (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 test_enable,
+  input  logic                 req_ready,
+  input  logic                 req_valid,
+  input  logic [127:0]         req_data,
+  input  logic [3:0]           now,
+  input  logic [3:0]           claim,
+  output logic [3:0]           entry_valid,
+  output logic [3:0][2:0]      entry_slice,
+  output logic [3:0][2:0]      entry_age,
+  output logic [3:0][91:0]     entry_payload,
+  output logic [3:0]           entry_eligible,
+  output logic [3:0][3:0]      entry_older
 );
 
   // entry 3 is the port register, entries 0 to 2 hold older quads
-  logic [3:0]                   valid_q;
-  logic [3:0][2:0]              slice_q;
-  logic [3:0][2:0]              age_q;
-  logic [3:0][PAYLOAD_BITS-1:0] payload_q;
-  logic [2:0][2:0]              older_q;
+  logic [3:0]       valid_q;
+  logic [2:0][2:0]  slice_q;
+  logic [3:0][2:0]  age_q;
+  logic [3:0][91:0] payload_q;
+  logic [2:0][2:0]  older_q;
 
-  // hash on the way into the port register
-  logic [19:0] key;
-  logic [2:0]  slice;
-  logic [7:0]  set;
+  // port fields: the cycle taken, pixels, id, tile and page
   logic [51:0] pixel;
-
-  afu_key_hash u_key_hash (
-    .page  (req_data[23:16]),
-    .tile_x(req_data[29:24]),
-    .tile_y(req_data[35:30]),
-    .key   (key),
-    .slice (slice),
-    .set   (set)
-  );
+  logic [91:0] port_fields;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -46,6 +34,8 @@ module afu_issue_window #(
     end
   end
 
+  assign port_fields = {now, pixel, req_data[15:0], req_data[35:16]};
+
   // u[4:0] and v[4:0] of every pixel are unread by design
   logic unused_fraction;
   always_comb begin
@@ -54,6 +44,23 @@ module afu_issue_window #(
       unused_fraction = unused_fraction ^ (^req_data[36 + 23*p + 5 +: 5]) ^ (^req_data[36 + 23*p + 14 +: 5]);
     end
   end
+
+  // slice of the quad in the port register
+  logic [19:0] port_key;
+  logic [7:0]  port_set;
+  logic [2:0]  port_slice;
+
+  afu_key_hash u_key_hash (
+    .page  (payload_q[3][7:0]),
+    .tile_x(payload_q[3][13:8]),
+    .tile_y(payload_q[3][19:14]),
+    .key   (port_key),
+    .slice (port_slice),
+    .set   (port_set)
+  );
+
+  logic unused_hash;
+  assign unused_hash = ^{port_key, port_set};
 
   // free older slot for the port register, chosen before this cycle's claims
   logic       move;
@@ -91,14 +98,13 @@ module afu_issue_window #(
   always_ff @(posedge clk) begin
     for (int i = 0; i < 3; i++) begin
       if (move && move_slot[i]) begin
-        slice_q[i] <= slice_q[3];
+        slice_q[i] <= port_slice;
         age_q[i] <= (age_q[3] == 3'd7) ? 3'd7 : age_q[3] + 3'd1;
       end else if (age_q[i] != 3'd7) begin
         age_q[i] <= age_q[i] + 3'd1;
       end
     end
     if (req_ready) begin
-      slice_q[3] <= slice;
       age_q[3] <= 3'd0;
     end else if (age_q[3] != 3'd7) begin
       age_q[3] <= age_q[3] + 3'd1;
@@ -121,7 +127,7 @@ module afu_issue_window #(
   end
 
   for (genvar i = 0; i < 3; i++) begin : gen_older
-    logic [PAYLOAD_BITS-1:0] older_payload_q;
+    logic [91:0] older_payload_q;
 
     always_ff @(posedge payload_clock[i]) begin
       older_payload_q <= payload_q[3];
@@ -130,10 +136,11 @@ module afu_issue_window #(
     assign payload_q[i] = older_payload_q;
   end
 
-  logic [PAYLOAD_BITS-1:0] port_payload_q;
+  // the pins feed this register directly, the hash follows it
+  logic [91:0] port_payload_q;
 
   always_ff @(posedge payload_clock[3]) begin
-    port_payload_q <= {pixel, req_data[15:0], set, key};
+    port_payload_q <= port_fields;
   end
 
   assign payload_q[3] = port_payload_q;
@@ -163,12 +170,14 @@ module afu_issue_window #(
     end
   end
 
+  assign entry_slice = {port_slice, slice_q};
+
   // quads of one cluster leave for one slice in order
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       entry_eligible[i] = valid_q[i];
       for (int j = 0; j < 4; j++) begin
-        if (j != i && valid_q[j] && entry_older[j][i] && slice_q[j] == slice_q[i]) begin
+        if (j != i && valid_q[j] && entry_older[j][i] && entry_slice[j] == entry_slice[i]) begin
           entry_eligible[i] = 1'b0;
         end
       end
@@ -176,7 +185,6 @@ module afu_issue_window #(
   end
 
   assign entry_valid = valid_q;
-  assign entry_slice = slice_q;
   assign entry_age = age_q;
   assign entry_payload = payload_q;
 

@@ -138,11 +138,22 @@ module afu_top (
   logic [7:0]        slice_cfg_idle;
   logic [7:0][3:0]   slice_scan_out;
 
+  // cycle count that stamps every quad taken, so that answers can leave oldest first
+  logic [3:0] now_q;
+
+  always_ff @(posedge clk) begin
+    if (!clk_reset_n) begin
+      now_q <= '0;
+    end else begin
+      now_q <= now_q + 4'd1;
+    end
+  end
+
   // issue windows
   logic [3:0][3:0]       entry_valid;
   logic [3:0][3:0][2:0]  entry_slice;
   logic [3:0][3:0][2:0]  entry_age;
-  logic [3:0][3:0][95:0] entry_payload;
+  logic [3:0][3:0][91:0] entry_payload;
   logic [3:0][3:0]       entry_eligible;
   logic [3:0][3:0][3:0]  entry_older;
   logic [3:0][3:0]       claim;
@@ -155,6 +166,7 @@ module afu_top (
       .req_ready     (req_ready[c]),
       .req_valid     (req_valid[c]),
       .req_data      (req_data[c]),
+      .now           (now_q),
       .claim         (claim[c]),
       .entry_valid   (entry_valid[c]),
       .entry_slice   (entry_slice[c]),
@@ -165,97 +177,161 @@ module afu_top (
     );
   end
 
-  // allocation of the slices' stage-1 slots
-  logic [3:0]           room_one;
-  logic [3:0]           room_two;
-  logic [3:0][3:0]      fifo_occupancy;
-  logic [3:0][3:0]      owed;
-  logic [3:0][4:0]      load;
-  logic [7:0][3:0][3:0] in_select;
-  logic [7:0]           slice_claim;
-  logic [7:0][1:0]      slice_claim_cluster;
-  logic [3:0][1:0]      cluster_claims;
+  // allocation of the slices' stage-1 slots onto two claim buses per cluster
+  logic [3:0]            quad_room_one;
+  logic [3:0]            quad_room_two;
+  logic [3:0]            replay_room;
+  logic [3:0][1:0]       quad_claims;
+  logic [3:0]            replay_claims;
+  logic [7:0]            quad_slice_claim;
+  logic [7:0]            slice_claim;
+  logic [3:0][1:0]       bus_valid;
+  logic [3:0][1:0][7:0]  bus_slice;
+  logic [3:0][1:0][91:0] bus_payload;
+  logic [3:0]            bus_replay;
+  logic [7:0]            slice_replay;
+  logic [7:0][1:0]       slice_cluster;
+  logic [7:0]            replay_waiting;
+  logic [7:0]            ready_seen;
 
   afu_allocator u_allocator (
-    .clk                (clk),
-    .rst_n              (clk_reset_n),
-    .entry_eligible     (entry_eligible),
-    .entry_slice        (entry_slice),
-    .entry_age          (entry_age),
-    .entry_older        (entry_older),
-    .room_one           (room_one),
-    .room_two           (room_two),
-    .load               (load),
-    .rp_req             (rp_req),
-    .rp_full            (rp_full),
-    .in_ready           (in_ready),
-    .claim              (claim),
-    .rp_gnt             (rp_gnt),
-    .in_valid           (in_valid),
-    .in_select          (in_select),
-    .in_cluster         (in_cluster),
-    .slice_claim        (slice_claim),
-    .slice_claim_cluster(slice_claim_cluster),
-    .cluster_claims     (cluster_claims)
+    .clk             (clk),
+    .rst_n           (clk_reset_n),
+    .test_enable     (scan_en),
+    .entry_eligible  (entry_eligible),
+    .entry_slice     (entry_slice),
+    .entry_age       (entry_age),
+    .entry_older     (entry_older),
+    .entry_payload   (entry_payload),
+    .quad_room_one   (quad_room_one),
+    .quad_room_two   (quad_room_two),
+    .replay_room     (replay_room),
+    .rp_req          (rp_req),
+    .rp_full         (rp_full),
+    .in_ready        (in_ready),
+    .claim           (claim),
+    .quad_claims     (quad_claims),
+    .replay_claims   (replay_claims),
+    .quad_slice_claim(quad_slice_claim),
+    .slice_claim     (slice_claim),
+    .bus_valid       (bus_valid),
+    .bus_slice       (bus_slice),
+    .bus_payload     (bus_payload),
+    .bus_replay      (bus_replay),
+    .slice_replay    (slice_replay),
+    .slice_cluster   (slice_cluster),
+    .replay_waiting  (replay_waiting),
+    .ready_seen      (ready_seen)
   );
 
-  // quad crossbar, steered by the plan so that only in_valid waits for in_ready
-  logic [7:0][95:0] in_payload;
+  logic [7:0][3:0] slice_stamp;
 
-  always_comb begin
-    for (int s = 0; s < 8; s++) begin
-      in_payload[s] = '0;
+  // each slice takes one of the eight claim buses, and in_ready only gates the valid and the grant
+  for (genvar s = 0; s < 8; s++) begin : gen_slice_input
+    logic        quad_here;
+    logic [91:0] payload;
+    logic [3:0]  grant_here;
+    logic [2:0]  unused_slice;
+
+    always_comb begin
+      quad_here = 1'b0;
+      payload = '0;
+      grant_here = '0;
       for (int c = 0; c < 4; c++) begin
-        for (int i = 0; i < 4; i++) begin
-          if (in_select[s][c][i]) begin
-            in_payload[s] = in_payload[s] | entry_payload[c][i];
+        for (int b = 0; b < 2; b++) begin
+          if (bus_valid[c][b] && bus_slice[c][b][s]) begin
+            if (b == 1 && bus_replay[c]) begin
+              grant_here[c] = 1'b1;
+            end else begin
+              quad_here = 1'b1;
+            end
+          end
+          if (bus_slice[c][b][s]) begin
+            payload = payload | bus_payload[c][b];
           end
         end
       end
-      in_key[s] = in_payload[s][19:0];
-      in_set[s] = in_payload[s][27:20];
-      in_id[s] = in_payload[s][43:28];
-      in_pixel[s] = in_payload[s][95:44];
     end
+
+    afu_key_hash u_key_hash (
+      .page  (payload[7:0]),
+      .tile_x(payload[13:8]),
+      .tile_y(payload[19:14]),
+      .key   (in_key[s]),
+      .slice (unused_slice),
+      .set   (in_set[s])
+    );
+
+    assign in_valid[s] = quad_here && in_ready[s];
+    assign rp_gnt[s] = grant_here & {4{in_ready[s]}};
+    assign in_cluster[s] = slice_cluster[s];
+    assign in_id[s] = payload[35:20];
+    assign in_pixel[s] = payload[87:36];
+    assign slice_stamp[s] = payload[91:88];
   end
 
   // answers into the response fifos
-  logic [3:0][7:0]   first_select;
-  logic [3:0][7:0]   second_select;
-  logic [3:0][1:0]   release_count;
-  logic [3:0][7:0]   answered;
+  logic [7:0][61:0] answer;
+  logic [7:0][3:0]  claim_stamp;
+  logic [3:0][7:0]  quad_first;
+  logic [3:0][7:0]  quad_second;
+  logic [3:0][7:0]  replay_select;
+  logic [3:0][1:0]  quad_valid;
+  logic [3:0]       replay_valid;
+  logic [3:0][1:0]  quad_release;
+  logic [3:0]       replay_release;
+  logic [3:0][7:0]  answered;
+  logic [3:0][4:0]  quad_owed;
+  logic [3:0][4:0]  quad_backlog;
 
   afu_answer_router u_answer_router (
-    .clk                (clk),
-    .rst_n              (clk_reset_n),
-    .slice_claim        (slice_claim),
-    .slice_claim_cluster(slice_claim_cluster),
-    .out_valid          (out_valid),
-    .out_miss           (out_miss),
-    .out_cluster        (out_cluster),
-    .first_select       (first_select),
-    .second_select      (second_select),
-    .release_count      (release_count),
-    .answered           (answered)
+    .clk           (clk),
+    .rst_n         (clk_reset_n),
+    .slice_claim   (slice_claim),
+    .slice_replay  (slice_replay),
+    .slice_cluster (slice_cluster),
+    .slice_stamp   (slice_stamp),
+    .out_valid     (out_valid),
+    .out_miss      (out_miss),
+    .out_cluster   (out_cluster),
+    .out_data      (out_data),
+    .answer        (answer),
+    .claim_stamp   (claim_stamp),
+    .quad_first    (quad_first),
+    .quad_second   (quad_second),
+    .replay_select (replay_select),
+    .quad_valid    (quad_valid),
+    .replay_valid  (replay_valid),
+    .quad_release  (quad_release),
+    .replay_release(replay_release),
+    .answered      (answered)
   );
 
   for (genvar c = 0; c < 4; c++) begin : gen_response
     afu_response_fifo u_fifo (
-      .clk          (clk),
-      .rst_n        (clk_reset_n),
-      .test_enable  (scan_en),
-      .first_select (first_select[c]),
-      .second_select(second_select[c]),
-      .out_data     (out_data),
-      .rsp_valid    (rsp_valid[c]),
-      .rsp_ready    (rsp_ready[c]),
-      .rsp_data     (rsp_data[c]),
-      .occupancy    (fifo_occupancy[c]),
-      .owed         (owed[c]),
-      .claims       (cluster_claims[c]),
-      .release_count(release_count[c]),
-      .room_one     (room_one[c]),
-      .room_two     (room_two[c])
+      .clk           (clk),
+      .rst_n         (clk_reset_n),
+      .test_enable   (scan_en),
+      .answer        (answer),
+      .quad_first    (quad_first[c]),
+      .quad_second   (quad_second[c]),
+      .claim_stamp   (claim_stamp),
+      .now           (now_q),
+      .replay_select (replay_select[c]),
+      .quad_valid    (quad_valid[c]),
+      .replay_valid  (replay_valid[c]),
+      .quad_release  (quad_release[c]),
+      .replay_release(replay_release[c]),
+      .rsp_valid     (rsp_valid[c]),
+      .rsp_ready     (rsp_ready[c]),
+      .rsp_data      (rsp_data[c]),
+      .quad_claims   (quad_claims[c]),
+      .replay_claims (replay_claims[c]),
+      .quad_room_one (quad_room_one[c]),
+      .quad_room_two (quad_room_two[c]),
+      .replay_room   (replay_room[c]),
+      .quad_owed     (quad_owed[c]),
+      .quad_backlog  (quad_backlog[c])
     );
   end
 
@@ -268,21 +344,21 @@ module afu_top (
   assign slot_taken = completion_next | slice_sh_cpl_valid | (slice_cfg_valid & {8{slice_cfg_addr[8]}});
 
   afu_admission u_admission (
-    .clk           (clk),
-    .rst_n         (clk_reset_n),
-    .closed        (closed),
-    .req_valid     (req_valid),
-    .entry_valid   (entry_valid),
-    .entry_slice   (entry_slice),
-    .claim         (claim),
-    .in_ready      (in_ready),
-    .slot_taken    (slot_taken),
-    .rp_req        (rp_req),
-    .fifo_occupancy(fifo_occupancy),
-    .owed          (owed),
-    .load          (load),
-    .answered      (answered),
-    .req_ready     (req_ready)
+    .clk             (clk),
+    .rst_n           (clk_reset_n),
+    .closed          (closed),
+    .req_valid       (req_valid),
+    .entry_valid     (entry_valid),
+    .entry_slice     (entry_slice),
+    .quad_claims     (quad_claims),
+    .quad_slice_claim(quad_slice_claim),
+    .ready_seen      (ready_seen),
+    .slot_taken      (slot_taken),
+    .replay_waiting  (replay_waiting),
+    .quad_backlog    (quad_backlog),
+    .quad_owed       (quad_owed),
+    .answered        (answered),
+    .req_ready       (req_ready)
   );
 
   // shading requests and completions
@@ -374,7 +450,7 @@ module afu_top (
   logic [7:0]       cfg_idle_q;
   logic             windows_empty;
 
-  assign windows_empty = entry_valid == '0;
+  assign windows_empty = entry_valid == '0 && bus_valid == '0;
 
   afu_top_regs u_top_regs (
     .clk           (clk),
