@@ -62,21 +62,30 @@ module afu_admission
     end
   end
 
-  // quads of each cluster inside each slice, from the window to the answer. the count after this
-  // edge already leaves out an answer of this cycle, and a quad that may transfer at this edge could
-  // go to any slice
+  // quads of each cluster inside each slice, from the window to the answer. The slice of a quad
+  // comes from the hash behind the port register, so it is registered and counted one cycle after
+  // the quad's own cycle. Until then the quad, and one that may transfer at this edge, could be in
+  // any slice. The count after this edge already leaves out an answer of this cycle.
   logic [3:0][7:0][COUNT_BITS-1:0] held_q;
   logic [3:0][7:0][COUNT_BITS-1:0] held_next;
   logic [3:0][7:0]                 entering;
+  logic [3:0]                      counted_q;
+  logic [3:0][2:0]                 arrival_slice_q;
   logic [3:0]                      cap_ok;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      arrival_slice_q[c] <= entry_slice[c][3];
+    end
+  end
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       cap_ok[c] = 1'b1;
       for (int s = 0; s < 8; s++) begin
-        entering[c][s] = arrived_q[c] && entry_valid[c][3] && entry_slice[c][3] == 3'(s);
+        entering[c][s] = counted_q[c] && arrival_slice_q[c] == 3'(s);
         held_next[c][s] = held_q[c][s] + COUNT_BITS'(entering[c][s]) - COUNT_BITS'(answered[c][s]);
-        if (32'(held_next[c][s]) + 32'(ready_q[c]) > CLUSTER_CAP - 1) begin
+        if (32'(held_next[c][s]) + 32'(arrived_q[c]) + 32'(ready_q[c]) > CLUSTER_CAP - 1) begin
           cap_ok[c] = 1'b0;
         end
       end
@@ -91,7 +100,7 @@ module afu_admission
     end
   end
 
-  // the slice of a quad transferred at this edge is known only in the next cycle. a cluster whose
+  // the slice of a quad transferred at an edge is counted two cycles later. a cluster whose
   // last two quads went to one slice is taken to send the quads of this edge and the next there too,
   // any other cluster's are taken as spread over the slices. The guess lapses after 63 cycles in
   // which a cluster could have sent a quad and did not, so that a stale guess for an idle cluster
@@ -104,16 +113,16 @@ module afu_admission
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      predicted[c] = arrived_q[c] ? entry_slice[c][3] : last_slice_q[c];
-      repeating[c] = arrived_q[c] ? entry_slice[c][3] == last_slice_q[c]
+      predicted[c] = counted_q[c] ? arrival_slice_q[c] : last_slice_q[c];
+      repeating[c] = counted_q[c] ? arrival_slice_q[c] == last_slice_q[c]
                                   : last_slice_q[c] == previous_slice_q[c] && recent_q[c] != 6'd0;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
-      if (arrived_q[c]) begin
-        last_slice_q[c] <= entry_slice[c][3];
+      if (counted_q[c]) begin
+        last_slice_q[c] <= arrival_slice_q[c];
         previous_slice_q[c] <= last_slice_q[c];
       end
     end
@@ -191,7 +200,9 @@ module afu_admission
     if (!rst_n) begin
       ready_q <= '0;
       arrived_q <= '0;
+      counted_q <= '0;
     end else begin
+      counted_q <= arrived_q;
       ready_q <= window_ok & cap_ok & wait_ok & load_ok & {4{!closed}};
       arrived_q <= req_valid & ready_q;
     end
