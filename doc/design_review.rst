@@ -29,8 +29,9 @@ from the first review, rows R2-1 to R2-6 from the second.
        last is answered after 12 cycles. The plain remainder keeps vertically
        adjacent tiles in one slice.
      - high
-     - Morton key, five-cycle hit path, two claims per cluster and cycle, and
-       admission that bounds a hit's wait at six cycles.
+     - Morton key, six-cycle hit path with registered claims, two claims per
+       cluster and cycle, answers of quads sent oldest first, and admission
+       that bounds a hit's wait at five cycles.
      - latency assertion on every hit; ``FIGURE max_hit_cycles``; run
        ``one_slice``; exhaustive block-cover check in the reference model
    * - DR-3
@@ -38,8 +39,9 @@ from the first review, rows R2-1 to R2-6 from the second.
        frame-start miss rate, and a replay slot can collide with another quad on
        the single-port page macro.
      - high
-     - Two claims per cluster and cycle, a FIFO that takes two answers a cycle,
-       and every stage-1 use counted as a claim on the slice.
+     - Two claim buses per cluster for quads and replays together, response
+       slots that take two answers a cycle, and every stage-1 use counted as a
+       claim on the slice.
      - run ``workload`` (goal at least 3950 quads per 1000 cycles); slice
        assertion of one access per macro a cycle
    * - DR-4
@@ -90,15 +92,16 @@ from the first review, rows R2-1 to R2-6 from the second.
      - A nine-cycle path returns FIFO credits too late, so eight entries allow
        only 3.56 quads a cycle.
      - high
-     - A five-cycle path and a seven-cycle credit round trip, which eight
-       entries cover.
+     - A six-cycle path whose credit returns when the answer is sent to the
+       port pair, a seven-cycle round trip, which eight slots cover.
      - run ``workload`` at full rate
    * - DR-10
      - The top's cell estimate leaves out the windows and response FIFOs.
      - medium
      - The plan's estimate is about 20,000 cells, and the spine is sized from
        cell area and tracks.
-     - first synthesis of the top, in the runs table
+     - first synthesis of the top, in the runs table (50,125 cells with the
+       claim buses, over the estimate)
    * - R2-1
      - With the pending-miss table nearly full, an admitted hit waits for a
        shading completion and exceeds 11 cycles.

@@ -436,10 +436,12 @@ Throughput and latency
 ----------------------
 
 Each slice takes one quad, replay, tag fill or page-table access per cycle.
-Each cluster port accepts up to one quad a cycle. A hit takes five cycles from
+Each cluster port accepts up to one quad a cycle. A hit takes six cycles from
 its request transfer to the first cycle of ``q<c>_rsp_valid`` when it waits for
 nothing, and at most 11 while its cluster's ``q<c>_rsp_ready`` stays high. A
-miss has no bound.
+miss has no bound. Among the answers waiting for one port, the answer of a quad
+taken earlier leaves first, and an answer of a replay leaves only when no answer
+of a quad is waiting.
 
 Admission
 ~~~~~~~~~
@@ -453,7 +455,9 @@ Admission
 * cluster ``c`` holds ``PMT_ENTRIES / 4`` quads in some slice (quads in its
   window for that slice, in the slice pipeline, waiting on a miss or in a
   replay queue), so that every quad admitted can always take a pending-miss
-  entry and a miss-list word as a miss without waiting on a completion,
+  entry and a miss-list word as a miss without waiting on a completion. A quad
+  transferred at the last edge counts in every slice, because its slice is
+  known only a cycle later,
 * an epoch change or clear is in progress, or the ``clk`` domain is in reset or
   clearing its tags.
 

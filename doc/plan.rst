@@ -87,10 +87,20 @@ Data flow
 ---------
 
 A quad is transferred into its cluster's port register, which is the newest
-entry of a four-entry issue window. The key hash is computed on the way into
-that register. Each cycle the allocator gives each slice at most one claim,
-oldest quad first across the clusters, and each cluster at most two claims
-for quads and replays together.
+entry of a four-entry issue window. The pins feed that register directly, and
+the key hash follows it. Each cycle the allocator gives each slice at most one
+claim, oldest quad first across the clusters, and each cluster at most two
+claims for quads and replays together. The claims are registered on two claim
+buses per cluster: bus 0 carries the cluster's oldest winning quad, bus 1 its
+second quad or a replay grant. Each slice takes its quad from one of the eight
+buses, so the crossbar into a slice is an eight-way select with registered
+selects. ``in_valid``, ``rp_gnt``, the response credits and the answer tracking
+all come from these registers, and the slice's ``in_ready`` only gates them.
+
+A slice lowers ``in_ready`` for one cycle ahead of a tag fill or page-table
+access, and never twice in a row while quads flow. A claim that meets such a
+cycle stays on its bus and enters the slice one cycle later, and the allocator
+gives neither that bus nor that slice a new claim meanwhile.
 
 .. list-table:: Hit path
    :header-rows: 1
@@ -100,22 +110,45 @@ for quads and replays together.
    * - 0
      - port register (issue window)
    * - 1
-     - slice stage 1, the input register, which addresses the macros
+     - claim bus
    * - 2
-     - slice stage 2, the macros capture their address
+     - slice stage 1, the input register, which addresses the macros
    * - 3
-     - slice stage 3, tag compare, hit select and finest rate
+     - slice stage 2, the macros capture their address
    * - 4
-     - slice stage 4, pending-miss match or allocation, texel addresses
+     - slice stage 3, tag compare, hit select and finest rate
    * - 5
-     - response FIFO, which drives ``q<c>_rsp_valid``
+     - slice stage 4, pending-miss match or allocation, texel addresses
+   * - 6
+     - head register beside the pins, which drives ``q<c>_rsp_valid``
 
-An unhindered hit therefore takes five cycles. The limit is 11, so the top
-admits a quad only while the worst wait that it could meet stays within six
-cycles. The response FIFO has eight entries and takes two answers a cycle. Its
-credit round trip is seven cycles (claim, four slice stages, FIFO write and the
-release of the reservation), so eight entries keep a cluster at full rate with
-room to spare. The depth must be checked again if the latency changes.
+An unhindered hit therefore takes six cycles. The limit is 11, so the top
+admits a quad only while the worst wait that it could meet stays within five
+cycles.
+
+Response path
+~~~~~~~~~~~~~
+
+The answers of one quad share the physical page and the tile, so the top
+carries them in 62 bits (``id``, page and tile once, and for each pixel a flag
+with its row and column inside the tile) and unpacks them into the head
+register. Each cluster keeps eight slots for answers of quads and a four-entry
+ring for answers of replays. The answer of the quad taken earliest leaves first,
+by a four-bit stamp of the cycle in which the quad was taken, so a quad that
+waited for its slice is not queued again behind younger ones. A replay answer
+leaves only when no quad answer is waiting, because a replay has no latency
+bound. Two registers beside the pins, the head and a spare, are the only logic
+that ``q<c>_rsp_ready`` reaches in its own cycle. The slots send an answer while
+the pair has room, counted from a register of the transfers.
+
+Room is reserved at the claim and returned when the answer is sent to the pair,
+or at the miss. For a quad claimed in cycle 0 (edge 1) the answer comes out of
+the slice in cycle 5, is sent in that cycle, and the return reaches the credit
+count at edge 7, where the allocator of cycle 7 sees it. The credit round trip
+is therefore seven cycles, so at one claim a cycle seven of the eight slots are
+reserved, with one to spare for a cycle with two claims. The pair adds two more
+answers beside the pins. The depth must be checked again if the latency
+changes.
 
 The pending-miss match is a one-cycle loop. A miss must see an entry
 allocated, merged into, filled or retired by the quad or completion of the cycle
@@ -134,6 +167,11 @@ together then never hold more quads in a slice than it has pending-miss entries
 (32) or miss-list words (128), so every quad inside can always be taken as a
 miss. The same cap keeps a cluster that holds ``rsp_ready`` low to a quarter of
 every slice's resources.
+
+The slice of a quad is known only from the hash behind the port register, so
+the count takes it a cycle later from a register. Until then the quad counts
+as possibly in every slice, which keeps the cap exact without the hash in the
+path to ``req_ready``.
 
 Memories
 --------
@@ -241,15 +279,18 @@ latencies of both levels cancel.
      - Derivation
    * - ``in_*``, ``rp_gnt``, ``sh_req_ready``, ``sh_cpl_*``, ``cfg_*`` (inputs)
      - 65% (722 ps)
-     - the top's window register (60 ps), allocator (360 ps), window select
-       (100 ps) and about 250 um of repeated spine wire (150 ps)
+     - the top's claim bus register (60 ps), the eight-way bus select
+       (100 ps) and about 250 um of repeated spine wire (150 ps), with the
+       rest kept for the ``in_ready`` gate and wire that do not repeat
    * - ``out_*``, ``sh_req_data``, ``cfg_done``, ``cfg_rdata``, ``cfg_idle``
      - 65%
      - spine wire, the two-of-eight FIFO write select and setup in the top
    * - ``in_ready``, ``rp_req``, ``rp_full``, ``sh_req_valid``
      - 81% (900 ps)
-     - these feed the allocator or arbiter, whose grant returns to the slice in
-       the same cycle, so they leave the slice straight from a register
+     - ``in_ready`` gates the valid and grant of a registered claim in the
+       same cycle, and ``sh_req_valid`` feeds the arbiter, so they leave the
+       slice straight from a register. The top registers ``rp_req`` and
+       ``rp_full`` before its allocator uses them
    * - ``rst_n``
      - 36%
      - from the spine register beside the slice
@@ -276,10 +317,13 @@ Sizes
      - 27,446, then 27,624 after the port registers (ORFS, SS)
    * - top cells, slices as black boxes
      - about 20,000
-     - 32,565, then 30,935 (generic mapping)
+     - 32,565, then 30,935 (generic mapping); 39,415 (ORFS, SS) before the
+       claim buses, 50,125 with them and the answer slots
 
 ``PMT_ENTRIES`` stays at 32. Each entry costs about 300 cells, so 28 entries
 would come nearer to 26,000 cells, but admission reserves ``PMT_ENTRIES / 4``
 quads per cluster and slice, and a smaller table would lower the workload's
-rate, which is already below its goal. A trial at 48 entries gained only about
-1.3% of rate.
+rate, which is already below its goal. With every other admission limit
+removed, the cap alone holds the workload at about 3,690 quads per 1000
+cycles, and at 48 entries (a cap of 12) at about 3,780, because a quad that
+merges into a miss stays counted for 50 to 150 cycles.
