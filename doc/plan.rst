@@ -317,8 +317,8 @@ Sizes
      - 27,446, then 27,624 after the port registers (ORFS, SS)
    * - top cells, slices as black boxes
      - about 20,000
-     - 32,565, then 30,935 (generic mapping); 39,415 (ORFS, SS) before the
-       claim buses, 50,125 with them and the answer slots
+     - 32,565, then 30,935 (generic mapping). In ORFS at SS 39,415 before
+       the claim buses and 50,125 with them and the answer slots
 
 ``PMT_ENTRIES`` stays at 32. Each entry costs about 300 cells, so 28 entries
 would come nearer to 26,000 cells, but admission reserves ``PMT_ENTRIES / 4``
