@@ -103,9 +103,19 @@ Results
      - -133,012
      - 3,036
      - 50,125 / 57,231
+   * - 4
+     - slice of a new quad counted a cycle later
+     - -183.1
+     - -137,084
+     - over 400
+     - 50,362 / 57,206
 
-Hold with ideal clocks is met in run 3 (+0.7 ps), the SLVT share is 20.0%, and
-the global route has no overflow.
+Hold with ideal clocks is met in run 3 (+0.7 ps) and misses by 1.9 ps in run 4,
+before any hold repair. The SLVT share is 20.0% and 18.2%, and the global route
+of run 3 has no overflow. In run 4 the worst paths are still those into
+``req_ready`` (-183.1 ps, from the admission's own logic), then the
+``req_ready`` and ``rsp_data`` outputs and the head register's clock gate
+(-90 to -114 ps) and the answer slots (-96 ps, 213 endpoints).
 
 The sign-off bench (``signoff run ... --only lock,design,bench``) passes all
 eleven runs on the committed RTL, with 3351 quads per 1000 cycles and a longest
