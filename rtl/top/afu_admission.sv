@@ -119,11 +119,17 @@ module afu_admission
     end
   end
 
+  // the guesses steer req_ready, so they start from a known value
   always_ff @(posedge clk) begin
-    for (int c = 0; c < 4; c++) begin
-      if (counted_q[c]) begin
-        last_slice_q[c] <= arrival_slice_q[c];
-        previous_slice_q[c] <= last_slice_q[c];
+    if (!rst_n) begin
+      last_slice_q <= '0;
+      previous_slice_q <= '0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        if (counted_q[c]) begin
+          last_slice_q[c] <= arrival_slice_q[c];
+          previous_slice_q[c] <= last_slice_q[c];
+        end
       end
     end
   end
