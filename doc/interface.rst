@@ -509,9 +509,11 @@ credits by ``sh_req_credit`` pulses starting no earlier than 8 ``clk`` cycles
 after ``rst_n`` rises. Credits are counted from then on, during the tag clear
 too. The scheduler sends no
 completion of a request from before the reset. A stale completion that still
-arrives is dropped unless an entry of the same number waits for the same key,
-and in that case it is taken and its requesters may be answered from the old
-shading.
+arrives is judged like any other completion. It is dropped unless an entry of
+the same number has sent its request for the same key and waits for a
+completion, and in that case it is taken and its requesters may be answered
+from the old shading. A request still held in the top's shading arbiter has
+not been sent.
 
 Test ports
 ----------
