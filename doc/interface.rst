@@ -512,8 +512,11 @@ completion of a request from before the reset. A stale completion that still
 arrives is judged like any other completion. It is dropped unless an entry of
 the same number has sent its request for the same key and waits for a
 completion, and in that case it is taken and its requesters may be answered
-from the old shading. A request still held in the top's shading arbiter has
-not been sent.
+from the old shading. An entry counts as having sent its request once the
+request has left the pending-miss table, which can be several cycles before it
+appears on ``sh_req_data`` while the slice or the shading arbiter holds it for
+lack of a credit. A stale completion that meets such an entry in that window
+may therefore be taken or dropped.
 
 Test ports
 ----------
