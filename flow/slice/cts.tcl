@@ -103,7 +103,11 @@ estimate_parasitics -placement
 # both corners are loaded, so setup is repaired at the slow one and hold at the fast one
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# the kit's delay cells are barred from synthesis and setup repair and serve hold repair only,
+# where one of them replaces a chain of buffers on the scan shift paths
+unset_dont_use [get_lib_cells $hold_buffers]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+set_dont_use [get_lib_cells $hold_buffers]
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement

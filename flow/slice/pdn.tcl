@@ -21,10 +21,13 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# the macros' M4 rails meet the M5 straps that cross them
+# the macros' M4 rails meet M5 straps of their own, at twice the core's density, which join the
+# core's M6 straps
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macros \
   -halo [list $macro_keepout $macro_keepout $macro_keepout $macro_keepout]
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$strap_pitch / 2}] -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

@@ -20,7 +20,11 @@ report_worst_slack -min -digits 1
 # repair against the global route's wires, then route again what moved
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# the kit's delay cells are barred from synthesis and setup repair and serve hold repair only,
+# where one of them replaces a chain of buffers on the scan shift paths
+unset_dont_use [get_lib_cells $hold_buffers]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+set_dont_use [get_lib_cells $hold_buffers]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt

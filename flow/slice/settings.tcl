@@ -19,7 +19,9 @@ set scan_chains 4
 set scan_excluded {*sync_stage*}
 
 # power grid
-set strap_pitch 5.4
+# Every crossing of an M2 rail and an M5 strap holds a via stack that blocks M3 and M4, so the
+# straps stand 10.8 um apart, which still crosses the top's M7 straps at their own pitch.
+set strap_pitch 10.8
 
 # placement
 set place_density 0.62
@@ -29,7 +31,9 @@ set setup_margin 20
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_macro_buffer BUFx4_ASAP7_75t_L
-set hold_margin 15
+# hold within the block reads 4 to 6 ps better than flat timing across both levels
+set hold_margin 6
+set hold_buffers {*/HB*_ASAP7*}
 
 # routing
 set signal_layers M2-M5
