@@ -45,6 +45,51 @@ clock tree. The records below the table give the cause and the fix.
      - not run
      - not run
      - about 31,000 cells, die 354.7 x 428.2 um
+   * - ``slice-3``
+     - ``afu_slice``
+     - detailed placement, trial global route
+     - +9.3 (+12.7 at trial global route)
+     - 0 (0)
+     - -23.9 at FF, not repaired
+     - 0 (trial global route)
+     - not run
+     - 27,082 cells synthesized, 26,827 placed
+   * - ``slice-4``
+     - ``afu_slice``
+     - detailed route stopped in its fourth pass (older netlist); rerun to the clock tree
+     - +12.4 after the tree (rerun)
+     - 0
+     - +12.4 at FF after the tree
+     - 0
+     - 5,931 router violations when stopped
+     - 33,774 cells after the tree, 62.6% utilization
+   * - ``slice-5``
+     - ``afu_slice``
+     - detailed route, first pass
+     - -9.7 after repair at global route
+     - -28.9
+     - -7.5 at FF
+     - 0
+     - 22,374 after the first pass
+     - 27,082 cells synthesized
+   * - ``top-2``
+     - ``afu_top``
+     - placement on a provisional slice abstract
+     - -183.1
+     - -137,084
+     - -1.9 (ideal clocks)
+     - 0 (run 3)
+     - not run
+     - 50,362 cells synthesized, 57,206 placed
+   * - ``top-3``
+     - ``afu_top``
+     - placement on a provisional slice abstract
+     - -223.9 (-272.6 at global route)
+     - -133,793
+     - +0.08 (ideal clocks)
+     - 0 (global route)
+     - not run
+     - 49,547 cells synthesized, 57,073 placed
 
 Records
 -------
@@ -56,3 +101,24 @@ Records
 ``bench-1.rst``
    First testbench runs against the RTL: latency misses and the workload's
    throughput.
+
+``slice-3.rst``
+   Slice RTL changes that gave the compare and resolve stages their 60 ps and
+   fixed the walker path at a trial global route.
+
+``slice-4.rst``
+   First clock tree and routing of the slice, the clock layers at global
+   route, the router's slow convergence and the stale netlist.
+
+``slice-5.rst``
+   Fewer hold buffers and sparser straps, and the router still slow on M2.
+
+``bench-2.rst``
+   Mutants and coverage at both levels, and the survivors that remain.
+
+``top-2.rst``
+   Registered claims, the six-cycle hit and the answer path of the top.
+
+``top-3.rst``
+   The merged top RTL on the flow with held port registers, the flow's own
+   mode of the constraints and timing at global route.
