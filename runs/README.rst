@@ -65,12 +65,12 @@ clock tree. The records below the table give the cause and the fix.
      - 33,774 cells after the tree, 62.6% utilization
    * - ``slice-5``
      - ``afu_slice``
-     - detailed route, first pass
+     - detailed route, stopped after its third pass
      - -9.7 after repair at global route
      - -28.9
      - -7.5 at FF
      - 0
-     - 22,374 after the first pass
+     - 7,245 router violations when stopped
      - 27,082 cells synthesized
    * - ``top-2``
      - ``afu_top``

@@ -28,6 +28,8 @@ Run with eight threads (``FLOW_THREADS=8``)::
    M5     267093     64187  24.03%         0
    worst slack max -9.7 / tns max -28.9 / worst slack min -7.5   (after repair)
    [INFO DRT-0199]   Number of violations = 22374.     (detailed route, first pass)
+   [INFO DRT-0199]   Number of violations = 7175.      (second pass)
+   [INFO DRT-0199]   Number of violations = 7245.      (third pass, then stopped)
 
 .. list-table::
    :header-rows: 1
@@ -50,12 +52,13 @@ Run with eight threads (``FLOW_THREADS=8``)::
    * - setup SS / hold FF after repair at global route (ps)
      - not run
      - -9.7 / -7.5
-   * - violations after the first detailed-route pass
-     - 23,718 (older netlist)
-     - 22,374
+   * - violations after the first, second and third detailed-route passes
+     - 23,718, 8,730, 8,454 (older netlist)
+     - 22,374, 7,175, 7,245
 
 Cutting the hold buffers by nine tenths and halving the core's via stacks left
-the router's first pass almost where it was, with M2 still the worst layer
+the router's first pass almost where it was and its later passes about 15%
+lower, and the third pass gained nothing, so the run was stopped, with M2 still the worst layer
 (end-of-line keep-out 5,757, shorts 2,336, spacing 1,421). The cause therefore
 lies in M2 pin access among the standard cells rather than in the buffers or
 the grid. Each pass takes about 16 minutes on eight threads. Cell padding at

@@ -45,7 +45,7 @@ placed on a provisional slice abstract. Figures come from the runs named in
 | four-state reset simulation | no control output unknown | pass | `make checks-reset` |
 | scan shift simulation | every chain | slice pass (4 chains), top failed on `scan_out[32..35]` before the stitching fix, not rerun | `doc/checks.rst` |
 | static IR drop | 1% slice, 2% top | not run | |
-| DRC, LVS, routing | clean | slice detailed route at 22,374 violations after its first pass; not finished | `slice-5` |
+| DRC, LVS, routing | clean | slice detailed route stopped at 7,245 violations after its third pass | `slice-5` |
 
 Open items and their reasons stand in `signoff/pending`.
 
