@@ -31,7 +31,7 @@ placed on a provisional slice abstract. Figures come from the runs named in
 | workload rate (`bench_quads_per_kcycle`) | at least 3950 | 3351 (miss) | bench `test=workload`, seed 1 |
 | longest hit (`bench_max_hit_cycles`) | at most 11 | 10 (seed 1); 12 to 14 cycles on 8 of 31 workload seeds (miss) | bench; seed sweep in `runs/top-2.rst` |
 | bench runs | all pass | 11 of 11 at the top, 11 of 11 at the slice | `make bench` |
-| mutants | 85% of all, 70% of control | top 24 of 30 (miss), 19 of 20; slice 26 of 30, 18 of 20 | `make mutants`, `runs/bench-2.rst` |
+| mutants | 85% of all, 70% of control | top 24 of 30 (miss), 19 of 20; slice 25 of 30 (miss; 26 before the top rework), 18 of 20 | `make mutants`, `runs/bench-2.rst` |
 | coverage | 90% lines and branches | top 99.4% / 98.9%, slice 99.0% / 98.6% | `runs/bench-2.rst` |
 | slice cells | about 26,000 (ceiling 52,000) | 27,082 synthesized | `slice-5` |
 | top cells | about 14,000 (ceiling 28,000; sign-off allows 42,000 at synthesis) | 49,547 synthesized (miss) | `top-3` |
