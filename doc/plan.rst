@@ -232,6 +232,15 @@ edge around the hit select, and the miss list lies at the north end beside the
 pending-miss table and the walker. Signals route up to M5. The grid uses M1 and
 M2 rails with M5 and M6 straps, and the supply pins are the M6 straps.
 
+The hit select gathers the four ways' read data from both columns, so its
+logic collects in the middle of the channel between the tag ways. Placed at the
+general target density, it reached about 80% local density there after the
+clock tree and repair, and most of the router's violations lay in that area.
+The global placer therefore holds the middle half of the channel beside the tag
+ways to about 40% density, which also keeps free sites beside the hit select
+for the rate ECO. A band of 5.4 um in front of every macro's pins is held to
+about half the target density, for the hold buffers that the macro inputs need.
+
 Top
 ~~~
 

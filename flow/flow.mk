@@ -47,7 +47,10 @@ $(SLICE_BUILD)/5_place.odb: $(SLICE_BUILD)/4_global_place.odb flow/slice/detail_
 $(SLICE_BUILD)/6_cts.odb: $(SLICE_BUILD)/5_place.odb flow/slice/cts.tcl $(SLICE_COMMON)
 	$(call SLICE_RUN,6_cts,flow/slice/cts.tcl)
 
-$(SLICE_BUILD)/7_route.odb: $(SLICE_BUILD)/6_cts.odb flow/slice/route.tcl $(SLICE_COMMON)
+$(SLICE_BUILD)/7_global_route.odb: $(SLICE_BUILD)/6_cts.odb flow/slice/global_route.tcl $(SLICE_COMMON)
+	$(call SLICE_RUN,7_global_route,flow/slice/global_route.tcl)
+
+$(SLICE_BUILD)/7_route.odb: $(SLICE_BUILD)/7_global_route.odb flow/slice/route.tcl $(SLICE_COMMON)
 	$(call SLICE_RUN,7_route,flow/slice/route.tcl)
 
 $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/7_route.odb flow/slice/final.tcl $(SLICE_COMMON)

@@ -109,6 +109,20 @@ foreach inst [concat $tags $page $miss_list] {
   create_blockage -region [list $west $south $east $north] -max_density $pin_edge_band_density
 }
 
+# The tag ways' 136 read bits and the page word meet in the hit select between the two tag
+# columns, where the router's misses gathered at about 80% local density. The middle half of the
+# channel beside the tag ways is held below the placement target, which also keeps the free sites
+# that the rate ECO needs beside the hit select. The global placer fills a partial blockage to its
+# own target density times the blockage's, so 72% stands for about 40% of the area.
+set tag_boxes [lmap inst $tags {$inst getBBox}]
+set channel_west [tcl::mathfunc::max {*}[lmap box [lrange $tag_boxes 0 1] {expr {[$box xMax] / double($dbu)}}]]
+set channel_east [tcl::mathfunc::min {*}[lmap box [lrange $tag_boxes 2 3] {expr {[$box xMin] / double($dbu)}}]]
+set quarter [expr {($channel_east - $channel_west) / 4}]
+set tags_south [tcl::mathfunc::min {*}[lmap box $tag_boxes {expr {[$box yMin] / double($dbu)}}]]
+set tags_north [tcl::mathfunc::max {*}[lmap box $tag_boxes {expr {[$box yMax] / double($dbu)}}]]
+create_blockage -region [list [expr {$channel_west + $quarter}] $tags_south [expr {$channel_east - $quarter}] $tags_north] \
+  -max_density $hit_select_density
+
 # rows with taps, none within the keep-out around a macro
 tapcell -distance $tap_distance \
   -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \

@@ -10,6 +10,7 @@ set core_margin 2.16
 set macro_keepout 1.08
 set pin_edge_band 5.4
 set pin_edge_band_density 50
+set hit_select_density 72
 set pin_layer M5
 set pin_pitch_tracks 3
 set tap_distance 25
@@ -24,7 +25,9 @@ set scan_excluded {*sync_stage*}
 set strap_pitch 10.8
 
 # placement
-set place_density 0.62
+# The cells take about 47% of the free area at global placement. A target a little above that
+# spreads them, because the router's misses gather where the placer packs pins densely.
+set place_density 0.56
 set setup_margin 20
 
 # clock tree
@@ -40,7 +43,11 @@ set signal_layers M2-M5
 # Clock leaves route on M2 to M5 like signals. Held to M4 and M5, the gated leaves in the
 # crowded pending-miss table detoured and arrived up to 130 ps late at global route.
 set clock_layers M2-M5
-set route_adjustment 0.25
+# M2 and M3 carry every pin access, so the global route leaves more of them free than of M4 and M5
+set route_adjustment {M2 0.4 M3 0.3 M4 0.2 M5 0.2}
+
+# the router's last pass, which bounds the stage at about 90 minutes on six threads
+set route_end_iteration 3
 
 # finishing
 # every flavour has its own implant layers, so each needs its own fillers; no decap is added
