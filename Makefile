@@ -13,7 +13,7 @@ help:
 -include model/murphi/model.mk
 -include flow/checks.mk
 
-.PHONY: help test bench mutants signoff top-signoff
+.PHONY: help test bench mutants signoff
 
 SIGNOFF_CORES ?= 8
 
@@ -26,13 +26,15 @@ mutants:
 	signoff run signoff/afu_slice.toml -j $(SIGNOFF_CORES) --only mutants --out build/signoff/ci_slice_mutants
 
 # every level from synthesis to GDS and its sign-off, the slice first, then the project's own checks
-# on the final databases
-signoff: slice-signoff slice-views top-signoff
-	$(MAKE) checks CHECKS_SLICE_DB=build/afu_slice/final.odb CHECKS_TOP_DB=build/afu_top/final.odb
-
-# the top's flow ends at its routing stage for now, so this stops with that message
-top-signoff: $(TOP_BUILD)/route.odb
-	@echo "the top has no fill, GDS or final stage yet" >&2; exit 1
+# on the final databases; a failing sign-off stops nothing after it, and fails the target at the end
+signoff:
+	$(MAKE) slice-views
+	status=0; \
+	$(MAKE) slice-signoff || status=1; \
+	$(MAKE) top-signoff || status=1; \
+	$(MAKE) checks CHECKS_SLICE_DB=build/afu_slice/final.odb CHECKS_TOP_DB=build/afu_top/final.odb \
+		FLAT_SLICE_SPEF=$(abspath build/afu_slice/final.spef) FLAT_TOP_SPEF=$(abspath build/afu_top/final.spef) || status=1; \
+	exit $$status
 
 # landing checks
 test: bench mutants slice-ci top-early-synth

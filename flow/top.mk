@@ -29,13 +29,14 @@ define TOP_RUN
 	$(TOP_ENV) openroad -exit -no_init -log $(TOP_BUILD)/logs/$(1)_picture.log flow/top/picture.tcl > /dev/null
 endef
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-report top-early top-early-synth top-ci FORCE
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-signoff top-report top-early top-early-synth top-ci FORCE
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-place: $(TOP_BUILD)/placed.odb
 top-cts: $(TOP_BUILD)/cts.odb
 top-route: $(TOP_BUILD)/route.odb
+top-final: $(TOP_BUILD)/final.gds
 
 # ORFS decides whether synthesis is stale; the copy keeps its time stamp
 $(TOP_BUILD)/synth.v: FORCE $(TOP_SLICE_VIEWS)/afu_slice.lef
@@ -56,6 +57,26 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.odb flow/top/cts.tcl $(TOP_SLICE_VIEWS
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb flow/top/route.tcl $(TOP_COMMON)
 	$(call TOP_RUN,route,flow/top/route.tcl)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb flow/top/final.tcl $(TOP_COMMON)
+	$(call TOP_RUN,final,flow/top/final.tcl)
+
+# the kit's cell layouts and the slice's own GDS merged under the routed DEF
+TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TOP_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,L R SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(TOP_SLICE_VIEWS)/afu_slice.lef
+TOP_GDS_IN := $(foreach flavour,L R SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) $(abspath build/afu_slice/final.gds)
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb build/afu_slice/final.gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
+		--output $(TOP_BUILD)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(abspath $(TOP_BUILD))
+	set -o pipefail; GDS_ALLOW_EMPTY='fake.*' QT_QPA_PLATFORM=offscreen taskset -c $(TOP_CPUS) klayout -zz \
+		-rd design_name=afu_top -rd in_def=$(TOP_BUILD)/final.def -rd in_files="$(TOP_GDS_IN)" \
+		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/final_gds.log 2>&1 || { tail -n 30 $(TOP_BUILD)/logs/final_gds.log; rm -f $@; exit 1; }
+
+top-signoff: $(TOP_BUILD)/final.gds
+	taskset -c $(TOP_CPUS) signoff run signoff/afu_top.toml -j $(TOP_THREADS) --out build/signoff/afu_top -D slice_views=$(TOP_SLICE_VIEWS)
 
 top-report: $(TOP_BUILD)/placed.odb
 	set -o pipefail; $(TOP_ENV) taskset -c $(TOP_CPUS) openroad -exit -no_init -threads $(TOP_THREADS) \

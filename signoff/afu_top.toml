@@ -3,7 +3,7 @@ design = "designs/afu_top.json"
 
 [vars]
 build = "build/afu_top"
-slice_views = "build/afu_top/provisional"
+slice_views = "build/afu_slice/abstract"
 
 [files]
 synth = "$build/synth.v"
@@ -34,6 +34,8 @@ output_ns = [0.0, 0.5]
 name = "afu_slice"
 lef = "$slice_views/afu_slice.lef"
 lib = { slow = "$slice_views/afu_slice_SS.lib", typical = "$slice_views/afu_slice_TT.lib", fast = "$slice_views/afu_slice_FF.lib" }
+gds = "build/afu_slice/final.gds"
+report = "build/signoff/afu_slice/report.json"
 
 [[macro]]
 name = "fakeram7_256x34"
