@@ -148,6 +148,10 @@ module afu_top_tb;
   int offer_percent [CLUSTERS];
   logic [15:0] next_id [CLUSTERS];
   quad_record open_quads [CLUSTERS][logic [15:0]];
+
+  // rates that an open quad may carry into a lookup, one bit per rate_t value: its own finest rate, and after a
+  // failed completion of an entry it may belong to, that entry's wanted rate
+  logic [15:0] lookup_rates [CLUSTERS][logic [15:0]];
   int accepted_count [CLUSTERS];
   int answered_count [CLUSTERS];
   longint accepted_total = 0;
@@ -340,6 +344,7 @@ module afu_top_tb;
     quad = new(cluster, data, cycle, model.generation);
     model.quad_accepted(quad);
     open_quads[cluster][id] = quad;
+    lookup_rates[cluster][id] = 16'b1 << finest_rate(data);
     accepted_count[cluster]++;
     accepted_total++;
     last_progress = cycle;
@@ -408,6 +413,7 @@ module afu_top_tb;
 
     model.quad_answered(quad, cycle);
     open_quads[cluster].delete(id);
+    lookup_rates[cluster].delete(id);
     answered_count[cluster]++;
   endfunction
 
@@ -430,7 +436,7 @@ module afu_top_tb;
     bit rate_ok;
     bit page_ok;
     bit epoch_ok;
-    rate_t open_finest;
+    logic [15:0] allowed_rates;
     int generation;
 
     request = unpack_request(data);
@@ -472,14 +478,12 @@ module afu_top_tb;
 
     // rate, page and epoch must come from an open quad of the key and the page words it can see
     earliest = cycle;
-    open_finest = '{x: 2'd3, y: 2'd3};
     epoch_ok = 1'b0;
     generation = model.generation;
     foreach (state.open[i]) begin
       if (state.open[i].accepted < earliest) begin
         earliest = state.open[i].accepted;
       end
-      open_finest = finer_rate(open_finest, finest_rate(state.open[i].data));
       if (generation_epoch[state.open[i].generation] == request.epoch
           && (!epoch_ok || state.open[i].generation > generation)) begin
         epoch_ok = 1'b1;
@@ -487,20 +491,16 @@ module afu_top_tb;
       end
     end
     model.pages[request.key[19:12]].seen_between(earliest, cycle, words);
-    rate_ok = 1'b0;
+    allowed_rates = '0;
     page_ok = 1'b0;
     foreach (words[w]) begin
-      // an entry's wanted rate is the finer over some of the open quads, which a requester looked up
-      // again after a failed completion carries: quad i gives the x rate and quad j the y rate
+      // the allocating quad is one open quad, with its own finest rate or a wanted rate that it carries
       foreach (state.open[i]) begin
-        foreach (state.open[j]) begin
-          rate_t from_x;
-          rate_t from_y;
-          from_x = finest_rate(state.open[i].data);
-          from_y = finest_rate(state.open[j].data);
-          if (from_x.y >= from_y.y && from_y.x >= from_x.x
-              && request.rate == finer_rate(page_rate(words[w]), '{x: from_x.x, y: from_y.y})) begin
-            rate_ok = 1'b1;
+        logic [15:0] carried;
+        carried = lookup_rates[state.open[i].cluster][quad_id(state.open[i].data)];
+        for (int r = 0; r < 16; r++) begin
+          if (carried[r]) begin
+            allowed_rates[4'(finer_rate(page_rate(words[w]), rate_t'(4'(r))))] = 1'b1;
           end
         end
       end
@@ -509,9 +509,17 @@ module afu_top_tb;
         page_ok = 1'b1;
       end
     end
+    rate_ok = allowed_rates[4'(request.rate)];
     if (state.open.size() != 0 && !rate_ok) begin
-      report_error($sformatf("shading request for key %05h asks rate %s, open quads and page give %s", request.key,
-                             rate_text(request.rate), rate_text(finer_rate(page_rate(words[$]), open_finest))));
+      string text;
+      text = "";
+      for (int r = 0; r < 16; r++) begin
+        if (allowed_rates[r]) begin
+          text = {text, " ", rate_text(rate_t'(4'(r)))};
+        end
+      end
+      report_error($sformatf("shading request for key %05h asks rate %s, the page and the open quads allow%s",
+                             request.key, rate_text(request.rate), text));
     end
     if (!page_ok) begin
       report_error($sformatf("shading request for key %05h has resident %0d ppage %0d, page word is %08h",
@@ -564,6 +572,39 @@ module afu_top_tb;
       logic [5:0] ppage;
       ppage = job.request.resident ? job.request.ppage : page_ppage(model.pages[key[19:12]].current());
       model.key_filled(key, job.generation, '{x: data[27:26], y: data[29:28]}, ppage, cycle);
+    end else begin
+      entry_failed(state, job.request.rate);
+    end
+  endfunction
+
+  // the failed entry's wanted rate is its requested rate lowered by some of the open quads that merged into it,
+  // per axis by one quad, and every requester of the entry carries it into its next lookup
+  function void entry_failed(key_history state, rate_t requested);
+    logic [15:0] merged;
+    logic [15:0] wanted;
+    // 3/3 stands for no merge on that axis
+    merged = 16'h8000;
+    foreach (state.open[i]) begin
+      if (state.open[i].accepted <= cycle) begin
+        merged |= lookup_rates[state.open[i].cluster][quad_id(state.open[i].data)];
+      end
+    end
+    wanted = '0;
+    for (int a = 0; a < 16; a++) begin
+      for (int b = 0; b < 16; b++) begin
+        if (merged[a] && merged[b]) begin
+          rate_t from_x;
+          rate_t from_y;
+          from_x = rate_t'(4'(a));
+          from_y = rate_t'(4'(b));
+          wanted[4'(finer_rate(requested, '{x: from_x.x, y: from_y.y}))] = 1'b1;
+        end
+      end
+    end
+    foreach (state.open[i]) begin
+      if (state.open[i].accepted <= cycle) begin
+        lookup_rates[state.open[i].cluster][quad_id(state.open[i].data)] |= wanted;
+      end
     end
   endfunction
 
@@ -790,6 +831,7 @@ module afu_top_tb;
   function void main_reset_effects();
     foreach (open_quads[c]) begin
       open_quads[c].delete();
+      lookup_rates[c].delete();
     end
     model.main_reset(cycle);
     generation_epoch[model.generation] = '0;
