@@ -2410,8 +2410,9 @@ module afu_top_tb;
       run_wanted_rates();
     endtask
 
-    // each slice fails one group of eight entries after a merge from a second cluster. the rates make an odd wanted
-    // rate fall in slices 0 to 3 and stand against a coarser merge in slices 4 to 7
+    // each slice fails one group of eight entries after merges from the three other clusters, so that every entry
+    // holds a list of each cluster while it waits. the rates make an odd wanted rate fall in slices 0 to 3 and stand
+    // against a coarser merge in slices 4 to 7
     task run_wanted_rates();
       for (int s = 0; s < SLICES; s++) begin
         logic [19:0] held[$];
@@ -2449,12 +2450,14 @@ module afu_top_tb;
           continue;
         end
 
-        // each merging cluster first gets answers for as many of its own misses outside the group
+        // each merging cluster first gets answers for as many of its own misses outside the group, six of its eight
         foreach (need[c]) begin
           need[c] = 0;
         end
         for (int e = first; e < first + 8; e++) begin
-          need[(owner[e] + 1) % CLUSTERS]++;
+          for (int k = 1; k < CLUSTERS; k++) begin
+            need[(owner[e] + k) % CLUSTERS]++;
+          end
         end
         foreach (by_entry[e]) begin
           if ((e < first || e >= first + 8) && need[owner[e]] > 0) begin
@@ -2463,11 +2466,21 @@ module afu_top_tb;
           end
         end
         wait_cycles(60);
-        for (int e = first; e < first + 8; e++) begin
-          send_quad((owner[e] + 1) % CLUSTERS, by_entry[e], merged);
+        for (int k = 1; k < CLUSTERS; k++) begin
+          for (int e = first; e < first + 8; e++) begin
+            send_quad((owner[e] + k) % CLUSTERS, by_entry[e], merged);
+          end
         end
         wait_queues_empty();
         wait_cycles(30);
+        for (int e = first; e < first + 8; e++) begin
+          int waiting;
+          waiting = model.key_state(by_entry[e]).open.size();
+          if (waiting != CLUSTERS) begin
+            report_error($sformatf("slice %0d entry %0d key %05h: %0d of its %0d requesters open before its completion",
+                                   s, e, by_entry[e], waiting, CLUSTERS));
+          end
+        end
 
         for (int e = first; e < first + 8; e++) begin
           complete_now(by_entry[e], 2'(1 + e % 3));
