@@ -1683,6 +1683,10 @@ module afu_top_tb;
       if (answered_count[stalled] != 0) begin
         report_error("the stalled cluster transferred a response");
       end
+
+      // the stalled port opens for good with its fifo and window full, and the hits it takes from then on are timed
+      ready_mode[stalled] = READY_ALWAYS;
+      wait_cycles(400);
       ready_mode[stalled] = READY_RANDOM;
       ready_percent[stalled] = 50;
       wait_cycles(500);
