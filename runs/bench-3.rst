@@ -65,9 +65,13 @@ database) was run through the gate-level check with a trial configuration
 outside the repository. All eleven runs failed from two random starts and all
 ones on that assertion. With a trial copy of ``afu_reset_sync`` whose output
 is also held low by the pin while it is low, all eleven runs passed from three
-random starts and all ones (44 runs, 176 s). The trial copy is not a proposed
-fix, because it puts a combinational path from the pin into every flop's
-reset.
+random starts and all ones (44 runs, 176 s). With only the assertion of
+``afu_top_regs`` taken out of a trial copy, every run failed at time 0 on the
+next one, the count checks in ``afu_admission``, which have the same gate. The
+change is therefore needed wherever an assertion of the top trusts the
+synchronized reset, not in one module. The trial copy of the synchronizer is
+not a proposed fix, because it puts a combinational path from the pin into
+every flop's reset.
 
 Mutants of the slice
 --------------------
