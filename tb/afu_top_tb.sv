@@ -2505,6 +2505,43 @@ module afu_top_tb;
       end
     endtask
 
+    // hits spread over the slices, then every cluster at once on one slice, with every port ready
+    task run_hot_slice();
+      logic [19:0] hot[$];
+      logic [19:0] spread[$];
+      latency_min = 20;
+      latency_max = 30;
+      wait_open();
+      map_default_pages();
+      for (int i = 0; i < 24; i++) begin
+        hot.push_back(find_key(8'(8 + 16 * (i % 2)), 3, i));
+      end
+      for (int i = 0; i < 48; i++) begin
+        spread.push_back(find_key(8'(8 + 16 * (i % 2)), i % SLICES, 30 + i));
+      end
+      foreach (hot[i]) begin
+        send_quad(i % CLUSTERS, hot[i], key_rate(hot[i]));
+      end
+      foreach (spread[i]) begin
+        send_quad(i % CLUSTERS, spread[i], key_rate(spread[i]));
+      end
+      drain(5000);
+
+      for (int burst = 0; burst < 4; burst++) begin
+        for (int n = 0; n < 300; n++) begin
+          for (int c = 0; c < CLUSTERS; c++) begin
+            if (send_queue[c].size() < 4) begin
+              logic [19:0] key;
+              key = (n < 200) ? spread[$urandom_range(0, spread.size() - 1)] : hot[$urandom_range(0, hot.size() - 1)];
+              send_quad(c, key, key_rate(key));
+            end
+          end
+          @(posedge clk);
+        end
+      end
+      drain(20000);
+    endtask
+
     // quads that meet a completion while its entry starts its replays
     task run_races();
       latency_min = 20;
@@ -2631,6 +2668,7 @@ module afu_top_tb;
       "random": steps.run_random();
       "full_table": steps.run_full_table();
       "races": steps.run_races();
+      "hot_slice": steps.run_hot_slice();
       default: begin
         report_error($sformatf("unknown test %s", test_name));
       end
