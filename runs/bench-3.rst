@@ -151,10 +151,11 @@ last of the twelve waits for its slice::
    3232 hits timed, from 6 to 15 cycles
 
 The interface specification holds every hit to 11 cycles while its port stays
-ready, so this is a fault of the top's admission. Its guess of a cluster's
-next slice follows the last two quads, and after spread traffic it takes the
-first quads of the burst as spread too. The ``one_slice`` run does not show
-it, because its quads of slice 3 follow shading of slice 3 alone. The run takes
+ready, so this is a fault of the top's admission. Admission guesses the
+slice of a quad that it cannot see yet from the cluster's last two quads, and
+after spread traffic the guess is likely to take the first quads of the burst
+as spread. The ``one_slice`` run does not show it, because its quads of slice
+3 follow shading of slice 3 alone. The run takes
 0.65 s. It is kept out of the bench's list until admission bounds the case,
 because the mutation check needs every run to pass on the unmutated design.
 
