@@ -174,7 +174,7 @@ Bench time
    * - eleven runs, before
      - 27.6 s
    * - eleven runs, after
-     - 30.1 s (27.2 s in the slice's run)
+     - 28.0 and 30.1 s in two runs (24.6 and 27.2 s in the slice's)
 
 The wanted-rate step lengthened ``full_table`` and the stall recovery
 lengthened ``stall``. Every run passes at both levels.
