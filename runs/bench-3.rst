@@ -1,7 +1,7 @@
 bench-3: retry rate, gate-level start and the slice's mutants
 ==============================================================
 
-The testbench was changed in three places on the RTL of the previous record,
+The testbench was changed in four places on the RTL of the previous record,
 and the slice's post-tree netlist was simulated at gate level for the first
 time on the present slice RTL. The RTL itself was not changed. Figures are
 from ``signoff run`` on cores pinned to five, except where a line names the
