@@ -148,6 +148,10 @@ module afu_top_tb;
   int offer_percent [CLUSTERS];
   logic [15:0] next_id [CLUSTERS];
   quad_record open_quads [CLUSTERS][logic [15:0]];
+
+  // rates that an open quad may carry into a lookup, one bit per rate_t value: its own finest rate, and after a
+  // failed completion of an entry it may belong to, that entry's wanted rate
+  logic [15:0] lookup_rates [CLUSTERS][logic [15:0]];
   int accepted_count [CLUSTERS];
   int answered_count [CLUSTERS];
   longint accepted_total = 0;
@@ -340,6 +344,7 @@ module afu_top_tb;
     quad = new(cluster, data, cycle, model.generation);
     model.quad_accepted(quad);
     open_quads[cluster][id] = quad;
+    lookup_rates[cluster][id] = 16'b1 << finest_rate(data);
     accepted_count[cluster]++;
     accepted_total++;
     last_progress = cycle;
@@ -408,6 +413,7 @@ module afu_top_tb;
 
     model.quad_answered(quad, cycle);
     open_quads[cluster].delete(id);
+    lookup_rates[cluster].delete(id);
     answered_count[cluster]++;
   endfunction
 
@@ -430,7 +436,7 @@ module afu_top_tb;
     bit rate_ok;
     bit page_ok;
     bit epoch_ok;
-    rate_t open_finest;
+    logic [15:0] allowed_rates;
     int generation;
 
     request = unpack_request(data);
@@ -472,14 +478,12 @@ module afu_top_tb;
 
     // rate, page and epoch must come from an open quad of the key and the page words it can see
     earliest = cycle;
-    open_finest = '{x: 2'd3, y: 2'd3};
     epoch_ok = 1'b0;
     generation = model.generation;
     foreach (state.open[i]) begin
       if (state.open[i].accepted < earliest) begin
         earliest = state.open[i].accepted;
       end
-      open_finest = finer_rate(open_finest, finest_rate(state.open[i].data));
       if (generation_epoch[state.open[i].generation] == request.epoch
           && (!epoch_ok || state.open[i].generation > generation)) begin
         epoch_ok = 1'b1;
@@ -487,20 +491,16 @@ module afu_top_tb;
       end
     end
     model.pages[request.key[19:12]].seen_between(earliest, cycle, words);
-    rate_ok = 1'b0;
+    allowed_rates = '0;
     page_ok = 1'b0;
     foreach (words[w]) begin
-      // an entry's wanted rate is the finer over some of the open quads, which a requester looked up
-      // again after a failed completion carries: quad i gives the x rate and quad j the y rate
+      // the allocating quad is one open quad, with its own finest rate or a wanted rate that it carries
       foreach (state.open[i]) begin
-        foreach (state.open[j]) begin
-          rate_t from_x;
-          rate_t from_y;
-          from_x = finest_rate(state.open[i].data);
-          from_y = finest_rate(state.open[j].data);
-          if (from_x.y >= from_y.y && from_y.x >= from_x.x
-              && request.rate == finer_rate(page_rate(words[w]), '{x: from_x.x, y: from_y.y})) begin
-            rate_ok = 1'b1;
+        logic [15:0] carried;
+        carried = lookup_rates[state.open[i].cluster][quad_id(state.open[i].data)];
+        for (int r = 0; r < 16; r++) begin
+          if (carried[r]) begin
+            allowed_rates[4'(finer_rate(page_rate(words[w]), rate_t'(4'(r))))] = 1'b1;
           end
         end
       end
@@ -509,9 +509,17 @@ module afu_top_tb;
         page_ok = 1'b1;
       end
     end
+    rate_ok = allowed_rates[4'(request.rate)];
     if (state.open.size() != 0 && !rate_ok) begin
-      report_error($sformatf("shading request for key %05h asks rate %s, open quads and page give %s", request.key,
-                             rate_text(request.rate), rate_text(finer_rate(page_rate(words[$]), open_finest))));
+      string text;
+      text = "";
+      for (int r = 0; r < 16; r++) begin
+        if (allowed_rates[r]) begin
+          text = {text, " ", rate_text(rate_t'(4'(r)))};
+        end
+      end
+      report_error($sformatf("shading request for key %05h asks rate %s, the page and the open quads allow%s",
+                             request.key, rate_text(request.rate), text));
     end
     if (!page_ok) begin
       report_error($sformatf("shading request for key %05h has resident %0d ppage %0d, page word is %08h",
@@ -564,6 +572,39 @@ module afu_top_tb;
       logic [5:0] ppage;
       ppage = job.request.resident ? job.request.ppage : page_ppage(model.pages[key[19:12]].current());
       model.key_filled(key, job.generation, '{x: data[27:26], y: data[29:28]}, ppage, cycle);
+    end else begin
+      entry_failed(state, job.request.rate);
+    end
+  endfunction
+
+  // the failed entry's wanted rate is its requested rate lowered by some of the open quads that merged into it,
+  // per axis by one quad, and every requester of the entry carries it into its next lookup
+  function void entry_failed(key_history state, rate_t requested);
+    logic [15:0] merged;
+    logic [15:0] wanted;
+    // 3/3 stands for no merge on that axis
+    merged = 16'h8000;
+    foreach (state.open[i]) begin
+      if (state.open[i].accepted <= cycle) begin
+        merged |= lookup_rates[state.open[i].cluster][quad_id(state.open[i].data)];
+      end
+    end
+    wanted = '0;
+    for (int a = 0; a < 16; a++) begin
+      for (int b = 0; b < 16; b++) begin
+        if (merged[a] && merged[b]) begin
+          rate_t from_x;
+          rate_t from_y;
+          from_x = rate_t'(4'(a));
+          from_y = rate_t'(4'(b));
+          wanted[4'(finer_rate(requested, '{x: from_x.x, y: from_y.y}))] = 1'b1;
+        end
+      end
+    end
+    foreach (state.open[i]) begin
+      if (state.open[i].accepted <= cycle) begin
+        lookup_rates[state.open[i].cluster][quad_id(state.open[i].data)] |= wanted;
+      end
     end
   endfunction
 
@@ -790,6 +831,7 @@ module afu_top_tb;
   function void main_reset_effects();
     foreach (open_quads[c]) begin
       open_quads[c].delete();
+      lookup_rates[c].delete();
     end
     model.main_reset(cycle);
     generation_epoch[model.generation] = '0;
@@ -1641,6 +1683,10 @@ module afu_top_tb;
       if (answered_count[stalled] != 0) begin
         report_error("the stalled cluster transferred a response");
       end
+
+      // the stalled port opens for good with its fifo and window full, and the hits it takes from then on are timed
+      ready_mode[stalled] = READY_ALWAYS;
+      wait_cycles(400);
       ready_mode[stalled] = READY_RANDOM;
       ready_percent[stalled] = 50;
       wait_cycles(500);
@@ -2368,8 +2414,9 @@ module afu_top_tb;
       run_wanted_rates();
     endtask
 
-    // each slice fails one group of eight entries after a merge from a second cluster. the rates make an odd wanted
-    // rate fall in slices 0 to 3 and stand against a coarser merge in slices 4 to 7
+    // each slice fails one group of eight entries after merges from the three other clusters, so that every entry
+    // holds a list of each cluster while it waits. the rates make an odd wanted rate fall in slices 0 to 3 and stand
+    // against a coarser merge in slices 4 to 7
     task run_wanted_rates();
       for (int s = 0; s < SLICES; s++) begin
         logic [19:0] held[$];
@@ -2407,12 +2454,14 @@ module afu_top_tb;
           continue;
         end
 
-        // each merging cluster first gets answers for as many of its own misses outside the group
+        // each merging cluster first gets answers for as many of its own misses outside the group, six of its eight
         foreach (need[c]) begin
           need[c] = 0;
         end
         for (int e = first; e < first + 8; e++) begin
-          need[(owner[e] + 1) % CLUSTERS]++;
+          for (int k = 1; k < CLUSTERS; k++) begin
+            need[(owner[e] + k) % CLUSTERS]++;
+          end
         end
         foreach (by_entry[e]) begin
           if ((e < first || e >= first + 8) && need[owner[e]] > 0) begin
@@ -2421,11 +2470,21 @@ module afu_top_tb;
           end
         end
         wait_cycles(60);
-        for (int e = first; e < first + 8; e++) begin
-          send_quad((owner[e] + 1) % CLUSTERS, by_entry[e], merged);
+        for (int k = 1; k < CLUSTERS; k++) begin
+          for (int e = first; e < first + 8; e++) begin
+            send_quad((owner[e] + k) % CLUSTERS, by_entry[e], merged);
+          end
         end
         wait_queues_empty();
         wait_cycles(30);
+        for (int e = first; e < first + 8; e++) begin
+          int waiting;
+          waiting = model.key_state(by_entry[e]).open.size();
+          if (waiting != CLUSTERS) begin
+            report_error($sformatf("slice %0d entry %0d key %05h: %0d of its %0d requesters open before its completion",
+                                   s, e, by_entry[e], waiting, CLUSTERS));
+          end
+        end
 
         for (int e = first; e < first + 8; e++) begin
           complete_now(by_entry[e], 2'(1 + e % 3));
@@ -2444,6 +2503,43 @@ module afu_top_tb;
         release_jobs();
         drain(5000);
       end
+    endtask
+
+    // hits spread over the slices, then every cluster at once on one slice, with every port ready
+    task run_hot_slice();
+      logic [19:0] hot[$];
+      logic [19:0] spread[$];
+      latency_min = 20;
+      latency_max = 30;
+      wait_open();
+      map_default_pages();
+      for (int i = 0; i < 24; i++) begin
+        hot.push_back(find_key(8'(8 + 16 * (i % 2)), 3, i));
+      end
+      for (int i = 0; i < 48; i++) begin
+        spread.push_back(find_key(8'(8 + 16 * (i % 2)), i % SLICES, 30 + i));
+      end
+      foreach (hot[i]) begin
+        send_quad(i % CLUSTERS, hot[i], key_rate(hot[i]));
+      end
+      foreach (spread[i]) begin
+        send_quad(i % CLUSTERS, spread[i], key_rate(spread[i]));
+      end
+      drain(5000);
+
+      for (int burst = 0; burst < 4; burst++) begin
+        for (int n = 0; n < 300; n++) begin
+          for (int c = 0; c < CLUSTERS; c++) begin
+            if (send_queue[c].size() < 4) begin
+              logic [19:0] key;
+              key = (n < 200) ? spread[$urandom_range(0, spread.size() - 1)] : hot[$urandom_range(0, hot.size() - 1)];
+              send_quad(c, key, key_rate(key));
+            end
+          end
+          @(posedge clk);
+        end
+      end
+      drain(20000);
     endtask
 
     // quads that meet a completion while its entry starts its replays
@@ -2572,6 +2668,7 @@ module afu_top_tb;
       "random": steps.run_random();
       "full_table": steps.run_full_table();
       "races": steps.run_races();
+      "hot_slice": steps.run_hot_slice();
       default: begin
         report_error($sformatf("unknown test %s", test_name));
       end
