@@ -42,6 +42,11 @@ if {$mode eq "shift"} {
   set_multicycle_path -hold 8 -from [get_ports scan_en]
 }
 
+# constant slice outputs
+# with PMT_ENTRIES at 32 the top bit of a shading request's entry number is tied low inside every
+# slice, so the slice's timing view has no arc to it and the register behind it would go unclocked
+set_case_analysis 0 [get_pins {u_slice_*/sh_req_data[5]}]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
