@@ -3,8 +3,8 @@ package afu_pkg;
   // pending-miss entries per slice, 16 to 48 accepted
   localparam int PMT_ENTRIES = 32;
 
-  // quads one cluster may hold inside one slice
-  localparam int CLUSTER_CAP = PMT_ENTRIES / 4;
+  // quads one cluster may hold inside one slice, of PMT_ENTRIES for all four
+  localparam int CLUSTER_CAP = 3 * PMT_ENTRIES / 8;
 
   localparam int CLUSTERS = 4;
   localparam int SLICES = 8;

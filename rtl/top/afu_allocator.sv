@@ -1,6 +1,6 @@
 module afu_allocator #(
   parameter int REPLAY_WAIT = 3,
-  parameter int URGENT_AGE = 2
+  parameter int URGENT_AGE = 0
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -19,7 +19,6 @@ module afu_allocator #(
   output logic [3:0][3:0]       claim,
   output logic [3:0][1:0]       quad_claims,
   output logic [3:0]            replay_claims,
-  output logic [7:0]            quad_slice_claim,
   output logic [7:0]            slice_claim,
   output logic [3:0][1:0]       bus_valid,
   output logic [3:0][1:0][7:0]  bus_slice,
@@ -27,8 +26,7 @@ module afu_allocator #(
   output logic [3:0]            bus_replay,
   output logic [7:0]            slice_replay,
   output logic [7:0][1:0]       slice_cluster,
-  output logic [7:0]            replay_waiting,
-  output logic [7:0]            ready_seen
+  output logic [7:0]            slice_lane
 );
 
   // claim buses: bus 0 carries a cluster's oldest quad, bus 1 its second quad or a replay grant.
@@ -40,6 +38,7 @@ module afu_allocator #(
   logic [7:0]           slice_busy_q;
   logic [7:0]           slice_replay_q;
   logic [7:0][1:0]      slice_cluster_q;
+  logic [7:0]           slice_lane_q;
 
   logic [3:0][1:0] bus_fire;
   logic [3:0][1:0] bus_hold;
@@ -61,8 +60,6 @@ module afu_allocator #(
   logic [7:0][3:0] rp_req_q;
   logic [7:0][3:0] rp_full_q;
   logic [7:0][3:0] fired_q;
-  logic [7:0]      rp_any_q;
-  logic [7:0]      in_ready_q;
   logic [7:0][3:0] granted;
   logic [7:0][3:0] fired;
 
@@ -80,16 +77,29 @@ module afu_allocator #(
       rp_req_q <= '0;
       rp_full_q <= '0;
       fired_q <= '0;
-      rp_any_q <= '0;
-      in_ready_q <= '0;
     end else begin
-      for (int s = 0; s < 8; s++) begin
-        rp_any_q[s] <= |rp_req[s];
-      end
-      in_ready_q <= in_ready;
       rp_req_q <= rp_req;
       rp_full_q <= rp_full;
       fired_q <= fired;
+    end
+  end
+
+  // Each cluster offers its two oldest eligible quads, which have different slices, so that every
+  // slice won can be claimed within the cluster's two claims and no won slice stays idle.
+  logic [3:0][3:0] nominated;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < 4; i++) begin
+        logic [2:0] older_eligible;
+        older_eligible = '0;
+        for (int j = 0; j < 4; j++) begin
+          if (j != i && entry_eligible[c][j] && entry_older[c][j][i]) begin
+            older_eligible = older_eligible + 3'd1;
+          end
+        end
+        nominated[c][i] = entry_eligible[c][i] && older_eligible < 3'd2;
+      end
     end
   end
 
@@ -105,7 +115,7 @@ module afu_allocator #(
     for (int c = 0; c < 4; c++) begin
       for (int s = 0; s < 8; s++) begin
         for (int i = 0; i < 4; i++) begin
-          if (entry_eligible[c][i] && entry_slice[c][i] == 3'(s) && quad_room_one[c]) begin
+          if (nominated[c][i] && entry_slice[c][i] == 3'(s) && quad_room_one[c]) begin
             quad_candidate[c][s] = 1'b1;
             quad_entry[c][s][i] = 1'b1;
             quad_age[c][s] = quad_age[c][s] | entry_age[c][i];
@@ -242,8 +252,8 @@ module afu_allocator #(
       logic take_forced;
       logic take_second;
       logic take_idle;
-      take_forced = |forced_first[c] && replay_room[c];
-      take_second = |quad_second[c] && quad_room_two[c] && !take_forced;
+      take_second = |quad_second[c] && quad_room_two[c];
+      take_forced = |forced_first[c] && replay_room[c] && !take_second;
       take_idle = |idle_first[c] && replay_room[c] && !take_forced && !take_second;
 
       load[c][0] = |quad_first[c];
@@ -268,6 +278,27 @@ module afu_allocator #(
     end
   end
 
+  // A held bus 0 would leave the slice that the cluster's oldest quad won idle, so that quad takes
+  // bus 1 instead when bus 1 is free. The hold comes from the late in_ready and only swaps selects.
+  logic [3:0]           swap;
+  logic [3:0][1:0]      fin_load;
+  logic [3:0][1:0][7:0] fin_slice;
+  logic [3:0][1:0][3:0] fin_entry;
+  logic [3:0]           fin_replay;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      swap[c] = bus_hold[c][0] && load[c][0] && !bus_hold[c][1];
+      fin_load[c][0] = load[c][0];
+      fin_slice[c][0] = load_slice[c][0];
+      fin_entry[c][0] = load_entry[c][0];
+      fin_load[c][1] = swap[c] || load[c][1];
+      fin_slice[c][1] = swap[c] ? load_slice[c][0] : load_slice[c][1];
+      fin_entry[c][1] = swap[c] ? load_entry[c][0] : load_entry[c][1];
+      fin_replay[c] = !swap[c] && load_replay[c];
+    end
+  end
+
   // the slices' in_ready arrives late, so it only cancels loads: one onto a bus that keeps its
   // claim, or to a slice that a kept claim holds for the next cycle
   logic [3:0][1:0] kept;
@@ -275,19 +306,11 @@ module afu_allocator #(
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       for (int b = 0; b < 2; b++) begin
-        kept[c][b] = load[c][b] && !bus_hold[c][b] && !(|(load_slice[c][b] & slice_blocked));
+        kept[c][b] = fin_load[c][b] && !bus_hold[c][b] && !(|(fin_slice[c][b] & slice_blocked));
       end
-      claim[c] = (load_entry[c][0] & {4{kept[c][0]}}) | (load_entry[c][1] & {4{kept[c][1] && !load_replay[c]}});
-      quad_claims[c] = 2'(kept[c][0]) + 2'(kept[c][1] && !load_replay[c]);
-      replay_claims[c] = kept[c][1] && load_replay[c];
-    end
-  end
-
-  always_comb begin
-    quad_slice_claim = '0;
-    for (int c = 0; c < 4; c++) begin
-      quad_slice_claim = quad_slice_claim | (load_slice[c][0] & {8{kept[c][0]}})
-                         | (load_slice[c][1] & {8{kept[c][1] && !load_replay[c]}});
+      claim[c] = (fin_entry[c][0] & {4{kept[c][0]}}) | (fin_entry[c][1] & {4{kept[c][1] && !fin_replay[c]}});
+      quad_claims[c] = 2'(kept[c][0]) + 2'(kept[c][1] && !fin_replay[c]);
+      replay_claims[c] = kept[c][1] && fin_replay[c];
     end
   end
 
@@ -295,18 +318,21 @@ module afu_allocator #(
   logic [7:0] slice_busy_next;
   logic [7:0] slice_replay_next;
   logic [7:0][1:0] slice_cluster_next;
+  logic [7:0]      slice_lane_next;
 
   always_comb begin
     slice_busy_next = '0;
     slice_replay_next = '0;
     slice_cluster_next = '0;
+    slice_lane_next = '0;
     for (int c = 0; c < 4; c++) begin
       for (int b = 0; b < 2; b++) begin
         for (int s = 0; s < 8; s++) begin
-          if ((bus_hold[c][b] && bus_slice_q[c][b][s]) || (kept[c][b] && load_slice[c][b][s])) begin
+          if ((bus_hold[c][b] && bus_slice_q[c][b][s]) || (kept[c][b] && fin_slice[c][b][s])) begin
             slice_busy_next[s] = 1'b1;
             slice_cluster_next[s] = slice_cluster_next[s] | 2'(c);
-            if (b == 1 && (bus_hold[c][b] ? bus_replay_q[c] : load_replay[c])) begin
+            slice_lane_next[s] = slice_lane_next[s] | 1'(b);
+            if (b == 1 && (bus_hold[c][b] ? bus_replay_q[c] : fin_replay[c])) begin
               slice_replay_next[s] = 1'b1;
             end
           end
@@ -351,14 +377,15 @@ module afu_allocator #(
     for (int c = 0; c < 4; c++) begin
       for (int b = 0; b < 2; b++) begin
         if (!bus_hold[c][b]) begin
-          bus_slice_q[c][b] <= load_slice[c][b] & {8{kept[c][b]}};
+          bus_slice_q[c][b] <= fin_slice[c][b] & {8{kept[c][b]}};
         end
       end
       if (!bus_hold[c][1]) begin
-        bus_replay_q[c] <= load_replay[c];
+        bus_replay_q[c] <= fin_replay[c];
       end
     end
     slice_cluster_q <= slice_cluster_next;
+    slice_lane_q <= slice_lane_next;
   end
 
   // bus payloads, each on its own clock gate
@@ -372,7 +399,7 @@ module afu_allocator #(
       always_comb begin
         selected = '0;
         for (int i = 0; i < 4; i++) begin
-          if (load_entry[c][b][i]) begin
+          if (fin_entry[c][b][i]) begin
             selected = selected | entry_payload[c][i];
           end
         end
@@ -380,7 +407,7 @@ module afu_allocator #(
 
       afu_clock_gate u_clock_gate (
         .clk        (clk),
-        .enable     (!bus_hold[c][b] && |load_entry[c][b]),
+        .enable     (!bus_hold[c][b] && |fin_entry[c][b]),
         .test_enable(test_enable),
         .gated_clk  (payload_clock[c][b])
       );
@@ -398,8 +425,7 @@ module afu_allocator #(
   assign bus_replay = bus_replay_q;
   assign slice_replay = slice_replay_q;
   assign slice_cluster = slice_cluster_q;
-  assign replay_waiting = rp_any_q;
-  assign ready_seen = in_ready_q;
+  assign slice_lane = slice_lane_q;
 
   logic [7:0][3:0] slice_users;
 

@@ -2,103 +2,97 @@ module afu_response_fifo #(
   parameter int QUAD_DEPTH = 8,
   parameter int REPLAY_DEPTH = 4
 ) (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             test_enable,
-  input  logic [7:0][61:0] answer,
-  input  logic [7:0]       quad_first,
-  input  logic [7:0]       quad_second,
-  input  logic [7:0][3:0]  claim_stamp,
-  input  logic [3:0]       now,
-  input  logic [7:0]       replay_select,
-  input  logic [1:0]       quad_valid,
-  input  logic             replay_valid,
-  input  logic [1:0]       quad_release,
-  input  logic             replay_release,
-  output logic             rsp_valid,
-  input  logic             rsp_ready,
-  output logic [111:0]     rsp_data,
-  input  logic [1:0]       quad_claims,
-  input  logic             replay_claims,
-  output logic             quad_room_one,
-  output logic             quad_room_two,
-  output logic             replay_room,
-  output logic [4:0]       quad_owed,
-  output logic [4:0]       quad_backlog
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 test_enable,
+  input  logic [7:0][61:0]     answer,
+  input  logic [7:0][3:0]      replay_keep,
+  input  logic [1:0][7:0]      lane_select,
+  input  logic [1:0][3:0]      lane_stamp,
+  input  logic                 lane_replay,
+  input  logic [1:0]           lane_valid,
+  input  logic [3:0]           now,
+  input  logic [1:0]           quad_release,
+  input  logic                 replay_release,
+  output logic                 rsp_valid,
+  input  logic                 rsp_ready,
+  output logic [111:0]         rsp_data,
+  input  logic [1:0]           quad_claims,
+  input  logic                 replay_claims,
+  output logic                 quad_room_one,
+  output logic                 quad_room_two,
+  output logic                 replay_room
 );
 
   localparam int QUAD_BITS = $clog2(QUAD_DEPTH + 1);
   localparam int REPLAY_BITS = $clog2(REPLAY_DEPTH + 1);
 
-  // Answers of quads wait in slots and leave oldest first, by the cycle in which their quad was
-  // taken, so that a quad that waited for its slice is not also queued behind younger ones.
-  // Answers of replays wait in a ring and leave only when no answer of a quad is waiting. A replay
-  // has no latency bound, so a burst of replays never delays a hit.
-  logic [111:0]           head_data_q;
-  logic [REPLAY_DEPTH-1:0] replay_write_q;
-  logic [REPLAY_DEPTH-1:0] replay_read_q;
-  logic [REPLAY_BITS-1:0] replay_count_q;
+  // the answers of this cycle's two claims, picked by registers
+  logic [1:0][61:0] lane_data;
+  logic [1:0][3:0]  lane_age;
+  logic [1:0]       new_quad;
+  logic             new_replay;
 
-  // the two quad claims of the cycle are selected by registers, and out_valid only says which of
-  // them gave an answer
-  logic [61:0] claim_data [2];
-  logic [3:0]  claim_taken [2];
-  logic [3:0]  claim_age [2];
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      lane_data[l] = '0;
+      for (int s = 0; s < 8; s++) begin
+        if (lane_select[l][s]) begin
+          lane_data[l] = lane_data[l] | answer[s];
+        end
+      end
+      lane_age[l] = now - lane_stamp[l];
+    end
+  end
+
+  logic [3:0]  replay_flags;
   logic [61:0] replay_data;
 
   always_comb begin
-    claim_data[0] = '0;
-    claim_data[1] = '0;
-    claim_taken[0] = '0;
-    claim_taken[1] = '0;
-    replay_data = '0;
+    replay_flags = '0;
     for (int s = 0; s < 8; s++) begin
-      if (quad_first[s]) begin
-        claim_data[0] = claim_data[0] | answer[s];
-        claim_taken[0] = claim_taken[0] | claim_stamp[s];
-      end
-      if (quad_second[s]) begin
-        claim_data[1] = claim_data[1] | answer[s];
-        claim_taken[1] = claim_taken[1] | claim_stamp[s];
-      end
-      if (replay_select[s]) begin
-        replay_data = replay_data | answer[s];
+      if (lane_select[1][s]) begin
+        replay_flags = replay_flags | replay_keep[s];
       end
     end
-    claim_age[0] = now - claim_taken[0];
-    claim_age[1] = now - claim_taken[1];
   end
 
-  // slots
-  logic [QUAD_DEPTH-1:0]       slot_valid_q;
-  logic [QUAD_DEPTH-1:0][3:0]  slot_stamp_q;
-  logic [QUAD_DEPTH-1:0][61:0] slot_data;
-  logic [QUAD_DEPTH-1:0][3:0]  slot_age;
+  assign new_quad = {lane_valid[1] && !lane_replay, lane_valid[0]};
+  assign new_replay = lane_valid[1] && lane_replay;
+  assign replay_data = {replay_flags, lane_data[1][57:0]};
+
+  // Answers of quads wait in slots and leave oldest first, by the cycle in which their quad was
+  // taken. The order of the waiting answers is kept in registers (older_q[k][j] when slot k holds
+  // the older one), so that only a newly written answer is compared, and only with the others.
+  // Slot ages count up and stop at 15, so that an answer held back by rsp_ready never wraps and
+  // breaks the order.
+  logic [QUAD_DEPTH-1:0]                 slot_valid_q;
+  logic [QUAD_DEPTH-1:0][3:0]            slot_age_q;
+  logic [QUAD_DEPTH-1:0][61:0]           slot_data;
+  logic [QUAD_DEPTH-1:0][QUAD_DEPTH-1:0] older_q;
+  logic [QUAD_DEPTH-1:0][3:0]            slot_age;
+  logic [QUAD_DEPTH-1:0]                 slot_oldest;
 
   always_comb begin
     for (int k = 0; k < QUAD_DEPTH; k++) begin
-      slot_age[k] = now - slot_stamp_q[k];
+      slot_age[k] = slot_age_q[k];
+      slot_oldest[k] = slot_valid_q[k];
+      for (int j = 0; j < QUAD_DEPTH; j++) begin
+        if (j != k && slot_valid_q[j] && !older_q[k][j]) begin
+          slot_oldest[k] = 1'b0;
+        end
+      end
     end
   end
 
-  // oldest waiting slot, lowest index among equals
-  logic [QUAD_DEPTH-1:0] slot_oldest;
-  logic                  stored;
-  logic [3:0]            stored_age;
-  logic [61:0]           stored_data;
+  logic        stored;
+  logic [3:0]  stored_age;
+  logic [61:0] stored_data;
 
   always_comb begin
     stored_age = '0;
     stored_data = '0;
     for (int k = 0; k < QUAD_DEPTH; k++) begin
-      slot_oldest[k] = slot_valid_q[k];
-      for (int j = 0; j < QUAD_DEPTH; j++) begin
-        if (j != k && slot_valid_q[j]) begin
-          if (slot_age[j] > slot_age[k] || (slot_age[j] == slot_age[k] && j < k)) begin
-            slot_oldest[k] = 1'b0;
-          end
-        end
-      end
       if (slot_oldest[k]) begin
         stored_age = stored_age | slot_age[k];
         stored_data = stored_data | slot_data[k];
@@ -108,8 +102,7 @@ module afu_response_fifo #(
 
   assign stored = |slot_valid_q;
 
-  // the oldest of the stored answer and the two new ones is ranked from registers, and the late
-  // out_valid only picks among the ranked choices
+  // the oldest of the stored answer and the two new ones goes on
   logic first_over_stored;
   logic second_over_stored;
   logic first_over_second;
@@ -118,24 +111,24 @@ module afu_response_fifo #(
   logic take_stored;
   logic quad_ready;
 
-  assign first_over_stored = claim_age[0] > stored_age;
-  assign second_over_stored = claim_age[1] > stored_age;
-  assign first_over_second = claim_age[0] >= claim_age[1];
-  assign take_first = quad_valid[0] && (!stored || first_over_stored) && (!quad_valid[1] || first_over_second);
-  assign take_second = quad_valid[1] && (!stored || second_over_stored) && (!quad_valid[0] || !first_over_second);
+  assign first_over_stored = lane_age[0] > stored_age;
+  assign second_over_stored = lane_age[1] > stored_age;
+  assign first_over_second = lane_age[0] > lane_age[1];
+  assign take_first = new_quad[0] && (!stored || first_over_stored) && (!new_quad[1] || first_over_second);
+  assign take_second = new_quad[1] && (!stored || second_over_stored) && (!new_quad[0] || !first_over_second);
   assign take_stored = stored && !take_first && !take_second;
-  assign quad_ready = stored || |quad_valid;
+  assign quad_ready = stored || |new_quad;
 
-  // the first and second free slots, for the new answers that stay
-  logic [QUAD_DEPTH-1:0] free_first;
-  logic [QUAD_DEPTH-1:0] free_second;
-  logic [QUAD_DEPTH-1:0] free_rest;
-
-  assign free_first = ~slot_valid_q & (slot_valid_q + QUAD_DEPTH'(1));
-  assign free_rest = ~slot_valid_q & ~free_first;
-  assign free_second = free_rest & (~free_rest + QUAD_DEPTH'(1));
-
+  // answers of replays wait in a ring and leave only when no answer of a quad is waiting, because
+  // a replay has no latency bound. Every replay answer passes the ring, which keeps the flags that
+  // come from its addresses off the path to the head register.
+  logic [REPLAY_DEPTH-1:0]       replay_write_q;
+  logic [REPLAY_DEPTH-1:0]       replay_read_q;
+  logic [REPLAY_BITS-1:0]        replay_count_q;
   logic [REPLAY_DEPTH-1:0][61:0] replay_store;
+  logic [61:0]                   replay_oldest;
+  logic                          replay_stored;
+  logic                          replay_ready;
 
   for (genvar k = 0; k < REPLAY_DEPTH; k++) begin : gen_replay
     logic        entry_clock;
@@ -143,7 +136,7 @@ module afu_response_fifo #(
 
     afu_clock_gate u_clock_gate (
       .clk        (clk),
-      .enable     (replay_valid && replay_write_q[k]),
+      .enable     (new_replay && replay_write_q[k]),
       .test_enable(test_enable),
       .gated_clk  (entry_clock)
     );
@@ -155,13 +148,6 @@ module afu_response_fifo #(
     assign replay_store[k] = entry_q;
   end
 
-  // the next answer for the port: the oldest answer of a quad, else the oldest of a replay. A
-  // replay that goes straight on is also written to its ring and passed over there.
-  logic [61:0] replay_oldest;
-  logic        replay_stored;
-  logic        replay_ready;
-  logic [61:0] next_answer;
-
   always_comb begin
     replay_oldest = '0;
     for (int k = 0; k < REPLAY_DEPTH; k++) begin
@@ -172,31 +158,31 @@ module afu_response_fifo #(
   end
 
   assign replay_stored = replay_count_q != '0;
-  assign replay_ready = replay_stored || replay_valid;
+  assign replay_ready = replay_stored;
+
+  logic [61:0] next_answer;
 
   always_comb begin
     if (take_first) begin
-      next_answer = claim_data[0];
+      next_answer = lane_data[0];
     end else if (take_second) begin
-      next_answer = claim_data[1];
+      next_answer = lane_data[1];
     end else if (stored) begin
       next_answer = stored_data;
-    end else if (replay_stored) begin
-      next_answer = replay_oldest;
     end else begin
-      next_answer = replay_data;
+      next_answer = replay_oldest;
     end
   end
 
   // Two port registers sit beside the pins: the head, which drives the port, and a spare behind
-  // it. rsp_ready acts only there, and the rings send an answer while the pair has room, counted
-  // from a register of the transfers, so that rsp_ready never reaches the rings in its own cycle.
-  logic        port_room_q;
-  logic        port_spare_q;
-  logic        taken_q;
-  logic        send;
-  logic        quad_pop;
-  logic        replay_pop;
+  // it. rsp_ready acts only there, and the slots send an answer while the pair has room, counted
+  // from a register of the transfers, so that rsp_ready never reaches the slots in its own cycle.
+  logic port_room_q;
+  logic port_spare_q;
+  logic taken_q;
+  logic send;
+  logic quad_pop;
+  logic replay_pop;
 
   assign send = (port_room_q || taken_q) && (quad_ready || replay_ready);
   assign quad_pop = send && quad_ready;
@@ -225,6 +211,7 @@ module afu_response_fifo #(
   logic         head_valid_q;
   logic         spare_valid_q;
   logic [61:0]  spare_data_q;
+  logic [111:0] head_data_q;
   logic         head_clock;
   logic         spare_clock;
   logic         head_free;
@@ -284,16 +271,26 @@ module afu_response_fifo #(
     end
   end
 
+  assign rsp_valid = head_valid_q;
+  assign rsp_data = head_data_q;
+
   // slot writes: a new answer that does not go on takes the first free slot, the second new one
   // the next
+  logic [QUAD_DEPTH-1:0] free_first;
+  logic [QUAD_DEPTH-1:0] free_rest;
+  logic [QUAD_DEPTH-1:0] free_second;
   logic                  keep_first;
   logic                  keep_second;
   logic [QUAD_DEPTH-1:0] write_first;
   logic [QUAD_DEPTH-1:0] write_second;
   logic [QUAD_DEPTH-1:0] leave;
 
-  assign keep_first = quad_valid[0] && !(quad_pop && take_first);
-  assign keep_second = quad_valid[1] && !(quad_pop && take_second);
+  assign free_first = ~slot_valid_q & (slot_valid_q + QUAD_DEPTH'(1));
+  assign free_rest = ~slot_valid_q & ~free_first;
+  assign free_second = free_rest & (~free_rest + QUAD_DEPTH'(1));
+
+  assign keep_first = new_quad[0] && !(quad_pop && take_first);
+  assign keep_second = new_quad[1] && !(quad_pop && take_second);
   assign write_first = free_first & {QUAD_DEPTH{keep_first}};
   assign write_second = (keep_first ? free_second : free_first) & {QUAD_DEPTH{keep_second}};
   assign leave = slot_oldest & {QUAD_DEPTH{quad_pop && take_stored}};
@@ -310,18 +307,46 @@ module afu_response_fifo #(
     );
 
     always_ff @(posedge slot_clock) begin
-      data_q <= write_first[k] ? claim_data[0] : claim_data[1];
+      data_q <= write_first[k] ? lane_data[0] : lane_data[1];
     end
 
     assign slot_data[k] = data_q;
   end
 
+  // order of a new answer against the answers that stay, and between the two new ones
+  logic [1:0][QUAD_DEPTH-1:0] lane_older;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      for (int j = 0; j < QUAD_DEPTH; j++) begin
+        lane_older[l][j] = lane_age[l] > slot_age[j];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < QUAD_DEPTH; k++) begin
       if (write_first[k]) begin
-        slot_stamp_q[k] <= claim_taken[0];
+        slot_age_q[k] <= (lane_age[0] == 4'd15) ? 4'd15 : lane_age[0] + 4'd1;
       end else if (write_second[k]) begin
-        slot_stamp_q[k] <= claim_taken[1];
+        slot_age_q[k] <= (lane_age[1] == 4'd15) ? 4'd15 : lane_age[1] + 4'd1;
+      end else if (slot_age_q[k] != 4'd15) begin
+        slot_age_q[k] <= slot_age_q[k] + 4'd1;
+      end
+      for (int j = 0; j < QUAD_DEPTH; j++) begin
+        if (write_first[k] && write_second[j]) begin
+          older_q[k][j] <= first_over_second;
+        end else if (write_second[k] && write_first[j]) begin
+          older_q[k][j] <= !first_over_second;
+        end else if (write_first[k]) begin
+          older_q[k][j] <= lane_older[0][j];
+        end else if (write_second[k]) begin
+          older_q[k][j] <= lane_older[1][j];
+        end else if (write_first[j]) begin
+          older_q[k][j] <= !lane_older[0][k];
+        end else if (write_second[j]) begin
+          older_q[k][j] <= !lane_older[1][k];
+        end
       end
     end
   end
@@ -334,30 +359,18 @@ module afu_response_fifo #(
       replay_count_q <= '0;
     end else begin
       slot_valid_q <= (slot_valid_q & ~leave) | write_first | write_second;
-      if (replay_valid) begin
+      if (new_replay) begin
         replay_write_q <= {replay_write_q[REPLAY_DEPTH-2:0], replay_write_q[REPLAY_DEPTH-1]};
       end
       if (replay_pop) begin
         replay_read_q <= {replay_read_q[REPLAY_DEPTH-2:0], replay_read_q[REPLAY_DEPTH-1]};
       end
-      replay_count_q <= replay_count_q + REPLAY_BITS'(replay_valid) - REPLAY_BITS'(replay_pop);
+      replay_count_q <= replay_count_q + REPLAY_BITS'(new_replay) - REPLAY_BITS'(replay_pop);
     end
   end
-
-  logic [QUAD_BITS-1:0] slot_count;
-
-  always_comb begin
-    slot_count = '0;
-    for (int k = 0; k < QUAD_DEPTH; k++) begin
-      slot_count = slot_count + QUAD_BITS'(slot_valid_q[k]);
-    end
-  end
-
-  assign rsp_valid = head_valid_q;
-  assign rsp_data = head_data_q;
 
   // Room for every answer in flight is taken at the claim and given back when the answer leaves
-  // its ring for the head, or at the miss. Those returns come from registers, and the claims of
+  // its slot for the head, or at the miss. Those returns come from registers, and the claims of
   // this cycle pick one of three precomputed counts late.
   logic [QUAD_BITS-1:0]   quad_credits_q;
   logic [REPLAY_BITS-1:0] replay_credits_q;
@@ -421,8 +434,6 @@ module afu_response_fifo #(
   assign quad_room_one = quad_room_one_q;
   assign quad_room_two = quad_room_two_q;
   assign replay_room = replay_room_q;
-  assign quad_owed = 5'(QUAD_DEPTH) - 5'(quad_credits_q) + 5'(head_valid_q) + 5'(spare_valid_q);
-  assign quad_backlog = 5'(slot_count) + 5'(head_valid_q) + 5'(spare_valid_q);
 
   always_comb begin
     if (rst_n) begin
@@ -430,7 +441,8 @@ module afu_response_fifo #(
       assert ((write_second & slot_valid_q) == '0);
       assert (!keep_second || !keep_first || free_second != '0);
       assert (!keep_first || free_first != '0);
-      assert (32'(replay_count_q) + 32'(replay_valid) <= REPLAY_DEPTH + 32'(replay_pop));
+      assert (!stored || (slot_oldest != 0 && (slot_oldest & (slot_oldest - 1)) == 0));
+      assert (32'(replay_count_q) + 32'(new_replay) <= REPLAY_DEPTH + 32'(replay_pop));
       assert (32'(quad_claims) <= 32'(quad_credits_q));
       assert (!replay_claims || replay_credits_q != '0);
     end

@@ -47,37 +47,29 @@ module afu_shading_arbiter (
     credit_q <= credit;
   end
 
-  // round robin over the held requests, sent only with a credit
-  logic [2:0] pointer_q;
+  // round robin over the held requests, sent only with a credit. The pointer is kept as a mask of
+  // the slices at and after the last one sent, so the pick is one-hot without an index.
+  logic [7:0] after_q;
+  logic [7:0] upper;
   logic [7:0] pick;
-  logic [2:0] pick_slice;
   logic       send;
 
-  always_comb begin
-    pick = '0;
-    pick_slice = '0;
-    for (int k = 7; k >= 0; k--) begin
-      if (held_q[3'(k) + pointer_q]) begin
-        pick = '0;
-        pick[3'(k) + pointer_q] = 1'b1;
-        pick_slice = 3'(k) + pointer_q;
-      end
-    end
-  end
+  assign upper = held_q & after_q;
+  assign pick = (upper != '0) ? (upper & (~upper + 8'd1)) : (held_q & (~held_q + 8'd1));
 
   assign send = |held_q && credits_q != 4'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_q <= '0;
-      pointer_q <= '0;
+      after_q <= '1;
       credits_q <= '0;
       settle_q <= '0;
       sh_req_valid <= 1'b0;
     end else begin
       held_q <= (held_q & ~(pick & {8{send}})) | take;
       if (send) begin
-        pointer_q <= pick_slice + 3'd1;
+        after_q <= ~((pick << 1) - 8'd1);
       end
       if (settle_q != 3'd4) begin
         settle_q <= settle_q + 3'd1;
@@ -93,9 +85,23 @@ module afu_shading_arbiter (
     end
   end
 
+  logic [56:0] picked_data;
+  logic [2:0]  picked_slice;
+
+  always_comb begin
+    picked_data = '0;
+    picked_slice = '0;
+    for (int s = 0; s < 8; s++) begin
+      if (pick[s]) begin
+        picked_data = picked_data | held_data_q[s];
+        picked_slice = picked_slice | 3'(s);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (send) begin
-      sh_req_data <= {4'b0000, held_data_q[pick_slice], pick_slice};
+      sh_req_data <= {4'b0000, picked_data, picked_slice};
     end
   end
 

@@ -64,13 +64,16 @@ module afu_top (
     .rst_n_out(apb_reset_n)
   );
 
-  // the slices take the reset two registers down the spine
+  // The slices take the reset two registers down the spine, and the top's own logic one register
+  // on, so that the reset tree starts from a flop and not from the synchronizer's test bypass.
   logic       slice_reset_spine_q;
   logic [7:0] slice_reset_n;
+  logic       top_reset_n;
 
   always_ff @(posedge clk) begin
     slice_reset_spine_q <= clk_reset_n;
     slice_reset_n <= {8{slice_reset_spine_q}};
+    top_reset_n <= clk_reset_n;
   end
 
   // cluster ports
@@ -142,7 +145,7 @@ module afu_top (
   logic [3:0] now_q;
 
   always_ff @(posedge clk) begin
-    if (!clk_reset_n) begin
+    if (!top_reset_n) begin
       now_q <= '0;
     end else begin
       now_q <= now_q + 4'd1;
@@ -161,7 +164,7 @@ module afu_top (
   for (genvar c = 0; c < 4; c++) begin : gen_window
     afu_issue_window u_window (
       .clk           (clk),
-      .rst_n         (clk_reset_n),
+      .rst_n         (top_reset_n),
       .test_enable   (scan_en),
       .req_ready     (req_ready[c]),
       .req_valid     (req_valid[c]),
@@ -183,7 +186,6 @@ module afu_top (
   logic [3:0]            replay_room;
   logic [3:0][1:0]       quad_claims;
   logic [3:0]            replay_claims;
-  logic [7:0]            quad_slice_claim;
   logic [7:0]            slice_claim;
   logic [3:0][1:0]       bus_valid;
   logic [3:0][1:0][7:0]  bus_slice;
@@ -191,12 +193,11 @@ module afu_top (
   logic [3:0]            bus_replay;
   logic [7:0]            slice_replay;
   logic [7:0][1:0]       slice_cluster;
-  logic [7:0]            replay_waiting;
-  logic [7:0]            ready_seen;
+  logic [7:0]            slice_lane;
 
   afu_allocator u_allocator (
     .clk             (clk),
-    .rst_n           (clk_reset_n),
+    .rst_n           (top_reset_n),
     .test_enable     (scan_en),
     .entry_eligible  (entry_eligible),
     .entry_slice     (entry_slice),
@@ -212,7 +213,6 @@ module afu_top (
     .claim           (claim),
     .quad_claims     (quad_claims),
     .replay_claims   (replay_claims),
-    .quad_slice_claim(quad_slice_claim),
     .slice_claim     (slice_claim),
     .bus_valid       (bus_valid),
     .bus_slice       (bus_slice),
@@ -220,11 +220,11 @@ module afu_top (
     .bus_replay      (bus_replay),
     .slice_replay    (slice_replay),
     .slice_cluster   (slice_cluster),
-    .replay_waiting  (replay_waiting),
-    .ready_seen      (ready_seen)
+    .slice_lane      (slice_lane)
   );
 
   logic [7:0][3:0] slice_stamp;
+  logic [7:0][3:0] slice_pixel_valid;
 
   // each slice takes one of the eight claim buses, and in_ready only gates the valid and the grant
   for (genvar s = 0; s < 8; s++) begin : gen_slice_input
@@ -268,40 +268,39 @@ module afu_top (
     assign in_id[s] = payload[35:20];
     assign in_pixel[s] = payload[87:36];
     assign slice_stamp[s] = payload[91:88];
+    assign slice_pixel_valid[s] = {payload[75], payload[62], payload[49], payload[36]};
   end
 
   // answers into the response fifos
-  logic [7:0][61:0] answer;
-  logic [7:0][3:0]  claim_stamp;
-  logic [3:0][7:0]  quad_first;
-  logic [3:0][7:0]  quad_second;
-  logic [3:0][7:0]  replay_select;
-  logic [3:0][1:0]  quad_valid;
-  logic [3:0]       replay_valid;
-  logic [3:0][1:0]  quad_release;
-  logic [3:0]       replay_release;
-  logic [3:0][7:0]  answered;
-  logic [3:0][4:0]  quad_owed;
-  logic [3:0][4:0]  quad_backlog;
+  logic [7:0][61:0]     answer;
+  logic [7:0][3:0]      replay_keep;
+  logic [3:0][1:0][7:0] lane_select;
+  logic [3:0][1:0][3:0] lane_stamp;
+  logic [3:0]           lane_replay;
+  logic [3:0][1:0]      lane_valid;
+  logic [3:0][1:0]      quad_release;
+  logic [3:0]           replay_release;
+  logic [3:0][7:0]      answered;
 
   afu_answer_router u_answer_router (
     .clk           (clk),
-    .rst_n         (clk_reset_n),
+    .rst_n         (top_reset_n),
     .slice_claim   (slice_claim),
     .slice_replay  (slice_replay),
     .slice_cluster (slice_cluster),
+    .slice_lane    (slice_lane),
     .slice_stamp   (slice_stamp),
+    .slice_pixel_valid(slice_pixel_valid),
     .out_valid     (out_valid),
     .out_miss      (out_miss),
     .out_cluster   (out_cluster),
     .out_data      (out_data),
     .answer        (answer),
-    .claim_stamp   (claim_stamp),
-    .quad_first    (quad_first),
-    .quad_second   (quad_second),
-    .replay_select (replay_select),
-    .quad_valid    (quad_valid),
-    .replay_valid  (replay_valid),
+    .replay_keep   (replay_keep),
+    .lane_select   (lane_select),
+    .lane_stamp    (lane_stamp),
+    .lane_replay   (lane_replay),
+    .lane_valid    (lane_valid),
     .quad_release  (quad_release),
     .replay_release(replay_release),
     .answered      (answered)
@@ -310,16 +309,15 @@ module afu_top (
   for (genvar c = 0; c < 4; c++) begin : gen_response
     afu_response_fifo u_fifo (
       .clk           (clk),
-      .rst_n         (clk_reset_n),
+      .rst_n         (top_reset_n),
       .test_enable   (scan_en),
       .answer        (answer),
-      .quad_first    (quad_first[c]),
-      .quad_second   (quad_second[c]),
-      .claim_stamp   (claim_stamp),
+      .replay_keep   (replay_keep),
+      .lane_select   (lane_select[c]),
+      .lane_stamp    (lane_stamp[c]),
+      .lane_replay   (lane_replay[c]),
+      .lane_valid    (lane_valid[c]),
       .now           (now_q),
-      .replay_select (replay_select[c]),
-      .quad_valid    (quad_valid[c]),
-      .replay_valid  (replay_valid[c]),
       .quad_release  (quad_release[c]),
       .replay_release(replay_release[c]),
       .rsp_valid     (rsp_valid[c]),
@@ -329,36 +327,23 @@ module afu_top (
       .replay_claims (replay_claims[c]),
       .quad_room_one (quad_room_one[c]),
       .quad_room_two (quad_room_two[c]),
-      .replay_room   (replay_room[c]),
-      .quad_owed     (quad_owed[c]),
-      .quad_backlog  (quad_backlog[c])
+      .replay_room   (replay_room[c])
     );
   end
 
-  // admission, which also sees the slot that a coming tag fill or page access will take
-  logic       closed;
-  logic       starting;
-  logic [7:0] completion_next;
-  logic [7:0] slot_taken;
-
-  assign slot_taken = completion_next | slice_sh_cpl_valid | (slice_cfg_valid & {8{slice_cfg_addr[8]}});
+  // admission
+  logic closed;
+  logic starting;
 
   afu_admission u_admission (
-    .clk             (clk),
-    .rst_n           (clk_reset_n),
-    .closed          (closed),
-    .req_valid       (req_valid),
-    .entry_valid     (entry_valid),
-    .entry_slice     (entry_slice),
-    .quad_claims     (quad_claims),
-    .quad_slice_claim(quad_slice_claim),
-    .ready_seen      (ready_seen),
-    .slot_taken      (slot_taken),
-    .replay_waiting  (replay_waiting),
-    .quad_backlog    (quad_backlog),
-    .quad_owed       (quad_owed),
-    .answered        (answered),
-    .req_ready       (req_ready)
+    .clk        (clk),
+    .rst_n      (top_reset_n),
+    .closed     (closed),
+    .req_valid  (req_valid),
+    .entry_valid(entry_valid),
+    .entry_slice(entry_slice),
+    .answered   (answered),
+    .req_ready  (req_ready)
   );
 
   // shading requests and completions
@@ -366,7 +351,7 @@ module afu_top (
 
   afu_shading_arbiter u_shading_arbiter (
     .clk         (clk),
-    .rst_n       (clk_reset_n),
+    .rst_n       (top_reset_n),
     .test_enable (scan_en),
     .slice_valid (slice_sh_req_valid),
     .slice_ready (slice_sh_req_ready),
@@ -377,15 +362,34 @@ module afu_top (
     .credits     (credits)
   );
 
+  // slices with quads waiting in a window, whose completions are held back
+  logic [7:0] slice_waiting;
+  logic [7:0] slice_waiting_q;
+
+  always_comb begin
+    slice_waiting = '0;
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < 4; i++) begin
+        if (entry_valid[c][i]) begin
+          slice_waiting[entry_slice[c][i]] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slice_waiting_q <= slice_waiting;
+  end
+
   afu_completion_router u_completion_router (
     .clk         (clk),
-    .rst_n       (clk_reset_n),
+    .rst_n       (top_reset_n),
     .accept      (!starting),
     .sh_cpl_valid(sh_cpl_valid),
     .sh_cpl_data (sh_cpl_data),
+    .slice_busy  (slice_waiting_q),
     .slice_valid (slice_sh_cpl_valid),
-    .slice_data  (slice_sh_cpl_data),
-    .slice_next  (completion_next)
+    .slice_data  (slice_sh_cpl_data)
   );
 
   // apb bridge
@@ -454,7 +458,7 @@ module afu_top (
 
   afu_top_regs u_top_regs (
     .clk           (clk),
-    .rst_n         (clk_reset_n),
+    .rst_n         (top_reset_n),
     .access_valid  (access_valid),
     .access_write  (access_write),
     .access_address(access_address),
@@ -475,7 +479,7 @@ module afu_top (
   );
 
   always_ff @(posedge clk) begin
-    if (!clk_reset_n) begin
+    if (!top_reset_n) begin
       slice_cfg_valid <= '0;
       cfg_done_q <= '0;
       cfg_idle_q <= '0;
