@@ -1,7 +1,8 @@
 module afu_admission
   import afu_pkg::*;
 #(
-  parameter int QUEUE_LIMIT = 5
+  parameter int QUEUE_LIMIT = 5,
+  parameter int DEPTH_LIMIT = 6
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -141,41 +142,70 @@ module afu_admission
   // than QUEUE_LIMIT deep, so that a run of quads for one slice cannot outgrow the latency bound.
   logic [3:0][2:0] last_slice_q;
   logic [3:0]      repeating_q;
-  logic [7:0][4:0] queue;
+  logic [3:0][4:0] queue;
   logic [3:0]      queue_ok;
+
+  // The guess lapses after 15 cycles closed by it, so that quads that cannot leave a window, such
+  // as those of a cluster that holds rsp_ready low, never close another port for good.
+  logic [3:0][3:0] waited_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_slice_q <= '0;
       repeating_q <= '0;
+      waited_q <= '0;
     end else begin
       for (int c = 0; c < 4; c++) begin
         if (arrived_q[c]) begin
           last_slice_q[c] <= entry_slice[c][3];
           repeating_q[c] <= entry_slice[c][3] == last_slice_q[c];
+        end else if (waited_q[c] == 4'd15) begin
+          repeating_q[c] <= 1'b0;
+        end
+        if (queue_ok[c] || arrived_q[c]) begin
+          waited_q[c] <= '0;
+        end else if (waited_q[c] != 4'd15) begin
+          waited_q[c] <= waited_q[c] + 4'd1;
         end
       end
     end
   end
 
   always_comb begin
-    for (int s = 0; s < 8; s++) begin
-      queue[s] = '0;
-      for (int c = 0; c < 4; c++) begin
+    for (int c = 0; c < 4; c++) begin
+      queue[c] = '0;
+      for (int d = 0; d < 4; d++) begin
         for (int i = 0; i < 4; i++) begin
-          queue[s] = queue[s] + 5'(entry_valid[c][i] && entry_slice[c][i] == 3'(s));
+          queue[c] = queue[c] + 5'(entry_valid[d][i] && entry_slice[d][i] == last_slice_q[c]);
         end
-        if (repeating_q[c] && last_slice_q[c] == 3'(s)) begin
-          queue[s] = queue[s] + 5'(ready_q[c]) + 5'd1;
+        if (repeating_q[d] && last_slice_q[d] == last_slice_q[c]) begin
+          queue[c] = queue[c] + 5'(ready_q[d]) + 5'd1;
         end
       end
-    end
-    for (int c = 0; c < 4; c++) begin
-      queue_ok[c] = !repeating_q[c] || 32'(queue[last_slice_q[c]]) <= QUEUE_LIMIT;
+      queue_ok[c] = !repeating_q[c] || 32'(queue[c]) <= QUEUE_LIMIT;
     end
   end
 
-  assign qualified = window_ok & cap_ok & queue_ok & {4{!closed}};
+  // every port waits while some slice has more than DEPTH_LIMIT quads waiting in the windows
+  logic [7:0][4:0] depth;
+  logic            depth_ok;
+
+  always_comb begin
+    depth_ok = 1'b1;
+    for (int s = 0; s < 8; s++) begin
+      depth[s] = '0;
+      for (int c = 0; c < 4; c++) begin
+        for (int i = 0; i < 4; i++) begin
+          depth[s] = depth[s] + 5'(entry_valid[c][i] && entry_slice[c][i] == 3'(s));
+        end
+      end
+      if (32'(depth[s]) > DEPTH_LIMIT) begin
+        depth_ok = 1'b0;
+      end
+    end
+  end
+
+  assign qualified = window_ok & cap_ok & queue_ok & {4{depth_ok && !closed}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
