@@ -30,27 +30,36 @@ from the first review, rows R2-1 to R2-6 from the second.
        adjacent tiles in one slice.
      - high
      - Morton key, six-cycle hit path with registered claims, two claims per
-       cluster and cycle, answers of quads sent oldest first, and admission
-       that bounds a hit's wait at five cycles.
+       cluster and cycle, and answers of quads sent oldest first, so that the
+       port meets the bound whenever each quad is claimed within five cycles.
+       Completions wait while their slice has quads in a window, and admission
+       closes a port that sends a run of quads to a deep slice. The bound rests
+       on the assertion, not on a proof, because eight quads can reach one
+       slice before admission sees the first.
      - latency assertion on every hit; ``FIGURE max_hit_cycles``; run
-       ``one_slice``; exhaustive block-cover check in the reference model
+       ``one_slice``; workload on seeds 1 to 31, longest hit 11 cycles;
+       exhaustive block-cover check in the reference model
    * - DR-3
      - One claim per cluster caps the unit at 3.76 quads a cycle with a
        frame-start miss rate, and a replay slot can collide with another quad on
        the single-port page macro.
      - high
-     - Two claim buses per cluster for quads and replays together, response
-       slots that take two answers a cycle, and every stage-1 use counted as a
-       claim on the slice.
-     - run ``workload`` (goal at least 3950 quads per 1000 cycles); slice
-       assertion of one access per macro a cycle
+     - Two claim buses per cluster for quads and replays together, each
+       cluster offering its two oldest quads, a held bus handing its quad to the
+       other, response slots that take two answers a cycle, and every stage-1
+       use counted as a claim on the slice.
+     - run ``workload`` (goal at least 3950 quads per 1000 cycles, 3664
+       reached, held below it by the pending-miss pool); slice assertion of one
+       access per macro a cycle
    * - DR-4
      - A cluster holding ``rsp_ready`` low overflows its FIFO or holds a
        pending-miss entry until every cluster stalls.
      - high
      - Replays need FIFO room, each cluster has its own two-entry replay queue
-       and list head, and the per-cluster cap limits a cluster to a quarter of
-       each slice.
+       and list head, no slice holds more quads than its 32 entries, and one
+       cluster holds at most 12 of them, so a stalled cluster leaves at least
+       20 entries to the others. Merged quads count too, because the slice
+       boundary cannot tell a merge from an allocation.
      - run ``stall``; deadlock check of the pipeline model
    * - DR-5
      - With the rate check, a finer refill goes to a second way and a later
@@ -94,7 +103,8 @@ from the first review, rows R2-1 to R2-6 from the second.
      - high
      - A six-cycle path whose credit returns when the answer is sent to the
        port pair, a seven-cycle round trip, which eight slots cover.
-     - run ``workload`` at full rate
+     - run ``workload`` at full rate; with seven slots the workload fell from
+       3,672 to 3,577 on average over seeds 1 to 31
    * - DR-10
      - The top's cell estimate leaves out the windows and response FIFOs.
      - medium

@@ -335,6 +335,12 @@ page through APB before the scheduler sends the completion, and the unit
 answers in the physical page that the page table holds when the completion is
 taken.
 
+Completions reach the slices in the order in which they arrive. The unit
+holds a completion back for up to 16 cycles while the slice that it names has
+quads waiting in an issue window, because the tag fill that follows takes a
+stage-1 slot from them. It holds four at most and passes the oldest on at once
+when a fifth arrives. A held completion counts as in flight at a main reset.
+
 A completion is taken only when its entry number is below ``PMT_ENTRIES``, the
 entry is waiting for a completion and has sent its request, and set and tag
 equal the entry's key. Any other completion is dropped and counted in that
@@ -441,29 +447,53 @@ its request transfer to the first cycle of ``q<c>_rsp_valid`` when it waits for
 nothing, and at most 11 while its cluster's ``q<c>_rsp_ready`` stays high. A
 miss has no bound. Among the answers waiting for one port, the answer of a quad
 taken earlier leaves first, and an answer of a replay leaves only when no answer
-of a quad is waiting.
+of a quad is waiting. Answers of quads taken 15 cycles or more before, which
+occur only while ``q<c>_rsp_ready`` is low, count as equally old and leave in
+the order in which they reached the port's store.
 
 Admission
 ~~~~~~~~~
 
+The counts below are kept for each cluster and slice, from the transfer of a
+quad to its answer. A quad waiting on a miss or in a replay queue stays
+counted. A quad transferred at the last edge counts in its own slice, and one
+that may transfer at this edge counts in every slice. An answer leaves the
+counts one cycle after it leaves the slice.
+
 ``q<c>_req_ready`` is low while any of these holds:
 
-* the cluster's issue window could be full,
-* a new quad could wait longer than the latency bound allows, counted from the
-  longest slice queue with its replays and tag fills and from the cluster's
-  response backlog,
-* cluster ``c`` holds ``PMT_ENTRIES / 4`` quads in some slice (quads in its
-  window for that slice, in the slice pipeline, waiting on a miss or in a
-  replay queue), so that every quad admitted can always take a pending-miss
-  entry and a miss-list word as a miss without waiting on a completion. A quad
-  transferred at the last edge counts in every slice, because its slice is
-  known only a cycle later,
+* the cluster's issue window could be full, taking a transfer at this edge as
+  certain and the claims of this cycle as not yet made,
+* some slice has more than six quads of all clusters waiting in the issue
+  windows,
+* cluster ``c`` sent its last two quads to one slice, and the quads of every
+  cluster waiting in the issue windows for that slice would be more than five,
+  counting one more from each cluster that did the same and a second from each
+  of those whose port is open in this cycle. This guess lapses once it has held
+  the port low for 15 cycles,
+* cluster ``c`` holds ``3 * PMT_ENTRIES / 8`` quads (12) in some slice,
+* fewer than four more quads fit in some slice, which holds ``PMT_ENTRIES``
+  quads of all clusters, and the port is not the one chosen below,
 * an epoch change or clear is in progress, or the ``clk`` domain is in reset or
   clearing its tags.
 
-A cluster whose ``q<c>_rsp_ready`` stays low stalls only itself. Its quads
-cannot occupy more than a quarter of any slice's pending-miss table or miss
-list, and replays of other clusters pass it.
+When one to three more quads fit in the fullest slice, one port is chosen, in a
+rotating order among the ports whose ``q<c>_req_valid`` was high in the cycle
+before and that meet the other conditions. No slice ever holds more
+quads than it has pending-miss entries, so every admitted quad can always take
+an entry and a miss-list word as a miss without waiting on a completion.
+
+A merged quad is counted like any other. The slice boundary does not tell
+whether a quad that left stage 4 without an answer allocated an entry or merged
+into one, and an entry stays in use until the last of its requesters is
+answered, so a merged quad of a stalled cluster can hold an entry that another
+cluster allocated. Counting every quad inside as one entry is what bounds the
+entries held.
+
+A cluster whose ``q<c>_rsp_ready`` stays low stalls only itself. Its quads hold
+at most 12 of any slice's 32 pending-miss entries and 12 of its 128 miss-list
+words, the other clusters keep at least 20 entries, and replays of other
+clusters pass it.
 
 Resets
 ------

@@ -89,20 +89,31 @@ Data flow
 ---------
 
 A quad is transferred into its cluster's port register, which is the newest
-entry of a four-entry issue window. The pins feed that register directly, and
-the key hash follows it. Each cycle the allocator gives each slice at most one
-claim, oldest quad first across the clusters, and each cluster at most two
-claims for quads and replays together. The claims are registered on two claim
-buses per cluster: bus 0 carries the cluster's oldest winning quad, bus 1 its
-second quad or a replay grant. Each slice takes its quad from one of the eight
-buses, so the crossbar into a slice is an eight-way select with registered
-selects. ``in_valid``, ``rp_gnt``, the response credits and the answer tracking
-all come from these registers, and the slice's ``in_ready`` only gates them.
+entry of a four-entry issue window. The pins feed that register directly. The
+slice number takes at most five XOR inputs, so it is hashed from the pins into a
+register beside the port register, and the set and key are formed later at the
+slice input. Each cycle every cluster offers its two oldest eligible quads, which
+have different slices. The allocator gives each slice at most one claim, oldest
+quad first across the clusters, and each cluster at most two claims for quads
+and replays together, so every slice that is won can be claimed. The claims are
+registered on two claim buses per cluster: bus 0 carries the cluster's oldest
+winning quad, bus 1 its second quad or a replay grant. Each slice takes its quad
+from one of the eight buses, so the crossbar into a slice is an eight-way select
+with registered selects. ``in_valid``, ``rp_gnt``, the response credits and the
+answer tracking all come from these registers, and the slice's ``in_ready``
+only gates them.
 
 A slice lowers ``in_ready`` for one cycle ahead of a tag fill or page-table
 access, and never twice in a row while quads flow. A claim that meets such a
 cycle stays on its bus and enters the slice one cycle later, and the allocator
-gives neither that bus nor that slice a new claim meanwhile.
+gives neither that bus nor that slice a new claim meanwhile. When bus 0 keeps
+its claim, the cluster's oldest winning quad goes on bus 1 instead, so that the
+slice it won does not stay idle. A replay takes a slot that no quad wants, and
+one after three cycles of waiting only while no quad waits for that slice.
+
+The top holds a completion back while its slice has quads waiting in a window,
+for at most 16 cycles and four completions, because the tag fill takes a stage-1
+slot. The wait of a hit then seldom includes a fill bubble.
 
 .. list-table:: Hit path
    :header-rows: 1
@@ -124,9 +135,22 @@ gives neither that bus nor that slice a new claim meanwhile.
    * - 6
      - head register beside the pins, which drives ``q<c>_rsp_valid``
 
-An unhindered hit therefore takes six cycles. The limit is 11, so the top
-admits a quad only while the worst wait that it could meet stays within five
-cycles.
+An unhindered hit therefore takes six cycles, and the limit of 11 leaves five
+cycles of waiting. Because answers leave oldest first and a port takes at most
+one quad a cycle, the answers of a port meet every bound of transfer cycle plus
+11 whenever each quad of that port is claimed within five cycles of its
+transfer: sending each answer in the cycle of its own bound is one schedule
+that meets all of them, and oldest first is earliest deadline first. The
+response backlog therefore needs no admission limit of its own. The slice wait
+cannot be bounded at admission, because four ports may each send a quad to one
+slice in each of two cycles before the first of them is seen. Admission closes
+every port while a slice has more than six quads waiting in the windows, and a
+port that is sending a run of quads to a slice that is already deep, and the
+limit of 11 rests on the latency assertion of the testbench and on the workload
+over seeds 1 to 31. The claims of the current cycle are left out of the window
+count. That lag frees a window slot one cycle later and cost 6 quads per 1000
+cycles in the workload, but it ended every hit over 11 cycles that the runs of
+quads for one slice had caused.
 
 Response path
 ~~~~~~~~~~~~~
@@ -134,14 +158,20 @@ Response path
 The answers of one quad share the physical page and the tile, so the top
 carries them in 62 bits (``id``, page and tile once, and for each pixel a flag
 with its row and column inside the tile) and unpacks them into the head
-register. Each cluster keeps eight slots for answers of quads and a four-entry
-ring for answers of replays. The answer of the quad taken earliest leaves first,
-by a four-bit stamp of the cycle in which the quad was taken, so a quad that
-waited for its slice is not queued again behind younger ones. A replay answer
-leaves only when no quad answer is waiting, because a replay has no latency
-bound. Two registers beside the pins, the head and a spare, are the only logic
-that ``q<c>_rsp_ready`` reaches in its own cycle. The slots send an answer while
-the pair has room, counted from a register of the transfers.
+register. A pixel's flag is its valid bit, carried along the claim, so that it
+is known early. The answers of a cluster's two claim buses arrive in two lanes,
+each a select of the eight slices. Each cluster keeps eight slots for answers
+of quads and a four-entry ring for answers of replays. The answer of the quad
+taken earliest leaves first, so a quad that waited for its slice is not queued
+again behind younger ones. The order of the waiting answers is kept in 56
+registers, and a new answer is compared only with the others by its age, a
+four-bit count from the cycle in which its quad was taken that stops at 15. A
+replay answer always passes the ring, which keeps its flags, taken from its
+addresses, off the path to the head register, and it leaves only when no quad
+answer is waiting, because a replay has no latency bound. Two registers beside
+the pins, the head and a spare, are the only logic that ``q<c>_rsp_ready``
+reaches in its own cycle. The slots send an answer while the pair has room,
+counted from a register of the transfers.
 
 Room is reserved at the claim and returned when the answer is sent to the pair,
 or at the miss. For a quad claimed in cycle 0 (edge 1) the answer comes out of
@@ -171,18 +201,32 @@ Pending-miss capacity
 
 A quad that has been admitted must never wait on a completion to enter its
 slice, because that wait has no bound and would break the hit latency. The top
-therefore counts, for each cluster and slice, the quads of that cluster inside
-that slice, from the issue window to the answer. A cluster is admitted only
-while every such count is below ``PMT_ENTRIES / 4`` (8). The four clusters
-together then never hold more quads in a slice than it has pending-miss entries
-(32) or miss-list words (128), so every quad inside can always be taken as a
-miss. The same cap keeps a cluster that holds ``rsp_ready`` low to a quarter of
-every slice's resources.
+counts, for each cluster and slice and for each slice over all clusters, the
+quads inside, from the port register to the answer. No slice may hold more than
+its ``PMT_ENTRIES`` (32) quads, so every quad inside can always be taken as a
+miss with an entry and one of the 128 miss-list words. A cluster may hold
+``3 * PMT_ENTRIES / 8`` (12) of them, so one cluster that holds ``rsp_ready``
+low leaves at least 20 entries to the others, and two leave eight.
 
-The slice of a quad is known only from the hash behind the port register, so
-the count takes it a cycle later from a register. Until then the quad counts
-as possibly in every slice, which keeps the cap exact without the hash in the
-path to ``req_ready``.
+The count is of quads, not of entries. A quad that merges into a miss takes a
+miss-list word and no entry, but the slice boundary reports only that a claim
+left stage 4 without an answer, and an entry stays in use until its last
+requester is answered. A merged quad of a stalled cluster can therefore hold an
+entry that another cluster allocated, after that cluster's own requester has
+been answered. Counting entries instead of quads needs the slice to report, for
+each cluster, the entries that hold its requesters, or the top to keep the key
+of every open miss, 4,352 flops for the keys of 32 entries in eight slices
+before any compare. With no limit a slice holds up to 58 quads of the four
+clusters at once in the workload (seed 1), at least 26 of them merged, so the
+pool of 32 still holds the workload below its rate goal.
+
+The slice of a quad is registered beside the port register, so a quad
+transferred at the last edge counts in its own slice, and one that may transfer
+at this edge counts in every slice. When one to three more quads fit in the
+fullest slice, one port opens, taken in a rotating order among the ports that
+offered a quad in the cycle before, so that the table can be filled exactly.
+Answers leave the counts through a register, one cycle after they leave the
+slice, and every limit reads registers only.
 
 Memories
 --------
@@ -332,9 +376,10 @@ Sizes
        the claim buses and 50,125 with them and the answer slots
 
 ``PMT_ENTRIES`` stays at 32. Each entry costs about 300 cells, so 28 entries
-would come nearer to 26,000 cells, but admission reserves ``PMT_ENTRIES / 4``
-quads per cluster and slice, and a smaller table would lower the workload's
-rate, which is already below its goal. With every other admission limit
-removed, the cap alone holds the workload at about 3,690 quads per 1000
-cycles, and at 48 entries (a cap of 12) at about 3,780, because a quad that
-merges into a miss stays counted for 50 to 150 cycles.
+would come nearer to 26,000 cells, but admission lets no slice hold more quads
+than it has entries, and a smaller table would lower the workload's rate, which
+is already below its goal. A quad that merges into a miss stays counted for 50
+to 150 cycles. With the present limits the workload gives 3,664 quads per 1000
+cycles on seed 1. With the per-cluster cap of the earlier admission raised out
+of reach and its latency limits removed, it gave 3,906 on average over seeds 1
+to 31, with hits of up to 13 cycles.

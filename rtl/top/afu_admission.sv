@@ -81,48 +81,51 @@ module afu_admission
   // slice's pending-miss entries. The room left in the fullest slice, after the quads known and
   // those that may transfer at this edge, says how many ports may open for the next edge.
   logic [3:0] cap_ok;
-  logic [4:1] room;
+  logic       room_one;
+  logic       room_four;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       cap_ok[c] = 1'b1;
     end
-    room = '1;
+    room_one = 1'b1;
+    room_four = 1'b1;
     for (int s = 0; s < 8; s++) begin
       for (int c = 0; c < 4; c++) begin
         if (32'(held_q[c][s]) + 32'(entering[c][s]) + 32'(ready_q[c]) > CLUSTER_CAP - 1) begin
           cap_ok[c] = 1'b0;
         end
       end
-      for (int r = 1; r <= 4; r++) begin
-        if (32'(total_q[s]) + 32'(entering_count[s]) + 32'(possible) > PMT_ENTRIES - r) begin
-          room[r] = 1'b0;
-        end
+      if (32'(total_q[s]) + 32'(entering_count[s]) + 32'(possible) > PMT_ENTRIES - 1) begin
+        room_one = 1'b0;
+      end
+      if (32'(total_q[s]) + 32'(entering_count[s]) + 32'(possible) > PMT_ENTRIES - 4) begin
+        room_four = 1'b0;
       end
     end
   end
 
-  // Ports that qualify open in a rotating order while the room lasts. When the room is short, only
-  // ports that offered a quad in the last cycle take it, so that an idle port does not hold it.
+  // Every port that qualifies opens while four more quads fit in the fullest slice. With less room
+  // one port opens, in a rotating order among those that offered a quad in the last cycle, so that an
+  // idle port does not hold the room and the table can still be filled exactly.
   logic [1:0] turn_q;
   logic [3:0] offered_q;
   logic [3:0] qualified;
   logic [3:0] contending;
   logic [3:0] opened;
 
-  assign contending = room[4] ? qualified : qualified & offered_q;
+  assign contending = qualified & offered_q;
 
   always_comb begin
-    logic [2:0] granted;
-    granted = '0;
     opened = '0;
-    for (int k = 0; k < 4; k++) begin
-      if (contending[2'(k) + turn_q]) begin
-        if (granted == 3'd0 && room[1] || granted == 3'd1 && room[2] || granted == 3'd2 && room[3]
-            || granted == 3'd3 && room[4]) begin
+    if (room_four) begin
+      opened = qualified;
+    end else if (room_one) begin
+      for (int k = 3; k >= 0; k--) begin
+        if (contending[2'(k) + turn_q]) begin
+          opened = '0;
           opened[2'(k) + turn_q] = 1'b1;
         end
-        granted = granted + 3'd1;
       end
     end
   end
