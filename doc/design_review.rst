@@ -111,7 +111,8 @@ from the first review, rows R2-1 to R2-6 from the second.
      - The plan's estimate is about 20,000 cells, and the spine is sized from
        cell area and tracks.
      - first synthesis of the top, in the runs table (50,125 cells with the
-       claim buses, over the estimate)
+       claim buses, then 45,546 with the smaller answer path, both over the
+       estimate and over the sign-off bar of 42,000)
    * - R2-1
      - With the pending-miss table nearly full, an admitted hit waits for a
        shading completion and exceeds 11 cycles.

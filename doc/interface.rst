@@ -335,11 +335,12 @@ page through APB before the scheduler sends the completion, and the unit
 answers in the physical page that the page table holds when the completion is
 taken.
 
-Completions reach the slices in the order in which they arrive. The unit
-holds a completion back for up to 16 cycles while the slice that it names has
-quads waiting in an issue window, because the tag fill that follows takes a
-stage-1 slot from them. It holds four at most and passes the oldest on at once
-when a fifth arrives. A held completion counts as in flight at a main reset.
+Completions reach the slices in the order in which they arrive, through a
+queue of four. The oldest waits while the slice that it names has quads in an
+issue window, because the tag fill that follows takes a stage-1 slot from them,
+but for 17 cycles at most, and it goes on at once when a fifth completion
+arrives. A completion therefore waits at most 68 cycles in the queue. A held
+completion counts as in flight at a main reset.
 
 A completion is taken only when its entry number is below ``PMT_ENTRIES``, the
 entry is waiting for a completion and has sent its request, and set and tag

@@ -112,8 +112,8 @@ slice it won does not stay idle. A replay takes a slot that no quad wants, and
 one after three cycles of waiting only while no quad waits for that slice.
 
 The top holds a completion back while its slice has quads waiting in a window,
-for at most 16 cycles and four completions, because the tag fill takes a stage-1
-slot. The wait of a hit then seldom includes a fill bubble.
+for at most 17 cycles at the head of a four-entry queue, because the tag fill
+takes a stage-1 slot. The wait of a hit then seldom includes a fill bubble.
 
 .. list-table:: Hit path
    :header-rows: 1
@@ -373,7 +373,8 @@ Sizes
    * - top cells, slices as black boxes
      - about 20,000
      - 32,565, then 30,935 (generic mapping). In ORFS at SS 39,415 before
-       the claim buses and 50,125 with them and the answer slots
+       the claim buses, 50,125 with them and the answer slots, and 45,546 in
+       this revision, with two answer lanes and a registered age order
 
 ``PMT_ENTRIES`` stays at 32. Each entry costs about 300 cells, so 28 entries
 would come nearer to 26,000 cells, but admission lets no slice hold more quads
