@@ -117,9 +117,9 @@ from the first review, rows R2-1 to R2-6 from the second.
      - With the pending-miss table nearly full, an admitted hit waits for a
        shading completion and exceeds 11 cycles.
      - high
-     - Admission reserves capacity: each cluster holds fewer than
-       ``PMT_ENTRIES / 4`` quads in any slice, so every admitted quad can always
-       be taken as a miss.
+     - Admission reserves capacity: no slice holds more than ``PMT_ENTRIES``
+       quads over all clusters, and no cluster more than ``3 * PMT_ENTRIES / 8``
+       in one slice, so every admitted quad can always be taken as a miss.
      - runs ``full_table``, ``stall`` and ``merge`` with the latency assertion
    * - R2-2
      - A quad of a new frame merges with a miss of the old frame and is answered

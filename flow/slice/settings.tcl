@@ -46,7 +46,7 @@ set clock_layers M2-M5
 # M2 and M3 carry every pin access, so the global route leaves more of them free than of M4 and M5
 set route_adjustment {M2 0.4 M3 0.3 M4 0.2 M5 0.2}
 
-# the router's last pass, which bounds the stage at about 90 minutes on six threads
+# the router's last pass, counted from 0, which bounds the stage at about 85 minutes on six threads
 set route_end_iteration 3
 
 # finishing
