@@ -2,7 +2,8 @@ module afu_admission
   import afu_pkg::*;
 #(
   parameter int QUEUE_LIMIT = 5,
-  parameter int DEPTH_LIMIT = 6
+  parameter int DEPTH_LIMIT = 6,
+  parameter int ANSWER_LIMIT = 11
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -11,6 +12,7 @@ module afu_admission
   input  logic [3:0][3:0]      entry_valid,
   input  logic [3:0][3:0][2:0] entry_slice,
   input  logic [3:0][7:0]      answered,
+  input  logic [3:0][3:0]      answer_load,
   output logic [3:0]           req_ready
 );
 
@@ -33,6 +35,17 @@ module afu_admission
         window_count[c] = window_count[c] + 3'(entry_valid[c][i]);
       end
       window_ok[c] = window_count[c] <= 3'd3;
+    end
+  end
+
+  // A new quad's answer leaves behind the answers reserved in its port's fifo, the two beside the
+  // pins and those of the older quads in the window. The port waits while they exceed ANSWER_LIMIT,
+  // because after a spell of rsp_ready low they could not all leave within the hit bound.
+  logic [3:0] answer_ok;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      answer_ok[c] = 32'(answer_load[c]) + 32'(window_count[c]) <= ANSWER_LIMIT;
     end
   end
 
@@ -208,7 +221,7 @@ module afu_admission
     end
   end
 
-  assign qualified = window_ok & cap_ok & queue_ok & {4{depth_ok && !closed}};
+  assign qualified = window_ok & answer_ok & cap_ok & queue_ok & {4{depth_ok && !closed}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

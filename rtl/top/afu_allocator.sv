@@ -85,7 +85,9 @@ module afu_allocator #(
   end
 
   // Each cluster offers its two oldest eligible quads, which have different slices, so that every
-  // slice won can be claimed within the cluster's two claims and no won slice stays idle.
+  // slice won can be claimed within the cluster's two claims and no won slice stays idle. A cluster
+  // whose response fifo has room for one claim only offers its oldest quad, because a second
+  // winner could not be claimed and would leave its slice idle while another cluster's quad waits.
   logic [3:0][3:0] nominated;
 
   always_comb begin
@@ -98,7 +100,7 @@ module afu_allocator #(
             older_eligible = older_eligible + 3'd1;
           end
         end
-        nominated[c][i] = entry_eligible[c][i] && older_eligible < 3'd2;
+        nominated[c][i] = entry_eligible[c][i] && (older_eligible == 3'd0 || (older_eligible == 3'd1 && quad_room_two[c]));
       end
     end
   end

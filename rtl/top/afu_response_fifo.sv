@@ -21,7 +21,8 @@ module afu_response_fifo #(
   input  logic                 replay_claims,
   output logic                 quad_room_one,
   output logic                 quad_room_two,
-  output logic                 replay_room
+  output logic                 replay_room,
+  output logic [3:0]           answer_load
 );
 
   localparam int QUAD_BITS = $clog2(QUAD_DEPTH + 1);
@@ -430,6 +431,9 @@ module afu_response_fifo #(
       end
     end
   end
+
+  // answers that a quad taken now would find ahead of it: the reserved slots and the pair
+  assign answer_load = 4'(QUAD_DEPTH - 32'(quad_credits_q)) + 4'(head_valid_q) + 4'(spare_valid_q);
 
   assign quad_room_one = quad_room_one_q;
   assign quad_room_two = quad_room_two_q;

@@ -281,6 +281,7 @@ module afu_top (
   logic [3:0][1:0]      quad_release;
   logic [3:0]           replay_release;
   logic [3:0][7:0]      answered;
+  logic [3:0][3:0]      answer_load;
 
   afu_answer_router u_answer_router (
     .clk           (clk),
@@ -327,7 +328,8 @@ module afu_top (
       .replay_claims (replay_claims[c]),
       .quad_room_one (quad_room_one[c]),
       .quad_room_two (quad_room_two[c]),
-      .replay_room   (replay_room[c])
+      .replay_room   (replay_room[c]),
+      .answer_load   (answer_load[c])
     );
   end
 
@@ -343,6 +345,7 @@ module afu_top (
     .entry_valid(entry_valid),
     .entry_slice(entry_slice),
     .answered   (answered),
+    .answer_load(answer_load),
     .req_ready  (req_ready)
   );
 
