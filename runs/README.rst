@@ -91,6 +91,34 @@ clock tree. The records below the table give the cause and the fix.
      - not run
      - 49,547 cells synthesized, 57,073 placed
 
+   * - ``top-4``
+     - ``afu_top``
+     - placement on a provisional slice abstract
+     - -195.4 (-188.0 at global route)
+     - -7,413
+     - not repaired
+     - 0 (global route)
+     - not run
+     - 45,546 cells synthesized, 49,483 placed
+   * - ``slice-6``
+     - ``afu_slice``
+     - detailed route bounded at four passes, fill, extraction, GDS, views, sign-off
+     - -20.7 after extraction
+     - -171.3
+     - -8.8 at FF after extraction
+     - 0
+     - 400 router violations; sign-off 7 DRC markers and 41 shorts
+     - 30,491 cells after routing, 61.6% utilization
+   * - ``top-6``
+     - ``afu_top``
+     - placement on the slice's final views; clock tree started
+     - -130.0 (-127.8 at global route)
+     - -1,927
+     - -25.3 (ideal clocks)
+     - 0 (global route)
+     - not run
+     - 49,658 cells placed, die 373.7 x 439.0 um
+
 Records
 -------
 
@@ -122,3 +150,19 @@ Records
 ``top-3.rst``
    The merged top RTL on the flow with held port registers, the flow's own
    mode of the constraints and timing at global route.
+
+``bench-3.rst``
+   The rate of a retried request, the gate-level start from a random state and
+   the slice's mutants.
+
+``top-4.rst``
+   The top's admission from registers, the pending-miss pool and answer slots
+   with a registered age order.
+
+``slice-6.rst``
+   Where the router's violations gather, the hit select's density, and the
+   first route of the slice to GDS and a whole sign-off run.
+
+``top-6.rst``
+   The top placed on the slice's final views, and its congestion at global
+   route.

@@ -12,40 +12,43 @@ windows, allocator, admission, response FIFOs, shading arbiter and the APB
 bridge in a spine between two rows of four slices. ASAP7, 900 MHz, 48 SRAM
 macros.
 
-![Placed slice](doc/images/afu_slice_placed.png)
+![Routed slice](doc/images/afu_slice_routed.png)
 
-The placed slice (run `slice-2`): tag ways and page table in the west and south
+The routed slice (run `slice-6`): tag ways and page table in the west and south
 east columns, miss list at the north east, all ports on the south edge.
 
 ## Status
 
-**Not signed off.** The RTL of both levels, the testbench, the protocol models,
-the project's own checks and the flow exist at full size. The slice reaches its
-clock tree and global route; its detailed route has not converged, so no level
-has a routed database, GDS, IR analysis or full sign-off run yet. The top is
-placed on a provisional slice abstract. Figures come from the runs named in
-`runs/` on commit `d73e1bc` unless another is named.
+**Not signed off.** The slice has been routed (with 400 router violations left
+by a bounded route), filled, extracted, streamed to GDS and judged by one whole
+sign-off run, which failed. The top is placed on the slice's final views; its
+clock tree, routing, GDS and sign-off have not been run. RTL freeze has not
+been declared. Slice figures come from run `slice-6` and top figures from
+`top-4` and `top-6`, on commit `48cf95a`; the bench figures are from commit
+`c1eeb1c` (the present top RTL), one RTL commit after the placed top netlist.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| workload rate (`bench_quads_per_kcycle`) | at least 3950 | 3351 (miss) | bench `test=workload`, seed 1 |
-| longest hit (`bench_max_hit_cycles`) | at most 11 | 10 (seed 1); 12 to 14 cycles on 8 of 31 workload seeds (miss) | bench; seed sweep in `runs/top-2.rst` |
+| workload rate (`bench_quads_per_kcycle`) | at least 3950 | 3701 (miss) | bench `test=workload`, seed 1 |
+| longest hit (`bench_max_hit_cycles`) | at most 11 | 10 (seed 1); at most 11 on workload seeds 1 to 31 and stall seeds 1 to 20 | bench; sweeps in `runs/top-4.rst` |
 | bench runs | all pass | 11 of 11 at the top, 11 of 11 at the slice | `make bench` |
-| mutants | 85% of all, 70% of control | top 24 of 30 (miss), 19 of 20; slice 25 of 30 (miss; 26 before the top rework), 18 of 20 | `make mutants`, `runs/bench-2.rst` |
-| coverage | 90% lines and branches | top 99.4% / 98.9%, slice 99.0% / 98.6% | `runs/bench-2.rst` |
-| slice cells | about 26,000 (ceiling 52,000) | 27,082 synthesized | `slice-5` |
-| top cells | about 14,000 (ceiling 28,000; sign-off allows 42,000 at synthesis) | 49,547 synthesized (miss) | `top-3` |
-| slice setup at SS | WNS no worse than -55 ps at placement | +22.1 ps placed, +5.9 ps after the clock tree, -9.7 ps after repair at global route | `slice-5` |
-| slice compare and resolve margin | at least 60 ps at SS | resolve 116.4 ps placed, 80.9 ps at a trial global route | `slice-3` |
-| top setup at SS, placed | WNS no worse than -55 ps | -223.9 ps (-272.6 ps at global route) (miss) | `top-3` |
-| top outline | two rows of four slices, channels at most 12 um | 354.7 x 428.2 um, spine 106.4 um, channels 10.8 um; global route without overflow | `top-3` |
-| SLVT share | at most 35% | slice 10.8% after the tree, top 15.3% placed | `slice-5`, `top-3` |
-| slice starting utilization, aspect | 52%, 1:2 | 51.4%, 75.6 x 151.2 um | `slice-2` |
-| hold at FF | met | slice -7.5 ps after repair at global route | `slice-5` |
+| mutants | 85% of all, 70% of control | top 24 of 30 (miss); slice 26 of 30, 19 of 20 | `runs/bench-3.rst` |
+| coverage | 90% lines and branches | top 99.5% / 99.0%, slice 99.0% / 98.6% | `runs/bench-3.rst` |
+| slice cells | about 26,000 (ceiling 52,000) | 27,076 synthesized, 30,491 after routing | `slice-6` |
+| top cells | about 14,000 (ceiling 28,000; sign-off allows 42,000 at synthesis) | 45,546 synthesized (miss) | `top-4` |
+| slice setup at SS | met after extraction | -20.7 ps, 32 endpoints (miss) | `slice-6` |
+| slice hold at FF | met after extraction | -8.8 ps, 12 endpoints (miss) | `slice-6` |
+| slice compare and resolve margin | at least 60 ps at SS | 116.4 ps placed, 80.9 ps at a trial global route | `slice-3` |
+| top setup at SS, placed | WNS no worse than -55 ps | -130.0 ps on the final slice views (miss) | `top-6` |
+| top outline | two rows of four slices, channels at most 12 um | 373.7 x 439.0 um, spine 106.4 um, channels 10.8 um; global route without overflow, M7 at 5% | `top-6` |
+| SLVT share | at most 35% | slice 10.5% routed, top 13.5% placed | `slice-6`, `top-6` |
+| slice starting utilization, aspect | 52%, 1:2 | 51.4%, 75.6 x 151.2 um core; 61.6% after routing | `slice-2`, `slice-6` |
+| slice clock insertion and spread at SS | | 331.1 ps mean, 67.5 ps spread over 5,334 registers | `slice-6` |
+| static IR drop | 1% slice, 2% top | slice 2.59% VDD, 2.57% VSS at the miss-list macro (miss); top not run | `slice-6` |
+| DRC, LVS, routing | clean | slice: 400 router violations, 7 DRC markers, 41 shorts (miss) | `slice-6` |
+| equivalence | proved | slice netlist equal to its RTL | `slice-6` |
 | four-state reset simulation | no control output unknown | pass | `make checks-reset` |
-| scan shift simulation | every chain | slice pass (4 chains), top failed on `scan_out[32..35]` before the stitching fix, not rerun | `doc/checks.rst` |
-| static IR drop | 1% slice, 2% top | not run | |
-| DRC, LVS, routing | clean | slice detailed route stopped at 7,245 violations after its third pass | `slice-5` |
+| scan shift simulation | every chain | slice pass (4 chains), top not rerun since the stitching fix | `doc/checks.rst` |
 
 Open items and their reasons stand in `signoff/pending`.
 
@@ -60,11 +63,11 @@ Icarus Verilog, KLayout, Python 3, and Debian's `rumur` for the protocol models.
 | `make test` | the landing checks: the testbench of both levels through `signoff run --only lock,design,bench`, mutants of both levels, the slice flow through global placement with its floorplan check and early sign-off, and the top's early sign-off on its synthesized netlist |
 | `make model` | the two Murphi models of the miss protocol (outside CI) |
 | `make slice-place slice-report` | the slice flow through detailed placement, with reports |
-| `make slice-cts slice-route slice-final slice-views` | the slice's clock tree, routing, fill and GDS, and its views for the top |
+| `make slice-cts slice-route slice-final slice-views` | the slice's clock tree, global and detailed routing, fill and GDS, and its views for the top |
 | `make top-place top-report` | the top flow through placement on the slice abstract, with reports at placement and global route |
-| `make top-cts top-route` | the top's clock tree and routing (first versions, not yet run through) |
+| `make top-cts top-route top-final top-signoff` | the top's clock tree, routing, final stage with the slice's GDS merged, and its sign-off (not yet run through) |
 | `make checks` | the project's own checks: scan shift, four-state reset, flat timing, targets (`doc/checks.rst`) |
-| `make signoff` | every level to GDS and its sign-off, then the own checks; it stops at the top, which has no final stage yet |
+| `make signoff` | every level to GDS and its sign-off, then the own checks (the top's route and final stages have not yet been run through) |
 
 CI runs `.ci/run`, which calls `make test`.
 
