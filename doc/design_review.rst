@@ -162,10 +162,10 @@ Outcome
 The testbench runs named above pass on the RTL of the commit that carries this
 table, except that the hit-latency assertion fails on 8 of 31 workload seeds
 outside the listed one (runs/top-2.rst) and the workload's rate stays below its
-goal. For DR-8, the global route of the placed top (runs top-1 and top-3, on a
-provisional slice abstract) has no overflow with the spine sized from its
-counted wires, but no route on the real slice views and no committed congestion
-map exist yet. For DR-7, the four-state reset simulation passes on the RTL (it
+goal. For DR-8, the trial global route of the top placed on the slice's final
+views (run top-6) has no overflow on any layer, with 2,021 nets across the
+midline of a spine sized for 2,294 wires, and the usage of each layer is
+committed in that record; the top's own routing has not been run. For DR-7, the four-state reset simulation passes on the RTL (it
 found two unreset admission registers, which now reset), and the gate-level
 runs from random and all-ones starts fail at time 0 on an assertion of the top
 before the first reset (signoff/pending).
