@@ -465,6 +465,8 @@ counts one cycle after it leaves the slice.
 
 * the cluster's issue window could be full, taking a transfer at this edge as
   certain and the claims of this cycle as not yet made,
+* every slot of cluster ``c``'s response store is reserved for a claimed quad
+  and both registers beside the pins hold an answer,
 * some slice has more than six quads of all clusters waiting in the issue
   windows,
 * cluster ``c`` sent its last two quads to one slice, and the quads of every
@@ -483,6 +485,11 @@ rotating order among the ports whose ``q<c>_req_valid`` was high in the cycle
 before and that meet the other conditions. No slice ever holds more
 quads than it has pending-miss entries, so every admitted quad can always take
 an entry and a miss-list word as a miss without waiting on a completion.
+
+The answer condition matters after ``q<c>_rsp_ready`` has been low. The store
+then holds answers of quads taken earlier, which leave first, and a quad taken
+in the first cycle of ``q<c>_rsp_ready`` high would otherwise wait behind more
+answers than the port can send within its bound.
 
 A merged quad is counted like any other. The slice boundary does not tell
 whether a quad that left stage 4 without an answer allocated an entry or merged

@@ -93,7 +93,9 @@ entry of a four-entry issue window. The pins feed that register directly. The
 slice number takes at most five XOR inputs, so it is hashed from the pins into a
 register beside the port register, and the set and key are formed later at the
 slice input. Each cycle every cluster offers its two oldest eligible quads, which
-have different slices. The allocator gives each slice at most one claim, oldest
+have different slices, or only its oldest while its response FIFO has room for
+one claim. A second quad offered then could win a slice without being claimed,
+and that slice would stay idle while a quad of another cluster waits. The allocator gives each slice at most one claim, oldest
 quad first across the clusters, and each cluster at most two claims for quads
 and replays together, so every slice that is won can be claimed. The claims are
 registered on two claim buses per cluster: bus 0 carries the cluster's oldest
@@ -140,10 +142,19 @@ cycles of waiting. Because answers leave oldest first and a port takes at most
 one quad a cycle, the answers of a port meet every bound of transfer cycle plus
 11 whenever each quad of that port is claimed within five cycles of its
 transfer: sending each answer in the cycle of its own bound is one schedule
-that meets all of them, and oldest first is earliest deadline first. The
-response backlog therefore needs no admission limit of its own. The slice wait
+that meets all of them, and oldest first is earliest deadline first. That
+holds only for quads taken while ``q<c>_rsp_ready`` stays high. After a spell
+of ``q<c>_rsp_ready`` low the store, the pair and the window can hold 13
+answers and quads older than a new quad, which the port sends at one a cycle,
+and the full store also delays the claims. A port therefore waits while every
+slot of its store is reserved and both registers of the pair are full. The slice wait
 cannot be bounded at admission, because four ports may each send a quad to one
-slice in each of two cycles before the first of them is seen. Admission closes
+slice in each of two cycles before the first of them is seen. Eight hits for
+one idle slice in two such cycles leave the last one 12 cycles, because they
+need eight stage-1 slots and the bounds of all eight end within seven.
+Bounding that case needs the slice of the quad at the pins in the
+``req_ready`` decision, which the 390 ps left after the port's input delay
+do not allow, or fewer open ports. Admission closes
 every port while a slice has more than six quads waiting in the windows, and a
 port that is sending a run of quads to a slice that is already deep, and the
 limit of 11 rests on the latency assertion of the testbench and on the workload

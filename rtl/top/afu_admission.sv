@@ -2,8 +2,7 @@ module afu_admission
   import afu_pkg::*;
 #(
   parameter int QUEUE_LIMIT = 5,
-  parameter int DEPTH_LIMIT = 6,
-  parameter int ANSWER_LIMIT = 11
+  parameter int DEPTH_LIMIT = 6
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -12,7 +11,7 @@ module afu_admission
   input  logic [3:0][3:0]      entry_valid,
   input  logic [3:0][3:0][2:0] entry_slice,
   input  logic [3:0][7:0]      answered,
-  input  logic [3:0][3:0]      answer_load,
+  input  logic [3:0]           answer_backlog,
   output logic [3:0]           req_ready
 );
 
@@ -35,17 +34,6 @@ module afu_admission
         window_count[c] = window_count[c] + 3'(entry_valid[c][i]);
       end
       window_ok[c] = window_count[c] <= 3'd3;
-    end
-  end
-
-  // A new quad's answer leaves behind the answers reserved in its port's fifo, the two beside the
-  // pins and those of the older quads in the window. The port waits while they exceed ANSWER_LIMIT,
-  // because after a spell of rsp_ready low they could not all leave within the hit bound.
-  logic [3:0] answer_ok;
-
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      answer_ok[c] = 32'(answer_load[c]) + 32'(window_count[c]) <= ANSWER_LIMIT;
     end
   end
 
@@ -221,7 +209,10 @@ module afu_admission
     end
   end
 
-  assign qualified = window_ok & answer_ok & cap_ok & queue_ok & {4{depth_ok && !closed}};
+  // A new quad's answer leaves after those of the older quads of its port. With the response fifo's
+  // slots all reserved and both registers beside the pins full, up to 13 answers and window quads
+  // stand ahead of it, more than the port can send within the hit bound, so the port waits.
+  assign qualified = window_ok & ~answer_backlog & cap_ok & queue_ok & {4{depth_ok && !closed}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -22,7 +22,7 @@ module afu_response_fifo #(
   output logic                 quad_room_one,
   output logic                 quad_room_two,
   output logic                 replay_room,
-  output logic [3:0]           answer_load
+  output logic                 answer_backlog
 );
 
   localparam int QUAD_BITS = $clog2(QUAD_DEPTH + 1);
@@ -432,8 +432,8 @@ module afu_response_fifo #(
     end
   end
 
-  // answers that a quad taken now would find ahead of it: the reserved slots and the pair
-  assign answer_load = 4'(QUAD_DEPTH - 32'(quad_credits_q)) + 4'(head_valid_q) + 4'(spare_valid_q);
+  // every slot reserved and both port registers full, which only a spell of rsp_ready low leaves
+  assign answer_backlog = quad_credits_q == '0 && head_valid_q && spare_valid_q;
 
   assign quad_room_one = quad_room_one_q;
   assign quad_room_two = quad_room_two_q;

@@ -281,7 +281,7 @@ module afu_top (
   logic [3:0][1:0]      quad_release;
   logic [3:0]           replay_release;
   logic [3:0][7:0]      answered;
-  logic [3:0][3:0]      answer_load;
+  logic [3:0]           answer_backlog;
 
   afu_answer_router u_answer_router (
     .clk           (clk),
@@ -329,7 +329,7 @@ module afu_top (
       .quad_room_one (quad_room_one[c]),
       .quad_room_two (quad_room_two[c]),
       .replay_room   (replay_room[c]),
-      .answer_load   (answer_load[c])
+      .answer_backlog(answer_backlog[c])
     );
   end
 
@@ -345,7 +345,7 @@ module afu_top (
     .entry_valid(entry_valid),
     .entry_slice(entry_slice),
     .answered   (answered),
-    .answer_load(answer_load),
+    .answer_backlog(answer_backlog),
     .req_ready  (req_ready)
   );
 
