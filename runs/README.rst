@@ -166,3 +166,7 @@ Records
 ``top-6.rst``
    The top placed on the slice's final views, and its congestion at global
    route.
+
+``top-5.rst``
+   The stall run's 12-cycle hit, the allocator's offer with room for one
+   claim, and the hot_slice case that admission cannot bound.

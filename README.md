@@ -24,18 +24,18 @@ by a bounded route), filled, extracted, streamed to GDS and judged by one whole
 sign-off run, which failed. The top is placed on the slice's final views; its
 clock tree, routing, GDS and sign-off have not been run. RTL freeze has not
 been declared. Slice figures come from run `slice-6` and top figures from
-`top-4` and `top-6`, on commit `48cf95a`; the bench figures are from commit
-`c1eeb1c` (the present top RTL), one RTL commit after the placed top netlist.
+`top-4` and `top-6`, on commit `48cf95a`; the bench figures are from the present top RTL (runs `top-5`),
+two RTL commits after the placed top netlist.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | workload rate (`bench_quads_per_kcycle`) | at least 3950 | 3701 (miss) | bench `test=workload`, seed 1 |
-| longest hit (`bench_max_hit_cycles`) | at most 11 | 10 (seed 1); at most 11 on workload seeds 1 to 31 and stall seeds 1 to 20 | bench; sweeps in `runs/top-4.rst` |
+| longest hit (`bench_max_hit_cycles`) | at most 11 | 10 (seed 1); at most 11 on workload seeds 1 to 31 and stall seeds 1 to 20; 15 to 17 in the hot_slice run outside the bench (miss) | bench; sweeps in `runs/top-5.rst` |
 | bench runs | all pass | 11 of 11 at the top, 11 of 11 at the slice | `make bench` |
 | mutants | 85% of all, 70% of control | top 24 of 30 (miss); slice 26 of 30, 19 of 20 | `runs/bench-3.rst` |
 | coverage | 90% lines and branches | top 99.5% / 99.0%, slice 99.0% / 98.6% | `runs/bench-3.rst` |
 | slice cells | about 26,000 (ceiling 52,000) | 27,076 synthesized, 30,491 after routing | `slice-6` |
-| top cells | about 14,000 (ceiling 28,000; sign-off allows 42,000 at synthesis) | 45,546 synthesized (miss) | `top-4` |
+| top cells | about 14,000 (ceiling 28,000; sign-off allows 42,000 at synthesis) | 45,478 synthesized (miss) | `top-5` |
 | slice setup at SS | met after extraction | -20.7 ps, 32 endpoints (miss) | `slice-6` |
 | slice hold at FF | met after extraction | -8.8 ps, 12 endpoints (miss) | `slice-6` |
 | slice compare and resolve margin | at least 60 ps at SS | 116.4 ps placed, 80.9 ps at a trial global route | `slice-3` |
