@@ -32,7 +32,7 @@ two RTL commits after the placed top netlist.
 | workload rate (`bench_quads_per_kcycle`) | at least 3950 | 3701 (miss) | bench `test=workload`, seed 1 |
 | longest hit (`bench_max_hit_cycles`) | at most 11 | 10 (seed 1); at most 11 on workload seeds 1 to 31 and stall seeds 1 to 20; 15 to 17 in the hot_slice run outside the bench (miss) | bench; sweeps in `runs/top-5.rst` |
 | bench runs | all pass | 11 of 11 at the top, 11 of 11 at the slice | `make bench` |
-| mutants | 85% of all, 70% of control | top 24 of 30 (miss); slice 26 of 30, 19 of 20 | `runs/bench-3.rst` |
+| mutants | 85% of all, 70% of control | top 23 of 30 on the present RTL (miss); slice 26 of 30 | `make mutants` on the present RTL |
 | coverage | 90% lines and branches | top 99.5% / 99.0%, slice 99.0% / 98.6% | `runs/bench-3.rst` |
 | slice cells | about 26,000 (ceiling 52,000) | 27,076 synthesized, 30,491 after routing | `slice-6` |
 | top cells | about 14,000 (ceiling 28,000; sign-off allows 42,000 at synthesis) | 45,478 synthesized (miss) | `top-5` |
