@@ -237,14 +237,17 @@ module afu_admission
     end
   end
 
+  // Every check also waits for the reset pin, because the synchronized reset starts at random in
+  // simulation and reads high until its first clock edge. The pin is read inside the assertions
+  // only, since synthesis keeps this module whole and rejects a reference out of it.
   always_comb begin
     if (rst_n) begin
       for (int s = 0; s < 8; s++) begin
-        assert (total_check[s] == (TOTAL_BITS + 2)'(total_q[s]));
-        assert (32'(total_q[s]) <= PMT_ENTRIES);
+        assert (!afu_top.rst_n || (total_check[s] == (TOTAL_BITS + 2)'(total_q[s])));
+        assert (!afu_top.rst_n || (32'(total_q[s]) <= PMT_ENTRIES));
         for (int c = 0; c < 4; c++) begin
-          assert (32'(held_q[c][s]) <= CLUSTER_CAP);
-          assert (held_q[c][s] != '0 || !answered_q[c][s]);
+          assert (!afu_top.rst_n || (32'(held_q[c][s]) <= CLUSTER_CAP));
+          assert (!afu_top.rst_n || (held_q[c][s] != '0 || !answered_q[c][s]));
         end
       end
     end

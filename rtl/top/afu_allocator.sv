@@ -444,15 +444,18 @@ module afu_allocator #(
     end
   end
 
+  // Every check also waits for the reset pin, because the synchronized reset starts at random in
+  // simulation and reads high until its first clock edge. The pin is read inside the assertions
+  // only, since synthesis keeps this module whole and rejects a reference out of it.
   always_comb begin
     if (rst_n) begin
       for (int s = 0; s < 8; s++) begin
-        assert (slice_users[s] <= 4'd1);
-        assert ((slice_users[s] == 4'd1) == slice_busy_q[s]);
+        assert (!afu_top.rst_n || (slice_users[s] <= 4'd1));
+        assert (!afu_top.rst_n || ((slice_users[s] == 4'd1) == slice_busy_q[s]));
       end
       for (int c = 0; c < 4; c++) begin
-        assert (!(bus_valid_q[c][0] && bus_slice_q[c][0] == 8'b0));
-        assert (!(bus_valid_q[c][1] && bus_slice_q[c][1] == 8'b0));
+        assert (!afu_top.rst_n || (!(bus_valid_q[c][0] && bus_slice_q[c][0] == 8'b0)));
+        assert (!afu_top.rst_n || (!(bus_valid_q[c][1] && bus_slice_q[c][1] == 8'b0)));
       end
     end
   end

@@ -95,18 +95,21 @@ module afu_answer_router (
     end
   end
 
+  // Every check also waits for the reset pin, because the synchronized reset starts at random in
+  // simulation and reads high until its first clock edge. The pin is read inside the assertions
+  // only, since synthesis keeps this module whole and rejects a reference out of it.
   always_comb begin
     if (rst_n) begin
       for (int s = 0; s < 8; s++) begin
-        assert ((out_valid[s] || out_miss[s]) == claim_q[3][s]);
-        assert (!(out_valid[s] && out_miss[s]));
-        assert (!claim_q[3][s] || out_cluster[s] == cluster_q[3][s]);
+        assert (!afu_top.rst_n || ((out_valid[s] || out_miss[s]) == claim_q[3][s]));
+        assert (!afu_top.rst_n || (!(out_valid[s] && out_miss[s])));
+        assert (!afu_top.rst_n || (!claim_q[3][s] || out_cluster[s] == cluster_q[3][s]));
       end
       for (int c = 0; c < 4; c++) begin
         for (int l = 0; l < 2; l++) begin
-          assert ((lane_select[c][l] & (lane_select[c][l] - 8'd1)) == 8'd0);
+          assert (!afu_top.rst_n || ((lane_select[c][l] & (lane_select[c][l] - 8'd1)) == 8'd0));
         end
-        assert (!(|(lane_select[c][0] & replay_q[3])));
+        assert (!afu_top.rst_n || (!(|(lane_select[c][0] & replay_q[3]))));
       end
     end
   end

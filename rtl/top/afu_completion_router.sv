@@ -96,9 +96,12 @@ module afu_completion_router #(
     slice_data <= head[31:3];
   end
 
+  // Every check also waits for the reset pin, because the synchronized reset starts at random in
+  // simulation and reads high until its first clock edge. The pin is read inside the assertions
+  // only, since synthesis keeps this module whole and rejects a reference out of it.
   always_comb begin
     if (rst_n) begin
-      assert (32'(count_q) + 32'(pin_valid_q) <= DEPTH + 32'(release_head));
+      assert (!afu_top.rst_n || (32'(count_q) + 32'(pin_valid_q) <= DEPTH + 32'(release_head)));
     end
   end
 

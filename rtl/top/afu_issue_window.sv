@@ -195,10 +195,13 @@ module afu_issue_window (
   assign entry_age = age_q;
   assign entry_payload = payload_q;
 
+  // Every check also waits for the reset pin, because the synchronized reset starts at random in
+  // simulation and reads high until its first clock edge. The pin is read inside the assertions
+  // only, since synthesis keeps this module whole and rejects a reference out of it.
   always_comb begin
     if (rst_n) begin
-      assert ((claim & ~entry_eligible) == 4'b0);
-      assert (!move || move_slot != 3'b000 || claim[3]);
+      assert (!afu_top.rst_n || ((claim & ~entry_eligible) == 4'b0));
+      assert (!afu_top.rst_n || (!move || move_slot != 3'b000 || claim[3]));
     end
   end
 

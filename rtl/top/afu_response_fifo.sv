@@ -439,16 +439,19 @@ module afu_response_fifo #(
   assign quad_room_two = quad_room_two_q;
   assign replay_room = replay_room_q;
 
+  // Every check also waits for the reset pin, because the synchronized reset starts at random in
+  // simulation and reads high until its first clock edge. The pin is read inside the assertions
+  // only, since synthesis keeps this module whole and rejects a reference out of it.
   always_comb begin
     if (rst_n) begin
-      assert ((write_first & slot_valid_q) == '0);
-      assert ((write_second & slot_valid_q) == '0);
-      assert (!keep_second || !keep_first || free_second != '0);
-      assert (!keep_first || free_first != '0);
-      assert (!stored || (slot_oldest != 0 && (slot_oldest & (slot_oldest - 1)) == 0));
-      assert (32'(replay_count_q) + 32'(new_replay) <= REPLAY_DEPTH + 32'(replay_pop));
-      assert (32'(quad_claims) <= 32'(quad_credits_q));
-      assert (!replay_claims || replay_credits_q != '0);
+      assert (!afu_top.rst_n || ((write_first & slot_valid_q) == '0));
+      assert (!afu_top.rst_n || ((write_second & slot_valid_q) == '0));
+      assert (!afu_top.rst_n || (!keep_second || !keep_first || free_second != '0));
+      assert (!afu_top.rst_n || (!keep_first || free_first != '0));
+      assert (!afu_top.rst_n || (!stored || (slot_oldest != 0 && (slot_oldest & (slot_oldest - 1)) == 0)));
+      assert (!afu_top.rst_n || (32'(replay_count_q) + 32'(new_replay) <= REPLAY_DEPTH + 32'(replay_pop)));
+      assert (!afu_top.rst_n || (32'(quad_claims) <= 32'(quad_credits_q)));
+      assert (!afu_top.rst_n || (!replay_claims || replay_credits_q != '0));
     end
   end
 

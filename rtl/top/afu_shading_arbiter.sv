@@ -107,9 +107,12 @@ module afu_shading_arbiter (
 
   assign credits = credits_q;
 
+  // Every check also waits for the reset pin, because the synchronized reset starts at random in
+  // simulation and reads high until its first clock edge. The pin is read inside the assertions
+  // only, since synthesis keeps this module whole and rejects a reference out of it.
   always_comb begin
     if (rst_n) begin
-      assert (!send || credits_q != 4'd0);
+      assert (!afu_top.rst_n || (!send || credits_q != 4'd0));
     end
   end
 

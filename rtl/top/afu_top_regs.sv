@@ -236,9 +236,12 @@ module afu_top_regs (
     end
   end
 
+  // Every check also waits for the reset pin, because the synchronized reset starts at random in
+  // simulation and reads high until its first clock edge. The pin is read inside the assertions
+  // only, since synthesis keeps this module whole and rejects a reference out of it.
   always_comb begin
     if (rst_n) begin
-      assert ((cfg_done & ~target_q) == 8'b0);
+      assert (!afu_top.rst_n || ((cfg_done & ~target_q) == 8'b0));
     end
   end
 
