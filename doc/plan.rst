@@ -228,8 +228,10 @@ been answered. Counting entries instead of quads needs the slice to report, for
 each cluster, the entries that hold its requesters, or the top to keep the key
 of every open miss, 4,352 flops for the keys of 32 entries in eight slices
 before any compare. With no limit a slice holds up to 58 quads of the four
-clusters at once in the workload (seed 1), at least 26 of them merged, so the
-pool of 32 still holds the workload below its rate goal.
+clusters at once in the workload (seed 1), at least 26 of them merged. The pool
+is reached on that seed but does not set its rate: without it the rate falls
+from 3701 to 3646 quads per 1000 cycles, because the extra quads stand in deep
+slices and close other ports.
 
 The slice of a quad is registered beside the port register, so a quad
 transferred at the last edge counts in its own slice, and one that may transfer
