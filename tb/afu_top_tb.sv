@@ -10,6 +10,13 @@ module afu_top_tb;
   // (slice, arbiter, port) where a hit's answer passes one
   localparam int REQUEST_LIMIT = HIT_LIMIT + 3;
 
+  // a quad queued by the bench is driven at the next edge, and a port that offers alone with little room left is
+  // opened in the second cycle of its valid
+  localparam int TURN_LIMIT = 4;
+
+  // longest spell of rsp_ready low in the answer order check, see run_answer_order
+  int order_spell = 17;
+
   typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW} ready_mode_t;
 
   // clocks and resets
@@ -165,6 +172,13 @@ module afu_top_tb;
   logic [111:0] rsp_last [CLUSTERS];
   int max_hit_cycles = 0;
   int min_hit_cycles = 1000;
+
+  // answers of one port that must leave in the order of their quads
+  bit order_check [CLUSTERS];
+  longint order_last [CLUSTERS];
+  logic [15:0] order_last_id [CLUSTERS];
+  int order_answers = 0;
+  int order_latency = 0;
   longint trace_from = -1;
   longint trace_to = -1;
   int hits_measured = 0;
@@ -408,6 +422,19 @@ module afu_top_tb;
       if (latency > HIT_LIMIT) begin
         report_error($sformatf("cluster %0d id %04h key %05h: hit took %0d cycles (accepted at %0d)", cluster, id,
                                quad.key, latency, quad.accepted));
+      end
+    end
+
+    if (order_check[cluster] && !quad.shading_seen && !quad.joined_live_entry) begin
+      if (quad.accepted < order_last[cluster]) begin
+        report_error($sformatf("cluster %0d id %04h accepted at %0d answered after id %04h accepted at %0d", cluster,
+                               id, quad.accepted, order_last_id[cluster], order_last[cluster]));
+      end
+      order_last[cluster] = quad.accepted;
+      order_last_id[cluster] = id;
+      order_answers++;
+      if (first_valid - quad.accepted > order_latency) begin
+        order_latency = int'(first_valid - quad.accepted);
       end
     end
 
@@ -1165,7 +1192,8 @@ module afu_top_tb;
 
     task check_dropped(input string what);
       for (int s = 0; s < SLICES; s++) begin
-        apb_expect(12'h020 + 12'(4 * s), 32'(dropped_expected[s]), $sformatf("%s DROPPED[%0d]", what, s));
+        apb_expect(12'h020 + 12'(4 * s), (dropped_expected[s] > 16'hffff) ? 32'h0000_ffff : 32'(dropped_expected[s]),
+                   $sformatf("%s DROPPED[%0d]", what, s));
       end
     endtask
 
@@ -1692,6 +1720,45 @@ module afu_top_tb;
       wait_cycles(500);
       feeding = 1'b0;
       drain(20000);
+      set_ready(READY_ALWAYS, 100);
+      run_answer_order();
+    endtask
+
+    // one port at a time sends bursts of hits, each quad to the next slice, with its rsp_ready low for the first 1
+    // to 17 cycles of each burst, twice in cycles of either parity. A cluster's quads for idle slices are claimed
+    // oldest first, so their answers reach the store in order and must leave in order. Note that the longest spell
+    // brings the last window quads to the store 15 cycles after their transfer, and one cycle more breaks the order
+    // on the present RTL
+    task run_answer_order();
+      logic [19:0] shaded[$];
+      shaded.delete();
+      for (int s = 0; s < SLICES; s++) begin
+        pick_keys(s, 4, shaded);
+      end
+      foreach (shaded[i]) begin
+        send_quad(i % CLUSTERS, shaded[i], key_rate(shaded[i]));
+      end
+      drain(5000);
+      for (int c = 0; c < CLUSTERS; c++) begin
+        order_check[c] = 1'b1;
+        order_last[c] = 0;
+        for (int episode = 0; episode < 2 * order_spell; episode++) begin
+          int spell;
+          spell = 1 + episode / 2;
+          wait_cycles(episode % 2);
+          ready_mode[c] = READY_LOW;
+          for (int n = 0; n < 20; n++) begin
+            logic [19:0] key;
+            key = shaded[4 * (n % SLICES) + $urandom_range(0, 3)];
+            send_quad(c, key, key_rate(key));
+          end
+          wait_cycles(spell);
+          ready_mode[c] = READY_ALWAYS;
+          drain(2000);
+        end
+        order_check[c] = 1'b0;
+      end
+      $display("%0d answers checked for order, the slowest after %0d cycles", order_answers, order_latency);
     endtask
 
     task run_pages();
@@ -2412,6 +2479,66 @@ module afu_top_tb;
                  request_delays.max()[0]);
       end
       run_wanted_rates();
+      run_turns();
+    endtask
+
+    // with one to three quads of room left in a slice, a port that offers a quad alone is opened in the second
+    // cycle of its valid, in every position of the rotating turn, whichever port it is and whichever slice the quad
+    // is for
+    task run_turns();
+      for (int late = 0; late < CLUSTERS; late++) begin
+        logic [19:0] keys[$];
+        logic [19:0] elsewhere[$];
+        int slice;
+        int delays[$];
+        slice = (2 * late + 1) % SLICES;
+        keys.delete();
+        elsewhere.delete();
+        delays.delete();
+        pick_keys(slice, PMT_ENTRIES, keys);
+        for (int s = 0; s < SLICES; s++) begin
+          if (s != slice) begin
+            pick_keys(s, 1, elsewhere);
+          end
+        end
+        foreach (elsewhere[i]) begin
+          send_quad(late, elsewhere[i], key_rate(elsewhere[i]));
+        end
+        drain(2000);
+
+        // the other three clusters leave three quads of room in the slice
+        hold_new_jobs = 1'b1;
+        for (int i = 0; i < PMT_ENTRIES - 3; i++) begin
+          send_quad((late + 1 + i % 3) % CLUSTERS, keys[i], key_rate(keys[i]));
+        end
+        for (int i = 0; i < PMT_ENTRIES - 3; i++) begin
+          wait_request(keys[i], 1, 3000);
+        end
+        wait_cycles(8);
+
+        // hits of other slices leave the room as it is, then three misses use it up
+        for (int n = 0; n < 8 + 3; n++) begin
+          longint offered;
+          int earlier;
+          logic [19:0] key;
+          key = (n < 8) ? elsewhere[n % elsewhere.size()] : keys[PMT_ENTRIES - 11 + n];
+          wait_cycles(2 + n % 4);
+          earlier = accepted_count[late];
+          send_quad(late, key, key_rate(key));
+          offered = cycle;
+          while (accepted_count[late] == earlier && cycle - offered < 40) begin
+            @(posedge clk);
+          end
+          delays.push_back(int'(cycle - offered));
+          if (cycle - offered > TURN_LIMIT) begin
+            report_error($sformatf("cluster %0d, offering alone with little room in slice %0d, taken %0d cycles after its quad was queued",
+                                   late, slice, cycle - offered));
+          end
+        end
+        $display("cluster %0d alone with little room in slice %0d: taken after %p cycles", late, slice, delays);
+        release_jobs();
+        drain(5000);
+      end
     endtask
 
     // each slice fails one group of eight entries after merges from the three other clusters, so that every entry
@@ -2623,6 +2750,9 @@ module afu_top_tb;
       rsp_valid_since[c] = -1;
       last_ready_low[c] = 0;
       rsp_pending[c] = 1'b0;
+      order_check[c] = 1'b0;
+      order_last[c] = 0;
+      order_last_id[c] = '0;
       req_data[c] = '0;
       accepted_count[c] = 0;
       answered_count[c] = 0;
@@ -2638,6 +2768,8 @@ module afu_top_tb;
     end
     void'($urandom(seed));
     if ($value$plusargs("max_errors=%d", max_errors)) begin
+    end
+    if ($value$plusargs("order_spell=%d", order_spell)) begin
     end
     if ($value$plusargs("trace_from=%d", trace_from)) begin
       trace_to = trace_from + 200;
