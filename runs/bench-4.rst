@@ -105,3 +105,28 @@ Survivors left
      - equivalent at the ports. User bits have no effect in the slice, a
        page read is sent to slice 0 alone, and the top takes read data only
        from the slices that end the access, so slice 6's copy is never read.
+
+Score and time
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - top mutants caught, all modules
+     - 23 of 30
+     - 25 of 30
+   * - bench time, eleven runs on one core
+     - 26.9 s
+     - 26.7 s
+   * - ``rtl_simulation_s`` of the slice's bench run
+     - 28.0 s (bench-3)
+     - 27.1 s
+
+The mutation check's own runs of the two mutants failed with the lines quoted
+above, and the unmutated design passed every run at both levels. The whole
+mutation check on this revision had not finished when this record was
+written, so the 25 counts the two new catches on top of the 23 of the earlier
+run on the same RTL. Coverage was not rerun.
