@@ -83,6 +83,10 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 if {$mode eq "flow"} {
   set_input_delay {*}$main -max [expr {$clk_period / 2}] [get_ports {test_mode scan_en}]
   set_input_delay {*}$main -min 0 [get_ports {test_mode scan_en}]
+  # Both stay constant through a functional or test session, and the sign-off modes hold them by
+  # case analysis. Their paths into the pclk side are cut, because the crossing bound below would
+  # otherwise count the main clock's mean latency, carried by their input delay, against them.
+  set_false_path -from [get_ports {test_mode scan_en}] -to [get_clocks pclk]
 }
 
 # scan chains, half of their clock period outside

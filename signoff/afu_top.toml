@@ -92,94 +92,100 @@ reason = "test_mode hands both resets straight to the flops, driven by the teste
 # fed on the M9 straps beneath it (flow/top/bumps.tcl prints this table from the placed database)
 [power]
 sources.VDD = [
-  ["M9", 16.432, 13.300], ["M9", 70.432, 13.300], ["M9", 59.632, 13.300], ["M9", 113.632, 13.300],
-  ["M9", 167.632, 13.300], ["M9", 221.632, 13.300], ["M9", 210.832, 13.300], ["M9", 264.832, 13.300],
-  ["M9", 318.832, 13.300], ["M9", 308.032, 13.300], ["M9", 38.032, 38.300], ["M9", 92.032, 38.300],
-  ["M9", 146.032, 38.300], ["M9", 135.232, 38.300], ["M9", 189.232, 38.300], ["M9", 243.232, 38.300],
-  ["M9", 232.432, 38.300], ["M9", 297.232, 38.300], ["M9", 286.432, 38.300], ["M9", 340.432, 38.300],
-  ["M9", 16.432, 63.300], ["M9", 70.432, 63.300], ["M9", 59.632, 63.300], ["M9", 113.632, 63.300],
-  ["M9", 167.632, 63.300], ["M9", 221.632, 63.300], ["M9", 210.832, 63.300], ["M9", 264.832, 63.300],
-  ["M9", 318.832, 63.300], ["M9", 308.032, 63.300], ["M9", 38.032, 88.300], ["M9", 92.032, 88.300],
-  ["M9", 146.032, 88.300], ["M9", 135.232, 88.300], ["M9", 189.232, 88.300], ["M9", 243.232, 88.300],
-  ["M9", 232.432, 88.300], ["M9", 297.232, 88.300], ["M9", 286.432, 88.300], ["M9", 340.432, 88.300],
-  ["M9", 16.432, 113.300], ["M9", 70.432, 113.300], ["M9", 59.632, 113.300], ["M9", 113.632, 113.300],
-  ["M9", 167.632, 113.300], ["M9", 221.632, 113.300], ["M9", 210.832, 113.300], ["M9", 264.832, 113.300],
-  ["M9", 318.832, 113.300], ["M9", 308.032, 113.300], ["M9", 38.032, 138.300], ["M9", 92.032, 138.300],
-  ["M9", 146.032, 138.300], ["M9", 135.232, 138.300], ["M9", 189.232, 138.300], ["M9", 243.232, 138.300],
-  ["M9", 232.432, 138.300], ["M9", 297.232, 138.300], ["M9", 286.432, 138.300], ["M9", 340.432, 138.300],
-  ["M9", 16.432, 163.300], ["M9", 70.432, 163.300], ["M9", 59.632, 163.300], ["M9", 113.632, 163.300],
-  ["M9", 167.632, 163.300], ["M9", 221.632, 163.300], ["M9", 210.832, 163.300], ["M9", 264.832, 163.300],
-  ["M9", 318.832, 163.300], ["M9", 308.032, 163.300], ["M9", 38.032, 188.300], ["M9", 92.032, 188.300],
-  ["M9", 146.032, 188.300], ["M9", 135.232, 188.300], ["M9", 189.232, 188.300], ["M9", 243.232, 188.300],
-  ["M9", 232.432, 188.300], ["M9", 297.232, 188.300], ["M9", 286.432, 188.300], ["M9", 340.432, 188.300],
-  ["M9", 16.432, 213.300], ["M9", 70.432, 213.300], ["M9", 59.632, 213.300], ["M9", 113.632, 213.300],
-  ["M9", 167.632, 213.300], ["M9", 221.632, 213.300], ["M9", 210.832, 213.300], ["M9", 264.832, 213.300],
-  ["M9", 318.832, 213.300], ["M9", 308.032, 213.300], ["M9", 38.032, 238.300], ["M9", 92.032, 238.300],
-  ["M9", 146.032, 238.300], ["M9", 135.232, 238.300], ["M9", 189.232, 238.300], ["M9", 243.232, 238.300],
-  ["M9", 232.432, 238.300], ["M9", 297.232, 238.300], ["M9", 286.432, 238.300], ["M9", 340.432, 238.300],
-  ["M9", 16.432, 263.300], ["M9", 70.432, 263.300], ["M9", 59.632, 263.300], ["M9", 113.632, 263.300],
-  ["M9", 167.632, 263.300], ["M9", 221.632, 263.300], ["M9", 210.832, 263.300], ["M9", 264.832, 263.300],
-  ["M9", 318.832, 263.300], ["M9", 308.032, 263.300], ["M9", 38.032, 288.300], ["M9", 92.032, 288.300],
-  ["M9", 146.032, 288.300], ["M9", 135.232, 288.300], ["M9", 189.232, 288.300], ["M9", 243.232, 288.300],
-  ["M9", 232.432, 288.300], ["M9", 297.232, 288.300], ["M9", 286.432, 288.300], ["M9", 340.432, 288.300],
-  ["M9", 16.432, 313.300], ["M9", 70.432, 313.300], ["M9", 59.632, 313.300], ["M9", 113.632, 313.300],
-  ["M9", 167.632, 313.300], ["M9", 221.632, 313.300], ["M9", 210.832, 313.300], ["M9", 264.832, 313.300],
-  ["M9", 318.832, 313.300], ["M9", 308.032, 313.300], ["M9", 38.032, 338.300], ["M9", 92.032, 338.300],
-  ["M9", 146.032, 338.300], ["M9", 135.232, 338.300], ["M9", 189.232, 338.300], ["M9", 243.232, 338.300],
-  ["M9", 232.432, 338.300], ["M9", 297.232, 338.300], ["M9", 286.432, 338.300], ["M9", 340.432, 338.300],
-  ["M9", 16.432, 363.300], ["M9", 70.432, 363.300], ["M9", 59.632, 363.300], ["M9", 113.632, 363.300],
-  ["M9", 167.632, 363.300], ["M9", 221.632, 363.300], ["M9", 210.832, 363.300], ["M9", 264.832, 363.300],
-  ["M9", 318.832, 363.300], ["M9", 308.032, 363.300], ["M9", 38.032, 388.300], ["M9", 92.032, 388.300],
-  ["M9", 146.032, 388.300], ["M9", 135.232, 388.300], ["M9", 189.232, 388.300], ["M9", 243.232, 388.300],
-  ["M9", 232.432, 388.300], ["M9", 297.232, 388.300], ["M9", 286.432, 388.300], ["M9", 340.432, 388.300],
-  ["M9", 16.432, 413.300], ["M9", 70.432, 413.300], ["M9", 59.632, 413.300], ["M9", 113.632, 413.300],
-  ["M9", 167.632, 413.300], ["M9", 221.632, 413.300], ["M9", 210.832, 413.300], ["M9", 264.832, 413.300],
-  ["M9", 318.832, 413.300], ["M9", 308.032, 413.300],
+  ["M9", 16.432, 19.510], ["M9", 5.632, 19.510], ["M9", 59.632, 19.510], ["M9", 113.632, 19.510],
+  ["M9", 167.632, 19.510], ["M9", 156.832, 19.510], ["M9", 210.832, 19.510], ["M9", 264.832, 19.510],
+  ["M9", 254.032, 19.510], ["M9", 318.832, 19.510], ["M9", 308.032, 19.510], ["M9", 362.032, 19.510],
+  ["M9", 38.032, 44.510], ["M9", 92.032, 44.510], ["M9", 81.232, 44.510], ["M9", 135.232, 44.510],
+  ["M9", 189.232, 44.510], ["M9", 243.232, 44.510], ["M9", 232.432, 44.510], ["M9", 286.432, 44.510],
+  ["M9", 340.432, 44.510], ["M9", 329.632, 44.510], ["M9", 16.432, 69.510], ["M9", 5.632, 69.510],
+  ["M9", 59.632, 69.510], ["M9", 113.632, 69.510], ["M9", 167.632, 69.510], ["M9", 156.832, 69.510],
+  ["M9", 210.832, 69.510], ["M9", 264.832, 69.510], ["M9", 254.032, 69.510], ["M9", 318.832, 69.510],
+  ["M9", 308.032, 69.510], ["M9", 362.032, 69.510], ["M9", 38.032, 94.510], ["M9", 92.032, 94.510],
+  ["M9", 81.232, 94.510], ["M9", 135.232, 94.510], ["M9", 189.232, 94.510], ["M9", 243.232, 94.510],
+  ["M9", 232.432, 94.510], ["M9", 286.432, 94.510], ["M9", 340.432, 94.510], ["M9", 329.632, 94.510],
+  ["M9", 16.432, 119.510], ["M9", 5.632, 119.510], ["M9", 59.632, 119.510], ["M9", 113.632, 119.510],
+  ["M9", 167.632, 119.510], ["M9", 156.832, 119.510], ["M9", 210.832, 119.510], ["M9", 264.832, 119.510],
+  ["M9", 254.032, 119.510], ["M9", 318.832, 119.510], ["M9", 308.032, 119.510], ["M9", 362.032, 119.510],
+  ["M9", 38.032, 144.510], ["M9", 92.032, 144.510], ["M9", 81.232, 144.510], ["M9", 135.232, 144.510],
+  ["M9", 189.232, 144.510], ["M9", 243.232, 144.510], ["M9", 232.432, 144.510], ["M9", 286.432, 144.510],
+  ["M9", 340.432, 144.510], ["M9", 329.632, 144.510], ["M9", 16.432, 169.510], ["M9", 5.632, 169.510],
+  ["M9", 59.632, 169.510], ["M9", 113.632, 169.510], ["M9", 167.632, 169.510], ["M9", 156.832, 169.510],
+  ["M9", 210.832, 169.510], ["M9", 264.832, 169.510], ["M9", 254.032, 169.510], ["M9", 318.832, 169.510],
+  ["M9", 308.032, 169.510], ["M9", 362.032, 169.510], ["M9", 38.032, 194.510], ["M9", 92.032, 194.510],
+  ["M9", 81.232, 194.510], ["M9", 135.232, 194.510], ["M9", 189.232, 194.510], ["M9", 243.232, 194.510],
+  ["M9", 232.432, 194.510], ["M9", 286.432, 194.510], ["M9", 340.432, 194.510], ["M9", 329.632, 194.510],
+  ["M9", 16.432, 219.510], ["M9", 5.632, 219.510], ["M9", 59.632, 219.510], ["M9", 113.632, 219.510],
+  ["M9", 167.632, 219.510], ["M9", 156.832, 219.510], ["M9", 210.832, 219.510], ["M9", 264.832, 219.510],
+  ["M9", 254.032, 219.510], ["M9", 318.832, 219.510], ["M9", 308.032, 219.510], ["M9", 362.032, 219.510],
+  ["M9", 38.032, 244.510], ["M9", 92.032, 244.510], ["M9", 81.232, 244.510], ["M9", 135.232, 244.510],
+  ["M9", 189.232, 244.510], ["M9", 243.232, 244.510], ["M9", 232.432, 244.510], ["M9", 286.432, 244.510],
+  ["M9", 340.432, 244.510], ["M9", 329.632, 244.510], ["M9", 16.432, 269.510], ["M9", 5.632, 269.510],
+  ["M9", 59.632, 269.510], ["M9", 113.632, 269.510], ["M9", 167.632, 269.510], ["M9", 156.832, 269.510],
+  ["M9", 210.832, 269.510], ["M9", 264.832, 269.510], ["M9", 254.032, 269.510], ["M9", 318.832, 269.510],
+  ["M9", 308.032, 269.510], ["M9", 362.032, 269.510], ["M9", 38.032, 294.510], ["M9", 92.032, 294.510],
+  ["M9", 81.232, 294.510], ["M9", 135.232, 294.510], ["M9", 189.232, 294.510], ["M9", 243.232, 294.510],
+  ["M9", 232.432, 294.510], ["M9", 286.432, 294.510], ["M9", 340.432, 294.510], ["M9", 329.632, 294.510],
+  ["M9", 16.432, 319.510], ["M9", 5.632, 319.510], ["M9", 59.632, 319.510], ["M9", 113.632, 319.510],
+  ["M9", 167.632, 319.510], ["M9", 156.832, 319.510], ["M9", 210.832, 319.510], ["M9", 264.832, 319.510],
+  ["M9", 254.032, 319.510], ["M9", 318.832, 319.510], ["M9", 308.032, 319.510], ["M9", 362.032, 319.510],
+  ["M9", 38.032, 344.510], ["M9", 92.032, 344.510], ["M9", 81.232, 344.510], ["M9", 135.232, 344.510],
+  ["M9", 189.232, 344.510], ["M9", 243.232, 344.510], ["M9", 232.432, 344.510], ["M9", 286.432, 344.510],
+  ["M9", 340.432, 344.510], ["M9", 329.632, 344.510], ["M9", 16.432, 369.510], ["M9", 5.632, 369.510],
+  ["M9", 59.632, 369.510], ["M9", 113.632, 369.510], ["M9", 167.632, 369.510], ["M9", 156.832, 369.510],
+  ["M9", 210.832, 369.510], ["M9", 264.832, 369.510], ["M9", 254.032, 369.510], ["M9", 318.832, 369.510],
+  ["M9", 308.032, 369.510], ["M9", 362.032, 369.510], ["M9", 38.032, 394.510], ["M9", 92.032, 394.510],
+  ["M9", 81.232, 394.510], ["M9", 135.232, 394.510], ["M9", 189.232, 394.510], ["M9", 243.232, 394.510],
+  ["M9", 232.432, 394.510], ["M9", 286.432, 394.510], ["M9", 340.432, 394.510], ["M9", 329.632, 394.510],
+  ["M9", 16.432, 419.510], ["M9", 5.632, 419.510], ["M9", 59.632, 419.510], ["M9", 113.632, 419.510],
+  ["M9", 167.632, 419.510], ["M9", 156.832, 419.510], ["M9", 210.832, 419.510], ["M9", 264.832, 419.510],
+  ["M9", 254.032, 419.510], ["M9", 318.832, 419.510], ["M9", 308.032, 419.510], ["M9", 362.032, 419.510],
 ]
 sources.VSS = [
-  ["M9", 45.632, 13.300], ["M9", 34.832, 13.300], ["M9", 88.832, 13.300], ["M9", 142.832, 13.300],
-  ["M9", 132.032, 13.300], ["M9", 196.832, 13.300], ["M9", 186.032, 13.300], ["M9", 240.032, 13.300],
-  ["M9", 294.032, 13.300], ["M9", 283.232, 13.300], ["M9", 337.232, 13.300], ["M9", 13.232, 38.300],
-  ["M9", 67.232, 38.300], ["M9", 121.232, 38.300], ["M9", 110.432, 38.300], ["M9", 164.432, 38.300],
-  ["M9", 218.432, 38.300], ["M9", 207.632, 38.300], ["M9", 272.432, 38.300], ["M9", 261.632, 38.300],
-  ["M9", 315.632, 38.300], ["M9", 45.632, 63.300], ["M9", 34.832, 63.300], ["M9", 88.832, 63.300],
-  ["M9", 142.832, 63.300], ["M9", 132.032, 63.300], ["M9", 196.832, 63.300], ["M9", 186.032, 63.300],
-  ["M9", 240.032, 63.300], ["M9", 294.032, 63.300], ["M9", 283.232, 63.300], ["M9", 337.232, 63.300],
-  ["M9", 13.232, 88.300], ["M9", 67.232, 88.300], ["M9", 121.232, 88.300], ["M9", 110.432, 88.300],
-  ["M9", 164.432, 88.300], ["M9", 218.432, 88.300], ["M9", 207.632, 88.300], ["M9", 272.432, 88.300],
-  ["M9", 261.632, 88.300], ["M9", 315.632, 88.300], ["M9", 45.632, 113.300], ["M9", 34.832, 113.300],
-  ["M9", 88.832, 113.300], ["M9", 142.832, 113.300], ["M9", 132.032, 113.300], ["M9", 196.832, 113.300],
-  ["M9", 186.032, 113.300], ["M9", 240.032, 113.300], ["M9", 294.032, 113.300], ["M9", 283.232, 113.300],
-  ["M9", 337.232, 113.300], ["M9", 13.232, 138.300], ["M9", 67.232, 138.300], ["M9", 121.232, 138.300],
-  ["M9", 110.432, 138.300], ["M9", 164.432, 138.300], ["M9", 218.432, 138.300], ["M9", 207.632, 138.300],
-  ["M9", 272.432, 138.300], ["M9", 261.632, 138.300], ["M9", 315.632, 138.300], ["M9", 45.632, 163.300],
-  ["M9", 34.832, 163.300], ["M9", 88.832, 163.300], ["M9", 142.832, 163.300], ["M9", 132.032, 163.300],
-  ["M9", 196.832, 163.300], ["M9", 186.032, 163.300], ["M9", 240.032, 163.300], ["M9", 294.032, 163.300],
-  ["M9", 283.232, 163.300], ["M9", 337.232, 163.300], ["M9", 13.232, 188.300], ["M9", 67.232, 188.300],
-  ["M9", 121.232, 188.300], ["M9", 110.432, 188.300], ["M9", 164.432, 188.300], ["M9", 218.432, 188.300],
-  ["M9", 207.632, 188.300], ["M9", 272.432, 188.300], ["M9", 261.632, 188.300], ["M9", 315.632, 188.300],
-  ["M9", 45.632, 213.300], ["M9", 34.832, 213.300], ["M9", 88.832, 213.300], ["M9", 142.832, 213.300],
-  ["M9", 132.032, 213.300], ["M9", 196.832, 213.300], ["M9", 186.032, 213.300], ["M9", 240.032, 213.300],
-  ["M9", 294.032, 213.300], ["M9", 283.232, 213.300], ["M9", 337.232, 213.300], ["M9", 13.232, 238.300],
-  ["M9", 67.232, 238.300], ["M9", 121.232, 238.300], ["M9", 110.432, 238.300], ["M9", 164.432, 238.300],
-  ["M9", 218.432, 238.300], ["M9", 207.632, 238.300], ["M9", 272.432, 238.300], ["M9", 261.632, 238.300],
-  ["M9", 315.632, 238.300], ["M9", 45.632, 263.300], ["M9", 34.832, 263.300], ["M9", 88.832, 263.300],
-  ["M9", 142.832, 263.300], ["M9", 132.032, 263.300], ["M9", 196.832, 263.300], ["M9", 186.032, 263.300],
-  ["M9", 240.032, 263.300], ["M9", 294.032, 263.300], ["M9", 283.232, 263.300], ["M9", 337.232, 263.300],
-  ["M9", 13.232, 288.300], ["M9", 67.232, 288.300], ["M9", 121.232, 288.300], ["M9", 110.432, 288.300],
-  ["M9", 164.432, 288.300], ["M9", 218.432, 288.300], ["M9", 207.632, 288.300], ["M9", 272.432, 288.300],
-  ["M9", 261.632, 288.300], ["M9", 315.632, 288.300], ["M9", 45.632, 313.300], ["M9", 34.832, 313.300],
-  ["M9", 88.832, 313.300], ["M9", 142.832, 313.300], ["M9", 132.032, 313.300], ["M9", 196.832, 313.300],
-  ["M9", 186.032, 313.300], ["M9", 240.032, 313.300], ["M9", 294.032, 313.300], ["M9", 283.232, 313.300],
-  ["M9", 337.232, 313.300], ["M9", 13.232, 338.300], ["M9", 67.232, 338.300], ["M9", 121.232, 338.300],
-  ["M9", 110.432, 338.300], ["M9", 164.432, 338.300], ["M9", 218.432, 338.300], ["M9", 207.632, 338.300],
-  ["M9", 272.432, 338.300], ["M9", 261.632, 338.300], ["M9", 315.632, 338.300], ["M9", 45.632, 363.300],
-  ["M9", 34.832, 363.300], ["M9", 88.832, 363.300], ["M9", 142.832, 363.300], ["M9", 132.032, 363.300],
-  ["M9", 196.832, 363.300], ["M9", 186.032, 363.300], ["M9", 240.032, 363.300], ["M9", 294.032, 363.300],
-  ["M9", 283.232, 363.300], ["M9", 337.232, 363.300], ["M9", 13.232, 388.300], ["M9", 67.232, 388.300],
-  ["M9", 121.232, 388.300], ["M9", 110.432, 388.300], ["M9", 164.432, 388.300], ["M9", 218.432, 388.300],
-  ["M9", 207.632, 388.300], ["M9", 272.432, 388.300], ["M9", 261.632, 388.300], ["M9", 315.632, 388.300],
-  ["M9", 45.632, 413.300], ["M9", 34.832, 413.300], ["M9", 88.832, 413.300], ["M9", 142.832, 413.300],
-  ["M9", 132.032, 413.300], ["M9", 196.832, 413.300], ["M9", 186.032, 413.300], ["M9", 240.032, 413.300],
-  ["M9", 294.032, 413.300], ["M9", 283.232, 413.300], ["M9", 337.232, 413.300],
+  ["M9", 34.832, 19.510], ["M9", 88.832, 19.510], ["M9", 142.832, 19.510], ["M9", 132.032, 19.510],
+  ["M9", 186.032, 19.510], ["M9", 240.032, 19.510], ["M9", 229.232, 19.510], ["M9", 294.032, 19.510],
+  ["M9", 283.232, 19.510], ["M9", 337.232, 19.510], ["M9", 13.232, 44.510], ["M9", 67.232, 44.510],
+  ["M9", 56.432, 44.510], ["M9", 110.432, 44.510], ["M9", 164.432, 44.510], ["M9", 218.432, 44.510],
+  ["M9", 207.632, 44.510], ["M9", 261.632, 44.510], ["M9", 315.632, 44.510], ["M9", 304.832, 44.510],
+  ["M9", 369.632, 44.510], ["M9", 358.832, 44.510], ["M9", 34.832, 69.510], ["M9", 88.832, 69.510],
+  ["M9", 142.832, 69.510], ["M9", 132.032, 69.510], ["M9", 186.032, 69.510], ["M9", 240.032, 69.510],
+  ["M9", 229.232, 69.510], ["M9", 294.032, 69.510], ["M9", 283.232, 69.510], ["M9", 337.232, 69.510],
+  ["M9", 13.232, 94.510], ["M9", 67.232, 94.510], ["M9", 56.432, 94.510], ["M9", 110.432, 94.510],
+  ["M9", 164.432, 94.510], ["M9", 218.432, 94.510], ["M9", 207.632, 94.510], ["M9", 261.632, 94.510],
+  ["M9", 315.632, 94.510], ["M9", 304.832, 94.510], ["M9", 369.632, 94.510], ["M9", 358.832, 94.510],
+  ["M9", 34.832, 119.510], ["M9", 88.832, 119.510], ["M9", 142.832, 119.510], ["M9", 132.032, 119.510],
+  ["M9", 186.032, 119.510], ["M9", 240.032, 119.510], ["M9", 229.232, 119.510], ["M9", 294.032, 119.510],
+  ["M9", 283.232, 119.510], ["M9", 337.232, 119.510], ["M9", 13.232, 144.510], ["M9", 67.232, 144.510],
+  ["M9", 56.432, 144.510], ["M9", 110.432, 144.510], ["M9", 164.432, 144.510], ["M9", 218.432, 144.510],
+  ["M9", 207.632, 144.510], ["M9", 261.632, 144.510], ["M9", 315.632, 144.510], ["M9", 304.832, 144.510],
+  ["M9", 369.632, 144.510], ["M9", 358.832, 144.510], ["M9", 34.832, 169.510], ["M9", 88.832, 169.510],
+  ["M9", 142.832, 169.510], ["M9", 132.032, 169.510], ["M9", 186.032, 169.510], ["M9", 240.032, 169.510],
+  ["M9", 229.232, 169.510], ["M9", 294.032, 169.510], ["M9", 283.232, 169.510], ["M9", 337.232, 169.510],
+  ["M9", 13.232, 194.510], ["M9", 67.232, 194.510], ["M9", 56.432, 194.510], ["M9", 110.432, 194.510],
+  ["M9", 164.432, 194.510], ["M9", 218.432, 194.510], ["M9", 207.632, 194.510], ["M9", 261.632, 194.510],
+  ["M9", 315.632, 194.510], ["M9", 304.832, 194.510], ["M9", 369.632, 194.510], ["M9", 358.832, 194.510],
+  ["M9", 34.832, 219.510], ["M9", 88.832, 219.510], ["M9", 142.832, 219.510], ["M9", 132.032, 219.510],
+  ["M9", 186.032, 219.510], ["M9", 240.032, 219.510], ["M9", 229.232, 219.510], ["M9", 294.032, 219.510],
+  ["M9", 283.232, 219.510], ["M9", 337.232, 219.510], ["M9", 13.232, 244.510], ["M9", 67.232, 244.510],
+  ["M9", 56.432, 244.510], ["M9", 110.432, 244.510], ["M9", 164.432, 244.510], ["M9", 218.432, 244.510],
+  ["M9", 207.632, 244.510], ["M9", 261.632, 244.510], ["M9", 315.632, 244.510], ["M9", 304.832, 244.510],
+  ["M9", 369.632, 244.510], ["M9", 358.832, 244.510], ["M9", 34.832, 269.510], ["M9", 88.832, 269.510],
+  ["M9", 142.832, 269.510], ["M9", 132.032, 269.510], ["M9", 186.032, 269.510], ["M9", 240.032, 269.510],
+  ["M9", 229.232, 269.510], ["M9", 294.032, 269.510], ["M9", 283.232, 269.510], ["M9", 337.232, 269.510],
+  ["M9", 13.232, 294.510], ["M9", 67.232, 294.510], ["M9", 56.432, 294.510], ["M9", 110.432, 294.510],
+  ["M9", 164.432, 294.510], ["M9", 218.432, 294.510], ["M9", 207.632, 294.510], ["M9", 261.632, 294.510],
+  ["M9", 315.632, 294.510], ["M9", 304.832, 294.510], ["M9", 369.632, 294.510], ["M9", 358.832, 294.510],
+  ["M9", 34.832, 319.510], ["M9", 88.832, 319.510], ["M9", 142.832, 319.510], ["M9", 132.032, 319.510],
+  ["M9", 186.032, 319.510], ["M9", 240.032, 319.510], ["M9", 229.232, 319.510], ["M9", 294.032, 319.510],
+  ["M9", 283.232, 319.510], ["M9", 337.232, 319.510], ["M9", 13.232, 344.510], ["M9", 67.232, 344.510],
+  ["M9", 56.432, 344.510], ["M9", 110.432, 344.510], ["M9", 164.432, 344.510], ["M9", 218.432, 344.510],
+  ["M9", 207.632, 344.510], ["M9", 261.632, 344.510], ["M9", 315.632, 344.510], ["M9", 304.832, 344.510],
+  ["M9", 369.632, 344.510], ["M9", 358.832, 344.510], ["M9", 34.832, 369.510], ["M9", 88.832, 369.510],
+  ["M9", 142.832, 369.510], ["M9", 132.032, 369.510], ["M9", 186.032, 369.510], ["M9", 240.032, 369.510],
+  ["M9", 229.232, 369.510], ["M9", 294.032, 369.510], ["M9", 283.232, 369.510], ["M9", 337.232, 369.510],
+  ["M9", 13.232, 394.510], ["M9", 67.232, 394.510], ["M9", 56.432, 394.510], ["M9", 110.432, 394.510],
+  ["M9", 164.432, 394.510], ["M9", 218.432, 394.510], ["M9", 207.632, 394.510], ["M9", 261.632, 394.510],
+  ["M9", 315.632, 394.510], ["M9", 304.832, 394.510], ["M9", 369.632, 394.510], ["M9", 358.832, 394.510],
+  ["M9", 34.832, 419.510], ["M9", 88.832, 419.510], ["M9", 142.832, 419.510], ["M9", 132.032, 419.510],
+  ["M9", 186.032, 419.510], ["M9", 240.032, 419.510], ["M9", 229.232, 419.510], ["M9", 294.032, 419.510],
+  ["M9", 283.232, 419.510], ["M9", 337.232, 419.510],
 ]

@@ -41,13 +41,11 @@ if {[info exists ::env(TOP_GLOBAL_ONLY)] && $::env(TOP_GLOBAL_ONLY)} {
   return
 }
 
-detailed_route -output_drc $reports/drc.rpt -output_maze $reports/maze.log -verbose 1
-set violations [detailed_route_num_drvs]
-puts "router violations: $violations"
-if {$violations > 0} {
-  write_db $build/route_failed.odb
-  fail "the router left $violations violations, listed in $reports/drc.rpt"
-}
+# a route that still holds violations after its last pass is kept, so that the layout can be
+# finished and judged; sign-off's routing and drc checks then fail on what is left
+detailed_route -output_drc $reports/drc.rpt -output_maze $reports/maze.log -verbose 1 \
+  -drc_report_iter_step 1 -droute_end_iter $route_end_iteration
+puts "router violations: [detailed_route_num_drvs]"
 
 global_connect
 check_placement -verbose

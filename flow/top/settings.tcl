@@ -34,10 +34,14 @@ set bump_pad 16.0
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
+set delay_buffer BUFx4_ASAP7_75t_L
+# mean register arrival inside the slice behind its clock pin (ps), from the slice's final report
+set slice_insertion {slow 331.1 fast 194.3}
 set hold_margin 15
 
 # routing: signals to M7, M8 and M9 carry the mesh
 set signal_layers M2-M7
 set clock_layers M4-M7
 set route_adjustment 0.25
+set route_end_iteration 20
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
