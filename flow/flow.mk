@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_THREADS ?= 6
+FLOW_THREADS ?= 8
 FLOW_CPUS ?= 0-$(shell expr $(FLOW_THREADS) - 1)
 
 SLICE_BUILD := build/afu_slice
@@ -10,7 +10,7 @@ SLICE_RUN = set -o pipefail; mkdir -p $(SLICE_BUILD)/logs; \
 	DESIGN_BUILD=$(abspath $(SLICE_BUILD)) taskset -c $(FLOW_CPUS) openroad -exit -no_init -threads $(FLOW_THREADS) $(2) > $(SLICE_BUILD)/logs/$(1).log 2>&1 \
 	|| { tail -n 30 $(SLICE_BUILD)/logs/$(1).log; exit 1; }
 
-.PHONY: slice-synth slice-floorplan slice-pdn slice-place-global slice-place slice-cts slice-route slice-final slice-views slice-signoff
+.PHONY: slice-synth slice-floorplan slice-pdn slice-place-global slice-place slice-cts slice-route slice-eco slice-final slice-views slice-signoff
 .PHONY: slice-report slice-check slice-early slice-ci
 .PHONY: FORCE
 
@@ -21,6 +21,7 @@ slice-place-global: $(SLICE_BUILD)/4_global_place.odb
 slice-place: $(SLICE_BUILD)/5_place.odb
 slice-cts: $(SLICE_BUILD)/6_cts.odb
 slice-route: $(SLICE_BUILD)/7_route.odb
+slice-eco: $(SLICE_BUILD)/8_eco.odb
 slice-final: $(SLICE_BUILD)/final.gds
 slice-views: $(SLICE_BUILD)/abstract/afu_slice.lef
 
@@ -41,7 +42,7 @@ $(SLICE_BUILD)/3_pdn.odb: $(SLICE_BUILD)/2_floorplan.odb flow/slice/pdn.tcl $(SL
 $(SLICE_BUILD)/4_global_place.odb: $(SLICE_BUILD)/3_pdn.odb flow/slice/global_place.tcl flow/common/scan_stitch.tcl $(SLICE_COMMON)
 	$(call SLICE_RUN,4_global_place,flow/slice/global_place.tcl)
 
-$(SLICE_BUILD)/5_place.odb: $(SLICE_BUILD)/4_global_place.odb flow/slice/detail_place.tcl $(SLICE_COMMON)
+$(SLICE_BUILD)/5_place.odb: $(SLICE_BUILD)/4_global_place.odb flow/slice/detail_place.tcl flow/slice/clock_gates.tcl $(SLICE_COMMON)
 	$(call SLICE_RUN,5_place,flow/slice/detail_place.tcl)
 
 $(SLICE_BUILD)/6_cts.odb: $(SLICE_BUILD)/5_place.odb flow/slice/cts.tcl $(SLICE_COMMON)
@@ -53,8 +54,15 @@ $(SLICE_BUILD)/7_global_route.odb: $(SLICE_BUILD)/6_cts.odb flow/slice/global_ro
 $(SLICE_BUILD)/7_route.odb: $(SLICE_BUILD)/7_global_route.odb flow/slice/route.tcl $(SLICE_COMMON)
 	$(call SLICE_RUN,7_route,flow/slice/route.tcl)
 
-$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/7_route.odb flow/slice/final.tcl $(SLICE_COMMON)
-	export QT_QPA_PLATFORM=offscreen; $(call SLICE_RUN,8_final,flow/slice/final.tcl)
+# repair on the extracted route: slew, setup at SS and hold at FF, then the touched nets routed again
+$(SLICE_BUILD)/7_route.spef: $(SLICE_BUILD)/7_route.odb flow/slice/parasitics.tcl $(SLICE_COMMON)
+	$(call SLICE_RUN,8_parasitics,flow/slice/parasitics.tcl)
+
+$(SLICE_BUILD)/8_eco.odb: $(SLICE_BUILD)/7_route.odb $(SLICE_BUILD)/7_route.spef flow/slice/eco.tcl $(SLICE_COMMON)
+	$(call SLICE_RUN,8_eco,flow/slice/eco.tcl)
+
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/8_eco.odb flow/slice/final.tcl $(SLICE_COMMON)
+	export QT_QPA_PLATFORM=offscreen; $(call SLICE_RUN,9_final,flow/slice/final.tcl)
 
 # the kit's cell layouts merged under the routed DEF; the macros have none and stay empty
 SLICE_PLATFORM := $(FLOW_HOME)/platforms/asap7

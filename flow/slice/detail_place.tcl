@@ -4,6 +4,7 @@ set from_database 1
 source flow/common/libraries.tcl
 
 read_db $build/4_global_place.odb
+source flow/slice/clock_gates.tcl
 source flow/common/timing.tcl
 estimate_parasitics -placement
 

@@ -3,7 +3,7 @@ source flow/common/checks.tcl
 set from_database 1
 source flow/common/libraries.tcl
 
-read_db $build/7_route.odb
+read_db $build/8_eco.odb
 set ::clock_tree_built 1
 source flow/common/timing.tcl
 set reports $build/reports/8_final

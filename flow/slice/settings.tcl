@@ -23,12 +23,23 @@ set scan_excluded {*sync_stage*}
 # Every crossing of an M2 rail and an M5 strap holds a via stack that blocks M3 and M4, so the
 # straps stand 10.8 um apart, which still crosses the top's M7 straps at their own pitch.
 set strap_pitch 10.8
+# The miss list draws 14 mA from the feed points where the top's M7 straps cross the M6 supply
+# pins, and its drop was 2.6%. Pins every 5.4 um (those at 10.8 um stay where they were) double
+# the feed points, and M5 straps ten times denser over the macros spread the current from them.
+set pin_strap_pitch 5.4
+set macro_strap_width 0.312
+set macro_strap_pitch 1.08
 
 # placement
 # The cells take about 47% of the free area at global placement. A target a little above that
 # spreads them, because the router's misses gather where the placer packs pins densely.
 set place_density 0.56
 set setup_margin 20
+
+# a clock gate whose registers spread wider than this (half perimeter, um) gets a clone for each
+# group of nearby registers, down to groups of the smaller size
+set clock_gate_leaf_span 40
+set clock_gate_min_sinks 6
 
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -46,8 +57,14 @@ set clock_layers M2-M5
 # M2 and M3 carry every pin access, so the global route leaves more of them free than of M4 and M5
 set route_adjustment {M2 0.4 M3 0.3 M4 0.2 M5 0.2}
 
-# the router's last pass, counted from 0, which bounds the stage at about 85 minutes on six threads
-set route_end_iteration 3
+# the router's last pass, counted from 0; passes after the fourth repair only around the markers
+# and stop once none is left
+set route_end_iteration 30
+
+# repair on the extracted route, with margins for the wires that the repair itself reroutes
+set eco_slew_margin 20
+set eco_setup_margin 10
+set eco_hold_margin 6
 
 # finishing
 # every flavour has its own implant layers, so each needs its own fillers; no decap is added
