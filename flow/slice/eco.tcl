@@ -18,9 +18,11 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_before.txt
 
-# cells and connections before the repair, to find what it touched
+# cells and connections before the repair, to find what it touched. The flavours of a cell share
+# its layout apart from the implant, so a flavour swap needs no new wires.
 proc cell_state {inst} {
-  return [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} layout
+  return [list {*}[$inst getLocation] $layout]
 }
 proc net_pins {net} {
   set pins {}
@@ -45,9 +47,12 @@ foreach {layer adjustment} $route_adjustment {
 }
 global_route -start_incremental
 
-# slew first, then setup at the slow corner and hold at the fast one, each with its margin
-repair_design -slew_margin $eco_slew_margin -cap_margin 10
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+# Slew and setup are repaired by swaps within a cell's footprint (flavour and like sizes), which
+# keep every pin in place and need no new wires. Only hold repair adds cells, whose nets are
+# routed again below, since each pass of the router over the whole block takes about 15 minutes.
+repair_design -slew_margin $eco_slew_margin -cap_margin 10 -match_cell_footprint
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -match_cell_footprint \
+  -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
 unset_dont_use [get_lib_cells $hold_buffers]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 set_dont_use [get_lib_cells $hold_buffers]
@@ -89,17 +94,23 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {$touched && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {$touched} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
     incr rerouted
   }
 }
 puts "eco: [dict size $moved] cells added, moved or resized, $rerouted nets to route again"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
 
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
-detailed_route -output_drc $reports/drc.rpt -verbose 1 -droute_end_iter $route_end_iteration
-set violations [detailed_route_num_drvs]
-puts "router violations: $violations"
+if {$rerouted} {
+  detailed_route -output_drc $reports/drc.rpt -verbose 1 -droute_end_iter $route_end_iteration
+  puts "router violations: [detailed_route_num_drvs]"
+}
 
 global_connect
 check_placement -verbose

@@ -62,7 +62,7 @@ set route_adjustment {M2 0.4 M3 0.3 M4 0.2 M5 0.2}
 set route_end_iteration 30
 
 # repair on the extracted route, with margins for the wires that the repair itself reroutes
-set eco_slew_margin 20
+set eco_slew_margin 10
 set eco_setup_margin 10
 set eco_hold_margin 6
 
