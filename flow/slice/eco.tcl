@@ -32,8 +32,10 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 set cells_before {}
+set masters_before {}
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [cell_state $inst]
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 set pins_before {}
 foreach net [$block getNets] {
@@ -47,15 +49,95 @@ foreach {layer adjustment} $route_adjustment {
 }
 global_route -start_incremental
 
+# flavours of one layout, slower and faster
+proc faster_flavour {master} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $master]} {
+      return [string range $master 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+proc slower_flavour {master} {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $master]} {
+      return [string range $master 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+
 # Slew and setup are repaired by swaps within a cell's footprint (flavour and like sizes), which
-# keep every pin in place and need no new wires. Only hold repair adds cells, whose nets are
-# routed again below, since each pass of the router over the whole block takes about 15 minutes.
-repair_design -slew_margin $eco_slew_margin -cap_margin 10 -match_cell_footprint
+# keep every pin in place and need no new wires, because each pass of the router over the whole
+# block takes 15 to 30 minutes.
+if {$eco_new_cells} {
+  repair_design -slew_margin $eco_slew_margin -cap_margin 10 -match_cell_footprint
+} else {
+  # no new cells: the driver of a net whose loads see too slow an edge takes a faster flavour
+  set slew_limit [expr {(1 - $eco_slew_margin / 100.0) * $max_slew}]
+  set swapped 0
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] < $slew_limit} continue
+    foreach driver [get_pins -of_objects [get_nets -quiet -of_objects $pin]] {
+      if {[get_property $driver direction] ne "output"} continue
+      set cell [get_cells -of_objects $driver]
+      set faster [faster_flavour [get_property $cell ref_name]]
+      if {$faster ne ""} {
+        [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster $faster]
+        incr swapped
+      }
+    }
+  }
+  puts "eco slew: $swapped drivers swapped to a faster flavour"
+}
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -match_cell_footprint \
   -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
-unset_dont_use [get_lib_cells $hold_buffers]
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
-set_dont_use [get_lib_cells $hold_buffers]
+
+# hold by flavour: the cell that drives a short path's endpoint takes a slower flavour while its
+# own setup slack allows
+for {set round 0} {$round < 4} {incr round} {
+  # the paths go stale once a cell changes, so the endpoints are taken by name first
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max [expr {$eco_hold_margin - 1e-3}] \
+      -group_path_count 10000 -endpoint_path_count 1] {
+    lappend endpoints [get_full_name [$path pin]]
+  }
+  set swapped 0
+  foreach endpoint $endpoints {
+    set driver ""
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $endpoint]]] {
+      if {[get_property $pin direction] eq "output"} {
+        set driver $pin
+      }
+    }
+    if {$driver eq ""} continue
+    set cell [get_cells -of_objects $driver]
+    set slower [slower_flavour [get_property $cell ref_name]]
+    if {$slower eq "" || [get_property $driver slack_max] < 4 * $eco_setup_margin} continue
+    [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster $slower]
+    incr swapped
+  }
+  puts "eco hold round $round: [llength $endpoints] endpoints under the margin, $swapped drivers swapped"
+  if {!$swapped} break
+}
+
+# Buffers, whose nets must be routed, only where the swaps left hold short of zero.
+if {$eco_new_cells} {
+  unset_dont_use [get_lib_cells $hold_buffers]
+  repair_timing -hold -hold_margin 0 -setup_margin 0
+  set_dont_use [get_lib_cells $hold_buffers]
+}
+
+# with no new cells, a resize to another layout is taken back, so that every wire stays
+if {!$eco_new_cells} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] ne [cell_state $inst]} {
+      puts "eco: $name taken back to [dict get $masters_before $name]"
+      $inst swapMaster [[ord::get_db] findMaster [dict get $masters_before $name]]
+    }
+  }
+}
 
 # only new and resized cells may move while they are legalized
 set locked {}
@@ -102,9 +184,8 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: [dict size $moved] cells added, moved or resized, $rerouted nets to route again"
-report_worst_slack -max -digits 1
-report_tns -digits 1
-report_worst_slack -min -digits 1
+report_checks -path_delay max -corner slow -format end -group_path_count 5 -digits 1
+report_checks -path_delay min -corner fast -format end -group_path_count 5 -digits 1
 
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 if {$rerouted} {

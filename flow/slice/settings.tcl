@@ -65,6 +65,10 @@ set route_end_iteration 30
 set eco_slew_margin 10
 set eco_setup_margin 10
 set eco_hold_margin 6
+# the kit's limit on every input's transition at SS, in ps
+set max_slew 320
+# With no new cells the repair swaps flavours only and leaves every wire as routed.
+set eco_new_cells [expr {[info exists ::env(ECO_NEW_CELLS)] ? $::env(ECO_NEW_CELLS) : 1}]
 
 # finishing
 # every flavour has its own implant layers, so each needs its own fillers; no decap is added
