@@ -118,6 +118,15 @@ clock tree. The records below the table give the cause and the fix.
      - 0 (global route)
      - not run
      - 49,658 cells placed, die 373.7 x 439.0 um
+   * - ``slice-7``
+     - ``afu_slice``
+     - detailed route, still running after its fourth pass
+     - +11.1 after repair at global route
+     - 0
+     - +1.4 at FF after repair at global route
+     - 0
+     - 3,205 router violations after the third pass
+     - 31,419 cells at global route, 300 clock gate clones
 
 Records
 -------
@@ -170,3 +179,8 @@ Records
 ``top-5.rst``
    The stall run's 12-cycle hit, the allocator's offer with room for one
    claim, and the hot_slice case that admission cannot bound.
+
+``slice-7.rst``
+   Clock gates split and placed at their registers, M6 supply pins every
+   5.4 um for the drop at the miss list, an unbounded route and a repair stage
+   on the extracted route.
