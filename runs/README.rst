@@ -125,7 +125,7 @@ clock tree. The records below the table give the cause and the fix.
      - 0
      - +1.4 at FF after repair at global route
      - 0
-     - 3,205 router violations after the third pass
+     - 704 router violations after the fourth pass
      - 31,419 cells at global route, 300 clock gate clones
 
 Records
