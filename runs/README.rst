@@ -120,12 +120,12 @@ clock tree. The records below the table give the cause and the fix.
      - 49,658 cells placed, die 373.7 x 439.0 um
    * - ``slice-7``
      - ``afu_slice``
-     - detailed route, still running after its fourth pass
+     - detailed route, still converging in its sixth pass
      - +11.1 after repair at global route
      - 0
      - +1.4 at FF after repair at global route
      - 0
-     - 704 router violations after the fourth pass
+     - 272 router violations after the fifth pass
      - 31,419 cells at global route, 300 clock gate clones
 
 Records

@@ -100,10 +100,11 @@ stops by itself once no marker is left::
    [INFO DRT-0199]   Number of violations = 3770.      (pass 1, 30.7 minutes)
    [INFO DRT-0199]   Number of violations = 3205.      (pass 2, 30.0 minutes)
    [INFO DRT-0199]   Number of violations = 704.       (pass 3, 25.6 minutes)
+   [INFO DRT-0199]   Number of violations = 272.       (pass 4, about 13 minutes)
 
 Passes ran longer than in ``slice-6`` (14.7, 24.5, 21.3 and 13 minutes),
-partly because the grid and repair trials shared the eight cores. The fifth
-pass (pass 4) was still running after nine minutes when the session ended.
+partly because the grid and repair trials shared the eight cores. The route
+was still converging, in its sixth pass, when the session ended.
 
 Repair on the extracted route
 -----------------------------
@@ -161,9 +162,9 @@ Results
    * - setup SS / hold FF after repair at global route (ps)
      - +10.8 / -7.8
      - +11.1 / +1.4
-   * - markers after passes 0, 1, 2 and 3
-     - 14,498, 3,023, 2,310, 400
-     - 16,903, 3,770, 3,205, 704
+   * - markers after passes 0 to 4
+     - 14,498, 3,023, 2,310, 400, not run
+     - 16,903, 3,770, 3,205, 704, 272
    * - static drop at the miss list (own analysis)
      - 2.59% VDD, 2.57% VSS (sign-off)
      - 0.64% VDD, 0.56% VSS (placed, estimate)
