@@ -120,13 +120,23 @@ clock tree. The records below the table give the cause and the fix.
      - 49,658 cells placed, die 373.7 x 439.0 um
    * - ``slice-7``
      - ``afu_slice``
-     - detailed route, still converging in its sixth pass
+     - detailed route; interrupted in its sixth pass, restarted from the global route
      - +11.1 after repair at global route
      - 0
      - +1.4 at FF after repair at global route
      - 0
      - 272 router violations after the fifth pass
      - 31,419 cells at global route, 300 clock gate clones
+
+   * - ``top-8``
+     - ``afu_top``
+     - own clock tree without timing repair; trial route
+     - -87.5 placed; -326.6 at global route, unrepaired after the tree
+     - -5,991 placed; -135,302 at global route
+     - -136.1 at FF at global route, unrepaired
+     - 0 (global route, M7 at 8.2%)
+     - detailed route running
+     - 49,905 cells placed
 
 Records
 -------
@@ -184,3 +194,15 @@ Records
    Clock gates split and placed at their registers, M6 supply pins every
    5.4 um for the drop at the miss list, an unbounded route and a repair stage
    on the extracted route.
+
+``top-7.rst``
+   The top's assertions wait for the reset pin, and trials showing that the
+   pending-miss pool does not set the workload rate.
+
+``bench-4.rst``
+   Checks for admission's turn and the answer order, the surviving mutants'
+   outcomes, and the answer-order fault of the response store.
+
+``top-8.rst``
+   The top on the present RTL, its own clock tree balanced against the
+   slices' insertion, and a trial route without timing repair.

@@ -22,16 +22,19 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 
 # repair against the global route's wires, then route again what moved
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_tns -digits 1
-report_worst_slack -min -digits 1
+# (a trial route may skip it with TOP_NO_REPAIR=1, to reach the layout and sign-off first)
+if {!([info exists ::env(TOP_NO_REPAIR)] && $::env(TOP_NO_REPAIR))} {
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  report_worst_slack -min -digits 1
+}
 
 repair_antennas
 check_antennas -report_file $reports/antennas.txt

@@ -19,36 +19,46 @@ east columns, miss list at the north east, all ports on the south edge.
 
 ## Status
 
-**Not signed off.** The slice has been routed (with 400 router violations left
-by a bounded route), filled, extracted, streamed to GDS and judged by one whole
-sign-off run, which failed. The top is placed on the slice's final views; its
-clock tree, routing, GDS and sign-off have not been run. RTL freeze has not
-been declared. Slice figures come from run `slice-6` and top figures from
-`top-4` and `top-6`, on commit `48cf95a`; the bench figures are from the present top RTL (runs `top-5`),
-two RTL commits after the placed top netlist.
+**Not signed off.** The slice has one routed, filled and extracted layout with
+GDS and views (run `slice-6`, commit `48cf95a`), judged by one whole sign-off
+run, which failed; the slice figures below come from it unless another run is
+named. Its next layout (`slice-7`, flow of commit `22cd11a`: clock gates split
+at their registers, a denser grid and supply pins, a repair stage on the
+extracted route, an unbounded route) has reached the detailed route; its first
+route was interrupted in its sixth pass at 272 router violations and was
+restarted from its global route. The top RTL of commit `fbc925b` is placed on
+the slice-6 views and has its own clock tree (run `top-8`); a trial route of
+that tree without timing repair is the top's furthest stage. The top has no
+GDS or sign-off run yet. RTL freeze has not been declared.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| workload rate (`bench_quads_per_kcycle`) | at least 3950 | 3701 (miss) | bench `test=workload`, seed 1 |
+| workload rate (`bench_quads_per_kcycle`) | at least 3950 | 3701 (miss) | bench `test=workload`, seed 1, commit `49d5ed7` |
 | longest hit (`bench_max_hit_cycles`) | at most 11 | 10 (seed 1); at most 11 on workload seeds 1 to 31 and stall seeds 1 to 20; 15 to 17 in the hot_slice run outside the bench (miss) | bench; sweeps in `runs/top-5.rst` |
-| bench runs | all pass | 11 of 11 at the top, 11 of 11 at the slice | `make bench` |
-| mutants | 85% of all, 70% of control | top 23 of 30 on the present RTL (miss); slice 26 of 30 | `make mutants` on the present RTL |
+| bench runs | all pass | 11 of 11 at the top, 11 of 11 at the slice, 26.7 s | `make bench`, commit `49d5ed7` |
+| mutants | 85% of all, 70% of control | top 25 of 30 (miss, 26 needed); slice 26 of 30 | `runs/bench-4.rst` |
 | coverage | 90% lines and branches | top 99.5% / 99.0%, slice 99.0% / 98.6% | `runs/bench-3.rst` |
-| slice cells | about 26,000 (ceiling 52,000) | 27,076 synthesized, 30,491 after routing | `slice-6` |
+| slice cells | about 26,000 (ceiling 52,000) | 27,076 synthesized, 30,491 after routing; 31,419 at global route in `slice-7` | `slice-6`, `slice-7` |
 | top cells | about 14,000 (ceiling 28,000; sign-off allows 42,000 at synthesis) | 45,478 synthesized (miss) | `top-5` |
-| slice setup at SS | met after extraction | -20.7 ps, 32 endpoints (miss) | `slice-6` |
-| slice hold at FF | met after extraction | -8.8 ps, 12 endpoints (miss) | `slice-6` |
+| slice setup at SS | met after extraction | -20.7 ps, 32 endpoints (miss); +14.9 ps after a trial of the repair stage without its route | `slice-6`, `slice-7` |
+| slice hold at FF | met after extraction | -8.8 ps, 12 endpoints (miss); +0.7 ps in the same trial | `slice-6`, `slice-7` |
 | slice compare and resolve margin | at least 60 ps at SS | 116.4 ps placed, 80.9 ps at a trial global route | `slice-3` |
-| top setup at SS, placed | WNS no worse than -55 ps | -130.0 ps on the final slice views (miss) | `top-6` |
-| top outline | two rows of four slices, channels at most 12 um | 373.7 x 439.0 um, spine 106.4 um, channels 10.8 um; global route without overflow, M7 at 5% | `top-6` |
+| top setup at SS, placed | WNS no worse than -55 ps | -87.5 ps (miss; quad ports across the south row) | `top-8` |
+| top outline | two rows of four slices, channels at most 12 um | 373.7 x 439.0 um, spine 106.4 um, channels 10.8 um; global route of the tree's database without overflow, M7 at 8.2% | `top-8` |
+| top clock balance | spine and slice registers at one mean arrival | slices -15.9 ps at SS, +27.5 ps at FF; spine registers 610 to 699 ps at SS | `top-8` |
 | SLVT share | at most 35% | slice 10.5% routed, top 13.5% placed | `slice-6`, `top-6` |
-| slice starting utilization, aspect | 52%, 1:2 | 51.4%, 75.6 x 151.2 um core; 61.6% after routing | `slice-2`, `slice-6` |
+| slice starting utilization, aspect | 52%, 1:2 | 51.5%, 75.6 x 151.2 um core; 61.6% after routing | `slice-7`, `slice-6` |
 | slice clock insertion and spread at SS | | 331.1 ps mean, 67.5 ps spread over 5,334 registers | `slice-6` |
-| static IR drop | 1% slice, 2% top | slice 2.59% VDD, 2.57% VSS at the miss-list macro (miss); top not run | `slice-6` |
+| static IR drop | 1% slice, 2% top | slice 2.59% VDD, 2.57% VSS (miss); 0.64% and 0.56% by the flow's own analysis of the `slice-7` placement, not by sign-off; top not run | `slice-6`, `slice-7` |
 | DRC, LVS, routing | clean | slice: 400 router violations, 7 DRC markers, 41 shorts (miss) | `slice-6` |
-| equivalence | proved | slice netlist equal to its RTL | `slice-6` |
+| equivalence | proved | slice netlist equal to its RTL, also after the clock-gate split | `slice-6`, `slice-7` |
 | four-state reset simulation | no control output unknown | pass | `make checks-reset` |
 | scan shift simulation | every chain | slice pass (4 chains), top not rerun since the stitching fix | `doc/checks.rst` |
+
+Found and not fixed: the response store breaks the specified answer order when
+an answer reaches it 16 or more cycles after its quad was accepted, because its
+4-bit age wraps (`+order_spell=18` of the stall run shows it on every cluster,
+`runs/bench-4.rst`); the bench's order check stops at 17-cycle spells.
 
 Open items and their reasons stand in `signoff/pending`.
 
