@@ -104,7 +104,9 @@ stops by itself once no marker is left::
 
 Passes ran longer than in ``slice-6`` (14.7, 24.5, 21.3 and 13 minutes),
 partly because the grid and repair trials shared the eight cores. The route
-was still converging, in its sixth pass, when the session ended.
+was still converging when its process was ended in the sixth pass, without a
+database written, so it was started again from the global route's database on
+eight threads of their own.
 
 Repair on the extracted route
 -----------------------------
@@ -172,7 +174,7 @@ Results
 Not done
 --------
 
-The detailed route had not ended when the session closed, so the repair stage
+The restarted detailed route had not ended when this record was written, so the repair stage
 has not run on this route, and the final stage, GDS, views and the sign-off
 run of ``slice-7`` have not been made. The repair stage's own detailed route
 has not run on any database. The drop figures of this run rest on the power
