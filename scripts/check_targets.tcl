@@ -235,23 +235,28 @@ if {!$tree_buffers} {
     }
   }
 
-  # the latest arrival over the loaded corners
+  # rising-edge arrival of the main clock at each corner; the slices' own pins and the pclk side are left out
   set limit 30.0
   set arrivals {}
   foreach cell [dict values $registers] {
+    if {[get_property $cell ref_name] eq "afu_slice"} continue
     set pin [get_pins -of_objects $cell -filter "direction == input && is_clock"]
     if {![llength $pin]} continue
-    set path [sta::vertex_worst_arrival_path [[lindex $pin 0] vertices] max]
-    if {$path eq "NULL" || $path eq ""} continue
-    lappend arrivals [sta::time_sta_ui [$path arrival]]
+    set times [::clock_arrival::at_vertex [lindex [[lindex $pin 0] vertices] 0] rise]
+    if {![dict exists $times clk]} continue
+    dict for {corner time} [dict get $times clk] {
+      dict lappend arrivals $corner [sta::time_sta_ui $time]
+    }
   }
-  if {![llength $arrivals]} {
-    verdict port-skew 0 "no port register is reached by a clock"
+  if {![dict size $arrivals]} {
+    verdict port-skew 0 "no port register is reached by the main clock"
   } else {
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set spread [expr {max([tcl::mathfunc::max {*}$arrivals] - $mean, $mean - [tcl::mathfunc::min {*}$arrivals])}]
-    verdict port-skew [expr {$spread <= $limit}] [format "%d port registers within %.1f ps of their mean arrival (%.1f ps), limit %.0f ps" \
-      [llength $arrivals] $spread $mean $limit]
+    dict for {corner times} $arrivals {
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      set spread [expr {max([tcl::mathfunc::max {*}$times] - $mean, $mean - [tcl::mathfunc::min {*}$times])}]
+      verdict port-skew-$corner [expr {$spread <= $limit}] [format "%d port registers within %.1f ps of their mean arrival (%.1f ps) at %s, limit %.0f ps" \
+        [llength $times] $spread $mean $corner $limit]
+    }
   }
 }
 
