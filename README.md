@@ -53,7 +53,7 @@ GDS or sign-off run yet. RTL freeze has not been declared.
 | DRC, LVS, routing | clean | slice: 400 router violations, 7 DRC markers, 41 shorts (miss) | `slice-6` |
 | equivalence | proved | slice netlist equal to its RTL, also after the clock-gate split | `slice-6`, `slice-7` |
 | four-state reset simulation | no control output unknown | pass | `make checks-reset` |
-| scan shift simulation | every chain | slice pass (4 chains), top not rerun since the stitching fix | `doc/checks.rst` |
+| scan shift simulation | every chain | slice pass (4 chains, slice-6); top pass, 36 chains through the eight slices on the top-8 placement | `make checks-scan-top`, commit `02878e1` |
 
 Found and not fixed: the response store breaks the specified answer order when
 an answer reaches it 16 or more cycles after its quad was accepted, because its
