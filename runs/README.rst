@@ -135,7 +135,7 @@ clock tree. The records below the table give the cause and the fix.
      - -5,991 placed; -135,302 at global route
      - -136.1 at FF at global route, unrepaired
      - 0 (global route, M7 at 8.2%)
-     - detailed route running
+     - 24,797 router violations after the first pass, route running
      - 49,905 cells placed
 
 Records

@@ -104,6 +104,9 @@ most used area)::
 
 These timing figures are before any repair after the tree, and the placed
 repair was made with ideal clocks, so they say little about the closed design.
+The detailed route's first pass left 24,797 markers after 38 minutes on five
+threads (short 2,321 on M2, end-of-line keep-out 6,241 on M2); its later
+passes were still running when this record was written.
 
 Not done: setup and hold repair after the tree, the trial route's outcome (see
 the runs table), the final stage, the GDS and the sign-off run of the top.
