@@ -10,7 +10,7 @@ SLICE_RUN = set -o pipefail; mkdir -p $(SLICE_BUILD)/logs; \
 	DESIGN_BUILD=$(abspath $(SLICE_BUILD)) taskset -c $(FLOW_CPUS) openroad -exit -no_init -threads $(FLOW_THREADS) $(2) > $(SLICE_BUILD)/logs/$(1).log 2>&1 \
 	|| { tail -n 30 $(SLICE_BUILD)/logs/$(1).log; exit 1; }
 
-.PHONY: slice-synth slice-floorplan slice-pdn slice-place-global slice-place slice-cts slice-route slice-eco slice-final slice-views slice-signoff
+.PHONY: slice-synth slice-floorplan slice-pdn slice-place-global slice-place slice-cts slice-route slice-eco slice-final slice-views slice-views-cts slice-signoff
 .PHONY: slice-report slice-check slice-early slice-ci
 .PHONY: FORCE
 
@@ -84,6 +84,13 @@ $(SLICE_BUILD)/abstract/afu_slice.lef: $(SLICE_BUILD)/final.odb flow/slice/views
 	export VIEW_CORNER=SS; $(call SLICE_RUN,views_SS,flow/slice/views.tcl)
 	export VIEW_CORNER=FF; $(call SLICE_RUN,views_FF,flow/slice/views.tcl)
 	export VIEW_CORNER=TT; $(call SLICE_RUN,views_TT,flow/slice/views.tcl)
+
+# early views from the clock tree's database, so that the top can be placed before the slice is routed
+slice-views-cts: $(SLICE_BUILD)/abstract_cts/afu_slice.lef
+$(SLICE_BUILD)/abstract_cts/afu_slice.lef: $(SLICE_BUILD)/6_cts.odb flow/slice/views.tcl flow/slice/settings.tcl flow/common/checks.tcl constraints/afu_slice.sdc
+	export VIEW_SOURCE=cts VIEW_CORNER=SS; $(call SLICE_RUN,views_cts_SS,flow/slice/views.tcl)
+	export VIEW_SOURCE=cts VIEW_CORNER=FF; $(call SLICE_RUN,views_cts_FF,flow/slice/views.tcl)
+	export VIEW_SOURCE=cts VIEW_CORNER=TT; $(call SLICE_RUN,views_cts_TT,flow/slice/views.tcl)
 
 slice-signoff: $(SLICE_BUILD)/final.gds
 	taskset -c $(FLOW_CPUS) signoff run signoff/afu_slice.toml -j $(FLOW_THREADS) --out build/signoff/afu_slice

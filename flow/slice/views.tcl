@@ -21,12 +21,26 @@ foreach macro $macros {
   read_liberty $library/$macro.lib
 }
 
-read_db $build/final.odb
+# VIEW_SOURCE=cts writes early views from the clock tree's database with wires estimated from the
+# placement, so that the top can start before the slice is routed; its clock latency then differs
+# from the routed slice's, and the top's figures on them are provisional
+set early [expr {[info exists ::env(VIEW_SOURCE)] && $::env(VIEW_SOURCE) eq "cts"}]
+if {$early} {
+  read_db $build/6_cts.odb
+} else {
+  read_db $build/final.odb
+}
 set ::clock_tree_built 1
 source_constraints $constraints
-read_spef $build/final.spef
-
-set views $build/abstract
+if {$early} {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set views $build/abstract_cts
+} else {
+  read_spef $build/final.spef
+  set views $build/abstract
+}
 file mkdir $views
 write_timing_model -library_name afu_slice_$tag -cell_name $design $views/afu_slice_$tag.lib
 

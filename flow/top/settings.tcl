@@ -38,10 +38,15 @@ set delay_buffer BUFx4_ASAP7_75t_L
 # mean register arrival inside the slice behind its clock pin (ps), from the slice's final report
 set slice_insertion {slow 331.1 fast 194.3}
 set hold_margin 15
+set tree_repair_passes 300
 
 # routing: signals to M7, M8 and M9 carry the mesh
 set signal_layers M2-M7
 set clock_layers M4-M7
 set route_adjustment 0.25
 set route_end_iteration 20
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+# every flavour in use needs its own fillers, or the filler placement stops (DPL-0050)
+set fill_cells {}
+foreach flavour {L R SL} {
+  lappend fill_cells FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
+}
