@@ -59,7 +59,8 @@ set route_adjustment {M2 0.4 M3 0.3 M4 0.2 M5 0.2}
 
 # the router's last pass, counted from 0; passes after the fourth repair only around the markers
 # and stop once none is left
-set route_end_iteration 30
+# ROUTE_END_ITERATION bounds a trial route, whose layout is then judged with the markers left
+set route_end_iteration [expr {[info exists ::env(ROUTE_END_ITERATION)] ? $::env(ROUTE_END_ITERATION) : 30}]
 
 # repair on the extracted route, with margins for the wires that the repair itself reroutes
 set eco_slew_margin 10

@@ -44,7 +44,8 @@ set tree_repair_passes 300
 set signal_layers M2-M7
 set clock_layers M4-M7
 set route_adjustment 0.25
-set route_end_iteration 20
+# ROUTE_END_ITERATION bounds a trial route, whose layout is then judged with the markers left
+set route_end_iteration [expr {[info exists ::env(ROUTE_END_ITERATION)] ? $::env(ROUTE_END_ITERATION) : 20}]
 # every flavour in use needs its own fillers, or the filler placement stops (DPL-0050)
 set fill_cells {}
 foreach flavour {L R SL} {
