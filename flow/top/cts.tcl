@@ -176,8 +176,8 @@ estimate_parasitics -placement
 
 # setup at the slow corner, hold at the fast one
 repair_design -slew_margin 10 -cap_margin 10
-# passes are bounded, because unbounded the setup repair ran over 30 minutes without ending
-repair_timing -setup -setup_margin $setup_margin -repair_tns 20 -max_passes $tree_repair_passes -verbose
+# iterations are bounded, because the setup repair ran over 30 minutes without ending, also with 300 passes an endpoint
+repair_timing -setup -setup_margin $setup_margin -repair_tns 20 -max_iterations $tree_repair_iterations -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 detailed_placement
 optimize_mirroring

@@ -38,7 +38,7 @@ set delay_buffer BUFx4_ASAP7_75t_L
 # mean register arrival inside the slice behind its clock pin (ps), from the slice's final report
 set slice_insertion {slow 331.1 fast 194.3}
 set hold_margin 15
-set tree_repair_passes 300
+set tree_repair_iterations 300
 
 # routing: signals to M7, M8 and M9 carry the mesh
 set signal_layers M2-M7
