@@ -175,8 +175,11 @@ each a select of the eight slices. Each cluster keeps eight slots for answers
 of quads and a four-entry ring for answers of replays. The answer of the quad
 taken earliest leaves first, so a quad that waited for its slice is not queued
 again behind younger ones. The order of the waiting answers is kept in 56
-registers, and a new answer is compared only with the others by its age, a
-four-bit count from the cycle in which its quad was taken that stops at 15. A
+registers, and a new answer is compared only with the others by its age. The
+age counts the cycles by which the answer is later than an unhindered hit and
+stops at 9, which is 15 cycles after the quad was taken. It is counted in the
+issue window and goes on while a claim is held on its bus, so it cannot wrap
+however long the quad waits for room in the store. A
 replay answer always passes the ring, which keeps its flags, taken from its
 addresses, off the path to the head register, and it leaves only when no quad
 answer is waiting, because a replay has no latency bound. Two registers beside

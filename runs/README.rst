@@ -137,6 +137,15 @@ clock tree. The records below the table give the cause and the fix.
      - 0 (global route, M7 at 8.2%)
      - 24,797 router violations after the first pass, route running
      - 49,905 cells placed
+   * - ``rtl-1``
+     - ``afu_top``
+     - synthesis; bench
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 45,686 cells synthesized
 
 Records
 -------
@@ -206,3 +215,7 @@ Records
 ``top-8.rst``
    The top on the present RTL, its own clock tree balanced against the
    slices' insertion, and a trial route without timing repair.
+
+``rtl-1.rst``
+   Answer ages counted in the issue window and on held claims, so that the
+   response store keeps the answer order for spells of any length.

@@ -396,7 +396,8 @@ module afu_allocator #(
   for (genvar c = 0; c < 4; c++) begin : gen_bus
     for (genvar b = 0; b < 2; b++) begin : gen_payload
       logic [91:0] selected;
-      logic [91:0] payload_q;
+      logic [87:0] payload_q;
+      logic [3:0]  age_q;
 
       always_comb begin
         selected = '0;
@@ -415,10 +416,19 @@ module afu_allocator #(
       );
 
       always_ff @(posedge payload_clock[c][b]) begin
-        payload_q <= selected;
+        payload_q <= selected[87:0];
       end
 
-      assign bus_payload[c][b] = payload_q;
+      // the age of a held claim goes on counting, because its answer reaches the fifo a cycle later
+      always_ff @(posedge clk) begin
+        if (!bus_hold[c][b]) begin
+          age_q <= selected[91:88];
+        end else if (age_q != 4'd9) begin
+          age_q <= age_q + 4'd1;
+        end
+      end
+
+      assign bus_payload[c][b] = {age_q, payload_q};
     end
   end
 

@@ -5,7 +5,7 @@ module afu_answer_router (
   input  logic [7:0]          slice_replay,
   input  logic [7:0][1:0]     slice_cluster,
   input  logic [7:0]          slice_lane,
-  input  logic [7:0][3:0]     slice_stamp,
+  input  logic [7:0][3:0]     slice_age,
   input  logic [7:0][3:0]     slice_pixel_valid,
   input  logic [7:0]          out_valid,
   input  logic [7:0]          out_miss,
@@ -14,7 +14,7 @@ module afu_answer_router (
   output logic [7:0][61:0]    answer,
   output logic [7:0][3:0]     replay_keep,
   output logic [3:0][1:0][7:0] lane_select,
-  output logic [3:0][1:0][3:0] lane_stamp,
+  output logic [3:0][1:0][3:0] lane_age,
   output logic [3:0]          lane_replay,
   output logic [3:0][1:0]     lane_valid,
   output logic [3:0][1:0]     quad_release,
@@ -27,7 +27,7 @@ module afu_answer_router (
   logic [3:0][7:0]      replay_q;
   logic [3:0][7:0][1:0] cluster_q;
   logic [3:0][7:0]      lane_q;
-  logic [3:0][7:0][3:0] stamp_q;
+  logic [3:0][7:0][3:0] age_q;
   logic [3:0][7:0][3:0] pixel_valid_q;
 
   always_ff @(posedge clk) begin
@@ -42,7 +42,7 @@ module afu_answer_router (
     replay_q <= {replay_q[2:0], slice_replay};
     cluster_q <= {cluster_q[2:0], slice_cluster};
     lane_q <= {lane_q[2:0], slice_lane};
-    stamp_q <= {stamp_q[2:0], slice_stamp};
+    age_q <= {age_q[2:0], slice_age};
     pixel_valid_q <= {pixel_valid_q[2:0], slice_pixel_valid};
   end
 
@@ -75,11 +75,11 @@ module afu_answer_router (
     for (int c = 0; c < 4; c++) begin
       lane_replay[c] = 1'b0;
       for (int l = 0; l < 2; l++) begin
-        lane_stamp[c][l] = '0;
+        lane_age[c][l] = '0;
         for (int s = 0; s < 8; s++) begin
           lane_select[c][l][s] = claim_q[3][s] && cluster_q[3][s] == 2'(c) && lane_q[3][s] == 1'(l);
           if (lane_select[c][l][s]) begin
-            lane_stamp[c][l] = lane_stamp[c][l] | stamp_q[3][s];
+            lane_age[c][l] = lane_age[c][l] | age_q[3][s];
           end
         end
         lane_valid[c][l] = |(lane_select[c][l] & out_valid);

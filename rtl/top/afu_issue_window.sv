@@ -5,7 +5,6 @@ module afu_issue_window (
   input  logic                 req_ready,
   input  logic                 req_valid,
   input  logic [127:0]         req_data,
-  input  logic [3:0]           now,
   input  logic [3:0]           claim,
   output logic [3:0]           entry_valid,
   output logic [3:0][2:0]      entry_slice,
@@ -18,13 +17,13 @@ module afu_issue_window (
   // entry 3 is the port register, entries 0 to 2 hold older quads
   logic [3:0]       valid_q;
   logic [2:0][2:0]  slice_q;
-  logic [3:0][2:0]  age_q;
-  logic [3:0][91:0] payload_q;
+  logic [3:0][3:0]  age_q;
+  logic [3:0][87:0] payload_q;
   logic [2:0][2:0]  older_q;
 
-  // port fields: the cycle taken, pixels, id, tile and page
+  // port fields: pixels, id, tile and page
   logic [51:0] pixel;
-  logic [91:0] port_fields;
+  logic [87:0] port_fields;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -34,7 +33,7 @@ module afu_issue_window (
     end
   end
 
-  assign port_fields = {now, pixel, req_data[15:0], req_data[35:16]};
+  assign port_fields = {pixel, req_data[15:0], req_data[35:16]};
 
   // u[4:0] and v[4:0] of every pixel are unread by design
   logic unused_fraction;
@@ -96,20 +95,22 @@ module afu_issue_window (
     end
   end
 
-  // ages saturate, they only rank quads of different clusters
+  // An age counts the cycles since the transfer, from 0 in the port register, and stops at 9. The
+  // allocator ranks quads of different clusters by the age up to 7. The claim carries the whole age
+  // to the response fifo, where 9 stands for an answer 15 or more cycles after its transfer.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 3; i++) begin
       if (move && move_slot[i]) begin
         slice_q[i] <= port_slice;
-        age_q[i] <= (age_q[3] == 3'd7) ? 3'd7 : age_q[3] + 3'd1;
-      end else if (age_q[i] != 3'd7) begin
-        age_q[i] <= age_q[i] + 3'd1;
+        age_q[i] <= (age_q[3] == 4'd9) ? 4'd9 : age_q[3] + 4'd1;
+      end else if (age_q[i] != 4'd9) begin
+        age_q[i] <= age_q[i] + 4'd1;
       end
     end
     if (req_ready) begin
-      age_q[3] <= 3'd0;
-    end else if (age_q[3] != 3'd7) begin
-      age_q[3] <= age_q[3] + 3'd1;
+      age_q[3] <= 4'd0;
+    end else if (age_q[3] != 4'd9) begin
+      age_q[3] <= age_q[3] + 4'd1;
     end
   end
 
@@ -129,7 +130,7 @@ module afu_issue_window (
   end
 
   for (genvar i = 0; i < 3; i++) begin : gen_older
-    logic [91:0] older_payload_q;
+    logic [87:0] older_payload_q;
 
     always_ff @(posedge payload_clock[i]) begin
       older_payload_q <= payload_q[3];
@@ -139,7 +140,7 @@ module afu_issue_window (
   end
 
   // the pins feed this register directly, the hash follows it
-  logic [91:0] port_payload_q;
+  logic [87:0] port_payload_q;
 
   logic [2:0] port_slice_q;
 
@@ -192,8 +193,13 @@ module afu_issue_window (
   end
 
   assign entry_valid = valid_q;
-  assign entry_age = age_q;
-  assign entry_payload = payload_q;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      entry_age[i] = age_q[i][2:0] | {3{age_q[i][3]}};
+      entry_payload[i] = {age_q[i], payload_q[i]};
+    end
+  end
 
   // Every check also waits for the reset pin, because the synchronized reset starts at random in
   // simulation and reads high until its first clock edge. The pin is read inside the assertions

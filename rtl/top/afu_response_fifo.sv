@@ -8,10 +8,9 @@ module afu_response_fifo #(
   input  logic [7:0][61:0]     answer,
   input  logic [7:0][3:0]      replay_keep,
   input  logic [1:0][7:0]      lane_select,
-  input  logic [1:0][3:0]      lane_stamp,
+  input  logic [1:0][3:0]      lane_age,
   input  logic                 lane_replay,
   input  logic [1:0]           lane_valid,
-  input  logic [3:0]           now,
   input  logic [1:0]           quad_release,
   input  logic                 replay_release,
   output logic                 rsp_valid,
@@ -30,7 +29,6 @@ module afu_response_fifo #(
 
   // the answers of this cycle's two claims, picked by registers
   logic [1:0][61:0] lane_data;
-  logic [1:0][3:0]  lane_age;
   logic [1:0]       new_quad;
   logic             new_replay;
 
@@ -42,7 +40,6 @@ module afu_response_fifo #(
           lane_data[l] = lane_data[l] | answer[s];
         end
       end
-      lane_age[l] = now - lane_stamp[l];
     end
   end
 
@@ -62,11 +59,11 @@ module afu_response_fifo #(
   assign new_replay = lane_valid[1] && lane_replay;
   assign replay_data = {replay_flags, lane_data[1][57:0]};
 
-  // Answers of quads wait in slots and leave oldest first, by the cycle in which their quad was
-  // taken. The order of the waiting answers is kept in registers (older_q[k][j] when slot k holds
-  // the older one), so that only a newly written answer is compared, and only with the others.
-  // Slot ages count up and stop at 15, so that an answer held back by rsp_ready never wraps and
-  // breaks the order.
+  // Answers of quads wait in slots and leave oldest first. An age counts the cycles by which the
+  // answer is later than an unhindered hit and stops at 9, which is 15 cycles after the transfer, so
+  // older answers rank as equal and keep the order in which they arrived. The order of the waiting
+  // answers is kept in registers (older_q[k][j] when slot k holds the older one), so that only a
+  // newly written answer is compared, and only with the others.
   logic [QUAD_DEPTH-1:0]                 slot_valid_q;
   logic [QUAD_DEPTH-1:0][3:0]            slot_age_q;
   logic [QUAD_DEPTH-1:0][61:0]           slot_data;
@@ -328,10 +325,10 @@ module afu_response_fifo #(
   always_ff @(posedge clk) begin
     for (int k = 0; k < QUAD_DEPTH; k++) begin
       if (write_first[k]) begin
-        slot_age_q[k] <= (lane_age[0] == 4'd15) ? 4'd15 : lane_age[0] + 4'd1;
+        slot_age_q[k] <= (lane_age[0] == 4'd9) ? 4'd9 : lane_age[0] + 4'd1;
       end else if (write_second[k]) begin
-        slot_age_q[k] <= (lane_age[1] == 4'd15) ? 4'd15 : lane_age[1] + 4'd1;
-      end else if (slot_age_q[k] != 4'd15) begin
+        slot_age_q[k] <= (lane_age[1] == 4'd9) ? 4'd9 : lane_age[1] + 4'd1;
+      end else if (slot_age_q[k] != 4'd9) begin
         slot_age_q[k] <= slot_age_q[k] + 4'd1;
       end
       for (int j = 0; j < QUAD_DEPTH; j++) begin

@@ -141,17 +141,6 @@ module afu_top (
   logic [7:0]        slice_cfg_idle;
   logic [7:0][3:0]   slice_scan_out;
 
-  // cycle count that stamps every quad taken, so that answers can leave oldest first
-  logic [3:0] now_q;
-
-  always_ff @(posedge clk) begin
-    if (!top_reset_n) begin
-      now_q <= '0;
-    end else begin
-      now_q <= now_q + 4'd1;
-    end
-  end
-
   // issue windows
   logic [3:0][3:0]       entry_valid;
   logic [3:0][3:0][2:0]  entry_slice;
@@ -169,7 +158,6 @@ module afu_top (
       .req_ready     (req_ready[c]),
       .req_valid     (req_valid[c]),
       .req_data      (req_data[c]),
-      .now           (now_q),
       .claim         (claim[c]),
       .entry_valid   (entry_valid[c]),
       .entry_slice   (entry_slice[c]),
@@ -223,7 +211,7 @@ module afu_top (
     .slice_lane      (slice_lane)
   );
 
-  logic [7:0][3:0] slice_stamp;
+  logic [7:0][3:0] slice_age;
   logic [7:0][3:0] slice_pixel_valid;
 
   // each slice takes one of the eight claim buses, and in_ready only gates the valid and the grant
@@ -267,7 +255,7 @@ module afu_top (
     assign in_cluster[s] = slice_cluster[s];
     assign in_id[s] = payload[35:20];
     assign in_pixel[s] = payload[87:36];
-    assign slice_stamp[s] = payload[91:88];
+    assign slice_age[s] = payload[91:88];
     assign slice_pixel_valid[s] = {payload[75], payload[62], payload[49], payload[36]};
   end
 
@@ -275,7 +263,7 @@ module afu_top (
   logic [7:0][61:0]     answer;
   logic [7:0][3:0]      replay_keep;
   logic [3:0][1:0][7:0] lane_select;
-  logic [3:0][1:0][3:0] lane_stamp;
+  logic [3:0][1:0][3:0] lane_age;
   logic [3:0]           lane_replay;
   logic [3:0][1:0]      lane_valid;
   logic [3:0][1:0]      quad_release;
@@ -290,7 +278,7 @@ module afu_top (
     .slice_replay  (slice_replay),
     .slice_cluster (slice_cluster),
     .slice_lane    (slice_lane),
-    .slice_stamp   (slice_stamp),
+    .slice_age     (slice_age),
     .slice_pixel_valid(slice_pixel_valid),
     .out_valid     (out_valid),
     .out_miss      (out_miss),
@@ -299,7 +287,7 @@ module afu_top (
     .answer        (answer),
     .replay_keep   (replay_keep),
     .lane_select   (lane_select),
-    .lane_stamp    (lane_stamp),
+    .lane_age      (lane_age),
     .lane_replay   (lane_replay),
     .lane_valid    (lane_valid),
     .quad_release  (quad_release),
@@ -315,10 +303,9 @@ module afu_top (
       .answer        (answer),
       .replay_keep   (replay_keep),
       .lane_select   (lane_select[c]),
-      .lane_stamp    (lane_stamp[c]),
+      .lane_age      (lane_age[c]),
       .lane_replay   (lane_replay[c]),
       .lane_valid    (lane_valid[c]),
-      .now           (now_q),
       .quad_release  (quad_release[c]),
       .replay_release(replay_release[c]),
       .rsp_valid     (rsp_valid[c]),
