@@ -146,6 +146,15 @@ clock tree. The records below the table give the cause and the fix.
      - not run
      - not run
      - 45,686 cells synthesized
+   * - ``rtl-2``
+     - ``afu_top``
+     - bench, workload measured with scratch counters
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - RTL unchanged
 
 Records
 -------
@@ -219,3 +228,7 @@ Records
 ``rtl-1.rst``
    Answer ages counted in the issue window and on held claims, so that the
    response store keeps the answer order for spells of any length.
+
+``rtl-2.rst``
+   Where the workload loses its rate: the frame starts, the pending-miss pool
+   and the response ports' bandwidth, with trials of the limits.
