@@ -92,6 +92,11 @@ order. There the old store held back ten answers of quads that were already 24
 to 37 cycles old, for 1 to 13 more cycles, while answers of later quads
 left. The new order is the order of the transfers.
 
+Workload seeds 1 to 31 and stall seeds 1 to 20, the stall runs with
+``+order_spell=40``, all pass on the bench binary of the new RTL. The workload
+averages 3676 quads per 1000 cycles with 3631 the lowest, and the longest hit
+is 11 cycles, as in ``top-5``.
+
 The 52 flops fewer are the stamps of the window entries and the cycle
 counter, less the wider window ages. The logic grew by 260 cells. Its mix
 changed in most cell types, and ``top-7`` shows Yosys moving the count by
