@@ -78,7 +78,8 @@
       "+test=frames +seed=8",
       "+test=random +seed=9",
       "+test=full_table +seed=10",
-      "+test=races +seed=11"
+      "+test=races +seed=11",
+      "+test=answer_order +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -15,7 +15,7 @@ module afu_top_tb;
   localparam int TURN_LIMIT = 4;
 
   // longest spell of rsp_ready low in the answer order check, see run_answer_order
-  int order_spell = 17;
+  int order_spell = 200;
 
   typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW} ready_mode_t;
 
@@ -200,6 +200,8 @@ module afu_top_tb;
   int requests_seen = 0;
   int request_count[logic [19:0]];
   longint request_cycle[logic [19:0]];
+  longint completion_cycle[logic [19:0]];
+  longint answer_cycle[logic [19:0]];
   int dropped_expected [SLICES];
   logic [31:0] page_plan [PAGES];
   int map_queue[$];
@@ -438,6 +440,7 @@ module afu_top_tb;
       end
     end
 
+    answer_cycle[quad.key] = cycle;
     model.quad_answered(quad, cycle);
     open_quads[cluster].delete(id);
     lookup_rates[cluster].delete(id);
@@ -591,6 +594,7 @@ module afu_top_tb;
       end
       return;
     end
+    completion_cycle[key] = cycle;
     state = model.key_state(key);
     state.request_closed(cycle);
     model.request_done_in_place(key, cycle);
@@ -960,6 +964,7 @@ module afu_top_tb;
 
     // shared with forked processes
     bit feeding;
+    bit pulsing;
     bit writing;
     bit done;
     longint access_end;
@@ -1721,16 +1726,141 @@ module afu_top_tb;
       feeding = 1'b0;
       drain(20000);
       set_ready(READY_ALWAYS, 100);
-      run_answer_order();
+      run_completion_hold();
     endtask
 
-    // one port at a time sends bursts of hits, each quad to the next slice, with its rsp_ready low for the first 1
-    // to 17 cycles of each burst, twice in cycles of either parity. A cluster's quads for idle slices are claimed
-    // oldest first, so their answers reach the store in order and must leave in order. Note that the longest spell
-    // brings the last window quads to the store 15 cycles after their transfer, and one cycle more breaks the order
-    // on the present RTL
+    // each key misses on its own cluster, and its request is held as soon as it is seen
+    task place_misses(ref logic [19:0] keys[$], input int clusters[$]);
+      longint start;
+      int placed;
+      foreach (keys[i]) begin
+        send_quad(clusters[i], keys[i], key_rate(keys[i]));
+      end
+      start = cycle;
+      placed = 0;
+      while (placed < keys.size() && cycle - start < 1000) begin
+        @(posedge clk);
+        placed = 0;
+        foreach (keys[i]) begin
+          shade_job job;
+          job = job_of(keys[i]);
+          if (job != null) begin
+            job.hold = 1'b1;
+            placed++;
+          end
+        end
+      end
+      if (placed < keys.size()) begin
+        report_error($sformatf("bench: %0d of %0d misses sent no shading request", keys.size() - placed, keys.size()));
+      end
+    endtask
+
+    // the held requests complete together, and the cycles from each completion to its answer are returned
+    task complete_misses(ref logic [19:0] keys[$], ref int delays[$]);
+      longint start;
+      bit waiting;
+      foreach (keys[i]) begin
+        complete_now(keys[i], 2'd0);
+      end
+      start = cycle;
+      waiting = 1'b1;
+      while (waiting && cycle - start < 1000) begin
+        @(posedge clk);
+        waiting = 1'b0;
+        foreach (keys[i]) begin
+          if (!answer_cycle.exists(keys[i])) begin
+            waiting = 1'b1;
+          end
+        end
+      end
+      delays.delete();
+      foreach (keys[i]) begin
+        if (completion_cycle.exists(keys[i]) && answer_cycle.exists(keys[i])) begin
+          delays.push_back(int'(answer_cycle[keys[i]] - completion_cycle[keys[i]]));
+        end else begin
+          delays.push_back(-1);
+        end
+      end
+    endtask
+
+    // A completion waits only while its own slice has quads in an issue window. One cluster at a time keeps its
+    // window filled with hits for one slice, its rsp_ready high for one cycle in four so that a quad moves up each
+    // time, while misses of the three slices whose numbers differ from it in one bit complete on the other
+    // clusters. Their answers must come as soon as with every window empty
+    task run_completion_hold();
+      for (int stalled = 0; stalled < CLUSTERS; stalled++) begin
+        int crowded;
+        int missing[$];
+        logic [19:0] hits[$];
+        logic [19:0] quiet_keys[$];
+        logic [19:0] held_keys[$];
+        int quiet[$];
+        int held[$];
+        crowded = (3 * stalled + 2) % SLICES;
+        missing.delete();
+        for (int c = 1; c < CLUSTERS; c++) begin
+          missing.push_back((stalled + c) % CLUSTERS);
+        end
+        hits.delete();
+        quiet_keys.delete();
+        held_keys.delete();
+        pick_keys(crowded, 4, hits);
+        for (int b = 0; b < 3; b++) begin
+          pick_keys(crowded ^ (1 << b), 1, quiet_keys);
+          pick_keys(crowded ^ (1 << b), 1, held_keys);
+        end
+        foreach (hits[i]) begin
+          send_quad(stalled, hits[i], key_rate(hits[i]));
+        end
+        drain(2000);
+
+        place_misses(quiet_keys, missing);
+        complete_misses(quiet_keys, quiet);
+        drain(2000);
+
+        place_misses(held_keys, missing);
+        ready_mode[stalled] = READY_LOW;
+        for (int n = 0; n < 40; n++) begin
+          send_quad(stalled, hits[n % 4], key_rate(hits[n % 4]));
+        end
+        wait_cycles(30);
+        pulsing = 1'b1;
+        fork
+          begin
+            while (pulsing) begin
+              wait_cycles(3);
+              ready_mode[stalled] = READY_ALWAYS;
+              wait_cycles(1);
+              ready_mode[stalled] = READY_LOW;
+            end
+          end
+        join_none
+        wait_cycles(8);
+        complete_misses(held_keys, held);
+        pulsing = 1'b0;
+        wait_cycles(5);
+        ready_mode[stalled] = READY_ALWAYS;
+        $display("cluster %0d waiting on slice %0d: answers %p cycles after their completions, %p with the windows empty",
+                 stalled, crowded, held, quiet);
+        foreach (held[i]) begin
+          if (held[i] < 0 || quiet[i] < 0 || held[i] > quiet[i]) begin
+            report_error($sformatf("key %05h of slice %0d answered %0d cycles after its completion while cluster %0d waits on slice %0d, %0d with the windows empty",
+                                   held_keys[i], slice_of(held_keys[i]), held[i], stalled, crowded, quiet[i]));
+          end
+        end
+        drain(2000);
+      end
+    endtask
+
+    // One port at a time sends bursts of hits, each quad to the next slice, with its rsp_ready low for the first
+    // cycles of each burst. A cluster's quads for idle slices are claimed oldest first, so their answers reach the
+    // store in order and must leave in order. Spells of 1 to 24 cycles come twice, in cycles of either parity, and
+    // longer ones grow by a quarter up to order_spell. Spells of 18 cycles and more bring the last window quads to
+    // the store 16 cycles or more after their transfer
     task run_answer_order();
       logic [19:0] shaded[$];
+      int spells[$];
+      int spell;
       shaded.delete();
       for (int s = 0; s < SLICES; s++) begin
         pick_keys(s, 4, shaded);
@@ -1739,12 +1869,24 @@ module afu_top_tb;
         send_quad(i % CLUSTERS, shaded[i], key_rate(shaded[i]));
       end
       drain(5000);
+
+      spells.delete();
+      for (spell = 1; spell <= 24 && spell <= order_spell; spell++) begin
+        spells.push_back(spell);
+        spells.push_back(spell);
+      end
+      while (spell < order_spell) begin
+        spells.push_back(spell);
+        spell += spell / 4;
+      end
+      if (order_spell > 24) begin
+        spells.push_back(order_spell);
+      end
+
       for (int c = 0; c < CLUSTERS; c++) begin
         order_check[c] = 1'b1;
         order_last[c] = 0;
-        for (int episode = 0; episode < 2 * order_spell; episode++) begin
-          int spell;
-          spell = 1 + episode / 2;
+        foreach (spells[episode]) begin
           wait_cycles(episode % 2);
           ready_mode[c] = READY_LOW;
           for (int n = 0; n < 20; n++) begin
@@ -1752,13 +1894,21 @@ module afu_top_tb;
             key = shaded[4 * (n % SLICES) + $urandom_range(0, 3)];
             send_quad(c, key, key_rate(key));
           end
-          wait_cycles(spell);
+          wait_cycles(spells[episode]);
           ready_mode[c] = READY_ALWAYS;
           drain(2000);
         end
         order_check[c] = 1'b0;
       end
-      $display("%0d answers checked for order, the slowest after %0d cycles", order_answers, order_latency);
+      $display("%0d answers checked for order over %0d spells of up to %0d cycles, the slowest after %0d cycles",
+               order_answers, CLUSTERS * spells.size(), spells[$], order_latency);
+    endtask
+
+    task run_answer_order_alone();
+      wait_open();
+      map_default_pages();
+      set_ready(READY_ALWAYS, 100);
+      run_answer_order();
     endtask
 
     task run_pages();
@@ -2793,6 +2943,7 @@ module afu_top_tb;
       "merge": steps.run_merge();
       "one_slice": steps.run_one_slice();
       "stall": steps.run_stall();
+      "answer_order": steps.run_answer_order_alone();
       "pages": steps.run_pages();
       "resets": steps.run_resets();
       "reset_pulses": steps.run_reset_pulses();
