@@ -206,3 +206,8 @@ Records
 ``top-8.rst``
    The top on the present RTL, its own clock tree balanced against the
    slices' insertion, and a trial route without timing repair.
+
+``bench-5.rst``
+   The answer order over ``rsp_ready`` spells of up to 200 cycles in a run of
+   its own, which fails on the present RTL, and a check that a completion is
+   held only by window quads of its own slice.

@@ -35,8 +35,8 @@ GDS or sign-off run yet. RTL freeze has not been declared.
 |---|---|---|---|
 | workload rate (`bench_quads_per_kcycle`) | at least 3950 | 3701 (miss) | bench `test=workload`, seed 1, commit `49d5ed7` |
 | longest hit (`bench_max_hit_cycles`) | at most 11 | 10 (seed 1); at most 11 on workload seeds 1 to 31 and stall seeds 1 to 20; 15 to 17 in the hot_slice run outside the bench (miss) | bench; sweeps in `runs/top-5.rst` |
-| bench runs | all pass | 11 of 11 at the top, 11 of 11 at the slice, 26.7 s | `make bench`, commit `49d5ed7` |
-| mutants | 85% of all, 70% of control | top 25 of 30 (miss, 26 needed); slice 26 of 30 | `runs/bench-4.rst` |
+| bench runs | all pass | 11 of 12 at the top (`answer_order` fails, listed), 35.1 s; 11 of 11 at the slice (not rerun) | `runs/bench-5.rst` |
+| mutants | 85% of all, 70% of control | top 26 of 30 and 20 of 20 with the former order check in `answer_order` (the check fails while that run fails); slice 26 of 30 | `runs/bench-5.rst`, `runs/bench-4.rst` |
 | coverage | 90% lines and branches | top 99.5% / 99.0%, slice 99.0% / 98.6% | `runs/bench-3.rst` |
 | slice cells | about 26,000 (ceiling 52,000) | 27,076 synthesized, 30,491 after routing; 31,419 at global route in `slice-7` | `slice-6`, `slice-7` |
 | top cells | about 14,000 (ceiling 28,000; sign-off allows 42,000 at synthesis) | 45,478 synthesized (miss) | `top-5` |
@@ -57,8 +57,9 @@ GDS or sign-off run yet. RTL freeze has not been declared.
 
 Found and not fixed: the response store breaks the specified answer order when
 an answer reaches it 16 or more cycles after its quad was accepted, because its
-4-bit age wraps (`+order_spell=18` of the stall run shows it on every cluster,
-`runs/bench-4.rst`); the bench's order check stops at 17-cycle spells.
+4-bit age wraps. The bench's `answer_order` run, with `rsp_ready` spells of up
+to 200 cycles, fails on it with 68 of 4,720 answers out of order
+(`runs/bench-5.rst`).
 
 Open items and their reasons stand in `signoff/pending`.
 
