@@ -173,7 +173,11 @@ cores, on a shared machine whose load moved the same eleven runs between
 The bench verdict was ``OPEN``: eleven runs pass, and ``answer_order`` fails
 under its pending row. The longest spells take most of the new run's time,
 so the margin to the 40 s allowed is small, and the growth of the long spells
-is the place to trim if another run needs the time. Coverage and the slice's
-own bench and mutation check were not rerun. The slice's bench list keeps
-eleven runs, so its ``stall`` run no longer checks the answer order, which
-concerns the top's response store.
+is the place to trim if another run needs the time.
+
+The slice's bench list keeps its eleven runs, so its ``stall`` run no longer
+checks the answer order, which concerns the top's response store. Its
+mutation check, run on this revision with ``-j 2``, passes both bars with 26
+of 30 over all modules (one more proved equivalent) and 19 of 20 in control
+logic, and its eleven runs pass without a mutant. Coverage was not rerun at
+either level.

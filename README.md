@@ -36,7 +36,7 @@ GDS or sign-off run yet. RTL freeze has not been declared.
 | workload rate (`bench_quads_per_kcycle`) | at least 3950 | 3701 (miss) | bench `test=workload`, seed 1, commit `49d5ed7` |
 | longest hit (`bench_max_hit_cycles`) | at most 11 | 10 (seed 1); at most 11 on workload seeds 1 to 31 and stall seeds 1 to 20; 15 to 17 in the hot_slice run outside the bench (miss) | bench; sweeps in `runs/top-5.rst` |
 | bench runs | all pass | 11 of 12 at the top (`answer_order` fails, listed), 35.1 s; 11 of 11 at the slice (not rerun) | `runs/bench-5.rst` |
-| mutants | 85% of all, 70% of control | top 26 of 30 and 20 of 20 with the former order check in `answer_order` (the check fails while that run fails); slice 26 of 30 | `runs/bench-5.rst`, `runs/bench-4.rst` |
+| mutants | 85% of all, 70% of control | top 26 of 30 and 20 of 20 with the former order check in `answer_order` (the check fails while that run fails); slice 26 of 30 and 19 of 20 | `runs/bench-5.rst`, `runs/bench-4.rst` |
 | coverage | 90% lines and branches | top 99.5% / 99.0%, slice 99.0% / 98.6% | `runs/bench-3.rst` |
 | slice cells | about 26,000 (ceiling 52,000) | 27,076 synthesized, 30,491 after routing; 31,419 at global route in `slice-7` | `slice-6`, `slice-7` |
 | top cells | about 14,000 (ceiling 28,000; sign-off allows 42,000 at synthesis) | 45,478 synthesized (miss) | `top-5` |
