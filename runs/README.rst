@@ -232,3 +232,8 @@ Records
 ``rtl-2.rst``
    Where the workload loses its rate: the frame starts, the pending-miss pool
    and the response ports' bandwidth, with trials of the limits.
+
+``bench-5.rst``
+   The answer order over ``rsp_ready`` spells of up to 200 cycles in a run of
+   its own, which fails on the present RTL, and a check that a completion is
+   held only by window quads of its own slice.
