@@ -43,11 +43,15 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
+# The incremental global route runs only when cells may be added: it takes the detailed wires off
+# every net of a swapped cell, and with swaps alone no detailed route follows to put them back.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -start_incremental
+if {$eco_new_cells} {
+  global_route -start_incremental
+}
 
 # flavours of one layout, slower and faster
 proc faster_flavour {master} {
@@ -187,10 +191,24 @@ puts "eco: [dict size $moved] cells added, moved or resized, $rerouted nets to r
 report_checks -path_delay max -corner slow -format end -group_path_count 5 -digits 1
 report_checks -path_delay min -corner fast -format end -group_path_count 5 -digits 1
 
-global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+if {$eco_new_cells} {
+  global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+}
 if {$rerouted} {
   detailed_route -output_drc $reports/drc.rpt -verbose 1 -droute_end_iter $route_end_iteration
   puts "router violations: [detailed_route_num_drvs]"
+}
+
+# every signal net that joins two pins or more must still have its wires
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "eco: [llength $unrouted] nets without wires, among them [lrange $unrouted 0 4]"
 }
 
 global_connect
