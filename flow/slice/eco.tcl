@@ -43,12 +43,13 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
-# The incremental global route runs only when cells may be added: it takes the detailed wires off
-# every net of a swapped cell, and with swaps alone no detailed route follows to put them back.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# With swaps alone no detailed route follows, and the incremental global route, once started, takes
+# the detailed wires off nets of cells that the resizer touches (68 nets in slice-8), so swaps alone
+# run without it and without the resizer's setup repair, which needs it.
 if {$eco_new_cells} {
   global_route -start_incremental
 }
@@ -94,8 +95,10 @@ if {$eco_new_cells} {
   }
   puts "eco slew: $swapped drivers swapped to a faster flavour"
 }
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -match_cell_footprint \
-  -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+if {$eco_new_cells} {
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -match_cell_footprint \
+    -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+}
 
 # hold by flavour: the cell that drives a short path's endpoint takes a slower flavour while its
 # own setup slack allows
