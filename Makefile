@@ -18,8 +18,8 @@ help:
 SIGNOFF_CORES ?= 8
 
 bench:
-	signoff run signoff/afu_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/ci_bench
-	signoff run signoff/afu_slice.toml -j $(SIGNOFF_CORES) --only design,bench --out build/signoff/ci_slice_bench
+	signoff run signoff/afu_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out build/signoff/ci_bench
+	signoff run signoff/afu_slice.toml -j $(SIGNOFF_CORES) --only design,bench,coverage --out build/signoff/ci_slice_bench
 
 mutants:
 	signoff run signoff/afu_top.toml -j $(SIGNOFF_CORES) --only mutants --out build/signoff/ci_mutants

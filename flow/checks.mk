@@ -59,10 +59,10 @@ checks-scan-top: $(CHECKS_BUILD)/cells.v checks-netlists
 
 # four-state reset: Icarus cannot elaborate the RTL as written, so it runs on the RTL as
 # Yosys reads it (processes lowered, nothing mapped or optimized)
-$(CHECKS_BUILD)/afu_top_rtl.v: $(TOP_RTL) rtl/macros/fakeram7_256x32.sv rtl/macros/fakeram7_256x34.sv rtl/macros/fakeregfile_128x64.sv
+$(CHECKS_BUILD)/afu_top_rtl.v: flow/checks.mk $(TOP_RTL) rtl/macros/fakeram7_256x32.sv rtl/macros/fakeram7_256x34.sv rtl/macros/fakeregfile_128x64.sv
 	mkdir -p $(CHECKS_BUILD)
 	$(call CHECKS_RUN,1800) yosys -q -p "read_liberty -lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib; \
-		read_slang rtl/macros/*.sv $(TOP_RTL) --top afu_top; hierarchy -top afu_top; proc; chformal -remove; opt_clean; \
+		read_slang rtl/macros/*.sv $(TOP_RTL) --top afu_top; hierarchy -top afu_top; proc; bwmuxmap; chformal -remove; opt_clean; \
 		write_verilog -noattr $@"
 
 checks-reset: $(CHECKS_BUILD)/cells.v $(CHECKS_BUILD)/afu_top_rtl.v

@@ -65,7 +65,7 @@ Icarus Verilog, KLayout, Python 3, and Debian's `rumur` for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks: the testbench of both levels through `signoff run --only lock,design,bench`, mutants of both levels, the slice flow through global placement with its floorplan check and early sign-off, and the top's early sign-off on its synthesized netlist |
+| `make test` | the landing checks: the testbench of both levels and its coverage through `signoff run --only lock,design,bench,coverage` (coverage since RTL freeze), mutants of both levels, the slice flow through global placement with its floorplan check and early sign-off, and the top's early sign-off on its synthesized netlist |
 | `make model` | the two Murphi models of the miss protocol (outside CI) |
 | `make slice-place slice-report` | the slice flow through detailed placement, with reports |
 | `make slice-cts slice-route slice-final slice-views` | the slice's clock tree, global and detailed routing, fill and GDS, and its views for the top |
