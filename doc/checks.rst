@@ -4,8 +4,9 @@ Project checks
 The sign-off command judges each level alone and does not trace scan chains.
 Four checks of the project cover the rest: a shift through every scan chain
 of both levels, a four-state simulation of the reset, timing across the slice
-boundary with all eight slices in place, and the floorplan targets of the top
-with the skew at the port registers. They run on a placed or routed database
+boundary with all eight slices in place, and the floorplan targets of the top.
+The skew at the port registers is left to the sign-off command, which measures
+it at every level. They run on a placed or routed database
 and are make targets in ``flow/checks.mk``.
 
 .. list-table::
@@ -27,8 +28,8 @@ and are make targets in ``flow/checks.mk``.
      - setup and hold are met in both modes at SS, TT and FF
    * - ``checks-targets``
      - ``scripts/check_targets.tcl``
-     - channels, spine density, SLVT share, pin sides and port skew are within
-       their targets
+     - channels, spine density, SLVT share and pin sides are within their
+       targets
    * - ``checks``
      - all of the above
      -
@@ -112,8 +113,9 @@ or on a register without a clock.
 Targets
 -------
 
-``scripts/check_targets.tcl`` adds to the floorplan check of the slice what it
-does not cover. On the top it measures the widest channel between slices and
+``scripts/check_targets.tcl`` holds the top to the targets that the slice's
+floorplan check (``scripts/check_floorplan.tcl``) holds the slice to. It
+measures the widest channel between slices and
 at the die edges (at most 12 um), the density of the top's cells in the spine
 between the rows (at most 60%), the SLVT share of the top's logic cells and of
 the whole unit with eight slices (at most 35%), and the pin sides: quad ports
@@ -122,9 +124,3 @@ on the north edge with ``clk`` within 5% of the die width from its centre, APB,
 ``pclk``, resets and test ports on the west edge, and every signal pin on M7
 or below.
 
-On both levels it measures the skew at the port registers, which are the
-registers on a timed path from a data input or to a data output (the test
-controls, resets and scan ports, which reach every register, are left out).
-With propagated clocks and placement parasitics, the latest clock arrival of
-each over the flow's slow and fast corners must lie within 30 ps of their mean.
-A database without a clock tree fails this item.

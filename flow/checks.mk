@@ -88,11 +88,8 @@ checks-flat-%: checks-netlists
 # targets that signoff does not measure
 checks-targets:
 	mkdir -p $(CHECKS_BUILD)
-	-CHECK_DATABASE=$(CHECKS_SLICE_DB) DESIGN_BUILD=$(abspath build/afu_slice) FLOW_HOME=$(FLOW_HOME) \
-		$(CHECKS_OPENROAD) scripts/check_targets.tcl > $(CHECKS_BUILD)/targets_slice.log 2>&1
 	-CHECK_DATABASE=$(CHECKS_TOP_DB) CHECK_SLICE_DATABASE=$(CHECKS_SLICE_DB) TOP_BUILD=$(abspath build/afu_top) \
 		TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS) FLOW_HOME=$(FLOW_HOME) \
 		$(CHECKS_OPENROAD) scripts/check_targets.tcl > $(CHECKS_BUILD)/targets_top.log 2>&1
-	@grep -h -E '^(PASS|FAIL|check_targets|Error)' $(CHECKS_BUILD)/targets_slice.log $(CHECKS_BUILD)/targets_top.log || true
-	grep -q '^check_targets: all checks passed' $(CHECKS_BUILD)/targets_slice.log
+	@grep -h -E '^(PASS|FAIL|check_targets|Error)' $(CHECKS_BUILD)/targets_top.log || true
 	grep -q '^check_targets: all checks passed' $(CHECKS_BUILD)/targets_top.log

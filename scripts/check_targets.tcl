@@ -45,6 +45,10 @@ foreach inst [$block getInsts] {
   }
 }
 set level [expr {[llength $slices] ? "top" : "slice"}]
+if {$level ne "top"} {
+  puts "check_targets: $database holds no slice instances; the slice's own targets are in scripts/check_floorplan.tcl"
+  exit 1
+}
 
 if {$level eq "top"} {
   set west [$die xMin]
@@ -176,88 +180,6 @@ if {$level eq "top"} {
   verdict pin-sides [expr {![llength $all_faults]}] \
     [expr {[llength $all_faults] ? "[llength $all_faults] faults: [join [lrange $all_faults 0 9] {; }]" \
       : "every port on its edge, clusters in order from the west, clk at the centre"}]
-}
-
-# skew at the port registers: their clock arrivals against their mean
-set tree_buffers 0
-foreach inst [$block getInsts] {
-  if {![regexp {^(BUF|INV|CLKBUF|HB)} [[$inst getMaster] getName]]} continue
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    if {[[$iterm getNet] getSigType] eq "CLOCK"} {
-      incr tree_buffers
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      if {[[$load getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]]} {
-        incr tree_buffers
-        break
-      }
-    }
-  }
-}
-if {!$tree_buffers} {
-  verdict port-skew 0 "no clock tree in $database, so the port registers have no arrival to compare"
-} else {
-  set from_database 1
-  if {$level eq "top"} {
-    source flow/top/settings.tcl
-    source flow/top/libraries.tcl
-  } else {
-    source flow/slice/settings.tcl
-    source flow/common/libraries.tcl
-  }
-  source $platform/setRC.tcl
-  set ::clock_tree_built 1
-  set ::env(AFU_MODE) func
-  source $constraints
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-
-  # data ports only: the test controls and the reset reach every register
-  set inputs {}
-  foreach port [all_inputs -no_clocks] {
-    if {![regexp {^(scan_en|test_mode|rst_n|presetn|scan_in)} [get_full_name $port]]} {
-      lappend inputs $port
-    }
-  }
-  set outputs [lsearch -all -inline -not -regexp [lmap port [all_outputs] {get_full_name $port}] {^scan_out}]
-  set registers {}
-  foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
-    set cell [get_cells -of_objects [get_property $path endpoint]]
-    if {[llength $cell]} {
-      dict set registers [get_full_name $cell] $cell
-    }
-  }
-  foreach path [find_timing_paths -to [get_ports $outputs] -group_path_count 100000 -endpoint_path_count 1] {
-    set cell [get_cells -of_objects [get_property $path startpoint]]
-    if {[llength $cell]} {
-      dict set registers [get_full_name $cell] $cell
-    }
-  }
-
-  # rising-edge arrival of the main clock at each corner; the slices' own pins and the pclk side are left out
-  set limit 30.0
-  set arrivals {}
-  foreach cell [dict values $registers] {
-    if {[get_property $cell ref_name] eq "afu_slice"} continue
-    set pin [get_pins -of_objects $cell -filter "direction == input && is_clock"]
-    if {![llength $pin]} continue
-    set times [::clock_arrival::at_vertex [lindex [[lindex $pin 0] vertices] 0] rise]
-    if {![dict exists $times clk]} continue
-    dict for {corner time} [dict get $times clk] {
-      dict lappend arrivals $corner [sta::time_sta_ui $time]
-    }
-  }
-  if {![dict size $arrivals]} {
-    verdict port-skew 0 "no port register is reached by the main clock"
-  } else {
-    dict for {corner times} $arrivals {
-      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-      set spread [expr {max([tcl::mathfunc::max {*}$times] - $mean, $mean - [tcl::mathfunc::min {*}$times])}]
-      verdict port-skew-$corner [expr {$spread <= $limit}] [format "%d port registers within %.1f ps of their mean arrival (%.1f ps) at %s, limit %.0f ps" \
-        [llength $times] $spread $mean $corner $limit]
-    }
-  }
 }
 
 if {$failures} {
