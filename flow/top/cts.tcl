@@ -77,8 +77,9 @@ proc place_buffer {name master x y input output} {
   return $inst
 }
 
+# a net never takes its driver's name, since a Verilog netlist has one namespace for both
 proc clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $net setSigType CLOCK
   return $net
 }

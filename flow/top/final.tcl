@@ -11,6 +11,17 @@ set reports $build/reports/final
 file mkdir $reports
 
 filler_placement $fill_cells
+
+# Nets that share an instance's name stop every reader of the written netlist, so they are renamed.
+# Databases from before the tree stage named its nets apart still hold such nets.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    puts "final: net $name renamed ${name}_net"
+  }
+}
 global_connect
 check_placement -verbose
 check_slices
