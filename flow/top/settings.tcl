@@ -36,7 +36,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L
 # mean register arrival inside the slice behind its clock pin (ps), from the slice's final report
-set slice_insertion {slow 331.1 fast 194.3}
+set slice_insertion {slow 296.2 fast 172.6}
 set hold_margin 15
 set tree_repair_iterations 300
 
