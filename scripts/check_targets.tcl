@@ -95,7 +95,7 @@ if {$level eq "top"} {
   set outside 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} continue
+    if {[$master isBlock] || [physical_only $master]} continue
     set box [$inst getBBox]
     if {[$box yMin] >= $spine_south && [$box yMax] <= $spine_north} {
       set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
