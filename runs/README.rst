@@ -155,6 +155,16 @@ clock tree. The records below the table give the cause and the fix.
      - not run
      - not run
      - RTL unchanged
+   * - ``slice-8``
+     - ``afu_slice``
+     - GDS and sign-off run from a route bounded to two passes
+     - +6.3 (sign-off)
+     - 0
+     - +1.8 at FF (sign-off)
+     - 0 (global route)
+     - 3,446 router violations, 168 DRC markers, 222 shorts
+     - 31,439 cells, 63.7% utilization
+TOPROW
 
 Records
 -------
@@ -235,5 +245,14 @@ Records
 
 ``bench-5.rst``
    The answer order over ``rsp_ready`` spells of up to 200 cycles in a run of
-   its own, which fails on the present RTL, and a check that a completion is
-   held only by window quads of its own slice.
+   its own, which failed on the RTL before ``rtl-1``, and a check that a
+   completion is held only by window quads of its own slice.
+
+``slice-8.rst``
+   The slice to GDS on a route bounded to two passes, the repair stage that
+   took the wires off 437 nets, and the first slice sign-off run that fails
+   only on the route's leftovers.
+
+``top-9.rst``
+   The top's first GDS and sign-off run, on a trial route of one pass without
+   setup repair after the tree.

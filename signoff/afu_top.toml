@@ -55,6 +55,42 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops replace the plain ones at placement, and the top's chains 32 to 35 are stitched by location"
 
+[[allow]]
+what = "constant_output"
+names = ["sh_req_data[60]", "sh_req_data[61]", "sh_req_data[62]", "sh_req_data[63]"]
+reason = "bits 63:60 of the shading request are reserved and driven as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "accesses are 32-bit, so the byte address is ignored, and the bridge starts an access on apb_psel in the setup phase and ends it with apb_pready, so it needs no apb_penable"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "q0_req_data[41]", "q0_req_data[42]", "q0_req_data[43]", "q0_req_data[44]", "q0_req_data[45]", "q0_req_data[50]", "q0_req_data[51]", "q0_req_data[52]",
+  "q0_req_data[53]", "q0_req_data[54]", "q0_req_data[64]", "q0_req_data[65]", "q0_req_data[66]", "q0_req_data[67]", "q0_req_data[68]", "q0_req_data[73]",
+  "q0_req_data[74]", "q0_req_data[75]", "q0_req_data[76]", "q0_req_data[77]", "q0_req_data[87]", "q0_req_data[88]", "q0_req_data[89]", "q0_req_data[90]",
+  "q0_req_data[91]", "q0_req_data[96]", "q0_req_data[97]", "q0_req_data[98]", "q0_req_data[99]", "q0_req_data[100]", "q0_req_data[110]", "q0_req_data[111]",
+  "q0_req_data[112]", "q0_req_data[113]", "q0_req_data[114]", "q0_req_data[119]", "q0_req_data[120]", "q0_req_data[121]", "q0_req_data[122]", "q0_req_data[123]",
+  "q1_req_data[41]", "q1_req_data[42]", "q1_req_data[43]", "q1_req_data[44]", "q1_req_data[45]", "q1_req_data[50]", "q1_req_data[51]", "q1_req_data[52]",
+  "q1_req_data[53]", "q1_req_data[54]", "q1_req_data[64]", "q1_req_data[65]", "q1_req_data[66]", "q1_req_data[67]", "q1_req_data[68]", "q1_req_data[73]",
+  "q1_req_data[74]", "q1_req_data[75]", "q1_req_data[76]", "q1_req_data[77]", "q1_req_data[87]", "q1_req_data[88]", "q1_req_data[89]", "q1_req_data[90]",
+  "q1_req_data[91]", "q1_req_data[96]", "q1_req_data[97]", "q1_req_data[98]", "q1_req_data[99]", "q1_req_data[100]", "q1_req_data[110]", "q1_req_data[111]",
+  "q1_req_data[112]", "q1_req_data[113]", "q1_req_data[114]", "q1_req_data[119]", "q1_req_data[120]", "q1_req_data[121]", "q1_req_data[122]", "q1_req_data[123]",
+  "q2_req_data[41]", "q2_req_data[42]", "q2_req_data[43]", "q2_req_data[44]", "q2_req_data[45]", "q2_req_data[50]", "q2_req_data[51]", "q2_req_data[52]",
+  "q2_req_data[53]", "q2_req_data[54]", "q2_req_data[64]", "q2_req_data[65]", "q2_req_data[66]", "q2_req_data[67]", "q2_req_data[68]", "q2_req_data[73]",
+  "q2_req_data[74]", "q2_req_data[75]", "q2_req_data[76]", "q2_req_data[77]", "q2_req_data[87]", "q2_req_data[88]", "q2_req_data[89]", "q2_req_data[90]",
+  "q2_req_data[91]", "q2_req_data[96]", "q2_req_data[97]", "q2_req_data[98]", "q2_req_data[99]", "q2_req_data[100]", "q2_req_data[110]", "q2_req_data[111]",
+  "q2_req_data[112]", "q2_req_data[113]", "q2_req_data[114]", "q2_req_data[119]", "q2_req_data[120]", "q2_req_data[121]", "q2_req_data[122]", "q2_req_data[123]",
+  "q3_req_data[41]", "q3_req_data[42]", "q3_req_data[43]", "q3_req_data[44]", "q3_req_data[45]", "q3_req_data[50]", "q3_req_data[51]", "q3_req_data[52]",
+  "q3_req_data[53]", "q3_req_data[54]", "q3_req_data[64]", "q3_req_data[65]", "q3_req_data[66]", "q3_req_data[67]", "q3_req_data[68]", "q3_req_data[73]",
+  "q3_req_data[74]", "q3_req_data[75]", "q3_req_data[76]", "q3_req_data[77]", "q3_req_data[87]", "q3_req_data[88]", "q3_req_data[89]", "q3_req_data[90]",
+  "q3_req_data[91]", "q3_req_data[96]", "q3_req_data[97]", "q3_req_data[98]", "q3_req_data[99]", "q3_req_data[100]", "q3_req_data[110]", "q3_req_data[111]",
+  "q3_req_data[112]", "q3_req_data[113]", "q3_req_data[114]", "q3_req_data[119]", "q3_req_data[120]", "q3_req_data[121]", "q3_req_data[122]", "q3_req_data[123]",
+]
+reason = "the fractional bits u[4:0] and v[4:0] of every pixel's texel coordinate select no texel address, so they are unread"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_bridge_p.request*", "u_apb_bridge_c.acknowledge*"]

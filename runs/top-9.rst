@@ -1,0 +1,121 @@
+top-9: first GDS and sign-off run of the top, from a trial route
+================================================================
+
+The top RTL of commit ``850192f`` (before ``rtl-1``) was taken from synthesis
+to GDS on the flow of commits ``cd1bd71`` to ``d7d2f19``, on five threads of
+their own, to reach a first whole sign-off run of the top. The slice's routed
+views did not exist yet, so the top was placed and its tree built on early
+views of ``slice-8`` written from the slice's clock-tree database with wires
+estimated from its placement (``make slice-views-cts``). The sign-off run
+reads the slice's final views. The route is a trial: no setup repair after
+the tree or at global route, and one pass of the detailed router.
+
+Synthesis and placement
+-----------------------
+
+Synthesis gave 45,478 cells, as in ``top-5``. The placement stage took 27
+minutes. ``make top-report`` on the placed database::
+
+   worst slack max -130.64
+   tns max -12075.77
+   worst slack min -27.75
+   cells: 49774 (L 15890, R 28012, SL 5872), slvt 11.8%
+   Design area 107760 um^2 66% utilization.
+
+Its trial global route has no overflow (total usage 16.7%) and gives
+-120.3 ps. The worst placed paths run from the request ports to the issue
+windows' slice registers, through the key hash::
+
+   720.0  720.0 v input external delay
+    10.4  730.4 v q0_req_data[16] (in)
+   204.6  982.4 v place21616/Y (BUFx12f_ASAP7_75t_SL)     44.6 fF of wire ahead of it
+    ...  1166.6 ^ gen_window[0].u_window.port_slice[2]$_DFF_P_/D
+                  -121.9 slack (VIOLATED)
+
+``top-8`` placed the same RTL at -87.5 ps on the routed ``slice-6`` views. The
+request pins lie on the south and north edges, and the windows in the spine,
+so 200 ps of the 391 ps that the port budget leaves go to the wire. Holding
+the hash out of this cycle, or the window's first register at the pins, is
+the fix that these paths ask for; neither is made.
+
+Clock tree
+----------
+
+The tree stage balanced the spine's registers against the slices' insertion
+of the flow settings (331.1 ps at SS, 194.3 ps at FF, from ``slice-6``)::
+
+   clock slow: spine registers 685.2 ps, slice registers 673.2 ps
+   clock fast: spine registers 409.2 ps, slice registers 444.7 ps
+   clock balance: 10 delay buffers ahead of wire22191, slices later by -11.9 ps at slow and 35.5 ps at fast
+
+The early views put the slice's own insertion at 304.4 ps at SS (289.3 to
+321.9 ps over its 5,334 registers) and 172.2 ps at FF, with placement wires.
+
+The setup repair after the tree was stopped twice. Bounded to 300 passes an
+endpoint it ran 30 minutes, and bounded to 300 iterations in all another 22,
+in ``repair_timing`` both times (a debugger's stack showed
+``rsz::RepairSetup::repairSetup_Legacy`` in ``sta::Search::findArrivals1``).
+``TOP_NO_SETUP_REPAIR=1`` now lets a trial skip it. The hold repair found
+4,116 endpoints and inserted 5,695 hold buffers::
+
+   worst slack max -259.5
+   tns max -63671.5
+   worst slack min 12.9
+
+Route
+-----
+
+The global route has no overflow on any layer (M2 16.6%, M3 24.8%, M4 17.7%,
+M5 17.9%, M6 12.2%, M7 5.3%) and found no antenna violation. With its wires
+the top gives -412.0 ps of setup (TNS -146,845.4 ps) and -5.2 ps of hold at
+FF. Its repair was skipped (``TOP_NO_REPAIR=1``). The detailed route was
+bounded to its first pass (``ROUTE_END_ITERATION=0``), because on this machine
+a pass takes over an hour.
+
+The first pass left 25,546 markers after 85 minutes on five threads (21 GB
+of memory at its peak), against 24,797 in ``top-8``'s trial route.
+
+Final stage and names
+---------------------
+
+The final stage places fillers of every flavour (the stage had stopped on
+``DPL-0050`` without SLVT and RVT fillers), extracts the top's own wires and
+merges the kit's cell layouts and the slice's GDS under the routed DEF. The
+first sign-off run of this layout could not read its netlist::
+
+   ERROR: Cannot add cell `\slice_clock_east' because a signal with the same name was already created
+
+The tree stage had named the nets of its own buffers after the buffers, and a
+Verilog netlist has one namespace for both. The tree stage now gives its nets
+a ``_net`` suffix, and the final stage renames any net that shares an
+instance's name (12 nets here: the two slice branch buffers' and ten delay
+buffers'). With the names apart the flow's own final report moved from -51.7
+to -3.1 ps of hold at FF; the clashing names had misled the extraction or
+the report in some way that was not traced::
+
+   setup slow: wns -470.4 ps, tns -177072.9 ps
+   setup fast: wns -170.2 ps, tns -1983.4 ps
+   hold slow: wns -16.5 ps, tns -123.3 ps
+   hold fast: wns -3.1 ps, tns -3.1 ps
+   clock slow: insertion mean 650.9 ps, min 595.8 ps, max 693.4 ps, spread 97.5 ps over 8576 registers
+   cells 57944 (without taps and fill): LVT 17603, RVT 34223, SLVT 6118 (10.6%)
+
+The slices' routed views put their insertion at 296.2 ps at SS, 34.9 ps less
+than the 331.1 ps that the tree was balanced against, so at SS the slices'
+registers are clocked about 47 ps before the spine's. The flow settings now
+carry ``slice-8``'s figures for the next tree.
+
+Own checks on the final databases
+---------------------------------
+
+``make checks-targets`` passes on the final database (channels 10.8 um, spine
+density 21.6%, SLVT 10.6% of the top's cells and 10.1% of the unit, pin
+sides); its spine density first counted the fillers (96.1%) and now leaves
+them out. ``make checks-flat`` with both SPEFs gives at SS in the ``func``
+mode::
+
+   FLAT func SS: setup WNS -347.2 ps TNS -162987.7 ps, hold WNS -73.3 ps TNS -1610.8 ps (extracted)
+
+The worst hold path there runs from ``scan_in[34]`` into a response slot's
+scan input, which the functional mode times because the flat script does not
+hold ``scan_en`` low; that is a weakness of the script, not yet mended.
