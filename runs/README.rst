@@ -164,7 +164,15 @@ clock tree. The records below the table give the cause and the fix.
      - 0 (global route)
      - 3,446 router violations, 168 DRC markers, 222 shorts
      - 31,439 cells, 63.7% utilization
-TOPROW
+   * - ``top-9``
+     - ``afu_top``
+     - GDS and sign-off run from a trial route of one pass, no setup repair after the tree
+     - -130.6 placed; -412.0 at global route; -470.4 after extraction
+     - -12,076 placed; -177,073 after extraction
+     - -3.1 at FF after extraction (5,695 hold buffers after the tree)
+     - 0 (global route, M7 at 5.3%)
+     - 25,546 router violations after the first pass
+     - 57,944 cells routed, 45,478 synthesized
 
 Records
 -------

@@ -119,3 +119,18 @@ mode::
 The worst hold path there runs from ``scan_in[34]`` into a response slot's
 scan input, which the functional mode times because the flat script does not
 hold ``scan_en`` low; that is a weakness of the script, not yet mended.
+
+The other corners and modes of the flat timing::
+
+   FLAT func TT: setup WNS -209.3 ps TNS -4363.3 ps, hold WNS -30.6 ps TNS -156.4 ps (extracted)
+   FLAT func FF: setup WNS -139.3 ps TNS -1283.8 ps, hold WNS -11.8 ps TNS -238.0 ps (extracted)
+   FLAT shift SS: setup WNS -4644.0 ps TNS -370269.6 ps, hold WNS -152.2 ps TNS -2205.5 ps (extracted)
+   FLAT shift TT: setup WNS -4462.4 ps TNS -361813.8 ps, hold WNS -97.2 ps TNS -513.1 ps (extracted)
+   FLAT shift FF: setup WNS -4360.3 ps TNS -357425.3 ps, hold WNS -67.1 ps TNS -463.7 ps (extracted)
+
+The shift mode's worst setup path runs from ``rst_n``, whose input delay in
+that mode is half the shift period (5,000 ps), to a register of the ``pclk``
+side under the one-period bound on crossings (1,111 ps). Sign-off lists the
+resets' paths in the shift mode as a crossing of their own; the flat script
+reads the SDC alone, so the two disagree here. Neither this nor the free
+``scan_en`` in the functional mode was mended.

@@ -14,46 +14,58 @@ macros.
 
 ![Routed slice](doc/images/afu_slice_routed.png)
 
-The routed slice (run `slice-6`): tag ways and page table in the west and south
+The routed slice (run `slice-8`): tag ways and page table in the west and south
 east columns, miss list at the north east, all ports on the south edge.
 
 ## Status
 
-**Not signed off.** The slice has one routed, filled and extracted layout with
-GDS and views (run `slice-6`, commit `48cf95a`), judged by one whole sign-off
-run, which failed; the slice figures below come from it unless another run is
-named. Its next layout (`slice-7`, flow of commit `22cd11a`: clock gates split
-at their registers, a denser grid and supply pins, a repair stage on the
-extracted route, an unbounded route) has reached the detailed route; its first
-route was interrupted in its sixth pass at 272 router violations and was
-restarted from its global route. The top RTL of commit `fbc925b` is placed on
-the slice-6 views and has its own clock tree (run `top-8`); a trial route of
-that tree without timing repair is the top's furthest stage. The top has no
-GDS or sign-off run yet. RTL freeze has not been declared.
+**Not signed off.** Both levels have a GDS and a whole sign-off run, from
+trial routes that were bounded to reach them: the slice's detailed route
+stopped after its second pass (run `slice-8`, flow of commit `a104676`, repair
+stage of commit `12a5eb6`), the top's after its first, without setup repair
+after the clock tree (run `top-9`, top RTL of commit `850192f`, flow of commit
+`d7d2f19`, final stage of commit `4926ead`). A detailed-route pass takes 50 to
+85 minutes on this machine. The slice's sign-off run fails only on what the
+bounded route left (router violations, DRC markers, shorts); its timing, IR
+drop, clocks, electrical checks, equivalence and gate-level simulation pass.
+The top's database predates the RTL freeze: its RTL lacks the response
+store's age fix, and it was placed and its tree built on early slice views
+written from the slice's clock-tree database. Its sign-off run was made from
+a checkout of commit `d7d2f19`, so that the RTL it judges is the one that was
+built; the top figures below come from that run (`runs/top-9.rst`).
+
+**RTL freeze** is declared on the RTL of commit `65216dc` (the response
+store's age fix, `runs/rtl-1.rst`). Later RTL changes need a reason from a
+report, a review finding or a failing test. Coverage runs in CI with the bench
+from here on.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| workload rate (`bench_quads_per_kcycle`) | at least 3950 | 3701 (miss) | bench `test=workload`, seed 1, commit `49d5ed7` |
-| longest hit (`bench_max_hit_cycles`) | at most 11 | 10 (seed 1); at most 11 on workload seeds 1 to 31 and stall seeds 1 to 20; 15 to 17 in the hot_slice run outside the bench (miss) | bench; sweeps in `runs/top-5.rst` |
-| bench runs | all pass | 11 of 12 at the top (`answer_order` fails, listed), 35.1 s; 11 of 11 at the slice (not rerun) | `runs/bench-5.rst` |
-| mutants | 85% of all, 70% of control | top 26 of 30 and 20 of 20 with the former order check in `answer_order` (the check fails while that run fails); slice 26 of 30 and 19 of 20 | `runs/bench-5.rst`, `runs/bench-4.rst` |
-| coverage | 90% lines and branches | top 99.5% / 99.0%, slice 99.0% / 98.6% | `runs/bench-3.rst` |
-| slice cells | about 26,000 (ceiling 52,000) | 27,076 synthesized, 30,491 after routing; 31,419 at global route in `slice-7` | `slice-6`, `slice-7` |
+| workload rate (`bench_quads_per_kcycle`) | at least 3950 | 3701 (miss; frame starts, `runs/rtl-2.rst`) | bench `test=workload`, seed 1, commit `c219d9c` |
+| longest hit (`bench_max_hit_cycles`) | at most 11 | 10 (seed 1); at most 11 on workload seeds 1 to 31; 15 to 17 in the hot_slice run outside the bench (miss) | bench; `runs/rtl-1.rst`, `runs/top-5.rst` |
+| bench runs | all pass | 12 of 12 at the top, 35.5 s; 11 of 11 at the slice | `make bench`, commit `c219d9c` |
+| mutants | 85% of all, 70% of control | top pass (26 of 30, 20 of 20 in `runs/bench-5.rst`); slice 26 of 30 and 19 of 20 | `make mutants`, commit `c219d9c`; `runs/bench-5.rst` |
+| coverage | 90% lines and branches | top 99.4% / 98.3%, slice 99.0% / 98.6% | `signoff --only coverage`, commit `c219d9c` |
+| slice cells | about 26,000 (ceiling 52,000) | 27,082 synthesized, 31,439 after routing | `slice-8` |
 | top cells | about 14,000 (ceiling 28,000; sign-off allows 42,000 at synthesis) | 45,686 synthesized (miss) | `rtl-1` |
-| slice setup at SS | met after extraction | -20.7 ps, 32 endpoints (miss); +14.9 ps after a trial of the repair stage without its route | `slice-6`, `slice-7` |
-| slice hold at FF | met after extraction | -8.8 ps, 12 endpoints (miss); +0.7 ps in the same trial | `slice-6`, `slice-7` |
+| slice setup at SS | met after extraction | +6.3 ps | `slice-8` sign-off |
+| slice hold at FF | met after extraction | +1.8 ps | `slice-8` sign-off |
 | slice compare and resolve margin | at least 60 ps at SS | 116.4 ps placed, 80.9 ps at a trial global route | `slice-3` |
-| top setup at SS, placed | WNS no worse than -55 ps | -87.5 ps (miss; quad ports across the south row) | `top-8` |
-| top outline | two rows of four slices, channels at most 12 um | 373.7 x 439.0 um, spine 106.4 um, channels 10.8 um; global route of the tree's database without overflow, M7 at 8.2% | `top-8` |
-| top clock balance | spine and slice registers at one mean arrival | slices -15.9 ps at SS, +27.5 ps at FF; spine registers 610 to 699 ps at SS | `top-8` |
-| SLVT share | at most 35% | slice 10.5% routed, top 13.5% placed | `slice-6`, `top-6` |
-| slice starting utilization, aspect | 52%, 1:2 | 51.5%, 75.6 x 151.2 um core; 61.6% after routing | `slice-7`, `slice-6` |
-| slice clock insertion and spread at SS | | 331.1 ps mean, 67.5 ps spread over 5,334 registers | `slice-6` |
-| static IR drop | 1% slice, 2% top | slice 2.59% VDD, 2.57% VSS (miss); 0.64% and 0.56% by the flow's own analysis of the `slice-7` placement, not by sign-off; top not run | `slice-6`, `slice-7` |
-| DRC, LVS, routing | clean | slice: 400 router violations, 7 DRC markers, 41 shorts (miss) | `slice-6` |
-| equivalence | proved | slice netlist equal to its RTL, also after the clock-gate split | `slice-6`, `slice-7` |
-| four-state reset simulation | no control output unknown | pass | `make checks-reset` |
-| scan shift simulation | every chain | slice pass (4 chains, slice-6); top pass, 36 chains through the eight slices on the top-8 placement | `make checks-scan-top`, commit `02878e1` |
+| top setup at SS, placed | WNS no worse than -55 ps | -130.6 ps on the slice's early views (miss; request ports to the windows' slice registers), -87.5 ps in `top-8` | `top-9`, `top-8` |
+| top setup and hold after extraction | met | flow's final report: setup -470.4 ps at SS, hold -3.1 ps at FF (miss; no setup repair after the tree) | `top-9` |
+| top outline | two rows of four slices, channels at most 12 um | 373.7 x 439.0 um, spine 106.4 um (21.6% filled), channels 10.8 um; global route without overflow, M7 at 5.3% | `top-9`, `make checks-targets` |
+| top clock balance | spine and slice registers at one mean arrival | about 47 ps apart at SS on the routed slice views (balanced to `slice-6`'s insertion); spine registers 595.8 to 693.4 ps at SS | `top-9` |
+| top routing | clean | 25,546 router violations after one pass (miss) | `top-9` |
+| flat timing across the hierarchy | met in every corner and mode | func SS setup -347.2 ps, hold -73.3 ps; func FF hold -11.8 ps (miss) | `make checks-flat` on `slice-8` and `top-9` |
+| SLVT share | at most 35% | slice 10.0% routed, top 10.6% routed | `slice-8`, `top-9` |
+| slice starting utilization, aspect | 52%, 1:2 | 51.5%, 75.6 x 151.2 um core; 63.7% after routing | `slice-8` |
+| slice clock insertion and spread at SS | | 296.2 ps mean, 32.8 ps spread over 5,334 registers | `slice-8` |
+| port-register skew | sign-off's bar | slice 13.8 ps at SS, 0 of 442 registers over | `slice-8` sign-off |
+| static IR drop | 1% slice, 2% top | slice 0.70% VDD, 0.68% VSS | `slice-8` sign-off |
+| DRC, LVS, routing | clean | slice: 3,446 router violations after two passes, 168 DRC markers, 222 shorts (miss) | `slice-8` sign-off |
+| equivalence | proved | slice netlist equal to its RTL after routing | `slice-8` sign-off |
+| four-state reset simulation | no control output unknown | pass | `make checks-reset`, commit `931e6ce` |
+| scan shift simulation | every chain | slice pass on the `slice-8` final database (4 chains); top pass, 36 chains on the top-8 placement | `make checks-scan-slice`, commit `6b3343e`; `make checks-scan-top`, commit `02878e1` |
 
 Open items and their reasons stand in `signoff/pending`.
 
