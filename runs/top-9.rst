@@ -134,3 +134,6 @@ side under the one-period bound on crossings (1,111 ps). Sign-off lists the
 resets' paths in the shift mode as a crossing of their own; the flat script
 reads the SDC alone, so the two disagree here. Neither this nor the free
 ``scan_en`` in the functional mode was mended.
+
+``doc/images/afu_top_routed.png`` is the final database, drawn by the final
+stage's picture step (``flow/top/picture.tcl``).
