@@ -130,10 +130,11 @@ The other corners and modes of the flat timing::
 
 The shift mode's worst setup path runs from ``rst_n``, whose input delay in
 that mode is half the shift period (5,000 ps), to a register of the ``pclk``
-side under the one-period bound on crossings (1,111 ps). Sign-off lists the
-resets' paths in the shift mode as a crossing of their own; the flat script
-reads the SDC alone, so the two disagree here. Neither this nor the free
-``scan_en`` in the functional mode was mended.
+side under the one-period bound on crossings (1,111 ps). Sign-off's own
+timing of the shift mode finds the same path (-4.72 ns at SS, 2 endpoints), so
+the constraints of the shift mode must bound the reset into the ``pclk`` side
+differently; that was not mended, nor the free ``scan_en`` of the flat
+script's functional mode.
 
 ``doc/images/afu_top_routed.png`` is the final database, drawn by the final
 stage's picture step (``flow/top/picture.tcl``).

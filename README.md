@@ -32,7 +32,9 @@ The top's database predates the RTL freeze: its RTL lacks the response
 store's age fix, and it was placed and its tree built on early slice views
 written from the slice's clock-tree database. Its sign-off run was made from
 a checkout of commit `d7d2f19`, so that the RTL it judges is the one that was
-built; the top figures below come from that run (`runs/top-9.rst`).
+built; the top figures below come from that run (`runs/top-9.rst`). It fails
+on timing, IR drop, slew, routing, DRC, LVS and the gate-level simulation, and
+passes equivalence, crossings, the grid, placement and power.
 
 **RTL freeze** is declared on the RTL of commit `65216dc` (the response
 store's age fix, `runs/rtl-1.rst`). Later RTL changes need a reason from a
@@ -52,10 +54,11 @@ from here on.
 | slice hold at FF | met after extraction | +1.8 ps | `slice-8` sign-off |
 | slice compare and resolve margin | at least 60 ps at SS | 116.4 ps placed, 80.9 ps at a trial global route | `slice-3` |
 | top setup at SS, placed | WNS no worse than -55 ps | -130.6 ps on the slice's early views (miss; request ports to the windows' slice registers), -87.5 ps in `top-8` | `top-9`, `top-8` |
-| top setup and hold after extraction | met | flow's final report: setup -470.4 ps at SS, hold -3.1 ps at FF (miss; no setup repair after the tree) | `top-9` |
+| top setup and hold after extraction | met | setup -428.0 ps at SS (2,682 endpoints), hold -51.8 ps at SS and -9.2 ps at FF (miss; no setup repair after the tree) | `top-9` sign-off |
+| top static IR drop | 2% | 2.87% VDD, 3.17% VSS, worst inside the slices (miss) | `top-9` sign-off |
 | top outline | two rows of four slices, channels at most 12 um | 373.7 x 439.0 um, spine 106.4 um (21.6% filled), channels 10.8 um; global route without overflow, M7 at 5.3% | `top-9`, `make checks-targets` |
 | top clock balance | spine and slice registers at one mean arrival | about 47 ps apart at SS on the routed slice views (balanced to `slice-6`'s insertion); spine registers 595.8 to 693.4 ps at SS | `top-9` |
-| top routing | clean | 25,546 router violations after one pass (miss) | `top-9` |
+| top routing, DRC, LVS | clean | 25,546 router violations after one pass, 7,088 DRC markers (6,057 M4.W.3), 1,522 shorts (miss) | `top-9` sign-off |
 | flat timing across the hierarchy | met in every corner and mode | func SS setup -347.2 ps, hold -73.3 ps; func FF hold -11.8 ps (miss) | `make checks-flat` on `slice-8` and `top-9` |
 | SLVT share | at most 35% | slice 10.0% routed, top 10.6% routed | `slice-8`, `top-9` |
 | slice starting utilization, aspect | 52%, 1:2 | 51.5%, 75.6 x 151.2 um core; 63.7% after routing | `slice-8` |
@@ -65,7 +68,7 @@ from here on.
 | DRC, LVS, routing | clean | slice: 3,446 router violations after two passes, 168 DRC markers, 222 shorts (miss) | `slice-8` sign-off |
 | equivalence | proved | slice netlist equal to its RTL after routing | `slice-8` sign-off |
 | four-state reset simulation | no control output unknown | pass | `make checks-reset`, commit `931e6ce` |
-| scan shift simulation | every chain | slice pass on the `slice-8` final database (4 chains); top pass, 36 chains on the top-8 placement | `make checks-scan-slice`, commit `6b3343e`; `make checks-scan-top`, commit `02878e1` |
+| scan shift simulation | every chain | slice pass on the `slice-8` final database (4 chains); top pass, 36 chains on the `top-9` final database | `make checks-scan-slice`, `make checks-scan-top`, commit `6b3343e` |
 
 Open items and their reasons stand in `signoff/pending`.
 
