@@ -138,3 +138,34 @@ script's functional mode.
 
 ``doc/images/afu_top_routed.png`` is the final database, drawn by the final
 stage's picture step (``flow/top/picture.tcl``).
+
+Sign-off run
+------------
+
+The top's sign-off run (``signoff run signoff/afu_top.toml -j 12 --record``
+from a checkout of commit ``d7d2f19``, with the slice's final views and
+``slice-8``'s sign-off report) gave, for the checks that had ended when this
+record was written::
+
+   PASS  lock, design, bench (15 of 15), coverage
+   pass  size, equiv, crossings, grid, placement, power, rtl, antenna, parasitics, corners (failing only on their stale pending rows)
+   OPEN  structure    4 constant outputs and 163 unread inputs not listed under [[allow]]
+   OPEN  gatesim      every run stops at time 0 on the slices' replay-queue assertions
+   OPEN  mutants      25 of 30 on this checkout's older bench (main's bench passes)
+   OPEN  macros       the slice's final LEF differs from the early one the layout was made with
+   OPEN  lvs          1,522 shorts, no open net
+   OPEN  drc          7,088 markers in 12 rules, 6,057 of them M4.W.3
+   OPEN  ir           drop/VDD 2.8681 % (at most 2), drop/VSS 3.1681 % (at most 2), worst inside slices
+   OPEN  electrical   240 pins over the slew limit at SS (worst 0.7195 ns), 16 unbuffered ports
+   OPEN  slack        setup/func/SS -0.42796 ns, 2,682 of 18,860 endpoints; hold/func/SS -0.051764 ns; hold/func/FF -0.009159 ns; setup/shift/SS -4.7215 ns (rst_n)
+
+The gate-level runs fail because the slices' assertions read the slice's
+``rst_n``, which at the top comes from the top's reset synchronizer and starts
+at random, so they fire in the first cycle; the top's own assertions already
+wait for the reset pin. The pending rows of this checkout predate the run, so
+its verdicts name rows with nothing under them; main's pending list carries
+the run's findings.
+
+Not done: the setup repair after the tree and at global route, an unbounded
+route, a tree balanced to the routed slice views, and a layout of the frozen
+RTL.

@@ -68,7 +68,7 @@ from here on.
 | DRC, LVS, routing | clean | slice: 3,446 router violations after two passes, 168 DRC markers, 222 shorts (miss) | `slice-8` sign-off |
 | equivalence | proved | slice netlist equal to its RTL after routing | `slice-8` sign-off |
 | four-state reset simulation | no control output unknown | pass | `make checks-reset`, commit `931e6ce` |
-| scan shift simulation | every chain | slice pass on the `slice-8` final database (4 chains); top pass, 36 chains on the `top-9` final database | `make checks-scan-slice`, `make checks-scan-top`, commit `6b3343e` |
+| scan shift simulation | every chain | slice pass on the `slice-8` final netlist (4 chains); top pass, 36 chains on the `top-9` final database | `make checks-scan-slice`, `make checks-scan-top`, this session (scripts unchanged since commit `02878e1`) |
 
 Open items and their reasons stand in `signoff/pending`.
 
