@@ -83,11 +83,17 @@ Icarus Verilog, KLayout, Python 3, and Debian's `rumur` for the protocol models.
 | `make test` | the landing checks: the testbench of both levels and its coverage through `signoff run --only lock,design,bench,coverage` (coverage since RTL freeze), mutants of both levels, the slice flow through global placement with its floorplan check and early sign-off, and the top's early sign-off on its synthesized netlist |
 | `make model` | the two Murphi models of the miss protocol (outside CI) |
 | `make slice-place slice-report` | the slice flow through detailed placement, with reports |
-| `make slice-cts slice-route slice-final slice-views` | the slice's clock tree, global and detailed routing, fill and GDS, and its views for the top |
+| `make slice-cts slice-route slice-final slice-views` | the slice's clock tree, global and detailed routing, fill and GDS, and its views for the top; `make slice-views-cts` writes early views from the clock tree's database |
 | `make top-place top-report` | the top flow through placement on the slice abstract, with reports at placement and global route |
-| `make top-cts top-route top-final top-signoff` | the top's clock tree, routing, final stage with the slice's GDS merged, and its sign-off (not yet run through) |
+| `make top-cts top-route top-final top-signoff` | the top's clock tree, routing, final stage with the slice's GDS merged, and its sign-off (run through in `top-9` with a bounded route and the trial settings below) |
 | `make checks` | the project's own checks: scan shift, four-state reset, flat timing, targets (`doc/checks.rst`) |
-| `make signoff` | every level to GDS and its sign-off, then the own checks (the top's route and final stages have not yet been run through) |
+| `make signoff` | every level to GDS and its sign-off, then the own checks; with the default, unbounded routes it takes many hours on this machine and has not been run through in one go |
+
+Trial settings, read from the environment: `ROUTE_END_ITERATION` bounds the
+detailed route of either level (`slice-8` used 1, `top-9` 0),
+`ECO_NEW_CELLS=0` keeps the slice's repair stage to flavour swaps, and
+`TOP_NO_SETUP_REPAIR=1` and `TOP_NO_REPAIR=1` skip the top's setup repair
+after the tree and its repair at global route.
 
 CI runs `.ci/run`, which calls `make test`.
 
