@@ -59,8 +59,12 @@ from the first review, rows R2-1 to R2-6 from the second.
        and list head, no slice holds more quads than its 32 entries, and one
        cluster holds at most 12 of them, so a stalled cluster leaves at least
        20 entries to the others. Merged quads count too, because the slice
-       boundary cannot tell a merge from an allocation.
-     - run ``stall``; deadlock check of the pipeline model
+       boundary cannot tell a merge from an allocation. While ``rsp_ready``
+       stays low, answers also wait longer than any age the response store
+       could count, so an age stops at 15 cycles after the transfer instead of
+       wrapping (the 4-bit stamp wrapped and broke the answer order).
+     - runs ``stall`` and ``answer_order`` (``rsp_ready`` spells up to 200
+       cycles); deadlock check of the pipeline model
    * - DR-5
      - With the rate check, a finer refill goes to a second way and a later
        coarse quad hits both. A page made non-resident and refilled reaches the
