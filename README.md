@@ -34,7 +34,9 @@ written from the slice's clock-tree database. Its sign-off run was made from
 a checkout of commit `d7d2f19`, so that the RTL it judges is the one that was
 built; the top figures below come from that run (`runs/top-9.rst`). It fails
 on timing, IR drop, slew, routing, DRC, LVS and the gate-level simulation, and
-passes equivalence, crossings, the grid, placement and power.
+passes equivalence, crossings, the grid, placement and power. Its clocks,
+constraint and routing checks had not ended when these figures were taken, so
+that run is not complete.
 
 **RTL freeze** is declared on the RTL of commit `65216dc` (the response
 store's age fix, `runs/rtl-1.rst`). Later RTL changes need a reason from a
