@@ -108,10 +108,12 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[35]}]
 
 # resets
 if {$mode eq "shift"} {
-  # test_mode hands both resets straight to the flops, and the tester drives them with the clocks
-  set_input_delay {*}$main -max [expr {$clk_period / 2}] [get_ports rst_n]
+  # test_mode hands both resets straight to the flops, and the tester drives them with the clocks.
+  # Each also reaches the other clock's flops under the one-period crossing bound below, so the
+  # tester is given the least budget of the shift mode (500 ps) rather than half the period.
+  set_input_delay {*}$main -max 500 [get_ports rst_n]
   set_input_delay {*}$main -min 0 [get_ports rst_n]
-  set_input_delay {*}$apb -max 5000 [get_ports presetn]
+  set_input_delay {*}$apb -max 500 [get_ports presetn]
   set_input_delay {*}$apb -min 0 [get_ports presetn]
 } else {
   # rst_n and presetn are asserted asynchronously and released through the two-stage

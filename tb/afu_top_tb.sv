@@ -239,6 +239,14 @@ module afu_top_tb;
     end
   end
 
+  // The slices' rst_n comes from the top's reset synchronizer, whose flops start at random, so the
+  // design's checks are held off until the first reset has reached every slice.
+  initial begin
+    $assertoff;
+    @(posedge rst_n);
+    $asserton;
+  end
+
   initial begin
     #0.37;
     forever begin
