@@ -169,3 +169,21 @@ the run's findings.
 Not done: the setup repair after the tree and at global route, an unbounded
 route, a tree balanced to the routed slice views, and a layout of the frozen
 RTL.
+
+IR drop with the bumps' area
+----------------------------
+
+The sign-off run fed each bump at one point on each M9 strap under its pad,
+at the pad's centre, so that the whole bump current entered the mesh through
+one 1.6 um square of each strap. A 16 um pad covers 16 um of every strap of
+its net beneath it, so ``flow/top/bumps.tcl`` now gives a point for each strap
+width along that length (1,880 points on VDD, 1,860 on VSS, against 188 and
+186). ``signoff run signoff/afu_top.toml --only ir`` from main on top-9's final
+database (run ``lead-ir``, commit ``9b4976d`` with the new table) gave::
+
+   fail drop/VDD: 2.148 % (at most 2), 15 mV at u_slice_4 (50.76, 90.363)
+   fail drop/VSS: 2.5996 % (at most 2), 18.2 mV at u_slice_0 (50.76, 348.273)
+
+against 2.87% and 3.17% before. Both worst points are the nodes at which the
+solver joins a slice's current to its M6 supply pins; the top's own cells
+drop at most 0.86% (0.694 V on VDD), and the slice's own run gave 0.70%.
