@@ -187,3 +187,16 @@ database (run ``lead-ir``, commit ``9b4976d`` with the new table) gave::
 against 2.87% and 3.17% before. Both worst points are the nodes at which the
 solver joins a slice's current to its M6 supply pins; the top's own cells
 drop at most 0.86% (0.694 V on VDD), and the slice's own run gave 0.70%.
+
+The slices' nodes take their current through the M6 supply pins, which the
+top's M7 straps cross every 10.8 um. On a copy of top-9's final database with
+the top's grid rebuilt at an M7 pitch of 5.4 um, the slices' own pin pitch
+(run ``lead-ir2``, ``signoff --only ir`` with the database replaced, wires
+left as routed), the drop passes on both rails::
+
+   pass drop/VDD: 1.447 % (at most 2), 10.1 mV at u_slice_5 (141.48, 90.363)
+   pass drop/VSS: 1.8663 % (at most 2), 13.1 mV at u_slice_3 (322.92, 348.273)
+
+The top's grid now has its M7 straps at 5.4 um. The extra straps take 14% of
+M7's tracks, where top-9's global route used 5.3%. No layout has been built
+with it yet, so the drop stays listed until the next top run.
