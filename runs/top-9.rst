@@ -200,3 +200,16 @@ left as routed), the drop passes on both rails::
 The top's grid now has its M7 straps at 5.4 um. The extra straps take 14% of
 M7's tracks, where top-9's global route used 5.3%. No layout has been built
 with it yet, so the drop stays listed until the next top run.
+
+Gate-level simulation with the bench's reset guard
+--------------------------------------------------
+
+The bench now turns the design's assertions off at time 0 and on again when
+its first reset ends (``$assertoff`` and ``$asserton``), because the slices'
+``rst_n`` comes from the top's reset synchronizer and starts at random. The
+same change applied to the bench of commit ``d7d2f19``, which matches top-9's
+RTL, passes every gate-level run on both of top-9's netlists (run
+``top9-gatesim``, ``signoff --only gatesim`` from that checkout)::
+
+   FAIL  gatesim      22 of 23 items passed, 720 s
+           fail pending/*: nothing fails under the pending row afu_top:gatesim: remove the row
