@@ -40,7 +40,7 @@ Power
 The block is fed on its M9 straps. Sign-off's IR analysis stands the SoC's
 bumps in by a checkerboard of VDD and VSS bumps of 16 um on a square lattice
 centred on the die, each rail's bumps 50 um apart in x and y, every bump
-feeding the M9 straps of its net beneath it. The static drop budget of 3% per
+feeding the M9 straps of its net beneath it along the pad's 16 um. The static drop budget of 3% per
 rail is shared as 2% in the top and 1% inside each slice. The SRAM macros are
 taken at 4 mW for each tag way, 3 mW for the page table and 5 mW for the miss
 list.
