@@ -54,8 +54,9 @@ set signal_layers M2-M5
 # Clock leaves route on M2 to M5 like signals. Held to M4 and M5, the gated leaves in the
 # crowded pending-miss table detoured and arrived up to 130 ps late at global route.
 set clock_layers M2-M5
-# M2 and M3 carry every pin access, so the global route leaves more of them free than of M4 and M5
-set route_adjustment {M2 0.4 M3 0.3 M4 0.2 M5 0.2}
+# M2 and M3 carry every pin access, so the global route leaves most of them free and moves wires
+# up to M4 and M5 (the router's first pass left 13,100 markers, against 16,942 at 0.4 and 0.3)
+set route_adjustment {M2 0.6 M3 0.5 M4 0.15 M5 0.1}
 
 # the router's last pass, counted from 0; passes after the fourth repair only around the markers
 # and stop once none is left
@@ -68,8 +69,9 @@ set eco_setup_margin 10
 set eco_hold_margin 6
 # the kit's limit on every input's transition at SS, in ps
 set max_slew 320
-# With no new cells the repair swaps flavours only and leaves every wire as routed.
-set eco_new_cells [expr {[info exists ::env(ECO_NEW_CELLS)] ? $::env(ECO_NEW_CELLS) : 1}]
+# With no new cells the repair swaps flavours only and leaves every wire as routed, so no
+# detailed route follows it.
+set eco_new_cells [expr {[info exists ::env(ECO_NEW_CELLS)] ? $::env(ECO_NEW_CELLS) : 0}]
 
 # finishing
 # every flavour has its own implant layers, so each needs its own fillers; no decap is added
