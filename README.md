@@ -38,6 +38,17 @@ passes equivalence, crossings, the grid, placement and power. Its clocks,
 constraint and routing checks had not ended when these figures were taken, so
 that run is not complete.
 
+Since those runs: the bench holds the design's checks off until its first
+reset ends, with which top-9's gate-level runs pass on both of its netlists;
+the shift mode's resets take the least shift budget, so that they meet the
+crossing bound; each bump now feeds its straps along the whole pad and the
+top's M7 straps stand at 5.4 um (IR figures below, measured on copies of
+top-9's database). The slice's global route now moves wires from M2 and M3 up
+to M4 and M5, which left 13,100 router markers after the first pass instead
+of 16,942 (`runs/slice-9.rst`). Holding the top's quad port registers at the
+die edge instead of the spine placed at -309.4 ps and was not kept
+(`runs/top-10.rst`).
+
 **RTL freeze** is declared on the RTL of commit `65216dc` (the response
 store's age fix, `runs/rtl-1.rst`). Later RTL changes need a reason from a
 report, a review finding or a failing test. Coverage runs in CI with the bench
@@ -57,7 +68,7 @@ from here on.
 | slice compare and resolve margin | at least 60 ps at SS | 116.4 ps placed, 80.9 ps at a trial global route | `slice-3` |
 | top setup at SS, placed | WNS no worse than -55 ps | -130.6 ps on the slice's early views (miss; request ports to the windows' slice registers), -87.5 ps in `top-8` | `top-9`, `top-8` |
 | top setup and hold after extraction | met | setup -428.0 ps at SS (2,682 endpoints), hold -51.8 ps at SS and -9.2 ps at FF (miss; no setup repair after the tree) | `top-9` sign-off |
-| top static IR drop | 2% | 2.87% VDD, 3.17% VSS, worst inside the slices (miss) | `top-9` sign-off |
+| top static IR drop | 2% | 2.87% VDD, 3.17% VSS in sign-off; 2.15% and 2.60% with each bump fed along its pad; 1.45% and 1.87% with the M7 straps at 5.4 um on a copy of the database (the grid now has them, no layout built yet) | `top-9` sign-off, runs `lead-ir` and `lead-ir2` in `runs/top-9.rst` |
 | top outline | two rows of four slices, channels at most 12 um | 373.7 x 439.0 um, spine 106.4 um (21.6% filled), channels 10.8 um; global route without overflow, M7 at 5.3% | `top-9`, `make checks-targets` |
 | top clock balance | spine and slice registers at one mean arrival | about 47 ps apart at SS on the routed slice views (balanced to `slice-6`'s insertion); spine registers 595.8 to 693.4 ps at SS | `top-9` |
 | top routing, DRC, LVS | clean | 25,546 router violations after one pass, 7,088 DRC markers (6,057 M4.W.3), 1,522 shorts (miss) | `top-9` sign-off |
