@@ -212,10 +212,12 @@ module afu_response_fifo #(
   logic [111:0] head_data_q;
   logic         head_clock;
   logic         spare_clock;
+  logic         head_load;
   logic         head_free;
   logic [61:0]  head_source;
   logic [111:0] unpacked;
 
+  assign head_load = spare_valid_q || send;
   assign head_free = !head_valid_q || rsp_ready;
   assign head_source = spare_valid_q ? spare_data_q : next_answer;
 
@@ -231,15 +233,20 @@ module afu_response_fifo #(
     end
   end
 
+  // rsp_ready only picks hold or load in the head's registers, and the head's clock gate sees
+  // whether an answer is there to load. A clock gate samples its enable ahead of its own branch of
+  // the tree, earlier than the mean register arrival that the port's input delay counts from.
   afu_clock_gate u_head_clock_gate (
     .clk        (clk),
-    .enable     (head_free && (spare_valid_q || send)),
+    .enable     (head_load),
     .test_enable(test_enable),
     .gated_clk  (head_clock)
   );
 
   always_ff @(posedge head_clock) begin
-    head_data_q <= unpacked;
+    if (head_free) begin
+      head_data_q <= unpacked;
+    end
   end
 
   afu_clock_gate u_spare_clock_gate (
@@ -261,7 +268,7 @@ module afu_response_fifo #(
     end else begin
       taken_q <= head_valid_q && rsp_ready;
       if (head_free) begin
-        head_valid_q <= spare_valid_q || send;
+        head_valid_q <= head_load;
         spare_valid_q <= spare_valid_q && send;
       end else if (send) begin
         spare_valid_q <= 1'b1;
