@@ -89,10 +89,10 @@ Data flow
 ---------
 
 A quad is transferred into its cluster's port register, which is the newest
-entry of a four-entry issue window. The pins feed that register directly. The
-slice number takes at most five XOR inputs, so it is hashed from the pins into a
-register beside the port register, and the set and key are formed later at the
-slice input. Each cycle every cluster offers its two oldest eligible quads, which
+entry of a four-entry issue window. The pins feed that register through no
+logic, because their wires from the south edge take most of the input budget.
+The slice number is hashed from the register's page and tile bits in the next
+cycle, and the set and key are formed later at the slice input. Each cycle every cluster offers its two oldest eligible quads, which
 have different slices, or only its oldest while its response FIFO has room for
 one claim. A second quad offered then could win a slice without being claimed,
 and that slice would stay idle while a quad of another cluster waits. The allocator gives each slice at most one claim, oldest
@@ -184,8 +184,10 @@ replay answer always passes the ring, which keeps its flags, taken from its
 addresses, off the path to the head register, and it leaves only when no quad
 answer is waiting, because a replay has no latency bound. Two registers beside
 the pins, the head and a spare, are the only logic that ``q<c>_rsp_ready``
-reaches in its own cycle. The slots send an answer while the pair has room,
-counted from a register of the transfers.
+reaches in its own cycle. It selects hold or load at their inputs and reaches no
+clock gate, because a clock gate samples its enable ahead of the mean register
+arrival that the port's input delay counts from. The slots send an answer while
+the pair has room, counted from a register of the transfers.
 
 Room is reserved at the claim and returned when the answer is sent to the pair,
 or at the miss. For a quad claimed in cycle 0 (edge 1) the answer comes out of
@@ -236,8 +238,8 @@ is reached on that seed but does not set its rate: without it the rate falls
 from 3701 to 3646 quads per 1000 cycles, because the extra quads stand in deep
 slices and close other ports.
 
-The slice of a quad is registered beside the port register, so a quad
-transferred at the last edge counts in its own slice, and one that may transfer
+The slice of a quad is hashed from the port register, so a quad transferred
+at the last edge counts in its own slice, and one that may transfer
 at this edge counts in every slice. When one to three more quads fit in the
 fullest slice, one port opens, taken in a rotating order among the ports that
 offered a quad in the cycle before, so that the table can be filled exactly.
