@@ -174,6 +174,16 @@ clock tree. The records below the table give the cause and the fix.
      - 25,546 router violations after the first pass
      - 57,944 cells routed, 45,478 synthesized
 
+   * - ``rtl-3``
+     - ``afu_top``
+     - placement and trial global route; bench
+     - -128.1 placed; -198.9 at global route
+     - -74,075 placed; -151,246 at global route
+     - -29.9 (ideal clocks)
+     - 0 (global route, M7 at 7.9%)
+     - not run
+     - 45,982 cells synthesized, 50,954 placed
+
 Records
 -------
 
@@ -264,3 +274,8 @@ Records
 ``top-9.rst``
    The top's first GDS and sign-off run, on a trial route of one pass without
    setup repair after the tree.
+
+``rtl-3.rst``
+   The port paths into the top's first registers: the key hash moved behind
+   the port register, ``rsp_ready`` off the response head's clock gate, and
+   the cost of giving the hash a cycle of its own.
