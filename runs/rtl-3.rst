@@ -100,8 +100,8 @@ or a send), which comes from registers. ``rsp_ready`` selects hold or load at
 the head's 112 data registers and picks the next ``rsp_valid`` and spare
 valid. The transfers are the same in every cycle.
 
-Both changes keep the cycle-level behaviour at the ports, so
-``doc/interface.rst`` is unchanged. The twelve bench runs were traced with
+Both changes keep the cycle-level behaviour at the ports, so the interface
+specification is unchanged. The twelve bench runs were traced with
 ``+trace_from=0`` on a Verilator build of main and of the new RTL, and every
 trace is identical. The plan's data flow and response path sections now
 describe the hash and the hold select.
@@ -112,9 +112,9 @@ An extra cycle was measured first
 Hashing from the port register adds the hash to the port register's paths in
 the next cycle, which already ended at -64.1 ps in ``top-9``
 (``port_slice[0]`` to ``u_admission.req_ready[0]``). The other way keeps
-those paths as they were and gives the hash a cycle of its own: the port
-entry cannot be claimed in its first cycle, and admission learns its slice one
-cycle later. Two versions of that were built in a scratch copy and run on the
+those paths as they were and gives the hash a cycle of its own. The port
+entry then cannot be claimed in its first cycle, and admission learns its
+slice one cycle later. Two versions of that were built in a scratch copy and run on the
 bench, and neither was committed:
 
 .. list-table::
