@@ -89,10 +89,10 @@ Data flow
 ---------
 
 A quad is transferred into its cluster's port register, which is the newest
-entry of a four-entry issue window. The pins feed that register through no
-logic, because their wires from the south edge take most of the input budget.
-The slice number is hashed from the register's page and tile bits in the next
-cycle, and the set and key are formed later at the slice input. Each cycle every cluster offers its two oldest eligible quads, which
+entry of a four-entry issue window. The pins feed that register directly. The
+slice number takes at most five XOR inputs, so it is hashed from the pins into a
+register beside the port register, and the set and key are formed later at the
+slice input. Each cycle every cluster offers its two oldest eligible quads, which
 have different slices, or only its oldest while its response FIFO has room for
 one claim. A second quad offered then could win a slice without being claimed,
 and that slice would stay idle while a quad of another cluster waits. The allocator gives each slice at most one claim, oldest
@@ -238,8 +238,8 @@ is reached on that seed but does not set its rate: without it the rate falls
 from 3701 to 3646 quads per 1000 cycles, because the extra quads stand in deep
 slices and close other ports.
 
-The slice of a quad is hashed from the port register, so a quad transferred
-at the last edge counts in its own slice, and one that may transfer
+The slice of a quad is registered beside the port register, so a quad
+transferred at the last edge counts in its own slice, and one that may transfer
 at this edge counts in every slice. When one to three more quads fit in the
 fullest slice, one port opens, taken in a rotating order among the ports that
 offered a quad in the cycle before, so that the table can be filled exactly.

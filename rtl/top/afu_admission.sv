@@ -38,8 +38,8 @@ module afu_admission
   end
 
   // Quads of each cluster in each slice, from the port register to the answer, and of all clusters
-  // in each slice. The quad in the port register is counted in its own slice, hashed from that
-  // register, and a quad that may transfer at this edge in every slice. Answers come from the
+  // in each slice. The quad in the port register is counted in its own slice from the slice register
+  // beside it, and a quad that may transfer at this edge in every slice. Answers come from the
   // slices late, so they leave the counts one cycle later through a register.
   logic [3:0][7:0][HELD_BITS-1:0] held_q;
   logic [7:0][TOTAL_BITS-1:0]     total_q;

@@ -44,23 +44,24 @@ module afu_issue_window (
     end
   end
 
-  // The slice number is hashed from the port register, so that the pins reach flops through no
-  // logic. Their wires from the south edge take most of the port budget.
-  logic [19:0] port_key;
-  logic [7:0]  port_set;
+  // The slice number is hashed from the pins into its own register beside the port register, so
+  // that the allocator and admission see it from a flop. It takes five XOR inputs at most.
+  logic [19:0] pin_key;
+  logic [7:0]  pin_set;
+  logic [2:0]  pin_slice;
   logic [2:0]  port_slice;
 
   afu_key_hash u_key_hash (
-    .page  (payload_q[3][7:0]),
-    .tile_x(payload_q[3][13:8]),
-    .tile_y(payload_q[3][19:14]),
-    .key   (port_key),
-    .slice (port_slice),
-    .set   (port_set)
+    .page  (req_data[23:16]),
+    .tile_x(req_data[29:24]),
+    .tile_y(req_data[35:30]),
+    .key   (pin_key),
+    .slice (pin_slice),
+    .set   (pin_set)
   );
 
   logic unused_hash;
-  assign unused_hash = ^{port_key, port_set};
+  assign unused_hash = ^{pin_key, pin_set};
 
   // free older slot for the port register, chosen before this cycle's claims
   logic       move;
@@ -138,11 +139,17 @@ module afu_issue_window (
     assign payload_q[i] = older_payload_q;
   end
 
+  // the pins feed this register directly, the hash follows it
   logic [87:0] port_payload_q;
+
+  logic [2:0] port_slice_q;
 
   always_ff @(posedge payload_clock[3]) begin
     port_payload_q <= port_fields;
+    port_slice_q <= pin_slice;
   end
+
+  assign port_slice = port_slice_q;
 
   assign payload_q[3] = port_payload_q;
 
