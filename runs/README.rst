@@ -176,9 +176,9 @@ clock tree. The records below the table give the cause and the fix.
 
    * - ``rtl-3``
      - ``afu_top``
-     - placement and trial global route; bench
-     - -128.1 placed; -198.9 at global route
-     - -74,075 placed; -151,246 at global route
+     - placement and trial global route of a trial RTL, later withdrawn in part; placement of the RTL before it; bench
+     - -128.1 placed (-75.8 before); -198.9 at global route
+     - -74,075 placed (-3,363 before); -151,246 at global route
      - -29.9 (ideal clocks)
      - 0 (global route, M7 at 7.9%)
      - not run
@@ -276,6 +276,6 @@ Records
    setup repair after the tree.
 
 ``rtl-3.rst``
-   The port paths into the top's first registers: the key hash moved behind
-   the port register, ``rsp_ready`` off the response head's clock gate, and
-   the cost of giving the hash a cycle of its own.
+   The port paths into the top's first registers: ``rsp_ready`` off the
+   response head's clock gate, and the key hash behind the port register,
+   withdrawn once main placed on the same views met the request pins.

@@ -90,10 +90,11 @@ placement by 2.6 to 16.7 ps in ``top-9``.
 Changes
 -------
 
-The window's port register now takes the pins alone, and the slice number is
-hashed from its page and tile bits in the cycle after the transfer, where the
-allocator, admission and the window's own order check read it. The quad is
-claimed, counted and answered in the same cycles as before.
+Two changes were made, and the first was withdrawn after the placements
+below. The window's port register took the pins alone, and the slice number
+was hashed from its page and tile bits in the cycle after the transfer, where
+the allocator, admission and the window's own order check read it. The quad
+was claimed, counted and answered in the same cycles as before.
 
 The response head's clock gate is now enabled by an answer to load (the spare
 or a send), which comes from registers. ``rsp_ready`` selects hold or load at
@@ -144,7 +145,8 @@ bench, and neither was committed:
 Both miss the locked goals of 11 cycles and 3950 quads per 1000 cycles by more
 than the other way costs at synthesis, where the hash lengthened the port
 register's worst path by 29.8 ps (126.9 to 97.1 ps of slack without wires), so
-the hash was kept in the same cycle.
+the hash was first kept in the same cycle. It was withdrawn after the
+placements below.
 
 Results
 -------
@@ -159,40 +161,53 @@ from the slice's clock-tree database.
 
    * - Figure
      - ``top-9``
+     - main, same views
      - This run
    * - worst placed setup slack
      - -130.6 ps
+     - -75.8 ps
      - -128.1 ps
    * - placed TNS
      - -12,075.8 ps
+     - -3,363.2 ps
      - -74,075.0 ps
    * - worst path
      - ``q3_req_data[16]`` to ``port_slice[2]``
+     - ``q0_rsp_ready`` to ``spare_valid_q``
      - ``q0_rsp_ready`` to the head register ``rsp_data[89]``
    * - request pins to the first register
      - -130.6 ps
+     - -0.7 ps (``port_slice[0]``)
      - +15.9 ps
    * - ``rsp_ready`` to the first register or enable
      - -21.2 ps (``rsp_valid``), -18.1 ps (gate enable), ideal clocks
+     - -75.8 ps (spare valid), -57.9 ps (``rsp_valid``), -56.6 ps (gate
+       enable)
      - -128.1 ps (head data), -88.5 ps (spare valid), -65.1 ps (``rsp_valid``)
    * - port register to ``req_ready``
      - -64.1 ps from ``port_slice``
+     - -52.9 ps from ``port_slice``
      - -117.0 ps through the hash
    * - setup at the trial global route
      - -120.3 ps
+     - not run
      - -198.9 ps, TNS -151,245.5 ps, no overflow
    * - placed hold, ideal clocks
      - -27.8 ps
+     - -30.4 ps
      - -29.9 ps
    * - cells
      - 45,478 synthesized, 49,774 placed
+     - 45,686 synthesized
      - 45,982 synthesized (8,600 flops), 50,954 placed
    * - bench
-     - 12 of 12 (main)
+     - 12 of 12
+     - 12 of 12, 3701 quads per 1000 cycles, longest hit 10
      - 12 of 12 top, 11 of 11 slice, 3701 quads per 1000 cycles, longest hit
        10, top coverage 99.4% lines and 98.3% branches
    * - top mutants
      - 26 of 30, control 20 of 20 (``bench-5``)
+     - not run
      - 26 of 30 (86.7%), control 100%, the same four survivors
 
 The request paths are met. The head's hold mux is now the worst path at
@@ -220,17 +235,33 @@ difference.
 Of the TNS, the allocator's claim bus payload registers take -35,148 ps (655
 endpoints), the head registers -18,242 ps (417) and the quad outputs -7,850 ps
 (171). The payload paths run from the port register through the hash and the
-allocator's selects. The outputs and the pins' single-gate paths
-(``q0_req_ready`` -123.5 ps, ``offered_q[3]`` -97.4 ps) are worse than in
-``top-9`` without a change in their logic, so part of the difference comes
-from this placement and its slice views rather than from the RTL.
+allocator's selects.
+
+Main's RTL was then placed with the same flow on the same abstract, from a
+copy of commit ``9b4976d`` in the build folder (40.7 minutes), and read with
+placement parasitics only. There the request pins meet their slice registers
+(-0.7 ps), and the payload registers take only -337.7 ps, so ``top-9``'s
+-130.6 ps came mostly from its early slice views. On the same views the
+hash behind the port register is a loss: the input paths gain about 17 ps,
+and the port register's paths through the hash lose 64 ps and most of the
+TNS. That change was therefore withdrawn (the window, admission comment and
+plan text are those of main again). The hold mux stays, because the gate
+enable that it replaces sits at -56.6 ps already with ideal clocks and was
+clocked about 200 ps before the mean arrival in ``top-9``'s tree, while the
+hold mux costs about 50 ps against the spare valid path at placement. The
+branch's RTL, main with the hold mux alone, was not placed.
 
 Not done
 --------
 
 Clock tree, routing and sign-off timing were not run, so the removed gate
-enable has no figure after the tree. The hold mux and the hash in the port
-register's cycle are left open at -128.1 and -117.0 ps. The bench
+enable has no figure after the tree. The branch's final RTL (main with the
+hold mux) was not placed. Its bench passes (12 of 12 at the top, 11 of 11 at the slice,
+3701 quads per 1000 cycles, longest hit 10, coverage 99.4% lines and 98.3%
+branches) and it synthesizes to 46,149 cells, 463 more than main, which are
+the head registers' hold muxes. The hold mux is left open at -128.1 ps in the run
+above, since synthesis forms its enable ahead of the 112 muxes. The bench
 (``make bench``) and the top's mutants (``signoff run signoff/afu_top.toml
---only mutants``, 20.7 minutes on three cores) were run on the RTL of commit
-``0064ca0``, whose netlist equals that of ``eb4130f``.
+--only mutants``, 20.7 minutes on three cores) of the table were run on the
+RTL of commit ``0064ca0``, whose netlist equals that of ``eb4130f``. Mutants
+were not rerun after the withdrawal.

@@ -51,11 +51,11 @@ from here on.
 | mutants | 85% of all, 70% of control | top pass (26 of 30, 20 of 20 in `runs/bench-5.rst`); slice 26 of 30 and 19 of 20 | `make mutants`, commit `c219d9c`; `runs/bench-5.rst` |
 | coverage | 90% lines and branches | top 99.4% / 98.3%, slice 99.0% / 98.6% | `signoff --only coverage`, commit `c219d9c` |
 | slice cells | about 26,000 (ceiling 52,000) | 27,082 synthesized, 31,439 after routing | `slice-8` |
-| top cells | about 14,000 (ceiling 28,000; sign-off allows 42,000 at synthesis) | 45,982 synthesized (miss) | `rtl-3` |
+| top cells | about 14,000 (ceiling 28,000; sign-off allows 42,000 at synthesis) | 46,149 synthesized (miss) | `rtl-3` |
 | slice setup at SS | met after extraction | +6.3 ps | `slice-8` sign-off |
 | slice hold at FF | met after extraction | +1.8 ps | `slice-8` sign-off |
 | slice compare and resolve margin | at least 60 ps at SS | 116.4 ps placed, 80.9 ps at a trial global route | `slice-3` |
-| top setup at SS, placed | WNS no worse than -55 ps | -128.1 ps on `slice-8`'s abstract (miss; `rsp_ready` into the response head's hold mux, and the port register through the key hash into admission); -130.6 ps in `top-9` on early views, on the request pins' hash | `rtl-3`, `top-9` |
+| top setup at SS, placed | WNS no worse than -55 ps | -75.8 ps for the RTL before `rtl-3` on `slice-8`'s abstract (miss; `rsp_ready` into the response head's valid registers), -128.1 ps for `rtl-3`'s trial RTL; the present RTL (with the head's hold mux) not placed | `rtl-3` |
 | top setup and hold after extraction | met | setup -428.0 ps at SS (2,682 endpoints), hold -51.8 ps at SS and -9.2 ps at FF (miss; no setup repair after the tree) | `top-9` sign-off |
 | top static IR drop | 2% | 2.87% VDD, 3.17% VSS, worst inside the slices (miss) | `top-9` sign-off |
 | top outline | two rows of four slices, channels at most 12 um | 373.7 x 439.0 um, spine 106.4 um (21.6% filled), channels 10.8 um; global route without overflow, M7 at 5.3% | `top-9`, `make checks-targets` |
