@@ -151,7 +151,7 @@ placements below.
 Results
 -------
 
-The RTL of commit ``eb4130f`` was synthesized and placed with ``make top-place`` and
+The trial RTL of commit ``eb4130f`` (both changes) was synthesized and placed with ``make top-place`` and
 ``make top-report`` on three threads (42.6 minutes to the placed database),
 on ``slice-8``'s final abstract. ``top-9`` was placed on early views written
 from the slice's clock-tree database.
@@ -210,8 +210,8 @@ from the slice's clock-tree database.
      - not run
      - 26 of 30 (86.7%), control 100%, the same four survivors
 
-The request paths are met. The head's hold mux is now the worst path at
-placement. Synthesis makes the enable (``rsp_ready`` or an empty head) in an
+In this run the request paths are met and the head's hold mux is the worst
+path. Synthesis makes the enable (``rsp_ready`` or an empty head) in an
 ``OR2`` ahead of the 112 muxes, and merges the zero fill of invalid pixels
 into them, so the wire from the pin is followed by a gate of fanout 18, a
 buffer and two more gates::
