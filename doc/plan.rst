@@ -184,8 +184,10 @@ replay answer always passes the ring, which keeps its flags, taken from its
 addresses, off the path to the head register, and it leaves only when no quad
 answer is waiting, because a replay has no latency bound. Two registers beside
 the pins, the head and a spare, are the only logic that ``q<c>_rsp_ready``
-reaches in its own cycle. The slots send an answer while the pair has room,
-counted from a register of the transfers.
+reaches in its own cycle. It selects hold or load at their inputs and reaches no
+clock gate, because a clock gate samples its enable ahead of the mean register
+arrival that the port's input delay counts from. The slots send an answer while
+the pair has room, counted from a register of the transfers.
 
 Room is reserved at the claim and returned when the answer is sent to the pair,
 or at the miss. For a quad claimed in cycle 0 (edge 1) the answer comes out of
