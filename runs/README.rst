@@ -183,6 +183,24 @@ clock tree. The records below the table give the cause and the fix.
      - 0 (global route, M7 at 7.9%)
      - not run
      - 45,982 cells synthesized, 50,954 placed
+   * - ``slice-9``
+     - ``afu_slice``
+     - unbounded detailed route from ``slice-8``'s clock tree with new global-route adjustments
+     - +10.6 (global route, repaired)
+     - 0
+     - -0.8 (global route, repaired)
+     - 0 (global route)
+     - router markers 13,100, 2,184, 1,628, 214 after passes 0 to 3
+     - as ``slice-8`` up to the clock tree
+   * - ``top-10``
+     - ``afu_top``
+     - placement trial, quad port registers at the die edge
+     - -309.4
+     - -255,877
+     - -30.7 (ideal clocks)
+     - not run
+     - not run
+     - 52,096 cells placed
 
 Records
 -------
@@ -279,3 +297,10 @@ Records
    The port paths into the top's first registers: ``rsp_ready`` off the
    response head's clock gate, and the key hash behind the port register,
    withdrawn once main placed on the same views met the request pins.
+
+``slice-9.rst``
+   Global-route adjustments that move the slice's wires from M2 and M3 up to
+   M4 and M5, and the unbounded route that follows them.
+
+``top-10.rst``
+   A placement trial with the quad port registers held at the die edge.

@@ -52,7 +52,9 @@ die edge instead of the spine placed at -309.4 ps and was not kept
 **RTL freeze** is declared on the RTL of commit `65216dc` (the response
 store's age fix, `runs/rtl-1.rst`). Later RTL changes need a reason from a
 report, a review finding or a failing test. Coverage runs in CI with the bench
-from here on.
+from here on. One change followed: the response store's head takes
+`rsp_ready` at a hold mux instead of a clock gate enable, because top-9's
+sign-off timing failed that enable by 428 ps (`runs/rtl-3.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
