@@ -30,10 +30,13 @@ new adjustments, unbounded, on eight threads. The repair at global route
 ended at +10.6 ps of setup and -0.8 ps of hold (``slice-8``: +9.1 and -4.4).
 The router's markers after each pass::
 
-   pass               0        1       2       3
+   pass               0        1       2       3     4    5    6
    slice-8            16,942   3,446   (bounded)
-   slice-9            13,100   2,184   1,628   214
-   minutes, slice-9   50.4     77.5    64.6    37.5
+   slice-9            13,100   2,184   1,628   214   83   44   22
+   minutes, slice-9   50.4     77.5    64.6    37.5  about 8 each
+
+The route was still in its eighth pass when this record was written, so the
+repair stage, GDS and sign-off of this layout had not run.
 
 A trial with one free site right of every cell at placement
 (``set_placement_padding``) left 2,753 markers at 30% of the first pass,
