@@ -71,16 +71,19 @@ if {[llength $tags] != 4 || [llength $page] != 1 || [llength $miss_list] != 1} {
 set west_column [list [lindex $tags 0] [lindex $tags 1] $page]
 set east_column [list [lindex $tags 2] [lindex $tags 3]]
 
+# Macros of one column stand $macro_stack_gap apart: a fakeram's lowest pin lies 0.048 um above its
+# edge, and a wire on it then meets the obstruction of the macro below closer than M4's wide-metal
+# spacing of 0.072 um (3 router markers that no pass removed in slice-9).
 set y $core_south
 foreach inst $west_column {
   place_macro -macro_name [$inst getName] -location [list $core_west $y] -orientation MY
-  set y [expr {double([[$inst getBBox] yMax]) / $dbu}]
+  set y [expr {double([[$inst getBBox] yMax]) / $dbu + $macro_stack_gap}]
 }
 set y $core_south
 foreach inst $east_column {
   set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
   place_macro -macro_name [$inst getName] -location [list [expr {$core_east - $width}] $y] -orientation R0
-  set y [expr {double([[$inst getBBox] yMax]) / $dbu}]
+  set y [expr {double([[$inst getBBox] yMax]) / $dbu + $macro_stack_gap}]
 }
 set width [expr {double([[$miss_list getMaster] getWidth]) / $dbu}]
 set height [expr {double([[$miss_list getMaster] getHeight]) / $dbu}]

@@ -8,6 +8,9 @@ set utilization 0.52
 set height_over_width 2.0
 set core_margin 2.16
 set macro_keepout 1.08
+# between the macros of one column: a multiple of the row height and of the M4 pitch (0.27 and 0.048 um),
+# so that every macro keeps its pins on tracks and the rows stay whole
+set macro_stack_gap 2.16
 set pin_edge_band 5.4
 set pin_edge_band_density 50
 set hit_select_density 72
