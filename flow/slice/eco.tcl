@@ -75,7 +75,6 @@ proc slower_flavour {master} {
 # Slew and setup are repaired by swaps within a cell's footprint (flavour and like sizes), which
 # keep every pin in place and need no new wires, because each pass of the router over the whole
 # block takes 15 to 30 minutes.
-set slow_drivers {}
 if {$eco_new_cells} {
   repair_design -slew_margin $eco_slew_margin -cap_margin 10 -match_cell_footprint
 } else {
@@ -95,17 +94,6 @@ if {$eco_new_cells} {
     }
   }
   puts "eco slew: $swapped drivers swapped to a faster flavour"
-  # the drivers that have the fastest flavour and still drive too slow an edge are sized up below
-  foreach pin [get_pins -hierarchical *] {
-    if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] < $slew_limit} continue
-    foreach driver [get_pins -of_objects [get_nets -quiet -of_objects $pin]] {
-      if {[get_property $driver direction] ne "output"} continue
-      set cell [get_cells -of_objects $driver]
-      if {[faster_flavour [get_property $cell ref_name]] eq ""} {
-        dict set slow_drivers [[sta::sta_to_db_inst $cell] getName] 1
-      }
-    }
-  }
 }
 if {$eco_new_cells} {
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -match_cell_footprint \
@@ -148,46 +136,9 @@ if {$eco_new_cells} {
 }
 
 # with no new cells, a resize to another layout is taken back, so that every wire stays
-# A buffer or inverter that has the fastest flavour already and still drives too slow an edge (the
-# slice's input buffers at the pins, 100 um from their registers, in slice-9) is sized up two steps
-# within its function. Its wider layout moves its neighbours' pins, so the incremental global route
-# is started first and its nets are routed again below.
-proc larger_cell {master} {
-  set ladders {
-    BUF {x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f x16f x24}
-    INV {x1 x2 x3 x4 x5 x6 x8 x11 x13}
-  }
-  if {![regexp {^(BUF|INV)(x[0-9]+f?)(_ASAP7_75t_(SL|L|R))$} $master -> function size flavour]} {
-    return ""
-  }
-  set ladder [dict get $ladders $function]
-  set index [lsearch -exact $ladder $size]
-  if {$index < 0} {
-    return ""
-  }
-  return $function[lindex $ladder [expr {min($index + 2, [llength $ladder] - 1)}]]$flavour
-}
-set sized_cells {}
-if {!$eco_new_cells && [dict size $slow_drivers]} {
-  global_route -start_incremental
-  foreach name [dict keys $slow_drivers] {
-    set inst [$block findInst $name]
-    set master [[$inst getMaster] getName]
-    set larger [larger_cell $master]
-    if {$larger eq "" || $larger eq $master} {
-      puts "eco slew: $name ($master) has no larger size, left as it is"
-      continue
-    }
-    $inst swapMaster [[ord::get_db] findMaster $larger]
-    lappend sized_cells $name
-    puts "eco slew: $name sized from $master to $larger"
-  }
-}
-
 if {!$eco_new_cells} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {$name in $sized_cells} continue
     if {[dict exists $cells_before $name] && [dict get $cells_before $name] ne [cell_state $inst]} {
       puts "eco: $name taken back to [dict get $masters_before $name]"
       $inst swapMaster [[ord::get_db] findMaster [dict get $masters_before $name]]
@@ -243,7 +194,7 @@ puts "eco: [dict size $moved] cells added, moved or resized, $rerouted nets to r
 report_checks -path_delay max -corner slow -format end -group_path_count 5 -digits 1
 report_checks -path_delay min -corner fast -format end -group_path_count 5 -digits 1
 
-if {$eco_new_cells || [dict size $slow_drivers]} {
+if {$eco_new_cells} {
   global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 }
 if {$rerouted} {

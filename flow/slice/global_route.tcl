@@ -20,7 +20,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # repair against the global route's wires, then route again what moved
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $route_slew_margin -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # the kit's delay cells are barred from synthesis and setup repair and serve hold repair only,
 # where one of them replaces a chain of buffers on the scan shift paths

@@ -60,6 +60,9 @@ set clock_layers M2-M5
 # M2 and M3 carry every pin access, so the global route leaves most of them free and moves wires
 # up to M4 and M5 (the router's first pass left 13,100 markers, against 16,942 at 0.4 and 0.3)
 set route_adjustment {M2 0.6 M3 0.5 M4 0.15 M5 0.1}
+# the repair at global route aims this far (%) under the slew limit: in slice-9 the extracted route
+# put five input buffers' loads up to 8% over the limit that this repair had met with 10% to spare
+set route_slew_margin 25
 
 # the router's last pass, counted from 0; passes after the fourth repair only around the markers
 # and stop once none is left
