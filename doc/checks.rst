@@ -2,9 +2,10 @@ Project checks
 ==============
 
 The sign-off command judges each level alone and does not trace scan chains.
-Four checks of the project cover the rest: a shift through every scan chain
+Five checks of the project cover the rest: a shift through every scan chain
 of both levels, a four-state simulation of the reset, timing across the slice
-boundary with all eight slices in place, and the floorplan targets of the top.
+boundary with all eight slices in place, the floorplan targets of the top, and
+the setup slack that the slice's compare and resolve stages keep for the ECO.
 The skew at the port registers is left to the sign-off command, which measures
 it at every level. They run on a placed or routed database
 and are make targets in ``flow/checks.mk``.
@@ -30,6 +31,10 @@ and are make targets in ``flow/checks.mk``.
      - ``scripts/check_targets.tcl``
      - channels, spine density, SLVT share and pin sides are within their
        targets
+   * - ``checks-margin``
+     - ``scripts/check_eco_margin.tcl``
+     - the compare and resolve classes of the slice keep at least 60 ps of
+       setup slack at SS on its extracted final database
    * - ``checks``
      - all of the above
      -
@@ -124,3 +129,20 @@ on the north edge with ``clk`` within 5% of the die width from its centre, APB,
 ``pclk``, resets and test ports on the west edge, and every signal pin on M7
 or below.
 
+
+ECO margin
+----------
+
+The plan keeps 60 ps of setup slack at the slow corner on the slice's compare
+and resolve paths for the rate-check ECO. ``scripts/check_eco_margin.tcl``
+reads the slice's database with its parasitics at SS (``CHECKS_SLICE_DB`` and
+``FLAT_SLICE_SPEF``) and finds the worst path of two classes: the compare
+class ends in the compare register (``u_lookup.s3_*``); the resolve class starts
+in the compare register, a pending-miss entry or the resolve stage, and ends in
+an entry (its registers and clock gates), the resolve stage or the miss-list
+word map, so it also holds the completion check, which writes the entries.
+These are the classes of run ``slice-3``. The check fails when either class is
+under the bound (``ECO_MARGIN``, 60 ps), matches no register or has no timed
+path, and when the database or the parasitics are missing. It was seen to fail
+with ``ECO_MARGIN=100`` and with the parasitics missing on ``slice-9``'s final
+database, where it passes at 60 ps (compare 264.8 ps, resolve 83.0 ps).

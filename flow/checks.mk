@@ -16,9 +16,9 @@ CHECKS_RUN = taskset -c $(CHECKS_CPUS) timeout $(1)
 CHECKS_OPENROAD = taskset -c $(CHECKS_CPUS) timeout 3600 openroad -exit -no_init -threads 1
 TOP_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/afu_top.json'))['files']))")
 
-.PHONY: checks checks-netlists checks-netlist-slice checks-netlist-top checks-scan checks-scan-slice checks-scan-top checks-reset checks-flat checks-targets
+.PHONY: checks checks-netlists checks-netlist-slice checks-netlist-top checks-scan checks-scan-slice checks-scan-top checks-reset checks-flat checks-targets checks-margin
 
-checks: checks-scan checks-reset checks-flat checks-targets
+checks: checks-scan checks-reset checks-flat checks-targets checks-margin
 
 $(CHECKS_BUILD)/cells.v: scripts/cell_models.tcl
 	mkdir -p $(CHECKS_BUILD)
@@ -93,3 +93,10 @@ checks-targets:
 		$(CHECKS_OPENROAD) scripts/check_targets.tcl > $(CHECKS_BUILD)/targets_top.log 2>&1
 	@grep -h -E '^(PASS|FAIL|check_targets|Error)' $(CHECKS_BUILD)/targets_top.log || true
 	grep -q '^check_targets: all checks passed' $(CHECKS_BUILD)/targets_top.log
+
+# the setup slack that the compare and resolve stages keep for the ECO, on the slice's extracted database
+checks-margin:
+	mkdir -p $(CHECKS_BUILD)
+	DESIGN_BUILD=$(abspath build/afu_slice) MARGIN_DATABASE=$(CHECKS_SLICE_DB) MARGIN_SPEF=$(subst CORNER,SS,$(FLAT_SLICE_SPEF)) \
+		$(CHECKS_OPENROAD) scripts/check_eco_margin.tcl > $(CHECKS_BUILD)/eco_margin.log 2>&1; status=$$?; \
+		grep -h -E '^(PASS|FAIL|check_eco_margin|Error)' $(CHECKS_BUILD)/eco_margin.log; exit $$status

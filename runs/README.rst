@@ -185,13 +185,13 @@ clock tree. The records below the table give the cause and the fix.
      - 45,982 cells synthesized, 50,954 placed
    * - ``slice-9``
      - ``afu_slice``
-     - unbounded detailed route from ``slice-8``'s clock tree with new global-route adjustments
-     - +10.6 (global route, repaired)
+     - unbounded detailed route from ``slice-8``'s clock tree with new global-route adjustments, GDS and sign-off run
+     - +10.6 (global route, repaired); +3.6 (sign-off)
      - 0
-     - -0.8 (global route, repaired)
+     - +0.8 at FF (sign-off)
      - 0 (global route)
-     - router markers 13,100, 2,184, 1,628, 214 after passes 0 to 3
-     - as ``slice-8`` up to the clock tree
+     - 3 router markers after 28 passes; DRC and LVS clean; 5 pins over the slew limit
+     - 31,323 cells, 63.6% utilization
    * - ``top-10``
      - ``afu_top``
      - placement trial, quad port registers at the die edge

@@ -14,21 +14,29 @@ macros.
 
 ![Routed slice](doc/images/afu_slice_routed.png)
 
-The routed slice (run `slice-8`): tag ways and page table in the west and south
+The routed slice (run `slice-9`): tag ways and page table in the west and south
 east columns, miss list at the north east, all ports on the south edge.
 
 ## Status
 
-**Not signed off.** Both levels have a GDS and a whole sign-off run, from
-trial routes that were bounded to reach them: the slice's detailed route
-stopped after its second pass (run `slice-8`, flow of commit `a104676`, repair
-stage of commit `12a5eb6`), the top's after its first, without setup repair
-after the clock tree (run `top-9`, top RTL of commit `850192f`, flow of commit
-`d7d2f19`, final stage of commit `4926ead`). A detailed-route pass takes 50 to
-85 minutes on this machine. The slice's sign-off run fails only on what the
-bounded route left (router violations, DRC markers, shorts); its timing, IR
-drop, clocks, electrical checks, equivalence and gate-level simulation pass.
-The top's database predates the RTL freeze: its RTL lacks the response
+**Not signed off.** Both levels have a GDS and a whole sign-off run. The
+slice's latest layout is routed to the end (run `slice-9`: an unbounded
+detailed route of 28 passes, 5 hours 36 minutes on eight threads, from
+`slice-8`'s clock tree, with the slice flow and sign-off configuration of
+commit `e658ee6`). Its sign-off run fails on two things only: three router
+markers where a tag way's lowest pin meets the macro below it at M4's
+wide-metal spacing, and five input-buffer loads over the slew limit at SS
+(worst 344.5 ps against 320). DRC finds nothing beyond the rules that stock
+blocks break, LVS no short and no open, and timing (setup +3.6 ps at SS, hold
++0.8 ps at FF), IR drop, clocks, constraints, equivalence, bench, mutants,
+coverage and gate-level simulation pass (`runs/slice-9.rst`). The fixes for
+both are in the slice flow (macros of a column 2.16 um apart; the repair at
+global route aims 25% under the slew limit); a route of that flow is running
+as run `slice-10` and has not ended. The top's
+layout is a trial route, stopped after the detailed router's first pass and
+without setup repair after the clock tree (run `top-9`, top RTL of commit
+`850192f`, flow of commit `d7d2f19`, final stage of commit `4926ead`). The
+top's database predates the RTL freeze: its RTL lacks the response
 store's age fix, and it was placed and its tree built on early slice views
 written from the slice's clock-tree database. Its sign-off run was made from
 a checkout of commit `d7d2f19`, so that the RTL it judges is the one that was
@@ -63,11 +71,11 @@ sign-off timing failed that enable by 428 ps (`runs/rtl-3.rst`).
 | bench runs | all pass | 12 of 12 at the top, 35.5 s; 11 of 11 at the slice | `make bench`, commit `c219d9c` |
 | mutants | 85% of all, 70% of control | top pass (26 of 30, 20 of 20 in `runs/bench-5.rst`); slice 26 of 30 and 19 of 20 | `make mutants`, commit `c219d9c`; `runs/bench-5.rst` |
 | coverage | 90% lines and branches | top 99.4% / 98.3%, slice 99.0% / 98.6% | `signoff --only coverage`, commit `c219d9c` |
-| slice cells | about 26,000 (ceiling 52,000) | 27,082 synthesized, 31,439 after routing | `slice-8` |
+| slice cells | about 26,000 (ceiling 52,000) | 27,076 synthesized (sign-off's count), 31,323 after routing | `slice-9` sign-off |
 | top cells | about 14,000 (ceiling 28,000; sign-off allows 42,000 at synthesis) | 46,149 synthesized (miss) | `rtl-3` |
-| slice setup at SS | met after extraction | +6.3 ps | `slice-8` sign-off |
-| slice hold at FF | met after extraction | +1.8 ps | `slice-8` sign-off |
-| slice compare and resolve margin | at least 60 ps at SS | 116.4 ps placed, 80.9 ps at a trial global route | `slice-3` |
+| slice setup at SS | met after extraction | +3.6 ps (shift +1,710 ps) | `slice-9` sign-off |
+| slice hold at FF | met after extraction | +0.8 ps (SS +6.0 ps) | `slice-9` sign-off |
+| slice compare and resolve margin | at least 60 ps at SS | compare 264.8 ps, resolve 83.0 ps after extraction | `make checks-margin` on `slice-9`'s final database |
 | top setup at SS, placed | WNS no worse than -55 ps | -75.8 ps for the RTL before `rtl-3` on `slice-8`'s abstract (miss; `rsp_ready` into the response head's valid registers), -128.1 ps for `rtl-3`'s trial RTL; the present RTL (with the head's hold mux) not placed | `rtl-3` |
 | top setup and hold after extraction | met | setup -428.0 ps at SS (2,682 endpoints), hold -51.8 ps at SS and -9.2 ps at FF (miss; no setup repair after the tree) | `top-9` sign-off |
 | top static IR drop | 2% | 2.87% VDD, 3.17% VSS in sign-off; 2.15% and 2.60% with each bump fed along its pad; 1.45% and 1.87% with the M7 straps at 5.4 um on a copy of the database (the grid now has them, no layout built yet) | `top-9` sign-off, runs `lead-ir` and `lead-ir2` in `runs/top-9.rst` |
@@ -75,13 +83,14 @@ sign-off timing failed that enable by 428 ps (`runs/rtl-3.rst`).
 | top clock balance | spine and slice registers at one mean arrival | about 47 ps apart at SS on the routed slice views (balanced to `slice-6`'s insertion); spine registers 595.8 to 693.4 ps at SS | `top-9` |
 | top routing, DRC, LVS | clean | 25,546 router violations after one pass, 7,088 DRC markers (6,057 M4.W.3), 1,522 shorts (miss) | `top-9` sign-off |
 | flat timing across the hierarchy | met in every corner and mode | func SS setup -347.2 ps, hold -73.3 ps; func FF hold -11.8 ps (miss) | `make checks-flat` on `slice-8` and `top-9` |
-| SLVT share | at most 35% | slice 10.0% routed, top 10.6% routed | `slice-8`, `top-9` |
-| slice starting utilization, aspect | 52%, 1:2 | 51.5%, 75.6 x 151.2 um core; 63.7% after routing | `slice-8` |
-| slice clock insertion and spread at SS | | 296.2 ps mean, 32.8 ps spread over 5,334 registers | `slice-8` |
-| port-register skew | sign-off's bar | slice 13.8 ps at SS, 0 of 442 registers over | `slice-8` sign-off |
-| static IR drop | 1% slice, 2% top | slice 0.70% VDD, 0.68% VSS | `slice-8` sign-off |
-| DRC, LVS, routing | clean | slice: 3,446 router violations after two passes, 168 DRC markers, 222 shorts (miss) | `slice-8` sign-off |
-| equivalence | proved | slice netlist equal to its RTL after routing | `slice-8` sign-off |
+| SLVT share | at most 35% | slice 10.0% routed, top 10.6% routed | `slice-9`, `top-9` |
+| slice starting utilization, aspect | 52%, 1:2 | 51.5%, 75.6 x 151.2 um core; 63.6% after routing | `slice-9` (placement of `slice-8`) |
+| slice clock insertion and spread at SS | | 294.8 ps mean, 31.5 ps spread over 5,334 registers | `slice-9` |
+| port-register skew | sign-off's bar | slice 12.7 ps at SS | `slice-9` sign-off |
+| static IR drop | 1% slice, 2% top | slice 0.69% (4.8 mV) | `slice-9` sign-off |
+| DRC, LVS, routing | clean | slice: DRC and LVS clean; 3 router markers at the tag ways' lowest pins (miss) | `slice-9` sign-off |
+| slew, capacitance, fanout | within Liberty's and the SDC's limits | slice: 5 pins over the slew limit at SS, worst 344.5 ps (miss) | `slice-9` sign-off |
+| equivalence | proved | slice netlist equal to its RTL after routing | `slice-9` sign-off |
 | four-state reset simulation | no control output unknown | pass | `make checks-reset`, commit `931e6ce` |
 | scan shift simulation | every chain | slice pass on the `slice-8` final netlist (4 chains); top pass, 36 chains on the `top-9` final database | `make checks-scan-slice`, `make checks-scan-top`, this session (scripts unchanged since commit `02878e1`) |
 
@@ -101,7 +110,7 @@ Icarus Verilog, KLayout, Python 3, and Debian's `rumur` for the protocol models.
 | `make slice-cts slice-route slice-final slice-views` | the slice's clock tree, global and detailed routing, fill and GDS, and its views for the top; `make slice-views-cts` writes early views from the clock tree's database |
 | `make top-place top-report` | the top flow through placement on the slice abstract, with reports at placement and global route |
 | `make top-cts top-route top-final top-signoff` | the top's clock tree, routing, final stage with the slice's GDS merged, and its sign-off (run through in `top-9` with a bounded route and the trial settings below) |
-| `make checks` | the project's own checks: scan shift, four-state reset, flat timing, targets (`doc/checks.rst`) |
+| `make checks` | the project's own checks: scan shift, four-state reset, flat timing, targets, the slice's ECO margin (`doc/checks.rst`) |
 | `make signoff` | every level to GDS and its sign-off, then the own checks; with the default, unbounded routes it takes many hours on this machine and has not been run through in one go |
 
 Trial settings, read from the environment: `ROUTE_END_ITERATION` bounds the
