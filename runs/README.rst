@@ -192,6 +192,15 @@ clock tree. The records below the table give the cause and the fix.
      - 0 (global route)
      - 3 router markers after 28 passes; DRC and LVS clean; 5 pins over the slew limit
      - 31,323 cells, 63.6% utilization
+   * - ``top-11``
+     - ``afu_top``
+     - present RTL placed on ``slice-9``'s views, clock tree, global-route trials
+     - -86.7 placed; -151.0 after the tree; -261.5 at global route
+     - -11,880 placed; -83,449 after the tree; -156,432 at global route
+     - +13.7 after the tree (5,278 hold buffers)
+     - 0 (global route, M7 at 3.2%)
+     - not run
+     - 46,149 cells synthesized, 51,770 placed
    * - ``top-10``
      - ``afu_top``
      - placement trial, quad port registers at the die edge
@@ -300,7 +309,13 @@ Records
 
 ``slice-9.rst``
    Global-route adjustments that move the slice's wires from M2 and M3 up to
-   M4 and M5, and the unbounded route that follows them.
+   M4 and M5, the unbounded route that follows them, and its sign-off run,
+   which fails only on three markers at abutted macros and five slews.
 
 ``top-10.rst``
    A placement trial with the quad port registers held at the die edge.
+
+``top-11.rst``
+   The present top RTL placed and its tree built on the routed slice views,
+   with buffers at every port, and global-route trials that show the ports'
+   wires taking the channels' M3 and M5 instead of M7 over the slices.

@@ -76,7 +76,7 @@ sign-off timing failed that enable by 428 ps (`runs/rtl-3.rst`).
 | slice setup at SS | met after extraction | +3.6 ps (shift +1,710 ps) | `slice-9` sign-off |
 | slice hold at FF | met after extraction | +0.8 ps (SS +6.0 ps) | `slice-9` sign-off |
 | slice compare and resolve margin | at least 60 ps at SS | compare 264.8 ps, resolve 83.0 ps after extraction | `make checks-margin` on `slice-9`'s final database |
-| top setup at SS, placed | WNS no worse than -55 ps | -75.8 ps for the RTL before `rtl-3` on `slice-8`'s abstract (miss; `rsp_ready` into the response head's valid registers), -128.1 ps for `rtl-3`'s trial RTL; the present RTL (with the head's hold mux) not placed | `rtl-3` |
+| top setup at SS, placed | WNS no worse than -55 ps | -86.7 ps, TNS -11,880 ps (miss; `q0_req_ready`, whose inverter stood in the spine's middle, and `rsp_ready` into the response head); -151.0 ps after the tree, -261.5 ps at global route | `top-11` (present RTL, `slice-9`'s views) |
 | top setup and hold after extraction | met | setup -428.0 ps at SS (2,682 endpoints), hold -51.8 ps at SS and -9.2 ps at FF (miss; no setup repair after the tree) | `top-9` sign-off |
 | top static IR drop | 2% | 2.87% VDD, 3.17% VSS in sign-off; 2.15% and 2.60% with each bump fed along its pad; 1.45% and 1.87% with the M7 straps at 5.4 um on a copy of the database (the grid now has them, no layout built yet) | `top-9` sign-off, runs `lead-ir` and `lead-ir2` in `runs/top-9.rst` |
 | top outline | two rows of four slices, channels at most 12 um | 373.7 x 439.0 um, spine 106.4 um (21.6% filled), channels 10.8 um; global route without overflow, M7 at 5.3% | `top-9`, `make checks-targets` |
