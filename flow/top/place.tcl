@@ -112,6 +112,29 @@ foreach blockage $edge_blockages {
 
 source flow/top/scan_stitch.tcl
 
+# every port meets a buffer before any logic (the port-buffer rule of sign-off's electrical check).
+# buffer_ports passes over the clocks, the inputs that a mode holds by case analysis and some
+# inputs bound by set_max_delay, so the inputs still driving logic get theirs by insert_buffer.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+proc logic_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+set port_buffers 0
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {$net eq "NULL" || [$term getIoType] ne "INPUT" || [$term getName] in $clock_ports} continue
+  if {[logic_loads $net]} {
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer_[incr port_buffers]
+  }
+}
+puts "port buffers inserted past buffer_ports: $port_buffers"
+
 # electrical repair
 estimate_parasitics -placement
 repair_design

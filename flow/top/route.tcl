@@ -25,7 +25,9 @@ report_worst_slack -min -digits 1
 # (a trial route may skip it with TOP_NO_REPAIR=1, to reach the layout and sign-off first)
 if {!([info exists ::env(TOP_NO_REPAIR)] && $::env(TOP_NO_REPAIR))} {
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $tree_repair_iterations -verbose
+  if {!([info exists ::env(TOP_NO_SETUP_REPAIR)] && $::env(TOP_NO_SETUP_REPAIR))} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $tree_repair_iterations -verbose
+  }
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
   global_route -start_incremental
   detailed_placement

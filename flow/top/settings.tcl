@@ -24,6 +24,10 @@ set scan_pclk_chains {35}
 set place_density 0.55
 set setup_margin 10
 
+# every port meets a buffer first; the clock ports get theirs from the tree
+set port_buffer BUFx4_ASAP7_75t_R
+set clock_ports {clk pclk}
+
 # inputs that the constraints bound by set_max_delay instead of an input delay
 set asynchronous_inputs {rst_n presetn}
 
@@ -36,7 +40,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L
 # mean register arrival inside the slice behind its clock pin (ps), from the slice's final report
-set slice_insertion {slow 296.2 fast 172.6}
+set slice_insertion {slow 294.8 fast 170.8}
 set hold_margin 15
 set tree_repair_iterations 300
 
