@@ -117,8 +117,11 @@ mode::
    FLAT func SS: setup WNS -347.2 ps TNS -162987.7 ps, hold WNS -73.3 ps TNS -1610.8 ps (extracted)
 
 The worst hold path there runs from ``scan_in[34]`` into a response slot's
-scan input, which the functional mode times because the flat script does not
-hold ``scan_en`` low; that is a weakness of the script, not yet mended.
+scan input. This record first blamed a free ``scan_en`` in the flat script;
+that is wrong, since the script reads the constraints in the ``func`` mode,
+which hold ``scan_en`` at 0 by case analysis, and the scan input's hold check
+is timed all the same. Why sign-off's own ``func`` timing did not report that
+path was not traced.
 
 The other corners and modes of the flat timing::
 
@@ -133,8 +136,8 @@ that mode is half the shift period (5,000 ps), to a register of the ``pclk``
 side under the one-period bound on crossings (1,111 ps). Sign-off's own
 timing of the shift mode finds the same path (-4.72 ns at SS, 2 endpoints), so
 the constraints of the shift mode must bound the reset into the ``pclk`` side
-differently; that was not mended, nor the free ``scan_en`` of the flat
-script's functional mode.
+differently; that was not mended in this run (the shift mode now gives the
+resets the least shift budget, 500 ps, which no sign-off run has judged yet).
 
 ``doc/images/afu_top_routed.png`` is the final database, drawn by the final
 stage's picture step (``flow/top/picture.tcl``).
