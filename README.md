@@ -92,7 +92,7 @@ sign-off timing failed that enable by 428 ps (`runs/rtl-3.rst`).
 | slew, capacitance, fanout | within Liberty's and the SDC's limits | slice: 5 pins over the slew limit at SS, worst 344.5 ps (miss) | `slice-9` sign-off |
 | equivalence | proved | slice netlist equal to its RTL after routing | `slice-9` sign-off |
 | four-state reset simulation | no control output unknown | pass | `make checks-reset`, commit `931e6ce` |
-| scan shift simulation | every chain | slice pass on the `slice-8` final netlist (4 chains); top pass, 36 chains on the `top-9` final database | `make checks-scan-slice`, `make checks-scan-top`, this session (scripts unchanged since commit `02878e1`) |
+| scan shift simulation | every chain | slice pass on the `slice-9` final database (4 chains of 1,333 and 1,334 flops); top pass, 36 chains on the `top-9` final database | `make checks-scan-slice` (commit `07573d9`), `make checks-scan-top` (scripts unchanged since commit `02878e1`) |
 
 Open items and their reasons stand in `signoff/pending`.
 
