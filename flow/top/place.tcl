@@ -33,10 +33,8 @@ foreach inst [instances_of afu_slice] {
 
 # port registers beside their pins
 # A register that a quad or shading port feeds, or that drives one, through at most a few buffers is
-# put on the spine's edge nearest its pin and held there through global placement, and so are those
-# buffers and inverters (in top-11 the inverter of q0_req_ready stood 130 um into the spine, where
-# its register's other loads are, at -86.7 ps placed). The wire over the slice row is then the
-# whole of the port path, instead of a pull towards the crossbars.
+# put on the spine's edge nearest its pin and held there through global placement. The wire over the
+# slice row is then the whole of the port path, instead of a pull towards the crossbars.
 proc register_master {inst} {
   return [regexp {^(S?DFF|SDF|DFF)} [[$inst getMaster] getName]]
 }
@@ -44,7 +42,6 @@ proc buffer_master {inst} {
   return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
 proc port_registers {term} {
-  global port_gates
   set found {}
   set nets [list [$term getNet]]
   for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
@@ -58,7 +55,6 @@ proc port_registers {term} {
         if {[register_master $inst]} {
           lappend found $inst
         } elseif {[buffer_master $inst]} {
-          lappend port_gates $inst
           foreach other [$inst getITerms] {
             if {[[$other getMTerm] getSigType] ne "SIGNAL" || [$other getNet] eq "NULL"} continue
             if {[[$other getMTerm] getIoType] ne [$mterm getIoType]} {
@@ -95,15 +91,14 @@ foreach term [$block getBTerms] {
     continue
   }
   set x [expr {([[$term getBBox] xMin] + [[$term getBBox] xMax]) / 2}]
-  set port_gates {}
-  foreach inst [concat [port_registers $term] $port_gates] {
+  foreach inst [port_registers $term] {
     if {[$inst getPlacementStatus] eq "FIRM"} continue
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
     lappend held_registers $inst
   }
 }
-puts "port registers, with the buffers and inverters between them and their pins, held beside their pins: [llength $held_registers]"
+puts "port registers held beside their pins: [llength $held_registers]"
 
 # global placement
 global_placement -density $place_density -timing_driven -routability_driven
