@@ -201,6 +201,15 @@ clock tree. The records below the table give the cause and the fix.
      - 0 (global route, M7 at 3.2%)
      - not run
      - 46,149 cells synthesized, 51,770 placed
+   * - ``top-12``
+     - ``afu_top``
+     - placement trial, port gates held beside the port registers
+     - -84.5 placed; -205.9 at a trial global route
+     - -33,403 placed; -91,375 at a trial global route
+     - -37.3 (ideal clocks)
+     - 0 (trial global route)
+     - not run
+     - 52,220 cells placed
    * - ``top-10``
      - ``afu_top``
      - placement trial, quad port registers at the die edge
@@ -319,3 +328,7 @@ Records
    The present top RTL placed and its tree built on the routed slice views,
    with buffers at every port, and global-route trials that show the ports'
    wires taking the channels' M3 and M5 instead of M7 over the slices.
+
+``top-12.rst``
+   A placement trial holding the buffers and inverters between the ports and
+   their registers beside the registers, reverted.
