@@ -57,6 +57,19 @@ of 16,942 (`runs/slice-9.rst`). Holding the top's quad port registers at the
 die edge instead of the spine placed at -309.4 ps and was not kept
 (`runs/top-10.rst`).
 
+The present top RTL has been placed and its tree built on `slice-9`'s final
+views, with a buffer at every port (run `top-11`, top flow of commit
+`5a5beea`): -86.7 ps placed, -151.0 ps after the tree and -261.5 ps at global
+route, with no detailed route. The global route's worst paths show the top's
+structural problem: the ports' wires between the south pins and the spine
+take the channels beside the slices on M3 and M5 instead of M7 over them
+(about 200 ps on `q3_rsp_ready`), and the response head's registers are
+clocked up to 119 ps before the mean arrival that the port budgets count
+from. Route adjustments in the channels or over the slices and OpenROAD's
+other global router did not move those wires (`runs/top-11.rst`), and
+holding the port gates beside the port registers (`runs/top-12.rst`) was
+reverted.
+
 **RTL freeze** is declared on the RTL of commit `65216dc` (the response
 store's age fix, `runs/rtl-1.rst`). Later RTL changes need a reason from a
 report, a review finding or a failing test. Coverage runs in CI with the bench
@@ -72,7 +85,7 @@ sign-off timing failed that enable by 428 ps (`runs/rtl-3.rst`).
 | mutants | 85% of all, 70% of control | top pass (26 of 30, 20 of 20 in `runs/bench-5.rst`); slice 26 of 30 and 19 of 20 | `make mutants`, commit `c219d9c`; `runs/bench-5.rst` |
 | coverage | 90% lines and branches | top 99.4% / 98.3%, slice 99.0% / 98.6% | `signoff --only coverage`, commit `c219d9c` |
 | slice cells | about 26,000 (ceiling 52,000) | 27,076 synthesized (sign-off's count), 31,323 after routing | `slice-9` sign-off |
-| top cells | about 14,000 (ceiling 28,000; sign-off allows 42,000 at synthesis) | 46,149 synthesized (miss) | `rtl-3` |
+| top cells | about 14,000 (ceiling 28,000; sign-off allows 42,000 at synthesis) | 46,149 synthesized, 51,770 placed (miss) | `rtl-3`, `top-11` |
 | slice setup at SS | met after extraction | +3.6 ps (shift +1,710 ps) | `slice-9` sign-off |
 | slice hold at FF | met after extraction | +0.8 ps (SS +6.0 ps) | `slice-9` sign-off |
 | slice compare and resolve margin | at least 60 ps at SS | compare 264.8 ps, resolve 83.0 ps after extraction | `make checks-margin` on `slice-9`'s final database |
