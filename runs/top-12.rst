@@ -21,5 +21,9 @@ the input side held the buffers of ``rsp_ready``'s fan-out to the response
 head's 112 data registers in one spot beside the pin's register, and the head
 registers became the worst endpoints (``rsp_data[4]`` -84.5 ps). The trial
 global route of the report gave -205.9 ps (TNS -91,375 ps) against -166.0 ps.
-The change was reverted. Holding only the gates between a register and an
-output port remains untried.
+The change was reverted. A variant that held the gates of output ports only
+(run ``top-13``, same views and threads) held the same 1,427 cells and gave
+the same report to the last digit, so every gate held here stood between a
+register and an output: the head registers' data outputs, whose inverters
+then sat beside their registers, cost the ``rsp_ready`` paths into those
+registers.
