@@ -24,6 +24,5 @@ global route of the report gave -205.9 ps (TNS -91,375 ps) against -166.0 ps.
 The change was reverted. A variant that held the gates of output ports only
 (run ``top-13``, same views and threads) held the same 1,427 cells and gave
 the same report to the last digit, so every gate held here stood between a
-register and an output: the head registers' data outputs, whose inverters
-then sat beside their registers, cost the ``rsp_ready`` paths into those
-registers.
+register and an output. Why holding them cost the ``rsp_ready`` paths into
+the head registers was not traced.
