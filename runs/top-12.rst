@@ -17,9 +17,8 @@ port to its register beside that register as well, through global placement
 
 against -86.69 ps and -11,880 ps in ``top-11``. The ready outputs improved
 (``q0_req_ready`` -48.1 ps against -86.7 ps, ``q1_req_ready`` -71.7 ps), but
-the input side held the buffers of ``rsp_ready``'s fan-out to the response
-head's 112 data registers in one spot beside the pin's register, and the head
-registers became the worst endpoints (``rsp_data[4]`` -84.5 ps). The trial
+the response head's data registers became the worst endpoints, through
+``rsp_ready`` (``rsp_data[4]`` -84.5 ps). The trial
 global route of the report gave -205.9 ps (TNS -91,375 ps) against -166.0 ps.
 The change was reverted. A variant that held the gates of output ports only
 (run ``top-13``, same views and threads) held the same 1,427 cells and gave
