@@ -128,3 +128,16 @@ channels' three vertical layers to M7 alone over a slice. The other router of
 OpenROAD (trial D) put more of them on M7 over the slices (469 long guides)
 but overflowed on 23,969 nets, and its worst path, a slice's completion
 input, missed by 724 ps. None of the three was kept.
+
+Early sign-off
+--------------
+
+``signoff run signoff/afu_top.toml --early`` on the tree's database (run
+``top11-early``, commit ``a799815``, five threads, 2.5 minutes; ideal clocks and
+no parasitics) passes the checks that ``top-9``'s run never finished on the
+constraints::
+
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          23 of 23 items passed
+   figures: timed_endpoints=38692 exceptions=9 excepted_endpoints=328 max_delays_ns=1.111
