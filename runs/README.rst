@@ -192,6 +192,15 @@ clock tree. The records below the table give the cause and the fix.
      - 0 (global route)
      - 3 router markers after 28 passes; DRC and LVS clean; 5 pins over the slew limit
      - 31,323 cells, 63.6% utilization
+   * - ``slice-10``
+     - ``afu_slice``
+     - macros of a column 2.16 um apart, repair at global route 25% under the slew limit; detailed route running
+     - +9.9 (global route, repaired)
+     - 0
+     - -6.8 (global route, repaired)
+     - 0 (global route)
+     - router markers 13,582, 2,543, 1,890, 371, 119, 53, 49 after passes 0 to 6
+     - as ``slice-9``'s netlist
    * - ``top-11``
      - ``afu_top``
      - present RTL placed on ``slice-9``'s views, clock tree, global-route trials
@@ -332,3 +341,7 @@ Records
 ``top-12.rst``
    A placement trial holding the buffers and inverters between the ports and
    their registers beside the registers, reverted.
+
+``slice-10.rst``
+   The slice with its macros apart and the repair at global route 25% under
+   the slew limit, routed from its floorplan.
