@@ -23,10 +23,11 @@ Detailed route
 
 The router's markers after each pass, with ``slice-9`` on eight threads::
 
-   pass               0        1       2       3     4     5    6
-   slice-9            13,100   2,184   1,628   214   83    44   22
-   slice-10           13,582   2,543   1,890   371   119   53   49
-   minutes, slice-10  39.1     66.2    70.5    45.7  22.7  12.6  about 12
+   pass               0        1       2       3     4     5    6    7    8
+   slice-9            13,100   2,184   1,628   214   83    44   22   20   20
+   slice-10           13,582   2,543   1,890   371   119   53   49   29   25
+   minutes, slice-10  39.1     66.2    70.5    45.7  22.7  12.6  about 12 to 20 each
 
-The route was still running when this record was written, so its repair,
-GDS and sign-off had not run.
+The route was in its tenth pass at 21:22 when this record was written, so its
+repair, GDS and sign-off had not run. A script in the build cache was left
+to run them once the route ends; no result of it is recorded here.
