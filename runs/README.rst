@@ -219,6 +219,15 @@ clock tree. The records below the table give the cause and the fix.
      - 0 (trial global route)
      - not run
      - 52,220 cells placed
+   * - ``top-14``
+     - ``afu_top``
+     - global-route trials on ``top-11``'s tree; placement trial with the response heads at the die edge, tree stage stopped in setup repair
+     - -142.8 at global route with ``-resistance_aware`` on ``top-11``'s tree; -116.9 placed (trial); -142.1 in the tree's setup repair
+     - -78,325 at global route; -41,518 placed
+     - -28.8 at global route, not repaired; -37.5 placed (ideal clocks)
+     - 0 (global route, M7 at 9.6%)
+     - not run
+     - as ``top-11``
    * - ``top-10``
      - ``afu_top``
      - placement trial, quad port registers at the die edge
@@ -345,3 +354,8 @@ Records
 ``slice-10.rst``
    The slice with its macros apart and the repair at global route 25% under
    the slew limit, routed from its floorplan.
+
+``top-14.rst``
+   Global routing with the wires' resistance, which puts the port wires on M7
+   over the slices, and a placement trial with the response heads at the die
+   edge, not kept.

@@ -70,7 +70,7 @@ puts "spine: $crossing nets cross the midline"
 # congestion from a global route
 set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $build/reports/place_congestion.rpt -verbose
+global_route -resistance_aware -congestion_iterations 10 -allow_congestion -congestion_report_file $build/reports/place_congestion.rpt -verbose
 
 # timing on the global route's layers, since the placement estimate takes every wire at an
 # average layer's resistance and the port and spine wires run mostly on M6 and M7

@@ -14,7 +14,9 @@ file mkdir $reports
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 pin_access
-global_route -congestion_report_file $reports/congestion.rpt -verbose
+# Without the wires' resistance in the layer assignment, the port wires between the south pins and
+# the spine took the channels' M3 and M5 rather than M7 over the slices, about 200 ps on rsp_ready.
+global_route -resistance_aware -congestion_report_file $reports/congestion.rpt -verbose
 write_db $build/global_route.odb
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
