@@ -68,7 +68,16 @@ clocked up to 119 ps before the mean arrival that the port budgets count
 from. Route adjustments in the channels or over the slices and OpenROAD's
 other global router did not move those wires (`runs/top-11.rst`), and
 holding the port gates beside the port registers (`runs/top-12.rst`) was
-reverted.
+reverted. The global route now weighs each wire's resistance when it picks
+layers, which puts those wires on M7: on `top-11`'s tree database the global
+route then gives -142.8 ps instead of -261.5 ps (TNS -78,325 ps), and the
+worst path is no longer a port's (run `top-14`, commit `aea505c`). What
+remains is the logic from the issue windows' port registers to the allocator
+and admission registers (about 40 gates, 900 ps with ideal clocks and no
+wire), which needs a pipeline stage in the claim path or in admission. That
+changes the plan's hit latency and admission bound and has not been designed.
+Holding the response heads at the die edge (`runs/top-14.rst`) moved their
+loss into the spine-to-edge cycle and was not kept.
 
 **RTL freeze** is declared on the RTL of commit `65216dc` (the response
 store's age fix, `runs/rtl-1.rst`). Later RTL changes need a reason from a
@@ -89,7 +98,7 @@ sign-off timing failed that enable by 428 ps (`runs/rtl-3.rst`).
 | slice setup at SS | met after extraction | +3.6 ps (shift +1,710 ps) | `slice-9` sign-off |
 | slice hold at FF | met after extraction | +0.8 ps (SS +6.0 ps) | `slice-9` sign-off |
 | slice compare and resolve margin | at least 60 ps at SS | compare 264.8 ps, resolve 83.0 ps after extraction | `make checks-margin` on `slice-9`'s final database |
-| top setup at SS, placed | WNS no worse than -55 ps | -86.7 ps, TNS -11,880 ps (miss; `q0_req_ready`, whose inverter stood in the spine's middle, and `rsp_ready` into the response head); -151.0 ps after the tree, -261.5 ps at global route | `top-11` (present RTL, `slice-9`'s views) |
+| top setup at SS, placed | WNS no worse than -55 ps | -86.7 ps, TNS -11,880 ps (miss; `q0_req_ready`, whose inverter stood in the spine's middle, and `rsp_ready` into the response head); -151.0 ps after the tree, -261.5 ps at global route, -142.8 ps at a global route that weighs wire resistance (no repair) | `top-11` (present RTL, `slice-9`'s views), `top-14` |
 | top setup and hold after extraction | met | setup -428.0 ps at SS (2,682 endpoints), hold -51.8 ps at SS and -9.2 ps at FF (miss; no setup repair after the tree) | `top-9` sign-off |
 | top static IR drop | 2% | 2.87% VDD, 3.17% VSS in sign-off; 2.15% and 2.60% with each bump fed along its pad; 1.45% and 1.87% with the M7 straps at 5.4 um on a copy of the database (the grid now has them, no layout built yet) | `top-9` sign-off, runs `lead-ir` and `lead-ir2` in `runs/top-9.rst` |
 | top outline | two rows of four slices, channels at most 12 um | 373.7 x 439.0 um, spine 106.4 um (21.6% filled), channels 10.8 um; global route without overflow, M7 at 5.3% | `top-9`, `make checks-targets` |
