@@ -199,7 +199,7 @@ clock tree. The records below the table give the cause and the fix.
      - 0
      - -6.8 (global route, repaired)
      - 0 (global route)
-     - router markers 13,582, 2,543, 1,890, 371, 119, 53, 49, 29, 25 after passes 0 to 8
+     - router markers 13,582, 2,543, 1,890, 371, 119, 53, 29, 25, 25 after passes 0 to 8 of the second route (the first died in its tenth pass)
      - as ``slice-9``'s netlist
    * - ``top-11``
      - ``afu_top``

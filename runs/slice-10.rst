@@ -21,13 +21,17 @@ of hold at SS and FF.
 Detailed route
 --------------
 
-The router's markers after each pass, with ``slice-9`` on eight threads::
+The first detailed route, on ten threads, died with its session in the tenth
+pass. It was run again from the same global-route database on twelve threads
+(cores 0 to 11). The router's markers after each pass, with ``slice-9`` on
+eight threads::
 
    pass               0        1       2       3     4     5    6    7    8
    slice-9            13,100   2,184   1,628   214   83    44   22   20   20
-   slice-10           13,582   2,543   1,890   371   119   53   49   29   25
-   minutes, slice-10  39.1     66.2    70.5    45.7  22.7  12.6  about 12 to 20 each
+   slice-10, first    13,582   2,543   1,890   371   119   53   49   29   25
+   slice-10, second   13,582   2,543   1,890   371   119   53   29   25   25
+   minutes, second    40.5     58.7    59.5    45.1  24.5  16.6  19.0 17.1 14.9
 
-The route was in its tenth pass at 21:22 when this record was written, so its
-repair, GDS and sign-off had not run. A script in the build cache was left
-to run them once the route ends; no result of it is recorded here.
+The second route agreed with the first through the fifth pass and then
+differed. Its tenth pass had run for over an hour when this record was
+written.
