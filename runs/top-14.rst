@@ -64,6 +64,15 @@ the allocator (``u_allocator.gen_bus[0].gen_payload[1].u_clock_gate``,
 -142.8 ps). The route stage and the report's trial route now use
 ``-resistance_aware``.
 
+A last trial (H) ran the route stage as it now stands, with its repair, on
+another copy of ``top-11``'s tree database, three threads, stopping before the
+detailed route (``TOP_GLOBAL_ONLY=1``). The global route gave E's figures
+again. The repair then fixed 66 slew violations with 62 buffers and started
+setup repair at -142.8 ps (1,657 violating endpoints, end TNS -78,313 ps). It
+reached -76.1 ps (end TNS -54,909 ps) near its 250th iteration and drifted
+back to -86.6 ps (-47,794 ps) by the 673rd, when it was stopped before hold
+repair. No database of it was kept.
+
 Response heads at the die edge
 ------------------------------
 

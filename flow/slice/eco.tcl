@@ -128,6 +128,36 @@ for {set round 0} {$round < 4} {incr round} {
   if {!$swapped} break
 }
 
+# setup by flavour: the cells on a path that misses take a faster flavour while their hold slack
+# allows (slice-10 routed 3.2 ps short on one tag macro's write data)
+for {set round 0} {$round < 4} {incr round} {
+  sta::redirect_string_begin
+  report_checks -path_delay max -corner slow -slack_max 0 -group_path_count 50 -endpoint_path_count 1 \
+    -format full -digits 3
+  set report [sta::redirect_string_end]
+  set cells {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s+\S+\s+\S+\s+[\^v] (\S+)/(Y|QN|CON|SN) \(} $line -> name]} {
+      dict set cells $name 1
+    }
+  }
+  set swapped 0
+  foreach name [dict keys $cells] {
+    set cell [get_cells [regsub -all {[][]} $name {\\&}]]
+    set faster [faster_flavour [get_property $cell ref_name]]
+    if {$faster eq ""} continue
+    set hold_slack 1e9
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      set hold_slack [expr {min($hold_slack, [get_property $pin slack_min])}]
+    }
+    if {$hold_slack < 2 * $eco_hold_margin} continue
+    [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster $faster]
+    incr swapped
+  }
+  puts "eco setup round $round: [dict size $cells] cells on missing paths, $swapped swapped to a faster flavour"
+  if {!$swapped} break
+}
+
 # Buffers, whose nets must be routed, only where the swaps left hold short of zero.
 if {$eco_new_cells} {
   unset_dont_use [get_lib_cells $hold_buffers]
