@@ -194,13 +194,13 @@ clock tree. The records below the table give the cause and the fix.
      - 31,323 cells, 63.6% utilization
    * - ``slice-10``
      - ``afu_slice``
-     - macros of a column 2.16 um apart, repair at global route 25% under the slew limit; detailed route running
-     - +9.9 (global route, repaired)
+     - macros of a column 2.16 um apart, repair at global route 25% under the slew limit; routed, GDS, SIGNOFF PASS
+     - +5.7 after extraction (+9.9 at global route)
      - 0
-     - -6.8 (global route, repaired)
+     - +0.7 at FF after extraction
      - 0 (global route)
-     - router markers 13,582, 2,543, 1,890, 371, 119, 53, 29, 25, 25 after passes 0 to 8 of the second route (the first died in its tenth pass)
-     - as ``slice-9``'s netlist
+     - 0 router markers after 10 passes; DRC and LVS clean
+     - 31,596 cells, 63.9% utilization
    * - ``top-11``
      - ``afu_top``
      - present RTL placed on ``slice-9``'s views, clock tree, global-route trials

@@ -33,5 +33,73 @@ eight threads::
    minutes, second    40.5     58.7    59.5    45.1  24.5  16.6  19.0 17.1 14.9
 
 The second route agreed with the first through the fifth pass and then
-differed. Its tenth pass had run for over an hour when this record was
-written.
+differed. Its tenth pass (pass 9, 70 minutes) cleared the last 25 markers,
+and the route ended there with none, 5 hours 57 minutes on twelve threads.
+No marker stands at the macros' lowest pins, which the 2.16 um gap was for.
+
+Repair, GDS and sign-off
+------------------------
+
+The repair stage on the extracted route swapped 11 drivers to a faster
+flavour for slew and 100 to a slower one for hold, and left setup 3.2 ps short
+at one tag way's write data::
+
+   g_tag[3].u_tag_ram.u_macro/wd_in[29] (fakeram7_256x34) 1372.1 1375.3   -3.2 (VIOLATED)
+
+from ``u_lookup.s1_grant[1]``. The whole sign-off run on that layout (run
+``slice10-signoff``) failed on that path alone (``setup/func/SS``, -0.003209
+ns, 1 of 11,379 endpoints) and on the two pending rows that nothing failed
+under any more (routing and slew). The repair stage now also gives the cells
+on a path that misses setup a faster flavour where their hold slack is at
+least twice the hold margin, which needs no new wire. On the same route it
+swapped 12 of the 16 cells on the missing path, and the stage's own report
+then gave +5.7 ps of setup at SS and +0.7 ps of hold at FF, with no cell
+added or moved and no net routed again.
+
+The whole sign-off run on that layout (run ``slice10b-signoff``, slice flow and configuration of commit
+``e8ac32f``, twelve threads, 17 minutes)::
+
+   SIGNOFF PASS afu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``slice-9``
+     - ``slice-10``
+   * - setup at SS (ps)
+     - +3.6
+     - +5.7
+   * - hold at FF (ps)
+     - +0.8
+     - +0.7
+   * - router markers
+     - 3
+     - 0
+   * - slews over the limit
+     - 5 (worst 344.5 ps)
+     - 0
+   * - cells placed (SLVT share)
+     - 31,323 (10.0%)
+     - 31,596 (10.0%)
+   * - utilization after routing
+     - 63.6%
+     - 63.9%
+   * - static IR drop
+     - 0.69%
+     - 0.64% (4.5 mV)
+   * - clock insertion and spread at SS (ps)
+     - 294.8, 31.5
+     - 295.1, 35.5
+   * - port-register skew (ps)
+     - 12.7
+     - 19.7
+   * - power (mW)
+     -
+     - 48.7 (41.8 in the macros)
+
+DRC and LVS are clean (11,032 markers lie in the 12 rules that stock blocks
+break too), and bench, mutants (86.7%, 95.0% of control), coverage (99.0% of
+lines, 98.6% of branches), gate-level simulation, equivalence, crossings,
+clocks and constraints pass. The slice's views were written from this
+layout, one corner a session, and no top has been placed on them yet.
