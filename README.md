@@ -14,25 +14,18 @@ macros.
 
 ![Routed slice](doc/images/afu_slice_routed.png)
 
-The routed slice (run `slice-9`): tag ways and page table in the west and south
+The routed slice (run `slice-10`): tag ways and page table in the west and south
 east columns, miss list at the north east, all ports on the south edge.
 
 ## Status
 
-**Not signed off.** Both levels have a GDS and a whole sign-off run. The
-slice's latest layout is routed to the end (run `slice-9`: an unbounded
-detailed route of 28 passes, 5 hours 36 minutes on eight threads, from
-`slice-8`'s clock tree, with the slice flow and sign-off configuration of
-commit `e658ee6`). Its sign-off run fails on two things only: three router
-markers where a tag way's lowest pin meets the macro below it at M4's
-wide-metal spacing, and five input-buffer loads over the slew limit at SS
-(worst 344.5 ps against 320). DRC finds nothing beyond the rules that stock
-blocks break, LVS no short and no open, and timing (setup +3.6 ps at SS, hold
-+0.8 ps at FF), IR drop, clocks, constraints, equivalence, bench, mutants,
-coverage and gate-level simulation pass (`runs/slice-9.rst`). The fixes for
-both are in the slice flow (macros of a column 2.16 um apart; the repair at
-global route aims 25% under the slew limit); a route of that flow is running
-as run `slice-10` and has not ended. The top's
+**`afu_slice` is signed off; `afu_top` is not.** The slice's sign-off run
+gives SIGNOFF PASS (run `slice10b-signoff`, slice flow and sign-off
+configuration of commit `e8ac32f`): routed to zero markers in ten passes from
+its floorplan, with the macros of a column 2.16 um apart, the repair at global
+route 25% under the slew limit, and the repair stage's flavour swaps, setup
++5.7 ps at SS and hold +0.7 ps at FF after extraction, DRC and LVS clean, IR
+drop 0.64% (`runs/slice-10.rst`). The top's
 layout is a trial route, stopped after the detailed router's first pass and
 without setup repair after the clock tree (run `top-9`, top RTL of commit
 `850192f`, flow of commit `d7d2f19`, final stage of commit `4926ead`). The
@@ -93,11 +86,11 @@ sign-off timing failed that enable by 428 ps (`runs/rtl-3.rst`).
 | bench runs | all pass | 12 of 12 at the top, 35.5 s; 11 of 11 at the slice | `make bench`, commit `c219d9c` |
 | mutants | 85% of all, 70% of control | top pass (26 of 30, 20 of 20 in `runs/bench-5.rst`); slice 26 of 30 and 19 of 20 | `make mutants`, commit `c219d9c`; `runs/bench-5.rst` |
 | coverage | 90% lines and branches | top 99.4% / 98.3%, slice 99.0% / 98.6% | `signoff --only coverage`, commit `c219d9c` |
-| slice cells | about 26,000 (ceiling 52,000) | 27,076 synthesized (sign-off's count), 31,323 after routing | `slice-9` sign-off |
+| slice cells | about 26,000 (ceiling 52,000) | 27,076 synthesized (sign-off's count), 31,596 after routing | `slice-10` sign-off |
 | top cells | about 14,000 (ceiling 28,000; sign-off allows 42,000 at synthesis) | 46,149 synthesized, 51,770 placed (miss) | `rtl-3`, `top-11` |
-| slice setup at SS | met after extraction | +3.6 ps (shift +1,710 ps) | `slice-9` sign-off |
-| slice hold at FF | met after extraction | +0.8 ps (SS +6.0 ps) | `slice-9` sign-off |
-| slice compare and resolve margin | at least 60 ps at SS | compare 264.8 ps, resolve 83.0 ps after extraction | `make checks-margin` on `slice-9`'s final database |
+| slice setup at SS | met after extraction | +5.7 ps (shift +1,703 ps) | `slice-10` sign-off (`slice10b-signoff`, commit `e8ac32f`) |
+| slice hold at FF | met after extraction | +0.7 ps (SS +11.1 ps) | `slice-10` sign-off |
+| slice compare and resolve margin | at least 60 ps at SS | compare 268.7 ps, resolve 94.4 ps after extraction | `make checks-margin` on `slice-10`'s final database |
 | top setup at SS, placed | WNS no worse than -55 ps | -86.7 ps, TNS -11,880 ps (miss; `q0_req_ready`, whose inverter stood in the spine's middle, and `rsp_ready` into the response head); -151.0 ps after the tree, -261.5 ps at global route, -142.8 ps at a global route that weighs wire resistance (no repair) | `top-11` (present RTL, `slice-9`'s views), `top-14` |
 | top setup and hold after extraction | met | setup -428.0 ps at SS (2,682 endpoints), hold -51.8 ps at SS and -9.2 ps at FF (miss; no setup repair after the tree) | `top-9` sign-off |
 | top static IR drop | 2% | 2.87% VDD, 3.17% VSS in sign-off; 2.15% and 2.60% with each bump fed along its pad; 1.45% and 1.87% with the M7 straps at 5.4 um on a copy of the database (the grid now has them, no layout built yet) | `top-9` sign-off, runs `lead-ir` and `lead-ir2` in `runs/top-9.rst` |
@@ -105,14 +98,14 @@ sign-off timing failed that enable by 428 ps (`runs/rtl-3.rst`).
 | top clock balance | spine and slice registers at one mean arrival | about 47 ps apart at SS on the routed slice views (balanced to `slice-6`'s insertion); spine registers 595.8 to 693.4 ps at SS | `top-9` |
 | top routing, DRC, LVS | clean | 25,546 router violations after one pass, 7,088 DRC markers (6,057 M4.W.3), 1,522 shorts (miss) | `top-9` sign-off |
 | flat timing across the hierarchy | met in every corner and mode | func SS setup -347.2 ps, hold -73.3 ps; func FF hold -11.8 ps (miss) | `make checks-flat` on `slice-8` and `top-9` |
-| SLVT share | at most 35% | slice 10.0% routed, top 10.6% routed | `slice-9`, `top-9` |
-| slice starting utilization, aspect | 52%, 1:2 | 51.5%, 75.6 x 151.2 um core; 63.6% after routing | `slice-9` (placement of `slice-8`) |
-| slice clock insertion and spread at SS | | 294.8 ps mean, 31.5 ps spread over 5,334 registers | `slice-9` |
-| port-register skew | sign-off's bar | slice 12.7 ps at SS | `slice-9` sign-off |
-| static IR drop | 1% slice, 2% top | slice 0.69% (4.8 mV) | `slice-9` sign-off |
-| DRC, LVS, routing | clean | slice: DRC and LVS clean; 3 router markers at the tag ways' lowest pins (miss) | `slice-9` sign-off |
-| slew, capacitance, fanout | within Liberty's and the SDC's limits | slice: 5 pins over the slew limit at SS, worst 344.5 ps (miss) | `slice-9` sign-off |
-| equivalence | proved | slice netlist equal to its RTL after routing | `slice-9` sign-off |
+| SLVT share | at most 35% | slice 10.0% routed, top 10.6% routed | `slice-10`, `top-9` |
+| slice starting utilization, aspect | 52%, 1:2 | 51.5%, 75.6 x 151.2 um core; 63.9% after routing | `slice-10` (floorplan of `slice-8`'s netlist) |
+| slice clock insertion and spread at SS | | 295.1 ps mean, 35.5 ps spread over 5,334 registers | `slice-10` |
+| port-register skew | sign-off's bar | slice 19.7 ps | `slice-10` sign-off |
+| static IR drop | 1% slice, 2% top | slice 0.64% (4.5 mV) | `slice-10` sign-off |
+| DRC, LVS, routing | clean | slice: DRC and LVS clean, no router marker | `slice-10` sign-off |
+| slew, capacitance, fanout | within Liberty's and the SDC's limits | slice: pass | `slice-10` sign-off |
+| equivalence | proved | slice netlist equal to its RTL after routing | `slice-10` sign-off |
 | four-state reset simulation | no control output unknown | pass | `make checks-reset`, commit `931e6ce` |
 | scan shift simulation | every chain | slice pass on the `slice-9` final database (4 chains of 1,333 and 1,334 flops); top pass, 36 chains on the `top-9` final database | `make checks-scan-slice` (commit `07573d9`), `make checks-scan-top` (scripts unchanged since commit `02878e1`) |
 
