@@ -107,7 +107,7 @@ sign-off timing failed that enable by 428 ps (`runs/rtl-3.rst`).
 | slew, capacitance, fanout | within Liberty's and the SDC's limits | slice: pass | `slice-10` sign-off |
 | equivalence | proved | slice netlist equal to its RTL after routing | `slice-10` sign-off |
 | four-state reset simulation | no control output unknown | pass | `make checks-reset`, commit `931e6ce` |
-| scan shift simulation | every chain | slice pass on the `slice-9` final database (4 chains of 1,333 and 1,334 flops); top pass, 36 chains on the `top-9` final database | `make checks-scan-slice` (commit `07573d9`), `make checks-scan-top` (scripts unchanged since commit `02878e1`) |
+| scan shift simulation | every chain | slice pass on the `slice-10` final database (4 chains of 1,333 and 1,334 flops); top pass, 36 chains on the `top-9` final database | `make checks-scan-slice` (commit `fb39402` on `slice-10`), `make checks-scan-top` (scripts unchanged since commit `02878e1`) |
 
 Open items and their reasons stand in `signoff/pending`.
 
