@@ -390,7 +390,9 @@ module afu_allocator #(
     slice_lane_q <= slice_lane_next;
   end
 
-  // bus payloads, each on its own clock gate
+  // Bus payloads, each on its own clock gate. The gate opens on every bus that does not keep its
+  // claim, also with no quad to load, because a clock gate samples its enable ahead of its branch
+  // and the selects settle too late for that. A payload is used only with a quad on its bus.
   logic [3:0][1:0] payload_clock;
 
   for (genvar c = 0; c < 4; c++) begin : gen_bus
@@ -410,7 +412,7 @@ module afu_allocator #(
 
       afu_clock_gate u_clock_gate (
         .clk        (clk),
-        .enable     (!bus_hold[c][b] && |fin_entry[c][b]),
+        .enable     (!bus_hold[c][b]),
         .test_enable(test_enable),
         .gated_clk  (payload_clock[c][b])
       );
