@@ -6,6 +6,7 @@ source flow/top/libraries.tcl
 
 read_db $build/placed.odb
 source flow/common/timing.tcl
+source flow/top/clock_balance.tcl
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set reports $build/reports/cts
@@ -67,22 +68,8 @@ set register_input [$register_root findITerm A]
 set trunk [$register_input getNet]
 lassign [$register_root getLocation] split_x split_y
 
-proc place_buffer {name master x y input output} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $inst setLocation [expr {round($x)}] [expr {round($y)}]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $output
-  return $inst
-}
-
-# a net never takes its driver's name, since a Verilog netlist has one namespace for both
-proc clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
-  $net setSigType CLOCK
-  return $net
-}
+# gated branches against the ungated registers, with placement wires
+balance_gated_branches -placement
 
 # slice branch
 # one buffer at the split and one for each half of the spine, each driving its four slices' pins
@@ -180,7 +167,7 @@ repair_design -slew_margin 10 -cap_margin 10
 # The setup repair ran over 30 minutes without ending, also bounded to 300 passes an endpoint or
 # 300 iterations, so a trial may skip it (TOP_NO_SETUP_REPAIR=1) to reach the layout first.
 if {!([info exists ::env(TOP_NO_SETUP_REPAIR)] && $::env(TOP_NO_SETUP_REPAIR))} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 20 -max_iterations $tree_repair_iterations -verbose
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 20 -max_iterations $tree_repair_iterations -skip_last_gasp -verbose
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 detailed_placement

@@ -18,6 +18,21 @@ pin_access
 # the spine took the channels' M3 and M5 rather than M7 over the slices, about 200 ps on rsp_ready.
 global_route -resistance_aware -congestion_report_file $reports/congestion.rpt -verbose
 write_db $build/global_route.odb
+
+# The port budgets count from a register picked at the mean arrival when the constraints are read,
+# and with the global route's wires that register stood 44 ps after the mean on top-11, so the
+# constraints are read again on these wires.
+estimate_parasitics -global_routing
+source_constraints $constraints
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
+# gated branches against the ungated registers, with the global route's wires
+source flow/top/clock_balance.tcl
+balance_gated_branches -global_routing
+source_constraints $constraints
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_tns -digits 1
@@ -27,8 +42,10 @@ report_worst_slack -min -digits 1
 # (a trial route may skip it with TOP_NO_REPAIR=1, to reach the layout and sign-off first)
 if {!([info exists ::env(TOP_NO_REPAIR)] && $::env(TOP_NO_REPAIR))} {
   repair_design -slew_margin 10 -cap_margin 10
+  # On top-11's tree the repair's last-gasp passes ran past 600 iterations and gave back 10 ps of
+  # what the first 300 had won, so they are skipped.
   if {!([info exists ::env(TOP_NO_SETUP_REPAIR)] && $::env(TOP_NO_SETUP_REPAIR))} {
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $tree_repair_iterations -verbose
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $tree_repair_iterations -skip_last_gasp -verbose
   }
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
   global_route -start_incremental
