@@ -75,9 +75,13 @@ loss into the spine-to-edge cycle and was not kept.
 **RTL freeze** is declared on the RTL of commit `65216dc` (the response
 store's age fix, `runs/rtl-1.rst`). Later RTL changes need a reason from a
 report, a review finding or a failing test. Coverage runs in CI with the bench
-from here on. One change followed: the response store's head takes
+from here on. Two changes followed. The response store's head takes
 `rsp_ready` at a hold mux instead of a clock gate enable, because top-9's
-sign-off timing failed that enable by 428 ps (`runs/rtl-3.rst`).
+sign-off timing failed that enable by 428 ps (`runs/rtl-3.rst`). A second
+followed at commit `f2bea13`: the allocator's payload clock gates open in
+every cycle in which their bus keeps no claim, without the quad selects,
+because that enable was the top's worst endpoint at global route (-142.8 ps,
+`runs/rtl-4.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
