@@ -330,7 +330,10 @@ The ``clk`` pin sits at the centre of the north edge. Its trunk runs down the
 central channel to the middle of the spine and branches east and west to the
 eight slice clock pins and the spine's registers, balanced against the slices'
 insertion delay, so that slice and spine registers see the same arrival. The
-macros' clock pins hang on the register tree.
+macros' clock pins hang on the register tree. The branch behind each clock
+gate is delayed where it is early, until its registers see the mean arrival of
+the ungated spine registers. This is done once with placement wires after the
+tree is built and again with the global route's wires.
 
 Power and IR drop
 -----------------

@@ -55,7 +55,7 @@ $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/floorplan.odb flow/top/place.tcl flow/comm
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.odb flow/top/cts.tcl flow/top/clock_balance.tcl $(TOP_SLICE_VIEWS)/afu_slice_SS.lib $(TOP_COMMON)
 	$(call TOP_RUN,cts,flow/top/cts.tcl)
 
-$(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb flow/top/route.tcl flow/top/clock_balance.tcl $(TOP_COMMON)
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb flow/top/route.tcl $(TOP_COMMON)
 	$(call TOP_RUN,route,flow/top/route.tcl)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb flow/top/final.tcl $(TOP_COMMON)

@@ -89,7 +89,8 @@ Trial route
 -----------
 
 The global route of the tree's database, without repair, has no overflow on
-any layer (``doc/images/afu_top_congestion.png`` is its congestion map; the
+any layer (``doc/images/afu_top_congestion.png`` was its congestion map until
+``top-15``'s replaced it; the
 spine's middle, where the eight-way buses of the four clusters meet, is the
 most used area)::
 

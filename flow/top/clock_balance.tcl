@@ -61,8 +61,7 @@ proc delay_ahead_of_pin {iterm name} {
 # path into a response head and into a gate's enable. Delay buffers ahead of each early gate bring
 # its registers to the ungated registers' mean arrival, so that every spine register sees one.
 # The first round takes a delay buffer for 24 ps, more than it gives, so that it does not
-# overshoot; the second tops up from what each gate's buffers gave in the first. On a global
-# route each round is routed incrementally before it is measured.
+# overshoot; the second tops up from what each gate's buffers gave in the first.
 proc balance_gated_branches {parasitics} {
   set block [ord::get_db_block]
   set tolerance 10.0
@@ -71,9 +70,6 @@ proc balance_gated_branches {parasitics} {
   set groups [gated_arrivals $parasitics]
   foreach round {1 2} {
     set reference [mean [dict get $groups ""]]
-    if {$parasitics eq "-global_routing"} {
-      global_route -start_incremental
-    }
     dict for {gate arrivals} $groups {
       if {$gate eq ""} continue
       set early [expr {$reference - [mean $arrivals]}]
@@ -91,10 +87,6 @@ proc balance_gated_branches {parasitics} {
         delay_ahead_of_pin [[$block findInst $gate] findITerm CLK] ${gate}_delay_[expr {$count + $k}]
       }
       dict set added $gate [expr {$count + $more}]
-    }
-    if {$parasitics eq "-global_routing"} {
-      detailed_placement
-      global_route -end_incremental
     }
     set groups [gated_arrivals $parasitics]
   }

@@ -167,7 +167,7 @@ repair_design -slew_margin 10 -cap_margin 10
 # The setup repair ran over 30 minutes without ending, also bounded to 300 passes an endpoint or
 # 300 iterations, so a trial may skip it (TOP_NO_SETUP_REPAIR=1) to reach the layout first.
 if {!([info exists ::env(TOP_NO_SETUP_REPAIR)] && $::env(TOP_NO_SETUP_REPAIR))} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 20 -max_iterations $tree_repair_iterations -skip_last_gasp -verbose
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 20 -max_iterations $tree_repair_iterations -verbose
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 detailed_placement

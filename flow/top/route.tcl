@@ -29,28 +29,22 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 
-# gated branches against the ungated registers, with the global route's wires
-source flow/top/clock_balance.tcl
-balance_gated_branches -global_routing
-source_constraints $constraints
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_tns -digits 1
-report_worst_slack -min -digits 1
-
 # repair against the global route's wires, then route again what moved
 # (a trial route may skip it with TOP_NO_REPAIR=1, to reach the layout and sign-off first)
 if {!([info exists ::env(TOP_NO_REPAIR)] && $::env(TOP_NO_REPAIR))} {
   repair_design -slew_margin 10 -cap_margin 10
-  # On top-11's tree the repair's last-gasp passes ran past 600 iterations and gave back 10 ps of
-  # what the first 300 had won, so they are skipped.
+  # On top-11's and top-15's trees the setup repair here ran past 600 iterations, also with
+  # -max_iterations 300, and stopped gaining after about 300, so a trial may skip it
+  # (TOP_NO_SETUP_REPAIR=1) to reach the layout and its sign-off first.
   if {!([info exists ::env(TOP_NO_SETUP_REPAIR)] && $::env(TOP_NO_SETUP_REPAIR))} {
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $tree_repair_iterations -skip_last_gasp -verbose
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $tree_repair_iterations -verbose
   }
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+  # the wires that the legalizer moves are routed again with their resistance weighed, as in the
+  # first global route
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+  global_route -end_incremental -resistance_aware -congestion_report_file $reports/congestion_repaired.rpt
   estimate_parasitics -global_routing
   report_worst_slack -max -digits 1
   report_tns -digits 1
