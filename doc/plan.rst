@@ -332,8 +332,8 @@ eight slice clock pins and the spine's registers, balanced against the slices'
 insertion delay, so that slice and spine registers see the same arrival. The
 macros' clock pins hang on the register tree. The branch behind each clock
 gate is delayed where it is early, until its registers see the mean arrival of
-the ungated spine registers. This is done once with placement wires after the
-tree is built and again with the global route's wires.
+the ungated spine registers, measured with placement wires once the tree is
+built.
 
 Power and IR drop
 -----------------
