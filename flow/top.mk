@@ -19,8 +19,8 @@ TOP_COMMON := flow/common/libraries.tcl flow/common/checks.tcl flow/common/timin
 # a stage's database stands only once both modes' constraints pass on it
 define TOP_RUN
 	set -o pipefail; mkdir -p $(TOP_BUILD)/logs; \
-	$(TOP_ENV) taskset -c $(TOP_CPUS) openroad -exit -no_init -threads $(TOP_THREADS) -log $(TOP_BUILD)/logs/$(1).log $(2) > /dev/null \
-	|| { tail -n 30 $(TOP_BUILD)/logs/$(1).log; rm -f $(TOP_BUILD)/$(1).odb; exit 1; }
+	$(TOP_ENV) taskset -c $(TOP_CPUS) openroad -exit -no_init -threads $(TOP_THREADS) -log $(TOP_BUILD)/logs/$(1).log $(2) > $(TOP_BUILD)/logs/$(1).out \
+	|| { tail -n 30 $(TOP_BUILD)/logs/$(1).log $(TOP_BUILD)/logs/$(1).out; rm -f $(TOP_BUILD)/$(1).odb; exit 1; }
 	set -o pipefail; TOP_CHECK_DB=$(abspath $(TOP_BUILD)/$(1).odb) TOP_CHECK_MODE=shift \
 	$(TOP_ENV) taskset -c $(TOP_CPUS) openroad -exit -no_init -threads $(TOP_THREADS) -log $(TOP_BUILD)/logs/$(1)_shift.log flow/top/check.tcl > /dev/null \
 	|| { tail -n 30 $(TOP_BUILD)/logs/$(1)_shift.log; rm -f $(TOP_BUILD)/$(1).odb; exit 1; }

@@ -65,6 +65,8 @@ detailed_route -output_drc $reports/drc.rpt -output_maze $reports/maze.log -verb
   -drc_report_iter_step 1 -droute_end_iter $route_end_iteration
 puts "router violations: [detailed_route_num_drvs]"
 
+# kept before the checks, so that a failing check leaves the hour's route to be read
+write_db $build/route_unchecked.odb
 global_connect
 check_placement -verbose
 write_db $build/route.odb
