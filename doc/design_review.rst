@@ -169,7 +169,10 @@ outside the listed one (runs/top-2.rst) and the workload's rate stays below its
 goal. For DR-8, the trial global route of the top placed on the slice's final
 views (run top-6) has no overflow on any layer, with 2,021 nets across the
 midline of a spine sized for 2,294 wires, and the usage of each layer is
-committed in that record; the top's own routing has not been run. For DR-7, the four-state reset simulation passes on the RTL (it
+committed in that record. The route stage's global route of ``top-15`` (the
+present RTL on the signed-off slice's views) has no overflow on any layer
+either, with M7 at 13.5%, and its congestion map is
+``doc/images/afu_top_congestion.png``. For DR-7, the four-state reset simulation passes on the RTL (it
 found two unreset admission registers, which now reset), and the gate-level
 runs from random and all-ones starts fail at time 0 on an assertion of the top
 before the first reset (signoff/pending).

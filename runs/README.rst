@@ -228,6 +228,24 @@ clock tree. The records below the table give the cause and the fix.
      - 0 (global route, M7 at 9.6%)
      - not run
      - as ``top-11``
+   * - ``rtl-4``
+     - ``afu_top``
+     - bench and mutants on the allocator's payload gate enables
+     - not placed alone (``top-15`` carries it)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 45,932 cells synthesized
+   * - ``top-15``
+     - ``afu_top``
+     - present RTL on ``slice-10``'s views: placement, tree with gated branches balanced, global route, one detailed-route pass (database lost, stage run again)
+     - -119.2 placed; -187.7 after the tree; -142.9 at global route; -148.8 after slew and hold repair (no setup repair)
+     - -56,077 placed; -128,625 after the tree; -122,118 at global route, repaired
+     - +13.1 after the tree; +2.2 at global route, repaired
+     - 0 (global route, M7 at 13.5%)
+     - 26,483 router markers after the first pass
+     - 45,932 cells synthesized, 51,476 placed
    * - ``top-10``
      - ``afu_top``
      - placement trial, quad port registers at the die edge
@@ -359,3 +377,12 @@ Records
    Global routing with the wires' resistance, which puts the port wires on M7
    over the slices, and a placement trial with the response heads at the die
    edge, not kept.
+
+``rtl-4.rst``
+   The allocator's payload clock gates, which open in every cycle that the bus
+   keeps no claim, because the old enable came too late for a gate.
+
+``top-15.rst``
+   The present top RTL placed and routed on the signed-off slice, the
+   gated-branch balance of the tree, and the trials of the same balance at
+   global route and of split clock gates, neither kept.

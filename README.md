@@ -25,52 +25,37 @@ configuration of commit `e8ac32f`): routed to zero markers in ten passes from
 its floorplan, with the macros of a column 2.16 um apart, the repair at global
 route 25% under the slew limit, and the repair stage's flavour swaps, setup
 +5.7 ps at SS and hold +0.7 ps at FF after extraction, DRC and LVS clean, IR
-drop 0.64% (`runs/slice-10.rst`). The top's
-layout is a trial route, stopped after the detailed router's first pass and
-without setup repair after the clock tree (run `top-9`, top RTL of commit
-`850192f`, flow of commit `d7d2f19`, final stage of commit `4926ead`). The
-top's database predates the RTL freeze: its RTL lacks the response
-store's age fix, and it was placed and its tree built on early slice views
-written from the slice's clock-tree database. Its sign-off run was made from
-a checkout of commit `d7d2f19`, so that the RTL it judges is the one that was
-built; the top figures below come from that run (`runs/top-9.rst`). It fails
-on timing, IR drop, slew, routing, DRC, LVS and the gate-level simulation, and
-passes equivalence, crossings, the grid, placement and power. Its clocks,
-constraint and routing checks had not ended when these figures were taken, so
-that run is not complete.
+drop 0.64% (`runs/slice-10.rst`).
 
-Since those runs: the bench holds the design's checks off until its first
-reset ends, with which top-9's gate-level runs pass on both of its netlists;
-the shift mode's resets take the least shift budget, so that they meet the
-crossing bound; each bump now feeds its straps along the whole pad and the
-top's M7 straps stand at 5.4 um (IR figures below, measured on copies of
-top-9's database). The slice's global route now moves wires from M2 and M3 up
-to M4 and M5, which left 13,100 router markers after the first pass instead
-of 16,942 (`runs/slice-9.rst`). Holding the top's quad port registers at the
-die edge instead of the spine placed at -309.4 ps and was not kept
-(`runs/top-10.rst`).
+The top's only GDS and sign-off run are still those of `top-9`, whose RTL
+predates the RTL freeze (top RTL of commit `850192f`, flow of commit
+`d7d2f19`, sign-off from a checkout of `d7d2f19`, `runs/top-9.rst`). That run
+fails on timing, IR drop, slew, routing, DRC, LVS and the gate-level
+simulation, passes equivalence, crossings, the grid, placement and power, and
+its clocks, constraint and routing checks had not ended when its figures were
+taken. The top figures marked `top-9` below come from it.
 
-The present top RTL has been placed and its tree built on `slice-9`'s final
-views, with a buffer at every port (run `top-11`, top flow of commit
-`5a5beea`): -86.7 ps placed, -151.0 ps after the tree and -261.5 ps at global
-route, with no detailed route. The global route's worst paths show the top's
-structural problem: the ports' wires between the south pins and the spine
-take the channels beside the slices on M3 and M5 instead of M7 over them
-(about 200 ps on `q3_rsp_ready`), and the response head's registers are
-clocked up to 119 ps before the mean arrival that the port budgets count
-from. Route adjustments in the channels or over the slices and OpenROAD's
-other global router did not move those wires (`runs/top-11.rst`), and
-holding the port gates beside the port registers (`runs/top-12.rst`) was
-reverted. The global route now weighs each wire's resistance when it picks
-layers, which puts those wires on M7: on `top-11`'s tree database the global
-route then gives -142.8 ps instead of -261.5 ps (TNS -78,325 ps), and the
-worst path is no longer a port's (run `top-14`, commit `aea505c`). What
-remains is the logic from the issue windows' port registers to the allocator
-and admission registers (about 40 gates, 900 ps with ideal clocks and no
-wire), which needs a pipeline stage in the claim path or in admission. That
-changes the plan's hit latency and admission bound and has not been designed.
-Holding the response heads at the die edge (`runs/top-14.rst`) moved their
-loss into the spine-to-edge cycle and was not kept.
+The present top RTL (commit `f2bea13`) has been placed, its tree built and
+globally routed on the signed-off slice's views (run `top-15`, flow equal to
+commit `c88bab6` but for the setup repairs, which it skipped,
+`runs/top-15.rst`): -119.2 ps placed, -187.7 ps after the tree, -142.9 ps at
+global route and -148.8 ps after the slew and hold repair there, with no
+overflow on any layer. Its detailed route's first pass left 26,483 markers,
+and the stage then ended without writing its database; a fourth run of the
+route stage, which now keeps its database before its checks, was running when
+this README was written. So no top of the present RTL has a final database,
+GDS or sign-off run yet. The tree stage now brings every clock gate's branch
+to the ungated registers' mean arrival. The top's setup loss has two causes
+that the flow cannot remove: every quad port path loses about 60 ps to the 5%
+derates on the tree's 650 ps insertion, against the 720 ps budgets outside,
+and the allocator's claim logic is about 40 gates from the windows' port
+registers. Closing the second needs a pipeline stage in the claim path or in
+admission, which changes the plan's hit latency and admission bound and has
+not been designed. The setup repair at global route stopped gaining at
+-113.3 ps and ran past 800 iterations on `top-15`'s database, so the layout
+was made without it. Earlier top trials (holding port registers or response
+heads at the die edge, port gates beside port registers, split clock gates)
+are recorded in `runs/` and were not kept.
 
 **RTL freeze** is declared on the RTL of commit `65216dc` (the response
 store's age fix, `runs/rtl-1.rst`). Later RTL changes need a reason from a
@@ -87,19 +72,19 @@ because that enable was the top's worst endpoint at global route (-142.8 ps,
 |---|---|---|---|
 | workload rate (`bench_quads_per_kcycle`) | at least 3950 | 3701 (miss; frame starts, `runs/rtl-2.rst`) | bench `test=workload`, seed 1, commit `c219d9c` |
 | longest hit (`bench_max_hit_cycles`) | at most 11 | 10 (seed 1); at most 11 on workload seeds 1 to 31; 15 to 17 in the hot_slice run outside the bench (miss) | bench; `runs/rtl-1.rst`, `runs/top-5.rst` |
-| bench runs | all pass | 12 of 12 at the top, 35.5 s; 11 of 11 at the slice | `make bench`, commit `c219d9c` |
-| mutants | 85% of all, 70% of control | top pass (26 of 30, 20 of 20 in `runs/bench-5.rst`); slice 26 of 30 and 19 of 20 | `make mutants`, commit `c219d9c`; `runs/bench-5.rst` |
-| coverage | 90% lines and branches | top 99.4% / 98.3%, slice 99.0% / 98.6% | `signoff --only coverage`, commit `c219d9c` |
+| bench runs | all pass | top 16 of 16 items (its runs take 41 s); slice bench passes | `make bench`, commit `f2bea13` |
+| mutants | 85% of all, 70% of control | pass at both levels on commit `f2bea13`; the survivors' figures of `c219d9c` were top 26 of 30 (20 of 20 control) and slice 26 of 30 (19 of 20) | `make mutants`; `runs/rtl-4.rst`, `runs/bench-5.rst` |
+| coverage | 90% lines and branches | passes on commit `f2bea13`; top 99.4% / 98.3%, slice 99.0% / 98.6% on commit `c219d9c` | `signoff --only coverage` |
 | slice cells | about 26,000 (ceiling 52,000) | 27,076 synthesized (sign-off's count), 31,596 after routing | `slice-10` sign-off |
-| top cells | about 14,000 (ceiling 28,000; sign-off allows 42,000 at synthesis) | 46,149 synthesized, 51,770 placed (miss) | `rtl-3`, `top-11` |
+| top cells | about 14,000 (ceiling 28,000; sign-off allows 42,000 at synthesis) | 45,932 synthesized, 51,476 placed (miss) | `top-15` |
 | slice setup at SS | met after extraction | +5.7 ps (shift +1,703 ps) | `slice-10` sign-off (`slice10b-signoff`, commit `e8ac32f`) |
 | slice hold at FF | met after extraction | +0.7 ps (SS +11.1 ps) | `slice-10` sign-off |
 | slice compare and resolve margin | at least 60 ps at SS | compare 268.7 ps, resolve 94.4 ps after extraction | `make checks-margin` on `slice-10`'s final database |
-| top setup at SS, placed | WNS no worse than -55 ps | -86.7 ps, TNS -11,880 ps (miss; `q0_req_ready`, whose inverter stood in the spine's middle, and `rsp_ready` into the response head); -151.0 ps after the tree, -261.5 ps at global route, -142.8 ps at a global route that weighs wire resistance (no repair) | `top-11` (present RTL, `slice-9`'s views), `top-14` |
+| top setup at SS, placed | WNS no worse than -55 ps | -119.2 ps, TNS -56,077 ps (miss; `q0_req_ready`, admission's `req_ready` registers, the response data outputs); -187.7 ps after the tree, -142.9 ps at global route, -148.8 ps after slew and hold repair there, no setup repair | `top-15` (present RTL, `slice-10`'s views) |
 | top setup and hold after extraction | met | setup -428.0 ps at SS (2,682 endpoints), hold -51.8 ps at SS and -9.2 ps at FF (miss; no setup repair after the tree) | `top-9` sign-off |
 | top static IR drop | 2% | 2.87% VDD, 3.17% VSS in sign-off; 2.15% and 2.60% with each bump fed along its pad; 1.45% and 1.87% with the M7 straps at 5.4 um on a copy of the database (the grid now has them, no layout built yet) | `top-9` sign-off, runs `lead-ir` and `lead-ir2` in `runs/top-9.rst` |
 | top outline | two rows of four slices, channels at most 12 um | 373.7 x 439.0 um, spine 106.4 um (21.6% filled), channels 10.8 um; global route without overflow, M7 at 5.3% | `top-9`, `make checks-targets` |
-| top clock balance | spine and slice registers at one mean arrival | about 47 ps apart at SS on the routed slice views (balanced to `slice-6`'s insertion); spine registers 595.8 to 693.4 ps at SS | `top-9` |
+| top clock balance | spine and slice registers at one mean arrival | slices later by -11.9 ps at SS and 30.6 ps at FF after the tree, placement wires; no gated branch more than 10.1 ps before the ungated mean | `top-15`; routed figures only from `top-9` (spine registers 595.8 to 693.4 ps at SS) |
 | top routing, DRC, LVS | clean | 25,546 router violations after one pass, 7,088 DRC markers (6,057 M4.W.3), 1,522 shorts (miss) | `top-9` sign-off |
 | flat timing across the hierarchy | met in every corner and mode | func SS setup -347.2 ps, hold -73.3 ps; func FF hold -11.8 ps (miss) | `make checks-flat` on `slice-8` and `top-9` |
 | SLVT share | at most 35% | slice 10.0% routed, top 10.6% routed | `slice-10`, `top-9` |
@@ -110,7 +95,7 @@ because that enable was the top's worst endpoint at global route (-142.8 ps,
 | DRC, LVS, routing | clean | slice: DRC and LVS clean, no router marker | `slice-10` sign-off |
 | slew, capacitance, fanout | within Liberty's and the SDC's limits | slice: pass | `slice-10` sign-off |
 | equivalence | proved | slice netlist equal to its RTL after routing | `slice-10` sign-off |
-| four-state reset simulation | no control output unknown | pass | `make checks-reset`, commit `931e6ce` |
+| four-state reset simulation | no control output unknown | pass | `make checks-reset`, commit `f2bea13` |
 | scan shift simulation | every chain | slice pass on the `slice-10` final database (4 chains of 1,333 and 1,334 flops); top pass, 36 chains on the `top-9` final database | `make checks-scan-slice` (commit `fb39402` on `slice-10`), `make checks-scan-top` (scripts unchanged since commit `02878e1`) |
 
 Open items and their reasons stand in `signoff/pending`.
