@@ -29,12 +29,13 @@ define TOP_RUN
 	$(TOP_ENV) openroad -exit -no_init -log $(TOP_BUILD)/logs/$(1)_picture.log flow/top/picture.tcl > /dev/null
 endef
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-signoff top-report top-early top-early-synth top-ci FORCE
+.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-final top-signoff top-report top-early top-early-synth top-ci FORCE
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-place: $(TOP_BUILD)/placed.odb
 top-cts: $(TOP_BUILD)/cts.odb
+top-global-route: $(TOP_BUILD)/global_route.odb
 top-route: $(TOP_BUILD)/route.odb
 top-final: $(TOP_BUILD)/final.gds
 
@@ -55,7 +56,10 @@ $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/floorplan.odb flow/top/place.tcl flow/comm
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.odb flow/top/cts.tcl flow/top/clock_balance.tcl $(TOP_SLICE_VIEWS)/afu_slice_SS.lib $(TOP_COMMON)
 	$(call TOP_RUN,cts,flow/top/cts.tcl)
 
-$(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb flow/top/route.tcl $(TOP_COMMON)
+$(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/cts.odb flow/top/global_route.tcl $(TOP_COMMON)
+	$(call TOP_RUN,global_route,flow/top/global_route.tcl)
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb flow/top/route.tcl $(TOP_COMMON)
 	$(call TOP_RUN,route,flow/top/route.tcl)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb flow/top/final.tcl $(TOP_COMMON)

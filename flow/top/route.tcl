@@ -1,64 +1,13 @@
 source flow/top/settings.tcl
 source flow/common/checks.tcl
-source flow/top/checks.tcl
 set from_database 1
 source flow/top/libraries.tcl
 
-read_db $build/cts.odb
-set ::clock_tree_built 1
-source flow/common/timing.tcl
+read_db $build/global_route.odb
 set reports $build/reports/route
 file mkdir $reports
 
-# global route; the spine's east-west wires share M2, M4 and M6 with its cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
-pin_access
-# Without the wires' resistance in the layer assignment, the port wires between the south pins and
-# the spine took the channels' M3 and M5 rather than M7 over the slices, about 200 ps on rsp_ready.
-global_route -resistance_aware -congestion_report_file $reports/congestion.rpt -verbose
-write_db $build/global_route.odb
-
-# The port budgets count from a register picked at the mean arrival when the constraints are read,
-# and with the global route's wires that register stood 44 ps after the mean on top-11, so the
-# constraints are read again on these wires.
-estimate_parasitics -global_routing
-source_constraints $constraints
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_tns -digits 1
-report_worst_slack -min -digits 1
-
-# repair against the global route's wires, then route again what moved
-# (a trial route may skip it with TOP_NO_REPAIR=1, to reach the layout and sign-off first)
-if {!([info exists ::env(TOP_NO_REPAIR)] && $::env(TOP_NO_REPAIR))} {
-  repair_design -slew_margin 10 -cap_margin 10
-  # On top-11's and top-15's trees the setup repair here ran past 600 iterations, also with
-  # -max_iterations 300, and stopped gaining after about 300, so a trial may skip it
-  # (TOP_NO_SETUP_REPAIR=1) to reach the layout and its sign-off first.
-  if {!([info exists ::env(TOP_NO_SETUP_REPAIR)] && $::env(TOP_NO_SETUP_REPAIR))} {
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $tree_repair_iterations -verbose
-  }
-  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
-  # the wires that the legalizer moves are routed again with their resistance weighed, as in the
-  # first global route
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -resistance_aware -congestion_report_file $reports/congestion_repaired.rpt
-  estimate_parasitics -global_routing
-  report_worst_slack -max -digits 1
-  report_tns -digits 1
-  report_worst_slack -min -digits 1
-}
-
-repair_antennas
-check_antennas -report_file $reports/antennas.txt
-
-if {[info exists ::env(TOP_GLOBAL_ONLY)] && $::env(TOP_GLOBAL_ONLY)} {
-  write_db $build/global_route_repaired.odb
-  return
-}
-
 # a route that still holds violations after its last pass is kept, so that the layout can be
 # finished and judged; sign-off's routing and drc checks then fail on what is left
 detailed_route -output_drc $reports/drc.rpt -output_maze $reports/maze.log -verbose 1 \
