@@ -113,7 +113,7 @@ Icarus Verilog, KLayout, Python 3, and Debian's `rumur` for the protocol models.
 | `make slice-place slice-report` | the slice flow through detailed placement, with reports |
 | `make slice-cts slice-route slice-final slice-views` | the slice's clock tree, global and detailed routing, fill and GDS, and its views for the top; `make slice-views-cts` writes early views from the clock tree's database |
 | `make top-place top-report` | the top flow through placement on the slice abstract, with reports at placement and global route |
-| `make top-cts top-route top-final top-signoff` | the top's clock tree, routing, final stage with the slice's GDS merged, and its sign-off (run through in `top-9` with a bounded route and the trial settings below) |
+| `make top-cts top-global-route top-route top-final top-signoff` | the top's clock tree, global route with its repair, detailed route, final stage with the slice's GDS merged, and its sign-off (run through in `top-9` with a bounded route and the trial settings below) |
 | `make checks` | the project's own checks: scan shift, four-state reset, flat timing, targets, the slice's ECO margin (`doc/checks.rst`) |
 | `make signoff` | every level to GDS and its sign-off, then the own checks; with the default, unbounded routes it takes many hours on this machine and has not been run through in one go |
 
