@@ -88,46 +88,58 @@ module afu_allocator #(
   // slice won can be claimed within the cluster's two claims and no won slice stays idle. A cluster
   // whose response fifo has room for one claim only offers its oldest quad, because a second
   // winner could not be claimed and would leave its slice idle while another cluster's quad waits.
-  logic [3:0][3:0] nominated;
+  logic [3:0][3:0] oldest;
+  logic [3:0][3:0] second;
+  logic [3:0][3:0] offered;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       for (int i = 0; i < 4; i++) begin
-        logic [2:0] older_eligible;
-        older_eligible = '0;
+        logic [3:0] ahead;
         for (int j = 0; j < 4; j++) begin
-          if (j != i && entry_eligible[c][j] && entry_older[c][j][i]) begin
-            older_eligible = older_eligible + 3'd1;
-          end
+          ahead[j] = j != i && entry_eligible[c][j] && entry_older[c][j][i];
         end
-        nominated[c][i] = entry_eligible[c][i] && (older_eligible == 3'd0 || (older_eligible == 3'd1 && quad_room_two[c]));
+        oldest[c][i] = entry_eligible[c][i] && ahead == 4'b0;
+        second[c][i] = entry_eligible[c][i] && (ahead == 4'b0001 || ahead == 4'b0010 || ahead == 4'b0100 || ahead == 4'b1000);
       end
+      offered[c] = (oldest[c] | (second[c] & {4{quad_room_two[c]}})) & {4{quad_room_one[c]}};
     end
   end
 
-  // each cluster's oldest quad for each slice
-  logic [3:0][7:0]      quad_candidate;
-  logic [3:0][7:0][3:0] quad_entry;
-  logic [3:0][7:0][2:0] quad_age;
+  // slices of the offered quads
+  logic [3:0][3:0][7:0] entry_decode;
+  logic [3:0][7:0]      oldest_slice;
+  logic [3:0][7:0]      second_slice;
+  logic [7:0]           slice_wanted;
+  logic [7:0]           quad_urgent;
 
   always_comb begin
-    quad_candidate = '0;
-    quad_entry = '0;
-    quad_age = '0;
+    oldest_slice = '0;
+    second_slice = '0;
+    slice_wanted = '0;
+    quad_urgent = '0;
     for (int c = 0; c < 4; c++) begin
-      for (int s = 0; s < 8; s++) begin
-        for (int i = 0; i < 4; i++) begin
-          if (nominated[c][i] && entry_slice[c][i] == 3'(s) && quad_room_one[c]) begin
-            quad_candidate[c][s] = 1'b1;
-            quad_entry[c][s][i] = 1'b1;
-            quad_age[c][s] = quad_age[c][s] | entry_age[c][i];
+      for (int i = 0; i < 4; i++) begin
+        entry_decode[c][i] = 8'b1 << entry_slice[c][i];
+        if (oldest[c][i]) begin
+          oldest_slice[c] = oldest_slice[c] | entry_decode[c][i];
+        end
+        if (second[c][i]) begin
+          second_slice[c] = second_slice[c] | entry_decode[c][i];
+        end
+        if (offered[c][i]) begin
+          slice_wanted = slice_wanted | entry_decode[c][i];
+          if (32'(entry_age[c][i]) >= URGENT_AGE) begin
+            quad_urgent = quad_urgent | entry_decode[c][i];
           end
         end
       end
     end
   end
 
-  // oldest quad first, rotating priority among quads of equal age
+  // Oldest quad first, rotating priority among quads of equal age. Every pair of quads of two
+  // clusters is ranked from the window registers alone, so that only the offers remain to be
+  // added once they settle.
   logic [1:0]      tie_pointer_q;
   logic [3:0][1:0] tie_rank;
 
@@ -137,18 +149,35 @@ module afu_allocator #(
     end
   end
 
-  logic [7:0][3:0] quad_win;
+  logic [3:0][3:0][3:0][3:0] ahead_of;
+  logic [3:0][3:0][3:0][3:0] passed;
+  logic [3:0][3:0]           beaten;
 
   always_comb begin
-    for (int s = 0; s < 8; s++) begin
-      for (int c = 0; c < 4; c++) begin
-        quad_win[s][c] = quad_candidate[c][s];
+    ahead_of = '0;
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < 4; i++) begin
+        for (int d = c + 1; d < 4; d++) begin
+          for (int j = 0; j < 4; j++) begin
+            ahead_of[c][i][d][j] = entry_age[c][i] > entry_age[d][j]
+                                   || (entry_age[c][i] == entry_age[d][j] && tie_rank[c] < tie_rank[d]);
+          end
+        end
+      end
+    end
+    passed = '0;
+    beaten = '0;
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < 4; i++) begin
         for (int d = 0; d < 4; d++) begin
-          if (d != c && quad_candidate[d][s]) begin
-            if (quad_age[d][s] > quad_age[c][s]) begin
-              quad_win[s][c] = 1'b0;
-            end else if (quad_age[d][s] == quad_age[c][s] && tie_rank[d] < tie_rank[c]) begin
-              quad_win[s][c] = 1'b0;
+          for (int j = 0; j < 4; j++) begin
+            if (d < c) begin
+              passed[c][i][d][j] = entry_slice[d][j] == entry_slice[c][i] && ahead_of[d][j][c][i];
+            end else if (d > c) begin
+              passed[c][i][d][j] = entry_slice[d][j] == entry_slice[c][i] && !ahead_of[c][i][d][j];
+            end
+            if (offered[d][j] && passed[c][i][d][j]) begin
+              beaten[c][i] = 1'b1;
             end
           end
         end
@@ -160,24 +189,11 @@ module afu_allocator #(
   // quad for the slice is URGENT_AGE cycles old
   logic [7:0][1:0] rp_pointer_q;
   logic [7:0][2:0] starve_q;
-  logic [7:0]      quad_urgent;
   logic [7:0][3:0] replay_candidate;
   logic [7:0][3:0] replay_pick;
   logic [7:0]      replay_forced;
   logic [7:0][3:0] forced_win;
   logic [7:0][3:0] idle_win;
-  logic [7:0][3:0] quad_slot_win;
-
-  always_comb begin
-    for (int s = 0; s < 8; s++) begin
-      quad_urgent[s] = 1'b0;
-      for (int c = 0; c < 4; c++) begin
-        if (quad_candidate[c][s] && 32'(quad_age[c][s]) >= URGENT_AGE) begin
-          quad_urgent[s] = 1'b1;
-        end
-      end
-    end
-  end
 
   // a queue is granted again only if it still holds a requester after the grants in flight
   always_comb begin
@@ -193,40 +209,26 @@ module afu_allocator #(
       end
       replay_forced[s] = |replay_candidate[s] && 32'(starve_q[s]) >= REPLAY_WAIT && !quad_urgent[s];
       forced_win[s] = replay_forced[s] ? replay_pick[s] : 4'b0;
-      quad_slot_win[s] = replay_forced[s] ? 4'b0 : quad_win[s];
-      idle_win[s] = (replay_forced[s] || |quad_win[s]) ? 4'b0 : replay_pick[s];
+      idle_win[s] = (replay_forced[s] || slice_wanted[s]) ? 4'b0 : replay_pick[s];
     end
   end
 
-  // the two oldest winning quads of each cluster, and its first forced and idle replays
+  // A quad wins when no quad of another cluster for its slice ranks ahead, and no replay is forced
+  // there. At most the oldest and second quads of a cluster win, and they go out in age order.
   logic [3:0][3:0] entry_win;
-  logic [3:0][3:0] quad_first;
-  logic [3:0][3:0] quad_second;
+  logic [3:0]      oldest_won;
+  logic [3:0]      second_won;
   logic [3:0][7:0] forced_first;
   logic [3:0][7:0] idle_first;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       for (int i = 0; i < 4; i++) begin
-        entry_win[c][i] = 1'b0;
-        for (int s = 0; s < 8; s++) begin
-          if (quad_slot_win[s][c] && quad_entry[c][s][i]) begin
-            entry_win[c][i] = 1'b1;
-          end
-        end
+        entry_win[c][i] = offered[c][i] && !beaten[c][i]
+                          && (32'(entry_age[c][i]) >= URGENT_AGE || !(|(replay_forced & entry_decode[c][i])));
       end
-
-      for (int i = 0; i < 4; i++) begin
-        logic [2:0] older_wins;
-        older_wins = '0;
-        for (int j = 0; j < 4; j++) begin
-          if (j != i && entry_win[c][j] && entry_older[c][j][i]) begin
-            older_wins = older_wins + 3'd1;
-          end
-        end
-        quad_first[c][i] = entry_win[c][i] && older_wins == 3'd0;
-        quad_second[c][i] = entry_win[c][i] && older_wins == 3'd1;
-      end
+      oldest_won[c] = |(entry_win[c] & oldest[c]);
+      second_won[c] = |(entry_win[c] & second[c]);
 
       forced_first[c] = '0;
       idle_first[c] = '0;
@@ -246,6 +248,7 @@ module afu_allocator #(
   // bus loads: the first quad on bus 0; a forced replay, the second quad or an idle replay on bus 1
   logic [3:0][1:0]      load;
   logic [3:0][1:0][7:0] load_slice;
+  logic [3:0][1:0]      load_blocked;
   logic [3:0]           load_replay;
   logic [3:0][1:0][3:0] load_entry;
 
@@ -254,28 +257,26 @@ module afu_allocator #(
       logic take_forced;
       logic take_second;
       logic take_idle;
-      take_second = |quad_second[c] && quad_room_two[c];
+      take_second = oldest_won[c] && second_won[c];
       take_forced = |forced_first[c] && replay_room[c] && !take_second;
       take_idle = |idle_first[c] && replay_room[c] && !take_forced && !take_second;
 
-      load[c][0] = |quad_first[c];
+      load[c][0] = oldest_won[c] || second_won[c];
       load[c][1] = take_forced || take_second || take_idle;
       load_replay[c] = !take_second;
-      load_entry[c][0] = quad_first[c];
-      load_entry[c][1] = quad_second[c];
-      load_slice[c] = '0;
-      for (int s = 0; s < 8; s++) begin
-        if (quad_slot_win[s][c] && |(quad_first[c] & quad_entry[c][s])) begin
-          load_slice[c][0][s] = 1'b1;
-        end
-        if (quad_slot_win[s][c] && |(quad_second[c] & quad_entry[c][s])) begin
-          load_slice[c][1][s] = 1'b1;
-        end
-      end
+      load_entry[c][0] = oldest_won[c] ? oldest[c] : second[c] & {4{second_won[c]}};
+      load_entry[c][1] = second[c] & {4{take_second}};
+      load_slice[c][0] = oldest_won[c] ? oldest_slice[c] : second_slice[c] & {8{second_won[c]}};
+      load_blocked[c][0] = oldest_won[c] ? |(oldest_slice[c] & slice_blocked) : |(second_slice[c] & slice_blocked);
       if (take_forced) begin
         load_slice[c][1] = forced_first[c];
+        load_blocked[c][1] = |(forced_first[c] & slice_blocked);
       end else if (take_idle) begin
         load_slice[c][1] = idle_first[c];
+        load_blocked[c][1] = |(idle_first[c] & slice_blocked);
+      end else begin
+        load_slice[c][1] = second_slice[c] & {8{take_second}};
+        load_blocked[c][1] = |(second_slice[c] & slice_blocked);
       end
     end
   end
@@ -285,6 +286,7 @@ module afu_allocator #(
   logic [3:0]           swap;
   logic [3:0][1:0]      fin_load;
   logic [3:0][1:0][7:0] fin_slice;
+  logic [3:0][1:0]      fin_blocked;
   logic [3:0][1:0][3:0] fin_entry;
   logic [3:0]           fin_replay;
 
@@ -293,9 +295,11 @@ module afu_allocator #(
       swap[c] = bus_hold[c][0] && load[c][0] && !bus_hold[c][1];
       fin_load[c][0] = load[c][0];
       fin_slice[c][0] = load_slice[c][0];
+      fin_blocked[c][0] = load_blocked[c][0];
       fin_entry[c][0] = load_entry[c][0];
       fin_load[c][1] = swap[c] || load[c][1];
       fin_slice[c][1] = swap[c] ? load_slice[c][0] : load_slice[c][1];
+      fin_blocked[c][1] = swap[c] ? load_blocked[c][0] : load_blocked[c][1];
       fin_entry[c][1] = swap[c] ? load_entry[c][0] : load_entry[c][1];
       fin_replay[c] = !swap[c] && load_replay[c];
     end
@@ -303,12 +307,14 @@ module afu_allocator #(
 
   // the slices' in_ready arrives late, so it only cancels loads: one onto a bus that keeps its
   // claim, or to a slice that a kept claim holds for the next cycle
-  logic [3:0][1:0] kept;
+  logic [3:0][1:0]      kept;
+  logic [3:0][1:0][7:0] kept_slice;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       for (int b = 0; b < 2; b++) begin
-        kept[c][b] = fin_load[c][b] && !bus_hold[c][b] && !(|(fin_slice[c][b] & slice_blocked));
+        kept[c][b] = fin_load[c][b] && !bus_hold[c][b] && !fin_blocked[c][b];
+        kept_slice[c][b] = fin_slice[c][b] & ~slice_blocked & {8{fin_load[c][b] && !bus_hold[c][b]}};
       end
       claim[c] = (fin_entry[c][0] & {4{kept[c][0]}}) | (fin_entry[c][1] & {4{kept[c][1] && !fin_replay[c]}});
       quad_claims[c] = 2'(kept[c][0]) + 2'(kept[c][1] && !fin_replay[c]);
@@ -330,7 +336,7 @@ module afu_allocator #(
     for (int c = 0; c < 4; c++) begin
       for (int b = 0; b < 2; b++) begin
         for (int s = 0; s < 8; s++) begin
-          if ((bus_hold[c][b] && bus_slice_q[c][b][s]) || (kept[c][b] && fin_slice[c][b][s])) begin
+          if ((bus_hold[c][b] && bus_slice_q[c][b][s]) || kept_slice[c][b][s]) begin
             slice_busy_next[s] = 1'b1;
             slice_cluster_next[s] = slice_cluster_next[s] | 2'(c);
             slice_lane_next[s] = slice_lane_next[s] | 1'(b);
@@ -379,7 +385,7 @@ module afu_allocator #(
     for (int c = 0; c < 4; c++) begin
       for (int b = 0; b < 2; b++) begin
         if (!bus_hold[c][b]) begin
-          bus_slice_q[c][b] <= fin_slice[c][b] & {8{kept[c][b]}};
+          bus_slice_q[c][b] <= kept_slice[c][b];
         end
       end
       if (!bus_hold[c][1]) begin
@@ -468,6 +474,23 @@ module afu_allocator #(
       for (int c = 0; c < 4; c++) begin
         assert (!afu_top.rst_n || (!(bus_valid_q[c][0] && bus_slice_q[c][0] == 8'b0)));
         assert (!afu_top.rst_n || (!(bus_valid_q[c][1] && bus_slice_q[c][1] == 8'b0)));
+      end
+
+      // the offers rest on a strict age order of the eligible quads of a cluster, and on their slices differing
+      for (int c = 0; c < 4; c++) begin
+        for (int i = 0; i < 4; i++) begin
+          for (int j = 0; j < 4; j++) begin
+            if (i != j && entry_eligible[c][i] && entry_eligible[c][j]) begin
+              assert (!afu_top.rst_n || (entry_older[c][i][j] != entry_older[c][j][i]));
+              assert (!afu_top.rst_n || (entry_slice[c][i] != entry_slice[c][j]));
+              for (int k = 0; k < 4; k++) begin
+                if (k != i && k != j && entry_eligible[c][k] && entry_older[c][i][j] && entry_older[c][j][k]) begin
+                  assert (!afu_top.rst_n || entry_older[c][i][k]);
+                end
+              end
+            end
+          end
+        end
       end
     end
   end
