@@ -6,12 +6,15 @@ export TMPDIR ?= /tmp
 help:
 	@echo "make test      checks that run on every landing (CI)"
 	@echo "make model     Murphi models of the miss protocol (outside CI)"
+	@echo "make formal    proofs of the allocator against its reference copy (outside CI)"
 	@echo "make signoff   every level from a clean checkout to GDS, then sign-off"
 
 -include flow/flow.mk
 -include flow/top.mk
 -include model/murphi/model.mk
 -include flow/checks.mk
+-include flow/allocator/allocator.mk
+-include formal/formal.mk
 
 .PHONY: help test bench mutants signoff
 

@@ -146,3 +146,38 @@ under the bound (``ECO_MARGIN``, 60 ps), matches no register or has no timed
 path, and when the database or the parasitics are missing. It was seen to fail
 with ``ECO_MARGIN=100`` and with the parasitics missing on ``slice-9``'s final
 database, where it passes at 60 ps (compare 264.8 ps, resolve 83.0 ps).
+
+
+Allocator proof
+---------------
+
+The allocator's claim logic was rewritten for depth after RTL freeze, with
+every output and register meant to stay as it was in every cycle.
+``make formal`` proves that with SymbiYosys (``formal/allocator``, outside CI,
+on ``FORMAL_CPUS``). The miter holds the allocator of ``rtl/top`` and a
+reference copy of the allocator before the change (commit ``706fec4``) on
+shared inputs. Both start from one free register state, and ``rst_n`` and every
+other input are free in every cycle, with two exceptions that the issue windows
+guarantee:
+
+* the eligible entries of a cluster are in a strict order by ``entry_older``
+  (never both or neither older, and transitive),
+* the eligible entries of a cluster have different slices.
+
+A window orders its valid entries by the cycle in which each reached its slot,
+and an entry is eligible only when no older valid entry has its slice. The
+allocator asserts both rules, so the testbench checks them in every run.
+
+The clock gates of the payload registers are replaced by a plain clock in the
+proof, so the payloads' selects are compared in every cycle. Their enable
+comes from bus registers and ``in_ready``, which are compared as well.
+
+The proof is split into nine runs. The first eight each prove one internal
+point of the two designs in every cycle in which their registers agree, taking
+the points before it as given: the offered quads, the winning quads, their
+order, the bus loads, the swap, the kept claims, a one-hot slice on each bus,
+and the claimed slices. The last proves every output and register equal in
+every cycle with all points given. Each run ends by k-induction, and
+induction over the cycles joins them. A run that does not end within 30
+minutes fails. With the tie rule of the new allocator inverted, the run of the
+winning quads fails in its first cycle.
