@@ -246,6 +246,15 @@ clock tree. The records below the table give the cause and the fix.
      - 0 (global route, M7 at 13.5%)
      - 26,483 router markers after the first pass
      - 45,932 cells synthesized, 51,476 placed
+   * - ``rtl-5``
+     - ``afu_top``
+     - allocator's claim path: proof against the present allocator, the allocator alone synthesized and timed at ideal clocks, bench
+     - not placed; allocator alone at ideal clocks, 696.0 ps from the windows' eligibility (958.6 before), worst 812.0 ps from ``in_ready`` (852.2)
+     - not run
+     - not run
+     - not run
+     - not run
+     - allocator alone 8,045 cells (7,786 before)
    * - ``top-10``
      - ``afu_top``
      - placement trial, quad port registers at the die edge
@@ -386,3 +395,7 @@ Records
    The present top RTL placed and routed on the signed-off slice, the
    gated-branch balance of the tree, and the trials of the same balance at
    global route and of split clock gates, neither kept.
+
+``rtl-5.rst``
+   The allocator's claim path without counts, its proof of equality with the
+   allocator before it, and its depth alone at ideal clocks.

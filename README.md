@@ -60,13 +60,16 @@ are recorded in `runs/` and were not kept.
 **RTL freeze** is declared on the RTL of commit `65216dc` (the response
 store's age fix, `runs/rtl-1.rst`). Later RTL changes need a reason from a
 report, a review finding or a failing test. Coverage runs in CI with the bench
-from here on. Two changes followed. The response store's head takes
+from here on. Three changes followed. The response store's head takes
 `rsp_ready` at a hold mux instead of a clock gate enable, because top-9's
 sign-off timing failed that enable by 428 ps (`runs/rtl-3.rst`). A second
 followed at commit `f2bea13`: the allocator's payload clock gates open in
 every cycle in which their bus keeps no claim, without the quad selects,
 because that enable was the top's worst endpoint at global route (-142.8 ps,
-`runs/rtl-4.rst`).
+`runs/rtl-4.rst`). A third shortens the allocator's claim path without
+changing any of its outputs or registers in any cycle, which `make formal`
+proves: the window quads' path through the allocator alone goes from 958.6 to
+696.0 ps at ideal clocks (`runs/rtl-5.rst`). No top has been built with it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -110,6 +113,8 @@ Icarus Verilog, KLayout, Python 3, and Debian's `rumur` for the protocol models.
 |---|---|
 | `make test` | the landing checks: the testbench of both levels and its coverage through `signoff run --only lock,design,bench,coverage` (coverage since RTL freeze), mutants of both levels, the slice flow through global placement with its floorplan check and early sign-off, and the top's early sign-off on its synthesized netlist |
 | `make model` | the two Murphi models of the miss protocol (outside CI) |
+| `make formal` | the proof that the allocator's outputs and registers equal those of its copy before `rtl-5` (outside CI) |
+| `make allocator-timing` | the allocator alone and that copy, synthesized at SS and timed at ideal clocks |
 | `make slice-place slice-report` | the slice flow through detailed placement, with reports |
 | `make slice-cts slice-route slice-final slice-views` | the slice's clock tree, global and detailed routing, fill and GDS, and its views for the top; `make slice-views-cts` writes early views from the clock tree's database |
 | `make top-place top-report` | the top flow through placement on the slice abstract, with reports at placement and global route |
