@@ -180,4 +180,5 @@ and the claimed slices. The last proves every output and register equal in
 every cycle with all points given. Each run ends by k-induction, and
 induction over the cycles joins them. A run that does not end within 30
 minutes fails. With the tie rule of the new allocator inverted, the run of the
-winning quads fails in its first cycle.
+winning quads fails in its first cycle, and with bus 0's kept claim in
+``replay_claims`` the last run fails in its first cycle.

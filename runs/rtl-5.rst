@@ -89,7 +89,10 @@ inverted (``tie_rank[c] > tie_rank[d]``)::
    DONE (FAIL, rc=2)
 
 That is the run of the winning quads (``won``), in the first cycle of its
-base case. The copy and its runs are not kept.
+base case. A second copy, whose ``replay_claims`` took bus 0's ``kept``
+instead of bus 1's, failed the last run (``outputs``) in its first cycle on
+the ``replay_claims`` assertion, so that run is not vacuous under the points
+it takes as given. Neither copy is kept.
 
 Timing
 ------
