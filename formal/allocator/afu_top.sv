@@ -99,7 +99,9 @@ module afu_top (
   );
 
   // The windows' eligible quads of one cluster are in a strict order of age and have different
-  // slices. Every other input is free in every cycle.
+  // slices. A window orders its valid entries by the cycle in which each reached its slot, and makes
+  // an entry eligible only when no older valid entry has its slice. The allocator asserts both for
+  // the testbench. Every other input is free in every cycle.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       for (int i = 0; i < 4; i++) begin
