@@ -239,22 +239,31 @@ clock tree. The records below the table give the cause and the fix.
      - 45,932 cells synthesized
    * - ``top-15``
      - ``afu_top``
-     - present RTL on ``slice-10``'s views: placement, tree with gated branches balanced, global route, one detailed-route pass (database lost, stage run again)
-     - -119.2 placed; -187.7 after the tree; -142.9 at global route; -148.8 after slew and hold repair (no setup repair)
-     - -56,077 placed; -128,625 after the tree; -122,118 at global route, repaired
-     - +13.1 after the tree; +2.2 at global route, repaired
+     - present RTL before ``rtl-5`` on ``slice-10``'s views: placement, tree with gated branches balanced, global route, two detailed-route passes, GDS, sign-off run
+     - -119.2 placed; -187.7 after the tree; -142.9 at global route; -148.8 after slew and hold repair (no setup repair); -243.3 in sign-off (func SS)
+     - -56,077 placed; -128,625 after the tree; -122,118 at global route, repaired; -191,369 after extraction
+     - +13.1 after the tree; +2.2 at global route, repaired; +10.0 at SS and +5.7 at FF in sign-off; -56.4 in shift at the reset synchronizers
      - 0 (global route, M7 at 13.5%)
-     - 26,483 router markers after the first pass
-     - 45,932 cells synthesized, 51,476 placed
+     - 5,017 router markers after two passes; 6,200 M4.W.3 and 14 failing rules in sign-off
+     - 45,932 cells synthesized, 51,476 placed, 59,406 routed
    * - ``rtl-5``
      - ``afu_top``
-     - allocator's claim path: proof against the present allocator, the allocator alone synthesized and timed at ideal clocks, bench
-     - not placed; allocator alone at ideal clocks, 696.0 ps from the windows' eligibility (958.6 before), worst 812.0 ps from ``in_ready`` (852.2)
+     - the allocator's claim path without counts, proved equal to the one before; allocator alone at ideal clocks
+     - 696.0 ps arrival from the windows' eligibility, against 958.6 ps
      - not run
      - not run
      - not run
      - not run
-     - allocator alone 8,045 cells (7,786 before)
+     - allocator 8,045 cells, against 7,786
+   * - ``top-16``
+     - ``afu_top``
+     - ``rtl-5`` on ``slice-10``'s views: placement, tree, global route; repair at global route stopped on GRT-0183
+     - -24.2 placed; -121.6 after the tree; -85.5 at global route before its repair (no setup repair)
+     - -2,131 placed; -49,228 after the tree; -24,004 at global route
+     - +12.5 after the tree; -36.1 at global route, not repaired
+     - 0 (global route, M7 at 20.9%)
+     - not run
+     - 46,580 cells synthesized, 50,218 placed
    * - ``top-10``
      - ``afu_top``
      - placement trial, quad port registers at the die edge
@@ -392,10 +401,15 @@ Records
    keeps no claim, because the old enable came too late for a gate.
 
 ``top-15.rst``
-   The present top RTL placed and routed on the signed-off slice, the
-   gated-branch balance of the tree, and the trials of the same balance at
-   global route and of split clock gates, neither kept.
+   The top RTL before ``rtl-5`` placed, routed in two passes and signed off
+   (failing) on the signed-off slice, the gated-branch balance of the tree, and
+   the trials of the same balance at global route and of split clock gates,
+   neither kept.
 
 ``rtl-5.rst``
    The allocator's claim path without counts, its proof of equality with the
    allocator before it, and its depth alone at ideal clocks.
+
+``top-16.rst``
+   The allocator's shorter claim path placed (-24.2 ps), its tree and its
+   global route, whose repair stopped on a router error.

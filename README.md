@@ -27,35 +27,34 @@ route 25% under the slew limit, and the repair stage's flavour swaps, setup
 +5.7 ps at SS and hold +0.7 ps at FF after extraction, DRC and LVS clean, IR
 drop 0.64% (`runs/slice-10.rst`).
 
-The top's only GDS and sign-off run are still those of `top-9`, whose RTL
-predates the RTL freeze (top RTL of commit `850192f`, flow of commit
-`d7d2f19`, sign-off from a checkout of `d7d2f19`, `runs/top-9.rst`). That run
-fails on timing, IR drop, slew, routing, DRC, LVS and the gate-level
-simulation, passes equivalence, crossings, the grid, placement and power, and
-its clocks, constraint and routing checks had not ended when its figures were
-taken. The top figures marked `top-9` below come from it.
+The top has a GDS and a sign-off run of the RTL of commit `f2bea13` (run
+`top-15`, flow of commit `706fec4` with the setup repairs skipped and the
+detailed route bounded to two passes, `runs/top-15.rst`). Its route keeps
+5,017 router markers, and its sign-off run fails on setup timing (-243.3 ps at
+SS in func, the response heads behind `rsp_ready`), on shift-mode hold at the
+reset synchronizers (-56.4 ps) and on DRC. It passes equivalence, structure,
+the bench, coverage, mutants, crossings, the gate-level simulation, the RTL
+checks, placement, power, the grid, IR drop (1.45% on VDD and 1.87% on VSS
+against 2%), parasitics, corners, macros, clocks and the constraint checks.
+When this README was written, the run's routing check was still running and
+its LVS, slack, electrical, levels, goals, faults and record checks had not
+reported; the figures above are from the checks that had ended and from the
+timing reports it had written.
 
-The present top RTL (commit `f2bea13`) has been placed, its tree built and
-globally routed on the signed-off slice's views (run `top-15`, flow equal to
-commit `c88bab6` but for the setup repairs, which it skipped,
-`runs/top-15.rst`): -119.2 ps placed, -187.7 ps after the tree, -142.9 ps at
-global route and -148.8 ps after the slew and hold repair there, with no
-overflow on any layer. Its detailed route's first pass left 26,483 markers,
-and the stage then ended without writing its database; a fourth run of the
-route stage, which now keeps its database before its checks, was running when
-this README was written. So no top of the present RTL has a final database,
-GDS or sign-off run yet. The tree stage now brings every clock gate's branch
-to the ungated registers' mean arrival. The top's setup loss has two causes
-that the flow cannot remove: every quad port path loses about 60 ps to the 5%
-derates on the tree's 650 ps insertion, against the 720 ps budgets outside,
-and the allocator's claim logic is about 40 gates from the windows' port
-registers. Closing the second needs a pipeline stage in the claim path or in
-admission, which changes the plan's hit latency and admission bound and has
-not been designed. The setup repair at global route stopped gaining at
--113.3 ps and ran past 800 iterations on `top-15`'s database, so the layout
-was made without it. Earlier top trials (holding port registers or response
-heads at the die edge, port gates beside port registers, split clock gates)
-are recorded in `runs/` and were not kept.
+The present top RTL (commit `6e85b3f`, `rtl-5`, which shortens the allocator's
+claim path) is placed at -24.2 ps at SS (TNS -2,131 ps), within the 5% of the
+period that placement must reach, against -119.2 ps for `top-15`; after the
+tree it gives -121.6 ps and at global route, before its repair, -85.5 ps
+(run `top-16`, `runs/top-16.rst`). That run's repair at global route stopped
+on a router error (GRT-0183), so the present RTL has no routed layout yet.
+What limits the top now is the response heads behind `rsp_ready`, the
+allocator's bus payloads and the response data outputs: each quad port path
+loses about 60 ps to the 5% derates on the tree's 610 to 650 ps insertion,
+against the 720 ps budgets outside, and the setup repairs after the tree and
+at global route, which ran past 800 iterations without converging on the old
+RTL, were skipped in both runs. Earlier top trials (holding port registers or
+response heads at the die edge, port gates beside port registers, split clock
+gates) are recorded in `runs/` and were not kept.
 
 **RTL freeze** is declared on the RTL of commit `65216dc` (the response
 store's age fix, `runs/rtl-1.rst`). Later RTL changes need a reason from a
@@ -69,7 +68,8 @@ because that enable was the top's worst endpoint at global route (-142.8 ps,
 `runs/rtl-4.rst`). A third shortens the allocator's claim path without
 changing any of its outputs or registers in any cycle, which `make formal`
 proves: the window quads' path through the allocator alone goes from 958.6 to
-696.0 ps at ideal clocks (`runs/rtl-5.rst`). No top has been built with it.
+696.0 ps at ideal clocks (`runs/rtl-5.rst`), and the placed top gains 95 ps
+(`top-16`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -79,18 +79,18 @@ proves: the window quads' path through the allocator alone goes from 958.6 to
 | mutants | 85% of all, 70% of control | pass at both levels on commit `f2bea13`; the survivors' figures of `c219d9c` were top 26 of 30 (20 of 20 control) and slice 26 of 30 (19 of 20) | `make mutants`; `runs/rtl-4.rst`, `runs/bench-5.rst` |
 | coverage | 90% lines and branches | passes on commit `f2bea13`; top 99.4% / 98.3%, slice 99.0% / 98.6% on commit `c219d9c` | `signoff --only coverage` |
 | slice cells | about 26,000 (ceiling 52,000) | 27,076 synthesized (sign-off's count), 31,596 after routing | `slice-10` sign-off |
-| top cells | about 14,000 (ceiling 28,000; sign-off allows 42,000 at synthesis) | 45,932 synthesized, 51,476 placed (miss) | `top-15` |
+| top cells | about 14,000 (ceiling 28,000; sign-off allows 42,000 at synthesis) | 46,580 synthesized, 50,218 placed (miss); `top-15`: 45,932 synthesized, 59,406 routed | `top-16`, `top-15` |
 | slice setup at SS | met after extraction | +5.7 ps (shift +1,703 ps) | `slice-10` sign-off (`slice10b-signoff`, commit `e8ac32f`) |
 | slice hold at FF | met after extraction | +0.7 ps (SS +11.1 ps) | `slice-10` sign-off |
 | slice compare and resolve margin | at least 60 ps at SS | compare 268.7 ps, resolve 94.4 ps after extraction | `make checks-margin` on `slice-10`'s final database |
-| top setup at SS, placed | WNS no worse than -55 ps | -119.2 ps, TNS -56,077 ps (miss; `q0_req_ready`, admission's `req_ready` registers, the response data outputs); -187.7 ps after the tree, -142.9 ps at global route, -148.8 ps after slew and hold repair there, no setup repair | `top-15` (present RTL, `slice-10`'s views) |
-| top setup and hold after extraction | met | setup -428.0 ps at SS (2,682 endpoints), hold -51.8 ps at SS and -9.2 ps at FF (miss; no setup repair after the tree) | `top-9` sign-off |
-| top static IR drop | 2% | 2.87% VDD, 3.17% VSS in sign-off; 2.15% and 2.60% with each bump fed along its pad; 1.45% and 1.87% with the M7 straps at 5.4 um on a copy of the database (the grid now has them, no layout built yet) | `top-9` sign-off, runs `lead-ir` and `lead-ir2` in `runs/top-9.rst` |
-| top outline | two rows of four slices, channels at most 12 um | 373.7 x 439.0 um, spine 106.4 um (21.6% filled), channels 10.8 um; global route without overflow, M7 at 5.3% | `top-9`, `make checks-targets` |
-| top clock balance | spine and slice registers at one mean arrival | slices later by -11.9 ps at SS and 30.6 ps at FF after the tree, placement wires; no gated branch more than 10.1 ps before the ungated mean | `top-15`; routed figures only from `top-9` (spine registers 595.8 to 693.4 ps at SS) |
-| top routing, DRC, LVS | clean | 25,546 router violations after one pass, 7,088 DRC markers (6,057 M4.W.3), 1,522 shorts (miss) | `top-9` sign-off |
-| flat timing across the hierarchy | met in every corner and mode | func SS setup -347.2 ps, hold -73.3 ps; func FF hold -11.8 ps (miss) | `make checks-flat` on `slice-8` and `top-9` |
-| SLVT share | at most 35% | slice 10.0% routed, top 10.6% routed | `slice-10`, `top-9` |
+| top setup at SS, placed | WNS no worse than -55 ps | -24.2 ps, TNS -2,131 ps (`q0_req_data` into a window's slice register; `top-15`: -119.2 ps); -121.6 ps after the tree, -85.5 ps at global route before its repair, no setup repair | `top-16` (RTL of commit `6e85b3f`, `slice-10`'s views) |
+| top setup and hold after extraction | met | func: setup -243.3 ps at SS (`q1_rsp_ready` into the response head), hold +10.0 ps at SS and +5.7 ps at FF; shift: hold -56.4 ps at SS at the reset synchronizers (miss; no setup repair after the tree or at global route) | `top-15` sign-off (RTL of commit `f2bea13`) |
+| top static IR drop | 2% | 1.45% VDD, 1.87% VSS (pass) | `top-15` sign-off |
+| top outline | two rows of four slices, channels at most 12 um | 373.7 x 439.0 um, spine 106.4 um (21.9% filled), channels 10.8 um; global route without overflow, M7 at 13.5% | `top-15`, `make checks-targets` |
+| top clock balance | spine and slice registers at one mean arrival | routed: spine registers 562.9 to 640.3 ps at SS (mean 611.0 ps, 8,524 registers), slice clock pins 296.3 to 303.7 ps; after the tree, slices later by -11.9 ps at SS and 30.6 ps at FF, no gated branch more than 10.1 ps before the ungated mean | `top-15` |
+| top routing, DRC, LVS | clean | 5,017 router markers after two passes; DRC 6,200 M4.W.3, 284 M4.S.2, 174 V4.S.1-2-3, 104 M4.AUX.3, 86 M5.S.2, 84 M4.S.1 and fewer in 8 other rules, on 335 of 1,672 windows (miss); LVS not ended when written | `top-15` sign-off |
+| flat timing across the hierarchy | met in every corner and mode | func SS setup -241.5 ps, hold -23.3 ps; func TT setup -100.9 ps, hold -1.1 ps; func FF setup -53.4 ps, hold met; shift setup -4,387.2 ps (`rst_n`), hold -88.5 ps at SS (miss) | `make checks-flat` on `slice-10` and `top-15` |
+| SLVT share | at most 35% | slice 10.0% routed, top 11.5% routed, 10.3% of the whole unit | `slice-10`, `top-15` (`make checks-targets`) |
 | slice starting utilization, aspect | 52%, 1:2 | 51.5%, 75.6 x 151.2 um core; 63.9% after routing | `slice-10` (floorplan of `slice-8`'s netlist) |
 | slice clock insertion and spread at SS | | 295.1 ps mean, 35.5 ps spread over 5,334 registers | `slice-10` |
 | port-register skew | sign-off's bar | slice 19.7 ps | `slice-10` sign-off |
