@@ -164,15 +164,15 @@ Outcome
 -------
 
 The testbench runs named above pass on the RTL of the commit that carries this
-table, except that the hit-latency assertion fails on 8 of 31 workload seeds
-outside the listed one (runs/top-2.rst) and the workload's rate stays below its
-goal. For DR-8, the trial global route of the top placed on the slice's final
+table, except that the workload's rate stays below its goal and the
+``hot_slice`` run, which is not in the bench's list, gives hits of 15 to 17
+cycles (runs/top-5.rst); no workload seed of 1 to 31 gives a hit over the bound
+on the present RTL. For DR-8, the trial global route of the top placed on the slice's final
 views (run top-6) has no overflow on any layer, with 2,021 nets across the
 midline of a spine sized for 2,294 wires, and the usage of each layer is
-committed in that record. The route stage's global route of ``top-15`` (the
-present RTL on the signed-off slice's views) has no overflow on any layer
-either, with M7 at 13.5%, and its congestion map is
-``doc/images/afu_top_congestion.png``. For DR-7, the four-state reset simulation passes on the RTL (it
+committed in that record. The global routes of ``top-15`` (the RTL before
+``rtl-5`` on the signed-off slice's views) and ``top-16`` (the present RTL)
+have no overflow on any layer either, with M7 at 13.5% and 20.9%, and the
+congestion map of ``top-15`` is ``doc/images/afu_top_congestion.png``. For DR-7, the four-state reset simulation passes on the RTL (it
 found two unreset admission registers, which now reset), and the gate-level
-runs from random and all-ones starts fail at time 0 on an assertion of the top
-before the first reset (signoff/pending).
+simulation of ``top-15``'s routed netlist passes in its sign-off run.

@@ -244,7 +244,7 @@ clock tree. The records below the table give the cause and the fix.
      - -56,077 placed; -128,625 after the tree; -122,118 at global route, repaired; -191,369 after extraction
      - +13.1 after the tree; +2.2 at global route, repaired; +10.0 at SS and +5.7 at FF in sign-off; -56.4 in shift at the reset synchronizers
      - 0 (global route, M7 at 13.5%)
-     - 5,017 router markers after two passes; 6,200 M4.W.3 and 14 failing rules in sign-off
+     - 5,017 router markers after two passes (4,566 in sign-off); 7,073 DRC markers (6,200 M4.W.3) and 204 LVS shorts in sign-off
      - 45,932 cells synthesized, 51,476 placed, 59,406 routed
    * - ``rtl-5``
      - ``afu_top``

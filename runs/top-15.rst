@@ -3,12 +3,12 @@ top-15: the present top RTL to GDS on the signed-off slice, and its sign-off run
 
 The top RTL of commit ``f2bea13`` (``rtl-4``) on ``slice-10``'s final views
 (the slice of ``slice10b-signoff``), from synthesis to GDS: placement and the
-tree on six threads, the route stage on twelve. The tree stage and the route
-stage skipped their setup repair (``TOP_NO_SETUP_REPAIR=1``), and the
-detailed route was bounded to its first pass (``ROUTE_END_ITERATION=0``), so
-that the layout and its sign-off run could be finished in one session. The
-flow that made the layout equals commit ``c88bab6`` but for the options of the
-setup repairs, which the run skipped.
+tree on six threads, the global and detailed route on fourteen. The tree stage
+and the global route stage skipped their setup repair
+(``TOP_NO_SETUP_REPAIR=1``), and the detailed route was bounded to two passes
+(``ROUTE_END_ITERATION=1``), so that the layout and its sign-off run could be
+finished in one session. The layout's flow is that of commit ``706fec4``; the
+stages before the route equal those of commit ``c88bab6``.
 
 The flow differs from ``top-11``'s in three places: the global route weighs
 wire resistance (``top-14``), the tree stage brings every clock gate's branch
@@ -142,16 +142,124 @@ wrote its database, and neither the log nor make's output said why, because
 the tool's own output went to ``/dev/null``. Its database was lost with it.
 The route stage now writes ``route_unchecked.odb`` right after the detailed
 route, and every top stage keeps the tool's output in ``logs/STAGE.out``. A
-fourth run of the stage was started from the tree's database with the same
-settings at 10:29; it had not ended when this record was written, so this run
-has no final database, GDS or sign-off run yet.
+fourth run, started at 10:29, was ended by the end of the session halfway
+through its first pass (its ``route.out`` stops at 50% with no error).
+
+The fifth run split the stage in two (commit ``706fec4``): ``global_route.odb``
+now holds the repaired global route, and the detailed route starts from it.
+Run again from the tree's database on fourteen threads, the global route and
+its repair gave the same figures as the third run (-142.9 ps before the
+repair, -148.8 ps and hold +2.2 ps after it, 81 slew and 848 hold buffers) in
+41 minutes. The detailed route was bounded to two passes
+(``ROUTE_END_ITERATION=1``)::
+
+   pass 0: 26,483 markers, 35 minutes 55 seconds
+   pass 1:  5,017 markers, 52 minutes 20 seconds (27.2 GB peak)
+   by type: eolKeepOut 1,851, Metal Spacing 1,323, CutSpcTbl 911, Short 411, EOL 392, Recheck 128
+   by layer: M2 1,199, M4 1,107, M3 842, V4 666, M1 380, M5 358
+
+The final stage (fill, extraction, reports and the GDS with the slice's own
+GDS merged) took 9 minutes. Its own report, with the constraints as the flow
+reads them::
+
+   setup slow: wns -248.8 ps, tns -191369.2 ps
+   setup fast: wns -53.6 ps, tns -5133.1 ps
+   hold slow: wns 10.0 ps, tns 0.0 ps
+   hold fast: wns 5.7 ps, tns 0.0 ps
+   clock slow: insertion mean 611.0 ps, min 562.9 ps, max 640.3 ps, spread 77.4 ps over 8524 registers
+   slice clock pins: 296.3 to 303.7 ps at slow
+   cells 59406 (without taps and fill): LVT 18003, RVT 34595, SLVT 6808 (11.5%)
+
+The worst path is ``q1_rsp_ready`` into a response head register, as on the
+tree: the input is launched at the reference register's 657.2 ps and the head
+registers are clocked at 561.6 ps, 50 ps before the mean, and ``rsp_ready``
+reaches the head's 112 hold selects through an ``OR2x6`` on a long wire
+(159.7 ps) and a ``BUFx5`` of fanout 79 into ``AND3x1`` cells (164.4 ps), none
+of which the skipped setup repair resized.
+
+Sign-off
+--------
+
+``make top-signoff`` on ten threads from a checkout of commit ``706fec4``
+(slice views of ``slice-10``) took 2 hours 40 minutes and ends in SIGNOFF
+FAIL::
+
+   PASS  lock, size, design, equiv, bench, coverage, crossings, rtl, mutants,
+         placement, power, grid, parasitics, corners
+   FAIL  structure, gatesim, macros, exceptions, clocks, constrained, sdc, ir
+         (each only because its pending row no longer fails; the rows are removed)
+   OPEN  routing, drc, lvs, slack, electrical, levels, goals, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off run of ``top-15``)
+     - Value
+   * - func setup, SS / TT / FF
+     - -243.3 / -116.3 / -52.7 ps (1,783 of 18,756 endpoints at SS)
+   * - func output setup, SS / TT / FF
+     - -196.6 / -73.1 / +4.8 ps (``q2_rsp_data``)
+   * - func hold, SS / TT / FF
+     - +10.0 / +11.0 / +5.7 ps
+   * - shift removal, SS / TT / FF
+     - -56.4 / -47.2 / -42.7 ps (``rst_n`` into ``u_reset_sync_clk``)
+   * - shift setup, SS
+     - -212.8 ps (``rst_n`` into the ``pclk`` side's synchronizer)
+   * - slew over 0.32 ns, SS / TT / FF
+     - 275 / 143 / 123 pins, worst 0.472 ns
+   * - router violations
+     - 4,566 in 35 rule items, no open net
+   * - DRC
+     - 7,073 markers in 14 rule items on 335 of 1,672 windows (M4.W.3 6,200)
+   * - LVS
+     - 204 shorts, no open net
+   * - IR drop, VDD / VSS
+     - 1.45% / 1.87% (limit 2%)
+   * - power (TT, bench activity)
+     - 412.3 mW, of which the slices' macros 389.4 mW
+   * - clock insertion, skew, port skew (SS)
+     - 611.0 ps, 77.4 ps, 48.1 ps
+   * - cells placed, utilization
+     - 59,406, 66.7%
+
+The setup misses are the response heads behind ``rsp_ready`` and the
+response data outputs, which no setup repair touched. The shift misses come
+from ``rst_n``: its shift input delay of half the shift period meets the
+reset synchronizer's removal and the one-period bound on the crossing into the
+``pclk`` side. The DRC markers and LVS shorts are those of the route's 4,566
+violations. ``levels`` fails because the slice's sign-off report predates the
+allocator changes of ``rtl-4`` and ``rtl-5``, whose file the slice's bench
+lists, and ``record`` because a failing run was not recorded.
+``signoff/pending`` has a row for each open check.
+
+Own checks
+----------
+
+On ``top-15``'s and ``slice-10``'s final databases and SPEF (``make
+checks-targets checks-flat checks-scan-top``, three cores)::
+
+   PASS channels: widest channel 10.80 um, limit 12 um
+   PASS spine-density: 21.9% of the 106.4 um tall spine, limit 60%, 1221 cells in the channels
+   PASS slvt-share-top: 6808 of 59406 cells (11.5%)
+   PASS slvt-share-unit: 32176 of 312174 cells (10.3%) with eight slices
+   PASS pin-sides: every port on its edge, clusters in order from the west, clk at the centre
+   FLAT func SS: setup WNS -241.5 ps, hold WNS -23.3 ps
+   FLAT func TT: setup WNS -100.9 ps, hold WNS -1.1 ps
+   FLAT func FF: setup WNS -53.4 ps, hold met
+   FLAT shift SS: setup WNS -4387.2 ps, hold WNS -88.5 ps
+
+Flat timing agrees with sign-off on the setup. Its worst func hold
+(``q2_req_data[14]`` into a window's payload register) comes from the port
+budgets' reference register, which the flat run picks among all the unit's
+registers (one inside ``u_slice_4`` at 536.5 ps) and the top alone among its
+own. The scan shift simulation on ``top-15``'s netlist with ``slice-10``'s
+inside passes on all 36 chains (chains of 86 to 2,840 flops, no bit wrong),
+in 44 minutes on one core.
 
 Not done
 --------
 
-The setup repair after the tree and at global route, a detailed route past its
-first pass, the final stage, GDS, the top's sign-off run and the own checks on
-a final database of this RTL. The top's worst setup at global route,
--148.8 ps at SS with the repaired hold, stays far from closure: the port
-paths lose about 60 ps to the derates on the tree's insertion before any logic,
-and the allocator's claim logic is about 40 gates deep (``runs/top-14.rst``).
+The setup repair after the tree and at global route, and a detailed route past
+its second pass. This RTL is no longer the
+present one: ``rtl-5`` shortens the allocator's claim path without changing
+its behaviour, and ``top-16`` places it at -24.2 ps.

@@ -29,17 +29,15 @@ drop 0.64% (`runs/slice-10.rst`).
 
 The top has a GDS and a sign-off run of the RTL of commit `f2bea13` (run
 `top-15`, flow of commit `706fec4` with the setup repairs skipped and the
-detailed route bounded to two passes, `runs/top-15.rst`). Its route keeps
-5,017 router markers, and its sign-off run fails on setup timing (-243.3 ps at
-SS in func, the response heads behind `rsp_ready`), on shift-mode hold at the
-reset synchronizers (-56.4 ps) and on DRC. It passes equivalence, structure,
-the bench, coverage, mutants, crossings, the gate-level simulation, the RTL
-checks, placement, power, the grid, IR drop (1.45% on VDD and 1.87% on VSS
-against 2%), parasitics, corners, macros, clocks and the constraint checks.
-When this README was written, the run's routing check was still running and
-its LVS, slack, electrical, levels, goals, faults and record checks had not
-reported; the figures above are from the checks that had ended and from the
-timing reports it had written.
+detailed route bounded to two passes, `runs/top-15.rst`). The run ends in
+SIGNOFF FAIL: setup at SS misses by 243.3 ps (the response heads behind
+`rsp_ready` and the response data outputs), shift mode misses removal at the
+reset synchronizer by 56.4 ps, and the route's 4,566 violations leave 7,073
+DRC markers and 204 LVS shorts. It passes equivalence, the bench, coverage,
+mutants, crossings, the gate-level simulation, the RTL checks, placement,
+power (412.3 mW), the grid, IR drop (1.45% on VDD and 1.87% on VSS against
+2%), parasitics, corners, macros, clocks, structure and the constraint checks;
+func hold is met at every corner.
 
 The present top RTL (commit `6e85b3f`, `rtl-5`, which shortens the allocator's
 claim path) is placed at -24.2 ps at SS (TNS -2,131 ps), within the 5% of the
@@ -84,22 +82,23 @@ proves: the window quads' path through the allocator alone goes from 958.6 to
 | slice hold at FF | met after extraction | +0.7 ps (SS +11.1 ps) | `slice-10` sign-off |
 | slice compare and resolve margin | at least 60 ps at SS | compare 268.7 ps, resolve 94.4 ps after extraction | `make checks-margin` on `slice-10`'s final database |
 | top setup at SS, placed | WNS no worse than -55 ps | -24.2 ps, TNS -2,131 ps (`q0_req_data` into a window's slice register; `top-15`: -119.2 ps); -121.6 ps after the tree, -85.5 ps at global route before its repair, no setup repair | `top-16` (RTL of commit `6e85b3f`, `slice-10`'s views) |
-| top setup and hold after extraction | met | func: setup -243.3 ps at SS (`q1_rsp_ready` into the response head), hold +10.0 ps at SS and +5.7 ps at FF; shift: hold -56.4 ps at SS at the reset synchronizers (miss; no setup repair after the tree or at global route) | `top-15` sign-off (RTL of commit `f2bea13`) |
+| top setup and hold after extraction | met | func: setup -243.3 ps at SS (1,783 endpoints), -116.3 ps at TT, -52.7 ps at FF, output setup -196.6 ps at SS; hold +10.0 ps at SS, +5.7 ps at FF; shift: removal -56.4 ps at SS at the reset synchronizer, setup -212.8 ps from `rst_n` (miss; no setup repair after the tree or at global route) | `top-15` sign-off (RTL of commit `f2bea13`) |
 | top static IR drop | 2% | 1.45% VDD, 1.87% VSS (pass) | `top-15` sign-off |
 | top outline | two rows of four slices, channels at most 12 um | 373.7 x 439.0 um, spine 106.4 um (21.9% filled), channels 10.8 um; global route without overflow, M7 at 13.5% | `top-15`, `make checks-targets` |
 | top clock balance | spine and slice registers at one mean arrival | routed: spine registers 562.9 to 640.3 ps at SS (mean 611.0 ps, 8,524 registers), slice clock pins 296.3 to 303.7 ps; after the tree, slices later by -11.9 ps at SS and 30.6 ps at FF, no gated branch more than 10.1 ps before the ungated mean | `top-15` |
-| top routing, DRC, LVS | clean | 5,017 router markers after two passes; DRC 6,200 M4.W.3, 284 M4.S.2, 174 V4.S.1-2-3, 104 M4.AUX.3, 86 M5.S.2, 84 M4.S.1 and fewer in 8 other rules, on 335 of 1,672 windows (miss); LVS not ended when written | `top-15` sign-off |
+| top routing, DRC, LVS | clean | 4,566 router violations after two passes, no open net; DRC 7,073 markers in 14 rule items on 335 of 1,672 windows (6,200 M4.W.3); LVS 204 shorts, no open (miss) | `top-15` sign-off |
 | flat timing across the hierarchy | met in every corner and mode | func SS setup -241.5 ps, hold -23.3 ps; func TT setup -100.9 ps, hold -1.1 ps; func FF setup -53.4 ps, hold met; shift setup -4,387.2 ps (`rst_n`), hold -88.5 ps at SS (miss) | `make checks-flat` on `slice-10` and `top-15` |
 | SLVT share | at most 35% | slice 10.0% routed, top 11.5% routed, 10.3% of the whole unit | `slice-10`, `top-15` (`make checks-targets`) |
 | slice starting utilization, aspect | 52%, 1:2 | 51.5%, 75.6 x 151.2 um core; 63.9% after routing | `slice-10` (floorplan of `slice-8`'s netlist) |
 | slice clock insertion and spread at SS | | 295.1 ps mean, 35.5 ps spread over 5,334 registers | `slice-10` |
-| port-register skew | sign-off's bar | slice 19.7 ps | `slice-10` sign-off |
+| port-register skew | sign-off's bar | slice 19.7 ps; top 48.1 ps (clock skew 77.4 ps over 8,524 registers at SS) | `slice-10` sign-off, `top-15` sign-off |
+| top power | reported | 412.3 mW at TT with the bench's activity, 389.4 mW of it the slices' macros | `top-15` sign-off |
 | static IR drop | 1% slice, 2% top | slice 0.64% (4.5 mV) | `slice-10` sign-off |
 | DRC, LVS, routing | clean | slice: DRC and LVS clean, no router marker | `slice-10` sign-off |
 | slew, capacitance, fanout | within Liberty's and the SDC's limits | slice: pass | `slice-10` sign-off |
 | equivalence | proved | slice netlist equal to its RTL after routing | `slice-10` sign-off |
 | four-state reset simulation | no control output unknown | pass | `make checks-reset`, commit `f2bea13` |
-| scan shift simulation | every chain | slice pass on the `slice-10` final database (4 chains of 1,333 and 1,334 flops); top pass, 36 chains on the `top-9` final database | `make checks-scan-slice` (commit `fb39402` on `slice-10`), `make checks-scan-top` (scripts unchanged since commit `02878e1`) |
+| scan shift simulation | every chain | slice pass on the `slice-10` final database (4 chains of 1,333 and 1,334 flops); top pass, 36 chains on the `top-15` final database with `slice-10`'s inside | `make checks-scan-slice` (commit `fb39402` on `slice-10`), `make checks-scan-top` on `top-15` |
 
 Open items and their reasons stand in `signoff/pending`.
 
