@@ -73,9 +73,9 @@ proves: the window quads' path through the allocator alone goes from 958.6 to
 |---|---|---|---|
 | workload rate (`bench_quads_per_kcycle`) | at least 3950 | 3701 (miss; frame starts, `runs/rtl-2.rst`) | bench `test=workload`, seed 1, commit `c219d9c` |
 | longest hit (`bench_max_hit_cycles`) | at most 11 | 10 (seed 1); at most 11 on workload seeds 1 to 31; 15 to 17 in the hot_slice run outside the bench (miss) | bench; `runs/rtl-1.rst`, `runs/top-5.rst` |
-| bench runs | all pass | top 16 of 16 items (its runs take 41 s); slice bench passes | `make bench`, commit `f2bea13` |
-| mutants | 85% of all, 70% of control | pass at both levels on commit `f2bea13`; the survivors' figures of `c219d9c` were top 26 of 30 (20 of 20 control) and slice 26 of 30 (19 of 20) | `make mutants`; `runs/rtl-4.rst`, `runs/bench-5.rst` |
-| coverage | 90% lines and branches | passes on commit `f2bea13`; top 99.4% / 98.3%, slice 99.0% / 98.6% on commit `c219d9c` | `signoff --only coverage` |
+| bench runs | all pass | top 16 of 16 items, slice 14 of 14 on the RTL of commit `6e85b3f` | `.ci/run` on commit `08e5873`, four pinned cores |
+| mutants | 85% of all, 70% of control | pass at both levels on the RTL of commit `6e85b3f`; top 86.7% of all and 100% of control on the RTL of `f2bea13` | `.ci/run` on commit `08e5873`; `top-15` sign-off |
+| coverage | 90% lines and branches | passes at both levels on the RTL of commit `6e85b3f`; top 99.4% / 98.3% on the RTL of `f2bea13` | `.ci/run` on commit `08e5873`; `top-15` sign-off |
 | slice cells | about 26,000 (ceiling 52,000) | 27,076 synthesized (sign-off's count), 31,596 after routing | `slice-10` sign-off |
 | top cells | about 14,000 (ceiling 28,000; sign-off allows 42,000 at synthesis) | 46,580 synthesized, 50,218 placed (miss); `top-15`: 45,932 synthesized, 59,406 routed | `top-16`, `top-15` |
 | slice setup at SS | met after extraction | +5.7 ps (shift +1,703 ps) | `slice-10` sign-off (`slice10b-signoff`, commit `e8ac32f`) |
