@@ -73,7 +73,7 @@ proves: the window quads' path through the allocator alone goes from 958.6 to
 |---|---|---|---|
 | workload rate (`bench_quads_per_kcycle`) | at least 3950 | 3701 (miss; frame starts, `runs/rtl-2.rst`) | bench `test=workload`, seed 1, commit `c219d9c` |
 | longest hit (`bench_max_hit_cycles`) | at most 11 | 10 (seed 1); at most 11 on workload seeds 1 to 31; 15 to 17 in the hot_slice run outside the bench (miss) | bench; `runs/rtl-1.rst`, `runs/top-5.rst` |
-| bench runs | all pass | top 16 of 16 items, slice 14 of 14 on the RTL of commit `6e85b3f` | `.ci/run` on commit `08e5873`, four pinned cores |
+| bench runs | all pass | top 16 of 16 items, slice 14 of 14 on the RTL of commit `6e85b3f` | `.ci/run` on commit `08e5873`, two pinned cores |
 | mutants | 85% of all, 70% of control | pass at both levels on the RTL of commit `6e85b3f`; top 86.7% of all and 100% of control on the RTL of `f2bea13` | `.ci/run` on commit `08e5873`; `top-15` sign-off |
 | coverage | 90% lines and branches | passes at both levels on the RTL of commit `6e85b3f`; top 99.4% / 98.3% on the RTL of `f2bea13` | `.ci/run` on commit `08e5873`; `top-15` sign-off |
 | slice cells | about 26,000 (ceiling 52,000) | 27,076 synthesized (sign-off's count), 31,596 after routing | `slice-10` sign-off |
