@@ -114,8 +114,10 @@ made::
    Error: global_route.tcl, 52 GRT-0183
 
 ``net24632`` is not in the unrepaired global route's database, so it is a
-buffer's new net, routed by the repair's incremental global route. The cause
-was not traced, and the stage was not run again in this session, so
+buffer's new net, routed by the repair's incremental global route. A trial
+that repeated the stage's global route and took the non-default rules off all
+190 clock nets before the slew repair stopped on the same net with the same
+error, so those rules are not its cause. The cause was not traced, so
 ``top-16`` has no repaired global route, detailed route, GDS or sign-off run.
 
 What it shows
