@@ -27,3 +27,7 @@ name = "clk"
 modes = ["func"]
 period_ns = 1.111
 uncertainty_ns = [0.008, 0.035]
+
+[[goal]]                       # outline frozen at RTL freeze: the 1:2 slice at 52% starting utilization
+figure = "die_area_um2"
+max = 12430

@@ -53,10 +53,14 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
-[[goal]]                       # sustained rate at the four request ports, quads per 1000 cycles
+[[goal]]                       # peak sustained rate at the four request ports on warm tags, quads per 1000 cycles
 figure = "bench_quads_per_kcycle"
 min = 3950
 
 [[goal]]                       # longest hit, request handshake to response valid, in cycles
 figure = "bench_max_hit_cycles"
 max = 11
+
+[[goal]]                       # outline frozen at RTL freeze: two rows of four slices about the spine
+figure = "die_area_um2"
+max = 164200
