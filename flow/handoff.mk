@@ -24,7 +24,7 @@ handoff_files = $(2).odb $(2).gds $(2).lef $(2).v $(2)_physical.v $(foreach corn
 
 HANDOFF_SESSION = set -o pipefail; mkdir -p $(HANDOFF)/logs; \
 	FLOW_HOME=$(FLOW_HOME) $(2) taskset -c $(HANDOFF_CPUS) openroad -exit -no_init -threads $(HANDOFF_THREADS) $(3) \
-	> $(HANDOFF)/logs/$(1).log 2>&1 || { tail -n 30 $(HANDOFF)/logs/$(1).log; exit 1; }
+	> $(HANDOFF)/logs/$(1).log 2>&1 || { tail -n 30 $(HANDOFF)/logs/$(1).log; rm -f $$@ $(4); exit 1; }
 
 .PHONY: handoff
 
@@ -57,7 +57,7 @@ $(HANDOFF)/$(1)/$(2)_$(corner).spef: $(call handoff_input,$(call handoff_signoff
 
 $(HANDOFF)/$(1)/$(2).v: $(call handoff_input,build/$(1)/final.odb) flow/handoff/netlists.tcl
 	mkdir -p $$(@D)
-	$(call HANDOFF_SESSION,$(1)_netlists,HANDOFF_DATABASE=$$< HANDOFF_NETLIST=$$@ HANDOFF_PHYSICAL_NETLIST=$(HANDOFF)/$(1)/$(2)_physical.v,flow/handoff/netlists.tcl)
+	$(call HANDOFF_SESSION,$(1)_netlists,HANDOFF_DATABASE=$$< HANDOFF_NETLIST=$$@ HANDOFF_PHYSICAL_NETLIST=$(HANDOFF)/$(1)/$(2)_physical.v,flow/handoff/netlists.tcl,$(HANDOFF)/$(1)/$(2)_physical.v)
 $(HANDOFF)/$(1)/$(2)_physical.v: $(HANDOFF)/$(1)/$(2).v
 
 $(foreach mode,$(HANDOFF_MODES),

@@ -7,9 +7,9 @@ ALLOCATOR_CPUS ?= 0
 # timed at ideal clocks. The reference is the allocator before its claim path was shortened.
 allocator-timing:
 	@mkdir -p $(ALLOCATOR_BUILD)
-	@for design in afu_allocator:rtl/top/afu_allocator.sv afu_allocator_reference:formal/allocator/afu_allocator_reference.sv; do \
+	@for design in afu_allocator:rtl/top/afu_allocator.sv afu_allocator_reference:tests/cases/allocator/afu_allocator_reference.sv; do \
 	  top=$${design%%:*}; \
-	  TOP=$$top FILES="rtl/lib/afu_clock_gate.sv $${design#*:} flow/allocator/afu_top.sv" CONSTR=flow/allocator/abc.constr \
+	  TOP=$$top FILES="rtl/lib/afu_clock_gate.sv $${design#*:} tests/cases/allocator_timing/afu_top.sv" CONSTR=flow/allocator/abc.constr \
 	    OUT=$(ALLOCATOR_BUILD)/$$top FLOW_HOME=$(FLOW_HOME) taskset -c $(ALLOCATOR_CPUS) yosys -c flow/allocator/synth.tcl > $(ALLOCATOR_BUILD)/$$top.synth.log 2>&1 \
 	    || { tail -n 20 $(ALLOCATOR_BUILD)/$$top.synth.log; exit 1; }; \
 	  NETLIST=$(ALLOCATOR_BUILD)/$$top.v TOP=$$top FLOW_HOME=$(FLOW_HOME) taskset -c $(ALLOCATOR_CPUS) sta -no_splash -exit flow/allocator/timing.tcl \

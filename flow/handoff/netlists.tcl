@@ -1,11 +1,23 @@
 read_db $::env(HANDOFF_DATABASE)
+set block [ord::get_db_block]
 
-# fill, taps and decaps carry no logic, so the netlist for simulation and timing leaves them out;
-# the one for LVS keeps every cell and the supply connections
+# a net that carries a port's name without being the port's net would drive that port twice in
+# the written netlist
+foreach bterm [$block getBTerms] {
+  set namesake [$block findNet [$bterm getName]]
+  if {$namesake ne "NULL" && $namesake ne [$bterm getNet]} {
+    puts "Error: net [$namesake getName] is not on the port of its name"
+    exit 1
+  }
+}
+
+# Cells without a signal pin (fill, taps, decaps) carry no logic, so the netlist for simulation
+# and timing leaves them out. The one for LVS keeps every cell and the supply connections.
 set physical {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {
-    if {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
+    set signals [lmap mterm [$master getMTerms] {expr {[$mterm getSigType] ni {POWER GROUND}}}]
+    if {[lsearch $signals 1] < 0} {
       lappend physical [$master getName]
     }
   }
