@@ -29,7 +29,7 @@ HANDOFF_SESSION = set -o pipefail; mkdir -p $(HANDOFF)/logs; \
 .PHONY: handoff
 
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/MANIFEST)
-	@echo "handoff: $(HANDOFF_LEVELS) in $(HANDOFF)$(if $(filter %_eco,$(HANDOFF_LEVELS)),, (no ECO revision: build/afu_slice_eco/final.odb and build/afu_top_eco/final.odb do not exist))"
+	@echo "handoff: $(strip $(HANDOFF_LEVELS)) in $(HANDOFF)$(if $(HANDOFF_ECO),, (no ECO revision: build/afu_slice_eco/final.odb and build/afu_top_eco/final.odb do not exist))"
 
 # sign-off extracts each corner's parasitics, and the hand-off takes them from there rather than run it
 build/signoff/%.spef:
@@ -71,7 +71,8 @@ $(HANDOFF)/$(1)/MANIFEST: $(addprefix $(HANDOFF)/$(1)/,$(call handoff_files,$(1)
 	python3 flow/handoff/manifest.py $(HANDOFF)/$(1) --level $(1) --commit $(HANDOFF_COMMIT) \
 		--run "$$(or $$(HANDOFF_RUN_$(1)),$$(HANDOFF_RUN))" \
 		--expect $(call handoff_files,$(1),$(2)) \
-		--source build/$(1)/final.odb $(call handoff_signoff,$(1))/parasitics \
+		--source build/$(1)/final.odb build/$(1)/final.gds \
+		$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_signoff,$(1))/parasitics/$(corner).spef) \
 		$(if $(filter afu_top%,$(1)),$(call handoff_slice_views,$(1))) \
 		--note "$(if $(filter %_eco,$(1)),ECO revision of $(2),base revision of $(2); the ECO revisions afu_slice_eco and afu_top_eco join once flow/eco.mk has built their final databases)" \
 		--note "Liberty one corner a session, from the constraints without set_driving_cell" \
@@ -101,3 +102,14 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call HANDOFF_LEVEL,$(level),$(call handoff_design,$(level)))))
 $(foreach level,$(filter afu_slice%,$(HANDOFF_LEVELS)),$(eval $(call HANDOFF_SLICE_VIEWS,$(level))))
 $(foreach level,$(filter afu_top%,$(HANDOFF_LEVELS)),$(eval $(call HANDOFF_TOP_VIEWS,$(level))))
+
+# the top's cells by unit, synthesized and routed; the routed count reads the hand-off's netlist of the final database
+CELLS_SYNTHESIZED ?= build/afu_top/synth.v
+CELLS_LIBERTY := $(foreach flavour,LVT RVT SLVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
+	AO_$(flavour)_SS_nldm_211120.lib.gz INVBUF_$(flavour)_SS_nldm_220122.lib.gz OA_$(flavour)_SS_nldm_211120.lib.gz \
+	SIMPLE_$(flavour)_SS_nldm_211120.lib.gz SEQ_$(flavour)_SS_nldm_220123.lib))
+
+.PHONY: cells-by-unit
+cells-by-unit: $(call handoff_input,$(CELLS_SYNTHESIZED)) $(HANDOFF)/afu_top/afu_top.v $(call handoff_input,build/afu_slice/abstract/afu_slice.lef)
+	taskset -c $(HANDOFF_CPUS) python3 flow/handoff/cells_by_unit.py --liberty $(CELLS_LIBERTY) --lef build/afu_slice/abstract/afu_slice.lef \
+		synthesized=$(CELLS_SYNTHESIZED) routed=$(HANDOFF)/afu_top/afu_top.v

@@ -244,7 +244,7 @@ class Netlist:
         return found
 
 
-def count(path, directions, added):
+def count(path, directions):
     netlist = Netlist(path)
 
     parent = {}
@@ -337,11 +337,10 @@ def count(path, directions, added):
     table = Counter()
     for master, instance in cells:
         label = None
-        if added:
-            for row, pattern in ADDED:
-                if re.search(pattern, instance):
-                    label = row
-                    break
+        for row, pattern in ADDED:
+            if re.search(pattern, instance):
+                label = row
+                break
         if label is None and kinds[instance][1]:
             label = named_row(instance)
         if label is None:
@@ -357,23 +356,24 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--lef", required=True)
-    parser.add_argument("--synthesized", required=True)
-    parser.add_argument("--routed", required=True)
+    parser.add_argument("netlists", nargs="+", metavar="LABEL=NETLIST")
     arguments = parser.parse_args()
 
     directions = liberty_directions(arguments.liberty)
     lef_directions(arguments.lef, directions)
 
-    synthesized, synthesized_total = count(arguments.synthesized, directions, added=False)
-    routed, routed_total = count(arguments.routed, directions, added=True)
+    columns = []
+    for item in arguments.netlists:
+        label, _, path = item.partition("=")
+        table, total = count(path, directions)
+        columns.append((label, path, table, total))
 
-    rows = UNITS + [row for row, _ in ADDED]
-    print(f"{'unit':<32} {'synthesized':>12} {'routed':>8}")
-    for row in rows:
-        print(f"{row:<32} {synthesized[row]:>12} {routed[row]:>8}")
-    print(f"{'total':<32} {synthesized_total:>12} {routed_total:>8}")
-    print(f"synthesized: {arguments.synthesized}")
-    print(f"routed: {arguments.routed}")
+    print(f"{'unit':<28}" + "".join(f" {label:>12}" for label, *_ in columns))
+    for row in UNITS + [row for row, _ in ADDED]:
+        print(f"{row:<28}" + "".join(f" {table[row]:>12}" for _, _, table, _ in columns))
+    print(f"{'total':<28}" + "".join(f" {total:>12}" for *_, total in columns))
+    for label, path, *_ in columns:
+        print(f"{label}: {path}")
 
 
 if __name__ == "__main__":
