@@ -2,9 +2,17 @@ Integration notes
 =================
 
 hornfels-afu is delivered as one hard block, ``afu_top``, which contains eight
-placed copies of the hard block ``afu_slice``. This chapter gives what the SoC
-needs around it. The ports and their behaviour are in the interface
-specification.
+placed copies of the hard block ``afu_slice``. The die is 373.7 by 439.0 um
+(run ``top-15``), with signals on M2 to M7 and the power mesh on M8 and M9.
+The behaviour at the pins is given in the interface specification.
+
+``afu_top`` is not signed off. Its views come from the routed layout of run
+``top-15`` (top RTL of commit ``f2bea13``), whose sign-off run fails on setup,
+routing, DRC and LVS (see `Open items`_). The present RTL differs from that
+revision only in the allocator's claim path, and ``make formal`` proves that
+its outputs and registers are the same in every cycle, given two properties
+of the issue windows that the testbench asserts. ``afu_slice`` is
+signed off (run ``slice10b-signoff``).
 
 Pins
 ----
@@ -12,53 +20,340 @@ Pins
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Pins
-   * - south
-     - ``q<c>_req_*`` and ``q<c>_rsp_*``, grouped by cluster, cluster 0 at the
-       west
-   * - north
-     - ``sh_req_*``, ``sh_cpl_*``, and ``clk`` at the centre
-   * - west
-     - ``apb_*``, ``pclk``, ``rst_n``, ``presetn``, ``test_mode``, ``scan_en``,
-       ``scan_in[35:0]``, ``scan_out[35:0]``
+   * - Interface
+     - Pins (cluster ``c`` = 0 to 3)
+     - Edge
+     - Layer
+   * - quad request
+     - ``q<c>_req_valid``, ``q<c>_req_ready``, ``q<c>_req_data[127:0]``
+     - south, in cluster order from the west, each cluster in its own
+       quarter of the edge
+     - M7
+   * - quad response
+     - ``q<c>_rsp_valid``, ``q<c>_rsp_ready``, ``q<c>_rsp_data[111:0]``
+     - south, beside the same cluster's request pins
+     - M7
+   * - shading request
+     - ``sh_req_valid``, ``sh_req_credit``, ``sh_req_data[63:0]``
+     - north, west of ``clk``
+     - M7
+   * - completion
+     - ``sh_cpl_valid``, ``sh_cpl_data[31:0]``
+     - north, east of ``clk``
+     - M7
+   * - main clock
+     - ``clk``
+     - north, at the centre
+     - M7
+   * - APB
+     - ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``,
+       ``apb_pready``, ``apb_pslverr``
+     - west, over the spine
+     - M6
+   * - main reset and test
+     - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[35:0]``,
+       ``scan_out[35:0]``
+     - west, over the spine
+     - M6
 
-Signals use M2 to M7. M8 and M9 carry the power mesh.
+Every input meets a buffer at its pin, except ``clk`` and ``pclk``, which
+meet the root of their tree. The unread inputs are ``apb_paddr[1:0]``,
+``apb_penable`` and the 160 fraction bits ``u[4:0]`` and ``v[4:0]`` of the
+quad requests, as the interface specification lists them. Bits 63:60 of
+``sh_req_data`` are driven low.
 
-Timing at the boundary
-----------------------
+Clocks
+------
 
-The quad ports take 720 ps of the 1.111 ns period outside the block on both
-input and output, the shading and completion ports 500 ps, and the APB ports
-half the ``pclk`` period. Port delays count from the mean clock arrival at the
-port registers. Every port is timed with a ``BUFx2_ASAP7_75t_L`` driver and a
-5 fF load.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Where
+     - Insertion from the pin, SS / TT / FF
+   * - ``clk``
+     - 1.111 ns (``func``), 10 ns (``shift``)
+     - the spine's 8,524 registers, mean
+     - 577.4 / 431.8 / 346.9 ps
+   * - ``clk``
+     -
+     - the spine's registers, earliest to latest at SS
+     - 529.2 to 606.7 ps
+   * - ``clk``
+     -
+     - the slices' clock pins at SS
+     - 260.7 to 268.2 ps
+   * - ``clk``
+     -
+     - the registers inside a slice, behind its pin, mean
+     - 295.1 ps at SS, 170.8 ps at FF
+   * - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+     - the 92 registers that it clocks, mean
+     - 60.7 / 46.4 / 38.2 ps
+
+The figures inside a slice are from the slice's final report (run
+``slice-10``). The others are from the timing-model sessions of run
+``handoff-1`` on ``top-15``'s final database and sign-off parasitics, with the
+clock pins driven ideally, as the timing models take them. With the
+``BUFx2_ASAP7_75t_L`` driver of the constraints on ``clk``, the flow's final
+report of ``top-15`` reads 611.0 ps at SS and 361.3 ps at FF at the spine's
+registers.
+
+The tree is balanced so that the spine's registers and the slices' registers
+see one mean arrival. Both clocks were timed with an uncertainty of 35 ps for
+setup and 8 ps for hold, which must cover the SoC's jitter and skew at the
+block's pins. Only the
+handshake request and acknowledge of the APB bridge cross between the clocks,
+each through a two-stage synchronizer, and the data that goes with them is
+held stable until the other side has seen them. ``pclk`` and ``clk`` may
+therefore come from unrelated sources.
+
+Port budgets
+------------
+
+The block was timed with the budgets below outside its pins, counted from the
+mean clock arrival at its own registers, so that the tree's insertion cancels.
+The SoC must meet the same budgets with its own registers' clock arrival
+balanced to the block's mean insertion. Every input is driven by a
+``BUFx2_ASAP7_75t_L`` and every output loaded by 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside the block, input and output
+     - Minimum
+   * - ``q<c>_req_*``, ``q<c>_rsp_*``
+     - 720 ps
+     - 0 ps
+   * - ``sh_req_*``, ``sh_cpl_*``
+     - 500 ps
+     - 0 ps
+   * - ``apb_*``
+     - 5 ns on ``pclk``
+     - 0 ps
+   * - ``scan_in[34:0]``, ``scan_out[34:0]``
+     - half the ``clk`` period
+     - 0 ps
+   * - ``scan_in[35]``, ``scan_out[35]``
+     - 5 ns on ``pclk``
+     - 0 ps
+   * - ``rst_n``, ``presetn`` (``func``)
+     - asynchronous, at most 1.111 ns to the synchronizers
+     -
+   * - ``rst_n``, ``presetn`` (``shift``)
+     - 500 ps on their own clock
+     - 0 ps
+
+``q<c>_req_ready`` and ``q<c>_rsp_valid`` come straight from registers, and
+``q<c>_rsp_ready`` reaches only the two registers beside the response pins in
+its own cycle.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - After release
+   * - ``rst_n``
+     - 40 ns, with both clocks running
+     - the tags and page table are cleared, and every ``q<c>_req_ready``
+       stays low for at most 270 ``clk`` cycles
+   * - ``presetn``
+     - 40 ns, with both clocks running
+     - an APB access may start in the next ``pclk`` cycle
+
+Both resets are asserted asynchronously and released through two-stage
+synchronizers, and either may be asserted alone. After a main reset the unit
+holds no shading credits. The scheduler must share the main reset, discard
+the requests that it took before it, and return its credits by
+``sh_req_credit`` pulses starting no earlier than 8 ``clk`` cycles after
+``rst_n`` rises. It must not send a completion for a request taken before the
+reset. Software programs the page table once ``q<c>_req_ready`` has risen
+after the clear.
 
 Power
 -----
 
-The block is fed on its M9 straps. Sign-off's IR analysis stands the SoC's
-bumps in by a checkerboard of VDD and VSS bumps of 16 um on a square lattice
-centred on the die, each rail's bumps 50 um apart in x and y, every bump
-feeding the M9 straps of its net beneath it along the pad's 16 um. The static drop budget of 3% per
-rail is shared as 2% in the top and 1% inside each slice. The SRAM macros are
-taken at 4 mW for each tag way, 3 mW for the page table and 5 mW for the miss
-list.
+The block has one supply pair, ``VDD`` and ``VSS``, on the M9 straps of its
+mesh. The mesh has M8 and M9 straps of 1.6 um on a 10.8 um pitch, M7 straps on
+the slices' own 5.4 um pin pitch, and reaches each slice's M6 supply pins by
+via stacks. The static drop limit of 3% per rail is shared between the levels,
+because their drops add: 2% in the top and 1% inside each slice.
 
-Resets and the scheduler
-------------------------
+Sign-off's IR analysis stands in for the SoC's bumps with a checkerboard of
+``VDD`` and ``VSS`` bumps on a 25 um lattice centred on the die, so that each
+rail's bumps lie 50 um apart in x and y. Each bump is a 16 um pad that feeds
+every M9 strap of its net beneath it along the pad's height. The SoC's bumps
+must be at least as dense over the block for the measured drop to hold. The
+feed points are listed in the top's sign-off configuration and printed by
+``flow/top/bumps.tcl``.
 
-Both resets are asserted asynchronously and must stay low for at least 40 ns
-with both clocks running. After a main reset the unit holds no shading
-credits: the scheduler must return them by ``sh_req_credit`` pulses starting no
-earlier than 8 ``clk`` cycles after ``rst_n`` rises, and it must not send a
-completion for a request taken before the reset. Software programs the page
-table once ``q<c>_req_ready`` has risen after the tag and page clear.
+.. list-table::
+   :header-rows: 1
 
-Test
-----
+   * - Figure
+     - Value
+     - Run
+   * - IR drop in the top, ``VDD`` / ``VSS``
+     - 1.45% / 1.87% (limit 2%)
+     - ``top-15`` sign-off
+   * - IR drop in a slice
+     - 0.64% (limit 1%)
+     - ``slice10b-signoff``
+   * - power at TT with the testbench's workload
+     - 412.3 mW, of which 389.4 mW in the slices' macros
+     - ``top-15`` sign-off
 
-In scan shift mode ``test_mode`` and ``scan_en`` are held at 1 and both clocks
-run at 10 ns. ``test_mode`` bypasses both reset synchronizers. There are 36
-chains: four in each slice and four in the top, of which chain 35 holds the
-``pclk`` flops.
+IR analysis takes the macros at fixed figures: 4 mW for each tag way, 3 mW for
+the page table and 5 mW for the miss list, which is 24 mW for each slice and
+192 mW for the unit. The power figure above takes the macros from their
+Liberty views with the workload's activity instead, which gives twice as
+much. Both rest on the kit's typical-only macro views and are estimates.
+
+Views
+-----
+
+``make handoff`` writes the views of every level into ``build/handoff/LEVEL``,
+where ``LEVEL`` is ``afu_slice`` or ``afu_top``, and ``afu_slice_eco`` and
+``afu_top_eco`` once the ECO revision's final databases exist. Each folder
+holds a ``MANIFEST`` that names the commit, the run and every file with its
+size and SHA-256. ``NAME`` below is ``afu_slice`` or ``afu_top``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Made from
+   * - ``NAME.odb``
+     - OpenROAD database of the routed block
+     - the level's final database
+   * - ``NAME.gds``
+     - layout; the top's holds the slice's layout and the kit's cells, and
+       the SRAM macros, which have no layout in the kit, stay empty
+     - the level's final GDS
+   * - ``NAME.lef``
+     - abstract with pins, supply pins and blockages
+     - ``write_abstract_lef`` at TT
+   * - ``NAME_SS.lib``, ``NAME_TT.lib``, ``NAME_FF.lib``
+     - timing models, one corner each
+     - ``write_timing_model`` in one session a corner, on the sign-off
+       parasitics, from the constraints without their port drivers
+   * - ``NAME.v``
+     - netlist without fill, taps and decaps, for simulation and timing
+     - the final database
+   * - ``NAME_physical.v``
+     - netlist with every cell and the supply connections, for LVS
+     - the final database
+   * - ``NAME_SS.spef``, ``NAME_TT.spef``, ``NAME_FF.spef``
+     - parasitics of the level's own nets
+     - the level's sign-off run
+   * - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     - constraints of each mode as sign-off reads them, with every port
+       delay against a named register at the mean clock arrival at SS
+     - the level's constraints, written by ``write_sdc``
+
+The timing models are written without the ports' driving cells, because
+``write_timing_model`` would otherwise count the clock port's driver into
+every arc, which makes hold at the SoC look better than it is.
+ASAP7 has one set of extraction rules, so the three SPEF files hold the same
+extraction. The slice's timing views and LEF are those that the top was built
+and signed off on.
+
+ECO revision
+------------
+
+The functional ECO makes a second revision of both levels, ``afu_slice_eco``
+and ``afu_top_eco``, from the routed databases of the first. A hit then also
+requires the stored shading rate to be at least as fine as every valid pixel
+asks, under one new enable bit in the configuration register. That bit is the
+revision's only change at the interface. Macros, pins and the clock tree stay
+as in the base revision, and the same limits apply.
+
+The interface specification reserves bit 1 of ``CONTROL`` (0x000) for the
+enable. The address and bit that the ECO's patch implements are stated here
+when that patch is merged, together with the reset value.
+
+Open items
+----------
+
+Each item below is listed in ``signoff/pending`` or in the README's targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Meaning for the SoC
+   * - top setup
+     - -243.3 ps at SS, -116.3 ps at TT, -52.7 ps at FF; output setup
+       -196.6 ps at SS (``top-15`` sign-off)
+     - The delivered layout does not run at 900 MHz at SS. The misses are the
+       response heads behind ``q<c>_rsp_ready`` and the response data
+       outputs, which no setup repair touched.
+   * - top shift timing
+     - removal -56.4 ps at SS at the reset synchronizer, setup -212.8 ps from
+       ``rst_n`` (``top-15`` sign-off)
+     - Taken together, the two figures leave ``rst_n`` in scan shift a window
+       from 56.4 to 287.2 ps after the ``clk`` edge, against the 0 to 500 ps
+       that its constraints give.
+   * - routing, DRC, LVS of the top
+     - 4,566 router violations, 7,073 DRC markers, 204 LVS shorts including
+       ``VDD`` to ``VSS`` (``top-15`` sign-off)
+     - The top's GDS cannot be taped out. Its LEF, timing models and
+       netlists serve for floorplanning and timing.
+   * - slew
+     - 275 pins over 0.32 ns at SS (``top-15`` sign-off)
+     - Part of the missing setup repair.
+   * - flat timing across both levels
+     - func setup -241.5 ps and hold -23.3 ps at SS, hold -1.1 ps at TT;
+       shift setup -4,387.2 ps and hold -88.5 ps at SS
+       (``make checks-flat`` on ``slice-10`` and ``top-15``)
+     - The timing models alone do not show these misses. The func hold miss
+       comes from the reference register that a flat run picks among all
+       registers of the unit, and the shift setup from ``rst_n``'s shift
+       budget meeting the crossing bound.
+   * - workload rate
+     - 3,701 quads per 1000 cycles against 3,950 (workload, seed 1)
+     - The four request ports together take 3.70 quads a cycle on the
+       workload, less at frame starts, where misses fill the pending-miss
+       tables.
+   * - hit latency
+     - at most 11 cycles on every workload and stall seed; 15 to 17 cycles in
+       the ``hot_slice`` run
+     - The bound is asserted in the testbench, not proved. Eight hits from
+       four ports to one idle slice within two cycles can take up to 17
+       cycles, so a latency FIFO sized for 11 can overflow in that case.
+   * - top cells
+     - 46,580 synthesized (``top-16``) against the ceiling of 28,000
+     - The die is 373.7 by 439.0 um rather than the planned 355 by 380 um.
+   * - slice sign-off report
+     - dates from before the allocator changes whose file the slice's
+       testbench lists (``levels``)
+     - None. The slice's own RTL is unchanged since its sign-off run.
+
+Rebuilding
+----------
+
+The levels are rebuilt from a clean checkout with the installed tools, the
+slice first:
+
+.. code-block:: sh
+
+   make slice-final slice-views slice-signoff
+   make top-final top-signoff
+   make handoff HANDOFF_RUN=NAME
+
+``make handoff`` takes each final database, GDS and sign-off parasitics as
+they stand and rebuilds none of them. A missing final database is built by
+its level's flow, and missing sign-off parasitics stop it with a message.
+Without limits on the detailed route the top takes many hours on this
+machine. ``ROUTE_END_ITERATION`` and ``TOP_NO_SETUP_REPAIR=1`` reproduce the
+bounded run of ``top-15``.

@@ -391,20 +391,104 @@ outputs see 10 fF, about 40 um of spine wire and the next repeater.
 Sizes
 ~~~~~
 
+The customer's trial estimate put the top's crossbars, arbiters and registers
+near 14,000 cells. The plan raised that to about 20,000, because the issue
+windows (about 1,900 flops) and the response FIFOs (about 3,600 flops) that
+the latency and throughput targets need are registers. The synthesized top
+is 2.3 times that, and the counts below are now the planned size of the top.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Plan
-     - First synthesis
+     - Measured
    * - slice cells at ``PMT_ENTRIES`` = 32
      - 26,000
-     - 27,446, then 27,624 after the port registers (ORFS, SS)
-   * - top cells, slices as black boxes
-     - about 20,000
-     - 32,565, then 30,935 (generic mapping). In ORFS at SS 39,415 before
-       the claim buses, 50,125 with them and the answer slots, and 45,546 in
-       this revision, with two answer lanes and a registered age order
+     - 27,076 synthesized, 31,596 after routing (``slice-10``)
+   * - top cells, slices apart
+     - 14,000 (customer), about 20,000 (plan)
+     - 46,572 synthesized (``top-16``), 59,406 after routing (``top-15``)
+
+.. list-table:: Top cells by unit
+   :header-rows: 1
+
+   * - Unit
+     - Synthesized, ``top-16``
+     - Synthesized, ``top-15``
+     - Routed, ``top-15``
+   * - issue windows
+     - 2,043
+     - 2,096
+     - 2,057
+   * - response FIFOs
+     - 21,572
+     - 21,809
+     - 19,390
+   * - allocator and claim buses
+     - 13,410
+     - 12,617
+     - 10,675
+   * - admission
+     - 3,558
+     - 3,372
+     - 3,246
+   * - answer lanes
+     - 958
+     - 959
+     - 935
+   * - APB bridge and configuration registers
+     - 1,810
+     - 1,793
+     - 1,651
+   * - port registers
+     - 1,088
+     - 1,088
+     - 1,088
+   * - other (shading arbiter, completion router, reset synchronizers)
+     - 2,133
+     - 2,190
+     - 2,076
+   * - clock tree
+     -
+     -
+     - 1,976
+   * - port buffers
+     -
+     -
+     - 645
+   * - hold buffers
+     -
+     -
+     - 5,387
+   * - repair buffers and clones
+     -
+     -
+     - 10,280
+   * - total
+     - 46,572
+     - 45,924
+     - 59,406
+
+``top-16`` is the present RTL (commit ``6e85b3f``), and ``top-15`` the RTL
+before the allocator's shorter claim path (commit ``f2bea13``), whose routed
+database is the latest. ``make cells-by-unit`` counts them
+(``flow/handoff/cells_by_unit.py``), the routed column from the netlist that
+``make handoff`` writes from the final database, without fill and taps.
+Registers and clock gates are counted by their names in the RTL. Every other
+gate is counted with the unit whose registers and output pins its fan-out
+reaches most. A select is therefore counted with the registers that it loads,
+so the answer lanes' selects of the eight slices fall to the response FIFOs'
+slots and the claim buses' selects into the slices to the allocator. The port
+registers are the registers alone, 91 beside each request port and 181 cells
+of the head and spare beside each response port, and the logic in front of
+them is counted with the window or FIFO that holds them. The cells that the
+flow adds after synthesis are counted by the names that its stages give them.
+
+The response FIFOs and the allocator with its claim buses hold three quarters
+of the top. Routing adds 18,288 cells, mostly repair and hold buffers, while
+the units lose 4,806, because only 4 of the 4,818 buffers that synthesis left
+are still there after routing.
 
 ``PMT_ENTRIES`` stays at 32. Each entry costs about 300 cells, so 28 entries
 would come nearer to 26,000 cells, but admission lets no slice hold more quads
