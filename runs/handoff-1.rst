@@ -74,6 +74,27 @@ The flow's final report of ``top-15`` gave 611.0 ps at SS, 33.6 ps more, with
 the ``BUFx2_ASAP7_75t_L`` driver that the constraints put on ``clk`` and with
 the flow's own extraction. The integration notes give both.
 
+The hand-off's own files reproduce the sign-off figures. In ``sta``, with the
+kit's SS Liberty (and the slice's ``afu_slice_SS.lib`` at the top), each
+level's netlist without fill, its SS SPEF and its ``func`` SDC from
+``build/handoff`` alone give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, ``func`` at SS
+     - Setup
+     - Hold
+     - Sign-off run
+   * - ``afu_slice``
+     - +5.7 ps
+     - +11.1 ps
+     - +5.7 ps setup, +11.1 ps hold at SS (``slice10b-signoff``)
+   * - ``afu_top``
+     - -243.3 ps (TNS -189,733 ps)
+     - +10.0 ps
+     - -243.3 ps setup, +10.0 ps hold at SS (``top-15``)
+
 Failures on the way
 -------------------
 
@@ -200,8 +221,9 @@ timing and stays beside its script.
 Not run or not checked
 ----------------------
 
-No timing model was read back and compared with flat timing, and no SoC tool
-read the top's LEF. The written SDC files were not read back. The ECO levels,
+No timing model was compared with flat timing, and no SoC tool read the
+top's LEF. The ``shift`` SDC files and the TT and FF corners were not read
+back. The ECO levels,
 the rule that writes the ECO slice's views with ``flow/slice/views.tcl``, and
 the whole of ``make formal`` after the move were not run. The hand-off's
 sources are ``top-15``, whose sign-off fails, so these views carry its setup,
