@@ -213,9 +213,9 @@ feed points are listed in the top's sign-off configuration and printed by
 
 IR analysis takes the macros at fixed figures: 4 mW for each tag way, 3 mW for
 the page table and 5 mW for the miss list, which is 24 mW for each slice and
-192 mW for the unit. The power figure above takes the macros from their
-Liberty views with the workload's activity instead, which gives twice as
-much. Both rest on the kit's typical-only macro views and are estimates.
+192 mW for the unit. In sign-off's power analysis with the workload's
+activity the macros draw about twice as much. That figure rests on the kit's
+typical-only macro views and is an estimate.
 
 Views
 -----
@@ -338,6 +338,10 @@ Each item below is listed in ``signoff/pending`` or in the README's targets.
      - dates from before the allocator changes whose file the slice's
        testbench lists (``levels``)
      - None. The slice's own RTL is unchanged since its sign-off run.
+   * - sign-off record
+     - no row for ``afu_top`` in ``runs/signoff.csv``, because its run fails
+       (``record``)
+     - None beyond the failing run itself.
 
 Rebuilding
 ----------
