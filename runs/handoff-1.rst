@@ -204,8 +204,9 @@ The test inputs that the project writes itself were looked for under ``tb/``,
      - ``tests/cases/allocator_timing/afu_top.sv``
      - ``flow/allocator/allocator.mk``
 
-After the move the proof's ``offered`` stage passes by k-induction in 18
-seconds (``sby -f allocator.sby offered``), and ``make allocator-timing``
+After the move ``make formal`` passes all nine stages by k-induction
+(``won`` in 837 s, ``outputs`` in 284 s, the others in 20 to 33 s, on a core
+shared with another run), and ``make allocator-timing``
 gives the figures of ``rtl-5`` again: 8,045 and 7,786 cells, 696.0 and
 958.6 ps from the window quads' eligibility, 557.9 and 777.4 ps register to
 register.
@@ -224,7 +225,7 @@ Not run or not checked
 No timing model was compared with flat timing, and no SoC tool read the
 top's LEF. The ``shift`` SDC files and the TT and FF corners were not read
 back. The ECO levels,
-the rule that writes the ECO slice's views with ``flow/slice/views.tcl``, and
-the whole of ``make formal`` after the move were not run. The hand-off's
+and the rule that writes the ECO slice's views with ``flow/slice/views.tcl``
+were not run. The hand-off's
 sources are ``top-15``, whose sign-off fails, so these views carry its setup,
 routing, DRC and LVS misses.

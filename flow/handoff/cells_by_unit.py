@@ -11,7 +11,7 @@ UNITS = [
     "allocator and claim buses",
     "admission",
     "answer lanes",
-    "APB bridge and configuration",
+    "APB bridge and configuration registers",
     "port registers",
     "other",
 ]
@@ -29,7 +29,7 @@ NAMED = [
     ("allocator and claim buses", r"u_allocator\."),
     ("admission", r"u_admission\."),
     ("answer lanes", r"u_answer_router\."),
-    ("APB bridge and configuration", r"(u_apb_bridge_[pc]|u_top_regs)\.|(slice_cfg_|cfg_rdata_q|cfg_idle_q|cfg_done_q)"),
+    ("APB bridge and configuration registers", r"(u_apb_bridge_[pc]|u_top_regs)\.|(slice_cfg_|cfg_rdata_q|cfg_idle_q|cfg_done_q)"),
     ("other", r""),
 ]
 
@@ -45,13 +45,13 @@ ADDED = [
 # the slice's inputs and the top's outputs, by the unit that drives them
 SLICE_INPUTS = [
     ("allocator and claim buses", r"(in_|rp_gnt)"),
-    ("APB bridge and configuration", r"cfg_"),
+    ("APB bridge and configuration registers", r"cfg_"),
     ("other", r""),
 ]
 OUTPUTS = [
     ("admission", r"q\d_req_ready"),
     ("response FIFOs", r"q\d_rsp_"),
-    ("APB bridge and configuration", r"apb_"),
+    ("APB bridge and configuration registers", r"apb_"),
     ("other", r""),
 ]
 
@@ -129,12 +129,10 @@ class Netlist:
         text = re.sub(r"//[^\n]*", " ", text)
         text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
         self.widths = {}
-        self.inputs = []
         self.outputs = []
         self.instances = []
         self.aliases = []
-        self.module = None
-        tokens = TOKEN.findall(text)
+        tokens = [token for token in TOKEN.findall(text) if token != "endmodule"]
         position = 0
         while position < len(tokens):
             end = self.statement_end(tokens, position)
@@ -163,8 +161,8 @@ class Netlist:
             return
         head = words[0]
         if head == "module":
-            self.module = self.name(words[1])
-        elif head in ("input", "output", "inout", "wire"):
+            return
+        if head in ("input", "output", "inout", "wire"):
             rest = words[1:]
             width = None
             if rest and rest[0] == "[":
@@ -175,15 +173,11 @@ class Netlist:
                     continue
                 name = self.name(word)
                 self.widths[name] = width
-                if head == "input":
-                    self.inputs.append(name)
-                elif head == "output":
+                if head == "output":
                     self.outputs.append(name)
         elif head == "assign":
             equals = words.index("=")
             self.aliases.append((words[1:equals], words[equals + 1:]))
-        elif head in ("endmodule",) or head.startswith("endmodule"):
-            return
         elif len(words) > 2 and words[2] == "(":
             self.instances.append((self.name(words[0]), self.name(words[1]), self.connections(words[3:-1])))
 
@@ -262,7 +256,7 @@ def count(path, directions):
 
     drivers = {}
     sinks = defaultdict(list)
-    kinds = {}
+    sequential_cells = set()
     endpoints = {}
 
     def endpoint(key, unit):
@@ -284,7 +278,8 @@ def count(path, directions):
         if not block:
             cells.append((master, instance))
         sequential = block or bool(SEQUENTIAL.match(master))
-        kinds[instance] = (master, sequential)
+        if sequential:
+            sequential_cells.add(instance)
         for pin, words in pins.items():
             direction = directions[master].get(pin)
             if direction is None:
@@ -341,7 +336,7 @@ def count(path, directions):
             if re.search(pattern, instance):
                 label = row
                 break
-        if label is None and kinds[instance][1]:
+        if label is None and instance in sequential_cells:
             label = named_row(instance)
         if label is None:
             mask = reached(instance)
@@ -368,10 +363,10 @@ def main():
         table, total = count(path, directions)
         columns.append((label, path, table, total))
 
-    print(f"{'unit':<28}" + "".join(f" {label:>12}" for label, *_ in columns))
+    print(f"{'unit':<40}" + "".join(f" {label:>12}" for label, *_ in columns))
     for row in UNITS + [row for row, _ in ADDED]:
-        print(f"{row:<28}" + "".join(f" {table[row]:>12}" for _, _, table, _ in columns))
-    print(f"{'total':<28}" + "".join(f" {total:>12}" for *_, total in columns))
+        print(f"{row:<40}" + "".join(f" {table[row]:>12}" for _, _, table, _ in columns))
+    print(f"{'total':<40}" + "".join(f" {total:>12}" for *_, total in columns))
     for label, path, *_ in columns:
         print(f"{label}: {path}")
 
