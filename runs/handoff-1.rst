@@ -224,8 +224,7 @@ Not run or not checked
 
 No timing model was compared with flat timing, and no SoC tool read the
 top's LEF. The ``shift`` SDC files and the TT and FF corners were not read
-back. The ECO levels,
-and the rule that writes the ECO slice's views with ``flow/slice/views.tcl``
-were not run. The hand-off's
-sources are ``top-15``, whose sign-off fails, so these views carry its setup,
+back. The ECO levels and the rule that writes the ECO slice's views with
+``flow/slice/views.tcl`` were not run. The hand-off's sources are
+``top-15``, whose sign-off fails, so these views carry its setup,
 routing, DRC and LVS misses.
