@@ -404,10 +404,10 @@ is 2.3 times that, and the counts below are now the planned size of the top.
      - Plan
      - Measured
    * - slice cells at ``PMT_ENTRIES`` = 32
-     - 26,000
+     - 26,000 (ceiling 52,000)
      - 27,076 synthesized, 31,596 after routing (``slice-10``)
    * - top cells, slices apart
-     - 14,000 (customer), about 20,000 (plan)
+     - 14,000 (customer), about 20,000 (plan), ceiling 28,000
      - 46,572 synthesized (``top-16``), 59,406 after routing (``top-15``)
 
 .. list-table:: Top cells by unit
