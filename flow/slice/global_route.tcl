@@ -9,6 +9,15 @@ source flow/common/timing.tcl
 set reports $build/reports/7_global_route
 file mkdir $reports
 
+# The tree gives double spacing to each clock gate's output net and to the net after its first
+# buffer, 838 short nets among the registers of dense clusters, where the router then spent
+# most of its first pass. Every clock net routes at the normal spacing instead.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
