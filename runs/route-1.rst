@@ -110,41 +110,49 @@ Those counts do not depend on the thread count: the unchanged route gave
      - Unchanged
      - A
      - B
+     - changed stage
    * - pin access
      - 2:33
      - 5:59
      - 5:24
      - 4:40
+     - 7:47
    * - 30% of workers
      - 2:30, 3,004
      - 5:49, 3,004
      - 3:57, 1,670
      - 3:01, 1,702
+     - 4:38, 1,908
    * - 60%
      - 13:20, 5,803
      - 31:16, 5,803
      - 9:28, 3,307
      - 8:16, 3,342
+     - 12:00, 3,443
    * - 80%
      - 20:57, 7,771
      - stopped at 60%
      - 13:05, 4,581
      - 11:00, 4,606
+     - 16:00, 4,668
    * - 90%
      - 32:46
      -
      - stopped at 80%
      - 13:25
+     - stopped at 80%
    * - end of pass 0
      - 40:29, 13,582 (cpu 7 h 05 min)
      -
      -
      - stopped at the memory cap
+     -
    * - memory
      - 14.1 GB peak
      - 8.8 GiB at 60%
      - 10 GiB after 80%
      - 10 GiB just after 90%
+     - 9.8 GiB at 80%
 
 Trial A alone gives nearly all of the gain. It reaches 60% of
 pass 0 3.3 times sooner than the unchanged route on the same four threads,
@@ -154,6 +162,13 @@ against 3,307), and it moves the tree's cells after the tree, so it was not
 kept. Pin access took 21:29 of cpu time in A and 18:40 in B, against 23:54.
 Between 30% and 60% of pass 0, where the workers cross the middle of the
 channel, the unchanged route spent 25 minutes and A 5.5.
+
+The last column routes the database that the changed global-route stage
+wrote (below), with the flow's own global route and repair instead of a copy
+of ``slice-10``'s. It found 40% fewer markers than ``slice-10`` at 80% and
+reached 60% 2.6 times sooner than the unchanged route, while the rest of the
+machine ran at a load of about 18 on its 15 cores; its pin access took 31:01
+of cpu time against 23:54, which was not traced.
 
 The rule's nets gather where the markers do: 318 of the 753 markers after
 pass 1 in the densest bins involve one of them (42%), against 7% in the bins
@@ -313,7 +328,9 @@ Not run or left unchecked
 - No pass 0 or pass 1 of the slice was finished under the 10 GB cap, so the
   end-of-pass counts, pass 1 and the whole route's time after the change are
   unmeasured, and whether the route now ends well under an hour is not
-  known. The padding alone (without A) was not tried.
+  known. The padding alone (without A) was not tried, nor were other
+  global-route adjustments.
+- The changed stage's database was routed only to 80% of pass 0.
 - The slice's timing after the change, its full route and its sign-off.
 - Every proposal for the top, and the top's sign-off configuration.
 - Places of the top's pass-0 markers, which its route did not write.
