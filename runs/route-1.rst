@@ -72,7 +72,7 @@ clones, 415 gates now) each get a subtree of their own from the tree
 builder: 1,602 clock buffers (1,324 of them BUFx12) for 5,340 registers, 3.3
 registers a buffer. The builder also gives double spacing to each gate's
 output net and to the net after its first buffer, 838 nets (2.7% of all)
-that run short among the registers; 484 of the 2,543 markers after pass 1 (19%) involve one of
+that run short among the registers, and 484 of the 2,543 markers after pass 1 (19%) involve one of
 them. With the clones, added in ``slice-7``, the router's first pass left
 16,903 markers against 14,498 in ``slice-6`` and took 19.8 minutes against
 14.7 (partly on shared cores), before the layer adjustments of ``slice-9``.
@@ -87,7 +87,7 @@ pass grew to 14.1 GB on twelve threads in ``slice-10`` and past 10 GiB on four
 here, near the end of pass 0, in both trials. No trial could finish pass 0
 within the 10 GB that these runs were allowed (a watcher ended each run at
 10 GiB resident), so each was stopped at the cap or earlier. A first run of B
-with the timing views loaded passed 11 GiB and was ended by hand; one with
+with the timing views loaded passed 11 GiB and was ended by hand. One with
 glibc's arenas limited to two (``MALLOC_ARENA_MAX=2``) took twice as long in
 pin access (10:08) and met the cap at the same point. Trials are therefore
 compared on the router's own progress lines, which
@@ -102,7 +102,7 @@ Those counts do not depend on the thread count: the unchanged route gave
   4.4 um at most), which leaves 9 bins at 85% or more instead of 22, and
   globally routed afresh with the flow's settings.
 
-.. list-table:: Pass 0 on four threads (minutes:seconds; markers found so far)
+.. list-table:: Pass 0 on four threads (minutes:seconds, markers found so far)
    :header-rows: 1
 
    * - Point of pass 0
@@ -167,7 +167,7 @@ The last column routes the database that the changed global-route stage
 wrote (below), with the flow's own global route and repair instead of a copy
 of ``slice-10``'s. It found 40% fewer markers than ``slice-10`` at 80% and
 reached 60% 2.6 times sooner than the unchanged route, while the rest of the
-machine ran at a load of about 18 on its 15 cores; its pin access took 31:01
+machine ran at a load of about 18 on its 15 cores. Its pin access took 31:01
 of cpu time against 23:54, which was not traced.
 
 The rule's nets gather where the markers do: 318 of the 753 markers after
@@ -268,7 +268,7 @@ Changes proposed for the top's flow, none of them run here:
        for the spine, or the spine's ends used by the placer)
      - 4,378 of 5,017 after pass 1, pin-access types on M1 to M4
      - 40% to 68% placed density in the centre against 3.5 to 6.6% at the
-       ends; in the slice the markers per bin rise ninefold from below 70% to
+       ends. In the slice the markers per bin rise ninefold from below 70% to
        above 85% density
    * - Take the tree's non-default rule off the clock nets before the global
        route
@@ -318,7 +318,7 @@ not depend on its route.
 The fix belongs to the top's sign-off configuration, which must let the
 nested macros be seen as their LEF pins as the slice's run does, for example
 by giving the three memory entries of ``signoff/afu_top.toml`` their LEF
-views; if sign-off does not take nested black boxes so, the rule's markers are
+views. If sign-off does not take nested black boxes so, the rule's markers are
 a limit of the check and belong in ``signoff/pending`` with this reason. No
 layout change is called for. Neither was run here.
 
