@@ -99,15 +99,17 @@ Results
 -------
 
 The patched copy was made by ``make eco-src`` from the ECO's RTL patch of
-commit ``1ff0a70`` and ``eco/bench.patch`` of commit ``f4e7727``, and checked
-with ``signoff run signoff/afu_top_eco.toml -j 1 --only design,bench,coverage``
-pinned to one core.
+commit ``1ff0a70`` and ``eco/bench.patch`` of commit ``f4e7727``. It was
+checked with ``signoff run signoff/afu_top_eco.toml -j 1 --only
+design,bench,coverage``, then ``--only mutants``, and with ``signoff run
+signoff/afu_slice_eco.toml -j 1 --only design,bench,coverage``, each pinned to
+one core that another job shared.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Revision A (``afu_top``, same command)
+     - Revision A (``afu_top``, ``--only design,bench``)
      - Revision B (``afu_top_eco``)
    * - design
      - pass, 14 of 14
@@ -128,10 +130,36 @@ pinned to one core.
    * - ``bench_quads_per_kcycle``, ``bench_max_hit_cycles``
      - 3701, 10
      - 3701, 10
+   * - mutants (``--only mutants``, 98 minutes)
+     - 26 of 30 and 20 of 20 (bench-5)
+     - 26 of 30 (86.7%, one more proved equivalent) and 20 of 20 (100%),
+       pass
+
+At the slice level of revision B (eleven runs, tested as the eight slices of
+the top) design, bench and coverage pass, with lines at 99.04% and branches at
+98.66%, and no line of the ECO among those missed. Its runs took 46.1 s in
+all, against the 40 s that sign-off advises, and sign-off notes it. The same
+eleven runs took 33.1 s in the top's run an hour before, so the machine's load
+accounts for most of the difference, but the margin is small. The ``random``
+run with the check and ``+rates`` takes 2.7 to 3.9 s more than the plain
+``random`` run, and the ``+rates`` steps alone about 6,500 cycles of it.
 
 Under the check the random run's 3,600 quads take about 9,300 cycles instead
 of 4,930, because every miss sends its requesters through lookup once more and
 its random rates cause about three times as many shading requests.
+
+The same bench binary also passes ``+test=rates`` with seeds 1 and 2,
+``+test=random +rate_check=1 +rates`` with seed 3 and ``+test=random
++rate_check=1`` with seeds 4 and 5.
+
+The draw follows each expression's text, so it is that of bench-5 except for
+one control mutant in the ECO's logic. That mutant inverts
+``control_change_q`` at a ``CONTROL`` write, and every run hangs on it. The
+four survivors are those of bench-5 (``DROPPED`` saturating at bit 13, a
+miss-list word never freed, the drain's ``quiet_q == 4`` for ``target_q``, and
+page word bit 21 of slice 6), whose outcomes there still hold. The other
+mutants of the ECO's logic that a different seed would draw were not run, and
+the planted faults below stand in for them.
 
 Bad inputs
 ----------
@@ -188,5 +216,8 @@ passes ``+test=rates`` and ``+test=random +rate_check=1``.
 Not run
 -------
 
-The mutation check and the slice level of revision B are listed below as they
-stand. Gate-level simulation of revision B was not run.
+The slice level's mutation check of revision B was not run, for lack of
+time. Gate-level simulation of revision B was not run, since its netlists were
+not built here. The committed design descriptions of revision B still list the
+plain ``random`` run, so until they carry the plusargs above the ECO's own
+checks run none of the new steps.
