@@ -71,7 +71,7 @@
       "+test=workload +seed=1",
       "+test=merge +seed=2",
       "+test=one_slice +seed=3",
-      "+test=stall +seed=4",
+      "+test=stall,answer_order +seed=4",
       "+test=pages +seed=5",
       "+test=resets +seed=6",
       "+test=reset_pulses +seed=7",
@@ -79,7 +79,7 @@
       "+test=random +seed=9",
       "+test=full_table +seed=10",
       "+test=races +seed=11",
-      "+test=answer_order +seed=12"
+      "+test=hot_slice +seed=13"
     ]
   },
   "spec": "doc/interface.rst",

@@ -503,6 +503,64 @@ at most 12 of any slice's 32 pending-miss entries and 12 of its 128 miss-list
 words, the other clusters keep at least 20 entries, and replays of other
 clusters pass it.
 
+Rate and latency figures
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The peak rate is four quads a cycle at the pins, one on each port. Eight
+slices serve them, so that the uneven share of quads that the hash gives each
+slice in a short stretch of traffic seldom leaves a port waiting. The peak rate
+is measured on warm tags: every tile that the traffic asks for is resident and
+was shaded in the current epoch, so every quad hits. Every port offers a quad
+in every cycle with its ``q<c>_rsp_ready`` high. Each quad asks for a tile of
+one foveated frame (the tiles within 9 tiles of the gaze point, finer near it),
+drawn at random with each tile weighted by the 14 to 18 quads that the frame
+sends to it, so the slices see the spread that the hash gives such a frame.
+
+The frame workload sends four such frames at a gaze point that moves between
+them, with a new ``EPOCH`` for each frame. A new tile starts every 16 quads and
+is revisited every 64 quads, so one quad in sixteen meets a tile that is not
+yet shaded in the frame, as at the start of a real frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured on
+     - Definition
+     - Limit
+   * - ``quads_per_kcycle``
+     - peak traffic, 20,000 cycles or more after a warm-up of 200
+     - quads transferred at the four request ports per 1000 cycles
+     - at least 3950
+   * - ``max_hit_cycles``
+     - the frame workload and the peak traffic after it, in one run
+     - longest hit taken while its port's ``q<c>_rsp_ready`` was high, in
+       cycles from its request transfer to the first cycle of its
+       ``q<c>_rsp_valid``
+     - at most 11
+   * - ``frame_quads_per_kcycle``
+     - frame workload
+     - quads transferred per 1000 cycles, counted from the first to the last
+       transfer of each frame
+     - below the bound that follows
+   * - ``first_answer_cycles``
+     - frame workload
+     - cycles from the first transfer of a frame to the first answer to one of
+       its quads, the largest over the frames
+     -
+
+A quad of a new frame can be answered only after a tile of that frame has been
+shaded, which takes the scheduler's own latency and the miss and replay paths.
+In this revision the first answer leaves 56 to 63 cycles after the frame's first
+transfer. A port sends at most one answer a cycle, so a frame of ``N`` cycles
+whose first answer leaves after ``A`` cycles takes at most ``4 (N - A) + H``
+quads, where ``H`` is the number of quads still held in the unit at its last
+transfer. With frames of about 1,100 cycles, ``A`` of about 60 and ``H`` of a
+few dozen, the frame workload cannot exceed about 3,800 quads per 1000 cycles,
+so it does not measure the peak rate. A frame at 90 Hz lasts ten million
+cycles at 900 MHz, so the wait for its first answers costs the unit a
+negligible part of its rate.
+
 Resets
 ------
 

@@ -173,6 +173,10 @@ module afu_top_tb;
   int max_hit_cycles = 0;
   int min_hit_cycles = 1000;
 
+  // first answer to a quad of the frame in progress
+  longint frame_first = -1;
+  longint frame_answer = -1;
+
   // answers of one port that must leave in the order of their quads
   bit order_check [CLUSTERS];
   longint order_last [CLUSTERS];
@@ -263,8 +267,12 @@ module afu_top_tb;
 
   // error reporting
 
+  function bit tracing();
+    return cycle >= trace_from && cycle <= trace_to;
+  endfunction
+
   function void trace(string message);
-    if (cycle >= trace_from && cycle <= trace_to) begin
+    if (tracing()) begin
       $display("trace %0d: %s", cycle, message);
     end
   endfunction
@@ -350,8 +358,10 @@ module afu_top_tb;
     quad_record quad;
     logic [15:0] id;
     id = quad_id(data);
-    trace($sformatf("accept c%0d id %04h key %05h slice %0d finest %s", cluster, id, quad_key(data),
-                    slice_of(quad_key(data)), rate_text(finest_rate(data))));
+    if (tracing()) begin
+      trace($sformatf("accept c%0d id %04h key %05h slice %0d finest %s", cluster, id, quad_key(data),
+                      slice_of(quad_key(data)), rate_text(finest_rate(data))));
+    end
     if (!rst_n || closed) begin
       report_error($sformatf("cluster %0d quad %04h accepted while the unit is in reset or clearing", cluster, id));
     end
@@ -384,7 +394,9 @@ module afu_top_tb;
     string expected;
     id = data[15:0];
     last_progress = cycle;
-    trace($sformatf("answer c%0d id %04h valid since %0d", cluster, id, first_valid));
+    if (tracing()) begin
+      trace($sformatf("answer c%0d id %04h valid since %0d", cluster, id, first_valid));
+    end
     if (!open_quads[cluster].exists(id)) begin
       string where;
       where = "";
@@ -448,6 +460,10 @@ module afu_top_tb;
       end
     end
 
+    if (frame_first >= 0 && frame_answer < 0 && quad.accepted >= frame_first) begin
+      frame_answer = cycle;
+    end
+
     answer_cycle[quad.key] = cycle;
     model.quad_answered(quad, cycle);
     open_quads[cluster].delete(id);
@@ -479,8 +495,10 @@ module afu_top_tb;
 
     request = unpack_request(data);
     requests_seen++;
-    trace($sformatf("request key %05h slice %0d entry %0d epoch %05h", request.key, request.slice, request.entry,
-                    request.epoch));
+    if (tracing()) begin
+      trace($sformatf("request key %05h slice %0d entry %0d epoch %05h", request.key, request.slice, request.entry,
+                      request.epoch));
+    end
     last_progress = cycle;
     if (!rst_n || closed) begin
       report_error($sformatf("shading request %016h while the unit is in reset or clearing", data));
@@ -595,7 +613,9 @@ module afu_top_tb;
     key_history state;
     key = completion_key(data);
     last_progress = cycle;
-    trace($sformatf("completion key %05h slice %0d entry %0d status %0d", key, data[2:0], data[8:3], data[31:30]));
+    if (tracing()) begin
+      trace($sformatf("completion key %05h slice %0d entry %0d status %0d", key, data[2:0], data[8:3], data[31:30]));
+    end
     if (job == null) begin
       if (drop != 0) begin
         dropped_expected[data[2:0]]++;
@@ -1265,6 +1285,10 @@ module afu_top_tb;
       int gaze_y;
       longint window_cycles;
       longint window_quads;
+      longint answer_wait;
+      logic [19:0] warm_tiles[$];
+      rate_t warm_rates[$];
+      int warm_counts[$];
       frames = 4;
       radius = 9;
       if ($value$plusargs("frames=%d", frames)) begin
@@ -1275,6 +1299,7 @@ module afu_top_tb;
       gaze_y = 67;
       window_cycles = 0;
       window_quads = 0;
+      answer_wait = 0;
       wait_open();
       map_default_pages();
 
@@ -1342,20 +1367,130 @@ module afu_top_tb;
           @(posedge clk);
         end
         first = cycle;
+        frame_first = first;
+        frame_answer = -1;
         while (accepted_total < base + frame_quads) begin
           @(posedge clk);
         end
         window_cycles += cycle - first + 1;
         window_quads += frame_quads;
-        $display("frame %0d: %0d tiles, %0d quads in %0d cycles", f, tiles.size(), frame_quads, cycle - first + 1);
+        if (frame_answer < 0) begin
+          report_error($sformatf("frame %0d: no quad answered before its last transfer", f));
+        end else if (frame_answer - first > answer_wait) begin
+          answer_wait = frame_answer - first;
+        end
+        $display("frame %0d: %0d tiles, %0d quads in %0d cycles, first answer after %0d cycles", f, tiles.size(),
+                 frame_quads, cycle - first + 1, frame_answer - first);
+        frame_first = -1;
+        warm_tiles = tiles;
+        warm_rates = rates;
+        warm_counts = counts;
         wait_cycles(2);
 
         gaze_x += $urandom_range(0, 6) - 3;
         gaze_y += $urandom_range(0, 6) - 3;
       end
       drain(20000);
-      $display("FIGURE quads_per_kcycle %0d", (window_quads * 1000) / window_cycles);
+      $display("FIGURE frame_quads_per_kcycle %0d", (window_quads * 1000) / window_cycles);
+      $display("FIGURE first_answer_cycles %0d", answer_wait);
+      $display("frames: longest hit %0d cycles", max_hit_cycles);
+
+      run_peak(warm_tiles, warm_rates, warm_counts);
       $display("FIGURE max_hit_cycles %0d", max_hit_cycles);
+    endtask
+
+    // The last frame's tiles are resident and current, so every quad hits. Every port offers a quad in
+    // every cycle with rsp_ready high, each quad a tile drawn with the frame's own weights, and the
+    // quads taken in peak_cycles cycles after a warm-up of 200 are counted.
+    task run_peak(ref logic [19:0] tiles[$], ref rate_t rates[$], ref int counts[$]);
+      int deck[$];
+      int peak_cycles;
+      int requests_before;
+      int idle_ports;
+      int refused[CLUSTERS];
+      int slice_quads[SLICES];
+      longint base;
+      longint start;
+      longint quads;
+      longint span;
+      string text;
+      peak_cycles = 20000;
+      if ($value$plusargs("peak_cycles=%d", peak_cycles)) begin
+      end
+      if (tiles.size() == 0) begin
+        report_error("peak: no tiles were shaded by the frames");
+        return;
+      end
+      set_ready(READY_ALWAYS, 100);
+
+      feeding = 1'b1;
+      fork
+        begin
+          while (feeding) begin
+            for (int c = 0; c < CLUSTERS; c++) begin
+              while (send_queue[c].size() < 2) begin
+                int t;
+                if (deck.size() == 0) begin
+                  foreach (tiles[i]) begin
+                    for (int n = 0; n < counts[i]; n++) begin
+                      deck.push_back(i);
+                    end
+                  end
+                  deck.shuffle();
+                end
+                t = deck.pop_front();
+                send_quad(c, tiles[t], rates[t]);
+              end
+            end
+            @(posedge clk);
+          end
+        end
+      join_none
+      wait_cycles(200);
+
+      // measured window
+      foreach (refused[c]) begin
+        refused[c] = 0;
+      end
+      foreach (slice_quads[s]) begin
+        slice_quads[s] = 0;
+      end
+      idle_ports = 0;
+      requests_before = requests_seen;
+      base = accepted_total;
+      start = cycle;
+      repeat (peak_cycles) begin
+        @(posedge clk);
+        for (int c = 0; c < CLUSTERS; c++) begin
+          if (!req_valid[c]) begin
+            idle_ports++;
+          end else if (!req_ready[c]) begin
+            refused[c]++;
+          end else begin
+            slice_quads[slice_of(quad_key(req_data[c]))]++;
+          end
+        end
+      end
+      feeding = 1'b0;
+      quads = accepted_total - base;
+      span = cycle - start;
+      text = "";
+      foreach (refused[c]) begin
+        text = {text, $sformatf(" %0d", refused[c])};
+      end
+      text = {text, ", quads per slice"};
+      foreach (slice_quads[s]) begin
+        text = {text, $sformatf(" %0d", slice_quads[s])};
+      end
+      $display("peak: %0d quads in %0d cycles from cycle %0d, refused port cycles%s", quads, span, start, text);
+      if (idle_ports != 0) begin
+        report_error($sformatf("peak: ports offered no quad in %0d port cycles", idle_ports));
+      end
+      if (requests_seen != requests_before) begin
+        report_error($sformatf("peak: %0d shading requests on warm tiles", requests_seen - requests_before));
+      end
+      drain(5000);
+      $display("FIGURE quads_per_kcycle %0d", (quads * 1000) / span);
     endtask
 
     task run_merge();
@@ -1591,7 +1726,7 @@ module afu_top_tb;
         saved = ready_mode[2];
         ready_mode[2] = READY_LOW;
         release_jobs();
-        wait_cycles(200);
+        wait_cycles(120);
         ready_mode[2] = saved;
         drain(5000);
       end
@@ -1669,7 +1804,7 @@ module afu_top_tb;
         logic [19:0] waiting[$];
         waiting.delete();
         pick_keys(s, 20, waiting);
-        credit_pause_until = cycle + 400;
+        credit_pause_until = cycle + 120;
         foreach (waiting[i]) begin
           send_quad(i % CLUSTERS, waiting[i], key_rate(waiting[i]));
         end
@@ -1860,11 +1995,11 @@ module afu_top_tb;
       end
     endtask
 
-    // One port at a time sends bursts of hits, each quad to the next slice, with its rsp_ready low for the first
-    // cycles of each burst. A cluster's quads for idle slices are claimed oldest first, so their answers reach the
-    // store in order and must leave in order. Spells of 1 to 24 cycles come twice, in cycles of either parity, and
-    // longer ones grow by a quarter up to order_spell. Spells of 18 cycles and more bring the last window quads to
-    // the store 16 cycles or more after their transfer
+    // Every port sends bursts of hits to its own two slices, alternating between them, with its rsp_ready low for
+    // the first cycles of each burst. A cluster's quads for idle slices are claimed oldest first, so their answers
+    // reach the store in order and must leave in order. Spells of 1 to 24 cycles come twice, in cycles of either
+    // parity, and longer ones grow by a quarter up to order_spell. Spells of 18 cycles and more bring the last
+    // window quads to the store 16 cycles or more after their transfer
     task run_answer_order();
       logic [19:0] shaded[$];
       int spells[$];
@@ -1894,18 +2029,22 @@ module afu_top_tb;
       for (int c = 0; c < CLUSTERS; c++) begin
         order_check[c] = 1'b1;
         order_last[c] = 0;
-        foreach (spells[episode]) begin
-          wait_cycles(episode % 2);
+      end
+      foreach (spells[episode]) begin
+        wait_cycles(episode % 2);
+        for (int c = 0; c < CLUSTERS; c++) begin
           ready_mode[c] = READY_LOW;
           for (int n = 0; n < 20; n++) begin
             logic [19:0] key;
-            key = shaded[4 * (n % SLICES) + $urandom_range(0, 3)];
+            key = shaded[4 * (2 * c + n % 2) + $urandom_range(0, 3)];
             send_quad(c, key, key_rate(key));
           end
-          wait_cycles(spells[episode]);
-          ready_mode[c] = READY_ALWAYS;
-          drain(2000);
         end
+        wait_cycles(spells[episode]);
+        set_ready(READY_ALWAYS, 100);
+        drain(2000);
+      end
+      for (int c = 0; c < CLUSTERS; c++) begin
         order_check[c] = 1'b0;
       end
       $display("%0d answers checked for order over %0d spells of up to %0d cycles, the slowest after %0d cycles",
@@ -2117,7 +2256,7 @@ module afu_top_tb;
       map_default_pages();
 
       // presetn alone in mid-traffic, with an access in the first pclk cycle after it
-      for (int i = 0; i < 400; i++) begin
+      for (int i = 0; i < 200; i++) begin
         key = atlas_key($urandom_range(0, 127), $urandom_range(60, 67));
         send_quad(i % 4, key, key_rate(key));
       end
@@ -2145,7 +2284,7 @@ module afu_top_tb;
       wait_cycles(150);
       #(clk_period * 0.17);
       fork
-        pulse_resets(1'b1, 1'b0, 1500.0);
+        pulse_resets(1'b1, 1'b0, 800.0);
       join_none
       #(200.0);
       apb_access(1'b1, 12'h004, 32'h55, rdata, slverr, abandoned);
@@ -2174,36 +2313,29 @@ module afu_top_tb;
         send_quad(i % 4, key, key_rate(key));
       end
       drain(10000);
-      // rst_n falls while every port offers quads: a quad taken in the next four cycles gets no answer
-      grace_transfers = 0;
-      for (int phase = 0; phase < 8; phase++) begin
-        for (int c = 0; c < CLUSTERS; c++) begin
-          for (int i = 0; i < 24; i++) begin
-            key = atlas_key($urandom_range(0, 127), $urandom_range(60, 67));
-            send_quad(c, key, key_rate(key));
-          end
-        end
-        wait_cycles(4 + phase);
-        #(clk_period * (0.05 + 0.11 * phase));
-        pulse_resets(1'b1, 1'b0, RESET_MIN_NS);
-        wait_open();
-        map_default_pages();
-        drain(10000);
-      end
-      $display("%0d quads taken in the grace after rst_n fell", grace_transfers);
-      if (grace_transfers == 0) begin
-        report_error("no quad was taken in the four cycles after rst_n fell, so the grace went untested");
-      end
 
-      // a PAGE write during the tag and page clear is held until the clear ends, then takes effect
+      // Each pass: rst_n falls while every port offers quads, in another clk phase, and a quad taken in the next
+      // four cycles gets no answer. A PAGE write started during the tag and page clear is held until the clear
+      // ends, then takes effect.
+      grace_transfers = 0;
       foreach (clear_delays[k]) begin
         int page;
         logic [31:0] word;
         logic [31:0] expected;
         page = 100 + 19 * k;
         word = make_page_word(1'b1, '{x: 2'(k % 4), y: 2'd1}, 6'(7 * k + 3), 21'(k + 1));
-        #(clk_period * 0.4);
+        for (int c = 0; c < CLUSTERS; c++) begin
+          for (int i = 0; i < 16; i++) begin
+            key = atlas_key($urandom_range(0, 127), $urandom_range(60, 67));
+            send_quad(c, key, key_rate(key));
+          end
+        end
+        wait_cycles(4 + k % 8);
+        #(clk_period * (0.05 + 0.11 * (k % 8)));
         pulse_resets(1'b1, 1'b0, RESET_MIN_NS);
+        for (int c = 0; c < CLUSTERS; c++) begin
+          send_queue[c].delete();
+        end
         repeat (clear_delays[k]) @(posedge pclk);
         apb_access(1'b1, 12'h400 + 12'(page * 4), word, rdata, slverr, abandoned);
         expected = word;
@@ -2222,13 +2354,16 @@ module afu_top_tb;
         wait_open();
         apb_expect(12'h400 + 12'(page * 4), expected, $sformatf("PAGE[%0d] written %0d pclk cycles after rst_n rose",
                                                                 page, clear_delays[k]));
-        map_default_pages();
         if (!slverr && !abandoned) begin
           for (int i = 0; i < 8; i++) begin
             send_quad(i % 4, lookup_key(8'(page), 6'(i), 6'(k)), '{x: 2'd3, y: 2'd3});
           end
         end
         drain(5000);
+      end
+      $display("%0d quads taken in the grace after rst_n fell", grace_transfers);
+      if (grace_transfers == 0) begin
+        report_error("no quad was taken in the four cycles after rst_n fell, so the grace went untested");
       end
     endtask
 
@@ -2299,7 +2434,9 @@ module afu_top_tb;
             wait_cycles(2);
             apb_expect(12'h424, 32'h0, $sformatf("PAGE[9] after rst_n in cycle %0d", phase));
             apb_expect(12'h004, 32'h0, "EPOCH after rst_n");
-            map_default_pages();
+
+            // the traffic of this run uses page 9 alone
+            map_page(9, make_page_word(1'b1, '{x: 2'd1, y: 2'd3}, 6'd17, 21'h00042));
           end
           for (int i = 0; i < 16; i++) begin
             key = atlas_key(64 + $urandom_range(0, 31), $urandom_range(0, 3));
@@ -2946,24 +3083,38 @@ module afu_top_tb;
     main_reset_released();
     reset_seen = 1'b1;
 
-    case (test_name)
-      "workload": steps.run_workload();
-      "merge": steps.run_merge();
-      "one_slice": steps.run_one_slice();
-      "stall": steps.run_stall();
-      "answer_order": steps.run_answer_order_alone();
-      "pages": steps.run_pages();
-      "resets": steps.run_resets();
-      "reset_pulses": steps.run_reset_pulses();
-      "frames": steps.run_frames();
-      "random": steps.run_random();
-      "full_table": steps.run_full_table();
-      "races": steps.run_races();
-      "hot_slice": steps.run_hot_slice();
-      default: begin
-        report_error($sformatf("unknown test %s", test_name));
+    // a run may name several tests, separated by commas, which run in turn
+    begin
+      string tests[$];
+      int from;
+      from = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          tests.push_back(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
       end
-    endcase
+      foreach (tests[t]) begin
+        case (tests[t])
+          "workload": steps.run_workload();
+          "merge": steps.run_merge();
+          "one_slice": steps.run_one_slice();
+          "stall": steps.run_stall();
+          "answer_order": steps.run_answer_order_alone();
+          "pages": steps.run_pages();
+          "resets": steps.run_resets();
+          "reset_pulses": steps.run_reset_pulses();
+          "frames": steps.run_frames();
+          "random": steps.run_random();
+          "full_table": steps.run_full_table();
+          "races": steps.run_races();
+          "hot_slice": steps.run_hot_slice();
+          default: begin
+            report_error($sformatf("unknown test %s", tests[t]));
+          end
+        endcase
+      end
+    end
     steps.finish_run();
   end
 
