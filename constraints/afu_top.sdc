@@ -107,29 +107,39 @@ set_output_delay {*}$apb -max 5000 [get_ports {scan_out[35]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[35]}]
 
 # resets
-if {$mode eq "shift"} {
-  # test_mode hands both resets straight to the flops, and the tester drives them with the clocks.
-  # Each also reaches the other clock's flops under the one-period crossing bound below, so the
-  # tester is given the least budget of the shift mode (500 ps) rather than half the period.
-  set_input_delay {*}$main -max 500 [get_ports rst_n]
-  set_input_delay {*}$main -min 0 [get_ports rst_n]
-  set_input_delay {*}$apb -max 500 [get_ports presetn]
-  set_input_delay {*}$apb -min 0 [get_ports presetn]
-} else {
+if {$mode eq "func"} {
   # rst_n and presetn are asserted asynchronously and released through the two-stage
   # reset synchronizers, so one main clock period bounds them
   set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n presetn}]
   # the asynchronous assertion has no hold relation to either clock
   set_false_path -hold -from [get_ports {rst_n presetn}]
+} else {
+  # test_mode hands both resets straight to the flops, and the tester drives them like the scan
+  # inputs, within half the shift period of the clock edge. rst_n also reaches the pclk side's
+  # synchronizer and presetn the clk side's, so each is timed against both clocks.
+  # The flow gives them no time outside at the main period, which bounds them as the func mode
+  # does and keeps the removal checks of the shift mode for the hold repair.
+  if {$mode eq "shift"} {
+    set reset_delay [expr {$clk_period / 2}]
+  } else {
+    set reset_delay 0
+  }
+  set resets [get_ports {rst_n presetn}]
+  set_input_delay {*}$main -max $reset_delay $resets
+  set_input_delay {*}$main -min 0 $resets
+  set_input_delay {*}$apb -max $reset_delay -add_delay $resets
+  set_input_delay {*}$apb -min 0 -add_delay $resets
 }
 
 # apb bridge crossings
 # only the request and the pclk reset enter the clk side unqualified, through two-stage synchronizers,
-# and the access fields stay held until the synchronized request is seen, so one main clock period bounds them.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# and the access fields stay held until the synchronized request is seen, so one clk period bounds them.
+# In shift that period is 10 ns, so that the tester's budgets on the resets, which start at the
+# mean latency of their clock, fit inside the bound where they reach the other clock's flops.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # likewise the acknowledge and the clk reset enter the pclk side through synchronizers, and the read
 # data stays held until the synchronized acknowledge is seen.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # pclk and clk have no phase relation, so no hold check applies from pclk to clk
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # nor from clk to pclk
