@@ -47,8 +47,14 @@ if {[info exists ::env(FLAT_TOP_SPEF)] && $::env(FLAT_TOP_SPEF) ne ""} {
 if {$extracted} {
   set ::clock_tree_built 1
 }
+# The port budgets count from the mean arrival at the top's own registers, which hold every port
+# register, as in the top's sign-off. The slices' clock pins are held at 0 while the constraints pick
+# that register, because the slices' registers, five in six of the unit's, would otherwise set the mean.
+set slice_clocks [get_pins u_slice_*/clk]
+set_case_analysis 0 $slice_clocks
 set ::env(SIGNOFF_MODE) $mode
 source constraints/afu_top.sdc
+unset_case_analysis $slice_clocks
 if {$extracted} {
   set_propagated_clock [all_clocks]
 }
@@ -61,11 +67,16 @@ if {[llength $macro_cells] != 48} {
 set_timing_derate -cell_delay -early 0.90 $macro_cells
 set_timing_derate -cell_delay -late 1.10 $macro_cells
 
-# an ICG whose SE is held at 1 passes no clock edge in OpenSTA, which would leave every gated
-# register untimed in shift, so scan_en is left free there and timed as a shift input
+# An ICG whose SE is held at 1 passes no clock edge in OpenSTA, which would leave every gated
+# register untimed in shift, so scan_en is left free there and takes the tester's budget of the
+# other shift inputs against both clocks, whose flops and clock gates it reaches.
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
-  set_input_delay -clock clk 5000 [get_ports scan_en]
+  set tester [expr {$clk_period / 2}]
+  set_input_delay {*}$main -max $tester [get_ports scan_en]
+  set_input_delay {*}$main -min 0 [get_ports scan_en]
+  set_input_delay {*}$apb -max $tester -add_delay [get_ports scan_en]
+  set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]
 }
 
 if {![check_setup -verbose -no_clock]} {
@@ -77,6 +88,42 @@ set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 set parasitics [expr {$extracted ? "extracted" : "no parasitics, ideal clocks"}]
+
+# clock arrivals at the top's and the slices' registers, and each slice's insertion behind the
+# input of its first clock buffer, which the top's tree balances against
+if {$extracted} {
+  set arrivals {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    set group [expr {[regexp {^(u_slice_\d+)/} [get_full_name $pin] -> slice] ? $slice : "top"}]
+    dict lappend arrivals $group [expr {[lindex [dict values $corners] 0] * 1e12}]
+  }
+  proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  set top_mean [mean [dict get $arrivals top]]
+  set slice_means {}
+  set insertions {}
+  foreach slice [lsort [dict keys $arrivals]] {
+    if {$slice eq "top"} continue
+    set pin_arrivals {}
+    set pin_slews {}
+    foreach pin [get_pins -of_objects [get_nets $slice/clk]] {
+      if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "input"} continue
+      set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      lappend pin_arrivals [expr {[lindex [dict values [dict get $times clk]] 0] * 1e12}]
+      lappend pin_slews [get_property $pin slew_max]
+    }
+    set slice_mean [mean [dict get $arrivals $slice]]
+    set insertion [expr {$slice_mean - [tcl::mathfunc::min {*}$pin_arrivals]}]
+    lappend slice_means $slice_mean
+    lappend insertions $insertion
+    puts [format "FLAT clock %s %s: registers %.1f ps, clock pin %.1f ps with a %.1f ps edge, insertion %.1f ps" \
+      $corner $slice $slice_mean [tcl::mathfunc::min {*}$pin_arrivals] [tcl::mathfunc::max {*}$pin_slews] $insertion]
+  }
+  puts [format "FLAT clock %s: top registers %.1f ps (%d), slice registers %.1f ps, later by %.1f ps, insertion %.1f to %.1f ps" \
+    $corner $top_mean [llength [dict get $arrivals top]] [mean $slice_means] [expr {[mean $slice_means] - $top_mean}] \
+    [tcl::mathfunc::min {*}$insertions] [tcl::mathfunc::max {*}$insertions]]
+}
 puts [format "FLAT %s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps (%s)" $mode $corner \
   $setup_wns $setup_tns $hold_wns $hold_tns $parasitics]
 report_checks -path_delay max -group_path_count 3 -format end
