@@ -32,6 +32,15 @@ if {$early} {
 }
 set ::clock_tree_built 1
 source_constraints $constraints
+
+# The top drives the clock pin from its own tree, so the views take the edge that the top must
+# deliver there, and no driving cell. With an ideal edge the insertion came out 30 ps shorter than
+# flat timing found behind top-15's 200 ps edges at SS. VIEW_CLOCK_SLEW (ps) gives a layout's own.
+set clock_slew [dict get {SS 40 TT 30 FF 25} $tag]
+if {[info exists ::env(VIEW_CLOCK_SLEW)]} {
+  set clock_slew $::env(VIEW_CLOCK_SLEW)
+}
+set_input_transition $clock_slew [get_ports clk]
 if {$early} {
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
@@ -43,6 +52,7 @@ if {$early} {
 }
 file mkdir $views
 write_timing_model -library_name afu_slice_$tag -cell_name $design $views/afu_slice_$tag.lib
+puts [format "insertion %s: %.1f ps behind the clock pin at a %.0f ps edge" $tag [mean_clock_arrival clk] $clock_slew]
 
 # the LEF and the netlist are the same at every corner
 if {$tag eq "TT"} {
