@@ -79,6 +79,38 @@ if {$mode eq "shift"} {
   set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]
 }
 
+# every driver must carry parasitics; a net that crosses a slice's edge takes its two halves from two files
+set unannotated {}
+if {$extracted} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $text -> count] || ![regexp {Found (\d+) partially} $text -> partial]} {
+    fail "report_parasitic_annotation gave no counts"
+  }
+  set kind none
+  foreach line [split $text "\n"] {
+    if {[regexp {^Found \d+ unannotated} $line]} {
+      set kind unannotated
+    } elseif {[regexp {^Found \d+ partially} $line]} {
+      set kind "partly annotated"
+    } elseif {[string trim $line] ne "" && $kind ne "none" && ![string match Warning* [string trim $line]]} {
+      set name [lindex [string trim $line] 0]
+      set class "$kind [expr {[string match u_slice_* $name] ? "inside a slice" : "in the top"}]"
+      dict incr unannotated $class
+      if {[dict get $unannotated $class] <= 5} {
+        puts "$kind: $name"
+      }
+    }
+  }
+  dict for {class number} $unannotated {
+    puts "FLAT $mode $corner: $number drivers $class"
+  }
+  if {$count + $partial != [tcl::mathop::+ 0 {*}[dict values $unannotated]]} {
+    fail "report_parasitic_annotation counted $count and $partial drivers, and [dict size $unannotated] classes were read"
+  }
+}
+
 if {![check_setup -verbose -no_clock]} {
   fail "registers without a clock, listed above"
 }
@@ -133,6 +165,10 @@ report_checks -path_delay min -digits 1
 
 if {$setup_wns < 0 || $hold_wns < 0} {
   puts "FLAT FAIL: $mode $corner misses timing"
+  exit 1
+}
+if {[dict size $unannotated]} {
+  puts "FLAT FAIL: $mode $corner has drivers without full parasitics"
   exit 1
 }
 puts "FLAT PASS: $mode $corner"
