@@ -129,17 +129,22 @@ if {$mode eq "func"} {
   set_input_delay {*}$main -min 0 $resets
   set_input_delay {*}$apb -max $reset_delay -add_delay $resets
   set_input_delay {*}$apb -min 0 -add_delay $resets
+  # Each budget times the flops of its own clock. The other clock's flops take the other budget,
+  # so the budget against clk is cut where it reaches pclk's flops, and likewise the reverse.
+  # The cut names the pins that each reset pin drives, because openroad crashed on one through
+  # the reset pins' nets once the hold repair had buffered them and the constraints were read again.
+  set reset_loads [get_pins -of_objects [get_nets {rst_n presetn}] -filter "direction == input"]
+  set_false_path -from [get_clocks clk] -through $reset_loads -to [get_clocks pclk]
+  set_false_path -from [get_clocks pclk] -through $reset_loads -to [get_clocks clk]
 }
 
 # apb bridge crossings
 # only the request and the pclk reset enter the clk side unqualified, through two-stage synchronizers,
-# and the access fields stay held until the synchronized request is seen, so one clk period bounds them.
-# In shift that period is 10 ns, so that the tester's budgets on the resets, which start at the
-# mean latency of their clock, fit inside the bound where they reach the other clock's flops.
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# and the access fields stay held until the synchronized request is seen, so one main clock period bounds them.
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # likewise the acknowledge and the clk reset enter the pclk side through synchronizers, and the read
 # data stays held until the synchronized acknowledge is seen.
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # pclk and clk have no phase relation, so no hold check applies from pclk to clk
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # nor from clk to pclk

@@ -79,8 +79,8 @@ handshake request and acknowledge, each through a two-stage synchronizer. The
 access fields and the read data are held stable while the handshake is in
 progress and are sampled only after the synchronized request or acknowledge
 has been seen. Each side sees the other side's reset through a synchronizer.
-Every crossing is bounded by one ``clk`` period of the mode (1,111 ps in
-``func``, 10 ns in ``shift``) and has no hold check.
+Every crossing is bounded by one main period (1,111 ps) in every mode and has
+no hold check.
 
 There are 36 scan chains, four in each slice and four in the top, of which one
 holds the ``pclk`` flops. No chain crosses a clock domain or a slice boundary.
@@ -91,7 +91,10 @@ In ``shift`` the test mode selects each reset pin in place of its synchronizer,
 so the tester drives ``rst_n`` and ``presetn`` as it drives the scan inputs.
 Each reaches flops of both clocks, ``rst_n`` the ``pclk`` side's synchronizer
 of the main reset and ``presetn`` the ``clk`` side's synchronizer of the APB
-reset, so each takes the scan inputs' budget against both clocks. The reset
+reset, so each takes the scan inputs' budget against both clocks. Each budget
+times only the flops of its own clock, and the paths from it to the other
+clock's flops are cut, because the one-period crossing bound would count the
+tester's 5 ns against them. The reset
 synchronizers keep their removal check in ``shift``, although their outputs
 are not selected there. A reset that changes at the mean clock arrival reaches
 them too early, because the 5% derates apply to the whole insertion of both the
