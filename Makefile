@@ -15,6 +15,7 @@ help:
 -include flow/checks.mk
 -include flow/allocator/allocator.mk
 -include formal/formal.mk
+-include flow/eco.mk
 
 .PHONY: help test bench mutants signoff
 

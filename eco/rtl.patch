@@ -1,0 +1,461 @@
+diff -ruN a/doc/interface.rst b/doc/interface.rst
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -207,12 +207,33 @@
+ frame epoch of the shading. A quad **hits** when one way of its set has
+ ``valid`` high, an equal tag and an epoch equal to the current ``EPOCH``, the
+ page word has ``resident`` high, and no pending-miss entry holds the key (see
+-below). A hit is answered from the way's stored rate and the page word's
+-``ppage``.
++below). While ``RATE_CHECK`` is set, the way's stored rate must also be at least
++as fine as the quad's finest requested rate. A hit is answered from the way's
++stored rate and the page word's ``ppage``.
+ 
+ The **finest requested rate** of a quad is, per axis, the smallest ``rate``
+ among its valid pixels, or 3 when no pixel is valid.
+ 
++Rate check
++~~~~~~~~~~
++
++A stored rate is **at least as fine** as a requested rate when its ``rate_x``
++is lower than or equal to the requested ``rate_x`` and its ``rate_y`` is lower
++than or equal to the requested ``rate_y``. The axes are compared separately, so
++a stored rate of 1 by 3 is not at least as fine as a requested 2 by 2. While
++``RATE_CHECK`` is clear, which is its reset value, the stored rate takes no part
++in the lookup, as in revision A.
++
++While ``RATE_CHECK`` is set, a way that has ``valid`` high, an equal tag and the
++current epoch, in a resident page, but holds a rate that is coarser on either
++axis, is a **rate miss**. A rate miss is a miss like any other. When no entry
++holds the key, the quad allocates an entry, and its shading request asks for
++the requested rate below, so that the tile is shaded again at the finer rate.
++The fill then writes the way that already holds the key, with the completion's
++rate, in place of the coarser copy. Until the entry's replays start, every quad
++of the key merges into it, including a coarse quad that the old copy would
++have served.
++
+ Texel address
+ ~~~~~~~~~~~~~
+ 
+@@ -242,6 +263,14 @@
+ it is answered at once, because a list that the walker may be reading is
+ never extended.
+ 
++While ``RATE_CHECK`` is set, an entry whose replays have started answers no
++quad, because its rate may be coarser than the quad asks. A quad whose key is
++in such an entry and in no pending one is looked up in the tags as if no entry
++held the key. It hits the way that the entry filled when that way is fine
++enough for it, and otherwise allocates a second entry for the key. Later quads
++of the key merge into the newer entry, while the older one finishes its
++replays.
++
+ Quads for one key always reach the same slice, and that slice serves them one
+ at a time in the order in which it takes them. A quad sees every entry that
+ was allocated, merged into, filled or retired by the quads and completions
+@@ -252,8 +281,11 @@
+ finer of the page word's rate and the allocating quad's finest requested rate.
+ Each merge lowers the entry's **wanted rate** (which starts equal to the
+ requested rate) to the finer of itself and the merging quad's finest requested
+-rate. Revision A uses the wanted rate only for the rate of a replay sent
+-through lookup.
++rate, so that a quad merging into an entry pending at a coarser rate raises
++what the entry must deliver. The wanted rate is the finest requested rate of
++every requester that is looked up again, and while ``RATE_CHECK`` is set it
++also decides whether the requesters are replayed (see the wanted-rate
++re-request below).
+ 
+ Shading request and completion
+ ------------------------------
+@@ -357,6 +389,22 @@
+ requester reaches stage 4 again, so that this requester can always allocate.
+ Any other entry retires in the cycle in which its last replay leaves stage 4.
+ 
++While ``RATE_CHECK`` is set, a completion with status 0 whose rate is coarser
++than the entry's wanted rate on either axis still fills the tag as above. Each
++requester of the entry is then looked up again as a new quad, with the entry's
++wanted rate as its finest requested rate, instead of being replayed. This is
++the **wanted-rate re-request**. The requester hits a way that a later fill has
++made fine enough, merges into a pending entry of the key, or rate-misses and
++allocates an entry whose request asks for the wanted rate or finer. The entry
++is then free no later than the cycle in which its last requester reaches stage 4
++again, as after a failed completion. Its replays have started, so it takes no
++merge meanwhile, and its wanted rate no longer changes.
++
++While ``RATE_CHECK`` is set, the scheduler must shade every request at its
++requested rate or finer on both axes. A completion that is coarser than its
++request sends every requester of the entry back through lookup once more, and
++a scheduler that always shades coarser leaves them unanswered.
++
+ Software must not change the ``ppage`` of a resident page until the next
+ epoch change or clear, because tags already filled in that page would then be
+ answered in the new page.
+@@ -371,7 +419,8 @@
+ A replay is answered from its entry's filled rate and physical page, with the
+ requester's own ``u``, ``v`` and pixel ``valid`` bits, not from a tag compare
+ or a new page read, so that neither a later eviction nor a page-table write in
+-flight changes its answer.
++flight changes its answer. A requester of the wanted-rate re-request is not a
++replay and is looked up instead.
+ 
+ Configuration registers (APB)
+ -----------------------------
+@@ -402,8 +451,9 @@
+      - ``CONTROL``
+      - read/write
+      - bit 0 ``CLEAR``: writing 1 starts a tag clear, reads 1 until it ends.
+-       Bit 1 is reserved for the rate check of revision B and reads 0 in
+-       revision A. Other bits read 0.
++       Bit 1 ``RATE_CHECK``: 1 makes a hit need a stored rate at least as fine
++       as the quad asks. A read returns the value in force. Other bits read 0.
++       Revision A has no rate check, and its bit 1 reads 0.
+    * - 0x004
+      - ``EPOCH``
+      - read/write
+@@ -411,8 +461,8 @@
+    * - 0x008
+      - ``STATUS``
+      - read
+-     - bit 0: a clear or an epoch change is in progress. Bits 7:4: credits
+-       held.
++     - bit 0: a clear, an epoch change or a change of ``RATE_CHECK`` is in
++       progress. Bits 7:4: credits held.
+    * - 0x020 + 4s
+      - ``DROPPED[s]``
+      - read
+@@ -427,13 +477,18 @@
+ Every access takes at least five ``pclk`` cycles, because it is carried into the
+ ``clk`` domain by a four-phase handshake with held data.
+ 
+-A write to ``EPOCH`` or a 1 to ``CLEAR`` completes on APB without waiting. The
+-unit then stops accepting quads (every ``q<c>_req_ready`` low), waits until no
+-quad, replay or pending-miss entry is left in any slice or issue window, and
+-only then applies the new epoch or clears ``valid`` in all 256 sets of every
+-way (256 cycles). Quads are accepted again after that. A second write before
+-the first one takes effect replaces its value. So a quad of a new frame never
+-merges with a miss of an older frame, and a clear never races a fill.
++A write to ``EPOCH``, a 1 to ``CLEAR`` or a write that changes ``RATE_CHECK``
++completes on APB without waiting. The unit then stops accepting quads (every
++``q<c>_req_ready`` low), waits until no quad, replay or pending-miss entry is
++left in any slice or issue window, and only then applies the new epoch or
++``RATE_CHECK``, or clears ``valid`` in all 256 sets of every way (256 cycles).
++Quads are accepted again after that. A second write before the first one takes
++effect replaces its value. So a quad of a new frame never merges with a miss of
++an older frame, a clear never races a fill, and ``RATE_CHECK`` never changes
++while a quad, replay or entry is in the unit. Every write to ``CONTROL`` sets
++``RATE_CHECK`` from its bit 1, so a write that starts a clear must carry the
++bit that is wanted afterwards. A write that leaves ``RATE_CHECK`` unchanged and
++starts no clear has no effect.
+ 
+ A page-table write and a lookup of the same page meet in an order that is
+ free: a quad accepted before the APB access completes may see the old or the
+@@ -649,7 +704,9 @@
+    * - ``cfg_addr[8:0]``, ``cfg_wdata[31:0]``
+      - in
+      - Bit 8 set: page word ``cfg_addr[7:0]``. Otherwise 0 ``CONTROL``,
+-       1 ``EPOCH``, 2 ``DROPPED``
++       1 ``EPOCH``, 2 ``DROPPED``. A write to ``CONTROL`` sets the slice's
++       ``RATE_CHECK`` from bit 1 and starts a tag clear when bit 0 is 1. The
++       top makes it only at the end of a drain
+    * - ``cfg_done``, ``cfg_rdata[31:0]``
+      - out
+      - The access has ended, with its read data
+diff -ruN a/rtl/slice/afu_pmt.sv b/rtl/slice/afu_pmt.sv
+--- a/rtl/slice/afu_pmt.sv
++++ b/rtl/slice/afu_pmt.sv
+@@ -329,7 +329,7 @@
+     if (rst_n) begin
+       assert ((answer_done & (retry_done ? (PMT_ENTRIES'(1) << retry_entry) : '0)) == '0);
+       if (retry_done) begin
+-        assert ((entry_failed & (PMT_ENTRIES'(1) << retry_entry)) != '0);
++        assert (((entry_failed | entry_replaying) & (PMT_ENTRIES'(1) << retry_entry)) != '0);
+       end
+     end
+   end
+diff -ruN a/rtl/slice/afu_slice.sv b/rtl/slice/afu_slice.sv
+--- a/rtl/slice/afu_slice.sv
++++ b/rtl/slice/afu_slice.sv
+@@ -133,6 +133,7 @@
+ 
+   // configuration
+   logic [19:0]           epoch;
++  logic                  rate_check;
+   logic                  page_request;
+   logic                  page_write;
+   logic [7:0]            page_addr;
+@@ -268,7 +269,8 @@
+     .s3_replay_ppage (s3_replay_ppage),
+     .s3_word         (s3_word),
+     .s2_lookup       (s2_lookup),
+-    .s2_key          (s2_key)
++    .s2_key          (s2_key),
++    .rate_check      (rate_check)
+   );
+ 
+   afu_slice_resolve u_resolve (
+@@ -301,6 +303,7 @@
+     .s2_lookup        (s2_lookup),
+     .s2_key           (s2_key),
+     .epoch            (epoch),
++    .rate_check       (rate_check),
+     .entry_free       (entry_free),
+     .entry_retiring   (entry_retiring),
+     .entry_pending    (entry_pending),
+@@ -479,6 +482,7 @@
+     .clear_page   (clear_page),
+     .clear_addr   (clear_addr),
+     .epoch        (epoch),
++    .rate_check   (rate_check),
+     .dropped_event(dropped),
+     .slice_idle   (slice_idle)
+   );
+diff -ruN a/rtl/slice/afu_slice_config.sv b/rtl/slice/afu_slice_config.sv
+--- a/rtl/slice/afu_slice_config.sv
++++ b/rtl/slice/afu_slice_config.sv
+@@ -25,6 +25,7 @@
+   output logic [7:0]  clear_addr,
+ 
+   output logic [19:0] epoch,
++  output logic        rate_check,
+   input  logic        dropped_event,
+   input  logic        slice_idle
+ );
+@@ -106,6 +107,14 @@
+     end
+   end
+ 
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      rate_check <= 1'b0;
++    end else if (register_access && access_write && access_addr[7:0] == 8'd0) begin
++      rate_check <= access_wdata[1];
++    end
++  end
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       dropped <= 16'd0;
+diff -ruN a/rtl/slice/afu_slice_lookup.sv b/rtl/slice/afu_slice_lookup.sv
+--- a/rtl/slice/afu_slice_lookup.sv
++++ b/rtl/slice/afu_slice_lookup.sv
+@@ -37,6 +37,7 @@
+ 
+   // configuration
+   input  logic [19:0]                 epoch,
++  input  logic                        rate_check,
+   input  logic                        page_request,
+   input  logic                        page_write,
+   input  logic [7:0]                  page_addr,
+@@ -210,9 +211,16 @@
+     end
+   end
+ 
++  // With the rate check on, an entry shaded coarser than its wanted rate on either axis sends
++  // each requester back through lookup at the wanted rate instead of replaying it.
++  logic replay_coarse;
++
++  assign replay_coarse = rate_check
++                         && (read_filled_rate[1:0] > read_wanted[1:0] || read_filled_rate[3:2] > read_wanted[3:2]);
++
+   assign s1_grant_any = |s1_grant;
+-  assign s1_replay = s1_grant_any && !replay_tag[6];
+-  assign s1_retry = s1_grant_any && replay_tag[6];
++  assign s1_replay = s1_grant_any && !replay_tag[6] && !replay_coarse;
++  assign s1_retry = s1_grant_any && (replay_tag[6] || replay_coarse);
+ 
+   // a requester keeps valid, u and v, the rate fields read as zero
+   for (genvar p = 0; p < 4; p++) begin : g_replay_pixel
+@@ -345,6 +353,7 @@
+   logic [3:0]      way_tag_equal;
+   logic [3:0]      way_current;
+   logic [3:0]      way_hit;
++  logic [3:0]      way_fine;
+   logic [3:0]      way_stale;
+   logic [3:0][3:0] way_rate;
+   logic [1:0]      victim;
+@@ -354,7 +363,8 @@
+     assign way_valid[w] = tag_rdata[w][0];
+     assign way_tag_equal[w] = way_valid[w] && tag_rdata[w][9:1] == s2_key[19:11];
+     assign way_current[w] = tag_rdata[w][33:14] == epoch;
+-    assign way_hit[w] = way_tag_equal[w] && way_current[w];
++    assign way_fine[w] = tag_rdata[w][11:10] <= s2_finest[1:0] && tag_rdata[w][13:12] <= s2_finest[3:2];
++    assign way_hit[w] = way_tag_equal[w] && way_current[w] && (way_fine[w] || !rate_check);
+     assign way_stale[w] = !way_valid[w] || !way_current[w];
+     assign way_rate[w] = tag_rdata[w][13:10];
+   end
+diff -ruN a/rtl/slice/afu_slice_resolve.sv b/rtl/slice/afu_slice_resolve.sv
+--- a/rtl/slice/afu_slice_resolve.sv
++++ b/rtl/slice/afu_slice_resolve.sv
+@@ -32,6 +32,7 @@
+   input  logic                             s2_lookup,
+   input  logic [19:0]                      s2_key,
+   input  logic [19:0]                      epoch,
++  input  logic                             rate_check,
+ 
+   // entry state
+   input  logic [PMT_ENTRIES-1:0]           entry_free,
+@@ -89,6 +90,7 @@
+   logic [PMT_ENTRIES-1:0] match_replaying;
+   logic                   any_pending;
+   logic                   any_replaying;
++  logic                   entry_answers;
+   logic                   lookup;
+   logic                   hit;
+   logic                   do_merge;
+@@ -106,11 +108,14 @@
+   assign lookup = s3_quad || s3_retry;
+   assign hit = |s3_way_hit && s3_resident;
+ 
+-  // an entry that holds the key overrides the tag compare
++  // An entry that holds the key overrides the tag compare. With the rate check on, an entry
++  // that replays answers nothing, because its rate may be coarser than the quad asks, and the
++  // tags decide instead, so a key can then be in a replaying entry and a pending one.
++  assign entry_answers = any_replaying && !rate_check;
+   assign do_merge = lookup && any_pending;
+-  assign answer_entry = lookup && !any_pending && any_replaying;
+-  assign do_alloc = lookup && !any_pending && !any_replaying && !hit;
+-  assign answer = s3_replay || answer_entry || (lookup && !any_pending && !any_replaying && hit);
++  assign answer_entry = lookup && !any_pending && entry_answers;
++  assign do_alloc = lookup && !any_pending && !entry_answers && !hit;
++  assign answer = s3_replay || answer_entry || (lookup && !any_pending && !entry_answers && hit);
+ 
+   // Both free-entry candidates are formed a cycle early, and the allocation of the
+   // cycle before chooses between them. This keeps the priority encoder out of the loop.
+@@ -257,7 +262,7 @@
+     if (s3_replay) begin
+       answer_rate = s3_replay_rate;
+       answer_ppage = s3_replay_ppage;
+-    end else if (any_replaying) begin
++    end else if (entry_answers) begin
+       answer_rate = entry_rate;
+       answer_ppage = entry_page;
+     end else begin
+@@ -315,7 +320,11 @@
+ 
+   always_ff @(posedge clk) begin
+     if (rst_n) begin
+-      assert (((match_pending | match_replaying) & ((match_pending | match_replaying) - PMT_ENTRIES'(1))) == '0);
++      if (rate_check) begin
++        assert ((match_pending & (match_pending - PMT_ENTRIES'(1))) == '0);
++      end else begin
++        assert (((match_pending | match_replaying) & ((match_pending | match_replaying) - PMT_ENTRIES'(1))) == '0);
++      end
+       if (do_alloc) begin
+         assert (free_pick_found);
+         assert ((free_pick & entry_free) == free_pick);
+diff -ruN a/rtl/top/afu_top_regs.sv b/rtl/top/afu_top_regs.sv
+--- a/rtl/top/afu_top_regs.sv
++++ b/rtl/top/afu_top_regs.sv
+@@ -30,7 +30,8 @@
+     DRAIN,
+     EPOCH_WRITE,
+     CLEAR_WRITE,
+-    CLEAR_WAIT
++    CLEAR_WAIT,
++    CONTROL_WRITE
+   } state_t;
+ 
+   state_t state_q;
+@@ -41,6 +42,9 @@
+   logic        epoch_change_q;
+   logic        clear_pending_q;
+   logic        clear_active_q;
++  logic        rate_check_q;
++  logic        rate_pending_q;
++  logic        control_change_q;
+   logic        access_pending_q;
+   logic [7:0]  target_q;
+   logic [7:0]  done_seen_q;
+@@ -87,6 +91,9 @@
+       epoch_change_q <= 1'b0;
+       clear_pending_q <= 1'b0;
+       clear_active_q <= 1'b0;
++      rate_check_q <= 1'b0;
++      rate_pending_q <= 1'b0;
++      control_change_q <= 1'b0;
+       access_pending_q <= 1'b0;
+       access_done <= 1'b0;
+       cfg_valid <= '0;
+@@ -128,6 +135,14 @@
+         clear_pending_q <= 1'b1;
+       end
+ 
++      // the rate check changes only in a drained unit, like the epoch
++      if (serve && access_write && is_control) begin
++        rate_pending_q <= access_wdata[1];
++        if (access_wdata[1] != rate_pending_q) begin
++          control_change_q <= 1'b1;
++        end
++      end
++
+       case (state_q)
+         IDLE, DRAIN: begin
+           if (serve) begin
+@@ -141,7 +156,7 @@
+               access_done <= 1'b1;
+             end
+           end else if (state_q == IDLE) begin
+-            if (epoch_change_q || clear_pending_q) begin
++            if (epoch_change_q || clear_pending_q || control_change_q) begin
+               quiet_q <= '0;
+               state_q <= DRAIN;
+             end
+@@ -153,9 +168,15 @@
+               epoch_change_q <= 1'b0;
+               state_q <= EPOCH_WRITE;
+             end else begin
+-              clear_pending_q <= 1'b0;
+-              clear_active_q <= 1'b1;
+-              state_q <= CLEAR_WRITE;
++              rate_check_q <= rate_pending_q;
++              control_change_q <= 1'b0;
++              if (clear_pending_q) begin
++                clear_pending_q <= 1'b0;
++                clear_active_q <= 1'b1;
++                state_q <= CLEAR_WRITE;
++              end else begin
++                state_q <= CONTROL_WRITE;
++              end
+             end
+           end
+         end
+@@ -177,6 +198,11 @@
+             state_q <= CLEAR_WAIT;
+           end
+         end
++        CONTROL_WRITE: begin
++          if (config_done) begin
++            state_q <= IDLE;
++          end
++        end
+         CLEAR_WAIT: begin
+           if (serve) begin
+             access_pending_q <= 1'b0;
+@@ -197,8 +223,9 @@
+   // register reads
+   logic closed_by_drain;
+ 
+-  assign closed_by_drain = epoch_change_q || clear_pending_q || state_q == DRAIN || state_q == EPOCH_WRITE
+-                           || state_q == CLEAR_WRITE || state_q == CLEAR_WAIT;
++  assign closed_by_drain = epoch_change_q || clear_pending_q || control_change_q || state_q == DRAIN
++                           || state_q == EPOCH_WRITE || state_q == CLEAR_WRITE || state_q == CLEAR_WAIT
++                           || state_q == CONTROL_WRITE;
+   assign closed = closed_by_drain || starting;
+ 
+   logic [31:0] read_value;
+@@ -207,6 +234,7 @@
+     read_value = '0;
+     if (is_control) begin
+       read_value[0] = clear_pending_q || clear_active_q;
++      read_value[1] = rate_check_q;
+     end else if (is_epoch) begin
+       read_value[19:0] = epoch_q;
+     end else if (is_status) begin
+@@ -228,7 +256,7 @@
+     end else if (state_q == DRAIN && quiet_q == 3'd4) begin
+       cfg_write <= 1'b1;
+       cfg_addr <= epoch_change_q ? CFG_EPOCH : CFG_CONTROL;
+-      cfg_wdata <= epoch_change_q ? {12'b0, epoch_pending_q} : 32'd1;
++      cfg_wdata <= epoch_change_q ? {12'b0, epoch_pending_q} : {30'd0, rate_pending_q, clear_pending_q};
+       epoch_issue_q <= epoch_pending_q;
+     end
+     if (state_q == APB_CONFIG && |cfg_done && target_q != 8'hff) begin
