@@ -30,7 +30,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +holds the key, the quad allocates an entry, and its shading request asks for
 +the requested rate below, so that the tile is shaded again at the finer rate.
 +The fill then writes the way that already holds the key, with the completion's
-+rate, in place of the coarser copy. Until the entry's replays start, every quad
++rate, in place of the coarser copy. Until its tag is filled, every quad
 +of the key merges into it, including a coarse quad that the old copy would
 +have served.
 +
@@ -41,18 +41,18 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  it is answered at once, because a list that the walker may be reading is
  never extended.
  
-+While ``RATE_CHECK`` is set, an entry whose replays have started answers no
-+quad, because its rate may be coarser than the quad asks. A quad whose key is
-+in such an entry and in no pending one is looked up in the tags as if no entry
-+held the key. It hits the way that the entry filled when that way is fine
-+enough for it, and otherwise allocates a second entry for the key. Later quads
-+of the key merge into the newer entry, while the older one finishes its
-+replays.
++While ``RATE_CHECK`` is set, an entry answers no quad once its tag is filled,
++because its rate may be coarser than the quad asks. A quad whose key is in such
++an entry and in no pending one is looked up in the tags as if no entry held the
++key. It hits the way that the entry filled when that way is fine enough for it,
++and otherwise allocates a second entry for the key. Later quads of the key
++merge into the newer entry, while the older one sends its requesters back
++through lookup.
 +
  Quads for one key always reach the same slice, and that slice serves them one
  at a time in the order in which it takes them. A quad sees every entry that
  was allocated, merged into, filled or retired by the quads and completions
-@@ -252,8 +281,11 @@
+@@ -252,8 +281,10 @@
  finer of the page word's rate and the allocating quad's finest requested rate.
  Each merge lowers the entry's **wanted rate** (which starts equal to the
  requested rate) to the finer of itself and the merging quad's finest requested
@@ -60,26 +60,31 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 -through lookup.
 +rate, so that a quad merging into an entry pending at a coarser rate raises
 +what the entry must deliver. The wanted rate is the finest requested rate of
-+every requester that is looked up again, and while ``RATE_CHECK`` is set it
-+also decides whether the requesters are replayed (see the wanted-rate
-+re-request below).
++every requester that is looked up again (see the wanted-rate re-request
++below).
  
  Shading request and completion
  ------------------------------
-@@ -357,6 +389,22 @@
+@@ -357,6 +388,28 @@
  requester reaches stage 4 again, so that this requester can always allocate.
  Any other entry retires in the cycle in which its last replay leaves stage 4.
  
-+While ``RATE_CHECK`` is set, a completion with status 0 whose rate is coarser
-+than the entry's wanted rate on either axis still fills the tag as above. Each
-+requester of the entry is then looked up again as a new quad, with the entry's
-+wanted rate as its finest requested rate, instead of being replayed. This is
-+the **wanted-rate re-request**. The requester hits a way that a later fill has
-+made fine enough, merges into a pending entry of the key, or rate-misses and
-+allocates an entry whose request asks for the wanted rate or finer. The entry
-+is then free no later than the cycle in which its last requester reaches stage 4
-+again, as after a failed completion. Its replays have started, so it takes no
-+merge meanwhile, and its wanted rate no longer changes.
++While ``RATE_CHECK`` is set, a completion with status 0 fills the tag as above,
++but the entry's requesters are not replayed, because the miss list does not
++keep the rate that each of them asked for. Each requester is looked up again as
++a new quad, with the entry's wanted rate as its finest requested rate, as after
++a failed completion. When the completion's rate is at least as fine as the
++wanted rate, the requester hits the way that the fill has just written and is
++answered from it. Otherwise it rate-misses, which is the **wanted-rate
++re-request**, and it allocates an entry whose request asks for the wanted rate
++or finer, or merges into a pending entry of the key. A quad that merged into an
++entry pending at a coarser rate is therefore shaded again at its own rate. The
++entry takes no merge once its tag is filled, and it is free no later than the
++cycle in which its last requester reaches stage 4 again.
++
++A requester that is looked up again can miss the way that its entry filled if
++another key's fill has taken that way in between. It is then shaded again like
++any other miss.
 +
 +While ``RATE_CHECK`` is set, the scheduler must shade every request at its
 +requested rate or finer on both axes. A completion that is coarser than its
@@ -89,17 +94,17 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  Software must not change the ``ppage`` of a resident page until the next
  epoch change or clear, because tags already filled in that page would then be
  answered in the new page.
-@@ -371,7 +419,8 @@
+@@ -371,7 +424,8 @@
  A replay is answered from its entry's filled rate and physical page, with the
  requester's own ``u``, ``v`` and pixel ``valid`` bits, not from a tag compare
  or a new page read, so that neither a later eviction nor a page-table write in
 -flight changes its answer.
-+flight changes its answer. A requester of the wanted-rate re-request is not a
-+replay and is looked up instead.
++flight changes its answer. While ``RATE_CHECK`` is set there are no replays,
++and every requester is looked up again instead.
  
  Configuration registers (APB)
  -----------------------------
-@@ -402,8 +451,9 @@
+@@ -402,8 +456,9 @@
       - ``CONTROL``
       - read/write
       - bit 0 ``CLEAR``: writing 1 starts a tag clear, reads 1 until it ends.
@@ -111,7 +116,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - 0x004
       - ``EPOCH``
       - read/write
-@@ -411,8 +461,8 @@
+@@ -411,8 +466,8 @@
     * - 0x008
       - ``STATUS``
       - read
@@ -122,7 +127,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - 0x020 + 4s
       - ``DROPPED[s]``
       - read
-@@ -427,13 +477,18 @@
+@@ -427,13 +482,18 @@
  Every access takes at least five ``pclk`` cycles, because it is carried into the
  ``clk`` domain by a four-phase handshake with held data.
  
@@ -148,7 +153,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  A page-table write and a lookup of the same page meet in an order that is
  free: a quad accepted before the APB access completes may see the old or the
-@@ -649,7 +704,9 @@
+@@ -649,7 +709,9 @@
     * - ``cfg_addr[8:0]``, ``cfg_wdata[31:0]``
       - in
       - Bit 8 set: page word ``cfg_addr[7:0]``. Otherwise 0 ``CONTROL``,
@@ -200,7 +205,15 @@ diff -ruN a/rtl/slice/afu_slice.sv b/rtl/slice/afu_slice.sv
      .entry_free       (entry_free),
      .entry_retiring   (entry_retiring),
      .entry_pending    (entry_pending),
-@@ -479,6 +482,7 @@
+@@ -403,6 +406,7 @@
+     .entry_failed   (entry_failed),
+     .entry_nonempty (entry_nonempty),
+     .entry_head     (entry_head),
++    .rate_check     (rate_check),
+     .queue_vacant   (queue_vacant),
+     .queue_spare    (queue_spare),
+     .read_enable    (miss_read_enable),
+@@ -479,6 +483,7 @@
      .clear_page   (clear_page),
      .clear_addr   (clear_addr),
      .epoch        (epoch),
@@ -245,26 +258,7 @@ diff -ruN a/rtl/slice/afu_slice_lookup.sv b/rtl/slice/afu_slice_lookup.sv
    input  logic                        page_request,
    input  logic                        page_write,
    input  logic [7:0]                  page_addr,
-@@ -210,9 +211,16 @@
-     end
-   end
- 
-+  // With the rate check on, an entry shaded coarser than its wanted rate on either axis sends
-+  // each requester back through lookup at the wanted rate instead of replaying it.
-+  logic replay_coarse;
-+
-+  assign replay_coarse = rate_check
-+                         && (read_filled_rate[1:0] > read_wanted[1:0] || read_filled_rate[3:2] > read_wanted[3:2]);
-+
-   assign s1_grant_any = |s1_grant;
--  assign s1_replay = s1_grant_any && !replay_tag[6];
--  assign s1_retry = s1_grant_any && replay_tag[6];
-+  assign s1_replay = s1_grant_any && !replay_tag[6] && !replay_coarse;
-+  assign s1_retry = s1_grant_any && (replay_tag[6] || replay_coarse);
- 
-   // a requester keeps valid, u and v, the rate fields read as zero
-   for (genvar p = 0; p < 4; p++) begin : g_replay_pixel
-@@ -345,6 +353,7 @@
+@@ -345,6 +346,7 @@
    logic [3:0]      way_tag_equal;
    logic [3:0]      way_current;
    logic [3:0]      way_hit;
@@ -272,7 +266,7 @@ diff -ruN a/rtl/slice/afu_slice_lookup.sv b/rtl/slice/afu_slice_lookup.sv
    logic [3:0]      way_stale;
    logic [3:0][3:0] way_rate;
    logic [1:0]      victim;
-@@ -354,7 +363,8 @@
+@@ -354,7 +356,8 @@
      assign way_valid[w] = tag_rdata[w][0];
      assign way_tag_equal[w] = way_valid[w] && tag_rdata[w][9:1] == s2_key[19:11];
      assign way_current[w] = tag_rdata[w][33:14] == epoch;
@@ -307,8 +301,8 @@ diff -ruN a/rtl/slice/afu_slice_resolve.sv b/rtl/slice/afu_slice_resolve.sv
  
 -  // an entry that holds the key overrides the tag compare
 +  // An entry that holds the key overrides the tag compare. With the rate check on, an entry
-+  // that replays answers nothing, because its rate may be coarser than the quad asks, and the
-+  // tags decide instead, so a key can then be in a replaying entry and a pending one.
++  // whose tag is filled answers nothing, because its rate may be coarser than the quad asks, and
++  // the tags decide instead, so a key can then be in a replaying entry and a pending one.
 +  assign entry_answers = any_replaying && !rate_check;
    assign do_merge = lookup && any_pending;
 -  assign answer_entry = lookup && !any_pending && any_replaying;
@@ -342,6 +336,31 @@ diff -ruN a/rtl/slice/afu_slice_resolve.sv b/rtl/slice/afu_slice_resolve.sv
        if (do_alloc) begin
          assert (free_pick_found);
          assert ((free_pick & entry_free) == free_pick);
+diff -ruN a/rtl/slice/afu_walker.sv b/rtl/slice/afu_walker.sv
+--- a/rtl/slice/afu_walker.sv
++++ b/rtl/slice/afu_walker.sv
+@@ -8,6 +8,7 @@
+   input  logic [PMT_ENTRIES-1:0]           entry_failed,
+   input  logic [PMT_ENTRIES-1:0][3:0]      entry_nonempty,
+   input  logic [PMT_ENTRIES-1:0][3:0][6:0] entry_head,
++  input  logic                             rate_check,
+ 
+   input  logic [3:0]                       queue_vacant,
+   input  logic [3:0]                       queue_spare,
+@@ -179,9 +180,11 @@
+     end
+   end
+ 
+-  // each word read goes to its cluster's replay queue
++  // Each word read goes to its cluster's replay queue. With the rate check on, every requester
++  // is looked up again at its entry's wanted rate, as after a failed completion, because the
++  // miss list does not keep the rate that each one asked for.
+   assign push = chain_valid ? (4'b0001 << walk_cluster_q) : 4'b0000;
+-  assign push_data = {read_data[51:0], walk_failed, walk_entry_q};
++  assign push_data = {read_data[51:0], walk_failed || rate_check, walk_entry_q};
+ 
+   assign count_inc = chain_valid;
+   assign count_inc_entry = walk_entry_q;
 diff -ruN a/rtl/top/afu_top_regs.sv b/rtl/top/afu_top_regs.sv
 --- a/rtl/top/afu_top_regs.sv
 +++ b/rtl/top/afu_top_regs.sv

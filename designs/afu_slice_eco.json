@@ -1,0 +1,90 @@
+{
+  "top": "afu_slice",
+  "files": [
+    "build/eco/src/rtl/lib/afu_pkg.sv",
+    "build/eco/src/rtl/lib/afu_clock_gate.sv",
+    "build/eco/src/rtl/lib/afu_reset_sync.sv",
+    "build/eco/src/rtl/lib/afu_sync.sv",
+    "build/eco/src/rtl/slice/afu_first_one.sv",
+    "build/eco/src/rtl/slice/afu_miss_ram.sv",
+    "build/eco/src/rtl/slice/afu_onehot_index.sv",
+    "build/eco/src/rtl/slice/afu_page_ram.sv",
+    "build/eco/src/rtl/slice/afu_pmt.sv",
+    "build/eco/src/rtl/slice/afu_pmt_entry.sv",
+    "build/eco/src/rtl/slice/afu_replay_queue.sv",
+    "build/eco/src/rtl/slice/afu_slice.sv",
+    "build/eco/src/rtl/slice/afu_slice_config.sv",
+    "build/eco/src/rtl/slice/afu_slice_lookup.sv",
+    "build/eco/src/rtl/slice/afu_slice_resolve.sv",
+    "build/eco/src/rtl/slice/afu_tag_ram.sv",
+    "build/eco/src/rtl/slice/afu_texel_offset.sv",
+    "build/eco/src/rtl/slice/afu_walker.sv",
+    "build/eco/src/rtl/slice/afu_word_map.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "afu_top_tb",
+    "files": [
+      "build/eco/src/rtl/top/afu_admission.sv",
+      "build/eco/src/rtl/top/afu_allocator.sv",
+      "build/eco/src/rtl/top/afu_answer_router.sv",
+      "build/eco/src/rtl/top/afu_apb_bridge_c.sv",
+      "build/eco/src/rtl/top/afu_apb_bridge_p.sv",
+      "build/eco/src/rtl/top/afu_completion_router.sv",
+      "build/eco/src/rtl/top/afu_issue_window.sv",
+      "build/eco/src/rtl/top/afu_key_hash.sv",
+      "build/eco/src/rtl/top/afu_response_fifo.sv",
+      "build/eco/src/rtl/top/afu_shading_arbiter.sv",
+      "build/eco/src/rtl/top/afu_top.sv",
+      "build/eco/src/rtl/top/afu_top_regs.sv",
+      "build/eco/src/model/afu_model_pkg.sv",
+      "build/eco/src/tb/afu_top_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_slice_0",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=merge +seed=2",
+      "+test=one_slice +seed=3",
+      "+test=stall +seed=4",
+      "+test=pages +seed=5",
+      "+test=resets +seed=6",
+      "+test=reset_pulses +seed=7",
+      "+test=frames +seed=8",
+      "+test=random +seed=9",
+      "+test=full_table +seed=10",
+      "+test=races +seed=11"
+    ]
+  },
+  "spec": "build/eco/src/doc/interface.rst",
+  "model": "build/eco/src/model/afu_model_pkg.sv",
+  "macros": [
+    "fakeram7_256x34",
+    "fakeram7_256x32",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "build/eco/src/flow/slice/config.mk",
+    "sdc": [
+      "constraints/afu_slice.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
