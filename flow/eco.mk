@@ -2,7 +2,16 @@ ECO_BUILD := build/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
 
-.PHONY: eco-src
+# the base revision's routed slice, which the ECO starts from
+ECO_BASE ?= build/afu_slice
+ECO_SLICE_BUILD := build/afu_slice_eco
+ECO_SLICE_ORFS := $(abspath $(ECO_SLICE_BUILD))/orfs
+ECO_SLICE_SYNTH_OUT := $(ECO_SLICE_ORFS)/results/asap7/afu_slice/base/1_2_yosys.v
+ECO_RUN = set -o pipefail; mkdir -p $(ECO_SLICE_BUILD)/logs; \
+	DESIGN_BUILD=$(abspath $(ECO_SLICE_BUILD)) taskset -c $(FLOW_CPUS) openroad -exit -no_init -threads $(FLOW_THREADS) $(2) \
+	> $(ECO_SLICE_BUILD)/logs/$(1).log 2>&1 || { tail -n 30 $(ECO_SLICE_BUILD)/logs/$(1).log; exit 1; }
+
+.PHONY: eco-src eco-slice-synth eco-slice eco-slice-final eco-slice-signoff eco-slice-checks
 
 # The rate-check revision's sources: the committed tree with the patches applied, the RTL patch
 # first. Only files that differ are copied over, so later stages see unchanged time stamps.
@@ -15,3 +24,46 @@ eco-src: $(ECO_PATCHES)
 	mkdir -p $(ECO_SRC)
 	rsync -rc --delete $(ECO_BUILD)/src.new/ $(ECO_SRC)/
 	rm -rf $(ECO_BUILD)/src.new
+
+# the patched RTL synthesized with the slice's own settings, which equivalence compares the ECO with
+eco-slice-synth: $(ECO_SLICE_BUILD)/1_synth.v
+$(ECO_SLICE_BUILD)/1_synth.v: eco-src
+	mkdir -p $(ECO_SLICE_BUILD)
+	taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+		DESIGN_CONFIG=$(abspath $(ECO_SRC))/flow/slice/config.mk WORK_HOME=$(ECO_SLICE_ORFS) NUM_CORES=$(FLOW_THREADS) \
+		$(ECO_SLICE_SYNTH_OUT)
+	cmp -s $(ECO_SLICE_SYNTH_OUT) $@ || cp -p $(ECO_SLICE_SYNTH_OUT) $@
+
+# the patch placed on the base revision's final database, then only its nets routed
+eco-slice: $(ECO_SLICE_BUILD)/8_eco.odb
+$(ECO_SLICE_BUILD)/8_eco_placed.odb: $(ECO_BASE)/final.odb eco/slice_eco.tcl $(SLICE_COMMON)
+	export ECO_START=$(abspath $(ECO_BASE))/final.odb; $(call ECO_RUN,8_eco,eco/slice_eco.tcl)
+
+$(ECO_SLICE_BUILD)/8_eco.odb: $(ECO_SLICE_BUILD)/8_eco_placed.odb eco/slice_route.tcl $(SLICE_COMMON)
+	$(call ECO_RUN,8_eco_route,eco/slice_route.tcl)
+
+eco-slice-final: $(ECO_SLICE_BUILD)/final.gds
+$(ECO_SLICE_BUILD)/final.odb: $(ECO_SLICE_BUILD)/8_eco.odb flow/slice/final.tcl $(SLICE_COMMON)
+	export QT_QPA_PLATFORM=offscreen; $(call ECO_RUN,9_final,flow/slice/final.tcl)
+
+$(ECO_SLICE_BUILD)/final.gds: $(ECO_SLICE_BUILD)/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(SLICE_PLATFORM)/KLayout/asap7.lyt \
+		--output $(ECO_SLICE_BUILD)/klayout.lyt --lef-files $(SLICE_LEFS) --reference-dir $(abspath $(ECO_SLICE_BUILD))
+	set -o pipefail; GDS_ALLOW_EMPTY='fake.*' QT_QPA_PLATFORM=offscreen taskset -c $(FLOW_CPUS) klayout -zz \
+		-rd design_name=afu_slice -rd in_def=$(ECO_SLICE_BUILD)/final.def -rd in_files="$(SLICE_CELL_GDS)" \
+		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(ECO_SLICE_BUILD)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(ECO_SLICE_BUILD)/logs/9_gds.log 2>&1 \
+		|| { tail -n 30 $(ECO_SLICE_BUILD)/logs/9_gds.log; rm -f $@; exit 1; }
+
+eco-slice-signoff: $(ECO_SLICE_BUILD)/final.gds $(ECO_SLICE_BUILD)/1_synth.v
+	taskset -c $(FLOW_CPUS) signoff run signoff/afu_slice_eco.toml -j $(FLOW_THREADS) -D base=$(ECO_BASE) \
+		--out build/signoff/afu_slice_eco
+
+# the project's own checks that the ECO revision must keep: scan shift and the compare and
+# resolve margins
+eco-slice-checks:
+	status=0; \
+	$(MAKE) checks-scan-slice CHECKS_SLICE_DB=$(ECO_SLICE_BUILD)/final.odb || status=1; \
+	$(MAKE) checks-margin CHECKS_SLICE_DB=$(ECO_SLICE_BUILD)/final.odb \
+		FLAT_SLICE_SPEF=$(abspath $(ECO_SLICE_BUILD))/final.spef || status=1; \
+	exit $$status

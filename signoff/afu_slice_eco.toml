@@ -3,6 +3,7 @@ design = "designs/afu_slice_eco.json"
 
 [vars]
 build = "build/afu_slice_eco"
+base = "build/afu_slice"
 
 # the netlist that the equivalence check compares the layout with is the patched RTL synthesized
 # with the slice's own settings
@@ -14,10 +15,10 @@ gds = "$build/final.gds"
 # the ECO starts from the base revision's final database, whose macros, pins, outline and clock
 # tree it leaves as they are, and it places its cells without moving or removing any old one
 [frozen]
-start = "build/afu_slice/final.odb"
+start = "$base/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_config.rate_check$_SDFF_PN0_"]
-reason = "the CONTROL register's new RATE_CHECK flop is a new sink, hung on the nearest leaf of the ungated register tree"
+except = ["u_config.rate_check*"]
+reason = "the CONTROL register's RATE_CHECK bit is a new flop, with two copies beside the pending-miss table, each a new sink on the leaf of the ungated register tree nearest to it"
 
 [[goal]]                       # the ECO's own bound: cells added or moved in the slice
 figure = "eco_cells_added_or_moved"
