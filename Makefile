@@ -16,6 +16,7 @@ help:
 -include flow/allocator/allocator.mk
 -include formal/formal.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 
 .PHONY: help test bench mutants signoff
 
