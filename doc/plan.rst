@@ -206,6 +206,83 @@ count. That lag frees a window slot one cycle later and cost 6 quads per 1000
 cycles in the workload, but it ended every hit over 11 cycles that the runs of
 quads for one slice had caused.
 
+Hit latency bound
+~~~~~~~~~~~~~~~~~
+
+A quad transferred at edge t is claimed at edge t + 1 at the earliest, and
+each edge that it waits for its claim adds one cycle to its answer. After the
+claim nothing waits while ``q<c>_rsp_ready`` is high, as shown above. A hit
+therefore meets the limit of 11 when it is claimed by edge t + 6. A slice takes
+one claim an edge.
+
+``q<c>_req_ready`` comes from a register, so the decision for a transfer at
+edge k is made in the cycle that ends at edge k - 1. It sees the windows as
+they stand after edge k - 2, with the slice of each quad from the register
+beside the port register. Two groups of quads are not seen yet: up to u quads
+transferred at edge k - 1, where u is the number of ports open for that edge,
+and the a quads that the ports opened now take at edge k. Any of them may be
+for the slice s that already has K quads waiting in the windows. The waiting
+quads are older, so they are claimed first, and they can use the claim at
+edge k - 1. The unseen quads can be claimed from edge k on, those of edge
+k - 1 by edge k + 5 and those of edge k by edge k + 6. Oldest first meets all
+of these limits exactly when, for every slice,
+
+``max(K, 1) + u + a <= 8``
+
+which counts the eight claims from edge k - 1 to edge k + 6. An idle slice
+(K = 0) leaves seven of them to the unseen quads, since none of those can take
+the claim at edge k - 1.
+
+At four quads a cycle every port is open at every edge, so u = a = 4. If all
+eight quads are hits for one idle slice, the last one is answered after 12
+cycles:
+
+.. list-table:: Four ports at two edges, one idle slice
+   :header-rows: 1
+
+   * - Quads
+     - Transfer edge
+     - Claim edges
+     - Cycles to ``q<c>_rsp_valid``
+   * - 1 to 4
+     - k - 1
+     - k to k + 3
+     - 6, 7, 8, 9
+   * - 5 to 8
+     - k
+     - k + 4 to k + 7
+     - 9, 10, 11, 12
+
+An admission that holds 11 cycles for every arrival pattern must therefore
+keep u + a at 7 or less over every two consecutive edges, and less while
+quads wait. The ports then take at most 3.5 quads a cycle on average, below
+the 3.95 that the throughput target asks for. The registered
+``q<c>_req_ready``, the six-cycle hit path and one claim per slice and edge
+cannot give both. A quad transferred at edge k - 1 could be counted in its own
+slice only if its slice, hashed from the pins, reached the
+``q<c>_req_ready`` register in the same cycle, within the 390 ps that the
+port's input delay leaves, where the hash into the port's slice register alone
+already misses by 24.2 ps after placement (``top-16``). A five-cycle hit path
+would give the eight quads above the eight claims that they need. The rate is
+also held back by the four-quad windows and the two claims per cluster. With no
+latency check at all, and with the window room counting the claims of the
+current cycle, the peak reaches only 3,946 to 3,956 quads per 1000 cycles (run
+``rtl-6``).
+
+The present admission does not keep that condition, because doing so costs
+about a fifth of the rate: attempt 1 of run ``rtl-6``, which opens at most
+8 - u - max(K, 1) ports, holds every hit within 11 cycles in every run but
+takes 3,165 quads per 1000 cycles in the peak traffic of the workload run,
+against 3,907. The present admission closes ports by the depth limit and the
+run check described above. A hit then meets the bound of 11 cycles whenever
+the condition held for its slice at the decision for its transfer, the
+cluster's ``q<c>_rsp_ready`` stayed high and no tag fill or page-table access
+took the slice's input in the wait. The frame workload (seeds 1 to 31), the
+peak traffic and every run of the bench but ``hot_slice`` keep it. The
+``hot_slice`` run offers eight hits for one idle slice at two edges and gives
+hits of 12 to 15 cycles, as derived, so the bound is asserted on every hit by
+the testbench and stands as a listed miss.
+
 Response path
 ~~~~~~~~~~~~~
 
