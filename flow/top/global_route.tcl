@@ -13,6 +13,14 @@ file mkdir $reports
 # global route; the spine's east-west wires share M2, M4 and M6 with its cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+# Slew and capacitance are repaired on placement wires, before the global route. On the global
+# route's wires the repair routes each new buffer's net incrementally, and on top-16 that stopped
+# with GRT-0183 (heap underflow in the 3D maze) on a new net from a spine repeater to a south port
+# buffer, a net that a fresh global route of the same database then routed without error.
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 10
+detailed_placement
+
 pin_access
 # Without the wires' resistance in the layer assignment, the port wires between the south pins and
 # the spine took the channels' M3 and M5 rather than M7 over the slices, about 200 ps on rsp_ready.
@@ -28,28 +36,20 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators > $reports/electrical_unrepaired.rpt
 
-# repair against the global route's wires, then route again what moved
-# (a trial route may skip it with TOP_NO_REPAIR=1, to reach the layout and sign-off first)
-if {!([info exists ::env(TOP_NO_REPAIR)] && $::env(TOP_NO_REPAIR))} {
-  repair_design -slew_margin 10 -cap_margin 10
-  # On top-11's and top-15's trees the setup repair here ran past 600 iterations, also with
-  # -max_iterations 300, and stopped gaining after about 300, so a trial may skip it
-  # (TOP_NO_SETUP_REPAIR=1) to reach the layout and its sign-off first.
-  if {!([info exists ::env(TOP_NO_SETUP_REPAIR)] && $::env(TOP_NO_SETUP_REPAIR))} {
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $tree_repair_iterations -verbose
-  }
-  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
-  # the wires that the legalizer moves are routed again with their resistance weighed, as in the
-  # first global route
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -resistance_aware -congestion_report_file $reports/congestion_repaired.rpt
-  estimate_parasitics -global_routing
-  report_worst_slack -max -digits 1
-  report_tns -digits 1
-  report_worst_slack -min -digits 1
-}
+# setup, then hold, against the global route's wires, and the legalizer's moves routed again
+# with their resistance weighed, as in the first global route
+repair_timing -setup -setup_margin $setup_margin -repair_tns 20 -max_iterations $tree_repair_iterations -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -resistance_aware -congestion_report_file $reports/congestion_timing.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators > $reports/electrical.rpt
 
 repair_antennas
 check_antennas -report_file $reports/antennas.txt
