@@ -5,6 +5,7 @@ set from_database 1
 source flow/top/libraries.tcl
 
 read_db $build/placed.odb
+set_placement_padding -global -left $cell_padding -right $cell_padding
 source flow/common/timing.tcl
 source flow/top/clock_balance.tcl
 set block [ord::get_db_block]

@@ -5,6 +5,7 @@ set from_database 1
 source flow/top/libraries.tcl
 
 read_db $build/cts.odb
+set_placement_padding -global -left $cell_padding -right $cell_padding
 set ::clock_tree_built 1
 source flow/common/timing.tcl
 set reports $build/reports/route

@@ -5,6 +5,7 @@ set from_database 1
 source flow/top/libraries.tcl
 
 read_db $build/floorplan.odb
+set_placement_padding -global -left $cell_padding -right $cell_padding
 source flow/common/timing.tcl
 
 # scan flops in place of plain ones, stitched by location once placed

@@ -21,7 +21,12 @@ set scan_clk_chains {32 33 34}
 set scan_pclk_chains {35}
 
 # placement
-set place_density 0.55
+# After pass 1 of top-15's detailed route, 80% of its markers lay between x 125 and 250 um and 72%
+# between y 175 and 225 um, where the spine's cells gathered at a density of 0.55, and nearly a
+# third lay on M1 and M2, so the target density is lowered and every cell gets a free site on each
+# side for pin access.
+set place_density 0.40
+set cell_padding 1
 set setup_margin 10
 
 # every port meets a buffer first; the clock ports get theirs from the tree
