@@ -27,6 +27,13 @@ route 25% under the slew limit, and the repair stage's flavour swaps, setup
 +5.7 ps at SS and hold +0.7 ps at FF after extraction, DRC and LVS clean, IR
 drop 0.64% (`runs/slice-10.rst`).
 
+The slice flow has changed since that run and has not been run through
+again: its global route now takes the tree's non-default rule off every clock
+net, which took the first pass of the detailed route to 60% of its work 3.3
+times sooner with 43% fewer markers on a copy of `slice-10`'s global route
+(`runs/route-1.rst`), and its timing views are written with the clock edge
+that the top delivers (`runs/sdc-1.rst`).
+
 The top has a GDS and a sign-off run of the RTL of commit `f2bea13` (run
 `top-15`, flow of commit `706fec4` with the setup repairs skipped and the
 detailed route bounded to two passes, `runs/top-15.rst`). The run ends in
@@ -37,22 +44,36 @@ DRC markers and 204 LVS shorts. It passes equivalence, the bench, coverage,
 mutants, crossings, the gate-level simulation, the RTL checks, placement,
 power (412.3 mW), the grid, IR drop (1.45% on VDD and 1.87% on VSS against
 2%), parasitics, corners, macros, clocks, structure and the constraint checks;
-func hold is met at every corner.
+func hold is met at every corner. The 6,200 M4.W.3 markers lie on the slice's
+macro-grid vias over the nested memory macros, whose metal exists only in
+their LEF views and is missing from the top's GDS (`runs/route-1.rst`).
 
-The present top RTL (commit `6e85b3f`, `rtl-5`, which shortens the allocator's
-claim path) is placed at -24.2 ps at SS (TNS -2,131 ps), within the 5% of the
-period that placement must reach, against -119.2 ps for `top-15`; after the
-tree it gives -121.6 ps and at global route, before its repair, -85.5 ps
-(run `top-16`, `runs/top-16.rst`). That run's repair at global route stopped
-on a router error (GRT-0183), so the present RTL has no routed layout yet.
-What limits the top now is the response heads behind `rsp_ready`, the
-allocator's bus payloads and the response data outputs: each quad port path
-loses about 60 ps to the 5% derates on the tree's 610 to 650 ps insertion,
-against the 720 ps budgets outside, and the setup repairs after the tree and
-at global route, which ran past 800 iterations without converging on the old
-RTL, were skipped in both runs. Earlier top trials (holding port registers or
-response heads at the die edge, port gates beside port registers, split clock
-gates) are recorded in `runs/` and were not kept.
+The present top RTL (`rtl-5`) is globally routed and repaired in run `top-18`
+(`runs/top-18.rst`): placed on a spread spine at -48.3 ps, after the tree
+-143.0 ps, and after the repaired global route -47.6 ps with TNS -7,062 ps and
+hold +14.2 ps at SS, with no overflow. The global route stage now repairs slew
+on placement wires ahead of a fresh global route, so the router error of
+`top-16` (GRT-0183) no longer stops it, and the setup repairs after the tree
+and at global route end by themselves on this RTL (`runs/top-17.rst`). Its
+detailed route's first pass left 24,115 markers in 65 minutes on eight
+threads, most of them end-of-line keep-outs on M2, and was not continued.
+What limits the top's timing is the port paths: each quad port path loses
+about 100 ps to the 5% derates and skew on the tree's insertion of about
+650 ps. Moving the key hash behind the port register met the request data
+paths but left the top worse (`runs/rtl-7.rst`), so it is not in the design.
+
+The rate and latency goals cannot both be met by this structure: a bound of 11
+cycles for every arrival pattern allows at most 3.5 quads a cycle with a
+registered `req_ready` (the plan's section on the hit latency bound). The
+peak rate on warm tags is 3907 quads per 1000 cycles, and the `hot_slice` run
+gives hits of 12 to 15 cycles; of three admission attempts, the one that holds
+11 cycles takes 3,165 (`runs/rtl-6.rst`). Both stay listed.
+
+The functional ECO (a hit also needs the stored shading rate to be at least as
+fine as the quad asks, under a new CONTROL bit) is a patch in `eco/` with its
+bench patch, and a scripted stage adds it to the slice's routed database
+(`runs/eco-1.rst`, `runs/eco-bench-1.rst`). `make handoff` writes the hand-off
+views of each level (`runs/handoff-1.rst`, `doc/integration.rst`).
 
 **RTL freeze** is declared on the RTL of commit `65216dc` (the response
 store's age fix, `runs/rtl-1.rst`). Later RTL changes need a reason from a
@@ -71,23 +92,24 @@ proves: the window quads' path through the allocator alone goes from 958.6 to
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| workload rate (`bench_quads_per_kcycle`) | at least 3950 | 3701 (miss; frame starts, `runs/rtl-2.rst`) | bench `test=workload`, seed 1, commit `c219d9c` |
-| longest hit (`bench_max_hit_cycles`) | at most 11 | 10 (seed 1); at most 11 on workload seeds 1 to 31; 15 to 17 in the hot_slice run outside the bench (miss) | bench; `runs/rtl-1.rst`, `runs/top-5.rst` |
+| peak rate on warm tags (`bench_quads_per_kcycle`) | at least 3950 | 3907 (miss; 1,271 of 1,843 refused port cycles by the window room check, 572 by the run check); frame workload 3701, whose frame starts bound it at about 3,800 | bench `test=workload`, seed 1 (`runs/bench-6.rst`) |
+| longest hit (`bench_max_hit_cycles`) | at most 11 | 11 in the peak traffic (seed 1); 12 to 15 in the listed `hot_slice` run, seed 13 (miss; at most 3.5 quads a cycle can hold 11 for every arrival pattern, plan's hit latency bound) | bench; `runs/bench-6.rst`, `runs/rtl-6.rst` |
 | bench runs | all pass | top 16 of 16 items, slice 14 of 14 on the RTL of commit `6e85b3f` | `.ci/run` on commit `08e5873`, two pinned cores |
 | mutants | 85% of all, 70% of control | pass at both levels on the RTL of commit `6e85b3f`; top 86.7% of all and 100% of control on the RTL of `f2bea13` | `.ci/run` on commit `08e5873`; `top-15` sign-off |
 | coverage | 90% lines and branches | passes at both levels on the RTL of commit `6e85b3f`; top 99.4% / 98.3% on the RTL of `f2bea13` | `.ci/run` on commit `08e5873`; `top-15` sign-off |
 | slice cells | about 26,000 (ceiling 52,000) | 27,076 synthesized (sign-off's count), 31,596 after routing | `slice-10` sign-off |
-| top cells | about 14,000 (ceiling 28,000; sign-off allows 42,000 at synthesis) | 46,580 synthesized, 50,218 placed (miss); `top-15`: 45,932 synthesized, 59,406 routed | `top-16`, `top-15` |
+| top cells | about 14,000 (ceiling 28,000; sign-off allows 42,000 at synthesis) | 46,572 synthesized (response FIFOs 21,572, allocator and claim buses 13,410, admission 3,558, issue windows 2,043, APB 1,810, port registers 1,088, answer lanes 958, other 2,133), 49,821 placed (miss); `top-15`: 59,406 routed, 18,288 of them tree, port, hold and repair buffers | `make cells-by-unit` on `top-16`'s netlist and `top-15`, `top-18` (plan, Sizes) |
 | slice setup at SS | met after extraction | +5.7 ps (shift +1,703 ps) | `slice-10` sign-off (`slice10b-signoff`, commit `e8ac32f`) |
 | slice hold at FF | met after extraction | +0.7 ps (SS +11.1 ps) | `slice-10` sign-off |
 | slice compare and resolve margin | at least 60 ps at SS | compare 268.7 ps, resolve 94.4 ps after extraction | `make checks-margin` on `slice-10`'s final database |
-| top setup at SS, placed | WNS no worse than -55 ps | -24.2 ps, TNS -2,131 ps (`q0_req_data` into a window's slice register; `top-15`: -119.2 ps); -121.6 ps after the tree, -85.5 ps at global route before its repair, no setup repair | `top-16` (RTL of commit `6e85b3f`, `slice-10`'s views) |
+| top setup at SS, placed | WNS no worse than -55 ps | -48.3 ps, TNS -1,968 ps on the spread spine; `top-16` -24.2 ps, TNS -2,131 ps | `top-18` (RTL of `rtl-5`, `slice-10`'s views), `top-16` |
+| top setup at SS, global route | | -47.6 ps, TNS -7,062 ps, hold +14.2 ps after the repair, no overflow (before it -58.5 ps; `top-16` -85.5 ps) | `top-18` |
 | top setup and hold after extraction | met | func: setup -243.3 ps at SS (1,783 endpoints), -116.3 ps at TT, -52.7 ps at FF, output setup -196.6 ps at SS; hold +10.0 ps at SS, +5.7 ps at FF; shift: removal -56.4 ps at SS at the reset synchronizer, setup -212.8 ps from `rst_n` (miss; no setup repair after the tree or at global route) | `top-15` sign-off (RTL of commit `f2bea13`) |
 | top static IR drop | 2% | 1.45% VDD, 1.87% VSS (pass) | `top-15` sign-off |
 | top outline | two rows of four slices, channels at most 12 um | 373.7 x 439.0 um, spine 106.4 um (21.9% filled), channels 10.8 um; global route without overflow, M7 at 13.5% | `top-15`, `make checks-targets` |
 | top clock balance | spine and slice registers at one mean arrival | routed: spine registers 562.9 to 640.3 ps at SS (mean 611.0 ps, 8,524 registers), slice clock pins 296.3 to 303.7 ps; after the tree, slices later by -11.9 ps at SS and 30.6 ps at FF, no gated branch more than 10.1 ps before the ungated mean | `top-15` |
-| top routing, DRC, LVS | clean | 4,566 router violations after two passes, no open net; DRC 7,073 markers in 14 rule items on 335 of 1,672 windows (6,200 M4.W.3); LVS 204 shorts, no open (miss) | `top-15` sign-off |
-| flat timing across the hierarchy | met in every corner and mode | func SS setup -241.5 ps, hold -23.3 ps; func TT setup -100.9 ps, hold -1.1 ps; func FF setup -53.4 ps, hold met; shift setup -4,387.2 ps (`rst_n`), hold -88.5 ps at SS (miss) | `make checks-flat` on `slice-10` and `top-15` |
+| top routing, DRC, LVS | clean | `top-15`: 4,566 router violations after two passes, no open net; DRC 7,073 markers in 14 rule items on 335 of 1,672 windows (6,200 M4.W.3, on the slice's vias over nested macros); LVS 204 shorts, no open (miss); `top-18`: 24,115 markers after pass 0 | `top-15` sign-off, `top-18` |
+| flat timing across the hierarchy | met in every corner and mode | func SS setup -243.3 ps, hold +8.5 ps; func FF setup -52.7 ps; shift SS setup +355.4 ps, removal -65.6 ps (miss; `top-15` has no setup repair and no removal padding) | `scripts/flat_timing.tcl` of `sdc-1` on `slice-10` and `top-15` |
 | SLVT share | at most 35% | slice 10.0% routed, top 11.5% routed, 10.3% of the whole unit | `slice-10`, `top-15` (`make checks-targets`) |
 | slice starting utilization, aspect | 52%, 1:2 | 51.5%, 75.6 x 151.2 um core; 63.9% after routing | `slice-10` (floorplan of `slice-8`'s netlist) |
 | slice clock insertion and spread at SS | | 295.1 ps mean, 35.5 ps spread over 5,334 registers | `slice-10` |
