@@ -264,6 +264,33 @@ clock tree. The records below the table give the cause and the fix.
      - 0 (global route, M7 at 20.9%)
      - not run
      - 46,580 cells synthesized, 50,218 placed
+   * - ``top-17``
+     - ``afu_top``
+     - ``rtl-5`` on ``top-16``'s placement: tree with its setup repair; global route stopped for ``top-18``
+     - -110.4 after the tree's setup repair, -117.3 at the stage's end
+     - -31,501; -38,495
+     - +12.5 (5,062 hold buffers)
+     - not run
+     - not run
+     - as ``top-16``
+   * - ``top-18``
+     - ``afu_top``
+     - ``rtl-5``, spine spread (density 0.40, padding 1): placement, tree, repaired global route, detailed route pass 0
+     - -48.3 placed; -143.0 after the tree; -47.6 at global route after its repair
+     - -1,968; -30,821; -7,062
+     - +14.2 at global route
+     - 0 (global route, M7 at 9.5%)
+     - 24,115 router markers after pass 0
+     - 49,821 cells placed
+   * - ``rtl-7``
+     - ``afu_top``
+     - trial: key hash behind the port register, placed; not kept
+     - -65.7 placed; -138.2 after the tree
+     - -8,871; -46,715
+     - +11.4 after the tree
+     - not run
+     - not run
+     - 46,980 cells synthesized, 51,258 placed
    * - ``top-10``
      - ``afu_top``
      - placement trial, quad port registers at the die edge
@@ -413,3 +440,38 @@ Records
 ``top-16.rst``
    The allocator's shorter claim path placed (-24.2 ps), its tree and its
    global route, whose repair stopped on a router error.
+
+``top-17.rst``
+   The tree's setup repair on the present RTL, which now ends by itself, the
+   paths it traded, and the global route stage rewritten for GRT-0183.
+
+``top-18.rst``
+   The spine spread for the router, the repaired global route of the present
+   RTL, and its first detailed-route pass.
+
+``rtl-6.rst``
+   Three admission attempts against the hit latency bound and the peak rate,
+   none taken into the design.
+
+``rtl-7.rst``
+   The key hash behind the port register and a response port pair, both
+   tried at placement and not kept.
+
+``bench-6.rst``
+   The peak traffic on warm tags in the workload run, the frame figures, and
+   the ``hot_slice`` run in the list.
+
+``route-1.rst``
+   Where the slice's router time goes (the tree's double spacing on clock
+   nets), and the cause of the top's M4.W.3 markers.
+
+``sdc-1.rst``
+   The shift-mode reset budgets, flat timing against the top alone, and the
+   causes of the top's hold buffers.
+
+``handoff-1.rst``
+   The hand-off views of each level, and the top's cells by unit.
+
+``eco-1.rst``, ``eco-bench-1.rst``
+   The rate-check ECO: its RTL and bench patches, its runs, and its stage on
+   the slice's routed database.
