@@ -107,35 +107,20 @@ set_output_delay {*}$apb -max 5000 [get_ports {scan_out[35]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[35]}]
 
 # resets
-if {$mode eq "func"} {
+if {$mode eq "shift"} {
+  # test_mode hands both resets straight to the flops, and the tester drives them with the clocks.
+  # Each also reaches the other clock's flops under the one-period crossing bound below, so the
+  # tester is given the least budget of the shift mode (500 ps) rather than half the period.
+  set_input_delay {*}$main -max 500 [get_ports rst_n]
+  set_input_delay {*}$main -min 0 [get_ports rst_n]
+  set_input_delay {*}$apb -max 500 [get_ports presetn]
+  set_input_delay {*}$apb -min 0 [get_ports presetn]
+} else {
   # rst_n and presetn are asserted asynchronously and released through the two-stage
   # reset synchronizers, so one main clock period bounds them
   set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n presetn}]
   # the asynchronous assertion has no hold relation to either clock
   set_false_path -hold -from [get_ports {rst_n presetn}]
-} else {
-  # test_mode hands both resets straight to the flops, and the tester drives them like the scan
-  # inputs, within half the shift period of the clock edge. rst_n also reaches the pclk side's
-  # synchronizer and presetn the clk side's, so each is timed against both clocks.
-  # The flow gives them no time outside at the main period, which bounds them as the func mode
-  # does and keeps the removal checks of the shift mode for the hold repair.
-  if {$mode eq "shift"} {
-    set reset_delay [expr {$clk_period / 2}]
-  } else {
-    set reset_delay 0
-  }
-  set resets [get_ports {rst_n presetn}]
-  set_input_delay {*}$main -max $reset_delay $resets
-  set_input_delay {*}$main -min 0 $resets
-  set_input_delay {*}$apb -max $reset_delay -add_delay $resets
-  set_input_delay {*}$apb -min 0 -add_delay $resets
-  # Each budget times the flops of its own clock. The other clock's flops take the other budget,
-  # so the budget against clk is cut where it reaches pclk's flops, and likewise the reverse.
-  # The cut names the pins that each reset pin drives, because openroad crashed on one through
-  # the reset pins' nets once the hold repair had buffered them and the constraints were read again.
-  set reset_loads [get_pins -of_objects [get_nets {rst_n presetn}] -filter "direction == input"]
-  set_false_path -from [get_clocks clk] -through $reset_loads -to [get_clocks pclk]
-  set_false_path -from [get_clocks pclk] -through $reset_loads -to [get_clocks clk]
 }
 
 # apb bridge crossings

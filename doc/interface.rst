@@ -614,14 +614,6 @@ appears on ``sh_req_data`` while the slice or the shading arbiter holds it for
 lack of a credit. A stale completion that meets such an entry in that window
 may therefore be taken or dropped.
 
-The minimum lengths apply in functional mode. While ``test_mode`` is high the
-synchronizers are bypassed, and each reset is sampled directly by flops of both
-clocks (``rst_n`` also by the ``pclk`` side's synchronizer of the main reset,
-``presetn`` also by the ``clk`` side's synchronizer of the APB reset). In scan
-shift mode the tester therefore drives both resets as it drives ``scan_in``.
-Each changes no earlier than the rising edge of ``clk`` or ``pclk`` at the
-unit's registers and is stable at most 5 ns (half the shift period) after it.
-
 Test ports
 ----------
 

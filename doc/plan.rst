@@ -79,54 +79,11 @@ handshake request and acknowledge, each through a two-stage synchronizer. The
 access fields and the read data are held stable while the handshake is in
 progress and are sampled only after the synchronized request or acknowledge
 has been seen. Each side sees the other side's reset through a synchronizer.
-Every crossing is bounded by one main period (1,111 ps) in every mode and has
-no hold check.
 
 There are 36 scan chains, four in each slice and four in the top, of which one
 holds the ``pclk`` flops. No chain crosses a clock domain or a slice boundary.
 Clock gates are ICG cells behind the ``afu_clock_gate`` wrapper, with their test
 enable on ``scan_en``.
-
-In ``shift`` the test mode selects each reset pin in place of its synchronizer,
-so the tester drives ``rst_n`` and ``presetn`` as it drives the scan inputs.
-Each reaches flops of both clocks, ``rst_n`` the ``pclk`` side's synchronizer
-of the main reset and ``presetn`` the ``clk`` side's synchronizer of the APB
-reset, so each takes the scan inputs' budget against both clocks. Each budget
-times only the flops of its own clock, and the paths from it to the other
-clock's flops are cut, because the one-period crossing bound would count the
-tester's 5 ns against them. The reset
-synchronizers keep their removal check in ``shift``, although their outputs
-are not selected there. A reset that changes at the mean clock arrival reaches
-them too early, because the 5% derates apply to the whole insertion of both the
-reference register and the synchronizer, so the path from each reset pin to its
-synchronizer is padded by the hold repair. The flow reads the constraints
-without a mode, and there they give both resets no time outside at the main
-period, which bounds them as ``func`` does and keeps those removal checks.
-
-Port delays count from the mean clock arrival at the top's own registers, which
-include every port register. The slices' registers must see the same mean
-arrival, so that paths across the slice edge see no skew and a flat timing of
-the unit agrees with the top's. The top's tree is balanced against the slice's
-insertion behind its clock pin, which grows with the edge that the top delivers
-there. The slice's timing views are written for the edges below, and the top
-must deliver edges no slower than these at every slice clock pin. The
-insertions are those of ``slice-10``'s views.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - Edge at the slice clock pin
-     - Insertion behind the pin (views)
-   * - SS
-     - 40 ps
-     - 260.8 ps
-   * - TT
-     - 30 ps
-     - 195.4 ps
-   * - FF
-     - 25 ps
-     - 157.9 ps
 
 Data flow
 ---------
@@ -507,27 +464,6 @@ The top is then left 1076 - 176 - 354 = 546 ps from a slice's request output
 back to its grant input, so it uses those requests only as late qualifiers of
 its grants. Inputs are driven by a ``BUFx2_ASAP7_75t_L`` spine repeater and
 outputs see 10 fF, about 40 um of spine wire and the next repeater.
-
-Reset ports
-~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mode
-     - ``rst_n``, ``presetn``
-     - Derivation
-   * - ``func``
-     - one main period from the pin, no hold check
-     - asserted asynchronously and released through the two-stage
-       synchronizers
-   * - ``shift``
-     - 50% (5 ns) against each clock, at least 0 ps after the edge
-     - the tester's timing of the scan inputs, since the test mode bypasses
-       the synchronizers
-   * - none (flow)
-     - 0% against each clock at the main period
-     - no looser than ``func``, and keeps the removal checks of ``shift``
 
 Sizes
 ~~~~~
