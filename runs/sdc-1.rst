@@ -322,3 +322,27 @@ repeated. The two halves of nets across the
 slice edge were not stitched, so flat timing of paths that leave a slice is
 not trusted. The three boundary paths above were compared at FF only. The
 views at the plan's edges were not used by any top run.
+
+Outcome
+-------
+
+The shift-mode reset constraints above were withdrawn before they landed. The
+top's early sign-off on the synthesized netlist fails its ``constrained``
+check with them::
+
+   FAIL  constrained  18 of 19 items passed
+     fail crossings/shift: clk to pclk: no bound on the paths to
+       u_apb_bridge_p.apb_pready$_SDFF_PN0_/D, ... and 12 more; pclk to clk: no
+       bound on the paths to top_reset_n$_DFF_P_/D, ... and 8 more
+
+Each reset's budget is kept to its own clock's flops by a false path through
+the reset's loads towards the other clock, and a false path overrides the
+crossing bound, so the check finds crossings with no bound at all. The
+constraints, and the plan's and the interface specification's text on them,
+are those before this record again, so shift setup from ``rst_n`` and the
+removal at the reset synchronizers stay open as listed. The flat timing
+script (reference register, clock printout, parasitics rule) and the slice
+views at the delivered clock edge stay. A bound that the check accepts for a
+reset that reaches both clocks' flops in shift is still to be found, for
+example a separate bound on each reset's paths into the other clock's flops in
+place of the false paths.
