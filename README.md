@@ -109,7 +109,7 @@ proves: the window quads' path through the allocator alone goes from 958.6 to
 | top outline | two rows of four slices, channels at most 12 um | 373.7 x 439.0 um, spine 106.4 um (21.9% filled), channels 10.8 um; global route without overflow, M7 at 13.5% | `top-15`, `make checks-targets` |
 | top clock balance | spine and slice registers at one mean arrival | routed: spine registers 562.9 to 640.3 ps at SS (mean 611.0 ps, 8,524 registers), slice clock pins 296.3 to 303.7 ps; after the tree, slices later by -11.9 ps at SS and 30.6 ps at FF, no gated branch more than 10.1 ps before the ungated mean | `top-15` |
 | top routing, DRC, LVS | clean | `top-15`: 4,566 router violations after two passes, no open net; DRC 7,073 markers in 14 rule items on 335 of 1,672 windows (6,200 M4.W.3, on the slice's vias over nested macros); LVS 204 shorts, no open (miss); `top-18`: 24,115 markers after pass 0 | `top-15` sign-off, `top-18` |
-| flat timing across the hierarchy | met in every corner and mode | func SS setup -243.3 ps, hold +8.5 ps; func FF setup -52.7 ps; shift SS setup +355.4 ps, removal -65.6 ps (miss; `top-15` has no setup repair and no removal padding) | `scripts/flat_timing.tcl` of `sdc-1` on `slice-10` and `top-15` |
+| flat timing across the hierarchy | met in every corner and mode | func SS setup -243.3 ps, hold +8.5 ps; func FF setup -52.7 ps; shift SS setup +355.4 ps and removal -65.6 ps with shift reset constraints that were then withdrawn (miss; `top-15` has no setup repair and no removal padding) | `scripts/flat_timing.tcl` of `sdc-1` on `slice-10` and `top-15` |
 | SLVT share | at most 35% | slice 10.0% routed, top 11.5% routed, 10.3% of the whole unit | `slice-10`, `top-15` (`make checks-targets`) |
 | slice starting utilization, aspect | 52%, 1:2 | 51.5%, 75.6 x 151.2 um core; 63.9% after routing | `slice-10` (floorplan of `slice-8`'s netlist) |
 | slice clock insertion and spread at SS | | 295.1 ps mean, 35.5 ps spread over 5,334 registers | `slice-10` |
