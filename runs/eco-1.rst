@@ -168,7 +168,7 @@ combines two quads' axes). No assertion of the RTL fired in any run.
      - 275 (280 at the router)
    * - router markers
      - 0
-     - 748 after the first pass (not converged)
+     - 748, 115, 65, 11 and 11 after passes 0 to 4 (stopped in pass 5)
    * - setup at SS, hold at FF, compare and resolve margins
      - +5.7 ps, +0.7 ps, 268.7 ps, 94.4 ps
      - not measured
@@ -176,10 +176,14 @@ combines two quads' axes). No assertion of the RTL fired in any run.
 Not run or open
 ---------------
 
-The detailed route of the changed nets had not ended when this record was
-written. Its second pass stood at 582 markers after 30% of the die, at about
-35 minutes a pass on the shared core. The stage therefore has no routed
-database yet, and the final stage (fill, extraction, GDS), the scan shift
+The detailed route of the changed nets did not end in the time of this run.
+Its markers fell from 748 after the first pass to 115, 65 and 11, stayed at 11
+after the fifth pass, and the route was stopped in its sixth, the first on
+stubborn tiles, after 2 hours 23 minutes on the shared core. Whether the 11
+markers lie against the held wiring, which the router cannot move, was not
+traced. The stage therefore has no routed database yet
+(``build/afu_slice_eco/8_eco_placed.odb`` holds the placed ECO), and the
+final stage (fill, extraction, GDS), the scan shift
 simulation, the compare and resolve margins (``make eco-slice-checks``) and
 the ECO slice's sign-off run (``make eco-slice-signoff``) were not run. The
 equivalence of the layout with the patched RTL is unproved until that run.
