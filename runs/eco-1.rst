@@ -179,7 +179,7 @@ Not run or open
 The detailed route of the changed nets did not end in the time of this run.
 Its markers fell from 748 after the first pass to 115, 65 and 11, stayed at 11
 after the fifth pass, and the route was stopped in its sixth, the first on
-stubborn tiles, after 2 hours 23 minutes on the shared core. Whether the 11
+stubborn tiles, after 1 hour 52 minutes on the shared core. Whether the 11
 markers lie against the held wiring, which the router cannot move, was not
 traced. The stage therefore has no routed database yet
 (``build/afu_slice_eco/8_eco_placed.odb`` holds the placed ECO), and the
