@@ -80,3 +80,65 @@ and the hold repair added 863 buffers. No GRT-0183 appeared.
 
 The worst endpoints are the response heads' ``rsp_data`` behind
 ``rsp_ready``, which ``rtl-7`` takes off the port path.
+
+Detailed route
+--------------
+
+The route stage on eight threads (``ROUTE_END_ITERATION=2``) finished its
+first pass in 65 minutes (cpu time 6 hours 51 minutes, 20.8 GB at its peak)
+with 24,115 markers, against 26,483 in 41 minutes on twelve threads for
+``top-15``::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    157      0    148      0    146      0    580      0
+   EOL                  0   1541      0    277      0     83      0     29      0     12      0      8
+   Metal Spacing      443    562      0   1564      0    229      0     79      0    159      0    113
+   Recheck             23   2196      0   1429      0    585      0    236      0    164      0     45
+   Short                0   1821     72    530      7    236     15     98     39    358     37    527
+   eolKeepOut           0   8040      0    947      0    376      0    105      0     67      0     32
+
+The spread cut the markers by a tenth and the pin access from minutes to
+seconds, but not the router's time: 14,160 markers lie on M2, 8,040 of them
+end-of-line keep-outs, against 7,122 on M2 in ``top-15``. The stage was
+stopped in its second pass so that its global route could be judged without
+the clock rule, as ``runs/route-1.rst`` found for the slice.
+
+On a copy of the same global route with the tree's non-default rule taken off
+its 190 clock nets, the first pass took 29 minutes on ten threads (cpu time 4
+hours 25 minutes, 20.2 GB at its peak) with 23,176 markers::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    140      0    126      0    114      0    527      0
+   EOL                  0   1545      0    273      0     76      0     25      0      4      0      2
+   Metal Spacing      441    543      0   1213      0    166      0     34      0     24      0     21
+   Recheck             23   2241      0   1489      0    735      0    282      0    164      0     44
+   Short                0   1812     65    476      4    231     15     85     39    291     36    505
+   eolKeepOut           0   7926      0    937      0    355      0    102      0     34      0     11
+
+.. list-table::
+   :header-rows: 1
+
+   * - First pass of the detailed route
+     - ``top-15``
+     - ``top-18``
+     - ``top-18``, clock rule off
+   * - threads, minutes
+     - 12, 41
+     - 8, 65
+     - 10, 29
+   * - cpu time
+     -
+     - 6 h 51 min
+     - 4 h 25 min
+   * - markers, of them on M2
+     - 26,483, 7,122
+     - 24,115, 14,160
+     - 23,176, 14,067
+
+Taking the rule off saves about 40% of the router's cpu time and 4% of the
+markers, so the global route stage now does it for the top as well. The
+machine was shared with other runs in both, so the times are approximate. The
+M2 markers are left: per-layer adjustments of the global route (M2 0.6, M3
+0.5, M4 0.15, M5 0.1, as the slice uses), which ``runs/route-1.rst`` proposes
+for them, were not tried on the top. No second pass of either was run, so
+``top-18`` has no routed database, GDS or sign-off run.

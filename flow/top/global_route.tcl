@@ -11,6 +11,15 @@ source flow/common/timing.tcl
 set reports $build/reports/route
 file mkdir $reports
 
+# The tree gives double spacing to its 190 root and trunk nets. On top-18's global route, the
+# detailed route's first pass took 29 minutes on ten threads without that rule (23,176 markers)
+# against 65 minutes on eight with it (24,115), so every clock net routes at the normal spacing.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # global route; the spine's east-west wires share M2, M4 and M6 with its cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
