@@ -31,7 +31,8 @@ mutants:
 	signoff run signoff/afu_slice.toml -j $(SIGNOFF_CORES) --only mutants --out build/signoff/ci_slice_mutants
 
 # every level from synthesis to GDS and its sign-off, the slice first, then the project's own checks
-# on the final databases; a failing sign-off stops nothing after it, and fails the target at the end
+# on the final databases, then the slice's ECO revision on the slice's final database; a failing
+# sign-off stops nothing after it, and fails the target at the end
 signoff:
 	$(MAKE) slice-views
 	status=0; \
@@ -39,6 +40,7 @@ signoff:
 	$(MAKE) top-signoff || status=1; \
 	$(MAKE) checks CHECKS_SLICE_DB=build/afu_slice/final.odb CHECKS_TOP_DB=build/afu_top/final.odb \
 		FLAT_SLICE_SPEF=$(abspath build/afu_slice/final.spef) FLAT_TOP_SPEF=$(abspath build/afu_top/final.spef) || status=1; \
+	$(MAKE) eco-slice-signoff eco-slice-checks || status=1; \
 	exit $$status
 
 # landing checks
