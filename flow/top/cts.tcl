@@ -165,8 +165,8 @@ estimate_parasitics -placement
 
 # setup at the slow corner, hold at the fast one
 repair_design -slew_margin 10 -cap_margin 10
-# The setup repair ran over 30 minutes without ending, also bounded to 300 passes an endpoint or
-# 300 iterations, so a trial may skip it (TOP_NO_SETUP_REPAIR=1) to reach the layout first.
+# On the RTL of rtl-5 the setup repair ends by itself in about seven minutes (top-17); a trial
+# alone may skip it (TOP_NO_SETUP_REPAIR=1), never the release flow.
 if {!([info exists ::env(TOP_NO_SETUP_REPAIR)] && $::env(TOP_NO_SETUP_REPAIR))} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 20 -max_iterations $tree_repair_iterations -verbose
 }

@@ -141,13 +141,16 @@ Icarus Verilog, KLayout, Python 3, and Debian's `rumur` for the protocol models.
 | `make top-place top-report` | the top flow through placement on the slice abstract, with reports at placement and global route |
 | `make top-cts top-global-route top-route top-final top-signoff` | the top's clock tree, global route with its repair, detailed route, final stage with the slice's GDS merged, and its sign-off (run through in `top-9` with a bounded route and the trial settings below) |
 | `make checks` | the project's own checks: scan shift, four-state reset, flat timing, targets, the slice's ECO margin (`doc/checks.rst`) |
+| `make handoff` | the hand-off views of each level in `build/handoff` (database, GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF per corner, SDC per mode) with a manifest |
+| `make cells-by-unit` | the top's cells by unit from its synthesized netlist and a routed database |
+| `make eco-src eco-slice eco-slice-final eco-slice-signoff eco-slice-checks` | the ECO revision: the patches in `eco/` applied to a copy, the slice's ECO stage on its final database, its GDS, sign-off and own checks |
 | `make signoff` | every level to GDS and its sign-off, then the own checks; with the default, unbounded routes it takes many hours on this machine and has not been run through in one go |
 
 Trial settings, read from the environment: `ROUTE_END_ITERATION` bounds the
 detailed route of either level (`slice-8` used 1, `top-9` 0),
 `ECO_NEW_CELLS=0` keeps the slice's repair stage to flavour swaps, and
-`TOP_NO_SETUP_REPAIR=1` and `TOP_NO_REPAIR=1` skip the top's setup repair
-after the tree and its repair at global route.
+`TOP_NO_SETUP_REPAIR=1` skips the top's setup repair after the tree. The
+release flow sets none of them; the top's global route stage always repairs.
 
 CI runs `.ci/run`, which calls `make test`.
 
