@@ -94,9 +94,9 @@ proves: the window quads' path through the allocator alone goes from 958.6 to
 |---|---|---|---|
 | peak rate on warm tags (`bench_quads_per_kcycle`) | at least 3950 | 3907 (miss; 1,271 of 1,843 refused port cycles by the window room check, 572 by the run check); frame workload 3701, whose frame starts bound it at about 3,800 | bench `test=workload`, seed 1 (`runs/bench-6.rst`) |
 | longest hit (`bench_max_hit_cycles`) | at most 11 | 11 in the peak traffic (seed 1); 12 to 15 in the listed `hot_slice` run, seed 13 (miss; at most 3.5 quads a cycle can hold 11 for every arrival pattern, plan's hit latency bound) | bench; `runs/bench-6.rst`, `runs/rtl-6.rst` |
-| bench runs | all pass | top 16 of 16 items, slice 14 of 14 on the RTL of commit `6e85b3f` | `.ci/run` on commit `08e5873`, two pinned cores |
-| mutants | 85% of all, 70% of control | pass at both levels on the RTL of commit `6e85b3f`; top 86.7% of all and 100% of control on the RTL of `f2bea13` | `.ci/run` on commit `08e5873`; `top-15` sign-off |
-| coverage | 90% lines and branches | passes at both levels on the RTL of commit `6e85b3f`; top 99.4% / 98.3% on the RTL of `f2bea13` | `.ci/run` on commit `08e5873`; `top-15` sign-off |
+| bench runs | all pass | top 15 of 16 items, the listed `hot_slice` run failing (hits of 12 to 15 cycles); slice 14 of 14 | `.ci/run` on commit `e54a849`, four pinned cores, 32 min |
+| mutants | 85% of all, 70% of control | slice passes; top listed, since every run must pass with no mutant in while `hot_slice` fails; on the other eleven runs 26 of 30 (86.7%) and 20 of 20 in control logic | `.ci/run` on commit `e54a849`; `runs/bench-6.rst` |
+| coverage | 90% lines and branches | slice passes; top listed for the same reason; 99.4% of lines and 98.3% of branches on the other eleven runs | `.ci/run` on commit `e54a849`; `runs/bench-6.rst` |
 | slice cells | about 26,000 (ceiling 52,000) | 27,076 synthesized (sign-off's count), 31,596 after routing | `slice-10` sign-off |
 | top cells | about 14,000 (ceiling 28,000; sign-off allows 42,000 at synthesis) | 46,572 synthesized (response FIFOs 21,572, allocator and claim buses 13,410, admission 3,558, issue windows 2,043, APB 1,810, port registers 1,088, answer lanes 958, other 2,133), 49,821 placed (miss); `top-15`: 59,406 routed, 18,288 of them tree, port, hold and repair buffers | `make cells-by-unit` on `top-16`'s netlist and `top-15`, `top-18` (plan, Sizes) |
 | slice setup at SS | met after extraction | +5.7 ps (shift +1,703 ps) | `slice-10` sign-off (`slice10b-signoff`, commit `e8ac32f`) |
