@@ -106,14 +106,22 @@ The slices' macros take the 10% derate of the slice constraints, because they
 have a typical view only. In ``shift`` the case analysis on ``scan_en`` is
 removed and the port is timed as a shift input, because OpenSTA passes no
 clock edge through a clock gate whose ``SE`` is held at 1 and would leave every
-gated register untimed.
+gated register untimed. It takes the tester's budget against both clocks, each
+budget kept to its own clock's flops.
+
+The constraints pick the port budgets' reference register among the top's own
+registers, with the slices' clock pins held while they are read, as the top's
+sign-off does. Each run prints the mean clock arrival at the top's registers
+and at each slice's, the edge at each slice clock pin and the slice's
+insertion behind it.
 
 ``FLAT_TOP_SPEF`` and ``FLAT_SLICE_SPEF`` give the parasitics, with ``CORNER``
 in the path standing for ``SS``, ``TT`` or ``FF``. The slice's file is read once
 for each instance with ``-path``. Clocks then propagate. Without parasitics the
 clocks are ideal and only the cells' delays are timed, which is the state before
-routing. Each run prints setup and hold WNS and TNS and fails on any violation
-or on a register without a clock.
+routing. Each run prints setup and hold WNS and TNS and fails on any violation,
+on a register without a clock, or on a driver with loads whose net carries no
+parasitics or only part of them.
 
 Targets
 -------
