@@ -196,3 +196,22 @@ changes.
 The top's register change is in the patch but the top's layout has no ECO
 stage, so ``signoff/afu_top_eco.toml`` names a database that does not exist
 yet.
+
+Route of the changed nets on four threads
+-----------------------------------------
+
+The route step was run again from the placed ECO database on four threads of
+their own (``ROUTE_END_ITERATION=7``): the markers went to 11 in the first
+passes and stayed at 10 through the eighth (33 minutes 34 seconds, cpu time
+2 hours 4 minutes), and the router then stopped with a segmentation fault while
+writing its access points back to the database::
+
+   Signal 11 received
+    2# odb::dbITerm::setAccessPoint(odb::dbMPin*, odb::dbAccessPoint*)
+    3# drt::io::Writer::updateDbAccessPoints(odb::dbBlock*, odb::dbTech*)
+
+so no routed ECO database was written. Where the ten markers lie, and whether
+the fault comes from the nets held as special wiring, was not traced. The
+final stage, the ECO level's sign-off, its scan shift and margin checks, and
+the top's ECO (the three flops that forward ``CONTROL`` to the slices) remain
+to be run.
