@@ -264,6 +264,15 @@ clock tree. The records below the table give the cause and the fix.
      - 0 (global route, M7 at 20.9%)
      - not run
      - 46,580 cells synthesized, 50,218 placed
+   * - ``slice-11-signoff``
+     - ``afu_slice``
+     - sign-off of ``slice-10``'s final database with the present RTL and bench, recorded
+     - +5.7 (SS)
+     - 0
+     - +0.7 (FF)
+     - 0
+     - clean
+     - 27,076 cells synthesized
    * - ``top-17``
      - ``afu_top``
      - ``rtl-5`` on ``top-16``'s placement: tree with its setup repair; global route stopped for ``top-18``

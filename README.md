@@ -25,7 +25,9 @@ configuration of commit `e8ac32f`): routed to zero markers in ten passes from
 its floorplan, with the macros of a column 2.16 um apart, the repair at global
 route 25% under the slew limit, and the repair stage's flavour swaps, setup
 +5.7 ps at SS and hold +0.7 ps at FF after extraction, DRC and LVS clean, IR
-drop 0.64% (`runs/slice-10.rst`).
+drop 0.64% (`runs/slice-10.rst`). The same database signs off again with the present RTL
+and bench (run `slice-11-signoff`, commit `1ac2b68`, SIGNOFF PASS, recorded in
+`runs/signoff.csv`).
 
 The slice flow has changed since that run and has not been run through
 again: its global route now takes the tree's non-default rule off every clock
@@ -71,7 +73,11 @@ gives hits of 12 to 15 cycles; of three admission attempts, the one that holds
 
 The functional ECO (a hit also needs the stored shading rate to be at least as
 fine as the quad asks, under a new CONTROL bit) is a patch in `eco/` with its
-bench patch, and a scripted stage adds it to the slice's routed database
+bench patch, whose bench, coverage and mutants pass on the patched RTL. A
+scripted stage adds its 98 gates and 3 flops to the slice's routed database
+without moving a cell, but the route of the touched nets keeps 10 markers and
+the router then faults, so the ECO revision has no routed database and no
+sign-off yet, and the top's part of the ECO (three flops) is not made
 (`runs/eco-1.rst`, `runs/eco-bench-1.rst`). `make handoff` writes the hand-off
 views of each level (`runs/handoff-1.rst`, `doc/integration.rst`).
 
