@@ -182,7 +182,7 @@ one 1.6 um square of each strap. A 16 um pad covers 16 um of every strap of
 its net beneath it, so ``flow/top/bumps.tcl`` now gives a point for each strap
 width along that length (1,880 points on VDD, 1,860 on VSS, against 188 and
 186). ``signoff run signoff/afu_top.toml --only ir`` from main on top-9's final
-database (run ``lead-ir``, commit ``9b4976d`` with the new table) gave::
+database (run ``ir-trial``, commit ``9b4976d`` with the new table) gave::
 
    fail drop/VDD: 2.148 % (at most 2), 15 mV at u_slice_4 (50.76, 90.363)
    fail drop/VSS: 2.5996 % (at most 2), 18.2 mV at u_slice_0 (50.76, 348.273)
@@ -194,7 +194,7 @@ drop at most 0.86% (0.694 V on VDD), and the slice's own run gave 0.70%.
 The slices' nodes take their current through the M6 supply pins, which the
 top's M7 straps cross every 10.8 um. On a copy of top-9's final database with
 the top's grid rebuilt at an M7 pitch of 5.4 um, the slices' own pin pitch
-(run ``lead-ir2``, ``signoff --only ir`` with the database replaced, wires
+(run ``ir-trial-2``, ``signoff --only ir`` with the database replaced, wires
 left as routed), the drop passes on both rails::
 
    pass drop/VDD: 1.447 % (at most 2), 10.1 mV at u_slice_5 (141.48, 90.363)
