@@ -5,7 +5,9 @@ read_db $::env(TOP_PICTURE_DB)
 
 # the global route again, since its usage is not kept in the database
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
+foreach {layer adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -resistance_aware
 gui::set_heatmap Routing rebuild
 save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} \

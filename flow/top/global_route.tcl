@@ -22,7 +22,9 @@ foreach net [[ord::get_db_block] getNets] {
 
 # global route; the spine's east-west wires share M2, M4 and M6 with its cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
+foreach {layer adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 # Slew and capacitance are repaired on placement wires, before the global route. On the global
 # route's wires the repair routes each new buffer's net incrementally, and on top-16 that stopped
 # with GRT-0183 (heap underflow in the 3D maze) on a new net from a spine repeater to a south port

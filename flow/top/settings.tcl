@@ -52,7 +52,11 @@ set tree_repair_iterations 300
 # routing: signals to M7, M8 and M9 carry the mesh
 set signal_layers M2-M7
 set clock_layers M4-M7
-set route_adjustment 0.25
+# Global-route capacity taken off each layer. Pass 0 of top-15's detailed route put 7,122 markers on
+# M2 (4,581 end-of-line keep-outs) and 2,549 on M3, the pin-access layers, while the global route
+# used 18 to 27% of M2 to M4 (top-18), so the pin-access layers keep the slice's reductions and the
+# upper layers take more of the wire.
+set route_adjustment {M2 0.6 M3 0.5 M4 0.15 M5 0.1 M6 0.1 M7 0.1}
 # ROUTE_END_ITERATION bounds a trial route, whose layout is then judged with the markers left
 set route_end_iteration [expr {[info exists ::env(ROUTE_END_ITERATION)] ? $::env(ROUTE_END_ITERATION) : 20}]
 # every flavour in use needs its own fillers, or the filler placement stops (DPL-0050)
