@@ -149,6 +149,8 @@ while {$sign * $offset > $balance_tolerance && $delay_buffers < 40} {
 puts [format "clock balance: %d delay buffers ahead of %s, slices later by %.1f ps at slow and %.1f ps at fast" \
   $delay_buffers [$late_side getName] [dict get $offsets slow] [dict get $offsets fast]]
 
+source flow/top/scan_order.tcl
+
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $reports/skew.txt
