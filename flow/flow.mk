@@ -58,7 +58,7 @@ $(SLICE_BUILD)/7_route.odb: $(SLICE_BUILD)/7_global_route.odb flow/slice/route.t
 $(SLICE_BUILD)/7_route.spef: $(SLICE_BUILD)/7_route.odb flow/slice/parasitics.tcl $(SLICE_COMMON)
 	$(call SLICE_RUN,8_parasitics,flow/slice/parasitics.tcl)
 
-$(SLICE_BUILD)/8_eco.odb: $(SLICE_BUILD)/7_route.odb $(SLICE_BUILD)/7_route.spef flow/slice/eco.tcl $(SLICE_COMMON)
+$(SLICE_BUILD)/8_eco.odb: $(SLICE_BUILD)/7_route.odb $(SLICE_BUILD)/7_route.spef flow/slice/eco.tcl flow/common/eco_repair.tcl $(SLICE_COMMON)
 	$(call SLICE_RUN,8_eco,flow/slice/eco.tcl)
 
 $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/8_eco.odb flow/slice/final.tcl $(SLICE_COMMON)

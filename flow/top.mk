@@ -29,7 +29,7 @@ define TOP_RUN
 	$(TOP_ENV) openroad -exit -no_init -log $(TOP_BUILD)/logs/$(1)_picture.log flow/top/picture.tcl > /dev/null
 endef
 
-.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-final top-signoff top-report top-early top-early-synth top-ci FORCE
+.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-eco top-final top-signoff top-report top-early top-early-synth top-ci FORCE
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -37,6 +37,7 @@ top-place: $(TOP_BUILD)/placed.odb
 top-cts: $(TOP_BUILD)/cts.odb
 top-global-route: $(TOP_BUILD)/global_route.odb
 top-route: $(TOP_BUILD)/route.odb
+top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final.gds
 
 # ORFS decides whether synthesis is stale; the copy keeps its time stamp
@@ -62,7 +63,15 @@ $(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/cts.odb flow/top/global_route.tcl $(
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb flow/top/route.tcl $(TOP_COMMON)
 	$(call TOP_RUN,route,flow/top/route.tcl)
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb flow/top/final.tcl $(TOP_COMMON)
+# repair on the extracted route, then the touched nets routed again
+$(TOP_BUILD)/route.spef: $(TOP_BUILD)/route.odb flow/top/parasitics.tcl $(TOP_COMMON)
+	set -o pipefail; $(TOP_ENV) taskset -c $(TOP_CPUS) openroad -exit -no_init -threads $(TOP_THREADS) \
+		-log $(TOP_BUILD)/logs/parasitics.log flow/top/parasitics.tcl > /dev/null || { rm -f $@; exit 1; }
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef flow/top/eco.tcl flow/common/eco_repair.tcl $(TOP_COMMON)
+	$(call TOP_RUN,eco,flow/top/eco.tcl)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb flow/top/final.tcl $(TOP_COMMON)
 	$(call TOP_RUN,final,flow/top/final.tcl)
 
 # the kit's cell layouts and the slice's own GDS merged under the routed DEF

@@ -78,6 +78,9 @@ set max_slew 320
 # With no new cells the repair swaps flavours only and leaves every wire as routed, so no
 # detailed route follows it.
 set eco_new_cells [expr {[info exists ::env(ECO_NEW_CELLS)] ? $::env(ECO_NEW_CELLS) : 0}]
+# new cells keep the footprint of the cell they replace
+set eco_design_options {-match_cell_footprint}
+set eco_setup_options {-match_cell_footprint -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal}
 
 # finishing
 # every flavour has its own implant layers, so each needs its own fillers; no decap is added

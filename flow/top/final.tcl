@@ -4,7 +4,7 @@ source flow/top/checks.tcl
 set from_database 1
 source flow/top/libraries.tcl
 
-read_db $build/route.odb
+read_db $build/eco.odb
 set ::clock_tree_built 1
 source flow/common/timing.tcl
 set reports $build/reports/final

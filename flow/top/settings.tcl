@@ -59,6 +59,18 @@ set clock_layers M4-M7
 set route_adjustment {M2 0.6 M3 0.5 M4 0.15 M5 0.1 M6 0.1 M7 0.1}
 # ROUTE_END_ITERATION bounds a trial route, whose layout is then judged with the markers left
 set route_end_iteration [expr {[info exists ::env(ROUTE_END_ITERATION)] ? $::env(ROUTE_END_ITERATION) : 20}]
+
+# repair on the extracted route
+set eco_slew_margin 10
+set eco_setup_margin 5
+set eco_hold_margin 6
+set max_slew 320
+set hold_buffers {*/HB*_ASAP7*}
+# The spine's misses after the global route are tens of ps on long port wires, more than flavour
+# swaps give, so the repair may buffer and resize, and the nets it touches are routed again.
+set eco_new_cells [expr {[info exists ::env(ECO_NEW_CELLS)] ? $::env(ECO_NEW_CELLS) : 1}]
+set eco_design_options {}
+set eco_setup_options {-skip_buffer_removal}
 # every flavour in use needs its own fillers, or the filler placement stops (DPL-0050)
 set fill_cells {}
 foreach flavour {L R SL} {
