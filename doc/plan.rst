@@ -412,6 +412,12 @@ gate is delayed where it is early, until its registers see the mean arrival of
 the ungated spine registers, measured with placement wires once the tree is
 built.
 
+The top's scan chains are stitched by location at placement and put in order
+again once the tree is built, by clock gate, then by leaf buffer, then by
+location. Each chain keeps its flops and its ends. A shift link between flops
+of one leaf needs no hold delay, and on the present layout the ordered chains
+cut the tree stage's hold buffers from 5,222 to 643.
+
 Power and IR drop
 -----------------
 

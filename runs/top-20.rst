@@ -1,0 +1,76 @@
+top-20: scan chains ordered after the tree
+===========================================
+
+``top-15``'s tree stage added 5,387 hold buffers, 4,782 of them on scan links
+between flops of different clock branches (``sdc-1``), and ``top-18``'s added
+5,222, about 7% of its instances, most of them in the spine's crowded middle.
+The chains are stitched by location at placement, before any clock exists, so
+neighbours in a chain seldom share a leaf buffer. On ``top-18``'s tree 7,873
+of the 8,600 scan links joined flops on different leaf buffers and 5,436 joined
+flops behind different clock gates. A shift path from a flop on an early
+branch into one on a late branch needs hold delay, while the same link
+between two flops of one leaf needs none.
+
+The tree stage now orders each chain again once the tree is built
+(``flow/top/scan_order.tcl``). A chain keeps its flops, its ends and its
+length, and its flops are taken by clock gate, then by leaf buffer, then along
+the chain's path through the strip (east through the south half, back west
+through the north half, as at placement). On the same tree that leaves 1,026
+links between leaf buffers and 103 between clock gates. The scan shift
+simulation, which flushes every chain, was not run on this layout yet.
+
+The run uses ``top-18``'s placement (``rtl-5``, density 0.40, one site of
+padding) and the flow of commit ``a388a8f``: the ordered chains and the
+per-layer global-route adjustments of ``top-19``. The tree stage ran on three
+threads (20 minutes), the global route on six (25 minutes) and the detailed
+route on eight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SS, propagated clocks
+     - ``top-18``
+     - ``top-20``
+   * - after the tree stage
+     - -143.0 ps, TNS -30,821 ps, hold +2.2 ps
+     - -143.4 ps, TNS -32,630 ps, hold +11.3 ps
+   * - hold buffers added by the tree stage
+     - 5,222
+     - 643
+   * - global route before its repair
+     - -58.5 ps, TNS -10,373 ps, hold -39.6 ps
+     - -61.1 ps, TNS -10,741 ps, hold -38.7 ps
+   * - after the repair
+     - -47.6 ps, TNS -7,062 ps, hold +14.2 ps
+     - -37.3 ps, TNS -5,207 ps, hold +15.0 ps
+   * - hold buffers added at global route
+     - 863
+     - 443
+   * - instances in the global route's database
+     - 74,594
+     - 69,593
+   * - global-route usage M2 to M7, overflow
+     - 18.4, 27.0, 20.1, 12.9, 13.9, 9.5%, 0
+     - 21.3, 29.6, 22.4, 14.6, 14.8, 5.4%, 0
+
+Hold buffer counts are the instances named by the hold repair in each stage's
+database. The repair's own closing line reports only its last batch (146 and
+6 buffers).
+
+Detailed route
+--------------
+
+The first pass took 28 minutes on eight threads (cpu time 3 hours 25 minutes,
+19.1 GB at its peak) and left 17,120 markers, against 23,176 in 29 minutes on
+ten threads for ``top-18``'s database with the clock rule taken off::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    132      0    183      0    137      0    361      0
+   EOL                  0    774      0     66      0     92      0     30      0      9      0      0
+   Metal Spacing      463    266      0    578      0    282      0     45      0     33      0     13
+   Recheck             20   2191      0   1432      0    922      0    411      0    154      0     34
+   Short                0    578     22    119      6    451     28    155     36    369     30    330
+   eolKeepOut           0   5466      0    261      0    462      0    123      0     51      0      5
+
+M2 holds 9,275 markers against 14,067. The two changes were made together, so
+their shares of the gain are not separated.
