@@ -107,30 +107,45 @@ set_output_delay {*}$apb -max 5000 [get_ports {scan_out[35]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[35]}]
 
 # resets
-if {$mode eq "shift"} {
-  # test_mode hands both resets straight to the flops, and the tester drives them with the clocks.
-  # Each also reaches the other clock's flops under the one-period crossing bound below, so the
-  # tester is given the least budget of the shift mode (500 ps) rather than half the period.
-  set_input_delay {*}$main -max 500 [get_ports rst_n]
-  set_input_delay {*}$main -min 0 [get_ports rst_n]
-  set_input_delay {*}$apb -max 500 [get_ports presetn]
-  set_input_delay {*}$apb -min 0 [get_ports presetn]
-} else {
+set resets [get_ports {rst_n presetn}]
+if {$mode eq "func"} {
   # rst_n and presetn are asserted asynchronously and released through the two-stage
   # reset synchronizers, so one main clock period bounds them
-  set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+  set_max_delay 1111 -ignore_clock_latency -from $resets
   # the asynchronous assertion has no hold relation to either clock
-  set_false_path -hold -from [get_ports {rst_n presetn}]
+  set_false_path -hold -from $resets
+} else {
+  # test_mode hands both resets straight to the flops, and rst_n also reaches the pclk side's
+  # synchronizer and presetn the clk side's, so each reset takes a budget against both clocks and
+  # every flop sees it against its own. In shift the tester drives them like the scan inputs. The flow
+  # gives them no time outside at the main period, which is no looser than func and keeps the
+  # removal checks of shift for the hold repair.
+  if {$mode eq "shift"} {
+    set reset_delay [expr {$clk_period / 2}]
+  } else {
+    set reset_delay 0
+  }
+  set_input_delay {*}$main -max $reset_delay $resets
+  set_input_delay {*}$main -min 0 $resets
+  set_input_delay {*}$apb -max $reset_delay -add_delay $resets
+  set_input_delay {*}$apb -min 0 -add_delay $resets
 }
 
 # apb bridge crossings
-# only the request and the pclk reset enter the clk side unqualified, through two-stage synchronizers,
-# and the access fields stay held until the synchronized request is seen, so one main clock period bounds them.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-# likewise the acknowledge and the clk reset enter the pclk side through synchronizers, and the read
-# data stays held until the synchronized acknowledge is seen.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-# pclk and clk have no phase relation, so no hold check applies from pclk to clk
+# Only the request and the pclk reset enter the clk side unqualified, through two-stage synchronizers,
+# and the access fields stay held until the synchronized request is seen, so one main clock period
+# bounds them. In shift the tester runs both clocks at 10 ns with their rising edges together, so
+# there a path between them is timed within the shift period like any other. The bound would also
+# cover the resets' budgets there, and it can't grow, because one main period is the longest bound
+# that the specification allows.
+if {$mode ne "shift"} {
+  set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+  # likewise the acknowledge and the clk reset enter the pclk side through synchronizers, and the read
+  # data stays held until the synchronized acknowledge is seen.
+  set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+}
+# Outside shift the clocks have no phase relation, and while shifting only the synchronizers capture
+# across them, so no hold check applies from pclk to clk
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # nor from clk to pclk
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
