@@ -66,6 +66,7 @@ Clocks, resets and modes
    * - scan shift mode
      - ``shift``
      - ``test_mode`` and ``scan_en`` at 1, ``clk`` and ``pclk`` at 10 ns
+       from the tester, rising together
 
 The slice has no asynchronous input. Its reset is synchronous and is registered
 once more at the slice edge, because the reset tree from the port could not
@@ -79,6 +80,29 @@ handshake request and acknowledge, each through a two-stage synchronizer. The
 access fields and the read data are held stable while the handshake is in
 progress and are sampled only after the synchronized request or acknowledge
 has been seen. Each side sees the other side's reset through a synchronizer.
+In ``func`` every path between the clocks is bounded by one main period
+(1,111 ps) and has no hold check. In ``shift`` the two clocks rise together, so
+paths between them are timed within the shift period like any other path.
+While shifting only the synchronizers capture across the clocks, so these
+paths have no hold check in ``shift`` either.
+
+In ``shift`` the test mode selects each reset pin in place of its synchronizer,
+so the tester drives ``rst_n`` and ``presetn`` as it drives the scan inputs.
+Each reset reaches flops of both clocks. ``rst_n`` also reaches the ``pclk``
+side's synchronizer of the main reset, and ``presetn`` the ``clk`` side's
+synchronizer of the APB reset. Each reset therefore takes the scan inputs'
+budget against both clocks. A flop sees the budget of its own clock with a
+setup and a hold or removal check, and the other clock's budget with a setup
+check within the shift period.
+
+The reset synchronizers keep their removal check in ``shift``, although the
+test mode does not select their outputs. A reset that changes at the mean
+clock arrival reaches them too early, because the 5% derates act on the whole
+insertion of both the reference register and the synchronizer. The path from
+each reset pin to its synchronizer must therefore be padded by the hold
+repair. The flow reads the constraints without a mode. There both resets take
+no time outside at the main period against both clocks, which is no looser
+than ``func`` and shows the hold repair the removal checks of ``shift``.
 
 There are 36 scan chains, four in each slice and four in the top, of which one
 holds the ``pclk`` flops. No chain crosses a clock domain or a slice boundary.
@@ -464,6 +488,27 @@ The top is then left 1076 - 176 - 354 = 546 ps from a slice's request output
 back to its grant input, so it uses those requests only as late qualifiers of
 its grants. Inputs are driven by a ``BUFx2_ASAP7_75t_L`` spine repeater and
 outputs see 10 fF, about 40 um of spine wire and the next repeater.
+
+Reset ports
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``rst_n``, ``presetn``
+     - Derivation
+   * - ``func``
+     - one main period from the pin, no hold check
+     - asserted asynchronously and released through the two-stage
+       synchronizers
+   * - ``shift``
+     - 50% (5 ns) against each clock, at least 0 ps after the edge
+     - the tester's timing of the scan inputs, since the test mode bypasses
+       the synchronizers
+   * - none (flow)
+     - 0% against each clock at the main period
+     - no looser than ``func``, and keeps the removal checks of ``shift``
 
 Sizes
 ~~~~~
