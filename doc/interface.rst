@@ -618,11 +618,12 @@ The minimum low times above apply in functional mode. While ``test_mode`` is
 high the reset synchronizers are bypassed, and each reset is sampled directly
 by flops of both clocks (``rst_n`` also by the ``pclk`` side's synchronizer of
 the main reset, ``presetn`` also by the ``clk`` side's synchronizer of the APB
-reset). A reset must then stay low for at least as many rising edges as in
-functional mode, four of ``pclk`` and 36 of ``clk``, which is 360 ns at the
-shift clocks' 10 ns. In scan shift mode the tester runs ``clk`` and ``pclk``
-with their rising edges together and drives both resets as it drives
-``scan_in``. Each reset changes no earlier than that edge at the unit's
+reset). With ``scan_en`` low a reset must then stay low for at least as many
+rising edges as in functional mode, four of ``pclk`` and 36 of ``clk``, which
+is 360 ns with both clocks at 10 ns. While ``scan_en`` is high the scan flops
+shift and no reset changes them. In scan shift mode the tester runs ``clk``
+and ``pclk`` with their rising edges together and drives both resets as it
+drives ``scan_in``. Each reset changes no earlier than that edge at the unit's
 registers and is stable at most 5 ns (half the shift period) after it.
 
 Test ports
