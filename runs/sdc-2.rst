@@ -235,7 +235,11 @@ Flow changes this record asks for
   constraints' flow mode after the tree and repair hold on it, so the top must
   be run again from the tree stage (``make top-cts`` onwards) with the
   constraints of this record. Its hold repair then pads both resets into their
-  synchronizers, as in the trial above.
+  synchronizers, as in the trial above. Note that the flow mode also bounds
+  ``rst_n``'s path through the test-mode bypass into the ``pclk`` synchronizer
+  by one main period from the ``clk`` reference register, which limits the
+  padding. That path had +91.4 ps at the slow corner after the trial's
+  repair.
 * ``flow/top/settings.tcl`` still names ``rst_n`` and ``presetn`` as inputs
   that a ``set_max_delay`` bounds in place of an input delay. That holds in
   ``func`` only. The check that reads the list passes either way.
