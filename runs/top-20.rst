@@ -16,8 +16,7 @@ The tree stage now orders each chain again once the tree is built
 length, and its flops are taken by clock gate, then by leaf buffer, then along
 the chain's path through the strip (east through the south half, back west
 through the north half, as at placement). On the same tree that leaves 1,026
-links between leaf buffers and 103 between clock gates. The scan shift
-simulation, which flushes every chain, was not run on this layout yet.
+links between leaf buffers and 103 between clock gates.
 
 The run uses ``top-18``'s placement (``rtl-5``, density 0.40, one site of
 padding) and the flow of commit ``a388a8f``: the ordered chains and the
@@ -74,3 +73,39 @@ ten threads for ``top-18``'s database with the clock rule taken off::
 
 M2 holds 9,275 markers against 14,067. The two changes were made together, so
 their shares of the gain are not separated.
+
+The route then ended by itself with no marker after its seventh pass, in 1
+hour 19 minutes on eight threads (cpu time 9 hours 38 minutes, 21.1 GB at its
+peak). It is the first of the top's routes to end clean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - minutes
+     - 27.9
+     - 31.8
+     - 12.5
+     - 5.5
+     - 0.4
+     - 0.0
+     - 0.9
+   * - markers after it
+     - 17,120
+     - 2,788
+     - 1,727
+     - 40
+     - 14
+     - 14
+     - 0
+
+The scan shift simulation (``make checks-scan-top`` on the global route's
+database with ``slice-10``'s final database inside) passes on all 36 chains,
+the three ordered chains of 2,839 and 2,840 flops among them.
