@@ -187,6 +187,33 @@ foreach inst [$block getInsts] {
     dict set moved $name 1
   }
 }
+
+# The router keeps the access points of the pins that it does not route again, and a cell placed
+# or resized beside one can leave it with none: on top-20 the route stopped in its third pass with
+# DRT-1231 at a scan flop's SE pin whose net had not changed. The nets of every cell beside a
+# changed one, in its row and the rows above and below, are therefore routed again as well.
+set beside_reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+set changed_rows {}
+foreach name [dict keys $moved] {
+  set box [[$block findInst $name] getBBox]
+  for {set row -1} {$row <= 1} {incr row} {
+    dict lappend changed_rows [expr {[$box yMin] + $row * [$box dy]}] \
+      [list [expr {[$box xMin] - $beside_reach}] [expr {[$box xMax] + $beside_reach}]]
+  }
+}
+set beside {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {![dict exists $changed_rows [$box yMin]]} continue
+  foreach span [dict get $changed_rows [$box yMin]] {
+    if {[$box xMax] > [lindex $span 0] && [$box xMin] < [lindex $span 1]} {
+      dict set beside [$inst getName] 1
+      break
+    }
+  }
+}
+
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -194,7 +221,7 @@ foreach net [$block getNets] {
   set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
   if {!$touched} {
     foreach iterm [$net getITerms] {
-      if {[dict exists $moved [[$iterm getInst] getName]]} {
+      if {[dict exists $moved [[$iterm getInst] getName]] || [dict exists $beside [[$iterm getInst] getName]]} {
         set touched 1
         break
       }
@@ -207,7 +234,7 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-puts "eco: [dict size $moved] cells added, moved or resized, $rerouted nets to route again"
+puts "eco: [dict size $moved] cells added, moved or resized, [dict size $beside] beside them, $rerouted nets to route again"
 report_checks -path_delay max -corner slow -format end -group_path_count 5 -digits 1
 report_checks -path_delay min -corner fast -format end -group_path_count 5 -digits 1
 
