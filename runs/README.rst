@@ -300,6 +300,33 @@ clock tree. The records below the table give the cause and the fix.
      - not run
      - not run
      - 46,980 cells synthesized, 51,258 placed
+   * - ``top-19``
+     - ``afu_top``
+     - trial: per-layer global-route adjustments on ``top-18``'s tree, global route only
+     - -58.4 before the repair; -48.6 after it
+     - -10,036; -7,281
+     - +14.2
+     - 0 (M7 at 7.2%)
+     - not run
+     - 74,704 instances
+   * - ``top-20``
+     - ``afu_top``
+     - ``rtl-5`` on ``top-18``'s placement: scan chains ordered after the tree, per-layer adjustments; tree, global route, detailed route, repair on the extracted route
+     - -143.4 after the tree; -37.3 at global route; -122.0 after extraction
+     - -32,630; -5,207; -19,789
+     - +11.3 after the tree (643 hold buffers); +15.0 at global route
+     - 0 (M7 at 5.4%)
+     - 0 router markers after seven passes (1 h 19 min on eight threads)
+     - 69,593 instances at global route
+   * - ``top-21``
+     - ``afu_top``
+     - trial: ``top-20``'s tree with little M3 and M5 left in the channels, global route only
+     - -59.7 before the repair; -37.8 after it
+     - -10,832; -4,648
+     - +15.0
+     - 0 (M7 at 10.1%)
+     - not run
+     - as ``top-20``
    * - ``top-10``
      - ``afu_top``
      - placement trial, quad port registers at the die edge
@@ -457,6 +484,18 @@ Records
 ``top-18.rst``
    The spine spread for the router, the repaired global route of the present
    RTL, and its first detailed-route pass.
+
+``top-19.rst``
+   Per-layer global-route adjustments on ``top-18``'s tree.
+
+``top-20.rst``
+   The scan chains ordered after the tree (643 hold buffers at the tree stage
+   against 5,222), the top's first detailed route to end clean, and its repair
+   on the extracted route.
+
+``top-21.rst``
+   The port wires that the channels carried on M3, moved off it at global
+   route.
 
 ``rtl-6.rst``
    Three admission attempts against the hit latency bound and the peak rate,
