@@ -517,6 +517,10 @@ Records
    The shift-mode reset budgets, flat timing against the top alone, and the
    causes of the top's hold buffers.
 
+``sdc-2.rst``
+   Shift-mode reset constraints that stay bounded in the constrained check, and
+   the flow mode that shows the synchronizers' removal checks to hold repair.
+
 ``handoff-1.rst``
    The hand-off views of each level, and the top's cells by unit.
 
