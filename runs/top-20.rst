@@ -109,3 +109,31 @@ peak). It is the first of the top's routes to end clean:
 The scan shift simulation (``make checks-scan-top`` on the global route's
 database with ``slice-10``'s final database inside) passes on all 36 chains,
 the three ordered chains of 2,839 and 2,840 flops among them.
+
+Repair on the extracted route
+-----------------------------
+
+Extraction of the routed top put setup at -122.0 ps at SS (TNS -19,789 ps)
+and hold at -60.2 ps, against -37.3 ps and +15.0 ps at global route. The
+setup misses are the response data outputs and the response heads' data
+registers, through port wires that the global route had put on M3 in the
+channels between slices (``runs/top-21.rst``). The hold miss is the removal
+check of ``rst_n`` at its synchronizer, which the constraints of ``sdc-2``
+show to the flow's hold repair from here on.
+
+The new repair stage (``flow/top/eco.tcl``) found 362 slew and 4 capacitance
+violations on the extracted wires and buffered them (94 buffers), repaired
+setup over all 680 failing endpoints (646 cells resized, 387 of them to a
+faster flavour, 53 pin swaps, 6 clones), swapped 10 drivers for hold, and
+added 5 hold buffers. By its own estimate, before the touched nets were routed
+again, setup was -6.1 ps at SS (``gen_response[3].u_fifo.rsp_data[94]``) and
+hold met, the resets' removal +22.1 ps at ``u_reset_sync_pclk`` and +30.3 ps
+at ``u_reset_sync_clk``.
+
+It then routed again the 570 nets of the 248 cells that it had added, moved
+or resized. The router's first pass found 6,147 markers and its second 272,
+and in its third it stopped with DRT-1231 at
+``gen_response[0].u_fifo.spare_data_q[11]$_DFF_P_/SE``, a pin whose net had
+not been touched, beside a changed cell. The stage writes no database on an
+error, so 45 minutes of routing were lost. The stage now routes again the
+nets of every cell beside a changed one as well.
