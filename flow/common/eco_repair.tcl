@@ -197,7 +197,7 @@ set changed_rows {}
 foreach name [dict keys $moved] {
   set box [[$block findInst $name] getBBox]
   for {set row -1} {$row <= 1} {incr row} {
-    dict lappend changed_rows [expr {[$box yMin] + $row * [$box dy]}] \
+    dict lappend changed_rows [expr {[$box yMin] + $row * [$box getDY]}] \
       [list [expr {[$box xMin] - $beside_reach}] [expr {[$box xMax] + $beside_reach}]]
   }
 }
