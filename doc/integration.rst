@@ -145,7 +145,7 @@ balanced to the block's mean insertion. Every input is driven by a
      - asynchronous, at most 1.111 ns to the synchronizers
      -
    * - ``rst_n``, ``presetn`` (``shift``)
-     - 500 ps on their own clock
+     - 5 ns against each clock, both clocks at 10 ns rising together
      - 0 ps
 
 ``q<c>_req_ready`` and ``q<c>_rsp_valid`` come straight from registers, and
