@@ -176,7 +176,7 @@ diff -ruN a/model/afu_model_pkg.sv b/model/afu_model_pkg.sv
 diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
 --- a/tb/afu_top_tb.sv
 +++ b/tb/afu_top_tb.sv
-@@ -212,6 +212,19 @@
+@@ -216,6 +216,19 @@
    // software keeps a resident page's ppage until an epoch change or clear is in force
    int page_lock[int];
  
@@ -196,7 +196,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
    // reset tracking
    bit closed = 1'b1;
    longint rst_rise_cycle = 0;
-@@ -369,6 +382,9 @@
+@@ -379,6 +392,9 @@
      model.quad_accepted(quad);
      open_quads[cluster][id] = quad;
      lookup_rates[cluster][id] = 16'b1 << finest_rate(data);
@@ -206,15 +206,15 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
      accepted_count[cluster]++;
      accepted_total++;
      last_progress = cycle;
-@@ -448,6 +464,7 @@
-       end
+@@ -464,6 +480,7 @@
+       frame_answer = cycle;
      end
  
 +    check_expected_answer(cluster, id, data);
      answer_cycle[quad.key] = cycle;
      model.quad_answered(quad, cycle);
      open_quads[cluster].delete(id);
-@@ -509,7 +526,7 @@
+@@ -527,7 +544,7 @@
      if (state.open.size() == 0) begin
        report_error($sformatf("shading request for key %05h, which no open quad asks for", request.key));
      end
@@ -223,7 +223,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
        report_error($sformatf("shading request for key %05h, which is shaded in this frame, filled in its set:%s",
                               request.key, model.set_text(request.key)));
      end
-@@ -577,6 +594,7 @@
+@@ -595,6 +612,7 @@
      end
      request_slice[request.key] = request.slice;
      request_cycle[request.key] = cycle;
@@ -231,7 +231,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
  
      job = new(request, cycle, cycle + $urandom_range(latency_min, latency_max), generation);
      job.hold = hold_new_jobs;
-@@ -611,6 +629,11 @@
+@@ -631,6 +649,11 @@
        logic [5:0] ppage;
        ppage = job.request.resident ? job.request.ppage : page_ppage(model.pages[key[19:12]].current());
        model.key_filled(key, job.generation, '{x: data[27:26], y: data[29:28]}, ppage, cycle);
@@ -243,7 +243,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
      end else begin
        entry_failed(state, job.request.rate);
      end
-@@ -680,8 +703,8 @@
+@@ -700,8 +723,8 @@
          job = jobs[i];
          jobs.delete(i);
          sh_cpl_valid <= 1'b1;
@@ -254,7 +254,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
          cpl_job <= job;
          return;
        end
-@@ -709,6 +732,44 @@
+@@ -729,6 +752,44 @@
      end
    endfunction
  
@@ -299,7 +299,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
    // cycle monitor and drivers
  
    always @(posedge clk) begin
-@@ -985,6 +1046,7 @@
+@@ -1005,6 +1066,7 @@
                                output logic [31:0] rdata, output bit slverr, output bit abandoned);
        int waits;
        bit page_write;
@@ -307,7 +307,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
        int page;
        while (apb_busy) begin
          @(posedge pclk);
-@@ -998,12 +1060,16 @@
+@@ -1018,12 +1080,16 @@
        rdata = '0;
        page_write = write && address[11:10] == 2'b01;
        page = int'(address[9:2]);
@@ -324,7 +324,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
        if (page_write) begin
          model.pages[page].write_started(wdata, cycle);
          if (page_resident(wdata) && page_lock.exists(page) && page_lock[page] != int'(page_ppage(wdata))) begin
-@@ -1025,6 +1091,9 @@
+@@ -1045,6 +1111,9 @@
        end
        if (!presetn) begin
          abandoned = 1'b1;
@@ -334,7 +334,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
          if (page_write && page_resident(wdata)) begin
            page_lock[page] = int'(page_ppage(wdata));
          end
-@@ -1033,6 +1102,11 @@
+@@ -1053,6 +1122,11 @@
          trace($sformatf("apb %s %03h data %08h read %08h pslverr %0d", write ? "write" : "read", address, wdata,
                          apb_prdata, apb_pslverr));
          slverr = apb_pslverr;
@@ -346,7 +346,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
          if (page_write && !slverr) begin
            model.pages[page].write_ended(cycle);
            if (page_resident(wdata)) begin
-@@ -1085,7 +1159,7 @@
+@@ -1105,7 +1179,7 @@
      endtask
  
      task start_clear();
@@ -355,7 +355,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
        model.new_generation();
        generation_epoch[model.generation] = epoch_value;
      endtask
-@@ -2408,6 +2482,10 @@
+@@ -2546,6 +2620,10 @@
        apb_write(12'h417, 32'h0123_4567);
        apb_expect(12'h414, 32'h0123_4567, "PAGE[5] written with paddr[1:0] set");
        apb_write(12'h000, 32'hffff_fffe);
@@ -366,7 +366,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
        apb_expect(12'h000, 32'h0, "CONTROL");
        apb_write(12'h00c, 32'hffff_ffff);
        apb_expect(12'h00c, 32'h0, "unmapped 0x00c");
-@@ -2877,6 +2955,242 @@
+@@ -3015,6 +3093,242 @@
        end
      endtask
  
@@ -609,7 +609,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
    endclass
  
    bench_steps steps = new();
-@@ -2898,6 +3212,7 @@
+@@ -3036,6 +3350,7 @@
  
    initial begin
      int seed;
@@ -617,7 +617,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
      model = new();
      generation_epoch[0] = '0;
      for (int c = 0; c < CLUSTERS; c++) begin
-@@ -2946,6 +3261,12 @@
+@@ -3084,6 +3399,12 @@
      main_reset_released();
      reset_seen = 1'b1;
  
@@ -627,18 +627,20 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
 +      steps.set_rate_check(1'b1);
 +    end
 +
-     case (test_name)
-       "workload": steps.run_workload();
-       "merge": steps.run_merge();
-@@ -2960,10 +3281,16 @@
-       "full_table": steps.run_full_table();
-       "races": steps.run_races();
-       "hot_slice": steps.run_hot_slice();
-+      "rates": steps.run_rates();
-       default: begin
-         report_error($sformatf("unknown test %s", test_name));
+     // a run may name several tests, separated by commas, which run in turn
+     begin
+       string tests[$];
+@@ -3110,12 +3431,18 @@
+           "full_table": steps.run_full_table();
+           "races": steps.run_races();
+           "hot_slice": steps.run_hot_slice();
++          "rates": steps.run_rates();
+           default: begin
+             report_error($sformatf("unknown test %s", tests[t]));
+           end
+         endcase
        end
-     endcase
+     end
 +
 +    // +rates adds the rate check's steps after the test
 +    if (test_name != "rates" && $test$plusargs("rates")) begin
