@@ -173,11 +173,24 @@ puts "eco: [llength $added] cells added, [llength $flops] of them flops"
 
 # Places: a flop beside the registers that it serves, a gate at the middle of the old cells on
 # its nets, the gates between new cells last
-proc middle {insts} {
+set targets {}
+# A new cell counts at its target, since it stands at the origin until it is placed. Taken at the
+# origin, a first version pulled gates that only meet other new cells to the slice's corner.
+# A macro counts at the pin that the net reaches.
+proc middle {objects} {
   set xs {}
   set ys {}
-  foreach inst $insts {
-    lassign [$inst getLocation] x y
+  foreach object $objects {
+    set inst [expr {[string match *dbITerm* $object] ? [$object getInst] : $object}]
+    if {[dict exists $::targets $inst]} {
+      lassign [dict get $::targets $inst] x y
+    } elseif {$inst ne $object && [[$inst getMaster] isBlock]} {
+      set box [$object getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      lassign [$inst getLocation] x y
+    }
     lappend xs $x
     lappend ys $y
   }
@@ -186,22 +199,26 @@ proc middle {insts} {
   }
   return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
-proc neighbours {inst placed} {
+# A net of many loads counts only with its driver, and only in the last pass for a cell that no
+# other net places, since the driver of a reset or an enable can stand far away.
+proc neighbours {inst placed {use_drivers 0}} {
   set found {}
+  set drivers {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    set wide [expr {[llength [$net getITerms]] > 8}]
     foreach other [$net getITerms] {
       set cell [$other getInst]
-      if {$cell eq $inst} continue
-      # from a net of many loads only the driver counts
-      if {[llength [$net getITerms]] > 8 && ![$other isOutputSignal]} continue
-      if {[dict exists $placed [$cell getName]]} {
-        lappend found $cell
+      if {$cell eq $inst || ![dict exists $placed [$cell getName]]} continue
+      if {!$wide} {
+        lappend found $other
+      } elseif {[$other isOutputSignal]} {
+        lappend drivers $other
       }
     }
   }
-  return $found
+  return [expr {[llength $found] || !$use_drivers ? $found : $drivers}]
 }
 set placed {}
 foreach inst [$block getInsts] {
@@ -209,15 +226,14 @@ foreach inst [$block getInsts] {
     dict set placed [$inst getName] 1
   }
 }
-set targets {}
 dict set targets [lindex $flops 0] [middle [list [register u_config.access_valid] [register u_config.page_write] \
   [register "u_config.page_wdata\[1\]"]]]
 dict set targets [lindex $flops 1] [middle [lindex $copy_sinks 0]]
 dict set targets [lindex $flops 2] [middle [lindex $copy_sinks 1]]
-foreach pass {1 2 3} {
+foreach pass {1 2 3 4} {
   foreach inst $added {
     if {[dict exists $targets $inst]} continue
-    set target [middle [neighbours $inst $placed]]
+    set target [middle [neighbours $inst $placed [expr {$pass == 4}]]]
     if {[llength $target]} {
       dict set targets $inst $target
     }
@@ -279,12 +295,61 @@ foreach row [$block getRows] {
   dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
 }
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# Old M2 wires may pass over fill, but over a new cell they block its pins, and held there they left
+# the router shorts that it could not clear. A run that no M2 wire or V1 or V2 via crosses is taken
+# first, within the same reach.
+set bin [expr {2 * [$block getDbUnitsPerMicron]}]
+set covered {}
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set paths [odb::dbWirePathItr]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        set layer [expr {$via eq "NULL" ? [[$shape getVia] getName] : [$via getName]}]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer ni {M2 VIA12 VIA23}} continue
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      for {set bin_y [expr {[$shape yMin] / $bin}]} {$bin_y <= [$shape yMax] / $bin} {incr bin_y} {
+        for {set bin_x [expr {[$shape xMin] / $bin}]} {$bin_x <= [$shape xMax] / $bin} {incr bin_x} {
+          dict lappend covered $bin_x,$bin_y $box
+        }
+      }
+    }
+  }
+}
+proc free {x0 y0 x1 y1} {
+  for {set bin_y [expr {$y0 / $::bin}]} {$bin_y <= $y1 / $::bin} {incr bin_y} {
+    for {set bin_x [expr {$x0 / $::bin}]} {$bin_x <= $x1 / $::bin} {incr bin_x} {
+      if {![dict exists $::covered $bin_x,$bin_y]} continue
+      foreach box [dict get $::covered $bin_x,$bin_y] {
+        lassign $box box_x0 box_y0 box_x1 box_y1
+        if {$box_x0 < $x1 && $box_x1 > $x0 && $box_y0 < $y1 && $box_y1 > $y0} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
+
 set removed_fill 0
+set under_wires 0
 foreach inst $added {
   lassign [dict get $targets $inst] x y
   set width [[$inst getMaster] getWidth]
   set best ""
   set best_cost 1e18
+  set best_free ""
+  set best_free_cost 1e18
   dict for {row_y fills} $fill_rows {
     if {abs($row_y - $y) > 12 * $row_height} continue
     set count [llength $fills]
@@ -303,7 +368,16 @@ foreach inst $added {
         set best_cost $cost
         set best [list $row_y $first $last $low]
       }
+      if {$cost < $best_free_cost && [free $low $row_y [expr {$low + $width}] [expr {$row_y + $row_height}]]} {
+        set best_free_cost $cost
+        set best_free [list $row_y $first $last $low]
+      }
     }
+  }
+  if {$best_free ne ""} {
+    set best $best_free
+  } else {
+    incr under_wires
   }
   if {$best eq ""} {
     error "eco: no room near [$inst getName]"
@@ -319,7 +393,7 @@ foreach inst $added {
   $inst setLocation $low $row_y
   dict set targets $inst [list $low $row_y]
 }
-puts "eco: $removed_fill fill cells taken out"
+puts "eco: $removed_fill fill cells taken out, $under_wires new cells under old M2 wires"
 set locked {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {

@@ -39,8 +39,14 @@ eco-slice: $(ECO_SLICE_BUILD)/8_eco.odb
 $(ECO_SLICE_BUILD)/8_eco_placed.odb: $(ECO_BASE)/final.odb eco/slice_eco.tcl $(SLICE_COMMON)
 	export ECO_START=$(abspath $(ECO_BASE))/final.odb; $(call ECO_RUN,8_eco,eco/slice_eco.tcl)
 
-$(ECO_SLICE_BUILD)/8_eco.odb: $(ECO_SLICE_BUILD)/8_eco_placed.odb eco/slice_route.tcl $(SLICE_COMMON)
-	$(call ECO_RUN,8_eco_route,eco/slice_route.tcl)
+# The changed nets are routed in sessions of their own on the DEF, with every other net held, and
+# their wires are then copied into the database.
+ECO_ROUTE_SCRIPTS := eco/route_open.tcl eco/route_held.tcl eco/route_splice.tcl eco/wire_copy.tcl
+$(ECO_SLICE_BUILD)/8_eco.odb: $(ECO_SLICE_BUILD)/8_eco_placed.odb $(ECO_ROUTE_SCRIPTS) $(SLICE_COMMON)
+	$(call ECO_RUN,8_eco_open,eco/route_open.tcl)
+	for group in $$(awk '{print $$NF}' $(ECO_SLICE_BUILD)/8_eco_nets.txt | sort -nu); do \
+		export ECO_GROUP=$$group; $(call ECO_RUN,8_eco_route_$$group,eco/route_held.tcl); done
+	$(call ECO_RUN,8_eco_splice,eco/route_splice.tcl)
 
 eco-slice-final: $(ECO_SLICE_BUILD)/final.gds
 $(ECO_SLICE_BUILD)/final.odb: $(ECO_SLICE_BUILD)/8_eco.odb flow/slice/final.tcl $(SLICE_COMMON)
@@ -67,3 +73,32 @@ eco-slice-checks:
 	$(MAKE) checks-margin CHECKS_SLICE_DB=$(ECO_SLICE_BUILD)/final.odb \
 		FLAT_SLICE_SPEF=$(abspath $(ECO_SLICE_BUILD))/final.spef || status=1; \
 	exit $$status
+
+# The top's revision: the register block's change placed on the base top's final database, the
+# touched nets routed as for the slice, then the top's own final stage.
+TOP_ECO_BASE ?= build/afu_top
+TOP_ECO_BUILD := build/afu_top_eco
+TOP_ECO_SLICE_VIEWS ?= $(TOP_SLICE_VIEWS)
+TOP_ECO_ENV = TOP_BUILD=$(abspath $(TOP_ECO_BUILD)) TOP_SLICE_VIEWS=$(TOP_ECO_SLICE_VIEWS) FLOW_HOME=$(FLOW_HOME) \
+	QT_QPA_PLATFORM=offscreen ECO_LEVEL=top
+TOP_ECO_RUN = set -o pipefail; mkdir -p $(TOP_ECO_BUILD)/logs; \
+	$(TOP_ECO_ENV) taskset -c $(FLOW_CPUS) openroad -exit -no_init -threads $(FLOW_THREADS) $(2) \
+	> $(TOP_ECO_BUILD)/logs/$(1).log 2>&1 || { tail -n 30 $(TOP_ECO_BUILD)/logs/$(1).log; exit 1; }
+
+.PHONY: eco-top eco-top-final
+
+eco-top: $(TOP_ECO_BUILD)/route.odb
+$(TOP_ECO_BUILD)/8_eco_placed.odb: $(TOP_ECO_BASE)/final.odb eco/top_eco.tcl $(TOP_COMMON)
+	export ECO_START=$(abspath $(TOP_ECO_BASE))/final.odb; $(call TOP_ECO_RUN,8_eco,eco/top_eco.tcl)
+
+# the top's final stage reads route.odb
+$(TOP_ECO_BUILD)/route.odb: $(TOP_ECO_BUILD)/8_eco_placed.odb $(ECO_ROUTE_SCRIPTS) $(TOP_COMMON)
+	$(call TOP_ECO_RUN,8_eco_open,eco/route_open.tcl)
+	for group in $$(awk '{print $$NF}' $(TOP_ECO_BUILD)/8_eco_nets.txt | sort -nu); do \
+		export ECO_GROUP=$$group; $(call TOP_ECO_RUN,8_eco_route_$$group,eco/route_held.tcl); done
+	$(call TOP_ECO_RUN,8_eco_splice,eco/route_splice.tcl)
+	cp -p $(TOP_ECO_BUILD)/8_eco.odb $@
+
+eco-top-final: $(TOP_ECO_BUILD)/final.odb
+$(TOP_ECO_BUILD)/final.odb: $(TOP_ECO_BUILD)/route.odb flow/top/final.tcl $(TOP_COMMON)
+	$(call TOP_ECO_RUN,final,flow/top/final.tcl)
