@@ -29,14 +29,6 @@ if {![llength $names]} {
   exit
 }
 
-# the nets of the groups before this one take their wires
-for {set earlier 1} {$earlier < $group} {incr earlier} {
-  set routed [routed_block $build/8_eco_routed_$earlier.def]
-  foreach name [dict keys [dict filter $groups value $earlier]] {
-    copy_wire [$routed findNet $name] [$block findNet $name]
-  }
-}
-
 # The session is cut to the rows of this group's nets, their pins and a margin, so that the router's
 # workers cover only that window: cells, fill, ports and supply wiring outside are taken out and
 # the die shrinks to the window. On the whole slice its memory passed 8 GB in the first pass.
@@ -74,6 +66,54 @@ proc inside {x0 y0 x1 y1} {
 proc within {x0 y0 x1 y1} {
   expr {$x0 >= $::window_x0 && $x1 <= $::window_x1 && $y0 >= $::window_y0 && $y1 <= $::window_y1}
 }
+
+# An earlier group's net that meets a net of this group at a cell and whose pins all lie inside this
+# window is routed again with this group, because group 1's wire at a shared new cell left group 2
+# a short that it could not clear. Rerouting every earlier net inside the window as well ran out of
+# memory on the tallest window. Every other net of an earlier group takes its wires from the latest
+# session that routed it.
+set shared {}
+foreach name $names {
+  foreach iterm [[$block findNet $name] getITerms] {
+    dict set shared [[$iterm getInst] getName] 1
+  }
+}
+set routed_by {}
+for {set earlier 1} {$earlier < $group} {incr earlier} {
+  set list [open $build/8_eco_routed_$earlier.txt]
+  foreach name [split [string trim [read $list]] \n] {
+    dict set routed_by $name $earlier
+  }
+  close $list
+}
+set again {}
+foreach name [dict keys $routed_by] {
+  set inner 1
+  set meets 0
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[dict exists $shared [[$iterm getInst] getName]]} {
+      set meets 1
+    }
+    set box [[$iterm getInst] getBBox]
+    if {[$box xMin] < $window_x0 + $margin || [$box xMax] > $window_x1 - $margin \
+        || [$box yMin] < $window_y0 + $margin || [$box yMax] > $window_y1 - $margin} {
+      set inner 0
+    }
+  }
+  if {$inner && $meets && ![llength [[$block findNet $name] getBTerms]]} {
+    lappend again $name
+  }
+}
+set sources {}
+dict for {name earlier} $routed_by {
+  if {$name in $again} continue
+  if {![dict exists $sources $earlier]} {
+    dict set sources $earlier [routed_block $build/8_eco_routed_$earlier.def]
+  }
+  copy_wire [[dict get $sources $earlier] findNet $name] [$block findNet $name]
+}
+set names [concat $names $again]
+puts "eco route: [llength $again] nets of earlier groups routed again here"
 
 set outside 0
 foreach inst [$block getInsts] {
@@ -127,7 +167,7 @@ set path_shape [odb::dbWirePathShape]
 set paths [odb::dbWirePathItr]
 set copied 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $groups [$net getName]] && [dict get $groups [$net getName]] == $group} continue
+  if {[$net isSpecial] || [$net getName] in $names} continue
   if {[$net getWire] ne "NULL"} {
     set special [odb::dbSWire_create $net ROUTED]
     $paths begin [$net getWire]
@@ -175,3 +215,6 @@ foreach net $held {
   $net clearSpecial
 }
 write_def $build/8_eco_routed_$group.def
+set list [open $build/8_eco_routed_$group.txt w]
+puts $list [join $names \n]
+close $list

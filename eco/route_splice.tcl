@@ -12,7 +12,7 @@ set tech [$db getTech]
 
 source eco/wire_copy.tcl
 
-# each group's wires from the DEF that its session wrote
+# Each net takes its wires from the DEF of the last session that routed it.
 set list [open $build/8_eco_nets.txt]
 set groups {}
 foreach line [split [string trim [read $list]] \n] {
@@ -20,21 +20,30 @@ foreach line [split [string trim [read $list]] \n] {
   dict set groups $name $net_group
 }
 close $list
-foreach group [lsort -unique [dict values $groups]] {
-  set routed [routed_block $build/8_eco_routed_$group.def]
-  foreach name [dict keys [dict filter $groups value $group]] {
-    set net [$block findNet $name]
-    set routed_net [$routed findNet $name]
-    if {$net eq "NULL" || $routed_net eq "NULL" || [$routed_net getWire] eq "NULL"} {
-      error "eco route: no routed wire for $name"
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    copy_wire $routed_net $net
+set routed_by {}
+foreach group [lsort -integer -unique [dict values $groups]] {
+  set list [open $build/8_eco_routed_$group.txt]
+  foreach name [split [string trim [read $list]] \n] {
+    dict set routed_by $name $group
   }
+  close $list
 }
-puts "eco route: [dict size $groups] wires taken from the routed DEFs"
+set sources {}
+dict for {name group} $routed_by {
+  if {![dict exists $sources $group]} {
+    dict set sources $group [routed_block $build/8_eco_routed_$group.def]
+  }
+  set net [$block findNet $name]
+  set routed_net [[dict get $sources $group] findNet $name]
+  if {$net eq "NULL" || $routed_net eq "NULL" || [$routed_net getWire] eq "NULL"} {
+    error "eco route: no routed wire for $name"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  copy_wire $routed_net $net
+}
+puts "eco route: [dict size $routed_by] wires taken from the routed DEFs"
 
 set unrouted {}
 foreach net [$block getNets] {
