@@ -56,6 +56,18 @@ if {[llength $unrouted]} {
   error "eco route: [llength $unrouted] nets without wires, among them [lrange $unrouted 0 4]"
 }
 
+# The stage names a gate's output net after the gate. A net that shares an instance's name stops
+# readers of the written netlist and parasitics, so it takes the suffix _net, as at the top's final.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "eco route: $renamed nets renamed apart from their gates"
+
 set reports $build/reports/8_eco
 file mkdir $reports
 check_antennas -report_file $reports/antenna.rpt
