@@ -72,10 +72,30 @@ proc gate {master name args} {
   return $net
 }
 
-# every input of old_net except the scan inputs moves to new_net
+# every input of old_net except the scan path moves to new_net: a scan input, or a buffer or
+# inverter that leads only to scan inputs (the hold buffers of a chain)
+proc scan_path {iterm} {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    return 1
+  }
+  set inst [$iterm getInst]
+  if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} {
+    return 0
+  }
+  foreach load [$output getITerms] {
+    if {[$load isInputSignal] && ![scan_path $load]} {
+      return 0
+    }
+  }
+  return 1
+}
 proc move_loads {old_net new_net} {
   foreach iterm [$old_net getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
+    if {![$iterm isInputSignal] || [scan_path $iterm]} continue
     $iterm disconnect
     $iterm connect $new_net
   }
