@@ -54,8 +54,10 @@ foreach name $names {
     set window_y1 [expr {max($window_y1, [$box yMax] + $margin)}]
   }
 }
-# a window narrower than the die cut the rails and left pins outside it, and the global route
-# then failed on congestion at its edges, so the window keeps the die's width
+# A window narrower than the die cut the rails and left pins outside it, and the global route
+# then failed on congestion at its edges, so the window keeps the die's width. It also grows over
+# every cell that it cuts: a tag macro across its edge was taken out, and the router ran the reset
+# net through the macro.
 set window_x0 [$die xMin]
 set window_y0 [expr {max($window_y0, [$die yMin])}]
 set window_x1 [$die xMax]
@@ -65,6 +67,18 @@ proc inside {x0 y0 x1 y1} {
 }
 proc within {x0 y0 x1 y1} {
   expr {$x0 >= $::window_x0 && $x1 <= $::window_x1 && $y0 >= $::window_y0 && $y1 <= $::window_y1}
+}
+set grown 1
+while {$grown} {
+  set grown 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[inside [$box xMin] [$box yMin] [$box xMax] [$box yMax]] && ![within [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+      set window_y0 [expr {min($window_y0, [$box yMin])}]
+      set window_y1 [expr {max($window_y1, [$box yMax])}]
+      set grown 1
+    }
+  }
 }
 
 # An earlier group's net that meets a net of this group at a cell and whose pins all lie inside this
