@@ -247,7 +247,11 @@ the placement changes of ``f0878ac``, which were not run at the top::
    top eco: 136 nets to route
 
 It took 4 minutes 53 seconds and 6.7 GB, most of it in Tcl loops over the
-top's fill. The route of the 136 nets, the final stage, the patched top's
+top's fill. The committed stage, with the placement of ``f0878ac``, placed the
+same 74 cells and took out 295 fill cells with no new cell under an old M2
+wire, but its index of the top's M2 wires took the session to 7.8 GB, and the
+watchdog stopped it before the legalization ended (4 minutes 11 seconds), so
+it wrote no database. The route of the 136 nets, the final stage, the patched top's
 synthesis and the top's sign-off were not run, and no simulation or proof of
 the new logic was made.
 
