@@ -22,47 +22,38 @@ east columns, miss list at the north east, all ports on the south edge.
 **`afu_slice` is signed off; `afu_top` is not.** The slice's sign-off run
 gives SIGNOFF PASS (run `slice10b-signoff`, slice flow and sign-off
 configuration of commit `e8ac32f`): routed to zero markers in ten passes from
-its floorplan, with the macros of a column 2.16 um apart, the repair at global
-route 25% under the slew limit, and the repair stage's flavour swaps, setup
-+5.7 ps at SS and hold +0.7 ps at FF after extraction, DRC and LVS clean, IR
-drop 0.64% (`runs/slice-10.rst`). The same database signs off again with the present RTL
-and bench (run `slice-11-signoff`, commit `1ac2b68`, SIGNOFF PASS, recorded in
-`runs/signoff.csv`).
+its floorplan, setup +5.7 ps at SS and hold +0.7 ps at FF after extraction,
+DRC and LVS clean, IR drop 0.64% (`runs/slice-10.rst`). The same database
+signs off again with the present RTL and bench (run `slice-11-signoff`, commit
+`1ac2b68`, SIGNOFF PASS, recorded in `runs/signoff.csv`). The slice flow has
+changed since and has not been run through again: its global route takes the
+tree's non-default rule off every clock net (`runs/route-1.rst`), and its
+repair stage on the extracted route is now a script shared with the top, which
+on `slice-10`'s routed database makes exactly the swaps of `slice-10` (11 for
+slew, 100 for hold, 12 for setup).
 
-The slice flow has changed since that run and has not been run through
-again: its global route now takes the tree's non-default rule off every clock
-net, which took the first pass of the detailed route to 60% of its work 3.3
-times sooner with 43% fewer markers on a copy of `slice-10`'s global route
-(`runs/route-1.rst`), and its timing views are written with the clock edge
-that the top delivers (`runs/sdc-1.rst`).
+The present top RTL (`rtl-5`) is routed to zero markers for the first time in
+run `top-20` (`runs/top-20.rst`). The tree stage now orders the top's scan
+chains by clock gate and leaf buffer, which cut its hold buffers from 5,222 to
+643 and the global route's database from 74,594 to 69,593 instances, and the
+global route takes per-layer capacity adjustments (`runs/top-19.rst`). After
+the repaired global route setup was -37.3 ps at SS with hold +15.0 ps, and the
+detailed route ended clean by itself after seven passes in 1 hour 19 minutes
+on eight threads, against two bounded passes of 36 to 52 minutes each that
+left 4,566 violations in `top-15`. Extraction then put setup at -122.0 ps at
+SS. The worst paths are the response data outputs and the response heads,
+through port wires that the global route had left on M3 in the channels
+between slices (`runs/top-21.rst`), and a global route that takes M3 and M5
+out of the channels is the next step. The new repair stage on the extracted
+route estimates setup at -6.1 ps and hold met, but its first route of the
+touched nets stopped on a router error (DRT-1231) and was rerun with the fix.
+SIGNOFF_TOP20
 
-The top has a GDS and a sign-off run of the RTL of commit `f2bea13` (run
-`top-15`, flow of commit `706fec4` with the setup repairs skipped and the
-detailed route bounded to two passes, `runs/top-15.rst`). The run ends in
-SIGNOFF FAIL: setup at SS misses by 243.3 ps (the response heads behind
-`rsp_ready` and the response data outputs), shift mode misses removal at the
-reset synchronizer by 56.4 ps, and the route's 4,566 violations leave 7,073
-DRC markers and 204 LVS shorts. It passes equivalence, the bench, coverage,
-mutants, crossings, the gate-level simulation, the RTL checks, placement,
-power (412.3 mW), the grid, IR drop (1.45% on VDD and 1.87% on VSS against
-2%), parasitics, corners, macros, clocks, structure and the constraint checks;
-func hold is met at every corner. The 6,200 M4.W.3 markers lie on the slice's
-macro-grid vias over the nested memory macros, whose metal exists only in
-their LEF views and is missing from the top's GDS (`runs/route-1.rst`).
-
-The present top RTL (`rtl-5`) is globally routed and repaired in run `top-18`
-(`runs/top-18.rst`): placed on a spread spine at -48.3 ps, after the tree
--143.0 ps, and after the repaired global route -47.6 ps with TNS -7,062 ps and
-hold +14.2 ps at SS, with no overflow. The global route stage now repairs slew
-on placement wires ahead of a fresh global route, so the router error of
-`top-16` (GRT-0183) no longer stops it, and the setup repairs after the tree
-and at global route end by themselves on this RTL (`runs/top-17.rst`). Its
-detailed route's first pass left 24,115 markers in 65 minutes on eight
-threads, most of them end-of-line keep-outs on M2, and was not continued.
-What limits the top's timing is the port paths: each quad port path loses
-about 100 ps to the 5% derates and skew on the tree's insertion of about
-650 ps. Moving the key hash behind the port register met the request data
-paths but left the top worse (`runs/rtl-7.rst`), so it is not in the design.
+The shift-mode reset constraints of `sdc-2` (`runs/sdc-2.rst`) give each reset
+the scan inputs' budget against both clocks and keep the crossing bound to
+`func`. Sign-off's timing on `top-15` then meets shift setup at every corner
+(+4,164.4 ps at SS, was -212.8 ps) with every `func` figure unchanged, and
+the flow's own mode shows the synchronizers' removal checks to hold repair.
 
 The rate and latency goals cannot both be met by this structure: a bound of 11
 cycles for every arrival pattern allows at most 3.5 quads a cycle with a
@@ -73,13 +64,17 @@ gives hits of 12 to 15 cycles; of three admission attempts, the one that holds
 
 The functional ECO (a hit also needs the stored shading rate to be at least as
 fine as the quad asks, under a new CONTROL bit) is a patch in `eco/` with its
-bench patch, whose bench, coverage and mutants pass on the patched RTL. A
-scripted stage adds its 98 gates and 3 flops to the slice's routed database
-without moving a cell, but the route of the touched nets keeps 10 markers and
-the router then faults, so the ECO revision has no routed database and no
-sign-off yet, and the top's part of the ECO (three flops) is not made
-(`runs/eco-1.rst`, `runs/eco-bench-1.rst`). `make handoff` writes the hand-off
-views of each level (`runs/handoff-1.rst`, `doc/integration.rst`).
+bench patch. Its slice stage on `slice-10`'s final database adds 101 cells
+and moves none, routes the touched nets in three groups to no router marker,
+and its final stage gives setup +1.9 ps at SS, hold +0.7 ps at FF and a
+resolve margin of 62.0 ps (`runs/eco-2.rst`). Its sign-off run fails: the
+router does not check corner and end-of-line spacing against the wiring that
+the ECO route holds, one route session let the reset net cross a tag macro,
+the new flops break the slew limit, and the scan shift check fails on three
+scan buffers that the placement stage moved (fixed in the scripts, not run
+again). The top's part of the ECO (four flops) has a stage that was tried on
+`top-15` only. `make handoff` writes the hand-off views of each level
+(`runs/handoff-1.rst`, `doc/integration.rst`).
 
 **RTL freeze** is declared on the RTL of commit `65216dc` (the response
 store's age fix, `runs/rtl-1.rst`). Later RTL changes need a reason from a
