@@ -47,7 +47,15 @@ between slices (`runs/top-21.rst`), and a global route that takes M3 and M5
 out of the channels is the next step. The new repair stage on the extracted
 route estimates setup at -6.1 ps and hold met, but its first route of the
 touched nets stopped on a router error (DRT-1231) and was rerun with the fix.
-SIGNOFF_TOP20
+A sign-off run of the route without the repair (run `top-20`, final stage from
+the route's database, checkout of commit `c02d358`) gives func setup -72.6 ps
+at SS against -243.3 ps in `top-15`, output setup -106.3 ps at SS, hold
+-12.2 ps at SS on three endpoints, shift removal -52.3 ps at SS, 247 slew pins
+over the limit at SS (the same port wires), and met setup at TT and FF. LVS is
+clean for the first time, and equivalence, structure, the RTL checks,
+placement, grid, parasitics, corners and power pass. Its routing and DRC
+checks had not ended when this was written, so the top's DRC figures are still
+`top-15`'s.
 
 The shift-mode reset constraints of `sdc-2` (`runs/sdc-2.rst`) give each reset
 the scan inputs' budget against both clocks and keep the crossing bound to
@@ -99,17 +107,17 @@ proves: the window quads' path through the allocator alone goes from 958.6 to
 | mutants | 85% of all, 70% of control | slice passes; top listed, since every run must pass with no mutant in while `hot_slice` fails; on the other eleven runs 26 of 30 (86.7%) and 20 of 20 in control logic | `.ci/run` on commit `e54a849`; `runs/bench-6.rst` |
 | coverage | 90% lines and branches | slice passes; top listed for the same reason; 99.4% of lines and 98.3% of branches on the other eleven runs | `.ci/run` on commit `e54a849`; `runs/bench-6.rst` |
 | slice cells | about 26,000 (ceiling 52,000) | 27,076 synthesized (sign-off's count), 31,596 after routing | `slice-10` sign-off |
-| top cells | about 14,000 (ceiling 28,000; sign-off allows 42,000 at synthesis) | 46,572 synthesized (response FIFOs 21,572, allocator and claim buses 13,410, admission 3,558, issue windows 2,043, APB 1,810, port registers 1,088, answer lanes 958, other 2,133), 49,821 placed (miss); `top-15`: 59,406 routed, 18,288 of them tree, port, hold and repair buffers | `make cells-by-unit` on `top-16`'s netlist and `top-15`, `top-18` (plan, Sizes) |
+| top cells | about 14,000 (ceiling 28,000; sign-off allows 42,000 at synthesis) | 46,572 synthesized (response FIFOs 21,572, allocator and claim buses 13,410, admission 3,558, issue windows 2,043, APB 1,810, port registers 1,088, answer lanes 958, other 2,133), 49,821 placed (miss); 53,761 routed in `top-20` (SLVT 15.7%), against 59,406 in `top-15` | `make cells-by-unit` on `top-16`'s netlist, `top-18`, `top-20` final stage (plan, Sizes) |
 | slice setup at SS | met after extraction | +5.7 ps (shift +1,703 ps) | `slice-10` sign-off (`slice10b-signoff`, commit `e8ac32f`) |
 | slice hold at FF | met after extraction | +0.7 ps (SS +11.1 ps) | `slice-10` sign-off |
 | slice compare and resolve margin | at least 60 ps at SS | compare 268.7 ps, resolve 94.4 ps after extraction | `make checks-margin` on `slice-10`'s final database |
 | top setup at SS, placed | WNS no worse than -55 ps | -48.3 ps, TNS -1,968 ps on the spread spine; `top-16` -24.2 ps, TNS -2,131 ps | `top-18` (RTL of `rtl-5`, `slice-10`'s views), `top-16` |
-| top setup at SS, global route | | -47.6 ps, TNS -7,062 ps, hold +14.2 ps after the repair, no overflow (before it -58.5 ps; `top-16` -85.5 ps) | `top-18` |
-| top setup and hold after extraction | met | func: setup -243.3 ps at SS (1,783 endpoints), -116.3 ps at TT, -52.7 ps at FF, output setup -196.6 ps at SS; hold +10.0 ps at SS, +5.7 ps at FF; shift: removal -56.4 ps at SS at the reset synchronizer, setup -212.8 ps from `rst_n` (miss; no setup repair after the tree or at global route) | `top-15` sign-off (RTL of commit `f2bea13`) |
+| top setup at SS, global route | | -37.3 ps, TNS -5,207 ps, hold +15.0 ps after the repair, no overflow (before it -61.1 ps); `top-18` -47.6 ps | `top-20` |
+| top setup and hold after extraction | met | func: setup -72.6 ps at SS (502 of 18,756 endpoints, `q1_rsp_ready` into the response heads), output setup -106.3 ps at SS and -27.8 ps at TT, hold -12.2 ps at SS on three endpoints; setup at TT and FF and hold at FF met; shift: removal -52.3 ps at SS at the reset synchronizer, shift setup met (miss; the route without its repair stage) | `top-20` sign-off of the route without repair (RTL of `rtl-5`, final stage from commit `c02d358`) |
 | top static IR drop | 2% | 1.45% VDD, 1.87% VSS (pass) | `top-15` sign-off |
 | top outline | two rows of four slices, channels at most 12 um | 373.7 x 439.0 um, spine 106.4 um (21.9% filled), channels 10.8 um; global route without overflow, M7 at 13.5% | `top-15`, `make checks-targets` |
-| top clock balance | spine and slice registers at one mean arrival | routed: spine registers 562.9 to 640.3 ps at SS (mean 611.0 ps, 8,524 registers), slice clock pins 296.3 to 303.7 ps; after the tree, slices later by -11.9 ps at SS and 30.6 ps at FF, no gated branch more than 10.1 ps before the ungated mean | `top-15` |
-| top routing, DRC, LVS | clean | `top-15`: 4,566 router violations after two passes, no open net; DRC 7,073 markers in 14 rule items on 335 of 1,672 windows (6,200 M4.W.3, on the slice's vias over nested macros); LVS 204 shorts, no open (miss); `top-18`: 24,115 markers after pass 0 | `top-15` sign-off, `top-18` |
+| top clock balance | spine and slice registers at one mean arrival | routed: spine registers 575.6 to 664.4 ps at SS (mean 626.2 ps, 8,524 registers), slice clock pins 273.6 to 281.6 ps; after the tree, slices later by -21.8 ps at SS and 24.0 ps at FF, no gated branch more than 13.2 ps before the ungated mean | `top-20` |
+| top routing, DRC, LVS | clean | `top-20`: no router marker after seven passes, LVS clean (traced to the cells' pins); its sign-off routing and DRC checks had not ended. `top-15`: DRC 7,073 markers in 14 rule items (6,200 M4.W.3, on the slice's vias over nested macros) | `top-20` sign-off of the route without repair, `top-15` sign-off |
 | flat timing across the hierarchy | met in every corner and mode | func SS setup -243.3 ps, hold +8.5 ps; func FF setup -52.7 ps; shift SS setup +355.4 ps and removal -65.6 ps with shift reset constraints that were then withdrawn (miss; `top-15` has no setup repair and no removal padding) | `scripts/flat_timing.tcl` of `sdc-1` on `slice-10` and `top-15` |
 | SLVT share | at most 35% | slice 10.0% routed, top 11.5% routed, 10.3% of the whole unit | `slice-10`, `top-15` (`make checks-targets`) |
 | slice starting utilization, aspect | 52%, 1:2 | 51.5%, 75.6 x 151.2 um core; 63.9% after routing | `slice-10` (floorplan of `slice-8`'s netlist) |
@@ -121,7 +129,7 @@ proves: the window quads' path through the allocator alone goes from 958.6 to
 | slew, capacitance, fanout | within Liberty's and the SDC's limits | slice: pass | `slice-10` sign-off |
 | equivalence | proved | slice netlist equal to its RTL after routing | `slice-10` sign-off |
 | four-state reset simulation | no control output unknown | pass | `make checks-reset`, commit `f2bea13` |
-| scan shift simulation | every chain | slice pass on the `slice-10` final database (4 chains of 1,333 and 1,334 flops); top pass, 36 chains on the `top-15` final database with `slice-10`'s inside | `make checks-scan-slice` (commit `fb39402` on `slice-10`), `make checks-scan-top` on `top-15` |
+| scan shift simulation | every chain | slice pass on the `slice-10` final database (4 chains of 1,333 and 1,334 flops); top pass, 36 chains on the `top-20` global route's database (chains ordered after the tree) with `slice-10`'s inside | `make checks-scan-slice` (commit `fb39402` on `slice-10`), `make checks-scan-top` on `top-20` |
 
 Open items and their reasons stand in `signoff/pending`.
 
