@@ -137,3 +137,60 @@ and in its third it stopped with DRT-1231 at
 not been touched, beside a changed cell. The stage writes no database on an
 error, so 45 minutes of routing were lost. The stage now routes again the
 nets of every cell beside a changed one as well.
+
+Sign-off of the route without the repair
+----------------------------------------
+
+While the repair stage was routed again, the route's own database went through
+the final stage (fill, extraction, GDS) in a build folder of its own, with the
+route's database in the repair stage's place, and through a sign-off run
+(checkout of commit ``c02d358``, eight cores):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off
+     - ``top-15``
+     - ``top-20``, no repair stage
+   * - func setup at SS, TT, FF
+     - -243.3, -116.3, -52.7 ps
+     - -72.6 ps (502 endpoints), met, met
+   * - output setup at SS, TT
+     - -196.6, -73.1 ps
+     - -106.3 ps (258 endpoints), -27.8 ps
+   * - func hold at SS, FF
+     - +10.0, +5.7 ps
+     - -12.2 ps on three endpoints, met
+   * - shift removal at SS, TT, FF
+     - -56.4, -47.2, -42.7 ps
+     - -52.3, -44.2, -39.5 ps
+   * - shift setup at SS
+     - -212.8 ps
+     - met (constraints of ``sdc-2``)
+   * - slew pins over 0.32 ns at SS
+     - 275
+     - 247
+   * - LVS
+     - 204 shorts
+     - clean
+   * - cells without taps and fill
+     - 59,406
+     - 53,761 (SLVT 15.7%)
+
+Equivalence, structure, the RTL checks, placement, grid, parasitics, corners
+and power pass. The bench, coverage, mutants and the gate-level runs fail
+only on the listed ``hot_slice`` run. The routing and DRC checks had not ended
+when this record was written (DRC was in its 236th window). The worst path
+(``timing/func/SS/setup.rpt``) is the port wire of ``top-21``::
+
+   clkbuf_3_7_0_gen_response[1].u_fifo.head_clock/Y        0.6691
+   gen_response[1].u_fifo.rsp_data[70]$_SDFFCE_PN0P_/QN    0.7509
+   wire11693/Y (BUFx16f)        41.8 fF                    0.8120
+   output19166/Y (BUFx4)                       0.3175      1.1295
+   q1_rsp_data[70] (out)                                   slack -0.1063
+
+The clock reaches the spine's registers through ten delay buffers on the trunk
+(about 255 ps at SS), which the balance against the slices' insertion adds,
+so the 5% derates act on about 670 ps of insertion at each port register.
+``doc/images/afu_top_routed.png`` is this final database: the port wires run
+down the channels between the south slices.
