@@ -293,25 +293,29 @@ Each item below is listed in ``signoff/pending`` or in the README's targets.
      - Figure
      - Meaning for the SoC
    * - top setup
-     - -243.3 ps at SS, -116.3 ps at TT, -52.7 ps at FF; output setup
-       -196.6 ps at SS (``top-15`` sign-off)
-     - The delivered layout does not run at 900 MHz at SS. The misses are the
-       response heads behind ``q<c>_rsp_ready`` and the response data
-       outputs, which no setup repair touched.
+     - -72.6 ps at SS (``q<c>_rsp_ready`` into the response heads), output
+       setup -106.3 ps at SS and -27.8 ps at TT, met at FF; hold -12.2 ps at
+       SS on three request data endpoints (``top-20`` sign-off, route without
+       its repair stage)
+     - The delivered layout does not run at 900 MHz at SS. The response data
+       and ``rsp_ready`` wires between the spine and the south pins run on M3
+       in the channels between slices.
    * - top shift timing
-     - removal -56.4 ps at SS at the reset synchronizer, setup -212.8 ps from
-       ``rst_n`` (``top-15`` sign-off)
-     - Taken together, the two figures leave ``rst_n`` in scan shift a window
-       from 56.4 to 287.2 ps after the ``clk`` edge, against the 0 to 500 ps
-       that its constraints give.
+     - removal -52.3 ps at SS at the reset synchronizer; shift setup met
+       (``top-20`` sign-off with the constraints of ``sdc-2``)
+     - The tester must release ``rst_n`` in scan shift at least 52.3 ps later
+       after the ``clk`` edge than its constraints allow, until the repair
+       stage's padding is in a signed-off layout.
    * - routing, DRC, LVS of the top
-     - 4,566 router violations, 7,073 DRC markers, 204 LVS shorts including
-       ``VDD`` to ``VSS`` (``top-15`` sign-off)
-     - The top's GDS cannot be taped out. Its LEF, timing models and
-       netlists serve for floorplanning and timing.
+     - no router marker and LVS clean (``top-20``); sign-off's routing and DRC
+       checks of that layout had not ended; ``top-15`` left 7,073 DRC markers,
+       6,200 of them M4.W.3 over the slices' nested macros
+     - The top's GDS is not signed off. Its LEF, timing models and netlists
+       serve for floorplanning and timing.
    * - slew
-     - 275 pins over 0.32 ns at SS (``top-15`` sign-off)
-     - Part of the missing setup repair.
+     - 247 pins over 0.32 ns at SS (``top-20`` sign-off), the inputs of output
+       port buffers behind the channel wires
+     - Part of the missing repair on the extracted route.
    * - flat timing across both levels
      - func setup -241.5 ps and hold -23.3 ps at SS, hold -1.1 ps at TT;
        shift setup -4,387.2 ps and hold -88.5 ps at SS
