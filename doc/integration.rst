@@ -303,9 +303,9 @@ Each item below is listed in ``signoff/pending`` or in the README's targets.
    * - top shift timing
      - removal -52.3 ps at SS at the reset synchronizer; shift setup met
        (``top-20`` sign-off with the constraints of ``sdc-2``)
-     - The tester must release ``rst_n`` in scan shift at least 52.3 ps later
-       after the ``clk`` edge than its constraints allow, until the repair
-       stage's padding is in a signed-off layout.
+     - In scan shift the tester must release ``rst_n`` at least 52.3 ps after
+       the ``clk`` edge rather than at 0 ps, until the repair stage's padding
+       is in a signed-off layout.
    * - routing, DRC, LVS of the top
      - no router marker and LVS clean (``top-20``); sign-off's routing and DRC
        checks of that layout had not ended; ``top-15`` left 7,073 DRC markers,
