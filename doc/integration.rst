@@ -307,9 +307,10 @@ Each item below is listed in ``signoff/pending`` or in the README's targets.
        the ``clk`` edge rather than at 0 ps, until the repair stage's padding
        is in a signed-off layout.
    * - routing, DRC, LVS of the top
-     - no router marker and LVS clean (``top-20``); sign-off's routing and DRC
-       checks of that layout had not ended; ``top-15`` left 7,073 DRC markers,
-       6,200 of them M4.W.3 over the slices' nested macros
+     - no router marker and LVS clean (``top-20``); DRC 4,447 markers, all
+       M4.W.3 on the slices' own vias over their nested memory macros, whose
+       metal exists only in the macros' LEF views; sign-off's routing check
+       of that layout had not ended
      - The top's GDS is not signed off. Its LEF, timing models and netlists
        serve for floorplanning and timing.
    * - slew

@@ -179,8 +179,11 @@ route's database in the repair stage's place, and through a sign-off run
 
 Equivalence, structure, the RTL checks, placement, grid, parasitics, corners
 and power pass. The bench, coverage, mutants and the gate-level runs fail
-only on the listed ``hot_slice`` run. The routing and DRC checks had not ended
-when this record was written (DRC was in its 236th window). The worst path
+only on the listed ``hot_slice`` run. DRC breaks one rule item only, M4.W.3
+(4,447 markers on the 335 windows that the deck ran on), on the slices'
+macro-grid vias over their nested memory macros (``runs/route-1.rst``), against
+7,073 markers in 14 items in ``top-15``. The routing check had not ended when
+this record was written. The worst path
 (``timing/func/SS/setup.rpt``) is the port wire of ``top-21``::
 
    clkbuf_3_7_0_gen_response[1].u_fifo.head_clock/Y        0.6691

@@ -53,9 +53,10 @@ at SS against -243.3 ps in `top-15`, output setup -106.3 ps at SS, hold
 -12.2 ps at SS on three endpoints, shift removal -52.3 ps at SS, 247 slew pins
 over the limit at SS (the same port wires), and met setup at TT and FF. LVS is
 clean for the first time, and equivalence, structure, the RTL checks,
-placement, grid, parasitics, corners and power pass. Its routing and DRC
-checks had not ended when this was written, so the top's DRC figures are still
-`top-15`'s.
+placement, grid, parasitics, corners and power pass. DRC finds one rule item
+only, M4.W.3 (4,447 markers), on the slices' own macro-grid vias over their
+nested memory macros, whose metal exists only in the macros' LEF views
+(`runs/route-1.rst`). Its routing check had not ended when this was written.
 
 The shift-mode reset constraints of `sdc-2` (`runs/sdc-2.rst`) give each reset
 the scan inputs' budget against both clocks and keep the crossing bound to
@@ -117,7 +118,7 @@ proves: the window quads' path through the allocator alone goes from 958.6 to
 | top static IR drop | 2% | 1.45% VDD, 1.87% VSS (pass) | `top-15` sign-off |
 | top outline | two rows of four slices, channels at most 12 um | 373.7 x 439.0 um, spine 106.4 um (21.9% filled), channels 10.8 um; global route without overflow, M7 at 13.5% | `top-15`, `make checks-targets` |
 | top clock balance | spine and slice registers at one mean arrival | routed: spine registers 575.6 to 664.4 ps at SS (mean 626.2 ps, 8,524 registers), slice clock pins 273.6 to 281.6 ps; after the tree, slices later by -21.8 ps at SS and 24.0 ps at FF, no gated branch more than 13.2 ps before the ungated mean | `top-20` |
-| top routing, DRC, LVS | clean | `top-20`: no router marker after seven passes, LVS clean (traced to the cells' pins); its sign-off routing and DRC checks had not ended. `top-15`: DRC 7,073 markers in 14 rule items (6,200 M4.W.3, on the slice's vias over nested macros) | `top-20` sign-off of the route without repair, `top-15` sign-off |
+| top routing, DRC, LVS | clean | `top-20`: no router marker after seven passes, LVS clean (traced to the cells' pins), DRC 4,447 markers all M4.W.3 on the slices' vias over nested macros (miss), sign-off's routing check had not ended; `top-15`: 7,073 DRC markers in 14 rule items | `top-20` sign-off of the route without repair, `top-15` sign-off |
 | flat timing across the hierarchy | met in every corner and mode | func SS setup -243.3 ps, hold +8.5 ps; func FF setup -52.7 ps; shift SS setup +355.4 ps and removal -65.6 ps with shift reset constraints that were then withdrawn (miss; `top-15` has no setup repair and no removal padding) | `scripts/flat_timing.tcl` of `sdc-1` on `slice-10` and `top-15` |
 | SLVT share | at most 35% | slice 10.0% routed, top 11.5% routed, 10.3% of the whole unit | `slice-10`, `top-15` (`make checks-targets`) |
 | slice starting utilization, aspect | 52%, 1:2 | 51.5%, 75.6 x 151.2 um core; 63.9% after routing | `slice-10` (floorplan of `slice-8`'s netlist) |
