@@ -136,7 +136,10 @@ and in its third it stopped with DRT-1231 at
 ``gen_response[0].u_fifo.spare_data_q[11]$_DFF_P_/SE``, a pin whose net had
 not been touched, beside a changed cell. The stage writes no database on an
 error, so 45 minutes of routing were lost. The stage now routes again the
-nets of every cell beside a changed one as well.
+nets of every cell beside a changed one as well (1,024 cells beside the 248,
+2,007 nets). Its rerun on four threads left 5,522, 296 and 81 markers after
+its first three passes, and it was still routing when this record was
+written, so its final stage and sign-off were not run.
 
 Sign-off of the route without the repair
 ----------------------------------------
