@@ -137,9 +137,22 @@ and in its third it stopped with DRT-1231 at
 not been touched, beside a changed cell. The stage writes no database on an
 error, so 45 minutes of routing were lost. The stage now routes again the
 nets of every cell beside a changed one as well (1,024 cells beside the 248,
-2,007 nets). Its rerun on four threads left 5,522, 296 and 81 markers after
-its first three passes, and it was still routing when this record was
-written, so its final stage and sign-off were not run.
+2,007 nets). Its rerun on four threads routed them to no marker in six passes
+(5,522, 296, 81, 8, 8 and 0) in 1 hour 45 minutes (26.0 GB at its peak). The
+final stage's extraction then read setup -312.5 ps at SS (TNS -22,740 ps),
+-95.6 ps at FF, and hold -8.3 ps at SS and +6.6 ps at FF, far worse than the
+route before the repair. The worst path shows why: the slew repair put a
+BUFx2 on a long port wire, which then drives 48.7 fF after the new route::
+
+   wire11740/Y (BUFx16f)            0.9 fF             815.3
+   wire21678/Y (BUFx2_ASAP7_75t_L) 48.7 fF  304.6 ps slew  859.9
+   output19114/Y (BUFx4)                    460.0 ps     1319.8   q1_rsp_data[23]
+
+The repair sized its buffers against the old wires' parasitics, and the
+global route then took new paths for the touched nets. The stage as it stands
+makes the top worse, so its layout was not signed off, and the stage needs
+its buffers sized on the new routes (or the port wires kept off M3 first, as
+``top-21`` tries) before it is used again.
 
 Sign-off of the route without the repair
 ----------------------------------------

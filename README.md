@@ -46,9 +46,11 @@ through port wires that the global route had left on M3 in the channels
 between slices (`runs/top-21.rst`), and a global route that takes M3 and M5
 out of the channels is the next step. The new repair stage on the extracted
 route estimates setup at -6.1 ps and hold met, but its first route of the
-touched nets stopped on a router error (DRT-1231). The stage now routes the
-nets beside every changed cell as well, and its rerun was in its last passes
-(43 markers) when this was written, so no repaired top layout is signed off.
+touched nets stopped on a router error (DRT-1231). With the nets beside every
+changed cell routed again as well, its rerun routed clean, but extraction then
+read setup -312.5 ps at SS, because its slew repair had put weak buffers on
+long port wires that the new route lengthened. That stage makes the top worse
+as it stands, and no repaired top layout is signed off.
 A sign-off run of the route without the repair (run `top-20`, final stage from
 the route's database, checkout of commit `c02d358`) gives func setup -72.6 ps
 at SS against -243.3 ps in `top-15`, output setup -106.3 ps at SS, hold
