@@ -153,7 +153,7 @@ Icarus Verilog, KLayout, Python 3, and Debian's `rumur` for the protocol models.
 | `make slice-place slice-report` | the slice flow through detailed placement, with reports |
 | `make slice-cts slice-route slice-final slice-views` | the slice's clock tree, global and detailed routing, fill and GDS, and its views for the top; `make slice-views-cts` writes early views from the clock tree's database |
 | `make top-place top-report` | the top flow through placement on the slice abstract, with reports at placement and global route |
-| `make top-cts top-global-route top-route top-eco top-final top-signoff` | the top's clock tree (with the scan chains ordered after it), global route with its repair, detailed route, repair on the extracted route with the touched nets routed again, final stage with the slice's GDS merged, and its sign-off (`top-20` ran through the detailed route; its repair stage had not ended) |
+| `make top-cts top-global-route top-route top-eco top-final top-signoff` | the top's clock tree (with the scan chains ordered after it), global route with its repair, detailed route, repair on the extracted route with the touched nets routed again, final stage with the slice's GDS merged, and its sign-off (`top-20` ran through the final stage; its repair stage left setup worse, `runs/top-20.rst`) |
 | `make checks` | the project's own checks: scan shift, four-state reset, flat timing, targets, the slice's ECO margin (`doc/checks.rst`) |
 | `make handoff` | the hand-off views of each level in `build/handoff` (database, GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF per corner, SDC per mode) with a manifest |
 | `make cells-by-unit` | the top's cells by unit from its synthesized netlist and a routed database |
