@@ -25,6 +25,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+source flow/top/channel_layers.tcl
 # Slew and capacitance are repaired on placement wires, before the global route. On the global
 # route's wires the repair routes each new buffer's net incrementally, and on top-16 that stopped
 # with GRT-0183 (heap underflow in the 3D maze) on a new net from a spine repeater to a south port

@@ -57,6 +57,8 @@ set clock_layers M4-M7
 # used 18 to 27% of M2 to M4 (top-18), so the pin-access layers keep the slice's reductions and the
 # upper layers take more of the wire.
 set route_adjustment {M2 0.6 M3 0.5 M4 0.15 M5 0.1 M6 0.1 M7 0.1}
+# vertical layers closed in the channels beside the slices (flow/top/channel_layers.tcl)
+set channel_adjustment {M3 1.0 M5 1.0}
 # ROUTE_END_ITERATION bounds a trial route, whose layout is then judged with the markers left
 set route_end_iteration [expr {[info exists ::env(ROUTE_END_ITERATION)] ? $::env(ROUTE_END_ITERATION) : 20}]
 
