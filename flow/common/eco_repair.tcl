@@ -239,7 +239,7 @@ report_checks -path_delay max -corner slow -format end -group_path_count 5 -digi
 report_checks -path_delay min -corner fast -format end -group_path_count 5 -digits 1
 
 if {$eco_new_cells} {
-  global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+  global_route -end_incremental {*}$eco_route_options -congestion_report_file $reports/congestion.rpt
 }
 if {$rerouted} {
   detailed_route -output_drc $reports/drc.rpt -verbose 1 -droute_end_iter $route_end_iteration

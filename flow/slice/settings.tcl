@@ -81,6 +81,7 @@ set eco_new_cells [expr {[info exists ::env(ECO_NEW_CELLS)] ? $::env(ECO_NEW_CEL
 # new cells keep the footprint of the cell they replace
 set eco_design_options {-match_cell_footprint}
 set eco_setup_options {-match_cell_footprint -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal}
+set eco_route_options {}
 
 # finishing
 # every flavour has its own implant layers, so each needs its own fillers; no decap is added

@@ -12,6 +12,8 @@ set block [ord::get_db_block]
 set reports $build/reports/eco
 file mkdir $reports
 
+set_dont_use [get_lib_cells $eco_dont_use]
+source flow/top/channel_layers.tcl
 set eco_spef $build/route.spef
 source flow/common/eco_repair.tcl
 

@@ -73,6 +73,11 @@ set hold_buffers {*/HB*_ASAP7*}
 set eco_new_cells [expr {[info exists ::env(ECO_NEW_CELLS)] ? $::env(ECO_NEW_CELLS) : 1}]
 set eco_design_options {}
 set eco_setup_options {-skip_buffer_removal}
+# On top-20 the repair gave BUFx2 drivers to long port wires, which the new route then lengthened
+# (48.7 fF, setup -312.5 ps at SS after extraction), so it buffers with x4 and larger only, and the
+# touched nets are routed again with the layers' resistance weighed and the channels closed.
+set eco_dont_use {*/BUFx2_ASAP7* */BUFx3_ASAP7*}
+set eco_route_options {-resistance_aware}
 # every flavour in use needs its own fillers, or the filler placement stops (DPL-0050)
 set fill_cells {}
 foreach flavour {L R SL} {
