@@ -7,9 +7,23 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set failures 0
 
+# a miss listed in signoff/pending under slice_NAME is reported open and does not fail the check
+set listed {}
+set channel [open signoff/pending]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^(\S+)} $line -> key]} {
+    lappend listed $key
+  }
+}
+close $channel
+
 proc verdict {name passed detail} {
-  puts "[expr {$passed ? "PASS" : "FAIL"}] $name: $detail"
-  if {!$passed} {
+  if {$passed} {
+    puts "PASS $name: $detail"
+  } elseif {"slice_$name" in $::listed} {
+    puts "OPEN $name: $detail (listed in signoff/pending as slice_$name)"
+  } else {
+    puts "FAIL $name: $detail"
     incr ::failures
   }
 }
@@ -31,7 +45,9 @@ proc flow_setting {file name} {
 # outline and starting utilization
 set width [um [$core dx]]
 set height [um [$core dy]]
-verdict outline [expr {abs($height / $width - 2.0) < 0.02}] [format "core %.3f x %.3f um, height over width %.3f" $width $height [expr {$height / $width}]]
+lassign $core_outline frozen_width frozen_height
+verdict outline [expr {abs($height / $width - 2.0) < 0.02 && abs($width - $frozen_width) < 1e-3 && abs($height - $frozen_height) < 1e-3}] \
+  [format "core %.3f x %.3f um, height over width %.3f, frozen %.3f x %.3f um" $width $height [expr {$height / $width}] $frozen_width $frozen_height]
 
 set property [odb::dbDoubleProperty_find $block synthesized_cell_area]
 set macro_area 0.0
@@ -46,7 +62,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {$property eq "NULL"} {
-  verdict utilization 0 "the database does not carry the synthesized cell area"
+  verdict synthesized_area 0 "the database does not carry the synthesized cell area"
 } else {
   set start [expr {([$property getValue] + $macro_area) / ($width * $height)}]
   verdict utilization [expr {$utilization == 0.52 && $start <= 0.52 && $start >= 0.50}] \

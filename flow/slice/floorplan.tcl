@@ -19,11 +19,7 @@ proc instances_of {master} {
   return [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
-proc snap_up {value step} {
-  return [expr {ceil($value / $step - 1e-9) * $step}]
-}
-
-# outline from the synthesized area: cells and macros over the core at the starting utilization
+# synthesized area: cells and macros, for the utilization in the frozen outline
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -35,15 +31,16 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_width [expr {sqrt(($cell_area + $macro_area) / $utilization / $height_over_width)}]
 odb::dbDoubleProperty_create $block synthesized_cell_area $cell_area
 
 # Synthesis buffers by fanout alone. Repair buffers again once the cells have places.
 remove_buffers
 
 # width on the site and M5 grids, height on the row and M4 grids
-set core_width [snap_up $core_width 0.432]
-set core_height [snap_up [expr {$core_width * $height_over_width}] 2.16]
+lassign $core_outline core_width core_height
+if {abs($core_width / 0.432 - round($core_width / 0.432)) > 1e-6 || abs($core_height / 2.16 - round($core_height / 2.16)) > 1e-6} {
+  fail "core outline $core_outline is off the 0.432 by 2.16 um grid"
+}
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height \
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

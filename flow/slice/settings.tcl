@@ -6,6 +6,9 @@ set macros {fakeram7_256x34 fakeram7_256x32 fakeregfile_128x64}
 # floorplan
 set utilization 0.52
 set height_over_width 2.0
+# The outline was frozen at RTL freeze, sized from slice-8's netlist at the starting utilization, so
+# later RTL changes raise the utilization instead of moving the slice's edges and the top's floorplan.
+set core_outline {75.6 151.2}
 set core_margin 2.16
 set macro_keepout 1.08
 # between the macros of one column: a multiple of the row height and of the M4 pitch (0.27 and 0.048 um),
