@@ -6,13 +6,15 @@ module afu_admission
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 port_reset_n,
   input  logic                 closed,
   input  logic [3:0]           req_valid,
   input  logic [3:0][3:0]      entry_valid,
   input  logic [3:0][3:0][2:0] entry_slice,
   input  logic [3:0][7:0]      answered,
   input  logic [3:0]           answer_backlog,
-  output logic [3:0]           req_ready
+  output logic [3:0]           req_ready,
+  output logic [3:0]           port_ready
 );
 
   localparam int HELD_BITS = $clog2(CLUSTER_CAP + 1);
@@ -225,6 +227,23 @@ module afu_admission
   end
 
   assign req_ready = ready_q;
+
+  // The pins take a copy of ready_q that also clears at once when rst_n falls, so that no quad
+  // transfers while the clk domain is in reset. It has no scan flop, so the logic inside reads
+  // ready_q, which differs from it only while the reset is asserted.
+  logic [3:0] ready_port_q;
+
+  always_ff @(posedge clk or negedge port_reset_n) begin
+    if (!port_reset_n) begin
+      ready_port_q <= '0;
+    end else if (!rst_n) begin
+      ready_port_q <= '0;
+    end else begin
+      ready_port_q <= opened;
+    end
+  end
+
+  assign port_ready = ready_port_q;
 
   logic [7:0][TOTAL_BITS+1:0] total_check;
 

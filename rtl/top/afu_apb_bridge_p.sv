@@ -46,20 +46,36 @@ module afu_apb_bridge_p (
 
   assign long_enough = length_q >= 3'd3;
 
-  // the setup phase is decoded from the pins inside each block, because the simulator left a shared
-  // net stale when the testbench dropped apb_psel at the edge that ended the access
+  // ends of an access
+  logic respond;
+  logic respond_error;
+
+  assign respond = state_q == WAIT_ACK_LOW && !clk_reset_p && !acknowledge_p && long_enough;
+  assign respond_error = state_q == ERROR && long_enough;
+
+  // The port registers clear at once when presetn falls, so that no access completes while the pclk
+  // side is in reset. They have no scan flop, and nothing inside reads them.
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      apb_pready <= 1'b0;
+      apb_pslverr <= 1'b0;
+    end else begin
+      apb_pready <= respond || respond_error;
+      apb_pslverr <= respond_error;
+    end
+  end
+
+  // The setup phase is decoded from the pins inside each block, because the simulator left a shared
+  // net stale when the testbench dropped apb_psel at the edge that ended the access. apb_pready is
+  // high only in RESPOND, so IDLE alone tells that no access is ending.
   always_ff @(posedge pclk) begin
     logic start;
-    start = state_q == IDLE && apb_psel && !apb_pready;
+    start = state_q == IDLE && apb_psel;
     if (!presetn) begin
       state_q <= IDLE;
       request <= 1'b0;
-      apb_pready <= 1'b0;
-      apb_pslverr <= 1'b0;
       length_q <= '0;
     end else begin
-      apb_pready <= 1'b0;
-      apb_pslverr <= 1'b0;
       if (length_q != 3'd7) begin
         length_q <= length_q + 3'd1;
       end
@@ -88,15 +104,12 @@ module afu_apb_bridge_p (
         WAIT_ACK_LOW: begin
           if (clk_reset_p) begin
             state_q <= ERROR;
-          end else if (!acknowledge_p && long_enough) begin
-            apb_pready <= 1'b1;
+          end else if (respond) begin
             state_q <= RESPOND;
           end
         end
         ERROR: begin
-          if (long_enough) begin
-            apb_pready <= 1'b1;
-            apb_pslverr <= 1'b1;
+          if (respond_error) begin
             state_q <= RESPOND;
           end
         end
@@ -112,7 +125,7 @@ module afu_apb_bridge_p (
 
   // access fields and read data are held through the handshake
   always_ff @(posedge pclk) begin
-    if (state_q == IDLE && apb_psel && !apb_pready) begin
+    if (state_q == IDLE && apb_psel) begin
       hold_write <= apb_pwrite;
       hold_address <= apb_paddr[11:2];
       hold_wdata <= apb_pwdata;

@@ -4,6 +4,7 @@ module afu_response_fifo #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 port_reset_n,
   input  logic                 test_enable,
   input  logic [7:0][61:0]     answer,
   input  logic [7:0][3:0]      replay_keep,
@@ -276,7 +277,21 @@ module afu_response_fifo #(
     end
   end
 
-  assign rsp_valid = head_valid_q;
+  // The pin takes a copy of head_valid_q that also clears at once when rst_n falls. It has no scan
+  // flop, so the logic inside reads head_valid_q, which differs from it only while the reset is asserted.
+  logic valid_port_q;
+
+  always_ff @(posedge clk or negedge port_reset_n) begin
+    if (!port_reset_n) begin
+      valid_port_q <= 1'b0;
+    end else if (!rst_n) begin
+      valid_port_q <= 1'b0;
+    end else if (head_free) begin
+      valid_port_q <= head_load;
+    end
+  end
+
+  assign rsp_valid = valid_port_q;
   assign rsp_data = head_data_q;
 
   // slot writes: a new answer that does not go on takes the first free slot, the second new one

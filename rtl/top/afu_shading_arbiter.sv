@@ -1,6 +1,7 @@
 module afu_shading_arbiter (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                port_reset_n,
   input  logic                test_enable,
   input  logic [7:0]          slice_valid,
   output logic [7:0]          slice_ready,
@@ -65,7 +66,6 @@ module afu_shading_arbiter (
       after_q <= '1;
       credits_q <= '0;
       settle_q <= '0;
-      sh_req_valid <= 1'b0;
     end else begin
       held_q <= (held_q & ~(pick & {8{send}})) | take;
       if (send) begin
@@ -81,6 +81,16 @@ module afu_shading_arbiter (
       end else if (send) begin
         credits_q <= credits_q - 4'd1;
       end
+    end
+  end
+
+  // the port register also clears at once when rst_n falls, and has no scan flop
+  always_ff @(posedge clk or negedge port_reset_n) begin
+    if (!port_reset_n) begin
+      sh_req_valid <= 1'b0;
+    end else if (!rst_n) begin
+      sh_req_valid <= 1'b0;
+    end else begin
       sh_req_valid <= send;
     end
   end

@@ -65,7 +65,8 @@ module afu_top (
   );
 
   // The slices take the reset two registers down the spine, and the top's own logic one register
-  // on, so that the reset tree starts from a flop and not from the synchronizer's test bypass.
+  // on, so that the reset tree starts from a flop and not from the synchronizer's test bypass. Only
+  // the port registers of the control outputs take clk_reset_n itself, as their asynchronous reset.
   logic       slice_reset_spine_q;
   logic [7:0] slice_reset_n;
   logic       top_reset_n;
@@ -79,6 +80,7 @@ module afu_top (
   // cluster ports
   logic [3:0]        req_valid;
   logic [3:0]        req_ready;
+  logic [3:0]        port_ready;
   logic [3:0][127:0] req_data;
   logic [3:0]        rsp_valid;
   logic [3:0]        rsp_ready;
@@ -87,28 +89,28 @@ module afu_top (
   assign req_valid[0] = q0_req_valid;
   assign req_data[0] = q0_req_data;
   assign rsp_ready[0] = q0_rsp_ready;
-  assign q0_req_ready = req_ready[0];
+  assign q0_req_ready = port_ready[0];
   assign q0_rsp_valid = rsp_valid[0];
   assign q0_rsp_data = rsp_data[0];
 
   assign req_valid[1] = q1_req_valid;
   assign req_data[1] = q1_req_data;
   assign rsp_ready[1] = q1_rsp_ready;
-  assign q1_req_ready = req_ready[1];
+  assign q1_req_ready = port_ready[1];
   assign q1_rsp_valid = rsp_valid[1];
   assign q1_rsp_data = rsp_data[1];
 
   assign req_valid[2] = q2_req_valid;
   assign req_data[2] = q2_req_data;
   assign rsp_ready[2] = q2_rsp_ready;
-  assign q2_req_ready = req_ready[2];
+  assign q2_req_ready = port_ready[2];
   assign q2_rsp_valid = rsp_valid[2];
   assign q2_rsp_data = rsp_data[2];
 
   assign req_valid[3] = q3_req_valid;
   assign req_data[3] = q3_req_data;
   assign rsp_ready[3] = q3_rsp_ready;
-  assign q3_req_ready = req_ready[3];
+  assign q3_req_ready = port_ready[3];
   assign q3_rsp_valid = rsp_valid[3];
   assign q3_rsp_data = rsp_data[3];
 
@@ -299,6 +301,7 @@ module afu_top (
     afu_response_fifo u_fifo (
       .clk           (clk),
       .rst_n         (top_reset_n),
+      .port_reset_n  (clk_reset_n),
       .test_enable   (scan_en),
       .answer        (answer),
       .replay_keep   (replay_keep),
@@ -327,13 +330,15 @@ module afu_top (
   afu_admission u_admission (
     .clk        (clk),
     .rst_n      (top_reset_n),
+    .port_reset_n(clk_reset_n),
     .closed     (closed),
     .req_valid  (req_valid),
     .entry_valid(entry_valid),
     .entry_slice(entry_slice),
     .answered   (answered),
     .answer_backlog(answer_backlog),
-    .req_ready  (req_ready)
+    .req_ready  (req_ready),
+    .port_ready (port_ready)
   );
 
   // shading requests and completions
@@ -342,6 +347,7 @@ module afu_top (
   afu_shading_arbiter u_shading_arbiter (
     .clk         (clk),
     .rst_n       (top_reset_n),
+    .port_reset_n(clk_reset_n),
     .test_enable (scan_en),
     .slice_valid (slice_sh_req_valid),
     .slice_ready (slice_sh_req_ready),
