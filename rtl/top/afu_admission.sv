@@ -119,26 +119,35 @@ module afu_admission
 
   assign contending = qualified & offered_q;
 
+  logic [3:0] chosen;
+  logic [1:0] next_turn;
+
   always_comb begin
+    chosen = '0;
+    for (int k = 3; k >= 0; k--) begin
+      if (contending[2'(k) + turn_q]) begin
+        chosen = '0;
+        chosen[2'(k) + turn_q] = 1'b1;
+      end
+    end
+    next_turn = {chosen[1] | chosen[2], chosen[0] | chosen[2]};
     opened = '0;
     if (room_four) begin
       opened = qualified;
     end else if (room_one) begin
-      for (int k = 3; k >= 0; k--) begin
-        if (contending[2'(k) + turn_q]) begin
-          opened = '0;
-          opened[2'(k) + turn_q] = 1'b1;
-        end
-      end
+      opened = chosen;
     end
   end
 
+  // the turn moves past the port opened, so that entries freed every four cycles reach the waiting ports in turn
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       turn_q <= '0;
       offered_q <= '0;
     end else begin
-      turn_q <= turn_q + 2'd1;
+      if (room_one && !room_four && contending != '0) begin
+        turn_q <= next_turn;
+      end
       offered_q <= req_valid;
     end
   end
