@@ -62,6 +62,7 @@ module afu_allocator #(
   logic [7:0][3:0] fired_q;
   logic [7:0][3:0] granted;
   logic [7:0][3:0] fired;
+  logic [7:0][1:0] after_granted;
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
@@ -69,6 +70,7 @@ module afu_allocator #(
         granted[s][c] = bus_valid_q[c][1] && bus_replay_q[c] && bus_slice_q[c][1][s];
         fired[s][c] = granted[s][c] && in_ready[s];
       end
+      after_granted[s] = {granted[s][1] | granted[s][2], granted[s][0] | granted[s][2]};
     end
   end
 
@@ -186,7 +188,7 @@ module afu_allocator #(
   end
 
   // replays take a slot that no quad wants, or one after REPLAY_WAIT cycles of waiting unless a
-  // quad for the slice is URGENT_AGE cycles old
+  // quad for the slice is URGENT_AGE cycles old, the clusters in turn after the one granted last
   logic [7:0][1:0] rp_pointer_q;
   logic [7:0][2:0] starve_q;
   logic [7:0][3:0] replay_candidate;
@@ -368,7 +370,7 @@ module afu_allocator #(
       tie_pointer_q <= tie_pointer_q + 2'd1;
       for (int s = 0; s < 8; s++) begin
         if (|fired[s]) begin
-          rp_pointer_q[s] <= rp_pointer_q[s] + 2'd1;
+          rp_pointer_q[s] <= after_granted[s];
           starve_q[s] <= '0;
         end else if (|replay_candidate[s] && !(|granted[s])) begin
           if (starve_q[s] != 3'd7) begin

@@ -157,7 +157,7 @@ module afu_allocator_reference #(
   end
 
   // replays take a slot that no quad wants, or one after REPLAY_WAIT cycles of waiting unless a
-  // quad for the slice is URGENT_AGE cycles old
+  // quad for the slice is URGENT_AGE cycles old, the clusters in turn after the one granted last
   logic [7:0][1:0] rp_pointer_q;
   logic [7:0][2:0] starve_q;
   logic [7:0]      quad_urgent;
@@ -362,7 +362,7 @@ module afu_allocator_reference #(
       tie_pointer_q <= tie_pointer_q + 2'd1;
       for (int s = 0; s < 8; s++) begin
         if (|fired[s]) begin
-          rp_pointer_q[s] <= rp_pointer_q[s] + 2'd1;
+          rp_pointer_q[s] <= {granted[s][1] | granted[s][2], granted[s][0] | granted[s][2]};
           starve_q[s] <= '0;
         end else if (|replay_candidate[s] && !(|granted[s])) begin
           if (starve_q[s] != 3'd7) begin
