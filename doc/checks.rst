@@ -85,9 +85,9 @@ and sends twelve quads on every port while a scheduler model returns credits
 and completions. Just ahead of every rising edge after the release it checks
 that ``q<c>_req_ready``, ``q<c>_rsp_valid``, ``sh_req_valid``, ``apb_pready``
 and ``apb_pslverr`` are 0 or 1, and that response, request and read data are
-known whenever their valid is high. While the resets are asserted, after the
-four cycles that the ports may take to follow ``rst_n``, it checks the values
-that the interface specification gives for the reset.
+known whenever their valid is high. While the resets are asserted it checks the
+values that the interface specification gives for the reset, 1 ps after the
+fall and ahead of every rising edge.
 
 Icarus cannot elaborate the RTL as written, because it rejects variable indices
 into multi-dimensional packed arrays. The check therefore simulates the RTL as

@@ -84,7 +84,6 @@ module reset_x_tb;
 
   int reset_ps;
   longint released_at;
-  longint asserted_at;
   bit in_reset;
   bit after_reset;
   int unknown;
@@ -132,15 +131,22 @@ module reset_x_tb;
       end
       if (sh_req_valid === 1'b1 && $isunknown(sh_req_data)) report_unknown("sh_req_data", 128'(sh_req_data), 64);
     end
-    // the ports may take four cycles to follow a falling rst_n
-    if (in_reset && $time - asserted_at > 5 * CLK_PERIOD) begin
-      for (int c = 0; c < 4; c++) begin
-        if (req_ready[c] !== 1'b0) report_wrong($sformatf("q%0d_req_ready", c), req_ready[c]);
-        if (rsp_valid[c] !== 1'b0) report_wrong($sformatf("q%0d_rsp_valid", c), rsp_valid[c]);
-      end
-      if (sh_req_valid !== 1'b0) report_wrong("sh_req_valid", sh_req_valid);
+    if (in_reset) begin
+      check_main_reset();
     end
   end
+
+  task automatic check_main_reset();
+    for (int c = 0; c < 4; c++) begin
+      if (req_ready[c] !== 1'b0) report_wrong($sformatf("q%0d_req_ready", c), req_ready[c]);
+      if (rsp_valid[c] !== 1'b0) report_wrong($sformatf("q%0d_rsp_valid", c), rsp_valid[c]);
+    end
+    if (sh_req_valid !== 1'b0) report_wrong("sh_req_valid", sh_req_valid);
+  endtask
+
+  task automatic check_apb_reset();
+    if (apb_pready !== 1'b0) report_wrong("apb_pready", apb_pready);
+  endtask
 
   // apb outputs, sampled just ahead of each rising pclk edge
   always @(negedge pclk) begin
@@ -152,8 +158,8 @@ module reset_x_tb;
         report_unknown("apb_prdata", 128'(apb_prdata), 32);
       end
     end
-    if (in_reset && $time - asserted_at > PCLK_PERIOD && apb_pready !== 1'b0) begin
-      report_wrong("apb_pready", apb_pready);
+    if (in_reset) begin
+      check_apb_reset();
     end
   end
 
@@ -276,9 +282,12 @@ module reset_x_tb;
     if (reset_ps > 0) begin
       rst_n = 1'b0;
       presetn = 1'b0;
-      asserted_at = $time;
       in_reset = 1'b1;
-      #(reset_ps);
+      // the ports follow both resets at once, ahead of any clock edge
+      #1;
+      check_main_reset();
+      check_apb_reset();
+      #(reset_ps - 1);
     end
     rst_n = 1'b1;
     presetn = 1'b1;
