@@ -480,11 +480,14 @@ counts one cycle after it leaves the slice.
 * an epoch change or clear is in progress, or the ``clk`` domain is in reset or
   clearing its tags.
 
-When one to three more quads fit in the fullest slice, one port is chosen, in a
-rotating order among the ports whose ``q<c>_req_valid`` was high in the cycle
-before and that meet the other conditions. No slice ever holds more
-quads than it has pending-miss entries, so every admitted quad can always take
-an entry and a miss-list word as a miss without waiting on a completion.
+When one to three more quads fit in the fullest slice, one port is chosen among
+the ports whose ``q<c>_req_valid`` was high in the cycle before and that meet
+the other conditions. It is the first of them in the order ``t``, ``t + 1``,
+``t + 2``, ``t + 3`` (modulo 4), where ``t`` follows the port chosen last in
+this way (``t`` is 0 after a main reset), so waiting ports are chosen in turn.
+No slice ever holds more quads than it has pending-miss entries, so every
+admitted quad can always take an entry and a miss-list word as a miss without
+waiting on a completion.
 
 The answer condition matters after ``q<c>_rsp_ready`` has been low. The store
 then holds answers of quads taken earlier, which leave first, and a quad taken
@@ -588,16 +591,18 @@ Resets
 The two resets may be asserted together or alone, in any cycle, including in
 any cycle of an APB access. An APB access that reaches the ``clk`` domain
 while the clear after a main reset runs is held in wait states until the
-clear has ended. While ``rst_n`` is low and until the tag and page
-clear after its release has ended (at most 270 ``clk`` cycles after the
-release), every ``q<c>_req_ready`` is low and every ``q<c>_rsp_valid`` and
-``sh_req_valid`` is low, except that the ports may take four cycles after
-``rst_n`` falls to follow it. A quad transferred in those four cycles is
-discarded without a response. ``sh_cpl_valid`` is ignored over the same time, and
-``sh_req_credit`` until 8 cycles after the release. While ``presetn`` is low, ``apb_pready`` is low. An APB access started
-in the first ``pclk`` cycle after ``presetn`` rises is served (with wait states).
-A quad offered in the first cycle in which ``q<c>_req_ready`` is high is
-accepted.
+clear has ended.
+
+Every ``q<c>_req_ready``, ``q<c>_rsp_valid`` and ``sh_req_valid`` is low
+from the fall of ``rst_n``, without waiting for a ``clk`` edge, until the tag
+and page clear after its release has ended (at most 270 ``clk`` cycles after
+the release). ``sh_cpl_valid`` is ignored over the same time, and
+``sh_req_credit`` until 8 cycles after the release. ``apb_pready`` and
+``apb_pslverr`` are low from the fall of ``presetn`` until it rises. No port
+therefore transfers anything at an edge at which the reset of its clock
+domain is low. An APB access started in the first ``pclk`` cycle after
+``presetn`` rises is served (with wait states). A quad offered in the first
+cycle in which ``q<c>_req_ready`` is high is accepted.
 
 After a main reset the unit holds no credits. The scheduler shares the main
 reset, discards every request that it took before it, and returns its

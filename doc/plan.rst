@@ -71,9 +71,22 @@ Clocks, resets and modes
 The slice has no asynchronous input. Its reset is synchronous and is registered
 once more at the slice edge, because the reset tree from the port could not
 reach every control flop in the part of the cycle that the port budget leaves.
-ASAP7 has no scan flop with an asynchronous reset, so only the flops of the two
-reset synchronizers have one, and they stay out of the scan chains together
-with the data synchronizers of the APB handshake.
+ASAP7 has no scan flop with an asynchronous reset, so few flops have one: the
+two reset synchronizers and the port registers of the control outputs
+(``q<c>_req_ready``, ``q<c>_rsp_valid`` and ``sh_req_valid`` on the ``clk``
+synchronizer's output, ``apb_pready`` and ``apb_pslverr`` on the ``pclk``
+synchronizer's output). A port register must follow the assertion of its
+reset at once, because a transfer at the next edge would be taken by logic
+that the reset is already clearing. These flops stay out of the scan chains
+together with the data synchronizers of the APB handshake. The scan
+replacement leaves them out by their cell, since it replaces only plain
+``DFFHQN`` flops. The registers of ``q<c>_req_ready`` and ``q<c>_rsp_valid``
+are copies of scan flops that load the same value, and the logic inside reads
+the scan flops, so the chains still control and observe that logic. Each copy
+differs from its scan flop only while the reset is asserted. Nothing inside
+reads ``sh_req_valid``, ``apb_pready`` or ``apb_pslverr``, which the tester
+observes at the pins. In ``shift`` the test mode hands each reset pin to these
+flops as to the others.
 
 Only two signals cross between the clock domains in each direction, the
 handshake request and acknowledge, each through a two-stage synchronizer. The
@@ -135,7 +148,9 @@ cycle stays on its bus and enters the slice one cycle later, and the allocator
 gives neither that bus nor that slice a new claim meanwhile. When bus 0 keeps
 its claim, the cluster's oldest winning quad goes on bus 1 instead, so that the
 slice it won does not stay idle. A replay takes a slot that no quad wants, and
-one after three cycles of waiting only while no quad waits for that slice.
+one after three cycles of waiting only while no quad waits for that slice. The
+replays of one slice are granted to the clusters in turn after the one granted
+last.
 
 The top holds a completion back while its slice has quads waiting in a window,
 for at most 17 cycles at the head of a four-entry queue, because the tag fill
@@ -342,8 +357,10 @@ slices and close other ports.
 The slice of a quad is registered beside the port register, so a quad
 transferred at the last edge counts in its own slice, and one that may transfer
 at this edge counts in every slice. When one to three more quads fit in the
-fullest slice, one port opens, taken in a rotating order among the ports that
-offered a quad in the cycle before, so that the table can be filled exactly.
+fullest slice, one port opens among the ports that offered a quad in the
+cycle before, so that the table can be filled exactly. The ports take turns,
+with the turn moving past the port opened, so entries freed at a steady
+period reach the waiting ports in rotation.
 Answers leave the counts through a register, one cycle after they leave the
 slice, and every limit reads registers only.
 
