@@ -139,7 +139,8 @@ module afu_admission
     end
   end
 
-  // the turn moves past the port opened, so that entries freed every four cycles reach the waiting ports in turn
+  // the turn moves past the port opened, so that entries freed at a steady period reach the waiting
+  // ports in turn
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       turn_q <= '0;

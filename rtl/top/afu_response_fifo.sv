@@ -278,7 +278,8 @@ module afu_response_fifo #(
   end
 
   // The pin takes a copy of head_valid_q that also clears at once when rst_n falls. It has no scan
-  // flop, so the logic inside reads head_valid_q, which differs from it only while the reset is asserted.
+  // flop, so the logic inside reads head_valid_q, which differs from it only while the reset is
+  // asserted.
   logic valid_port_q;
 
   always_ff @(posedge clk or negedge port_reset_n) begin
