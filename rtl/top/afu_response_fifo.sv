@@ -279,16 +279,20 @@ module afu_response_fifo #(
 
   // The pin takes a copy of head_valid_q that also clears at once when rst_n falls. It has no scan
   // flop, so the logic inside reads head_valid_q, which differs from it only while the reset is
-  // asserted.
+  // asserted. The copy loads the next value of head_valid_q, so that the two share one select
+  // behind rsp_ready.
+  logic head_valid_next;
   logic valid_port_q;
+
+  assign head_valid_next = head_free ? head_load : head_valid_q;
 
   always_ff @(posedge clk or negedge port_reset_n) begin
     if (!port_reset_n) begin
       valid_port_q <= 1'b0;
     end else if (!rst_n) begin
       valid_port_q <= 1'b0;
-    end else if (head_free) begin
-      valid_port_q <= head_load;
+    end else begin
+      valid_port_q <= head_valid_next;
     end
   end
 
