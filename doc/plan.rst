@@ -80,13 +80,16 @@ reset at once, because a transfer at the next edge would be taken by logic
 that the reset is already clearing. These flops stay out of the scan chains
 together with the data synchronizers of the APB handshake. The scan
 replacement leaves them out by their cell, since it replaces only plain
-``DFFHQN`` flops. The registers of ``q<c>_req_ready`` and ``q<c>_rsp_valid``
-are copies of scan flops that load the same value, and the logic inside reads
-the scan flops, so the chains still control and observe that logic. Each copy
-differs from its scan flop only while the reset is asserted. Nothing inside
-reads ``sh_req_valid``, ``apb_pready`` or ``apb_pslverr``, which the tester
-observes at the pins. In ``shift`` the test mode hands each reset pin to these
-flops as to the others.
+``DFFHQN`` flops. The register of ``q<c>_req_ready`` is a copy of a scan flop
+that loads the same value, and the admission and the issue window read the
+scan flop, so the chains still control and observe them. The copy differs
+from its scan flop only while the reset is asserted. The register of
+``q<c>_rsp_valid`` is the valid flop of the response head itself, which the
+logic beside the pins reads, since the synthesized top meets its size limit
+by only a few hundred cells. The tester clears these four flops
+through ``rst_n``, which the test mode hands to them, and observes them at the
+pins. Nothing inside reads ``sh_req_valid``, ``apb_pready`` or
+``apb_pslverr``, which are observed at the pins as well.
 
 Only two signals cross between the clock domains in each direction, the
 handshake request and acknowledge, each through a two-stage synchronizer. The

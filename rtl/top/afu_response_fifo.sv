@@ -263,13 +263,11 @@ module afu_response_fifo #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid_q <= 1'b0;
       spare_valid_q <= 1'b0;
       taken_q <= 1'b0;
     end else begin
       taken_q <= head_valid_q && rsp_ready;
       if (head_free) begin
-        head_valid_q <= head_load;
         spare_valid_q <= spare_valid_q && send;
       end else if (send) begin
         spare_valid_q <= 1'b1;
@@ -277,26 +275,19 @@ module afu_response_fifo #(
     end
   end
 
-  // The pin takes a copy of head_valid_q that also clears at once when rst_n falls. It has no scan
-  // flop, so the logic inside reads head_valid_q, which differs from it only while the reset is
-  // asserted. The copy loads the next value of head_valid_q, so that the two share one select
-  // behind rsp_ready.
-  logic head_valid_next;
-  logic valid_port_q;
-
-  assign head_valid_next = head_free ? head_load : head_valid_q;
-
+  // The head's valid drives rsp_valid and also clears at once when rst_n falls, so that no answer is
+  // offered while the clk domain is in reset. It has no scan flop, and test_mode hands rst_n to it.
   always_ff @(posedge clk or negedge port_reset_n) begin
     if (!port_reset_n) begin
-      valid_port_q <= 1'b0;
+      head_valid_q <= 1'b0;
     end else if (!rst_n) begin
-      valid_port_q <= 1'b0;
-    end else begin
-      valid_port_q <= head_valid_next;
+      head_valid_q <= 1'b0;
+    end else if (head_free) begin
+      head_valid_q <= head_load;
     end
   end
 
-  assign rsp_valid = valid_port_q;
+  assign rsp_valid = head_valid_q;
   assign rsp_data = head_data_q;
 
   // slot writes: a new answer that does not go on takes the first free slot, the second new one
