@@ -176,7 +176,7 @@ diff -ruN a/model/afu_model_pkg.sv b/model/afu_model_pkg.sv
 diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
 --- a/tb/afu_top_tb.sv
 +++ b/tb/afu_top_tb.sv
-@@ -216,6 +216,19 @@
+@@ -222,6 +222,19 @@
    // software keeps a resident page's ppage until an epoch change or clear is in force
    int page_lock[int];
  
@@ -196,7 +196,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
    // reset tracking
    bit closed = 1'b1;
    longint rst_rise_cycle = 0;
-@@ -379,6 +392,9 @@
+@@ -382,6 +395,9 @@
      model.quad_accepted(quad);
      open_quads[cluster][id] = quad;
      lookup_rates[cluster][id] = 16'b1 << finest_rate(data);
@@ -206,7 +206,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
      accepted_count[cluster]++;
      accepted_total++;
      last_progress = cycle;
-@@ -464,6 +480,7 @@
+@@ -467,6 +483,7 @@
        frame_answer = cycle;
      end
  
@@ -214,7 +214,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
      answer_cycle[quad.key] = cycle;
      model.quad_answered(quad, cycle);
      open_quads[cluster].delete(id);
-@@ -527,7 +544,7 @@
+@@ -531,7 +548,7 @@
      if (state.open.size() == 0) begin
        report_error($sformatf("shading request for key %05h, which no open quad asks for", request.key));
      end
@@ -223,7 +223,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
        report_error($sformatf("shading request for key %05h, which is shaded in this frame, filled in its set:%s",
                               request.key, model.set_text(request.key)));
      end
-@@ -595,6 +612,7 @@
+@@ -599,6 +616,7 @@
      end
      request_slice[request.key] = request.slice;
      request_cycle[request.key] = cycle;
@@ -231,7 +231,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
  
      job = new(request, cycle, cycle + $urandom_range(latency_min, latency_max), generation);
      job.hold = hold_new_jobs;
-@@ -631,6 +649,11 @@
+@@ -639,6 +657,11 @@
        logic [5:0] ppage;
        ppage = job.request.resident ? job.request.ppage : page_ppage(model.pages[key[19:12]].current());
        model.key_filled(key, job.generation, '{x: data[27:26], y: data[29:28]}, ppage, cycle);
@@ -243,7 +243,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
      end else begin
        entry_failed(state, job.request.rate);
      end
-@@ -700,8 +723,8 @@
+@@ -708,8 +731,8 @@
          job = jobs[i];
          jobs.delete(i);
          sh_cpl_valid <= 1'b1;
@@ -254,7 +254,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
          cpl_job <= job;
          return;
        end
-@@ -729,6 +752,44 @@
+@@ -737,6 +760,44 @@
      end
    endfunction
  
@@ -299,7 +299,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
    // cycle monitor and drivers
  
    always @(posedge clk) begin
-@@ -1005,6 +1066,7 @@
+@@ -1032,6 +1093,7 @@
                                output logic [31:0] rdata, output bit slverr, output bit abandoned);
        int waits;
        bit page_write;
@@ -307,7 +307,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
        int page;
        while (apb_busy) begin
          @(posedge pclk);
-@@ -1018,12 +1080,16 @@
+@@ -1045,12 +1107,16 @@
        rdata = '0;
        page_write = write && address[11:10] == 2'b01;
        page = int'(address[9:2]);
@@ -324,7 +324,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
        if (page_write) begin
          model.pages[page].write_started(wdata, cycle);
          if (page_resident(wdata) && page_lock.exists(page) && page_lock[page] != int'(page_ppage(wdata))) begin
-@@ -1045,6 +1111,9 @@
+@@ -1072,6 +1138,9 @@
        end
        if (!presetn) begin
          abandoned = 1'b1;
@@ -334,7 +334,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
          if (page_write && page_resident(wdata)) begin
            page_lock[page] = int'(page_ppage(wdata));
          end
-@@ -1053,6 +1122,11 @@
+@@ -1080,6 +1149,11 @@
          trace($sformatf("apb %s %03h data %08h read %08h pslverr %0d", write ? "write" : "read", address, wdata,
                          apb_prdata, apb_pslverr));
          slverr = apb_pslverr;
@@ -346,7 +346,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
          if (page_write && !slverr) begin
            model.pages[page].write_ended(cycle);
            if (page_resident(wdata)) begin
-@@ -1105,7 +1179,7 @@
+@@ -1132,7 +1206,7 @@
      endtask
  
      task start_clear();
@@ -355,7 +355,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
        model.new_generation();
        generation_epoch[model.generation] = epoch_value;
      endtask
-@@ -2546,6 +2620,10 @@
+@@ -2566,6 +2640,10 @@
        apb_write(12'h417, 32'h0123_4567);
        apb_expect(12'h414, 32'h0123_4567, "PAGE[5] written with paddr[1:0] set");
        apb_write(12'h000, 32'hffff_fffe);
@@ -366,8 +366,8 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
        apb_expect(12'h000, 32'h0, "CONTROL");
        apb_write(12'h00c, 32'hffff_ffff);
        apb_expect(12'h00c, 32'h0, "unmapped 0x00c");
-@@ -3015,6 +3093,242 @@
-       end
+@@ -3478,6 +3556,242 @@
+       flood_slice(2, 8, 3, 36, 1000);
      endtask
  
 +
@@ -609,7 +609,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
    endclass
  
    bench_steps steps = new();
-@@ -3036,6 +3350,7 @@
+@@ -3499,6 +3813,7 @@
  
    initial begin
      int seed;
@@ -617,7 +617,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
      model = new();
      generation_epoch[0] = '0;
      for (int c = 0; c < CLUSTERS; c++) begin
-@@ -3084,6 +3399,12 @@
+@@ -3548,6 +3863,12 @@
      main_reset_released();
      reset_seen = 1'b1;
  
@@ -630,10 +630,10 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
      // a run may name several tests, separated by commas, which run in turn
      begin
        string tests[$];
-@@ -3110,12 +3431,18 @@
-           "full_table": steps.run_full_table();
-           "races": steps.run_races();
-           "hot_slice": steps.run_hot_slice();
+@@ -3579,12 +3900,18 @@
+           "low_room": steps.run_low_room();
+           "set_misses": steps.run_set_misses();
+           "busy_slice": steps.run_busy_slice();
 +          "rates": steps.run_rates();
            default: begin
              report_error($sformatf("unknown test %s", tests[t]));

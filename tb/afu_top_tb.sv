@@ -199,9 +199,15 @@ module afu_top_tb;
   int credits_after_reset = MAX_CREDITS;
   int latency_min = 20;
   int latency_max = 40;
+  int credit_delay_max = 4;
+
+  // credits kept back by the scheduler while a step wants the unit to hold fewer
+  int credit_limit = MAX_CREDITS;
+  int credits_withheld = 0;
   int fail_percent = 0;
   bit hold_new_jobs = 1'b0;
   int requests_seen = 0;
+  int requests_by_slice [SLICES];
   int request_count[logic [19:0]];
   longint request_cycle[logic [19:0]];
   longint completion_cycle[logic [19:0]];
@@ -220,11 +226,8 @@ module afu_top_tb;
   bit closed = 1'b1;
   longint rst_rise_cycle = 0;
   longint opened_at = 0;
-  longint reset_grace_until = 0;
-  longint preset_grace_until = 0;
   bit reset_seen = 1'b0;
   bit apb_busy = 1'b0;
-  int grace_transfers = 0;
   int request_delays[$];
 
   // clocks
@@ -495,6 +498,7 @@ module afu_top_tb;
 
     request = unpack_request(data);
     requests_seen++;
+    requests_by_slice[request.slice]++;
     if (tracing()) begin
       trace($sformatf("request key %05h slice %0d entry %0d epoch %05h", request.key, request.slice, request.entry,
                       request.epoch));
@@ -605,7 +609,11 @@ module afu_top_tb;
     if (!request.resident) begin
       map_queue.push_back(int'(request.key[19:12]));
     end
-    credit_due.push_back(cycle + $urandom_range(1, 4));
+    if (unit_credits + credit_due.size() + int'(sh_req_credit) < credit_limit) begin
+      credit_due.push_back(cycle + $urandom_range(1, credit_delay_max));
+    end else begin
+      credits_withheld++;
+    end
   endfunction
 
   function void completion_taken(logic [31:0] data, shade_job job, logic [1:0] drop);
@@ -741,22 +749,7 @@ module afu_top_tb;
       end
     end
 
-    // the reset reaches the registers behind the ports through synchronizers, so the first
-    // cycles after rst_n falls are not judged, and a quad taken in them is simply lost
-    if (cycle <= reset_grace_until) begin
-      for (int c = 0; c < CLUSTERS; c++) begin
-        rsp_valid_since[c] = -1;
-        rsp_pending[c] = 1'b0;
-        if (req_valid[c] && req_ready[c]) begin
-          grace_transfers++;
-          trace($sformatf("c%0d quad %04h taken %0d cycles after rst_n fell", c, quad_id(req_data[c]),
-                          cycle + 4 - reset_grace_until));
-        end
-      end
-      drive_outputs();
-    end else begin
-      cycle_checks();
-    end
+    cycle_checks();
   end
 
   function void cycle_checks();
@@ -878,8 +871,42 @@ module afu_top_tb;
     if (presetn && reset_seen && $isunknown({apb_pready, apb_pslverr})) begin
       report_error("unknown apb_pready or apb_pslverr");
     end
-    if (!presetn && apb_pready && pcycle > preset_grace_until) begin
-      report_error("apb_pready high during presetn");
+    if (!presetn && (apb_pready || apb_pslverr)) begin
+      report_error($sformatf("apb_pready %b apb_pslverr %b during presetn", apb_pready, apb_pslverr));
+    end
+  end
+
+  // Both resets are asserted asynchronously, so the control outputs are sampled 1 ps after each fall as
+  // well as at the edges, and one that rises while its reset is low fails at once.
+  always @(negedge rst_n) begin
+    if (reset_seen) begin
+      #(0.001);
+      if (!rst_n && {req_ready, rsp_valid, sh_req_valid} !== '0) begin
+        report_error($sformatf("req_ready %b rsp_valid %b sh_req_valid %b 1 ps after rst_n fell", req_ready,
+                               rsp_valid, sh_req_valid));
+      end
+    end
+  end
+
+  always @(req_ready, rsp_valid, sh_req_valid) begin
+    if (reset_seen && !rst_n && {req_ready, rsp_valid, sh_req_valid} !== '0) begin
+      report_error($sformatf("req_ready %b rsp_valid %b sh_req_valid %b while rst_n is low", req_ready, rsp_valid,
+                             sh_req_valid));
+    end
+  end
+
+  always @(negedge presetn) begin
+    if (reset_seen) begin
+      #(0.001);
+      if (!presetn && {apb_pready, apb_pslverr} !== '0) begin
+        report_error($sformatf("apb_pready %b apb_pslverr %b 1 ps after presetn fell", apb_pready, apb_pslverr));
+      end
+    end
+  end
+
+  always @(apb_pready, apb_pslverr) begin
+    if (reset_seen && !presetn && {apb_pready, apb_pslverr} !== '0) begin
+      report_error($sformatf("apb_pready %b apb_pslverr %b while presetn is low", apb_pready, apb_pslverr));
     end
   end
 
@@ -900,9 +927,9 @@ module afu_top_tb;
     inject_queue.delete();
     map_queue.delete();
     unit_credits = 0;
+    credits_withheld = 0;
     page_lock.delete();
     closed = 1'b1;
-    reset_grace_until = cycle + 4;
     foreach (dropped_expected[s]) begin
       dropped_expected[s] = 0;
     end
@@ -1156,7 +1183,6 @@ module afu_top_tb;
       end
       if (apb) begin
         presetn = 1'b0;
-        preset_grace_until = pcycle + 2;
       end
       #(low_ns);
       if (main) begin
@@ -2315,10 +2341,8 @@ module afu_top_tb;
       end
       drain(10000);
 
-      // Each pass: rst_n falls while every port offers quads, in another clk phase, and a quad taken in the next
-      // four cycles gets no answer. A PAGE write started during the tag and page clear is held until the clear
-      // ends, then takes effect.
-      grace_transfers = 0;
+      // Each pass: rst_n falls while every port offers quads, in another clk phase. A PAGE write started during
+      // the tag and page clear is held until the clear ends, then takes effect.
       foreach (clear_delays[k]) begin
         int page;
         logic [31:0] word;
@@ -2361,10 +2385,6 @@ module afu_top_tb;
           end
         end
         drain(5000);
-      end
-      $display("%0d quads taken in the grace after rst_n fell", grace_transfers);
-      if (grace_transfers == 0) begin
-        report_error("no quad was taken in the four cycles after rst_n fell, so the grace went untested");
       end
     endtask
 
@@ -3015,6 +3035,449 @@ module afu_top_tb;
       end
     endtask
 
+    // rst_n falls in mid-traffic at phases across the clk period, each time just after an edge at which a port is
+    // open. The monitors above sample the ports just after each fall and at every edge while rst_n is low, and
+    // the quads taken before the fall are dropped.
+    task run_port_resets();
+      real phases[$] = '{0.02, 0.2, 0.4, 0.6, 0.8, 0.98};
+      logic [19:0] key;
+      latency_min = 10;
+      latency_max = 30;
+      wait_open();
+      map_default_pages();
+
+      foreach (phases[k]) begin
+        longint start;
+        int port;
+        port = k % CLUSTERS;
+        for (int c = 0; c < CLUSTERS; c++) begin
+          for (int i = 0; i < 8; i++) begin
+            key = atlas_key($urandom_range(0, 127), $urandom_range(60, 67));
+            send_quad(c, key, key_rate(key));
+          end
+        end
+        wait_cycles(2 + k % 3);
+        start = cycle;
+        do begin
+          @(posedge clk);
+          #(clk_period * 0.01);
+        end while (!(req_valid[port] && req_ready[port]) && cycle - start < 200);
+        if (!req_ready[port]) begin
+          report_error($sformatf("bench: port %0d never open before the reset", port));
+        end
+        #(clk_period * (phases[k] - 0.01));
+        pulse_resets(1'b1, 1'b0, RESET_MIN_NS);
+        for (int c = 0; c < CLUSTERS; c++) begin
+          send_queue[c].delete();
+        end
+        wait_open();
+      end
+      for (int i = 0; i < 16; i++) begin
+        key = atlas_key($urandom_range(0, 127), $urandom_range(60, 67));
+        send_quad(i % CLUSTERS, key, key_rate(key));
+      end
+      drain(5000);
+    endtask
+
+    // reads of EPOCH and writes of PAGE[9] while quads flow, with presetn falling inside the completing cycle, 0.3 to
+    // 9.7 ns after the pclk edge that raises apb_pready
+    task run_apb_resets();
+      real offsets[$] = '{0.3, 2.0, 5.4, 9.7};
+      logic [19:0] key;
+      logic [31:0] rdata;
+      logic [31:0] word;
+      bit slverr;
+      bit abandoned;
+      wait_open();
+      map_default_pages();
+      for (int i = 0; i < 32; i++) begin
+        key = atlas_key(64 + $urandom_range(0, 31), $urandom_range(0, 3));
+        send_quad(i % CLUSTERS, key, key_rate(key));
+      end
+      for (int kind = 0; kind < 2; kind++) begin
+        foreach (offsets[k]) begin
+          bit write;
+          logic [11:0] address;
+          write = (kind == 1);
+          address = write ? 12'h424 : 12'h004;
+          word = make_page_word(1'b1, '{x: 2'(k % 4), y: 2'd3}, 6'd17, 21'(k + 1));
+          done = 1'b0;
+          fork
+            begin
+              apb_access(write, address, word, write_rdata, write_slverr, write_abandoned);
+              done = 1'b1;
+            end
+          join_none
+          @(posedge apb_pready);
+          #(offsets[k]);
+          pulse_resets(1'b0, 1'b1, RESET_MIN_NS);
+          while (!done) begin
+            @(posedge pclk);
+          end
+          if (write_slverr) begin
+            report_error($sformatf("access to %03h ended with pslverr around presetn", address));
+          end
+          if (kind == 0 && !write_abandoned && write_rdata != {12'h0, epoch_value}) begin
+            report_error($sformatf("EPOCH read %08h before presetn fell %0.1f ns into its completing cycle",
+                                   write_rdata, offsets[k]));
+          end
+          if (write) begin
+            apb_access(1'b0, 12'h424, '0, rdata, slverr, abandoned);
+            if (slverr || abandoned || (write_abandoned ? rdata != word && rdata != page_plan[9] : rdata != word)) begin
+              report_error($sformatf("PAGE[9] reads %08h after a write of %08h cut by presetn %0.1f ns into its completing cycle",
+                                     rdata, word, offsets[k]));
+            end else begin
+              model.pages[9].write_resolved(rdata, cycle);
+              page_plan[9] = rdata;
+            end
+          end
+        end
+      end
+      drain(5000);
+    endtask
+
+    // number of open quads of a cluster in one slice
+    function int quads_in_slice(int cluster, int slice);
+      int total;
+      total = 0;
+      foreach (open_quads[cluster][id]) begin
+        if (int'(slice_of(open_quads[cluster][id].key)) == slice) begin
+          total++;
+        end
+      end
+      return total;
+    endfunction
+
+    // A slice full of held misses, with every cluster offering one more new key of it throughout. Completions then
+    // free one entry at a time, every period cycles. Among the ports that offered in the cycle before, one is
+    // opened in a rotating order, so a port that offers all along and is below its cap is passed over by at most
+    // three openings of the other ports.
+    task run_low_room();
+      int periods[$] = '{12, 8, 16, 9, 10, 11, 13, 7};
+      logic [19:0] fresh[$];
+      int pages[$] = '{8, 9, 24, 25};
+      int passed[CLUSTERS];
+      int taken_before[CLUSTERS];
+      int order[$];
+      int slice;
+      int worst;
+      latency_min = 20;
+      latency_max = 30;
+      wait_open();
+      map_default_pages();
+      slice = 5;
+      foreach (pages[p]) begin
+        for (int t = 0; t < 4096; t++) begin
+          logic [19:0] key;
+          key = {8'(pages[p]), 12'(t)};
+          if (int'(slice_of(key)) == slice && !request_count.exists(key)) begin
+            fresh.push_back(key);
+          end
+        end
+      end
+
+      // the table filled, then each cluster waits with a ninth key
+      hold_new_jobs = 1'b1;
+      for (int n = 0; n < PMT_ENTRIES / CLUSTERS + 1; n++) begin
+        for (int c = 0; c < CLUSTERS; c++) begin
+          logic [19:0] key;
+          key = fresh.pop_front();
+          send_quad(c, key, key_rate(key));
+        end
+      end
+      while (jobs.size() < PMT_ENTRIES && cycle - last_progress < 2000) begin
+        @(posedge clk);
+      end
+      wait_cycles(20);
+      if (req_valid != '1 || jobs.size() != PMT_ENTRIES) begin
+        report_error($sformatf("low room: %0d requests held and ports %b offering, expected %0d and all", jobs.size(),
+                               req_valid, PMT_ENTRIES));
+      end
+
+      feeding = 1'b1;
+      fork
+        begin
+          while (feeding) begin
+            for (int c = 0; c < CLUSTERS; c++) begin
+              if (send_queue[c].size() == 0) begin
+                logic [19:0] key;
+                key = fresh.pop_front();
+                send_quad(c, key, key_rate(key));
+              end
+            end
+            @(posedge clk);
+          end
+        end
+      join_none
+
+      pulsing = 1'b1;
+      foreach (passed[c]) begin
+        passed[c] = 0;
+        taken_before[c] = accepted_count[c];
+      end
+      worst = 0;
+      fork
+        begin
+          bit offered[CLUSTERS];
+          while (pulsing) begin
+            foreach (offered[c]) begin
+              offered[c] = req_valid[c] && quads_in_slice(c, slice) < 3 * PMT_ENTRIES / 8;
+            end
+            @(posedge clk);
+            #(clk_period * 0.01);
+            for (int c = 0; c < CLUSTERS; c++) begin
+              if (accepted_count[c] != taken_before[c]) begin
+                order.push_back(c);
+                passed[c] = 0;
+                for (int other = 0; other < CLUSTERS; other++) begin
+                  if (other != c && offered[other] && accepted_count[other] == taken_before[other]) begin
+                    passed[other]++;
+                    if (passed[other] > worst) begin
+                      worst = passed[other];
+                    end
+                    if (passed[other] == CLUSTERS) begin
+                      report_error($sformatf("low room in slice %0d: cluster %0d, offering all along, passed over by %0d openings in a row (order %p)",
+                                             slice, other, passed[other], order));
+                    end
+                  end
+                end
+                taken_before[c] = accepted_count[c];
+              end
+            end
+          end
+        end
+      join_none
+
+      // one entry freed every period cycles, oldest request first
+      foreach (periods[p]) begin
+        for (int turn = 0; turn < 6; turn++) begin
+          foreach (jobs[i]) begin
+            if (jobs[i].hold) begin
+              jobs[i].hold = 1'b0;
+              jobs[i].due = cycle;
+              break;
+            end
+          end
+          wait_cycles(periods[p]);
+        end
+      end
+      pulsing = 1'b0;
+      feeding = 1'b0;
+      wait_cycles(2);
+      $display("low room in slice %0d: %0d openings, clusters %p, a waiting port passed over at most %0d times",
+               slice, order.size(), order, worst);
+      release_jobs();
+      drain(5000);
+    endtask
+
+    // Two to four new keys of one slice and set, from different ports 0 to 5 cycles apart, into an empty set, a
+    // set of an older epoch or a set that holds two current keys. The set has a free way for each key, so each key
+    // is held after its completion and a quad of each hits.
+    task run_set_misses();
+      logic [8:0] tags[$] = '{9'd16, 9'd48, 9'd17, 9'd49, 9'd18, 9'd50, 9'd19, 9'd51};
+      int sets[4][6];
+      int slice;
+      latency_min = 10;
+      latency_max = 40;
+      wait_open();
+      map_default_pages();
+
+      // a fresh set of its own for every case, in slices taken in turn
+      slice = 0;
+      for (int variant = 0; variant < 4; variant++) begin
+        for (int gap = 0; gap < 6; gap++) begin
+          int set;
+          slice = (slice + 3) % SLICES;
+          set = 255;
+          while (set > 0 && (set_used.exists({3'(slice), 8'(set)}) || model.set_keys.exists({3'(slice), 8'(set)}))) begin
+            set--;
+          end
+          set_used[{3'(slice), 8'(set)}] = 1'b1;
+          sets[variant][gap] = slice * 256 + set;
+        end
+      end
+
+      // variant 2: four keys shaded, then a new epoch
+      for (int gap = 0; gap < 6; gap++) begin
+        for (int t = 0; t < 4; t++) begin
+          logic [19:0] key;
+          key = key_from(3'(sets[2][gap] / 256), 8'(sets[2][gap] % 256), tags[4 + t]);
+          send_quad(t, key, key_rate(key));
+        end
+      end
+      drain(3000);
+      write_epoch(epoch_value + 20'd1);
+      settle_epoch();
+
+      // variant 3: two keys shaded in the current epoch
+      for (int gap = 0; gap < 6; gap++) begin
+        for (int t = 0; t < 2; t++) begin
+          logic [19:0] key;
+          key = key_from(3'(sets[3][gap] / 256), 8'(sets[3][gap] % 256), tags[6 + t]);
+          send_quad(t, key, key_rate(key));
+        end
+      end
+      drain(3000);
+
+      for (int variant = 0; variant < 4; variant++) begin
+        for (int gap = 0; gap < 6; gap++) begin
+          logic [19:0] keys[$];
+          logic [19:0] held[$];
+          string where;
+          int set;
+          slice = sets[variant][gap] / 256;
+          set = sets[variant][gap] % 256;
+          keys.delete();
+          held.delete();
+          for (int t = 0; t < ((variant == 1) ? 4 : 2); t++) begin
+            keys.push_back(key_from(3'(slice), 8'(set), tags[t]));
+          end
+          if (variant == 3) begin
+            held.push_back(key_from(3'(slice), 8'(set), tags[6]));
+            held.push_back(key_from(3'(slice), 8'(set), tags[7]));
+          end
+          where = (variant == 2) ? "a set of an older epoch" : ((variant == 3) ? "a set holding two keys" : "an empty set");
+
+          foreach (keys[i]) begin
+            if (i > 0) begin
+              wait_cycles(gap);
+            end
+            send_quad(i, keys[i], key_rate(keys[i]));
+          end
+          drain(3000);
+          foreach (keys[i]) begin
+            send_quad((i + 2) % CLUSTERS, keys[i], key_rate(keys[i]));
+          end
+          foreach (held[i]) begin
+            send_quad(i, held[i], key_rate(held[i]));
+          end
+          drain(3000);
+          foreach (keys[i]) begin
+            if (request_count[keys[i]] != 1) begin
+              report_error($sformatf("key %05h, one of %0d misses %0d cycles apart into %s (slice %0d set %02h), was shaded %0d times",
+                                     keys[i], keys.size(), gap, where, slice, set, request_count[keys[i]]));
+            end
+          end
+          foreach (held[i]) begin
+            if (request_count[held[i]] != 1) begin
+              report_error($sformatf("key %05h, held in slice %0d set %02h before %0d misses %0d cycles apart, was shaded %0d times",
+                                     held[i], slice, set, keys.size(), gap, request_count[held[i]]));
+            end
+          end
+        end
+      end
+    endtask
+
+    // Every port floods one slice with new keys while the scheduler holds few credits or completes quickly. A key
+    // must get its shading request before its slice sends busy_requests requests of other keys, and a key whose
+    // completion was taken must be answered within busy_replay cycles. The specification gives no bound for
+    // either, so both are generous against the rotating order of the pending-miss entries.
+    int busy_requests = 2 * PMT_ENTRIES;
+    int busy_replay = 300;
+
+    task flood_slice(input int slice, input int credits, input int credit_max, input int latency, input int span);
+      logic [19:0] fresh[$];
+      logic [19:0] watched[$];
+      int baseline[logic [19:0]];
+      int pages[$] = '{8, 9, 24, 25};
+      int most_passed;
+      int slowest;
+      longint start;
+      longint quads;
+      credit_limit = credits;
+      credit_delay_max = credit_max;
+      latency_min = latency;
+      latency_max = latency;
+      foreach (pages[p]) begin
+        for (int t = 0; t < 4096; t++) begin
+          logic [19:0] key;
+          key = {8'(pages[p]), 12'(t)};
+          if (int'(slice_of(key)) == slice && !request_count.exists(key)) begin
+            fresh.push_back(key);
+          end
+        end
+      end
+      fresh.shuffle();
+
+      feeding = 1'b1;
+      fork
+        begin
+          while (feeding) begin
+            for (int c = 0; c < CLUSTERS; c++) begin
+              while (send_queue[c].size() < 2 && fresh.size() > 0) begin
+                logic [19:0] key;
+                key = fresh.pop_front();
+                send_quad(c, key, key_rate(key));
+                watched.push_back(key);
+              end
+            end
+            @(posedge clk);
+          end
+        end
+      join_none
+
+      most_passed = 0;
+      slowest = 0;
+      start = cycle;
+      quads = accepted_total;
+      while (cycle - start < span) begin
+        @(posedge clk);
+        for (int i = watched.size() - 1; i >= 0; i--) begin
+          logic [19:0] key;
+          key_history state;
+          key = watched[i];
+          state = model.key_state(key);
+          if (!request_count.exists(key)) begin
+            if (state.open.size() > 0 && !baseline.exists(key)) begin
+              baseline[key] = requests_by_slice[slice];
+            end else if (baseline.exists(key)) begin
+              int passed;
+              passed = requests_by_slice[slice] - baseline[key];
+              if (passed > most_passed) begin
+                most_passed = passed;
+              end
+              if (passed > busy_requests) begin
+                report_error($sformatf("busy slice %0d: key %05h accepted at %0d has no shading request after %0d requests of other keys (generous bound %0d, none specified)",
+                                       slice, key, state.open[0].accepted, passed, busy_requests));
+                watched.delete(i);
+              end
+            end
+          end else if (state.open.size() == 0) begin
+            watched.delete(i);
+          end else if (completion_cycle.exists(key)) begin
+            if (int'(cycle - completion_cycle[key]) > slowest) begin
+              slowest = int'(cycle - completion_cycle[key]);
+            end
+            if (cycle - completion_cycle[key] > busy_replay) begin
+              report_error($sformatf("busy slice %0d: key %05h completed at %0d has %0d quads unanswered after %0d cycles (generous bound %0d, none specified)",
+                                     slice, key, completion_cycle[key], state.open.size(), cycle - completion_cycle[key],
+                                     busy_replay));
+              watched.delete(i);
+            end
+          end
+        end
+      end
+      feeding = 1'b0;
+      $display("busy slice %0d, %0d credits: %0d quads in %0d cycles from %0d, a request waited for at most %0d others, an answer at most %0d cycles after its completion",
+               slice, credits, accepted_total - quads, span, start, most_passed, slowest);
+
+      // the credits held back are returned
+      credit_limit = MAX_CREDITS;
+      credit_delay_max = 4;
+      for (int i = 0; i < credits_withheld; i++) begin
+        credit_due.push_back(cycle + 1 + i);
+      end
+      credits_withheld = 0;
+      drain(10000);
+    endtask
+
+    task run_busy_slice();
+      wait_open();
+      map_default_pages();
+      flood_slice(6, 1, 30, 185, 1500);
+      flood_slice(2, 8, 3, 36, 1000);
+    endtask
+
   endclass
 
   bench_steps steps = new();
@@ -3058,6 +3521,7 @@ module afu_top_tb;
     end
     foreach (dropped_expected[s]) begin
       dropped_expected[s] = 0;
+      requests_by_slice[s] = 0;
     end
     seed = 1;
     if ($value$plusargs("seed=%d", seed)) begin
@@ -3110,6 +3574,11 @@ module afu_top_tb;
           "full_table": steps.run_full_table();
           "races": steps.run_races();
           "hot_slice": steps.run_hot_slice();
+          "port_resets": steps.run_port_resets();
+          "apb_resets": steps.run_apb_resets();
+          "low_room": steps.run_low_room();
+          "set_misses": steps.run_set_misses();
+          "busy_slice": steps.run_busy_slice();
           default: begin
             report_error($sformatf("unknown test %s", tests[t]));
           end
