@@ -18,7 +18,11 @@ help:
 -include flow/handoff.mk
 -include flow/eco.mk
 
-.PHONY: help test bench mutants signoff
+.PHONY: help test bench-runs bench mutants signoff
+
+# both revisions' run lists come from designs/bench_runs.py
+bench-runs:
+	python3 designs/bench_runs.py --check
 
 SIGNOFF_CORES ?= 8
 
@@ -44,4 +48,4 @@ signoff:
 	exit $$status
 
 # landing checks
-test: bench mutants slice-ci top-early-synth
+test: bench-runs bench mutants slice-ci top-early-synth

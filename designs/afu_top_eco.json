@@ -69,17 +69,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=merge +seed=2",
+      "+test=merge,races +seed=2",
       "+test=one_slice +seed=3",
-      "+test=stall +seed=4",
-      "+test=pages +seed=5",
+      "+test=stall,answer_order +seed=4",
+      "+test=pages,frames +seed=5",
       "+test=resets +seed=6",
       "+test=reset_pulses +seed=7",
-      "+test=frames +seed=8",
       "+test=random +seed=9 +rate_check=1 +rates",
       "+test=full_table +seed=10",
-      "+test=races +seed=11",
-      "+test=answer_order +seed=12"
+      "+test=port_resets,apb_resets,low_room +seed=12",
+      "+test=hot_slice +seed=13",
+      "+test=set_misses,busy_slice +seed=14"
     ]
   },
   "spec": "build/eco/src/doc/interface.rst",

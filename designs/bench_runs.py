@@ -1,0 +1,77 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import sys
+
+RUNS = [
+    "+test=workload +seed=1",
+    "+test=merge,races +seed=2",
+    "+test=one_slice +seed=3",
+    "+test=stall,answer_order +seed=4",
+    "+test=pages,frames +seed=5",
+    "+test=resets +seed=6",
+    "+test=reset_pulses +seed=7",
+    "+test=random +seed=9",
+    "+test=full_table +seed=10",
+    "+test=port_resets,apb_resets,low_room +seed=12",
+    "+test=hot_slice +seed=13",
+    "+test=set_misses,busy_slice +seed=14",
+]
+
+# the rate-check revision sets RATE_CHECK in the random run and adds its own steps after it
+ECO_ARGUMENTS = {
+    "+test=random +seed=9": "+rate_check=1 +rates",
+}
+
+DESIGNS = {
+    "designs/afu_top.json": {},
+    "designs/afu_top_eco.json": ECO_ARGUMENTS,
+}
+
+
+def generated(path, extra):
+    with open(path) as file:
+        design = json.load(file)
+    design["bench"]["plusargs"] = [f"{run} {extra[run]}" if run in extra else run for run in RUNS]
+    return json.dumps(design, indent=2) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes the bench runs of both revisions of the top.")
+    parser.add_argument("--check", action="store_true", help="fail if a committed list differs, write nothing")
+    check = parser.parse_args().check
+
+    unknown = sorted(set(ECO_ARGUMENTS) - set(RUNS))
+    if unknown:
+        print(f"bench_runs: ECO arguments for runs that are not listed: {unknown}")
+        return 1
+
+    failed = False
+    for path, extra in DESIGNS.items():
+        text = generated(path, extra)
+        with open(path) as file:
+            committed = file.read()
+        if text == committed:
+            continue
+        if check:
+            wanted = json.loads(text)["bench"]["plusargs"]
+            found = json.loads(committed)["bench"]["plusargs"]
+            print(f"bench_runs: {path} differs from designs/bench_runs.py")
+            for run in found:
+                if run not in wanted:
+                    print(f"  listed, not generated: {run}")
+            for run in wanted:
+                if run not in found:
+                    print(f"  generated, not listed: {run}")
+            if wanted == found:
+                print("  same runs, other text")
+            failed = True
+        else:
+            with open(path, "w") as file:
+                file.write(text)
+            print(f"bench_runs: wrote {path}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
