@@ -3368,12 +3368,12 @@ module afu_top_tb;
       end
     endtask
 
-    // Every port floods one slice with new keys while the scheduler holds few credits or completes quickly. A key
-    // must get its shading request before its slice sends busy_requests requests of other keys, and a key whose
-    // completion was taken must be answered within busy_replay cycles. The specification gives no bound for
-    // either, so both are generous against the rotating order of the pending-miss entries.
-    int busy_requests = 2 * PMT_ENTRIES;
-    int busy_replay = 300;
+    // Every port floods one slice with new keys while the scheduler holds few credits or completes quickly. An
+    // entry sends its request after at most PMT_ENTRIES - 1 other requests of its slice, and from the transfer of
+    // its quad the slice may send one request a cycle for REQUEST_LIMIT cycles besides. The specification gives
+    // the replays an order but no time, so an answer must come within a generous 300 cycles of its completion.
+    localparam int BUSY_REQUESTS = PMT_ENTRIES - 1 + REQUEST_LIMIT;
+    localparam int BUSY_REPLAY = 300;
 
     task flood_slice(input int slice, input int credits, input int credit_max, input int latency, input int span);
       logic [19:0] fresh[$];
@@ -3436,9 +3436,9 @@ module afu_top_tb;
               if (passed > most_passed) begin
                 most_passed = passed;
               end
-              if (passed > busy_requests) begin
-                report_error($sformatf("busy slice %0d: key %05h accepted at %0d has no shading request after %0d requests of other keys (generous bound %0d, none specified)",
-                                       slice, key, state.open[0].accepted, passed, busy_requests));
+              if (passed > BUSY_REQUESTS) begin
+                report_error($sformatf("busy slice %0d: key %05h accepted at %0d has no shading request after %0d requests of other keys (bound %0d)",
+                                       slice, key, state.open[0].accepted, passed, BUSY_REQUESTS));
                 watched.delete(i);
               end
             end
@@ -3448,10 +3448,10 @@ module afu_top_tb;
             if (int'(cycle - completion_cycle[key]) > slowest) begin
               slowest = int'(cycle - completion_cycle[key]);
             end
-            if (cycle - completion_cycle[key] > busy_replay) begin
+            if (cycle - completion_cycle[key] > BUSY_REPLAY) begin
               report_error($sformatf("busy slice %0d: key %05h completed at %0d has %0d quads unanswered after %0d cycles (generous bound %0d, none specified)",
                                      slice, key, completion_cycle[key], state.open.size(), cycle - completion_cycle[key],
-                                     busy_replay));
+                                     BUSY_REPLAY));
               watched.delete(i);
             end
           end
