@@ -6,13 +6,15 @@ module afu_admission
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 port_reset_n,
   input  logic                 closed,
   input  logic [3:0]           req_valid,
   input  logic [3:0][3:0]      entry_valid,
   input  logic [3:0][3:0][2:0] entry_slice,
   input  logic [3:0][7:0]      answered,
   input  logic [3:0]           answer_backlog,
-  output logic [3:0]           req_ready
+  output logic [3:0]           req_ready,
+  output logic [3:0]           port_ready
 );
 
   localparam int HELD_BITS = $clog2(CLUSTER_CAP + 1);
@@ -117,26 +119,36 @@ module afu_admission
 
   assign contending = qualified & offered_q;
 
+  logic [3:0] chosen;
+  logic [1:0] next_turn;
+
   always_comb begin
+    chosen = '0;
+    for (int k = 3; k >= 0; k--) begin
+      if (contending[2'(k) + turn_q]) begin
+        chosen = '0;
+        chosen[2'(k) + turn_q] = 1'b1;
+      end
+    end
+    next_turn = {chosen[1] | chosen[2], chosen[0] | chosen[2]};
     opened = '0;
     if (room_four) begin
       opened = qualified;
     end else if (room_one) begin
-      for (int k = 3; k >= 0; k--) begin
-        if (contending[2'(k) + turn_q]) begin
-          opened = '0;
-          opened[2'(k) + turn_q] = 1'b1;
-        end
-      end
+      opened = chosen;
     end
   end
 
+  // the turn moves past the port opened, so that entries freed at a steady period reach the waiting
+  // ports in turn
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       turn_q <= '0;
       offered_q <= '0;
     end else begin
-      turn_q <= turn_q + 2'd1;
+      if (room_one && !room_four && contending != '0) begin
+        turn_q <= next_turn;
+      end
       offered_q <= req_valid;
     end
   end
@@ -225,6 +237,23 @@ module afu_admission
   end
 
   assign req_ready = ready_q;
+
+  // The pins take a copy of ready_q that also clears at once when rst_n falls, so that no quad
+  // transfers while the clk domain is in reset. It has no scan flop, so the logic inside reads
+  // ready_q, which differs from it only while the reset is asserted.
+  logic [3:0] ready_port_q;
+
+  always_ff @(posedge clk or negedge port_reset_n) begin
+    if (!port_reset_n) begin
+      ready_port_q <= '0;
+    end else if (!rst_n) begin
+      ready_port_q <= '0;
+    end else begin
+      ready_port_q <= opened;
+    end
+  end
+
+  assign port_ready = ready_port_q;
 
   logic [7:0][TOTAL_BITS+1:0] total_check;
 

@@ -4,6 +4,7 @@ module afu_response_fifo #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 port_reset_n,
   input  logic                 test_enable,
   input  logic [7:0][61:0]     answer,
   input  logic [7:0][3:0]      replay_keep,
@@ -262,17 +263,27 @@ module afu_response_fifo #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid_q <= 1'b0;
       spare_valid_q <= 1'b0;
       taken_q <= 1'b0;
     end else begin
       taken_q <= head_valid_q && rsp_ready;
       if (head_free) begin
-        head_valid_q <= head_load;
         spare_valid_q <= spare_valid_q && send;
       end else if (send) begin
         spare_valid_q <= 1'b1;
       end
+    end
+  end
+
+  // The head's valid drives rsp_valid and also clears at once when rst_n falls, so that no answer is
+  // offered while the clk domain is in reset. It has no scan flop, and test_mode hands rst_n to it.
+  always_ff @(posedge clk or negedge port_reset_n) begin
+    if (!port_reset_n) begin
+      head_valid_q <= 1'b0;
+    end else if (!rst_n) begin
+      head_valid_q <= 1'b0;
+    end else if (head_free) begin
+      head_valid_q <= head_load;
     end
   end
 
