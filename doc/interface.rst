@@ -282,8 +282,12 @@ Shading request and completion
 
 ``sh_req_valid`` is high for one cycle per request and only while the unit
 holds a credit, which it then spends. Each cycle with ``sh_req_credit`` high
-returns one credit. The unit holds at most 15 credits, and a credit returned
-beyond that is lost. Requests from the eight slices are sent round-robin.
+returns one credit. A credit returned in cycle k counts from the edge that ends
+cycle k + 1, and a spent credit stops counting at the edge that starts its
+request's cycle of ``sh_req_valid``. The unit holds at most 15 credits. A
+credit returned in cycle k is lost only if the count is 15 in cycle k + 1 and
+no request starts at the edge that ends that cycle, so a return that meets a
+spend is kept. Requests from the eight slices are sent round-robin.
 
 .. list-table:: ``sh_req_data[63:0]``
    :header-rows: 1
@@ -422,8 +426,12 @@ response. Accesses are 32-bit. ``apb_paddr[1:0]`` is ignored.
      - read/write
      - page word of page ``p`` (0 to 255)
 
-Other addresses read as zero and ignore writes. ``apb_pslverr`` is high only
-for an access made while the ``clk`` domain is in reset, which has no effect.
+Other addresses read as zero and ignore writes. Bits that the table does not
+name read 0, and writes to the read-only registers (``STATUS`` and
+``DROPPED``) are ignored. A read of ``STATUS`` samples the credit count at one
+``clk`` edge while the access is in the ``clk`` domain. ``apb_pslverr`` is high
+only for an access made while the ``clk`` domain is in reset, which has no
+effect.
 Every access takes at least five ``pclk`` cycles, because it is carried into the
 ``clk`` domain by a four-phase handshake with held data.
 
@@ -439,6 +447,12 @@ A page-table write and a lookup of the same page meet in an order that is
 free: a quad accepted before the APB access completes may see the old or the
 new word, and a quad accepted after it sees the new word.
 
+A write to ``EPOCH`` or ``CONTROL`` meets the quads around it in the same way.
+An idle unit can apply the write, and take quads under it, before the write's
+APB access completes. A quad accepted before the access completes may
+therefore be served under the old or the new value, and a quad accepted after
+it is served under the new.
+
 Throughput and latency
 ----------------------
 
@@ -446,11 +460,7 @@ Each slice takes one quad, replay, tag fill or page-table access per cycle.
 Each cluster port accepts up to one quad a cycle. A hit takes six cycles from
 its request transfer to the first cycle of ``q<c>_rsp_valid`` when it waits for
 nothing, and at most 11 while its cluster's ``q<c>_rsp_ready`` stays high. A
-miss has no bound. Among the answers waiting for one port, the answer of a quad
-taken earlier leaves first, and an answer of a replay leaves only when no answer
-of a quad is waiting. Answers of quads taken 15 cycles or more before, which
-occur only while ``q<c>_rsp_ready`` is low, count as equally old and leave in
-the order in which they reached the port's store.
+miss has no bound.
 
 Admission
 ~~~~~~~~~
@@ -473,7 +483,9 @@ counts one cycle after it leaves the slice.
   cluster waiting in the issue windows for that slice would be more than five,
   counting one more from each cluster that did the same and a second from each
   of those whose port is open in this cycle. This guess lapses once it has held
-  the port low for 15 cycles,
+  the port low for 15 consecutive cycles. Closing the port removes its own
+  second count, so the port may open again in the next cycle, and on an idle
+  unit ``q<c>_req_ready`` may alternate for as long as the guess stands,
 * cluster ``c`` holds ``3 * PMT_ENTRIES / 8`` quads (12) in some slice,
 * fewer than four more quads fit in some slice, which holds ``PMT_ENTRIES``
   quads of all clusters, and the port is not the one chosen below,
@@ -486,10 +498,8 @@ before and that meet the other conditions. No slice ever holds more
 quads than it has pending-miss entries, so every admitted quad can always take
 an entry and a miss-list word as a miss without waiting on a completion.
 
-The answer condition matters after ``q<c>_rsp_ready`` has been low. The store
-then holds answers of quads taken earlier, which leave first, and a quad taken
-in the first cycle of ``q<c>_rsp_ready`` high would otherwise wait behind more
-answers than the port can send within its bound.
+The answer condition takes effect only after ``q<c>_rsp_ready`` has been low,
+while the response store still holds answers of quads taken earlier.
 
 A merged quad is counted like any other. The slice boundary does not tell
 whether a quad that left stage 4 without an answer allocated an entry or merged
@@ -498,7 +508,11 @@ answered, so a merged quad of a stalled cluster can hold an entry that another
 cluster allocated. Counting every quad inside as one entry is what bounds the
 entries held.
 
-A cluster whose ``q<c>_rsp_ready`` stays low stalls only itself. Its quads hold
+A cluster whose ``q<c>_rsp_ready`` stays low stalls only itself, except that a
+write that waits for the unit to empty (such as an epoch change or a clear)
+waits until that cluster has taken enough answers for its quads and replays to
+leave the issue windows and slices, and no port accepts quads meanwhile. Its
+quads hold
 at most 12 of any slice's 32 pending-miss entries and 12 of its 128 miss-list
 words, the other clusters keep at least 20 entries, and replays of other
 clusters pass it.

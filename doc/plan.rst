@@ -278,7 +278,8 @@ taken earliest leaves first, so a quad that waited for its slice is not queued
 again behind younger ones. The order of the waiting answers is kept in 56
 registers, and a new answer is compared only with the others by its age. The
 age counts the cycles by which the answer is later than an unhindered hit and
-stops at 9, which is 15 cycles after the quad was taken. It is counted in the
+stops at 9, which is 15 cycles after the quad was taken, and answers of equal
+age leave in the order in which they reached the store. It is counted in the
 issue window and goes on while a claim is held on its bus, so it cannot wrap
 however long the quad waits for room in the store. A
 replay answer always passes the ring, which keeps its flags, taken from its
