@@ -459,8 +459,11 @@ Throughput and latency
 Each slice takes one quad, replay, tag fill or page-table access per cycle.
 Each cluster port accepts up to one quad a cycle. A hit takes six cycles from
 its request transfer to the first cycle of ``q<c>_rsp_valid`` when it waits for
-nothing, and at most 11 while its cluster's ``q<c>_rsp_ready`` stays high. A
-miss has no bound.
+nothing. No bound on a hit's latency is derived, because the tag fills of its
+slice, which follow the completions, can hold it for as long as they go on.
+With its cluster's ``q<c>_rsp_ready`` high from the transfer to the answer,
+the longest hit measured is 36 cycles, behind completions that reach its slice
+one a cycle (the plan's section on the hit latency bound). A miss has no bound.
 
 Admission
 ~~~~~~~~~

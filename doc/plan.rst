@@ -161,58 +161,83 @@ takes a stage-1 slot. The wait of a hit then seldom includes a fill bubble.
    * - 6
      - head register beside the pins, which drives ``q<c>_rsp_valid``
 
-An unhindered hit therefore takes six cycles, and the limit of 11 leaves five
-cycles of waiting. Because answers leave oldest first and a port takes at most
-one quad a cycle, the answers of a port meet every bound of transfer cycle plus
-11 whenever each quad of that port is claimed within five cycles of its
-transfer: sending each answer in the cycle of its own bound is one schedule
-that meets all of them, and oldest first is earliest deadline first. That
-holds only for quads taken while ``q<c>_rsp_ready`` stays high. After a spell
-of ``q<c>_rsp_ready`` low the store, the pair and the window can hold 13
-answers and quads older than a new quad, which the port sends at one a cycle,
-and the full store also delays the claims. A port therefore waits while every
-slot of its store is reserved and both registers of the pair are full. The slice wait
-cannot be bounded at admission, because four ports may each send a quad to one
-slice in each of two cycles before the first of them is seen. Eight hits for
-one idle slice in two such cycles leave the last one 12 cycles, because they
-need eight stage-1 slots and the bounds of all eight end within seven.
-Bounding that case needs the slice of the quad at the pins in the
-``req_ready`` decision, which the 390 ps left after the port's input delay
-do not allow, or fewer open ports. Admission closes
-every port while a slice has more than six quads waiting in the windows, and a
-port that is sending a run of quads to a slice that is already deep, and the
-limit of 11 rests on the latency assertion of the testbench and on the workload
-over seeds 1 to 31. The claims of the current cycle are left out of the window
-count. That lag frees a window slot one cycle later and cost 6 quads per 1000
-cycles in the workload, but it ended every hit over 11 cycles that the runs of
-quads for one slice had caused.
+An unhindered hit therefore takes six cycles. Admission closes every port
+while a slice has more than six quads waiting in the windows, and a port that
+is sending a run of quads to a slice that is already deep. The claims of the
+current cycle are left out of the window count. That lag frees a window slot
+one cycle later and cost 6 quads per 1000 cycles in the workload, but it
+removed the hits over 11 cycles that runs of quads for one slice gave in the
+workload.
+After a spell of ``q<c>_rsp_ready`` low the store, the pair and the window can
+hold 13 answers and quads older than a new quad, which the port sends at one a
+cycle, and the full store also delays the claims. A port therefore waits while
+every slot of its store is reserved and both registers of the pair are full.
 
 Hit latency bound
 ~~~~~~~~~~~~~~~~~
 
 A quad transferred at edge t is claimed at edge t + 1 at the earliest, and
-each edge that it waits for its claim adds one cycle to its answer. After the
-claim nothing waits while ``q<c>_rsp_ready`` is high, as shown above. A hit
-therefore meets the limit of 11 when it is claimed by edge t + 6. A slice takes
-one claim an edge.
+each edge that it waits for its claim adds one cycle to its answer, as does a
+claim that its slice holds back for a lowered ``in_ready``. While
+``q<c>_rsp_ready`` stays high the port adds no wait of its own. Answers leave
+the store oldest first at one a cycle, and a port takes at most one quad a
+cycle, so if every quad of a port is claimed by edge t + c, every hit of that
+port is answered within c + 5 cycles of its transfer: sending each answer in
+the cycle of its own limit is one schedule that meets all of them, and oldest
+first is earliest deadline first. A hit meets the limit of 11 when it is
+claimed by edge t + 6. The claim waits for the sources below.
 
-``q<c>_req_ready`` comes from a register, so the decision for a transfer at
-edge k is made in the cycle that ends at edge k - 1. It sees the windows as
-they stand after edge k - 2, with the slice of each quad from the register
-beside the port register. Two groups of quads are not seen yet: up to u quads
-transferred at edge k - 1, where u is the number of ports open for that edge,
-and the a quads that the ports opened now take at edge k. Any of them may be
-for the slice s that already has K quads waiting in the windows. The waiting
-quads are older, so they are claimed first, and they can use the claim at
-edge k - 1. The unseen quads can be claimed from edge k on, those of edge
-k - 1 by edge k + 5 and those of edge k by edge k + 6. Oldest first meets all
-of these limits exactly when, for every slice,
+Quads ahead in the windows
+  ``q<c>_req_ready`` comes from a register, so the decision for a transfer at
+  edge k is made in the cycle that ends at edge k - 1. It sees the windows as
+  they stand after edge k - 2, with the slice of each quad from the register
+  beside the port register. Two groups of quads are not seen yet: up to u
+  quads transferred at edge k - 1, where u is the number of ports open for
+  that edge, and the a quads that the ports opened now take at edge k. Any of
+  them may be for the slice s that already has K quads waiting in the windows.
+  The waiting quads are older, so they are claimed first, and they can use the
+  claim at edge k - 1. The unseen quads can be claimed from edge k on, those of
+  edge k - 1 by edge k + 5 and those of edge k by edge k + 6. With one claim an
+  edge, oldest first meets all of these limits exactly when, for every slice,
+  ``max(K, 1) + u + a <= 8``, which counts the eight claims from edge k - 1 to
+  edge k + 6. An idle slice (K = 0) leaves seven of them to the unseen quads,
+  since none of those can take the claim at edge k - 1. Admission lets K reach
+  6 with u = a = 4, so a hit can find 13 older quads of its slice in the
+  windows, 11 when the slice took one at each of edges k - 1 and k. At one
+  claim an edge that is 19 and 17 cycles.
 
-``max(K, 1) + u + a <= 8``
+Order among equals
+  The allocator ranks quads by their age in the window, counted to 7. Quads 7
+  or more cycles old rank equal, and among them the clusters take turns by a
+  pointer that steps every cycle, whichever cluster wins. A hit that has
+  waited 7 cycles can then be passed by younger quads that have waited as long.
 
-which counts the eight claims from edge k - 1 to edge k + 6. An idle slice
-(K = 0) leaves seven of them to the unseen quads, since none of those can take
-the claim at edge k - 1.
+Offer limits
+  A cluster offers only its two oldest eligible quads, only its oldest while
+  its store has room for one claim, and its quads for one slice in order. A hit
+  can therefore wait for its own cluster's older quads of other slices, and
+  through them for those slices.
+
+Tag fills
+  A completion with status 0 takes one stage-1 slot of its slice, at most every
+  other cycle. The completion queue holds a completion while its slice has
+  quads waiting, but only until four wait, so completions sent one a cycle for
+  one slice reach it one a cycle. The slice then takes a claim only every other
+  edge, and each quad ahead of a hit costs it two edges. While quads are
+  offered for the slice no replay of it is granted and no entry retires, so up
+  to 31 fills, one for each entry but the hit's own count, fall into one wait.
+  The pointer of the order among equals has a period of four cycles, the fill
+  slots one of two, so for as long as the fills go on, a cluster's turn can fall
+  on every fill slot, and its quads of that slice, once 7 cycles old, are not
+  claimed until the fills end.
+
+Page-table accesses
+  An APB write to the page table takes one slot in every slice, and a read
+  one in slice 0, at most one every five ``pclk`` periods (45 cycles).
+
+Replays
+  A replay takes only a slot that no quad wants. A replay claim held back by a
+  fill slot delays the next quad by one edge, which counts with that fill.
 
 At four quads a cycle every port is open at every edge, so u = a = 4. If all
 eight quads are hits for one idle slice, the last one is answered after 12
@@ -252,17 +277,61 @@ current cycle, the peak reaches only 3,946 to 3,956 quads per 1000 cycles (run
 
 The present admission does not keep that condition, because doing so costs
 about a fifth of the rate: attempt 1 of run ``rtl-6``, which opens at most
-8 - u - max(K, 1) ports, holds every hit within 11 cycles in every run but
+8 - u - max(K, 1) ports, holds every hit of the bench within 11 cycles but
 takes 3,165 quads per 1000 cycles in the peak traffic of the workload run,
-against 3,907. The present admission closes ports by the depth limit and the
-run check described above. A hit then meets the bound of 11 cycles whenever
-the condition held for its slice at the decision for its transfer, the
-cluster's ``q<c>_rsp_ready`` stayed high and no tag fill or page-table access
-took the slice's input in the wait. The frame workload (seeds 1 to 31), the
-peak traffic and every run of the bench but ``hot_slice`` keep it. The
-``hot_slice`` run offers eight hits for one idle slice at two edges and gives
-hits of 12 to 15 cycles, as derived, so the bound is asserted on every hit by
-the testbench and stands as a listed miss.
+against 3,907. It leaves the fills and the order among equals as they are. The
+limit of 11 is asserted on every hit by the testbench and stands as a listed
+miss.
+
+The quads ahead alone bound a hit at 19 cycles. The other sources add to that
+without a bound that can be derived here, because the offer limits chain a
+hit to the waits of other slices, and the fills can add up to 31 slots to a
+wait and hold one cluster's quads through all of them when the turn falls on
+the fill slots. The longest
+hit is therefore a measured figure. Over the runs below, 415 runs with 9.7
+million timed hits on the RTL of commit ``5cb141a`` with commits ``3275f24``
+and ``2d40ee0`` merged, the longest hit took 36 cycles, behind completions that
+reached its slice one a cycle while page-table writes ran. In traffic without
+tag fills or page-table writes the longest hit took 17. The turn falling on the
+fill slots was seen in the traces of the longest hits. 36 cycles is the longest
+seen, not a bound. The runs use the testbench as ``signoff`` builds it, with
+its checks and its timing of hits (``q<c>_rsp_ready`` high from the transfer to
+the answer), and traffic written for them that is not kept.
+
+.. list-table:: Longest measured hits
+   :header-rows: 1
+
+   * - Traffic
+     - Runs
+     - Longest hit, cycles
+   * - the bench's runs but ``workload``
+     - seeds 1 to 12 each
+     - 17 (``hot_slice``), 12 (``pages``), at most 11 in the others
+   * - ``workload``
+     - seeds 1 to 40
+     - 11 in the frames, 11 to 13 in the peak traffic
+   * - hits on warm tags, every port in every cycle, 30 to 100% of them for one
+       slice
+     - 21
+     - 17
+   * - two to four hits from every port for one idle slice, with other hits
+       between
+     - 11
+     - 17
+   * - hits as above with a page-table write every 50 to 100 cycles
+     - 5
+     - 18
+   * - hits as above with 8 to 96 misses of new keys held, then completed one
+       a cycle, every 100 to 300 cycles
+     - 104
+     - 33
+   * - the same with a page-table write every 40 to 100 cycles
+     - 50
+     - 36
+   * - every port sending every other quad to one slice, with 8 to 24 held
+       misses of it completed every 2 to 6 cycles, at each phase of the turn
+     - 52
+     - 34
 
 Response path
 ~~~~~~~~~~~~~
