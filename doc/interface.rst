@@ -527,16 +527,31 @@ The peak rate is four quads a cycle at the pins, one on each port. Eight
 slices serve them, so that the uneven share of quads that the hash gives each
 slice in a short stretch of traffic seldom leaves a port waiting. The peak rate
 is measured on warm tags: every tile that the traffic asks for is resident and
-was shaded in the current epoch, so every quad hits. Every port offers a quad
-in every cycle with its ``q<c>_rsp_ready`` high. Each quad asks for a tile of
-one foveated frame (the tiles within 9 tiles of the gaze point, finer near it),
-drawn at random with each tile weighted by the 14 to 18 quads that the frame
-sends to it, so the slices see the spread that the hash gives such a frame.
+was shaded in the current epoch, so every quad hits.
 
-The frame workload sends four such frames at a gaze point that moves between
-them, with a new ``EPOCH`` for each frame. A new tile starts every 16 quads and
-is revisited every 64 quads, so one quad in sixteen meets a tile that is not
-yet shaded in the frame, as at the start of a real frame.
+The frame workload sends four foveated frames over the atlas square of the
+resident pages 8, 9, 24 and 25. Tile (x, y), with x and y from 0 to 127, lies
+in page 8 + 16 floor(y / 64) + floor(x / 64) at column x mod 64 and row
+y mod 64. A frame holds the tiles within 9 tiles of its gaze point, finer near
+it, and sends each of them 14 to 18 quads, the count drawn for each tile and
+frame. The gaze point starts at tile (58, 67) and moves by -3 to 3 tiles
+along each axis after each frame, and every frame after the first writes a new
+``EPOCH``. The quads of a frame are ordered over all four ports together.
+With the tiles numbered in raster order, quad n of tile t takes place
+16 t + 64 n (ties by tile), so a new tile starts every 16 quads and is
+revisited every 64 quads, and one quad in sixteen meets a tile that is not yet
+shaded in the frame, as at the start of a real frame. The quads are dealt to
+the ports four at a time, one to each port in a random order, and every
+``q<c>_rsp_ready`` stays high. The scheduler holds 15 credits, returns each 1
+to 4 cycles after its request and completes each request 24 to 48 cycles after
+it. Every draw is uniform.
+
+The peak traffic follows the frame workload in the same run and asks for the
+tiles of its last frame. They are dealt from a shuffled deck that holds each
+tile as often as that frame sent it, and a new deck is shuffled when one is
+used up. The ports take from the deck in turn, port 0 first, each keeping two
+quads ready, so every port offers a quad in every cycle with its
+``q<c>_rsp_ready`` high.
 
 .. list-table::
    :header-rows: 1
@@ -568,15 +583,15 @@ yet shaded in the frame, as at the start of a real frame.
 
 A quad of a new frame can be answered only after a tile of that frame has been
 shaded, which takes the scheduler's own latency and the miss and replay paths.
-In this revision the first answer leaves 56 to 63 cycles after the frame's first
-transfer. A port sends at most one answer a cycle, so a frame of ``N`` cycles
-whose first answer leaves after ``A`` cycles takes at most ``4 (N - A) + H``
-quads, where ``H`` is the number of quads still held in the unit at its last
-transfer. With frames of about 1,100 cycles, ``A`` of about 60 and ``H`` of a
-few dozen, the frame workload cannot exceed about 3,800 quads per 1000 cycles,
-so it does not measure the peak rate. A frame at 90 Hz lasts ten million
-cycles at 900 MHz, so the wait for its first answers costs the unit a
-negligible part of its rate.
+In this revision the first answer leaves 47 to 71 cycles after the frame's
+first transfer (seeds 1 to 40). A port sends at most one answer a cycle, so a
+frame of ``N`` cycles whose first answer leaves after ``A`` cycles takes at
+most ``4 (N - A) + H`` quads, where ``H`` is the number of quads still held in
+the unit at its last transfer. With frames of about 1,100 cycles, ``A`` of
+about 60 and ``H`` of a few dozen, the frame workload cannot exceed about 3,800
+quads per 1000 cycles, so it does not measure the peak rate. A frame at 90 Hz
+lasts ten million cycles at 900 MHz, so the wait for its first answers costs
+the unit a negligible part of its rate.
 
 Resets
 ------
