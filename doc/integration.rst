@@ -326,16 +326,19 @@ Each item below is listed in ``signoff/pending`` or in the README's targets.
        registers of the unit, and the shift setup from ``rst_n``'s shift
        budget meeting the crossing bound.
    * - workload rate
-     - 3,701 quads per 1000 cycles against 3,950 (workload, seed 1)
-     - The four request ports together take 3.70 quads a cycle on the
-       workload, less at frame starts, where misses fill the pending-miss
-       tables.
+     - 3,896 to 3,912 quads per 1000 cycles on the peak traffic against
+       3,950, 3,633 to 3,709 on the frame workload (workload run, seeds 1 to
+       40)
+     - The four request ports together take 3.9 quads a cycle on warm tags
+       and 3.6 to 3.7 on foveated frames, less at frame starts, where misses
+       fill the pending-miss tables.
    * - hit latency
-     - at most 11 cycles on every workload and stall seed; 15 to 17 cycles in
-       the ``hot_slice`` run
-     - The bound is asserted in the testbench, not proved. Eight hits from
-       four ports to one idle slice within two cycles can take up to 17
-       cycles, so a latency FIFO sized for 11 can overflow in that case.
+     - 36 cycles, the longest measured, with no bound derived; 17 in traffic
+       without tag fills or page-table writes, 12 for eight hits for one idle
+       slice within two cycles (plan, hit latency bound)
+     - A hit that meets a run of completions for its slice can wait until
+       they end. A latency FIFO sized for 36 holds every hit measured but not
+       every one possible, and one sized for 11 overflows.
    * - top cells
      - 46,580 synthesized (``top-16``) against the ceiling of 28,000
      - The die is 373.7 by 439.0 um rather than the planned 355 by 380 um.

@@ -71,9 +71,14 @@ the flow's own mode shows the synchronizers' removal checks to hold repair.
 The rate and latency goals cannot both be met by this structure: a bound of 11
 cycles for every arrival pattern allows at most 3.5 quads a cycle with a
 registered `req_ready` (the plan's section on the hit latency bound). The
-peak rate on warm tags is 3907 quads per 1000 cycles, and the `hot_slice` run
-gives hits of 12 to 15 cycles; of three admission attempts, the one that holds
-11 cycles takes 3,165 (`runs/rtl-6.rst`). Both stay listed.
+peak rate on warm tags is 3,896 to 3,912 quads per 1000 cycles over 40 seeds.
+No bound on a hit's latency is derived: completions that reach one slice one a
+cycle halve its rate, and the allocator's turn among equally old quads can
+fall on every tag fill, so one cluster's hits of that slice wait until the
+completions end. The longest hit measured is 36 cycles, and 17 in traffic
+without tag fills or page-table writes; of three admission attempts, the one
+that holds 11 cycles in the bench takes 3,165 (`runs/rtl-6.rst`). Both stay
+listed.
 
 The functional ECO (a hit also needs the stored shading rate to be at least as
 fine as the quad asks, under a new CONTROL bit) is a patch in `eco/` with its
@@ -106,8 +111,8 @@ proves: the window quads' path through the allocator alone goes from 958.6 to
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| peak rate on warm tags (`bench_quads_per_kcycle`) | at least 3950 | 3907 (miss; 1,271 of 1,843 refused port cycles by the window room check, 572 by the run check); frame workload 3701, whose frame starts bound it at about 3,800 | bench `test=workload`, seed 1 (`runs/bench-6.rst`) |
-| longest hit (`bench_max_hit_cycles`) | at most 11 | 11 in the peak traffic (seed 1); 12 to 15 in the listed `hot_slice` run, seed 13 (miss; at most 3.5 quads a cycle can hold 11 for every arrival pattern, plan's hit latency bound) | bench; `runs/bench-6.rst`, `runs/rtl-6.rst` |
+| peak rate on warm tags (`bench_quads_per_kcycle`) | at least 3950 | 3,896 to 3,912 over seeds 1 to 40, 3907 on seed 1 (miss; on seed 1, 1,271 of 1,843 refused port cycles by the window room check, 572 by the run check); frame workload 3,633 to 3,709 (3,675 on seed 1), whose frame starts bound it at about 3,800 | bench `test=workload`, seeds 1 to 40, RTL of `5cb141a` with `3275f24` and `2d40ee0` merged (traffic in the interface specification's rate and latency figures); refusals of seed 1 in `runs/bench-6.rst` |
+| longest hit (`bench_max_hit_cycles`) | at most 11 | 36, the longest measured, with no bound derived (miss; behind completions that reach the hit's slice one a cycle); the workload run 11 to 13 over seeds 1 to 40, 11 on seed 1; the listed `hot_slice` run 12 to 15 on seed 13 | 415 runs of the bench with scratch traffic, RTL of `5cb141a` with `3275f24` and `2d40ee0` merged (plan, hit latency bound); `runs/rtl-6.rst` |
 | bench runs | all pass | top 15 of 16 items, the listed `hot_slice` run failing (hits of 12 to 15 cycles); slice 14 of 14 | `.ci/run` on commit `e54a849`, four pinned cores, 32 min |
 | mutants | 85% of all, 70% of control | slice passes; top listed, since every run must pass with no mutant in while `hot_slice` fails; on the other eleven runs 26 of 30 (86.7%) and 20 of 20 in control logic | `.ci/run` on commit `e54a849`; `runs/bench-6.rst` |
 | coverage | 90% lines and branches | slice passes; top listed for the same reason; 99.4% of lines and 98.3% of branches on the other eleven runs | `.ci/run` on commit `e54a849`; `runs/bench-6.rst` |
