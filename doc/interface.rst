@@ -515,10 +515,9 @@ A cluster whose ``q<c>_rsp_ready`` stays low stalls only itself, except that a
 write that waits for the unit to empty (such as an epoch change or a clear)
 waits until that cluster has taken enough answers for its quads and replays to
 leave the issue windows and slices, and no port accepts quads meanwhile. Its
-quads hold
-at most 12 of any slice's 32 pending-miss entries and 12 of its 128 miss-list
-words, the other clusters keep at least 20 entries, and replays of other
-clusters pass it.
+quads hold at most 12 of any slice's 32 pending-miss entries and 12 of its 128
+miss-list words, the other clusters keep at least 20 entries, and replays of
+other clusters pass it.
 
 Rate and latency figures
 ~~~~~~~~~~~~~~~~~~~~~~~~
