@@ -296,7 +296,10 @@ tag fills or page-table writes the longest hit took 17. The turn falling on the
 fill slots was seen in the traces of the longest hits. 36 cycles is the longest
 seen, not a bound. The runs use the testbench as ``signoff`` builds it, with
 its checks and its timing of hits (``q<c>_rsp_ready`` high from the transfer to
-the answer), and traffic written for them that is not kept.
+the answer), and traffic written for them that is not kept. On the RTL with the
+later commits ``fa775cd`` and ``55ddbfc`` merged instead, 136 of the runs gave
+the same workload and ``hot_slice`` figures and at most 34 cycles in the rest,
+whose misses take other ways and entries there.
 
 .. list-table:: Longest measured hits
    :header-rows: 1
