@@ -282,8 +282,12 @@ Shading request and completion
 
 ``sh_req_valid`` is high for one cycle per request and only while the unit
 holds a credit, which it then spends. Each cycle with ``sh_req_credit`` high
-returns one credit. The unit holds at most 15 credits, and a credit returned
-beyond that is lost. Requests from the eight slices are sent round-robin.
+returns one credit. A credit returned in cycle k counts from the edge that ends
+cycle k + 1, and a spent credit stops counting at the edge that starts its
+request's cycle of ``sh_req_valid``. The unit holds at most 15 credits. A
+credit returned in cycle k is lost only if the count is 15 in cycle k + 1 and
+no request starts at the edge that ends that cycle, so a return that meets a
+spend is kept. Requests from the eight slices are sent round-robin.
 
 .. list-table:: ``sh_req_data[63:0]``
    :header-rows: 1
@@ -422,8 +426,12 @@ response. Accesses are 32-bit. ``apb_paddr[1:0]`` is ignored.
      - read/write
      - page word of page ``p`` (0 to 255)
 
-Other addresses read as zero and ignore writes. ``apb_pslverr`` is high only
-for an access made while the ``clk`` domain is in reset, which has no effect.
+Other addresses read as zero and ignore writes. Bits that the table does not
+name read 0, and writes to the read-only registers (``STATUS`` and
+``DROPPED``) are ignored. A read of ``STATUS`` samples the credit count at one
+``clk`` edge while the access is in the ``clk`` domain. ``apb_pslverr`` is high
+only for an access made while the ``clk`` domain is in reset, which has no
+effect.
 Every access takes at least five ``pclk`` cycles, because it is carried into the
 ``clk`` domain by a four-phase handshake with held data.
 
@@ -439,18 +447,23 @@ A page-table write and a lookup of the same page meet in an order that is
 free: a quad accepted before the APB access completes may see the old or the
 new word, and a quad accepted after it sees the new word.
 
+A write to ``EPOCH`` or ``CONTROL`` meets the quads around it in the same way.
+An idle unit can apply the write, and take quads under it, before the write's
+APB access completes. A quad accepted before the access completes may
+therefore be served under the old or the new value, and a quad accepted after
+it is served under the new.
+
 Throughput and latency
 ----------------------
 
 Each slice takes one quad, replay, tag fill or page-table access per cycle.
 Each cluster port accepts up to one quad a cycle. A hit takes six cycles from
 its request transfer to the first cycle of ``q<c>_rsp_valid`` when it waits for
-nothing, and at most 11 while its cluster's ``q<c>_rsp_ready`` stays high. A
-miss has no bound. Among the answers waiting for one port, the answer of a quad
-taken earlier leaves first, and an answer of a replay leaves only when no answer
-of a quad is waiting. Answers of quads taken 15 cycles or more before, which
-occur only while ``q<c>_rsp_ready`` is low, count as equally old and leave in
-the order in which they reached the port's store.
+nothing. No bound on a hit's latency is derived, because the tag fills of its
+slice, which follow the completions, can hold it for as long as they go on.
+With its cluster's ``q<c>_rsp_ready`` high from the transfer to the answer,
+the longest hit measured is 36 cycles, behind completions that reach its slice
+one a cycle (the plan's section on the hit latency bound). A miss has no bound.
 
 Admission
 ~~~~~~~~~
@@ -473,7 +486,9 @@ counts one cycle after it leaves the slice.
   cluster waiting in the issue windows for that slice would be more than five,
   counting one more from each cluster that did the same and a second from each
   of those whose port is open in this cycle. This guess lapses once it has held
-  the port low for 15 cycles,
+  the port low for 15 consecutive cycles. Closing the port removes its own
+  second count, so the port may open again in the next cycle, and on an idle
+  unit ``q<c>_req_ready`` may alternate for as long as the guess stands,
 * cluster ``c`` holds ``3 * PMT_ENTRIES / 8`` quads (12) in some slice,
 * fewer than four more quads fit in some slice, which holds ``PMT_ENTRIES``
   quads of all clusters, and the port is not the one chosen below,
@@ -489,10 +504,8 @@ No slice ever holds more quads than it has pending-miss entries, so every
 admitted quad can always take an entry and a miss-list word as a miss without
 waiting on a completion.
 
-The answer condition matters after ``q<c>_rsp_ready`` has been low. The store
-then holds answers of quads taken earlier, which leave first, and a quad taken
-in the first cycle of ``q<c>_rsp_ready`` high would otherwise wait behind more
-answers than the port can send within its bound.
+The answer condition takes effect only after ``q<c>_rsp_ready`` has been low,
+while the response store still holds answers of quads taken earlier.
 
 A merged quad is counted like any other. The slice boundary does not tell
 whether a quad that left stage 4 without an answer allocated an entry or merged
@@ -501,10 +514,13 @@ answered, so a merged quad of a stalled cluster can hold an entry that another
 cluster allocated. Counting every quad inside as one entry is what bounds the
 entries held.
 
-A cluster whose ``q<c>_rsp_ready`` stays low stalls only itself. Its quads hold
-at most 12 of any slice's 32 pending-miss entries and 12 of its 128 miss-list
-words, the other clusters keep at least 20 entries, and replays of other
-clusters pass it.
+A cluster whose ``q<c>_rsp_ready`` stays low stalls only itself, except that a
+write that waits for the unit to empty (such as an epoch change or a clear)
+waits until that cluster has taken enough answers for its quads and replays to
+leave the issue windows and slices, and no port accepts quads meanwhile. Its
+quads hold at most 12 of any slice's 32 pending-miss entries and 12 of its 128
+miss-list words, the other clusters keep at least 20 entries, and replays of
+other clusters pass it.
 
 Rate and latency figures
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -513,16 +529,31 @@ The peak rate is four quads a cycle at the pins, one on each port. Eight
 slices serve them, so that the uneven share of quads that the hash gives each
 slice in a short stretch of traffic seldom leaves a port waiting. The peak rate
 is measured on warm tags: every tile that the traffic asks for is resident and
-was shaded in the current epoch, so every quad hits. Every port offers a quad
-in every cycle with its ``q<c>_rsp_ready`` high. Each quad asks for a tile of
-one foveated frame (the tiles within 9 tiles of the gaze point, finer near it),
-drawn at random with each tile weighted by the 14 to 18 quads that the frame
-sends to it, so the slices see the spread that the hash gives such a frame.
+was shaded in the current epoch, so every quad hits.
 
-The frame workload sends four such frames at a gaze point that moves between
-them, with a new ``EPOCH`` for each frame. A new tile starts every 16 quads and
-is revisited every 64 quads, so one quad in sixteen meets a tile that is not
-yet shaded in the frame, as at the start of a real frame.
+The frame workload sends four foveated frames over the atlas square of the
+resident pages 8, 9, 24 and 25. Tile (x, y), with x and y from 0 to 127, lies
+in page 8 + 16 floor(y / 64) + floor(x / 64) at column x mod 64 and row
+y mod 64. A frame holds the tiles within 9 tiles of its gaze point, finer near
+it, and sends each of them 14 to 18 quads, the count drawn for each tile and
+frame. The gaze point starts at tile (58, 67) and moves by -3 to 3 tiles
+along each axis after each frame, and every frame after the first writes a new
+``EPOCH``. The quads of a frame are ordered over all four ports together.
+With the tiles numbered in raster order, quad n of tile t takes place
+16 t + 64 n (ties by tile), so a new tile starts every 16 quads and is
+revisited every 64 quads, and one quad in sixteen meets a tile that is not yet
+shaded in the frame, as at the start of a real frame. The quads are dealt to
+the ports four at a time, one to each port in a random order, and every
+``q<c>_rsp_ready`` stays high. The scheduler holds 15 credits, returns each 1
+to 4 cycles after its request and completes each request 24 to 48 cycles after
+it. Every draw is uniform.
+
+The peak traffic follows the frame workload in the same run and asks for the
+tiles of its last frame. They are dealt from a shuffled deck that holds each
+tile as often as that frame sent it, and a new deck is shuffled when one is
+used up. The ports take from the deck in turn, port 0 first, each keeping two
+quads ready, so every port offers a quad in every cycle with its
+``q<c>_rsp_ready`` high.
 
 .. list-table::
    :header-rows: 1
@@ -554,15 +585,15 @@ yet shaded in the frame, as at the start of a real frame.
 
 A quad of a new frame can be answered only after a tile of that frame has been
 shaded, which takes the scheduler's own latency and the miss and replay paths.
-In this revision the first answer leaves 56 to 63 cycles after the frame's first
-transfer. A port sends at most one answer a cycle, so a frame of ``N`` cycles
-whose first answer leaves after ``A`` cycles takes at most ``4 (N - A) + H``
-quads, where ``H`` is the number of quads still held in the unit at its last
-transfer. With frames of about 1,100 cycles, ``A`` of about 60 and ``H`` of a
-few dozen, the frame workload cannot exceed about 3,800 quads per 1000 cycles,
-so it does not measure the peak rate. A frame at 90 Hz lasts ten million
-cycles at 900 MHz, so the wait for its first answers costs the unit a
-negligible part of its rate.
+In this revision the first answer leaves 47 to 71 cycles after the frame's
+first transfer (seeds 1 to 40). A port sends at most one answer a cycle, so a
+frame of ``N`` cycles whose first answer leaves after ``A`` cycles takes at
+most ``4 (N - A) + H`` quads, where ``H`` is the number of quads still held in
+the unit at its last transfer. With frames of about 1,100 cycles, ``A`` of
+about 60 and ``H`` of a few dozen, the frame workload cannot exceed about 3,800
+quads per 1000 cycles, so it does not measure the peak rate. A frame at 90 Hz
+lasts ten million cycles at 900 MHz, so the wait for its first answers costs
+the unit a negligible part of its rate.
 
 Resets
 ------
