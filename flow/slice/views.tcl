@@ -5,6 +5,11 @@ source flow/common/checks.tcl
 # The SDC leaves out the top's repeater here, since write_timing_model would count it into every arc.
 set tag $::env(VIEW_CORNER)
 set ::env(SLICE_VIEW) 1
+
+# The views are written in func, the mode that the hand-off's Liberty is delivered in. Without the case
+# analysis they would differ only by scan_en's checks, which the top holds constant in both sign-off modes.
+set ::env(SIGNOFF_MODE) func
+
 set platform $::env(FLOW_HOME)/platforms/asap7
 set library $platform/lib/NLDM
 suppress_message STA 1212
@@ -33,14 +38,15 @@ if {$early} {
 set ::clock_tree_built 1
 source_constraints $constraints
 
-# The top drives the clock pin from its own tree, so the views take the edge that the top must
-# deliver there, and no driving cell. With an ideal edge the insertion came out 30 ps shorter than
-# flat timing found behind top-15's 200 ps edges at SS. VIEW_CLOCK_SLEW (ps) gives a layout's own.
-set clock_slew [dict get {SS 40 TT 30 FF 25} $tag]
+# The top drives the clock pin from a buffer beside it, so the views take the edge that the top
+# delivers there, and no driving cell. Each view carries its edge as the clock pin's max_transition,
+# so that the top's timer, its checks and sign-off hold the top to that edge at every corner.
+# VIEW_CLOCK_SLEW (ps) writes a trial view at another edge.
+set clock_edge [dict get {SS 40 TT 30 FF 25} $tag]
 if {[info exists ::env(VIEW_CLOCK_SLEW)]} {
-  set clock_slew $::env(VIEW_CLOCK_SLEW)
+  set clock_edge $::env(VIEW_CLOCK_SLEW)
 }
-set_input_transition $clock_slew [get_ports clk]
+set_input_transition $clock_edge [get_ports clk]
 if {$early} {
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
@@ -51,8 +57,25 @@ if {$early} {
   set views $build/abstract
 }
 file mkdir $views
-write_timing_model -library_name afu_slice_$tag -cell_name $design $views/afu_slice_$tag.lib
-puts [format "insertion %s: %.1f ps behind the clock pin at a %.0f ps edge" $tag [mean_clock_arrival clk] $clock_slew]
+set view $views/afu_slice_$tag.lib
+write_timing_model -library_name afu_slice_$tag -cell_name $design $view
+
+# The registers' mean insertion behind the pin, which the top's tree balances against, goes in as an
+# attribute of its own, because the clock tree paths of the view also span the macros' clock pins.
+set insertion [mean_clock_arrival clk]
+set stream [open $view]
+set text [read $stream]
+close $stream
+set library_found [regsub {^(library \([^)]*\) \{\n)} $text "\\1  define (mean_clock_insertion, pin, float);\n" text]
+set pin_found [regsub {(\n(\s*)pin\("clk"\) \{\n\s*direction : input;\n)} $text \
+  "\\1\\2  max_transition : $clock_edge;\n\\2  mean_clock_insertion : [format %.1f $insertion];\n" text]
+if {!$library_found || !$pin_found} {
+  fail "$view: no library head or clock pin to carry the edge and the insertion"
+}
+set stream [open $view w]
+puts -nonewline $stream $text
+close $stream
+puts [format "insertion %s: %.1f ps behind the clock pin at a %.0f ps edge" $tag $insertion $clock_edge]
 
 # the LEF and the netlist are the same at every corner
 if {$tag eq "TT"} {
