@@ -79,3 +79,42 @@ proc check_constrained_top {} {
   }
   puts "constraints: every endpoint and port is timed"
 }
+
+# a figure of a slice timing view, found by the pattern around it
+proc view_figure {file pattern what} {
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  if {![regexp $pattern $text -> value]} {
+    fail "$file gives no $what"
+  }
+  return $value
+}
+
+# The edge at every slice clock pin against the edge that the slice's view of that corner assumes,
+# which the view carries as the pin's max_transition. The flow's repair leaves clock nets alone, so
+# only the tree stage can meet it.
+proc check_slice_clock_edge {} {
+  global slice_views
+  set over {}
+  foreach corner [sta::scenes] {
+    set tag [dict get {slow SS typical TT fast FF} $corner]
+    set limit [view_figure $slice_views/afu_slice_$tag.lib {pin\("clk"\) \{[^\}]*max_transition : ([0-9.]+);} \
+      "clock edge (max_transition on clk)"]
+    set scene [sta::find_scene $corner]
+    set slews {}
+    foreach pin [get_pins u_slice_*/clk] {
+      set vertex [lindex [$pin vertices] 0]
+      set slew [tcl::mathfunc::max {*}[lmap edge {rise fall} {$vertex slew_scenes_string $edge [list $scene] max 0 1}]]
+      lappend slews $slew
+      if {$slew > $limit} {
+        lappend over "[get_full_name $pin] $slew ps at $tag"
+      }
+    }
+    puts [format "slice clock edge %s: %.1f to %.1f ps at %d pins, the views assume %s ps" $tag \
+      [tcl::mathfunc::min {*}$slews] [tcl::mathfunc::max {*}$slews] [llength $slews] $limit]
+  }
+  if {[llength $over]} {
+    fail "slice clock pins slower than their views' edge: [join $over {, }]"
+  }
+}

@@ -73,11 +73,14 @@ lassign [$register_root getLocation] split_x split_y
 balance_gated_branches -placement
 
 # slice branch
-# one buffer at the split and one for each half of the spine, each driving its four slices' pins
+# One buffer at the split and one for each half of the spine, which feeds a buffer beside each of
+# its four slices' clock pins. That buffer drives its pin alone, so that the pin sees an edge no
+# slower than the one that the slice's timing views assume.
 set die [$block getDieArea]
 set spine_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set slice_clock [clock_net slice_clock]
 place_buffer slice_clock_root $clock_root_buffer $split_x $split_y $trunk $slice_clock
+set pin_offset [expr {round(($slice_halo + 0.27) * $units)}]
 foreach side {west east} {
   set side_pins {}
   set x_sum 0
@@ -91,15 +94,29 @@ foreach side {west east} {
   set side_net [clock_net slice_clock_$side]
   place_buffer slice_clock_$side $clock_root_buffer [expr {$x_sum / [llength $side_pins]}] $spine_y $slice_clock $side_net
   foreach pin $side_pins {
-    $pin connect $side_net
+    set slice [$pin getInst]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set box [$slice getBBox]
+    set y [expr {$pin_y > $spine_y ? [$box yMin] - $pin_offset : [$box yMax] + $pin_offset}]
+    set pin_net [clock_net slice_clock_[$slice getName]]
+    place_buffer slice_clock_[$slice getName] $slice_pin_buffer $pin_x $y $side_net $pin_net
+    $pin connect $pin_net
   }
 }
 
 # balance
 # The spine's registers are meant to see the same mean arrival as the slices' registers, which lie
-# the slice's own insertion delay behind its clock pin, so delay is added on whichever side is early.
-# The trunk's long wires scale less between corners than the slice's tree does, so the two are
-# balanced on the mean of the slow and fast offsets rather than on either corner.
+# the insertion of the slice's timing view behind its clock pin, so delay is added on whichever side
+# is early. The trunk's long wires scale less between corners than the slice's tree does, so the two
+# are balanced on the mean of the slow and fast offsets rather than on either corner.
+set slice_insertion {}
+foreach {corner tag} {slow SS fast FF} {
+  dict set slice_insertion $corner [view_figure $slice_views/afu_slice_$tag.lib {mean_clock_insertion : ([-0-9.]+);} \
+    "mean_clock_insertion on its clock pin"]
+}
+puts [format "slice insertion from the views: %.1f ps at slow, %.1f ps at fast" \
+  [dict get $slice_insertion slow] [dict get $slice_insertion fast]]
+
 proc clock_offsets {} {
   global slice_insertion slice_pins
   estimate_parasitics -placement
@@ -148,6 +165,7 @@ while {$sign * $offset > $balance_tolerance && $delay_buffers < 40} {
 }
 puts [format "clock balance: %d delay buffers ahead of %s, slices later by %.1f ps at slow and %.1f ps at fast" \
   $delay_buffers [$late_side getName] [dict get $offsets slow] [dict get $offsets fast]]
+check_slice_clock_edge
 
 source flow/top/scan_order.tcl
 

@@ -44,8 +44,7 @@ set bump_pad 16.0
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L
-# mean register arrival inside the slice behind its clock pin (ps), from the slice's final report
-set slice_insertion {slow 294.8 fast 170.8}
+set slice_pin_buffer BUFx16f_ASAP7_75t_L
 set hold_margin 15
 set tree_repair_iterations 300
 
