@@ -4,6 +4,10 @@ HANDOFF_CPUS ?= 0
 HANDOFF_THREADS ?= 1
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
+# The timing models are delivered in func alone, as the slice's views stage writes them too. In shift
+# OpenSTA stops the clock at every clock gate whose test enable is held at 1, so write_timing_model
+# would leave out every gated register's arcs. Shift is timed from the netlists, SPEF and shift SDC.
+HANDOFF_MODEL_MODE := func
 HANDOFF_COMMIT := $(shell git describe --always --dirty 2>/dev/null)
 
 # the run that made the databases, for the manifest (HANDOFF_RUN, or HANDOFF_RUN_<level> for one level)
@@ -75,7 +79,8 @@ $(HANDOFF)/$(1)/MANIFEST: $(addprefix $(HANDOFF)/$(1)/,$(call handoff_files,$(1)
 		$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_signoff,$(1))/parasitics/$(corner).spef) \
 		$(if $(filter afu_top%,$(1)),$(call handoff_slice_views,$(1))) \
 		--note "$(if $(filter %_eco,$(1)),ECO revision of $(2),base revision of $(2); the ECO revisions afu_slice_eco and afu_top_eco join once flow/eco.mk has built their final databases)" \
-		--note "Liberty one corner a session, from the constraints without set_driving_cell" \
+		--liberty-mode $(HANDOFF_MODEL_MODE) --sdc-modes $(HANDOFF_MODES) \
+		--note "Liberty one corner a session, from the constraints without set_driving_cell; shift is timed from the netlist, SPEF and shift SDC" \
 		--note "SDC as sign-off reads it in each mode, port budgets against the mean clock arrival at SS" \
 		--note "SPEF from the sign-off run; ASAP7 has one set of extraction rules, so the corners hold the same extraction"
 endef
@@ -88,13 +93,14 @@ $(HANDOFF)/$(1)/afu_slice.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1
 	cp build/$(1)/abstract/afu_slice.lef $(foreach corner,$(HANDOFF_CORNERS),build/$(1)/abstract/afu_slice_$(corner).lib) $(HANDOFF)/$(1)/
 endef
 
-# top levels: one session a corner on the slice views of the same revision; TT also writes the LEF
+# top levels: one session a corner in the models' mode on the slice views of the same revision;
+# TT also writes the LEF
 define HANDOFF_TOP_VIEWS
 $(foreach corner,$(HANDOFF_CORNERS),
 $(HANDOFF)/$(1)/afu_top_$(corner).lib: $(call handoff_input,build/$(1)/final.odb) $(HANDOFF)/$(1)/afu_top_$(corner).spef \
 		$(call handoff_input,$(call handoff_slice_views,$(1))/afu_slice.lef) \
 		flow/handoff/top_views.tcl flow/handoff/libraries.tcl constraints/afu_top.sdc
-	$(call HANDOFF_SESSION,$(1)_views_$(corner),HANDOFF_CORNER=$(corner) HANDOFF_DATABASE=$$< HANDOFF_SPEF=$(HANDOFF)/$(1)/afu_top_$(corner).spef HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_SLICE_VIEWS=$(call handoff_slice_views,$(1)),flow/handoff/top_views.tcl)
+	$(call HANDOFF_SESSION,$(1)_views_$(corner),SIGNOFF_MODE=$(HANDOFF_MODEL_MODE) HANDOFF_CORNER=$(corner) HANDOFF_DATABASE=$$< HANDOFF_SPEF=$(HANDOFF)/$(1)/afu_top_$(corner).spef HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_SLICE_VIEWS=$(call handoff_slice_views,$(1)),flow/handoff/top_views.tcl)
 )
 $(HANDOFF)/$(1)/afu_top.lef: $(HANDOFF)/$(1)/afu_top_TT.lib
 endef

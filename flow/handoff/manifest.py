@@ -21,6 +21,8 @@ def main():
     parser.add_argument("--run", default="")
     parser.add_argument("--expect", nargs="+", required=True)
     parser.add_argument("--source", nargs="*", default=[])
+    parser.add_argument("--liberty-mode", required=True)
+    parser.add_argument("--sdc-modes", nargs="+", required=True)
     parser.add_argument("--note", action="append", default=[])
     arguments = parser.parse_args()
 
@@ -35,6 +37,7 @@ def main():
         f"level     {arguments.level}",
         f"commit    {arguments.commit}",
         f"run       {arguments.run or 'not named (HANDOFF_RUN unset)'}",
+        f"mode      Liberty in {arguments.liberty_mode}, SDC in {', '.join(arguments.sdc_modes)}",
     ]
     for source in arguments.source:
         path = os.path.realpath(source)

@@ -6,6 +6,11 @@ read_db $::env(HANDOFF_DATABASE)
 read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
 
+# the model's mode comes from SIGNOFF_MODE, as in sign-off; without it the constraints take the flow's
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  fail "SIGNOFF_MODE names no mode for the timing model"
+}
+
 # The constraints are read without their port drivers, because write_timing_model would count
 # the clock port's driver into every arc, and the SoC times its own drivers.
 rename set_driving_cell handoff_set_driving_cell
@@ -16,6 +21,7 @@ rename handoff_set_driving_cell set_driving_cell
 
 set out $::env(HANDOFF_OUT)
 write_timing_model -library_name afu_top_$tag -cell_name afu_top $out/afu_top_$tag.lib
+puts "timing model $tag in $::env(SIGNOFF_MODE)"
 
 # clock insertion at the registers of each clock, as the port budgets count it
 foreach clock {clk pclk} {
