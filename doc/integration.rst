@@ -243,9 +243,9 @@ size and SHA-256. ``NAME`` below is ``afu_slice`` or ``afu_top``.
      - abstract with pins, supply pins and blockages
      - ``write_abstract_lef`` at TT
    * - ``NAME_SS.lib``, ``NAME_TT.lib``, ``NAME_FF.lib``
-     - timing models, one corner each
+     - timing models in ``func``, one corner each
      - ``write_timing_model`` in one session a corner, on the sign-off
-       parasitics, from the constraints without their port drivers
+       parasitics, from the ``func`` constraints without their port drivers
    * - ``NAME.v``
      - netlist without fill, taps and decaps, for simulation and timing
      - the final database
@@ -266,6 +266,30 @@ every arc, which makes hold at the SoC look better than it is.
 ASAP7 has one set of extraction rules, so the three SPEF files hold the same
 extraction. The slice's timing views and LEF are those that the top was built
 and signed off on.
+
+Modes
+~~~~~
+
+The timing models of both levels are written in ``func``, the mode that
+``NAME_func.sdc`` describes. ``test_mode`` and ``scan_en`` are held at 0, and
+``afu_top``'s ``rst_n`` and ``presetn`` are asynchronous inputs, bounded by
+1.111 ns to the reset synchronizers and without a hold check. No ``shift``
+model is delivered, because OpenSTA passes no clock edge through a clock gate
+whose test enable is held at 1, and a model written in ``shift`` would lack
+the arcs of the gated registers. Scan shift is timed from ``NAME.v``, the SPEF
+and ``NAME_shift.sdc``. Each ``MANIFEST`` states the mode of its Liberty and of
+its SDC files.
+
+Slice clock edge
+~~~~~~~~~~~~~~~~
+
+The slice's timing models assume an edge at ``clk`` of at most 40 ps at SS,
+30 ps at TT and 25 ps at FF, and each carries its figure as the pin's
+``max_transition``, so a timer reports a slower edge as a slew violation. Each
+also carries, as the user attribute ``mean_clock_insertion``, the mean
+insertion from ``clk`` to the slice's registers at that edge (in ps), which is
+the figure that a parent's tree must be balanced against. Inside ``afu_top``
+every slice clock pin is driven by a buffer of its own placed beside it.
 
 ECO revision
 ------------

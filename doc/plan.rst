@@ -429,12 +429,25 @@ Clock distribution
 
 The ``clk`` pin sits at the centre of the north edge. Its trunk runs down the
 central channel to the middle of the spine and branches east and west to the
-eight slice clock pins and the spine's registers, balanced against the slices'
-insertion delay, so that slice and spine registers see the same arrival. The
-macros' clock pins hang on the register tree. The branch behind each clock
-gate is delayed where it is early, until its registers see the mean arrival of
-the ungated spine registers, measured with placement wires once the tree is
-built.
+eight slice clock pins and the spine's registers, so that slice and spine
+registers see the same arrival. The macros' clock pins hang on the register
+tree. The branch behind each clock gate is delayed where it is early, until its
+registers see the mean arrival of the ungated spine registers, measured with
+placement wires once the tree is built.
+
+The slice branch has one buffer at the split and one for each half of the
+spine, which feeds a ``BUFx16f_ASAP7_75t_L`` placed beside each of its four
+slice clock pins. That buffer drives its pin alone, so every slice clock pin
+sees an edge of at most 40 ps at SS, 30 ps at TT and 25 ps at FF, the edge at
+which the slice's timing views are written. The pin's load is about 16 fF, and
+with the 120 ps edge that its input sees at SS the buffer gives about 27 ps at
+SS, 20 ps at TT and 17 ps at FF. Each view carries its edge as the clock pin's
+``max_transition``, so the top's timer reports a slower edge as a slew
+violation, and the top flow's own check fails the tree stage and every later
+stage whose slice clock pins see one. Each view also carries the mean insertion from the
+pin to the slice's registers at that edge (``mean_clock_insertion``), and the
+spine's registers are balanced against it on the mean of the slow and fast
+corners.
 
 The top's scan chains are stitched by location at placement and put in order
 again once the tree is built, by clock gate, then by leaf buffer, then by
