@@ -327,6 +327,15 @@ clock tree. The records below the table give the cause and the fix.
      - 0 (M7 at 10.1%)
      - not run
      - as ``top-20``
+   * - ``sdc-3``
+     - ``afu_slice``, ``afu_top``
+     - trial: slice through the tree and its early views; top placed on them and through the tree stage with a buffer at each slice clock pin
+     - slice +1.6 after the tree; top -38.3 placed, -130.9 after the tree
+     - slice 0; top -1,731 placed, -27,156 after the tree
+     - slice -4.7 after the tree; top -29.9 placed (ideal clocks), +13.8 after the tree (716 hold buffers)
+     - not run
+     - not run
+     - top 50,016 cells placed, 53,602 after the tree
    * - ``top-10``
      - ``afu_top``
      - placement trial, quad port registers at the die edge
@@ -523,6 +532,11 @@ Records
 
 ``handoff-1.rst``
    The hand-off views of each level, and the top's cells by unit.
+
+``sdc-3.rst``
+   The slice clock edge that the views assume, built by the top's tree and
+   checked by its flow, the balance against the views' insertion, and the
+   timing models in ``func``.
 
 ``eco-1.rst``, ``eco-bench-1.rst``
    The rate-check ECO: its RTL and bench patches, its runs, and its stage on
