@@ -153,7 +153,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  A page-table write and a lookup of the same page meet in an order that is
  free: a quad accepted before the APB access completes may see the old or the
-@@ -649,7 +709,9 @@
+@@ -719,7 +779,9 @@
     * - ``cfg_addr[8:0]``, ``cfg_wdata[31:0]``
       - in
       - Bit 8 set: page word ``cfg_addr[7:0]``. Otherwise 0 ``CONTROL``,
@@ -167,7 +167,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 diff -ruN a/rtl/slice/afu_pmt.sv b/rtl/slice/afu_pmt.sv
 --- a/rtl/slice/afu_pmt.sv
 +++ b/rtl/slice/afu_pmt.sv
-@@ -329,7 +329,7 @@
+@@ -387,7 +387,7 @@
      if (rst_n) begin
        assert ((answer_done & (retry_done ? (PMT_ENTRIES'(1) << retry_entry) : '0)) == '0);
        if (retry_done) begin
@@ -187,17 +187,17 @@ diff -ruN a/rtl/slice/afu_slice.sv b/rtl/slice/afu_slice.sv
    logic                  page_request;
    logic                  page_write;
    logic [7:0]            page_addr;
-@@ -268,7 +269,8 @@
-     .s3_replay_ppage (s3_replay_ppage),
-     .s3_word         (s3_word),
+@@ -280,7 +281,8 @@
      .s2_lookup       (s2_lookup),
--    .s2_key          (s2_key)
-+    .s2_key          (s2_key),
+     .s2_key          (s2_key),
+     .s2_set          (s2_set),
+-    .pending_ways    (pending_ways)
++    .pending_ways    (pending_ways),
 +    .rate_check      (rate_check)
    );
  
    afu_slice_resolve u_resolve (
-@@ -301,6 +303,7 @@
+@@ -317,6 +319,7 @@
      .s2_lookup        (s2_lookup),
      .s2_key           (s2_key),
      .epoch            (epoch),
@@ -205,7 +205,7 @@ diff -ruN a/rtl/slice/afu_slice.sv b/rtl/slice/afu_slice.sv
      .entry_free       (entry_free),
      .entry_retiring   (entry_retiring),
      .entry_pending    (entry_pending),
-@@ -403,6 +406,7 @@
+@@ -421,6 +424,7 @@
      .entry_failed   (entry_failed),
      .entry_nonempty (entry_nonempty),
      .entry_head     (entry_head),
@@ -213,7 +213,7 @@ diff -ruN a/rtl/slice/afu_slice.sv b/rtl/slice/afu_slice.sv
      .queue_vacant   (queue_vacant),
      .queue_spare    (queue_spare),
      .read_enable    (miss_read_enable),
-@@ -479,6 +483,7 @@
+@@ -497,6 +501,7 @@
      .clear_page   (clear_page),
      .clear_addr   (clear_addr),
      .epoch        (epoch),
@@ -258,15 +258,15 @@ diff -ruN a/rtl/slice/afu_slice_lookup.sv b/rtl/slice/afu_slice_lookup.sv
    input  logic                        page_request,
    input  logic                        page_write,
    input  logic [7:0]                  page_addr,
-@@ -345,6 +346,7 @@
+@@ -350,6 +351,7 @@
    logic [3:0]      way_tag_equal;
    logic [3:0]      way_current;
    logic [3:0]      way_hit;
 +  logic [3:0]      way_fine;
    logic [3:0]      way_stale;
    logic [3:0][3:0] way_rate;
-   logic [1:0]      victim;
-@@ -354,7 +356,8 @@
+ 
+@@ -357,7 +359,8 @@
      assign way_valid[w] = tag_rdata[w][0];
      assign way_tag_equal[w] = way_valid[w] && tag_rdata[w][9:1] == s2_key[19:11];
      assign way_current[w] = tag_rdata[w][33:14] == epoch;
@@ -279,7 +279,7 @@ diff -ruN a/rtl/slice/afu_slice_lookup.sv b/rtl/slice/afu_slice_lookup.sv
 diff -ruN a/rtl/slice/afu_slice_resolve.sv b/rtl/slice/afu_slice_resolve.sv
 --- a/rtl/slice/afu_slice_resolve.sv
 +++ b/rtl/slice/afu_slice_resolve.sv
-@@ -32,6 +32,7 @@
+@@ -36,6 +36,7 @@
    input  logic                             s2_lookup,
    input  logic [19:0]                      s2_key,
    input  logic [19:0]                      epoch,
@@ -287,7 +287,7 @@ diff -ruN a/rtl/slice/afu_slice_resolve.sv b/rtl/slice/afu_slice_resolve.sv
  
    // entry state
    input  logic [PMT_ENTRIES-1:0]           entry_free,
-@@ -89,6 +90,7 @@
+@@ -93,6 +94,7 @@
    logic [PMT_ENTRIES-1:0] match_replaying;
    logic                   any_pending;
    logic                   any_replaying;
@@ -295,7 +295,7 @@ diff -ruN a/rtl/slice/afu_slice_resolve.sv b/rtl/slice/afu_slice_resolve.sv
    logic                   lookup;
    logic                   hit;
    logic                   do_merge;
-@@ -106,11 +108,14 @@
+@@ -110,11 +112,14 @@
    assign lookup = s3_quad || s3_retry;
    assign hit = |s3_way_hit && s3_resident;
  
@@ -314,7 +314,7 @@ diff -ruN a/rtl/slice/afu_slice_resolve.sv b/rtl/slice/afu_slice_resolve.sv
  
    // Both free-entry candidates are formed a cycle early, and the allocation of the
    // cycle before chooses between them. This keeps the priority encoder out of the loop.
-@@ -257,7 +262,7 @@
+@@ -316,7 +321,7 @@
      if (s3_replay) begin
        answer_rate = s3_replay_rate;
        answer_ppage = s3_replay_ppage;
@@ -323,7 +323,7 @@ diff -ruN a/rtl/slice/afu_slice_resolve.sv b/rtl/slice/afu_slice_resolve.sv
        answer_rate = entry_rate;
        answer_ppage = entry_page;
      end else begin
-@@ -315,7 +320,11 @@
+@@ -374,7 +379,11 @@
  
    always_ff @(posedge clk) begin
      if (rst_n) begin
@@ -347,7 +347,7 @@ diff -ruN a/rtl/slice/afu_walker.sv b/rtl/slice/afu_walker.sv
  
    input  logic [3:0]                       queue_vacant,
    input  logic [3:0]                       queue_spare,
-@@ -179,9 +180,11 @@
+@@ -203,9 +204,11 @@
      end
    end
  

@@ -38,6 +38,10 @@ module afu_pmt
   output logic [3:0]                           read_filled_rate,
   output logic [5:0]                           read_ppage,
 
+  // stage 3
+  input  logic [7:0]                           query_set,
+  output logic [3:0]                           pending_ways,
+
   // walker
   input  logic                                 walk_write,
   input  logic [ENTRY_BITS-1:0]                walk_entry,
@@ -179,16 +183,48 @@ module afu_pmt
     end
   end
 
-  // tag fill bubbles, lowest filled entry first
+  // ways that pending entries of the queried set will fill
+  always_comb begin
+    pending_ways = '0;
+    for (int i = 0; i < PMT_ENTRIES; i++) begin
+      if (entry_pending[i] && entry_set[i] == query_set) begin
+        pending_ways[entry_victim[i]] = 1'b1;
+      end
+    end
+  end
+
+  // tag fill bubbles, entries above the last one filled first
+  logic [PMT_ENTRIES-1:0] filled_after;
   logic [PMT_ENTRIES-1:0] first_filled;
+  logic [PMT_ENTRIES-1:0] first_filled_after;
+  logic [PMT_ENTRIES-1:0] first_filled_any;
+  logic                   any_filled_after;
 
   afu_first_one #(
     .WIDTH(PMT_ENTRIES)
   ) u_first_filled (
     .request(entry_filled),
-    .onehot (first_filled),
+    .onehot (first_filled_any),
     .found  (any_filled)
   );
+
+  afu_first_one #(
+    .WIDTH(PMT_ENTRIES)
+  ) u_first_filled_after (
+    .request(entry_filled & filled_after),
+    .onehot (first_filled_after),
+    .found  (any_filled_after)
+  );
+
+  assign first_filled = any_filled_after ? first_filled_after : first_filled_any;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      filled_after <= '0;
+    end else if (schedule) begin
+      filled_after <= ~(first_filled | (first_filled - PMT_ENTRIES'(1)));
+    end
+  end
 
   afu_onehot_index #(
     .WIDTH     (PMT_ENTRIES),
@@ -245,8 +281,12 @@ module afu_pmt
   assign complete_fail = (cpl_key_equal && cpl_data[28:27] != 2'd0) ? (cpl_select & entry_sent) : '0;
   assign dropped = cpl_valid && !cpl_taken;
 
-  // shading request, lowest unsent entry first
+  // shading request, entries above the last one sent first
+  logic [PMT_ENTRIES-1:0] unsent_after;
   logic [PMT_ENTRIES-1:0] first_unsent;
+  logic [PMT_ENTRIES-1:0] first_unsent_after;
+  logic [PMT_ENTRIES-1:0] first_unsent_any;
+  logic                   any_unsent_after;
   logic [ENTRY_BITS-1:0]  unsent_entry;
   logic                   any_unsent;
   logic                   stage_load;
@@ -259,9 +299,19 @@ module afu_pmt
     .WIDTH(PMT_ENTRIES)
   ) u_first_unsent (
     .request(entry_unsent),
-    .onehot (first_unsent),
+    .onehot (first_unsent_any),
     .found  (any_unsent)
   );
+
+  afu_first_one #(
+    .WIDTH(PMT_ENTRIES)
+  ) u_first_unsent_after (
+    .request(entry_unsent & unsent_after),
+    .onehot (first_unsent_after),
+    .found  (any_unsent_after)
+  );
+
+  assign first_unsent = any_unsent_after ? first_unsent_after : first_unsent_any;
 
   afu_onehot_index #(
     .WIDTH     (PMT_ENTRIES),
@@ -301,6 +351,14 @@ module afu_pmt
       end else if (sh_req_ready) begin
         sh_req_valid <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unsent_after <= '0;
+    end else if (stage_load) begin
+      unsent_after <= ~(first_unsent | (first_unsent - PMT_ENTRIES'(1)));
     end
   end
 

@@ -178,7 +178,11 @@ module afu_slice
   logic [5:0]            s3_ppage;
   logic [3:0]            s3_request_rate;
   logic [3:0]            s3_finest;
-  logic [1:0]            s3_victim;
+  logic [3:0]            s3_key_ways;
+  logic [3:0]            s3_old_ways;
+  logic [3:0]            s3_free_ways;
+  logic [3:0]            s3_pending_ways;
+  logic                  s3_same_set;
   logic [3:0][3:0][2:0]  s3_col_offset;
   logic [3:0][3:0][2:0]  s3_row_offset;
   logic [ENTRY_BITS-1:0] s3_entry;
@@ -187,6 +191,8 @@ module afu_slice
   logic [6:0]            s3_word;
   logic                  s2_lookup;
   logic [19:0]           s2_key;
+  logic [7:0]            s2_set;
+  logic [3:0]            pending_ways;
 
   afu_slice_lookup u_lookup (
     .clk             (clk),
@@ -260,7 +266,11 @@ module afu_slice
     .s3_ppage        (s3_ppage),
     .s3_request_rate (s3_request_rate),
     .s3_finest       (s3_finest),
-    .s3_victim       (s3_victim),
+    .s3_key_ways     (s3_key_ways),
+    .s3_old_ways     (s3_old_ways),
+    .s3_free_ways    (s3_free_ways),
+    .s3_pending_ways (s3_pending_ways),
+    .s3_same_set     (s3_same_set),
     .s3_col_offset   (s3_col_offset),
     .s3_row_offset   (s3_row_offset),
     .s3_entry        (s3_entry),
@@ -268,7 +278,9 @@ module afu_slice
     .s3_replay_ppage (s3_replay_ppage),
     .s3_word         (s3_word),
     .s2_lookup       (s2_lookup),
-    .s2_key          (s2_key)
+    .s2_key          (s2_key),
+    .s2_set          (s2_set),
+    .pending_ways    (pending_ways)
   );
 
   afu_slice_resolve u_resolve (
@@ -291,7 +303,11 @@ module afu_slice
     .s3_ppage         (s3_ppage),
     .s3_request_rate  (s3_request_rate),
     .s3_finest        (s3_finest),
-    .s3_victim        (s3_victim),
+    .s3_key_ways      (s3_key_ways),
+    .s3_old_ways      (s3_old_ways),
+    .s3_free_ways     (s3_free_ways),
+    .s3_pending_ways  (s3_pending_ways),
+    .s3_same_set      (s3_same_set),
     .s3_col_offset    (s3_col_offset),
     .s3_row_offset    (s3_row_offset),
     .s3_entry         (s3_entry),
@@ -370,6 +386,8 @@ module afu_slice
     .read_wanted      (read_wanted),
     .read_filled_rate (read_filled_rate),
     .read_ppage       (read_ppage),
+    .query_set        (s2_set),
+    .pending_ways     (pending_ways),
     .walk_write       (walk_write),
     .walk_entry       (walk_entry),
     .walk_cluster     (walk_cluster),

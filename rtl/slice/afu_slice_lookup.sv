@@ -84,7 +84,11 @@ module afu_slice_lookup
   output logic [5:0]                  s3_ppage,
   output logic [3:0]                  s3_request_rate,
   output logic [3:0]                  s3_finest,
-  output logic [1:0]                  s3_victim,
+  output logic [3:0]                  s3_key_ways,
+  output logic [3:0]                  s3_old_ways,
+  output logic [3:0]                  s3_free_ways,
+  output logic [3:0]                  s3_pending_ways,
+  output logic                        s3_same_set,
   output logic [3:0][3:0][2:0]        s3_col_offset,
   output logic [3:0][3:0][2:0]        s3_row_offset,
   output logic [ENTRY_BITS-1:0]       s3_entry,
@@ -92,7 +96,9 @@ module afu_slice_lookup
   output logic [5:0]                  s3_replay_ppage,
   output logic [6:0]                  s3_word,
   output logic                        s2_lookup,
-  output logic [19:0]                 s2_key
+  output logic [19:0]                 s2_key,
+  output logic [7:0]                  s2_set,
+  input  logic [3:0]                  pending_ways
 );
 
   // stage 1 register
@@ -123,7 +129,6 @@ module afu_slice_lookup
   logic                  s2_page;
   logic [1:0]            s2_cluster;
   logic [15:0]           s2_id;
-  logic [7:0]            s2_set;
   logic [35:0]           s2_pixel;
   logic [3:0]            s2_finest;
   logic [ENTRY_BITS-1:0] s2_entry;
@@ -347,8 +352,6 @@ module afu_slice_lookup
   logic [3:0]      way_hit;
   logic [3:0]      way_stale;
   logic [3:0][3:0] way_rate;
-  logic [1:0]      victim;
-  logic [7:0]      lfsr;
 
   for (genvar w = 0; w < 4; w++) begin : g_way
     assign way_valid[w] = tag_rdata[w][0];
@@ -357,31 +360,6 @@ module afu_slice_lookup
     assign way_hit[w] = way_tag_equal[w] && way_current[w];
     assign way_stale[w] = !way_valid[w] || !way_current[w];
     assign way_rate[w] = tag_rdata[w][13:10];
-  end
-
-  // victim way, the key's own before a free or stale one, pseudo-random last
-  always_comb begin
-    victim = lfsr[1:0];
-    for (int w = 3; w >= 0; w--) begin
-      if (way_stale[w]) begin
-        victim = 2'(w);
-      end
-    end
-    if (|way_tag_equal) begin
-      for (int w = 3; w >= 0; w--) begin
-        if (way_tag_equal[w]) begin
-          victim = 2'(w);
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lfsr <= 8'h01;
-    end else begin
-      lfsr <= {lfsr[6:0], lfsr[7] ^ lfsr[5] ^ lfsr[4] ^ lfsr[3]};
-    end
   end
 
   // page word
@@ -457,7 +435,11 @@ module afu_slice_lookup
     s3_ppage <= ppage;
     s3_request_rate <= request_rate;
     s3_finest <= s2_finest;
-    s3_victim <= victim;
+    s3_key_ways <= way_tag_equal & way_current;
+    s3_old_ways <= way_tag_equal & ~way_current;
+    s3_free_ways <= way_stale;
+    s3_pending_ways <= pending_ways;
+    s3_same_set <= s2_set == s3_set;
     s3_col_offset <= col_offset;
     s3_row_offset <= row_offset;
     s3_entry <= s2_entry;

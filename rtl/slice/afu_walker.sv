@@ -47,11 +47,15 @@ module afu_walker
 
   logic [1:0]            priority_cluster;
 
-  // candidate lists, one set per cluster
+  // candidate lists, one set per cluster, entries above the cluster's last walk first
   logic [3:0][PMT_ENTRIES-1:0]  candidate;
+  logic [3:0][PMT_ENTRIES-1:0]  candidate_after;
   logic [3:0][PMT_ENTRIES-1:0]  candidate_first;
+  logic [3:0][PMT_ENTRIES-1:0]  candidate_first_after;
+  logic [3:0][PMT_ENTRIES-1:0]  candidate_first_any;
   logic [3:0][ENTRY_BITS-1:0]   candidate_entry;
   logic [3:0]                   candidate_found;
+  logic [3:0]                   candidate_found_after;
 
   for (genvar c = 0; c < 4; c++) begin : g_cluster
     for (genvar i = 0; i < PMT_ENTRIES; i++) begin : g_entry
@@ -62,9 +66,19 @@ module afu_walker
       .WIDTH(PMT_ENTRIES)
     ) u_first (
       .request(candidate[c]),
-      .onehot (candidate_first[c]),
+      .onehot (candidate_first_any[c]),
       .found  (candidate_found[c])
     );
+
+    afu_first_one #(
+      .WIDTH(PMT_ENTRIES)
+    ) u_first_after (
+      .request(candidate[c] & candidate_after[c]),
+      .onehot (candidate_first_after[c]),
+      .found  (candidate_found_after[c])
+    );
+
+    assign candidate_first[c] = candidate_found_after[c] ? candidate_first_after[c] : candidate_first_any[c];
 
     afu_onehot_index #(
       .WIDTH     (PMT_ENTRIES),
@@ -153,6 +167,16 @@ module afu_walker
       writeback_valid <= launch_release || chain_end;
       if (pick) begin
         priority_cluster <= pick_cluster + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      if (!rst_n) begin
+        candidate_after[c] <= '0;
+      end else if (pick && pick_cluster == 2'(c)) begin
+        candidate_after[c] <= ~(candidate_first[c] | (candidate_first[c] - PMT_ENTRIES'(1)));
       end
     end
   end
