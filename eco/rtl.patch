@@ -65,7 +65,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  Shading request and completion
  ------------------------------
-@@ -357,6 +388,28 @@
+@@ -367,6 +398,28 @@
  requester reaches stage 4 again, so that this requester can always allocate.
  Any other entry retires in the cycle in which its last replay leaves stage 4.
  
@@ -94,7 +94,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  Software must not change the ``ppage`` of a resident page until the next
  epoch change or clear, because tags already filled in that page would then be
  answered in the new page.
-@@ -371,7 +424,8 @@
+@@ -401,7 +454,8 @@
  A replay is answered from its entry's filled rate and physical page, with the
  requester's own ``u``, ``v`` and pixel ``valid`` bits, not from a tag compare
  or a new page read, so that neither a later eviction nor a page-table write in
@@ -102,9 +102,9 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +flight changes its answer. While ``RATE_CHECK`` is set there are no replays,
 +and every requester is looked up again instead.
  
- Configuration registers (APB)
- -----------------------------
-@@ -402,8 +456,9 @@
+ The walker serves the clusters round-robin, passing over a cluster whose replay
+ queue is full. For each cluster it walks the first entry with requesters of that
+@@ -442,8 +496,9 @@
       - ``CONTROL``
       - read/write
       - bit 0 ``CLEAR``: writing 1 starts a tag clear, reads 1 until it ends.
@@ -116,7 +116,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - 0x004
       - ``EPOCH``
       - read/write
-@@ -411,8 +466,8 @@
+@@ -451,8 +506,8 @@
     * - 0x008
       - ``STATUS``
       - read
@@ -127,7 +127,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - 0x020 + 4s
       - ``DROPPED[s]``
       - read
-@@ -427,13 +482,18 @@
+@@ -467,13 +522,18 @@
  Every access takes at least five ``pclk`` cycles, because it is carried into the
  ``clk`` domain by a four-phase handshake with held data.
  
@@ -153,7 +153,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  A page-table write and a lookup of the same page meet in an order that is
  free: a quad accepted before the APB access completes may see the old or the
-@@ -719,7 +779,9 @@
+@@ -759,7 +819,9 @@
     * - ``cfg_addr[8:0]``, ``cfg_wdata[31:0]``
       - in
       - Bit 8 set: page word ``cfg_addr[7:0]``. Otherwise 0 ``CONTROL``,
@@ -187,7 +187,7 @@ diff -ruN a/rtl/slice/afu_slice.sv b/rtl/slice/afu_slice.sv
    logic                  page_request;
    logic                  page_write;
    logic [7:0]            page_addr;
-@@ -280,7 +281,8 @@
+@@ -272,7 +273,8 @@
      .s2_lookup       (s2_lookup),
      .s2_key          (s2_key),
      .s2_set          (s2_set),
@@ -197,7 +197,7 @@ diff -ruN a/rtl/slice/afu_slice.sv b/rtl/slice/afu_slice.sv
    );
  
    afu_slice_resolve u_resolve (
-@@ -317,6 +319,7 @@
+@@ -305,6 +307,7 @@
      .s2_lookup        (s2_lookup),
      .s2_key           (s2_key),
      .epoch            (epoch),
@@ -205,7 +205,7 @@ diff -ruN a/rtl/slice/afu_slice.sv b/rtl/slice/afu_slice.sv
      .entry_free       (entry_free),
      .entry_retiring   (entry_retiring),
      .entry_pending    (entry_pending),
-@@ -421,6 +424,7 @@
+@@ -409,6 +412,7 @@
      .entry_failed   (entry_failed),
      .entry_nonempty (entry_nonempty),
      .entry_head     (entry_head),
@@ -213,7 +213,7 @@ diff -ruN a/rtl/slice/afu_slice.sv b/rtl/slice/afu_slice.sv
      .queue_vacant   (queue_vacant),
      .queue_spare    (queue_spare),
      .read_enable    (miss_read_enable),
-@@ -497,6 +501,7 @@
+@@ -485,6 +489,7 @@
      .clear_page   (clear_page),
      .clear_addr   (clear_addr),
      .epoch        (epoch),
@@ -258,15 +258,15 @@ diff -ruN a/rtl/slice/afu_slice_lookup.sv b/rtl/slice/afu_slice_lookup.sv
    input  logic                        page_request,
    input  logic                        page_write,
    input  logic [7:0]                  page_addr,
-@@ -350,6 +351,7 @@
+@@ -346,6 +347,7 @@
    logic [3:0]      way_tag_equal;
    logic [3:0]      way_current;
    logic [3:0]      way_hit;
 +  logic [3:0]      way_fine;
    logic [3:0]      way_stale;
    logic [3:0][3:0] way_rate;
- 
-@@ -357,7 +359,8 @@
+   logic [1:0]      victim;
+@@ -355,7 +357,8 @@
      assign way_valid[w] = tag_rdata[w][0];
      assign way_tag_equal[w] = way_valid[w] && tag_rdata[w][9:1] == s2_key[19:11];
      assign way_current[w] = tag_rdata[w][33:14] == epoch;
@@ -279,7 +279,7 @@ diff -ruN a/rtl/slice/afu_slice_lookup.sv b/rtl/slice/afu_slice_lookup.sv
 diff -ruN a/rtl/slice/afu_slice_resolve.sv b/rtl/slice/afu_slice_resolve.sv
 --- a/rtl/slice/afu_slice_resolve.sv
 +++ b/rtl/slice/afu_slice_resolve.sv
-@@ -36,6 +36,7 @@
+@@ -32,6 +32,7 @@
    input  logic                             s2_lookup,
    input  logic [19:0]                      s2_key,
    input  logic [19:0]                      epoch,
@@ -287,7 +287,7 @@ diff -ruN a/rtl/slice/afu_slice_resolve.sv b/rtl/slice/afu_slice_resolve.sv
  
    // entry state
    input  logic [PMT_ENTRIES-1:0]           entry_free,
-@@ -93,6 +94,7 @@
+@@ -89,6 +90,7 @@
    logic [PMT_ENTRIES-1:0] match_replaying;
    logic                   any_pending;
    logic                   any_replaying;
@@ -295,7 +295,7 @@ diff -ruN a/rtl/slice/afu_slice_resolve.sv b/rtl/slice/afu_slice_resolve.sv
    logic                   lookup;
    logic                   hit;
    logic                   do_merge;
-@@ -110,11 +112,14 @@
+@@ -106,11 +108,14 @@
    assign lookup = s3_quad || s3_retry;
    assign hit = |s3_way_hit && s3_resident;
  
@@ -314,7 +314,7 @@ diff -ruN a/rtl/slice/afu_slice_resolve.sv b/rtl/slice/afu_slice_resolve.sv
  
    // Both free-entry candidates are formed a cycle early, and the allocation of the
    // cycle before chooses between them. This keeps the priority encoder out of the loop.
-@@ -316,7 +321,7 @@
+@@ -257,7 +262,7 @@
      if (s3_replay) begin
        answer_rate = s3_replay_rate;
        answer_ppage = s3_replay_ppage;
@@ -323,7 +323,7 @@ diff -ruN a/rtl/slice/afu_slice_resolve.sv b/rtl/slice/afu_slice_resolve.sv
        answer_rate = entry_rate;
        answer_ppage = entry_page;
      end else begin
-@@ -374,7 +379,11 @@
+@@ -315,7 +320,11 @@
  
    always_ff @(posedge clk) begin
      if (rst_n) begin

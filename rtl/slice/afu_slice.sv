@@ -178,11 +178,7 @@ module afu_slice
   logic [5:0]            s3_ppage;
   logic [3:0]            s3_request_rate;
   logic [3:0]            s3_finest;
-  logic [3:0]            s3_key_ways;
-  logic [3:0]            s3_old_ways;
-  logic [3:0]            s3_free_ways;
-  logic [3:0]            s3_pending_ways;
-  logic                  s3_same_set;
+  logic [1:0]            s3_victim;
   logic [3:0][3:0][2:0]  s3_col_offset;
   logic [3:0][3:0][2:0]  s3_row_offset;
   logic [ENTRY_BITS-1:0] s3_entry;
@@ -266,11 +262,7 @@ module afu_slice
     .s3_ppage        (s3_ppage),
     .s3_request_rate (s3_request_rate),
     .s3_finest       (s3_finest),
-    .s3_key_ways     (s3_key_ways),
-    .s3_old_ways     (s3_old_ways),
-    .s3_free_ways    (s3_free_ways),
-    .s3_pending_ways (s3_pending_ways),
-    .s3_same_set     (s3_same_set),
+    .s3_victim       (s3_victim),
     .s3_col_offset   (s3_col_offset),
     .s3_row_offset   (s3_row_offset),
     .s3_entry        (s3_entry),
@@ -303,11 +295,7 @@ module afu_slice
     .s3_ppage         (s3_ppage),
     .s3_request_rate  (s3_request_rate),
     .s3_finest        (s3_finest),
-    .s3_key_ways      (s3_key_ways),
-    .s3_old_ways      (s3_old_ways),
-    .s3_free_ways     (s3_free_ways),
-    .s3_pending_ways  (s3_pending_ways),
-    .s3_same_set      (s3_same_set),
+    .s3_victim        (s3_victim),
     .s3_col_offset    (s3_col_offset),
     .s3_row_offset    (s3_row_offset),
     .s3_entry         (s3_entry),

@@ -84,11 +84,7 @@ module afu_slice_lookup
   output logic [5:0]                  s3_ppage,
   output logic [3:0]                  s3_request_rate,
   output logic [3:0]                  s3_finest,
-  output logic [3:0]                  s3_key_ways,
-  output logic [3:0]                  s3_old_ways,
-  output logic [3:0]                  s3_free_ways,
-  output logic [3:0]                  s3_pending_ways,
-  output logic                        s3_same_set,
+  output logic [1:0]                  s3_victim,
   output logic [3:0][3:0][2:0]        s3_col_offset,
   output logic [3:0][3:0][2:0]        s3_row_offset,
   output logic [ENTRY_BITS-1:0]       s3_entry,
@@ -352,6 +348,8 @@ module afu_slice_lookup
   logic [3:0]      way_hit;
   logic [3:0]      way_stale;
   logic [3:0][3:0] way_rate;
+  logic [1:0]      victim;
+  logic [7:0]      lfsr;
 
   for (genvar w = 0; w < 4; w++) begin : g_way
     assign way_valid[w] = tag_rdata[w][0];
@@ -360,6 +358,59 @@ module afu_slice_lookup
     assign way_hit[w] = way_tag_equal[w] && way_current[w];
     assign way_stale[w] = !way_valid[w] || !way_current[w];
     assign way_rate[w] = tag_rdata[w][13:10];
+  end
+
+  // Victim way. The ways that pending entries of the set will fill come from the entry states
+  // of this cycle, which miss only the allocation that stage 4 makes now, so the way of a quad
+  // in stage 4 that missed its tags in the same set is left out too. The key's way of the
+  // current epoch is kept even when another entry will fill it, because two current copies of
+  // one key could both hit.
+  logic       ahead_miss;
+  logic [3:0] taken_ways;
+  logic [3:0] key_ways;
+  logic [3:0] old_ways;
+  logic [3:0] free_ways;
+  logic [3:0] open_ways;
+  logic [3:0] open_rotated;
+
+  assign ahead_miss = (s3_quad || s3_retry) && !(|s3_way_hit && s3_resident) && s3_set == s2_set;
+  assign taken_ways = pending_ways | (ahead_miss ? (4'b0001 << s3_victim) : 4'b0000);
+  assign key_ways = way_tag_equal & way_current;
+  assign old_ways = way_tag_equal & ~way_current & ~taken_ways;
+  assign free_ways = way_stale & ~taken_ways;
+  assign open_ways = ~taken_ways;
+  assign open_rotated = 4'({open_ways, open_ways} >> lfsr[1:0]);
+
+  always_comb begin
+    victim = lfsr[1:0];
+    for (int w = 3; w >= 0; w--) begin
+      if (open_rotated[w]) begin
+        victim = 2'(w) + lfsr[1:0];
+      end
+    end
+    for (int w = 3; w >= 0; w--) begin
+      if (free_ways[w]) begin
+        victim = 2'(w);
+      end
+    end
+    for (int w = 3; w >= 0; w--) begin
+      if (old_ways[w]) begin
+        victim = 2'(w);
+      end
+    end
+    for (int w = 3; w >= 0; w--) begin
+      if (key_ways[w]) begin
+        victim = 2'(w);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lfsr <= 8'h01;
+    end else begin
+      lfsr <= {lfsr[6:0], lfsr[7] ^ lfsr[5] ^ lfsr[4] ^ lfsr[3]};
+    end
   end
 
   // page word
@@ -435,11 +486,7 @@ module afu_slice_lookup
     s3_ppage <= ppage;
     s3_request_rate <= request_rate;
     s3_finest <= s2_finest;
-    s3_key_ways <= way_tag_equal & way_current;
-    s3_old_ways <= way_tag_equal & ~way_current;
-    s3_free_ways <= way_stale;
-    s3_pending_ways <= pending_ways;
-    s3_same_set <= s2_set == s3_set;
+    s3_victim <= victim;
     s3_col_offset <= col_offset;
     s3_row_offset <= row_offset;
     s3_entry <= s2_entry;

@@ -22,11 +22,7 @@ module afu_slice_resolve
   input  logic [5:0]                       s3_ppage,
   input  logic [3:0]                       s3_request_rate,
   input  logic [3:0]                       s3_finest,
-  input  logic [3:0]                       s3_key_ways,
-  input  logic [3:0]                       s3_old_ways,
-  input  logic [3:0]                       s3_free_ways,
-  input  logic [3:0]                       s3_pending_ways,
-  input  logic                             s3_same_set,
+  input  logic [1:0]                       s3_victim,
   input  logic [3:0][3:0][2:0]             s3_col_offset,
   input  logic [3:0][3:0][2:0]             s3_row_offset,
   input  logic [ENTRY_BITS-1:0]            s3_entry,
@@ -190,67 +186,12 @@ module afu_slice_resolve
     key_equal <= key_equal_next;
   end
 
-  // Victim way. The ways that pending entries of the set will fill were gathered at stage 3
-  // from the entry states of that cycle, so only the allocation made in the cycle before is
-  // added here. A way that holds the key in the current epoch is kept even when another entry
-  // will fill it, because two current copies of one key could both hit.
-  logic [1:0] victim;
-  logic [1:0] victim_last;
-  logic [3:0] taken_ways;
-  logic [3:0] old_ways;
-  logic [3:0] free_ways;
-  logic [3:0] open_ways;
-  logic [3:0] open_rotated;
-  logic [7:0] lfsr;
-
-  assign taken_ways = s3_pending_ways | ((allocated_last && s3_same_set) ? (4'b0001 << victim_last) : 4'b0000);
-  assign old_ways = s3_old_ways & ~taken_ways;
-  assign free_ways = s3_free_ways & ~taken_ways;
-  assign open_ways = ~taken_ways;
-  assign open_rotated = 4'({open_ways, open_ways} >> lfsr[1:0]);
-
-  always_comb begin
-    victim = lfsr[1:0];
-    for (int w = 3; w >= 0; w--) begin
-      if (open_rotated[w]) begin
-        victim = 2'(w) + lfsr[1:0];
-      end
-    end
-    for (int w = 3; w >= 0; w--) begin
-      if (free_ways[w]) begin
-        victim = 2'(w);
-      end
-    end
-    for (int w = 3; w >= 0; w--) begin
-      if (old_ways[w]) begin
-        victim = 2'(w);
-      end
-    end
-    for (int w = 3; w >= 0; w--) begin
-      if (s3_key_ways[w]) begin
-        victim = 2'(w);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lfsr <= 8'h01;
-    end else begin
-      lfsr <= {lfsr[6:0], lfsr[7] ^ lfsr[5] ^ lfsr[4] ^ lfsr[3]};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    victim_last <= victim;
-  end
-
   // entry updates
   assign alloc = do_alloc ? free_pick : '0;
   assign touch = lookup ? (free_pick | match_pending) : '0;
   assign alloc_key = s3_key;
   assign alloc_set = s3_set;
-  assign alloc_victim = victim;
+  assign alloc_victim = s3_victim;
   assign alloc_epoch = epoch;
   assign alloc_rate = s3_request_rate;
   assign alloc_resident = s3_resident;
@@ -383,7 +324,6 @@ module afu_slice_resolve
         assert (!lookup && !s3_replay);
       end
       if (lookup) begin
-        assert ((s3_key_ways & (s3_key_ways - 4'd1)) == 4'd0);
         assert (s3_push_select == 4'b0001 << s3_cluster);
         assert ((free_pick & entry_free) == free_pick);
         for (int i = 0; i < PMT_ENTRIES; i++) begin
