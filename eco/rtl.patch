@@ -66,7 +66,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  Shading request and completion
  ------------------------------
 @@ -367,6 +398,28 @@
- requester reaches stage 4 again, so that this requester can always allocate.
+ requester can always allocate.
  Any other entry retires in the cycle in which its last replay leaves stage 4.
  
 +While ``RATE_CHECK`` is set, a completion with status 0 fills the tag as above,
@@ -153,6 +153,15 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  A page-table write and a lookup of the same page meet in an order that is
  free: a quad accepted before the APB access completes may see the old or the
+@@ -591,7 +651,7 @@
+ 
+ A quad of a new frame can be answered only after a tile of that frame has been
+ shaded, which takes the scheduler's own latency and the miss and replay paths.
+-In this revision the first answer leaves 51 to 64 cycles after the frame's first
++In this revision the first answer leaves 56 to 63 cycles after the frame's first
+ transfer. A port sends at most one answer a cycle, so a frame of ``N`` cycles
+ whose first answer leaves after ``A`` cycles takes at most ``4 (N - A) + H``
+ quads, where ``H`` is the number of quads still held in the unit at its last
 @@ -759,7 +819,9 @@
     * - ``cfg_addr[8:0]``, ``cfg_wdata[31:0]``
       - in
@@ -167,8 +176,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 diff -ruN a/rtl/slice/afu_pmt.sv b/rtl/slice/afu_pmt.sv
 --- a/rtl/slice/afu_pmt.sv
 +++ b/rtl/slice/afu_pmt.sv
-@@ -387,7 +387,7 @@
-     if (rst_n) begin
+@@ -450,7 +450,7 @@
+       end
        assert ((answer_done & (retry_done ? (PMT_ENTRIES'(1) << retry_entry) : '0)) == '0);
        if (retry_done) begin
 -        assert ((entry_failed & (PMT_ENTRIES'(1) << retry_entry)) != '0);
@@ -347,7 +356,7 @@ diff -ruN a/rtl/slice/afu_walker.sv b/rtl/slice/afu_walker.sv
  
    input  logic [3:0]                       queue_vacant,
    input  logic [3:0]                       queue_spare,
-@@ -203,9 +204,11 @@
+@@ -214,9 +215,11 @@
      end
    end
  

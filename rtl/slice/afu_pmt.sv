@@ -193,36 +193,64 @@ module afu_pmt
     end
   end
 
-  // tag fill bubbles, entries above the last one filled first
+  // Tag fill bubbles, entries above the last one filled first. The pick is registered and held
+  // until its bubble takes it, so that the search stays off the path into the entry states.
   logic [PMT_ENTRIES-1:0] filled_after;
-  logic [PMT_ENTRIES-1:0] first_filled;
-  logic [PMT_ENTRIES-1:0] first_filled_after;
-  logic [PMT_ENTRIES-1:0] first_filled_any;
-  logic                   any_filled_after;
+  logic [PMT_ENTRIES-1:0] filled_above;
+  logic [PMT_ENTRIES-1:0] filled_request;
+  logic [PMT_ENTRIES-1:0] filled_start;
+  logic [PMT_ENTRIES-1:0] filled_first_after;
+  logic [PMT_ENTRIES-1:0] filled_first_any;
+  logic [PMT_ENTRIES-1:0] filled_next;
+  logic                   filled_found_after;
+  logic                   filled_found;
+  logic [PMT_ENTRIES-1:0] filled_pick;
+
+  always_comb begin
+    filled_above = filled_pick << 1;
+    for (int s = 1; s < PMT_ENTRIES; s = s * 2) begin
+      filled_above = filled_above | (filled_above << s);
+    end
+  end
+
+  assign filled_request = entry_filled & ~(schedule ? filled_pick : '0);
+  assign filled_start = schedule ? filled_above : filled_after;
 
   afu_first_one #(
     .WIDTH(PMT_ENTRIES)
   ) u_first_filled (
-    .request(entry_filled),
-    .onehot (first_filled_any),
-    .found  (any_filled)
+    .request(filled_request),
+    .onehot (filled_first_any),
+    .found  (filled_found)
   );
 
   afu_first_one #(
     .WIDTH(PMT_ENTRIES)
   ) u_first_filled_after (
-    .request(entry_filled & filled_after),
-    .onehot (first_filled_after),
-    .found  (any_filled_after)
+    .request(filled_request & filled_start),
+    .onehot (filled_first_after),
+    .found  (filled_found_after)
   );
 
-  assign first_filled = any_filled_after ? first_filled_after : first_filled_any;
+  assign filled_next = filled_found_after ? filled_first_after : filled_first_any;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      any_filled <= 1'b0;
       filled_after <= '0;
-    end else if (schedule) begin
-      filled_after <= ~(first_filled | (first_filled - PMT_ENTRIES'(1)));
+    end else begin
+      if (!any_filled || schedule) begin
+        any_filled <= filled_found;
+      end
+      if (schedule) begin
+        filled_after <= filled_above;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!any_filled || schedule) begin
+      filled_pick <= filled_next;
     end
   end
 
@@ -230,12 +258,12 @@ module afu_pmt
     .WIDTH     (PMT_ENTRIES),
     .INDEX_BITS(ENTRY_BITS)
   ) u_filled_index (
-    .onehot(first_filled),
+    .onehot(filled_pick),
     .index (filled_entry)
   );
 
-  assign scheduled = schedule ? first_filled : '0;
-  assign filled_select = first_filled;
+  assign scheduled = schedule ? filled_pick : '0;
+  assign filled_select = filled_pick;
 
   // completion check
   logic [PMT_ENTRIES-1:0] cpl_select;
@@ -281,57 +309,94 @@ module afu_pmt
   assign complete_fail = (cpl_key_equal && cpl_data[28:27] != 2'd0) ? (cpl_select & entry_sent) : '0;
   assign dropped = cpl_valid && !cpl_taken;
 
-  // shading request, entries above the last one sent first
+  // Shading request, entries above the last one sent first. The pick is registered and held
+  // until the staging register takes it, so that the search stays off the path into the entry
+  // states.
   logic [PMT_ENTRIES-1:0] unsent_after;
-  logic [PMT_ENTRIES-1:0] first_unsent;
-  logic [PMT_ENTRIES-1:0] first_unsent_after;
-  logic [PMT_ENTRIES-1:0] first_unsent_any;
-  logic                   any_unsent_after;
-  logic [ENTRY_BITS-1:0]  unsent_entry;
+  logic [PMT_ENTRIES-1:0] unsent_above;
+  logic [PMT_ENTRIES-1:0] unsent_request;
+  logic [PMT_ENTRIES-1:0] unsent_start;
+  logic [PMT_ENTRIES-1:0] unsent_first_after;
+  logic [PMT_ENTRIES-1:0] unsent_first_any;
+  logic [PMT_ENTRIES-1:0] unsent_next;
+  logic                   unsent_found_after;
+  logic                   unsent_found;
+  logic [PMT_ENTRIES-1:0] unsent_pick;
   logic                   any_unsent;
+  logic [ENTRY_BITS-1:0]  unsent_entry;
   logic                   stage_load;
   logic                   staged_valid;
   logic [56:0]            staged_data;
   logic                   request_move;
   logic [50:0]            request_fields;
 
+  always_comb begin
+    unsent_above = unsent_pick << 1;
+    for (int s = 1; s < PMT_ENTRIES; s = s * 2) begin
+      unsent_above = unsent_above | (unsent_above << s);
+    end
+  end
+
+  assign unsent_request = entry_unsent & ~(stage_load ? unsent_pick : '0);
+  assign unsent_start = stage_load ? unsent_above : unsent_after;
+
   afu_first_one #(
     .WIDTH(PMT_ENTRIES)
   ) u_first_unsent (
-    .request(entry_unsent),
-    .onehot (first_unsent_any),
-    .found  (any_unsent)
+    .request(unsent_request),
+    .onehot (unsent_first_any),
+    .found  (unsent_found)
   );
 
   afu_first_one #(
     .WIDTH(PMT_ENTRIES)
   ) u_first_unsent_after (
-    .request(entry_unsent & unsent_after),
-    .onehot (first_unsent_after),
-    .found  (any_unsent_after)
+    .request(unsent_request & unsent_start),
+    .onehot (unsent_first_after),
+    .found  (unsent_found_after)
   );
 
-  assign first_unsent = any_unsent_after ? first_unsent_after : first_unsent_any;
+  assign unsent_next = unsent_found_after ? unsent_first_after : unsent_first_any;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      any_unsent <= 1'b0;
+      unsent_after <= '0;
+    end else begin
+      if (!any_unsent || stage_load) begin
+        any_unsent <= unsent_found;
+      end
+      if (stage_load) begin
+        unsent_after <= unsent_above;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!any_unsent || stage_load) begin
+      unsent_pick <= unsent_next;
+    end
+  end
 
   afu_onehot_index #(
     .WIDTH     (PMT_ENTRIES),
     .INDEX_BITS(ENTRY_BITS)
   ) u_unsent_index (
-    .onehot(first_unsent),
+    .onehot(unsent_pick),
     .index (unsent_entry)
   );
 
   // An entry is sent into a staging register while that is empty, so that sh_req_ready
   // only moves the staged request to the port and never reaches the entries.
   assign stage_load = any_unsent && !staged_valid;
-  assign send = stage_load ? first_unsent : '0;
+  assign send = stage_load ? unsent_pick : '0;
   assign request_move = staged_valid && (!sh_req_valid || sh_req_ready);
 
   always_comb begin
     request_fields = '0;
     for (int i = 0; i < PMT_ENTRIES; i++) begin
       request_fields = request_fields
-                       | ({51{first_unsent[i]}} & {entry_epoch[i], entry_resident[i], entry_ppage[i],
+                       | ({51{unsent_pick[i]}} & {entry_epoch[i], entry_resident[i], entry_ppage[i],
                                                    entry_rate[i], entry_key[i]});
     end
   end
@@ -351,14 +416,6 @@ module afu_pmt
       end else if (sh_req_ready) begin
         sh_req_valid <= 1'b0;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      unsent_after <= '0;
-    end else if (stage_load) begin
-      unsent_after <= ~(first_unsent | (first_unsent - PMT_ENTRIES'(1)));
     end
   end
 
@@ -385,6 +442,12 @@ module afu_pmt
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      if (any_unsent) begin
+        assert ((unsent_pick & entry_unsent) == unsent_pick && unsent_pick != '0);
+      end
+      if (any_filled) begin
+        assert ((filled_pick & entry_filled) == filled_pick && filled_pick != '0);
+      end
       assert ((answer_done & (retry_done ? (PMT_ENTRIES'(1) << retry_entry) : '0)) == '0);
       if (retry_done) begin
         assert ((entry_failed & (PMT_ENTRIES'(1) << retry_entry)) != '0);

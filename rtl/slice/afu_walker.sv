@@ -171,12 +171,23 @@ module afu_walker
     end
   end
 
+  // The start moves in the launch cycle, from the registered pick. The walker is busy then,
+  // so no pick sees the old start.
+  logic [PMT_ENTRIES-1:0] walk_above;
+
+  always_comb begin
+    walk_above = walk_first_q << 1;
+    for (int s = 1; s < PMT_ENTRIES; s = s * 2) begin
+      walk_above = walk_above | (walk_above << s);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
       if (!rst_n) begin
         candidate_after[c] <= '0;
-      end else if (pick && pick_cluster == 2'(c)) begin
-        candidate_after[c] <= ~(candidate_first[c] | (candidate_first[c] - PMT_ENTRIES'(1)));
+      end else if (launch_valid && launch_from_head && launch_cluster[c]) begin
+        candidate_after[c] <= walk_above;
       end
     end
   end
