@@ -284,6 +284,11 @@ Shading request and completion
 holds a credit, which it then spends. Each cycle with ``sh_req_credit`` high
 returns one credit. The unit holds at most 15 credits, and a credit returned
 beyond that is lost. Requests from the eight slices are sent round-robin.
+Within a slice the entries that wait to send take turns: the next request
+comes from the first waiting entry above the entry that sent last, after the
+highest entry from entry 0 again. An entry therefore sends its request after
+at most ``PMT_ENTRIES - 1`` (31) other requests of its slice, whatever the
+slice allocates meanwhile.
 
 .. list-table:: ``sh_req_data[63:0]``
    :header-rows: 1
@@ -346,24 +351,49 @@ A completion is taken only when its entry number is below ``PMT_ENTRIES``, the
 entry is waiting for a completion and has sent its request, and set and tag
 equal the entry's key. Any other completion is dropped and counted in that
 slice's ``DROPPED`` register. A completion with status 0 marks its entry
-filled. The slice then writes the way chosen at allocation with ``valid``, the
-tag, the completion's rate and the epoch recorded at allocation, and replays
-every merged requester with the completion's rate and the entry's physical
-page. Before the replays the unit never answers any quad of that key from a tag
-of an older shading. A completion with any other status writes no tag, and
-each requester of its entry is looked up again as a new quad, with the entry's
-wanted rate as its finest requested rate. Such an entry no longer takes merges,
-and it is free for allocation no later than the cycle in which its last
-requester reaches stage 4 again, so that this requester can always allocate.
+filled. The slice then writes the way chosen at allocation, which leaves out
+the ways that other pending entries of the set will write (see below), so that
+the fill does not overwrite the key of another miss that is still waiting. It
+writes ``valid``, the tag, the completion's rate and the epoch recorded at
+allocation, and replays every merged requester with the completion's rate and
+the entry's physical page. Filled entries write their tags in turn, in the same
+order as the shading requests, so an entry writes its tag after at most
+``PMT_ENTRIES - 1`` other fills of its slice. Before the replays the unit never
+answers any quad of that key from a tag of an older shading. A completion with
+any other status writes no tag, and each requester of its entry is looked up
+again as a new quad, with the entry's wanted rate as its finest requested rate.
+Such an entry no longer takes merges, and it is free for allocation no later
+than the cycle in which its last requester reaches stage 4 again, so that this
+requester can always allocate.
 Any other entry retires in the cycle in which its last replay leaves stage 4.
 
 Software must not change the ``ppage`` of a resident page until the next
 epoch change or clear, because tags already filled in that page would then be
 answered in the new page.
 
-The way written is, in order of preference: a way whose tag equals the key's,
-in any epoch; a way with ``valid`` low or an epoch other than the current one;
-a pseudo-random way. One key therefore never occupies two ways.
+The way is chosen from the quad's tag read in stage 3, the cycle before its
+stage 4, and the entry records it at allocation. An entry is **pending** from
+its allocation until its tag fill has passed stage 4, or until a completion
+with a status other than 0 is taken for it. A way of the set is **taken** when
+an entry of the same set that is pending in that cycle will write it, or when
+the quad of the same set then in stage 4 missed its tags and chose it, whether
+that quad allocates or merges. The way chosen is, in order of preference:
+
+#. the way that holds the key's tag with the current epoch, even when it is
+   taken, because a second way with the same key and epoch would also hit,
+#. a way that is not taken and holds the key's tag with an older epoch,
+#. a way that is not taken and has ``valid`` low or an older epoch, the lowest
+   first,
+#. a pseudo-random way that is not taken,
+#. a pseudo-random way, when all four ways are taken.
+
+Two pending misses of one set therefore share a way only in two cases: all
+four ways were taken at the later allocation, or the earlier miss had chosen
+the later key's current way pseudo-randomly. The later fill then wins, and the
+other key misses again at its next lookup. Every answer stays right, because
+replays are answered from their entry. At most one way holds a key with the
+current epoch. A key can also remain in a way of an older epoch, which never
+hits.
 
 Replay
 ~~~~~~
@@ -372,6 +402,16 @@ A replay is answered from its entry's filled rate and physical page, with the
 requester's own ``u``, ``v`` and pixel ``valid`` bits, not from a tag compare
 or a new page read, so that neither a later eviction nor a page-table write in
 flight changes its answer.
+
+The walker serves the clusters round-robin, passing over a cluster whose replay
+queue is full. For each cluster it walks the first entry with requesters of that
+cluster above the entry that it walked last for the cluster, after the highest
+entry from entry 0 again. A walk moves at least one requester into the queue
+and stops when the queue is full. The requesters of a filled entry for cluster
+``c`` therefore start to move after at most ``PMT_ENTRIES - 1`` (31) walks of
+other entries for cluster ``c``, however many misses the slice takes
+meanwhile. The same holds for the requesters of a failed entry, which are looked
+up again.
 
 Configuration registers (APB)
 -----------------------------
@@ -551,7 +591,7 @@ yet shaded in the frame, as at the start of a real frame.
 
 A quad of a new frame can be answered only after a tile of that frame has been
 shaded, which takes the scheduler's own latency and the miss and replay paths.
-In this revision the first answer leaves 56 to 63 cycles after the frame's first
+In this revision the first answer leaves 51 to 64 cycles after the frame's first
 transfer. A port sends at most one answer a cycle, so a frame of ``N`` cycles
 whose first answer leaves after ``A`` cycles takes at most ``4 (N - A) + H``
 quads, where ``H`` is the number of quads still held in the unit at its last

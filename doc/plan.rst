@@ -308,8 +308,32 @@ made a cycle earlier, in the compare stage, against the key that each entry
 holds after the edge. That key changes only on a free entry touched by the
 quad in stage 4, which loads that quad's key, so the early comparison is exact.
 
-The re-issue walker picks a cluster and the lowest entry that holds a list for
-it in one cycle and registers the pick. The list head is read from the picked
+The victim way is chosen in the compare stage, beside the tag compare, and
+reaches stage 4 as a register, so the match loop does not see it. Besides the
+tag masks (the key's tag in the current epoch, the key's tag in an older epoch,
+and ``valid`` low or an older epoch), the choice takes the ways that pending
+entries of the quad's set will write. That mask is an 8-bit set comparison in
+each entry against the stage-2 set register and an OR over the entries, and it
+settles while the tag data is still coming out of the macros. It misses only
+the allocation that stage 4 makes in the same cycle, so the way that the quad in
+stage 4 chose is added when that quad is of the same set and missed its tags.
+Whether that quad allocates or merges is known only at the end of the loop, so
+a merge leaves its way out as well, which costs at most a less preferred way.
+
+Three choices among the entries serve waiting work: the shading request, the
+tag fill, and the walker's entry for each cluster. Each starts above the entry
+that it took last. Two first-one searches run side by side, one over the
+requests above that entry and one over all of them, and the first is taken
+when it finds one. The start is a register of the entries above the last pick.
+An entry then waits for at most ``PMT_ENTRIES - 1`` (31) other picks of the
+same kind, however many entries the slice allocates meanwhile. The request and
+fill picks are registered and held until the staging register or the fill
+bubble takes them, which keeps both searches off the paths into the entry
+states and adds one cycle to each. The free entry for an allocation is still
+the lowest, because that choice serves nothing that waits.
+
+The re-issue walker picks a cluster and that cluster's next entry with a list
+in one cycle and registers the pick. The list head is read from the picked
 entry in the launch cycle, which is safe because only the walker changes the
 list of an entry that replays.
 
