@@ -488,7 +488,10 @@ package afu_model_pkg;
     // keys shaded in the current generation, per slice and set
     int set_keys[logic [10:0]][logic [19:0]];
 
-    // misses of one set close together may pick the same free way, so such a set can lose a key
+    // A miss shares a way with a pending miss of its set only when all four ways are taken, by pending
+    // entries and the quad ahead of it, which needs three other keys pending in the set. Such a set can
+    // lose a key. A key counts as pending up to its tag fill, which follows its completion at the pins by
+    // at most 68 cycles in the completion queue and two cycles for each of 31 earlier fills.
     longint place_alloc[logic [10:0]][logic [19:0]];
     longint place_done[logic [10:0]][logic [19:0]];
     bit place_shared[logic [10:0]];
@@ -516,13 +519,18 @@ package afu_model_pkg;
     // the miss was allocated no earlier than its oldest open quad was accepted
     function void request_in_place(logic [19:0] key, longint allocated);
       logic [10:0] place;
+      int pending;
       place = {slice_of(key), set_of(key)};
+      pending = 0;
       if (place_alloc.exists(place)) begin
         foreach (place_alloc[place][k]) begin
-          if (k != key && (place_done[place][k] < 0 || place_done[place][k] + 64 > allocated)) begin
-            place_shared[place] = 1'b1;
+          if (k != key && (place_done[place][k] < 0 || place_done[place][k] + 160 > allocated)) begin
+            pending++;
           end
         end
+      end
+      if (pending >= 3) begin
+        place_shared[place] = 1'b1;
       end
       place_alloc[place][key] = allocated;
       place_done[place][key] = -1;
