@@ -46,7 +46,7 @@ starts at each epoch change and each main reset.
    * - At most one entry per key among entries that take merges (waiting,
        filled or replaying)
      - invariant
-   * - At most one valid way per key, in any epoch
+   * - At most one valid way per key with the current epoch
      - invariant
    * - Credits held, credits to return and requests at the scheduler add up
        to the credit count
@@ -109,17 +109,22 @@ does the following, all from the state before the edge:
 A new requester is pushed at the head of its entry's list for its cluster. A
 quad that meets an entry whose completion has been taken is answered from the
 entry at once. An entry retires at the edge at which its last requester leaves
-stage 4.
+stage 4. A miss without its own tag takes the first invalid way, as the slice
+does when no way is taken. While an entry is pending, or the lookup ahead of it
+in stage 4 missed its tags, it may take either way instead, which covers the
+slice's choice among the ways that these leave free.
 
 The standing run has two clusters with at most one quad each in the slice,
-three keys in one set of two ways (so that a miss must sometimes take a
-pseudo-random victim), a PMT of two entries, a miss list of two words, replay
+three keys in one set of two ways, a PMT of two entries, a miss list of two words, replay
 queues and response FIFOs of one place each, and a page whose resident bit
 software toggles. The stuck run lets cluster 1 hold ``rsp_ready`` low for good
 from any cycle, lets it hold two quads in the slice (with three entries and
 three words), uses one key, and lets answers from other slices fill cluster 1's
 FIFO. Only then can cluster 1's replay queue be full and blocked while its list
-still holds a requester, which is the case that the walker must pass over.
+still holds a requester, which is the case that the walker must pass over. With
+one key the way that a miss takes changes nothing that the stuck run checks, so
+there every miss without its own tag takes the first invalid way
+(``ANY_WAY`` false).
 
 .. list-table:: Checks of the pipeline model
    :header-rows: 1
@@ -155,24 +160,29 @@ cluster, which cannot occur with one slice.
 Results
 -------
 
-.. list-table:: Runs of ``make model`` (four threads)
+.. list-table:: Runs of ``make model`` (four threads on two cores)
    :header-rows: 1
 
    * - Run
      - States
      - Time
    * - ``miss_messages``
-     - 5,771,192
-     - 182 s
+     - 8,584,792
+     - 443 s
    * - ``slice_pipeline``
-     - 2,053,820
-     - 65 s
+     - 2,980,328
+     - 201 s
    * - ``slice_pipeline_stuck``
-     - 1,314,428
-     - 67 s
+     - 1,319,580
+     - 127 s
+
+On two cores the message model runs past the five-minute limit of ``make
+model``, so that limit holds only on four cores or more, where the message model
+is expected to take about 280 s (an estimate).
 
 Every check was seen to fail on a copy of its model with the rule that it
-protects removed or changed: a victim choice that ignores an equal tag, a hit
+protects removed or changed: a victim choice that ignores an equal tag (and,
+for one current way per key, one that passes over the key's current way), a hit
 on a pending key answered from the tag, an epoch change without drain, filled
 entries left out of the match, a fill bubble that does not lower ``in_ready``,
 claims without FIFO reservation, a retire that ignores the replay queues, a

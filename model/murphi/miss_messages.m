@@ -136,15 +136,44 @@ begin
   return -1;
 end;
 
+-- a way that an entry will fill
+function Taken(w: way_t): boolean;
+begin
+  for e: entry_t do
+    if (pmt[e].state = E_SENDING | pmt[e].state = E_WAITING | pmt[e].state = E_FILLING)
+       & pmt[e].way = w then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function AllTaken(): boolean;
+begin
+  for w: way_t do
+    if !Taken(w) then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+-- the key's current way wins even over a pending entry, so that the key never
+-- hits in two ways, and every other choice leaves out the ways of pending entries
 function Victim(k: key_t): way_or_none;
 begin
   for w: way_t do
-    if tags[w].valid & tags[w].key = k then
+    if tags[w].valid & tags[w].key = k & tags[w].epoch = epoch then
       return w;
     end;
   end;
   for w: way_t do
-    if !tags[w].valid | tags[w].epoch != epoch then
+    if tags[w].valid & tags[w].key = k & !Taken(w) then
+      return w;
+    end;
+  end;
+  for w: way_t do
+    if (!tags[w].valid | tags[w].epoch != epoch) & !Taken(w) then
       return w;
     end;
   end;
@@ -223,7 +252,7 @@ begin
   if Hit(quads[c].key) != -1 | FreeEntry() = -1 | Victim(quads[c].key) != -1 then
     return v = 0 & !now;
   end;
-  return !now;
+  return !now & (AllTaken() | !Taken(v));
 end;
 
 procedure Lookup(c: cluster_t; v: way_t; now: boolean);
@@ -547,9 +576,10 @@ invariant "one merging entry per key"
     (a != b & Merging(a) & Merging(b)) -> pmt[a].key != pmt[b].key
   end end;
 
-invariant "one way per key"
+invariant "one current way per key"
   forall a: way_t do forall b: way_t do
-    (a != b & tags[a].valid & tags[b].valid) -> tags[a].key != tags[b].key
+    (a != b & tags[a].valid & tags[b].valid & tags[a].epoch = epoch & tags[b].epoch = epoch)
+    -> tags[a].key != tags[b].key
   end end;
 
 invariant "credits are conserved"

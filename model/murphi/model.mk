@@ -9,7 +9,8 @@ MODEL_STUCK_EDITS := \
 	-e 's/^  KEYS: 3;/  KEYS: 1;/' \
 	-e 's/^  CAP_LAST: 1;/  CAP_LAST: 2;/' \
 	-e 's/^  ENTRIES: 2;/  ENTRIES: 3;/' \
-	-e 's/^  WORDS: 2;/  WORDS: 3;/'
+	-e 's/^  WORDS: 2;/  WORDS: 3;/' \
+	-e 's/^  ANY_WAY: true;/  ANY_WAY: false;/'
 
 .PHONY: model
 model: $(MODEL_RUNS:%=$(MODEL_BUILD)/%)
@@ -26,7 +27,7 @@ model: $(MODEL_RUNS:%=$(MODEL_BUILD)/%)
 $(MODEL_BUILD)/slice_pipeline_stuck.m: $(MODEL_SOURCE)/slice_pipeline.m
 	mkdir -p $(MODEL_BUILD)
 	sed $(MODEL_STUCK_EDITS) $< > $@
-	test $$(grep -c -E '^  (STUCK: 1|KEYS: 1|CAP_LAST: 2|ENTRIES: 3|WORDS: 3);' $@) -eq 5
+	test $$(grep -c -E '^  (STUCK: 1|KEYS: 1|CAP_LAST: 2|ENTRIES: 3|WORDS: 3|ANY_WAY: false);' $@) -eq 6
 
 $(MODEL_BUILD)/%.m: $(MODEL_SOURCE)/%.m
 	mkdir -p $(MODEL_BUILD)

@@ -16,6 +16,10 @@ const
   -- its own match and allocation
   RETIRE_BEFORE_RELOOK: true;
 
+  -- false lets every miss without its own tag take the first invalid way, which
+  -- changes nothing that a run with one key checks
+  ANY_WAY: true;
+
 type
   cluster_t: 0..CLUSTERS-1;
   slot_t: 0..CAP_LAST-1;
@@ -123,6 +127,8 @@ var
   words: array [word_t] of word_rec_t;
   queue: array [cluster_t] of queue_t;
   completion: completion_t;
+  -- an entry was pending, or stage 4 held a lookup that missed its tags, at the last edge
+  crowded: boolean;
 
 -- helpers
 
@@ -269,6 +275,14 @@ begin
   return e = 0 & c = 0;
 end;
 
+-- the slice leaves out the ways of pending entries and of the lookup ahead in
+-- stage 4, so while either exists a miss here may take any way, and otherwise
+-- the first invalid way, as in the slice
+function Own(s: stage_t): boolean;
+begin
+  return s.victim != -1 & tags[s.victim].valid & tags[s.victim].key = s.key;
+end;
+
 function NeedsRandom(): boolean;
 var m: entry_or_none;
 begin
@@ -276,7 +290,7 @@ begin
     return false;
   end;
   m := Match(s3.key);
-  return m = -1 & !s3.hit & s3.victim = -1;
+  return m = -1 & !s3.hit & (s3.victim = -1 | (ANY_WAY & crowded & !Own(s3)));
 end;
 
 procedure Answer(c: cluster_t; s: slot_t);
@@ -359,10 +373,10 @@ begin
       assert w != -1 "a miss finds no free miss-list word";
       pmt[f].state := E_SENDING;
       pmt[f].key := s.key;
-      if s.victim = -1 then
-        pmt[f].way := v;
-      else
+      if s.victim != -1 & (!ANY_WAY | !crowded | Own(s)) then
         pmt[f].way := s.victim;
+      else
+        pmt[f].way := v;
       end;
       pmt[f].head[s.cluster] := w;
       words[w].valid := true;
@@ -397,7 +411,11 @@ ruleset choice: 0..2*CLUSTERS; v: way_t; we: entry_t; wc: cluster_t do
   var walk_word: word_t;
   var c: cluster_t;
   var e: entry_t;
+  var pending: boolean;
   begin
+    pending := exists i: entry_t do
+      pmt[i].state = E_SENDING | pmt[i].state = E_WAITING | pmt[i].state = E_FILLING
+    end;
     old_s1 := s1;
     old_s2 := s2;
     old_s3 := s3;
@@ -503,6 +521,7 @@ ruleset choice: 0..2*CLUSTERS; v: way_t; we: entry_t; wc: cluster_t do
 
     -- stage 4
     Resolve(old_s3, v);
+    crowded := pending | ((old_s3.kind = K_QUAD | old_s3.kind = K_RELOOK) & !old_s3.hit);
     if walk_entry != -1 then
       ClearWord(walk_word);
     end;
@@ -550,6 +569,13 @@ ruleset choice: 0..2*CLUSTERS; v: way_t; we: entry_t; wc: cluster_t do
       bubble.kind := K_PAGE;
     end;
     in_ready := bubble.kind = K_NONE;
+
+    -- only a lookup that can allocate an invalid way at the next edge reads it
+    if s3.kind != K_QUAD & s3.kind != K_RELOOK then
+      crowded := false;
+    elsif s3.hit | s3.victim = -1 | Match(s3.key) != -1 then
+      crowded := false;
+    end;
   end;
 end;
 
@@ -646,6 +672,7 @@ begin
     undefine tags[w];
     tags[w].valid := false;
   end;
+  crowded := false;
   resident := true;
   page_request := false;
   for e: entry_t do
