@@ -65,8 +65,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  Shading request and completion
  ------------------------------
-@@ -357,6 +388,28 @@
- requester reaches stage 4 again, so that this requester can always allocate.
+@@ -367,6 +398,28 @@
+ requester can always allocate.
  Any other entry retires in the cycle in which its last replay leaves stage 4.
  
 +While ``RATE_CHECK`` is set, a completion with status 0 fills the tag as above,
@@ -94,7 +94,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  Software must not change the ``ppage`` of a resident page until the next
  epoch change or clear, because tags already filled in that page would then be
  answered in the new page.
-@@ -371,7 +424,8 @@
+@@ -401,7 +454,8 @@
  A replay is answered from its entry's filled rate and physical page, with the
  requester's own ``u``, ``v`` and pixel ``valid`` bits, not from a tag compare
  or a new page read, so that neither a later eviction nor a page-table write in
@@ -102,9 +102,9 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +flight changes its answer. While ``RATE_CHECK`` is set there are no replays,
 +and every requester is looked up again instead.
  
- Configuration registers (APB)
- -----------------------------
-@@ -402,8 +456,9 @@
+ The walker serves the clusters round-robin, passing over a cluster whose replay
+ queue is full. For each cluster it walks the first entry with requesters of that
+@@ -442,8 +496,9 @@
       - ``CONTROL``
       - read/write
       - bit 0 ``CLEAR``: writing 1 starts a tag clear, reads 1 until it ends.
@@ -116,7 +116,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - 0x004
       - ``EPOCH``
       - read/write
-@@ -411,8 +466,8 @@
+@@ -451,8 +506,8 @@
     * - 0x008
       - ``STATUS``
       - read
@@ -127,7 +127,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - 0x020 + 4s
       - ``DROPPED[s]``
       - read
-@@ -427,13 +482,18 @@
+@@ -467,13 +522,18 @@
  Every access takes at least five ``pclk`` cycles, because it is carried into the
  ``clk`` domain by a four-phase handshake with held data.
  
@@ -153,7 +153,16 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  A page-table write and a lookup of the same page meet in an order that is
  free: a quad accepted before the APB access completes may see the old or the
-@@ -649,7 +709,9 @@
+@@ -591,7 +651,7 @@
+ 
+ A quad of a new frame can be answered only after a tile of that frame has been
+ shaded, which takes the scheduler's own latency and the miss and replay paths.
+-In this revision the first answer leaves 51 to 64 cycles after the frame's first
++In this revision the first answer leaves 56 to 63 cycles after the frame's first
+ transfer. A port sends at most one answer a cycle, so a frame of ``N`` cycles
+ whose first answer leaves after ``A`` cycles takes at most ``4 (N - A) + H``
+ quads, where ``H`` is the number of quads still held in the unit at its last
+@@ -759,7 +819,9 @@
     * - ``cfg_addr[8:0]``, ``cfg_wdata[31:0]``
       - in
       - Bit 8 set: page word ``cfg_addr[7:0]``. Otherwise 0 ``CONTROL``,
@@ -167,8 +176,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 diff -ruN a/rtl/slice/afu_pmt.sv b/rtl/slice/afu_pmt.sv
 --- a/rtl/slice/afu_pmt.sv
 +++ b/rtl/slice/afu_pmt.sv
-@@ -329,7 +329,7 @@
-     if (rst_n) begin
+@@ -450,7 +450,7 @@
+       end
        assert ((answer_done & (retry_done ? (PMT_ENTRIES'(1) << retry_entry) : '0)) == '0);
        if (retry_done) begin
 -        assert ((entry_failed & (PMT_ENTRIES'(1) << retry_entry)) != '0);
@@ -187,17 +196,17 @@ diff -ruN a/rtl/slice/afu_slice.sv b/rtl/slice/afu_slice.sv
    logic                  page_request;
    logic                  page_write;
    logic [7:0]            page_addr;
-@@ -268,7 +269,8 @@
-     .s3_replay_ppage (s3_replay_ppage),
-     .s3_word         (s3_word),
+@@ -272,7 +273,8 @@
      .s2_lookup       (s2_lookup),
--    .s2_key          (s2_key)
-+    .s2_key          (s2_key),
+     .s2_key          (s2_key),
+     .s2_set          (s2_set),
+-    .pending_ways    (pending_ways)
++    .pending_ways    (pending_ways),
 +    .rate_check      (rate_check)
    );
  
    afu_slice_resolve u_resolve (
-@@ -301,6 +303,7 @@
+@@ -305,6 +307,7 @@
      .s2_lookup        (s2_lookup),
      .s2_key           (s2_key),
      .epoch            (epoch),
@@ -205,7 +214,7 @@ diff -ruN a/rtl/slice/afu_slice.sv b/rtl/slice/afu_slice.sv
      .entry_free       (entry_free),
      .entry_retiring   (entry_retiring),
      .entry_pending    (entry_pending),
-@@ -403,6 +406,7 @@
+@@ -409,6 +412,7 @@
      .entry_failed   (entry_failed),
      .entry_nonempty (entry_nonempty),
      .entry_head     (entry_head),
@@ -213,7 +222,7 @@ diff -ruN a/rtl/slice/afu_slice.sv b/rtl/slice/afu_slice.sv
      .queue_vacant   (queue_vacant),
      .queue_spare    (queue_spare),
      .read_enable    (miss_read_enable),
-@@ -479,6 +483,7 @@
+@@ -485,6 +489,7 @@
      .clear_page   (clear_page),
      .clear_addr   (clear_addr),
      .epoch        (epoch),
@@ -258,7 +267,7 @@ diff -ruN a/rtl/slice/afu_slice_lookup.sv b/rtl/slice/afu_slice_lookup.sv
    input  logic                        page_request,
    input  logic                        page_write,
    input  logic [7:0]                  page_addr,
-@@ -345,6 +346,7 @@
+@@ -346,6 +347,7 @@
    logic [3:0]      way_tag_equal;
    logic [3:0]      way_current;
    logic [3:0]      way_hit;
@@ -266,7 +275,7 @@ diff -ruN a/rtl/slice/afu_slice_lookup.sv b/rtl/slice/afu_slice_lookup.sv
    logic [3:0]      way_stale;
    logic [3:0][3:0] way_rate;
    logic [1:0]      victim;
-@@ -354,7 +356,8 @@
+@@ -355,7 +357,8 @@
      assign way_valid[w] = tag_rdata[w][0];
      assign way_tag_equal[w] = way_valid[w] && tag_rdata[w][9:1] == s2_key[19:11];
      assign way_current[w] = tag_rdata[w][33:14] == epoch;
@@ -347,7 +356,7 @@ diff -ruN a/rtl/slice/afu_walker.sv b/rtl/slice/afu_walker.sv
  
    input  logic [3:0]                       queue_vacant,
    input  logic [3:0]                       queue_spare,
-@@ -179,9 +180,11 @@
+@@ -214,9 +215,11 @@
      end
    end
  

@@ -187,6 +187,8 @@ module afu_slice
   logic [6:0]            s3_word;
   logic                  s2_lookup;
   logic [19:0]           s2_key;
+  logic [7:0]            s2_set;
+  logic [3:0]            pending_ways;
 
   afu_slice_lookup u_lookup (
     .clk             (clk),
@@ -268,7 +270,9 @@ module afu_slice
     .s3_replay_ppage (s3_replay_ppage),
     .s3_word         (s3_word),
     .s2_lookup       (s2_lookup),
-    .s2_key          (s2_key)
+    .s2_key          (s2_key),
+    .s2_set          (s2_set),
+    .pending_ways    (pending_ways)
   );
 
   afu_slice_resolve u_resolve (
@@ -370,6 +374,8 @@ module afu_slice
     .read_wanted      (read_wanted),
     .read_filled_rate (read_filled_rate),
     .read_ppage       (read_ppage),
+    .query_set        (s2_set),
+    .pending_ways     (pending_ways),
     .walk_write       (walk_write),
     .walk_entry       (walk_entry),
     .walk_cluster     (walk_cluster),

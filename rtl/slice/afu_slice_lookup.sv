@@ -92,7 +92,9 @@ module afu_slice_lookup
   output logic [5:0]                  s3_replay_ppage,
   output logic [6:0]                  s3_word,
   output logic                        s2_lookup,
-  output logic [19:0]                 s2_key
+  output logic [19:0]                 s2_key,
+  output logic [7:0]                  s2_set,
+  input  logic [3:0]                  pending_ways
 );
 
   // stage 1 register
@@ -123,7 +125,6 @@ module afu_slice_lookup
   logic                  s2_page;
   logic [1:0]            s2_cluster;
   logic [15:0]           s2_id;
-  logic [7:0]            s2_set;
   logic [35:0]           s2_pixel;
   logic [3:0]            s2_finest;
   logic [ENTRY_BITS-1:0] s2_entry;
@@ -359,19 +360,47 @@ module afu_slice_lookup
     assign way_rate[w] = tag_rdata[w][13:10];
   end
 
-  // victim way, the key's own before a free or stale one, pseudo-random last
+  // Victim way. The ways that pending entries of the set will fill come from the entry states
+  // of this cycle, which miss only the allocation that stage 4 makes now, so the way of a quad
+  // in stage 4 that missed its tags in the same set is left out too. The key's way of the
+  // current epoch is kept even when another entry will fill it, because two current copies of
+  // one key could both hit.
+  logic       ahead_miss;
+  logic [3:0] taken_ways;
+  logic [3:0] key_ways;
+  logic [3:0] old_ways;
+  logic [3:0] free_ways;
+  logic [3:0] open_ways;
+  logic [3:0] open_rotated;
+
+  assign ahead_miss = (s3_quad || s3_retry) && !(|s3_way_hit && s3_resident) && s3_set == s2_set;
+  assign taken_ways = pending_ways | (ahead_miss ? (4'b0001 << s3_victim) : 4'b0000);
+  assign key_ways = way_tag_equal & way_current;
+  assign old_ways = way_tag_equal & ~way_current & ~taken_ways;
+  assign free_ways = way_stale & ~taken_ways;
+  assign open_ways = ~taken_ways;
+  assign open_rotated = 4'({open_ways, open_ways} >> lfsr[1:0]);
+
   always_comb begin
     victim = lfsr[1:0];
     for (int w = 3; w >= 0; w--) begin
-      if (way_stale[w]) begin
+      if (open_rotated[w]) begin
+        victim = 2'(w) + lfsr[1:0];
+      end
+    end
+    for (int w = 3; w >= 0; w--) begin
+      if (free_ways[w]) begin
         victim = 2'(w);
       end
     end
-    if (|way_tag_equal) begin
-      for (int w = 3; w >= 0; w--) begin
-        if (way_tag_equal[w]) begin
-          victim = 2'(w);
-        end
+    for (int w = 3; w >= 0; w--) begin
+      if (old_ways[w]) begin
+        victim = 2'(w);
+      end
+    end
+    for (int w = 3; w >= 0; w--) begin
+      if (key_ways[w]) begin
+        victim = 2'(w);
       end
     end
   end
