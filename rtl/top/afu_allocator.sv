@@ -139,15 +139,20 @@ module afu_allocator #(
     end
   end
 
-  // Oldest quad first, rotating priority among quads of equal age. Every pair of quads of two
-  // clusters is ranked from the window registers alone, so that only the offers remain to be
-  // added once they settle.
-  logic [1:0]      tie_pointer_q;
-  logic [3:0][1:0] tie_rank;
+  // Oldest quad first, and quads of equal age for one slice in turn, starting after the cluster of
+  // the last quad claimed for that slice. A quad claim still on its bus already counts, read from
+  // the slice registers, so that every pair of quads of two clusters is ranked from registers alone
+  // and only the offers remain to be added once they settle.
+  logic [7:0][1:0]      tie_pointer_q;
+  logic [7:0][1:0]      tie_turn;
+  logic [7:0][3:0][1:0] tie_rank;
 
   always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      tie_rank[c] = 2'(c) - tie_pointer_q;
+    for (int s = 0; s < 8; s++) begin
+      tie_turn[s] = (slice_busy_q[s] && !slice_replay_q[s]) ? slice_cluster_q[s] + 2'd1 : tie_pointer_q[s];
+      for (int c = 0; c < 4; c++) begin
+        tie_rank[s][c] = 2'(c) - tie_turn[s];
+      end
     end
   end
 
@@ -162,7 +167,8 @@ module afu_allocator #(
         for (int d = c + 1; d < 4; d++) begin
           for (int j = 0; j < 4; j++) begin
             ahead_of[c][i][d][j] = entry_age[c][i] > entry_age[d][j]
-                                   || (entry_age[c][i] == entry_age[d][j] && tie_rank[c] < tie_rank[d]);
+                                   || (entry_age[c][i] == entry_age[d][j]
+                                       && tie_rank[entry_slice[c][i]][c] < tie_rank[entry_slice[c][i]][d]);
           end
         end
       end
@@ -367,7 +373,7 @@ module afu_allocator #(
       end
       slice_busy_q <= slice_busy_next;
       slice_replay_q <= slice_replay_next;
-      tie_pointer_q <= tie_pointer_q + 2'd1;
+      tie_pointer_q <= tie_turn;
       for (int s = 0; s < 8; s++) begin
         if (|fired[s]) begin
           rp_pointer_q[s] <= after_granted[s];

@@ -127,13 +127,17 @@ module afu_allocator_reference #(
     end
   end
 
-  // oldest quad first, rotating priority among quads of equal age
-  logic [1:0]      tie_pointer_q;
-  logic [3:0][1:0] tie_rank;
+  // oldest quad first, and among equal ages the clusters in turn after the last quad claimed for the slice
+  logic [7:0][1:0]      tie_pointer_q;
+  logic [7:0][1:0]      tie_turn;
+  logic [7:0][3:0][1:0] tie_rank;
 
   always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      tie_rank[c] = 2'(c) - tie_pointer_q;
+    for (int s = 0; s < 8; s++) begin
+      tie_turn[s] = (slice_busy_q[s] && !slice_replay_q[s]) ? slice_cluster_q[s] + 2'd1 : tie_pointer_q[s];
+      for (int c = 0; c < 4; c++) begin
+        tie_rank[s][c] = 2'(c) - tie_turn[s];
+      end
     end
   end
 
@@ -147,7 +151,7 @@ module afu_allocator_reference #(
           if (d != c && quad_candidate[d][s]) begin
             if (quad_age[d][s] > quad_age[c][s]) begin
               quad_win[s][c] = 1'b0;
-            end else if (quad_age[d][s] == quad_age[c][s] && tie_rank[d] < tie_rank[c]) begin
+            end else if (quad_age[d][s] == quad_age[c][s] && tie_rank[s][d] < tie_rank[s][c]) begin
               quad_win[s][c] = 1'b0;
             end
           end
@@ -359,7 +363,7 @@ module afu_allocator_reference #(
       end
       slice_busy_q <= slice_busy_next;
       slice_replay_q <= slice_replay_next;
-      tie_pointer_q <= tie_pointer_q + 2'd1;
+      tie_pointer_q <= tie_turn;
       for (int s = 0; s < 8; s++) begin
         if (|fired[s]) begin
           rp_pointer_q[s] <= {granted[s][1] | granted[s][2], granted[s][0] | granted[s][2]};
