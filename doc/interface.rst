@@ -465,6 +465,20 @@ With its cluster's ``q<c>_rsp_ready`` high from the transfer to the answer,
 the longest hit measured is 36 cycles, behind completions that reach its slice
 one a cycle (the plan's section on the hit latency bound). A miss has no bound.
 
+Quads of one cluster for one slice enter that slice in the order of their
+transfer. Among quads of different clusters for one slice, the quad transferred
+earliest enters first, where each quad's age is counted in cycles from its
+transfer up to 7, so quads that have waited 7 cycles or more are of equal age.
+Quads of equal age enter in turn: the first in the order ``c + 1``, ``c + 2``,
+``c + 3``, ``c`` (modulo 4) enters, where ``c`` is the cluster of the last quad
+that entered that slice (cluster 0 is first after a main reset). Tag fills,
+page-table accesses and replays leave the turn where it is. A quad takes part
+only while its cluster offers it. A cluster offers the oldest and the second
+oldest of its quads that are first of the cluster for their slice, the second
+only while its response store has room for two more answers. A quad that has
+waited 7 cycles and stays offered therefore enters its slice after at most one
+quad of each other cluster.
+
 Admission
 ~~~~~~~~~
 

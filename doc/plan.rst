@@ -153,7 +153,9 @@ its claim, the cluster's oldest winning quad goes on bus 1 instead, so that the
 slice it won does not stay idle. A replay takes a slot that no quad wants, and
 one after three cycles of waiting only while no quad waits for that slice. The
 replays of one slice are granted to the clusters in turn after the one granted
-last.
+last. Quads of equal age for one slice are claimed in the same way, in turn
+after the cluster of the last quad claimed for that slice, so the turn moves
+only with a claim and a slot taken by a fill or a replay leaves it where it is.
 
 The top holds a completion back while its slice has quads waiting in a window,
 for at most 17 cycles at the head of a four-entry queue, because the tag fill
@@ -226,9 +228,10 @@ Quads ahead in the windows
 
 Order among equals
   The allocator ranks quads by their age in the window, counted to 7. Quads 7
-  or more cycles old rank equal, and among them the clusters take turns by a
-  pointer that steps every cycle, whichever cluster wins. A hit that has
-  waited 7 cycles can then be passed by younger quads that have waited as long.
+  or more cycles old rank equal, and among them each slice takes the clusters
+  in turn. A hit that has waited 7 cycles and is offered can then be passed by
+  at most one quad of each other cluster, so at most three claims of its slice
+  go before its own.
 
 Offer limits
   A cluster offers only its two oldest eligible quads, only its oldest while
@@ -244,10 +247,6 @@ Tag fills
   edge, and each quad ahead of a hit costs it two edges. While quads are
   offered for the slice no replay of it is granted and no entry retires, so up
   to 31 fills, one for each entry but the hit's own count, fall into one wait.
-  The pointer of the order among equals has a period of four cycles, the fill
-  slots one of two, so for as long as the fills go on, a cluster's turn can fall
-  on every fill slot, and its quads of that slice, once 7 cycles old, are not
-  claimed until the fills end.
 
 Page-table accesses
   An APB write to the page table takes one slot in every slice, and a read
@@ -304,16 +303,15 @@ miss.
 The quads ahead alone bound a hit at 19 cycles. The other sources add to that
 without a bound that can be derived here, because the offer limits chain a
 hit to the waits of other slices, and the fills can add up to 31 slots to a
-wait and hold one cluster's quads through all of them when the turn falls on
-the fill slots. The longest
-hit is therefore a measured figure. Over the runs below, 415 runs with 9.7
-million timed hits on the RTL of commit ``5cb141a`` with commits ``3275f24``
-and ``2d40ee0`` merged, the longest hit took 36 cycles, behind completions that
-reached its slice one a cycle while page-table writes ran. In traffic without
-tag fills or page-table writes the longest hit took 17. The turn falling on the
-fill slots was seen in the traces of the longest hits. 36 cycles is the longest
-seen, not a bound. The runs use the testbench as ``signoff`` builds it, with
-its checks and its timing of hits (``q<c>_rsp_ready`` high from the transfer to
+wait. The longest hit is therefore a measured figure. Over the runs below, 415
+runs with 9.7 million timed hits on the RTL of commit ``5cb141a`` with commits
+``3275f24`` and ``2d40ee0`` merged, the longest hit took 36 cycles, behind
+completions that reached its slice one a cycle while page-table writes ran. In
+traffic without tag fills or page-table writes the longest hit took 17. 36
+cycles is the longest seen, not a bound. The runs were made before the turn
+among equals moved with the claims of each slice (commit ``0412e70``), and were
+not repeated since. They use the testbench as ``signoff`` builds it, with its
+checks and its timing of hits (``q<c>_rsp_ready`` high from the transfer to
 the answer), and traffic written for them that is not kept. On the RTL with the
 later commits ``fa775cd`` and ``55ddbfc`` merged instead, 136 of the runs gave
 the same workload and ``hot_slice`` figures and at most 34 cycles in the rest,
