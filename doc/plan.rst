@@ -301,21 +301,23 @@ limit of 11 is asserted on every hit by the testbench and stands as a listed
 miss.
 
 The quads ahead alone bound a hit at 19 cycles. The other sources add to that
-without a bound that can be derived here, because the offer limits chain a
-hit to the waits of other slices, and the fills can add up to 31 slots to a
-wait. The longest hit is therefore a measured figure. Over the runs below, 415
-runs with 9.7 million timed hits on the RTL of commit ``5cb141a`` with commits
+without a bound that can be derived here, because the offer limits chain a hit
+to the waits of other slices, and the fills can add up to 31 slots to a wait.
+The longest hit is therefore a measured figure. Over the runs below, 415 runs
+with 9.7 million timed hits on the RTL of commit ``5cb141a`` with commits
 ``3275f24`` and ``2d40ee0`` merged, the longest hit took 36 cycles, behind
 completions that reached its slice one a cycle while page-table writes ran. In
 traffic without tag fills or page-table writes the longest hit took 17. 36
 cycles is the longest seen, not a bound. The runs were made before the turn
-among equals moved with the claims of each slice (commit ``0412e70``), and were
-not repeated since. They use the testbench as ``signoff`` builds it, with its
-checks and its timing of hits (``q<c>_rsp_ready`` high from the transfer to
-the answer), and traffic written for them that is not kept. On the RTL with the
-later commits ``fa775cd`` and ``55ddbfc`` merged instead, 136 of the runs gave
-the same workload and ``hot_slice`` figures and at most 34 cycles in the rest,
-whose misses take other ways and entries there.
+among equals moved with the claims of each slice (commit ``0412e70``). Of them
+only the workload was repeated on that commit, over seeds 1 to 40, with at most
+12 cycles in the frames and 11 to 14 in the peak traffic. The runs use the
+testbench as ``signoff`` builds it, with its checks and its timing of hits
+(``q<c>_rsp_ready`` high from the transfer to the answer), and traffic written
+for them that is not kept. On the RTL with the later commits ``fa775cd`` and
+``55ddbfc`` merged instead, 136 of the runs gave the same workload and
+``hot_slice`` figures and at most 34 cycles in the rest, whose misses take
+other ways and entries there.
 
 .. list-table:: Longest measured hits
    :header-rows: 1
