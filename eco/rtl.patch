@@ -1,4 +1,3 @@
-diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -207,12 +207,33 @@
@@ -65,7 +64,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  Shading request and completion
  ------------------------------
-@@ -367,6 +398,28 @@
+@@ -371,6 +402,28 @@
  requester can always allocate.
  Any other entry retires in the cycle in which its last replay leaves stage 4.
  
@@ -94,7 +93,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  Software must not change the ``ppage`` of a resident page until the next
  epoch change or clear, because tags already filled in that page would then be
  answered in the new page.
-@@ -401,7 +454,8 @@
+@@ -405,7 +458,8 @@
  A replay is answered from its entry's filled rate and physical page, with the
  requester's own ``u``, ``v`` and pixel ``valid`` bits, not from a tag compare
  or a new page read, so that neither a later eviction nor a page-table write in
@@ -104,7 +103,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  The walker serves the clusters round-robin, passing over a cluster whose replay
  queue is full. For each cluster it walks the first entry with requesters of that
-@@ -442,8 +496,9 @@
+@@ -446,8 +500,9 @@
       - ``CONTROL``
       - read/write
       - bit 0 ``CLEAR``: writing 1 starts a tag clear, reads 1 until it ends.
@@ -116,7 +115,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - 0x004
       - ``EPOCH``
       - read/write
-@@ -451,8 +506,8 @@
+@@ -455,8 +510,8 @@
     * - 0x008
       - ``STATUS``
       - read
@@ -127,7 +126,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - 0x020 + 4s
       - ``DROPPED[s]``
       - read
-@@ -467,13 +522,18 @@
+@@ -475,13 +530,18 @@
  Every access takes at least five ``pclk`` cycles, because it is carried into the
  ``clk`` domain by a four-phase handshake with held data.
  
@@ -153,16 +152,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  A page-table write and a lookup of the same page meet in an order that is
  free: a quad accepted before the APB access completes may see the old or the
-@@ -591,7 +651,7 @@
- 
- A quad of a new frame can be answered only after a tile of that frame has been
- shaded, which takes the scheduler's own latency and the miss and replay paths.
--In this revision the first answer leaves 51 to 64 cycles after the frame's first
-+In this revision the first answer leaves 56 to 63 cycles after the frame's first
- transfer. A port sends at most one answer a cycle, so a frame of ``N`` cycles
- whose first answer leaves after ``A`` cycles takes at most ``4 (N - A) + H``
- quads, where ``H`` is the number of quads still held in the unit at its last
-@@ -759,7 +819,9 @@
+@@ -809,7 +869,9 @@
     * - ``cfg_addr[8:0]``, ``cfg_wdata[31:0]``
       - in
       - Bit 8 set: page word ``cfg_addr[7:0]``. Otherwise 0 ``CONTROL``,
@@ -173,7 +163,6 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - ``cfg_done``, ``cfg_rdata[31:0]``
       - out
       - The access has ended, with its read data
-diff -ruN a/rtl/slice/afu_pmt.sv b/rtl/slice/afu_pmt.sv
 --- a/rtl/slice/afu_pmt.sv
 +++ b/rtl/slice/afu_pmt.sv
 @@ -450,7 +450,7 @@
@@ -185,7 +174,6 @@ diff -ruN a/rtl/slice/afu_pmt.sv b/rtl/slice/afu_pmt.sv
        end
      end
    end
-diff -ruN a/rtl/slice/afu_slice.sv b/rtl/slice/afu_slice.sv
 --- a/rtl/slice/afu_slice.sv
 +++ b/rtl/slice/afu_slice.sv
 @@ -133,6 +133,7 @@
@@ -230,7 +218,6 @@ diff -ruN a/rtl/slice/afu_slice.sv b/rtl/slice/afu_slice.sv
      .dropped_event(dropped),
      .slice_idle   (slice_idle)
    );
-diff -ruN a/rtl/slice/afu_slice_config.sv b/rtl/slice/afu_slice_config.sv
 --- a/rtl/slice/afu_slice_config.sv
 +++ b/rtl/slice/afu_slice_config.sv
 @@ -25,6 +25,7 @@
@@ -256,7 +243,6 @@ diff -ruN a/rtl/slice/afu_slice_config.sv b/rtl/slice/afu_slice_config.sv
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        dropped <= 16'd0;
-diff -ruN a/rtl/slice/afu_slice_lookup.sv b/rtl/slice/afu_slice_lookup.sv
 --- a/rtl/slice/afu_slice_lookup.sv
 +++ b/rtl/slice/afu_slice_lookup.sv
 @@ -37,6 +37,7 @@
@@ -285,7 +271,6 @@ diff -ruN a/rtl/slice/afu_slice_lookup.sv b/rtl/slice/afu_slice_lookup.sv
      assign way_stale[w] = !way_valid[w] || !way_current[w];
      assign way_rate[w] = tag_rdata[w][13:10];
    end
-diff -ruN a/rtl/slice/afu_slice_resolve.sv b/rtl/slice/afu_slice_resolve.sv
 --- a/rtl/slice/afu_slice_resolve.sv
 +++ b/rtl/slice/afu_slice_resolve.sv
 @@ -32,6 +32,7 @@
@@ -345,7 +330,6 @@ diff -ruN a/rtl/slice/afu_slice_resolve.sv b/rtl/slice/afu_slice_resolve.sv
        if (do_alloc) begin
          assert (free_pick_found);
          assert ((free_pick & entry_free) == free_pick);
-diff -ruN a/rtl/slice/afu_walker.sv b/rtl/slice/afu_walker.sv
 --- a/rtl/slice/afu_walker.sv
 +++ b/rtl/slice/afu_walker.sv
 @@ -8,6 +8,7 @@
@@ -370,7 +354,6 @@ diff -ruN a/rtl/slice/afu_walker.sv b/rtl/slice/afu_walker.sv
  
    assign count_inc = chain_valid;
    assign count_inc_entry = walk_entry_q;
-diff -ruN a/rtl/top/afu_top_regs.sv b/rtl/top/afu_top_regs.sv
 --- a/rtl/top/afu_top_regs.sv
 +++ b/rtl/top/afu_top_regs.sv
 @@ -30,7 +30,8 @@
