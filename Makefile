@@ -20,7 +20,7 @@ help:
 
 .PHONY: help test bench-runs bench mutants signoff
 
-# both revisions' run lists come from designs/bench_runs.py
+# the run lists of both levels and revisions come from designs/bench_runs.py
 bench-runs:
 	python3 designs/bench_runs.py --check
 

@@ -65,7 +65,8 @@
       "+test=frames +seed=8",
       "+test=random +seed=9 +rate_check=1 +rates",
       "+test=full_table +seed=10",
-      "+test=races +seed=11"
+      "+test=races +seed=11",
+      "+test=set_misses,busy_slice +seed=14"
     ]
   },
   "spec": "build/eco/src/doc/interface.rst",

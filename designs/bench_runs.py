@@ -18,37 +18,55 @@ RUNS = [
     "+test=set_misses,busy_slice +seed=14",
 ]
 
+# the slice's runs, tested through the top: the steps that reach the slice's own logic
+SLICE_RUNS = [
+    "+test=workload +seed=1",
+    "+test=merge +seed=2",
+    "+test=one_slice +seed=3",
+    "+test=stall +seed=4",
+    "+test=pages +seed=5",
+    "+test=resets +seed=6",
+    "+test=reset_pulses +seed=7",
+    "+test=frames +seed=8",
+    "+test=random +seed=9",
+    "+test=full_table +seed=10",
+    "+test=races +seed=11",
+    "+test=set_misses,busy_slice +seed=14",
+]
+
 # the rate-check revision sets RATE_CHECK in the random run and adds its own steps after it
 ECO_ARGUMENTS = {
     "+test=random +seed=9": "+rate_check=1 +rates",
 }
 
 DESIGNS = {
-    "designs/afu_top.json": {},
-    "designs/afu_top_eco.json": ECO_ARGUMENTS,
+    "designs/afu_top.json": (RUNS, {}),
+    "designs/afu_top_eco.json": (RUNS, ECO_ARGUMENTS),
+    "designs/afu_slice.json": (SLICE_RUNS, {}),
+    "designs/afu_slice_eco.json": (SLICE_RUNS, ECO_ARGUMENTS),
 }
 
 
-def generated(path, extra):
+def generated(path, runs, extra):
     with open(path) as file:
         design = json.load(file)
-    design["bench"]["plusargs"] = [f"{run} {extra[run]}" if run in extra else run for run in RUNS]
+    design["bench"]["plusargs"] = [f"{run} {extra[run]}" if run in extra else run for run in runs]
     return json.dumps(design, indent=2) + "\n"
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Writes the bench runs of both revisions of the top.")
+    parser = argparse.ArgumentParser(description="Writes the bench runs of both levels and both revisions.")
     parser.add_argument("--check", action="store_true", help="fail if a committed list differs, write nothing")
     check = parser.parse_args().check
 
-    unknown = sorted(set(ECO_ARGUMENTS) - set(RUNS))
+    unknown = sorted(set(ECO_ARGUMENTS) - set(RUNS) - set(SLICE_RUNS))
     if unknown:
         print(f"bench_runs: ECO arguments for runs that are not listed: {unknown}")
         return 1
 
     failed = False
-    for path, extra in DESIGNS.items():
-        text = generated(path, extra)
+    for path, (runs, extra) in DESIGNS.items():
+        text = generated(path, runs, extra)
         with open(path) as file:
             committed = file.read()
         if text == committed:
