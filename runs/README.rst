@@ -336,6 +336,15 @@ clock tree. The records below the table give the cause and the fix.
      - not run
      - not run
      - top 50,016 cells placed, 53,602 after the tree
+   * - ``rtl-8``
+     - ``afu_top``, ``afu_slice``
+     - bench of the mended RTL (ports at reset, rotating choices, way of a miss)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - slice 29,990 cells synthesized; top 42,043 logic cells
    * - ``top-10``
      - ``afu_top``
      - placement trial, quad port registers at the die edge
@@ -532,6 +541,11 @@ Records
 
 ``handoff-1.rst``
    The hand-off views of each level, and the top's cells by unit.
+
+``rtl-8.rst``
+   The ports at their resets' assertion, the rotating choices of the
+   admission and the allocator, the way of a miss, and the slice's rotating
+   picks, with their tests.
 
 ``sdc-3.rst``
    The slice clock edge that the views assume, built by the top's tree and
