@@ -503,7 +503,8 @@ nothing. No bound on a hit's latency is derived, because the tag fills of its
 slice, which follow the completions, can hold it for as long as they go on.
 With its cluster's ``q<c>_rsp_ready`` high from the transfer to the answer,
 the longest hit measured is 36 cycles, behind completions that reach its slice
-one a cycle (the plan's section on the hit latency bound). A miss has no bound.
+one a cycle, on the RTL before quads of equal age took turns for each slice
+(the plan's section on the hit latency bound). A miss has no bound.
 
 Quads of one cluster for one slice enter that slice in the order of their
 transfer. Among quads of different clusters for one slice, the quad transferred
