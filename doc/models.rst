@@ -104,7 +104,8 @@ does the following, all from the state before the edge:
    * - Completion
      - Marks its entry filled or failed
    * - ``in_ready``
-     - Low for the cycle before each bubble
+     - Low for the cycle before each bubble, which fills any filled entry
+       (the order is left open)
 
 A new requester is pushed at the head of its entry's list for its cluster. A
 quad that meets an entry whose completion has been taken is answered from the
@@ -171,10 +172,10 @@ Results
      - 443 s
    * - ``slice_pipeline``
      - 2,980,328
-     - 201 s
+     - 239 s
    * - ``slice_pipeline_stuck``
      - 1,319,580
-     - 127 s
+     - 206 s
 
 On two cores the message model runs past the five-minute limit of ``make
 model``, so that limit holds only on four cores or more, where the message model

@@ -275,6 +275,15 @@ begin
   return e = 0 & c = 0;
 end;
 
+-- the slice fills its filled entries in a rotating order, which is left open
+function FillChoice(e: entry_t): boolean;
+begin
+  if completion.valid | exists i: entry_t do pmt[i].state = E_FILLING end then
+    return true;
+  end;
+  return e = 0;
+end;
+
 -- the slice leaves out the ways of pending entries and of the lookup ahead in
 -- stage 4, so while either exists a miss here may take any way, and otherwise
 -- the first invalid way, as in the slice
@@ -397,9 +406,9 @@ begin
   end;
 end;
 
-ruleset choice: 0..2*CLUSTERS; v: way_t; we: entry_t; wc: cluster_t do
+ruleset choice: 0..2*CLUSTERS; v: way_t; we: entry_t; wc: cluster_t; fe: entry_t do
   rule "clock edge"
-    Claimable(choice) & (NeedsRandom() | v = 0) & WalkChoice(we, wc)
+    Claimable(choice) & (NeedsRandom() | v = 0) & WalkChoice(we, wc) & FillChoice(fe)
   ==>
   var old_s1: stage_t;
   var old_s2: stage_t;
@@ -558,6 +567,10 @@ ruleset choice: 0..2*CLUSTERS; v: way_t; we: entry_t; wc: cluster_t do
     end;
 
     -- slice bubbles for the next edge
+    if pmt[fe].state = E_FILLING & !(s1.kind = K_FILL & s1.entry = fe) then
+      bubble.kind := K_FILL;
+      bubble.entry := fe;
+    end;
     for i: entry_t do
       if bubble.kind = K_NONE & pmt[i].state = E_FILLING
          & !(s1.kind = K_FILL & s1.entry = i) then
