@@ -329,8 +329,8 @@ An entry then waits for at most ``PMT_ENTRIES - 1`` (31) other picks of the
 same kind, however many entries the slice allocates meanwhile. The request and
 fill picks are registered and held until the staging register or the fill
 bubble takes them, which keeps both searches off the paths into the entry
-states and adds one cycle to each. The free entry for an allocation is still
-the lowest, because that choice serves nothing that waits.
+states and adds one cycle to each. The free entry for an allocation is the
+lowest, because that choice serves nothing that waits.
 
 The re-issue walker picks a cluster and that cluster's next entry with a list
 in one cycle and registers the pick. The list head is read from the picked
