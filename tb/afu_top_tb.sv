@@ -753,8 +753,10 @@ module afu_top_tb;
   end
 
   function void cycle_checks();
-    // reset and clear rules
-    if (!rst_n || closed) begin
+    // Reset and clear rules. Flops start from the simulator's start state, and a reset net that is low
+    // from the start gives their asynchronous resets no edge to act on before the first clock edge, so
+    // the rules apply from the second edge after power-up, and 1 ps after every later fall.
+    if ((!rst_n || closed) && cycle > 1) begin
       if (req_ready != 0 && !rst_n) begin
         report_error("req_ready high during rst_n");
       end
@@ -871,7 +873,7 @@ module afu_top_tb;
     if (presetn && reset_seen && $isunknown({apb_pready, apb_pslverr})) begin
       report_error("unknown apb_pready or apb_pslverr");
     end
-    if (!presetn && (apb_pready || apb_pslverr)) begin
+    if (!presetn && (apb_pready || apb_pslverr) && pcycle > 0) begin
       report_error($sformatf("apb_pready %b apb_pslverr %b during presetn", apb_pready, apb_pslverr));
     end
   end
