@@ -78,9 +78,10 @@ set eco_setup_margin 10
 set eco_hold_margin 6
 # the kit's limit on every input's transition at SS, in ps
 set max_slew 320
-# With no new cells the repair swaps flavours only and leaves every wire as routed, so no
-# detailed route follows it.
-set eco_new_cells [expr {[info exists ::env(ECO_NEW_CELLS)] ? $::env(ECO_NEW_CELLS) : 0}]
+# Flavour swaps alone left three hold endpoints 0.9 to 1.4 ps short at FF on slice-12, so the repair
+# may add hold buffers, and the nets of the cells that it adds or moves, and of those beside them,
+# are routed again (452 nets, clean after seven passes).
+set eco_new_cells [expr {[info exists ::env(ECO_NEW_CELLS)] ? $::env(ECO_NEW_CELLS) : 1}]
 # new cells keep the footprint of the cell they replace
 set eco_design_options {-match_cell_footprint}
 set eco_setup_options {-match_cell_footprint -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal}
