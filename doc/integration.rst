@@ -88,16 +88,18 @@ Clocks
    * - ``clk``
      -
      - the registers inside a slice, behind its pin, mean
-     - 295.1 ps at SS, 170.8 ps at FF
+     - 273.9 / 205.1 / 165.8 ps
    * - ``pclk``
      - 10 ns, asynchronous to ``clk``
      - the 92 registers that it clocks, mean
      - 60.7 / 46.4 / 38.2 ps
 
-The figures inside a slice are from the slice's final report (run
-``slice-10``). The others are from the timing-model sessions of run
-``handoff-1`` on ``top-15``'s final database and sign-off parasitics, with the
-clock pins driven ideally, as the timing models take them. With the
+The figures inside a slice are the mean insertion that the slice's timing
+views of run ``slice-12`` carry, with the edge that they assume at the pin. The
+others are from the timing-model sessions of run ``handoff-1`` on ``top-15``'s
+final database and sign-off parasitics, with the clock pins driven ideally,
+as the timing models take them, and no hand-off of a later top has been
+written. With the
 ``BUFx2_ASAP7_75t_L`` driver of the constraints on ``clk``, the flow's final
 report of ``top-15`` reads 611.0 ps at SS and 361.3 ps at FF at the spine's
 registers.
@@ -357,19 +359,24 @@ Each item below is listed in ``signoff/pending`` or in the README's targets.
        and 3.6 to 3.7 on foveated frames, less at frame starts, where misses
        fill the pending-miss tables.
    * - hit latency
-     - 36 cycles, the longest measured, with no bound derived; 17 in traffic
-       without tag fills or page-table writes, 12 for eight hits for one idle
-       slice within two cycles (plan, hit latency bound)
-     - A hit that meets a run of completions for its slice can wait until
-       they end. A latency FIFO sized for 36 holds every hit measured but not
+     - no bound derived; 36 cycles, the longest measured, on the RTL before
+       quads of equal age took turns for each slice; 17 in traffic without tag
+       fills or page-table writes, 12 for eight hits for one idle slice within
+       two cycles; on the present RTL the bench gives up to 16 (``hot_slice``)
+       and the workload's peak traffic 11 to 14 over seeds 1 to 40 (plan, hit
+       latency bound)
+     - A hit that meets a run of completions for its slice waits behind their
+       tag fills. A latency FIFO sized for 36 holds every hit measured but not
        every one possible, and one sized for 11 overflows.
    * - top cells
-     - 46,580 synthesized (``top-16``) against the ceiling of 28,000
+     - 46,897 synthesized, 42,043 of them logic cells against sign-off's
+       ceiling of 42,000 and the specification's 28,000
      - The die is 373.7 by 439.0 um rather than the planned 355 by 380 um.
-   * - slice sign-off report
-     - dates from before the allocator changes whose file the slice's
-       testbench lists (``levels``)
-     - None. The slice's own RTL is unchanged since its sign-off run.
+   * - slice utilization
+     - 54.6% at the start against 52%, in the outline frozen at RTL freeze
+       (``slice-12``)
+     - None: the slice's outline, pins and die area are those of the
+       frozen floorplan.
    * - sign-off record
      - no row for ``afu_top`` in ``runs/signoff.csv``, because its run fails
        (``record``)
