@@ -345,6 +345,24 @@ clock tree. The records below the table give the cause and the fix.
      - not run
      - not run
      - slice 29,990 cells synthesized; top 42,043 logic cells
+   * - ``slice-12``
+     - ``afu_slice``
+     - RTL of ``rtl-8`` in the frozen outline: floorplan to views, sign-off
+     - +2.3 after the tree; -7.1 at global route; SLICE12_WNS
+     - 0 after the tree; -7.3 at global route
+     - -10.3 after the tree; -2.9 at global route; SLICE12_HOLD
+     - 0
+     - 0 router markers after seven passes (20 min on eight threads); SLICE12_DRC
+     - 29,984 cells synthesized, 54.6% starting utilization
+   * - ``top-22``
+     - ``afu_top``
+     - RTL of ``rtl-8`` on ``slice-12``: placement, tree, global route, detailed route
+     - -136.4 after the tree; -63.0 at global route; TOP22_WNS
+     - -30,859; -8,697
+     - +0.2 after the tree; +15.0 at global route
+     - 0 (M7 at 8.1%)
+     - TOP22_DRC
+     - 46,897 cells synthesized, 54,208 at global route
    * - ``top-10``
      - ``afu_top``
      - placement trial, quad port registers at the die edge
@@ -546,6 +564,14 @@ Records
    The ports at their resets' assertion, the rotating choices of the
    admission and the allocator, the way of a miss, and the slice's rotating
    picks, with their tests.
+
+``slice-12.rst``
+   The slice of ``rtl-8`` in its frozen outline, its route without the tree's
+   double spacing, and the repair that adds hold buffers.
+
+``top-22.rst``
+   The top of ``rtl-8`` on ``slice-12`` with the port wires out of the
+   channels and a buffer at each slice clock pin.
 
 ``sdc-3.rst``
    The slice clock edge that the views assume, built by the top's tree and

@@ -74,7 +74,7 @@ at most. Its estimate then met hold at FF (+0.1 ps) with setup met at SS.
 Sign-off
 --------
 
-The whole sign-off run on that layout (configuration of commit ``c5a6e39``,
+The whole sign-off run on that layout (configuration of commit ``f165018``,
 three threads, 35 minutes on a loaded machine)::
 
    SIGNOFF FAIL afu_slice (not signed off): 22 passed; failed: power, ir, record; open: bench, coverage, mutants, gatesim

@@ -1,0 +1,61 @@
+top-22: the top of ``rtl-8`` on ``slice-12``
+=============================================
+
+The top RTL of ``rtl-8`` through the top flow as committed after it, from
+synthesis: the slice of ``slice-12`` in its frozen outline, port wires kept
+out of the channels' M3 and M5 at global route, a buffer at each slice clock
+pin with the spine balanced against the slice views' insertion
+(``runs/sdc-3.rst``), and the repair on the extracted route without x2 and x3
+buffers. Placement ran on the slice's views from its tree database (the
+outline and pins are those of the final views), the tree and everything after
+it on the final views. Synthesis to the tree ran on two to four threads, the
+global route on four, the detailed route on ten.
+
+Through the global route
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Notes
+   * - synthesis
+     -
+     -
+     -
+     - 46,897 cells, 42,043 of them logic cells (sign-off's ceiling 42,000)
+   * - placement
+     -
+     -
+     -
+     - 50,968 cells
+   * - tree, repaired
+     - -136.4
+     - -30,858.7
+     - +0.2
+     - 7 delay buffers on the spine's register trunk; 6 hold buffers; 1,012
+       scan links between leaf buffers
+   * - global route, before its repair
+     - -64.9
+     - -13,928.8
+     - -26.8
+     - no overflow; M2 20.9%, M3 31.2%, M4 21.8%, M5 19.4%, M6 15.4%, M7 8.1%
+   * - global route, repaired
+     - -63.0
+     - -8,697.0
+     - +15.0
+     - 18 buffers, 30 hold buffers; 54,208 cells
+
+The slice clock pins see an edge of 26.2 to 26.4 ps at SS and 15.8 to 16.0 ps
+at FF after the tree, against the 40 and 25 ps that the views assume, and the
+flow's check passes. Against the final views (mean insertion 273.9 ps at SS
+and 165.8 ps at FF behind the pin) the slices' registers stand 5.1 ps early at
+SS and 19.6 ps late at FF against the spine's, balanced on their mean.
+
+M7 carries 8.1% of its capacity against 5.4% in ``top-20``, since the port
+wires that crossed the slice rows in the channels on M3 and M5 now take M7.
+Setup at global route is 25.7 ps worse than ``top-20``'s after its repair
+(-37.3 ps), on other RTL and slice views, and was not traced further here.

@@ -19,85 +19,64 @@ east columns, miss list at the north east, all ports on the south edge.
 
 ## Status
 
-**`afu_slice` is signed off; `afu_top` is not.** The slice's sign-off run
-gives SIGNOFF PASS (run `slice10b-signoff`, slice flow and sign-off
-configuration of commit `e8ac32f`): routed to zero markers in ten passes from
-its floorplan, setup +5.7 ps at SS and hold +0.7 ps at FF after extraction,
-DRC and LVS clean, IR drop 0.64% (`runs/slice-10.rst`). The same database
-signs off again with the present RTL and bench (run `slice-11-signoff`, commit
-`1ac2b68`, SIGNOFF PASS, recorded in `runs/signoff.csv`). The slice flow has
-changed since and has not been run through again: its global route takes the
-tree's non-default rule off every clock net (`runs/route-1.rst`), and its
-repair stage on the extracted route is now a script shared with the top, which
-on `slice-10`'s routed database makes exactly the swaps of `slice-10` (11 for
-slew, 100 for hold, 12 for setup).
+**Neither level is signed off on the present RTL.** The RTL of `rtl-8`
+(`runs/rtl-8.rst`) mends five faults that tests at the pins showed: the ports
+now follow the asynchronous assertion of their resets, the admission's choice
+of one port, the allocator's replay grants and its order among equally old
+quads rotate past the one chosen, two misses of one set no longer get the same
+way, and the slice's request, tag-fill and walker picks start above the entry
+taken last, so that no entry waits for more than 31 others. Each fault has a
+step in the testbench that fails on the earlier RTL, except the allocator's
+order among equally old quads, for which no traffic was found that tells the
+two orders apart.
 
-The present top RTL (`rtl-5`) is routed to zero markers for the first time in
-run `top-20` (`runs/top-20.rst`). The tree stage now orders the top's scan
-chains by clock gate and leaf buffer, which cut its hold buffers from 5,222 to
-643 and the global route's database from 74,594 to 69,593 instances, and the
-global route takes per-layer capacity adjustments (`runs/top-19.rst`). After
-the repaired global route setup was -37.3 ps at SS with hold +15.0 ps, and the
-detailed route ended clean by itself after seven passes in 1 hour 19 minutes
-on eight threads, against two bounded passes of 36 to 52 minutes each that
-left 4,566 violations in `top-15`. Extraction then put setup at -122.0 ps at
-SS. The worst paths are the response data outputs and the response heads,
-through port wires that the global route had left on M3 in the channels
-between slices (`runs/top-21.rst`), and a global route that takes M3 and M5
-out of the channels is the next step. The new repair stage on the extracted
-route estimates setup at -6.1 ps and hold met, but its first route of the
-touched nets stopped on a router error (DRT-1231). With the nets beside every
-changed cell routed again as well, its rerun routed clean, but extraction then
-read setup -312.5 ps at SS, because its slew repair had put weak buffers on
-long port wires that the new route lengthened. That stage makes the top worse
-as it stands, and no repaired top layout is signed off.
-A sign-off run of the route without the repair (run `top-20`, final stage from
-the route's database, checkout of commit `c02d358`) gives func setup -72.6 ps
-at SS against -243.3 ps in `top-15`, output setup -106.3 ps at SS, hold
--12.2 ps at SS on three endpoints, shift removal -52.3 ps at SS, 247 slew pins
-over the limit at SS (the same port wires), and met setup at TT and FF. LVS is
-clean for the first time, and equivalence, structure, the RTL checks,
-placement, grid, parasitics, corners and power pass. DRC finds one rule item
-only, M4.W.3 (4,447 markers), on the slices' own macro-grid vias over their
-nested memory macros, whose metal exists only in the macros' LEF views
-(`runs/route-1.rst`). Its routing check had not ended when this was written.
+The slice of that RTL is laid out again in its outline frozen at RTL freeze
+(run `slice-12`, `runs/slice-12.rst`), at a starting utilization of 54.6%
+instead of 52%, since the mends added 9% of cell area. With the tree's
+double spacing off the clock nets its detailed route ended clean in 20
+minutes on eight threads (`slice-10`: 5 hours 57 minutes), and the repair on
+the extracted route now adds hold buffers and routes their nets again. Its
+sign-off run gives setup +13.1 ps at SS and hold +0.06 ps at FF after
+extraction, no router marker, DRC and LVS clean, and passes equivalence,
+structure, crossings, clocks, constraints, electrical and grid; power and IR
+could not run, since their activity comes from the listed workload run, so
+the slice's IR drop on this layout is not judged. The ECO's resolve margin is
+30.4 ps at SS against 60 ps, behind a chain of slew buffers on one stage-3
+register's fanout. The scan shift and four-state reset simulations pass.
 
-The shift-mode reset constraints of `sdc-2` (`runs/sdc-2.rst`) give each reset
-the scan inputs' budget against both clocks and keep the crossing bound to
-`func`. Sign-off's timing on `top-15` then meets shift setup at every corner
-(+4,164.4 ps at SS, was -212.8 ps) with every `func` figure unchanged, and
-the flow's own mode shows the synchronizers' removal checks to hold repair.
+The top of that RTL is laid out again on `slice-12` (run `top-22`,
+`runs/top-22.rst`): port wires out of the channels' M3 and M5, one buffer at
+each slice clock pin so that the slices see the edge that their views assume,
+and the spine balanced against the views' insertion (`runs/sdc-3.rst`). Its
+global route has no overflow and reads setup -63.0 ps at SS with hold
++15.0 ps after its repair. TOP_ROUTE
 
-The rate and latency goals cannot both be met by this structure: a bound of 11
-cycles for every arrival pattern allows at most 3.5 quads a cycle with a
-registered `req_ready` (the plan's section on the hit latency bound). The
-peak rate on warm tags is 3,896 to 3,912 quads per 1000 cycles over 40 seeds.
-No bound on a hit's latency is derived: completions that reach one slice one a
-cycle halve its rate, and the allocator's turn among equally old quads can
-fall on every tag fill, so one cluster's hits of that slice wait until the
-completions end. The longest hit measured is 36 cycles, and 17 in traffic
-without tag fills or page-table writes; of three admission attempts, the one
-that holds 11 cycles in the bench takes 3,165 (`runs/rtl-6.rst`). Both stay
-listed.
+The bench passes on both levels except two listed runs: `hot_slice` (20 hits
+of 12 to 16 cycles) and, since the allocator's order among equally old quads
+changed, the workload run (one hit of 12 cycles in 86,323). Because the
+workload run gives sign-off its activity, the power and IR checks of each
+level cannot run while it fails, and coverage and mutants cannot be judged.
+The top's synthesized logic is 42,043 cells against sign-off's ceiling of
+42,000. The rate and latency goals cannot both be met by this structure: a
+bound of 11 cycles for every arrival pattern allows at most 3.5 quads a cycle
+with a registered `req_ready`, and no bound on a hit's latency is derived (the
+plan's section on the hit latency bound). The peak rate on warm tags is 3,913
+quads per 1000 cycles on seed 1 of the workload run.
 
 The functional ECO (a hit also needs the stored shading rate to be at least as
 fine as the quad asks, under a new CONTROL bit) is a patch in `eco/` with its
-bench patch. Its slice stage on `slice-10`'s final database adds 101 cells
-and moves none, routes the touched nets in three groups to no router marker,
-and its final stage gives setup +1.9 ps at SS, hold +0.7 ps at FF and a
-resolve margin of 62.0 ps (`runs/eco-2.rst`). Its sign-off run fails: the
-router does not check corner and end-of-line spacing against the wiring that
-the ECO route holds, one route session let the reset net cross a tag macro,
-the new flops break the slew limit, and the scan shift check fails on three
-scan buffers that the placement stage moved (fixed in the scripts, not run
-again). The top's part of the ECO (four flops) has a stage that was tried on
-`top-15` only. `make handoff` writes the hand-off views of each level
-(`runs/handoff-1.rst`, `doc/integration.rst`).
+bench patch, refreshed on the present RTL. Its stages have not been run on
+`slice-12` or `top-22`. Their last runs, on `slice-10` and `top-15`
+(`runs/eco-2.rst`), failed sign-off on spacing against the wiring that the
+ECO route held, one reset net across a tag macro, slew at the new flops and
+three moved scan buffers, and the scripts' fixes for the last two were not run. `make
+handoff` writes the hand-off views of each level (`runs/handoff-1.rst`,
+`doc/integration.rst`); it was last run on `top-15`.
 
 **RTL freeze** is declared on the RTL of commit `65216dc` (the response
 store's age fix, `runs/rtl-1.rst`). Later RTL changes need a reason from a
 report, a review finding or a failing test. Coverage runs in CI with the bench
-from here on. Three changes followed. The response store's head takes
+from here on. Four changes followed. The response store's head takes
 `rsp_ready` at a hold mux instead of a clock gate enable, because top-9's
 sign-off timing failed that enable by 428 ps (`runs/rtl-3.rst`). A second
 followed at commit `f2bea13`: the allocator's payload clock gates open in
@@ -107,39 +86,40 @@ because that enable was the top's worst endpoint at global route (-142.8 ps,
 changing any of its outputs or registers in any cycle, which `make formal`
 proves: the window quads' path through the allocator alone goes from 958.6 to
 696.0 ps at ideal clocks (`runs/rtl-5.rst`), and the placed top gains 95 ps
-(`top-16`).
+(`top-16`). A fourth, `rtl-8`, mends the faults that tests at the pins found
+(`runs/rtl-8.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| peak rate on warm tags (`bench_quads_per_kcycle`) | at least 3950 | 3,896 to 3,912 over seeds 1 to 40, 3907 on seed 1 (miss; on seed 1, 1,271 of 1,843 refused port cycles by the window room check, 572 by the run check); frame workload 3,633 to 3,709 (3,675 on seed 1), whose frame starts bound it at about 3,800 | bench `test=workload`, seeds 1 to 40, RTL of `5cb141a` with `3275f24` and `2d40ee0` merged (traffic in the interface specification's rate and latency figures); refusals of seed 1 in `runs/bench-6.rst` |
-| longest hit (`bench_max_hit_cycles`) | at most 11 | 36, the longest measured, with no bound derived (miss; behind completions that reach the hit's slice one a cycle); the workload run 11 to 13 over seeds 1 to 40, 11 on seed 1; the listed `hot_slice` run 12 to 15 on seed 13 | 415 runs of the bench with scratch traffic, RTL of `5cb141a` with `3275f24` and `2d40ee0` merged (plan, hit latency bound); `runs/rtl-6.rst` |
-| bench runs | all pass | top 15 of 16 items, the listed `hot_slice` run failing (hits of 12 to 15 cycles); slice 14 of 14 | `.ci/run` on commit `e54a849`, four pinned cores, 32 min |
-| mutants | 85% of all, 70% of control | slice passes; top listed, since every run must pass with no mutant in while `hot_slice` fails; on the other eleven runs 26 of 30 (86.7%) and 20 of 20 in control logic | `.ci/run` on commit `e54a849`; `runs/bench-6.rst` |
-| coverage | 90% lines and branches | slice passes; top listed for the same reason; 99.4% of lines and 98.3% of branches on the other eleven runs | `.ci/run` on commit `e54a849`; `runs/bench-6.rst` |
-| slice cells | about 26,000 (ceiling 52,000) | 27,076 synthesized (sign-off's count), 31,596 after routing | `slice-10` sign-off |
-| top cells | about 14,000 (ceiling 28,000; sign-off allows 42,000 at synthesis) | 46,572 synthesized (response FIFOs 21,572, allocator and claim buses 13,410, admission 3,558, issue windows 2,043, APB 1,810, port registers 1,088, answer lanes 958, other 2,133), 49,821 placed (miss); 53,761 routed in `top-20` (SLVT 15.7%), against 59,406 in `top-15` | `make cells-by-unit` on `top-16`'s netlist, `top-18`, `top-20` final stage (plan, Sizes) |
-| slice setup at SS | met after extraction | +5.7 ps (shift +1,703 ps) | `slice-10` sign-off (`slice10b-signoff`, commit `e8ac32f`) |
-| slice hold at FF | met after extraction | +0.7 ps (SS +11.1 ps) | `slice-10` sign-off |
-| slice compare and resolve margin | at least 60 ps at SS | compare 268.7 ps, resolve 94.4 ps after extraction | `make checks-margin` on `slice-10`'s final database |
+| peak rate on warm tags (`bench_quads_per_kcycle`) | at least 3950 | 3,913 on seed 1 (miss); 3,896 to 3,912 over seeds 1 to 40 on the RTL before the allocator's order among equals changed; frame workload 3,633 to 3,709 there, whose frame starts bound it at about 3,800 | bench `test=workload` seed 1 on commit `1f53e3f` (`runs/rtl-8.rst`); seeds 1 to 40 on the RTL of `5cb141a` with `3275f24` and `2d40ee0` merged (plan, rate figures); refusals in `runs/bench-6.rst` |
+| longest hit (`bench_max_hit_cycles`) | at most 11 | no bound derived (miss); in the bench 16 cycles in the listed `hot_slice` run and 12 in the listed workload run, 11 to 14 in the workload's peak traffic over seeds 1 to 40; 36 measured behind completions one a cycle on the RTL before the allocator's order among equals changed | bench on commit `1f53e3f` (`runs/rtl-8.rst`); 415 runs with scratch traffic (plan, hit latency bound) |
+| bench runs | all pass | top 14 of 16 items, the listed `hot_slice` and workload runs failing on hits over 11 cycles; slice 14 of 15 items, the listed workload run failing on the same hit | `signoff run --only design,bench` on commit `1f53e3f`; `slice-12` sign-off |
+| mutants | 85% of all, 70% of control | listed on both levels, since every run must pass with no mutant in while the workload run fails; the slice passed on its earlier list, and the top had 26 of 30 (86.7%) and 20 of 20 in control logic on the eleven runs of `bench-6` | CI of commit `5cb141a`; `runs/bench-6.rst` |
+| coverage | 90% lines and branches | listed on both levels for the same reason; the slice passed on its earlier list, the top had 99.4% of lines and 98.3% of branches on the eleven runs of `bench-6` | CI of commit `5cb141a`; `runs/bench-6.rst` |
+| slice cells | about 26,000 (ceiling 52,000) | 29,984 synthesized (sign-off's count) | `slice-12` sign-off |
+| top cells | about 14,000 (ceiling 28,000; sign-off allows 42,000 at synthesis) | 46,897 synthesized, 42,043 logic cells (miss, over sign-off's ceiling by 43); 54,208 at global route in `top-22`; by unit on `top-16`'s netlist: response FIFOs 21,572, allocator and claim buses 13,410, admission 3,558, issue windows 2,043, APB 1,810, port registers 1,088, answer lanes 958, other 2,133 | `signoff run --only size` on `top-22`'s netlist; `make cells-by-unit` on `top-16` (plan, Sizes) |
+| slice setup at SS | met after extraction | +13.1 ps (shift +1,702 ps) | `slice-12` sign-off |
+| slice hold at FF | met after extraction | +0.06 ps (SS +12.6 ps); +0.7 ps in `slice-10` | `slice-12` sign-off |
+| slice compare and resolve margin | at least 60 ps at SS | compare 204.8 ps, resolve 30.4 ps after extraction (miss; a chain of eight slew buffers on `u_lookup.s3_cluster`'s fanout) | `make checks-margin` on `slice-12`'s final database |
 | top setup at SS, placed | WNS no worse than -55 ps | -48.3 ps, TNS -1,968 ps on the spread spine; `top-16` -24.2 ps, TNS -2,131 ps | `top-18` (RTL of `rtl-5`, `slice-10`'s views), `top-16` |
-| top setup at SS, global route | | -37.3 ps, TNS -5,207 ps, hold +15.0 ps after the repair, no overflow (before it -61.1 ps); `top-18` -47.6 ps | `top-20` |
-| top setup and hold after extraction | met | func: setup -72.6 ps at SS (502 of 18,756 endpoints, `q1_rsp_ready` into the response heads), output setup -106.3 ps at SS and -27.8 ps at TT, hold -12.2 ps at SS on three endpoints; setup at TT and FF and hold at FF met; shift: removal -52.3 ps at SS at the reset synchronizer, shift setup met (miss; the route without its repair stage) | `top-20` sign-off of the route without repair (RTL of `rtl-5`, final stage from commit `c02d358`) |
+| top setup at SS, global route | | -63.0 ps, TNS -8,697 ps, hold +15.0 ps after the repair, no overflow, M7 at 8.1% (before it -64.9 ps); `top-20` -37.3 ps | `top-22` |
+| top setup and hold after extraction | met | TOP_EXTRACTED; `top-20` (RTL of `rtl-5`): func setup -72.6 ps at SS, output setup -106.3 ps at SS, hold -12.2 ps at SS, shift removal -52.3 ps at SS (miss) | `top-22`; `top-20` sign-off of the route without repair |
 | top static IR drop | 2% | 1.45% VDD, 1.87% VSS (pass) | `top-15` sign-off |
 | top outline | two rows of four slices, channels at most 12 um | 373.7 x 439.0 um, spine 106.4 um (21.9% filled), channels 10.8 um; global route without overflow, M7 at 13.5% | `top-15`, `make checks-targets` |
-| top clock balance | spine and slice registers at one mean arrival | routed: spine registers 575.6 to 664.4 ps at SS (mean 626.2 ps, 8,524 registers), slice clock pins 273.6 to 281.6 ps; after the tree, slices later by -21.8 ps at SS and 24.0 ps at FF, no gated branch more than 13.2 ps before the ungated mean | `top-20` |
+| top clock balance | spine and slice registers at one mean arrival | after the tree, against the final views, slices 5.1 ps early at SS and 19.6 ps late at FF, balanced on their mean; slice clock pins at 26.2 to 26.4 ps of edge at SS against the views' 40 ps | `top-22` |
 | top routing, DRC, LVS | clean | `top-20`: no router marker after seven passes, LVS clean (traced to the cells' pins), DRC 4,447 markers all M4.W.3 on the slices' vias over nested macros (miss), sign-off's routing check had not ended; `top-15`: 7,073 DRC markers in 14 rule items | `top-20` sign-off of the route without repair, `top-15` sign-off |
 | flat timing across the hierarchy | met in every corner and mode | func SS setup -243.3 ps, hold +8.5 ps; func FF setup -52.7 ps; shift SS setup +355.4 ps and removal -65.6 ps with shift reset constraints that were then withdrawn (miss; `top-15` has no setup repair and no removal padding) | `scripts/flat_timing.tcl` of `sdc-1` on `slice-10` and `top-15` |
-| SLVT share | at most 35% | slice 10.0% routed, top 11.5% routed, 10.3% of the whole unit | `slice-10`, `top-15` (`make checks-targets`) |
-| slice starting utilization, aspect | 52%, 1:2 | 51.5%, 75.6 x 151.2 um core; 63.9% after routing | `slice-10` (floorplan of `slice-8`'s netlist) |
-| slice clock insertion and spread at SS | | 295.1 ps mean, 35.5 ps spread over 5,334 registers | `slice-10` |
-| port-register skew | sign-off's bar | slice 19.7 ps; top 48.1 ps (clock skew 77.4 ps over 8,524 registers at SS) | `slice-10` sign-off, `top-15` sign-off |
+| SLVT share | at most 35% | slice 12.3% placed (`slice-12`); top 11.5% routed, 10.3% of the whole unit (`top-15`) | floorplan check of `slice-12`, `make checks-targets` on `top-15` |
+| slice starting utilization, aspect | 52%, 1:2 | 54.6% in the outline frozen at RTL freeze, 75.6 x 151.2 um core (miss); 51.5% for `slice-8`'s netlist | `slice-12`, `slice-10` |
+| slice clock insertion at SS | | 273.9 ps mean behind the clock pin, from the slice's views | `slice-12` |
+| port-register skew | sign-off's bar | slice 34.8 ps (clock skew 59.6 ps at SS); top 48.1 ps (`top-15`) | `slice-12` sign-off, `top-15` sign-off |
 | top power | reported | 412.3 mW at TT with the bench's activity, 389.4 mW of it the slices' macros | `top-15` sign-off |
-| static IR drop | 1% slice, 2% top | slice 0.64% (4.5 mV) | `slice-10` sign-off |
-| DRC, LVS, routing | clean | slice: DRC and LVS clean, no router marker | `slice-10` sign-off |
-| slew, capacitance, fanout | within Liberty's and the SDC's limits | slice: pass | `slice-10` sign-off |
-| equivalence | proved | slice netlist equal to its RTL after routing | `slice-10` sign-off |
-| four-state reset simulation | no control output unknown | pass | `make checks-reset`, commit `f2bea13` |
-| scan shift simulation | every chain | slice pass on the `slice-10` final database (4 chains of 1,333 and 1,334 flops); top pass, 36 chains on the `top-20` global route's database (chains ordered after the tree) with `slice-10`'s inside | `make checks-scan-slice` (commit `fb39402` on `slice-10`), `make checks-scan-top` on `top-20` |
+| static IR drop | 1% slice, 2% top | not judged on `slice-12` (the power and IR checks take their activity from the listed workload run); slice 0.64% on `slice-10` | `slice-12` and `slice-10` sign-off |
+| DRC, LVS, routing | clean | slice: DRC and LVS clean, no router marker | `slice-12` sign-off |
+| slew, capacitance, fanout | within Liberty's and the SDC's limits | slice: pass | `slice-12` sign-off |
+| equivalence | proved | slice netlist equal to its RTL after routing | `slice-12` sign-off |
+| four-state reset simulation | no control output unknown | pass, with every control output read 1 ps after each reset falls | `make checks-reset` on commit `437e373` |
+| scan shift simulation | every chain | slice pass on the `slice-12` final database (4 chains of 1,397 flops); top pass, 36 chains on `top-20`'s global route, not run on `top-22` | `make checks-scan-slice` on `slice-12`, `make checks-scan-top` on `top-20` |
 
 Open items and their reasons stand in `signoff/pending`.
 
