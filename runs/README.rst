@@ -348,11 +348,11 @@ clock tree. The records below the table give the cause and the fix.
    * - ``slice-12``
      - ``afu_slice``
      - RTL of ``rtl-8`` in the frozen outline: floorplan to views, sign-off
-     - +2.3 after the tree; -7.1 at global route; SLICE12_WNS
+     - +2.3 after the tree; -7.1 at global route; +13.1 after extraction
      - 0 after the tree; -7.3 at global route
-     - -10.3 after the tree; -2.9 at global route; SLICE12_HOLD
+     - -10.3 after the tree; -2.9 at global route; +0.06 at FF after extraction
      - 0
-     - 0 router markers after seven passes (20 min on eight threads); SLICE12_DRC
+     - 0 router markers after seven passes (20 min on eight threads); DRC and LVS clean
      - 29,984 cells synthesized, 54.6% starting utilization
    * - ``top-22``
      - ``afu_top``

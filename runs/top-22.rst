@@ -59,3 +59,39 @@ M7 carries 8.1% of its capacity against 5.4% in ``top-20``, since the port
 wires that crossed the slice rows in the channels on M3 and M5 now take M7.
 Setup at global route is 25.7 ps worse than ``top-20``'s after its repair
 (-37.3 ps), on other RTL and slice views, and was not traced further here.
+
+Detailed route and extraction
+-----------------------------
+
+The detailed route ended with no marker after seven passes, 41 minutes 37
+seconds on ten threads, 22.7 GB at most (``top-20``: 1 hour 19 minutes on
+eight)::
+
+   pass      0        1       2      3    4    5   6
+   top-20    17,120                                   0 after pass 6
+   top-22    17,125   2,636   1,737  69   17   17  0
+
+Extraction of the route puts setup at -118.4 ps at SS (TNS -33,337 ps) with
+hold met (+2.5 ps), against -122.0 ps in ``top-20``, so closing the channels'
+M3 and M5 did not by itself recover the loss from the global route's
+estimate. The worst paths now start at ``q1_rsp_ready`` and end at the
+response heads' data registers of cluster 1 (``rtl-7`` found the same class at
+placement), and the outputs from the heads follow at -82.2 ps::
+
+   q1_rsp_ready (in)             720.0 ps outside, counted from the mean register arrival (614.4 ps)
+   wire4899, rebuffer21828        72.4
+   _76873_/Y (OR2x6)              90.2   head enable
+   rebuffer20990, place18547      53.2
+   _77245_/Y (OA211x2)            68.2   hold select, 17.3 fF
+   ...
+   gen_response[1].u_fifo.rsp_data[4]                  -118.4 ps The repair on the extracted route, without x2 and x3 buffers,
+buffered 267 nets with 36 buffers, added 4 hold buffers and swapped 3 drivers,
+and its estimate before routing its 1,984 touched nets again is setup
+-57.6 ps at SS at the response heads' data registers of cluster 1, with hold
+met and every asynchronous reset path met.
+
+The tree's database (``cts.odb``) was removed when a later rerun of the tree
+stage, started by a changed time stamp of the views, was stopped. The
+global-route and route databases come from it and are kept. The views that the
+tree read and the final views differ by 0.1 ps of insertion at FF (the
+slice's repair before and after it could add hold buffers).

@@ -49,7 +49,11 @@ The top of that RTL is laid out again on `slice-12` (run `top-22`,
 each slice clock pin so that the slices see the edge that their views assume,
 and the spine balanced against the views' insertion (`runs/sdc-3.rst`). Its
 global route has no overflow and reads setup -63.0 ps at SS with hold
-+15.0 ps after its repair. TOP_ROUTE
++15.0 ps after its repair. Its detailed route ended with no marker after
+seven passes in 41 minutes on ten threads (`top-20`: 1 hour 19 minutes on
+eight). Extraction reads setup -118.4 ps at SS, on `q1_rsp_ready` into the
+response heads and, at -82.2 ps, on the response data outputs, with hold met.
+TOP_ECO The top's sign-off was not run on this layout.
 
 The bench passes on both levels except two listed runs: `hot_slice` (20 hits
 of 12 to 16 cycles) and, since the allocator's order among equally old quads
@@ -103,7 +107,7 @@ proves: the window quads' path through the allocator alone goes from 958.6 to
 | slice compare and resolve margin | at least 60 ps at SS | compare 204.8 ps, resolve 30.4 ps after extraction (miss; a chain of eight slew buffers on `u_lookup.s3_cluster`'s fanout) | `make checks-margin` on `slice-12`'s final database |
 | top setup at SS, placed | WNS no worse than -55 ps | -48.3 ps, TNS -1,968 ps on the spread spine; `top-16` -24.2 ps, TNS -2,131 ps | `top-18` (RTL of `rtl-5`, `slice-10`'s views), `top-16` |
 | top setup at SS, global route | | -63.0 ps, TNS -8,697 ps, hold +15.0 ps after the repair, no overflow, M7 at 8.1% (before it -64.9 ps); `top-20` -37.3 ps | `top-22` |
-| top setup and hold after extraction | met | TOP_EXTRACTED; `top-20` (RTL of `rtl-5`): func setup -72.6 ps at SS, output setup -106.3 ps at SS, hold -12.2 ps at SS, shift removal -52.3 ps at SS (miss) | `top-22`; `top-20` sign-off of the route without repair |
+| top setup and hold after extraction | met | func setup -118.4 ps at SS (TNS -33,337 ps), outputs -82.2 ps at SS, hold +2.5 ps (miss; the route before its repair stage, the stage's own extraction); TOP_ECO_ROW `top-20` (RTL of `rtl-5`): func setup -72.6 ps at SS, output setup -106.3 ps at SS, hold -12.2 ps at SS, shift removal -52.3 ps at SS (miss) | `top-22`; `top-20` sign-off of the route without repair |
 | top static IR drop | 2% | 1.45% VDD, 1.87% VSS (pass) | `top-15` sign-off |
 | top outline | two rows of four slices, channels at most 12 um | 373.7 x 439.0 um, spine 106.4 um (21.9% filled), channels 10.8 um; global route without overflow, M7 at 13.5% | `top-15`, `make checks-targets` |
 | top clock balance | spine and slice registers at one mean arrival | after the tree, against the final views, slices 5.1 ps early at SS and 19.6 ps late at FF, balanced on their mean; slice clock pins at 26.2 to 26.4 ps of edge at SS against the views' 40 ps | `top-22` |
@@ -138,12 +142,12 @@ Icarus Verilog, KLayout, Python 3, and Debian's `rumur` for the protocol models.
 | `make slice-place slice-report` | the slice flow through detailed placement, with reports |
 | `make slice-cts slice-route slice-final slice-views` | the slice's clock tree, global and detailed routing, fill and GDS, and its views for the top; `make slice-views-cts` writes early views from the clock tree's database |
 | `make top-place top-report` | the top flow through placement on the slice abstract, with reports at placement and global route |
-| `make top-cts top-global-route top-route top-eco top-final top-signoff` | the top's clock tree (with the scan chains ordered after it), global route with its repair, detailed route, repair on the extracted route with the touched nets routed again, final stage with the slice's GDS merged, and its sign-off (`top-20` ran through the final stage; its repair stage left setup worse, `runs/top-20.rst`) |
+| `make top-cts top-global-route top-route top-eco top-final top-signoff` | the top's clock tree (with the scan chains ordered after it), global route with its repair, detailed route, repair on the extracted route with the touched nets routed again, final stage with the slice's GDS merged, and its sign-off (`top-22` ran through the repair stage, `runs/top-22.rst`) |
 | `make checks` | the project's own checks: scan shift, four-state reset, flat timing, targets, the slice's ECO margin (`doc/checks.rst`) |
 | `make handoff` | the hand-off views of each level in `build/handoff` (database, GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF per corner, SDC per mode) with a manifest |
 | `make cells-by-unit` | the top's cells by unit from its synthesized netlist and a routed database |
 | `make eco-src eco-slice eco-slice-final eco-slice-signoff eco-slice-checks` | the ECO revision: the patches in `eco/` applied to a copy, the slice's ECO stage on its final database, its GDS, sign-off and own checks |
-| `make signoff` | every level to GDS and its sign-off, then the own checks; with the default, unbounded routes it takes many hours on this machine and has not been run through in one go |
+| `make signoff` | every level to GDS and its sign-off, then the own checks. It has not been run through in one go. The detailed routes took 20 minutes in `slice-12` (eight threads) and 42 minutes in `top-22` (ten threads) |
 
 Trial settings, read from the environment: `ROUTE_END_ITERATION` bounds the
 detailed route of either level (`slice-8` used 1, `top-9` 0),
