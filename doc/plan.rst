@@ -501,9 +501,11 @@ Floorplan
 Slice
 ~~~~~
 
-The slice is a 1:2 rectangle, width to height, at 52% starting utilization,
-where utilization is the synthesized cell area plus the macro area over the
-core area. The six macros take 2,132 um2. All ports lie on the south edge, which
+The slice is a 1:2 rectangle, width to height, with a core of 75.6 by 151.2 um,
+sized at RTL freeze for 52% starting utilization, where utilization is the
+synthesized cell area plus the macro area over the core area. The outline has
+been frozen since, so later RTL changes raise the utilization instead (54.6%
+for the present RTL). The six macros take 2,132 um2. All ports lie on the south edge, which
 faces the spine. The macros stand in two columns flush with the west and east
 core edges, with every pin edge facing the central channel. The macros' pins are
 on their west edge, so the east column is placed R0 and the west column

@@ -357,11 +357,11 @@ clock tree. The records below the table give the cause and the fix.
    * - ``top-22``
      - ``afu_top``
      - RTL of ``rtl-8`` on ``slice-12``: placement, tree, global route, detailed route
-     - -136.4 after the tree; -63.0 at global route; TOP22_WNS
+     - -136.4 after the tree; -63.0 at global route; -118.4 after extraction
      - -30,859; -8,697
      - +0.2 after the tree; +15.0 at global route
      - 0 (M7 at 8.1%)
-     - TOP22_DRC
+     - 0 router markers after seven passes (42 min on ten threads)
      - 46,897 cells synthesized, 54,208 at global route
    * - ``top-10``
      - ``afu_top``
