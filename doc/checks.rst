@@ -137,6 +137,12 @@ on the north edge with ``clk`` within 5% of the die width from its centre, APB,
 ``pclk``, resets and test ports on the west edge, and every signal pin on M7
 or below.
 
+The slice's floorplan check holds the core to the outline frozen at RTL
+freeze and the starting utilization to 50 to 52%. An item that fails while
+``signoff/pending`` lists it as ``slice_NAME`` (for example
+``slice_utilization``) is reported as open and does not fail the check, as the
+sign-off command treats its own listed items.
+
 
 ECO margin
 ----------
