@@ -95,3 +95,55 @@ stage, started by a changed time stamp of the views, was stopped. The
 global-route and route databases come from it and are kept. The views that the
 tree read and the final views differ by 0.1 ps of insertion at FF (the
 slice's repair before and after it could add hold buffers).
+
+Repair on the extracted route, and the final stage
+--------------------------------------------------
+
+The touched nets and those beside every changed cell (1,984 nets) routed
+again to no marker in seven passes (6,698, 368, 97, ..., 9, 0). The final
+stage's own extraction then reads::
+
+   setup slow: wns -262.9 ps, tns -32569.7 ps
+   setup fast: wns 31.2 ps, tns 0.0 ps
+   hold slow: wns 16.1 ps, tns 0.0 ps
+   hold fast: wns 2.2 ps, tns 0.0 ps
+   clock slow: insertion mean 560.8 ps, min 530.9 ps, max 595.6 ps, spread 64.8 ps over 8542 registers
+   cells 54269 (without taps and fill): LVT 17618, RVT 28558, SLVT 8093 (14.9%)
+
+The worst endpoint sits behind a hold buffer that the repair added on a
+request data input, whose net the new route lengthened::
+
+   q3_req_data[31] (in)          1344.3
+   wire22354/Y (BUFx6f)          1433.3
+   hold22407/Y (HB4xp67)  21.0 fF, 490.7 ps slew, 331.8 ps
+   gen_window[3].u_window.port_payload_q[15]/D          -262.9 ps
+
+The next endpoints are the response heads' data registers at -139.9 ps, and
+155 pins break the slew limit at SS, most of them output port buffers behind
+long port wires (worst 542.8 ps against 320 ps). So the repair stage on the
+extracted route makes the top worse for the second time (``top-20``: -312.5
+ps behind a ``BUFx2``): it sizes its buffers on the routed wires, and the
+route that follows changes those wires. Hold is met at both corners, which
+the route alone also met. The sign-off run was not made on this layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS
+     - ``top-20``
+     - ``top-22``
+   * - setup after extraction, route alone (ps)
+     - -122.0
+     - -118.4
+   * - setup after the repair stage (ps)
+     - -312.5
+     - -262.9 (next -139.9)
+   * - hold at FF after the repair stage (ps)
+     - -8.3 at SS
+     - +2.2
+   * - detailed route
+     - 1 h 19 min, eight threads
+     - 42 min, ten threads
+   * - spine registers' mean insertion (ps)
+     - 626.2
+     - 560.8

@@ -14,7 +14,7 @@ macros.
 
 ![Routed slice](doc/images/afu_slice_routed.png)
 
-The routed slice (run `slice-10`): tag ways and page table in the west and south
+The routed slice (run `slice-12`): tag ways and page table in the west and south
 east columns, miss list at the north east, all ports on the south edge.
 
 ## Status
