@@ -129,7 +129,7 @@ the route alone also met. The sign-off run was not made on this layout.
 .. list-table::
    :header-rows: 1
 
-   * - Figure at SS
+   * - Figure
      - ``top-20``
      - ``top-22``
    * - setup after extraction, route alone (ps)
@@ -138,9 +138,9 @@ the route alone also met. The sign-off run was not made on this layout.
    * - setup after the repair stage (ps)
      - -312.5
      - -262.9 (next -139.9)
-   * - hold at FF after the repair stage (ps)
+   * - hold after the repair stage (ps)
      - -8.3 at SS
-     - +2.2
+     - +16.1 at SS, +2.2 at FF
    * - detailed route
      - 1 h 19 min, eight threads
      - 42 min, ten threads

@@ -53,7 +53,12 @@ global route has no overflow and reads setup -63.0 ps at SS with hold
 seven passes in 41 minutes on ten threads (`top-20`: 1 hour 19 minutes on
 eight). Extraction reads setup -118.4 ps at SS, on `q1_rsp_ready` into the
 response heads and, at -82.2 ps, on the response data outputs, with hold met.
-TOP_ECO The top's sign-off was not run on this layout.
+Its repair on the extracted route then routed its nets again to no marker, but
+the final stage's extraction reads setup -262.9 ps at SS behind a hold buffer
+that the repair put on a request input whose wire the new route lengthened,
+-139.9 ps at the response heads and 155 slew pins over the limit, with hold met
+at both corners, so that stage still makes the top worse. The top's sign-off
+was not run on this layout.
 
 The bench passes on both levels except two listed runs: `hot_slice` (20 hits
 of 12 to 16 cycles) and, since the allocator's order among equally old quads
@@ -107,7 +112,7 @@ proves: the window quads' path through the allocator alone goes from 958.6 to
 | slice compare and resolve margin | at least 60 ps at SS | compare 204.8 ps, resolve 30.4 ps after extraction (miss; a chain of eight slew buffers on `u_lookup.s3_cluster`'s fanout) | `make checks-margin` on `slice-12`'s final database |
 | top setup at SS, placed | WNS no worse than -55 ps | -48.3 ps, TNS -1,968 ps on the spread spine; `top-16` -24.2 ps, TNS -2,131 ps | `top-18` (RTL of `rtl-5`, `slice-10`'s views), `top-16` |
 | top setup at SS, global route | | -63.0 ps, TNS -8,697 ps, hold +15.0 ps after the repair, no overflow, M7 at 8.1% (before it -64.9 ps); `top-20` -37.3 ps | `top-22` |
-| top setup and hold after extraction | met | func setup -118.4 ps at SS (TNS -33,337 ps), outputs -82.2 ps at SS, hold +2.5 ps (miss; the route before its repair stage, the stage's own extraction); TOP_ECO_ROW `top-20` (RTL of `rtl-5`): func setup -72.6 ps at SS, output setup -106.3 ps at SS, hold -12.2 ps at SS, shift removal -52.3 ps at SS (miss) | `top-22`; `top-20` sign-off of the route without repair |
+| top setup and hold after extraction | met | func setup -118.4 ps at SS (TNS -33,337 ps), outputs -82.2 ps at SS, hold +2.5 ps (miss; the route before its repair stage); after that stage -262.9 ps at SS (next endpoint -139.9 ps), hold +2.2 ps at FF; `top-20` (RTL of `rtl-5`): func setup -72.6 ps at SS, output setup -106.3 ps at SS, hold -12.2 ps at SS, shift removal -52.3 ps at SS (sign-off) | `top-22` flow reports; `top-20` sign-off of the route without repair |
 | top static IR drop | 2% | 1.45% VDD, 1.87% VSS (pass) | `top-15` sign-off |
 | top outline | two rows of four slices, channels at most 12 um | 373.7 x 439.0 um, spine 106.4 um (21.9% filled), channels 10.8 um; global route without overflow, M7 at 13.5% | `top-15`, `make checks-targets` |
 | top clock balance | spine and slice registers at one mean arrival | after the tree, against the final views, slices 5.1 ps early at SS and 19.6 ps late at FF, balanced on their mean; slice clock pins at 26.2 to 26.4 ps of edge at SS against the views' 40 ps | `top-22` |
