@@ -357,7 +357,7 @@ clock tree. The records below the table give the cause and the fix.
    * - ``top-22``
      - ``afu_top``
      - RTL of ``rtl-8`` on ``slice-12``: placement, tree, global route, detailed route
-     - -136.4 after the tree; -63.0 at global route; -118.4 after extraction
+     - -136.4 after the tree; -63.0 at global route; -118.4 after extraction; -262.9 after the repair stage
      - -30,859; -8,697
      - +0.2 after the tree; +15.0 at global route
      - 0 (M7 at 8.1%)
