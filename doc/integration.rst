@@ -319,13 +319,14 @@ Each item below is listed in ``signoff/pending`` or in the README's targets.
      - Figure
      - Meaning for the SoC
    * - top setup
-     - -72.6 ps at SS (``q<c>_rsp_ready`` into the response heads), output
-       setup -106.3 ps at SS and -27.8 ps at TT, met at FF; hold -12.2 ps at
-       SS on three request data endpoints (``top-20`` sign-off, route without
-       its repair stage)
-     - The delivered layout does not run at 900 MHz at SS. The response data
-       and ``rsp_ready`` wires between the spine and the south pins run on M3
-       in the channels between slices.
+     - layout of the present RTL (``top-22``, flow's own extraction):
+       -118.4 ps at SS after the detailed route (``q<c>_rsp_ready`` into the
+       response heads, outputs -82.2 ps), -262.9 ps after the repair on the
+       extracted route; hold met at both corners; no sign-off run. Earlier
+       RTL (``top-20`` sign-off): -72.6 ps at SS, outputs -106.3 ps
+     - The top's layout does not run at 900 MHz at SS. The repair stage
+       on the extracted route sizes its buffers on wires that its own
+       reroute then changes.
    * - top shift timing
      - removal -52.3 ps at SS at the reset synchronizer; shift setup met
        (``top-20`` sign-off with the constraints of ``sdc-2``)
@@ -340,8 +341,9 @@ Each item below is listed in ``signoff/pending`` or in the README's targets.
      - The top's GDS is not signed off. Its LEF, timing models and netlists
        serve for floorplanning and timing.
    * - slew
-     - 247 pins over 0.32 ns at SS (``top-20`` sign-off), the inputs of output
-       port buffers behind the channel wires
+     - 155 pins over 0.32 ns at SS in ``top-22``'s final stage, most of them
+       output port buffers behind long port wires (247 in ``top-20``'s
+       sign-off)
      - Part of the missing repair on the extracted route.
    * - flat timing across both levels
      - func setup -241.5 ps and hold -23.3 ps at SS, hold -1.1 ps at TT;
