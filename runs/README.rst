@@ -573,6 +573,9 @@ Records
    The top of ``rtl-8`` on ``slice-12`` with the port wires out of the
    channels and a buffer at each slice clock pin.
 
+``eco-3.rst``
+   The rate-check ECO's slice stage on ``slice-12`` and its sign-off.
+
 ``sdc-3.rst``
    The slice clock edge that the views assume, built by the top's tree and
    checked by its flow, the balance against the views' insertion, and the

@@ -74,13 +74,14 @@ quads per 1000 cycles on seed 1 of the workload run.
 
 The functional ECO (a hit also needs the stored shading rate to be at least as
 fine as the quad asks, under a new CONTROL bit) is a patch in `eco/` with its
-bench patch, refreshed on the present RTL. Its stages have not been run on
-`slice-12` or `top-22`. Their last runs, on `slice-10` and `top-15`
-(`runs/eco-2.rst`), failed sign-off on spacing against the wiring that the
-ECO route held, one reset net across a tag macro, slew at the new flops and
-three moved scan buffers, and the scripts' fixes for the last two were not run. `make
-handoff` writes the hand-off views of each level (`runs/handoff-1.rst`,
-`doc/integration.rst`); it was last run on `top-15`.
+bench patch, refreshed on the present RTL. Its slice stage on `slice-12`
+(`runs/eco-3.rst`) adds 101 cells and moves none, and its sign-off meets
+setup (+8.4 ps at SS) and hold, proves equivalence and is LVS clean, but
+leaves 115 router and 51 DRC markers of spacing against the wiring that its
+route holds (a kind the router does not check), 26 slew pins at the new way
+compares, and the base revision's listed workload hit. The top's ECO stage was
+not run on `top-22`. `make handoff` writes the hand-off views of each level
+(`runs/handoff-1.rst`, `doc/integration.rst`); it was last run on `top-15`.
 
 **RTL freeze** is declared on the RTL of commit `65216dc` (the response
 store's age fix, `runs/rtl-1.rst`). Later RTL changes need a reason from a
