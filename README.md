@@ -117,7 +117,7 @@ proves: the window quads' path through the allocator alone goes from 958.6 to
 | top static IR drop | 2% | 1.45% VDD, 1.87% VSS (pass) | `top-15` sign-off |
 | top outline | two rows of four slices, channels at most 12 um | 373.7 x 439.0 um, spine 106.4 um (21.9% filled), channels 10.8 um; global route without overflow, M7 at 13.5% | `top-15`, `make checks-targets` |
 | top clock balance | spine and slice registers at one mean arrival | after the tree, against the final views, slices 5.1 ps early at SS and 19.6 ps late at FF, balanced on their mean; slice clock pins at 26.2 to 26.4 ps of edge at SS against the views' 40 ps | `top-22` |
-| top routing, DRC, LVS | clean | `top-20`: no router marker after seven passes, LVS clean (traced to the cells' pins), DRC 4,447 markers all M4.W.3 on the slices' vias over nested macros (miss), sign-off's routing check had not ended; `top-15`: 7,073 DRC markers in 14 rule items | `top-20` sign-off of the route without repair, `top-15` sign-off |
+| top routing, DRC, LVS | clean | `top-22`: no router marker after seven passes (42 min on ten threads) and none after the repair stage's reroute; sign-off not run; `top-20`: LVS clean, DRC 4,447 markers all M4.W.3 on the slices' vias over nested macros (miss) | `top-22` flow, `top-20` sign-off of the route without repair |
 | flat timing across the hierarchy | met in every corner and mode | func SS setup -243.3 ps, hold +8.5 ps; func FF setup -52.7 ps; shift SS setup +355.4 ps and removal -65.6 ps with shift reset constraints that were then withdrawn (miss; `top-15` has no setup repair and no removal padding) | `scripts/flat_timing.tcl` of `sdc-1` on `slice-10` and `top-15` |
 | SLVT share | at most 35% | slice 12.3% placed (`slice-12`); top 11.5% routed, 10.3% of the whole unit (`top-15`) | floorplan check of `slice-12`, `make checks-targets` on `top-15` |
 | slice starting utilization, aspect | 52%, 1:2 | 54.6% in the outline frozen at RTL freeze, 75.6 x 151.2 um core (miss); 51.5% for `slice-8`'s netlist | `slice-12`, `slice-10` |
