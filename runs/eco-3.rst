@@ -39,6 +39,15 @@ rest on three):
      -
      - the base revision's listed workload hit
 
+The whole sign-off run on three threads, started before the rows of the
+workload hit and the stale LVS row were changed in ``signoff/pending``, ended::
+
+   SIGNOFF FAIL afu_slice_eco (not signed off): 19 passed; failed: bench, coverage, mutants, gatesim, power, ir, lvs; open: routing, drc, electrical, record
+
+Its LVS item failed only because the pending row of ``eco-2``'s LVS short
+stood while nothing failed under it, and the other failures are the listed
+workload hit and the checks that wait on it.
+
 The markers are the same kind as in ``eco-2``: corner and end-of-line spacing
 between ECO wires and wires that the route held as special wiring, which the
 router does not check, so this route method cannot end clean by itself. The
