@@ -67,9 +67,10 @@ set eco_setup_margin 5
 set eco_hold_margin 6
 set max_slew 320
 set hold_buffers {*/HB*_ASAP7*}
-# The spine's misses after the global route are tens of ps on long port wires, more than flavour
-# swaps give, so the repair may buffer and resize, and the nets it touches are routed again.
-set eco_new_cells [expr {[info exists ::env(ECO_NEW_CELLS)] ? $::env(ECO_NEW_CELLS) : 1}]
+# Flavour swaps only, so that every routed wire stays. With buffers and a route of the touched nets
+# again, the new route lengthened the long port wires behind the buffers sized for the old ones, and
+# setup after extraction fell from -122.0 to -312.5 ps (top-20) and from -118.4 to -262.9 ps (top-22).
+set eco_new_cells [expr {[info exists ::env(ECO_NEW_CELLS)] ? $::env(ECO_NEW_CELLS) : 0}]
 set eco_design_options {}
 set eco_setup_options {-skip_buffer_removal}
 # On top-20 the repair gave BUFx2 drivers to long port wires, which the new route then lengthened
