@@ -54,7 +54,7 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v flow/top/floorplan.tcl flow/top
 $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/floorplan.odb flow/top/place.tcl flow/common/scan_replace.tcl flow/top/scan_stitch.tcl $(TOP_COMMON)
 	$(call TOP_RUN,placed,flow/top/place.tcl)
 
-$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.odb flow/top/cts.tcl flow/top/clock_balance.tcl flow/top/scan_order.tcl $(TOP_SLICE_VIEWS)/afu_slice_SS.lib $(TOP_COMMON)
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.odb flow/top/cts.tcl flow/top/clock_balance.tcl flow/top/scan_order.tcl flow/top/slice_obstructions.tcl $(TOP_SLICE_VIEWS)/afu_slice_SS.lib $(TOP_SLICE_VIEWS)/afu_slice.lef $(TOP_COMMON)
 	$(call TOP_RUN,cts,flow/top/cts.tcl)
 
 $(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/cts.odb flow/top/global_route.tcl $(TOP_COMMON)

@@ -5,6 +5,7 @@ set from_database 1
 source flow/top/libraries.tcl
 
 read_db $build/placed.odb
+source flow/top/slice_obstructions.tcl
 set_placement_padding -global -left $cell_padding -right $cell_padding
 source flow/common/timing.tcl
 source flow/top/clock_balance.tcl
