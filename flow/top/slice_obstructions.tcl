@@ -82,6 +82,20 @@ foreach inst [instances_of afu_slice] {
 }
 puts "slice obstructions: [llength $margin_boxes] margins of $slice_lef blocked over each slice"
 
+# The slices then take the views' master, read as a library of its own, so that the database and
+# its DEF carry the abstract that sign-off compares the layout with.
+if {[llength $margin_boxes]} {
+  set views_lef $build/afu_slice_views.lef
+  file copy -force $slice_lef $views_lef
+  read_lef -library $views_lef
+  set views_master [[[ord::get_db] findLib afu_slice_views] findMaster afu_slice]
+  foreach inst [instances_of afu_slice] {
+    if {![$inst swapMaster $views_master]} {
+      fail "[$inst getName]: the views' master does not fit"
+    }
+  }
+}
+
 # routed wires already in a margin would short to the slice's own shapes
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
