@@ -22,7 +22,7 @@ from the first review, rows R2-1 to R2-6 from the second.
      - high
      - A requester fits one 64-bit word and is pushed at the list head, so each
        missing quad costs one write.
-     - testbench run ``merge``; slice assertion of one miss-list write a cycle;
+     - test ``merge``; slice assertion of one miss-list write a cycle;
        pipeline model
    * - DR-2
      - The oldest quads of all clusters hash to one slice and all hit, and the
@@ -63,7 +63,7 @@ from the first review, rows R2-1 to R2-6 from the second.
        stays low, answers also wait longer than any age the response store
        could count, so an age stops at 15 cycles after the transfer instead of
        wrapping (the 4-bit stamp wrapped and broke the answer order).
-     - runs ``stall`` and ``answer_order`` (``rsp_ready`` spells up to 200
+     - tests ``stall`` and ``answer_order`` (``rsp_ready`` spells up to 200
        cycles); deadlock check of the pipeline model
    * - DR-5
      - With the rate check, a finer refill goes to a second way and a later
@@ -72,7 +72,7 @@ from the first review, rows R2-1 to R2-6 from the second.
      - high
      - The victim is the way with an equal tag first. A hit on a pending key
        merges, and a replay can be sent back through lookup.
-     - one-hot hit assertion; run ``pages``; rate tests of revision B
+     - one-hot hit assertion; test ``pages``; rate tests of revision B
    * - DR-6
      - An entry reused after a main reset is filled by the stale completion of
        its old key. A page remapped while its miss is pending answers in a page
@@ -85,7 +85,7 @@ from the first review, rows R2-1 to R2-6 from the second.
        already filled, so software must keep a resident page's physical page
        until the next epoch change or clear, and the remap case is now a page
        write of rate and user bits while the miss is pending.
-     - runs ``resets`` (stale completions, credits, first miss after reset) and
+     - tests ``resets`` (stale completions, credits, first miss after reset) and
        ``pages``
    * - DR-7
      - Tag words are unknown at power-up and survive a main reset, and the kit's
@@ -124,50 +124,54 @@ from the first review, rows R2-1 to R2-6 from the second.
      - Admission reserves capacity: no slice holds more than ``PMT_ENTRIES``
        quads over all clusters, and no cluster more than ``3 * PMT_ENTRIES / 8``
        in one slice, so every admitted quad can always be taken as a miss.
-     - runs ``full_table``, ``stall`` and ``merge`` with the latency assertion
+     - tests ``full_table``, ``stall`` and ``merge`` with the latency assertion
    * - R2-2
      - A quad of a new frame merges with a miss of the old frame and is answered
        from the old frame's shading.
      - high
      - An epoch write takes effect only after windows, pipelines and
        pending-miss tables have drained, with admission closed meanwhile.
-     - run ``frames``; message model
+     - test ``frames``; message model
    * - R2-3
      - The rate check of revision B cannot know the rate that a merged requester
        asked for, because the miss list does not store it.
      - high
      - Each entry keeps a wanted rate, the finest over all quads that merged into
        it.
-     - run ``merge``; rate tests of revision B
+     - test ``merge``; rate tests of revision B
    * - R2-4
      - With one mixed list per entry, the walker cannot pass over a stalled
        cluster without reading and relinking its words.
      - high
      - Four list heads per entry, one per cluster.
-     - runs ``stall`` and ``races``; pipeline model
+     - tests ``stall`` and ``races``; pipeline model
    * - R2-5
      - The plain remainder spreads a 2 by 4 block over four slices and a tile
        column over two.
      - medium
      - Slice bit 2 is remainder bit 2 XOR bit 3, with remainder bits 10 to 3 as
        the set.
-     - exhaustive block-cover check in the reference model; run ``one_slice``
+     - exhaustive block-cover check in the reference model; test ``one_slice``
    * - R2-6
      - A miss on a non-resident page is answered in the physical page that the
        page table held before the page was mapped.
      - medium
      - A fill of an entry allocated as non-resident re-reads the page word, and
        software must map the page before the completion is sent.
-     - run ``pages``
+     - test ``pages``
 
 Outcome
 -------
 
-The testbench runs named above pass on the RTL of the commit that carries this
-table, except that the workload's rate stays below its goal and the
-``hot_slice`` run, which is not in the bench's list, gives hits of 15 to 17
-cycles (runs/top-5.rst); no workload seed of 1 to 31 gives a hit over the bound
-on the present RTL. For DR-8, the trial global route of the top placed on the slice's final
+The tests named above pass on the RTL of the commit that carries this table,
+with two exceptions that stand in the sign-off's pending list. The workload's
+rate stays below its goal, and hits exceed 11 cycles in two runs of the list:
+``hot_slice`` (hits of 12 to 16 cycles) and the workload's seed 1 (one hit of
+12 cycles in 86,323). Over workload seeds 1 to 40 the peak traffic gives 81
+hits over the bound. No bound on a hit's latency is derived for this design
+(plan, hit latency bound), so DR-2's fix is met only in part.
+
+For DR-8, the trial global route of the top placed on the slice's final
 views (run top-6) has no overflow on any layer, with 2,021 nets across the
 midline of a spine sized for 2,294 wires, and the usage of each layer is
 committed in that record. The global routes of ``top-15`` (the RTL before

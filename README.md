@@ -157,7 +157,7 @@ Icarus Verilog, KLayout, Python 3, and Debian's `rumur` for the protocol models.
 
 Trial settings, read from the environment: `ROUTE_END_ITERATION` bounds the
 detailed route of either level (`slice-8` used 1, `top-9` 0),
-`ECO_NEW_CELLS` sets whether the repair stage on the extracted route may add cells (the default of both levels is 1; 0 swaps flavours only), and
+`ECO_NEW_CELLS` sets whether the repair stage on the extracted route may add cells (1, the slice's default) or swaps flavours only (0, the top's default), and
 `TOP_NO_SETUP_REPAIR=1` skips the top's setup repair after the tree. The
 release flow sets none of them; the top's global route stage always repairs.
 
