@@ -1,29 +1,26 @@
 source flow/top/settings.tcl
 source flow/common/checks.tcl
+source flow/top/checks.tcl
 set from_database 1
 source flow/top/libraries.tcl
 
 read_db $::env(ECO_START)
+set_placement_padding -global -left $cell_padding -right $cell_padding
+set ::clock_tree_built 1
+source flow/common/timing.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
+set reports $build/reports/eco
+file mkdir $reports
+set_dont_use [get_lib_cells $eco_dont_use]
 
-# cells and connections before the change
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
+# one round of the incremental global route holds the change, its repair and the new route
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
 }
-set cells_before {}
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-}
-set pins_before {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set pins_before [$net getName] [net_pins $net]
-}
+source flow/top/channel_layers.tcl
+source eco/round_begin.tcl
 
 # registers by their RTL names, as in the slice's stage
 set registers {}
@@ -322,6 +319,8 @@ foreach inst $added {
   if {![dict exists $targets $inst]} {
     error "top eco: no place found for [$inst getName]"
   }
+  $inst setLocation {*}[dict get $targets $inst]
+  $inst setPlacementStatus PLACED
 }
 
 # Each new flop takes the clock leaf and scan enable of the nearest register on the ungated tree,
@@ -352,158 +351,10 @@ foreach flop $flops {
   puts "top eco: [$flop getName] on [[pin_net $nearest CLK] getName], in the chain ahead of [$nearest getName]"
 }
 
-# Room: each new cell takes the nearest run of fill cells that is wide enough for it, and the old
-# cells stay locked while the new ones are legalized.
-set fill_rows {}
-foreach inst [$block getInsts] {
-  if {[string match FILLER* [[$inst getMaster] getName]]} {
-    set box [$inst getBBox]
-    dict lappend fill_rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  }
-}
-dict for {row_y fills} $fill_rows {
-  dict set fill_rows $row_y [lsort -integer -index 0 $fills]
-}
-set row_orient {}
-foreach row [$block getRows] {
-  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
-}
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+# the margin of the global route's own repair, which also judges placement estimates
+set round_slew_margin 20
+source eco/round_end.tcl
 
-# Old M2 wires may pass over fill, but over a new cell they block its pins, and held there they left
-# the router shorts that it could not clear. A run that no M2 wire or V1 or V2 via crosses is taken
-# first, within the same reach.
-set bin [expr {2 * [$block getDbUnitsPerMicron]}]
-set covered {}
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-set paths [odb::dbWirePathItr]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  $paths begin [$net getWire]
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        set layer [expr {$via eq "NULL" ? [[$shape getVia] getName] : [$via getName]}]
-      } else {
-        set layer [[$shape getTechLayer] getName]
-      }
-      if {$layer ni {M2 VIA12 VIA23}} continue
-      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      for {set bin_y [expr {[$shape yMin] / $bin}]} {$bin_y <= [$shape yMax] / $bin} {incr bin_y} {
-        for {set bin_x [expr {[$shape xMin] / $bin}]} {$bin_x <= [$shape xMax] / $bin} {incr bin_x} {
-          dict lappend covered $bin_x,$bin_y $box
-        }
-      }
-    }
-  }
-}
-proc free {x0 y0 x1 y1} {
-  for {set bin_y [expr {$y0 / $::bin}]} {$bin_y <= $y1 / $::bin} {incr bin_y} {
-    for {set bin_x [expr {$x0 / $::bin}]} {$bin_x <= $x1 / $::bin} {incr bin_x} {
-      if {![dict exists $::covered $bin_x,$bin_y]} continue
-      foreach box [dict get $::covered $bin_x,$bin_y] {
-        lassign $box box_x0 box_y0 box_x1 box_y1
-        if {$box_x0 < $x1 && $box_x1 > $x0 && $box_y0 < $y1 && $box_y1 > $y0} {
-          return 0
-        }
-      }
-    }
-  }
-  return 1
-}
-
-set removed_fill 0
-set under_wires 0
-foreach inst $added {
-  lassign [dict get $targets $inst] x y
-  set width [[$inst getMaster] getWidth]
-  set best ""
-  set best_cost 1e18
-  set best_free ""
-  set best_free_cost 1e18
-  dict for {row_y fills} $fill_rows {
-    if {abs($row_y - $y) > 12 * $row_height} continue
-    set count [llength $fills]
-    for {set first 0} {$first < $count} {incr first} {
-      lassign [lindex $fills $first] low high
-      set last $first
-      while {$high - $low < $width && $last + 1 < $count} {
-        lassign [lindex $fills [expr {$last + 1}]] next_low next_high
-        if {$next_low != $high} break
-        incr last
-        set high $next_high
-      }
-      if {$high - $low < $width} continue
-      set cost [expr {abs($low - $x) + abs($row_y - $y)}]
-      if {$cost < $best_cost} {
-        set best_cost $cost
-        set best [list $row_y $first $last $low]
-      }
-      if {$cost < $best_free_cost && [free $low $row_y [expr {$low + $width}] [expr {$row_y + $row_height}]]} {
-        set best_free_cost $cost
-        set best_free [list $row_y $first $last $low]
-      }
-    }
-  }
-  if {$best_free ne ""} {
-    set best $best_free
-  } else {
-    incr under_wires
-  }
-  if {$best eq ""} {
-    error "top eco: no room near [$inst getName]"
-  }
-  lassign $best row_y first last low
-  set fills [dict get $fill_rows $row_y]
-  foreach fill [lrange $fills $first $last] {
-    odb::dbInst_destroy [lindex $fill 2]
-    incr removed_fill
-  }
-  dict set fill_rows $row_y [lreplace $fills $first $last]
-  $inst setOrient [dict get $row_orient $row_y]
-  $inst setLocation $low $row_y
-  $inst setPlacementStatus PLACED
-  dict set targets $inst [list $low $row_y]
-}
-puts "top eco: $removed_fill fill cells taken out, $under_wires new cells under old M2 wires"
-set locked {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] \
-      && [lrange [dict get $cells_before $name] 0 1] ne [$inst getLocation]} {
-    incr moved
-  }
-}
-puts "top eco: [llength $added] cells added, $moved old cells moved"
-
-# every net whose pins changed loses its wires, to be routed again
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
-}
-puts "top eco: $rerouted nets to route"
-
-global_connect
-write_db $build/8_eco_placed.odb
+check_slices
+check_supplies
+write_db $build/eco.odb

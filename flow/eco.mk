@@ -34,19 +34,12 @@ $(ECO_SLICE_BUILD)/1_synth.v: eco-src
 		$(ECO_SLICE_SYNTH_OUT)
 	cmp -s $(ECO_SLICE_SYNTH_OUT) $@ || cp -p $(ECO_SLICE_SYNTH_OUT) $@
 
-# the patch placed on the base revision's final database, then only its nets routed
+# The patch is placed on the base revision's final database, its nets repaired for slew, and every
+# net that it touched routed again, in one round of the incremental global route.
+ECO_ROUND := eco/round_begin.tcl eco/round_end.tcl
 eco-slice: $(ECO_SLICE_BUILD)/8_eco.odb
-$(ECO_SLICE_BUILD)/8_eco_placed.odb: $(ECO_BASE)/final.odb eco/slice_eco.tcl $(SLICE_COMMON)
+$(ECO_SLICE_BUILD)/8_eco.odb: $(ECO_BASE)/final.odb eco/slice_eco.tcl $(ECO_ROUND) $(SLICE_COMMON)
 	export ECO_START=$(abspath $(ECO_BASE))/final.odb; $(call ECO_RUN,8_eco,eco/slice_eco.tcl)
-
-# The changed nets are routed in sessions of their own on the DEF, with every other net held, and
-# their wires are then copied into the database.
-ECO_ROUTE_SCRIPTS := eco/route_open.tcl eco/route_held.tcl eco/route_splice.tcl eco/wire_copy.tcl
-$(ECO_SLICE_BUILD)/8_eco.odb: $(ECO_SLICE_BUILD)/8_eco_placed.odb $(ECO_ROUTE_SCRIPTS) $(SLICE_COMMON)
-	$(call ECO_RUN,8_eco_open,eco/route_open.tcl)
-	for group in $$(awk '{print $$NF}' $(ECO_SLICE_BUILD)/8_eco_nets.txt | sort -nu); do \
-		export ECO_GROUP=$$group; $(call ECO_RUN,8_eco_route_$$group,eco/route_held.tcl); done
-	$(call ECO_RUN,8_eco_splice,eco/route_splice.tcl)
 
 eco-slice-final: $(ECO_SLICE_BUILD)/final.gds
 $(ECO_SLICE_BUILD)/final.odb: $(ECO_SLICE_BUILD)/8_eco.odb flow/slice/final.tcl $(SLICE_COMMON)
@@ -74,31 +67,57 @@ eco-slice-checks:
 		FLAT_SLICE_SPEF=$(abspath $(ECO_SLICE_BUILD))/final.spef || status=1; \
 	exit $$status
 
-# The top's revision: the register block's change placed on the base top's final database, the
-# touched nets routed as for the slice, then the top's own final stage.
+# the ECO slice's abstract and timing views, written by the slice's views stage
+.PHONY: eco-slice-views
+eco-slice-views: build/afu_slice_eco/abstract/afu_slice.lef
+
+# The top's revision: the register block's change placed on the base top's final database and routed
+# in one round as for the slice, then the top's own final stage. The top holds ECO slices, so their
+# views and GDS stand in for the base slice's.
 TOP_ECO_BASE ?= build/afu_top
 TOP_ECO_BUILD := build/afu_top_eco
-TOP_ECO_SLICE_VIEWS ?= $(TOP_SLICE_VIEWS)
-TOP_ECO_ENV = TOP_BUILD=$(abspath $(TOP_ECO_BUILD)) TOP_SLICE_VIEWS=$(TOP_ECO_SLICE_VIEWS) FLOW_HOME=$(FLOW_HOME) \
-	QT_QPA_PLATFORM=offscreen ECO_LEVEL=top
+TOP_ECO_SLICE_VIEWS ?= $(ECO_SLICE_BUILD)/abstract
+TOP_ECO_SLICE_GDS ?= $(ECO_SLICE_BUILD)/final.gds
+TOP_ECO_ENV = TOP_BUILD=$(abspath $(TOP_ECO_BUILD)) TOP_SLICE_VIEWS=$(abspath $(TOP_ECO_SLICE_VIEWS)) FLOW_HOME=$(FLOW_HOME) \
+	QT_QPA_PLATFORM=offscreen
 TOP_ECO_RUN = set -o pipefail; mkdir -p $(TOP_ECO_BUILD)/logs; \
 	$(TOP_ECO_ENV) taskset -c $(FLOW_CPUS) openroad -exit -no_init -threads $(FLOW_THREADS) $(2) \
 	> $(TOP_ECO_BUILD)/logs/$(1).log 2>&1 || { tail -n 30 $(TOP_ECO_BUILD)/logs/$(1).log; exit 1; }
+TOP_ECO_SYNTH_OUT := $(abspath $(TOP_ECO_BUILD))/orfs/results/asap7/afu_top/base/1_2_yosys.v
 
-.PHONY: eco-top eco-top-final
+.PHONY: eco-top-synth eco-top eco-top-final eco-top-signoff
 
-eco-top: $(TOP_ECO_BUILD)/route.odb
-$(TOP_ECO_BUILD)/8_eco_placed.odb: $(TOP_ECO_BASE)/final.odb eco/top_eco.tcl $(TOP_COMMON)
-	export ECO_START=$(abspath $(TOP_ECO_BASE))/final.odb; $(call TOP_ECO_RUN,8_eco,eco/top_eco.tcl)
+# the patched RTL synthesized with the top's own settings, which equivalence compares the ECO with
+eco-top-synth: $(TOP_ECO_BUILD)/synth.v
+$(TOP_ECO_BUILD)/synth.v: eco-src $(TOP_ECO_SLICE_VIEWS)/afu_slice.lef
+	mkdir -p $(TOP_ECO_BUILD)
+	taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+		DESIGN_CONFIG=$(abspath $(ECO_SRC))/flow/top/config.mk WORK_HOME=$(abspath $(TOP_ECO_BUILD))/orfs \
+		NUM_CORES=$(FLOW_THREADS) TOP_SLICE_VIEWS=$(abspath $(TOP_ECO_SLICE_VIEWS)) $(TOP_ECO_SYNTH_OUT)
+	cmp -s $(TOP_ECO_SYNTH_OUT) $@ || cp -p $(TOP_ECO_SYNTH_OUT) $@
 
-# the top's final stage reads route.odb
-$(TOP_ECO_BUILD)/route.odb: $(TOP_ECO_BUILD)/8_eco_placed.odb $(ECO_ROUTE_SCRIPTS) $(TOP_COMMON)
-	$(call TOP_ECO_RUN,8_eco_open,eco/route_open.tcl)
-	for group in $$(awk '{print $$NF}' $(TOP_ECO_BUILD)/8_eco_nets.txt | sort -nu); do \
-		export ECO_GROUP=$$group; $(call TOP_ECO_RUN,8_eco_route_$$group,eco/route_held.tcl); done
-	$(call TOP_ECO_RUN,8_eco_splice,eco/route_splice.tcl)
-	cp -p $(TOP_ECO_BUILD)/8_eco.odb $@
+# the top's final stage reads eco.odb
+eco-top: $(TOP_ECO_BUILD)/eco.odb
+$(TOP_ECO_BUILD)/eco.odb: $(TOP_ECO_BASE)/final.odb $(TOP_ECO_SLICE_VIEWS)/afu_slice.lef eco/top_eco.tcl $(ECO_ROUND) $(TOP_COMMON)
+	export ECO_START=$(abspath $(TOP_ECO_BASE))/final.odb; $(call TOP_ECO_RUN,eco,eco/top_eco.tcl)
 
-eco-top-final: $(TOP_ECO_BUILD)/final.odb
-$(TOP_ECO_BUILD)/final.odb: $(TOP_ECO_BUILD)/route.odb flow/top/final.tcl $(TOP_COMMON)
+eco-top-final: $(TOP_ECO_BUILD)/final.gds
+$(TOP_ECO_BUILD)/final.odb: $(TOP_ECO_BUILD)/eco.odb flow/top/final.tcl $(TOP_COMMON)
 	$(call TOP_ECO_RUN,final,flow/top/final.tcl)
+
+TOP_ECO_LEFS := $(filter-out %/afu_slice.lef,$(TOP_LEFS)) $(abspath $(TOP_ECO_SLICE_VIEWS))/afu_slice.lef
+TOP_ECO_GDS_IN := $(filter-out %/afu_slice/final.gds,$(TOP_GDS_IN)) $(abspath $(TOP_ECO_SLICE_GDS))
+
+$(TOP_ECO_BUILD)/final.gds: $(TOP_ECO_BUILD)/final.odb $(TOP_ECO_SLICE_GDS)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
+		--output $(TOP_ECO_BUILD)/klayout.lyt --lef-files $(TOP_ECO_LEFS) --reference-dir $(abspath $(TOP_ECO_BUILD))
+	set -o pipefail; GDS_ALLOW_EMPTY='fake.*' QT_QPA_PLATFORM=offscreen taskset -c $(FLOW_CPUS) klayout -zz \
+		-rd design_name=afu_top -rd in_def=$(TOP_ECO_BUILD)/final.def -rd in_files="$(TOP_ECO_GDS_IN)" \
+		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP_ECO_BUILD)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(TOP_ECO_BUILD)/logs/final_gds.log 2>&1 \
+		|| { tail -n 30 $(TOP_ECO_BUILD)/logs/final_gds.log; rm -f $@; exit 1; }
+
+# SIGNOFF_ONLY limits the run to some checks, for example everything but drc first
+eco-top-signoff: $(TOP_ECO_BUILD)/final.gds $(TOP_ECO_BUILD)/synth.v
+	taskset -c $(FLOW_CPUS) signoff run signoff/afu_top_eco.toml -j $(FLOW_THREADS) -D base=$(TOP_ECO_BASE) \
+		-D slice_views=$(abspath $(TOP_ECO_SLICE_VIEWS)) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) --out build/signoff/afu_top_eco
