@@ -57,48 +57,16 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $cells_added cells added, $cells_moved old cells moved"
 
-# The router keeps the access points of the pins whose nets it does not route again, and a new cell
-# beside one can leave it with none (DRT-1231). The nets of every cell beside a new one, in its row
-# and the rows above and below, are therefore routed again too.
-set beside_reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
-set changed_rows {}
-foreach name [dict keys $changed] {
-  set box [[$block findInst $name] getBBox]
-  for {set row -1} {$row <= 1} {incr row} {
-    dict lappend changed_rows [expr {[$box yMin] + $row * [$box getDY]}] \
-      [list [expr {[$box xMin] - $beside_reach}] [expr {[$box xMax] + $beside_reach}]]
-  }
-}
-set beside {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  if {![dict exists $changed_rows [$box yMin]]} continue
-  foreach span [dict get $changed_rows [$box yMin]] {
-    if {[$box xMax] > [lindex $span 0] && [$box xMin] < [lindex $span 1]} {
-      dict set beside [$inst getName] 1
-      break
-    }
-  }
-}
-
+# Every wire is taken off and the block is routed again on its guides. A route that kept the old
+# wires of untouched nets stopped in its third pass with DRT-1231, at a pin 7.5 um from the nearest
+# new cell whose net the router had ripped up.
 set rerouted 0
 foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-  foreach iterm [$net getITerms] {
-    if {$touched} break
-    set cell [[$iterm getInst] getName]
-    set touched [expr {[dict exists $changed $cell] || [dict exists $beside $cell]}]
-  }
-  if {!$touched} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
   incr rerouted
 }
-puts "eco: [dict size $changed] cells added or changed, [dict size $beside] beside them, $rerouted nets to route"
+puts "eco: [dict size $changed] cells added or changed, $rerouted nets to route"
 
 global_route -end_incremental {*}$eco_route_options -congestion_report_file $reports/congestion.rpt
 detailed_route -output_drc $reports/drc.rpt -verbose 1 -droute_end_iter $route_end_iteration
