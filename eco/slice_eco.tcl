@@ -295,4 +295,4 @@ set round_slew_margin $route_slew_margin
 source eco/round_end.tcl
 
 check_supplies
-write_db $build/8_eco.odb
+write_db $build/7_route.odb

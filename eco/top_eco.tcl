@@ -357,4 +357,4 @@ source eco/round_end.tcl
 
 check_slices
 check_supplies
-write_db $build/eco.odb
+write_db $build/route.odb

@@ -34,12 +34,20 @@ $(ECO_SLICE_BUILD)/1_synth.v: eco-src
 		$(ECO_SLICE_SYNTH_OUT)
 	cmp -s $(ECO_SLICE_SYNTH_OUT) $@ || cp -p $(ECO_SLICE_SYNTH_OUT) $@
 
-# The patch is placed on the base revision's final database, its nets repaired for slew, and every
-# net that it touched routed again, in one round of the incremental global route.
+# The patch is placed on the base revision's final database, its nets repaired for slew, and the
+# block routed again, in one round of the incremental global route. The slice's own repair on the
+# extracted route then follows with flavour swaps alone, which need no new wires.
 ECO_ROUND := eco/round_begin.tcl eco/round_end.tcl
 eco-slice: $(ECO_SLICE_BUILD)/8_eco.odb
-$(ECO_SLICE_BUILD)/8_eco.odb: $(ECO_BASE)/final.odb eco/slice_eco.tcl $(ECO_ROUND) $(SLICE_COMMON)
+$(ECO_SLICE_BUILD)/7_route.odb: $(ECO_BASE)/final.odb eco/slice_eco.tcl $(ECO_ROUND) $(SLICE_COMMON)
 	export ECO_START=$(abspath $(ECO_BASE))/final.odb; $(call ECO_RUN,8_eco,eco/slice_eco.tcl)
+
+$(ECO_SLICE_BUILD)/7_route.spef: $(ECO_SLICE_BUILD)/7_route.odb flow/slice/parasitics.tcl $(SLICE_COMMON)
+	$(call ECO_RUN,8_parasitics,flow/slice/parasitics.tcl)
+
+$(ECO_SLICE_BUILD)/8_eco.odb: $(ECO_SLICE_BUILD)/7_route.odb $(ECO_SLICE_BUILD)/7_route.spef flow/slice/eco.tcl \
+		flow/common/eco_repair.tcl $(SLICE_COMMON)
+	export ECO_NEW_CELLS=0; $(call ECO_RUN,8_repair,flow/slice/eco.tcl)
 
 eco-slice-final: $(ECO_SLICE_BUILD)/final.gds
 $(ECO_SLICE_BUILD)/final.odb: $(ECO_SLICE_BUILD)/8_eco.odb flow/slice/final.tcl $(SLICE_COMMON)
@@ -96,10 +104,16 @@ $(TOP_ECO_BUILD)/synth.v: eco-src $(TOP_ECO_SLICE_VIEWS)/afu_slice.lef
 		NUM_CORES=$(FLOW_THREADS) TOP_SLICE_VIEWS=$(abspath $(TOP_ECO_SLICE_VIEWS)) $(TOP_ECO_SYNTH_OUT)
 	cmp -s $(TOP_ECO_SYNTH_OUT) $@ || cp -p $(TOP_ECO_SYNTH_OUT) $@
 
-# the top's final stage reads eco.odb
+# the round and the top's own repair by flavour swaps, as for the slice; the final stage reads eco.odb
 eco-top: $(TOP_ECO_BUILD)/eco.odb
-$(TOP_ECO_BUILD)/eco.odb: $(TOP_ECO_BASE)/final.odb $(TOP_ECO_SLICE_VIEWS)/afu_slice.lef eco/top_eco.tcl $(ECO_ROUND) $(TOP_COMMON)
-	export ECO_START=$(abspath $(TOP_ECO_BASE))/final.odb; $(call TOP_ECO_RUN,eco,eco/top_eco.tcl)
+$(TOP_ECO_BUILD)/route.odb: $(TOP_ECO_BASE)/final.odb $(TOP_ECO_SLICE_VIEWS)/afu_slice.lef eco/top_eco.tcl $(ECO_ROUND) $(TOP_COMMON)
+	export ECO_START=$(abspath $(TOP_ECO_BASE))/final.odb; $(call TOP_ECO_RUN,route,eco/top_eco.tcl)
+
+$(TOP_ECO_BUILD)/route.spef: $(TOP_ECO_BUILD)/route.odb flow/top/parasitics.tcl $(TOP_COMMON)
+	$(call TOP_ECO_RUN,parasitics,flow/top/parasitics.tcl)
+
+$(TOP_ECO_BUILD)/eco.odb: $(TOP_ECO_BUILD)/route.odb $(TOP_ECO_BUILD)/route.spef flow/top/eco.tcl flow/common/eco_repair.tcl $(TOP_COMMON)
+	export ECO_NEW_CELLS=0; $(call TOP_ECO_RUN,eco,flow/top/eco.tcl)
 
 eco-top-final: $(TOP_ECO_BUILD)/final.gds
 $(TOP_ECO_BUILD)/final.odb: $(TOP_ECO_BUILD)/eco.odb flow/top/final.tcl $(TOP_COMMON)
