@@ -36,7 +36,7 @@ $(ECO_SLICE_BUILD)/1_synth.v: eco-src
 
 # The patch is placed on the base revision's final database, its nets repaired for slew, and the
 # block routed again, in one round of the incremental global route. The slice's own repair on the
-# extracted route then follows with flavour swaps alone, which need no new wires.
+# extracted route then follows, as in the base flow.
 ECO_ROUND := eco/round_begin.tcl eco/round_end.tcl
 eco-slice: $(ECO_SLICE_BUILD)/8_eco.odb
 $(ECO_SLICE_BUILD)/7_route.odb: $(ECO_BASE)/final.odb eco/slice_eco.tcl $(ECO_ROUND) $(SLICE_COMMON)
@@ -47,7 +47,7 @@ $(ECO_SLICE_BUILD)/7_route.spef: $(ECO_SLICE_BUILD)/7_route.odb flow/slice/paras
 
 $(ECO_SLICE_BUILD)/8_eco.odb: $(ECO_SLICE_BUILD)/7_route.odb $(ECO_SLICE_BUILD)/7_route.spef flow/slice/eco.tcl \
 		flow/common/eco_repair.tcl $(SLICE_COMMON)
-	export ECO_NEW_CELLS=0; $(call ECO_RUN,8_repair,flow/slice/eco.tcl)
+	$(call ECO_RUN,8_repair,flow/slice/eco.tcl)
 
 eco-slice-final: $(ECO_SLICE_BUILD)/final.gds
 $(ECO_SLICE_BUILD)/final.odb: $(ECO_SLICE_BUILD)/8_eco.odb flow/slice/final.tcl $(SLICE_COMMON)
@@ -104,7 +104,8 @@ $(TOP_ECO_BUILD)/synth.v: eco-src $(TOP_ECO_SLICE_VIEWS)/afu_slice.lef
 		NUM_CORES=$(FLOW_THREADS) TOP_SLICE_VIEWS=$(abspath $(TOP_ECO_SLICE_VIEWS)) $(TOP_ECO_SYNTH_OUT)
 	cmp -s $(TOP_ECO_SYNTH_OUT) $@ || cp -p $(TOP_ECO_SYNTH_OUT) $@
 
-# the round and the top's own repair by flavour swaps, as for the slice; the final stage reads eco.odb
+# the round and the top's own repair, by flavour swaps alone so that the routed port wires stay; the
+# final stage reads eco.odb
 eco-top: $(TOP_ECO_BUILD)/eco.odb
 $(TOP_ECO_BUILD)/route.odb: $(TOP_ECO_BASE)/final.odb $(TOP_ECO_SLICE_VIEWS)/afu_slice.lef eco/top_eco.tcl $(ECO_ROUND) $(TOP_COMMON)
 	export ECO_START=$(abspath $(TOP_ECO_BASE))/final.odb; $(call TOP_ECO_RUN,route,eco/top_eco.tcl)
