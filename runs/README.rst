@@ -363,6 +363,15 @@ clock tree. The records below the table give the cause and the fix.
      - 0 (M7 at 8.1%)
      - 0 router markers after seven passes (42 min on ten threads)
      - 46,897 cells synthesized, 54,208 at global route
+   * - ``eco-4``
+     - ``afu_slice_eco``
+     - rate-check ECO on ``slice-12`` in one round of the incremental route, the slice's repair on the extracted route, final, sign-off
+     - +6.3 after the round; +13.7 at sign-off
+     - 0
+     - -4.1 at FF after the round; +0.5 at FF at sign-off
+     - not reported (incremental)
+     - 0 router markers after seven passes (17 min on seven threads); DRC and LVS clean
+     - 119 cells added, none moved; 5,505.5 um2
    * - ``top-10``
      - ``afu_top``
      - placement trial, quad port registers at the die edge
@@ -580,6 +589,10 @@ Records
    The slice clock edge that the views assume, built by the top's tree and
    checked by its flow, the balance against the views' insertion, and the
    timing models in ``func``.
+
+``eco-4.rst``
+   The rate-check ECO routed in one round of the incremental route at both
+   levels, with a slew repair of its own nets.
 
 ``eco-1.rst``, ``eco-bench-1.rst``
    The rate-check ECO: its RTL and bench patches, its runs, and its stage on
