@@ -117,6 +117,16 @@ repair by flavour swaps (``TOP_ECO_BASE=build/top_base``), with the ECO slice's
 views, whose abstract equals the base slice's. Its round added the change's
 74 cells, four of them flops on ``clknet_leaf_34_clk_regs``, and 18 slew
 buffers on 7 nets (four old cells' sizes taken back), moved no old cell, and
-took the wires off all 55,633 nets. The detailed route on five threads then
-ended without a message at 60% of its first pass, at 18.9 GB, while another
-top job shared the machine's memory, and make stopped on it.
+took the wires off all 55,633 nets. Its detailed route ended twice without an
+error message in the first pass: at 60% and 18.9 GB on five threads, and at
+80% and 21.8 GB on seven, each time while other jobs held 15 GB or more of the
+machine's memory. Make stopped on it both times.
+
+What was not run
+----------------
+
+The top's ECO has no routed database, so its extraction, repair, final stage,
+GDS and sign-off were not run, and its equivalence against the recoded state
+register is still unchecked. The slice's round routes the whole block again
+rather than the touched nets alone, which costs a full detailed route and moves
+every wire. The cause of the ``DRT-1231`` stop was not found.
