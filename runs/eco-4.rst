@@ -7,7 +7,7 @@ new wires against every old one. ``eco-3`` held every other net as special
 wiring, which the router does not check for corner and end-of-line spacing,
 and left 115 router and 51 DRC markers. The held-wire scripts
 (``eco/route_open.tcl``, ``eco/route_held.tcl``, ``eco/route_splice.tcl``,
-``eco/wire_copy.tcl``) ran last at ``69b0941`` (``eco-3``). They are out of
+``eco/wire_copy.tcl``) ran last at ``80d5c99`` (``eco-3``). They are out of
 the make flow and stay in ``eco/``.
 
 The slice's stage ran on a copy of ``slice-12``'s final database
@@ -50,8 +50,8 @@ round now takes every wire off and routes the whole block again on its guides
 Its final extraction left hold at FF short by 4.1 ps at
 ``u_page_ram.u_macro/wd_in[4]`` and by 0.8 ps at ``u_pmt.sh_req_data[24]``,
 with setup at SS met by 6.3 ps. The slice's own repair on the extracted route,
-with flavour swaps alone (``ECO_NEW_CELLS=0``), swapped 21 drivers and left
-both endpoints. The round therefore writes ``7_route.odb``, and the slice's
+with flavour swaps alone (``ECO_NEW_CELLS=0``, ``0b7220a``), swapped 21
+drivers and left both endpoints. The round therefore writes ``7_route.odb``, and the slice's
 own extraction and repair follow as in the base flow. The repair added one
 slew buffer and two hold buffers, swapped 22 flavours, and routed 65 nets
 again, clean after six passes (605, 32, 13, 1, 1, 0) in 8 min 29 s at 14.5 GB.
@@ -119,7 +119,7 @@ views, whose abstract equals the base slice's. Its round added the change's
 buffers on 7 nets (four old cells' sizes taken back), moved no old cell, and
 took the wires off all 55,633 nets. Its detailed route ended twice without an
 error message in the first pass: at 60% and 18.9 GB on five threads, and at
-80% and 21.8 GB on seven, each time while other jobs held 15 GB or more of the
+80% and 21.8 GB on seven, each time while other runs held 15 GB or more of the
 machine's memory. Make stopped on it both times.
 
 What was not run
