@@ -364,14 +364,14 @@ clock tree. The records below the table give the cause and the fix.
      - 0 router markers after seven passes (42 min on ten threads)
      - 46,897 cells synthesized, 54,208 at global route
    * - ``eco-4``
-     - ``afu_slice_eco``
-     - rate-check ECO on ``slice-12`` in one round of the incremental route, the slice's repair on the extracted route, final, sign-off
+     - ``afu_slice_eco``, ``afu_top_eco``
+     - rate-check ECO on ``slice-12`` in one round of the incremental route, the slice's repair on the extracted route, final, sign-off; on ``top-22`` the round placed its cells, and its detailed route ended twice in the first pass
      - +6.3 after the round; +13.7 at sign-off
      - 0
      - -4.1 at FF after the round; +0.5 at FF at sign-off
      - not reported (incremental)
-     - 0 router markers after seven passes (17 min on seven threads); DRC and LVS clean
-     - 119 cells added, none moved; 5,505.5 um2
+     - slice 0 router markers after seven passes (17 min on seven threads), DRC and LVS clean
+     - slice 119 cells added, none moved, 5,505.5 um2; top 92 cells added, none moved
    * - ``top-10``
      - ``afu_top``
      - placement trial, quad port registers at the die edge
