@@ -1,8 +1,8 @@
 # fill comes back in the final stage
 remove_fillers
 
-# cells and connections before the change; the flavours of a cell share its layout, so a flavour
-# swap needs no new wires
+# Cells and connections before the change. The flavours of a cell share its layout, so a flavour
+# swap needs no new wires.
 proc cell_state {inst} {
   regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} layout
   return [list {*}[$inst getLocation] $layout]

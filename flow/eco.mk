@@ -104,8 +104,8 @@ $(TOP_ECO_BUILD)/synth.v: eco-src $(TOP_ECO_SLICE_VIEWS)/afu_slice.lef
 		NUM_CORES=$(FLOW_THREADS) TOP_SLICE_VIEWS=$(abspath $(TOP_ECO_SLICE_VIEWS)) $(TOP_ECO_SYNTH_OUT)
 	cmp -s $(TOP_ECO_SYNTH_OUT) $@ || cp -p $(TOP_ECO_SYNTH_OUT) $@
 
-# the round and the top's own repair, by flavour swaps alone so that the routed port wires stay; the
-# final stage reads eco.odb
+# The round, then the top's own repair by flavour swaps alone, so that the routed port wires stay.
+# The final stage reads eco.odb.
 eco-top: $(TOP_ECO_BUILD)/eco.odb
 $(TOP_ECO_BUILD)/route.odb: $(TOP_ECO_BASE)/final.odb $(TOP_ECO_SLICE_VIEWS)/afu_slice.lef eco/top_eco.tcl $(ECO_ROUND) $(TOP_COMMON)
 	export ECO_START=$(abspath $(TOP_ECO_BASE))/final.odb; $(call TOP_ECO_RUN,route,eco/top_eco.tcl)
