@@ -117,10 +117,12 @@ repair by flavour swaps (``TOP_ECO_BASE=build/top_base``), with the ECO slice's
 views, whose abstract equals the base slice's. Its round added the change's
 74 cells, four of them flops on ``clknet_leaf_34_clk_regs``, and 18 slew
 buffers on 7 nets (four old cells' sizes taken back), moved no old cell, and
-took the wires off all 55,633 nets. Its detailed route ended twice without an
-error message in the first pass: at 60% and 18.9 GB on five threads, and at
-80% and 21.8 GB on seven, each time while other runs held 15 GB or more of the
-machine's memory. Make stopped on it both times.
+took the wires off all 55,633 nets. Its detailed route was stopped twice in
+its first pass (at 60% and 18.9 GB on five threads, and at 80% and 21.8 GB on
+seven), by a signal from outside the run: the base top's sign-off and its new
+route needed the machine's memory, and the base itself had been found to hold
+six LVS shorts (``runs/top-23.rst``), so an ECO on it would have kept them.
+The base for the top's ECO is now ``top-23``.
 
 What was not run
 ----------------
