@@ -2,17 +2,13 @@ Integration notes
 =================
 
 hornfels-afu is delivered as one hard block, ``afu_top``, which contains eight
-placed copies of the hard block ``afu_slice``. The die is 373.7 by 439.0 um
-(run ``top-15``), with signals on M2 to M7 and the power mesh on M8 and M9.
-The behaviour at the pins is given in the interface specification.
+placed copies of the hard block ``afu_slice``. The die is 373.7 by 439.0 um,
+with signals on M2 to M7 and the power mesh on M8 and M9. The behaviour at
+the pins is given in the interface specification.
 
-``afu_top`` is not signed off. Its views come from the routed layout of run
-``top-15`` (top RTL of commit ``f2bea13``), whose sign-off run fails on setup,
-routing, DRC and LVS (see `Open items`_). The present RTL differs from that
-revision only in the allocator's claim path, and ``make formal`` proves that
-its outputs and registers are the same in every cycle, given two properties
-of the issue windows that the testbench asserts. ``afu_slice`` is
-signed off (run ``slice10b-signoff``).
+Neither level is signed off. The views come from the routed layouts of runs
+``slice-12`` and ``top-23`` on the present RTL (hand-off of commit
+``d6b8f98``), whose sign-off runs fail on the items under `Open items`_.
 
 Pins
 ----
@@ -75,16 +71,16 @@ Clocks
      - Insertion from the pin, SS / TT / FF
    * - ``clk``
      - 1.111 ns (``func``), 10 ns (``shift``)
-     - the spine's 8,524 registers, mean
-     - 577.4 / 431.8 / 346.9 ps
+     - the spine's 8,542 registers, mean
+     - 545.4 / 412.0 / 334.2 ps
    * - ``clk``
      -
      - the spine's registers, earliest to latest at SS
-     - 529.2 to 606.7 ps
+     - 516.3 to 583.7 ps
    * - ``clk``
      -
-     - the slices' clock pins at SS
-     - 260.7 to 268.2 ps
+     - the slices' clock pins at SS, with the constraints' driver on ``clk``
+     - 317.3 to 335.5 ps
    * - ``clk``
      -
      - the registers inside a slice, behind its pin, mean
@@ -92,17 +88,15 @@ Clocks
    * - ``pclk``
      - 10 ns, asynchronous to ``clk``
      - the 92 registers that it clocks, mean
-     - 60.7 / 46.4 / 38.2 ps
+     - 61.7 / 47.2 / 38.9 ps
 
 The figures inside a slice are the mean insertion that the slice's timing
-views of run ``slice-12`` carry, with the edge that they assume at the pin. The
-others are from the timing-model sessions of run ``handoff-1`` on ``top-15``'s
-final database and sign-off parasitics, with the clock pins driven ideally,
-as the timing models take them, and no hand-off of a later top has been
-written. With the
-``BUFx2_ASAP7_75t_L`` driver of the constraints on ``clk``, the flow's final
-report of ``top-15`` reads 611.0 ps at SS and 361.3 ps at FF at the spine's
-registers.
+views of run ``slice-12`` carry, with the edge that they assume at the pin.
+The spine's figures are from the timing-model sessions of the hand-off of
+``top-23``, with the clock pins driven ideally, as the timing models take
+them. The slices' clock pins are from that run's final stage, with the
+``BUFx2_ASAP7_75t_L`` driver of the constraints on ``clk``, which reads
+593.6 ps at SS at the spine's registers.
 
 The tree is balanced so that the spine's registers and the slices' registers
 see one mean arrival. Both clocks were timed with an uncertainty of 35 ps for
@@ -217,7 +211,10 @@ IR analysis takes the macros at fixed figures: 4 mW for each tag way, 3 mW for
 the page table and 5 mW for the miss list, which is 24 mW for each slice and
 192 mW for the unit. In sign-off's power analysis with the workload's
 activity the macros draw about twice as much. That figure rests on the kit's
-typical-only macro views and is an estimate.
+typical-only macro views and is an estimate. These figures come from earlier
+layouts with the same grid. Power and IR were not run on ``slice-12`` and
+``top-23``, because sign-off takes their activity from the workload run,
+which fails on its listed hit.
 
 Views
 -----
@@ -319,40 +316,34 @@ Each item below is listed in ``signoff/pending`` or in the README's targets.
      - Figure
      - Meaning for the SoC
    * - top setup
-     - layout of the present RTL (``top-22``, flow's own extraction):
-       -118.4 ps at SS after the detailed route (``q<c>_rsp_ready`` into the
-       response heads, outputs -82.2 ps), -262.9 ps after the repair on the
-       extracted route; hold met at both corners; no sign-off run. Earlier
-       RTL (``top-20`` sign-off): -72.6 ps at SS, outputs -106.3 ps
-     - The top's layout does not run at 900 MHz at SS. The repair stage
-       on the extracted route sizes its buffers on wires that its own
-       reroute then changes.
-   * - top shift timing
-     - removal -52.3 ps at SS at the reset synchronizer; shift setup met
-       (``top-20`` sign-off with the constraints of ``sdc-2``)
-     - In scan shift the tester must release ``rst_n`` at least 52.3 ps after
-       the ``clk`` edge rather than at 0 ps, until the repair stage's padding
-       is in a signed-off layout.
+     - -122.4 ps at SS and -20.3 ps at TT (``q<c>_rsp_ready`` into the
+       response heads), outputs -115.8 ps at SS and -31.1 ps at TT
+       (``top-23`` sign-off)
+     - The top's layout does not run at 900 MHz at SS. Flavour swaps are
+       the only repair after the route, and no sizing closes these paths.
+   * - top hold
+     - -9.9 ps at FF on ``scan_in[0]`` and ``scan_in[1]`` into
+       ``u_slice_0`` (``top-23`` sign-off)
+     - In shift at FF the first flop of two slice chains can take the next
+       bit early. Every other hold, removal and shift setup check is met.
    * - routing, DRC, LVS of the top
-     - no router marker and LVS clean (``top-20``); DRC 4,447 markers, all
-       M4.W.3 on the slices' own vias over their nested memory macros, whose
-       metal exists only in the macros' LEF views; sign-off's routing check
-       of that layout had not ended
+     - LVS clean; 16 router markers where wires touch the blocked margins
+       beside the slices' obstructions; DRC 4,332 markers, all M4.W.3 on the
+       slices' own vias over their nested memory macros, whose metal exists
+       only in the macros' LEF views (``top-23`` sign-off)
      - The top's GDS is not signed off. Its LEF, timing models and netlists
        serve for floorplanning and timing.
    * - slew
-     - 155 pins over 0.32 ns at SS in ``top-22``'s final stage, most of them
-       output port buffers behind long port wires (247 in ``top-20``'s
-       sign-off)
-     - Part of the missing repair on the extracted route.
+     - 97 pins over 0.32 ns at SS, the inputs of output port buffers at the
+       south pins behind long port wires (``top-23`` sign-off)
+     - Output edges at the pins are slower than the kit's limit.
    * - flat timing across both levels
-     - func setup -241.5 ps and hold -23.3 ps at SS, hold -1.1 ps at TT;
-       shift setup -4,387.2 ps and hold -88.5 ps at SS
-       (``make checks-flat`` on ``slice-10`` and ``top-15``)
-     - The timing models alone do not show these misses. The func hold miss
-       comes from the reference register that a flat run picks among all
-       registers of the unit, and the shift setup from ``rst_n``'s shift
-       budget meeting the crossing bound.
+     - func setup -122.4 ps at SS and -31.1 ps at TT, hold -6.4 ps at FF;
+       shift setup -11.4 ps at SS and hold -5.9 ps at FF
+       (``make checks-flat`` on ``slice-12`` and ``top-23``)
+     - The timing models alone do not show the shift setup miss, which runs
+       from ``scan_en`` through the slice's own scan-enable buffers with half
+       the shift period outside the pin.
    * - workload rate
      - 3,896 to 3,912 quads per 1000 cycles on the peak traffic against
        3,950, 3,633 to 3,709 on the frame workload (workload run, seeds 1 to

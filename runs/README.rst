@@ -361,7 +361,7 @@ clock tree. The records below the table give the cause and the fix.
      - -30,859; -8,697
      - +0.2 after the tree; +15.0 at global route
      - 0 (M7 at 8.1%)
-     - 0 router markers after seven passes (42 min on ten threads)
+     - 0 router markers after seven passes (42 min on ten threads); LVS 6 shorts in the slices' margins (``top-23``)
      - 46,897 cells synthesized, 54,208 at global route
    * - ``eco-4``
      - ``afu_slice_eco``, ``afu_top_eco``
@@ -372,6 +372,15 @@ clock tree. The records below the table give the cause and the fix.
      - not reported (incremental)
      - slice 0 router markers after seven passes (17 min on seven threads), DRC and LVS clean
      - slice 119 cells added, none moved, 5,505.5 um2; top 92 cells added, none moved
+   * - ``top-23``
+     - ``afu_top``
+     - ``top-22``'s placement, tree to final stage with the slice margins blocked, sign-off
+     - -137.2 after the tree; -64.0 at global route; -145.6 after extraction; -122.4 at sign-off
+     - -34,067; -6,983; -39,954
+     - +0.2 after the tree; +15.0 at global route; -9.9 at FF at sign-off
+     - 0 (M7 at 10.65%)
+     - 16 router markers after 20 passes (68 min on seven threads); DRC 4,332 markers of M4.W.3 only; LVS clean
+     - 54,213 cells placed
    * - ``top-10``
      - ``afu_top``
      - placement trial, quad port registers at the die edge
@@ -581,6 +590,11 @@ Records
 ``top-22.rst``
    The top of ``rtl-8`` on ``slice-12`` with the port wires out of the
    channels and a buffer at each slice clock pin.
+
+``top-23.rst``
+   The LVS shorts of ``top-22``'s route in the margins of the tree-stage
+   slice views, the tree stage's blockage of those margins, the top laid
+   out again from its placement, its sign-off and hand-off.
 
 ``eco-3.rst``
    The rate-check ECO's slice stage on ``slice-12`` and its sign-off.

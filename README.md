@@ -44,21 +44,31 @@ the slice's IR drop on this layout is not judged. The ECO's resolve margin is
 30.4 ps at SS against 60 ps, behind a chain of slew buffers on one stage-3
 register's fanout. The scan shift and four-state reset simulations pass.
 
-The top of that RTL is laid out again on `slice-12` (run `top-22`,
-`runs/top-22.rst`): port wires out of the channels' M3 and M5, one buffer at
-each slice clock pin so that the slices see the edge that their views assume,
-and the spine balanced against the views' insertion (`runs/sdc-3.rst`). Its
-global route has no overflow and reads setup -63.0 ps at SS with hold
-+15.0 ps after its repair. Its detailed route ended with no marker after
-seven passes in 41 minutes on ten threads (`top-20`: 1 hour 19 minutes on
-eight). Extraction reads setup -118.4 ps at SS, on `q1_rsp_ready` into the
-response heads and, at -82.2 ps, on the response data outputs, with hold met.
-Its repair on the extracted route then routed its nets again to no marker, but
-the final stage's extraction reads setup -262.9 ps at SS behind a hold buffer
-that the repair put on a request input whose wire the new route lengthened,
--139.9 ps at the response heads and 155 slew pins over the limit, with hold met
-at both corners, so that stage still makes the top worse. The top's sign-off
-was not run on this layout.
+The top of that RTL is laid out on `slice-12` in run `top-23`
+(`runs/top-23.rst`). Its predecessor `top-22` (`runs/top-22.rst`) placed the
+top on the slice's tree-stage views, whose obstructions end up to 1 um inside
+the routed slice's shapes, and its router ran port wires on M3 in those
+margins. Sign-off's LVS found six shorts there. The tree stage now blocks the
+margins over every slice and fails on any routed wire in them, and `top-23`
+ran the tree and every later stage again on `top-22`'s placement. Its global
+route has no overflow (M7 at 10.65%) and reads setup -64.0 ps at SS with hold
++15.0 ps. The detailed route left 16 markers after 20 passes in 68 minutes on
+seven threads, all short jogs into the blocked margins, and LVS is clean. The
+repair on the extracted route now swaps flavours only, since its buffers and
+new route had made setup worse twice. The final stage reads setup -145.6 ps at
+SS (`q1_rsp_ready` into the response heads), hold -1.8 ps at FF and 97 slew
+pins over the limit. Its sign-off run fails on setup (-122.4 ps at SS on those paths, -115.8 ps on
+the response data outputs), hold at FF (-9.9 ps on two scan inputs into
+`u_slice_0`), 97 slew pins at the south port buffers and the 16 route
+markers. LVS, equivalence, structure, crossings, clocks, exceptions and
+constraints pass. DRC breaks one rule item only, M4.W.3, on the slices' vias
+over their nested memory macros, whose metal the command merges into the
+slice's own DRC but not into the top's. That item stands in
+`signoff/pending` as a fault of the command, with the slice's clean DRC of the
+same GDS in its place. The macros check finds the tree-stage views'
+obstructions in the database's slice master, which the tree stage now
+replaces. Power and IR could not run. The scan shift of all 36 chains passes
+on this layout.
 
 The bench passes on both levels except two listed runs: `hot_slice` (20 hits
 of 12 to 16 cycles) and, since the allocator's order among equally old quads
@@ -74,14 +84,17 @@ quads per 1000 cycles on seed 1 of the workload run.
 
 The functional ECO (a hit also needs the stored shading rate to be at least as
 fine as the quad asks, under a new CONTROL bit) is a patch in `eco/` with its
-bench patch, refreshed on the present RTL. Its slice stage on `slice-12`
-(`runs/eco-3.rst`) adds 101 cells and moves none, and its sign-off meets
-setup (+8.4 ps at SS) and hold, proves equivalence and is LVS clean, but
-leaves 115 router and 51 DRC markers of spacing against the wiring that its
-route holds (a kind the router does not check), 26 slew pins at the new way
-compares, and the base revision's listed workload hit. The top's ECO stage was
-not run on `top-22`. `make handoff` writes the hand-off views of each level
-(`runs/handoff-1.rst`, `doc/integration.rst`); it was last run on `top-15`.
+bench patch, refreshed on the present RTL. Its stages now make the change
+inside one round of the incremental global route and route the whole block
+again on its guides (`runs/eco-4.rst`). On `slice-12` the ECO adds 119 cells
+(16 slew buffers and 2 hold buffers among them) and moves none, and its
+sign-off meets setup (+13.7 ps at SS) and hold (+0.5 ps at FF), proves
+equivalence, is LVS and DRC clean with no router marker and no slew miss, and
+fails only on the base revision's listed workload hit and the checks that
+wait on it. The top's ECO has no routed database: its round ran on `top-22`,
+whose shorts it would have kept, and was not run on `top-23`. `make handoff`
+wrote the hand-off views of `slice-12` and `top-23` at commit `d6b8f98`, with
+the timing models in `func` (`doc/integration.rst`).
 
 **RTL freeze** is declared on the RTL of commit `65216dc` (the response
 store's age fix, `runs/rtl-1.rst`). Later RTL changes need a reason from a
@@ -112,24 +125,26 @@ proves: the window quads' path through the allocator alone goes from 958.6 to
 | slice hold at FF | met after extraction | +0.06 ps (SS +12.6 ps); +0.7 ps in `slice-10` | `slice-12` sign-off |
 | slice compare and resolve margin | at least 60 ps at SS | compare 204.8 ps, resolve 30.4 ps after extraction (miss; a chain of eight slew buffers on `u_lookup.s3_cluster`'s fanout) | `make checks-margin` on `slice-12`'s final database |
 | top setup at SS, placed | WNS no worse than -55 ps | -48.3 ps, TNS -1,968 ps on the spread spine; `top-16` -24.2 ps, TNS -2,131 ps | `top-18` (RTL of `rtl-5`, `slice-10`'s views), `top-16` |
-| top setup at SS, global route | | -63.0 ps, TNS -8,697 ps, hold +15.0 ps after the repair, no overflow, M7 at 8.1% (before it -64.9 ps); `top-20` -37.3 ps | `top-22` |
-| top setup and hold after extraction | met | func setup -118.4 ps at SS (TNS -33,337 ps), outputs -82.2 ps at SS, hold +2.5 ps (miss; the route before its repair stage); after that stage -262.9 ps at SS (next endpoint -139.9 ps), hold +2.2 ps at FF; `top-20` (RTL of `rtl-5`): func setup -72.6 ps at SS, output setup -106.3 ps at SS, hold -12.2 ps at SS, shift removal -52.3 ps at SS (sign-off) | `top-22` flow reports; `top-20` sign-off of the route without repair |
+| top setup at SS, global route | | -64.0 ps, TNS -6,983 ps, hold +15.0 ps after the repair, no overflow, M7 at 10.65% (before it -65.9 ps) | `top-23` |
+| top setup and hold after extraction | met | func setup -122.4 ps at SS (542 endpoints, `q1_rsp_ready` into the response heads) and -20.3 ps at TT, outputs -115.8 ps at SS and -31.1 ps at TT, hold -9.9 ps at FF on two scan inputs into `u_slice_0`, shift setup and removal met (miss) | `top-23` sign-off |
 | top static IR drop | 2% | 1.45% VDD, 1.87% VSS (pass) | `top-15` sign-off |
-| top outline | two rows of four slices, channels at most 12 um | 373.7 x 439.0 um, spine 106.4 um (21.9% filled), channels 10.8 um; global route without overflow, M7 at 13.5% | `top-15`, `make checks-targets` |
-| top clock balance | spine and slice registers at one mean arrival | after the tree, against the final views, slices 5.1 ps early at SS and 19.6 ps late at FF, balanced on their mean; slice clock pins at 26.2 to 26.4 ps of edge at SS against the views' 40 ps | `top-22` |
-| top routing, DRC, LVS | clean | `top-22`: no router marker after seven passes (42 min on ten threads) and none after the repair stage's reroute; sign-off not run; `top-20`: LVS clean, DRC 4,447 markers all M4.W.3 on the slices' vias over nested macros (miss) | `top-22` flow, `top-20` sign-off of the route without repair |
-| flat timing across the hierarchy | met in every corner and mode | func SS setup -243.3 ps, hold +8.5 ps; func FF setup -52.7 ps; shift SS setup +355.4 ps and removal -65.6 ps with shift reset constraints that were then withdrawn (miss; `top-15` has no setup repair and no removal padding) | `scripts/flat_timing.tcl` of `sdc-1` on `slice-10` and `top-15` |
-| SLVT share | at most 35% | slice 12.3% placed (`slice-12`); top 11.5% routed, 10.3% of the whole unit (`top-15`) | floorplan check of `slice-12`, `make checks-targets` on `top-15` |
+| top outline | two rows of four slices, channels at most 12 um | 373.7 x 439.0 um, spine 106.4 um (20.8% filled), channels 10.8 um; global route without overflow, M7 at 10.65% | `top-23`, `make checks-targets` |
+| top clock balance | spine and slice registers at one mean arrival | after the tree, against the final views, slices 5.1 ps early at SS and 19.4 ps late at FF, balanced on their mean; slice clock pins at 26.2 to 26.4 ps of edge at SS against the views' 40 ps | `top-23` |
+| top routing, DRC, LVS | clean | LVS clean; the detailed route left 16 markers after 20 passes, all short jogs into the blocked slice margins; DRC 4,332 markers, all M4.W.3 on the slices' vias over their nested memory macros, whose metal sign-off merges only at the slice level (listed as a fault of the command) | `top-23` sign-off |
+| flat timing across the hierarchy | met in every corner and mode | func setup -122.4 ps at SS and -31.1 ps at TT, hold -6.4 ps at FF (the top's scan input into `u_slice_0`); shift setup -11.4 ps at SS (`scan_en` through the slice's own buffers), hold -5.9 ps at FF (miss) | `make checks-flat` on `slice-12` and `top-23` |
+| SLVT share | at most 35% | slice 12.3% placed (`slice-12`); top 14.9% routed, 11.2% of the whole unit (`top-23`) | floorplan check of `slice-12`, `make checks-targets` on `top-23` |
 | slice starting utilization, aspect | 52%, 1:2 | 54.6% in the outline frozen at RTL freeze, 75.6 x 151.2 um core (miss); 51.5% for `slice-8`'s netlist | `slice-12`, `slice-10` |
 | slice clock insertion at SS | | 273.9 ps mean behind the clock pin, from the slice's views | `slice-12` |
-| port-register skew | sign-off's bar | slice 34.8 ps (clock skew 59.6 ps at SS); top 48.1 ps (`top-15`) | `slice-12` sign-off, `top-15` sign-off |
+| port-register skew | sign-off's bar | slice 34.8 ps (clock skew 59.6 ps at SS); top 35.5 ps (clock skew 67.4 ps at SS) | `slice-12` sign-off, `top-23` sign-off |
 | top power | reported | 412.3 mW at TT with the bench's activity, 389.4 mW of it the slices' macros | `top-15` sign-off |
 | static IR drop | 1% slice, 2% top | not judged on `slice-12` (the power and IR checks take their activity from the listed workload run); slice 0.64% on `slice-10` | `slice-12` and `slice-10` sign-off |
 | DRC, LVS, routing | clean | slice: DRC and LVS clean, no router marker | `slice-12` sign-off |
 | slew, capacitance, fanout | within Liberty's and the SDC's limits | slice: pass | `slice-12` sign-off |
 | equivalence | proved | slice netlist equal to its RTL after routing | `slice-12` sign-off |
+| ECO slice (`afu_slice_eco`) | the same limits, at most 300 cells added or moved | no router or DRC marker, LVS clean, no slew miss, setup +13.7 ps at SS, hold +0.5 ps at FF, equivalence to the patched RTL proved, 119 cells added and none moved; resolve margin 33.7 ps; fails only on the base revision's listed workload hit and what waits on it | `eco-4` sign-off |
+| ECO top (`afu_top_eco`) | the same limits | not routed: its round ran only on `top-22`, whose shorts it would keep | `eco-4` |
 | four-state reset simulation | no control output unknown | pass, with every control output read 1 ps after each reset falls | `make checks-reset` on commit `437e373` |
-| scan shift simulation | every chain | slice pass on the `slice-12` final database (4 chains of 1,397 flops); top pass, 36 chains on `top-20`'s global route, not run on `top-22` | `make checks-scan-slice` on `slice-12`, `make checks-scan-top` on `top-20` |
+| scan shift simulation | every chain | slice pass on the `slice-12` final database (4 chains of 1,397 flops); top pass on `top-23`'s final database, 36 chains | `make checks-scan-slice` on `slice-12`, `make checks-scan-top` on `top-23` |
 
 Open items and their reasons stand in `signoff/pending`.
 
