@@ -86,7 +86,7 @@ The functional ECO (a hit also needs the stored shading rate to be at least as
 fine as the quad asks, under a new CONTROL bit) is a patch in `eco/` with its
 bench patch, refreshed on the present RTL. Its stages now make the change
 inside one round of the incremental global route and route the whole block
-again on its guides (`runs/eco-4.rst`). On `slice-12` the ECO adds 119 cells
+again on its guides (`runs/eco-4.rst`). The earlier route scripts, which held every other net as special wiring, stay in `eco/` outside the make flow, and ran last at commit `80d5c99` (`eco-3`). On `slice-12` the ECO adds 119 cells
 (16 slew buffers and 2 hold buffers among them) and moves none, and its
 sign-off meets setup (+13.7 ps at SS) and hold (+0.5 ps at FF), proves
 equivalence, is LVS and DRC clean with no router marker and no slew miss, and
@@ -120,7 +120,7 @@ proves: the window quads' path through the allocator alone goes from 958.6 to
 | mutants | 85% of all, 70% of control | listed on both levels, since every run must pass with no mutant in while the workload run fails; the slice passed on its earlier list, and the top had 26 of 30 (86.7%) and 20 of 20 in control logic on the eleven runs of `bench-6` | CI of commit `5cb141a`; `runs/bench-6.rst` |
 | coverage | 90% lines and branches | listed on both levels for the same reason; the slice passed on its earlier list, the top had 99.4% of lines and 98.3% of branches on the eleven runs of `bench-6` | CI of commit `5cb141a`; `runs/bench-6.rst` |
 | slice cells | about 26,000 (ceiling 52,000) | 29,984 synthesized (sign-off's count) | `slice-12` sign-off |
-| top cells | about 14,000 (ceiling 28,000; sign-off allows 42,000 at synthesis) | 46,897 synthesized, 42,043 logic cells (miss, over sign-off's ceiling by 43); 54,208 at global route in `top-22`; by unit on `top-16`'s netlist: response FIFOs 21,572, allocator and claim buses 13,410, admission 3,558, issue windows 2,043, APB 1,810, port registers 1,088, answer lanes 958, other 2,133 | `signoff run --only size` on `top-22`'s netlist; `make cells-by-unit` on `top-16` (plan, Sizes) |
+| top cells | about 14,000 (ceiling 28,000; sign-off allows 42,000 at synthesis) | 46,897 synthesized, 42,043 logic cells (miss, over sign-off's ceiling by 43); 54,213 placed in `top-23`; by unit on `top-16`'s netlist: response FIFOs 21,572, allocator and claim buses 13,410, admission 3,558, issue windows 2,043, APB 1,810, port registers 1,088, answer lanes 958, other 2,133 | `top-23` sign-off; `make cells-by-unit` on `top-16` (plan, Sizes) |
 | slice setup at SS | met after extraction | +13.1 ps (shift +1,702 ps) | `slice-12` sign-off |
 | slice hold at FF | met after extraction | +0.06 ps (SS +12.6 ps); +0.7 ps in `slice-10` | `slice-12` sign-off |
 | slice compare and resolve margin | at least 60 ps at SS | compare 204.8 ps, resolve 30.4 ps after extraction (miss; a chain of eight slew buffers on `u_lookup.s3_cluster`'s fanout) | `make checks-margin` on `slice-12`'s final database |
@@ -163,12 +163,12 @@ Icarus Verilog, KLayout, Python 3, and Debian's `rumur` for the protocol models.
 | `make slice-place slice-report` | the slice flow through detailed placement, with reports |
 | `make slice-cts slice-route slice-final slice-views` | the slice's clock tree, global and detailed routing, fill and GDS, and its views for the top; `make slice-views-cts` writes early views from the clock tree's database |
 | `make top-place top-report` | the top flow through placement on the slice abstract, with reports at placement and global route |
-| `make top-cts top-global-route top-route top-eco top-final top-signoff` | the top's clock tree (with the scan chains ordered after it), global route with its repair, detailed route, repair on the extracted route with the touched nets routed again, final stage with the slice's GDS merged, and its sign-off (`top-22` ran through the repair stage, `runs/top-22.rst`) |
+| `make top-cts top-global-route top-route top-eco top-final top-signoff` | the top's clock tree (with the scan chains ordered after it), global route with its repair, detailed route, repair on the extracted route by flavour swaps, final stage with the slice's GDS merged, and its sign-off (`top-23` ran through all of them, `runs/top-23.rst`) |
 | `make checks` | the project's own checks: scan shift, four-state reset, flat timing, targets, the slice's ECO margin (`doc/checks.rst`) |
 | `make handoff` | the hand-off views of each level in `build/handoff` (database, GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF per corner, SDC per mode) with a manifest |
 | `make cells-by-unit` | the top's cells by unit from its synthesized netlist and a routed database |
 | `make eco-src eco-slice eco-slice-final eco-slice-signoff eco-slice-checks` | the ECO revision: the patches in `eco/` applied to a copy, the slice's ECO stage on its final database, its GDS, sign-off and own checks |
-| `make signoff` | every level to GDS and its sign-off, then the own checks. It has not been run through in one go. The detailed routes took 20 minutes in `slice-12` (eight threads) and 42 minutes in `top-22` (ten threads) |
+| `make signoff` | every level to GDS and its sign-off, then the own checks. It has not been run through in one go. The detailed routes took 20 minutes in `slice-12` (eight threads) and 68 minutes in `top-23` (seven threads, 38 GB at its peak) |
 
 Trial settings, read from the environment: `ROUTE_END_ITERATION` bounds the
 detailed route of either level (`slice-8` used 1, `top-9` 0),
