@@ -300,9 +300,9 @@ asks, under one new enable bit in the configuration register. That bit is the
 revision's only change at the interface. Macros, pins and the clock tree stay
 as in the base revision, and the same limits apply.
 
-The interface specification reserves bit 1 of ``CONTROL`` (0x000) for the
-enable. The address and bit that the ECO's patch implements are stated here
-when that patch is merged, together with the reset value.
+The enable is bit 1 of ``CONTROL`` (0x000), ``RATE_CHECK``, with a reset
+value of 0, so that revision B behaves as revision A until software sets it.
+In revision A that bit reads 0.
 
 Open items
 ----------
