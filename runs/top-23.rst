@@ -18,7 +18,8 @@ paths were already SLVT or short of hold slack) the final stage's extraction
 read -118.4 ps at SS (TNS -32,670 ps) with hold +2.5 ps at FF and 130 slew
 pins, against 163 before the swaps. Sign-off of that database (``signoff
 run signoff/afu_top.toml -j 7``, commit ``9c8960d``) was stopped after its
-timing, LVS, grid and parasitics checks had printed:
+LVS and grid checks had printed, and its timing reports were read from its
+folder:
 
 .. list-table::
    :header-rows: 1
@@ -38,8 +39,7 @@ timing, LVS, grid and parasitics checks had printed:
    * - LVS
      - 6 shorts, for example ``net20902`` to ``net3227`` to the inside of
        ``u_slice_1``, and four port wires together in another
-   * - equivalence, structure, crossings, rtl, placement, grid,
-       parasitics, corners
+   * - equivalence, structure, crossings, rtl, placement, grid
      - pass
    * - size, bench, coverage, mutants, gatesim
      - the listed cell count and workload and ``hot_slice`` hits
