@@ -122,7 +122,9 @@ its first pass (at 60% and 18.9 GB on five threads, and at 80% and 21.8 GB on
 seven), by a signal from outside the run: the base top's sign-off and its new
 route needed the machine's memory, and the base itself had been found to hold
 six LVS shorts (``runs/top-23.rst``), so an ECO on it would have kept them.
-The base for the top's ECO is now ``top-23``.
+The base for the top's ECO is now ``top-23``. The round on ``top-23``'s
+final database (seven threads, cores 8 to 14) had left 17,495 markers after
+the detailed route's first pass when this record was written.
 
 What was not run
 ----------------
