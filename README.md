@@ -28,7 +28,10 @@ way, and the slice's request, tag-fill and walker picks start above the entry
 taken last, so that no entry waits for more than 31 others. Each fault has a
 step in the testbench that fails on the earlier RTL, except the allocator's
 order among equally old quads, for which no traffic was found that tells the
-two orders apart.
+two orders apart. The figures below name their runs: `slice-12` was signed
+off with the configuration of commit `f165018`, `eco-4` ran the ECO scripts
+of commit `822583b`, and `top-23` ran the flow of commit `8dee092` and was
+signed off with the configuration of commit `d6b8f98`.
 
 The slice of that RTL is laid out again in its outline frozen at RTL freeze
 (run `slice-12`, `runs/slice-12.rst`), at a starting utilization of 54.6%
@@ -60,7 +63,7 @@ SS (`q1_rsp_ready` into the response heads), hold -1.8 ps at FF and 97 slew
 pins over the limit. Its sign-off run fails on setup (-122.4 ps at SS on those paths, -115.8 ps on
 the response data outputs), hold at FF (-9.9 ps on two scan inputs into
 `u_slice_0`), 97 slew pins at the south port buffers and the 16 route
-markers. LVS, equivalence, structure, crossings, clocks, exceptions and
+markers, besides the listed cell count and bench items. LVS, equivalence, structure, crossings, clocks, exceptions and
 constraints pass. DRC breaks one rule item only, M4.W.3, on the slices' vias
 over their nested memory macros, whose metal the command merges into the
 slice's own DRC but not into the top's. That item stands in
