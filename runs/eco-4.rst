@@ -123,8 +123,14 @@ seven), by a signal from outside the run: the base top's sign-off and its new
 route needed the machine's memory, and the base itself had been found to hold
 six LVS shorts (``runs/top-23.rst``), so an ECO on it would have kept them.
 The base for the top's ECO is now ``top-23``. The round on ``top-23``'s
-final database (seven threads, cores 8 to 14) had left 17,495 markers after
-the detailed route's first pass when this record was written.
+final database (``make eco-top-final`` at commit ``c02fc83``, seven threads on
+cores 8 to 14, with the ECO slice's views and GDS) added the same 92 cells,
+moved none, and routed the whole block again in 1 hour 4 minutes, 42.0 GB at
+its peak. Its passes read 17,495 and 2,658 markers first, and it ended with 25
+after 20 passes: 24 where wires touch the slice margins that the base's tree
+stage blocked, as in ``top-23`` (16 there), and one cut spacing on V6. The
+extraction, repair by flavour swaps, final stage and GDS that follow were
+running when this record was written, and the top ECO's sign-off was not run.
 
 What was not run
 ----------------

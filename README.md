@@ -95,8 +95,9 @@ sign-off meets setup (+13.7 ps at SS) and hold (+0.5 ps at FF), proves
 equivalence, is LVS and DRC clean with no router marker and no slew miss, and
 fails only on the base revision's listed workload hit and the checks that
 wait on it. The top's ECO has no routed database: its round ran on `top-22`,
-whose shorts it would have kept, and its round on `top-23` had not ended when
-this was written. `make handoff`
+whose shorts it would have kept. Its round on `top-23` routed to 25 markers,
+as the base's margins leave, and its final stage and sign-off are not in this
+landing. `make handoff`
 wrote the hand-off views of `slice-12` and `top-23` at commit `d6b8f98`, with
 the timing models in `func` (`doc/integration.rst`).
 
@@ -146,7 +147,7 @@ proves: the window quads' path through the allocator alone goes from 958.6 to
 | slew, capacitance, fanout | within Liberty's and the SDC's limits | slice: pass | `slice-12` sign-off |
 | equivalence | proved | slice netlist equal to its RTL after routing | `slice-12` sign-off |
 | ECO slice (`afu_slice_eco`) | the same limits, at most 300 cells added or moved | no router or DRC marker, LVS clean, no slew miss, setup +13.7 ps at SS, hold +0.5 ps at FF, equivalence to the patched RTL proved, 119 cells added and none moved; resolve margin 33.7 ps; fails only on the base revision's listed workload hit and what waits on it | `eco-4` sign-off |
-| ECO top (`afu_top_eco`) | the same limits | not routed: its round ran on `top-22`, whose shorts it would keep, and the round on `top-23` had not ended when this was written; no sign-off | `eco-4` |
+| ECO top (`afu_top_eco`) | the same limits | routed on `top-23` to 25 markers (24 against the blocked slice margins), 92 cells added and none moved; final stage and sign-off not in this landing | `eco-4` |
 | four-state reset simulation | no control output unknown | pass, with every control output read 1 ps after each reset falls | `make checks-reset` on commit `437e373` |
 | scan shift simulation | every chain | slice pass on the `slice-12` final database (4 chains of 1,397 flops); top pass on `top-23`'s final database, 36 chains | `make checks-scan-slice` on `slice-12`, `make checks-scan-top` on `top-23` |
 
