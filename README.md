@@ -94,10 +94,9 @@ again on its guides (`runs/eco-4.rst`). The earlier route scripts, which held ev
 sign-off meets setup (+13.7 ps at SS) and hold (+0.5 ps at FF), proves
 equivalence, is LVS and DRC clean with no router marker and no slew miss, and
 fails only on the base revision's listed workload hit and the checks that
-wait on it. The top's ECO has no routed database: its round ran on `top-22`,
-whose shorts it would have kept. Its round on `top-23` routed to 25 markers,
-as the base's margins leave, and its final stage and sign-off are not in this
-landing. `make handoff`
+wait on it. The top's ECO round on `top-22` was stopped, since that base holds the
+shorts. Its round on `top-23` routed to 25 markers, as the base's margins
+leave, and its final stage and sign-off are not in this landing. `make handoff`
 wrote the hand-off views of `slice-12` and `top-23` at commit `d6b8f98`, with
 the timing models in `func` (`doc/integration.rst`).
 
