@@ -11,6 +11,7 @@ module afu_slice
   input  logic [15:0]  in_id,
   input  logic [51:0]  in_pixel,
   output logic         in_ready,
+  input  logic         in_waiting,
 
   output logic [3:0]   rp_req,
   output logic [3:0]   rp_full,
@@ -201,6 +202,7 @@ module afu_slice
     .in_id           (in_id),
     .in_pixel        (in_pixel),
     .in_ready        (in_ready),
+    .in_waiting      (in_waiting),
     .rp_gnt          (rp_gnt),
     .replay_popped   (replay_popped),
     .replay_popped_tag(replay_popped_tag),

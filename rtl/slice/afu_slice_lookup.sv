@@ -13,6 +13,7 @@ module afu_slice_lookup
   input  logic [15:0]                 in_id,
   input  logic [51:0]                 in_pixel,
   output logic                        in_ready,
+  input  logic                        in_waiting,
   input  logic [3:0]                  rp_gnt,
   input  logic [3:0][58:0]            replay_popped,
   input  logic [3:0][6:0]             replay_popped_tag,
@@ -139,8 +140,9 @@ module afu_slice_lookup
   logic want_fill;
   logic bubble_next;
 
+  // a tag fill takes only a slot that no claim of the next edge can meet, so it never holds one back
   assign want_page = page_request && !clear_busy;
-  assign want_fill = any_filled && !clear_active;
+  assign want_fill = any_filled && !clear_active && !in_waiting;
   assign bubble_next = !bubble_slot && (want_page || want_fill);
 
   always_ff @(posedge clk) begin

@@ -5,7 +5,7 @@ module afu_answer_router (
   input  logic [7:0]          slice_replay,
   input  logic [7:0][1:0]     slice_cluster,
   input  logic [7:0]          slice_lane,
-  input  logic [7:0][3:0]     slice_age,
+  input  logic [7:0][4:0]     slice_age,
   input  logic [7:0][3:0]     slice_pixel_valid,
   input  logic [7:0]          out_valid,
   input  logic [7:0]          out_miss,
@@ -14,7 +14,7 @@ module afu_answer_router (
   output logic [7:0][61:0]    answer,
   output logic [7:0][3:0]     replay_keep,
   output logic [3:0][1:0][7:0] lane_select,
-  output logic [3:0][1:0][3:0] lane_age,
+  output logic [3:0][1:0][4:0] lane_age,
   output logic [3:0]          lane_replay,
   output logic [3:0][1:0]     lane_valid,
   output logic [3:0][1:0]     quad_release,
@@ -27,7 +27,7 @@ module afu_answer_router (
   logic [3:0][7:0]      replay_q;
   logic [3:0][7:0][1:0] cluster_q;
   logic [3:0][7:0]      lane_q;
-  logic [3:0][7:0][3:0] age_q;
+  logic [3:0][7:0][4:0] age_q;
   logic [3:0][7:0][3:0] pixel_valid_q;
 
   always_ff @(posedge clk) begin

@@ -8,8 +8,8 @@ module afu_issue_window (
   input  logic [3:0]           claim,
   output logic [3:0]           entry_valid,
   output logic [3:0][2:0]      entry_slice,
-  output logic [3:0][2:0]      entry_age,
-  output logic [3:0][91:0]     entry_payload,
+  output logic [3:0][4:0]      entry_age,
+  output logic [3:0][92:0]     entry_payload,
   output logic [3:0]           entry_eligible,
   output logic [3:0][3:0]      entry_older
 );
@@ -17,7 +17,7 @@ module afu_issue_window (
   // entry 3 is the port register, entries 0 to 2 hold older quads
   logic [3:0]       valid_q;
   logic [2:0][2:0]  slice_q;
-  logic [3:0][3:0]  age_q;
+  logic [3:0][4:0]  age_q;
   logic [3:0][87:0] payload_q;
   logic [2:0][2:0]  older_q;
 
@@ -95,22 +95,22 @@ module afu_issue_window (
     end
   end
 
-  // An age counts the cycles since the transfer, from 0 in the port register, and stops at 9. The
-  // allocator ranks quads of different clusters by the age up to 7. The claim carries the whole age
-  // to the response fifo, where 9 stands for an answer 15 or more cycles after its transfer.
+  // An age counts the cycles since the transfer, from 0 in the port register, and stops at 31,
+  // beyond the longest wait of a quad whose cluster has room, so that the allocator and the
+  // response fifo rank every such quad exactly by its transfer. The claim carries the age along.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 3; i++) begin
       if (move && move_slot[i]) begin
         slice_q[i] <= port_slice;
-        age_q[i] <= (age_q[3] == 4'd9) ? 4'd9 : age_q[3] + 4'd1;
-      end else if (age_q[i] != 4'd9) begin
-        age_q[i] <= age_q[i] + 4'd1;
+        age_q[i] <= (age_q[3] == 5'd31) ? 5'd31 : age_q[3] + 5'd1;
+      end else if (age_q[i] != 5'd31) begin
+        age_q[i] <= age_q[i] + 5'd1;
       end
     end
     if (req_ready) begin
-      age_q[3] <= 4'd0;
-    end else if (age_q[3] != 4'd9) begin
-      age_q[3] <= age_q[3] + 4'd1;
+      age_q[3] <= 5'd0;
+    end else if (age_q[3] != 5'd31) begin
+      age_q[3] <= age_q[3] + 5'd1;
     end
   end
 
@@ -196,7 +196,7 @@ module afu_issue_window (
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      entry_age[i] = age_q[i][2:0] | {3{age_q[i][3]}};
+      entry_age[i] = age_q[i];
       entry_payload[i] = {age_q[i], payload_q[i]};
     end
   end

@@ -9,7 +9,7 @@ module afu_response_fifo #(
   input  logic [7:0][61:0]     answer,
   input  logic [7:0][3:0]      replay_keep,
   input  logic [1:0][7:0]      lane_select,
-  input  logic [1:0][3:0]      lane_age,
+  input  logic [1:0][4:0]      lane_age,
   input  logic                 lane_replay,
   input  logic [1:0]           lane_valid,
   input  logic [1:0]           quad_release,
@@ -61,15 +61,15 @@ module afu_response_fifo #(
   assign replay_data = {replay_flags, lane_data[1][57:0]};
 
   // Answers of quads wait in slots and leave oldest first. An age counts the cycles by which the
-  // answer is later than an unhindered hit and stops at 9, which is 15 cycles after the transfer, so
+  // answer is later than an unhindered hit and stops at 31, which is 37 cycles after the transfer, so
   // older answers rank as equal and keep the order in which they arrived. The order of the waiting
   // answers is kept in registers (older_q[k][j] when slot k holds the older one), so that only a
   // newly written answer is compared, and only with the others.
   logic [QUAD_DEPTH-1:0]                 slot_valid_q;
-  logic [QUAD_DEPTH-1:0][3:0]            slot_age_q;
+  logic [QUAD_DEPTH-1:0][4:0]            slot_age_q;
   logic [QUAD_DEPTH-1:0][61:0]           slot_data;
   logic [QUAD_DEPTH-1:0][QUAD_DEPTH-1:0] older_q;
-  logic [QUAD_DEPTH-1:0][3:0]            slot_age;
+  logic [QUAD_DEPTH-1:0][4:0]            slot_age;
   logic [QUAD_DEPTH-1:0]                 slot_oldest;
 
   always_comb begin
@@ -85,7 +85,7 @@ module afu_response_fifo #(
   end
 
   logic        stored;
-  logic [3:0]  stored_age;
+  logic [4:0]  stored_age;
   logic [61:0] stored_data;
 
   always_comb begin
@@ -343,11 +343,11 @@ module afu_response_fifo #(
   always_ff @(posedge clk) begin
     for (int k = 0; k < QUAD_DEPTH; k++) begin
       if (write_first[k]) begin
-        slot_age_q[k] <= (lane_age[0] == 4'd9) ? 4'd9 : lane_age[0] + 4'd1;
+        slot_age_q[k] <= (lane_age[0] == 5'd31) ? 5'd31 : lane_age[0] + 5'd1;
       end else if (write_second[k]) begin
-        slot_age_q[k] <= (lane_age[1] == 4'd9) ? 4'd9 : lane_age[1] + 4'd1;
-      end else if (slot_age_q[k] != 4'd9) begin
-        slot_age_q[k] <= slot_age_q[k] + 4'd1;
+        slot_age_q[k] <= (lane_age[1] == 5'd31) ? 5'd31 : lane_age[1] + 5'd1;
+      end else if (slot_age_q[k] != 5'd31) begin
+        slot_age_q[k] <= slot_age_q[k] + 5'd1;
       end
       for (int j = 0; j < QUAD_DEPTH; j++) begin
         if (write_first[k] && write_second[j]) begin

@@ -146,8 +146,8 @@ module afu_top (
   // issue windows
   logic [3:0][3:0]       entry_valid;
   logic [3:0][3:0][2:0]  entry_slice;
-  logic [3:0][3:0][2:0]  entry_age;
-  logic [3:0][3:0][91:0] entry_payload;
+  logic [3:0][3:0][4:0]  entry_age;
+  logic [3:0][3:0][92:0] entry_payload;
   logic [3:0][3:0]       entry_eligible;
   logic [3:0][3:0][3:0]  entry_older;
   logic [3:0][3:0]       claim;
@@ -177,9 +177,10 @@ module afu_top (
   logic [3:0][1:0]       quad_claims;
   logic [3:0]            replay_claims;
   logic [7:0]            slice_claim;
+  logic [7:0]            slice_replay_ready;
   logic [3:0][1:0]       bus_valid;
   logic [3:0][1:0][7:0]  bus_slice;
-  logic [3:0][1:0][91:0] bus_payload;
+  logic [3:0][1:0][92:0] bus_payload;
   logic [3:0]            bus_replay;
   logic [7:0]            slice_replay;
   logic [7:0][1:0]       slice_cluster;
@@ -204,6 +205,7 @@ module afu_top (
     .quad_claims     (quad_claims),
     .replay_claims   (replay_claims),
     .slice_claim     (slice_claim),
+    .slice_replay_ready(slice_replay_ready),
     .bus_valid       (bus_valid),
     .bus_slice       (bus_slice),
     .bus_payload     (bus_payload),
@@ -213,13 +215,13 @@ module afu_top (
     .slice_lane      (slice_lane)
   );
 
-  logic [7:0][3:0] slice_age;
+  logic [7:0][4:0] slice_age;
   logic [7:0][3:0] slice_pixel_valid;
 
   // each slice takes one of the eight claim buses, and in_ready only gates the valid and the grant
   for (genvar s = 0; s < 8; s++) begin : gen_slice_input
     logic        quad_here;
-    logic [91:0] payload;
+    logic [92:0] payload;
     logic [3:0]  grant_here;
     logic [2:0]  unused_slice;
 
@@ -257,7 +259,7 @@ module afu_top (
     assign in_cluster[s] = slice_cluster[s];
     assign in_id[s] = payload[35:20];
     assign in_pixel[s] = payload[87:36];
-    assign slice_age[s] = payload[91:88];
+    assign slice_age[s] = payload[92:88];
     assign slice_pixel_valid[s] = {payload[75], payload[62], payload[49], payload[36]};
   end
 
@@ -265,7 +267,7 @@ module afu_top (
   logic [7:0][61:0]     answer;
   logic [7:0][3:0]      replay_keep;
   logic [3:0][1:0][7:0] lane_select;
-  logic [3:0][1:0][3:0] lane_age;
+  logic [3:0][1:0][4:0] lane_age;
   logic [3:0]           lane_replay;
   logic [3:0][1:0]      lane_valid;
   logic [3:0][1:0]      quad_release;
@@ -358,23 +360,21 @@ module afu_top (
     .credits     (credits)
   );
 
-  // slices with quads waiting in a window, whose completions are held back
+  // Slices that may get a claim at the next edge: wanted by a quad in the window of a cluster with
+  // room for an answer, or with a replay that can be granted. A slice takes a tag fill only in a
+  // cycle in which neither holds, so that no fill holds a claim back. Clusters without room are left
+  // out, so that one holding rsp_ready low never stops the fills.
   logic [7:0] slice_waiting;
-  logic [7:0] slice_waiting_q;
 
   always_comb begin
-    slice_waiting = '0;
+    slice_waiting = slice_replay_ready;
     for (int c = 0; c < 4; c++) begin
       for (int i = 0; i < 4; i++) begin
-        if (entry_valid[c][i]) begin
+        if (entry_valid[c][i] && quad_room_one[c]) begin
           slice_waiting[entry_slice[c][i]] = 1'b1;
         end
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    slice_waiting_q <= slice_waiting;
   end
 
   afu_completion_router u_completion_router (
@@ -383,7 +383,6 @@ module afu_top (
     .accept      (!starting),
     .sh_cpl_valid(sh_cpl_valid),
     .sh_cpl_data (sh_cpl_data),
-    .slice_busy  (slice_waiting_q),
     .slice_valid (slice_sh_cpl_valid),
     .slice_data  (slice_sh_cpl_data)
   );
@@ -519,6 +518,7 @@ module afu_top (
     .in_id       (in_id[0]),
     .in_pixel    (in_pixel[0]),
     .in_ready    (in_ready[0]),
+    .in_waiting  (slice_waiting[0]),
     .rp_req      (rp_req[0]),
     .rp_full     (rp_full[0]),
     .rp_gnt      (rp_gnt[0]),
@@ -554,6 +554,7 @@ module afu_top (
     .in_id       (in_id[1]),
     .in_pixel    (in_pixel[1]),
     .in_ready    (in_ready[1]),
+    .in_waiting  (slice_waiting[1]),
     .rp_req      (rp_req[1]),
     .rp_full     (rp_full[1]),
     .rp_gnt      (rp_gnt[1]),
@@ -589,6 +590,7 @@ module afu_top (
     .in_id       (in_id[2]),
     .in_pixel    (in_pixel[2]),
     .in_ready    (in_ready[2]),
+    .in_waiting  (slice_waiting[2]),
     .rp_req      (rp_req[2]),
     .rp_full     (rp_full[2]),
     .rp_gnt      (rp_gnt[2]),
@@ -624,6 +626,7 @@ module afu_top (
     .in_id       (in_id[3]),
     .in_pixel    (in_pixel[3]),
     .in_ready    (in_ready[3]),
+    .in_waiting  (slice_waiting[3]),
     .rp_req      (rp_req[3]),
     .rp_full     (rp_full[3]),
     .rp_gnt      (rp_gnt[3]),
@@ -659,6 +662,7 @@ module afu_top (
     .in_id       (in_id[4]),
     .in_pixel    (in_pixel[4]),
     .in_ready    (in_ready[4]),
+    .in_waiting  (slice_waiting[4]),
     .rp_req      (rp_req[4]),
     .rp_full     (rp_full[4]),
     .rp_gnt      (rp_gnt[4]),
@@ -694,6 +698,7 @@ module afu_top (
     .in_id       (in_id[5]),
     .in_pixel    (in_pixel[5]),
     .in_ready    (in_ready[5]),
+    .in_waiting  (slice_waiting[5]),
     .rp_req      (rp_req[5]),
     .rp_full     (rp_full[5]),
     .rp_gnt      (rp_gnt[5]),
@@ -729,6 +734,7 @@ module afu_top (
     .in_id       (in_id[6]),
     .in_pixel    (in_pixel[6]),
     .in_ready    (in_ready[6]),
+    .in_waiting  (slice_waiting[6]),
     .rp_req      (rp_req[6]),
     .rp_full     (rp_full[6]),
     .rp_gnt      (rp_gnt[6]),
@@ -764,6 +770,7 @@ module afu_top (
     .in_id       (in_id[7]),
     .in_pixel    (in_pixel[7]),
     .in_ready    (in_ready[7]),
+    .in_waiting  (slice_waiting[7]),
     .rp_req      (rp_req[7]),
     .rp_full     (rp_full[7]),
     .rp_gnt      (rp_gnt[7]),
