@@ -45,7 +45,7 @@ if {$mode eq "func"} {
 }
 
 # quad, replay, shading, completion, configuration and scan ports
-set quad_in [get_ports {in_valid in_cluster* in_key* in_set* in_id* in_pixel* rp_gnt*}]
+set quad_in [get_ports {in_valid in_waiting in_cluster* in_key* in_set* in_id* in_pixel* rp_gnt*}]
 set shading_in [get_ports {sh_req_ready sh_cpl_valid sh_cpl_data*}]
 set config_in [get_ports {cfg_valid cfg_write cfg_addr* cfg_wdata*}]
 set test_in [get_ports {test_mode scan_en}]

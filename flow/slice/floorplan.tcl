@@ -134,7 +134,7 @@ set pin_order {
   cfg_valid cfg_write cfg_addr* cfg_wdata* cfg_done cfg_rdata* cfg_idle
   sh_cpl_valid sh_cpl_data*
   in_valid in_cluster* in_key* in_set* in_id* in_pixel*
-  rp_gnt* rp_req* rp_full* in_ready
+  rp_gnt* rp_req* rp_full* in_ready in_waiting
   clk rst_n
   out_valid out_miss out_cluster* out_data*
   sh_req_valid sh_req_ready sh_req_data*

@@ -6,9 +6,9 @@ module afu_top (
   input logic                  test_enable,
   input logic [3:0][3:0]       entry_eligible,
   input logic [3:0][3:0][2:0]  entry_slice,
-  input logic [3:0][3:0][2:0]  entry_age,
+  input logic [3:0][3:0][4:0]  entry_age,
   input logic [3:0][3:0][3:0]  entry_older,
-  input logic [3:0][3:0][91:0] entry_payload,
+  input logic [3:0][3:0][92:0] entry_payload,
   input logic [3:0]            quad_room_one,
   input logic [3:0]            quad_room_two,
   input logic [3:0]            replay_room,
@@ -24,7 +24,7 @@ module afu_top (
   logic [7:0]            reference_slice_claim;
   logic [3:0][1:0]       reference_bus_valid;
   logic [3:0][1:0][7:0]  reference_bus_slice;
-  logic [3:0][1:0][91:0] reference_bus_payload;
+  logic [3:0][1:0][92:0] reference_bus_payload;
   logic [3:0]            reference_bus_replay;
   logic [7:0]            reference_slice_replay;
   logic [7:0][1:0]       reference_slice_cluster;
@@ -36,7 +36,7 @@ module afu_top (
   logic [7:0]            design_slice_claim;
   logic [3:0][1:0]       design_bus_valid;
   logic [3:0][1:0][7:0]  design_bus_slice;
-  logic [3:0][1:0][91:0] design_bus_payload;
+  logic [3:0][1:0][92:0] design_bus_payload;
   logic [3:0]            design_bus_replay;
   logic [7:0]            design_slice_replay;
   logic [7:0][1:0]       design_slice_cluster;
@@ -89,6 +89,7 @@ module afu_top (
     .quad_claims   (design_quad_claims),
     .replay_claims (design_replay_claims),
     .slice_claim   (design_slice_claim),
+    .slice_replay_ready(),
     .bus_valid     (design_bus_valid),
     .bus_slice     (design_bus_slice),
     .bus_payload   (design_bus_payload),

@@ -7,9 +7,9 @@ module afu_allocator_reference #(
   input  logic                  test_enable,
   input  logic [3:0][3:0]       entry_eligible,
   input  logic [3:0][3:0][2:0]  entry_slice,
-  input  logic [3:0][3:0][2:0]  entry_age,
+  input  logic [3:0][3:0][4:0]  entry_age,
   input  logic [3:0][3:0][3:0]  entry_older,
-  input  logic [3:0][3:0][91:0] entry_payload,
+  input  logic [3:0][3:0][92:0] entry_payload,
   input  logic [3:0]            quad_room_one,
   input  logic [3:0]            quad_room_two,
   input  logic [3:0]            replay_room,
@@ -22,7 +22,7 @@ module afu_allocator_reference #(
   output logic [7:0]            slice_claim,
   output logic [3:0][1:0]       bus_valid,
   output logic [3:0][1:0][7:0]  bus_slice,
-  output logic [3:0][1:0][91:0] bus_payload,
+  output logic [3:0][1:0][92:0] bus_payload,
   output logic [3:0]            bus_replay,
   output logic [7:0]            slice_replay,
   output logic [7:0][1:0]       slice_cluster,
@@ -108,7 +108,7 @@ module afu_allocator_reference #(
   // each cluster's oldest quad for each slice
   logic [3:0][7:0]      quad_candidate;
   logic [3:0][7:0][3:0] quad_entry;
-  logic [3:0][7:0][2:0] quad_age;
+  logic [3:0][7:0][4:0] quad_age;
 
   always_comb begin
     quad_candidate = '0;
@@ -401,9 +401,9 @@ module afu_allocator_reference #(
 
   for (genvar c = 0; c < 4; c++) begin : gen_bus
     for (genvar b = 0; b < 2; b++) begin : gen_payload
-      logic [91:0] selected;
+      logic [92:0] selected;
       logic [87:0] payload_q;
-      logic [3:0]  age_q;
+      logic [4:0]  age_q;
 
       always_comb begin
         selected = '0;
@@ -428,9 +428,9 @@ module afu_allocator_reference #(
       // the age of a held claim goes on counting, because its answer reaches the fifo a cycle later
       always_ff @(posedge clk) begin
         if (!bus_hold[c][b]) begin
-          age_q <= selected[91:88];
-        end else if (age_q != 4'd9) begin
-          age_q <= age_q + 4'd1;
+          age_q <= selected[92:88];
+        end else if (age_q != 5'd31) begin
+          age_q <= age_q + 5'd1;
         end
       end
 
