@@ -1,7 +1,7 @@
 diff -ruN a/model/afu_model_pkg.sv b/model/afu_model_pkg.sv
 --- a/model/afu_model_pkg.sv
 +++ b/model/afu_model_pkg.sv
-@@ -191,6 +191,11 @@
+@@ -196,6 +196,11 @@
      return finer;
    endfunction
  
@@ -13,7 +13,7 @@ diff -ruN a/model/afu_model_pkg.sv b/model/afu_model_pkg.sv
    // page word
  
    function automatic logic page_resident(input logic [31:0] word);
-@@ -385,6 +390,76 @@
+@@ -390,6 +395,76 @@
      endfunction
    endclass
  
@@ -90,7 +90,7 @@ diff -ruN a/model/afu_model_pkg.sv b/model/afu_model_pkg.sv
    // one taken completion with status 0, and the requesters that can still join its entry
    class fill_event;
      longint sent;
-@@ -420,6 +495,7 @@
+@@ -425,6 +500,7 @@
      fill_event joined[$];
      bit joined_live_entry;
      bit shading_seen;
@@ -98,7 +98,7 @@ diff -ruN a/model/afu_model_pkg.sv b/model/afu_model_pkg.sv
  
      function new(int cluster, logic [127:0] data, longint accepted, int generation);
        this.cluster = cluster;
-@@ -429,6 +505,7 @@
+@@ -434,6 +510,7 @@
        this.generation = generation;
        this.joined_live_entry = 1'b0;
        this.shading_seen = 1'b0;
@@ -106,7 +106,7 @@ diff -ruN a/model/afu_model_pkg.sv b/model/afu_model_pkg.sv
      endfunction
    endclass
  
-@@ -484,6 +561,7 @@
+@@ -489,6 +566,7 @@
    class afu_reference;
      key_history keys[logic [19:0]];
      page_history pages[PAGES];
@@ -114,7 +114,7 @@ diff -ruN a/model/afu_model_pkg.sv b/model/afu_model_pkg.sv
      int generation;
      // keys shaded in the current generation, per slice and set
      int set_keys[logic [10:0]][logic [19:0]];
-@@ -495,6 +573,7 @@
+@@ -503,6 +581,7 @@
  
      function new();
        generation = 0;
@@ -122,7 +122,7 @@ diff -ruN a/model/afu_model_pkg.sv b/model/afu_model_pkg.sv
        foreach (pages[p]) begin
          pages[p] = new();
        end
-@@ -546,6 +625,7 @@
+@@ -559,6 +638,7 @@
        end
        place_alloc.delete();
        place_done.delete();
@@ -130,7 +130,7 @@ diff -ruN a/model/afu_model_pkg.sv b/model/afu_model_pkg.sv
        new_generation();
      endfunction
  
-@@ -553,6 +633,7 @@
+@@ -566,6 +646,7 @@
        key_history state;
        fill_event latest;
        state = key_state(quad.key);
@@ -138,7 +138,7 @@ diff -ruN a/model/afu_model_pkg.sv b/model/afu_model_pkg.sv
        latest = state.latest_fill(quad.generation, quad.accepted);
        if (latest != null && latest.retired < 0) begin
          latest.requesters++;
-@@ -615,6 +696,22 @@
+@@ -628,6 +709,22 @@
        return 1'b1;
      endfunction
  
@@ -158,10 +158,10 @@ diff -ruN a/model/afu_model_pkg.sv b/model/afu_model_pkg.sv
 +      return 1'b0;
 +    endfunction
 +
-     // a quad may still sit in its issue window when a completion arrives, for at most the hit bound
-     // while its response port is ready, so a later fill can serve it as a hit only then
      function string set_text(logic [19:0] key);
-@@ -655,6 +752,11 @@
+       logic [10:0] place;
+       string text;
+@@ -666,6 +763,11 @@
          fill_event fill;
          fill = candidates[i];
  
@@ -176,7 +176,7 @@ diff -ruN a/model/afu_model_pkg.sv b/model/afu_model_pkg.sv
 diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
 --- a/tb/afu_top_tb.sv
 +++ b/tb/afu_top_tb.sv
-@@ -222,6 +222,19 @@
+@@ -223,6 +223,19 @@
    // software keeps a resident page's ppage until an epoch change or clear is in force
    int page_lock[int];
  
@@ -196,7 +196,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
    // reset tracking
    bit closed = 1'b1;
    longint rst_rise_cycle = 0;
-@@ -382,6 +395,9 @@
+@@ -383,6 +396,9 @@
      model.quad_accepted(quad);
      open_quads[cluster][id] = quad;
      lookup_rates[cluster][id] = 16'b1 << finest_rate(data);
@@ -206,7 +206,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
      accepted_count[cluster]++;
      accepted_total++;
      last_progress = cycle;
-@@ -467,6 +483,7 @@
+@@ -471,6 +487,7 @@
        frame_answer = cycle;
      end
  
@@ -214,7 +214,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
      answer_cycle[quad.key] = cycle;
      model.quad_answered(quad, cycle);
      open_quads[cluster].delete(id);
-@@ -531,7 +548,7 @@
+@@ -535,7 +552,7 @@
      if (state.open.size() == 0) begin
        report_error($sformatf("shading request for key %05h, which no open quad asks for", request.key));
      end
@@ -223,7 +223,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
        report_error($sformatf("shading request for key %05h, which is shaded in this frame, filled in its set:%s",
                               request.key, model.set_text(request.key)));
      end
-@@ -599,6 +616,7 @@
+@@ -603,6 +620,7 @@
      end
      request_slice[request.key] = request.slice;
      request_cycle[request.key] = cycle;
@@ -231,7 +231,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
  
      job = new(request, cycle, cycle + $urandom_range(latency_min, latency_max), generation);
      job.hold = hold_new_jobs;
-@@ -639,6 +657,11 @@
+@@ -643,6 +661,11 @@
        logic [5:0] ppage;
        ppage = job.request.resident ? job.request.ppage : page_ppage(model.pages[key[19:12]].current());
        model.key_filled(key, job.generation, '{x: data[27:26], y: data[29:28]}, ppage, cycle);
@@ -243,7 +243,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
      end else begin
        entry_failed(state, job.request.rate);
      end
-@@ -708,8 +731,8 @@
+@@ -712,8 +735,8 @@
          job = jobs[i];
          jobs.delete(i);
          sh_cpl_valid <= 1'b1;
@@ -254,7 +254,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
          cpl_job <= job;
          return;
        end
-@@ -737,6 +760,44 @@
+@@ -741,6 +764,44 @@
      end
    endfunction
  
@@ -299,7 +299,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
    // cycle monitor and drivers
  
    always @(posedge clk) begin
-@@ -1032,6 +1093,7 @@
+@@ -1042,6 +1103,7 @@
                                output logic [31:0] rdata, output bit slverr, output bit abandoned);
        int waits;
        bit page_write;
@@ -307,7 +307,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
        int page;
        while (apb_busy) begin
          @(posedge pclk);
-@@ -1045,12 +1107,16 @@
+@@ -1055,12 +1117,16 @@
        rdata = '0;
        page_write = write && address[11:10] == 2'b01;
        page = int'(address[9:2]);
@@ -324,7 +324,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
        if (page_write) begin
          model.pages[page].write_started(wdata, cycle);
          if (page_resident(wdata) && page_lock.exists(page) && page_lock[page] != int'(page_ppage(wdata))) begin
-@@ -1072,6 +1138,9 @@
+@@ -1082,6 +1148,9 @@
        end
        if (!presetn) begin
          abandoned = 1'b1;
@@ -334,7 +334,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
          if (page_write && page_resident(wdata)) begin
            page_lock[page] = int'(page_ppage(wdata));
          end
-@@ -1080,6 +1149,11 @@
+@@ -1090,6 +1159,11 @@
          trace($sformatf("apb %s %03h data %08h read %08h pslverr %0d", write ? "write" : "read", address, wdata,
                          apb_prdata, apb_pslverr));
          slverr = apb_pslverr;
@@ -346,7 +346,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
          if (page_write && !slverr) begin
            model.pages[page].write_ended(cycle);
            if (page_resident(wdata)) begin
-@@ -1132,7 +1206,7 @@
+@@ -1142,7 +1216,7 @@
      endtask
  
      task start_clear();
@@ -355,7 +355,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
        model.new_generation();
        generation_epoch[model.generation] = epoch_value;
      endtask
-@@ -2566,6 +2640,10 @@
+@@ -2579,6 +2653,10 @@
        apb_write(12'h417, 32'h0123_4567);
        apb_expect(12'h414, 32'h0123_4567, "PAGE[5] written with paddr[1:0] set");
        apb_write(12'h000, 32'hffff_fffe);
@@ -366,7 +366,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
        apb_expect(12'h000, 32'h0, "CONTROL");
        apb_write(12'h00c, 32'hffff_ffff);
        apb_expect(12'h00c, 32'h0, "unmapped 0x00c");
-@@ -3478,6 +3556,242 @@
+@@ -3628,6 +3706,242 @@
        flood_slice(2, 8, 3, 36, 1000);
      endtask
  
@@ -609,7 +609,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
    endclass
  
    bench_steps steps = new();
-@@ -3499,6 +3813,7 @@
+@@ -3649,6 +3963,7 @@
  
    initial begin
      int seed;
@@ -617,7 +617,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
      model = new();
      generation_epoch[0] = '0;
      for (int c = 0; c < CLUSTERS; c++) begin
-@@ -3548,6 +3863,12 @@
+@@ -3698,6 +4013,12 @@
      main_reset_released();
      reset_seen = 1'b1;
  
@@ -630,7 +630,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
      // a run may name several tests, separated by commas, which run in turn
      begin
        string tests[$];
-@@ -3579,12 +3900,18 @@
+@@ -3730,12 +4051,18 @@
            "low_room": steps.run_low_room();
            "set_misses": steps.run_set_misses();
            "busy_slice": steps.run_busy_slice();

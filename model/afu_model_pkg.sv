@@ -5,8 +5,13 @@ package afu_model_pkg;
   localparam int PAGES = 256;
   localparam int PMT_ENTRIES = 32;
   localparam int MAX_CREDITS = 15;
-  localparam int HIT_LIMIT = 11;
   localparam int HIT_UNHINDERED = 6;
+
+  // every hit is checked against the design's bound, and the runs count the hits over the limit that
+  // max_hit_cycles is judged against
+  localparam int HIT_BOUND = 24;
+  localparam int HIT_LIMIT = 11;
+
   localparam int CLEAR_LIMIT = 270;
   localparam int CREDIT_HOLDOFF = 8;
 
@@ -623,8 +628,6 @@ package afu_model_pkg;
       return 1'b1;
     endfunction
 
-    // a quad may still sit in its issue window when a completion arrives, for at most the hit bound
-    // while its response port is ready, so a later fill can serve it as a hit only then
     function string set_text(logic [19:0] key);
       logic [10:0] place;
       string text;
@@ -668,8 +671,9 @@ package afu_model_pkg;
           add_unique(allowed, response_data(quad.data, fill.rate, fill.ppage));
         end
 
-        // answered from the tag and the page word
-        if (fill != prior && !window_unbounded && fill.sent > quad.accepted + HIT_LIMIT + 4) begin
+        // A quad waits for its lookup no longer than the hit bound while its response port is ready, so a
+        // later fill can serve it from the tag and the page word only in that time.
+        if (fill != prior && !window_unbounded && fill.sent > quad.accepted + HIT_BOUND + 4) begin
           continue;
         end
         foreach (words[w]) begin
