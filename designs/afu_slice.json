@@ -66,7 +66,7 @@
       "+test=random +seed=9",
       "+test=full_table +seed=10",
       "+test=races +seed=11",
-      "+test=set_misses,busy_slice +seed=14"
+      "+test=set_misses,busy_slice,fill_burst +seed=14 +fill_seed=16"
     ]
   },
   "spec": "doc/interface.rst",

@@ -79,7 +79,7 @@
       "+test=full_table +seed=10",
       "+test=port_resets,apb_resets,low_room +seed=12",
       "+test=hot_slice +seed=13",
-      "+test=set_misses,busy_slice +seed=14"
+      "+test=set_misses,busy_slice,fill_burst +seed=14 +fill_seed=16"
     ]
   },
   "spec": "build/eco/src/doc/interface.rst",

@@ -15,7 +15,7 @@ RUNS = [
     "+test=full_table +seed=10",
     "+test=port_resets,apb_resets,low_room +seed=12",
     "+test=hot_slice +seed=13",
-    "+test=set_misses,busy_slice +seed=14",
+    "+test=set_misses,busy_slice,fill_burst +seed=14 +fill_seed=16",
 ]
 
 # the slice's runs, tested through the top: the steps that reach the slice's own logic
@@ -31,7 +31,7 @@ SLICE_RUNS = [
     "+test=random +seed=9",
     "+test=full_table +seed=10",
     "+test=races +seed=11",
-    "+test=set_misses,busy_slice +seed=14",
+    "+test=set_misses,busy_slice,fill_burst +seed=14 +fill_seed=16",
 ]
 
 # the rate-check revision sets RATE_CHECK in the random run and adds its own steps after it

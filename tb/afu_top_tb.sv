@@ -1028,6 +1028,10 @@ module afu_top_tb;
     bit pulsing;
     bit writing;
     bit done;
+    bit writer_running;
+    int page_writes;
+    int hot_slice;
+    int hot_share;
     longint access_end;
     logic [31:0] write_rdata;
     bit write_slverr;
@@ -2994,6 +2998,143 @@ module afu_top_tb;
       drain(20000);
     endtask
 
+    // Eight keys of every slice are shaded, then every port offers a hit in every cycle, part of them for one hot
+    // slice. Each round the scheduler holds the requests of new keys of that slice until all of them are out and
+    // then completes them one a cycle, so that their tag fills fall among the hits. In every other round page 25,
+    // which no key uses, is written again with its own word every 40 to 100 cycles.
+    task run_fill_burst();
+      logic [19:0] warm[$];
+      logic [19:0] fresh[$];
+      int in_set[logic [10:0]];
+      int rounds;
+      int next_tile;
+      int held_total;
+      int seed;
+
+      // a seed of its own, so that its draws do not depend on the steps before it in a run
+      if ($value$plusargs("fill_seed=%d", seed)) begin
+        void'($urandom(seed));
+      end
+      rounds = 24;
+      if ($value$plusargs("fill_rounds=%d", rounds)) begin
+      end
+      latency_min = 20;
+      latency_max = 30;
+      credit_delay_max = 2;
+      wait_open();
+      map_default_pages();
+      set_ready(READY_ALWAYS, 100);
+
+      for (int s = 0; s < SLICES; s++) begin
+        pick_keys(s, 8, warm);
+      end
+      foreach (warm[i]) begin
+        send_quad(i % CLUSTERS, warm[i], key_rate(warm[i]));
+      end
+      drain(5000);
+      foreach (model.set_keys[place]) begin
+        in_set[place] = model.set_keys[place].num();
+      end
+
+      hot_slice = $urandom_range(0, SLICES - 1);
+      hot_share = 100;
+      feeding = 1'b1;
+      fork
+        begin
+          while (feeding) begin
+            for (int c = 0; c < CLUSTERS; c++) begin
+              while (send_queue[c].size() < 2) begin
+                int slice;
+                logic [19:0] key;
+                slice = hot_slice;
+                if ($urandom_range(1, 100) > hot_share) begin
+                  slice = (hot_slice + $urandom_range(1, SLICES - 1)) % SLICES;
+                end
+                key = warm[8 * slice + $urandom_range(0, 7)];
+                send_quad(c, key, key_rate(key));
+              end
+            end
+            @(posedge clk);
+          end
+        end
+      join_none
+
+      next_tile = 0;
+      held_total = 0;
+      page_writes = 0;
+      for (int round = 0; round < rounds; round++) begin
+        longint start;
+        int length;
+        start = cycle;
+        length = $urandom_range(100, 300);
+        hot_share = $urandom_range(30, 100);
+
+        writing = round % 2 == 1;
+        writer_running = writing;
+        if (writing) begin
+          fork
+            begin
+              while (writing) begin
+                longint begun;
+                int gap;
+                begun = cycle;
+                gap = $urandom_range(40, 100);
+                apb_write(12'h400 + 12'(25 * 4), page_plan[25]);
+                page_writes++;
+                while (writing && cycle < begun + gap) begin
+                  @(posedge clk);
+                end
+              end
+              writer_running = 1'b0;
+            end
+          join_none
+        end
+
+        // new keys of the hot slice, at most four keys a set so that no fill evicts a warm key
+        fresh.delete();
+        for (int wanted = $urandom_range(8, 24); fresh.size() < wanted && next_tile < 3 * 4096; next_tile++) begin
+          logic [19:0] key;
+          logic [10:0] place;
+          key = {(next_tile < 4096) ? 8'd8 : ((next_tile < 8192) ? 8'd9 : 8'd24), 12'(next_tile)};
+          place = {slice_of(key), set_of(key)};
+          if (int'(slice_of(key)) == hot_slice && !request_count.exists(key)
+              && (!in_set.exists(place) || in_set[place] < 4)) begin
+            in_set[place] = in_set.exists(place) ? in_set[place] + 1 : 1;
+            fresh.push_back(key);
+          end
+        end
+        if (fresh.size() < 8) begin
+          report_error($sformatf("bench: %0d new keys left in slice %0d", fresh.size(), hot_slice));
+        end
+        held_total += fresh.size();
+
+        hold_new_jobs = 1'b1;
+        foreach (fresh[i]) begin
+          send_quad(i % CLUSTERS, fresh[i], key_rate(fresh[i]));
+        end
+        foreach (fresh[i]) begin
+          wait_request(fresh[i], 1, 3000);
+        end
+        hold_new_jobs = 1'b0;
+        foreach (fresh[i]) begin
+          complete_now(fresh[i], 2'd0);
+        end
+
+        while (cycle < start + length || jobs.size() > 0) begin
+          @(posedge clk);
+        end
+        writing = 1'b0;
+        while (writer_running) begin
+          @(posedge clk);
+        end
+      end
+      feeding = 1'b0;
+      drain(20000);
+      credit_delay_max = 4;
+      $display("fill burst: slice %0d, %0d rounds, %0d held misses, %0d page writes", hot_slice, rounds, held_total,
+               page_writes);
+    endtask
+
     // quads that meet a completion while its entry starts its replays
     task run_races();
       latency_min = 20;
@@ -3583,6 +3724,7 @@ module afu_top_tb;
           "full_table": steps.run_full_table();
           "races": steps.run_races();
           "hot_slice": steps.run_hot_slice();
+          "fill_burst": steps.run_fill_burst();
           "port_resets": steps.run_port_resets();
           "apb_resets": steps.run_apb_resets();
           "low_room": steps.run_low_room();
