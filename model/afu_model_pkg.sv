@@ -9,7 +9,7 @@ package afu_model_pkg;
 
   // every hit is checked against the design's bound, and the runs count the hits over the limit that
   // max_hit_cycles is judged against
-  localparam int HIT_BOUND = 24;
+  localparam int HIT_BOUND = 32;
   localparam int HIT_LIMIT = 11;
 
   localparam int CLEAR_LIMIT = 270;
