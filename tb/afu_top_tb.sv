@@ -14,6 +14,8 @@ module afu_top_tb;
   // opened in the second cycle of its valid
   localparam int TURN_LIMIT = 4;
 
+  localparam int LONE_MINIMUM = 200;
+
   // longest spell of rsp_ready low in the answer order check, see run_answer_order
   int order_spell = 200;
 
@@ -187,6 +189,12 @@ module afu_top_tb;
   longint trace_from = -1;
   longint trace_to = -1;
   int hits_measured = 0;
+
+  // hits sent by the lone_hits step while nothing can hold them, which must take exactly HIT_UNHINDERED cycles
+  bit lone_ids[logic [15:0]];
+  int lone_checked = 0;
+  int lone_slow = 0;
+  longint last_transfer = 0;
 
   // scheduler
   shade_job jobs[$];
@@ -386,6 +394,7 @@ module afu_top_tb;
     accepted_count[cluster]++;
     accepted_total++;
     last_progress = cycle;
+    last_transfer = cycle;
   endfunction
 
   // response side
@@ -428,6 +437,20 @@ module afu_top_tb;
                         slice_of(quad.key), set_of(quad.key), quad.accepted);
       report_error($sformatf("%s: response %028h, expected one of:%s", where, data,
                              (allowed.size() == 0) ? " none yet" : expected));
+    end
+
+    if (cluster == 0 && lone_ids.exists(id)) begin
+      int latency;
+      latency = int'(first_valid - 1 - quad.accepted);
+      lone_ids.delete(id);
+      lone_checked++;
+      if (quad.shading_seen || quad.joined_live_entry) begin
+        report_error($sformatf("bench: lone quad %04h of key %05h was not a hit", id, quad.key));
+      end else if (latency != HIT_UNHINDERED) begin
+        lone_slow++;
+        report_error($sformatf("cluster 0 id %04h key %05h slice %0d: lone hit took %0d cycles (accepted at %0d)", id,
+                               quad.key, slice_of(quad.key), latency, quad.accepted));
+      end
     end
 
     // a hit: no shading of its key between request and response
@@ -3135,6 +3158,134 @@ module afu_top_tb;
                page_writes);
     endtask
 
+    // A quad leaves its window at its claim. Every miss of a round has sent its shading request before cluster 0
+    // starts, and cluster 0 has one hit open at a time, so with every send queue empty and no transfer for the given
+    // number of cycles no other quad can be in a window.
+    function bit lone_allowed(int quiet);
+      return queued_quads() == 0 && open_quads[0].num() == 0 && rsp_valid[0] == 1'b0 && rsp_ready == '1
+             && !apb_busy && cycle - last_transfer >= quiet;
+    endfunction
+
+    // Eight keys of every slice are shaded. Each round clusters 1 to 3 send new keys of one slice, whose requests
+    // the scheduler holds until all are out and then completes one a cycle, or with gaps in every other round.
+    // While the fills and replays of that slice run, cluster 0 sends single hits, most of them for that slice.
+    task run_lone_hits();
+      logic [19:0] warm[$];
+      logic [19:0] fresh[$];
+      int in_set[logic [10:0]];
+      int rounds;
+      int next_tile;
+      int slice;
+      int seed;
+      int sent;
+      int near_fills;
+
+      if ($value$plusargs("lone_seed=%d", seed)) begin
+        void'($urandom(seed));
+      end
+      rounds = 40;
+      if ($value$plusargs("lone_rounds=%d", rounds)) begin
+      end
+      latency_min = 20;
+      latency_max = 30;
+      credit_delay_max = 2;
+      credit_limit = MAX_CREDITS;
+      fail_percent = 0;
+      for (int c = 0; c < CLUSTERS; c++) begin
+        offer_percent[c] = 100;
+      end
+      wait_open();
+      map_default_pages();
+      set_ready(READY_ALWAYS, 100);
+
+      for (int s = 0; s < SLICES; s++) begin
+        pick_keys(s, 8, warm);
+      end
+      foreach (warm[i]) begin
+        send_quad(i % CLUSTERS, warm[i], key_rate(warm[i]));
+      end
+      drain(5000);
+      foreach (model.set_keys[place]) begin
+        in_set[place] = model.set_keys[place].num();
+      end
+
+      slice = $urandom_range(0, SLICES - 1);
+      next_tile = 0;
+      sent = 0;
+      near_fills = 0;
+      for (int round = 0; round < rounds; round++) begin
+        bit releasing;
+
+        // new keys of the slice, at most four keys a set so that no fill evicts a warm key
+        fresh.delete();
+        for (int wanted = $urandom_range(8, 20); fresh.size() < wanted && next_tile < 3 * 4096; next_tile++) begin
+          logic [19:0] key;
+          logic [10:0] place;
+          key = {(next_tile < 4096) ? 8'd8 : ((next_tile < 8192) ? 8'd9 : 8'd24), 12'(next_tile)};
+          place = {slice_of(key), set_of(key)};
+          if (int'(slice_of(key)) == slice && !request_count.exists(key)
+              && (!in_set.exists(place) || in_set[place] < 4)) begin
+            in_set[place] = in_set.exists(place) ? in_set[place] + 1 : 1;
+            fresh.push_back(key);
+          end
+        end
+        if (fresh.size() < 8) begin
+          report_error($sformatf("bench: %0d new keys left in slice %0d", fresh.size(), slice));
+        end
+
+        hold_new_jobs = 1'b1;
+        foreach (fresh[i]) begin
+          send_quad(1 + i % 3, fresh[i], key_rate(fresh[i]));
+        end
+        foreach (fresh[i]) begin
+          wait_request(fresh[i], 1, 3000);
+        end
+        hold_new_jobs = 1'b0;
+
+        releasing = 1'b1;
+        fork
+          begin
+            foreach (fresh[i]) begin
+              complete_now(fresh[i], 2'd0);
+              wait_cycles((round % 2 == 0) ? 1 : 1 + $urandom_range(1, 3));
+            end
+            releasing = 1'b0;
+          end
+        join_none
+
+        // single hits until the last replay of the round is answered
+        while (releasing || jobs.size() > 0 || open_quads[1].num() + open_quads[2].num() + open_quads[3].num() > 0)
+        begin
+          if (lone_allowed(3 + $urandom_range(0, 3))) begin
+            logic [127:0] data;
+            logic [19:0] key;
+            int target;
+            target = slice;
+            if ($urandom_range(1, 4) == 1) begin
+              target = (slice + $urandom_range(1, SLICES - 1)) % SLICES;
+            end
+            key = warm[8 * target + $urandom_range(0, 7)];
+            data = build_quad(0, key, key_rate(key));
+            lone_ids[quad_id(data)] = 1'b1;
+            send_queue[0].push_back(data);
+            sent++;
+            if (target == slice) begin
+              near_fills++;
+            end
+          end
+          @(posedge clk);
+        end
+        wait_cycles($urandom_range(0, 7));
+      end
+      drain(20000);
+      credit_delay_max = 4;
+      $display("lone hits: slice %0d, %0d rounds, %0d sent (%0d for the slice), %0d checked, %0d not of %0d cycles",
+               slice, rounds, sent, near_fills, lone_checked, lone_slow, HIT_UNHINDERED);
+      if (lone_checked < LONE_MINIMUM) begin
+        report_error($sformatf("lone hits: %0d checked, at least %0d wanted", lone_checked, LONE_MINIMUM));
+      end
+    endtask
+
     // quads that meet a completion while its entry starts its replays
     task run_races();
       latency_min = 20;
@@ -3725,6 +3876,7 @@ module afu_top_tb;
           "races": steps.run_races();
           "hot_slice": steps.run_hot_slice();
           "fill_burst": steps.run_fill_burst();
+          "lone_hits": steps.run_lone_hits();
           "port_resets": steps.run_port_resets();
           "apb_resets": steps.run_apb_resets();
           "low_room": steps.run_low_room();
