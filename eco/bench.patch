@@ -176,7 +176,7 @@ diff -ruN a/model/afu_model_pkg.sv b/model/afu_model_pkg.sv
 diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
 --- a/tb/afu_top_tb.sv
 +++ b/tb/afu_top_tb.sv
-@@ -223,6 +223,19 @@
+@@ -231,6 +231,19 @@
    // software keeps a resident page's ppage until an epoch change or clear is in force
    int page_lock[int];
  
@@ -196,7 +196,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
    // reset tracking
    bit closed = 1'b1;
    longint rst_rise_cycle = 0;
-@@ -383,6 +396,9 @@
+@@ -391,6 +404,9 @@
      model.quad_accepted(quad);
      open_quads[cluster][id] = quad;
      lookup_rates[cluster][id] = 16'b1 << finest_rate(data);
@@ -206,7 +206,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
      accepted_count[cluster]++;
      accepted_total++;
      last_progress = cycle;
-@@ -471,6 +487,7 @@
+@@ -494,6 +510,7 @@
        frame_answer = cycle;
      end
  
@@ -214,7 +214,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
      answer_cycle[quad.key] = cycle;
      model.quad_answered(quad, cycle);
      open_quads[cluster].delete(id);
-@@ -535,7 +552,7 @@
+@@ -558,7 +575,7 @@
      if (state.open.size() == 0) begin
        report_error($sformatf("shading request for key %05h, which no open quad asks for", request.key));
      end
@@ -223,7 +223,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
        report_error($sformatf("shading request for key %05h, which is shaded in this frame, filled in its set:%s",
                               request.key, model.set_text(request.key)));
      end
-@@ -603,6 +620,7 @@
+@@ -626,6 +643,7 @@
      end
      request_slice[request.key] = request.slice;
      request_cycle[request.key] = cycle;
@@ -231,7 +231,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
  
      job = new(request, cycle, cycle + $urandom_range(latency_min, latency_max), generation);
      job.hold = hold_new_jobs;
-@@ -643,6 +661,11 @@
+@@ -666,6 +684,11 @@
        logic [5:0] ppage;
        ppage = job.request.resident ? job.request.ppage : page_ppage(model.pages[key[19:12]].current());
        model.key_filled(key, job.generation, '{x: data[27:26], y: data[29:28]}, ppage, cycle);
@@ -243,7 +243,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
      end else begin
        entry_failed(state, job.request.rate);
      end
-@@ -712,8 +735,8 @@
+@@ -735,8 +758,8 @@
          job = jobs[i];
          jobs.delete(i);
          sh_cpl_valid <= 1'b1;
@@ -254,7 +254,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
          cpl_job <= job;
          return;
        end
-@@ -741,6 +764,44 @@
+@@ -764,6 +787,44 @@
      end
    endfunction
  
@@ -299,7 +299,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
    // cycle monitor and drivers
  
    always @(posedge clk) begin
-@@ -1042,6 +1103,7 @@
+@@ -1065,6 +1126,7 @@
                                output logic [31:0] rdata, output bit slverr, output bit abandoned);
        int waits;
        bit page_write;
@@ -307,7 +307,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
        int page;
        while (apb_busy) begin
          @(posedge pclk);
-@@ -1055,12 +1117,16 @@
+@@ -1078,12 +1140,16 @@
        rdata = '0;
        page_write = write && address[11:10] == 2'b01;
        page = int'(address[9:2]);
@@ -324,7 +324,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
        if (page_write) begin
          model.pages[page].write_started(wdata, cycle);
          if (page_resident(wdata) && page_lock.exists(page) && page_lock[page] != int'(page_ppage(wdata))) begin
-@@ -1082,6 +1148,9 @@
+@@ -1105,6 +1171,9 @@
        end
        if (!presetn) begin
          abandoned = 1'b1;
@@ -334,7 +334,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
          if (page_write && page_resident(wdata)) begin
            page_lock[page] = int'(page_ppage(wdata));
          end
-@@ -1090,6 +1159,11 @@
+@@ -1113,6 +1182,11 @@
          trace($sformatf("apb %s %03h data %08h read %08h pslverr %0d", write ? "write" : "read", address, wdata,
                          apb_prdata, apb_pslverr));
          slverr = apb_pslverr;
@@ -346,7 +346,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
          if (page_write && !slverr) begin
            model.pages[page].write_ended(cycle);
            if (page_resident(wdata)) begin
-@@ -1142,7 +1216,7 @@
+@@ -1165,7 +1239,7 @@
      endtask
  
      task start_clear();
@@ -355,7 +355,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
        model.new_generation();
        generation_epoch[model.generation] = epoch_value;
      endtask
-@@ -2579,6 +2653,10 @@
+@@ -2602,6 +2676,10 @@
        apb_write(12'h417, 32'h0123_4567);
        apb_expect(12'h414, 32'h0123_4567, "PAGE[5] written with paddr[1:0] set");
        apb_write(12'h000, 32'hffff_fffe);
@@ -366,7 +366,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
        apb_expect(12'h000, 32'h0, "CONTROL");
        apb_write(12'h00c, 32'hffff_ffff);
        apb_expect(12'h00c, 32'h0, "unmapped 0x00c");
-@@ -3628,6 +3706,242 @@
+@@ -3779,6 +3857,242 @@
        flood_slice(2, 8, 3, 36, 1000);
      endtask
  
@@ -609,7 +609,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
    endclass
  
    bench_steps steps = new();
-@@ -3649,6 +3963,7 @@
+@@ -3800,6 +4114,7 @@
  
    initial begin
      int seed;
@@ -617,7 +617,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
      model = new();
      generation_epoch[0] = '0;
      for (int c = 0; c < CLUSTERS; c++) begin
-@@ -3698,6 +4013,12 @@
+@@ -3849,6 +4164,12 @@
      main_reset_released();
      reset_seen = 1'b1;
  
@@ -630,7 +630,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
      // a run may name several tests, separated by commas, which run in turn
      begin
        string tests[$];
-@@ -3730,12 +4051,18 @@
+@@ -3882,12 +4203,18 @@
            "low_room": steps.run_low_room();
            "set_misses": steps.run_set_misses();
            "busy_slice": steps.run_busy_slice();
