@@ -366,7 +366,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
        apb_expect(12'h000, 32'h0, "CONTROL");
        apb_write(12'h00c, 32'hffff_ffff);
        apb_expect(12'h00c, 32'h0, "unmapped 0x00c");
-@@ -3779,6 +3857,242 @@
+@@ -3786,6 +3864,242 @@
        flood_slice(2, 8, 3, 36, 1000);
      endtask
  
@@ -609,7 +609,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
    endclass
  
    bench_steps steps = new();
-@@ -3800,6 +4114,7 @@
+@@ -3807,6 +4121,7 @@
  
    initial begin
      int seed;
@@ -617,7 +617,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
      model = new();
      generation_epoch[0] = '0;
      for (int c = 0; c < CLUSTERS; c++) begin
-@@ -3849,6 +4164,12 @@
+@@ -3856,6 +4171,12 @@
      main_reset_released();
      reset_seen = 1'b1;
  
@@ -630,7 +630,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
      // a run may name several tests, separated by commas, which run in turn
      begin
        string tests[$];
-@@ -3882,12 +4203,18 @@
+@@ -3889,12 +4210,18 @@
            "low_room": steps.run_low_room();
            "set_misses": steps.run_set_misses();
            "busy_slice": steps.run_busy_slice();

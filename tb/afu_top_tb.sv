@@ -191,7 +191,7 @@ module afu_top_tb;
   int hits_measured = 0;
 
   // hits sent by the lone_hits step while nothing can hold them, which must take exactly HIT_UNHINDERED cycles
-  bit lone_ids[logic [15:0]];
+  bit lone_ids [CLUSTERS][logic [15:0]];
   int lone_checked = 0;
   int lone_slow = 0;
   longint last_transfer = 0;
@@ -439,17 +439,17 @@ module afu_top_tb;
                              (allowed.size() == 0) ? " none yet" : expected));
     end
 
-    if (cluster == 0 && lone_ids.exists(id)) begin
+    if (lone_ids[cluster].exists(id)) begin
       int latency;
       latency = int'(first_valid - 1 - quad.accepted);
-      lone_ids.delete(id);
+      lone_ids[cluster].delete(id);
       lone_checked++;
       if (quad.shading_seen || quad.joined_live_entry) begin
         report_error($sformatf("bench: lone quad %04h of key %05h was not a hit", id, quad.key));
       end else if (latency != HIT_UNHINDERED) begin
         lone_slow++;
-        report_error($sformatf("cluster 0 id %04h key %05h slice %0d: lone hit took %0d cycles (accepted at %0d)", id,
-                               quad.key, slice_of(quad.key), latency, quad.accepted));
+        report_error($sformatf("cluster %0d id %04h key %05h slice %0d: lone hit took %0d cycles (accepted at %0d)",
+                               cluster, id, quad.key, slice_of(quad.key), latency, quad.accepted));
       end
     end
 
@@ -3158,24 +3158,24 @@ module afu_top_tb;
                page_writes);
     endtask
 
-    // A quad leaves its window at its claim. Every miss of a round has sent its shading request before cluster 0
-    // starts, and cluster 0 has one hit open at a time, so with every send queue empty and no transfer for the given
-    // number of cycles no other quad can be in a window.
-    function bit lone_allowed(int quiet);
-      return queued_quads() == 0 && open_quads[0].num() == 0 && rsp_valid[0] == 1'b0 && rsp_ready == '1
+    // A quad leaves its window at its claim. Every miss of a round has sent its shading request before the lone
+    // cluster starts, and that cluster has one hit open at a time, so with every send queue empty and no transfer
+    // for the given number of cycles no other quad can be in a window.
+    function bit lone_allowed(int cluster, int quiet);
+      return queued_quads() == 0 && open_quads[cluster].num() == 0 && rsp_valid[cluster] == 1'b0 && rsp_ready == '1
              && !apb_busy && cycle - last_transfer >= quiet;
     endfunction
 
-    // Eight keys of every slice are shaded. Each round clusters 1 to 3 send new keys of one slice, whose requests
-    // the scheduler holds until all are out and then completes one a cycle, or with gaps in every other round.
-    // While the fills and replays of that slice run, cluster 0 sends single hits, most of them for that slice.
+    // Eight keys of every slice are shaded. Each round three clusters send new keys of a slice drawn for the
+    // round, whose requests the scheduler holds until all are out and then completes one a cycle, or with gaps in
+    // every other round. While the fills and replays of that slice run, the fourth cluster sends single hits, most
+    // of them for that slice. The lone cluster changes every round.
     task run_lone_hits();
       logic [19:0] warm[$];
       logic [19:0] fresh[$];
       int in_set[logic [10:0]];
       int rounds;
-      int next_tile;
-      int slice;
+      int next_tile[SLICES];
       int seed;
       int sent;
       int near_fills;
@@ -3209,19 +3209,27 @@ module afu_top_tb;
         in_set[place] = model.set_keys[place].num();
       end
 
-      slice = $urandom_range(0, SLICES - 1);
-      next_tile = 0;
+      foreach (next_tile[s]) begin
+        next_tile[s] = 0;
+      end
       sent = 0;
       near_fills = 0;
       for (int round = 0; round < rounds; round++) begin
         bit releasing;
+        int lone;
+        int slice;
+        lone = round % CLUSTERS;
+        slice = $urandom_range(0, SLICES - 1);
 
         // new keys of the slice, at most four keys a set so that no fill evicts a warm key
         fresh.delete();
-        for (int wanted = $urandom_range(8, 20); fresh.size() < wanted && next_tile < 3 * 4096; next_tile++) begin
+        for (int wanted = $urandom_range(8, 20); fresh.size() < wanted && next_tile[slice] < 3 * 4096;
+             next_tile[slice]++) begin
           logic [19:0] key;
           logic [10:0] place;
-          key = {(next_tile < 4096) ? 8'd8 : ((next_tile < 8192) ? 8'd9 : 8'd24), 12'(next_tile)};
+          int tile;
+          tile = next_tile[slice];
+          key = {(tile < 4096) ? 8'd8 : ((tile < 8192) ? 8'd9 : 8'd24), 12'(tile)};
           place = {slice_of(key), set_of(key)};
           if (int'(slice_of(key)) == slice && !request_count.exists(key)
               && (!in_set.exists(place) || in_set[place] < 4)) begin
@@ -3235,7 +3243,7 @@ module afu_top_tb;
 
         hold_new_jobs = 1'b1;
         foreach (fresh[i]) begin
-          send_quad(1 + i % 3, fresh[i], key_rate(fresh[i]));
+          send_quad((lone + 1 + i % 3) % CLUSTERS, fresh[i], key_rate(fresh[i]));
         end
         foreach (fresh[i]) begin
           wait_request(fresh[i], 1, 3000);
@@ -3254,9 +3262,8 @@ module afu_top_tb;
         join_none
 
         // single hits until the last replay of the round is answered
-        while (releasing || jobs.size() > 0 || open_quads[1].num() + open_quads[2].num() + open_quads[3].num() > 0)
-        begin
-          if (lone_allowed(3 + $urandom_range(0, 3))) begin
+        while (releasing || jobs.size() > 0 || open_count() > open_quads[lone].num()) begin
+          if (lone_allowed(lone, 3 + $urandom_range(0, 3))) begin
             logic [127:0] data;
             logic [19:0] key;
             int target;
@@ -3265,9 +3272,9 @@ module afu_top_tb;
               target = (slice + $urandom_range(1, SLICES - 1)) % SLICES;
             end
             key = warm[8 * target + $urandom_range(0, 7)];
-            data = build_quad(0, key, key_rate(key));
-            lone_ids[quad_id(data)] = 1'b1;
-            send_queue[0].push_back(data);
+            data = build_quad(lone, key, key_rate(key));
+            lone_ids[lone][quad_id(data)] = 1'b1;
+            send_queue[lone].push_back(data);
             sent++;
             if (target == slice) begin
               near_fills++;
@@ -3279,8 +3286,8 @@ module afu_top_tb;
       end
       drain(20000);
       credit_delay_max = 4;
-      $display("lone hits: slice %0d, %0d rounds, %0d sent (%0d for the slice), %0d checked, %0d not of %0d cycles",
-               slice, rounds, sent, near_fills, lone_checked, lone_slow, HIT_UNHINDERED);
+      $display("lone hits: %0d rounds, %0d sent (%0d for the slice of the round), %0d checked, %0d not of %0d cycles",
+               rounds, sent, near_fills, lone_checked, lone_slow, HIT_UNHINDERED);
       if (lone_checked < LONE_MINIMUM) begin
         report_error($sformatf("lone hits: %0d checked, at least %0d wanted", lone_checked, LONE_MINIMUM));
       end
