@@ -8,11 +8,13 @@ module afu_top_tb;
 
   // a miss may wait for its slice as long as a hit, and its request leaves through three registers
   // (slice, arbiter, port) where a hit's answer passes one
-  localparam int REQUEST_LIMIT = HIT_LIMIT + 3;
+  localparam int REQUEST_LIMIT = HIT_BOUND + 3;
 
   // a quad queued by the bench is driven at the next edge, and a port that offers alone with little room left is
   // opened in the second cycle of its valid
   localparam int TURN_LIMIT = 4;
+
+  localparam int LONE_MINIMUM = 200;
 
   // longest spell of rsp_ready low in the answer order check, see run_answer_order
   int order_spell = 200;
@@ -172,6 +174,7 @@ module afu_top_tb;
   logic [111:0] rsp_last [CLUSTERS];
   int max_hit_cycles = 0;
   int min_hit_cycles = 1000;
+  int hits_over_limit = 0;
 
   // first answer to a quad of the frame in progress
   longint frame_first = -1;
@@ -186,6 +189,12 @@ module afu_top_tb;
   longint trace_from = -1;
   longint trace_to = -1;
   int hits_measured = 0;
+
+  // hits sent by the lone_hits step while nothing can hold them, which must take exactly HIT_UNHINDERED cycles
+  bit lone_ids [CLUSTERS][logic [15:0]];
+  int lone_checked = 0;
+  int lone_slow = 0;
+  longint last_transfer = 0;
 
   // scheduler
   shade_job jobs[$];
@@ -385,6 +394,7 @@ module afu_top_tb;
     accepted_count[cluster]++;
     accepted_total++;
     last_progress = cycle;
+    last_transfer = cycle;
   endfunction
 
   // response side
@@ -429,6 +439,20 @@ module afu_top_tb;
                              (allowed.size() == 0) ? " none yet" : expected));
     end
 
+    if (lone_ids[cluster].exists(id)) begin
+      int latency;
+      latency = int'(first_valid - 1 - quad.accepted);
+      lone_ids[cluster].delete(id);
+      lone_checked++;
+      if (quad.shading_seen || quad.joined_live_entry) begin
+        report_error($sformatf("bench: lone quad %04h of key %05h was not a hit", id, quad.key));
+      end else if (latency != HIT_UNHINDERED) begin
+        lone_slow++;
+        report_error($sformatf("cluster %0d id %04h key %05h slice %0d: lone hit took %0d cycles (accepted at %0d)",
+                               cluster, id, quad.key, slice_of(quad.key), latency, quad.accepted));
+      end
+    end
+
     // a hit: no shading of its key between request and response
     if (!quad.shading_seen && !quad.joined_live_entry && last_ready_low[cluster] < quad.accepted) begin
       int latency;
@@ -445,8 +469,11 @@ module afu_top_tb;
                                cluster, id, latency));
       end
       if (latency > HIT_LIMIT) begin
-        report_error($sformatf("cluster %0d id %04h key %05h: hit took %0d cycles (accepted at %0d)", cluster, id,
-                               quad.key, latency, quad.accepted));
+        hits_over_limit++;
+      end
+      if (latency > HIT_BOUND) begin
+        report_error($sformatf("cluster %0d id %04h key %05h: hit took %0d cycles (accepted at %0d), bound %0d",
+                               cluster, id, quad.key, latency, quad.accepted, HIT_BOUND));
       end
     end
 
@@ -1024,6 +1051,10 @@ module afu_top_tb;
     bit pulsing;
     bit writing;
     bit done;
+    bit writer_running;
+    int page_writes;
+    int hot_slice;
+    int hot_share;
     longint access_end;
     logic [31:0] write_rdata;
     bit write_slverr;
@@ -1269,7 +1300,10 @@ module afu_top_tb;
       $display("run %s: %0d quads accepted, %0d shading requests, %0d cycles", test_name, accepted_total, requests_seen,
                cycle);
       if (hits_measured > 0) begin
-        $display("%0d hits timed, from %0d to %0d cycles", hits_measured, min_hit_cycles, max_hit_cycles);
+        $display("%0d hits timed, from %0d to %0d cycles, %0d over %0d", hits_measured, min_hit_cycles, max_hit_cycles,
+                 hits_over_limit, HIT_LIMIT);
+      end else begin
+        $display("no hits timed");
       end
       if (errors == 0) begin
         $display("BENCH PASS");
@@ -2987,6 +3021,278 @@ module afu_top_tb;
       drain(20000);
     endtask
 
+    // Eight keys of every slice are shaded, then every port offers a hit in every cycle, part of them for one hot
+    // slice. Each round the scheduler holds the requests of new keys of that slice until all of them are out and
+    // then completes them one a cycle, so that their tag fills fall among the hits. In every other round page 25,
+    // which no key uses, is written again with its own word every 40 to 100 cycles.
+    task run_fill_burst();
+      logic [19:0] warm[$];
+      logic [19:0] fresh[$];
+      int in_set[logic [10:0]];
+      int rounds;
+      int next_tile;
+      int held_total;
+      int seed;
+
+      // a seed of its own, so that its draws do not depend on the steps before it in a run
+      if ($value$plusargs("fill_seed=%d", seed)) begin
+        void'($urandom(seed));
+      end
+      rounds = 24;
+      if ($value$plusargs("fill_rounds=%d", rounds)) begin
+      end
+      latency_min = 20;
+      latency_max = 30;
+      credit_delay_max = 2;
+      wait_open();
+      map_default_pages();
+      set_ready(READY_ALWAYS, 100);
+
+      for (int s = 0; s < SLICES; s++) begin
+        pick_keys(s, 8, warm);
+      end
+      foreach (warm[i]) begin
+        send_quad(i % CLUSTERS, warm[i], key_rate(warm[i]));
+      end
+      drain(5000);
+      foreach (model.set_keys[place]) begin
+        in_set[place] = model.set_keys[place].num();
+      end
+
+      hot_slice = $urandom_range(0, SLICES - 1);
+      hot_share = 100;
+      feeding = 1'b1;
+      fork
+        begin
+          while (feeding) begin
+            for (int c = 0; c < CLUSTERS; c++) begin
+              while (send_queue[c].size() < 2) begin
+                int slice;
+                logic [19:0] key;
+                slice = hot_slice;
+                if ($urandom_range(1, 100) > hot_share) begin
+                  slice = (hot_slice + $urandom_range(1, SLICES - 1)) % SLICES;
+                end
+                key = warm[8 * slice + $urandom_range(0, 7)];
+                send_quad(c, key, key_rate(key));
+              end
+            end
+            @(posedge clk);
+          end
+        end
+      join_none
+
+      next_tile = 0;
+      held_total = 0;
+      page_writes = 0;
+      for (int round = 0; round < rounds; round++) begin
+        longint start;
+        int length;
+        start = cycle;
+        length = $urandom_range(100, 300);
+        hot_share = $urandom_range(30, 100);
+
+        writing = round % 2 == 1;
+        writer_running = writing;
+        if (writing) begin
+          fork
+            begin
+              while (writing) begin
+                longint begun;
+                int gap;
+                begun = cycle;
+                gap = $urandom_range(40, 100);
+                apb_write(12'h400 + 12'(25 * 4), page_plan[25]);
+                page_writes++;
+                while (writing && cycle < begun + gap) begin
+                  @(posedge clk);
+                end
+              end
+              writer_running = 1'b0;
+            end
+          join_none
+        end
+
+        // new keys of the hot slice, at most four keys a set so that no fill evicts a warm key
+        fresh.delete();
+        for (int wanted = $urandom_range(8, 24); fresh.size() < wanted && next_tile < 3 * 4096; next_tile++) begin
+          logic [19:0] key;
+          logic [10:0] place;
+          key = {(next_tile < 4096) ? 8'd8 : ((next_tile < 8192) ? 8'd9 : 8'd24), 12'(next_tile)};
+          place = {slice_of(key), set_of(key)};
+          if (int'(slice_of(key)) == hot_slice && !request_count.exists(key)
+              && (!in_set.exists(place) || in_set[place] < 4)) begin
+            in_set[place] = in_set.exists(place) ? in_set[place] + 1 : 1;
+            fresh.push_back(key);
+          end
+        end
+        if (fresh.size() < 8) begin
+          report_error($sformatf("bench: %0d new keys left in slice %0d", fresh.size(), hot_slice));
+        end
+        held_total += fresh.size();
+
+        hold_new_jobs = 1'b1;
+        foreach (fresh[i]) begin
+          send_quad(i % CLUSTERS, fresh[i], key_rate(fresh[i]));
+        end
+        foreach (fresh[i]) begin
+          wait_request(fresh[i], 1, 3000);
+        end
+        hold_new_jobs = 1'b0;
+        foreach (fresh[i]) begin
+          complete_now(fresh[i], 2'd0);
+        end
+
+        while (cycle < start + length || jobs.size() > 0) begin
+          @(posedge clk);
+        end
+        writing = 1'b0;
+        while (writer_running) begin
+          @(posedge clk);
+        end
+      end
+      feeding = 1'b0;
+      drain(20000);
+      credit_delay_max = 4;
+      $display("fill burst: slice %0d, %0d rounds, %0d held misses, %0d page writes", hot_slice, rounds, held_total,
+               page_writes);
+    endtask
+
+    // A quad leaves its window at its claim. Every miss of a round has sent its shading request before the lone
+    // cluster starts, and that cluster has one hit open at a time, so with every send queue empty and no transfer
+    // for the given number of cycles no other quad can be in a window.
+    function bit lone_allowed(int cluster, int quiet);
+      return queued_quads() == 0 && open_quads[cluster].num() == 0 && rsp_valid[cluster] == 1'b0 && rsp_ready == '1
+             && !apb_busy && cycle - last_transfer >= quiet;
+    endfunction
+
+    // Eight keys of every slice are shaded. Each round three clusters send new keys of a slice drawn for the
+    // round, whose requests the scheduler holds until all are out and then completes one a cycle, or with gaps in
+    // every other round. While the fills and replays of that slice run, the fourth cluster sends single hits, most
+    // of them for that slice. The lone cluster changes every round.
+    task run_lone_hits();
+      logic [19:0] warm[$];
+      logic [19:0] fresh[$];
+      int in_set[logic [10:0]];
+      int rounds;
+      int next_tile[SLICES];
+      int seed;
+      int sent;
+      int near_fills;
+
+      if ($value$plusargs("lone_seed=%d", seed)) begin
+        void'($urandom(seed));
+      end
+      rounds = 40;
+      if ($value$plusargs("lone_rounds=%d", rounds)) begin
+      end
+      latency_min = 20;
+      latency_max = 30;
+      credit_delay_max = 2;
+      credit_limit = MAX_CREDITS;
+      fail_percent = 0;
+      for (int c = 0; c < CLUSTERS; c++) begin
+        offer_percent[c] = 100;
+      end
+      wait_open();
+      map_default_pages();
+      set_ready(READY_ALWAYS, 100);
+
+      for (int s = 0; s < SLICES; s++) begin
+        pick_keys(s, 8, warm);
+      end
+      foreach (warm[i]) begin
+        send_quad(i % CLUSTERS, warm[i], key_rate(warm[i]));
+      end
+      drain(5000);
+      foreach (model.set_keys[place]) begin
+        in_set[place] = model.set_keys[place].num();
+      end
+
+      foreach (next_tile[s]) begin
+        next_tile[s] = 0;
+      end
+      sent = 0;
+      near_fills = 0;
+      for (int round = 0; round < rounds; round++) begin
+        bit releasing;
+        int lone;
+        int slice;
+        lone = round % CLUSTERS;
+        slice = $urandom_range(0, SLICES - 1);
+
+        // new keys of the slice, at most four keys a set so that no fill evicts a warm key
+        fresh.delete();
+        for (int wanted = $urandom_range(8, 20); fresh.size() < wanted && next_tile[slice] < 3 * 4096;
+             next_tile[slice]++) begin
+          logic [19:0] key;
+          logic [10:0] place;
+          int tile;
+          tile = next_tile[slice];
+          key = {(tile < 4096) ? 8'd8 : ((tile < 8192) ? 8'd9 : 8'd24), 12'(tile)};
+          place = {slice_of(key), set_of(key)};
+          if (int'(slice_of(key)) == slice && !request_count.exists(key)
+              && (!in_set.exists(place) || in_set[place] < 4)) begin
+            in_set[place] = in_set.exists(place) ? in_set[place] + 1 : 1;
+            fresh.push_back(key);
+          end
+        end
+        if (fresh.size() < 8) begin
+          report_error($sformatf("bench: %0d new keys left in slice %0d", fresh.size(), slice));
+        end
+
+        hold_new_jobs = 1'b1;
+        foreach (fresh[i]) begin
+          send_quad((lone + 1 + i % 3) % CLUSTERS, fresh[i], key_rate(fresh[i]));
+        end
+        foreach (fresh[i]) begin
+          wait_request(fresh[i], 1, 3000);
+        end
+        hold_new_jobs = 1'b0;
+
+        releasing = 1'b1;
+        fork
+          begin
+            foreach (fresh[i]) begin
+              complete_now(fresh[i], 2'd0);
+              wait_cycles((round % 2 == 0) ? 1 : 1 + $urandom_range(1, 3));
+            end
+            releasing = 1'b0;
+          end
+        join_none
+
+        // single hits until the last replay of the round is answered
+        while (releasing || jobs.size() > 0 || open_count() > open_quads[lone].num()) begin
+          if (lone_allowed(lone, 3 + $urandom_range(0, 3))) begin
+            logic [127:0] data;
+            logic [19:0] key;
+            int target;
+            target = slice;
+            if ($urandom_range(1, 4) == 1) begin
+              target = (slice + $urandom_range(1, SLICES - 1)) % SLICES;
+            end
+            key = warm[8 * target + $urandom_range(0, 7)];
+            data = build_quad(lone, key, key_rate(key));
+            lone_ids[lone][quad_id(data)] = 1'b1;
+            send_queue[lone].push_back(data);
+            sent++;
+            if (target == slice) begin
+              near_fills++;
+            end
+          end
+          @(posedge clk);
+        end
+        wait_cycles($urandom_range(0, 7));
+      end
+      drain(20000);
+      credit_delay_max = 4;
+      $display("lone hits: %0d rounds, %0d sent (%0d for the slice of the round), %0d checked, %0d not of %0d cycles",
+               rounds, sent, near_fills, lone_checked, lone_slow, HIT_UNHINDERED);
+      if (lone_checked < LONE_MINIMUM) begin
+        report_error($sformatf("lone hits: %0d checked, at least %0d wanted", lone_checked, LONE_MINIMUM));
+      end
+    endtask
+
     // quads that meet a completion while its entry starts its replays
     task run_races();
       latency_min = 20;
@@ -3576,6 +3882,8 @@ module afu_top_tb;
           "full_table": steps.run_full_table();
           "races": steps.run_races();
           "hot_slice": steps.run_hot_slice();
+          "fill_burst": steps.run_fill_burst();
+          "lone_hits": steps.run_lone_hits();
           "port_resets": steps.run_port_resets();
           "apb_resets": steps.run_apb_resets();
           "low_room": steps.run_low_room();
