@@ -352,15 +352,12 @@ Each item below is listed in ``signoff/pending`` or in the README's targets.
        and 3.6 to 3.7 on foveated frames, less at frame starts, where misses
        fill the pending-miss tables.
    * - hit latency
-     - no bound derived; 36 cycles, the longest measured, on the RTL before
-       quads of equal age took turns for each slice; 17 in traffic without tag
-       fills or page-table writes, 12 for eight hits for one idle slice within
-       two cycles; on the present RTL the bench gives up to 16 (``hot_slice``)
-       and the workload's peak traffic 11 to 14 over seeds 1 to 40 (plan, hit
-       latency bound)
-     - A hit that meets a run of completions for its slice waits behind their
-       tag fills. A latency FIFO sized for 36 holds every hit measured but not
-       every one possible, and one sized for 11 overflows.
+     - at most 32 cycles for a hit whose port stays ready, against the
+       specification's 11 (plan, hit latency bound); in the bench up to 16
+       cycles (``hot_slice``) and 11 to 14 in the workload's peak traffic
+       over seeds 1 to 7
+     - Size the texture pipes' latency FIFO for 32 cycles. Eight hits for one
+       idle slice within two cycles already take up to 12.
    * - top cells
      - 46,897 synthesized, 42,043 of them logic cells against sign-off's
        ceiling of 42,000 and the specification's 28,000

@@ -344,12 +344,9 @@ page through APB before the scheduler sends the completion, and the unit
 answers in the physical page that the page table holds when the completion is
 taken.
 
-Completions reach the slices in the order in which they arrive, through a
-queue of four. The oldest waits while the slice that it names has quads in an
-issue window, because the tag fill that follows takes a stage-1 slot from them,
-but for 17 cycles at most, and it goes on at once when a fifth completion
-arrives. A completion therefore waits at most 68 cycles in the queue. A held
-completion counts as in flight at a main reset.
+Completions reach the slices in the order in which they arrive, two cycles
+after the pins. The tag fill of a taken completion waits in its slice for a
+cycle in which no claim can reach the slice (see the slice boundary below).
 
 A completion is taken only when its entry number is below ``PMT_ENTRIES``, the
 entry is waiting for a completion and has sent its request, and set and tag
@@ -499,17 +496,19 @@ Throughput and latency
 Each slice takes one quad, replay, tag fill or page-table access per cycle.
 Each cluster port accepts up to one quad a cycle. A hit takes six cycles from
 its request transfer to the first cycle of ``q<c>_rsp_valid`` when it waits for
-nothing. No bound on a hit's latency is derived, because the tag fills of its
-slice, which follow the completions, can hold it for as long as they go on.
-With its cluster's ``q<c>_rsp_ready`` high from the transfer to the answer,
-the longest hit measured is 36 cycles, behind completions that reach its slice
-one a cycle, on the RTL before quads of equal age took turns for each slice
-(the plan's section on the hit latency bound). A miss has no bound.
+nothing: no other quad is in an issue window, its cluster's ``q<c>_rsp_ready``
+is high and its store holds no older answer, and no page-table access or tag
+clear is in progress. Tag fills and replays never delay a quad. A hit whose
+cluster holds ``q<c>_rsp_ready`` high from the transfer to the answer is
+answered at most 32 cycles after its transfer, for any traffic, tag fills,
+replays and page-table accesses included (the plan's section on the hit latency
+bound derives it). A miss has no bound.
 
 Quads of one cluster for one slice enter that slice in the order of their
 transfer. Among quads of different clusters for one slice, the quad transferred
 earliest enters first, where each quad's age is counted in cycles from its
-transfer up to 7, so quads that have waited 7 cycles or more are of equal age.
+transfer up to 31, so quads that have waited 31 cycles or more are of equal
+age.
 Quads of equal age enter in turn: the first in the order ``c + 1``, ``c + 2``,
 ``c + 3``, ``c`` (modulo 4) enters, where ``c`` is the cluster of the last quad
 that entered that slice (cluster 0 is first after a main reset). Tag fills,
@@ -517,7 +516,7 @@ page-table accesses and replays leave the turn where it is. A quad takes part
 only while its cluster offers it. A cluster offers the oldest and the second
 oldest of its quads that are first of the cluster for their slice, the second
 only while its response store has room for two more answers. A quad that has
-waited 7 cycles and stays offered therefore enters its slice after at most one
+waited 31 cycles and stays offered therefore enters its slice after at most one
 quad of each other cluster.
 
 Admission
@@ -776,6 +775,11 @@ spine. Its ``rst_n`` is synchronous, and it has no parameter that the top sets.
      - out
      - Registered. High when stage 1 can take a quad or a replay in the next
        cycle
+   * - ``in_waiting``
+     - in
+     - A claim may reach the slice at the next edge: a quad for it waits in
+       the window of a cluster with room for an answer, or one of its replays
+       can be granted
    * - ``rp_req[3:0]``
      - out
      - Cluster ``c``'s replay queue holds a requester
@@ -832,7 +836,8 @@ starts a configuration access only after ``cfg_done`` of the previous one.
 ``in_ready`` comes from a register. In a cycle in which it is low the top
 drives neither ``in_valid`` nor ``rp_gnt``, and at most one of them is high in
 any cycle. The slice lowers ``in_ready`` one cycle ahead of each tag fill and
-page-table access, and while it clears its tags. The top reserves room in the
+page-table access, and while it clears its tags. It schedules a tag fill only
+in a cycle in which ``in_waiting`` is low, so a fill never meets a claim. The top reserves room in the
 cluster's response FIFO for every claim, and releases it at ``out_valid`` or
 ``out_miss``. A slice gives at most one of ``out_valid`` and ``out_miss`` per
 cycle, exactly one for each claim: a claim taken at edge N gives it in the cycle

@@ -146,9 +146,13 @@ answer tracking all come from these registers, and the slice's ``in_ready``
 only gates them.
 
 A slice lowers ``in_ready`` for one cycle ahead of a tag fill or page-table
-access, and never twice in a row while quads flow. A claim that meets such a
-cycle stays on its bus and enters the slice one cycle later, and the allocator
-gives neither that bus nor that slice a new claim meanwhile. When bus 0 keeps
+access, and never twice in a row. A claim that meets such a cycle stays on its
+bus and enters the slice one cycle later, and the allocator gives neither that
+bus nor that slice a new claim meanwhile. A tag fill is scheduled only in a
+cycle in which the top's ``in_waiting`` is low, which says that no claim can
+reach the slice at the next edge: no quad of a cluster with room for an answer
+waits for the slice in a window, and no replay of the slice can be granted.
+So a fill never holds a claim back, and only page-table accesses do. When bus 0 keeps
 its claim, the cluster's oldest winning quad goes on bus 1 instead, so that the
 slice it won does not stay idle. A replay takes a slot that no quad wants, and
 one after three cycles of waiting only while no quad waits for that slice. The
@@ -157,9 +161,9 @@ last. Quads of equal age for one slice are claimed in the same way, in turn
 after the cluster of the last quad claimed for that slice, so the turn moves
 only with a claim and a slot taken by a fill or a replay leaves it where it is.
 
-The top holds a completion back while its slice has quads waiting in a window,
-for at most 17 cycles at the head of a four-entry queue, because the tag fill
-takes a stage-1 slot. The wait of a hit then seldom includes a fill bubble.
+Completions go from the pin register through one spine register to their
+slice, which marks the entry filled and keeps it until a slot is free for the
+tag fill. A slice that stays busy therefore delays only its own misses.
 
 .. list-table:: Hit path
    :header-rows: 1
@@ -196,69 +200,74 @@ every slot of its store is reserved and both registers of the pair are full.
 Hit latency bound
 ~~~~~~~~~~~~~~~~~
 
-A quad transferred at edge t is claimed at edge t + 1 at the earliest, and
-each edge that it waits for its claim adds one cycle to its answer, as does a
-claim that its slice holds back for a lowered ``in_ready``. While
-``q<c>_rsp_ready`` stays high the port adds no wait of its own. Answers leave
-the store oldest first at one a cycle, and a port takes at most one quad a
-cycle, so if every quad of a port is claimed by edge t + c, every hit of that
-port is answered within c + 5 cycles of its transfer: sending each answer in
-the cycle of its own limit is one schedule that meets all of them, and oldest
-first is earliest deadline first. A hit meets the limit of 11 when it is
-claimed by edge t + 6. The claim waits for the sources below.
+A hit whose cluster holds ``q<c>_rsp_ready`` high from its transfer to its
+answer is answered within 32 cycles of the transfer, for every arrival
+pattern, with tag fills, replays and page-table accesses included. The bound
+rests on three rules: quads are claimed in the order of their transfer, a tag
+fill never holds a claim back, and each port sends its answers in the order of
+their transfer.
 
-Quads ahead in the windows
-  ``q<c>_req_ready`` comes from a register, so the decision for a transfer at
-  edge k is made in the cycle that ends at edge k - 1. It sees the windows as
-  they stand after edge k - 2, with the slice of each quad from the register
-  beside the port register. Two groups of quads are not seen yet: up to u
-  quads transferred at edge k - 1, where u is the number of ports open for
-  that edge, and the a quads that the ports opened now take at edge k. Any of
-  them may be for the slice s that already has K quads waiting in the windows.
-  The waiting quads are older, so they are claimed first, and they can use the
-  claim at edge k - 1. The unseen quads can be claimed from edge k on, those of
-  edge k - 1 by edge k + 5 and those of edge k by edge k + 6. With one claim an
-  edge, oldest first meets all of these limits exactly when, for every slice,
-  ``max(K, 1) + u + a <= 8``, which counts the eight claims from edge k - 1 to
-  edge k + 6. An idle slice (K = 0) leaves seven of them to the unseen quads,
-  since none of those can take the claim at edge k - 1. Admission lets K reach
-  6 with u = a = 4, so a hit can find 13 older quads of its slice in the
-  windows, 11 when the slice took one at each of edges k - 1 and k. At one
-  claim an edge that is 19 and 17 cycles.
+Every window quad carries its age, the cycles since its transfer, counted to
+31. For each slice the allocator ranks the offered quads of different clusters
+by age, and quads of one age, which were transferred at one edge, by the
+slice's turn. A cluster offers its oldest quad whenever its store has room for
+one answer. The response store ranks answers by the same age, so a port that
+is ready sends them in transfer order. A replay takes only a slot that no
+offered quad wants. A slice schedules a tag fill only in a cycle in which
+``in_waiting`` is low, and every claim of the next edge is of a quad that
+waits in a window of a cluster with room, or a replay that can be granted, so
+no fill meets a claim. A hit that finds no other quad in the windows, no older
+answer in its store and no page-table access in progress therefore takes six
+cycles whatever completions and replays arrive.
 
-Order among equals
-  The allocator ranks quads by their age in the window, counted to 7. Quads 7
-  or more cycles old rank equal, and among them each slice takes the clusters
-  in turn. A hit that has waited 7 cycles and is offered can then be passed by
-  at most one quad of each other cluster, so at most three claims of its slice
-  go before its own.
+Let the hit H be transferred at edge t, and let T be the quads in the windows
+at edge t, H among them. The windows hold 16 quads, so T holds at most 16. At
+an edge after t at which H is not yet claimed, take O, the oldest quad of T
+whose cluster has room for an answer. Any older quad of O's cluster is in T
+and has room as well, so O is its cluster's oldest and is offered. A quad that
+beats O at its slice ranks at least as high, so it was transferred no later
+than O and is in T. Every such edge is therefore of one of three kinds:
 
-Offer limits
-  A cluster offers only its two oldest eligible quads, only its oldest while
-  its store has room for one claim, and its quads for one slice in order. A hit
-  can therefore wait for its own cluster's older quads of other slices, and
-  through them for those slices.
+a. A quad of T is claimed. This happens at most 16 times, the claim of H
+   included.
+b. O's slice, or both claim buses of O's cluster, keep a claim that a
+   page-table access held back. An APB access takes one slot in every slice,
+   all within two cycles, and the bridge completes at most one access in 45
+   cycles, so this and a hold of H's own claim add at most two cycles to H's
+   answer.
+c. No quad of T has room, so H's cluster has spent all eight credits of its
+   store. A cluster offers a second quad only with room for two, so such a
+   spell begins only at an edge at which the cluster claims its oldest quad,
+   one of the at most three quads of T older than H in its window. A credit
+   comes back seven edges after its claim when the answer finds the store
+   empty, and two edges after any cycle in which the store sends an answer,
+   which it does in every cycle in which it holds one. The first spell
+   follows eight claims made at most two an edge, so it ends within three
+   edges, and each later one within two, while the answers behind it reach
+   the store. The spells take at most seven edges of H's wait.
 
-Tag fills
-  A completion with status 0 takes one stage-1 slot of its slice, at most every
-  other cycle. The completion queue holds a completion while its slice has
-  quads waiting, but only until four wait, so completions sent one a cycle for
-  one slice reach it one a cycle. The slice then takes a claim only every other
-  edge, and each quad ahead of a hit costs it two edges. While quads are
-  offered for the slice no replay of it is granted and no entry retires, so up
-  to 31 fills, one for each entry but the hit's own count, fall into one wait.
+H is therefore claimed by edge t + 25, with the two cycles of page-table
+accesses counted in, and its answer reaches the store five cycles later. It
+leaves after the older answers of its port. Those that the store and the pair
+held at edge t, at most ten, have all left by then, one a cycle, so only the
+answers of the at most three older quads in H's window can still be ahead. The
+cluster claims at most two quads an edge, so at most two answers reach the
+store in a cycle, which sends one, and H leaves at most two cycles after it
+arrives. That gives 5 + 16 + 2 + 7 + 2 = 32 cycles. A quad whose age has
+stopped at 31 at an edge of this wait was transferred before t, so the
+saturated age does not break the argument.
 
-Page-table accesses
-  An APB write to the page table takes one slot in every slice, and a read
-  one in slice 0, at most one every five ``pclk`` periods (45 cycles).
-
-Replays
-  A replay takes only a slot that no quad wants. A replay claim held back by a
-  fill slot delays the next quad by one edge, which counts with that fill.
-
-At four quads a cycle every port is open at every edge, so u = a = 4. If all
-eight quads are hits for one idle slice, the last one is answered after 12
-cycles:
+The requirements' limit of 11 cycles cannot be held for every arrival pattern
+together with the rate target. A quad transferred at edge t is claimed at edge
+t + 1 at the earliest, and a hit meets 11 cycles only if it is claimed by edge
+t + 6. ``q<c>_req_ready`` comes from a register, so the decision for a transfer
+at edge k sees the windows as they stood after edge k - 2. Up to u quads
+transferred at edge k - 1 and the a quads transferred at edge k are not seen,
+and all of them may be for a slice that already has K quads waiting. With one
+claim per slice and edge, oldest first meets every limit exactly when
+``max(K, 1) + u + a <= 8`` for every slice. At four quads a cycle every port
+is open at every edge, so u = a = 4, and eight hits for one idle slice are
+answered after 6 to 12 cycles:
 
 .. list-table:: Four ports at two edges, one idle slice
    :header-rows: 1
@@ -276,83 +285,13 @@ cycles:
      - k + 4 to k + 7
      - 9, 10, 11, 12
 
-An admission that holds 11 cycles for every arrival pattern must therefore
-keep u + a at 7 or less over every two consecutive edges, and less while
-quads wait. The ports then take at most 3.5 quads a cycle on average, below
-the 3.95 that the throughput target asks for. The registered
-``q<c>_req_ready``, the six-cycle hit path and one claim per slice and edge
-cannot give both. A quad transferred at edge k - 1 could be counted in its own
-slice only if its slice, hashed from the pins, reached the
-``q<c>_req_ready`` register in the same cycle, within the 390 ps that the
-port's input delay leaves, where the hash into the port's slice register alone
-already misses by 24.2 ps after placement (``top-16``). A five-cycle hit path
-would give the eight quads above the eight claims that they need. The rate is
-also held back by the four-quad windows and the two claims per cluster. With no
-latency check at all, and with the window room counting the claims of the
-current cycle, the peak reaches only 3,946 to 3,956 quads per 1000 cycles (run
-``rtl-6``).
-
-The present admission does not keep that condition, because doing so costs
-about a fifth of the rate: attempt 1 of run ``rtl-6``, which opens at most
-8 - u - max(K, 1) ports, holds every hit of the bench within 11 cycles but
-takes 3,165 quads per 1000 cycles in the peak traffic of the workload run,
-against 3,907. It leaves the fills and the order among equals as they are. The
-limit of 11 is asserted on every hit by the testbench and stands as a listed
-miss.
-
-The quads ahead alone bound a hit at 19 cycles. The other sources add to that
-without a bound that can be derived here, because the offer limits chain a hit
-to the waits of other slices, and the fills can add up to 31 slots to a wait.
-The longest hit is therefore a measured figure. Over the runs below, 415 runs
-with 9.7 million timed hits on the RTL of commit ``5cb141a`` with commits
-``3275f24`` and ``2d40ee0`` merged, the longest hit took 36 cycles, behind
-completions that reached its slice one a cycle while page-table writes ran. In
-traffic without tag fills or page-table writes the longest hit took 17. 36
-cycles is the longest seen, not a bound. The runs were made before the turn
-among equals moved with the claims of each slice (commit ``0412e70``). Of them
-only the workload was repeated on that commit, over seeds 1 to 40, with at most
-12 cycles in the frames and 11 to 14 in the peak traffic. The runs use the
-testbench as ``signoff`` builds it, with its checks and its timing of hits
-(``q<c>_rsp_ready`` high from the transfer to the answer), and traffic written
-for them that is not kept. On the RTL with the later commits ``fa775cd`` and
-``55ddbfc`` merged instead, 136 of the runs gave the same workload and
-``hot_slice`` figures and at most 34 cycles in the rest, whose misses take
-other ways and entries there.
-
-.. list-table:: Longest measured hits
-   :header-rows: 1
-
-   * - Traffic
-     - Runs
-     - Longest hit, cycles
-   * - the bench's runs but ``workload``
-     - seeds 1 to 12 each
-     - 17 (``hot_slice``), 12 (``pages``), at most 11 in the others
-   * - ``workload``
-     - seeds 1 to 40
-     - 11 in the frames, 11 to 13 in the peak traffic
-   * - hits on warm tags, every port in every cycle, 30 to 100% of them for one
-       slice
-     - 21
-     - 17
-   * - two to four hits from every port for one idle slice, with other hits
-       between
-     - 11
-     - 17
-   * - hits as above with a page-table write every 50 to 100 cycles
-     - 5
-     - 18
-   * - hits as above with 8 to 96 misses of new keys held, then completed one
-       a cycle, every 100 to 300 cycles
-     - 104
-     - 33
-   * - the same with a page-table write every 40 to 100 cycles
-     - 50
-     - 36
-   * - every port sending every other quad to one slice, with 8 to 24 held
-       misses of it completed every 2 to 6 cycles, at each phase of the turn
-     - 52
-     - 34
+An admission that holds 11 cycles must keep u + a at 7 or less over every two
+consecutive edges, and less while quads wait, which allows at most 3.5 quads a
+cycle against the 3.95 of the rate target. Such an admission, which opens at
+most 8 - u - max(K, 1) ports, took 3,165 quads per 1000 cycles in the peak
+traffic of the workload run, against 3,907 (run ``rtl-6``). The admission
+therefore keeps the rate, the limit of 11 stands as a listed miss, and the
+testbench asserts the bound of 32 on every hit.
 
 Response path
 ~~~~~~~~~~~~~
@@ -364,11 +303,11 @@ register. A pixel's flag is its valid bit, carried along the claim, so that it
 is known early. The answers of a cluster's two claim buses arrive in two lanes,
 each a select of the eight slices. Each cluster keeps eight slots for answers
 of quads and a four-entry ring for answers of replays. The answer of the quad
-taken earliest leaves first, so a quad that waited for its slice is not queued
+transferred earliest leaves first, so a quad that waited for its slice is not queued
 again behind younger ones. The order of the waiting answers is kept in 56
 registers, and a new answer is compared only with the others by its age. The
 age counts the cycles by which the answer is later than an unhindered hit and
-stops at 9, which is 15 cycles after the quad was taken, and answers of equal
+stops at 31, which is 37 cycles after the quad was taken, and answers of equal
 age leave in the order in which they reached the store. It is counted in the
 issue window and goes on while a claim is held on its bus, so it cannot wrap
 however long the quad waits for room in the store. A
