@@ -64,7 +64,7 @@
  
  Shading request and completion
  ------------------------------
-@@ -371,6 +402,28 @@
+@@ -368,6 +399,28 @@
  requester can always allocate.
  Any other entry retires in the cycle in which its last replay leaves stage 4.
  
@@ -93,7 +93,7 @@
  Software must not change the ``ppage`` of a resident page until the next
  epoch change or clear, because tags already filled in that page would then be
  answered in the new page.
-@@ -405,7 +458,8 @@
+@@ -402,7 +455,8 @@
  A replay is answered from its entry's filled rate and physical page, with the
  requester's own ``u``, ``v`` and pixel ``valid`` bits, not from a tag compare
  or a new page read, so that neither a later eviction nor a page-table write in
@@ -103,7 +103,7 @@
  
  The walker serves the clusters round-robin, passing over a cluster whose replay
  queue is full. For each cluster it walks the first entry with requesters of that
-@@ -446,8 +500,9 @@
+@@ -443,8 +497,9 @@
       - ``CONTROL``
       - read/write
       - bit 0 ``CLEAR``: writing 1 starts a tag clear, reads 1 until it ends.
@@ -115,7 +115,7 @@
     * - 0x004
       - ``EPOCH``
       - read/write
-@@ -455,8 +510,8 @@
+@@ -452,8 +507,8 @@
     * - 0x008
       - ``STATUS``
       - read
@@ -126,7 +126,7 @@
     * - 0x020 + 4s
       - ``DROPPED[s]``
       - read
-@@ -475,13 +530,18 @@
+@@ -472,13 +527,18 @@
  Every access takes at least five ``pclk`` cycles, because it is carried into the
  ``clk`` domain by a four-phase handshake with held data.
  
@@ -152,7 +152,7 @@
  
  A page-table write and a lookup of the same page meet in an order that is
  free: a quad accepted before the APB access completes may see the old or the
-@@ -809,7 +869,9 @@
+@@ -814,7 +874,9 @@
     * - ``cfg_addr[8:0]``, ``cfg_wdata[31:0]``
       - in
       - Bit 8 set: page word ``cfg_addr[7:0]``. Otherwise 0 ``CONTROL``,
@@ -176,7 +176,7 @@
    end
 --- a/rtl/slice/afu_slice.sv
 +++ b/rtl/slice/afu_slice.sv
-@@ -133,6 +133,7 @@
+@@ -134,6 +134,7 @@
  
    // configuration
    logic [19:0]           epoch;
@@ -184,7 +184,7 @@
    logic                  page_request;
    logic                  page_write;
    logic [7:0]            page_addr;
-@@ -272,7 +273,8 @@
+@@ -274,7 +275,8 @@
      .s2_lookup       (s2_lookup),
      .s2_key          (s2_key),
      .s2_set          (s2_set),
@@ -194,7 +194,7 @@
    );
  
    afu_slice_resolve u_resolve (
-@@ -305,6 +307,7 @@
+@@ -307,6 +309,7 @@
      .s2_lookup        (s2_lookup),
      .s2_key           (s2_key),
      .epoch            (epoch),
@@ -202,7 +202,7 @@
      .entry_free       (entry_free),
      .entry_retiring   (entry_retiring),
      .entry_pending    (entry_pending),
-@@ -409,6 +412,7 @@
+@@ -411,6 +414,7 @@
      .entry_failed   (entry_failed),
      .entry_nonempty (entry_nonempty),
      .entry_head     (entry_head),
@@ -210,7 +210,7 @@
      .queue_vacant   (queue_vacant),
      .queue_spare    (queue_spare),
      .read_enable    (miss_read_enable),
-@@ -485,6 +489,7 @@
+@@ -487,6 +491,7 @@
      .clear_page   (clear_page),
      .clear_addr   (clear_addr),
      .epoch        (epoch),
@@ -245,7 +245,7 @@
        dropped <= 16'd0;
 --- a/rtl/slice/afu_slice_lookup.sv
 +++ b/rtl/slice/afu_slice_lookup.sv
-@@ -37,6 +37,7 @@
+@@ -38,6 +38,7 @@
  
    // configuration
    input  logic [19:0]                 epoch,
@@ -253,7 +253,7 @@
    input  logic                        page_request,
    input  logic                        page_write,
    input  logic [7:0]                  page_addr,
-@@ -346,6 +347,7 @@
+@@ -348,6 +349,7 @@
    logic [3:0]      way_tag_equal;
    logic [3:0]      way_current;
    logic [3:0]      way_hit;
@@ -261,7 +261,7 @@
    logic [3:0]      way_stale;
    logic [3:0][3:0] way_rate;
    logic [1:0]      victim;
-@@ -355,7 +357,8 @@
+@@ -357,7 +359,8 @@
      assign way_valid[w] = tag_rdata[w][0];
      assign way_tag_equal[w] = way_valid[w] && tag_rdata[w][9:1] == s2_key[19:11];
      assign way_current[w] = tag_rdata[w][33:14] == epoch;
