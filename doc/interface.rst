@@ -347,6 +347,9 @@ taken.
 Completions reach the slices in the order in which they arrive, two cycles
 after the pins. The tag fill of a taken completion waits in its slice for a
 cycle in which no claim can reach the slice (see the slice boundary below).
+A quad reaches stage 4 four cycles or more after its transfer, so a
+completion that arrives while a quad of its key is on its way there is taken
+before or after that quad, and the outcome of either order is allowed.
 
 A completion is taken only when its entry number is below ``PMT_ENTRIES``, the
 entry is waiting for a completion and has sent its request, and set and tag
