@@ -85,7 +85,9 @@ puts "slice obstructions: [llength $margin_boxes] margins of $slice_lef blocked 
 # The slices then take the views' master, read as a library of its own, so that the database and
 # its DEF carry the abstract that sign-off compares the layout with.
 if {[llength $margin_boxes]} {
-  set views_lef $build/afu_slice_views.lef
+  # outside the build folder's top level, where the GDS merge would read it beside the slice's LEF
+  file mkdir $build/views
+  set views_lef $build/views/afu_slice_views.lef
   file copy -force $slice_lef $views_lef
   read_lef -library $views_lef
   set views_master [[[ord::get_db] findLib afu_slice_views] findMaster afu_slice]
