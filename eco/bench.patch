@@ -106,7 +106,7 @@ diff -ruN a/model/afu_model_pkg.sv b/model/afu_model_pkg.sv
      endfunction
    endclass
  
-@@ -489,6 +566,7 @@
+@@ -504,6 +581,7 @@
    class afu_reference;
      key_history keys[logic [19:0]];
      page_history pages[PAGES];
@@ -114,7 +114,7 @@ diff -ruN a/model/afu_model_pkg.sv b/model/afu_model_pkg.sv
      int generation;
      // keys shaded in the current generation, per slice and set
      int set_keys[logic [10:0]][logic [19:0]];
-@@ -503,6 +581,7 @@
+@@ -518,6 +596,7 @@
  
      function new();
        generation = 0;
@@ -122,7 +122,7 @@ diff -ruN a/model/afu_model_pkg.sv b/model/afu_model_pkg.sv
        foreach (pages[p]) begin
          pages[p] = new();
        end
-@@ -559,6 +638,7 @@
+@@ -574,6 +653,7 @@
        end
        place_alloc.delete();
        place_done.delete();
@@ -130,7 +130,7 @@ diff -ruN a/model/afu_model_pkg.sv b/model/afu_model_pkg.sv
        new_generation();
      endfunction
  
-@@ -566,6 +646,7 @@
+@@ -581,6 +661,7 @@
        key_history state;
        fill_event latest;
        state = key_state(quad.key);
@@ -138,7 +138,7 @@ diff -ruN a/model/afu_model_pkg.sv b/model/afu_model_pkg.sv
        latest = state.latest_fill(quad.generation, quad.accepted);
        if (latest != null && latest.retired < 0) begin
          latest.requesters++;
-@@ -628,6 +709,22 @@
+@@ -643,6 +724,22 @@
        return 1'b1;
      endfunction
  
@@ -161,7 +161,7 @@ diff -ruN a/model/afu_model_pkg.sv b/model/afu_model_pkg.sv
      function string set_text(logic [19:0] key);
        logic [10:0] place;
        string text;
-@@ -666,6 +763,11 @@
+@@ -682,6 +779,11 @@
          fill_event fill;
          fill = candidates[i];
  
@@ -254,12 +254,14 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
          cpl_job <= job;
          return;
        end
-@@ -764,6 +787,44 @@
+@@ -764,6 +787,47 @@
      end
    endfunction
  
 +  // While RATE_CHECK may be set the scheduler must shade at the requested rate or finer, so the policy above
-+  // keeps the requested x there. A rate forced by a step is sent once.
++  // keeps the requested x there. A change of RATE_CHECK waits for the unit to drain, so the value that the
++  // key's open quads were taken under still holds after a write that clears it. A rate forced by a step is
++  // sent once.
 +  function rate_t completion_rate(shade_job job);
 +    rate_t rate;
 +    if (forced_rate.exists(job.request.key)) begin
@@ -268,7 +270,8 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
 +      return rate;
 +    end
 +    rate = shaded_rate(job.request.key, job.request.rate);
-+    if (model.rate_checks.at(job.sent) != 0 && rate.x > job.request.rate.x) begin
++    if ((model.rate_checks.at(job.sent) != 0 || checked_rates(model.key_state(job.request.key)) != 0)
++        && rate.x > job.request.rate.x) begin
 +      rate.x = job.request.rate.x;
 +    end
 +    return rate;
@@ -299,7 +302,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
    // cycle monitor and drivers
  
    always @(posedge clk) begin
-@@ -1065,6 +1126,7 @@
+@@ -1065,6 +1129,7 @@
                                output logic [31:0] rdata, output bit slverr, output bit abandoned);
        int waits;
        bit page_write;
@@ -307,7 +310,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
        int page;
        while (apb_busy) begin
          @(posedge pclk);
-@@ -1078,12 +1140,16 @@
+@@ -1078,12 +1143,16 @@
        rdata = '0;
        page_write = write && address[11:10] == 2'b01;
        page = int'(address[9:2]);
@@ -324,7 +327,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
        if (page_write) begin
          model.pages[page].write_started(wdata, cycle);
          if (page_resident(wdata) && page_lock.exists(page) && page_lock[page] != int'(page_ppage(wdata))) begin
-@@ -1105,6 +1171,9 @@
+@@ -1105,6 +1174,9 @@
        end
        if (!presetn) begin
          abandoned = 1'b1;
@@ -334,7 +337,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
          if (page_write && page_resident(wdata)) begin
            page_lock[page] = int'(page_ppage(wdata));
          end
-@@ -1113,6 +1182,11 @@
+@@ -1113,6 +1185,11 @@
          trace($sformatf("apb %s %03h data %08h read %08h pslverr %0d", write ? "write" : "read", address, wdata,
                          apb_prdata, apb_pslverr));
          slverr = apb_pslverr;
@@ -346,7 +349,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
          if (page_write && !slverr) begin
            model.pages[page].write_ended(cycle);
            if (page_resident(wdata)) begin
-@@ -1165,7 +1239,7 @@
+@@ -1165,7 +1242,7 @@
      endtask
  
      task start_clear();
@@ -355,7 +358,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
        model.new_generation();
        generation_epoch[model.generation] = epoch_value;
      endtask
-@@ -2602,6 +2676,10 @@
+@@ -2602,6 +2679,10 @@
        apb_write(12'h417, 32'h0123_4567);
        apb_expect(12'h414, 32'h0123_4567, "PAGE[5] written with paddr[1:0] set");
        apb_write(12'h000, 32'hffff_fffe);
@@ -366,7 +369,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
        apb_expect(12'h000, 32'h0, "CONTROL");
        apb_write(12'h00c, 32'hffff_ffff);
        apb_expect(12'h00c, 32'h0, "unmapped 0x00c");
-@@ -3786,6 +3864,242 @@
+@@ -3786,6 +3867,242 @@
        flood_slice(2, 8, 3, 36, 1000);
      endtask
  
@@ -609,7 +612,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
    endclass
  
    bench_steps steps = new();
-@@ -3807,6 +4121,7 @@
+@@ -3807,6 +4124,7 @@
  
    initial begin
      int seed;
@@ -617,7 +620,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
      model = new();
      generation_epoch[0] = '0;
      for (int c = 0; c < CLUSTERS; c++) begin
-@@ -3856,6 +4171,12 @@
+@@ -3856,6 +4174,12 @@
      main_reset_released();
      reset_seen = 1'b1;
  
@@ -630,7 +633,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
      // a run may name several tests, separated by commas, which run in turn
      begin
        string tests[$];
-@@ -3889,12 +4210,18 @@
+@@ -3889,12 +4213,18 @@
            "low_room": steps.run_low_room();
            "set_misses": steps.run_set_misses();
            "busy_slice": steps.run_busy_slice();

@@ -444,6 +444,7 @@ package afu_model_pkg;
     bit requested;
     longint pending_from[$];
     longint pending_to[$];
+    bit pending_failed[$];
 
     function new(logic [19:0] key);
       this.key = key;
@@ -454,12 +455,14 @@ package afu_model_pkg;
       requested = 1'b1;
       pending_from.push_back(now);
       pending_to.push_back(-1);
+      pending_failed.push_back(1'b0);
     endfunction
 
-    function void request_closed(longint now);
+    function void request_closed(longint now, bit failed);
       requested = 1'b0;
       if (pending_to.size() > 0 && pending_to[$] < 0) begin
         pending_to[$] = now;
+        pending_failed[$] = failed;
       end
     endfunction
 
@@ -467,6 +470,18 @@ package afu_model_pkg;
     function bit pending_at(longint at);
       foreach (pending_from[i]) begin
         if (pending_from[i] <= at && (pending_to[i] < 0 || pending_to[i] > at)) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // The entry pending at acceptance failed early enough for the quad to be looked up after it, either because
+    // the completion overtook the quad on its way to stage 4 or because the quad was sent back as a requester.
+    // A lookup reaches stage 4 at least three cycles before its answer.
+    function bit failed_before(longint at, longint answered);
+      foreach (pending_from[i]) begin
+        if (pending_from[i] <= at && pending_to[i] > at && pending_failed[i] && pending_to[i] + 3 <= answered) begin
           return 1'b1;
         end
       end
@@ -552,7 +567,7 @@ package afu_model_pkg;
     function void main_reset(longint now);
       foreach (keys[k]) begin
         keys[k].open.delete();
-        keys[k].request_closed(now);
+        keys[k].request_closed(now, 1'b0);
       end
       foreach (pages[p]) begin
         pages[p].cleared(now);
@@ -649,9 +664,10 @@ package afu_model_pkg;
       state = key_state(quad.key);
       allowed.delete();
 
-      // the fill in force at acceptance, and every fill until the answer
+      // the fill in force at acceptance, unless a pending entry hides its tag up to the quad's lookup, and every
+      // fill until the answer
       prior = state.latest_fill(quad.generation, quad.accepted);
-      if (prior != null && !state.pending_at(quad.accepted)) begin
+      if (prior != null && (!state.pending_at(quad.accepted) || state.failed_before(quad.accepted, now))) begin
         candidates.push_back(prior);
       end
       foreach (state.fills[i]) begin

@@ -659,7 +659,7 @@ module afu_top_tb;
     end
     completion_cycle[key] = cycle;
     state = model.key_state(key);
-    state.request_closed(cycle);
+    state.request_closed(cycle, data[31:30] != 2'd0);
     model.request_done_in_place(key, cycle);
     mark_shading(key);
     if (data[31:30] == 2'd0) begin
