@@ -369,7 +369,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
        apb_expect(12'h000, 32'h0, "CONTROL");
        apb_write(12'h00c, 32'hffff_ffff);
        apb_expect(12'h00c, 32'h0, "unmapped 0x00c");
-@@ -3786,6 +3867,242 @@
+@@ -3919,6 +4000,242 @@
        flood_slice(2, 8, 3, 36, 1000);
      endtask
  
@@ -612,7 +612,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
    endclass
  
    bench_steps steps = new();
-@@ -3807,6 +4124,7 @@
+@@ -3940,6 +4257,7 @@
  
    initial begin
      int seed;
@@ -620,7 +620,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
      model = new();
      generation_epoch[0] = '0;
      for (int c = 0; c < CLUSTERS; c++) begin
-@@ -3856,6 +4174,12 @@
+@@ -3989,6 +4307,12 @@
      main_reset_released();
      reset_seen = 1'b1;
  
@@ -633,7 +633,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
      // a run may name several tests, separated by commas, which run in turn
      begin
        string tests[$];
-@@ -3889,12 +4213,18 @@
+@@ -4022,12 +4346,18 @@
            "low_room": steps.run_low_room();
            "set_misses": steps.run_set_misses();
            "busy_slice": steps.run_busy_slice();

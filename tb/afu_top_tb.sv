@@ -2832,6 +2832,54 @@ module afu_top_tb;
       end
       run_wanted_rates();
       run_turns();
+      wrap_walks(2, 2);
+      wrap_walks(0, 1);
+    endtask
+
+    // The other clusters hold the lower 24 entries of the slice and the cluster the top eight. Its entries then
+    // complete one at a time from the highest down, so that every walk after the first finds no entry of the
+    // cluster above the last one walked and wraps to the lowest.
+    task wrap_walks(input int slice, input int cluster);
+      logic [19:0] lower[$];
+      logic [19:0] upper[$];
+      int entry[logic [19:0]];
+      latency_min = 20;
+      latency_max = 30;
+      hold_new_jobs = 1'b1;
+      pick_keys(slice, PMT_ENTRIES - 8, lower);
+      foreach (lower[i]) begin
+        send_quad((cluster + 1 + i % 3) % CLUSTERS, lower[i], key_rate(lower[i]));
+      end
+      foreach (lower[i]) begin
+        wait_request(lower[i], 1, 3000);
+      end
+      pick_keys(slice, 8, upper);
+      foreach (upper[i]) begin
+        send_quad(cluster, upper[i], key_rate(upper[i]));
+      end
+      foreach (upper[i]) begin
+        shade_job job;
+        wait_request(upper[i], 1, 3000);
+        job = job_of(upper[i]);
+        entry[upper[i]] = (job == null) ? -1 : int'(job.request.entry);
+      end
+
+      upper.sort() with (entry[item]);
+      upper.reverse();
+      foreach (upper[i]) begin
+        longint start;
+        start = cycle;
+        complete_now(upper[i], 2'd0);
+        while (!(answer_cycle.exists(upper[i]) && answer_cycle[upper[i]] >= start) && cycle - start < 200) begin
+          @(posedge clk);
+        end
+        if (!(answer_cycle.exists(upper[i]) && answer_cycle[upper[i]] >= start)) begin
+          report_error($sformatf("cluster %0d key %05h in entry %0d of slice %0d, completed alone, not answered within 200 cycles",
+                                 cluster, upper[i], entry[upper[i]], slice));
+        end
+      end
+      release_jobs();
+      drain(5000);
     endtask
 
     // with one to three quads of room left in a slice, a port that offers a quad alone is opened in the second
@@ -3614,7 +3662,7 @@ module afu_top_tb;
         end
       end
       drain(3000);
-      write_epoch(epoch_value + 20'd1);
+      write_epoch(epoch_value ^ 20'hfffff);
       settle_epoch();
 
       // variant 3: two keys shaded in the current epoch
@@ -3674,7 +3722,92 @@ module afu_top_tb;
           end
         end
       end
+
+      // Four misses held at once in a set whose four ways hold current keys. The last of them finds one way
+      // that no pending entry takes and must choose it, so the four new keys fill four ways.
+      for (int round = 0; round < 8; round++) begin
+        logic [19:0] shaded[$];
+        logic [19:0] fresh[$];
+        int set;
+        slice = (round * 5) % SLICES;
+        set = fresh_set(slice);
+        for (int t = 0; t < 4; t++) begin
+          shaded.push_back(key_from(3'(slice), 8'(set), tags[4 + t]));
+          fresh.push_back(key_from(3'(slice), 8'(set), tags[t]));
+        end
+        foreach (shaded[i]) begin
+          send_quad(i, shaded[i], key_rate(shaded[i]));
+        end
+        drain(3000);
+
+        hold_new_jobs = 1'b1;
+        foreach (fresh[i]) begin
+          send_quad((i + 1) % CLUSTERS, fresh[i], key_rate(fresh[i]));
+        end
+        foreach (fresh[i]) begin
+          wait_request(fresh[i], 1, 2000);
+        end
+        release_jobs();
+        drain(3000);
+
+        foreach (fresh[i]) begin
+          send_quad((i + 2) % CLUSTERS, fresh[i], key_rate(fresh[i]));
+        end
+        drain(3000);
+        foreach (fresh[i]) begin
+          if (request_count[fresh[i]] != 1) begin
+            report_error($sformatf("key %05h, one of four misses held in the full slice %0d set %02h, was shaded %0d times",
+                                   fresh[i], slice, set, request_count[fresh[i]]));
+          end
+        end
+      end
+
+      // A miss one cycle behind a miss of another set of its slice, each set holding three keys. Each takes the
+      // free way of its own set, which is the same way number in both, so no key of either set is evicted.
+      for (int round = 0; round < 4; round++) begin
+        logic [19:0] keys[$];
+        int sets[2];
+        slice = (round * 3 + 2) % SLICES;
+        sets[0] = fresh_set(slice);
+        sets[1] = fresh_set(slice);
+        for (int n = 0; n < 2; n++) begin
+          for (int t = 0; t < 4; t++) begin
+            keys.push_back(key_from(3'(slice), 8'(sets[n]), tags[t]));
+          end
+        end
+        for (int t = 0; t < 3; t++) begin
+          send_quad(t, keys[t], key_rate(keys[t]));
+          send_quad(t, keys[4 + t], key_rate(keys[4 + t]));
+        end
+        drain(3000);
+
+        send_quad(3, keys[3], key_rate(keys[3]));
+        send_quad(3, keys[7], key_rate(keys[7]));
+        drain(3000);
+
+        foreach (keys[i]) begin
+          send_quad(i % CLUSTERS, keys[i], key_rate(keys[i]));
+        end
+        drain(3000);
+        foreach (keys[i]) begin
+          if (request_count[keys[i]] != 1) begin
+            report_error($sformatf("key %05h of slice %0d set %02h, beside a miss in set %02h one cycle apart, was shaded %0d times",
+                                   keys[i], slice, sets[i / 4], sets[1 - i / 4], request_count[keys[i]]));
+          end
+        end
+      end
     endtask
+
+    // an unused set of the slice, counted down from the highest
+    function int fresh_set(int slice);
+      int set;
+      set = 255;
+      while (set > 0 && (set_used.exists({3'(slice), 8'(set)}) || model.set_keys.exists({3'(slice), 8'(set)}))) begin
+        set--;
+      end
+      set_used[{3'(slice), 8'(set)}] = 1'b1;
+      return set;
+    endfunction
 
     // Every port floods one slice with new keys while the scheduler holds few credits or completes quickly. An
     // entry sends its request after at most PMT_ENTRIES - 1 other requests of its slice, and from the transfer of
