@@ -563,6 +563,11 @@ Records
    The peak traffic on warm tags in the workload run, the frame figures, and
    the ``hot_slice`` run in the list.
 
+``bench-7.rst``
+   A failed completion that overtakes a quad of its key, the scheduler while
+   a change of ``RATE_CHECK`` waits, and the tests against the survivors of
+   the mutants check.
+
 ``route-1.rst``
    Where the slice's router time goes (the tree's double spacing on clock
    nets), and the cause of the top's M4.W.3 markers.
