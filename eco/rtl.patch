@@ -64,7 +64,7 @@
  
  Shading request and completion
  ------------------------------
-@@ -368,6 +399,28 @@
+@@ -371,6 +402,28 @@
  requester can always allocate.
  Any other entry retires in the cycle in which its last replay leaves stage 4.
  
@@ -93,7 +93,7 @@
  Software must not change the ``ppage`` of a resident page until the next
  epoch change or clear, because tags already filled in that page would then be
  answered in the new page.
-@@ -402,7 +455,8 @@
+@@ -405,7 +458,8 @@
  A replay is answered from its entry's filled rate and physical page, with the
  requester's own ``u``, ``v`` and pixel ``valid`` bits, not from a tag compare
  or a new page read, so that neither a later eviction nor a page-table write in
@@ -103,7 +103,7 @@
  
  The walker serves the clusters round-robin, passing over a cluster whose replay
  queue is full. For each cluster it walks the first entry with requesters of that
-@@ -443,8 +497,9 @@
+@@ -446,8 +500,9 @@
       - ``CONTROL``
       - read/write
       - bit 0 ``CLEAR``: writing 1 starts a tag clear, reads 1 until it ends.
@@ -115,7 +115,7 @@
     * - 0x004
       - ``EPOCH``
       - read/write
-@@ -452,8 +507,8 @@
+@@ -455,8 +510,8 @@
     * - 0x008
       - ``STATUS``
       - read
@@ -126,7 +126,7 @@
     * - 0x020 + 4s
       - ``DROPPED[s]``
       - read
-@@ -472,13 +527,18 @@
+@@ -475,13 +530,18 @@
  Every access takes at least five ``pclk`` cycles, because it is carried into the
  ``clk`` domain by a four-phase handshake with held data.
  
@@ -152,7 +152,7 @@
  
  A page-table write and a lookup of the same page meet in an order that is
  free: a quad accepted before the APB access completes may see the old or the
-@@ -814,7 +874,9 @@
+@@ -817,7 +877,9 @@
     * - ``cfg_addr[8:0]``, ``cfg_wdata[31:0]``
       - in
       - Bit 8 set: page word ``cfg_addr[7:0]``. Otherwise 0 ``CONTROL``,
