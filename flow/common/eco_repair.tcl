@@ -65,24 +65,30 @@ proc slower_flavour {master} {
 # block takes 15 to 30 minutes.
 if {$eco_new_cells} {
   repair_design -slew_margin $eco_slew_margin -cap_margin 10 {*}$eco_design_options
+}
+
+# The driver of a net whose loads still see too slow an edge takes a faster flavour, within the
+# margin where no cell may be added, and after repair_design for a pin over the limit itself, since
+# repair_design leaves a long net to an output port buffer alone.
+if {$eco_new_cells} {
+  set slew_limit $max_slew
 } else {
-  # no new cells: the driver of a net whose loads see too slow an edge takes a faster flavour
   set slew_limit [expr {(1 - $eco_slew_margin / 100.0) * $max_slew}]
-  set swapped 0
-  foreach pin [get_pins -hierarchical *] {
-    if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] < $slew_limit} continue
-    foreach driver [get_pins -of_objects [get_nets -quiet -of_objects $pin]] {
-      if {[get_property $driver direction] ne "output"} continue
-      set cell [get_cells -of_objects $driver]
-      set faster [faster_flavour [get_property $cell ref_name]]
-      if {$faster ne ""} {
-        [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster $faster]
-        incr swapped
-      }
+}
+set swapped 0
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] < $slew_limit} continue
+  foreach driver [get_pins -of_objects [get_nets -quiet -of_objects $pin]] {
+    if {[get_property $driver direction] ne "output"} continue
+    set cell [get_cells -of_objects $driver]
+    set faster [faster_flavour [get_property $cell ref_name]]
+    if {$faster ne ""} {
+      [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster $faster]
+      incr swapped
     }
   }
-  puts "eco slew: $swapped drivers swapped to a faster flavour"
 }
+puts "eco slew: $swapped drivers swapped to a faster flavour"
 if {$eco_new_cells} {
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 {*}$eco_setup_options
 }
