@@ -64,7 +64,7 @@
       "+test=reset_pulses +seed=7",
       "+test=frames +seed=8",
       "+test=random +seed=9 +rate_check=1 +rates",
-      "+test=full_table,lone_hits +seed=10 +lone_seed=17",
+      "+test=full_table,lone_hits,fill_hits +seed=10 +lone_seed=17",
       "+test=races +seed=11",
       "+test=set_misses,busy_slice,fill_burst +seed=14 +fill_seed=16"
     ]

@@ -12,7 +12,7 @@ RUNS = [
     "+test=resets +seed=6",
     "+test=reset_pulses +seed=7",
     "+test=random +seed=9",
-    "+test=full_table,lone_hits +seed=10 +lone_seed=17",
+    "+test=full_table,lone_hits,fill_hits +seed=10 +lone_seed=17",
     "+test=port_resets,apb_resets,low_room +seed=12",
     "+test=hot_slice +seed=13",
     "+test=set_misses,busy_slice,fill_burst +seed=14 +fill_seed=16",
@@ -29,7 +29,7 @@ SLICE_RUNS = [
     "+test=reset_pulses +seed=7",
     "+test=frames +seed=8",
     "+test=random +seed=9",
-    "+test=full_table,lone_hits +seed=10 +lone_seed=17",
+    "+test=full_table,lone_hits,fill_hits +seed=10 +lone_seed=17",
     "+test=races +seed=11",
     "+test=set_misses,busy_slice,fill_burst +seed=14 +fill_seed=16",
 ]

@@ -16,6 +16,9 @@ module afu_top_tb;
 
   localparam int LONE_MINIMUM = 200;
 
+  // quads that one cluster may hold in a slice before its port closes
+  localparam int CLUSTER_CAP = 3 * PMT_ENTRIES / 8;
+
   // longest spell of rsp_ready low in the answer order check, see run_answer_order
   int order_spell = 200;
 
@@ -195,6 +198,11 @@ module afu_top_tb;
   int lone_checked = 0;
   int lone_slow = 0;
   longint last_transfer = 0;
+
+  // hits of one slice sent together by the fill_hits step, with the cycle of each transfer and first rsp_valid
+  bit burst_ids [CLUSTERS][logic [15:0]];
+  longint burst_accepted[$];
+  longint burst_answered[$];
 
   // scheduler
   shade_job jobs[$];
@@ -451,6 +459,15 @@ module afu_top_tb;
         report_error($sformatf("cluster %0d id %04h key %05h slice %0d: lone hit took %0d cycles (accepted at %0d)",
                                cluster, id, quad.key, slice_of(quad.key), latency, quad.accepted));
       end
+    end
+
+    if (burst_ids[cluster].exists(id)) begin
+      burst_ids[cluster].delete(id);
+      if (quad.shading_seen || quad.joined_live_entry) begin
+        report_error($sformatf("bench: burst quad %04h of key %05h was not a hit", id, quad.key));
+      end
+      burst_accepted.push_back(quad.accepted);
+      burst_answered.push_back(first_valid);
     end
 
     // a hit: no shading of its key between request and response
@@ -3341,6 +3358,189 @@ module afu_top_tb;
       end
     endtask
 
+    // Cluster 2 sends three hits of the slice in consecutive cycles and the other cluster one hit in the second of
+    // them. Once the first hit of cluster 2 has entered, the other cluster comes first in turn, so the last hit of
+    // cluster 2 waits behind its own in the second older window entry. The slice must take a waiting quad in every
+    // cycle, so the answers leave one a cycle, none earlier than HIT_UNHINDERED cycles after its transfer.
+    task send_burst(input int slice, input int other, ref logic [19:0] keys[$]);
+      logic [127:0] data;
+      logic [19:0] key;
+      longint expected;
+      longint start;
+
+      burst_accepted.delete();
+      burst_answered.delete();
+      for (int n = 0; n < 4; n++) begin
+        int cluster;
+        cluster = (n == 3) ? other : 2;
+        if (n == 3) begin
+          @(posedge clk);
+        end
+        key = keys[4 * slice + n];
+        data = build_quad(cluster, key, key_rate(key));
+        burst_ids[cluster][quad_id(data)] = 1'b1;
+        send_queue[cluster].push_back(data);
+      end
+      start = cycle;
+      while (burst_answered.size() < 4 && cycle - start < 200) begin
+        @(posedge clk);
+      end
+      if (burst_answered.size() < 4) begin
+        report_error($sformatf("burst of slice %0d: %0d of 4 hits answered in 200 cycles", slice, burst_answered.size()));
+        return;
+      end
+
+      for (int i = 0; i < 4; i++) begin
+        for (int j = i + 1; j < 4; j++) begin
+          if (burst_answered[j] < burst_answered[i]) begin
+            longint swap;
+            swap = burst_answered[i];
+            burst_answered[i] = burst_answered[j];
+            burst_answered[j] = swap;
+            swap = burst_accepted[i];
+            burst_accepted[i] = burst_accepted[j];
+            burst_accepted[j] = swap;
+          end
+        end
+      end
+      expected = 0;
+      for (int i = 0; i < 4; i++) begin
+        if (burst_accepted[i] + 1 + HIT_UNHINDERED > expected) begin
+          expected = burst_accepted[i] + 1 + HIT_UNHINDERED;
+        end
+        if (burst_answered[i] != expected) begin
+          report_error($sformatf("burst of slice %0d: hit accepted at %0d answered from %0d, expected from %0d", slice,
+                                 burst_accepted[i], burst_answered[i], expected));
+        end
+        expected++;
+      end
+    endtask
+
+    // Two clusters hold rsp_ready low until their replays have filled their answer stores, so that no replay of
+    // theirs can be granted, and their held misses of one slice are then completed one a cycle. The slice's tag
+    // fills wait for a free slot while the other two clusters send hits of it, which no fill may delay.
+    task run_fill_hits();
+      logic [19:0] warm[$];
+      logic [19:0] filler[$];
+      logic [19:0] fresh[$];
+      int stalled[2];
+      int lone[2];
+      int rounds;
+      int turn;
+      int sent;
+      int checked_before;
+      int slow_before;
+
+      rounds = 16;
+      if ($value$plusargs("fill_hit_rounds=%d", rounds)) begin
+      end
+      latency_min = 20;
+      latency_max = 30;
+      credit_delay_max = 2;
+      credit_limit = MAX_CREDITS;
+      fail_percent = 0;
+      for (int c = 0; c < CLUSTERS; c++) begin
+        offer_percent[c] = 100;
+      end
+      wait_open();
+      map_default_pages();
+      set_ready(READY_ALWAYS, 100);
+
+      for (int s = 0; s < SLICES; s++) begin
+        pick_keys(s, 4, warm);
+      end
+      foreach (warm[i]) begin
+        send_quad(i % CLUSTERS, warm[i], key_rate(warm[i]));
+      end
+      drain(5000);
+
+      sent = 0;
+      checked_before = lone_checked;
+      slow_before = lone_slow;
+      for (int round = 0; round < rounds; round++) begin
+        bit releasing;
+        int slice;
+        int other;
+        slice = round % SLICES;
+        other = (slice + 1 + $urandom_range(0, SLICES - 2)) % SLICES;
+
+        // cluster 2 sends hits in every round, with one of clusters 0, 1 and 3
+        lone[0] = 2;
+        lone[1] = (round % 3 == 2) ? 3 : round % 3;
+        stalled[0] = (lone[1] == 0) ? 1 : 0;
+        stalled[1] = (lone[1] == 3) ? 1 : 3;
+        foreach (stalled[k]) begin
+          ready_mode[stalled[k]] = READY_LOW;
+        end
+
+        // replays of another slice take every answer slot of the stalled clusters
+        filler.delete();
+        fresh.delete();
+        pick_keys(other, 16, filler);
+        pick_keys(slice, 2 * (CLUSTER_CAP - 1), fresh);
+        hold_new_jobs = 1'b1;
+        foreach (filler[i]) begin
+          send_quad(stalled[i % 2], filler[i], key_rate(filler[i]));
+        end
+        foreach (fresh[i]) begin
+          send_quad(stalled[i % 2], fresh[i], key_rate(fresh[i]));
+        end
+        foreach (filler[i]) begin
+          wait_request(filler[i], 1, 3000);
+        end
+        foreach (fresh[i]) begin
+          wait_request(fresh[i], 1, 3000);
+        end
+        hold_new_jobs = 1'b0;
+        foreach (filler[i]) begin
+          complete_now(filler[i], 2'd0);
+          wait_cycles(1);
+        end
+        wait_cycles(60);
+
+        releasing = 1'b1;
+        fork
+          begin
+            wait_cycles($urandom_range(0, 6));
+            foreach (fresh[i]) begin
+              complete_now(fresh[i], 2'd0);
+              wait_cycles(1);
+            end
+            wait_cycles(2 * fresh.size() + 8);
+            releasing = 1'b0;
+          end
+        join_none
+
+        wait_cycles($urandom_range(4, 12));
+        send_burst(slice, lone[1], warm);
+
+        // one hit open at a time, with a gap of up to three cycles after each answer
+        turn = 0;
+        while (releasing) begin
+          int cluster;
+          cluster = lone[turn % 2];
+          if (queued_quads() == 0 && open_quads[lone[0]].num() == 0 && open_quads[lone[1]].num() == 0
+              && rsp_valid[cluster] == 1'b0 && cycle - last_transfer >= 3 + $urandom_range(0, 3)) begin
+            logic [127:0] data;
+            logic [19:0] key;
+            key = warm[4 * slice + $urandom_range(0, 3)];
+            data = build_quad(cluster, key, key_rate(key));
+            lone_ids[cluster][quad_id(data)] = 1'b1;
+            send_queue[cluster].push_back(data);
+            sent++;
+            turn++;
+          end
+          @(posedge clk);
+        end
+
+        set_ready(READY_ALWAYS, 100);
+        drain(5000);
+      end
+      credit_delay_max = 4;
+      $display("fill hits: %0d rounds, %0d single hits sent, %0d checked, %0d not of %0d cycles", rounds, sent,
+               lone_checked - checked_before, lone_slow - slow_before, HIT_UNHINDERED);
+    endtask
+
     // quads that meet a completion while its entry starts its replays
     task run_races();
       latency_min = 20;
@@ -4017,6 +4217,7 @@ module afu_top_tb;
           "hot_slice": steps.run_hot_slice();
           "fill_burst": steps.run_fill_burst();
           "lone_hits": steps.run_lone_hits();
+          "fill_hits": steps.run_fill_hits();
           "port_resets": steps.run_port_resets();
           "apb_resets": steps.run_apb_resets();
           "low_room": steps.run_low_room();
