@@ -6,9 +6,11 @@ placed copies of the hard block ``afu_slice``. The die is 373.7 by 439.0 um,
 with signals on M2 to M7 and the power mesh on M8 and M9. The behaviour at
 the pins is given in the interface specification.
 
-Neither level is signed off. The views come from the routed layouts of runs
-``slice-12`` and ``top-23`` on the present RTL (hand-off of commit
-``d6b8f98``), whose sign-off runs fail on the items under `Open items`_.
+The slice is signed off on the present RTL (run ``slice-13``), and the top
+(run ``top-24``) is not, on the items under `Open items`_. ``make handoff``
+has not yet written the views of these layouts. Its last run (commit
+``d6b8f98``) holds ``slice-12`` and ``top-23``, on the RTL before the hit
+latency bound, whose slice lacks the ``in_waiting`` pin.
 
 Pins
 ----
@@ -197,24 +199,22 @@ feed points are listed in the top's sign-off configuration and printed by
    * - Figure
      - Value
      - Run
-   * - IR drop in the top, ``VDD`` / ``VSS``
-     - 1.45% / 1.87% (limit 2%)
-     - ``top-15`` sign-off
-   * - IR drop in a slice
-     - 0.64% (limit 1%)
-     - ``slice10b-signoff``
+   * - IR drop in the top, ``VSS``
+     - 2.0087% (limit 2%), ``VDD`` within the limit
+     - ``top-24`` sign-off
+   * - IR drop in a slice, ``VDD`` / ``VSS``
+     - 0.85% / 0.91% (limit 1%)
+     - ``slice-13`` sign-off
    * - power at TT with the testbench's workload
-     - 412.3 mW, of which 389.4 mW in the slices' macros
-     - ``top-15`` sign-off
+     - 420.4 mW, each slice counted at 49.2 mW
+     - ``top-24`` and ``slice-13`` sign-off
 
 IR analysis takes the macros at fixed figures: 4 mW for each tag way, 3 mW for
 the page table and 5 mW for the miss list, which is 24 mW for each slice and
 192 mW for the unit. In sign-off's power analysis with the workload's
 activity the macros draw about twice as much. That figure rests on the kit's
-typical-only macro views and is an estimate. These figures come from earlier
-layouts with the same grid. Power and IR were not run on ``slice-12`` and
-``top-23``, because sign-off takes their activity from the workload run,
-which fails on its listed hit.
+typical-only macro views and is an estimate. The top's drop on ``VSS`` is
+0.0087 points over its share, at ``u_slice_3``, and stands as a listed miss.
 
 Views
 -----
@@ -316,38 +316,37 @@ Each item below is listed in ``signoff/pending`` or in the README's targets.
      - Figure
      - Meaning for the SoC
    * - top setup
-     - -122.4 ps at SS and -20.3 ps at TT (``q<c>_rsp_ready`` into the
-       response heads), outputs -115.8 ps at SS and -31.1 ps at TT
-       (``top-23`` sign-off)
+     - -84.3 ps at SS (``q<c>_rsp_ready`` into the response heads), outputs
+       -82.2 ps at SS; hold met in every mode and corner (``top-24``
+       sign-off)
      - The top's layout does not run at 900 MHz at SS. Flavour swaps are
        the only repair after the route, and no sizing closes these paths.
-   * - top hold
-     - -9.9 ps at FF on ``scan_in[0]`` and ``scan_in[1]`` into
-       ``u_slice_0`` (``top-23`` sign-off)
-     - In shift at FF the first flop of two slice chains can take the next
-       bit early. Every other hold, removal and shift setup check is met.
    * - routing, DRC, LVS of the top
-     - LVS clean; 16 router markers where wires touch the blocked margins
-       beside the slices' obstructions; DRC 4,332 markers, all M4.W.3 on the
-       slices' own vias over their nested memory macros, whose metal exists
-       only in the macros' LEF views (``top-23`` sign-off)
+     - LVS clean; 2 router markers where an output net touches the blocked
+       margin beside ``u_slice_5``; DRC not judged on ``top-24``
+       (``top-23``: 4,332 markers, all M4.W.3 on the slices' own vias over
+       their nested memory macros, whose metal exists only in the macros'
+       LEF views)
      - The top's GDS is not signed off. Its LEF, timing models and netlists
        serve for floorplanning and timing.
+   * - IR drop of the top
+     - 2.0087% on ``VSS`` against 2% (``top-24`` sign-off)
+     - The bump grid below must be at least as dense, and the drop stands
+       0.0087 points over the top's share.
    * - slew
-     - 97 pins over 0.32 ns at SS, the inputs of output port buffers at the
-       south pins behind long port wires (``top-23`` sign-off)
+     - 107 pins over 0.32 ns at SS, the inputs of output port buffers at the
+       south pins behind long port wires (``top-24`` sign-off)
      - Output edges at the pins are slower than the kit's limit.
    * - flat timing across both levels
-     - func setup -122.4 ps at SS and -31.1 ps at TT, hold -6.4 ps at FF;
-       shift setup -11.4 ps at SS and hold -5.9 ps at FF
-       (``make checks-flat`` on ``slice-12`` and ``top-23``)
-     - The timing models alone do not show the shift setup miss, which runs
-       from ``scan_en`` through the slice's own scan-enable buffers with half
-       the shift period outside the pin.
+     - func setup -84.3 ps at SS, hold -8.6 ps at SS in both modes (a slice's
+       shading request register into the top's arbiter); TT and FF pass
+       (``make checks-flat`` on ``slice-13`` and ``top-24``)
+     - The timing models put that hold path on the met side; flat timing is
+       the figure to trust.
    * - workload rate
-     - 3,896 to 3,912 quads per 1000 cycles on the peak traffic against
-       3,950, 3,633 to 3,709 on the frame workload (workload run, seeds 1 to
-       40)
+     - 3,913 quads per 1000 cycles on the peak traffic against 3,950
+       (workload run, seed 1; 3,907 to 3,913 over seeds 1 to 5), 3,677 on
+       the frame workload
      - The four request ports together take 3.9 quads a cycle on warm tags
        and 3.6 to 3.7 on foveated frames, less at frame starts, where misses
        fill the pending-miss tables.
@@ -359,12 +358,12 @@ Each item below is listed in ``signoff/pending`` or in the README's targets.
      - Size the texture pipes' latency FIFO for 32 cycles. Eight hits for one
        idle slice within two cycles already take up to 12.
    * - top cells
-     - 46,897 synthesized, 42,043 of them logic cells against sign-off's
+     - 48,331 synthesized, 43,065 of them logic cells against sign-off's
        ceiling of 42,000 and the specification's 28,000
      - The die is 373.7 by 439.0 um rather than the planned 355 by 380 um.
    * - slice utilization
-     - 54.6% at the start against 52%, in the outline frozen at RTL freeze
-       (``slice-12``)
+     - 54.2% at the start against 52%, in the outline frozen at RTL freeze
+       (``slice-13``)
      - None: the slice's outline, pins and die area are those of the
        frozen floorplan.
    * - sign-off record

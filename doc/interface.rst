@@ -510,9 +510,9 @@ bound derives it). A miss has no bound.
 Quads of one cluster for one slice enter that slice in the order of their
 transfer. Among quads of different clusters for one slice, the quad transferred
 earliest enters first, where each quad's age is counted in cycles from its
-transfer up to 31, so quads that have waited 31 cycles or more are of equal
-age.
-Quads of equal age enter in turn: the first in the order ``c + 1``, ``c + 2``,
+transfer up to 31, so quads transferred at one edge, and quads that have waited
+31 cycles or more, are of equal age. Quads of equal age enter in turn: the
+first in the order ``c + 1``, ``c + 2``,
 ``c + 3``, ``c`` (modulo 4) enters, where ``c`` is the cluster of the last quad
 that entered that slice (cluster 0 is first after a main reset). Tag fills,
 page-table accesses and replays leave the turn where it is. A quad takes part
