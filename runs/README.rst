@@ -381,6 +381,42 @@ clock tree. The records below the table give the cause and the fix.
      - 0 (M7 at 10.65%)
      - 16 router markers after 20 passes (68 min on seven threads); DRC 4,332 markers of M4.W.3 only; LVS clean
      - 54,213 cells placed
+   * - ``rtl-9``
+     - ``afu_top``, ``afu_slice``
+     - bench of the RTL with the hit bound (fills only in slots that no claim can meet, ages to 31)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - slice 29,720 cells synthesized; top 43,065 logic cells
+   * - ``slice-13``
+     - ``afu_slice``
+     - RTL of ``rtl-9`` in the frozen outline: floorplan to views, sign-off
+     - +5.1 after the tree; -33.1 at global route; +15.5 after the repair stage; +8.6 at sign-off
+     - 0 after the tree; -64.5 at global route
+     - -5.9 after the tree; +2.1 at global route; +0.6 at FF at sign-off
+     - 0
+     - 0 router markers (21 min on seven threads); DRC and LVS clean
+     - 29,720 cells synthesized, 54.2% starting utilization
+   * - ``top-24``
+     - ``afu_top``
+     - RTL of ``rtl-9`` on ``slice-13``: synthesis to final, sign-off
+     - -0.6 placed; -113.7 after the tree; -53.2 at global route; -94.1 at the final stage; -84.3 at sign-off
+     - -26,768; -7,946; -29,758
+     - +13.4 after the tree; +15.0 at global route; met at sign-off
+     - 0 (M7 at 11.0%)
+     - 2 router markers (32 min on ten threads, 21.8 GB); LVS clean
+     - 48,331 cells synthesized, 54,794 final
+   * - ``eco-5``
+     - ``afu_slice_eco``
+     - rate-check ECO on ``slice-13``: round, repair, final, sign-off
+     - +17.2 at the final stage
+     - 0
+     - +0.7 at FF at the final stage
+     - not reported (incremental)
+     - 0 router markers (33 min on four threads); DRC and LVS clean
+     - 119 cells added, none moved
    * - ``top-10``
      - ``afu_top``
      - placement trial, quad port registers at the die edge
@@ -595,6 +631,14 @@ Records
 ``top-22.rst``
    The top of ``rtl-8`` on ``slice-12`` with the port wires out of the
    channels and a buffer at each slice clock pin.
+
+``rtl-9.rst``
+   The hit latency bound: tag fills only in slots that no claim can meet,
+   ages to 31, and the figures before and after.
+
+``slice-13.rst``, ``top-24.rst``, ``eco-5.rst``
+   Both levels and the ECO slice laid out once on the RTL of ``rtl-9``, with
+   their sign-off runs.
 
 ``top-23.rst``
    The LVS shorts of ``top-22``'s route in the margins of the tree-stage
