@@ -323,10 +323,9 @@ Each item below is listed in ``signoff/pending`` or in the README's targets.
        the only repair after the route, and no sizing closes these paths.
    * - routing, DRC, LVS of the top
      - LVS clean; 2 router markers where an output net touches the blocked
-       margin beside ``u_slice_5``; DRC not judged on ``top-24``
-       (``top-23``: 4,332 markers, all M4.W.3 on the slices' own vias over
-       their nested memory macros, whose metal exists only in the macros'
-       LEF views)
+       margin beside ``u_slice_5``; DRC 4,244 markers, all M4.W.3 on the
+       slices' own vias over their nested memory macros, whose metal exists
+       only in the macros' LEF views (``top-24`` sign-off)
      - The top's GDS is not signed off. Its LEF, timing models and netlists
        serve for floorplanning and timing.
    * - IR drop of the top

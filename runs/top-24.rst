@@ -98,8 +98,13 @@ items, while the slice's and the ECO slice's sign-off runs, a clean clone's
 CI run and the flat timing check shared the machine. The routing item, run again on
 its own, found the two markers of the detailed route (``rules/Short/M6``,
 ``net21139`` against the margin at ``u_slice_5``'s east edge) and LVS of the
-same GDS is clean. DRC was run again on its own and had not ended when this record was
-written, so it is not judged on this layout.
+same GDS is clean. DRC, run again on its own, breaks one rule item only::
+
+   OPEN  drc          3 of 4 items passed, 3008 s
+           fail rule/M4.W.3: 4244 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+
+the class that ``top-23`` showed (4,332 markers), on the slices' macro-grid
+vias over their nested memory macros, listed as a fault of the command.
 
 The project's own checks on this database and ``slice-13``'s: the scan shift
 of all 36 chains passes; the targets pass (channels 10.8 um, spine at 20.5%,

@@ -49,9 +49,10 @@ into the response heads, -82.2 ps on their outputs), 107 slew pins at the
 south output buffers, a static drop of 2.0087% on VSS against 2%, the listed
 cell count, the two route markers of its detailed route, its slice master (its
 database also holds the tree-stage views' master that it was placed on) and
-the bench goals. DRC was not judged on this layout: its run of that item alone
-had not ended at landing, and the pending list keeps `top-23`'s figure for it
-(a fault of the command).
+the bench goals. DRC, run on its own, breaks one rule item only, M4.W.3 (4,244
+markers on the slices' vias over their nested memory macros, whose metal
+sign-off merges only at the slice level), which stands in the pending list as
+a fault of the command.
 
 The bench passes on both levels and both revisions with every run of its
 lists, so sign-off now reads the workload run's goals, which stay outside the
@@ -102,7 +103,7 @@ mends of `rtl-8` and the hit bound of `rtl-9`.
 | top static IR drop | 2% | 2.0087% on VSS (miss by 0.0087 points), VDD within it | `top-24` sign-off (`--only power,ir,levels`) |
 | top outline | two rows of four slices, channels at most 12 um | 373.7 x 439.0 um, channels 10.8 um; global route without overflow, M7 at 11.0% | `top-24` |
 | top clock balance | spine and slice registers at one mean arrival | after the tree, against the final views, slices 3.6 ps early at SS and 18.8 ps late at FF, balanced on their mean; slice clock pins at 26.2 to 26.4 ps of edge at SS against the views' 40 ps | `top-24` |
-| top routing, DRC, LVS | clean | LVS clean; 2 route markers, one M6 short of an output net with the blocked margin at `u_slice_5`'s east edge; DRC not judged on `top-24` (`top-23`: 4,332 markers of M4.W.3 only, on the slices' vias over their nested memory macros, listed as a fault of the command) | `top-24` sign-off |
+| top routing, DRC, LVS | clean | LVS clean; 2 route markers, one M6 short of an output net with the blocked margin at `u_slice_5`'s east edge; DRC 4,244 markers, all M4.W.3 on the slices' vias over their nested memory macros, listed as a fault of the command | `top-24` sign-off |
 | flat timing across the hierarchy | met in every corner and mode | func setup -84.3 ps at SS (the top's response paths) and hold -8.6 ps at SS in both modes (`u_slice_0`'s shading request register into the arbiter); TT and FF pass in both modes (miss) | `make checks-flat` on `slice-13` and `top-24` |
 | SLVT share | at most 35% | slice 9.6% (`slice-13` final); top 18.7% (`top-24` final), 11.1% of the whole unit | final reports, `make checks-targets` on `top-24` |
 | slice starting utilization, aspect | 52%, 1:2 | 54.2% in the outline frozen at RTL freeze, 75.6 x 151.2 um core (miss) | `slice-13` |
