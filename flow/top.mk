@@ -57,7 +57,7 @@ $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/floorplan.odb flow/top/place.tcl flow/comm
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.odb flow/top/cts.tcl flow/top/clock_balance.tcl flow/top/scan_order.tcl flow/top/slice_obstructions.tcl $(TOP_SLICE_VIEWS)/afu_slice_SS.lib $(TOP_SLICE_VIEWS)/afu_slice.lef $(TOP_COMMON)
 	$(call TOP_RUN,cts,flow/top/cts.tcl)
 
-$(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/cts.odb flow/top/global_route.tcl $(TOP_COMMON)
+$(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/cts.odb flow/top/global_route.tcl flow/top/clock_balance.tcl flow/top/channel_layers.tcl $(TOP_COMMON)
 	$(call TOP_RUN,global_route,flow/top/global_route.tcl)
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb flow/top/route.tcl $(TOP_COMMON)

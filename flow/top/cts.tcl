@@ -72,6 +72,7 @@ lassign [$register_root getLocation] split_x split_y
 
 # gated branches against the ungated registers, with placement wires
 balance_gated_branches -placement
+report_gated_branches -placement
 
 # slice branch
 # One buffer at the split and one for each half of the spine, which feeds a buffer beside each of

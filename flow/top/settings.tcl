@@ -46,6 +46,14 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L
 set slice_pin_buffer BUFx16f_ASAP7_75t_L
 set hold_margin 15
+# Offsets (ps) after the ungated mean for the registers behind clock gates (flow/top/clock_balance.tcl).
+# The response heads take rsp_ready from the south pins across the slice row and also drive the
+# response pins across it, and their paths from the answer slots stay inside the spine. On top-24
+# the head gate of cluster 3 ended 92 ps before the port budgets' reference at SS, and its input
+# paths missed by 84 ps, while the output paths missed by 82 ps on wires that the router had run on
+# M3 and M5 in the slices' margins. With those layers closed there, the heads are given a small
+# part of the output paths' slack.
+set gated_offsets {*u_head_clock_gate* 25.0}
 set tree_repair_iterations 300
 
 # routing: signals to M7, M8 and M9 carry the mesh
@@ -57,7 +65,9 @@ set clock_layers M4-M7
 # upper layers take more of the wire.
 set route_adjustment {M2 0.6 M3 0.5 M4 0.15 M5 0.1 M6 0.1 M7 0.1}
 # vertical layers closed in the channels beside the slices (flow/top/channel_layers.tcl)
-set channel_adjustment {M3 1.0 M5 1.0}
+set channel_adjustment {M3 1.0 M5 0.9}
+# and in the slices' side margins beside them
+set margin_adjustment {M3 1.0 M5 1.0}
 # ROUTE_END_ITERATION bounds a trial route, whose layout is then judged with the markers left
 set route_end_iteration [expr {[info exists ::env(ROUTE_END_ITERATION)] ? $::env(ROUTE_END_ITERATION) : 20}]
 
