@@ -356,17 +356,33 @@
    assign count_inc_entry = walk_entry_q;
 --- a/rtl/top/afu_top_regs.sv
 +++ b/rtl/top/afu_top_regs.sv
-@@ -30,7 +30,8 @@
-     DRAIN,
-     EPOCH_WRITE,
+@@ -24,16 +24,20 @@
+   localparam logic [8:0] CFG_EPOCH = 9'd1;
+   localparam logic [8:0] CFG_DROPPED = 9'd2;
+ 
++  // Bit numbers of the one-hot state, in the order that synthesis chose for revision A.
++  // CONTROL_WRITE has a flop of its own and holds all six bits low.
+   typedef enum logic [2:0] {
+     IDLE,
+-    APB_CONFIG,
+-    DRAIN,
+-    EPOCH_WRITE,
      CLEAR_WRITE,
 -    CLEAR_WAIT
++    DRAIN,
++    APB_CONFIG,
 +    CLEAR_WAIT,
-+    CONTROL_WRITE
++    EPOCH_WRITE
    } state_t;
  
-   state_t state_q;
-@@ -41,6 +42,9 @@
+-  state_t state_q;
++  logic [5:0]  state_q;
++  logic [5:0]  state_next;
++  logic        control_write_q;
+ 
+   logic [19:0] epoch_q;
+   logic [19:0] epoch_pending_q;
+@@ -41,6 +45,9 @@
    logic        epoch_change_q;
    logic        clear_pending_q;
    logic        clear_active_q;
@@ -376,97 +392,212 @@
    logic        access_pending_q;
    logic [7:0]  target_q;
    logic [7:0]  done_seen_q;
-@@ -87,6 +91,9 @@
+@@ -66,27 +73,79 @@
+   // an access waits out the clear after reset, which also writes the page words. register accesses
+   // are served during a commanded clear, so that CONTROL reads 1 then
+   logic needs_bus;
++  logic access_held;
+ 
+   assign needs_bus = is_page || (is_dropped && !access_write);
+-  assign serve = access_pending_q && !starting
+-                 && (state_q == IDLE || state_q == DRAIN || (state_q == CLEAR_WAIT && !needs_bus));
++  assign access_held = access_pending_q && !starting;
++  assign serve = access_held && (state_q[IDLE] || state_q[DRAIN] || (state_q[CLEAR_WAIT] && !needs_bus));
+   assign config_done = (done_seen_q | cfg_done) == target_q;
+ 
+   // the drain counts empty windows and idle slices from its own start, over several cycles,
+   // because a claim of the last cycle reaches cfg_idle only through the slice and the spine
+   // registers
+   logic quiet;
++  logic drained;
++  logic drain_start;
++  logic to_control;
+ 
+   assign quiet = windows_empty && &cfg_idle;
+   assign settled = settle_q == 5'd16;
+ 
++  // drain of a rate check change
++  assign drained = state_q[DRAIN] && !access_held && quiet_q == 3'd4 && !epoch_change_q;
++  assign drain_start = state_q[IDLE] && !access_held && control_change_q;
++  assign to_control = drained && !clear_pending_q;
++
++  // The next state repeats the terms of revision A's netlist one for one, because revision B's
++  // layout is proved equal to this RTL register by register. The IDLE and DRAIN terms are
++  // therefore also held off by the APB_CONFIG and EPOCH_WRITE bits.
++  logic config_or_epoch;
++
++  assign config_or_epoch = state_q[APB_CONFIG] || state_q[EPOCH_WRITE];
++
++  always_comb begin
++    state_next[IDLE] = !rst_n
++                       || (!drain_start
++                           && ((state_q[IDLE] && !config_or_epoch
++                                && (serve ? !needs_bus : !(epoch_change_q || clear_pending_q)))
++                               || (config_or_epoch && config_done)
++                               || (state_q[CLEAR_WAIT] && quiet_q == 3'd4)))
++                       || (control_write_q && config_done);
++    state_next[CLEAR_WRITE] = rst_n && !to_control
++                              && ((state_q[CLEAR_WRITE] && !config_done)
++                                  || (state_q[DRAIN] && !config_or_epoch && !serve && quiet_q == 3'd4
++                                      && !epoch_change_q));
++    state_next[DRAIN] = rst_n
++                        && (drain_start
++                            || (!config_or_epoch
++                                && ((state_q[IDLE] && !serve && (epoch_change_q || clear_pending_q))
++                                    || (state_q[DRAIN] && (serve ? !needs_bus : quiet_q != 3'd4)))));
++    state_next[APB_CONFIG] = rst_n
++                             && ((!config_or_epoch && (state_q[IDLE] || state_q[DRAIN]) && serve && needs_bus)
++                                 || (state_q[APB_CONFIG] && !config_done));
++    state_next[CLEAR_WAIT] = rst_n
++                             && ((state_q[CLEAR_WRITE] && config_done)
++                                 || (state_q[CLEAR_WAIT] && quiet_q != 3'd4));
++    state_next[EPOCH_WRITE] = rst_n
++                              && ((state_q[DRAIN] && !config_or_epoch && !serve && quiet_q == 3'd4
++                                   && epoch_change_q)
++                                  || (state_q[EPOCH_WRITE] && !config_done));
++  end
++
++  always_ff @(posedge clk) begin
++    state_q <= state_next;
++  end
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+-      state_q <= IDLE;
+       epoch_q <= '0;
        epoch_change_q <= 1'b0;
        clear_pending_q <= 1'b0;
        clear_active_q <= 1'b0;
 +      rate_check_q <= 1'b0;
 +      rate_pending_q <= 1'b0;
 +      control_change_q <= 1'b0;
++      control_write_q <= 1'b0;
        access_pending_q <= 1'b0;
        access_done <= 1'b0;
        cfg_valid <= '0;
-@@ -128,6 +135,14 @@
+@@ -128,22 +187,21 @@
          clear_pending_q <= 1'b1;
        end
  
-+      // the rate check changes only in a drained unit, like the epoch
-+      if (serve && access_write && is_control) begin
-+        rate_pending_q <= access_wdata[1];
-+        if (access_wdata[1] != rate_pending_q) begin
-+          control_change_q <= 1'b1;
-+        end
-+      end
-+
-       case (state_q)
-         IDLE, DRAIN: begin
-           if (serve) begin
-@@ -141,7 +156,7 @@
-               access_done <= 1'b1;
-             end
-           end else if (state_q == IDLE) begin
--            if (epoch_change_q || clear_pending_q) begin
-+            if (epoch_change_q || clear_pending_q || control_change_q) begin
-               quiet_q <= '0;
-               state_q <= DRAIN;
-             end
-@@ -153,9 +168,15 @@
-               epoch_change_q <= 1'b0;
-               state_q <= EPOCH_WRITE;
-             end else begin
--              clear_pending_q <= 1'b0;
--              clear_active_q <= 1'b1;
--              state_q <= CLEAR_WRITE;
-+              rate_check_q <= rate_pending_q;
-+              control_change_q <= 1'b0;
-+              if (clear_pending_q) begin
-+                clear_pending_q <= 1'b0;
-+                clear_active_q <= 1'b1;
-+                state_q <= CLEAR_WRITE;
-+              end else begin
-+                state_q <= CONTROL_WRITE;
-+              end
-             end
-           end
-         end
-@@ -177,6 +198,11 @@
-             state_q <= CLEAR_WAIT;
-           end
-         end
-+        CONTROL_WRITE: begin
-+          if (config_done) begin
-+            state_q <= IDLE;
-+          end
-+        end
-         CLEAR_WAIT: begin
+-      case (state_q)
+-        IDLE, DRAIN: begin
++      // unique keeps the case parallel, as revision A's recoded case was
++      unique case (1'b1)
++        state_q[IDLE], state_q[DRAIN]: begin
            if (serve) begin
              access_pending_q <= 1'b0;
-@@ -197,8 +223,9 @@
+             if (needs_bus) begin
+               cfg_valid <= is_page && access_write ? 8'hff : (is_page ? 8'h01 : 8'h01 << access_address[2:0]);
+               target_q <= is_page && access_write ? 8'hff : (is_page ? 8'h01 : 8'h01 << access_address[2:0]);
+               done_seen_q <= '0;
+-              state_q <= APB_CONFIG;
+             end else begin
+               access_done <= 1'b1;
+             end
+-          end else if (state_q == IDLE) begin
+-            if (epoch_change_q || clear_pending_q) begin
++          end else if (state_q[IDLE]) begin
++            if (epoch_change_q || clear_pending_q || control_change_q) begin
+               quiet_q <= '0;
+-              state_q <= DRAIN;
+             end
+           end else if (quiet_q == 3'd4) begin
+             cfg_valid <= 8'hff;
+@@ -151,54 +209,57 @@
+             done_seen_q <= '0;
+             if (epoch_change_q) begin
+               epoch_change_q <= 1'b0;
+-              state_q <= EPOCH_WRITE;
+-            end else begin
++            end else if (clear_pending_q) begin
+               clear_pending_q <= 1'b0;
+               clear_active_q <= 1'b1;
+-              state_q <= CLEAR_WRITE;
+             end
+           end
+         end
+-        APB_CONFIG: begin
++        state_q[APB_CONFIG]: begin
+           if (config_done) begin
+             access_done <= 1'b1;
+-            state_q <= IDLE;
+           end
+         end
+-        EPOCH_WRITE: begin
++        state_q[EPOCH_WRITE]: begin
+           if (config_done) begin
+             epoch_q <= epoch_issue_q;
+-            state_q <= IDLE;
+           end
+         end
+-        CLEAR_WRITE: begin
++        state_q[CLEAR_WRITE]: begin
+           quiet_q <= '0;
+-          if (config_done) begin
+-            state_q <= CLEAR_WAIT;
+-          end
+         end
+-        CLEAR_WAIT: begin
++        state_q[CLEAR_WAIT]: begin
+           if (serve) begin
+             access_pending_q <= 1'b0;
+             access_done <= 1'b1;
+           end
+           if (quiet_q == 3'd4) begin
+             clear_active_q <= 1'b0;
+-            state_q <= IDLE;
+           end
+         end
+         default: begin
+-          state_q <= IDLE;
++          // CONTROL_WRITE
+         end
+       endcase
++
++      // The rate check changes only in a drained unit, like the epoch. control_change_q and
++      // rate_check_q take plain logic rather than an enable, so that synthesis gives them the names
++      // of the layout's flops.
++      if (serve && access_write && is_control) begin
++        rate_pending_q <= access_wdata[1];
++      end
++      control_change_q <= (serve && access_write && is_control && access_wdata[1] != rate_pending_q)
++                          || (control_change_q && !drained);
++      rate_check_q <= (drained && rate_pending_q) || (!drained && rate_check_q);
++      control_write_q <= to_control || (control_write_q && !config_done);
+     end
+   end
+ 
    // register reads
    logic closed_by_drain;
  
 -  assign closed_by_drain = epoch_change_q || clear_pending_q || state_q == DRAIN || state_q == EPOCH_WRITE
 -                           || state_q == CLEAR_WRITE || state_q == CLEAR_WAIT;
-+  assign closed_by_drain = epoch_change_q || clear_pending_q || control_change_q || state_q == DRAIN
-+                           || state_q == EPOCH_WRITE || state_q == CLEAR_WRITE || state_q == CLEAR_WAIT
-+                           || state_q == CONTROL_WRITE;
++  assign closed_by_drain = epoch_change_q || clear_pending_q || control_change_q || state_q[DRAIN]
++                           || state_q[EPOCH_WRITE] || state_q[CLEAR_WRITE] || state_q[CLEAR_WAIT] || control_write_q;
    assign closed = closed_by_drain || starting;
  
    logic [31:0] read_value;
-@@ -207,6 +234,7 @@
-     read_value = '0;
-     if (is_control) begin
-       read_value[0] = clear_pending_q || clear_active_q;
-+      read_value[1] = rate_check_q;
-     end else if (is_epoch) begin
-       read_value[19:0] = epoch_q;
-     end else if (is_status) begin
-@@ -228,7 +256,7 @@
-     end else if (state_q == DRAIN && quiet_q == 3'd4) begin
+@@ -225,15 +286,20 @@
+       cfg_addr <= is_page ? {1'b1, access_address[7:0]} : CFG_DROPPED;
+       cfg_wdata <= access_wdata;
+       access_rdata <= read_value;
+-    end else if (state_q == DRAIN && quiet_q == 3'd4) begin
++    end else if (state_q[DRAIN] && quiet_q == 3'd4) begin
        cfg_write <= 1'b1;
        cfg_addr <= epoch_change_q ? CFG_EPOCH : CFG_CONTROL;
 -      cfg_wdata <= epoch_change_q ? {12'b0, epoch_pending_q} : 32'd1;
 +      cfg_wdata <= epoch_change_q ? {12'b0, epoch_pending_q} : {30'd0, rate_pending_q, clear_pending_q};
        epoch_issue_q <= epoch_pending_q;
      end
-     if (state_q == APB_CONFIG && |cfg_done && target_q != 8'hff) begin
+-    if (state_q == APB_CONFIG && |cfg_done && target_q != 8'hff) begin
++    if (state_q[APB_CONFIG] && |cfg_done && target_q != 8'hff) begin
+       access_rdata <= cfg_rdata;
+     end
++
++    // CONTROL bit 1 reads the rate check in force
++    if (serve && is_control) begin
++      access_rdata[1] <= rate_check_q;
++    end
+   end
+ 
+   // Every check also waits for the reset pin, because the synchronized reset starts at random in
