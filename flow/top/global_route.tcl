@@ -51,29 +51,24 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators > $reports/electrical_unrepaired.rpt
 
+# setup, then hold, against the global route's wires
+repair_timing -setup -setup_margin $setup_margin -repair_tns 20 -max_iterations $tree_repair_iterations -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+
 # The gated branches again, on the global route's wires: on top-24 the response heads' branches
 # ended 55 ps before and 37 ps after the mean that the tree stage had balanced them to on placement
-# wires. One round, measured before the incremental route starts, and the new buffers routed.
+# wires. One round, measured before the incremental route starts, which then takes the new buffers
+# and the legalizer's moves with their resistance weighed. It follows the repairs, because repair_timing after an incremental
+# route stops with EST-0104, so the later hold check is the repair on the extracted route.
 source flow/top/clock_balance.tcl
 report_gated_branches -global_routing
 global_route -start_incremental
 balance_gated_branches current route {1}
 detailed_placement
-global_route -end_incremental -resistance_aware -congestion_report_file $reports/congestion_balance.rpt
+global_route -end_incremental -resistance_aware -congestion_report_file $reports/congestion_timing.rpt
 estimate_parasitics -global_routing
 report_gated_branches -global_routing
 source_constraints $constraints
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_tns -digits 1
-
-# setup, then hold, against the global route's wires, and the legalizer's moves routed again
-# with their resistance weighed, as in the first global route
-repair_timing -setup -setup_margin $setup_margin -repair_tns 20 -max_iterations $tree_repair_iterations -verbose
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -resistance_aware -congestion_report_file $reports/congestion_timing.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_tns -digits 1
