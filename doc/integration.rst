@@ -2,12 +2,12 @@ Integration notes
 =================
 
 hornfels-afu is delivered as one hard block, ``afu_top``, which contains eight
-placed copies of the hard block ``afu_slice``. The die is 373.7 by 439.0 um,
+placed copies of the hard block ``afu_slice``. The die is 373.68 by 439.56 um,
 with signals on M2 to M7 and the power mesh on M8 and M9. The behaviour at
 the pins is given in the interface specification.
 
 The slice is signed off on the present RTL (run ``slice-13``), and the top
-(run ``top-24``) is not, on the items under `Open items`_. ``make handoff``
+(run ``top-25``) is not, on the items under `Open items`_. ``make handoff``
 has not yet written the views of these layouts. Its last run (commit
 ``d6b8f98``) holds ``slice-12`` and ``top-23``, on the RTL before the hit
 latency bound, whose slice lacks the ``in_waiting`` pin.
@@ -200,14 +200,14 @@ feed points are listed in the top's sign-off configuration and printed by
      - Value
      - Run
    * - IR drop in the top, ``VSS``
-     - 2.0087% (limit 2%), ``VDD`` within the limit
-     - ``top-24`` sign-off
+     - 2.0086% (limit 2%), ``VDD`` within the limit
+     - ``top-25`` sign-off
    * - IR drop in a slice, ``VDD`` / ``VSS``
      - 0.85% / 0.91% (limit 1%)
      - ``slice-13`` sign-off
    * - power at TT with the testbench's workload
-     - 420.4 mW, each slice counted at 49.2 mW
-     - ``top-24`` and ``slice-13`` sign-off
+     - 420.5 mW, each slice counted at 49.2 mW
+     - ``top-25`` and ``slice-13`` sign-off
 
 IR analysis takes the macros at fixed figures: 4 mW for each tag way, 3 mW for
 the page table and 5 mW for the miss list, which is 24 mW for each slice and
@@ -316,30 +316,36 @@ Each item below is listed in ``signoff/pending`` or in the README's targets.
      - Figure
      - Meaning for the SoC
    * - top setup
-     - -84.3 ps at SS (``q<c>_rsp_ready`` into the response heads), outputs
-       -82.2 ps at SS; hold met in every mode and corner (``top-24``
-       sign-off)
+     - -50.5 ps at SS (``q<c>_rsp_ready`` into the response heads), outputs
+       -51.3 ps at SS; hold -5.4 ps at FF on two endpoints
+       (``q3_req_data[31]`` into its window register) (``top-25`` sign-off)
      - The top's layout does not run at 900 MHz at SS. Flavour swaps are
        the only repair after the route, and no sizing closes these paths.
    * - routing, DRC, LVS of the top
-     - LVS clean; 2 router markers where an output net touches the blocked
-       margin beside ``u_slice_5``; DRC 4,244 markers, all M4.W.3 on the
-       slices' own vias over their nested memory macros, whose metal exists
-       only in the macros' LEF views (``top-24`` sign-off)
+     - LVS clean; 1 router marker where a net touches ``u_slice_5``'s M6
+       obstruction at its east edge (``top-25`` sign-off); DRC breaks M4.W.3
+       only on the slices' own vias over their nested memory macros, whose
+       metal exists only in the macros' LEF views (``top-24``)
      - The top's GDS is not signed off. Its LEF, timing models and netlists
        serve for floorplanning and timing.
    * - IR drop of the top
-     - 2.0087% on ``VSS`` against 2% (``top-24`` sign-off)
+     - 2.0086% on ``VSS`` against 2% (``top-25`` sign-off)
      - The bump grid below must be at least as dense, and the drop stands
        0.0087 points over the top's share.
+   * - outline
+     - 164,255 um2 against the outline of 164,200 um2 frozen at RTL freeze
+       (``top-24`` and ``top-25``)
+     - The spine is one row pair taller than planned since the slice gained
+       its ``in_waiting`` pin; the next floorplan must hold it at 106.38 um.
    * - slew
-     - 107 pins over 0.32 ns at SS, the inputs of output port buffers at the
-       south pins behind long port wires (``top-24`` sign-off)
+     - 57 pins over 0.32 ns at SS, the inputs of output port buffers at the
+       south pins behind long port wires, and one driver 0.06 fF over its
+       capacitance limit (``top-25`` sign-off)
      - Output edges at the pins are slower than the kit's limit.
    * - flat timing across both levels
-     - func setup -84.3 ps at SS, hold -8.6 ps at SS in both modes (a slice's
-       shading request register into the top's arbiter); TT and FF pass
-       (``make checks-flat`` on ``slice-13`` and ``top-24``)
+     - func setup -72.8 ps at SS, hold -15.6 ps at SS in both modes (a
+       slice's shading request register into the top's arbiter), hold -5.4 ps
+       at TT and FF (``make checks-flat`` on ``slice-13`` and ``top-25``)
      - The timing models put that hold path on the met side; flat timing is
        the figure to trust.
    * - workload rate

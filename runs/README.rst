@@ -417,6 +417,33 @@ clock tree. The records below the table give the cause and the fix.
      - not reported (incremental)
      - 0 router markers (33 min on four threads); DRC and LVS clean
      - 119 cells added, none moved
+   * - ``eco-6``
+     - ``afu_top_eco``
+     - rate-check ECO on ``top-24``: round, repair, final, partial sign-off
+     - -87.3 at the final stage; -76.4 at sign-off
+     - -28,211
+     - +7.2 at FF at the final stage
+     - not reported (incremental)
+     - 2 router markers (41 min on seven threads, 24.5 GB); LVS clean
+     - 79 cells added, none moved
+   * - ``top-25``
+     - ``afu_top``
+     - RTL of ``rtl-9`` on ``slice-13``, margins closed on M3 and M5, heads clocked late: floorplan to final, sign-off
+     - -110.9 after the tree; -13.3 at global route; -59.7 at the final stage; -50.5 at sign-off
+     - -17,842; -230; -10,396
+     - -1.0 after the tree; -8.6 at global route; -5.4 at FF at sign-off
+     - 0 (M7 at 14.8%)
+     - 1 router marker (47 min on eight threads, 20.9 GB); LVS clean
+     - 54,410 cells final
+   * - ``eco-7``
+     - ``afu_top_eco``
+     - rate-check ECO on ``top-25``: round, repair, final, sign-off
+     - -63.1 at the final stage
+     - -9,622
+     - -1.6 at FF at the final stage
+     - not reported (incremental)
+     - 1 router marker (62 min on five threads, 24.0 GB)
+     - 82 cells added, none moved
    * - ``top-10``
      - ``afu_top``
      - placement trial, quad port registers at the die edge
@@ -639,6 +666,17 @@ Records
 ``slice-13.rst``, ``top-24.rst``, ``eco-5.rst``
    Both levels and the ECO slice laid out once on the RTL of ``rtl-9``, with
    their sign-off runs.
+
+``eco-6.rst``
+   The top's ECO on ``top-24``, and the patch's register block written as the
+   ECO's circuit so that equivalence proves the layout.
+
+``top-25.rst``
+   The top laid out again with its port wires kept off the slices' margins
+   and the response heads clocked late, with its sign-off.
+
+``eco-7.rst``
+   The top's ECO on ``top-25``, with its sign-off.
 
 ``top-23.rst``
    The LVS shorts of ``top-22``'s route in the margins of the tree-stage

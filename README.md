@@ -36,23 +36,30 @@ and such lone hits 7 cycles in about one of eight; now the longest measured is
 pins showed (the ports at reset, the rotating choices, the way of a miss, the
 slice's rotating picks).
 
-Both levels and the ECO slice are laid out on this RTL once, and their
-sign-off runs are recorded in `runs/slice-13.rst`, `runs/top-24.rst` and
+Both levels and the ECO slice are laid out on this RTL, and their sign-off
+runs are recorded in `runs/slice-13.rst`, `runs/top-25.rst` and
 `runs/eco-5.rst`. The slice's run on commit `a6049d5` ends in SIGNOFF PASS (29
 checks passed, its figures in `runs/signoff.csv`): setup +8.6 ps at SS and
 hold +0.6 ps at FF after extraction, power 49.2 mW, static drop 0.85% and
 0.91% against 1%, DRC and LVS clean, equivalence, gate-level runs, coverage
-and mutants. The top's run (`top-24`) passes LVS, equivalence, structure,
-crossings, clocks, constraints, exceptions, corners, the bench, coverage and
-power (420.4 mW), and fails on setup at SS (-84.3 ps from `q<c>_rsp_ready`
-into the response heads, -82.2 ps on their outputs), 107 slew pins at the
-south output buffers, a static drop of 2.0087% on VSS against 2%, the listed
-cell count, the two route markers of its detailed route, its slice master (its
-database also holds the tree-stage views' master that it was placed on) and
-the bench goals. DRC, run on its own, breaks one rule item only, M4.W.3 (4,244
-markers on the slices' vias over their nested memory macros, whose metal
-sign-off merges only at the slice level), which stands in the pending list as
-a fault of the command.
+and mutants. The top was laid out again as `top-25` (`runs/top-25.rst`) from
+its floorplan on the slice's final views, with the slices' side margins closed
+on M3 and M5 for the global route and the response heads clocked 25 ps after
+the mean. Its sign-off passes LVS, equivalence, structure, crossings, the
+slice master, corners, parasitics, power, the bench, coverage, mutants and
+gate-level runs, and fails on setup at SS (-50.5 ps from `q<c>_rsp_ready` into
+the response heads and -51.3 ps on their outputs, against -84.3 and -82.2 ps
+in `top-24`), hold on two endpoints (-5.4 ps at FF, `q3_req_data[31]` into its
+window register), 57 slew pins at the south output buffers (107 in `top-24`)
+and one driver 0.06 fF over its capacitance limit, a static drop of 2.0086%
+on VSS against 2%, its one route marker (a short with `u_slice_5`'s
+obstruction), the listed cell count, the bench goals, and the die area: the
+die is 164,255 um2 against the 164,200 um2 frozen at RTL freeze, because the
+floorplan sized the spine one row pair taller once the slice gained its
+`in_waiting` pin, as in `top-24`, where that goal's miss went unlisted. DRC
+runs on its own, as in `top-24` (one rule item, M4.W.3, on the slices' vias
+over their nested memory macros, listed as a fault of the command); its run on
+`top-25` is in `runs/top-25.rst`.
 
 The bench passes on both levels and both revisions with every run of its
 lists, so sign-off now reads the workload run's goals, which stay outside the
@@ -73,8 +80,14 @@ sign-off (`runs/eco-5.rst`) meets setup and hold, proves equivalence to the
 patched RTL, is LVS and DRC clean, and passes the bench, coverage, mutants,
 gate-level runs, power and IR. Its sign-off ends in SIGNOFF PASS (30 checks
 passed, commit `29795fc`, its figures in `runs/signoff.csv`), so revision B of
-the slice is signed off. The top's ECO was not laid out on `top-24`, so the
-second revision of the top is neither laid out nor signed off on this RTL.
+the slice is signed off. On the top the ECO was laid out on `top-24`
+(`runs/eco-6.rst`), where its equivalence check failed: the patch gave the new
+CONTROL_WRITE state a seventh value of the state enum, which synthesis recoded
+into other bits than the ECO's own flop. The patch's register block is now
+written as the circuit that the ECO builds (commit `009da4c`), and
+equivalence then passes. The ECO on `top-25` (`runs/eco-7.rst`) adds 82
+cells, moves none and routes to the base's one marker; its sign-off is
+recorded there.
 `make handoff` was not run on these layouts; its last run wrote the views of
 `slice-12` and `top-23` at commit `d6b8f98`.
 
@@ -87,37 +100,37 @@ mends of `rtl-8` and the hit bound of `rtl-9`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| peak rate on warm tags (`bench_quads_per_kcycle`) | at least 3950 | 3,913 on seed 1 (miss); 3,907 to 3,913 over seeds 1 to 5; frame workload 3,677, whose frame starts bound it at about 3,800 | sign-off of `slice-13` and `top-24`; `runs/bench-7.rst`; refusals in `runs/bench-6.rst` |
-| longest hit (`bench_max_hit_cycles`) | at most 11 | 12 cycles in the workload run (miss); the design's own bound is 32 cycles (plan, hit latency bound), and the bench measures at most 17 (up to 16 in `hot_slice`, 11 to 14 in the workload over seeds 1 to 7, 13 to 17 with completions of the hit's slice one a cycle) | sign-off of `slice-13` and `top-24`; `runs/rtl-9.rst` |
-| bench runs | all pass | every run on both levels and both revisions | sign-off of `slice-13`, `top-24` and `eco-5`; `signoff run --only design,bench` on commit `d58d75d` |
+| peak rate on warm tags (`bench_quads_per_kcycle`) | at least 3950 | 3,913 on seed 1 (miss); 3,907 to 3,913 over seeds 1 to 5; frame workload 3,677, whose frame starts bound it at about 3,800 | sign-off of `slice-13` and `top-25`; `runs/bench-7.rst`; refusals in `runs/bench-6.rst` |
+| longest hit (`bench_max_hit_cycles`) | at most 11 | 12 cycles in the workload run (miss); the design's own bound is 32 cycles (plan, hit latency bound), and the bench measures at most 17 (up to 16 in `hot_slice`, 11 to 14 in the workload over seeds 1 to 7, 13 to 17 with completions of the hit's slice one a cycle) | sign-off of `slice-13` and `top-25`; `runs/rtl-9.rst` |
+| bench runs | all pass | every run on both levels and both revisions | sign-off of `slice-13`, `top-25`, `eco-5` and `eco-7`; `signoff run --only design,bench` on commit `d58d75d` |
 | mutants | 85% of all, 70% of control | slice 26 of 30, 19 of 20 in control; top 26 of 30, 18 of 20 in control (pass) | `signoff run --only mutants` on commits `e8c6b51` (slice) and `3e1501c` (top), `runs/bench-7.rst` |
-| coverage | 90% lines and branches | top 99.6% and 98.8%, slice 99.1% and 98.8% (pass) | sign-off of `slice-13` and `top-24` |
+| coverage | 90% lines and branches | top 99.6% and 98.8%, slice 99.1% and 98.8% (pass) | sign-off of `slice-13` and `top-25` |
 | slice cells | about 26,000 (ceiling 52,000) | 29,720 synthesized (sign-off's count) | `slice-13` sign-off |
-| top cells | about 14,000 (ceiling 28,000; sign-off allows 42,000 at synthesis) | 48,331 synthesized, 43,065 logic cells (miss, over sign-off's ceiling by 1,065); 54,794 in `top-24`'s final database; by unit on `top-16`'s netlist: response FIFOs 21,572, allocator and claim buses 13,410, admission 3,558, issue windows 2,043, APB 1,810, port registers 1,088, answer lanes 958, other 2,133 | `top-24` sign-off; `make cells-by-unit` on `top-16` (plan, Sizes) |
+| top cells | about 14,000 (ceiling 28,000; sign-off allows 42,000 at synthesis) | 48,331 synthesized, 43,065 logic cells (miss, over sign-off's ceiling by 1,065); 54,410 in `top-25`'s final database; by unit on `top-16`'s netlist: response FIFOs 21,572, allocator and claim buses 13,410, admission 3,558, issue windows 2,043, APB 1,810, port registers 1,088, answer lanes 958, other 2,133 | `top-25` sign-off; `make cells-by-unit` on `top-16` (plan, Sizes) |
 | slice setup at SS | met after extraction | +8.6 ps | `slice-13` sign-off |
 | slice hold at FF | met after extraction | +0.6 ps | `slice-13` sign-off |
 | slice compare and resolve margin | at least 60 ps at SS | compare 228.0 ps, resolve 71.6 ps after extraction (pass) | `make checks-margin` on `slice-13`'s final database |
-| top setup at SS, placed | WNS no worse than -55 ps | -0.6 ps after the placement's repair | `top-24` |
-| top setup at SS, global route | | -53.2 ps, TNS -7,946 ps, hold +15.0 ps after the repair, no overflow, M7 at 11.0% | `top-24` |
-| top setup and hold after extraction | met | func setup -84.3 ps at SS (492 endpoints, `q3_rsp_ready` into the response heads), outputs -82.2 ps at SS (the heads to `q<c>_rsp_data`), hold met in every mode and corner (miss) | `top-24` sign-off |
-| top static IR drop | 2% | 2.0087% on VSS (miss by 0.0087 points), VDD within it | `top-24` sign-off (`--only power,ir,levels`) |
-| top outline | two rows of four slices, channels at most 12 um | 373.7 x 439.0 um, channels 10.8 um; global route without overflow, M7 at 11.0% | `top-24` |
-| top clock balance | spine and slice registers at one mean arrival | after the tree, against the final views, slices 3.6 ps early at SS and 18.8 ps late at FF, balanced on their mean; slice clock pins at 26.2 to 26.4 ps of edge at SS against the views' 40 ps | `top-24` |
-| top routing, DRC, LVS | clean | LVS clean; 2 route markers, one M6 short of an output net with the blocked margin at `u_slice_5`'s east edge; DRC 4,244 markers, all M4.W.3 on the slices' vias over their nested memory macros, listed as a fault of the command | `top-24` sign-off |
-| flat timing across the hierarchy | met in every corner and mode | func setup -84.3 ps at SS (the top's response paths) and hold -8.6 ps at SS in both modes (`u_slice_0`'s shading request register into the arbiter); TT and FF pass in both modes (miss) | `make checks-flat` on `slice-13` and `top-24` |
-| SLVT share | at most 35% | slice 9.6% (`slice-13` final); top 18.7% (`top-24` final), 11.1% of the whole unit | final reports, `make checks-targets` on `top-24` |
+| top setup at SS, placed | WNS no worse than -55 ps | -0.6 ps after the placement's repair | `top-24` (not reported in `top-25`) |
+| top setup at SS, global route | | -13.3 ps, TNS -230 ps, hold -8.6 ps after the repair and the second balance, no overflow, M7 at 14.8% | `top-25` |
+| top setup and hold after extraction | met | func setup -50.5 ps at SS (242 endpoints, `q2_rsp_ready` into the response heads), outputs -51.3 ps at SS (239 endpoints, the heads to `q<c>_rsp_data`), hold -5.4 ps at FF on two endpoints (miss); `top-24`: -84.3 and -82.2 ps, hold met | `top-25` sign-off |
+| top static IR drop | 2% | 2.0086% on VSS (miss by 0.0086 points), VDD within it | `top-25` sign-off |
+| top outline | two rows of four slices, channels at most 12 um, at most 164,200 um2 | 373.68 x 439.56 um, 164,255 um2 (miss by 55 um2, the spine one row pair taller), channels 10.8 um; global route without overflow, M7 at 14.8% | `top-25` |
+| top clock balance | spine and slice registers at one mean arrival | after the tree, against the final views, slices 5.4 ps early at SS and 17.2 ps late at FF; after routing, flat timing puts the slices' registers 27.5 ps before the spine's at SS, while sign-off's port budgets count from a mean 48 ps after the spine's (miss, cause not found) | `top-25`, `make checks-flat` |
+| top routing, DRC, LVS | clean | LVS clean; 1 route marker, an M6 short of a net with `u_slice_5`'s obstruction at its east edge; DRC in `runs/top-25.rst` (`top-24`: 4,244 markers, all M4.W.3, listed as a fault of the command) | `top-25` sign-off |
+| flat timing across the hierarchy | met in every corner and mode | func setup -72.8 ps at SS (the top's response paths), hold -15.6 ps at SS in both modes (`u_slice_<n>`'s shading request registers into the arbiter) and -5.4 ps at TT and FF (miss) | `make checks-flat` on `slice-13` and `top-25` |
+| SLVT share | at most 35% | slice 9.6% (`slice-13` final); top 18.5% (`top-25` final), 11.1% of the whole unit | final reports, `make checks-targets` on `top-25` |
 | slice starting utilization, aspect | 52%, 1:2 | 54.2% in the outline frozen at RTL freeze, 75.6 x 151.2 um core (miss) | `slice-13` |
 | slice clock insertion at SS | | 321.7 ps mean over the slice's registers at SS, from its final report | `slice-13` |
-| port-register skew | sign-off's bar | slice and top pass | `slice-13` and `top-24` sign-off |
-| top power | reported | 420.4 mW at TT with the workload's activity, each slice counted at its own 49.2 mW | `top-24` sign-off |
-| static IR drop | 1% slice, 2% top | slice 0.85% VDD, 0.91% VSS (pass); top as above | `slice-13` and `top-24` sign-off |
+| port-register skew | sign-off's bar | slice and top pass | `slice-13` and `top-25` sign-off |
+| top power | reported | 420.5 mW at TT with the workload's activity, each slice counted at its own 49.2 mW | `top-25` sign-off |
+| static IR drop | 1% slice, 2% top | slice 0.85% VDD, 0.91% VSS (pass); top as above | `slice-13` and `top-25` sign-off |
 | DRC, LVS, routing | clean | slice: DRC and LVS clean, no router marker | `slice-13` sign-off |
-| slew, capacitance, fanout | within Liberty's and the SDC's limits | slice: pass; top: 107 pins over the slew limit at SS, inputs of the south output buffers (miss) | `slice-13` and `top-24` sign-off |
-| equivalence | proved | both levels' netlists equal to their RTL after routing | `slice-13` and `top-24` sign-off |
+| slew, capacitance, fanout | within Liberty's and the SDC's limits | slice: pass; top: 57 pins over the slew limit at SS, inputs of the south output buffers, and one driver at 46.14 fF against 46.08 fF (miss) | `slice-13` and `top-25` sign-off |
+| equivalence | proved | both levels' netlists equal to their RTL after routing; the ECO top equal to the patched RTL | `slice-13`, `top-25` and `eco-7` sign-off |
 | ECO slice (`afu_slice_eco`) | the same limits, at most 300 cells added or moved | no router or DRC marker, LVS clean, slew within the limit, setup +10.0 ps at SS and hold +0.7 ps at FF, equivalence to the patched RTL proved, 119 cells added and none moved; SIGNOFF PASS | `eco-5` sign-off |
 | ECO top (`afu_top_eco`) | the same limits | not laid out on `top-24` (its round on `top-23` routed to 25 markers, `eco-4`) | `eco-4` |
 | four-state reset simulation | no control output unknown | pass, with every control output read 1 ps after each reset falls | `make checks-reset` on the RTL of `rtl-9` |
-| scan shift simulation | every chain | slice pass on `slice-13`'s final database (4 chains); top pass on `top-24`'s final database (36 chains) | `make checks-scan-slice`, `make checks-scan-top` |
+| scan shift simulation | every chain | slice pass on `slice-13`'s final database (4 chains); top pass on `top-25`'s final database (36 chains) | `make checks-scan-slice`, `make checks-scan-top` |
 
 Open items and their reasons stand in `signoff/pending`.
 
@@ -136,12 +149,12 @@ Icarus Verilog, KLayout, Python 3, and Debian's `rumur` for the protocol models.
 | `make slice-place slice-report` | the slice flow through detailed placement, with reports |
 | `make slice-cts slice-route slice-final slice-views` | the slice's clock tree, global and detailed routing, fill and GDS, and its views for the top; `make slice-views-cts` writes early views from the clock tree's database |
 | `make top-place top-report` | the top flow through placement on the slice abstract, with reports at placement and global route |
-| `make top-cts top-global-route top-route top-eco top-final top-signoff` | the top's clock tree (with the scan chains ordered after it), global route with its repair, detailed route, repair on the extracted route by flavour swaps, final stage with the slice's GDS merged, and its sign-off (`top-24` ran through all of them, `runs/top-24.rst`) |
+| `make top-cts top-global-route top-route top-eco top-final top-signoff` | the top's clock tree (with the scan chains ordered after it), global route with its repair, detailed route, repair on the extracted route by flavour swaps, final stage with the slice's GDS merged, and its sign-off (`top-25` ran through all of them, `runs/top-25.rst`) |
 | `make checks` | the project's own checks: scan shift, four-state reset, flat timing, targets, the slice's ECO margin (`doc/checks.rst`) |
 | `make handoff` | the hand-off views of each level in `build/handoff` (database, GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF per corner, SDC per mode) with a manifest |
 | `make cells-by-unit` | the top's cells by unit from its synthesized netlist and a routed database |
 | `make eco-src eco-slice eco-slice-final eco-slice-signoff eco-slice-checks` | the ECO revision: the patches in `eco/` applied to a copy, the slice's ECO stage on its final database, its GDS, sign-off and own checks |
-| `make signoff` | every level to GDS and its sign-off, then the own checks. It has not been run through in one go. The detailed routes took 21 minutes in `slice-13` (seven threads) and 32 minutes in `top-24` (ten threads, 21.8 GB at its peak) |
+| `make signoff` | every level to GDS and its sign-off, then the own checks. It has not been run through in one go. The detailed routes took 21 minutes in `slice-13` (seven threads) and 47 minutes in `top-25` (eight threads, 20.9 GB at its peak) |
 
 Trial settings, read from the environment: `ROUTE_END_ITERATION` bounds the
 detailed route of either level (`slice-8` used 1, `top-9` 0),
