@@ -40,4 +40,18 @@ Sign-off
 --------
 
 The sign-off run (``make eco-top-signoff`` with every check but DRC, seven
-threads) was running when this record was first written.
+threads, the patch of ``009da4c``) passes LVS, equivalence to the patched RTL
+(6 of 6), the frozen items (no old cell moved, the four flops on the ungated
+tree), structure, crossings, placement, grid, parasitics, corners, power, the
+bench (16 of 16), coverage, gate-level runs (24 of 24) and mutants (which
+failed only on their pending row, now removed). It keeps the base's misses::
+
+   fail setup/func/SS: -0.053476 ns, q2_rsp_ready to gen_response[2].u_fifo.rsp_data[99]; 240 of 18677 endpoints miss
+   fail output_setup/func/SS: -0.045192 ns, gen_response[2].u_fifo.rsp_data[41] to q2_rsp_data[41]; 220 of 587 endpoints miss
+   fail hold/func/FF: -0.004256 ns, q3_req_data[31] to gen_window[3].u_window.port_payload_q[15]; 1 of 18671 endpoints miss
+   fail slew/func/SS: 52 pins over; worst output20391/A 0.4431 ns (at most 0.32)
+   fail capacitance/func/SS: 1 pins over; worst _70508_/Y 46.21 fF (at most 46.08)
+   fail cells: 43043 cells (at most 42000), buffers and ties aside
+
+The checks after the grid (macros, IR, routing, levels, goals) had not ended
+when this record was first written, and DRC was not run on this layout.

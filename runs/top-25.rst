@@ -174,3 +174,10 @@ the spine's at SS, while the port budgets' reference in sign-off (650 ps at SS)
 stands 48 ps after the spine's mean; the two readings of the slices' clock
 differ by about 75 ps, and which one the views or the reference get wrong was
 not found.
+
+DRC
+---
+
+DRC ran on its own (``signoff run signoff/afu_top.toml --only drc`` on six
+threads) beside the ECO's sign-off, and had not ended when this record was
+first written.

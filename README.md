@@ -36,30 +36,28 @@ and such lone hits 7 cycles in about one of eight; now the longest measured is
 pins showed (the ports at reset, the rotating choices, the way of a miss, the
 slice's rotating picks).
 
-Both levels and the ECO slice are laid out on this RTL, and their sign-off
-runs are recorded in `runs/slice-13.rst`, `runs/top-25.rst` and
-`runs/eco-5.rst`. The slice's run on commit `a6049d5` ends in SIGNOFF PASS (29
-checks passed, its figures in `runs/signoff.csv`): setup +8.6 ps at SS and
+Both levels and both revisions are laid out on this RTL, and their sign-off
+runs are recorded in `runs/slice-13.rst`, `runs/eco-5.rst`, `runs/top-25.rst`
+and `runs/eco-7.rst`. The slice's run on commit `a6049d5` ends in SIGNOFF PASS
+(29 checks passed, its figures in `runs/signoff.csv`): setup +8.6 ps at SS and
 hold +0.6 ps at FF after extraction, power 49.2 mW, static drop 0.85% and
 0.91% against 1%, DRC and LVS clean, equivalence, gate-level runs, coverage
-and mutants. The top was laid out again as `top-25` (`runs/top-25.rst`) from
-its floorplan on the slice's final views, with the slices' side margins closed
-on M3 and M5 for the global route and the response heads clocked 25 ps after
-the mean. Its sign-off passes LVS, equivalence, structure, crossings, the
-slice master, corners, parasitics, power, the bench, coverage, mutants and
-gate-level runs, and fails on setup at SS (-50.5 ps from `q<c>_rsp_ready` into
-the response heads and -51.3 ps on their outputs, against -84.3 and -82.2 ps
-in `top-24`), hold on two endpoints (-5.4 ps at FF, `q3_req_data[31]` into its
-window register), 57 slew pins at the south output buffers (107 in `top-24`)
-and one driver 0.06 fF over its capacitance limit, a static drop of 2.0086%
-on VSS against 2%, its one route marker (a short with `u_slice_5`'s
-obstruction), the listed cell count, the bench goals, and the die area: the
-die is 164,255 um2 against the 164,200 um2 frozen at RTL freeze, because the
-floorplan sized the spine one row pair taller once the slice gained its
-`in_waiting` pin, as in `top-24`, where that goal's miss went unlisted. DRC
-runs on its own, as in `top-24` (one rule item, M4.W.3, on the slices' vias
-over their nested memory macros, listed as a fault of the command); its run on
-`top-25` is in `runs/top-25.rst`.
+and mutants. The top (`top-25`) is placed on the slice's final views, its
+global route keeps M3 and M5 out of the channels and the slices' side margins,
+and its response heads are clocked 25 ps after the spine's mean. Its sign-off
+passes LVS, equivalence, structure, crossings, the slice master, corners,
+parasitics, clocks, constraints, power (420.5 mW), the bench, coverage,
+mutants and gate-level runs, and fails on setup at SS (-50.5 ps from
+`q<c>_rsp_ready` into the response heads, -51.3 ps on their outputs), hold on
+two port registers (-5.4 ps at FF, `q3_req_data[31]`), 57 slew pins at the
+south output buffers and one driver 0.06 fF over its capacitance limit, a
+static drop of 2.0086% on VSS against 2%, one route marker (a short with
+`u_slice_5`'s obstruction), the listed cell count, the bench goals and the
+die area (164,255 um2 against the 164,200 um2 frozen at RTL freeze, because
+the floorplan sizes the spine from the slice's pins and `in_waiting` added a
+row pair). DRC runs on its own (`runs/top-25.rst`); on `top-24` it broke
+M4.W.3 only, on the slices' vias over their nested memory macros, listed as a
+fault of the command.
 
 The bench passes on both levels and both revisions with every run of its
 lists, so sign-off now reads the workload run's goals, which stay outside the
@@ -80,14 +78,11 @@ sign-off (`runs/eco-5.rst`) meets setup and hold, proves equivalence to the
 patched RTL, is LVS and DRC clean, and passes the bench, coverage, mutants,
 gate-level runs, power and IR. Its sign-off ends in SIGNOFF PASS (30 checks
 passed, commit `29795fc`, its figures in `runs/signoff.csv`), so revision B of
-the slice is signed off. On the top the ECO was laid out on `top-24`
-(`runs/eco-6.rst`), where its equivalence check failed: the patch gave the new
-CONTROL_WRITE state a seventh value of the state enum, which synthesis recoded
-into other bits than the ECO's own flop. The patch's register block is now
-written as the circuit that the ECO builds (commit `009da4c`), and
-equivalence then passes. The ECO on `top-25` (`runs/eco-7.rst`) adds 82
-cells, moves none and routes to the base's one marker; its sign-off is
-recorded there.
+the slice is signed off. On the top the ECO (`runs/eco-7.rst`) adds 82 cells
+to `top-25`, moves none, and routes to the base's one marker. The patch's
+register block is written as the circuit that the ECO builds, one-hot state
+bits and all (commit `009da4c`, `runs/eco-6.rst`), so that equivalence proves
+the layout register by register. The ECO's sign-off keeps the base's misses.
 `make handoff` was not run on these layouts; its last run wrote the views of
 `slice-12` and `top-23` at commit `d6b8f98`.
 
@@ -128,7 +123,7 @@ mends of `rtl-8` and the hit bound of `rtl-9`.
 | slew, capacitance, fanout | within Liberty's and the SDC's limits | slice: pass; top: 57 pins over the slew limit at SS, inputs of the south output buffers, and one driver at 46.14 fF against 46.08 fF (miss) | `slice-13` and `top-25` sign-off |
 | equivalence | proved | both levels' netlists equal to their RTL after routing; the ECO top equal to the patched RTL | `slice-13`, `top-25` and `eco-7` sign-off |
 | ECO slice (`afu_slice_eco`) | the same limits, at most 300 cells added or moved | no router or DRC marker, LVS clean, slew within the limit, setup +10.0 ps at SS and hold +0.7 ps at FF, equivalence to the patched RTL proved, 119 cells added and none moved; SIGNOFF PASS | `eco-5` sign-off |
-| ECO top (`afu_top_eco`) | the same limits | not laid out on `top-24` (its round on `top-23` routed to 25 markers, `eco-4`) | `eco-4` |
+| ECO top (`afu_top_eco`) | the same limits, at most 300 cells added or moved | 82 cells added, none moved, 1 route marker (the base's), setup -63.1 ps and hold -1.6 ps at FF at the final stage, equivalence to the patched RTL proved (miss, as the base) | `eco-7` |
 | four-state reset simulation | no control output unknown | pass, with every control output read 1 ps after each reset falls | `make checks-reset` on the RTL of `rtl-9` |
 | scan shift simulation | every chain | slice pass on `slice-13`'s final database (4 chains); top pass on `top-25`'s final database (36 chains) | `make checks-scan-slice`, `make checks-scan-top` |
 
