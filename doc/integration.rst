@@ -323,9 +323,9 @@ Each item below is listed in ``signoff/pending`` or in the README's targets.
        the only repair after the route, and no sizing closes these paths.
    * - routing, DRC, LVS of the top
      - LVS clean; 1 router marker where a net touches ``u_slice_5``'s M6
-       obstruction at its east edge (``top-25`` sign-off); DRC breaks M4.W.3
-       only on the slices' own vias over their nested memory macros, whose
-       metal exists only in the macros' LEF views (``top-24``)
+       obstruction at its east edge; DRC 4,439 markers, all M4.W.3 on the
+       slices' own vias over their nested memory macros, whose metal exists
+       only in the macros' LEF views (``top-25`` sign-off)
      - The top's GDS is not signed off. Its LEF, timing models and netlists
        serve for floorplanning and timing.
    * - IR drop of the top

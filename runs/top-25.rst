@@ -179,5 +179,11 @@ DRC
 ---
 
 DRC ran on its own (``signoff run signoff/afu_top.toml --only drc`` on six
-threads) beside the ECO's sign-off, and had not ended when this record was
-first written.
+threads, 3,050 s) and breaks one rule item only, under its pending row::
+
+   OPEN  drc          3 of 4 items passed, 3050 s
+           fail rule/M4.W.3: 4439 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+
+the class of ``top-24`` (4,244 markers), on the slices' macro-grid vias over
+their nested memory macros, on the 335 of the die's 1,672 windows that the
+deck ran on.

@@ -42,7 +42,8 @@ and `runs/eco-7.rst`. The slice's run on commit `a6049d5` ends in SIGNOFF PASS
 (29 checks passed, its figures in `runs/signoff.csv`): setup +8.6 ps at SS and
 hold +0.6 ps at FF after extraction, power 49.2 mW, static drop 0.85% and
 0.91% against 1%, DRC and LVS clean, equivalence, gate-level runs, coverage
-and mutants. The top (`top-25`) is placed on the slice's final views, its
+and mutants. The top (`top-25`, flow and constraints of commit `c007c0b`) is
+placed on the slice's final views, its
 global route keeps M3 and M5 out of the channels and the slices' side margins,
 and its response heads are clocked 25 ps after the spine's mean. Its sign-off
 passes LVS, equivalence, structure, crossings, the slice master, corners,
@@ -55,9 +56,10 @@ static drop of 2.0086% on VSS against 2%, one route marker (a short with
 `u_slice_5`'s obstruction), the listed cell count, the bench goals and the
 die area (164,255 um2 against the 164,200 um2 frozen at RTL freeze, because
 the floorplan sizes the spine from the slice's pins and `in_waiting` added a
-row pair). DRC runs on its own (`runs/top-25.rst`); on `top-24` it broke
-M4.W.3 only, on the slices' vias over their nested memory macros, listed as a
-fault of the command.
+row pair). DRC, run on its own, breaks one rule item only, M4.W.3 (4,439
+markers on the slices' vias over their nested memory macros, whose metal
+sign-off merges only at the slice level), which stands in the pending list as
+a fault of the command.
 
 The bench passes on both levels and both revisions with every run of its
 lists, so sign-off now reads the workload run's goals, which stay outside the
@@ -111,7 +113,7 @@ mends of `rtl-8` and the hit bound of `rtl-9`.
 | top static IR drop | 2% | 2.0086% on VSS (miss by 0.0086 points), VDD within it | `top-25` sign-off |
 | top outline | two rows of four slices, channels at most 12 um, at most 164,200 um2 | 373.68 x 439.56 um, 164,255 um2 (miss by 55 um2, the spine one row pair taller), channels 10.8 um; global route without overflow, M7 at 14.8% | `top-25` |
 | top clock balance | spine and slice registers at one mean arrival | after the tree, against the final views, slices 5.4 ps early at SS and 17.2 ps late at FF; after routing, flat timing puts the slices' registers 27.5 ps before the spine's at SS, while sign-off's port budgets count from a mean 48 ps after the spine's (miss, cause not found) | `top-25`, `make checks-flat` |
-| top routing, DRC, LVS | clean | LVS clean; 1 route marker, an M6 short of a net with `u_slice_5`'s obstruction at its east edge; DRC in `runs/top-25.rst` (`top-24`: 4,244 markers, all M4.W.3, listed as a fault of the command) | `top-25` sign-off |
+| top routing, DRC, LVS | clean | LVS clean; 1 route marker, an M6 short of a net with `u_slice_5`'s obstruction at its east edge; DRC 4,439 markers, all M4.W.3 on the slices' vias over their nested memory macros, listed as a fault of the command | `top-25` sign-off |
 | flat timing across the hierarchy | met in every corner and mode | func setup -72.8 ps at SS (the top's response paths), hold -15.6 ps at SS in both modes (`u_slice_<n>`'s shading request registers into the arbiter) and -5.4 ps at TT and FF (miss) | `make checks-flat` on `slice-13` and `top-25` |
 | SLVT share | at most 35% | slice 9.6% (`slice-13` final); top 18.5% (`top-25` final), 11.1% of the whole unit | final reports, `make checks-targets` on `top-25` |
 | slice starting utilization, aspect | 52%, 1:2 | 54.2% in the outline frozen at RTL freeze, 75.6 x 151.2 um core (miss) | `slice-13` |
