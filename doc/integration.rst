@@ -8,9 +8,8 @@ the pins is given in the interface specification.
 
 The slice is signed off on the present RTL (run ``slice-13``), and the top
 (run ``top-25``) is not, on the items under `Open items`_. ``make handoff``
-has not yet written the views of these layouts. Its last run (commit
-``d6b8f98``) holds ``slice-12`` and ``top-23``, on the RTL before the hit
-latency bound, whose slice lacks the ``in_waiting`` pin.
+wrote the views of ``slice-13`` and ``top-25`` at commit ``d26d509``, the
+base revision only.
 
 Pins
 ----

@@ -85,8 +85,8 @@ to `top-25`, moves none, and routes to the base's one marker. The patch's
 register block is written as the circuit that the ECO builds, one-hot state
 bits and all (commit `009da4c`, `runs/eco-6.rst`), so that equivalence proves
 the layout register by register. The ECO's sign-off keeps the base's misses.
-`make handoff` was not run on these layouts; its last run wrote the views of
-`slice-12` and `top-23` at commit `d6b8f98`.
+`make handoff` wrote the views of `slice-13` and `top-25` at commit `d26d509`
+(`build/handoff`, base revision only; the ECO levels were not handed off).
 
 **RTL freeze** is declared on the RTL of commit `65216dc` (the response
 store's age fix, `runs/rtl-1.rst`). Later RTL changes need a reason from a
