@@ -53,5 +53,7 @@ failed only on their pending row, now removed). It keeps the base's misses::
    fail capacitance/func/SS: 1 pins over; worst _70508_/Y 46.21 fF (at most 46.08)
    fail cells: 43043 cells (at most 42000), buffers and ties aside
 
-The checks after the grid (macros, IR, routing, levels, goals) had not ended
-when this record was first written, and DRC was not run on this layout.
+The static drop reads 2.0094% on VSS (14.1 mV at ``u_slice_3``) against 2%,
+and clocks, constraints and exceptions pass. The run's last checks (macros,
+routing, levels, goals, record) had not ended when this record was written,
+and DRC was not run on this layout.
