@@ -54,6 +54,18 @@ failed only on their pending row, now removed). It keeps the base's misses::
    fail cells: 43043 cells (at most 42000), buffers and ties aside
 
 The static drop reads 2.0094% on VSS (14.1 mV at ``u_slice_3``) against 2%,
-and clocks, constraints and exceptions pass. The run's last checks (macros,
-routing, levels, goals, record) had not ended when this record was written,
-and DRC was not run on this layout.
+and clocks, constraints and exceptions pass. The last checks::
+
+   FAIL  macros       fail lef/afu_slice: 12 differences from the LEF that the layout was made with
+   FAIL  routing      fail rules/Short/M6: 1 ... inst:u_slice_5 and net20102 at 179.686 161.232 um
+   FAIL  levels       fail afu_slice: build/signoff/afu_slice_eco/report.json says PASS, but changed since: build/eco/src/rtl/top/afu_top_regs.sv
+   FAIL  goals        fail bench_quads_per_kcycle: 3913; bench_max_hit_cycles: 12; die_area_um2: 1.6425e+05
+   SIGNOFF FAIL afu_top_eco (not signed off): 20 passed; failed: mutants, size, macros, routing, ir, slack, electrical, levels, goals, record; not applicable: antenna, rebuilt, faults; not run: drc
+
+The macros check compares the layout's slice master, which the ECO keeps from
+``top-25`` (the base slice's final views), with the ECO slice's LEF, whose
+obstructions differ on every layer; the two abstracts no longer agree since the
+ECO slice was routed again whole. The levels check finds the ECO slice's
+passing report older than the patch's register block, which the slice does
+not contain; the ECO slice's sign-off was not run again. Mutants failed only
+on the pending row that this run still read. DRC was not run on this layout.
