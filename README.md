@@ -84,7 +84,10 @@ the slice is signed off. On the top the ECO (`runs/eco-7.rst`) adds 82 cells
 to `top-25`, moves none, and routes to the base's one marker. The patch's
 register block is written as the circuit that the ECO builds, one-hot state
 bits and all (commit `009da4c`, `runs/eco-6.rst`), so that equivalence proves
-the layout register by register. The ECO's sign-off keeps the base's misses.
+the layout register by register. The ECO's sign-off keeps the base's misses
+and also fails its slice master check (the ECO slice's LEF no longer matches
+the base slice's views that the top was placed on) and its levels check (the
+ECO slice's passing report is older than the patch's register block).
 `make handoff` wrote the views of `slice-13` and `top-25` at commit `d26d509`
 (`build/handoff`, base revision only; the ECO levels were not handed off).
 
