@@ -345,8 +345,12 @@ answers in the physical page that the page table holds when the completion is
 taken.
 
 Completions reach the slices in the order in which they arrive, two cycles
-after the pins. The tag fill of a taken completion waits in its slice for a
-cycle in which no claim can reach the slice (see the slice boundary below).
+after the pins. A slice makes the tag fill of a taken completion in a cycle
+in which no claim can reach it, or in a fill turn (see throughput and latency
+below). The tag of a completion with status 0 is written within 775 cycles
+of its arrival at the pins, and the first requester of its entry in each
+cluster whose ``q<c>_rsp_ready`` stays high is granted its replay within
+706,000 cycles, however many quads its slice is offered.
 A quad reaches stage 4 four cycles or more after its transfer, so a
 completion that arrives while a quad of its key is on its way there is taken
 before or after that quad, and the outcome of either order is allowed.
@@ -500,12 +504,26 @@ Each slice takes one quad, replay, tag fill or page-table access per cycle.
 Each cluster port accepts up to one quad a cycle. A hit takes six cycles from
 its request transfer to the first cycle of ``q<c>_rsp_valid`` when it waits for
 nothing: no other quad is in an issue window, its cluster's ``q<c>_rsp_ready``
-is high and its store holds no older answer, and no page-table access or tag
-clear is in progress. Tag fills and replays never delay a quad. A hit whose
-cluster holds ``q<c>_rsp_ready`` high from the transfer to the answer is
-answered at most 32 cycles after its transfer, for any traffic, tag fills,
-replays and page-table accesses included (the plan's section on the hit latency
-bound derives it). A miss has no bound.
+is high and its store holds no older answer, no page-table access or tag
+clear is in progress, and it meets no service turn.
+
+Tag fills and replays take a slot that a quad wants only in three service
+turns, each one cycle long and once every 16 cycles. Counting the first
+``clk`` edge after ``rst_n`` rises as edge 1, the fill turn is the cycle that
+ends at edge 20 + 16n, the answer turn the cycle that ends at edge 10 + 16n
+and the replay turn the cycle that ends at edge 12 + 16n, for every n >= 0.
+In the fill turn every slice with a filled entry makes a tag fill, which holds
+a claim that meets it for one cycle. In the answer turn every response store
+that holds a replay's answer sends it ahead of the quads' answers. In the
+replay turn each cluster grants one replay to a slice even when quads want
+that slice. A hit that waits for nothing else therefore takes seven cycles
+when the fill turn or the replay turn ends at the edge after its transfer, or
+the answer turn ends at the sixth edge after it.
+
+A hit whose cluster holds ``q<c>_rsp_ready`` high from the transfer to the
+answer is answered at most 40 cycles after its transfer, for any traffic, tag
+fills, replays and page-table accesses included (the plan's section on the hit
+latency bound derives it). A miss has no bound.
 
 Quads of one cluster for one slice enter that slice in the order of their
 transfer. Among quads of different clusters for one slice, the quad transferred
@@ -780,9 +798,9 @@ spine. Its ``rst_n`` is synchronous, and it has no parameter that the top sets.
        cycle
    * - ``in_waiting``
      - in
-     - A claim may reach the slice at the next edge: a quad for it waits in
-       the window of a cluster with room for an answer, or one of its replays
-       can be granted
+     - No tag fill may start: a claim may reach the slice at the next edge (a
+       quad for it waits in the window of a cluster with room for an answer,
+       or one of its replays can be granted), and it is not the fill turn
    * - ``rp_req[3:0]``
      - out
      - Cluster ``c``'s replay queue holds a requester
@@ -840,7 +858,9 @@ starts a configuration access only after ``cfg_done`` of the previous one.
 drives neither ``in_valid`` nor ``rp_gnt``, and at most one of them is high in
 any cycle. The slice lowers ``in_ready`` one cycle ahead of each tag fill and
 page-table access, and while it clears its tags. It schedules a tag fill only
-in a cycle in which ``in_waiting`` is low, so a fill never meets a claim. The top reserves room in the
+in a cycle in which ``in_waiting`` is low. Outside the fill turn no claim then
+reaches it at the next edge, and in the fill turn a claim that meets the fill
+is held for one cycle, as at a page-table access. The top reserves room in the
 cluster's response FIFO for every claim, and releases it at ``out_valid`` or
 ``out_miss``. A slice gives at most one of ``out_valid`` and ``out_miss`` per
 cycle, exactly one for each claim: a claim taken at edge N gives it in the cycle

@@ -148,22 +148,42 @@ only gates them.
 A slice lowers ``in_ready`` for one cycle ahead of a tag fill or page-table
 access, and never twice in a row. A claim that meets such a cycle stays on its
 bus and enters the slice one cycle later, and the allocator gives neither that
-bus nor that slice a new claim meanwhile. A tag fill is scheduled only in a
-cycle in which the top's ``in_waiting`` is low, which says that no claim can
-reach the slice at the next edge: no quad of a cluster with room for an answer
-waits for the slice in a window, and no replay of the slice can be granted.
-So a fill never holds a claim back, and only page-table accesses do. When bus 0 keeps
-its claim, the cluster's oldest winning quad goes on bus 1 instead, so that the
-slice it won does not stay idle. A replay takes a slot that no quad wants, and
-one after three cycles of waiting only while no quad waits for that slice. The
-replays of one slice are granted to the clusters in turn after the one granted
-last. Quads of equal age for one slice are claimed in the same way, in turn
-after the cluster of the last quad claimed for that slice, so the turn moves
-only with a claim and a slot taken by a fill or a replay leaves it where it is.
+bus nor that slice a new claim meanwhile. A tag fill is scheduled in a cycle
+in which the top's ``in_waiting`` is low. The top drives it low when no claim
+can reach the slice at the next edge (no quad of a cluster with room for an
+answer waits for the slice in a window, and no replay of the slice can be
+granted), so that such a fill holds no claim back, and for every slice in the
+fill turn. When bus 0 keeps its claim, the cluster's oldest winning quad goes
+on bus 1 instead, so that the slice it won does not stay idle. A replay takes
+a slot that no quad wants, and one after three cycles of waiting goes ahead of
+the other replays of its cluster. The replays of one slice are granted to the
+clusters in turn after the one granted last. Quads of equal age for one slice
+are claimed in the same way, in turn after the cluster of the last quad claimed
+for that slice, so the turn moves only with a claim and a slot taken by a fill
+or a replay leaves it where it is.
+
+A slice that is offered a quad in every cycle has no free slot, and a port
+that has a quad's answer in every cycle never sends a replay's answer, so
+three service turns make room for fills and replays. Each comes once every 16
+cycles, counted from the main reset: the fill turn, the answer turn six cycles
+later and the replay turn two cycles after that. In the fill turn every
+slice with a filled entry schedules its tag fill, which holds the claim that
+meets it on its bus for one cycle, as a page-table access does. In the answer
+turn every response store that holds a replay's answer sends it ahead of the
+quads' answers. In the replay turn each cluster grants one replay to a slice
+whose next replay is that cluster's, even when quads want the slice, and no
+quad is claimed for that slice in that cycle. A cluster takes such slices in
+turn after the one it took last. A word that the answer turn frees in a
+cluster's replay ring is seen first in the replay turn, where the service
+grant holds the cluster's claim bus 1, so no other replay takes it first. A
+slice or port with quads to serve
+therefore loses at most one slot to each turn, and none when it has no filled
+entry, no replay to grant and no replay answer to send.
 
 Completions go from the pin register through one spine register to their
-slice, which marks the entry filled and keeps it until a slot is free for the
-tag fill. A slice that stays busy therefore delays only its own misses.
+slice, which marks the entry filled and keeps it until the tag fill. The fill
+and the first replay of a completed entry are bounded however busy the slice
+is (section fill and replay bound).
 
 .. list-table:: Hit path
    :header-rows: 1
@@ -201,24 +221,26 @@ Hit latency bound
 ~~~~~~~~~~~~~~~~~
 
 A hit whose cluster holds ``q<c>_rsp_ready`` high from its transfer to its
-answer is answered within 32 cycles of the transfer, for every arrival
+answer is answered within 40 cycles of the transfer, for every arrival
 pattern, with tag fills, replays and page-table accesses included. The bound
-rests on three rules: quads are claimed in the order of their transfer, a tag
-fill never holds a claim back, and each port sends its answers in the order of
-their transfer.
+rests on three rules: quads are claimed in the order of their transfer, fills
+and replays take a slot that a quad wants only in the service turns, and each
+port sends its answers in the order of their transfer.
 
 Every window quad carries its age, the cycles since its transfer, counted to
 31. For each slice the allocator ranks the offered quads of different clusters
 by age, and quads of one age, which were transferred at one edge, by the
 slice's turn. A cluster offers its oldest quad whenever its store has room for
 one answer. The response store ranks answers by the same age, so a port that
-is ready sends them in transfer order. A replay takes only a slot that no
-offered quad wants. A slice schedules a tag fill only in a cycle in which
-``in_waiting`` is low, and every claim of the next edge is of a quad that
-waits in a window of a cluster with room, or a replay that can be granted, so
-no fill meets a claim. A hit that finds no other quad in the windows, no older
-answer in its store and no page-table access in progress therefore takes six
-cycles whatever completions and replays arrive.
+is ready sends them in transfer order. Outside the replay turn a replay takes
+only a slot that no offered quad wants. Outside the fill turn a slice
+schedules a tag fill only in a cycle in which ``in_waiting`` is low, and every
+claim of the next edge is of a quad that waits in a window of a cluster with
+room, or a replay that can be granted, so no such fill meets a claim. Outside
+the answer turn a replay's answer leaves only when no quad's answer waits. A
+hit that finds no other quad in the windows, no older answer in its store and
+no page-table access in progress therefore takes six cycles whatever
+completions and replays arrive, and seven when it meets a service turn.
 
 Let the hit H be transferred at edge t, and let T be the quads in the windows
 at edge t, H among them. The windows hold 16 quads, so T holds at most 16. At
@@ -226,7 +248,7 @@ an edge after t at which H is not yet claimed, take O, the oldest quad of T
 whose cluster has room for an answer. Any older quad of O's cluster is in T
 and has room as well, so O is its cluster's oldest and is offered. A quad that
 beats O at its slice ranks at least as high, so it was transferred no later
-than O and is in T. Every such edge is therefore of one of three kinds:
+than O and is in T. Every such edge is therefore of one of four kinds:
 
 a. A quad of T is claimed. This happens at most 16 times, the claim of H
    included.
@@ -245,17 +267,27 @@ c. No quad of T has room, so H's cluster has spent all eight credits of its
    follows eight claims made at most two an edge, so it ends within three
    edges, and each later one within two, while the answers behind it reach
    the store. The spells take at most seven edges of H's wait.
+d. A service turn. The fills of a fill turn hold every claim that meets them
+   for one edge and the answers of those claims for one cycle. The replay
+   turn takes one edge of each slice that it gives a replay, and of a slice
+   that the replay's cluster would have claimed with its second quad. The
+   answer turn sends replays' answers ahead of the quads' answers, which moves
+   those answers and the credits that they return one cycle later.
 
-H is therefore claimed by edge t + 25, with the two cycles of page-table
-accesses counted in, and its answer reaches the store five cycles later. It
+H is claimed by edge t + 25 when no service turn comes, with the two cycles of
+page-table accesses counted in, and its answer reaches the store five cycles
+later. It
 leaves after the older answers of its port. Those that the store and the pair
 held at edge t, at most ten, have all left by then, one a cycle, so only the
 answers of the at most three older quads in H's window can still be ahead. The
 cluster claims at most two quads an edge, so at most two answers reach the
 store in a cycle, which sends one, and H leaves at most two cycles after it
-arrives. That gives 5 + 16 + 2 + 7 + 2 = 32 cycles. A quad whose age has
-stopped at 31 at an edge of this wait was transferred before t, so the
-saturated age does not break the argument.
+arrives. That gives 5 + 16 + 2 + 7 + 2 = 32 cycles without the turns. Each
+turn adds at most one cycle wherever it meets H's wait, a hold of H's own
+claim included. The turns come in cycles 0, 6 and 8 of every 16, so any 40
+consecutive cycles hold at most eight of them, and H is answered within 40
+cycles. A quad whose age has stopped at 31 at an edge of this wait was
+transferred before t, so the saturated age does not break the argument.
 
 The requirements' limit of 11 cycles cannot be held for every arrival pattern
 together with the rate target. A quad transferred at edge t is claimed at edge
@@ -291,7 +323,53 @@ cycle against the 3.95 of the rate target. Such an admission, which opens at
 most 8 - u - max(K, 1) ports, took 3,165 quads per 1000 cycles in the peak
 traffic of the workload run, against 3,907 (run ``rtl-6``). The admission
 therefore keeps the rate, the limit of 11 stands as a listed miss, and the
-testbench asserts the bound of 32 on every hit.
+testbench asserts the bound of 40 on every hit.
+
+Fill and replay bound
+~~~~~~~~~~~~~~~~~~~~~
+
+A completion with status 0 that arrives at the pins in cycle P passes the pin
+and spine registers, marks its entry filled in cycle P + 4, and from cycle
+P + 5 the entry takes part in the slice's fill picks. Those serve the filled
+entries in turn, so at most 31 other fills of the slice come before its own. A
+slice makes a fill in every fill turn in which it holds a filled entry, unless
+a page-table access takes the bubble of that cycle or of the cycle before,
+and it makes more fills in cycles in which no claim can reach it. The bridge
+completes at most one access in 45 cycles, and three fill turns span more
+than that, so at most one of any three consecutive fill turns is lost. The
+first fill turn after cycle P + 4 comes by cycle P + 20, so the entry's fill is
+scheduled by its 48th fill turn, in cycle P + 772 at the latest, and its tag is
+written two cycles later. No clear delays a fill, because a clear starts only
+when every entry of the slice is free. A completion's tag fill is therefore
+written within 775 cycles of its arrival, however busy the slice is.
+
+The entry replays from five cycles after its fill bubble. For each cluster c
+the walker walks it after at most 31 walks of other entries for c, and a walk
+starts only while c's two-word replay queue has a free word. A cluster holds
+at most 12 quads in a slice, so each earlier walk moves at most 11 words, and
+the entry's first requester of cluster c is granted after at most
+2 + 31 x 11 = 343 other grants of that queue.
+
+While quads want the slice in every cycle, its replays are granted in the
+replay turns. A slice's next replay moves to the next cluster with a waiting
+requester after each grant, and in each replay turn every cluster grants the
+first slice after the one it took last whose next replay is that cluster's.
+So the queue of cluster c in a slice is granted within 4 x 8 = 32 replay turns
+in which the cluster has a word of room in its replay ring and the grant goes
+through. While the port is ready, a ring that holds an answer sends one in the
+answer turn, and the word it frees is there in the replay turn. A ring that
+holds none has every word free or reserved by grants of the last few cycles,
+whose answers are in the ring by the next answer turn, so no two consecutive
+replay turns find the ring without room. A grant is cancelled only when a
+page-table access holds a claim bus of its cluster or its slice, in at most
+one of any three consecutive turns. At least one of any four consecutive
+replay turns therefore grants the cluster, and the queue is granted within
+128 turns, 2,048 cycles. The first requester of each cluster is granted
+within 775 + 5 + 344 x 2,048 cycles, about 706,000, of the completion's
+arrival, while its port stays ready. The figure is a worst case that needs
+every slice busy with quads, the ring and the page-table accesses at their
+worst, and hundreds of replays of one cluster ahead. A requester that finds
+its slice free is granted at once.
 
 Response path
 ~~~~~~~~~~~~~
@@ -312,8 +390,8 @@ age leave in the order in which they reached the store. It is counted in the
 issue window and goes on while a claim is held on its bus, so it cannot wrap
 however long the quad waits for room in the store. A
 replay answer always passes the ring, which keeps its flags, taken from its
-addresses, off the path to the head register, and it leaves only when no quad
-answer is waiting, because a replay has no latency bound. Two registers beside
+addresses, off the path to the head register, and it leaves when no quad
+answer is waiting or in the answer turn. Two registers beside
 the pins, the head and a spare, are the only logic that ``q<c>_rsp_ready``
 reaches in its own cycle. It selects hold or load at their inputs and reaches no
 clock gate, because a clock gate samples its enable ahead of the mean register

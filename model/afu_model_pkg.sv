@@ -9,8 +9,14 @@ package afu_model_pkg;
 
   // every hit is checked against the design's bound, and the runs count the hits over the limit that
   // max_hit_cycles is judged against
-  localparam int HIT_BOUND = 32;
+  localparam int HIT_BOUND = 40;
   localparam int HIT_LIMIT = 11;
+
+  // service turns, each ending at an edge counted after rst_n rises (first edge 1), repeating
+  localparam int SERVICE_PERIOD = 16;
+  localparam int FILL_TURN_EDGE = 20;
+  localparam int ANSWER_TURN_EDGE = 10;
+  localparam int REPLAY_TURN_EDGE = 12;
 
   localparam int CLEAR_LIMIT = 270;
   localparam int CREDIT_HOLDOFF = 8;

@@ -407,6 +407,32 @@ module afu_top_tb;
 
   // response side
 
+  // a fill turn that holds the claim, a replay turn that takes its slot, or an answer turn that sends a
+  // replay's answer first adds one cycle to a hit that waits for nothing else
+  function bit turn_at(longint edge_cycle, int first_edge);
+    longint edge_number;
+    edge_number = edge_cycle - rst_rise_cycle;
+    return edge_number >= first_edge && (edge_number - first_edge) % SERVICE_PERIOD == 0;
+  endfunction
+
+  function bit met_turn(longint accepted);
+    return turn_at(accepted + 1, FILL_TURN_EDGE) || turn_at(accepted + 1, REPLAY_TURN_EDGE)
+           || turn_at(accepted + HIT_UNHINDERED, ANSWER_TURN_EDGE);
+  endfunction
+
+  // turns that end at the edges from first to last, each of which may hold an answer for one cycle
+  function int turns_between(longint first, longint last);
+    int count;
+    count = 0;
+    for (longint edge_cycle = first; edge_cycle <= last; edge_cycle++) begin
+      if (turn_at(edge_cycle, FILL_TURN_EDGE) || turn_at(edge_cycle, REPLAY_TURN_EDGE)
+          || turn_at(edge_cycle, ANSWER_TURN_EDGE)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   function void response_taken(int cluster, logic [111:0] data, longint first_valid);
     quad_record quad;
     logic [15:0] id;
@@ -454,7 +480,7 @@ module afu_top_tb;
       lone_checked++;
       if (quad.shading_seen || quad.joined_live_entry) begin
         report_error($sformatf("bench: lone quad %04h of key %05h was not a hit", id, quad.key));
-      end else if (latency != HIT_UNHINDERED) begin
+      end else if (latency != HIT_UNHINDERED && !(latency == HIT_UNHINDERED + 1 && met_turn(quad.accepted))) begin
         lone_slow++;
         report_error($sformatf("cluster %0d id %04h key %05h slice %0d: lone hit took %0d cycles (accepted at %0d)",
                                cluster, id, quad.key, slice_of(quad.key), latency, quad.accepted));
@@ -3086,6 +3112,172 @@ module afu_top_tb;
       drain(20000);
     endtask
 
+    // Port 0 offers a hit of one slice in every cycle, so that a quad for the slice waits at every edge, while
+    // other ports send misses of that slice. The tag fill and the replays of each miss must still happen while the
+    // stream lasts. FILL_REPLAY_BOUND, from the completion at the pins to the answer, and STREAM_RATE_MIN, port 0's
+    // quads per 1000 cycles meanwhile, are the bench's own limits.
+    localparam int FILL_REPLAY_BOUND = 1000;
+    localparam int STREAM_RATE_MIN = 900;
+    localparam int STREAM_CYCLES = 2500;
+
+    task stream_slice(input int slice, input int port, input bit mixed, input logic [19:0] warm[$]);
+      logic [19:0] fresh[$];
+      logic [19:0] watched[$];
+      logic [19:0] late[$];
+      int sender[logic [19:0]];
+      string measured;
+      longint start;
+      longint next_miss;
+      longint last_port;
+      longint span;
+      int port_before;
+      int port_seen;
+      int longest_gap;
+      int rate;
+
+      // Admission counts an idle port whose last two quads went to the slice, and port 0 would then alternate
+      // with the guess. Ports 1 to 3 therefore send a hit of another slice first.
+      for (int c = 1; c < CLUSTERS; c++) begin
+        logic [19:0] key;
+        key = warm[8 * ((slice + c) % SLICES) + $urandom_range(0, 7)];
+        send_quad(c, key, key_rate(key));
+      end
+      wait_queues_empty();
+
+      pick_keys(slice, mixed ? 8 : 1, fresh);
+      start = cycle;
+      next_miss = start + $urandom_range(250, 350);
+      port_before = accepted_count[0];
+      port_seen = port_before;
+      last_port = -1;
+      longest_gap = 0;
+      measured = "";
+
+      feeding = 1'b1;
+      fork
+        begin
+          while (feeding) begin
+            while (send_queue[0].size() < 2) begin
+              logic [19:0] key;
+              key = warm[8 * slice + $urandom_range(0, 7)];
+              send_quad(0, key, key_rate(key));
+            end
+            for (int c = 1; c < CLUSTERS; c++) begin
+              if (mixed && send_queue[c].size() == 0 && $urandom_range(0, 1) == 1) begin
+                logic [19:0] key;
+                key = warm[8 * ((slice + $urandom_range(1, SLICES - 1)) % SLICES) + $urandom_range(0, 7)];
+                send_quad(c, key, key_rate(key));
+              end
+            end
+            @(posedge clk);
+          end
+        end
+      join_none
+
+      while ((cycle - start < STREAM_CYCLES || watched.size() > 0)
+             && cycle - start < STREAM_CYCLES + 2 * FILL_REPLAY_BOUND) begin
+        // one miss in a plain draw, one every 200 to 400 cycles in a mixed one, each with its whole bound to run
+        if (cycle >= next_miss && fresh.size() > 0) begin
+          logic [19:0] key;
+          int from;
+          key = fresh.pop_front();
+          from = mixed ? $urandom_range(1, CLUSTERS - 1) : port;
+          send_quad(from, key, key_rate(key));
+          sender[key] = from;
+          watched.push_back(key);
+          next_miss = start + STREAM_CYCLES;
+          if (mixed && cycle + 400 + FILL_REPLAY_BOUND < start + STREAM_CYCLES) begin
+            next_miss = cycle + $urandom_range(200, 400);
+          end
+        end
+        @(posedge clk);
+
+        if (accepted_count[0] != port_seen) begin
+          if (last_port >= 0 && cycle - last_port > longest_gap) begin
+            longest_gap = int'(cycle - last_port);
+          end
+          last_port = cycle;
+          port_seen = accepted_count[0];
+        end
+
+        for (int i = watched.size() - 1; i >= 0; i--) begin
+          logic [19:0] key;
+          key = watched[i];
+          if (answer_cycle.exists(key) && completion_cycle.exists(key)) begin
+            measured = {measured, $sformatf(" %0d", answer_cycle[key] - completion_cycle[key])};
+            watched.delete(i);
+          end else if (completion_cycle.exists(key) && cycle - completion_cycle[key] > FILL_REPLAY_BOUND) begin
+            report_error($sformatf("hit stream on slice %0d: miss of key %05h from port %0d completed at %0d is unanswered %0d cycles later while port 0 streams hits of the slice (FILL_REPLAY_BOUND %0d)",
+                                   slice, key, sender[key], completion_cycle[key], cycle - completion_cycle[key],
+                                   FILL_REPLAY_BOUND));
+            late.push_back(key);
+            watched.delete(i);
+          end
+        end
+      end
+      feeding = 1'b0;
+      foreach (watched[i]) begin
+        report_error($sformatf("hit stream on slice %0d: miss of key %05h from port %0d has no completion after %0d cycles",
+                               slice, watched[i], sender[watched[i]], cycle - start));
+      end
+
+      span = cycle - start;
+      rate = int'((accepted_count[0] - port_before) * 1000 / span);
+      $display("hit stream on slice %0d%s: port 0 took %0d quads in %0d cycles (%0d per 1000, longest gap %0d), completion to answer:%s",
+               slice, mixed ? " among hits of other slices" : $sformatf(", miss from port %0d", port),
+               accepted_count[0] - port_before, span, rate, longest_gap, (measured == "") ? " none in time" : measured);
+      if (rate < STREAM_RATE_MIN) begin
+        report_error($sformatf("hit stream on slice %0d: port 0 took %0d quads per 1000 cycles, at least %0d wanted",
+                               slice, rate, STREAM_RATE_MIN));
+      end
+
+      drain(10000);
+      foreach (late[i]) begin
+        $display("hit stream on slice %0d: key %05h answered %0d cycles after its completion, %0d after the stream ended",
+                 slice, late[i], answer_cycle[late[i]] - completion_cycle[late[i]], answer_cycle[late[i]] - (start + span));
+      end
+    endtask
+
+    // Eight keys of every slice are shaded, and each draw streams hits of one slice from port 0. The first draw's
+    // miss comes from port 1 and the second's from port 2 or 3. In later draws ports 1 to 3 also send hits of
+    // other slices at random, and one of them a miss every 200 to 400 cycles.
+    task run_hit_stream();
+      logic [19:0] warm[$];
+      int draws;
+      int seed;
+
+      if ($value$plusargs("stream_seed=%d", seed)) begin
+        void'($urandom(seed));
+      end
+      draws = 3;
+      if ($value$plusargs("stream_draws=%d", draws)) begin
+      end
+      latency_min = 6;
+      latency_max = 6;
+      credit_delay_max = 2;
+      credit_limit = MAX_CREDITS;
+      fail_percent = 0;
+      for (int c = 0; c < CLUSTERS; c++) begin
+        offer_percent[c] = 100;
+      end
+      wait_open();
+      map_default_pages();
+      set_ready(READY_ALWAYS, 100);
+
+      for (int s = 0; s < SLICES; s++) begin
+        pick_keys(s, 8, warm);
+      end
+      foreach (warm[i]) begin
+        send_quad(i % CLUSTERS, warm[i], key_rate(warm[i]));
+      end
+      drain(5000);
+
+      for (int d = 0; d < draws; d++) begin
+        stream_slice($urandom_range(0, SLICES - 1), (d == 0) ? 1 : $urandom_range(2, 3), d >= 2, warm);
+      end
+      credit_delay_max = 4;
+    endtask
+
     // Eight keys of every slice are shaded, then every port offers a hit in every cycle, part of them for one hot
     // slice. Each round the scheduler holds the requests of new keys of that slice until all of them are out and
     // then completes them one a cycle, so that their tag fills fall among the hits. In every other round page 25,
@@ -3361,7 +3553,8 @@ module afu_top_tb;
     // Cluster 2 sends three hits of the slice in consecutive cycles and the other cluster one hit in the second of
     // them. Once the first hit of cluster 2 has entered, the other cluster comes first in turn, so the last hit of
     // cluster 2 waits behind its own in the second older window entry. The slice must take a waiting quad in every
-    // cycle, so the answers leave one a cycle, none earlier than HIT_UNHINDERED cycles after its transfer.
+    // cycle but in a service turn, so the answers leave one a cycle, none earlier than HIT_UNHINDERED cycles after its
+    // transfer, and a turn on the way may hold each of them for one cycle.
     task send_burst(input int slice, input int other, ref logic [19:0] keys[$]);
       logic [127:0] data;
       logic [19:0] key;
@@ -3405,20 +3598,22 @@ module afu_top_tb;
       end
       expected = 0;
       for (int i = 0; i < 4; i++) begin
+        int slack;
         if (burst_accepted[i] + 1 + HIT_UNHINDERED > expected) begin
           expected = burst_accepted[i] + 1 + HIT_UNHINDERED;
         end
-        if (burst_answered[i] != expected) begin
-          report_error($sformatf("burst of slice %0d: hit accepted at %0d answered from %0d, expected from %0d", slice,
-                                 burst_accepted[i], burst_answered[i], expected));
+        slack = turns_between(burst_accepted[i] + 1, expected - 1);
+        if (burst_answered[i] < expected || burst_answered[i] > expected + slack) begin
+          report_error($sformatf("burst of slice %0d: hit accepted at %0d answered from %0d, expected from %0d to %0d",
+                                 slice, burst_accepted[i], burst_answered[i], expected, expected + slack));
         end
-        expected++;
+        expected = burst_answered[i] + 1;
       end
     endtask
 
     // Two clusters hold rsp_ready low until their replays have filled their answer stores, so that no replay of
     // theirs can be granted, and their held misses of one slice are then completed one a cycle. The slice's tag
-    // fills wait for a free slot while the other two clusters send hits of it, which no fill may delay.
+    // fills wait for a free slot while the other two clusters send hits of it, which a fill may delay only in a fill turn.
     task run_fill_hits();
       logic [19:0] warm[$];
       logic [19:0] filler[$];
@@ -4215,6 +4410,7 @@ module afu_top_tb;
           "full_table": steps.run_full_table();
           "races": steps.run_races();
           "hot_slice": steps.run_hot_slice();
+          "hit_stream": steps.run_hit_stream();
           "fill_burst": steps.run_fill_burst();
           "lone_hits": steps.run_lone_hits();
           "fill_hits": steps.run_fill_hits();

@@ -43,6 +43,14 @@ set crossing [expr {8 * $request_bits + 8 * $answer_bits + 4 * [dict get $pin_co
   + [dict get $pin_count cfg] + 4 * [dict get $pin_count scan]}]
 set row 0.27
 set spine_height [expr {ceil($crossing / ($tracks_per_um * $track_use) / (2 * $row)) * 2 * $row}]
+
+# the outline's area limit caps the spine, in whole row pairs
+set die_width [expr {4 * $slice_width + 5 * $channel}]
+set spine_limit [expr {floor(($die_area_limit / $die_width - 2 * $slice_height - 2 * $channel) / (2 * $row)) * 2 * $row}]
+if {$spine_height > $spine_limit} {
+  puts [format "spine: %.2f um from the track budget, capped at %.2f um by the outline's area" $spine_height $spine_limit]
+  set spine_height $spine_limit
+}
 if {[info exists ::env(TOP_SPINE_HEIGHT)]} {
   set spine_height $::env(TOP_SPINE_HEIGHT)
 }
@@ -51,7 +59,6 @@ puts [format "spine: %d wires cross the midline, %.2f um tall" $crossing $spine_
 # outline
 # slices stand on a 0.432 um grid in x, which keeps their M3 and M5 pins on the top's
 # tracks in both orientations, and on rows in y.
-set die_width [expr {4 * $slice_width + 5 * $channel}]
 set die_height [expr {2 * $slice_height + $spine_height + 2 * $channel}]
 if {$channel > 12.0} {
   fail "channel of $channel um is over the 12 um limit"

@@ -10,6 +10,7 @@ set core_inset_x 0.432
 set core_inset_y 0.54
 set slice_halo 1.08
 set tap_distance 25
+set die_area_limit 164200.0
 
 # spine track budget
 set tracks_per_um 36.0

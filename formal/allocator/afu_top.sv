@@ -29,6 +29,8 @@ module afu_top (
   logic [7:0]            reference_slice_replay;
   logic [7:0][1:0]       reference_slice_cluster;
   logic [7:0]            reference_slice_lane;
+  logic                  reference_fill_turn;
+  logic                  reference_answer_turn;
 
   logic [3:0][3:0]       design_claim;
   logic [3:0][1:0]       design_quad_claims;
@@ -41,6 +43,8 @@ module afu_top (
   logic [7:0]            design_slice_replay;
   logic [7:0][1:0]       design_slice_cluster;
   logic [7:0]            design_slice_lane;
+  logic                  design_fill_turn;
+  logic                  design_answer_turn;
 
   afu_allocator_reference u_reference (
     .clk           (clk),
@@ -67,7 +71,9 @@ module afu_top (
     .bus_replay    (reference_bus_replay),
     .slice_replay  (reference_slice_replay),
     .slice_cluster (reference_slice_cluster),
-    .slice_lane    (reference_slice_lane)
+    .slice_lane    (reference_slice_lane),
+    .fill_turn     (reference_fill_turn),
+    .answer_turn   (reference_answer_turn)
   );
 
   afu_allocator u_design (
@@ -96,7 +102,9 @@ module afu_top (
     .bus_replay    (design_bus_replay),
     .slice_replay  (design_slice_replay),
     .slice_cluster (design_slice_cluster),
-    .slice_lane    (design_slice_lane)
+    .slice_lane    (design_slice_lane),
+    .fill_turn     (design_fill_turn),
+    .answer_turn   (design_answer_turn)
   );
 
   // The windows' eligible quads of one cluster are in a strict order of age and have different
@@ -153,7 +161,12 @@ module afu_top (
                       && u_design.fired_q == u_reference.fired_q
                       && u_design.tie_pointer_q == u_reference.tie_pointer_q
                       && u_design.rp_pointer_q == u_reference.rp_pointer_q
-                      && u_design.starve_q == u_reference.starve_q;
+                      && u_design.starve_q == u_reference.starve_q
+                      && u_design.service_count_q == u_reference.service_count_q
+                      && u_design.fill_turn_q == u_reference.fill_turn_q
+                      && u_design.answer_turn_q == u_reference.answer_turn_q
+                      && u_design.replay_turn_q == u_reference.replay_turn_q
+                      && u_design.service_pointer_q == u_reference.service_pointer_q;
     for (int c = 0; c < 4; c++) begin
       for (int b = 0; b < 2; b++) begin
         if (payload_equal[c][b] == 1'b0) begin
@@ -219,6 +232,8 @@ module afu_top (
       assert (design_slice_replay == reference_slice_replay);
       assert (design_slice_cluster == reference_slice_cluster);
       assert (design_slice_lane == reference_slice_lane);
+      assert (design_fill_turn == reference_fill_turn);
+      assert (design_answer_turn == reference_answer_turn);
     end
   end
 
@@ -238,6 +253,11 @@ module afu_top (
       assert (u_design.tie_pointer_q == u_reference.tie_pointer_q);
       assert (u_design.rp_pointer_q == u_reference.rp_pointer_q);
       assert (u_design.starve_q == u_reference.starve_q);
+      assert (u_design.service_count_q == u_reference.service_count_q);
+      assert (u_design.fill_turn_q == u_reference.fill_turn_q);
+      assert (u_design.answer_turn_q == u_reference.answer_turn_q);
+      assert (u_design.replay_turn_q == u_reference.replay_turn_q);
+      assert (u_design.service_pointer_q == u_reference.service_pointer_q);
     end
   end
 

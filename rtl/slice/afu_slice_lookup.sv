@@ -140,7 +140,7 @@ module afu_slice_lookup
   logic want_fill;
   logic bubble_next;
 
-  // a tag fill takes only a slot that no claim of the next edge can meet, so it never holds one back
+  // the top lowers in_waiting where no claim of the next edge can meet a fill, and in its fill turns
   assign want_page = page_request && !clear_busy;
   assign want_fill = any_filled && !clear_active && !in_waiting;
   assign bubble_next = !bubble_slot && (want_page || want_fill);

@@ -1,6 +1,6 @@
 module afu_allocator #(
   parameter int REPLAY_WAIT = 3,
-  parameter int URGENT_AGE = 0
+  parameter int SERVICE_PERIOD = 16
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -27,7 +27,9 @@ module afu_allocator #(
   output logic [3:0]            bus_replay,
   output logic [7:0]            slice_replay,
   output logic [7:0][1:0]       slice_cluster,
-  output logic [7:0]            slice_lane
+  output logic [7:0]            slice_lane,
+  output logic                  fill_turn,
+  output logic                  answer_turn
 );
 
   // claim buses: bus 0 carries a cluster's oldest quad, bus 1 its second quad or a replay grant.
@@ -114,13 +116,11 @@ module afu_allocator #(
   logic [3:0][7:0]      oldest_slice;
   logic [3:0][7:0]      second_slice;
   logic [7:0]           slice_wanted;
-  logic [7:0]           quad_urgent;
 
   always_comb begin
     oldest_slice = '0;
     second_slice = '0;
     slice_wanted = '0;
-    quad_urgent = '0;
     for (int c = 0; c < 4; c++) begin
       for (int i = 0; i < 4; i++) begin
         entry_decode[c][i] = 8'b1 << entry_slice[c][i];
@@ -132,9 +132,6 @@ module afu_allocator #(
         end
         if (offered[c][i]) begin
           slice_wanted = slice_wanted | entry_decode[c][i];
-          if (32'(entry_age[c][i]) >= URGENT_AGE) begin
-            quad_urgent = quad_urgent | entry_decode[c][i];
-          end
         end
       end
     end
@@ -194,8 +191,8 @@ module afu_allocator #(
     end
   end
 
-  // replays take a slot that no quad wants, or one after REPLAY_WAIT cycles of waiting unless a
-  // quad for the slice is URGENT_AGE cycles old, the clusters in turn after the one granted last
+  // replays take a slot that no quad wants, ahead of other replays after REPLAY_WAIT cycles of
+  // waiting, the clusters in turn after the one granted last
   logic [7:0][1:0] rp_pointer_q;
   logic [7:0][2:0] starve_q;
   logic [7:0][3:0] replay_candidate;
@@ -216,15 +213,62 @@ module afu_allocator #(
           replay_pick[s][2'(k) + rp_pointer_q[s]] = 1'b1;
         end
       end
-      replay_forced[s] = |replay_candidate[s] && 32'(starve_q[s]) >= REPLAY_WAIT && !quad_urgent[s];
+      replay_forced[s] = |replay_candidate[s] && 32'(starve_q[s]) >= REPLAY_WAIT && !slice_wanted[s];
       forced_win[s] = replay_forced[s] ? replay_pick[s] : 4'b0;
       idle_win[s] = (replay_forced[s] || slice_wanted[s]) ? 4'b0 : replay_pick[s];
       slice_replay_ready[s] = |replay_candidate[s];
     end
   end
 
-  // A quad wins when no quad of another cluster for its slice ranks ahead, and no replay is forced
-  // there. At most the oldest and second quads of a cluster win, and they go out in age order.
+  // service turns, each once every SERVICE_PERIOD cycles: fill, answer six cycles later, replay two after that
+  // In the replay turn each cluster grants one replay even to a slice that quads want, the slices in turn
+  // after the one it took last, so that a busy slice still replays. A word that the answer turn frees in
+  // a replay ring is first seen in the replay turn, where no other replay of the cluster can take it.
+  localparam int SERVICE_BITS = $clog2(SERVICE_PERIOD);
+
+  logic [SERVICE_BITS-1:0] service_count_q;
+  logic                    fill_turn_q;
+  logic                    answer_turn_q;
+  logic                    replay_turn_q;
+  logic [3:0][2:0]         service_pointer_q;
+  logic [3:0][7:0]         service_first;
+  logic [3:0]              service_take;
+  logic [7:0]              service_slices;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      service_count_q <= '0;
+      fill_turn_q <= 1'b0;
+      answer_turn_q <= 1'b0;
+      replay_turn_q <= 1'b0;
+    end else begin
+      service_count_q <= service_count_q + SERVICE_BITS'(1);
+      fill_turn_q <= service_count_q == SERVICE_BITS'(SERVICE_PERIOD - 1);
+      answer_turn_q <= service_count_q == SERVICE_BITS'(SERVICE_PERIOD / 2 - 3);
+      replay_turn_q <= service_count_q == SERVICE_BITS'(SERVICE_PERIOD / 2 - 1);
+    end
+  end
+
+  always_comb begin
+    service_slices = '0;
+    for (int c = 0; c < 4; c++) begin
+      service_first[c] = '0;
+      for (int k = 7; k >= 0; k--) begin
+        if (replay_turn_q && replay_pick[3'(k) + service_pointer_q[c]][c]) begin
+          service_first[c] = '0;
+          service_first[c][3'(k) + service_pointer_q[c]] = 1'b1;
+        end
+      end
+      service_take[c] = |service_first[c];
+      service_slices = service_slices | service_first[c];
+    end
+  end
+
+  assign fill_turn = fill_turn_q;
+  assign answer_turn = answer_turn_q;
+
+  // A quad wins when no quad of another cluster for its slice ranks ahead, and no service replay
+  // takes the slice. At most the oldest and second quads of a cluster win, in age order.
   logic [3:0][3:0] entry_win;
   logic [3:0]      oldest_won;
   logic [3:0]      second_won;
@@ -234,8 +278,7 @@ module afu_allocator #(
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       for (int i = 0; i < 4; i++) begin
-        entry_win[c][i] = offered[c][i] && !beaten[c][i]
-                          && (32'(entry_age[c][i]) >= URGENT_AGE || !(|(replay_forced & entry_decode[c][i])));
+        entry_win[c][i] = offered[c][i] && !beaten[c][i] && !(|(service_slices & entry_decode[c][i]));
       end
       oldest_won[c] = |(entry_win[c] & oldest[c]);
       second_won[c] = |(entry_win[c] & second[c]);
@@ -255,7 +298,8 @@ module afu_allocator #(
     end
   end
 
-  // bus loads: the first quad on bus 0; a forced replay, the second quad or an idle replay on bus 1
+  // bus loads: the first quad on bus 0; a service replay, a forced replay, the second quad or an idle
+  // replay on bus 1
   logic [3:0][1:0]      load;
   logic [3:0][1:0][7:0] load_slice;
   logic [3:0][1:0]      load_blocked;
@@ -267,18 +311,23 @@ module afu_allocator #(
       logic take_forced;
       logic take_second;
       logic take_idle;
-      take_second = oldest_won[c] && second_won[c];
-      take_forced = |forced_first[c] && replay_room[c] && !take_second;
-      take_idle = |idle_first[c] && replay_room[c] && !take_forced && !take_second;
+      logic second_taken;
+      second_taken = oldest_won[c] && second_won[c];
+      take_second = second_taken && !service_take[c];
+      take_forced = |forced_first[c] && replay_room[c] && !take_second && !service_take[c];
+      take_idle = |idle_first[c] && replay_room[c] && !take_forced && !take_second && !service_take[c];
 
       load[c][0] = oldest_won[c] || second_won[c];
-      load[c][1] = take_forced || take_second || take_idle;
+      load[c][1] = service_take[c] || take_forced || take_second || take_idle;
       load_replay[c] = !take_second;
       load_entry[c][0] = oldest_won[c] ? oldest[c] : second[c] & {4{second_won[c]}};
-      load_entry[c][1] = second[c] & {4{take_second}};
+      load_entry[c][1] = second[c] & {4{second_taken}};
       load_slice[c][0] = oldest_won[c] ? oldest_slice[c] : second_slice[c] & {8{second_won[c]}};
       load_blocked[c][0] = oldest_won[c] ? |(oldest_slice[c] & slice_blocked) : |(second_slice[c] & slice_blocked);
-      if (take_forced) begin
+      if (service_take[c]) begin
+        load_slice[c][1] = service_first[c];
+        load_blocked[c][1] = |(service_first[c] & slice_blocked);
+      end else if (take_forced) begin
         load_slice[c][1] = forced_first[c];
         load_blocked[c][1] = |(forced_first[c] & slice_blocked);
       end else if (take_idle) begin
@@ -367,6 +416,7 @@ module afu_allocator #(
       tie_pointer_q <= '0;
       rp_pointer_q <= '0;
       starve_q <= '0;
+      service_pointer_q <= '0;
     end else begin
       for (int c = 0; c < 4; c++) begin
         for (int b = 0; b < 2; b++) begin
@@ -376,6 +426,13 @@ module afu_allocator #(
       slice_busy_q <= slice_busy_next;
       slice_replay_q <= slice_replay_next;
       tie_pointer_q <= tie_turn;
+      for (int c = 0; c < 4; c++) begin
+        for (int s = 0; s < 8; s++) begin
+          if (service_first[c][s] && kept[c][1] && fin_replay[c]) begin
+            service_pointer_q[c] <= 3'(s + 1);
+          end
+        end
+      end
       for (int s = 0; s < 8; s++) begin
         if (|fired[s]) begin
           rp_pointer_q[s] <= after_granted[s];

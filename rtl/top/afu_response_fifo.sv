@@ -19,6 +19,7 @@ module afu_response_fifo #(
   output logic [111:0]         rsp_data,
   input  logic [1:0]           quad_claims,
   input  logic                 replay_claims,
+  input  logic                 answer_turn,
   output logic                 quad_room_one,
   output logic                 quad_room_two,
   output logic                 replay_room,
@@ -118,9 +119,10 @@ module afu_response_fifo #(
   assign take_stored = stored && !take_first && !take_second;
   assign quad_ready = stored || |new_quad;
 
-  // answers of replays wait in a ring and leave only when no answer of a quad is waiting, because
-  // a replay has no latency bound. Every replay answer passes the ring, which keeps the flags that
-  // come from its addresses off the path to the head register.
+  // Answers of replays wait in a ring and leave when no answer of a quad is waiting, and ahead of
+  // the quads' answers in the answer turn, so that a port that has a quad's answer in every cycle
+  // still sends its replays. Every replay answer passes the ring, which keeps the flags that come
+  // from its addresses off the path to the head register.
   logic [REPLAY_DEPTH-1:0]       replay_write_q;
   logic [REPLAY_DEPTH-1:0]       replay_read_q;
   logic [REPLAY_BITS-1:0]        replay_count_q;
@@ -128,6 +130,7 @@ module afu_response_fifo #(
   logic [61:0]                   replay_oldest;
   logic                          replay_stored;
   logic                          replay_ready;
+  logic                          replay_first;
 
   for (genvar k = 0; k < REPLAY_DEPTH; k++) begin : gen_replay
     logic        entry_clock;
@@ -158,11 +161,14 @@ module afu_response_fifo #(
 
   assign replay_stored = replay_count_q != '0;
   assign replay_ready = replay_stored;
+  assign replay_first = answer_turn && replay_stored;
 
   logic [61:0] next_answer;
 
   always_comb begin
-    if (take_first) begin
+    if (replay_first) begin
+      next_answer = replay_oldest;
+    end else if (take_first) begin
       next_answer = lane_data[0];
     end else if (take_second) begin
       next_answer = lane_data[1];
@@ -184,8 +190,8 @@ module afu_response_fifo #(
   logic replay_pop;
 
   assign send = (port_room_q || taken_q) && (quad_ready || replay_ready);
-  assign quad_pop = send && quad_ready;
-  assign replay_pop = send && !quad_ready && replay_ready;
+  assign quad_pop = send && quad_ready && !replay_first;
+  assign replay_pop = send && replay_ready && (!quad_ready || replay_first);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

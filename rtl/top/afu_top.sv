@@ -185,6 +185,8 @@ module afu_top (
   logic [7:0]            slice_replay;
   logic [7:0][1:0]       slice_cluster;
   logic [7:0]            slice_lane;
+  logic                  fill_turn;
+  logic                  answer_turn;
 
   afu_allocator u_allocator (
     .clk             (clk),
@@ -212,7 +214,9 @@ module afu_top (
     .bus_replay      (bus_replay),
     .slice_replay    (slice_replay),
     .slice_cluster   (slice_cluster),
-    .slice_lane      (slice_lane)
+    .slice_lane      (slice_lane),
+    .fill_turn       (fill_turn),
+    .answer_turn     (answer_turn)
   );
 
   logic [7:0][4:0] slice_age;
@@ -318,6 +322,7 @@ module afu_top (
       .rsp_data      (rsp_data[c]),
       .quad_claims   (quad_claims[c]),
       .replay_claims (replay_claims[c]),
+      .answer_turn   (answer_turn),
       .quad_room_one (quad_room_one[c]),
       .quad_room_two (quad_room_two[c]),
       .replay_room   (replay_room[c]),
@@ -361,10 +366,14 @@ module afu_top (
   );
 
   // Slices that may get a claim at the next edge: wanted by a quad in the window of a cluster with
-  // room for an answer, or with a replay that can be granted. A slice takes a tag fill only in a
-  // cycle in which neither holds, so that no fill holds a claim back. Clusters without room are left
-  // out, so that one holding rsp_ready low never stops the fills.
+  // room for an answer, or with a replay that can be granted. A slice takes a tag fill in a cycle in
+  // which neither holds, so that the fill holds no claim back, and in every fill turn, whose fill
+  // holds the claim that meets it on its bus for one cycle. Clusters without room are left out, so
+  // that one holding rsp_ready low never stops the fills.
   logic [7:0] slice_waiting;
+  logic [7:0] fill_wait;
+
+  assign fill_wait = slice_waiting & ~{8{fill_turn}};
 
   always_comb begin
     slice_waiting = slice_replay_ready;
@@ -518,7 +527,7 @@ module afu_top (
     .in_id       (in_id[0]),
     .in_pixel    (in_pixel[0]),
     .in_ready    (in_ready[0]),
-    .in_waiting  (slice_waiting[0]),
+    .in_waiting  (fill_wait[0]),
     .rp_req      (rp_req[0]),
     .rp_full     (rp_full[0]),
     .rp_gnt      (rp_gnt[0]),
@@ -554,7 +563,7 @@ module afu_top (
     .in_id       (in_id[1]),
     .in_pixel    (in_pixel[1]),
     .in_ready    (in_ready[1]),
-    .in_waiting  (slice_waiting[1]),
+    .in_waiting  (fill_wait[1]),
     .rp_req      (rp_req[1]),
     .rp_full     (rp_full[1]),
     .rp_gnt      (rp_gnt[1]),
@@ -590,7 +599,7 @@ module afu_top (
     .in_id       (in_id[2]),
     .in_pixel    (in_pixel[2]),
     .in_ready    (in_ready[2]),
-    .in_waiting  (slice_waiting[2]),
+    .in_waiting  (fill_wait[2]),
     .rp_req      (rp_req[2]),
     .rp_full     (rp_full[2]),
     .rp_gnt      (rp_gnt[2]),
@@ -626,7 +635,7 @@ module afu_top (
     .in_id       (in_id[3]),
     .in_pixel    (in_pixel[3]),
     .in_ready    (in_ready[3]),
-    .in_waiting  (slice_waiting[3]),
+    .in_waiting  (fill_wait[3]),
     .rp_req      (rp_req[3]),
     .rp_full     (rp_full[3]),
     .rp_gnt      (rp_gnt[3]),
@@ -662,7 +671,7 @@ module afu_top (
     .in_id       (in_id[4]),
     .in_pixel    (in_pixel[4]),
     .in_ready    (in_ready[4]),
-    .in_waiting  (slice_waiting[4]),
+    .in_waiting  (fill_wait[4]),
     .rp_req      (rp_req[4]),
     .rp_full     (rp_full[4]),
     .rp_gnt      (rp_gnt[4]),
@@ -698,7 +707,7 @@ module afu_top (
     .in_id       (in_id[5]),
     .in_pixel    (in_pixel[5]),
     .in_ready    (in_ready[5]),
-    .in_waiting  (slice_waiting[5]),
+    .in_waiting  (fill_wait[5]),
     .rp_req      (rp_req[5]),
     .rp_full     (rp_full[5]),
     .rp_gnt      (rp_gnt[5]),
@@ -734,7 +743,7 @@ module afu_top (
     .in_id       (in_id[6]),
     .in_pixel    (in_pixel[6]),
     .in_ready    (in_ready[6]),
-    .in_waiting  (slice_waiting[6]),
+    .in_waiting  (fill_wait[6]),
     .rp_req      (rp_req[6]),
     .rp_full     (rp_full[6]),
     .rp_gnt      (rp_gnt[6]),
@@ -770,7 +779,7 @@ module afu_top (
     .in_id       (in_id[7]),
     .in_pixel    (in_pixel[7]),
     .in_ready    (in_ready[7]),
-    .in_waiting  (slice_waiting[7]),
+    .in_waiting  (fill_wait[7]),
     .rp_req      (rp_req[7]),
     .rp_full     (rp_full[7]),
     .rp_gnt      (rp_gnt[7]),

@@ -1,6 +1,6 @@
 module afu_allocator_reference #(
   parameter int REPLAY_WAIT = 3,
-  parameter int URGENT_AGE = 0
+  parameter int SERVICE_PERIOD = 16
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -26,7 +26,9 @@ module afu_allocator_reference #(
   output logic [3:0]            bus_replay,
   output logic [7:0]            slice_replay,
   output logic [7:0][1:0]       slice_cluster,
-  output logic [7:0]            slice_lane
+  output logic [7:0]            slice_lane,
+  output logic                  fill_turn,
+  output logic                  answer_turn
 );
 
   // claim buses: bus 0 carries a cluster's oldest quad, bus 1 its second quad or a replay grant.
@@ -160,11 +162,12 @@ module afu_allocator_reference #(
     end
   end
 
-  // replays take a slot that no quad wants, or one after REPLAY_WAIT cycles of waiting unless a
-  // quad for the slice is URGENT_AGE cycles old, the clusters in turn after the one granted last
+  // replays take a slot that no quad wants, ahead of other replays after REPLAY_WAIT cycles of
+  // waiting, the clusters in turn after the one granted last; in the replay turn each cluster grants
+  // one replay to a slice whose pick it is, the slices in turn after the one it took last
   logic [7:0][1:0] rp_pointer_q;
   logic [7:0][2:0] starve_q;
-  logic [7:0]      quad_urgent;
+  logic [7:0]      quad_wanted;
   logic [7:0][3:0] replay_candidate;
   logic [7:0][3:0] replay_pick;
   logic [7:0]      replay_forced;
@@ -174,10 +177,10 @@ module afu_allocator_reference #(
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      quad_urgent[s] = 1'b0;
+      quad_wanted[s] = 1'b0;
       for (int c = 0; c < 4; c++) begin
-        if (quad_candidate[c][s] && 32'(quad_age[c][s]) >= URGENT_AGE) begin
-          quad_urgent[s] = 1'b1;
+        if (quad_candidate[c][s]) begin
+          quad_wanted[s] = 1'b1;
         end
       end
     end
@@ -195,12 +198,59 @@ module afu_allocator_reference #(
           replay_pick[s][2'(k) + rp_pointer_q[s]] = 1'b1;
         end
       end
-      replay_forced[s] = |replay_candidate[s] && 32'(starve_q[s]) >= REPLAY_WAIT && !quad_urgent[s];
+      replay_forced[s] = |replay_candidate[s] && 32'(starve_q[s]) >= REPLAY_WAIT && !quad_wanted[s];
       forced_win[s] = replay_forced[s] ? replay_pick[s] : 4'b0;
-      quad_slot_win[s] = replay_forced[s] ? 4'b0 : quad_win[s];
       idle_win[s] = (replay_forced[s] || |quad_win[s]) ? 4'b0 : replay_pick[s];
     end
   end
+
+  // service turns, once every SERVICE_PERIOD cycles, half a period apart
+  localparam int SERVICE_BITS = $clog2(SERVICE_PERIOD);
+
+  logic [SERVICE_BITS-1:0] service_count_q;
+  logic                    fill_turn_q;
+  logic                    answer_turn_q;
+  logic                    replay_turn_q;
+  logic [3:0][2:0]         service_pointer_q;
+  logic [3:0][7:0]         service_first;
+  logic [3:0]              service_take;
+  logic [7:0]              service_slices;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      service_count_q <= '0;
+      fill_turn_q <= 1'b0;
+      answer_turn_q <= 1'b0;
+      replay_turn_q <= 1'b0;
+    end else begin
+      service_count_q <= service_count_q + SERVICE_BITS'(1);
+      fill_turn_q <= service_count_q == SERVICE_BITS'(SERVICE_PERIOD - 1);
+      answer_turn_q <= service_count_q == SERVICE_BITS'(SERVICE_PERIOD / 2 - 3);
+      replay_turn_q <= service_count_q == SERVICE_BITS'(SERVICE_PERIOD / 2 - 1);
+    end
+  end
+
+  always_comb begin
+    service_slices = '0;
+    for (int c = 0; c < 4; c++) begin
+      service_first[c] = '0;
+      for (int n = 0; n < 8; n++) begin
+        logic [2:0] s;
+        s = 3'(n) + service_pointer_q[c];
+        if (replay_turn_q && replay_pick[s][c] && service_first[c] == 8'b0) begin
+          service_first[c][s] = 1'b1;
+        end
+      end
+      service_take[c] = |service_first[c];
+      service_slices = service_slices | service_first[c];
+    end
+    for (int s = 0; s < 8; s++) begin
+      quad_slot_win[s] = service_slices[s] ? 4'b0 : quad_win[s];
+    end
+  end
+
+  assign fill_turn = fill_turn_q;
+  assign answer_turn = answer_turn_q;
 
   // the two oldest winning quads of each cluster, and its first forced and idle replays
   logic [3:0][3:0] entry_win;
@@ -258,12 +308,12 @@ module afu_allocator_reference #(
       logic take_forced;
       logic take_second;
       logic take_idle;
-      take_second = |quad_second[c] && quad_room_two[c];
-      take_forced = |forced_first[c] && replay_room[c] && !take_second;
-      take_idle = |idle_first[c] && replay_room[c] && !take_forced && !take_second;
+      take_second = |quad_second[c] && quad_room_two[c] && !service_take[c];
+      take_forced = |forced_first[c] && replay_room[c] && !take_second && !service_take[c];
+      take_idle = |idle_first[c] && replay_room[c] && !take_forced && !take_second && !service_take[c];
 
       load[c][0] = |quad_first[c];
-      load[c][1] = take_forced || take_second || take_idle;
+      load[c][1] = service_take[c] || take_forced || take_second || take_idle;
       load_replay[c] = !take_second;
       load_entry[c][0] = quad_first[c];
       load_entry[c][1] = quad_second[c];
@@ -276,7 +326,9 @@ module afu_allocator_reference #(
           load_slice[c][1][s] = 1'b1;
         end
       end
-      if (take_forced) begin
+      if (service_take[c]) begin
+        load_slice[c][1] = service_first[c];
+      end else if (take_forced) begin
         load_slice[c][1] = forced_first[c];
       end else if (take_idle) begin
         load_slice[c][1] = idle_first[c];
@@ -355,6 +407,7 @@ module afu_allocator_reference #(
       tie_pointer_q <= '0;
       rp_pointer_q <= '0;
       starve_q <= '0;
+      service_pointer_q <= '0;
     end else begin
       for (int c = 0; c < 4; c++) begin
         for (int b = 0; b < 2; b++) begin
@@ -364,6 +417,13 @@ module afu_allocator_reference #(
       slice_busy_q <= slice_busy_next;
       slice_replay_q <= slice_replay_next;
       tie_pointer_q <= tie_turn;
+      for (int c = 0; c < 4; c++) begin
+        for (int s = 0; s < 8; s++) begin
+          if (service_first[c][s] && kept[c][1] && fin_replay[c]) begin
+            service_pointer_q[c] <= 3'(s + 1);
+          end
+        end
+      end
       for (int s = 0; s < 8; s++) begin
         if (|fired[s]) begin
           rp_pointer_q[s] <= {granted[s][1] | granted[s][2], granted[s][0] | granted[s][2]};
