@@ -42,7 +42,7 @@ build/signoff/%.spef:
 # the slice's timing views are written by its own views stage, which the ECO revision shares
 build/afu_slice_eco/abstract/afu_slice.lef: $(call handoff_input,build/afu_slice_eco/final.odb) \
 		$(call handoff_input,build/afu_slice_eco/final.spef) flow/slice/views.tcl constraints/afu_slice.sdc
-	$(foreach corner,SS FF TT,export VIEW_CORNER=$(corner); $(call HANDOFF_SESSION,afu_slice_eco_views_$(corner),DESIGN_BUILD=$(abspath build/afu_slice_eco),flow/slice/views.tcl);)
+	$(foreach corner,SS FF TT,export VIEW_CORNER=$(corner); $(call HANDOFF_SESSION,afu_slice_eco_views_$(corner),DESIGN_BUILD=$(abspath build/afu_slice_eco) VIEW_BASE_LEF=$(abspath build/afu_slice/abstract/afu_slice.lef),flow/slice/views.tcl);)
 
 define HANDOFF_LEVEL
 $(HANDOFF)/$(1)/$(2).odb: $(call handoff_input,build/$(1)/final.odb)

@@ -82,3 +82,49 @@ if {$tag eq "TT"} {
   write_abstract_lef -bloat_occupied_layers $views/afu_slice.lef
   write_verilog $views/afu_slice.v
 }
+
+# An ECO revision keeps the base's abstract, which the top was placed and routed on, where the base's
+# obstructions cover the revision's and the pins are the same.
+if {$tag eq "TT" && [info exists ::env(VIEW_BASE_LEF)]} {
+  proc lef_parts {path} {
+    set stream [open $path]
+    set text [read $stream]
+    close $stream
+    if {![regexp -indices {\n  OBS\n.*?\n  END\n} $text obs]} {
+      fail "$path: no obstruction block"
+    }
+    set rects {}
+    set layer ""
+    foreach line [split [string range $text {*}$obs] "\n"] {
+      if {[regexp {LAYER\s+(\S+)\s+;} $line -> layer]} continue
+      if {[regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+;} $line -> x1 y1 x2 y2]} {
+        dict lappend rects $layer [list $x1 $y1 $x2 $y2]
+      } elseif {[string trim $line] ni {"" OBS END}} {
+        fail "$path: obstruction line not read: $line"
+      }
+    }
+    return [list [string replace $text {*}$obs ""] $rects]
+  }
+  lassign [lef_parts $::env(VIEW_BASE_LEF)] base_pins base_rects
+  lassign [lef_parts $views/afu_slice.lef] own_pins own_rects
+  if {$base_pins ne $own_pins} {
+    fail "the pins differ from $::env(VIEW_BASE_LEF)"
+  }
+  dict for {layer rects} $own_rects {
+    foreach rect $rects {
+      lassign $rect x1 y1 x2 y2
+      set covered 0
+      foreach base [expr {[dict exists $base_rects $layer] ? [dict get $base_rects $layer] : {}}] {
+        lassign $base bx1 by1 bx2 by2
+        if {$bx1 <= $x1 && $by1 <= $y1 && $bx2 >= $x2 && $by2 >= $y2} {
+          set covered 1
+        }
+      }
+      if {!$covered} {
+        fail "$layer obstruction $rect is outside the base's obstructions"
+      }
+    }
+  }
+  file copy -force $::env(VIEW_BASE_LEF) $views/afu_slice.lef
+  puts "abstract: the base's, whose obstructions cover this layout's"
+}
