@@ -355,12 +355,20 @@ Each item below is listed in ``signoff/pending`` or in the README's targets.
        and 3.6 to 3.7 on foveated frames, less at frame starts, where misses
        fill the pending-miss tables.
    * - hit latency
-     - at most 32 cycles for a hit whose port stays ready, against the
-       specification's 11 (plan, hit latency bound); in the bench up to 16
-       cycles (``hot_slice``) and 11 to 14 in the workload's peak traffic
-       over seeds 1 to 7
-     - Size the texture pipes' latency FIFO for 32 cycles. Eight hits for one
+     - at most 40 cycles for a hit whose port stays ready, against the
+       specification's 11 (plan, hit latency bound); in the bench up to 17
+       cycles (``fill_burst``), 16 in ``hot_slice`` and 12 in the workload's
+       peak traffic (seed 1)
+     - Size the texture pipes' latency FIFO for 40 cycles. Eight hits for one
        idle slice within two cycles already take up to 12.
+   * - fills and replays
+     - a completion's tag written within 775 cycles of its arrival, and the
+       first replay of each cluster granted within about 706,000 cycles
+       however busy the slice (plan, fill and replay bound); 39 to 51 cycles
+       from completion to answer in the bench's ``hit_stream`` step
+     - A miss is answered long after its shading only when every slice is
+       busy with quads; the shader should not hold a pixel's wave on the
+       replay bound.
    * - top cells
      - 48,331 synthesized, 43,065 of them logic cells against sign-off's
        ceiling of 42,000 and the specification's 28,000

@@ -444,6 +444,15 @@ clock tree. The records below the table give the cause and the fix.
      - not reported (incremental)
      - 1 router marker (62 min on five threads, 24.0 GB)
      - 82 cells added, none moved
+   * - ``rtl-10``
+     - ``afu_top``, ``afu_slice``
+     - bench of the RTL with the service turns (fill, answer and replay turns every 16 cycles)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - top 49,848 cells synthesized
    * - ``top-10``
      - ``afu_top``
      - placement trial, quad port registers at the die edge
@@ -677,6 +686,10 @@ Records
 
 ``eco-7.rst``
    The top's ECO on ``top-25``, with its sign-off.
+
+``rtl-10.rst``
+   The service turns that let a busy slice or port make its tag fills and
+   replays, the bounds derived from them, and the figures before and after.
 
 ``top-23.rst``
    The LVS shorts of ``top-22``'s route in the margins of the tree-stage
