@@ -173,7 +173,10 @@ turn every response store that holds a replay's answer sends it ahead of the
 quads' answers. In the replay turn each cluster grants one replay to a slice
 whose next replay is that cluster's, even when quads want the slice, and no
 quad is claimed for that slice in that cycle. A cluster takes such slices in
-turn after the one it took last. A word that the answer turn frees in a
+turn after the one it took last. It chooses the slice a cycle ahead, from
+registers, and a chosen slice whose next replay has moved to another cluster
+in between, which only a grant of that slice does, is passed over as if the
+turn had granted it. A word that the answer turn frees in a
 cluster's replay ring is seen first in the replay turn, where the service
 grant holds the cluster's claim bus 1, so no other replay takes it first. A
 slice or port with quads to serve
@@ -353,7 +356,8 @@ the entry's first requester of cluster c is granted after at most
 While quads want the slice in every cycle, its replays are granted in the
 replay turns. A slice's next replay moves to the next cluster with a waiting
 requester after each grant, and in each replay turn every cluster grants the
-first slice after the one it took last whose next replay is that cluster's.
+first slice after the one it took last whose next replay is that cluster's,
+or passes that slice over when a grant of it has just moved its next replay.
 So the queue of cluster c in a slice is granted within 4 x 8 = 32 replay turns
 in which the cluster has a word of room in its replay ring and the grant goes
 through. While the port is ready, a ring that holds an answer sends one in the

@@ -69,11 +69,11 @@ From ``signoff run signoff/afu_top.toml --only design,bench`` on the RTL before
      - 999 per 1000
      - 993 to 998 per 1000
    * - peak rate on warm tags (``bench_quads_per_kcycle``)
-     - 3,913
-     - 3,913
+     - 3,913; 3,907 to 3,913 over workload seeds 1 to 5
+     - 3,913; 3,907 to 3,913 over workload seeds 1 to 5 (the bench binary of the run, ``+test=workload``)
    * - frame workload (``bench_frame_quads_per_kcycle``)
      - 3,677
-     - 3,649
+     - 3,649; 3,634 to 3,671 over seeds 1 to 5
    * - longest hit, workload run (``bench_max_hit_cycles``)
      - 12
      - 12
@@ -93,6 +93,19 @@ The bench's ``lone_hits`` and ``fill_hits`` steps failed on the mended RTL
 until their exact-timing checks allowed one cycle for a turn: 18 lone hits of
 7 cycles at first, all at the fill turn's or the replay turn's edge, then one
 burst answer a cycle late at an answer turn.
+
+The allocator's reference copy carries the same turns, and ``make formal``'s
+stages (``sby`` on the miter, one core each, commit ``d5d183e``) prove
+``offered``, ``order``, ``load``, ``swap``, ``kept``, ``onehot``, ``taken``
+and ``outputs``. ``won`` did not end within 45 minutes, as on ``rtl-9``.
+
+``signoff run signoff/afu_top.toml --only lock,design,bench,coverage,mutants``
+passes (coverage and mutants included). Mutant 104, ``oldest_won[1]`` stuck at
+1 in the term that selects the second quad's entry for bus 1, survives. That
+select only feeds bus 1's payload and its claim, which are used only when the
+second quad takes the bus, and that decision has its own copy of the term, so
+the mutant changes no output. Revision B's bench passes with the mend
+(``signoff run signoff/afu_top_eco.toml --only design,bench``, 16 of 16).
 
 Not run or open
 ---------------

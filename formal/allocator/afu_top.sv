@@ -166,7 +166,9 @@ module afu_top (
                       && u_design.fill_turn_q == u_reference.fill_turn_q
                       && u_design.answer_turn_q == u_reference.answer_turn_q
                       && u_design.replay_turn_q == u_reference.replay_turn_q
-                      && u_design.service_pointer_q == u_reference.service_pointer_q;
+                      && u_design.service_pointer_q == u_reference.service_pointer_q
+                      && u_design.service_pick_q == u_reference.service_pick_q
+                      && u_design.service_sent_q == u_reference.service_sent_q;
     for (int c = 0; c < 4; c++) begin
       for (int b = 0; b < 2; b++) begin
         if (payload_equal[c][b] == 1'b0) begin
@@ -258,6 +260,8 @@ module afu_top (
       assert (u_design.answer_turn_q == u_reference.answer_turn_q);
       assert (u_design.replay_turn_q == u_reference.replay_turn_q);
       assert (u_design.service_pointer_q == u_reference.service_pointer_q);
+      assert (u_design.service_pick_q == u_reference.service_pick_q);
+      assert (u_design.service_sent_q == u_reference.service_sent_q);
     end
   end
 

@@ -224,6 +224,9 @@ module afu_allocator #(
   // In the replay turn each cluster grants one replay even to a slice that quads want, the slices in turn
   // after the one it took last, so that a busy slice still replays. A word that the answer turn frees in
   // a replay ring is first seen in the replay turn, where no other replay of the cluster can take it.
+  // Each cluster's slice is searched a cycle ahead and registered, which keeps the search off the claim
+  // path. If that slice's pick has moved since, which only a grant of the slice does, the turn drops it
+  // and the cluster's turn moves past it as after a grant.
   localparam int SERVICE_BITS = $clog2(SERVICE_PERIOD);
 
   logic [SERVICE_BITS-1:0] service_count_q;
@@ -231,6 +234,9 @@ module afu_allocator #(
   logic                    answer_turn_q;
   logic                    replay_turn_q;
   logic [3:0][2:0]         service_pointer_q;
+  logic [3:0][7:0]         service_search;
+  logic [3:0][7:0]         service_pick_q;
+  logic [3:0][7:0]         service_sent_q;
   logic [3:0][7:0]         service_first;
   logic [3:0]              service_take;
   logic [7:0]              service_slices;
@@ -252,23 +258,30 @@ module afu_allocator #(
   always_comb begin
     service_slices = '0;
     for (int c = 0; c < 4; c++) begin
-      service_first[c] = '0;
+      service_search[c] = '0;
       for (int k = 7; k >= 0; k--) begin
-        if (replay_turn_q && replay_pick[3'(k) + service_pointer_q[c]][c]) begin
-          service_first[c] = '0;
-          service_first[c][3'(k) + service_pointer_q[c]] = 1'b1;
+        if (replay_pick[3'(k) + service_pointer_q[c]][c]) begin
+          service_search[c] = '0;
+          service_search[c][3'(k) + service_pointer_q[c]] = 1'b1;
         end
+      end
+      for (int s = 0; s < 8; s++) begin
+        service_first[c][s] = replay_turn_q && service_pick_q[c][s] && replay_pick[s][c];
       end
       service_take[c] = |service_first[c];
       service_slices = service_slices | service_first[c];
     end
   end
 
+  always_ff @(posedge clk) begin
+    service_pick_q <= service_search;
+  end
+
   assign fill_turn = fill_turn_q;
   assign answer_turn = answer_turn_q;
 
-  // A quad wins when no quad of another cluster for its slice ranks ahead, and no service replay
-  // takes the slice. At most the oldest and second quads of a cluster win, in age order.
+  // A quad wins when no quad of another cluster for its slice ranks ahead. At most the oldest and second
+  // quads of a cluster win, and they go out in age order.
   logic [3:0][3:0] entry_win;
   logic [3:0]      oldest_won;
   logic [3:0]      second_won;
@@ -278,7 +291,7 @@ module afu_allocator #(
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       for (int i = 0; i < 4; i++) begin
-        entry_win[c][i] = offered[c][i] && !beaten[c][i] && !(|(service_slices & entry_decode[c][i]));
+        entry_win[c][i] = offered[c][i] && !beaten[c][i];
       end
       oldest_won[c] = |(entry_win[c] & oldest[c]);
       second_won[c] = |(entry_win[c] & second[c]);
@@ -306,37 +319,43 @@ module afu_allocator #(
   logic [3:0]           load_replay;
   logic [3:0][1:0][3:0] load_entry;
 
+  // The replay choice settles early, so the late second quad selects last. A quad claim for a slice
+  // that the replay turn serves is cancelled like one for a blocked slice, which keeps the turn off
+  // the ranking.
+  logic [7:0] quad_blocked;
+
+  assign quad_blocked = slice_blocked | service_slices;
+
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      logic take_forced;
-      logic take_second;
-      logic take_idle;
-      logic second_taken;
+      logic       second_taken;
+      logic       take_second;
+      logic       forced_ok;
+      logic       idle_ok;
+      logic [7:0] replay_slice;
       second_taken = oldest_won[c] && second_won[c];
       take_second = second_taken && !service_take[c];
-      take_forced = |forced_first[c] && replay_room[c] && !take_second && !service_take[c];
-      take_idle = |idle_first[c] && replay_room[c] && !take_forced && !take_second && !service_take[c];
+      forced_ok = |forced_first[c] && replay_room[c] && !service_take[c];
+      idle_ok = |idle_first[c] && replay_room[c] && !forced_ok && !service_take[c];
+      if (service_take[c]) begin
+        replay_slice = service_first[c];
+      end else if (forced_ok) begin
+        replay_slice = forced_first[c];
+      end else if (idle_ok) begin
+        replay_slice = idle_first[c];
+      end else begin
+        replay_slice = '0;
+      end
 
       load[c][0] = oldest_won[c] || second_won[c];
-      load[c][1] = service_take[c] || take_forced || take_second || take_idle;
+      load[c][1] = take_second || service_take[c] || forced_ok || idle_ok;
       load_replay[c] = !take_second;
       load_entry[c][0] = oldest_won[c] ? oldest[c] : second[c] & {4{second_won[c]}};
       load_entry[c][1] = second[c] & {4{second_taken}};
       load_slice[c][0] = oldest_won[c] ? oldest_slice[c] : second_slice[c] & {8{second_won[c]}};
-      load_blocked[c][0] = oldest_won[c] ? |(oldest_slice[c] & slice_blocked) : |(second_slice[c] & slice_blocked);
-      if (service_take[c]) begin
-        load_slice[c][1] = service_first[c];
-        load_blocked[c][1] = |(service_first[c] & slice_blocked);
-      end else if (take_forced) begin
-        load_slice[c][1] = forced_first[c];
-        load_blocked[c][1] = |(forced_first[c] & slice_blocked);
-      end else if (take_idle) begin
-        load_slice[c][1] = idle_first[c];
-        load_blocked[c][1] = |(idle_first[c] & slice_blocked);
-      end else begin
-        load_slice[c][1] = second_slice[c] & {8{take_second}};
-        load_blocked[c][1] = |(second_slice[c] & slice_blocked);
-      end
+      load_blocked[c][0] = oldest_won[c] ? |(oldest_slice[c] & quad_blocked) : |(second_slice[c] & quad_blocked);
+      load_slice[c][1] = take_second ? second_slice[c] : replay_slice;
+      load_blocked[c][1] = take_second ? |(second_slice[c] & quad_blocked) : |(replay_slice & slice_blocked);
     end
   end
 
@@ -368,12 +387,15 @@ module afu_allocator #(
   // claim, or to a slice that a kept claim holds for the next cycle
   logic [3:0][1:0]      kept;
   logic [3:0][1:0][7:0] kept_slice;
+  logic [3:0][1:0][7:0] bus_blocked;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
+      bus_blocked[c][0] = quad_blocked;
+      bus_blocked[c][1] = (service_take[c] && !swap[c]) ? slice_blocked : quad_blocked;
       for (int b = 0; b < 2; b++) begin
         kept[c][b] = fin_load[c][b] && !bus_hold[c][b] && !fin_blocked[c][b];
-        kept_slice[c][b] = fin_slice[c][b] & ~slice_blocked & {8{fin_load[c][b] && !bus_hold[c][b]}};
+        kept_slice[c][b] = fin_slice[c][b] & ~bus_blocked[c][b] & {8{fin_load[c][b] && !bus_hold[c][b]}};
       end
       claim[c] = (fin_entry[c][0] & {4{kept[c][0]}}) | (fin_entry[c][1] & {4{kept[c][1] && !fin_replay[c]}});
       quad_claims[c] = 2'(kept[c][0]) + 2'(kept[c][1] && !fin_replay[c]);
@@ -417,6 +439,7 @@ module afu_allocator #(
       rp_pointer_q <= '0;
       starve_q <= '0;
       service_pointer_q <= '0;
+      service_sent_q <= '0;
     end else begin
       for (int c = 0; c < 4; c++) begin
         for (int b = 0; b < 2; b++) begin
@@ -426,9 +449,14 @@ module afu_allocator #(
       slice_busy_q <= slice_busy_next;
       slice_replay_q <= slice_replay_next;
       tie_pointer_q <= tie_turn;
+      // the turn's grant is on bus 1 a cycle later, held or not, unless a load was cancelled
+      service_sent_q <= service_first;
       for (int c = 0; c < 4; c++) begin
         for (int s = 0; s < 8; s++) begin
-          if (service_first[c][s] && kept[c][1] && fin_replay[c]) begin
+          if (service_sent_q[c][s] && bus_valid_q[c][1] && bus_replay_q[c] && bus_slice_q[c][1][s]) begin
+            service_pointer_q[c] <= 3'(s + 1);
+          end
+          if (replay_turn_q && service_pick_q[c][s] && !service_take[c]) begin
             service_pointer_q[c] <= 3'(s + 1);
           end
         end

@@ -212,6 +212,9 @@ module afu_allocator_reference #(
   logic                    answer_turn_q;
   logic                    replay_turn_q;
   logic [3:0][2:0]         service_pointer_q;
+  logic [3:0][7:0]         service_search;
+  logic [3:0][7:0]         service_pick_q;
+  logic [3:0][7:0]         service_sent_q;
   logic [3:0][7:0]         service_first;
   logic [3:0]              service_take;
   logic [7:0]              service_slices;
@@ -233,20 +236,27 @@ module afu_allocator_reference #(
   always_comb begin
     service_slices = '0;
     for (int c = 0; c < 4; c++) begin
-      service_first[c] = '0;
+      service_search[c] = '0;
       for (int n = 0; n < 8; n++) begin
         logic [2:0] s;
         s = 3'(n) + service_pointer_q[c];
-        if (replay_turn_q && replay_pick[s][c] && service_first[c] == 8'b0) begin
-          service_first[c][s] = 1'b1;
+        if (replay_pick[s][c] && service_search[c] == 8'b0) begin
+          service_search[c][s] = 1'b1;
         end
+      end
+      for (int s = 0; s < 8; s++) begin
+        service_first[c][s] = replay_turn_q && service_pick_q[c][s] && replay_pick[s][c];
       end
       service_take[c] = |service_first[c];
       service_slices = service_slices | service_first[c];
     end
     for (int s = 0; s < 8; s++) begin
-      quad_slot_win[s] = service_slices[s] ? 4'b0 : quad_win[s];
+      quad_slot_win[s] = quad_win[s];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    service_pick_q <= service_search;
   end
 
   assign fill_turn = fill_turn_q;
@@ -364,7 +374,10 @@ module afu_allocator_reference #(
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       for (int b = 0; b < 2; b++) begin
-        kept[c][b] = fin_load[c][b] && !bus_hold[c][b] && !(|(fin_slice[c][b] & slice_blocked));
+        // a quad claim for a slice that the replay turn serves is cancelled as at a blocked slice
+        kept[c][b] = fin_load[c][b] && !bus_hold[c][b]
+                     && !(|(fin_slice[c][b] & (slice_blocked
+                                                | (service_slices & {8{b == 0 || !service_take[c] || swap[c]}}))));
       end
       claim[c] = (fin_entry[c][0] & {4{kept[c][0]}}) | (fin_entry[c][1] & {4{kept[c][1] && !fin_replay[c]}});
       quad_claims[c] = 2'(kept[c][0]) + 2'(kept[c][1] && !fin_replay[c]);
@@ -408,6 +421,7 @@ module afu_allocator_reference #(
       rp_pointer_q <= '0;
       starve_q <= '0;
       service_pointer_q <= '0;
+      service_sent_q <= '0;
     end else begin
       for (int c = 0; c < 4; c++) begin
         for (int b = 0; b < 2; b++) begin
@@ -417,9 +431,13 @@ module afu_allocator_reference #(
       slice_busy_q <= slice_busy_next;
       slice_replay_q <= slice_replay_next;
       tie_pointer_q <= tie_turn;
+      service_sent_q <= service_first;
       for (int c = 0; c < 4; c++) begin
         for (int s = 0; s < 8; s++) begin
-          if (service_first[c][s] && kept[c][1] && fin_replay[c]) begin
+          if (service_sent_q[c][s] && bus_valid_q[c][1] && bus_replay_q[c] && bus_slice_q[c][1][s]) begin
+            service_pointer_q[c] <= 3'(s + 1);
+          end
+          if (replay_turn_q && service_pick_q[c][s] && service_first[c] == 8'b0) begin
             service_pointer_q[c] <= 3'(s + 1);
           end
         end

@@ -144,7 +144,7 @@ Icarus Verilog, KLayout, Python 3, and Debian's `rumur` for the protocol models.
 |---|---|
 | `make test` | the landing checks: the testbench of both levels and its coverage through `signoff run --only lock,design,bench,coverage` (coverage since RTL freeze), mutants of both levels, the slice flow through global placement with its floorplan check and early sign-off, and the top's early sign-off on its synthesized netlist |
 | `make model` | the two Murphi models of the miss protocol (outside CI) |
-| `make formal` | the proof that the allocator's outputs and registers equal those of its copy before `rtl-5` (outside CI; on the present RTL every stage is proved but `won`, which did not end within its 30 minutes, `runs/rtl-9.rst`) |
+| `make formal` | the proof that the allocator's outputs and registers equal those of its copy before `rtl-5` (outside CI; on the present RTL every stage is proved but `won`, which did not end within 45 minutes, `runs/rtl-10.rst`) |
 | `make allocator-timing` | the allocator alone and that copy, synthesized at SS and timed at ideal clocks |
 | `make slice-place slice-report` | the slice flow through detailed placement, with reports |
 | `make slice-cts slice-route slice-final slice-views` | the slice's clock tree, global and detailed routing, fill and GDS, and its views for the top; `make slice-views-cts` writes early views from the clock tree's database |
