@@ -27,7 +27,7 @@ Mend
 ----
 
 The allocator counts three service turns, each once every 16 cycles from the
-main reset (commit ``d5d183e``):
+main reset (commits ``d5d183e`` and ``c0bea3e``):
 
 * In the fill turn every slice sees ``in_waiting`` low and makes a tag fill if
   it holds a filled entry. A claim that meets the fill is held one cycle on its
@@ -54,7 +54,8 @@ Figures
 -------
 
 From ``signoff run signoff/afu_top.toml --only design,bench`` on the RTL before
-(commit ``3699e2f``, the new run) and on commit ``d5d183e``:
+(commit ``3699e2f``, the new run) and on commit ``d5d183e`` (``c0bea3e`` where
+it differs):
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +74,7 @@ From ``signoff run signoff/afu_top.toml --only design,bench`` on the RTL before
      - 3,913; 3,907 to 3,913 over workload seeds 1 to 5 (the bench binary of the run, ``+test=workload``)
    * - frame workload (``bench_frame_quads_per_kcycle``)
      - 3,677
-     - 3,649; 3,634 to 3,671 over seeds 1 to 5
+     - 3,649 (3,651 on ``c0bea3e``); 3,634 to 3,671 over seeds 1 to 5
    * - longest hit, workload run (``bench_max_hit_cycles``)
      - 12
      - 12
@@ -82,12 +83,55 @@ From ``signoff run signoff/afu_top.toml --only design,bench`` on the RTL before
      - 17
    * - top cells at synthesis
      - 48,331
-     - 49,848
+     - 49,848 (49,159 on ``c0bea3e``)
 
-The turns cost the frame workload 28 quads per 1000 cycles: its misses now
-take fill and replay slots from quads. The 1,517 cells are mostly the
-replay turn's choice, a rotating search over the eight slices for each
-cluster, and the answer turn's select in each response store.
+The turns cost the frame workload 26 to 28 quads per 1000 cycles: its misses
+now take fill and replay slots from quads. The 828 cells of ``c0bea3e`` are
+mostly the replay turn's rotating search over the eight slices for each
+cluster with its registers, and the answer turn's select in each response
+store.
+
+Timing
+------
+
+The first layout of ``d5d183e`` (stopped at the global route) put 700 of the
+allocator's claim-bus payload registers and its bus registers over their setup
+after the tree (worst -66 ps, from a window's slice register), where
+``top-25`` had none: the replay turn's eight-way search over the slices and its
+gate on every quad's win lengthened the claim path. Commit ``c0bea3e``
+searches a cycle ahead into a register, drops a slice whose pick a grant has
+just moved and passes it as if granted, cancels quad claims for the served
+slice through the mask that already cancels claims for blocked slices, and
+settles bus 1's replay choice before the late second quad selects it.
+``make allocator-timing`` (the allocator alone, SS, ideal clocks) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst path from
+     - ``rtl-9``
+     - ``d5d183e``
+     - ``c0bea3e``
+   * - the windows' eligibility
+     - 743.6 ps
+     - 802.7 ps
+     - 769.2 ps
+   * - the entry ages
+     - 651.1 ps
+     - 723.6 ps
+     - 681.7 ps
+   * - ``in_ready``
+     - 801.9 ps
+     - 835.2 ps
+     - 808.9 ps
+   * - register to register
+     - 596.3 ps
+     - 666.8 ps
+     - 614.3 ps
+   * - cells
+     - 9,913
+     - 11,346
+     - 11,226
 
 The bench's ``lone_hits`` and ``fill_hits`` steps failed on the mended RTL
 until their exact-timing checks allowed one cycle for a turn: 18 lone hits of
