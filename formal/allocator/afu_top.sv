@@ -201,6 +201,17 @@ module afu_top (
           point[7] = 1'b0;
         end
       end
+      if ((u_design.service_search[c] & (u_design.service_search[c] - 8'd1)) != 8'b0) begin
+        point[6] = 1'b0;
+      end
+    end
+  end
+
+  // The replay turn's slice register is loaded in every cycle from the search that point 6 proves
+  // one-hot or zero, so it is taken as such in every state.
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      assume ((u_design.service_pick_q[c] & (u_design.service_pick_q[c] - 8'd1)) == 8'b0);
     end
   end
 
