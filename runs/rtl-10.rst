@@ -139,17 +139,25 @@ until their exact-timing checks allowed one cycle for a turn: 18 lone hits of
 burst answer a cycle late at an answer turn.
 
 The allocator's reference copy carries the same turns, and ``make formal``'s
-stages (``sby`` on the miter, one core each, commit ``d5d183e``) prove
-``offered``, ``order``, ``load``, ``swap``, ``kept``, ``onehot``, ``taken``
-and ``outputs``. ``won`` did not end within 45 minutes, as on ``rtl-9``.
+stages (``sby`` on the miter, one core each) prove ``offered``, ``order``,
+``load``, ``swap``, ``kept``, ``onehot``, ``taken`` and ``outputs`` on
+``c0bea3e``. ``onehot`` first failed there from a start state in which the
+registered slice of the replay turn had several bits set, which no run
+reaches; the miter now proves the search one-hot or zero and takes the
+register as such (commit ``b5a7381``). ``won`` did not end within 45
+minutes, as on ``rtl-9``.
 
-``signoff run signoff/afu_top.toml --only lock,design,bench,coverage,mutants``
-passes (coverage and mutants included). Mutant 104, ``oldest_won[1]`` stuck at
-1 in the term that selects the second quad's entry for bus 1, survives. That
-select only feeds bus 1's payload and its claim, which are used only when the
-second quad takes the bus, and that decision has its own copy of the term, so
-the mutant changes no output. Revision B's bench passes with the mend
-(``signoff run signoff/afu_top_eco.toml --only design,bench``, 16 of 16).
+``.ci/run`` on a clean clone of ``c0bea3e`` (two pinned cores, empty HOME)
+passes in 57 minutes: the bench, coverage and mutants of both levels and the
+early sign-offs. The top's mutants leave survivors 15, 18, 20 and 29 (all
+logic) and 91 and 92 (control), those of ``bench-7`` less survivor 11, a
+slice number stuck in ``slice_waiting``, which ``hit_stream`` now kills. On
+``d5d183e`` mutant 104, ``oldest_won[1]`` stuck at 1 in the term that selects
+the second quad's entry for bus 1, survived. That select only feeds bus 1's
+payload and its claim, which are used only when the second quad takes the
+bus, and that decision has its own copy of the term, so the mutant changed no
+output. Revision B's bench passes with the mend (``signoff run
+signoff/afu_top_eco.toml --only design,bench``, 16 of 16, on ``d5d183e``).
 
 Not run or open
 ---------------
