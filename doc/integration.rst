@@ -2,14 +2,14 @@ Integration notes
 =================
 
 hornfels-afu is delivered as one hard block, ``afu_top``, which contains eight
-placed copies of the hard block ``afu_slice``. The die is 373.68 by 439.56 um,
+placed copies of the hard block ``afu_slice``. The die is 373.68 by 439.02 um,
 with signals on M2 to M7 and the power mesh on M8 and M9. The behaviour at
 the pins is given in the interface specification.
 
 The slice is signed off on the present RTL (run ``slice-13``), and the top
-(run ``top-25``) is not, on the items under `Open items`_. ``make handoff``
-wrote the views of ``slice-13`` and ``top-25`` at commit ``d26d509``, the
-base revision only.
+(run ``top-26``) is not, on the items under `Open items`_. ``make handoff``
+wrote the views of ``slice-13`` and of the previous top, ``top-25``, at commit
+``d26d509``, the base revision only; it has not been run on ``top-26``.
 
 Pins
 ----
@@ -198,22 +198,21 @@ feed points are listed in the top's sign-off configuration and printed by
    * - Figure
      - Value
      - Run
-   * - IR drop in the top, ``VSS``
-     - 2.0086% (limit 2%), ``VDD`` within the limit
-     - ``top-25`` sign-off
+   * - IR drop in the top, ``VDD`` / ``VSS``
+     - 1.47% / 1.89% (limit 2%)
+     - ``top-26`` sign-off
    * - IR drop in a slice, ``VDD`` / ``VSS``
      - 0.85% / 0.91% (limit 1%)
      - ``slice-13`` sign-off
    * - power at TT with the testbench's workload
-     - 420.5 mW, each slice counted at 49.2 mW
-     - ``top-25`` and ``slice-13`` sign-off
+     - 420.7 mW, each slice counted at 49.2 mW
+     - ``top-26`` and ``slice-13`` sign-off
 
 IR analysis takes the macros at fixed figures: 4 mW for each tag way, 3 mW for
 the page table and 5 mW for the miss list, which is 24 mW for each slice and
 192 mW for the unit. In sign-off's power analysis with the workload's
 activity the macros draw about twice as much. That figure rests on the kit's
-typical-only macro views and is an estimate. The top's drop on ``VSS`` is
-0.0087 points over its share, at ``u_slice_3``, and stands as a listed miss.
+typical-only macro views and is an estimate.
 
 Views
 -----
@@ -315,31 +314,20 @@ Each item below is listed in ``signoff/pending`` or in the README's targets.
      - Figure
      - Meaning for the SoC
    * - top setup
-     - -50.5 ps at SS (``q<c>_rsp_ready`` into the response heads), outputs
-       -51.3 ps at SS; hold -5.4 ps at FF on two endpoints
-       (``q3_req_data[31]`` into its window register) (``top-25`` sign-off)
+     - -55.3 ps at SS (``q<c>_rsp_ready`` into the response heads), outputs
+       -15.9 ps at SS; hold met (``top-26`` sign-off)
      - The top's layout does not run at 900 MHz at SS. Flavour swaps are
        the only repair after the route, and no sizing closes these paths.
    * - routing, DRC, LVS of the top
-     - LVS clean; 1 router marker where a net touches ``u_slice_5``'s M6
-       obstruction at its east edge; DRC 4,439 markers, all M4.W.3 on the
+     - LVS clean, no router marker (``top-26`` sign-off); DRC of ``top-26``
+       not ended; ``top-25``'s DRC gave 4,439 markers, all M4.W.3 on the
        slices' own vias over their nested memory macros, whose metal exists
-       only in the macros' LEF views (``top-25`` sign-off)
+       only in the macros' LEF views
      - The top's GDS is not signed off. Its LEF, timing models and netlists
        serve for floorplanning and timing.
-   * - IR drop of the top
-     - 2.0086% on ``VSS`` against 2% (``top-25`` sign-off)
-     - The bump grid below must be at least as dense, and the drop stands
-       0.0087 points over the top's share.
-   * - outline
-     - 164,255 um2 against the outline of 164,200 um2 frozen at RTL freeze
-       (``top-24`` and ``top-25``)
-     - The spine is one row pair taller than planned since the slice gained
-       its ``in_waiting`` pin; the next floorplan must hold it at 106.38 um.
    * - slew
-     - 57 pins over 0.32 ns at SS, the inputs of output port buffers at the
-       south pins behind long port wires, and one driver 0.06 fF over its
-       capacitance limit (``top-25`` sign-off)
+     - 59 pins over 0.32 ns at SS, the inputs of output port buffers at the
+       south pins behind long port wires (``top-26`` sign-off)
      - Output edges at the pins are slower than the kit's limit.
    * - flat timing across both levels
      - func setup -72.8 ps at SS, hold -15.6 ps at SS in both modes (a
@@ -349,7 +337,7 @@ Each item below is listed in ``signoff/pending`` or in the README's targets.
        the figure to trust.
    * - workload rate
      - 3,913 quads per 1000 cycles on the peak traffic against 3,950
-       (workload run, seed 1; 3,907 to 3,913 over seeds 1 to 5), 3,677 on
+       (workload run, seed 1; 3,907 to 3,913 over seeds 1 to 5), 3,651 on
        the frame workload
      - The four request ports together take 3.9 quads a cycle on warm tags
        and 3.6 to 3.7 on foveated frames, less at frame starts, where misses
@@ -370,7 +358,7 @@ Each item below is listed in ``signoff/pending`` or in the README's targets.
        busy with quads; the shader should not hold a pixel's wave on the
        replay bound.
    * - top cells
-     - 48,331 synthesized, 43,065 of them logic cells against sign-off's
+     - 49,151 synthesized, 44,027 of them logic cells against sign-off's
        ceiling of 42,000 and the specification's 28,000
      - The die is 373.7 by 439.0 um rather than the planned 355 by 380 um.
    * - slice utilization

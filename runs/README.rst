@@ -452,7 +452,16 @@ clock tree. The records below the table give the cause and the fix.
      - not run
      - not run
      - not run
-     - top 49,848 cells synthesized
+     - top 49,151 cells synthesized (``c0bea3e``)
+   * - ``top-26``
+     - ``afu_top``
+     - RTL of ``rtl-10`` on ``slice-13``, spine capped by the area limit: synthesis to final, sign-off without DRC
+     - -5.8 placed; -105.9 after the tree; -28.0 at global route; -36.6 at the final stage; -55.3 at sign-off
+     - -33,879; -3,443; -7,465
+     - +14.3 after the tree; +15.1 at global route; met at sign-off
+     - 0 (M7 at 14.6%)
+     - 0 router markers (40 min on eight threads, 21.0 GB); LVS clean
+     - 49,151 cells synthesized, 55,934 final
    * - ``top-10``
      - ``afu_top``
      - placement trial, quad port registers at the die edge
@@ -690,6 +699,10 @@ Records
 ``rtl-10.rst``
    The service turns that let a busy slice or port make its tag fills and
    replays, the bounds derived from them, and the figures before and after.
+
+``top-26.rst``
+   The top of ``rtl-10`` laid out from synthesis, with the spine capped by the
+   outline's area limit, and its sign-off.
 
 ``top-23.rst``
    The LVS shorts of ``top-22``'s route in the margins of the tree-stage

@@ -19,55 +19,61 @@ east columns, miss list at the north east, all ports on the south edge.
 
 ## Status
 
-**The slice (`afu_slice`) and its ECO revision are signed off on the present
-RTL; the top and its ECO revision are not.** The RTL of `rtl-9`
-(`runs/rtl-9.rst`) gives the design a bound on the hit latency of its own,
-because the requirements' 11 cycles cannot be held for every arrival pattern
-together with the rate target. A slice now takes a tag fill only in a cycle in
-which the top reports that no claim can reach it, so fills never delay a quad,
-and the allocator and the response stores rank quads and answers by their age
-up to 31 cycles, so quads are claimed and answered in transfer order. The plan
-derives 32 cycles from these rules for every hit whose port stays ready
-(section hit latency bound). The testbench asserts that bound on every hit,
-and that a hit that waits for nothing takes six cycles while fills and
-replays run. On the RTL before, hits behind completions took 22 to 26 cycles
-and such lone hits 7 cycles in about one of eight; now the longest measured is
-17. `rtl-8` (`runs/rtl-8.rst`) before it mended five faults that tests at the
-pins showed (the ports at reset, the rotating choices, the way of a miss, the
-slice's rotating picks).
+**The slice (`afu_slice`) is signed off on the present RTL; its ECO revision,
+the top and the top's ECO revision are not.** The RTL of `rtl-10`
+(`runs/rtl-10.rst`) bounds the latency of every hit and of every completion's
+tag fill and replay. Quads are claimed and answered in transfer order, ranked
+by ages that count to 31 cycles, and tag fills and replays take a slot that a
+quad wants only in three service turns, each one cycle once every 16 cycles:
+the fill turn, in which every slice may write a filled entry's tag, the
+answer turn, in which every response store sends a replay's answer first,
+and the replay turn, in which every cluster grants one replay even to a slice
+that quads want. The plan derives from these rules that a hit whose port
+stays ready is answered within 40 cycles (section hit latency bound), and that
+a completion's tag is written within 775 cycles of its arrival and the first
+replay of each cluster is granted within about 706,000 cycles, however busy
+its slice (section fill and replay bound). The testbench asserts the hit
+bound on every hit, checks that a hit that waits for nothing takes six
+cycles, or seven when it meets a turn, and that the misses of a slice to
+which another port streams a hit in every cycle are answered within 1,000
+cycles of their completion (`hit_stream`, 39 to 51 cycles measured). The
+longest hit measured is 17 cycles.
 
-Both levels and both revisions are laid out on this RTL, and their sign-off
-runs are recorded in `runs/slice-13.rst`, `runs/eco-5.rst`, `runs/top-25.rst`
-and `runs/eco-7.rst`. The slice's run on commit `a6049d5` ends in SIGNOFF PASS
-(29 checks passed, its figures in `runs/signoff.csv`): setup +8.6 ps at SS and
-hold +0.6 ps at FF after extraction, power 49.2 mW, static drop 0.85% and
-0.91% against 1%, DRC and LVS clean, equivalence, gate-level runs, coverage
-and mutants. The top (`top-25`, flow and constraints of commit `c007c0b`) is
-placed on the slice's final views, its
-global route keeps M3 and M5 out of the channels and the slices' side margins,
-and its response heads are clocked 25 ps after the spine's mean. Its sign-off
-passes LVS, equivalence, structure, crossings, the slice master, corners,
-parasitics, clocks, constraints, power (420.5 mW), the bench, coverage,
-mutants and gate-level runs, and fails on setup at SS (-50.5 ps from
-`q<c>_rsp_ready` into the response heads, -51.3 ps on their outputs), hold on
-two port registers (-5.4 ps at FF, `q3_req_data[31]`), 57 slew pins at the
-south output buffers and one driver 0.06 fF over its capacitance limit, a
-static drop of 2.0086% on VSS against 2%, one route marker (a short with
-`u_slice_5`'s obstruction), the listed cell count, the bench goals and the
-die area (164,255 um2 against the 164,200 um2 frozen at RTL freeze, because
-the floorplan sizes the spine from the slice's pins and `in_waiting` added a
-row pair). DRC, run on its own, breaks one rule item only, M4.W.3 (4,439
-markers on the slices' vias over their nested memory macros, whose metal
-sign-off merges only at the slice level), which stands in the pending list as
-a fault of the command.
+The slice's logic is unchanged by `rtl-10`, so `slice-13` stands for it: its
+sign-off on commit `c0bea3e` ends in SIGNOFF PASS (29 checks passed, figures
+in `runs/signoff.csv` from `a6049d5`): setup +8.6 ps at SS and hold +0.6 ps at
+FF after extraction, power 49.2 mW, static drop 0.85% and 0.91% against 1%,
+DRC and LVS clean, equivalence, gate-level runs, coverage and mutants. The
+ECO slice (`eco-5`) passes 29 checks of its sign-off on the same RTL and fails
+its gate-level runs (listed): the patched top RTL that it runs in stops on its
+register block's unique case when the flops start multi-hot, before reset.
+The top (`top-26`, `runs/top-26.rst`) is laid out on the present RTL from
+synthesis on, with the flow of `top-25` and the spine capped at the height
+that the outline's area limit allows, so the die is 373.68 by 439.02 um
+(164,053 um2). Its route ends with no marker, and its sign-off run (every
+check but DRC, commit `b9255ea`) passes LVS, equivalence, structure,
+crossings, the slice master, the grid, corners, parasitics, power, the
+bench, coverage, mutants and gate-level runs, with hold met in every corner
+and the static drop within 2% on both rails (1.47% on `VDD`, 1.89% on
+`VSS`). It fails on setup at SS (-55.3 ps from `q1_rsp_ready` into the
+response heads, 487 endpoints; outputs -15.9 ps, 47 endpoints), 59 slew pins
+at the south output buffers, the listed cell count, the bench goals and the
+missing record row, all in the pending list; it ends SIGNOFF FAIL only on
+three rows that `top-25` needed and this layout no longer does (its route
+marker, its static drop and its die area), which are now removed. Against
+`top-25` the input side of the response paths is 4.8 ps worse and the output
+side 35.4 ps better, and hold no longer misses. DRC of `top-26` was started on
+its own and had not ended at this commit; `top-25`'s DRC broke one rule item
+only, M4.W.3, on the slices' vias over their nested memory macros, which
+stands in the pending list as a fault of the command.
 
 The bench passes on both levels and both revisions with every run of its
-lists, so sign-off now reads the workload run's goals, which stay outside the
-requirements: 3,913 quads per 1000 cycles on warm tags against 3,950, and a
-longest hit of 12 cycles against 11. Coverage passes on both levels, and the
-mutants check meets its bars on both (26 of 30 each, `runs/bench-7.rst`). The
-top's synthesized logic is 43,065 cells against sign-off's ceiling of 42,000,
-1,022 more than before `rtl-9`, mostly in the wider age compares.
+lists, so sign-off reads the workload run's goals, which stay outside the
+requirements: 3,913 quads per 1000 cycles on warm tags against 3,950 (3,907
+to 3,913 over seeds 1 to 5), and a longest hit of 12 cycles against 11.
+Coverage passes on both levels, and the mutants check meets its bars on both.
+The top's synthesized logic is 44,027 cells against sign-off's ceiling of
+42,000, 962 more than before `rtl-10`, mostly in the replay turn's search.
 
 The functional ECO (a hit also needs the stored shading rate to be at least as
 fine as the quad asks, under a new CONTROL bit) is a patch in `eco/` with its
@@ -75,21 +81,18 @@ bench patch. Its stages make the change inside one round of the incremental
 global route and route the whole block again on its guides (`runs/eco-4.rst`).
 The earlier route scripts, which held every other net as special wiring, stay
 in `eco/` outside the make flow and ran last at commit `80d5c99` (`eco-3`). On
-`slice-13` the ECO adds 119 cells and moves none, routes to no marker, and its
-sign-off (`runs/eco-5.rst`) meets setup and hold, proves equivalence to the
-patched RTL, is LVS and DRC clean, and passes the bench, coverage, mutants,
-gate-level runs, power and IR. Its sign-off ends in SIGNOFF PASS (30 checks
-passed, commit `29795fc`, its figures in `runs/signoff.csv`), so revision B of
-the slice is signed off. On the top the ECO (`runs/eco-7.rst`) adds 82 cells
-to `top-25`, moves none, and routes to the base's one marker. The patch's
-register block is written as the circuit that the ECO builds, one-hot state
-bits and all (commit `009da4c`, `runs/eco-6.rst`), so that equivalence proves
-the layout register by register. The ECO's sign-off keeps the base's misses
-and also fails its slice master check (the ECO slice's LEF no longer matches
-the base slice's views that the top was placed on) and its levels check (the
-ECO slice's passing report is older than the patch's register block).
-`make handoff` wrote the views of `slice-13` and `top-25` at commit `d26d509`
-(`build/handoff`, base revision only; the ECO levels were not handed off).
+`slice-13` the ECO adds 119 cells and moves none and routes to no marker
+(`runs/eco-5.rst`). The patch's register block is written as the circuit
+that the ECO builds, one-hot state bits and all (commit `009da4c`,
+`runs/eco-6.rst`), so that equivalence proves the layout register by register.
+The ECO slice's views keep the base slice's abstract, whose obstructions
+cover its own, so that the top's ECO keeps one slice master. The top's ECO
+on `top-26` (`eco-8`) was started and stopped in its detailed route, when the
+machine ran out of memory with the top's sign-off and DRC beside it; it has no
+layout or sign-off on the present RTL. Its last sign-off run is `eco-7`'s on
+`top-25` (`runs/eco-7.rst`). `make handoff` has not been run on `top-26`; the
+views in `build/handoff` are those of `slice-13` and `top-25` (commit
+`d26d509`).
 
 **RTL freeze** is declared on the RTL of commit `65216dc` (the response
 store's age fix, `runs/rtl-1.rst`). Later RTL changes need a reason from a
@@ -100,36 +103,37 @@ mends of `rtl-8` and the hit bound of `rtl-9`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| peak rate on warm tags (`bench_quads_per_kcycle`) | at least 3950 | 3,913 on seed 1 (miss); 3,907 to 3,913 over seeds 1 to 5; frame workload 3,677, whose frame starts bound it at about 3,800 | sign-off of `slice-13` and `top-25`; `runs/bench-7.rst`; refusals in `runs/bench-6.rst` |
-| longest hit (`bench_max_hit_cycles`) | at most 11 | 12 cycles in the workload run (miss); the design's own bound is 32 cycles (plan, hit latency bound), and the bench measures at most 17 (up to 16 in `hot_slice`, 11 to 14 in the workload over seeds 1 to 7, 13 to 17 with completions of the hit's slice one a cycle) | sign-off of `slice-13` and `top-25`; `runs/rtl-9.rst` |
-| bench runs | all pass | every run on both levels and both revisions | sign-off of `slice-13`, `top-25`, `eco-5` and `eco-7`; `signoff run --only design,bench` on commit `d58d75d` |
-| mutants | 85% of all, 70% of control | slice 26 of 30, 19 of 20 in control; top 26 of 30, 18 of 20 in control (pass) | `signoff run --only mutants` on commits `e8c6b51` (slice) and `3e1501c` (top), `runs/bench-7.rst` |
-| coverage | 90% lines and branches | top 99.6% and 98.8%, slice 99.1% and 98.8% (pass) | sign-off of `slice-13` and `top-25` |
+| peak rate on warm tags (`bench_quads_per_kcycle`) | at least 3950 | 3,913 on seed 1 (miss); 3,907 to 3,913 over seeds 1 to 5; frame workload 3,651, whose frame starts bound it at about 3,800 | `signoff run --only design,bench` on commit `c0bea3e`; `runs/rtl-10.rst`; refusals in `runs/bench-6.rst` |
+| longest hit (`bench_max_hit_cycles`) | at most 11 | 12 cycles in the workload run (miss); the design's own bound is 40 cycles (plan, hit latency bound), and the bench measures at most 17 (`fill_burst`, completions of the hit's slice one a cycle), 16 in `hot_slice` | `signoff run --only design,bench` on commit `c0bea3e`; `runs/rtl-10.rst` |
+| fills and replays while the slice is busy | a bound | a completion's tag within 775 cycles and each cluster's first replay granted within about 706,000 cycles (plan, fill and replay bound); 39 to 51 cycles from completion to answer in `hit_stream` | `runs/rtl-10.rst` |
+| bench runs | all pass | every run on both levels and both revisions | `.ci/run` on commit `c0bea3e`; sign-off of `slice-13` and `eco-5` on that RTL; revision B's top bench on commit `d5d183e` |
+| mutants | 85% of all, 70% of control | slice 26 of 30, 19 of 20 in control; top 26 of 30, 18 of 20 in control (pass; top survivors 15, 18, 20, 29 and, in control, 91 and 92) | `.ci/run` on commit `c0bea3e`, `runs/rtl-10.rst`, `runs/bench-7.rst` |
+| coverage | 90% lines and branches | top 99.6% and 98.9%, slice 99.1% and 98.8% (pass) | `.ci/run` on commit `c0bea3e` |
 | slice cells | about 26,000 (ceiling 52,000) | 29,720 synthesized (sign-off's count) | `slice-13` sign-off |
-| top cells | about 14,000 (ceiling 28,000; sign-off allows 42,000 at synthesis) | 48,331 synthesized, 43,065 logic cells (miss, over sign-off's ceiling by 1,065); 54,410 in `top-25`'s final database; by unit on `top-16`'s netlist: response FIFOs 21,572, allocator and claim buses 13,410, admission 3,558, issue windows 2,043, APB 1,810, port registers 1,088, answer lanes 958, other 2,133 | `top-25` sign-off; `make cells-by-unit` on `top-16` (plan, Sizes) |
+| top cells | about 14,000 (ceiling 28,000; sign-off allows 42,000 at synthesis) | 49,151 synthesized, 44,027 logic cells (miss, over sign-off's ceiling by 2,027); 55,934 in `top-26`'s final database; by unit on `top-16`'s netlist: response FIFOs 21,572, allocator and claim buses 13,410, admission 3,558, issue windows 2,043, APB 1,810, port registers 1,088, answer lanes 958, other 2,133 | `top-26` sign-off; `make cells-by-unit` on `top-16` (plan, Sizes) |
 | slice setup at SS | met after extraction | +8.6 ps | `slice-13` sign-off |
 | slice hold at FF | met after extraction | +0.6 ps | `slice-13` sign-off |
 | slice compare and resolve margin | at least 60 ps at SS | compare 228.0 ps, resolve 71.6 ps after extraction (pass) | `make checks-margin` on `slice-13`'s final database |
-| top setup at SS, placed | WNS no worse than -55 ps | -0.6 ps after the placement's repair | `top-24` (not reported in `top-25`) |
-| top setup at SS, global route | | -13.3 ps, TNS -230 ps, hold -8.6 ps after the repair and the second balance, no overflow, M7 at 14.8% | `top-25` |
-| top setup and hold after extraction | met | func setup -50.5 ps at SS (242 endpoints, `q2_rsp_ready` into the response heads), outputs -51.3 ps at SS (239 endpoints, the heads to `q<c>_rsp_data`), hold -5.4 ps at FF on two endpoints (miss); `top-24`: -84.3 and -82.2 ps, hold met | `top-25` sign-off |
-| top static IR drop | 2% | 2.0086% on VSS (miss by 0.0086 points), VDD within it | `top-25` sign-off |
-| top outline | two rows of four slices, channels at most 12 um, at most 164,200 um2 | 373.68 x 439.56 um, 164,255 um2 (miss by 55 um2, the spine one row pair taller), channels 10.8 um; global route without overflow, M7 at 14.8% | `top-25` |
+| top setup at SS, placed | WNS no worse than -55 ps | -5.8 ps after the placement's repair, 2 endpoints | `top-26` |
+| top setup at SS, global route | | -28.0 ps, TNS -3,443 ps, hold +15.1 ps after the repair and the second balance, no overflow, M7 at 14.6% | `top-26` |
+| top setup and hold after extraction | met | func setup -55.3 ps at SS (487 endpoints, `q1_rsp_ready` into the response heads), outputs -15.9 ps at SS (47 endpoints, the heads to `q<c>_rsp_data`), hold met in every corner (miss); `top-25`: -50.5 ps, -51.3 ps, hold -5.4 ps at FF | `top-26` sign-off |
+| top static IR drop | 2% | 1.47% on VDD, 1.89% on VSS (pass) | `top-26` sign-off |
+| top outline | two rows of four slices, channels at most 12 um, at most 164,200 um2 | 373.68 x 439.02 um, 164,053 um2, the spine capped at 106.38 um by the area limit, channels 10.8 um; global route without overflow, M7 at 14.6% | `top-26` |
 | top clock balance | spine and slice registers at one mean arrival | after the tree, against the final views, slices 5.4 ps early at SS and 17.2 ps late at FF; after routing, flat timing puts the slices' registers 27.5 ps before the spine's at SS, while sign-off's port budgets count from a mean 48 ps after the spine's (miss, cause not found) | `top-25`, `make checks-flat` |
-| top routing, DRC, LVS | clean | LVS clean; 1 route marker, an M6 short of a net with `u_slice_5`'s obstruction at its east edge; DRC 4,439 markers, all M4.W.3 on the slices' vias over their nested memory macros, listed as a fault of the command | `top-25` sign-off |
+| top routing, DRC, LVS | clean | LVS clean, no route marker; DRC of `top-26` not ended at this commit; `top-25`'s DRC: 4,439 markers, all M4.W.3 on the slices' vias over their nested memory macros, listed as a fault of the command | `top-26` and `top-25` sign-off |
 | flat timing across the hierarchy | met in every corner and mode | func setup -72.8 ps at SS (the top's response paths), hold -15.6 ps at SS in both modes (`u_slice_<n>`'s shading request registers into the arbiter) and -5.4 ps at TT and FF (miss) | `make checks-flat` on `slice-13` and `top-25` |
 | SLVT share | at most 35% | slice 9.6% (`slice-13` final); top 18.5% (`top-25` final), 11.1% of the whole unit | final reports, `make checks-targets` on `top-25` |
 | slice starting utilization, aspect | 52%, 1:2 | 54.2% in the outline frozen at RTL freeze, 75.6 x 151.2 um core (miss) | `slice-13` |
 | slice clock insertion at SS | | 321.7 ps mean over the slice's registers at SS, from its final report | `slice-13` |
-| port-register skew | sign-off's bar | slice and top pass | `slice-13` and `top-25` sign-off |
-| top power | reported | 420.5 mW at TT with the workload's activity, each slice counted at its own 49.2 mW | `top-25` sign-off |
-| static IR drop | 1% slice, 2% top | slice 0.85% VDD, 0.91% VSS (pass); top as above | `slice-13` and `top-25` sign-off |
+| port-register skew | sign-off's bar | slice and top pass | `slice-13` and `top-26` sign-off |
+| top power | reported | 420.7 mW at TT with the workload's activity, each slice counted at its own 49.2 mW | `top-26` sign-off |
+| static IR drop | 1% slice, 2% top | slice 0.85% VDD, 0.91% VSS (pass); top as above | `slice-13` and `top-26` sign-off |
 | DRC, LVS, routing | clean | slice: DRC and LVS clean, no router marker | `slice-13` sign-off |
-| slew, capacitance, fanout | within Liberty's and the SDC's limits | slice: pass; top: 57 pins over the slew limit at SS, inputs of the south output buffers, and one driver at 46.14 fF against 46.08 fF (miss) | `slice-13` and `top-25` sign-off |
-| equivalence | proved | both levels' netlists equal to their RTL after routing; the ECO top equal to the patched RTL | `slice-13`, `top-25` and `eco-7` sign-off |
-| ECO slice (`afu_slice_eco`) | the same limits, at most 300 cells added or moved | no router or DRC marker, LVS clean, slew within the limit, setup +10.0 ps at SS and hold +0.7 ps at FF, equivalence to the patched RTL proved, 119 cells added and none moved; SIGNOFF PASS | `eco-5` sign-off |
-| ECO top (`afu_top_eco`) | the same limits, at most 300 cells added or moved | 82 cells added, none moved, 1 route marker (the base's), setup -63.1 ps and hold -1.6 ps at FF at the final stage, equivalence to the patched RTL proved (miss, as the base) | `eco-7` |
-| four-state reset simulation | no control output unknown | pass, with every control output read 1 ps after each reset falls | `make checks-reset` on the RTL of `rtl-9` |
+| slew, capacitance, fanout | within Liberty's and the SDC's limits | slice: pass; top: 59 pins over the slew limit at SS, 43 at TT, 36 at FF, inputs of the south output buffers (miss); capacitance and fanout pass | `slice-13` and `top-26` sign-off |
+| equivalence | proved | both levels' netlists equal to their RTL after routing | `slice-13` and `top-26` sign-off |
+| ECO slice (`afu_slice_eco`) | the same limits, at most 300 cells added or moved | no router or DRC marker, LVS clean, slew within the limit, setup +10.0 ps at SS and hold +0.7 ps at FF, equivalence to the patched RTL proved, 119 cells added and none moved; its sign-off on the RTL of `rtl-10` passes 29 checks and fails the gate-level runs (listed) | `eco-5`; sign-off on commit `c0bea3e` |
+| ECO top (`afu_top_eco`) | the same limits, at most 300 cells added or moved | not laid out on the present RTL (`eco-8` stopped in its route); on `top-25`: 82 cells added, none moved, 1 route marker (the base's), setup -63.1 ps and hold -1.6 ps at FF at the final stage, equivalence to the patched RTL proved (miss, as the base) | `eco-7` |
+| four-state reset simulation | no control output unknown | pass, with every control output read 1 ps after each reset falls | `make checks-reset` on the RTL of `rtl-10` |
 | scan shift simulation | every chain | slice pass on `slice-13`'s final database (4 chains); top pass on `top-25`'s final database (36 chains) | `make checks-scan-slice`, `make checks-scan-top` |
 
 Open items and their reasons stand in `signoff/pending`.
@@ -149,12 +153,12 @@ Icarus Verilog, KLayout, Python 3, and Debian's `rumur` for the protocol models.
 | `make slice-place slice-report` | the slice flow through detailed placement, with reports |
 | `make slice-cts slice-route slice-final slice-views` | the slice's clock tree, global and detailed routing, fill and GDS, and its views for the top; `make slice-views-cts` writes early views from the clock tree's database |
 | `make top-place top-report` | the top flow through placement on the slice abstract, with reports at placement and global route |
-| `make top-cts top-global-route top-route top-eco top-final top-signoff` | the top's clock tree (with the scan chains ordered after it), global route with its repair, detailed route, repair on the extracted route by flavour swaps, final stage with the slice's GDS merged, and its sign-off (`top-25` ran through all of them, `runs/top-25.rst`) |
+| `make top-cts top-global-route top-route top-eco top-final top-signoff` | the top's clock tree (with the scan chains ordered after it), global route with its repair, detailed route, repair on the extracted route by flavour swaps, final stage with the slice's GDS merged, and its sign-off (`top-26` ran through all of them, `runs/top-26.rst`) |
 | `make checks` | the project's own checks: scan shift, four-state reset, flat timing, targets, the slice's ECO margin (`doc/checks.rst`) |
 | `make handoff` | the hand-off views of each level in `build/handoff` (database, GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF per corner, SDC per mode) with a manifest |
 | `make cells-by-unit` | the top's cells by unit from its synthesized netlist and a routed database |
 | `make eco-src eco-slice eco-slice-final eco-slice-signoff eco-slice-checks` | the ECO revision: the patches in `eco/` applied to a copy, the slice's ECO stage on its final database, its GDS, sign-off and own checks |
-| `make signoff` | every level to GDS and its sign-off, then the own checks. It has not been run through in one go. The detailed routes took 21 minutes in `slice-13` (seven threads) and 47 minutes in `top-25` (eight threads, 20.9 GB at its peak) |
+| `make signoff` | every level to GDS and its sign-off, then the own checks. It has not been run through in one go. The detailed routes took 21 minutes in `slice-13` (seven threads) and 40 minutes in `top-26` (eight threads, 21.0 GB at its peak) |
 
 Trial settings, read from the environment: `ROUTE_END_ITERATION` bounds the
 detailed route of either level (`slice-8` used 1, `top-9` 0),
