@@ -319,10 +319,9 @@ Each item below is listed in ``signoff/pending`` or in the README's targets.
      - The top's layout does not run at 900 MHz at SS. Flavour swaps are
        the only repair after the route, and no sizing closes these paths.
    * - routing, DRC, LVS of the top
-     - LVS clean, no router marker (``top-26`` sign-off); DRC of ``top-26``
-       not ended; ``top-25``'s DRC gave 4,439 markers, all M4.W.3 on the
+     - LVS clean, no router marker; DRC 4,324 markers, all M4.W.3 on the
        slices' own vias over their nested memory macros, whose metal exists
-       only in the macros' LEF views
+       only in the macros' LEF views (``top-26`` sign-off)
      - The top's GDS is not signed off. Its LEF, timing models and netlists
        serve for floorplanning and timing.
    * - slew
@@ -330,9 +329,9 @@ Each item below is listed in ``signoff/pending`` or in the README's targets.
        south pins behind long port wires (``top-26`` sign-off)
      - Output edges at the pins are slower than the kit's limit.
    * - flat timing across both levels
-     - func setup -72.8 ps at SS, hold -15.6 ps at SS in both modes (a
-       slice's shading request register into the top's arbiter), hold -5.4 ps
-       at TT and FF (``make checks-flat`` on ``slice-13`` and ``top-25``)
+     - func setup -89.4 ps at SS (a scan input into a slice's first scan
+       register, timed in func), hold -12.2 ps at SS in both modes and
+       -0.9 ps at TT (``make checks-flat`` on ``slice-13`` and ``top-26``)
      - The timing models put that hold path on the met side; flat timing is
        the figure to trust.
    * - workload rate

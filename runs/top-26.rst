@@ -125,8 +125,10 @@ the south output buffers, the cell count, the bench goals and the record row.
 LVS, equivalence, structure, crossings, the slice master, the grid, corners,
 parasitics, clocks, constraints, exceptions, placement, power, the bench,
 coverage, mutants, gate-level runs and levels (the slice's run of commit
-``c0bea3e``) pass. DRC was started on its own beside the sign-off and had not
-ended when this record was written.
+``c0bea3e``) pass. DRC, run on its own (``--only drc``, 97 minutes), breaks
+one judged rule item only, M4.W.3, with 4,324 markers on the slices' vias over
+their nested memory macros (``top-25``: 4,439), the pending list's fault of
+the command; the deck ran on 335 of the die's 1,672 windows.
 
 The response paths stay the top's setup miss: the input side is a little
 worse and the output side much better than in ``top-25``, which this run

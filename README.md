@@ -62,10 +62,10 @@ missing record row, all in the pending list; it ends SIGNOFF FAIL only on
 three rows that `top-25` needed and this layout no longer does (its route
 marker, its static drop and its die area), which are now removed. Against
 `top-25` the input side of the response paths is 4.8 ps worse and the output
-side 35.4 ps better, and hold no longer misses. DRC of `top-26` was started on
-its own and had not ended at this commit; `top-25`'s DRC broke one rule item
-only, M4.W.3, on the slices' vias over their nested memory macros, which
-stands in the pending list as a fault of the command.
+side 35.4 ps better, and hold no longer misses. DRC, run on its own, breaks
+one rule item only, M4.W.3 (4,324 markers on the slices' vias over their
+nested memory macros, whose metal sign-off merges only at the slice level),
+which stands in the pending list as a fault of the command.
 
 The bench passes on both levels and both revisions with every run of its
 lists, so sign-off reads the workload run's goals, which stay outside the
@@ -119,10 +119,10 @@ mends of `rtl-8` and the hit bound of `rtl-9`.
 | top setup and hold after extraction | met | func setup -55.3 ps at SS (487 endpoints, `q1_rsp_ready` into the response heads), outputs -15.9 ps at SS (47 endpoints, the heads to `q<c>_rsp_data`), hold met in every corner (miss); `top-25`: -50.5 ps, -51.3 ps, hold -5.4 ps at FF | `top-26` sign-off |
 | top static IR drop | 2% | 1.47% on VDD, 1.89% on VSS (pass) | `top-26` sign-off |
 | top outline | two rows of four slices, channels at most 12 um, at most 164,200 um2 | 373.68 x 439.02 um, 164,053 um2, the spine capped at 106.38 um by the area limit, channels 10.8 um; global route without overflow, M7 at 14.6% | `top-26` |
-| top clock balance | spine and slice registers at one mean arrival | after the tree, against the final views, slices 5.4 ps early at SS and 17.2 ps late at FF; after routing, flat timing puts the slices' registers 27.5 ps before the spine's at SS, while sign-off's port budgets count from a mean 48 ps after the spine's (miss, cause not found) | `top-25`, `make checks-flat` |
-| top routing, DRC, LVS | clean | LVS clean, no route marker; DRC of `top-26` not ended at this commit; `top-25`'s DRC: 4,439 markers, all M4.W.3 on the slices' vias over their nested memory macros, listed as a fault of the command | `top-26` and `top-25` sign-off |
-| flat timing across the hierarchy | met in every corner and mode | func setup -72.8 ps at SS (the top's response paths), hold -15.6 ps at SS in both modes (`u_slice_<n>`'s shading request registers into the arbiter) and -5.4 ps at TT and FF (miss) | `make checks-flat` on `slice-13` and `top-25` |
-| SLVT share | at most 35% | slice 9.6% (`slice-13` final); top 18.5% (`top-25` final), 11.1% of the whole unit | final reports, `make checks-targets` on `top-25` |
+| top clock balance | spine and slice registers at one mean arrival | after routing, flat timing puts the slices' registers 40.7 ps before the top's at SS, 18.7 ps at TT and 5.3 ps at FF (miss); the tree stage balances them on placement wires | `top-26`, `make checks-flat` |
+| top routing, DRC, LVS | clean | LVS clean, no route marker; DRC 4,324 markers, all M4.W.3 on the slices' vias over their nested memory macros, listed as a fault of the command | `top-26` sign-off and its DRC run on its own |
+| flat timing across the hierarchy | met in every corner and mode | func setup -89.4 ps at SS (`scan_in[14]` into `u_slice_3`'s first scan register, timed in func against half the period; the response paths at -55.3 ps), hold -12.2 ps at SS in both modes and -0.9 ps at TT; FF passes (miss) | `make checks-flat` on `slice-13` and `top-26` |
+| SLVT share | at most 35% | slice 9.6% (`slice-13` final); top 17.7% (`top-26` final), 11.0% of the whole unit | final reports, `make checks-targets` on `top-26` |
 | slice starting utilization, aspect | 52%, 1:2 | 54.2% in the outline frozen at RTL freeze, 75.6 x 151.2 um core (miss) | `slice-13` |
 | slice clock insertion at SS | | 321.7 ps mean over the slice's registers at SS, from its final report | `slice-13` |
 | port-register skew | sign-off's bar | slice and top pass | `slice-13` and `top-26` sign-off |
