@@ -134,6 +134,16 @@ The response paths stay the top's setup miss: the input side is a little
 worse and the output side much better than in ``top-25``, which this run
 does not explain beyond the different placement of the response heads.
 
+``make checks-flat`` with sign-off's parasitics of both levels fails at SS and
+TT: func setup -89.4 ps at SS (``scan_in[14]`` into ``u_slice_3``'s first scan
+register, which func times against half the period; the response paths
+follow at -55.3 ps), hold -12.2 ps at SS in both modes and -0.9 ps at TT, and
+it passes at FF. Flat, the slices' registers sit 40.7 ps before the top's at
+SS (``top-25``: 27.5 ps). ``make checks-targets`` passes (SLVT 17.7% of the
+top, 11.0% of the unit, channels 10.8 um, spine density 21.3%). ``make
+checks-scan-top`` on this database had run 20 minutes without a result when
+this record was written and was not finished.
+
 The top's ECO (``eco-8``) was started on this database beside the sign-off
 and the DRC and stopped in its detailed route when the machine ran out of
 memory (the kernel ended the router at 24.5 GB); it was not run again.

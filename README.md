@@ -99,7 +99,8 @@ store's age fix, `runs/rtl-1.rst`). Later RTL changes need a reason from a
 report, a review finding or a failing test: the response head's hold mux
 (`runs/rtl-3.rst`), the allocator's payload clock gates (`runs/rtl-4.rst`),
 its shorter claim path, proved equal by `make formal` (`runs/rtl-5.rst`), the
-mends of `rtl-8` and the hit bound of `rtl-9`.
+mends of `rtl-8`, the hit bound of `rtl-9` and the service turns of `rtl-10`,
+which a failing test at the pins called for.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -134,7 +135,7 @@ mends of `rtl-8` and the hit bound of `rtl-9`.
 | ECO slice (`afu_slice_eco`) | the same limits, at most 300 cells added or moved | no router or DRC marker, LVS clean, slew within the limit, setup +10.0 ps at SS and hold +0.7 ps at FF, equivalence to the patched RTL proved, 119 cells added and none moved; its sign-off on the RTL of `rtl-10` passes 29 checks and fails the gate-level runs (listed) | `eco-5`; sign-off on commit `c0bea3e` |
 | ECO top (`afu_top_eco`) | the same limits, at most 300 cells added or moved | not laid out on the present RTL (`eco-8` stopped in its route); on `top-25`: 82 cells added, none moved, 1 route marker (the base's), setup -63.1 ps and hold -1.6 ps at FF at the final stage, equivalence to the patched RTL proved (miss, as the base) | `eco-7` |
 | four-state reset simulation | no control output unknown | pass, with every control output read 1 ps after each reset falls | `make checks-reset` on the RTL of `rtl-10` |
-| scan shift simulation | every chain | slice pass on `slice-13`'s final database (4 chains); top pass on `top-25`'s final database (36 chains) | `make checks-scan-slice`, `make checks-scan-top` |
+| scan shift simulation | every chain | slice pass on `slice-13`'s final database (4 chains); top pass on `top-25`'s final database (36 chains); on `top-26`'s it had run 20 minutes without a result at this commit and was not finished | `make checks-scan-slice`, `make checks-scan-top` |
 
 Open items and their reasons stand in `signoff/pending`.
 
