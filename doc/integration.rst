@@ -342,11 +342,11 @@ Each item below is listed in ``signoff/pending`` or in the README's targets.
        and 3.6 to 3.7 on foveated frames, less at frame starts, where misses
        fill the pending-miss tables.
    * - hit latency
-     - at most 40 cycles for a hit whose port stays ready, against the
+     - at most 42 cycles for a hit whose port stays ready, against the
        specification's 11 (plan, hit latency bound); in the bench up to 17
        cycles (``fill_burst``), 16 in ``hot_slice`` and 12 in the workload's
        peak traffic (seed 1)
-     - Size the texture pipes' latency FIFO for 40 cycles. Eight hits for one
+     - Size the texture pipes' latency FIFO for 42 cycles. Eight hits for one
        idle slice within two cycles already take up to 12.
    * - fills and replays
      - a completion's tag written within 775 cycles of its arrival, and the

@@ -513,15 +513,16 @@ turns, each one cycle long and once every 16 cycles. Counting the first
 ends at edge 20 + 16n, the answer turn the cycle that ends at edge 10 + 16n
 and the replay turn the cycle that ends at edge 12 + 16n, for every n >= 0.
 In the fill turn every slice with a filled entry makes a tag fill, which holds
-a claim that meets it for one cycle. In the answer turn every response store
-that holds a replay's answer sends it ahead of the quads' answers. In the
+a claim that meets it for one cycle. In the answer turn, or in the first cycle
+after it in which its port registers have room, every response store that
+holds a replay's answer sends it ahead of the quads' answers. In the
 replay turn each cluster grants one replay to a slice even when quads want
 that slice. A hit that waits for nothing else therefore takes seven cycles
 when the fill turn or the replay turn ends at the edge after its transfer, or
 the answer turn ends at the sixth edge after it.
 
 A hit whose cluster holds ``q<c>_rsp_ready`` high from the transfer to the
-answer is answered at most 40 cycles after its transfer, for any traffic, tag
+answer is answered at most 42 cycles after its transfer, for any traffic, tag
 fills, replays and page-table accesses included (the plan's section on the hit
 latency bound derives it). A miss has no bound.
 

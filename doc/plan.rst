@@ -170,7 +170,10 @@ later and the replay turn two cycles after that. In the fill turn every
 slice with a filled entry schedules its tag fill, which holds the claim that
 meets it on its bus for one cycle, as a page-table access does. In the answer
 turn every response store that holds a replay's answer sends it ahead of the
-quads' answers. In the replay turn each cluster grants one replay to a slice
+quads' answers, and a store whose port registers have no room in that cycle
+holds the turn until they have, since a port that is never ready at the turn's
+phase would otherwise never get a replay's answer. In the replay turn each
+cluster grants one replay to a slice
 whose next replay is that cluster's, even when quads want the slice, and no
 quad is claimed for that slice in that cycle. A cluster takes such slices in
 turn after the one it took last. It chooses the slice a cycle ahead, from
@@ -224,7 +227,7 @@ Hit latency bound
 ~~~~~~~~~~~~~~~~~
 
 A hit whose cluster holds ``q<c>_rsp_ready`` high from its transfer to its
-answer is answered within 40 cycles of the transfer, for every arrival
+answer is answered within 42 cycles of the transfer, for every arrival
 pattern, with tag fills, replays and page-table accesses included. The bound
 rests on three rules: quads are claimed in the order of their transfer, fills
 and replays take a slot that a quad wants only in the service turns, and each
@@ -240,7 +243,8 @@ only a slot that no offered quad wants. Outside the fill turn a slice
 schedules a tag fill only in a cycle in which ``in_waiting`` is low, and every
 claim of the next edge is of a quad that waits in a window of a cluster with
 room, or a replay that can be granted, so no such fill meets a claim. Outside
-the answer turn a replay's answer leaves only when no quad's answer waits. A
+the answer turn and its hold a replay's answer leaves only when no quad's
+answer waits. A
 hit that finds no other quad in the windows, no older answer in its store and
 no page-table access in progress therefore takes six cycles whatever
 completions and replays arrive, and seven when it meets a service turn.
@@ -275,7 +279,10 @@ d. A service turn. The fills of a fill turn hold every claim that meets them
    turn takes one edge of each slice that it gives a replay, and of a slice
    that the replay's cluster would have claimed with its second quad. The
    answer turn sends replays' answers ahead of the quads' answers, which moves
-   those answers and the credits that they return one cycle later.
+   those answers and the credits that they return one cycle later. An answer
+   turn held from before edge t sends its answer in the cycle after edge t at
+   the latest, because the pair has room from then on while the port is
+   ready, and adds one cycle more.
 
 H is claimed by edge t + 25 when no service turn comes, with the two cycles of
 page-table accesses counted in, and its answer reaches the store five cycles
@@ -287,9 +294,10 @@ cluster claims at most two quads an edge, so at most two answers reach the
 store in a cycle, which sends one, and H leaves at most two cycles after it
 arrives. That gives 5 + 16 + 2 + 7 + 2 = 32 cycles without the turns. Each
 turn adds at most one cycle wherever it meets H's wait, a hold of H's own
-claim included. The turns come in cycles 0, 6 and 8 of every 16, so any 40
-consecutive cycles hold at most eight of them, and H is answered within 40
-cycles. A quad whose age has stopped at 31 at an edge of this wait was
+claim included. The turns come in cycles 0, 6 and 8 of every 16, so any 42
+consecutive cycles hold at most nine of them, and with a held answer turn
+counted H is answered within 32 + 1 + 9 = 42 cycles. A quad whose age has
+stopped at 31 at an edge of this wait was
 transferred before t, so the saturated age does not break the argument.
 
 The requirements' limit of 11 cycles cannot be held for every arrival pattern
@@ -326,7 +334,7 @@ cycle against the 3.95 of the rate target. Such an admission, which opens at
 most 8 - u - max(K, 1) ports, took 3,165 quads per 1000 cycles in the peak
 traffic of the workload run, against 3,907 (run ``rtl-6``). The admission
 therefore keeps the rate, the limit of 11 stands as a listed miss, and the
-testbench asserts the bound of 40 on every hit.
+testbench asserts the bound of 42 on every hit.
 
 Fill and replay bound
 ~~~~~~~~~~~~~~~~~~~~~
@@ -395,7 +403,8 @@ issue window and goes on while a claim is held on its bus, so it cannot wrap
 however long the quad waits for room in the store. A
 replay answer always passes the ring, which keeps its flags, taken from its
 addresses, off the path to the head register, and it leaves when no quad
-answer is waiting or in the answer turn. Two registers beside
+answer is waiting, or in the answer turn or the first cycle after it in
+which the pair has room. Two registers beside
 the pins, the head and a spare, are the only logic that ``q<c>_rsp_ready``
 reaches in its own cycle. It selects hold or load at their inputs and reaches no
 clock gate, because a clock gate samples its enable ahead of the mean register

@@ -9,7 +9,7 @@ package afu_model_pkg;
 
   // every hit is checked against the design's bound, and the runs count the hits over the limit that
   // max_hit_cycles is judged against
-  localparam int HIT_BOUND = 40;
+  localparam int HIT_BOUND = 42;
   localparam int HIT_LIMIT = 11;
 
   // service turns, each ending at an edge counted after rst_n rises (first edge 1), repeating

@@ -462,6 +462,15 @@ clock tree. The records below the table give the cause and the fix.
      - 0 (M7 at 14.6%)
      - 0 router markers (40 min on eight threads, 21.0 GB); LVS clean
      - 49,151 cells synthesized, 55,934 final
+   * - ``rtl-11``
+     - ``afu_top``
+     - bench of the RTL with the held answer turn
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - top 50,017 cells synthesized on the provisional slice abstract
    * - ``top-10``
      - ``afu_top``
      - placement trial, quad port registers at the die edge
@@ -703,6 +712,10 @@ Records
 ``top-26.rst``
    The top of ``rtl-10`` laid out from synthesis, with the spine capped by the
    outline's area limit, and its sign-off.
+
+``rtl-11.rst``
+   The answer turn held until the port registers have room, the hit bound
+   derived again with it, and the bench step that shows the fault.
 
 ``top-23.rst``
    The LVS shorts of ``top-22``'s route in the margins of the tree-stage

@@ -22,7 +22,7 @@ module afu_top_tb;
   // longest spell of rsp_ready low in the answer order check, see run_answer_order
   int order_spell = 200;
 
-  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW} ready_mode_t;
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW, READY_PHASE} ready_mode_t;
 
   // clocks and resets
   logic clk = 1'b0;
@@ -171,6 +171,10 @@ module afu_top_tb;
   // response monitors
   ready_mode_t ready_mode [CLUSTERS];
   int ready_percent [CLUSTERS];
+
+  // READY_PHASE holds rsp_ready low at the edges ready_phase + n * ready_period, counted as the service turns are
+  int ready_period [CLUSTERS];
+  int ready_phase [CLUSTERS];
   longint rsp_valid_since [CLUSTERS];
   longint last_ready_low [CLUSTERS];
   bit rsp_pending [CLUSTERS];
@@ -922,6 +926,7 @@ module afu_top_tb;
       case (ready_mode[c])
         READY_ALWAYS: rsp_ready[c] <= 1'b1;
         READY_RANDOM: rsp_ready[c] <= ($urandom_range(1, 100) <= ready_percent[c]);
+        READY_PHASE: rsp_ready[c] <= (cycle + 1 - rst_rise_cycle - ready_phase[c]) % ready_period[c] != 0;
         default: rsp_ready[c] <= 1'b0;
       endcase
     end
@@ -3278,6 +3283,125 @@ module afu_top_tb;
       credit_delay_max = 4;
     endtask
 
+    // One port streams hits of shaded keys while its rsp_ready is low at one phase of the service period, and after
+    // PHASE_LEAD cycles and a random part of a period it sends one miss, whose answer must come within
+    // FILL_REPLAY_BOUND of its completion while the stream goes on. The phases are every odd edge, the edge before
+    // the answer turn, and as a control an edge after it. A phase's first draw is on port 0, the others elsewhere.
+    localparam int PHASE_LEAD = 200;
+
+    task phase_stream(input int port, input int period, input int phase, input logic [19:0] warm[$]);
+      logic [19:0] fresh[$];
+      logic [19:0] key;
+      logic [15:0] id;
+      string pattern;
+      longint start;
+      longint transfer;
+      bit late;
+
+      pattern = $sformatf("rsp_ready low at edges %0d + %0dn", phase, period);
+      pick_keys($urandom_range(0, SLICES - 1), 1, fresh);
+      key = fresh[0];
+      ready_period[port] = period;
+      ready_phase[port] = phase;
+      ready_mode[port] = READY_PHASE;
+
+      feeding = 1'b1;
+      fork
+        begin
+          while (feeding) begin
+            while (send_queue[port].size() < 2) begin
+              logic [19:0] hit;
+              hit = warm[$urandom_range(0, warm.size() - 1)];
+              send_quad(port, hit, key_rate(hit));
+            end
+            @(posedge clk);
+          end
+        end
+      join_none
+      wait_cycles(PHASE_LEAD + $urandom_range(0, SERVICE_PERIOD - 1));
+
+      send_quad(port, key, key_rate(key));
+      id = next_id[port];
+      start = cycle;
+      transfer = -1;
+      late = 1'b0;
+      while (!answer_cycle.exists(key)) begin
+        @(posedge clk);
+        if (transfer < 0 && open_quads[port].exists(id)) begin
+          transfer = open_quads[port][id].accepted;
+        end
+        if (completion_cycle.exists(key) && cycle - completion_cycle[key] > FILL_REPLAY_BOUND) begin
+          report_error($sformatf("answer phase, %s: miss of key %05h from port %0d completed at %0d is unanswered %0d cycles later while the port streams hits (FILL_REPLAY_BOUND %0d)",
+                                 pattern, key, port, completion_cycle[key], cycle - completion_cycle[key],
+                                 FILL_REPLAY_BOUND));
+          late = 1'b1;
+          break;
+        end
+        if (!completion_cycle.exists(key) && cycle - start > FILL_REPLAY_BOUND) begin
+          report_error($sformatf("answer phase, %s: miss of key %05h from port %0d has no completion after %0d cycles",
+                                 pattern, key, port, cycle - start));
+          late = 1'b1;
+          break;
+        end
+      end
+      feeding = 1'b0;
+      wait_queues_empty();
+      ready_mode[port] = READY_ALWAYS;
+      start = cycle;
+      drain(10000);
+
+      if (late) begin
+        $display("answer phase, %s, port %0d: key %05h slice %0d answered %0d cycles after its completion, %0d after the stream ended",
+                 pattern, port, key, slice_of(key), answer_cycle[key] - completion_cycle[key], answer_cycle[key] - start);
+      end else begin
+        $display("answer phase, %s, port %0d: key %05h slice %0d, %0d cycles from transfer and %0d from completion to answer",
+                 pattern, port, key, slice_of(key), answer_cycle[key] - transfer, answer_cycle[key] - completion_cycle[key]);
+      end
+    endtask
+
+    task run_answer_phase();
+      logic [19:0] warm[$];
+      int periods[3];
+      int phases[3];
+      int draws;
+      int seed;
+
+      if ($value$plusargs("phase_seed=%d", seed)) begin
+        void'($urandom(seed));
+      end
+      draws = 4;
+      if ($value$plusargs("phase_draws=%d", draws)) begin
+      end
+      periods = '{2, SERVICE_PERIOD, SERVICE_PERIOD};
+      phases = '{1, ANSWER_TURN_EDGE - 1, ANSWER_TURN_EDGE - 5};
+      latency_min = 6;
+      latency_max = 6;
+      credit_delay_max = 2;
+      credit_limit = MAX_CREDITS;
+      fail_percent = 0;
+      for (int c = 0; c < CLUSTERS; c++) begin
+        offer_percent[c] = 100;
+      end
+      wait_open();
+      map_default_pages();
+      set_ready(READY_ALWAYS, 100);
+
+      for (int s = 0; s < SLICES; s++) begin
+        pick_keys(s, 8, warm);
+      end
+      foreach (warm[i]) begin
+        send_quad(i % CLUSTERS, warm[i], key_rate(warm[i]));
+      end
+      drain(5000);
+
+      for (int p = 0; p < 3; p++) begin
+        for (int d = 0; d < draws; d++) begin
+          phase_stream((d == 0) ? 0 : $urandom_range(1, CLUSTERS - 1), periods[p], phases[p], warm);
+        end
+      end
+      credit_delay_max = 4;
+    endtask
+
     // Eight keys of every slice are shaded, then every port offers a hit in every cycle, part of them for one hot
     // slice. Each round the scheduler holds the requests of new keys of that slice until all of them are out and
     // then completes them one a cycle, so that their tag fills fall among the hits. In every other round page 25,
@@ -4342,6 +4466,8 @@ module afu_top_tb;
       next_id[c] = 16'(c * 4096);
       ready_mode[c] = READY_ALWAYS;
       ready_percent[c] = 100;
+      ready_period[c] = SERVICE_PERIOD;
+      ready_phase[c] = 0;
       rsp_valid_since[c] = -1;
       last_ready_low[c] = 0;
       rsp_pending[c] = 1'b0;
@@ -4411,6 +4537,7 @@ module afu_top_tb;
           "races": steps.run_races();
           "hot_slice": steps.run_hot_slice();
           "hit_stream": steps.run_hit_stream();
+          "answer_phase": steps.run_answer_phase();
           "fill_burst": steps.run_fill_burst();
           "lone_hits": steps.run_lone_hits();
           "fill_hits": steps.run_fill_hits();

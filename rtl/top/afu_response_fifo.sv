@@ -121,8 +121,10 @@ module afu_response_fifo #(
 
   // Answers of replays wait in a ring and leave when no answer of a quad is waiting, and ahead of
   // the quads' answers in the answer turn, so that a port that has a quad's answer in every cycle
-  // still sends its replays. Every replay answer passes the ring, which keeps the flags that come
-  // from its addresses off the path to the head register.
+  // still sends its replays. An answer turn in which the port registers had no room is held until
+  // they have, since a port that is not ready at the turn's phase would otherwise never send one.
+  // Every replay answer passes the ring, which keeps the flags that come from its addresses off the
+  // path to the head register.
   logic [REPLAY_DEPTH-1:0]       replay_write_q;
   logic [REPLAY_DEPTH-1:0]       replay_read_q;
   logic [REPLAY_BITS-1:0]        replay_count_q;
@@ -131,6 +133,7 @@ module afu_response_fifo #(
   logic                          replay_stored;
   logic                          replay_ready;
   logic                          replay_first;
+  logic                          replay_due_q;
 
   for (genvar k = 0; k < REPLAY_DEPTH; k++) begin : gen_replay
     logic        entry_clock;
@@ -161,7 +164,7 @@ module afu_response_fifo #(
 
   assign replay_stored = replay_count_q != '0;
   assign replay_ready = replay_stored;
-  assign replay_first = answer_turn && replay_stored;
+  assign replay_first = (answer_turn || replay_due_q) && replay_stored;
 
   logic [61:0] next_answer;
 
@@ -271,8 +274,10 @@ module afu_response_fifo #(
     if (!rst_n) begin
       spare_valid_q <= 1'b0;
       taken_q <= 1'b0;
+      replay_due_q <= 1'b0;
     end else begin
       taken_q <= head_valid_q && rsp_ready;
+      replay_due_q <= replay_first && !replay_pop;
       if (head_free) begin
         spare_valid_q <= spare_valid_q && send;
       end else if (send) begin

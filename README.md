@@ -19,61 +19,55 @@ east columns, miss list at the north east, all ports on the south edge.
 
 ## Status
 
-**The slice (`afu_slice`) is signed off on the present RTL; its ECO revision,
-the top and the top's ECO revision are not.** The RTL of `rtl-10`
-(`runs/rtl-10.rst`) bounds the latency of every hit and of every completion's
-tag fill and replay. Quads are claimed and answered in transfer order, ranked
-by ages that count to 31 cycles, and tag fills and replays take a slot that a
+**The slice (`afu_slice`) was signed off on the RTL before `rtl-11`; the
+slice on the present RTL, its ECO revision, the top and the top's ECO
+revision are not signed off.** The RTL of `rtl-11` (`runs/rtl-11.rst`, on
+`rtl-10`) bounds the latency of every hit and of every completion's tag
+fill and replay. Quads are claimed and answered in transfer order, ranked by
+ages that count to 31 cycles, and tag fills and replays take a slot that a
 quad wants only in three service turns, each one cycle once every 16 cycles:
 the fill turn, in which every slice may write a filled entry's tag, the
-answer turn, in which every response store sends a replay's answer first,
-and the replay turn, in which every cluster grants one replay even to a slice
+answer turn, in which every response store sends a replay's answer first
+(or in the first cycle after it in which its port registers have room), and
+the replay turn, in which every cluster grants one replay even to a slice
 that quads want. The plan derives from these rules that a hit whose port
-stays ready is answered within 40 cycles (section hit latency bound), and that
-a completion's tag is written within 775 cycles of its arrival and the first
-replay of each cluster is granted within about 706,000 cycles, however busy
-its slice (section fill and replay bound). The testbench asserts the hit
+stays ready is answered within 42 cycles (section hit latency bound), and
+that a completion's tag is written within 775 cycles of its arrival and the
+first replay of each cluster is granted within about 706,000 cycles, however
+busy its slice (section fill and replay bound). The testbench asserts the hit
 bound on every hit, checks that a hit that waits for nothing takes six
-cycles, or seven when it meets a turn, and that the misses of a slice to
-which another port streams a hit in every cycle are answered within 1,000
-cycles of their completion (`hit_stream`, 39 to 51 cycles measured). The
-longest hit measured is 17 cycles.
+cycles, or seven when it meets a turn, that the misses of a slice to which
+another port streams a hit in every cycle are answered within 1,000 cycles of
+their completion (`hit_stream`, 39 to 51 cycles measured), and that a miss of
+a port that streams hits with its `q<c>_rsp_ready` low at every odd edge or
+before every answer turn is answered too (`answer_phase`, 41 to 58 cycles
+from its transfer). The longest hit measured is 17 cycles.
 
-The slice's logic is unchanged by `rtl-10`, so `slice-13` stands for it: its
-sign-off on commit `c0bea3e` ends in SIGNOFF PASS (29 checks passed, figures
-in `runs/signoff.csv` from `a6049d5`): setup +8.6 ps at SS and hold +0.6 ps at
-FF after extraction, power 49.2 mW, static drop 0.85% and 0.91% against 1%,
-DRC and LVS clean, equivalence, gate-level runs, coverage and mutants. The
-ECO slice (`eco-5`) passes 29 checks of its sign-off on the same RTL and fails
-its gate-level runs (listed): the patched top RTL that it runs in stops on its
-register block's unique case when the flops start multi-hot, before reset.
-The top (`top-26`, `runs/top-26.rst`) is laid out on the present RTL from
-synthesis on, with the flow of `top-25` and the spine capped at the height
-that the outline's area limit allows, so the die is 373.68 by 439.02 um
-(164,053 um2). Its route ends with no marker, and its sign-off run (every
-check but DRC, commit `b9255ea`) passes LVS, equivalence, structure,
-crossings, the slice master, the grid, corners, parasitics, power, the
-bench, coverage, mutants and gate-level runs, with hold met in every corner
-and the static drop within 2% on both rails (1.47% on `VDD`, 1.89% on
-`VSS`). It fails on setup at SS (-55.3 ps from `q1_rsp_ready` into the
-response heads, 487 endpoints; outputs -15.9 ps, 47 endpoints), 59 slew pins
-at the south output buffers, the listed cell count, the bench goals and the
-missing record row, all in the pending list; it ends SIGNOFF FAIL only on
-three rows that `top-25` needed and this layout no longer does (its route
-marker, its static drop and its die area), which are now removed. Against
-`top-25` the input side of the response paths is 4.8 ps worse and the output
-side 35.4 ps better, and hold no longer misses. DRC, run on its own, breaks
-one rule item only, M4.W.3 (4,324 markers on the slices' vias over their
-nested memory macros, whose metal sign-off merges only at the slice level),
-which stands in the pending list as a fault of the command.
+The slice's logic is unchanged since `rtl-9`, and the slice's bench runs
+through the top's RTL. `slice-13`'s sign-off on commit `c0bea3e` ended in
+SIGNOFF PASS (29 checks passed, figures in `runs/signoff.csv` from
+`a6049d5`): setup +8.6 ps at SS and hold +0.6 ps at FF after extraction,
+power 49.2 mW, static drop 0.85% and 0.91% against 1%, DRC and LVS clean,
+equivalence, gate-level runs, coverage and mutants. Its sign-off on the RTL
+of `rtl-11` has not been run. The ECO slice (`eco-5`) passed 29 checks of its
+sign-off on commit `c0bea3e` and failed its gate-level runs (listed): the
+patched top RTL that it runs in stops on its register block's unique case
+when the flops start multi-hot, before reset.
+
+The last finished top layout is `top-26` (`runs/top-26.rst`), of the RTL of
+`rtl-10` (commit `c0bea3e`), with its sign-off run at commit `b9255ea` and
+DRC on its own at `12a56e4`. It failed on setup at SS (-55.3 ps from
+`q1_rsp_ready` into the response heads, outputs -15.9 ps), 59 slew pins at
+the south output buffers, the listed cell count, the bench goals and the
+record row, all in the pending list, and DRC broke one rule item only, M4.W.3
+(4,324 markers on the slices' vias over their nested memory macros, whose
+metal sign-off merges only at the slice level), a fault of the command. No
+top has been laid out on the RTL of `rtl-11`.
 
 The bench passes on both levels and both revisions with every run of its
 lists, so sign-off reads the workload run's goals, which stay outside the
 requirements: 3,913 quads per 1000 cycles on warm tags against 3,950 (3,907
 to 3,913 over seeds 1 to 5), and a longest hit of 12 cycles against 11.
-Coverage passes on both levels, and the mutants check meets its bars on both.
-The top's synthesized logic is 44,027 cells against sign-off's ceiling of
-42,000, 962 more than before `rtl-10`, mostly in the replay turn's search.
 
 The functional ECO (a hit also needs the stored shading rate to be at least as
 fine as the quad asks, under a new CONTROL bit) is a patch in `eco/` with its
@@ -86,27 +80,24 @@ in `eco/` outside the make flow and ran last at commit `80d5c99` (`eco-3`). On
 that the ECO builds, one-hot state bits and all (commit `009da4c`,
 `runs/eco-6.rst`), so that equivalence proves the layout register by register.
 The ECO slice's views keep the base slice's abstract, whose obstructions
-cover its own, so that the top's ECO keeps one slice master. The top's ECO
-on `top-26` (`eco-8`) was started and stopped in its detailed route, when the
-machine ran out of memory with the top's sign-off and DRC beside it; it has no
-layout or sign-off on the present RTL. Its last sign-off run is `eco-7`'s on
-`top-25` (`runs/eco-7.rst`). `make handoff` has not been run on `top-26`; the
-views in `build/handoff` are those of `slice-13` and `top-25` (commit
-`d26d509`).
+cover its own, so that the top's ECO keeps one slice master. The last
+finished sign-off of revision B's top is `eco-7`'s, on `top-25` and the RTL
+before the service turns (`runs/eco-7.rst`). The views in `build/handoff`
+were last written for `slice-13` and `top-25` (commit `d26d509`).
 
 **RTL freeze** is declared on the RTL of commit `65216dc` (the response
 store's age fix, `runs/rtl-1.rst`). Later RTL changes need a reason from a
 report, a review finding or a failing test: the response head's hold mux
 (`runs/rtl-3.rst`), the allocator's payload clock gates (`runs/rtl-4.rst`),
 its shorter claim path, proved equal by `make formal` (`runs/rtl-5.rst`), the
-mends of `rtl-8`, the hit bound of `rtl-9` and the service turns of `rtl-10`,
-which a failing test at the pins called for.
+mends of `rtl-8`, the hit bound of `rtl-9`, the service turns of `rtl-10` and
+the held answer turn of `rtl-11`, which failing tests at the pins called for.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| peak rate on warm tags (`bench_quads_per_kcycle`) | at least 3950 | 3,913 on seed 1 (miss); 3,907 to 3,913 over seeds 1 to 5; frame workload 3,651, whose frame starts bound it at about 3,800 | `signoff run --only design,bench` on commit `c0bea3e`; `runs/rtl-10.rst`; refusals in `runs/bench-6.rst` |
-| longest hit (`bench_max_hit_cycles`) | at most 11 | 12 cycles in the workload run (miss); the design's own bound is 40 cycles (plan, hit latency bound), and the bench measures at most 17 (`fill_burst`, completions of the hit's slice one a cycle), 16 in `hot_slice` | `signoff run --only design,bench` on commit `c0bea3e`; `runs/rtl-10.rst` |
-| fills and replays while the slice is busy | a bound | a completion's tag within 775 cycles and each cluster's first replay granted within about 706,000 cycles (plan, fill and replay bound); 39 to 51 cycles from completion to answer in `hit_stream` | `runs/rtl-10.rst` |
+| peak rate on warm tags (`bench_quads_per_kcycle`) | at least 3950 | 3,913 on seed 1 (miss); 3,907 to 3,913 over seeds 1 to 5; frame workload 3,651, whose frame starts bound it at about 3,800 | `signoff run --only lock,design,bench` on the RTL of `rtl-11` (`runs/rtl-11.rst`); seeds in `runs/rtl-10.rst`; refusals in `runs/bench-6.rst` |
+| longest hit (`bench_max_hit_cycles`) | at most 11 | 12 cycles in the workload run (miss); the design's own bound is 42 cycles (plan, hit latency bound), and the bench measures at most 17 (`fill_burst`, completions of the hit's slice one a cycle), 16 in `hot_slice` | `signoff run --only lock,design,bench` on the RTL of `rtl-11`; `runs/rtl-10.rst` |
+| fills and replays while the slice is busy | a bound | a completion's tag within 775 cycles and each cluster's first replay granted within about 706,000 cycles (plan, fill and replay bound); 39 to 51 cycles from completion to answer in `hit_stream`; 41 to 58 cycles from transfer to answer in `answer_phase`, whose port is not ready at every odd edge or before every answer turn | `runs/rtl-10.rst`, `runs/rtl-11.rst` |
 | bench runs | all pass | every run on both levels and both revisions | `.ci/run` on commit `c0bea3e`; sign-off of `slice-13` and `eco-5` on that RTL; revision B's top bench on commit `d5d183e` |
 | mutants | 85% of all, 70% of control | slice 26 of 30, 19 of 20 in control; top 26 of 30, 18 of 20 in control (pass; top survivors 15, 18, 20, 29 and, in control, 91 and 92) | `.ci/run` on commit `c0bea3e`, `runs/rtl-10.rst`, `runs/bench-7.rst` |
 | coverage | 90% lines and branches | top 99.6% and 98.9%, slice 99.1% and 98.8% (pass) | `.ci/run` on commit `c0bea3e` |
@@ -117,7 +108,7 @@ which a failing test at the pins called for.
 | slice compare and resolve margin | at least 60 ps at SS | compare 228.0 ps, resolve 71.6 ps after extraction (pass) | `make checks-margin` on `slice-13`'s final database |
 | top setup at SS, placed | WNS no worse than -55 ps | -5.8 ps after the placement's repair, 2 endpoints | `top-26` |
 | top setup at SS, global route | | -28.0 ps, TNS -3,443 ps, hold +15.1 ps after the repair and the second balance, no overflow, M7 at 14.6% | `top-26` |
-| top setup and hold after extraction | met | func setup -55.3 ps at SS (487 endpoints, `q1_rsp_ready` into the response heads), outputs -15.9 ps at SS (47 endpoints, the heads to `q<c>_rsp_data`), hold met in every corner (miss); `top-25`: -50.5 ps, -51.3 ps, hold -5.4 ps at FF | `top-26` sign-off |
+| top setup and hold after extraction | met | func setup -55.3 ps at SS (487 endpoints, `q1_rsp_ready` into the response heads), outputs -15.9 ps at SS (47 endpoints, the heads to `q<c>_rsp_data`), hold met in every corner (miss) | `top-26` sign-off |
 | top static IR drop | 2% | 1.47% on VDD, 1.89% on VSS (pass) | `top-26` sign-off |
 | top outline | two rows of four slices, channels at most 12 um, at most 164,200 um2 | 373.68 x 439.02 um, 164,053 um2, the spine capped at 106.38 um by the area limit, channels 10.8 um; global route without overflow, M7 at 14.6% | `top-26` |
 | top clock balance | spine and slice registers at one mean arrival | after routing, flat timing puts the slices' registers 40.7 ps before the top's at SS, 18.7 ps at TT and 5.3 ps at FF (miss); the tree stage balances them on placement wires | `top-26`, `make checks-flat` |
