@@ -471,6 +471,15 @@ clock tree. The records below the table give the cause and the fix.
      - not run
      - not run
      - top 50,017 cells synthesized on the provisional slice abstract
+   * - ``top-27``
+     - ``afu_top``
+     - RTL of ``rtl-11`` on the slice laid out again as ``slice-13``: synthesis to final
+     - -23.3 placed; -129.0 after the tree; -30.6 at global route; -62.2 at the final stage
+     - -24,787; -4,790; -20,891
+     - +13.8 after the tree; +14.8 at global route; -3.0 at FF at the final stage
+     - 0 (M7 at 14.6%)
+     - 1 router marker (50 min on eight threads, 21.1 GB)
+     - 50,017 cells synthesized, 56,795 final
    * - ``top-10``
      - ``afu_top``
      - placement trial, quad port registers at the die edge
@@ -716,6 +725,10 @@ Records
 ``rtl-11.rst``
    The answer turn held until the port registers have room, the hit bound
    derived again with it, and the bench step that shows the fault.
+
+``top-27.rst``
+   The top of ``rtl-11`` laid out from synthesis, its route marker, and its
+   sign-off.
 
 ``top-23.rst``
    The LVS shorts of ``top-22``'s route in the margins of the tree-stage
