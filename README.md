@@ -19,8 +19,8 @@ east columns, miss list at the north east, all ports on the south edge.
 
 ## Status
 
-**The slice (`afu_slice`) was signed off on the RTL before `rtl-11`; the
-slice on the present RTL, its ECO revision, the top and the top's ECO
+**The slice (`afu_slice`) is signed off on the present RTL (SIGNOFF PASS on
+commit `65a5f8b`); its ECO revision, the top and the top's ECO
 revision are not signed off.** The RTL of `rtl-11` (`runs/rtl-11.rst`, on
 `rtl-10`) bounds the latency of every hit and of every completion's tag
 fill and replay. Quads are claimed and answered in transfer order, ranked by
@@ -49,7 +49,7 @@ SIGNOFF PASS (29 checks passed, figures in `runs/signoff.csv` from
 `a6049d5`): setup +8.6 ps at SS and hold +0.6 ps at FF after extraction,
 power 49.2 mW, static drop 0.85% and 0.91% against 1%, DRC and LVS clean,
 equivalence, gate-level runs, coverage and mutants. Its sign-off on the RTL
-of `rtl-11` has not been run. The ECO slice (`eco-5`) passed 29 checks of its
+of `rtl-11` (commit `65a5f8b`, the layout rebuilt as `slice-13`) ends in SIGNOFF PASS. The ECO slice (`eco-5`) passed 29 checks of its
 sign-off on commit `c0bea3e` and failed its gate-level runs (listed): the
 patched top RTL that it runs in stops on its register block's unique case
 when the flops start multi-hot, before reset.
@@ -61,8 +61,13 @@ DRC on its own at `12a56e4`. It failed on setup at SS (-55.3 ps from
 the south output buffers, the listed cell count, the bench goals and the
 record row, all in the pending list, and DRC broke one rule item only, M4.W.3
 (4,324 markers on the slices' vias over their nested memory macros, whose
-metal sign-off merges only at the slice level), a fault of the command. No
-top has been laid out on the RTL of `rtl-11`.
+metal sign-off merges only at the slice level), a fault of the command. The
+top of `rtl-11` is laid out as `top-27` (`runs/top-27.rst`, final -62.2 ps at
+SS, one route marker); its sign-off without DRC on commit `9240326` ends
+SIGNOFF FAIL on routing (the one marker) and open on size, slack (setup
+-63.8 ps at SS), electrical, goals and record. Its DRC, flat timing, scan
+shift, revision B's top (routing when this was written) and the hand-off
+views have not been run on it.
 
 The bench passes on both levels and both revisions with every run of its
 lists, so sign-off reads the workload run's goals, which stay outside the
