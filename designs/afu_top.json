@@ -77,7 +77,7 @@
       "+test=reset_pulses +seed=7",
       "+test=random +seed=9",
       "+test=full_table,lone_hits,fill_hits +seed=10 +lone_seed=17",
-      "+test=port_resets,apb_resets,low_room +seed=12",
+      "+test=port_resets,apb_resets,low_room,second_quad +seed=12 +second_seed=22",
       "+test=hot_slice,hit_stream,answer_phase +seed=13 +stream_seed=18 +phase_seed=21",
       "+test=set_misses,busy_slice,fill_burst +seed=14 +fill_seed=16"
     ]

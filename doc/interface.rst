@@ -541,6 +541,12 @@ only while its response store has room for two more answers. A quad that has
 waited 31 cycles and stays offered therefore enters its slice after at most one
 quad of each other cluster.
 
+A store has room for eight answers once every quad of its cluster has been
+answered. A hit whose only wait is an older quad of its own cluster for another
+slice is offered as the second quad, and while its store has room for two more
+answers it takes six cycles, one more when it meets a service turn, and one
+more when the older quad is answered in the cycle before it.
+
 Admission
 ~~~~~~~~~
 

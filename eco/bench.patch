@@ -1,7 +1,7 @@
 diff -ruN a/model/afu_model_pkg.sv b/model/afu_model_pkg.sv
 --- a/model/afu_model_pkg.sv
 +++ b/model/afu_model_pkg.sv
-@@ -196,6 +196,11 @@
+@@ -202,6 +202,11 @@
      return finer;
    endfunction
  
@@ -13,7 +13,7 @@ diff -ruN a/model/afu_model_pkg.sv b/model/afu_model_pkg.sv
    // page word
  
    function automatic logic page_resident(input logic [31:0] word);
-@@ -390,6 +395,76 @@
+@@ -396,6 +401,76 @@
      endfunction
    endclass
  
@@ -90,7 +90,7 @@ diff -ruN a/model/afu_model_pkg.sv b/model/afu_model_pkg.sv
    // one taken completion with status 0, and the requesters that can still join its entry
    class fill_event;
      longint sent;
-@@ -425,6 +500,7 @@
+@@ -431,6 +506,7 @@
      fill_event joined[$];
      bit joined_live_entry;
      bit shading_seen;
@@ -98,7 +98,7 @@ diff -ruN a/model/afu_model_pkg.sv b/model/afu_model_pkg.sv
  
      function new(int cluster, logic [127:0] data, longint accepted, int generation);
        this.cluster = cluster;
-@@ -434,6 +510,7 @@
+@@ -440,6 +516,7 @@
        this.generation = generation;
        this.joined_live_entry = 1'b0;
        this.shading_seen = 1'b0;
@@ -106,7 +106,7 @@ diff -ruN a/model/afu_model_pkg.sv b/model/afu_model_pkg.sv
      endfunction
    endclass
  
-@@ -504,6 +581,7 @@
+@@ -510,6 +587,7 @@
    class afu_reference;
      key_history keys[logic [19:0]];
      page_history pages[PAGES];
@@ -114,7 +114,7 @@ diff -ruN a/model/afu_model_pkg.sv b/model/afu_model_pkg.sv
      int generation;
      // keys shaded in the current generation, per slice and set
      int set_keys[logic [10:0]][logic [19:0]];
-@@ -518,6 +596,7 @@
+@@ -524,6 +602,7 @@
  
      function new();
        generation = 0;
@@ -122,7 +122,7 @@ diff -ruN a/model/afu_model_pkg.sv b/model/afu_model_pkg.sv
        foreach (pages[p]) begin
          pages[p] = new();
        end
-@@ -574,6 +653,7 @@
+@@ -580,6 +659,7 @@
        end
        place_alloc.delete();
        place_done.delete();
@@ -130,7 +130,7 @@ diff -ruN a/model/afu_model_pkg.sv b/model/afu_model_pkg.sv
        new_generation();
      endfunction
  
-@@ -581,6 +661,7 @@
+@@ -587,6 +667,7 @@
        key_history state;
        fill_event latest;
        state = key_state(quad.key);
@@ -138,7 +138,7 @@ diff -ruN a/model/afu_model_pkg.sv b/model/afu_model_pkg.sv
        latest = state.latest_fill(quad.generation, quad.accepted);
        if (latest != null && latest.retired < 0) begin
          latest.requesters++;
-@@ -643,6 +724,22 @@
+@@ -649,6 +730,22 @@
        return 1'b1;
      endfunction
  
@@ -161,7 +161,7 @@ diff -ruN a/model/afu_model_pkg.sv b/model/afu_model_pkg.sv
      function string set_text(logic [19:0] key);
        logic [10:0] place;
        string text;
-@@ -682,6 +779,11 @@
+@@ -688,6 +785,11 @@
          fill_event fill;
          fill = candidates[i];
  
@@ -176,7 +176,7 @@ diff -ruN a/model/afu_model_pkg.sv b/model/afu_model_pkg.sv
 diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
 --- a/tb/afu_top_tb.sv
 +++ b/tb/afu_top_tb.sv
-@@ -231,6 +231,19 @@
+@@ -246,6 +246,19 @@
    // software keeps a resident page's ppage until an epoch change or clear is in force
    int page_lock[int];
  
@@ -196,7 +196,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
    // reset tracking
    bit closed = 1'b1;
    longint rst_rise_cycle = 0;
-@@ -391,6 +404,9 @@
+@@ -406,6 +419,9 @@
      model.quad_accepted(quad);
      open_quads[cluster][id] = quad;
      lookup_rates[cluster][id] = 16'b1 << finest_rate(data);
@@ -206,7 +206,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
      accepted_count[cluster]++;
      accepted_total++;
      last_progress = cycle;
-@@ -494,6 +510,7 @@
+@@ -548,6 +564,7 @@
        frame_answer = cycle;
      end
  
@@ -214,7 +214,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
      answer_cycle[quad.key] = cycle;
      model.quad_answered(quad, cycle);
      open_quads[cluster].delete(id);
-@@ -558,7 +575,7 @@
+@@ -612,7 +629,7 @@
      if (state.open.size() == 0) begin
        report_error($sformatf("shading request for key %05h, which no open quad asks for", request.key));
      end
@@ -223,7 +223,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
        report_error($sformatf("shading request for key %05h, which is shaded in this frame, filled in its set:%s",
                               request.key, model.set_text(request.key)));
      end
-@@ -626,6 +643,7 @@
+@@ -680,6 +697,7 @@
      end
      request_slice[request.key] = request.slice;
      request_cycle[request.key] = cycle;
@@ -231,7 +231,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
  
      job = new(request, cycle, cycle + $urandom_range(latency_min, latency_max), generation);
      job.hold = hold_new_jobs;
-@@ -666,6 +684,11 @@
+@@ -720,6 +738,11 @@
        logic [5:0] ppage;
        ppage = job.request.resident ? job.request.ppage : page_ppage(model.pages[key[19:12]].current());
        model.key_filled(key, job.generation, '{x: data[27:26], y: data[29:28]}, ppage, cycle);
@@ -243,7 +243,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
      end else begin
        entry_failed(state, job.request.rate);
      end
-@@ -735,8 +758,8 @@
+@@ -789,8 +812,8 @@
          job = jobs[i];
          jobs.delete(i);
          sh_cpl_valid <= 1'b1;
@@ -254,7 +254,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
          cpl_job <= job;
          return;
        end
-@@ -764,6 +787,47 @@
+@@ -818,6 +841,47 @@
      end
    endfunction
  
@@ -302,7 +302,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
    // cycle monitor and drivers
  
    always @(posedge clk) begin
-@@ -1065,6 +1129,7 @@
+@@ -1120,6 +1184,7 @@
                                output logic [31:0] rdata, output bit slverr, output bit abandoned);
        int waits;
        bit page_write;
@@ -310,7 +310,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
        int page;
        while (apb_busy) begin
          @(posedge pclk);
-@@ -1078,12 +1143,16 @@
+@@ -1133,12 +1198,16 @@
        rdata = '0;
        page_write = write && address[11:10] == 2'b01;
        page = int'(address[9:2]);
@@ -327,7 +327,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
        if (page_write) begin
          model.pages[page].write_started(wdata, cycle);
          if (page_resident(wdata) && page_lock.exists(page) && page_lock[page] != int'(page_ppage(wdata))) begin
-@@ -1105,6 +1174,9 @@
+@@ -1160,6 +1229,9 @@
        end
        if (!presetn) begin
          abandoned = 1'b1;
@@ -337,7 +337,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
          if (page_write && page_resident(wdata)) begin
            page_lock[page] = int'(page_ppage(wdata));
          end
-@@ -1113,6 +1185,11 @@
+@@ -1168,6 +1240,11 @@
          trace($sformatf("apb %s %03h data %08h read %08h pslverr %0d", write ? "write" : "read", address, wdata,
                          apb_prdata, apb_pslverr));
          slverr = apb_pslverr;
@@ -349,7 +349,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
          if (page_write && !slverr) begin
            model.pages[page].write_ended(cycle);
            if (page_resident(wdata)) begin
-@@ -1165,7 +1242,7 @@
+@@ -1220,7 +1297,7 @@
      endtask
  
      task start_clear();
@@ -358,7 +358,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
        model.new_generation();
        generation_epoch[model.generation] = epoch_value;
      endtask
-@@ -2602,6 +2679,10 @@
+@@ -2657,6 +2734,10 @@
        apb_write(12'h417, 32'h0123_4567);
        apb_expect(12'h414, 32'h0123_4567, "PAGE[5] written with paddr[1:0] set");
        apb_write(12'h000, 32'hffff_fffe);
@@ -369,7 +369,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
        apb_expect(12'h000, 32'h0, "CONTROL");
        apb_write(12'h00c, 32'hffff_ffff);
        apb_expect(12'h00c, 32'h0, "unmapped 0x00c");
-@@ -3919,6 +4000,242 @@
+@@ -4585,6 +4666,242 @@
        flood_slice(2, 8, 3, 36, 1000);
      endtask
  
@@ -612,7 +612,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
    endclass
  
    bench_steps steps = new();
-@@ -3940,6 +4257,7 @@
+@@ -4606,6 +4923,7 @@
  
    initial begin
      int seed;
@@ -620,7 +620,7 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
      model = new();
      generation_epoch[0] = '0;
      for (int c = 0; c < CLUSTERS; c++) begin
-@@ -3989,6 +4307,12 @@
+@@ -4657,6 +4975,12 @@
      main_reset_released();
      reset_seen = 1'b1;
  
@@ -633,8 +633,8 @@ diff -ruN a/tb/afu_top_tb.sv b/tb/afu_top_tb.sv
      // a run may name several tests, separated by commas, which run in turn
      begin
        string tests[$];
-@@ -4022,12 +4346,18 @@
-           "low_room": steps.run_low_room();
+@@ -4694,12 +5018,18 @@
+           "second_quad": steps.run_second_quad();
            "set_misses": steps.run_set_misses();
            "busy_slice": steps.run_busy_slice();
 +          "rates": steps.run_rates();

@@ -208,6 +208,9 @@ module afu_top_tb;
   longint burst_accepted[$];
   longint burst_answered[$];
 
+  // first cycle of rsp_valid of the quads that a step times itself, -1 until answered
+  longint timed_valid [CLUSTERS][logic [15:0]];
+
   // scheduler
   shade_job jobs[$];
   shade_job cpl_job = null;
@@ -489,6 +492,10 @@ module afu_top_tb;
         report_error($sformatf("cluster %0d id %04h key %05h slice %0d: lone hit took %0d cycles (accepted at %0d)",
                                cluster, id, quad.key, slice_of(quad.key), latency, quad.accepted));
       end
+    end
+
+    if (timed_valid[cluster].exists(id)) begin
+      timed_valid[cluster][id] = first_valid;
     end
 
     if (burst_ids[cluster].exists(id)) begin
@@ -4145,6 +4152,146 @@ module afu_top_tb;
       drain(5000);
     endtask
 
+    // Port 0 holds rsp_ready low until its store is full, so that its last claims leave room for one more answer at
+    // most, and then takes every answer. Ports 1 to 3 then send hits of one slice and of another slice in turn, so
+    // that quads older than any new one wait for the first slice, and port 0 sends a hit of that slice and then a hit
+    // of a slice that no other quad wants. The second hit is its cluster's second quad, offered while the empty
+    // store has room for two more answers, so it takes HIT_UNHINDERED cycles, one more at a turn, and one more when
+    // the first hit is answered in the cycle before it. A draw counts as held when the first hit takes at least two
+    // cycles more than HIT_UNHINDERED, and SECOND_HELD_MINIMUM draws must be held.
+    localparam int SECOND_FILL = 14;
+    localparam int SECOND_HELD_MINIMUM = 2;
+
+    task run_second_quad();
+      logic [19:0] warm[$];
+      int draws;
+      int held;
+      int seed;
+
+      if ($value$plusargs("second_seed=%d", seed)) begin
+        void'($urandom(seed));
+      end
+      draws = 8;
+      if ($value$plusargs("second_draws=%d", draws)) begin
+      end
+      latency_min = 6;
+      latency_max = 6;
+      credit_delay_max = 2;
+      credit_limit = MAX_CREDITS;
+      fail_percent = 0;
+      for (int c = 0; c < CLUSTERS; c++) begin
+        offer_percent[c] = 100;
+      end
+      wait_open();
+      map_default_pages();
+      set_ready(READY_ALWAYS, 100);
+
+      for (int s = 0; s < SLICES; s++) begin
+        pick_keys(s, 8, warm);
+      end
+      foreach (warm[i]) begin
+        send_quad(i % CLUSTERS, warm[i], key_rate(warm[i]));
+      end
+      drain(5000);
+
+      held = 0;
+      for (int d = 0; d < draws; d++) begin
+        logic [127:0] quads[2];
+        logic [15:0] ids[2];
+        longint accepted[2];
+        int latency[2];
+        int blocked;
+        int other;
+        int allowed;
+
+        blocked = $urandom_range(0, SLICES - 1);
+        other = (blocked + $urandom_range(1, SLICES - 1)) % SLICES;
+
+        // the store filled, then emptied
+        ready_mode[0] = READY_LOW;
+        for (int i = 0; i < SECOND_FILL; i++) begin
+          logic [19:0] key;
+          key = warm[8 * ((blocked + 1 + i) % SLICES) + $urandom_range(0, 7)];
+          send_quad(0, key, key_rate(key));
+        end
+        wait_cycles(60);
+        ready_mode[0] = READY_ALWAYS;
+        drain(2000);
+        wait_cycles($urandom_range(2, 20));
+
+        // quads of ports 1 to 3 wait for the blocked slice
+        feeding = 1'b1;
+        fork
+          begin
+            int sent[CLUSTERS];
+            sent = '{0, 0, 0, 0};
+            while (feeding) begin
+              for (int c = 1; c < CLUSTERS; c++) begin
+                while (send_queue[c].size() < 2) begin
+                  logic [19:0] key;
+                  int slice;
+                  slice = blocked;
+                  if (sent[c] % 2 == 1) begin
+                    slice = (blocked + c) % SLICES;
+                    if (slice == other) begin
+                      slice = (blocked + c + 3) % SLICES;
+                    end
+                  end
+                  key = warm[8 * slice + $urandom_range(0, 7)];
+                  send_quad(c, key, key_rate(key));
+                  sent[c]++;
+                end
+              end
+              @(posedge clk);
+            end
+          end
+        join_none
+        wait_cycles(12 + $urandom_range(0, 15));
+
+        for (int q = 0; q < 2; q++) begin
+          logic [19:0] key;
+          key = warm[8 * ((q == 0) ? blocked : other) + $urandom_range(0, 7)];
+          quads[q] = build_quad(0, key, key_rate(key));
+          ids[q] = quad_id(quads[q]);
+          timed_valid[0][ids[q]] = -1;
+          send_queue[0].push_back(quads[q]);
+        end
+        accepted = '{-1, -1};
+        while (timed_valid[0][ids[0]] < 0 || timed_valid[0][ids[1]] < 0) begin
+          @(posedge clk);
+          for (int q = 0; q < 2; q++) begin
+            if (accepted[q] < 0 && open_quads[0].exists(ids[q])) begin
+              accepted[q] = open_quads[0][ids[q]].accepted;
+            end
+          end
+        end
+        feeding = 1'b0;
+
+        for (int q = 0; q < 2; q++) begin
+          latency[q] = int'(timed_valid[0][ids[q]] - 1 - accepted[q]);
+        end
+        allowed = HIT_UNHINDERED + int'(met_turn(accepted[1]))
+                  + int'(timed_valid[0][ids[0]] == timed_valid[0][ids[1]] - 1);
+        if (latency[0] >= HIT_UNHINDERED + 2) begin
+          held++;
+        end
+        $display("second quad %0d: hits of slices %0d and %0d transferred at %0d and %0d took %0d and %0d cycles", d,
+                 blocked, other, accepted[0], accepted[1], latency[0], latency[1]);
+        if (latency[1] > allowed) begin
+          report_error($sformatf("second quad %0d: hit of slice %0d transferred at %0d took %0d cycles, at most %0d allowed, while the older hit of slice %0d took %0d",
+                                 d, other, accepted[1], latency[1], allowed, blocked, latency[0]));
+        end
+        timed_valid[0].delete(ids[0]);
+        timed_valid[0].delete(ids[1]);
+        drain(2000);
+      end
+      credit_delay_max = 4;
+      if (held < SECOND_HELD_MINIMUM) begin
+        report_error($sformatf("bench: second quad held the first hit in %0d draws of %0d, at least %0d wanted", held,
+                               draws, SECOND_HELD_MINIMUM));
+      end
+    endtask
+
     // Two to four new keys of one slice and set, from different ports 0 to 5 cycles apart, into an empty set, a
     // set of an older epoch or a set that holds two current keys. The set has a free way for each key, so each key
     // is held after its completion and a quad of each hits.
@@ -4544,6 +4691,7 @@ module afu_top_tb;
           "port_resets": steps.run_port_resets();
           "apb_resets": steps.run_apb_resets();
           "low_room": steps.run_low_room();
+          "second_quad": steps.run_second_quad();
           "set_misses": steps.run_set_misses();
           "busy_slice": steps.run_busy_slice();
           default: begin
