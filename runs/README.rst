@@ -480,6 +480,15 @@ clock tree. The records below the table give the cause and the fix.
      - 0 (M7 at 14.6%)
      - 1 router marker (50 min on eight threads, 21.1 GB)
      - 50,017 cells synthesized, 56,795 final
+   * - ``bench-8``
+     - ``afu_top``
+     - bench step ``second_quad`` on the RTL of ``rtl-11``
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
    * - ``top-10``
      - ``afu_top``
      - placement trial, quad port registers at the die edge
@@ -666,6 +675,10 @@ Records
    A failed completion that overtakes a quad of its key, the scheduler while
    a change of ``RATE_CHECK`` waits, and the tests against the survivors of
    the mutants check.
+
+``bench-8.rst``
+   A hit offered as its cluster's second quad, timed beside an older quad
+   held for another slice, against a fault in the store's room-for-two flag.
 
 ``route-1.rst``
    Where the slice's router time goes (the tree's double spacing on clock

@@ -41,7 +41,10 @@ another port streams a hit in every cycle are answered within 1,000 cycles of
 their completion (`hit_stream`, 39 to 51 cycles measured), and that a miss of
 a port that streams hits with its `q<c>_rsp_ready` low at every odd edge or
 before every answer turn is answered too (`answer_phase`, 41 to 58 cycles
-from its transfer). The longest hit measured is 17 cycles.
+from its transfer). A hit that its cluster offers as the second quad, while an
+older quad of the cluster waits for another slice, takes six cycles in every
+draw of `second_quad` (`runs/bench-8.rst`). The longest hit measured is 17
+cycles.
 
 The slice's logic is unchanged since `rtl-9`, and the slice's bench runs
 through the top's RTL. `slice-13`'s sign-off on commit `c0bea3e` ended in
@@ -103,9 +106,9 @@ the held answer turn of `rtl-11`, which failing tests at the pins called for.
 | peak rate on warm tags (`bench_quads_per_kcycle`) | at least 3950 | 3,913 on seed 1 (miss); 3,907 to 3,913 over seeds 1 to 5; frame workload 3,651, whose frame starts bound it at about 3,800 | `signoff run --only lock,design,bench` on the RTL of `rtl-11` (`runs/rtl-11.rst`); seeds in `runs/rtl-10.rst`; refusals in `runs/bench-6.rst` |
 | longest hit (`bench_max_hit_cycles`) | at most 11 | 12 cycles in the workload run (miss); the design's own bound is 42 cycles (plan, hit latency bound), and the bench measures at most 17 (`fill_burst`, completions of the hit's slice one a cycle), 16 in `hot_slice` | `signoff run --only lock,design,bench` on the RTL of `rtl-11`; `runs/rtl-10.rst` |
 | fills and replays while the slice is busy | a bound | a completion's tag within 775 cycles and each cluster's first replay granted within about 706,000 cycles (plan, fill and replay bound); 39 to 51 cycles from completion to answer in `hit_stream`; 41 to 58 cycles from transfer to answer in `answer_phase`, whose port is not ready at every odd edge or before every answer turn | `runs/rtl-10.rst`, `runs/rtl-11.rst` |
-| bench runs | all pass | every run on both levels and both revisions | `.ci/run` on commit `c0bea3e`; sign-off of `slice-13` and `eco-5` on that RTL; revision B's top bench on commit `d5d183e` |
-| mutants | 85% of all, 70% of control | slice 26 of 30, 19 of 20 in control; top 26 of 30, 18 of 20 in control (pass; top survivors 15, 18, 20, 29 and, in control, 91 and 92) | `.ci/run` on commit `c0bea3e`, `runs/rtl-10.rst`, `runs/bench-7.rst` |
-| coverage | 90% lines and branches | top 99.6% and 98.9%, slice 99.1% and 98.8% (pass) | `.ci/run` on commit `c0bea3e` |
+| bench runs | all pass | every run on both levels and both revisions, `second_quad` included | `signoff run --only design,bench` of `afu_top`, `afu_slice`, `afu_top_eco` and `afu_slice_eco` on commit `680d1e3` (`runs/bench-8.rst`) |
+| mutants | 85% of all, 70% of control | slice 26 of 30, 19 of 20 in control; top 26 of 30, 18 of 20 in control (pass; top survivors 15, 18, 20, 29 and, in control, 91 and 92) | `signoff run --only mutants` of both levels on commit `680d1e3`, `runs/rtl-10.rst`, `runs/bench-7.rst`; a fault of the store's room-for-two flag, outside the draw, is caught by `second_quad` (`runs/bench-8.rst`) |
+| coverage | 90% lines and branches | top 99.6% and 98.9%, slice 99.1% and 98.8% (pass) | `signoff run --only design,bench,coverage` of both levels on commit `680d1e3` |
 | slice cells | about 26,000 (ceiling 52,000) | 29,720 synthesized (sign-off's count) | `slice-13` sign-off |
 | top cells | about 14,000 (ceiling 28,000; sign-off allows 42,000 at synthesis) | 49,151 synthesized, 44,027 logic cells (miss, over sign-off's ceiling by 2,027); 55,934 in `top-26`'s final database; by unit on `top-16`'s netlist: response FIFOs 21,572, allocator and claim buses 13,410, admission 3,558, issue windows 2,043, APB 1,810, port registers 1,088, answer lanes 958, other 2,133 | `top-26` sign-off; `make cells-by-unit` on `top-16` (plan, Sizes) |
 | slice setup at SS | met after extraction | +8.6 ps | `slice-13` sign-off |
